@@ -1,0 +1,1 @@
+rtl/lane/port_lane.sv
