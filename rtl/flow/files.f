@@ -1,0 +1,4 @@
+rtl/flow/flow_hash.sv
+rtl/flow/window_check.sv
+rtl/flow/cookie_verifier.sv
+rtl/flow/flow_engine.sv
