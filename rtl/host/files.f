@@ -1,0 +1,2 @@
+rtl/host/host_bus.sv
+rtl/host/link_monitor.sv

@@ -1,0 +1,1 @@
+rtl/sram/sram_ctrl.sv
