@@ -1,0 +1,69 @@
+// Keyed flow hash: first bucket, tag and second bucket of a canonical key
+//
+// Two multiply-accumulate sums over the key's 16-bit words, each under its own
+// half of the seed, give 64 hash bits. The upper bits of the first sum pick the
+// bucket in bank 0, the upper bits of the second make the tag, and the tag folds
+// into the bank-1 bucket so a displaced entry can find its other bucket alone.
+module flow_hash
+  import ackf_pkg::*;
+(
+  input  logic                  clk,
+  input  logic [KEY_W-1:0]      key,
+  input  logic [255:0]          seed,
+  output logic [BUCKET_W-1:0]   b0,
+  output logic [BUCKET_W-1:0]   b1,
+  output logic [TAG_W-1:0]      tag
+);
+
+  localparam int WORDS = 8;
+
+  logic [15:0] key_word  [WORDS];
+  logic [15:0] seed_word [2*WORDS];
+
+  always_comb begin
+    for (int j = 0; j < WORDS; j++)
+      key_word[j] = (16*j + 15 < KEY_W) ? key[16*j +: 16] : 16'd0;
+    for (int j = 0; j < 2*WORDS; j++)
+      seed_word[j] = seed[16*j +: 16];
+  end
+
+  // operand stage
+  logic [15:0] x_left [4], x_right [4];
+  logic [15:0] y_left [4], y_right [4];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      x_left[i]  <= key_word[2*i]   ^ seed_word[2*i];
+      x_right[i] <= key_word[2*i+1] ^ seed_word[2*i+1];
+      y_left[i]  <= key_word[2*i]   ^ seed_word[8+2*i];
+      y_right[i] <= key_word[2*i+1] ^ seed_word[9+2*i];
+    end
+  end
+
+  // product stage
+  logic [31:0] x_product [4], y_product [4];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      x_product[i] <= x_left[i] * x_right[i];
+      y_product[i] <= y_left[i] * y_right[i];
+    end
+  end
+
+  // sums and bucket fold
+  // verilator lint_off UNUSEDSIGNAL
+  logic [31:0] x_sum, y_sum;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [TAG_W-1:0] tag_next;
+
+  assign x_sum    = x_product[0] + x_product[1] + x_product[2] + x_product[3];
+  assign y_sum    = y_product[0] + y_product[1] + y_product[2] + y_product[3];
+  assign tag_next = y_sum[31:11];
+
+  always_ff @(posedge clk) begin
+    b0  <= x_sum[31:15];
+    tag <= tag_next;
+    b1  <= x_sum[31:15] ^ tag_fold(tag_next);
+  end
+
+endmodule
