@@ -1,0 +1,40 @@
+// Simulation wrapper around ackf_top carrying the testbench clock sources
+module tb_top (
+  // PLL outputs and on-chip oscillator, read by the primitive models
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [3:0]  sim_pll_clk,
+  input  logic        sim_osc_clk,
+  // verilator lint_on UNUSEDSIGNAL
+
+  input  logic        ref_clk,
+  input  logic [7:0]  rgmii_rxc,
+  input  logic [7:0]  rgmii_rx_ctl,
+  input  logic [31:0] rgmii_rxd,
+  output logic [7:0]  rgmii_txc,
+  output logic [7:0]  rgmii_tx_ctl,
+  output logic [31:0] rgmii_txd,
+  output logic [7:0]  phy_reset_n,
+  input  logic [1:0]  phy_int_n,
+  output logic [7:0]  led_n,
+  output logic [1:0]  mdc,
+  inout  wire  [1:0]  mdio,
+  output logic [18:0] sram_a,
+  inout  wire  [71:0] sram_dq,
+  output logic        sram_clk,
+  output logic        sram_ce_n,
+  output logic        sram_we_n,
+  output logic        sram_adv_ld,
+  output logic        sram_oe_n,
+  input  logic        sram_clk_fb,
+  input  logic        spi_sck,
+  input  logic        spi_cs_n,
+  input  logic        spi_mosi,
+  output wire         spi_miso,
+  output logic        host_int_n,
+  output logic [3:0]  relay,
+  input  logic        card_reset_n
+);
+
+  ackf_top dut (.*);
+
+endmodule
