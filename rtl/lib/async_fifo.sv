@@ -1,0 +1,126 @@
+// Dual-clock FIFO with Gray-coded pointers and a show-ahead read port.
+// A reset on either side resets both sides: each side holds its own copy of the
+// combined reset, asserted at once and released on its own clock, so the two
+// pointer sets always restart together and the stored words are discarded.
+// While that copy is asserted the writer sees full (wr_free = 0) and the reader
+// sees empty. The head word sits in the memory output register, so one extra
+// word can be held beyond the memory depth.
+module async_fifo #(
+  parameter int WIDTH      = 36,
+  parameter int DEPTH_LOG2 = 10
+) (
+  input  logic                  wr_clk,
+  input  logic                  wr_rst,
+  input  logic                  wr_en,
+  input  logic [WIDTH-1:0]      wr_data,
+  output logic                  wr_full,
+  output logic [DEPTH_LOG2:0]   wr_free,
+  input  logic                  rd_clk,
+  input  logic                  rd_rst,
+  input  logic                  rd_en,
+  output logic [WIDTH-1:0]      rd_data,
+  output logic                  rd_empty,
+  output logic [DEPTH_LOG2:0]   rd_count
+);
+
+  localparam int DEPTH = 1 << DEPTH_LOG2;
+  localparam logic [DEPTH_LOG2:0] DEPTH_COUNT = DEPTH[DEPTH_LOG2:0];
+
+  function automatic logic [DEPTH_LOG2:0] to_gray(input logic [DEPTH_LOG2:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [DEPTH_LOG2:0] from_gray(input logic [DEPTH_LOG2:0] gray);
+    logic [DEPTH_LOG2:0] value;
+    value[DEPTH_LOG2] = gray[DEPTH_LOG2];
+    for (int i = DEPTH_LOG2 - 1; i >= 0; i--) value[i] = value[i+1] ^ gray[i];
+    return value;
+  endfunction
+
+  logic [WIDTH-1:0] mem [DEPTH];
+
+  // combined reset, one copy per side
+  logic either_rst;
+  logic wr_side_rst;
+  logic rd_side_rst;
+
+  assign either_rst = wr_rst | rd_rst;
+
+  reset_sync wr_reset (.clk(wr_clk), .rst_in(either_rst), .rst_out(wr_side_rst));
+  reset_sync rd_reset (.clk(rd_clk), .rst_in(either_rst), .rst_out(rd_side_rst));
+
+  // write side
+  logic [DEPTH_LOG2:0] wr_ptr;
+  logic [DEPTH_LOG2:0] wr_gray;
+  logic [DEPTH_LOG2:0] rd_gray;
+  logic [DEPTH_LOG2:0] rd_gray_meta;
+  logic [DEPTH_LOG2:0] rd_gray_sync;
+  logic [DEPTH_LOG2:0] rd_ptr_seen;
+  logic [DEPTH_LOG2:0] wr_used;
+  logic                wr_accept;
+
+  assign wr_used   = wr_ptr - rd_ptr_seen;
+  assign wr_full   = wr_side_rst | wr_used[DEPTH_LOG2];
+  assign wr_free   = wr_side_rst ? '0 : DEPTH_COUNT - wr_used;
+  assign wr_accept = wr_en & ~wr_full;
+
+  always_ff @(posedge wr_clk or posedge wr_side_rst) begin
+    if (wr_side_rst) begin
+      wr_ptr       <= '0;
+      wr_gray      <= '0;
+      rd_gray_meta <= '0;
+      rd_gray_sync <= '0;
+      rd_ptr_seen  <= '0;
+    end else begin
+      if (wr_accept) begin
+        wr_ptr  <= wr_ptr + 1'b1;
+        wr_gray <= to_gray(wr_ptr + 1'b1);
+      end
+      rd_gray_meta <= rd_gray;
+      rd_gray_sync <= rd_gray_meta;
+      rd_ptr_seen  <= from_gray(rd_gray_sync);
+    end
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_accept) mem[wr_ptr[DEPTH_LOG2-1:0]] <= wr_data;
+  end
+
+  // read side, memory output register holds the head word
+  logic [DEPTH_LOG2:0] rd_ptr;
+  logic [DEPTH_LOG2:0] wr_gray_meta;
+  logic [DEPTH_LOG2:0] wr_gray_sync;
+  logic [DEPTH_LOG2:0] wr_ptr_seen;
+  logic                head_valid;
+  logic                fetch;
+
+  assign fetch    = (wr_ptr_seen != rd_ptr) & (~head_valid | rd_en);
+  assign rd_empty = ~head_valid;
+  assign rd_count = wr_ptr_seen - rd_ptr + {{DEPTH_LOG2{1'b0}}, head_valid};
+
+  always_ff @(posedge rd_clk or posedge rd_side_rst) begin
+    if (rd_side_rst) begin
+      rd_ptr       <= '0;
+      rd_gray      <= '0;
+      head_valid   <= 1'b0;
+      wr_gray_meta <= '0;
+      wr_gray_sync <= '0;
+      wr_ptr_seen  <= '0;
+    end else begin
+      if (fetch) begin
+        rd_ptr  <= rd_ptr + 1'b1;
+        rd_gray <= to_gray(rd_ptr + 1'b1);
+      end
+      if (fetch)      head_valid <= 1'b1;
+      else if (rd_en) head_valid <= 1'b0;
+      wr_gray_meta <= wr_gray;
+      wr_gray_sync <= wr_gray_meta;
+      wr_ptr_seen  <= from_gray(wr_gray_sync);
+    end
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (fetch) rd_data <= mem[rd_ptr[DEPTH_LOG2-1:0]];
+  end
+
+endmodule

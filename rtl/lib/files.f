@@ -1,0 +1,3 @@
+rtl/lib/reset_sync.sv
+rtl/lib/sync_bits.sv
+rtl/lib/async_fifo.sv

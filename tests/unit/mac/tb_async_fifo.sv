@@ -1,0 +1,150 @@
+// Self-checking testbench of async_fifo on two unrelated clocks
+`timescale 1ns/1ps
+module tb_async_fifo;
+
+  parameter int  DEPTH_LOG2 = 4;
+  parameter real WR_PERIOD  = 7.0;
+  parameter real RD_PERIOD  = 11.3;
+  parameter int  SEED       = 1;
+  parameter int  CYCLES     = 200000;
+
+  localparam int DEPTH = 1 << DEPTH_LOG2;
+  localparam int WIDTH = 36;
+
+  logic wr_clk = 0, rd_clk = 0;
+  logic wr_rst = 1, rd_rst = 1;
+  logic wr_en = 0, rd_en = 0;
+  logic [WIDTH-1:0] wr_data = '0;
+  logic wr_full, rd_empty;
+  logic [WIDTH-1:0] rd_data;
+  logic [DEPTH_LOG2:0] wr_free, rd_count;
+
+  async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) dut (.*);
+
+  always #(WR_PERIOD / 2) wr_clk = ~wr_clk;
+  always #(RD_PERIOD / 2) rd_clk = ~rd_clk;
+
+  // scoreboard
+  logic [WIDTH-1:0] expected [$];
+  int errors = 0;
+  int written = 0, read = 0, full_cycles = 0, empty_cycles = 0;
+  int wr_resets = 0, rd_resets = 0, first_writes = 0, first_reads = 0;
+  int seed = SEED;
+
+  // traffic mode: 0 balanced, 1 reader slow, 2 writer slow
+  int mode = 0;
+  int wr_percent = 50, rd_percent = 50;
+  logic write_after_reset = 0, read_after_reset = 0;
+  logic stop_writing = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 20) $display("ERROR %0t: %s", $time, message);
+  endtask
+
+  // reset assertion flushes the model
+  always @(posedge wr_rst or posedge rd_rst) begin
+    expected.delete();
+    write_after_reset = 1;
+    read_after_reset  = 1;
+  end
+
+  // write side
+  always @(posedge wr_clk) begin
+    if (wr_rst || rd_rst) begin
+      if (!wr_full || wr_free != 0) fail("writer not held full during reset");
+    end else begin
+      if (wr_full) full_cycles++;
+      if (int'(wr_free) + expected.size() > DEPTH + 1)
+        fail($sformatf("wr_free %0d overstates room, %0d stored", wr_free, expected.size()));
+      if (wr_en && !wr_full) begin
+        expected.push_back(wr_data);
+        written++;
+        if (write_after_reset) begin
+          first_writes++;
+          write_after_reset = 0;
+        end
+      end
+    end
+    #1;
+    wr_en   <= write_after_reset || (!stop_writing && ($urandom(seed) % 100 < wr_percent));
+    wr_data <= {$urandom(seed), $urandom(seed)};
+  end
+
+  // read side
+  always @(posedge rd_clk) begin
+    if (wr_rst || rd_rst) begin
+      if (!rd_empty || rd_count != 0) fail("reader not held empty during reset");
+    end else begin
+      if (rd_empty) empty_cycles++;
+      if (int'(rd_count) > expected.size())
+        fail($sformatf("rd_count %0d overstates, %0d stored", rd_count, expected.size()));
+      if (!rd_empty && rd_count == 0) fail("head valid with rd_count 0");
+      if (rd_en && !rd_empty) begin
+        if (expected.size() == 0) fail("read from a FIFO the model holds empty");
+        else begin
+          if ($isunknown(rd_data) || rd_data !== expected[0])
+            fail($sformatf("read %h, expected %h", rd_data, expected[0]));
+          void'(expected.pop_front());
+        end
+        read++;
+        if (read_after_reset) begin
+          first_reads++;
+          read_after_reset = 0;
+        end
+      end
+    end
+    #1;
+    rd_en <= read_after_reset || ($urandom(seed) % 100 < rd_percent);
+  end
+
+  // scenario
+  initial begin
+    void'($urandom(seed));
+    repeat (5) @(posedge wr_clk);
+    #1 wr_rst = 0;
+    repeat (3) @(posedge rd_clk);
+    #1 rd_rst = 0;
+
+    for (int step = 0; step < CYCLES / 500; step++) begin
+      mode = $urandom(seed) % 3;
+      case (mode)
+        0: begin wr_percent = 50; rd_percent = 50; end
+        1: begin wr_percent = 90; rd_percent = 10; end
+        default: begin wr_percent = 10; rd_percent = 90; end
+      endcase
+      repeat (500) @(posedge wr_clk);
+
+      // one side reset alone, in mid-traffic
+      if ($urandom(seed) % 4 == 0) begin
+        if ($urandom(seed) % 2 == 0) begin
+          @(posedge wr_clk); #1 wr_rst = 1; wr_resets++;
+          repeat (1 + $urandom(seed) % 4) @(posedge wr_clk);
+          #1 wr_rst = 0;
+        end else begin
+          @(posedge rd_clk); #1 rd_rst = 1; rd_resets++;
+          repeat (1 + $urandom(seed) % 4) @(posedge rd_clk);
+          #1 rd_rst = 0;
+        end
+      end
+    end
+
+    // drain
+    stop_writing = 1;
+    rd_percent = 100;
+    repeat (4 * DEPTH + 20) @(posedge rd_clk);
+    if (expected.size() != 0) fail($sformatf("%0d words never came out", expected.size()));
+    if (!rd_empty) fail("not empty after drain");
+    if (full_cycles == 0) fail("full never reached");
+    if (wr_resets == 0 || rd_resets == 0) fail("a reset kind never exercised");
+    if (first_writes != wr_resets + rd_resets) fail("missed a first-cycle write after reset");
+    if (first_reads == 0) fail("no first-cycle read after reset");
+
+    $display("written %0d read %0d full_cycles %0d empty_cycles %0d wr_resets %0d rd_resets %0d first_writes %0d first_reads %0d",
+             written, read, full_cycles, empty_cycles, wr_resets, rd_resets, first_writes, first_reads);
+    if (errors == 0) $display("PASS tb_async_fifo");
+    else $display("FAIL tb_async_fifo: %0d errors", errors);
+    $finish;
+  end
+
+endmodule
