@@ -1,0 +1,841 @@
+ACK-flood filter line card: specification
+=========================================
+
+The card sits inline on four gigabit links in a scrubbing center. Each link has
+an outside port on the left edge of the LFE5U-85F-7BG554 and an inside port on
+the right edge, and a frame received on one port of a link leaves on the other
+port of the same link. Ports 0 to 3 are the outside ports, ports 4 to 7 the
+inside ports, and port p is paired with port p XOR 4.
+
+Every frame is stored in its port's hold buffer while the parser reads its
+headers. Frames that need no check get their verdict at once. Every non-SYN IPv4
+TCP segment becomes a lookup in the flow engine, which reads the flow's digest
+from a 512K x 72 synchronous SRAM, checks the segment against it and writes the
+advanced digest back. A segment that finds no entry that accepts it goes to the
+SYN-cookie verifier, and a valid cookie inserts the flow. The verdict returns to
+the hold buffer, which forwards or discards its frames strictly in arrival order.
+The host configures the card and reads its counters over SPI, and a watchdog
+drops the bypass relays when the host stops servicing it.
+
+This document gives every number and rule that verification needs. What is seen
+at the pins and registers is listed in the interface description, and the faults
+found in the plan with the test or run that covers each are in the design review
+table.
+
+Rates and clocks
+----------------
+
+A minimum-size frame occupies 64 bytes plus 8 bytes of preamble and 12 bytes of
+gap, 672 ns on a gigabit link, so one port carries 1.488 M frames/s and eight
+ports 11.9 M segments/s. The flow engine runs on the 75 MHz core clock, which
+leaves 75 / 11.9 = 6.3 core cycles per segment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+     - Logic
+   * - ``ref_clk``
+     - 25 MHz
+     - board oscillator on ULC_GPLL0T_IN
+     - PLL reference only
+   * - ``rx_clk[p]``
+     - 125 MHz, +/-100 ppm
+     - RXC of port p
+     - RGMII receive, RX MAC, RX FIFO write side
+   * - ``clk125``
+     - 125 MHz
+     - EHXPLLL CLKOP, VCO 750 MHz / 6
+     - TX MACs, TX FIFO read sides, SRAM controller
+   * - ``core_clk``
+     - 75 MHz
+     - EHXPLLL CLKOS, VCO 750 MHz / 10
+     - parsers, hold buffers, flow engine, host bus
+   * - ``osc_clk``
+     - 2.4 MHz nominal
+     - OSCG, 310 MHz / 128
+     - watchdog and relay drive
+
+``clk125`` and ``core_clk`` share a VCO, but nextpnr does not time paths between
+two clocks, so every transfer between them goes through a gray-coded
+asynchronous FIFO. Every crossing is listed in the clock and reset plan.
+
+Frames
+------
+
+The RX MAC strips the preamble and SFD and checks the FCS and the length. A
+frame is kept from its destination address through its FCS and is forwarded
+unchanged, so the transmit side never computes an FCS. A good frame is 64 to
+1522 bytes long including the FCS, has a correct FCS and saw no RX_ER.
+
+Inside the card a frame travels as 36-bit frame words. Bits 35:34 give the kind
+(0 data, 1 last data word, 2 status word, 3 abort), bits 33:32 give the number of
+valid bytes minus one on a last data word, and bits 31:0 carry four bytes with
+the first byte on the wire in bits 7:0. Every frame is one or more data words,
+exactly one last data word and exactly one status word.
+
+.. list-table:: Status word
+   :header-rows: 1
+
+   * - Bit
+     - Meaning
+   * - 0
+     - good
+   * - 1
+     - FCS error
+   * - 2
+     - runt, shorter than 64 bytes
+   * - 3
+     - oversize, longer than 1522 bytes (bytes after 1522 are not stored)
+   * - 4
+     - RX_ER seen
+   * - 5
+     - truncated by an RX FIFO overflow
+   * - 26:16
+     - frame length in bytes, saturating at 2047
+
+On the transmit side a status word is not sent, and an abort word ends the frame
+with TX_ER asserted in its last byte time.
+
+Classification
+~~~~~~~~~~~~~~
+
+The parser classifies every frame by the first rule that applies:
+
+1. Ethernet type other than 0x0800 (IPv6, ARP and VLAN-tagged frames
+   included): non-IPv4 policy.
+2. IPv4 with version not 4, IHL below 5, a wrong header checksum, a total length
+   below IHL x 4, or a total length that does not fit in the frame (total length
+   + 18 > frame length): malformed policy.
+3. IPv4 with MF set or a non-zero fragment offset: fragment policy.
+4. IPv4 protocol other than 6: non-TCP policy.
+5. TCP with a data offset below 5, or IHL x 4 + offset x 4 above the total
+   length: malformed policy.
+6. TCP with SYN set: pass.
+7. Any other TCP segment: lookup.
+
+The TCP checksum is not checked, because it covers the whole payload and the
+lookup is issued before the payload has arrived.
+
+.. list-table:: Host policies (POLICY register, 1 = pass)
+   :header-rows: 1
+
+   * - Bit
+     - Class
+     - Default
+   * - 0
+     - non-IPv4
+     - pass
+   * - 1
+     - IPv4 non-TCP
+     - pass
+   * - 2
+     - fragment
+     - drop
+   * - 3
+     - malformed
+     - drop
+   * - 4
+     - lookup shed by overload
+     - drop
+   * - 5
+     - lookup while the table is unavailable (table reset)
+     - pass
+
+With filtering disabled (CONTROL.FILTER_EN = 0) every good frame passes and
+nothing is looked up. A frame whose status word is not good never passes: it is
+dropped if it has not started to leave, and ended with an abort word if it has.
+
+A lookup is issued as soon as the TCP header has been parsed, before the FCS is
+known, because a long frame must cut through to meet the 4 us bound. A frame
+whose FCS fails after its lookup is not released, but its digest update stands.
+The update can only move the sender's fields forward to values the window check
+accepted, so a corrupted frame widens the digest slightly and never narrows it.
+
+Flow key, hash and table geometry
+---------------------------------
+
+The two endpoints of a segment are (source address, source port) and
+(destination address, destination port). Side 0 of a flow is the endpoint with
+the smaller 48-bit value {address, port}, side 1 the other, and the source is
+side 0 when the two are equal. The 96-bit canonical key holds, from the top, the
+address of side 0, the address of side 1, the port of side 0 and the port of side
+1. The direction bit ``dir`` is 0 when the segment was sent by side 0.
+
+The key is cut into 16-bit words k0 to k5 from the bottom, and k6 = k7 = 0 are
+kept for VLAN identifiers. The 256-bit host seed (HASH_SEED0 to HASH_SEED7) gives
+words s0 to s15 in the same order. With every sum taken mod 2^32::
+
+   x   = sum over i = 0..3 of (k[2i] ^ s[2i])   * (k[2i+1] ^ s[2i+1])
+   y   = sum over i = 0..3 of (k[2i] ^ s[8+2i]) * (k[2i+1] ^ s[9+2i])
+   b0  = x[31:15]                              bucket in bank 0, 17 bits
+   tag = y[31:11]                              21 bits
+   f   = tag[16:0] ^ {tag[20:17], 13'b0}
+   b1  = b0 ^ f                                bucket in bank 1
+
+The hash takes eight 16 x 16 multipliers in three register stages. An SRAM
+address is {bank, bucket, slot}, so each key has four candidate slots, taken in
+this priority order: bank 0 slot 0, bank 0 slot 1, bank 1 slot 0, bank 1 slot 1.
+Because b1 depends on b0 only through the tag, an entry at (bank h, bucket b)
+with tag t finds its other bucket at (1 - h, b ^ f(t)) without its key.
+
+Table entry
+-----------
+
+One SRAM word holds one flow, both directions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 71:51
+     - tag
+   * - 50:49
+     - age epoch
+   * - 48
+     - client side (0 when the client is side 0)
+   * - 47:44
+     - client window scale 0 to 14, or 15 when the flow does not scale windows
+   * - 43:33
+     - ``hi0``, highest sequence number side 0 has sent
+   * - 32:22
+     - ``edge0``, right edge of side 0's receive window
+   * - 21:11
+     - ``hi1``
+   * - 10:0
+     - ``edge1``
+
+The four sequence fields are the top 11 bits of a 32-bit sequence number,
+rounded up, so one step is a granule G = 2^21 bytes. With
+``up(v) = ((v + G - 1) mod 2^32) >> 21`` and ``val(F) = F << 21``, every stored
+field is an upper bound of the true value and less than one granule above it.
+The tag takes every bit that the other fields leave, which is 21.
+
+Window rules
+------------
+
+A segment is sent by side X (= ``dir``) to side Y. Its end is
+``seq + len + FIN``, where len is the TCP payload length. ``d(a, b)`` is
+``a - b`` mod 2^32 read as a signed 32-bit number.
+
+The scales come from the entry and the SERVER_WSCALE register. If either the
+entry's client scale or the register is 15, neither side scales, as TCP turns
+window scaling off unless both ends offer it. Otherwise the client side scales by
+min(client scale, 14) and the server side by min(SERVER_WSCALE, 14). The largest
+window a side can advertise is MAXWIN = 65535 shifted left by its scale.
+
+A segment passes when all four checks hold. C3 and C4 apply only when ACK is set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+     - Meaning
+   * - C1
+     - ``d(seq, val(edge_Y)) <= 0``
+     - the segment starts no later than Y's right edge
+   * - C2
+     - ``d(end, val(hi_X) - G - MAXWIN(Y)) >= 0``
+     - it ends no earlier than one window below what X has sent
+   * - C3
+     - ``d(ack, val(hi_Y)) <= 0``
+     - it acknowledges nothing that Y has not sent
+   * - C4
+     - ``d(ack, val(hi_Y) - G - MAXWIN(X)) >= 0``
+     - its acknowledgement is no older than one window
+
+A passing segment updates only its sender's fields and the age::
+
+   hi_X   = maxf(hi_X, up(end))
+   edge_X = maxf(edge_X, up(ack + (win << scale(X))))     only when ACK is set
+   age    = current epoch
+
+where ``maxf(a, b)`` is b when ``(b - a) mod 2^11`` lies in 1..1023, and a
+otherwise.
+
+Why rounding never rejects a legitimate segment
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We assume the card sees every segment of the flow in both directions, as it does
+inline, and that the flow was inserted from its handshake. Write ``hi*`` and
+``edge*`` for the true values. Since every field is rounded up,
+``val(F) - G < true value <= val(F)`` as long as each update moves a field by
+less than 2^31 bytes, which holds because no window exceeds
+MAXWIN <= 2^30 - 2^14.
+
+* C1: a sender never starts a segment beyond the receiver's advertised right
+  edge. The zero-window probe starts exactly at the edge, and C1 tests the start,
+  not the end, so the probe passes. Then ``seq <= edge*_Y <= val(edge_Y)``.
+* C2: X never has more than Y's window in flight, and a retransmission starts at
+  or above X's oldest unacknowledged byte, so ``end >= hi*_X - MAXWIN(Y)``. A
+  keep-alive (``seq`` one below the oldest unacknowledged byte, no payload) ends
+  one byte lower, which the granule absorbs, because
+  ``val(hi_X) - G <= hi*_X - 1``.
+* C3: X acknowledges only bytes Y has sent, so ``ack <= hi*_Y <= val(hi_Y)``.
+* C4: Y never has more than X's window in flight beyond X's acknowledgement, so
+  ``ack >= hi*_Y - MAXWIN(X) > val(hi_Y) - G - MAXWIN(X)``. An ACK that arrives
+  after Y has sent more than a full window beyond it is older than TCP itself
+  accepts.
+
+Every difference the checks form is below 2^30 + 2^22 in magnitude for a
+legitimate segment, so reading it as a signed 32-bit number is exact across
+sequence wraparound. The 11-bit ``maxf`` is exact for moves of up to 1023
+granules, 2^31 - 2^21 bytes, for the same reason. For example, a flow whose side
+0 has sent up to 0xFFFF_F000 stores ``hi0 = up(0xFFFF_F000) = 0``; its next
+segment, starting at 0xFFFF_F000 with 8192 bytes, ends at 0x0000_1000, rounds to
+``up = 1``, and ``maxf(0, 1) = 1`` moves the field across the wrap.
+
+New entries
+~~~~~~~~~~~
+
+A valid cookie means the sender X of the segment is the client. The new entry
+holds the tag, the current epoch, client side X and the cookie's window scale,
+and::
+
+   hi_X   = up(end)
+   edge_X = up(ack + (win << scale(X)))
+   hi_Y   = up(ack)                   the server has sent up to its ISN + 1
+   edge_Y = up(seq + MAXWIN(Y))        the server's window is not known yet
+
+Each value is an upper bound of the true one, so the proof above holds from the
+first segment on.
+
+SYN cookies
+-----------
+
+The SYN-proxy card answers a client's SYN with a SYN-ACK whose initial sequence
+number is a cookie. The client's ACK then carries ``ack = cookie + 1``, so the
+verifier checks ``c = ack - 1``.
+
+.. list-table:: Cookie
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:30
+     - low two bits of the time slot it was issued in
+   * - 29:28
+     - MSS index into 536, 1220, 1440, 1460 (the largest not above the client's
+       MSS, 0 below 536)
+   * - 27:24
+     - the client's window scale from its SYN, 15 when it sent none
+   * - 23:0
+     - MAC
+
+The MAC covers the client's 4-tuple as the client sent its SYN, the full 16-bit
+slot and the MSS and scale fields, as eight 16-bit message words m0 to m7: client
+port, server port, client address low and high, server address low and high,
+slot, and ``{10'b0, MSS index, scale}``. The 256-bit secret gives words c0 to c15
+in register order. With every sum mod 2^32::
+
+   a  = sum over i = 0..3 of (m[2i] ^ c[2i])   * (m[2i+1] ^ c[2i+1])
+   b  = sum over i = 0..3 of (m[2i] ^ c[8+2i]) * (m[2i+1] ^ c[9+2i])
+   u0 = a[15:0], u1 = a[31:16], u2 = b[15:0], u3 = b[31:16]
+   e  = (u0 ^ c15)(u1 ^ c14) + (u2 ^ c13)(u3 ^ c12)
+   f  = (u0 ^ c11)(u2 ^ c10) + (u1 ^ c9)(u3 ^ c8)
+   g  = (u0 ^ c7)(u3 ^ c6)   + (u1 ^ c5)(u2 ^ c4)
+   h  = (u1 ^ c3)(u0 ^ c2)   + (u3 ^ c1)(u2 ^ c0)
+   MAC = (e ^ rotl(f, 8) ^ rotl(g, 16) ^ rotl(h, 24))[31:8]
+
+The issuing function is ``cookie = {slot[1:0], MSS index, scale, MAC}`` under the
+current secret and slot. It takes sixteen 16 x 16 multipliers, and the verifier
+runs them as a six-stage pipeline that accepts one check per cycle.
+
+The host writes a new secret and slot into shadow registers and commits them
+with one write to COMMIT, which moves the current pair to the previous pair and
+the shadow pair to the current pair. A cookie whose slot bits equal the current
+slot's low bits is checked under the current pair, otherwise one that equals the
+previous slot's low bits is checked under the previous pair, and any other cookie
+fails. Handshakes in flight across one commit therefore survive. A check uses the
+pair in force in the cycle it enters the verifier, so a commit never splits one
+check. After a core reset there is no previous pair and the current secret is
+zero until the first commit.
+
+Table operations
+----------------
+
+Every operation passes stage S8 of the flow engine in one total order, and the
+rules below define what each does to the state that all earlier S8 operations
+left. The reference model replays operations in that order, and the testbench
+feeds it the order the hardware produced.
+
+The state is the valid bit of each of the 512K slots, the SRAM words, and a stash
+of four entries. A stash entry holds an entry that was displaced from its slot,
+with its origin (bank and bucket) and a count of the moves it has made.
+
+Lookup
+~~~~~~
+
+The candidates are the valid slots among the four whose tag matches, followed by
+the valid stash entries whose tag matches and whose origin is (0, b0) or
+(1, b1), in stash order. Each candidate is window-checked, and the first one that
+passes is updated in place, in its slot or in the stash. If none passes, the
+lookup misses and changes nothing, and the segment goes to the cookie verifier.
+Tags can alias, so a segment can pass on another flow's entry. That costs only
+the aliasing rate derived below, and it is why a failed tag match still goes to
+the cookie check: a new flow whose tag collides with a live flow must still be
+able to open.
+
+Insert
+~~~~~~
+
+A segment with a valid cookie comes back through the pipeline as an insert. It
+first acts as a lookup, because an earlier segment with the same cookie (the
+client's first data segment often repeats the handshake ACK's acknowledgement)
+may have inserted the flow already. If a candidate passes, it is updated and the
+insert ends as a hit.
+
+Otherwise the new entry takes the first free slot in priority order. When all
+four are taken and a stash entry is free, one occupant is displaced. The victim
+is the slot whose age is furthest behind the current epoch,
+``(epoch - age) mod 4``, and a tie goes to the first tied slot in circular
+priority order starting at slot index ``tag[1:0]`` of the new entry. The victim
+moves to the lowest free stash entry with its slot's bank and bucket as origin
+and a move count of 0, the new entry takes its slot, and a move for that stash
+entry is queued. When the stash is full as well, the victim chosen by the same
+rule is evicted and counted, and the new entry takes its slot.
+
+Move
+~~~~
+
+A move takes stash entry i to its other bucket. If the entry is no longer valid
+(a flush emptied the stash) the move does nothing. Otherwise the first free slot
+of the target bucket takes it and the stash entry is freed. If both slots are
+taken and the entry has made fewer than three moves, the target slot with the
+oldest age is displaced (a tie goes to slot ``tag[0]`` of the moving entry), the
+victim takes stash entry i with the target as its origin and one more move, the
+moving entry takes the slot, and another move is queued for entry i. After three
+moves the stalest of the moving entry and the two occupants is evicted and
+counted, the moving entry is tied-stalest first, and the stash entry is freed.
+
+Aging
+~~~~~
+
+The 2-bit epoch advances every EPOCH_PERIOD milliseconds while the relays are
+inline, and stops while they are in bypass, because no traffic reaches the card
+then and every flow would otherwise age out. Every hit and insert writes the
+current epoch into the entry. The scrubber visits every bucket once per epoch and
+clears the valid bit of every slot whose age is two or more epochs behind, which
+needs no SRAM write. An idle flow therefore lives between two and three epoch
+periods, 20 to 30 s at the default period of 10 s.
+
+Flush
+~~~~~
+
+A flush empties the table at its own place in S8 order. The valid map has two
+copies and a generation bit selects the live one. The flush flips the bit, so
+the other copy, which is all zero, goes live at once. It also empties the stash
+and the forwarding buffer, and every operation still between S3 and S8 treats
+the valid bits it read at S3 as zero, so nothing written before the flush can be
+seen after it. The retired copy is then cleared in the background through its
+own write port, 8192 bucket words per bank, 109 us at 75 MHz. A flush requested
+while that clear runs is ignored and STATUS shows the flush as busy.
+
+Learning interval
+~~~~~~~~~~~~~~~~~
+
+Flows opened while the card was in bypass were never inserted, so after a return
+to inline all of their segments would miss. When CONTROL.LEARN_EN is set, the
+card opens a learning interval of LEARN_PERIOD milliseconds after each return
+from bypass. In it, a missed segment whose cookie fails still passes and inserts
+an entry with client side X and client scale 14, the widest, so later segments
+of the flow fit its window. Every forged ACK that misses passes during the
+interval, so its forged-pass rate is one. Learning is off by default and the host
+should keep the interval to a few round-trip times.
+
+Flow engine pipeline
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - S1
+     - arbitration of the eight port queues (round robin), the insert queue, the
+       move queue, flushes and the scrubber
+   * - S2
+     - hash, three register stages
+   * - S3
+     - valid-map read of both buckets in the live copy
+   * - S4
+     - up to four SRAM reads, one per cycle, skipping slots whose valid bit is 0
+   * - S5
+     - SRAM controller in ``clk125``, commands strictly in order
+   * - S6
+     - read data back into ``core_clk``, gathered per operation
+   * - S7
+     - merge of SRAM data, forwarding buffer, valid bits and stash
+   * - S8
+     - tag match, window check, new digest, every state change
+   * - S9
+     - verdict to the port, or the miss to the cookie verifier
+
+Ordering
+~~~~~~~~
+
+The hard part of the engine is that several segments of one flow, from both
+directions, can be between S3 and S8 at once, and each must see every update
+made before it in S8 order. We solve this with three rules.
+
+First, S7 and S8 form one serial loop of at most three cycles per operation:
+merge, window check (two stages) and write-back. The next operation merges only
+after the previous one's changes are in place, so the stash and the newest
+forwarding entries never need a bypass within the loop. A multicycle path inside
+one clock needs backing, and here it is the loop spacing itself, which an
+assertion in the flow engine checks on every operation.
+
+Second, every change S8 makes (an SRAM write, a valid bit set or cleared, a stash
+change) is logged in a forwarding buffer with its S8 order number. Each operation
+records the order number current at its S3 read, its S3 mark. At the merge, a
+candidate slot takes the newest forwarding entry for its address whose order
+number is at or after the operation's mark, data and valid bit together, and
+otherwise the valid bit it read at S3 and the SRAM data. A slot skipped at S4
+because its S3 valid bit was 0 is covered by the same rule: if anything was
+written there after S3, the forwarding buffer has it.
+
+Third, S8 puts its SRAM write into the single command queue in the same cycle as
+its forwarding entry, ahead of any read S4 issues in that cycle. A read issued
+after that write therefore returns the written data from the SRAM, and a read
+issued before it is overridden by the forwarding entry, so SRAM order and
+forwarding order always agree.
+
+The forwarding buffer must hold every change since the S3 mark of the oldest
+operation in flight. A credit limit of eight operations between S3 and S8 and at
+most one logged change per operation bound that to eight entries, and the buffer
+has sixteen. An operation also records the valid-map generation at S3, and if a
+flush has flipped it since, its S3 valid bits count as zero.
+
+Admission
+~~~~~~~~~
+
+S1 admits a port's request only when it can reserve a place in the insert queue
+for it. The reservation is returned when the operation ends as a hit or its
+cookie fails, and becomes the insert otherwise. The cookie verifier is a
+fixed-latency pipeline that never stalls, so a miss always has somewhere to go,
+and the loop from a miss through the verifier back to S1 cannot fill up. Inserts
+and moves get at least one grant in four while they wait. When requests arrive
+faster than the engine takes them, a port's four-entry request queue fills and
+the parser gives further lookups the shed policy, counted, and never stalls the
+port.
+
+Verdicts
+~~~~~~~~
+
+A hit gives a pass verdict at S9. A miss gives its verdict when the cookie check
+ends: pass and an insert for a valid cookie, drop for an invalid one, or pass and
+a learning insert during a learning interval. At most one verdict leaves the
+engine per cycle on a bus that every hold buffer watches, and a small queue
+merges the two sources. The verdict path has no back-pressure.
+
+SRAM
+----
+
+The SRAM is assumed to be a pipelined no-bus-latency part, 512K x 72 at 1.8 V,
+with byte writes, clock enable, sleep and mode strapped on the board. It samples
+address and control at a rising clock edge k, drives read data tCO after edge
+k + 2, and takes write data at edge k + 2, so reads and writes follow each other
+with no idle cycle. Its timing figures are assumptions and the SRAM timing budget
+marks them so. Address, control and write data leave from I/O-cell registers, the
+SRAM clock is forwarded from an output DDR cell on the same path, and read data is
+captured in I/O-cell registers a fixed number of ``clk125`` cycles after its
+command, chosen in that budget.
+
+Access budget
+~~~~~~~~~~~~~
+
+S4 and S8 share one command port into the SRAM controller, at most one command per
+core cycle, 75 M/s. The SRAM executes one command per ``clk125`` cycle, 125 M/s,
+so the command FIFO never backs up and the core-side port is the binding limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Operations
+     - Commands
+     - Core port
+     - SRAM
+   * - every segment a legitimate lookup, 4 reads and 1 write
+     - 11.9 M/s
+     - 59.5 M/s
+     - 79 %
+     - 48 %
+   * - 90 % forged ACKs on a table at 90 % load (3.6 reads, no write)
+     - 11.9 M/s
+     - 44.5 M/s
+     - 59 %
+     - 36 %
+
+The S7/S8 loop takes at most three cycles per operation, 25 M operations/s, and
+S4 at most four cycles, so the engine handles the full segment rate with about a
+third to spare.
+
+Rated rates
+~~~~~~~~~~~
+
+The rated load of the table is 90 % of its 512K slots, 471,859 flows. Above it,
+moves run out more often and evictions rise.
+
+A new flow costs an insert (up to four reads and a write) and, on a full bucket
+pair, about one move (two reads and a write), so about eight commands. With every
+port at line rate and every segment a legitimate lookup, 15.5 M commands/s are
+left over, so the rated new-flow rate is 1.5 M flows/s at full line rate, and more
+when part of the traffic is forged, because misses write nothing. Beyond it, port
+request queues fill and lookups are shed under the shed policy, counted per port.
+
+A random forged ACK (random 4-tuple, sequence and acknowledgement) passes in two
+ways. It can match a tag in one of its four candidates, with probability
+``4 x 0.9 x 2^-21 = 1.7e-6`` at rated load, and then pass the window check. The
+window check accepts a range of ``MAXWIN(Y) + G`` plus the open window for the
+sequence number and ``MAXWIN(X) + G`` for the acknowledgement, out of 2^32 each.
+For scale 7 (8 MB windows) that is about 4.4e-3 times 2.4e-3, and for the worst
+case of scale 14 on both sides at most 1/8. Otherwise it misses and needs a
+cookie whose slot bits match the current or the previous slot (at most 1/2) and
+whose 24-bit MAC matches, 3.0e-8. The total is below 3.0e-8 + 1.7e-6 / 8 =
+2.4e-7 even at scale 14, and about 3.0e-8 for typical flows, against the
+requirement of at most 1e-6. The model's run of random forged ACKs against a full
+table measures it (forged-ACK run record).
+
+A new flow's handshake ACK meets a live flow with the same tag in one of its
+candidates with the same probability, 1.7e-6, which is one connection in every
+580,000. That hit fails the window check, goes on to the cookie check and inserts
+the flow anyway, so it costs a slot and no connection.
+
+Latency
+-------
+
+No frame may leave more than 4 us after its last byte arrived. For a 64-byte
+frame the budget is split as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Budget
+     - Content
+   * - last byte to verdict
+     - 2.3 us
+     - RGMII capture and RX MAC (about 6 ``rx_clk`` cycles), RX FIFO crossing
+       (about 4 core cycles), request queue wait behind the other seven ports
+       (at most 32 core cycles), S1 to S4 (up to 10), the SRAM round trip with
+       both FIFO crossings (about 10), S6 to S9 (about 5), cookie verifier (6) and
+       verdict queue (2)
+   * - verdict to first bit on the pins
+     - 0.2 us
+     - descriptor update and hold-buffer read (3 core cycles), two pipeline
+       registers across the die, TX FIFO crossing (about 4 ``clk125`` cycles),
+       TX MAC start and the output DDR cell
+   * - previous frame still leaving
+     - 0.7 us
+     - one 64-byte frame with preamble and gap, 672 ns
+   * - the frame itself
+     - 0.6 us
+     - 64 bytes and 8 bytes of preamble, 576 ns
+   * - margin
+     - 0.2 us
+     -
+
+The lookup of a 64-byte frame is issued when its TCP header ends, 10 bytes
+before its last byte, so the first line has 80 ns in hand as well. The estimate
+of the first line is about 70 core cycles, 0.93 us, so the bound holds with the
+engine fully loaded. The testbench measures the bound on every frame.
+
+A long frame cuts through: it starts to leave once its verdict is known and 64
+bytes are stored ahead of the read point, so its last byte leaves a fixed delay
+after it arrives, however long it is.
+
+Transmit gap and drift
+~~~~~~~~~~~~~~~~~~~~~~
+
+The receive link of port p can run up to 200 ppm faster than ``clk125`` (100 ppm
+at each end). The TX MAC keeps a 12-byte gap, and shortens it to 8 bytes whenever
+the next frame is ready to start by the end of the current one. For 64-byte frames
+that turns 84 byte times into 80, which is 4.8 % of headroom against 0.02 % of
+drift, so the transmit side never falls more than one gap behind its receive link,
+for long frames as well as short ones.
+
+Buffers
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Size
+     - Worst fill
+   * - RX FIFO, per port
+     - 1024 words, 4 KB
+     - the parser reads 2.4 times the line rate, so the FIFO holds under one frame
+       unless the hold buffer is full
+   * - hold buffer, per port
+     - 2048 words, 8 KB, 64 descriptors
+     - 2.3 us of verdict wait plus one frame leaving is under 400 bytes of
+       64-byte frames (six frames) or two full-size frames
+   * - request queue, per port
+     - 4 requests
+     - one 64-byte frame every 50 core cycles, so the queue is empty except in
+       overload
+   * - TX FIFO, per port
+     - 1024 words, 4 KB
+     - the hold buffer writes at 2.4 times the line rate, and the TX MAC drains one
+       frame at a time
+   * - forwarding buffer
+     - 16 changes
+     - 8 operations in flight, one change each
+   * - stash
+     - 4 entries
+     - one per displacement in flight, freed by its moves
+
+Host bus, watchdog and quarantine
+---------------------------------
+
+The host uses SPI mode 0 with 32-bit registers. SCK, CS_N and MOSI are
+synchronized into ``core_clk``, which limits SCK to 12.5 MHz with high and low
+times of at least 40 ns. The transactions and the register map are given in the
+interface description.
+
+The watchdog and the relay drive run on the on-chip oscillator, not on the PLL.
+Any write to WATCHDOG restarts the watchdog period. If WATCHDOG_PERIOD
+milliseconds pass without one, or the PLL loses lock, all four relays drop at
+once. A de-energized relay is the bypass, so an unconfigured, reset or dead card
+leaves every link connected straight through. The oscillator's tolerance applies
+to the period, so the host should service the watchdog at least twice per period.
+
+A port whose receive clock has not toggled for 2 us, or whose in-band status
+reports link down, is quarantined. Its receive path is held in reset, its partial
+frame, RX FIFO and hold buffer are discarded, verdicts returning for it are
+dropped, and its paired transmit port receives nothing from it. The in-band status
+decoder and the clock-presence detector are never in that reset, so the port sees
+its link come back. Quarantine ends when both have been good for 10 ms. A port
+starts quarantined at power-up and leaves quarantine once its link is good.
+Nothing shared waits on a quarantined port, and no verdict path back-pressures the
+flow engine.
+
+Every core reset and every quarantine advances the port's 2-bit epoch, which is
+part of every frame handle and is never cleared. A verdict whose epoch differs
+from the port's is discarded and counted, so a lookup that was in flight across a
+reset or a quarantine can never release a frame that arrived after it.
+
+Resets
+------
+
+Resets are asserted asynchronously and released synchronously in their own clock
+domain. A FIFO whose writer or reader is in reset shows full to its writer and
+empty to its reader until both sides are out of reset, so no port accepts a
+transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Logic
+     - Effect alone
+     - First access after it
+   * - rx[p]
+     - RGMII receive data path, RX MAC and RX FIFO write side of port p
+     - the frame being received is lost; frames already in the RX FIFO complete;
+       lookups in flight complete; no counter is cleared
+     - the first frame whose preamble starts after the release is received whole
+   * - tx
+     - TX MACs and TX FIFO read sides
+     - frames leaving are cut short on the wire; the TX FIFOs show full to the
+       hold buffers, which hold their frames
+     - the TX MACs restart with a full gap before their next frame
+   * - table
+     - SRAM controller, both SRAM FIFOs, flow engine, valid map, window check,
+       cookie verifier
+     - lookups in flight are lost and their frames get the table-unavailable
+       policy when their verdict never comes (the hold buffer sees the epoch of
+       the table group change); both valid-map copies are cleared (109 us), so
+       the table is empty; counters are kept
+     - requests are admitted in the first cycle that STATUS shows the table ready;
+       a read response from before the reset carries an old epoch and is dropped
+   * - core
+     - parsers, hold buffers, host bus registers
+     - every stored frame is discarded and every port epoch advances; counters,
+       secrets and seeds return to their reset values
+     - the first frame whose first word reaches the parser after the release is
+       handled whole
+   * - watchdog
+     - watchdog and relay drive
+     - power-on only: relays drop
+     -
+
+The table reset is released only when both its ``core_clk`` and its ``clk125``
+parts have been in reset together and the SRAM command queue is empty, so neither
+side can keep a half-finished exchange. Every SRAM read also carries the table
+epoch, and S6 drops a response whose epoch does not match, so a reset of either
+side can never shift read data onto another operation.
+
+Pins and banks
+--------------
+
+The board fixes the banks: RGMII at 2.5 V, SRAM at 1.8 V, host and relays at
+3.3 V on the bottom beside the configuration pins.
+
+The SRAM needs 97 pins: 19 address, 72 data, clock, chip enable, write enable,
+ADV/LD, output enable and a clock feedback input. The requirements place it on
+the top side, whose banks 0 and 1 have 32 + 40 = 72 pins, 25 short. The pin count
+of the part is the external figure, so it is kept, and the SRAM also takes 25 of
+the 32 pins of bank 2, the upper bank of the right side, at 1.8 V. The inside
+ports then fill bank 3 exactly (4 x 12 = 48), so every PHY management signal sits
+on the left side at 2.5 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Side
+     - Pins used
+     - VCCIO
+     - Use
+   * - 0
+     - top
+     - 32 of 32
+     - 1.8 V
+     - SRAM
+   * - 1
+     - top
+     - 40 of 40
+     - 1.8 V
+     - SRAM
+   * - 2
+     - right, upper
+     - 25 of 32
+     - 1.8 V
+     - SRAM
+   * - 3
+     - right, lower
+     - 48 of 48
+     - 2.5 V
+     - inside ports 4 to 7
+   * - 6
+     - left, lower
+     - 42 of 48
+     - 2.5 V
+     - outside ports 0 and 1, 8 PHY resets, 2 PHY interrupts, 8 LEDs
+   * - 7
+     - left, upper
+     - 29 of 32
+     - 2.5 V
+     - outside ports 2 and 3, two MDIO buses, ``ref_clk``
+   * - 4
+     - bottom
+     - 10 of 14
+     - 3.3 V
+     - SPI, host interrupt, 4 relay drives, card reset
+   * - 8
+     - bottom
+     - 0 of 13
+     - 3.3 V
+     - configuration only
+
+That is 226 of the package's 259 user pins, in line with the requirement of
+about 225. Every receive clock enters on a primary clock pin (PCLKT or GR_PCLK) of
+its own bank, and the constraint check compares every pin, bank and I/O standard
+with the package database.
