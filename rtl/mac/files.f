@@ -1,0 +1,1 @@
+rtl/mac/mac_port.sv
