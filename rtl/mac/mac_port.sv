@@ -1,7 +1,9 @@
 // RGMII port: receive and transmit MACs with their clock-crossing FIFOs
+// verilator lint_off UNUSEDPARAM
 module mac_port #(
   parameter int PORT = 0
 ) (
+// verilator lint_on UNUSEDPARAM
   input  logic        rgmii_rxc,
   input  logic        rgmii_rx_ctl,
   input  logic [3:0]  rgmii_rxd,
