@@ -1,0 +1,164 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it:
+rates, buffer depths, clock crossings, resources and pins. Each row below is a
+fault that a case showed, the fix now in the design, and the test or run that
+covers it. Every row whose test or run has not yet passed on the current design
+is carried in the known-issues list of the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Insert I for flow G fills bucket (0, b) and pushes flow F from slot
+       (0, b, 1) into the stash at S8, while lookup L for F has already read an
+       empty stash and then merges G's entry for that slot. L misses and a
+       legitimate segment is dropped. Two inserts can also take one slot from a
+       stale valid bit.
+     - high
+     - Valid bits and the stash are forwarded state: the stash is searched at
+       the merge as current state, and valid-bit changes are logged in the
+       forwarding buffer with the data.
+     - testbench case ``dr1_stash_race``; pipeline ordering model
+   * - DR-2
+     - Server data A at S8 in cycle t and the client ACK B of the same flow at
+       S4 in cycle t + 1. B's read can reach the SRAM before A's write leaves,
+       and the merge excludes A's forwarding entry, so B writes back the old
+       server side and A's advance is lost.
+     - high
+     - S8 queues its SRAM write in the same cycle as its forwarding entry, ahead
+       of any later read, and the merge follows S8 order numbers.
+     - testbench case ``dr2_both_directions`` at every spacing 0 to 25 cycles;
+       pipeline ordering model
+   * - DR-3
+     - With 20-bit tags and a table at 90 % load, a new flow's handshake ACK
+       meets a live flow with the same tag with probability 3.4e-6. The hit fails
+       the window and never reaches the cookie check, so the connection never
+       opens.
+     - medium
+     - A tag hit that fails the window also goes to the cookie check, and a
+       valid cookie inserts. With several tag hits the first that passes is
+       taken. The tag is 21 bits, all the layout allows.
+     - model run with a forced tag collision; testbench case
+       ``dr3_tag_collision``
+   * - DR-4
+     - Bank 7 has 32 pins and was given 24 RGMII pins, 4 MDIO pins, 8 PHY resets
+       and the reference clock, 37 in all.
+     - medium
+     - PHY resets and interrupts move to bank 6 (42 of 48); bank 7 keeps 29.
+     - pin check in CI against the package database
+   * - DR-5
+     - The TX MAC shortened its gap only with two frames waiting. With the
+       receive link 200 ppm fast and back-to-back 1518-byte frames cutting
+       through, the lag grows by 0.2 us per ms and passes 4 us within 13 ms.
+       With 64-byte frames the frame ended 4.04 us after arrival before any
+       output path was counted.
+     - high
+     - The gap shortens to 8 bytes whenever the next frame is ready by the end
+       of the current one; the budget gives 2.3 us to the verdict, 0.2 us to the
+       output path and 0.2 us of margin.
+     - testbench case ``dr5_drift`` with 64-byte and 1518-byte frames at
+       +200 ppm, the bound checked on every frame
+   * - DR-6
+     - A reset of ``clk125`` alone cleared the SRAM queue while reads waited at
+       S6, so their credits never returned and every port stopped. A reset of
+       ``core_clk`` alone let read data from before it arrive as the next
+       operation's.
+     - high
+     - The SRAM controller, its FIFOs and the flow engine form one table reset
+       group, released when the queue is empty; reads carry a reset epoch and
+       stray responses are dropped.
+     - testbench resets of each domain alone in mid-traffic with an access in
+       the first cycle after; message ordering model
+   * - DR-7
+     - Under a connection flood of valid cookies the insert queue filled, the
+       verifier could not retire, S9 could not hand over its miss, credits never
+       returned and S1 could not issue the insert that would drain the queue.
+     - high
+     - S1 admits a port request only with an insert-queue place reserved;
+       inserts and moves get a guaranteed share; overload is shed as counted
+       drops at the parser queues.
+     - testbench connection-flood case; pipeline ordering model
+   * - DR-8
+     - The watchdog and relay drive ran on the core clock. If the reference
+       oscillator fails they freeze with the relays energized, and the links
+       stay inline through a dead card.
+     - medium
+     - The watchdog and relay drive run on the on-chip oscillator, and the
+       relays drop when the PLL loses lock.
+     - testbench case ``dr8_ref_clock_stop``
+   * - DR-9
+     - After 60 s of bypass the scrubber had aged out every entry, and flows
+       opened during bypass were never inserted, so every connection died when
+       the relays closed.
+     - medium
+     - The epoch stops in bypass, and a host-enabled learning interval after a
+       return passes and inserts misses whose cookie fails.
+     - testbench bypass-and-return case with learning on and off
+   * - DR-10
+     - Clearing 512K valid bits takes the insert port for 109 us. Waiting stalls
+       the pipeline and drops about 96 frames per port; yielding lets the sweep
+       clear inserts made after the flush.
+     - medium
+     - Two valid-map copies selected by a generation bit flipped at the flush's
+       S8 place; the retired copy is cleared in the background and a new flush
+       is refused until then.
+     - testbench case ``flush_then_insert``
+   * - DR-11
+     - A client's cookie carries scale 10 and the flow is inserted, but the
+       entry keeps no scale. Its later ACK with window field 8192 (8 MB) is taken
+       unscaled, the right edge lands 8 KB past the ACK, and a server with 6 MB
+       in flight is dropped.
+     - high
+     - The entry keeps the client's 4-bit scale and a client-side bit, and every
+       update scales each side's window by its own scale.
+     - model unit tests of the window rules; testbench flows with scales 0 to
+       14 and without the option
+   * - DR-12
+     - A quarantined port held its whole receive domain in reset, including the
+       in-band status decoder and the receive-clock detector, so it never saw
+       its link return.
+     - high
+     - The decoder and the detector stay outside the quarantine reset, and
+       quarantine ends after both have been good for 10 ms.
+     - testbench quarantine case: link down, then up again
+   * - DR-13
+     - A lookup reads slot k's valid bit as 0 at S3. A move then sets it at S8
+       and frees its stash entry before the lookup reaches S4, so the lookup
+       skips the read, falls back on the stale bit and finds the flow nowhere.
+     - high
+     - Every S8 change since the lookup's S3 mark is applied at the merge from
+       the forwarding buffer, skipped slots included.
+     - flow engine unit case 3; pipeline ordering model
+   * - DR-14
+     - A table reset 50 us into the background clear after a flush flips the
+       generation back to a copy that is only half cleared, and flushed flows
+       pass again.
+     - medium
+     - A table reset clears both copies completely before the table is ready.
+     - testbench table reset during a flush clear
+   * - DR-15
+     - A core reset restarts the descriptor ring, a forged ACK gets the handle
+       of a legitimate segment still in the flow engine, and the old pass verdict
+       releases the forged frame. A short quarantine does the same.
+     - high
+     - Each port's 2-bit epoch is part of the handle, advances at every core
+       reset and quarantine and is never cleared; verdicts with another epoch
+       are dropped and counted.
+     - testbench core reset and quarantine in mid-traffic
+   * - DR-16
+     - An insert displaces flow K into the stash, then a flush passes S8 before
+       K's move. K survives in the stash and its move writes it into the new
+       live copy. A lookup just behind the flush can also take a digest from the
+       forwarding buffer that was written before it.
+     - high
+     - The flush also empties the stash and the forwarding buffer, and
+       operations still between S3 and S8 treat their S3 valid bits as zero.
+     - flow engine unit case 4; pipeline ordering model; model flush rule
