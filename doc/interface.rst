@@ -1,0 +1,437 @@
+ACK-flood filter line card: interface
+=====================================
+
+This is what the card shows at its pins and registers. The rules behind each
+behaviour are in the specification.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Standard
+     - Clock
+     - Function
+   * - ``ref_clk``
+     - in
+     - 1
+     - LVCMOS25
+     - own, 25 MHz
+     - PLL reference
+   * - ``rgmii_rxc[p]``
+     - in
+     - 8
+     - LVCMOS25
+     - own, 125 MHz
+     - receive clock of port p, centred on the data by the PHY
+   * - ``rgmii_rx_ctl[p]``, ``rgmii_rxd[4p+3:4p]``
+     - in
+     - 8, 32
+     - LVCMOS25
+     - ``rgmii_rxc[p]``, both edges
+     - receive data; RX_DV on the rising edge, RX_DV xor RX_ER on the falling edge
+   * - ``rgmii_txc[p]``
+     - out
+     - 8
+     - LVCMOS25
+     - ``clk125``
+     - transmit clock, edge-aligned with the data (the PHY adds the delay)
+   * - ``rgmii_tx_ctl[p]``, ``rgmii_txd[4p+3:4p]``
+     - out
+     - 8, 32
+     - LVCMOS25
+     - ``clk125``, both edges
+     - transmit data
+   * - ``phy_reset_n``
+     - out
+     - 8
+     - LVCMOS25
+     - static
+     - PHY resets from register PHY_RESET, asserted after power-up
+   * - ``phy_int_n``
+     - in
+     - 2
+     - LVCMOS25
+     - async
+     - PHY interrupts, outside and inside PHYs; visible in STATUS
+   * - ``led_n``
+     - out
+     - 8
+     - LVCMOS25
+     - static
+     - register LED, active low
+   * - ``mdc``, ``mdio``
+     - out, inout
+     - 2, 2
+     - LVCMOS25
+     - host-driven
+     - MDIO buses of the outside (0) and inside (1) PHYs, bit-banged through
+       register MDIO; MDIO is open drain
+   * - ``sram_a``
+     - out
+     - 19
+     - LVCMOS18
+     - ``clk125``
+     - SRAM address {bank, bucket, slot}
+   * - ``sram_dq``
+     - inout
+     - 72
+     - LVCMOS18
+     - ``clk125``
+     - SRAM data, one table entry
+   * - ``sram_clk``
+     - out
+     - 1
+     - LVCMOS18
+     - ``clk125``
+     - forwarded SRAM clock
+   * - ``sram_ce_n``, ``sram_we_n``, ``sram_adv_ld``, ``sram_oe_n``
+     - out
+     - 4
+     - LVCMOS18
+     - ``clk125``
+     - SRAM control
+   * - ``sram_clk_fb``
+     - in
+     - 1
+     - LVCMOS18
+     - ``sram_clk``
+     - board loop-back of the SRAM clock, for measurement only
+   * - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``
+     - in
+     - 3
+     - LVCMOS33
+     - host
+     - SPI, mode 0
+   * - ``spi_miso``
+     - out
+     - 1
+     - LVCMOS33
+     - host
+     - SPI data out, high impedance while ``spi_cs_n`` is high
+   * - ``host_int_n``
+     - out
+     - 1
+     - LVCMOS33
+     - ``core_clk``
+     - interrupt, low while any enabled IRQ_STATUS bit is set
+   * - ``relay[i]``
+     - out
+     - 4
+     - LVCMOS33
+     - ``osc_clk``
+     - relay drive of link i, high = energized = inline, low = bypass
+   * - ``card_reset_n``
+     - in
+     - 1
+     - LVCMOS33
+     - async
+     - card reset; resets everything except the watchdog
+
+Frames on the ports
+-------------------
+
+A good frame received on port p leaves port p XOR 4 unchanged, FCS included,
+after a 7-byte preamble and the SFD, unless its verdict is drop. Frames leave each
+port in the order they arrived on its pair. The gap between two frames is 12
+bytes, or 8 bytes when the second frame was ready before the first ended. A frame
+that must be ended after it has started to leave (its FCS failed or its receive
+port was quarantined) is ended with TX_ER asserted in its last byte time, so the
+next device discards it.
+
+SPI transactions
+----------------
+
+SPI mode 0, most significant bit first, SCK up to 12.5 MHz with high and low
+times of at least 40 ns, CS_N high for at least 100 ns between transactions. The
+card samples MOSI on SCK rising edges and changes MISO 2 to 4 core cycles (27 to
+54 ns) after each rising edge, so the host samples MISO on the next rising edge.
+Register addresses are 16-bit word addresses, and every register is 32 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transaction
+     - Host sends
+     - Card returns
+   * - write
+     - 0x02, address (16 bits), data (32 bits)
+     - nothing
+   * - read
+     - 0x03, address (16 bits), 8 dummy bits
+     - data (32 bits) in the following 32 SCK cycles
+
+A transaction with another command byte, or one cut short by CS_N, has no
+effect. A write takes effect in the core cycle after its last bit is sampled.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 12 52
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ID
+     - RO
+     - 0xACF10001
+     -
+   * - 0x0001
+     - CONTROL
+     - RW
+     - 0
+     - [0] FILTER_EN: 0 passes every good frame unchecked; [1] LEARN_EN;
+       [2] IRQ_EN
+   * - 0x0002
+     - STATUS
+     - RO
+     -
+     - [0] PLL locked, [1] table ready, [2] flush busy, [3] bypass (all relays
+       down), [4] watchdog lapsed, [5] learning interval active, [7:6]
+       ``phy_int_n`` pins
+   * - 0x0003
+     - RESET
+     - WO
+     -
+     - write 1 to pulse: [0] table, [1] core, [2] tx, [15:8] rx of port p
+   * - 0x0004
+     - POLICY
+     - RW
+     - 0x23
+     - 1 = pass: [0] non-IPv4, [1] IPv4 non-TCP, [2] fragment, [3] malformed,
+       [4] shed by overload, [5] table unavailable
+   * - 0x0005
+     - SERVER_WSCALE
+     - RW
+     - 7
+     - [3:0] window scale the SYN proxy offers servers' clients, 15 = none
+   * - 0x0006
+     - EPOCH_PERIOD
+     - RW
+     - 10000
+     - [15:0] aging epoch in ms
+   * - 0x0007
+     - FLUSH
+     - WO
+     -
+     - write 1 to flush the table; ignored while STATUS shows flush busy
+   * - 0x0008
+     - WATCHDOG
+     - WO
+     -
+     - any write restarts the watchdog period
+   * - 0x0009
+     - WATCHDOG_PERIOD
+     - RW
+     - 1000
+     - [15:0] period in ms
+   * - 0x000A
+     - RELAY
+     - RW
+     - 0
+     - [3:0] inline request per link
+   * - 0x000B
+     - QUARANTINE
+     - RO
+     -
+     - [7:0] port quarantined, [15:8] link up, [23:16] receive clock present
+   * - 0x000C
+     - LEARN_PERIOD
+     - RW
+     - 0
+     - [15:0] learning interval in ms after a return from bypass
+   * - 0x000D
+     - MDIO
+     - RW
+     - 0
+     - [0] MDC 0, [1] MDIO 0 out, [2] MDIO 0 drive, [3] MDIO 0 in (RO), [4] MDC 1,
+       [5] MDIO 1 out, [6] MDIO 1 drive, [7] MDIO 1 in (RO)
+   * - 0x000E
+     - PHY_RESET
+     - RW
+     - 0xFF
+     - [7:0] 1 holds PHY p in reset
+   * - 0x000F
+     - LED
+     - RW
+     - 0
+     - [7:0] 1 lights LED p
+   * - 0x0010 to 0x0017
+     - HASH_SEED0 to 7
+     - RW
+     - 0
+     - hash seed, word j holds seed bits 32j + 31 to 32j
+   * - 0x0018 to 0x001F
+     - SECRET0 to 7
+     - RW
+     - 0
+     - shadow cookie secret
+   * - 0x0020
+     - SLOT
+     - RW
+     - 0
+     - [15:0] shadow time slot
+   * - 0x0021
+     - COMMIT
+     - WO
+     -
+     - write 1: previous pair takes the current pair, current takes the shadow
+   * - 0x0022
+     - SLOT_CURRENT
+     - RO
+     -
+     - [15:0] current slot, [31:16] previous slot
+   * - 0x0023
+     - IRQ_STATUS
+     - RW1C
+     - 0
+     - [0] quarantine changed, [1] watchdog lapsed, [2] flush done
+   * - 0x0030
+     - SNAPSHOT
+     - WO
+     -
+     - write 1 to copy every counter into its snapshot
+   * - 0x0100 + 16p + n
+     - port counters
+     - RO
+     -
+     - snapshot of counter n of port p (table below)
+   * - 0x0200 + n
+     - engine counters
+     - RO
+     -
+     - snapshot of engine counter n (table below)
+
+Reading an unlisted address returns 0, and writing one has no effect.
+
+.. list-table:: Port counters
+   :header-rows: 1
+
+   * - n
+     - Counts
+   * - 0
+     - frames received
+   * - 1
+     - bytes received, FCS included
+   * - 2
+     - FCS errors
+   * - 3
+     - length errors (runt, oversize) and RX_ER
+   * - 4
+     - frames truncated by an RX FIFO overflow
+   * - 5
+     - frames passed
+   * - 6
+     - frames dropped by the lookup or the cookie check
+   * - 7
+     - frames dropped by a policy
+   * - 8
+     - lookups shed by overload
+   * - 9
+     - frames dropped for lack of hold-buffer space
+   * - 10
+     - frames transmitted on the paired port
+   * - 11
+     - frames ended with TX_ER
+   * - 12
+     - quarantine events
+   * - 13
+     - verdicts discarded for a stale epoch
+
+.. list-table:: Engine counters
+   :header-rows: 1
+
+   * - n
+     - Counts
+   * - 0
+     - lookups
+   * - 1
+     - hits
+   * - 2
+     - misses
+   * - 3
+     - valid cookies
+   * - 4
+     - invalid cookies
+   * - 5
+     - inserts
+   * - 6
+     - moves
+   * - 7
+     - evictions
+   * - 8
+     - slots cleared by aging
+   * - 9
+     - flushes
+   * - 10
+     - learning inserts
+   * - 11
+     - tag hits that failed the window check
+
+Counters are 32 bits and wrap.
+
+Where requests meet
+-------------------
+
+Several requests can meet on one flow, one table location or one register. The
+outcome in each case is fixed below, or the order is stated to be free, in which
+case the reference model follows the order the hardware chose.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - two segments of one flow, from both directions, in flight together
+     - They pass S8 in one order, and the second sees the first's update. Which
+       goes first is free when they reach S1 in the same cycle (round-robin
+       arbitration decides); otherwise the earlier request goes first.
+   * - two segments of one flow from the same port
+     - S8 order equals arrival order.
+   * - an insert and a lookup of the same flow
+     - A lookup before the insert in S8 order misses and goes to the cookie
+       check, where a valid cookie makes it a second insert that finds the entry
+       and updates it. A lookup after the insert hits.
+   * - a move and a lookup of the same flow
+     - A lookup before the move in S8 order finds the entry in the stash, and one
+       after it finds it in its other bucket. It never finds it in neither.
+   * - an aging clear and a hit on the same slot
+     - In S8 order. A hit first refreshes the age, and the clear then keeps the
+       slot. A clear first empties the slot, and the lookup misses and goes to
+       the cookie check.
+   * - a flush and an insert
+     - An insert after the flush in S8 order survives it, and one before it is
+       flushed. An insert whose pass verdict was given before the flush still
+       enters the table if it reaches S8 after the flush.
+   * - a flush and a lookup in flight
+     - A lookup after the flush in S8 order misses, whatever it read before the
+       flush.
+   * - two flushes
+     - A second flush written while the first clear runs is ignored.
+   * - a secret commit and a cookie check in flight
+     - The check uses the pair in force in the cycle it enters the verifier.
+   * - a host read of a counter while it counts
+     - The host reads the snapshot, which changes only at SNAPSHOT. An event in
+       the cycle of the snapshot is counted in it or in the next, never in both
+       and never in neither.
+   * - a write to HASH_SEED while lookups run
+     - Lookups hashed before and after the write can be in flight together, and
+       every stored entry becomes unreachable. Change the seed only with
+       filtering disabled, then flush.
+   * - a write to SERVER_WSCALE while lookups run
+     - Each window check uses the value at its own S8; stored entries are not
+       rewritten.
+   * - a watchdog write in the oscillator cycle the period ends
+     - The order is free: the watchdog either lapses or restarts.
+   * - a verdict for a port while that port resets or enters quarantine
+     - The verdict carries the old port epoch and is discarded and counted.
