@@ -1,7 +1,13 @@
-// SRAM controller for the flow table
-// verilator lint_off UNUSEDPARAM
+// In-order controller for the 512K x 72 pipelined NoBL flow-table SRAM.
+// Commands cross from core_clk in one async FIFO and are issued in order, one per
+// clk125 cycle, through I/O-cell output registers. Read data is captured by I/O-cell
+// input registers CAPTURE_LATENCY cycles after its command appears at the pins and
+// returns with its tag and epoch through a second async FIFO. The only gap in the
+// command stream is one idle cycle between a write and a following read, which keeps
+// our write drive off the bus before the SRAM drives the read data.
 module sram_ctrl #(
-  parameter int CAPTURE_LATENCY = 3
+  parameter int CAPTURE_LATENCY = 3,
+  parameter int TURNAROUND      = 1
 ) (
   input  logic        core_clk, core_table_rst, clk125, sram_table_rst,
   input  logic        cmd_valid,
@@ -22,24 +28,219 @@ module sram_ctrl #(
   input  logic        sram_clk_fb
 );
 
-  // verilator lint_off UNUSEDSIGNAL
-  logic unused_inputs;
-  assign unused_inputs = ^{core_clk, core_table_rst, clk125, sram_table_rst, cmd_valid, cmd_write,
-                           cmd_addr, cmd_wdata, cmd_tag, cmd_epoch, sram_dq, sram_clk_fb};
-  // verilator lint_on UNUSEDSIGNAL
+  localparam int ADDR_W     = 19;
+  localparam int DATA_W     = 72;
+  localparam int CMD_W      = 1 + ADDR_W + DATA_W + 8 + 2;
+  localparam int RSP_W      = DATA_W + 8 + 2;
+  localparam int CMD_LOG2   = 4;
+  localparam int RSP_LOG2   = 6;
 
-  assign cmd_ready   = 1'b0;
-  assign rsp_valid   = 1'b0;
-  assign rsp_data    = '0;
-  assign rsp_tag     = '0;
-  assign rsp_epoch   = '0;
-  assign queue_empty = 1'b1;
-  assign sram_a      = '0;
-  assign sram_dq     = 'z;
-  assign sram_clk    = 1'b0;
-  assign sram_ce_n   = 1'b1;
-  assign sram_we_n   = 1'b1;
-  assign sram_adv_ld = 1'b0;
-  assign sram_oe_n   = 1'b1;
+  // ODDRX1F shows D0 at the pins two edges after it loads it, and IDDRX1F presents
+  // the rising-edge sample on Q0 one edge later. Counted from the edge that pops a
+  // command, its pins change at edge 3, its write data at edge 5, and its read data
+  // is sampled at edge 3 + CAPTURE_LATENCY and pushed one edge after Q0 shows it.
+  localparam int PIN_DELAY   = 3;
+  localparam int WRITE_DELAY = PIN_DELAY + 2;
+  localparam int READ_DELAY  = PIN_DELAY + CAPTURE_LATENCY + 2;
+  localparam int IDLE_TAIL   = 8;
+  localparam logic [CMD_LOG2:0] CMD_DEPTH = (CMD_LOG2+1)'(1 << CMD_LOG2);
+
+  // Either reset clears both sides, so no read in flight at a reset on one side
+  // alone can reach the response FIFO after it restarts.
+  logic either_rst, sram_rst, core_rst;
+
+  assign either_rst = core_table_rst | sram_table_rst;
+
+  reset_sync sram_reset (.clk(clk125),   .rst_in(either_rst), .rst_out(sram_rst));
+  reset_sync core_reset (.clk(core_clk), .rst_in(either_rst), .rst_out(core_rst));
+
+  // command FIFO, core_clk to clk125
+  logic                cmd_fifo_full;
+  logic [CMD_LOG2:0]   cmd_fifo_free;
+  logic [CMD_W-1:0]    cmd_head;
+  logic                cmd_empty;
+  logic                cmd_pop;
+  logic [CMD_LOG2:0]   cmd_count_unused;
+
+  assign cmd_ready = ~cmd_fifo_full;
+
+  async_fifo #(.WIDTH(CMD_W), .DEPTH_LOG2(CMD_LOG2)) command_fifo (
+    .wr_clk   (core_clk),
+    .wr_rst   (core_table_rst),
+    .wr_en    (cmd_valid),
+    .wr_data  ({cmd_write, cmd_addr, cmd_wdata, cmd_tag, cmd_epoch}),
+    .wr_full  (cmd_fifo_full),
+    .wr_free  (cmd_fifo_free),
+    .rd_clk   (clk125),
+    .rd_rst   (sram_table_rst),
+    .rd_en    (cmd_pop),
+    .rd_data  (cmd_head),
+    .rd_empty (cmd_empty),
+    .rd_count (cmd_count_unused)
+  );
+
+  logic              head_write;
+  logic [ADDR_W-1:0] head_addr;
+  logic [DATA_W-1:0] head_wdata;
+  logic [7:0]        head_tag;
+  logic [1:0]        head_epoch;
+
+  assign {head_write, head_addr, head_wdata, head_tag, head_epoch} = cmd_head;
+
+  // issue stage
+  logic              issue_valid, issue_write;
+  logic [ADDR_W-1:0] issue_addr;
+  logic [DATA_W-1:0] issue_wdata;
+  logic              hold_for_turnaround;
+
+  assign hold_for_turnaround = (TURNAROUND != 0) & issue_valid & issue_write & ~head_write;
+  assign cmd_pop             = ~cmd_empty & ~hold_for_turnaround;
+
+  always_ff @(posedge clk125 or posedge sram_rst) begin
+    if (sram_rst) begin
+      issue_valid <= 1'b0;
+      issue_write <= 1'b0;
+    end else begin
+      issue_valid <= cmd_pop;
+      issue_write <= cmd_pop & head_write;
+    end
+  end
+
+  always_ff @(posedge clk125) begin
+    issue_addr  <= head_addr;
+    issue_wdata <= head_wdata;
+  end
+
+  // output enable for the SRAM, low once out of reset
+  logic output_enable_n;
+
+  always_ff @(posedge clk125 or posedge sram_rst) begin
+    if (sram_rst) output_enable_n <= 1'b1;
+    else                output_enable_n <= 1'b0;
+  end
+
+  // write data follows its address by two SRAM clocks
+  logic [DATA_W-1:0] wdata_delay [2];
+
+  always_ff @(posedge clk125) begin
+    wdata_delay[0] <= issue_wdata;
+    wdata_delay[1] <= wdata_delay[0];
+  end
+
+  // write drive and read return tracking
+  logic [WRITE_DELAY-1:0] write_pipe;
+  logic [READ_DELAY-1:0]  read_pipe;
+  logic [9:0]             ident_pipe [READ_DELAY];
+  logic                   dq_drive;
+
+  always_ff @(posedge clk125 or posedge sram_rst) begin
+    if (sram_rst) begin
+      write_pipe <= '0;
+      read_pipe  <= '0;
+      dq_drive   <= 1'b0;
+    end else begin
+      write_pipe <= {write_pipe[WRITE_DELAY-2:0], cmd_pop & head_write};
+      read_pipe  <= {read_pipe[READ_DELAY-2:0], cmd_pop & ~head_write};
+      dq_drive   <= write_pipe[WRITE_DELAY-1];
+    end
+  end
+
+  always_ff @(posedge clk125) begin
+    ident_pipe[0] <= {head_tag, head_epoch};
+    for (int i = 1; i < READ_DELAY; i++) ident_pipe[i] <= ident_pipe[i-1];
+  end
+
+  // address and control pins
+  for (genvar i = 0; i < ADDR_W; i++) begin : address_pins
+    ODDRX1F address_register (.D0(issue_addr[i]), .D1(issue_addr[i]), .SCLK(clk125), .RST(1'b0),
+                              .Q(sram_a[i]));
+  end
+
+  ODDRX1F chip_enable_register   (.D0(~issue_valid), .D1(~issue_valid), .SCLK(clk125), .RST(1'b0),
+                                  .Q(sram_ce_n));
+  ODDRX1F write_enable_register  (.D0(~issue_write), .D1(~issue_write), .SCLK(clk125), .RST(1'b0),
+                                  .Q(sram_we_n));
+  ODDRX1F advance_load_register  (.D0(1'b0), .D1(1'b0), .SCLK(clk125), .RST(1'b0),
+                                  .Q(sram_adv_ld));
+  ODDRX1F output_enable_register (.D0(output_enable_n), .D1(output_enable_n), .SCLK(clk125), .RST(1'b0),
+                                  .Q(sram_oe_n));
+
+  // The forwarded clock is inverted, so the SRAM samples each address half a
+  // clk125 period after it changes at the pins, centred in the 8 ns window.
+  ODDRX1F clock_forward (.D0(1'b0), .D1(1'b1), .SCLK(clk125), .RST(1'b0), .Q(sram_clk));
+
+  // data pins
+  logic [DATA_W-1:0] dq_out, dq_in, read_word, read_word_falling;
+
+  for (genvar i = 0; i < DATA_W; i++) begin : data_pins
+    ODDRX1F write_register (.D0(wdata_delay[1][i]), .D1(wdata_delay[1][i]), .SCLK(clk125), .RST(1'b0),
+                            .Q(dq_out[i]));
+    BB data_buffer (.I(dq_out[i]), .T(~dq_drive), .O(dq_in[i]), .B(sram_dq[i]));
+    IDDRX1F capture_register (.D(dq_in[i]), .SCLK(clk125), .RST(1'b0),
+                              .Q0(read_word[i]), .Q1(read_word_falling[i]));
+  end
+
+  // response FIFO, clk125 to core_clk
+  logic              rsp_push;
+  logic              rsp_fifo_full;
+  logic [RSP_LOG2:0] rsp_free_unused;
+  logic [RSP_W-1:0]  rsp_head;
+  logic              rsp_empty;
+  logic [RSP_LOG2:0] rsp_count_unused;
+
+  assign rsp_push = read_pipe[READ_DELAY-1];
+
+  async_fifo #(.WIDTH(RSP_W), .DEPTH_LOG2(RSP_LOG2)) response_fifo (
+    .wr_clk   (clk125),
+    .wr_rst   (sram_table_rst),
+    .wr_en    (rsp_push),
+    .wr_data  ({read_word, ident_pipe[READ_DELAY-1]}),
+    .wr_full  (rsp_fifo_full),
+    .wr_free  (rsp_free_unused),
+    .rd_clk   (core_clk),
+    .rd_rst   (core_table_rst),
+    .rd_en    (~rsp_empty),
+    .rd_data  (rsp_head),
+    .rd_empty (rsp_empty),
+    .rd_count (rsp_count_unused)
+  );
+
+  assign rsp_valid = ~rsp_empty;
+  assign {rsp_data, rsp_tag, rsp_epoch} = rsp_head;
+
+  // idle detection
+  // The busy flag stays up IDLE_TAIL cycles after the last response is pushed, so
+  // it is still seen in core_clk after the response FIFO pointer has crossed.
+  logic [3:0] idle_count;
+  logic       sram_busy, sram_busy_sync;
+
+  always_ff @(posedge clk125 or posedge sram_rst) begin
+    if (sram_rst) begin
+      idle_count <= '0;
+      sram_busy  <= 1'b0;
+    end else begin
+      if (~cmd_empty | issue_valid | (|read_pipe) | (|write_pipe))
+        idle_count <= 4'(IDLE_TAIL);
+      else if (idle_count != 0)
+        idle_count <= idle_count - 1'b1;
+      sram_busy <= ~cmd_empty | issue_valid | (|read_pipe) | (|write_pipe) | (idle_count != 0);
+    end
+  end
+
+  sync_bits #(.WIDTH(1), .STAGES(2)) busy_sync (.clk(core_clk), .d(sram_busy), .q(sram_busy_sync));
+
+  assign queue_empty = ~sram_busy_sync
+                     & (core_rst | ((cmd_fifo_free == CMD_DEPTH) & rsp_empty));
+
+`ifdef ACKF_ASSERT
+  always @(posedge clk125) begin
+    if (!sram_rst && rsp_push) assert (!rsp_fifo_full) else $error("sram_ctrl: response FIFO overflow");
+  end
+`endif
+
+  // unused
+  logic unused_signals;
+  assign unused_signals = ^{read_word_falling, sram_clk_fb, cmd_count_unused, rsp_free_unused,
+                            rsp_count_unused, rsp_fifo_full};
 
 endmodule
