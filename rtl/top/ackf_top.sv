@@ -1,0 +1,451 @@
+// Eight-port ACK-flood filter, top level.
+// Four links each pair an outside port on the left edge (0-3) with an inside port on the
+// right edge (4-7), and a frame received on port p leaves on port p ^ 4. Every lane hands
+// its lookups to the one flow engine in the upper middle, which reads and writes the flow
+// table in the external SRAM on the top edge and broadcasts verdicts back to all lanes.
+module ackf_top (
+  input  logic        ref_clk,
+
+  input  logic [7:0]  rgmii_rxc,
+  input  logic [7:0]  rgmii_rx_ctl,
+  input  logic [31:0] rgmii_rxd,
+  output logic [7:0]  rgmii_txc,
+  output logic [7:0]  rgmii_tx_ctl,
+  output logic [31:0] rgmii_txd,
+
+  output logic [7:0]  phy_reset_n,
+  input  logic [1:0]  phy_int_n,
+  output logic [7:0]  led_n,
+  output logic [1:0]  mdc,
+  inout  wire  [1:0]  mdio,
+
+  output logic [18:0] sram_a,
+  inout  wire  [71:0] sram_dq,
+  output logic        sram_clk,
+  output logic        sram_ce_n,
+  output logic        sram_we_n,
+  output logic        sram_adv_ld,
+  output logic        sram_oe_n,
+  input  logic        sram_clk_fb,
+
+  input  logic        spi_sck,
+  input  logic        spi_cs_n,
+  input  logic        spi_mosi,
+  output wire         spi_miso,
+  output logic        host_int_n,
+  output logic [3:0]  relay,
+  input  logic        card_reset_n
+);
+
+  localparam int REQ_W = ackf_pkg::REQ_W;
+
+  // Register stages on every path between an edge of the die and the centre
+  localparam int CROSS_STAGES = 2;
+
+  // clocks
+  logic clk125, core_clk, osc_clk, pll_locked;
+
+  // verilator lint_off UNUSEDSIGNAL
+  logic capture_clk;
+  // verilator lint_on UNUSEDSIGNAL
+
+  ackf_clocks clocks (
+    .ref_clk     (ref_clk),
+    .clk125      (clk125),
+    .core_clk    (core_clk),
+    .capture_clk (capture_clk),
+    .pll_locked  (pll_locked),
+    .osc_clk     (osc_clk)
+  );
+
+  // resets
+  logic       core_rst, tx_rst, table_rst_core, table_rst_sram, osc_rst;
+  logic [7:0] rx_rst_req;
+  logic       table_reset_req, core_reset_req, tx_reset_req;
+  logic [7:0] rx_reset_req;
+  logic [7:0] quarantine;
+  logic       queue_empty;
+
+  reset_ctrl resets (
+    .core_clk        (core_clk),
+    .clk125          (clk125),
+    .osc_clk         (osc_clk),
+    .pll_locked      (pll_locked),
+    .card_reset_n    (card_reset_n),
+    .table_reset_req (table_reset_req),
+    .core_reset_req  (core_reset_req),
+    .tx_reset_req    (tx_reset_req),
+    .rx_reset_req    (rx_reset_req),
+    .quarantine      (quarantine),
+    .queue_empty     (queue_empty),
+    .core_rst        (core_rst),
+    .tx_rst          (tx_rst),
+    .table_rst_core  (table_rst_core),
+    .table_rst_sram  (table_rst_sram),
+    .rx_rst_req      (rx_rst_req),
+    .osc_rst         (osc_rst)
+  );
+
+  // host configuration
+  logic         filter_en, learn_active, epoch_run;
+  logic [5:0]   policy;
+  logic [3:0]   server_wscale;
+  logic [15:0]  epoch_period_ms;
+  logic [255:0] hash_seed, secret_cur, secret_prev;
+  logic [15:0]  slot_cur, slot_prev;
+  logic         prev_valid, flush_req;
+  logic         table_ready, flush_busy;
+
+  // lane side copies of the table state and policy
+  logic       filter_en_lane, table_ready_lane;
+  logic [5:0] policy_lane;
+
+  always_ff @(posedge core_clk) begin
+    filter_en_lane   <= filter_en;
+    table_ready_lane <= table_ready;
+    policy_lane      <= policy;
+  end
+
+  // per-port signals
+  logic        rx_word_valid [8];
+  logic [35:0] rx_word       [8];
+  logic        rx_word_ready [8];
+  logic        lane_tx_valid [8];
+  logic [35:0] lane_tx_word  [8];
+  logic [10:0] lane_tx_free  [8];
+  logic        mac_tx_valid  [8];
+  logic [35:0] mac_tx_word   [8];
+  logic [10:0] mac_tx_free   [8];
+  logic [7:0]  link_up, rxc_present, tx_underrun, quarantine_event;
+
+  // verilator lint_off UNUSEDSIGNAL
+  logic [7:0]  link_duplex;
+  logic [1:0]  link_speed [8];
+  logic [1:0]  port_epoch [8];
+  // verilator lint_on UNUSEDSIGNAL
+
+  logic [7:0]           lane_req_valid, lane_req_ready;
+  logic [REQ_W-1:0]     lane_req_data [8];
+  logic [7:0]           engine_req_valid, engine_req_ready;
+  logic [8*REQ_W-1:0]   engine_req_data;
+  logic [15:0]          lane_event [8];
+  logic [10:0]          lane_rx_bytes [8];
+
+  // verdict bus, pipelined towards the edges
+  logic       verdict_valid, verdict_pass;
+  logic [2:0] verdict_port;
+  logic [7:0] verdict_handle;
+  logic       verdict_valid_pipe  [CROSS_STAGES];
+  logic       verdict_pass_pipe   [CROSS_STAGES];
+  logic [2:0] verdict_port_pipe   [CROSS_STAGES];
+  logic [7:0] verdict_handle_pipe [CROSS_STAGES];
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      for (int stage = 0; stage < CROSS_STAGES; stage++)
+        verdict_valid_pipe[stage] <= 1'b0;
+    end else begin
+      verdict_valid_pipe[0] <= verdict_valid;
+      for (int stage = 1; stage < CROSS_STAGES; stage++)
+        verdict_valid_pipe[stage] <= verdict_valid_pipe[stage-1];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    verdict_pass_pipe[0]   <= verdict_pass;
+    verdict_port_pipe[0]   <= verdict_port;
+    verdict_handle_pipe[0] <= verdict_handle;
+    for (int stage = 1; stage < CROSS_STAGES; stage++) begin
+      verdict_pass_pipe[stage]   <= verdict_pass_pipe[stage-1];
+      verdict_port_pipe[stage]   <= verdict_port_pipe[stage-1];
+      verdict_handle_pipe[stage] <= verdict_handle_pipe[stage-1];
+    end
+  end
+
+  // ports
+  for (genvar port = 0; port < 8; port++) begin : ports
+    localparam int PAIR = port ^ 4;
+
+    mac_port #(.PORT(port)) mac (
+      .rgmii_rxc     (rgmii_rxc[port]),
+      .rgmii_rx_ctl  (rgmii_rx_ctl[port]),
+      .rgmii_rxd     (rgmii_rxd[4*port +: 4]),
+      .rgmii_txc     (rgmii_txc[port]),
+      .rgmii_tx_ctl  (rgmii_tx_ctl[port]),
+      .rgmii_txd     (rgmii_txd[4*port +: 4]),
+      .clk125        (clk125),
+      .tx_rst        (tx_rst),
+      .core_clk      (core_clk),
+      .core_rst      (core_rst),
+      .rx_rst_req    (rx_rst_req[port]),
+      .rx_word_valid (rx_word_valid[port]),
+      .rx_word       (rx_word[port]),
+      .rx_word_ready (rx_word_ready[port]),
+      .tx_word_valid (mac_tx_valid[port]),
+      .tx_word       (mac_tx_word[port]),
+      .tx_free       (mac_tx_free[port]),
+      .link_up       (link_up[port]),
+      .link_duplex   (link_duplex[port]),
+      .link_speed    (link_speed[port]),
+      .rxc_present   (rxc_present[port]),
+      .tx_underrun   (tx_underrun[port])
+    );
+
+    link_monitor monitor (
+      .clk              (core_clk),
+      .rst              (core_rst),
+      .link_up          (link_up[port]),
+      .rxc_present      (rxc_present[port]),
+      .quarantine       (quarantine[port]),
+      .quarantine_event (quarantine_event[port])
+    );
+
+    port_lane #(.PORT(port)) lane (
+      .core_clk       (core_clk),
+      .core_rst       (core_rst),
+      .filter_en      (filter_en_lane),
+      .table_ready    (table_ready_lane),
+      .quarantine     (quarantine[port]),
+      .policy         (policy_lane),
+      .port_epoch     (port_epoch[port]),
+      .rx_word_valid  (rx_word_valid[port]),
+      .rx_word        (rx_word[port]),
+      .rx_word_ready  (rx_word_ready[port]),
+      .req_valid      (lane_req_valid[port]),
+      .req_data       (lane_req_data[port]),
+      .req_ready      (lane_req_ready[port]),
+      .verdict_valid  (verdict_valid_pipe[CROSS_STAGES-1]),
+      .verdict_port   (verdict_port_pipe[CROSS_STAGES-1]),
+      .verdict_handle (verdict_handle_pipe[CROSS_STAGES-1]),
+      .verdict_pass   (verdict_pass_pipe[CROSS_STAGES-1]),
+      .tx_word_valid  (lane_tx_valid[port]),
+      .tx_word        (lane_tx_word[port]),
+      .tx_free        (lane_tx_free[port]),
+      .port_event     (lane_event[port]),
+      .rx_bytes       (lane_rx_bytes[port])
+    );
+
+    // requests to the centre
+    pipe_slice #(.WIDTH(REQ_W)) request_slice (
+      .clk       (core_clk),
+      .rst       (core_rst),
+      .in_valid  (lane_req_valid[port]),
+      .in_data   (lane_req_data[port]),
+      .in_ready  (lane_req_ready[port]),
+      .out_valid (engine_req_valid[port]),
+      .out_data  (engine_req_data[REQ_W*port +: REQ_W]),
+      .out_ready (engine_req_ready[port])
+    );
+
+    // Frame words cross the die to the paired port. The free count coming back is
+    // CROSS_STAGES cycles old and up to CROSS_STAGES words are in the pipe, so the lane
+    // is shown that many fewer free words twice over, which hides the pipe from it.
+    logic        cross_valid [CROSS_STAGES];
+    logic [35:0] cross_word  [CROSS_STAGES];
+    logic [10:0] cross_free  [CROSS_STAGES];
+
+    always_ff @(posedge core_clk or posedge core_rst) begin
+      if (core_rst) begin
+        for (int stage = 0; stage < CROSS_STAGES; stage++) begin
+          cross_valid[stage] <= 1'b0;
+          cross_free[stage]  <= '0;
+        end
+      end else begin
+        cross_valid[0] <= lane_tx_valid[port];
+        cross_free[0]  <= mac_tx_free[PAIR] > 11'(2 * CROSS_STAGES) ?
+                          mac_tx_free[PAIR] - 11'(2 * CROSS_STAGES) : '0;
+        for (int stage = 1; stage < CROSS_STAGES; stage++) begin
+          cross_valid[stage] <= cross_valid[stage-1];
+          cross_free[stage]  <= cross_free[stage-1];
+        end
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      cross_word[0] <= lane_tx_word[port];
+      for (int stage = 1; stage < CROSS_STAGES; stage++)
+        cross_word[stage] <= cross_word[stage-1];
+    end
+
+    assign mac_tx_valid[PAIR] = cross_valid[CROSS_STAGES-1];
+    assign mac_tx_word[PAIR]  = cross_word[CROSS_STAGES-1];
+    assign lane_tx_free[port] = cross_free[CROSS_STAGES-1];
+  end
+
+  // statistics events towards the host bus
+  logic [127:0] port_event;
+  logic [87:0]  rx_bytes;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      port_event <= '0;
+    end else begin
+      for (int port = 0; port < 8; port++) begin
+        port_event[16*port +: 16] <= lane_event[port] |
+                                     (16'(quarantine_event[port]) << 12) |
+                                     (16'(tx_underrun[port]) << 11);
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int port = 0; port < 8; port++)
+      rx_bytes[11*port +: 11] <= lane_rx_bytes[port];
+  end
+
+  // flow engine and SRAM controller
+  logic        cmd_valid, cmd_ready, cmd_write;
+  logic [18:0] cmd_addr;
+  logic [71:0] cmd_wdata;
+  logic [7:0]  cmd_tag;
+  logic [1:0]  cmd_epoch;
+  logic        rsp_valid;
+  logic [71:0] rsp_data;
+  logic [7:0]  rsp_tag;
+  logic [1:0]  rsp_epoch;
+  logic [15:0] engine_event;
+
+  flow_engine engine (
+    .core_clk        (core_clk),
+    .table_rst       (table_rst_core),
+    .req_valid       (engine_req_valid),
+    .req_data        (engine_req_data),
+    .req_ready       (engine_req_ready),
+    .verdict_valid   (verdict_valid),
+    .verdict_port    (verdict_port),
+    .verdict_handle  (verdict_handle),
+    .verdict_pass    (verdict_pass),
+    .cmd_valid       (cmd_valid),
+    .cmd_ready       (cmd_ready),
+    .cmd_write       (cmd_write),
+    .cmd_addr        (cmd_addr),
+    .cmd_wdata       (cmd_wdata),
+    .cmd_tag         (cmd_tag),
+    .cmd_epoch       (cmd_epoch),
+    .rsp_valid       (rsp_valid),
+    .rsp_data        (rsp_data),
+    .rsp_tag         (rsp_tag),
+    .rsp_epoch       (rsp_epoch),
+    .hash_seed       (hash_seed),
+    .secret_cur      (secret_cur),
+    .secret_prev     (secret_prev),
+    .slot_cur        (slot_cur),
+    .slot_prev       (slot_prev),
+    .prev_valid      (prev_valid),
+    .server_wscale   (server_wscale),
+    .epoch_period_ms (epoch_period_ms),
+    .epoch_run       (epoch_run),
+    .learn_active    (learn_active),
+    .flush_req       (flush_req),
+    .flush_busy      (flush_busy),
+    .table_ready     (table_ready),
+    .engine_event    (engine_event)
+  );
+
+  sram_ctrl sram (
+    .core_clk       (core_clk),
+    .core_table_rst (table_rst_core),
+    .clk125         (clk125),
+    .sram_table_rst (table_rst_sram),
+    .cmd_valid      (cmd_valid),
+    .cmd_ready      (cmd_ready),
+    .cmd_write      (cmd_write),
+    .cmd_addr       (cmd_addr),
+    .cmd_wdata      (cmd_wdata),
+    .cmd_tag        (cmd_tag),
+    .cmd_epoch      (cmd_epoch),
+    .rsp_valid      (rsp_valid),
+    .rsp_data       (rsp_data),
+    .rsp_tag        (rsp_tag),
+    .rsp_epoch      (rsp_epoch),
+    .queue_empty    (queue_empty),
+    .sram_a         (sram_a),
+    .sram_dq        (sram_dq),
+    .sram_clk       (sram_clk),
+    .sram_ce_n      (sram_ce_n),
+    .sram_we_n      (sram_we_n),
+    .sram_adv_ld    (sram_adv_ld),
+    .sram_oe_n      (sram_oe_n),
+    .sram_clk_fb    (sram_clk_fb)
+  );
+
+  // host bus
+  logic       spi_miso_data, spi_miso_oe;
+  logic [1:0] mdio_out, mdio_oe, mdio_in;
+  logic [7:0] phy_reset, led;
+
+  // verilator lint_off UNUSEDSIGNAL
+  logic       learn_en;
+  logic [3:0] relay_request;
+  // verilator lint_on UNUSEDSIGNAL
+
+  host_bus host (
+    .core_clk        (core_clk),
+    .core_rst        (core_rst),
+    .spi_sck         (spi_sck),
+    .spi_cs_n        (spi_cs_n),
+    .spi_mosi        (spi_mosi),
+    .spi_miso        (spi_miso_data),
+    .spi_miso_oe     (spi_miso_oe),
+    .host_int_n      (host_int_n),
+    .filter_en       (filter_en),
+    .learn_en        (learn_en),
+    .learn_active    (learn_active),
+    .epoch_run       (epoch_run),
+    .policy          (policy),
+    .server_wscale   (server_wscale),
+    .epoch_period_ms (epoch_period_ms),
+    .hash_seed       (hash_seed),
+    .secret_cur      (secret_cur),
+    .secret_prev     (secret_prev),
+    .slot_cur        (slot_cur),
+    .slot_prev       (slot_prev),
+    .prev_valid      (prev_valid),
+    .flush_req       (flush_req),
+    .table_reset_req (table_reset_req),
+    .core_reset_req  (core_reset_req),
+    .tx_reset_req    (tx_reset_req),
+    .rx_reset_req    (rx_reset_req),
+    .mdc             (mdc),
+    .mdio_out        (mdio_out),
+    .mdio_oe         (mdio_oe),
+    .mdio_in         (mdio_in),
+    .phy_reset       (phy_reset),
+    .led             (led),
+    .pll_locked      (pll_locked),
+    .table_ready     (table_ready),
+    .flush_busy      (flush_busy),
+    .quarantine      (quarantine),
+    .link_up         (link_up),
+    .rxc_present     (rxc_present),
+    .port_event      (port_event),
+    .rx_bytes        (rx_bytes),
+    .engine_event    (engine_event),
+    .osc_clk         (osc_clk),
+    .osc_rst         (osc_rst),
+    .relay_request   (relay_request),
+    .relay           (relay)
+  );
+
+  // pins
+  assign spi_miso    = spi_miso_oe ? spi_miso_data : 1'bz;
+  assign phy_reset_n = ~phy_reset;
+  assign led_n       = ~led;
+
+  // MDIO is open drain: the pin is pulled low or released, and the board pulls it up
+  for (genvar bus = 0; bus < 2; bus++) begin : mdio_pins
+    BB mdio_buffer (
+      .I (1'b0),
+      .T (!(mdio_oe[bus] && !mdio_out[bus])),
+      .O (mdio_in[bus]),
+      .B (mdio[bus])
+    );
+  end
+
+  // PHY interrupts have no register yet
+  // verilator lint_off UNUSEDSIGNAL
+  logic [1:0] phy_int_unused;
+  assign phy_int_unused = phy_int_n;
+  // verilator lint_on UNUSEDSIGNAL
+
+endmodule

@@ -1,0 +1,16 @@
+# Whole-design synthesis for the LFE5U-85F, run as: yosys -c syn/synth.tcl
+yosys -import
+
+set out $::env(ACKF_SYNTH_OUT)
+set files [split [string trim [read [open $::env(ACKF_RTL_LIST)]]] "\n"]
+
+read_slang -D SYNTHESIS syn/ecp5_cells.sv {*}$files --top ackf_top
+hierarchy -check -top ackf_top
+
+# Wide LUTs stay enabled. The PFU multiplexers save LUTs on the wide
+# classifier and merge selects, and the logic levels they add are checked in the
+# routed timing like any others.
+synth_ecp5 -top ackf_top -abc9 -json $out/ackf_top.json
+
+tee -o $out/stat.txt stat -width
+check -assert -noinit
