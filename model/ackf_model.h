@@ -509,7 +509,7 @@ struct TrafficMix {
   double non_ipv4 = 0.03;
   double fragment = 0.02;
   double malformed = 0.01;
-  double fcs_error = 0.01;
+  double fcs_error = 0.01;      // chance that a legitimate segment is sent with a bad FCS
 };
 
 struct GeneratorConfig {
@@ -522,7 +522,7 @@ struct GeneratorConfig {
   bool minimum_size = false;        // payloads small enough for 64-byte frames
   double reorder = 0.03;
   double retransmit = 0.03;
-  double keepalive = 0.01;
+  double keepalive = 0.05;
   double zero_window = 0.01;
   double reset = 0.05;              // share of flows that end with RST
   double near_wrap = 0.25;          // share of flows whose ISNs sit just below 2^32
