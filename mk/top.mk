@@ -1,0 +1,151 @@
+# Top level: lint, synthesis, packing, place and route, pins, faults and release
+
+YOSYS_VERSION   := $(shell yosys -V 2>/dev/null)
+NEXTPNR_VERSION := $(shell nextpnr-ecp5 --version 2>&1 | head -1)
+LPF := constraints/ackf_top.lpf
+
+# seeds: the committed one first
+PNR_SEED   := 1
+PNR_SEEDS  := $(PNR_SEED) 2 3 4
+
+# lint
+LINT_KEY := $(call content_key,$(RTL_LISTS) $(RTL_FILES) $(PRIM_FILES) syn/ecp5_cells.sv,$(RTL_FILES) $(YOSYS_VERSION))
+LINT_DIR := $(BUILD)/lint/$(LINT_KEY)
+
+.PHONY: lint
+lint: $(LINT_DIR)/done
+
+$(LINT_DIR)/done:
+	@rm -rf $(LINT_DIR).tmp && mkdir -p $(LINT_DIR).tmp
+	@for list in $(RTL_LISTS) tb/prims/files.f; do \
+	  test -f $$list || { echo "lint: missing $$list"; exit 1; }; done
+	@echo "lint: verilator -Wall on $(words $(RTL_FILES)) files"
+	@verilator --lint-only -Wall --top-module ackf_top $(RTL_FILES) $(PRIM_FILES) \
+	  > $(LINT_DIR).tmp/verilator.log 2>&1 || { cat $(LINT_DIR).tmp/verilator.log; exit 1; }
+	@verilator --lint-only -Wall --top-module ackf_top +define+ACKF_ASSERT +define+ACKF_TRACE \
+	  $(RTL_FILES) $(PRIM_FILES) > $(LINT_DIR).tmp/verilator_sim.log 2>&1 || \
+	  { cat $(LINT_DIR).tmp/verilator_sim.log; exit 1; }
+	@echo "lint: yosys read_slang"
+	@yosys -q -l $(LINT_DIR).tmp/slang.log \
+	  -p "read_slang -D SYNTHESIS syn/ecp5_cells.sv $(RTL_FILES) --top ackf_top; hierarchy -check -top ackf_top" \
+	  > /dev/null 2>&1 || { grep -v '^$$' $(LINT_DIR).tmp/slang.log | tail -30; exit 1; }
+	@echo "lint: iverilog -g2012"
+	@iverilog -g2012 -s ackf_top -o $(LINT_DIR).tmp/ackf_top.vvp $(RTL_FILES) $(PRIM_FILES) \
+	  > $(LINT_DIR).tmp/iverilog.log 2>&1 || { cat $(LINT_DIR).tmp/iverilog.log; exit 1; }
+	@touch $(LINT_DIR).tmp/done
+	@rm -rf $(LINT_DIR) && mv $(LINT_DIR).tmp $(LINT_DIR)
+	@echo "lint: clean"
+
+# synthesis
+SYNTH_KEY := $(call content_key,$(RTL_LISTS) $(RTL_FILES) syn/synth.tcl syn/ecp5_cells.sv,$(RTL_FILES) $(YOSYS_VERSION))
+SYNTH_DIR := $(BUILD)/synth/$(SYNTH_KEY)
+SYNTH_JSON := $(SYNTH_DIR)/ackf_top.json
+
+.PHONY: synth
+synth: $(SYNTH_JSON)
+	@grep -A40 "=== ackf_top ===" $(SYNTH_DIR)/stat.txt | grep -E "LUT4|TRELLIS_FF|DP16KD|MULT18X18D|CCU2C|PFUMX|L6MUX21" | head -8
+
+$(SYNTH_JSON):
+	@rm -rf $(SYNTH_DIR).tmp && mkdir -p $(SYNTH_DIR).tmp
+	@printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR).tmp/rtl.list
+	@echo "synth: yosys on $(words $(RTL_FILES)) files into $(SYNTH_DIR)"
+	@ACKF_SYNTH_OUT=$(SYNTH_DIR).tmp ACKF_RTL_LIST=$(SYNTH_DIR).tmp/rtl.list \
+	  yosys -q -l $(SYNTH_DIR).tmp/yosys.log -c syn/synth.tcl > /dev/null 2>&1 || \
+	  { grep -i -B2 -A6 "error" $(SYNTH_DIR).tmp/yosys.log | tail -40; exit 1; }
+	@rm -rf $(SYNTH_DIR) && mv $(SYNTH_DIR).tmp $(SYNTH_DIR)
+
+# packing
+PACK_KEY := $(call content_key,$(LPF) pnr/nextpnr.sh,$(SYNTH_KEY) $(NEXTPNR_VERSION))
+PACK_DIR := $(BUILD)/pack/$(PACK_KEY)
+
+.PHONY: pack
+pack: $(PACK_DIR)/report.json
+	@grep -P "^Info:\s+(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|TRELLIS_IO|EHXPLLL|OSCG):\s+\d+/" \
+	  $(PACK_DIR)/nextpnr.log | sed 's/^Info:\s*/pack: /' 
+
+$(PACK_DIR)/report.json: $(SYNTH_JSON)
+	@rm -rf $(PACK_DIR).tmp && mkdir -p $(PACK_DIR).tmp
+	@echo "pack: nextpnr-ecp5 --pack-only into $(PACK_DIR)"
+	@pnr/nextpnr.sh pack $(SYNTH_JSON) $(LPF) $(PACK_DIR).tmp || \
+	  { grep -E "ERROR|Warning" $(PACK_DIR).tmp/nextpnr.log | head -20; exit 1; }
+	@rm -rf $(PACK_DIR) && mv $(PACK_DIR).tmp $(PACK_DIR)
+
+# place and route, every seed side by side
+PNR_KEY := $(call content_key,$(LPF) pnr/nextpnr.sh,$(SYNTH_KEY) $(NEXTPNR_VERSION))
+PNR_DIR := $(BUILD)/pnr/$(PNR_KEY)
+PNR_REPORTS := $(foreach seed,$(PNR_SEEDS),$(PNR_DIR)/seed$(seed)/report.json)
+
+.PHONY: pnr
+pnr:
+	@status=0; $(MAKE) --no-print-directory -k -j4 $(PNR_REPORTS) || status=$$?; \
+	python3 scripts/extract_results.py --pnr $(PNR_DIR) --seeds $(PNR_SEEDS) --summary-only; \
+	exit $$status
+
+$(PNR_DIR)/seed%/report.json: $(SYNTH_JSON)
+	@rm -rf $(PNR_DIR)/seed$*.tmp && mkdir -p $(PNR_DIR)/seed$*.tmp
+	@echo "pnr: seed $* into $(PNR_DIR)/seed$*"
+	@pnr/nextpnr.sh route $(SYNTH_JSON) $(LPF) $(PNR_DIR)/seed$*.tmp $* || \
+	  { grep -E "ERROR|FAIL" $(PNR_DIR)/seed$*.tmp/nextpnr.log | head -20; \
+	    rm -rf $(PNR_DIR)/seed$*.failed; mv $(PNR_DIR)/seed$*.tmp $(PNR_DIR)/seed$*.failed; exit 1; }
+	@rm -rf $(PNR_DIR)/seed$* && mv $(PNR_DIR)/seed$*.tmp $(PNR_DIR)/seed$*
+
+# bitstream from the committed seed, never committed
+BITSTREAM := $(PNR_DIR)/seed$(PNR_SEED)/ackf_top.bit
+
+.PHONY: bitstream
+bitstream: $(BITSTREAM)
+
+$(BITSTREAM): $(PNR_DIR)/seed$(PNR_SEED)/report.json
+	ecppack --compress $(PNR_DIR)/seed$(PNR_SEED)/ackf_top.config $@.tmp
+	@mv $@.tmp $@
+	@ls -l $@
+
+# pins
+.PHONY: pins
+pins:
+	python3 scripts/check_pins.py --lpf $(LPF) --top rtl/top/ackf_top.sv
+
+.PHONY: pinplan
+pinplan:
+	python3 scripts/pinplan.py --out $(LPF)
+
+# out-of-context timing of single units, as module:MHz (unit makefiles add theirs)
+OOC_UNITS += flow_engine:100 port_lane:100 host_bus:100
+
+.PHONY: ooc
+ooc: $(foreach unit,$(OOC_UNITS),ooc-$(firstword $(subst :, ,$(unit))))
+
+ooc-%:
+	@unit=$*; mhz=$$(printf '%s\n' $(OOC_UNITS) | awk -F: -v u=$* '$$1 == u {print $$2}'); \
+	test -n "$$mhz" || { echo "ooc: $* has no target frequency in OOC_UNITS"; exit 1; }; \
+	printf '%s\n' $(RTL_FILES) > $(BUILD)/ooc-$*.list; \
+	scripts/ooc.sh $* $$mhz $(BUILD)/ooc/$* $(BUILD)/ooc-$*.list
+
+# key figures into runs/
+.PHONY: results
+results:
+	python3 scripts/extract_results.py --pnr $(PNR_DIR) --seeds $(PNR_SEEDS) \
+	  --synth $(SYNTH_DIR) --out runs/pnr
+
+# planted faults
+.PHONY: faults
+faults:
+	python3 scripts/faults.py check --table faults/table.tsv --work $(BUILD)/faults
+
+# the checks CI runs, in stages separated by /
+CI_STEPS := faults synth tb-short lint pins mac-test lane-test flow-test sram-test host-test \
+            model-test / pack
+
+.PHONY: ci
+ci:
+	python3 scripts/run_checks.py --jobs $${ACKF_JOBS:-2} --log-dir $(BUILD)/ci $(CI_STEPS)
+
+# every result from committed files
+RELEASE_STEPS := $(CI_STEPS) / tb-full tb-gate tb-4state coverage model forged-rate ooc / pnr / \
+                 bitstream results
+
+.PHONY: release
+release:
+	@test -z "$$(git status --porcelain --untracked-files=no)" || \
+	  { echo "release: the work tree has uncommitted changes"; git status --short; exit 1; }
+	python3 scripts/run_checks.py --jobs $${ACKF_JOBS:-2} --log-dir $(BUILD)/release $(RELEASE_STEPS)

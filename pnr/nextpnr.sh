@@ -1,0 +1,30 @@
+#!/usr/bin/env bash
+# Pack or place and route the synthesized design: nextpnr.sh pack|route JSON LPF OUTDIR [SEED]
+set -euo pipefail
+
+mode=$1
+json=$2
+lpf=$3
+out=$4
+seed=${5:-1}
+
+device=(--85k --package CABGA554 --speed 7)
+
+case $mode in
+  pack)
+    nextpnr-ecp5 "${device[@]}" --json "$json" --lpf "$lpf" \
+      --pack-only --report "$out/report.json" --log "$out/nextpnr.log" > /dev/null
+    ;;
+  route)
+    # one thread per seed, so four seeds run side by side on four cores
+    nextpnr-ecp5 "${device[@]}" --json "$json" --lpf "$lpf" \
+      --placer static --seed "$seed" --threads 1 \
+      --report "$out/report.json" --detailed-timing-report \
+      --write "$out/routed.json" --textcfg "$out/ackf_top.config" \
+      --log "$out/nextpnr.log" > /dev/null
+    ;;
+  *)
+    echo "nextpnr.sh: unknown mode $mode" >&2
+    exit 2
+    ;;
+esac
