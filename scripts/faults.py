@@ -3,7 +3,7 @@
 
 draw: pick source lines with a seeded generator and give each a fault from a fixed list of
 operators. Rows are only ever appended.
-check: copy the tracked tree once per fault into a work directory, plant the fault there, and
+check: copy the committed tree once per fault into a work directory, plant the fault there, and
 run the row's make targets. A fault is caught when at least one of them fails, and every
 target must first pass on an unmodified copy. A fault whose line cannot be found fails.
 """
@@ -281,22 +281,14 @@ def draw(args):
 
 # planting and checking
 
-def tracked_files(root):
-    output = subprocess.run(["git", "ls-files", "-z"], cwd=root, check=True,
-                            capture_output=True).stdout.decode()
-    return [f for f in output.split("\0") if f]
-
-
-def copy_tree(root, files, target):
+def copy_tree(root, target):
+    """Copy of the committed tree at HEAD, so uncommitted edits never leak into a check."""
     if os.path.exists(target):
         shutil.rmtree(target)
-    for name in files:
-        source = os.path.join(root, name)
-        if os.path.islink(source) or not os.path.exists(source):
-            continue
-        destination = os.path.join(target, name)
-        os.makedirs(os.path.dirname(destination), exist_ok=True)
-        shutil.copy2(source, destination)
+    os.makedirs(target)
+    archive = subprocess.run(["git", "archive", "--format=tar", "HEAD"], cwd=root, check=True,
+                             capture_output=True).stdout
+    subprocess.run(["tar", "-x", "-C", target], input=archive, check=True)
 
 
 def plant(tree, row):
@@ -352,16 +344,15 @@ def check(args):
     work = os.path.abspath(args.work)
     log_dir = os.path.join(work, "logs")
     os.makedirs(log_dir, exist_ok=True)
-    files = tracked_files(root)
     checks = sorted({c for r in rows for c in r["checks"].split(",")})
 
     # the checks must pass on the design as it is
     baseline_tree = os.path.join(work, "baseline")
-    copy_tree(root, files, baseline_tree)
+    copy_tree(root, baseline_tree)
 
     def one_fault(row):
         tree = os.path.join(work, row["id"])
-        copy_tree(root, files, tree)
+        copy_tree(root, tree)
         problem = plant(tree, row)
         if problem:
             return row, None, problem
