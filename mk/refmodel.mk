@@ -18,3 +18,22 @@ $(MODEL_BUILD)/%.o: model/%.cpp model/ackf_model.h
 $(MODEL_LIBRARY): $(MODEL_OBJECTS)
 	rm -f $@
 	ar rcs $@ $^
+
+# unit tests, against vectors from the Python statement of the rules
+$(MODEL_BUILD)/model_test: tests/unit/model/model_test.cpp $(MODEL_LIBRARY)
+	$(MODEL_CXX) $(MODEL_CXXFLAGS) -Imodel $< $(MODEL_LIBRARY) -o $@
+
+model-test: $(MODEL_BUILD)/model_test
+	python3 tests/unit/model/kat_vectors.py > $(MODEL_BUILD)/kat_vectors.txt
+	$(MODEL_BUILD)/model_test $(MODEL_BUILD)/kat_vectors.txt
+
+# random forged ACKs against a table at rated load, outside CI
+FORGED_ACKS ?= 100000000
+FORGED_THREADS ?= 6
+
+$(MODEL_BUILD)/forged_rate: model/forged_rate.cpp $(MODEL_LIBRARY)
+	$(MODEL_CXX) $(MODEL_CXXFLAGS) -pthread -Imodel $< $(MODEL_LIBRARY) -o $@
+
+forged-rate: $(MODEL_BUILD)/forged_rate
+	@mkdir -p runs
+	$(MODEL_BUILD)/forged_rate --acks $(FORGED_ACKS) --threads $(FORGED_THREADS) --record runs/forged_rate.md

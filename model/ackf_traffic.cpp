@@ -103,7 +103,8 @@ size_t TrafficGenerator::State::add_flow(const Tuple& client, unsigned link) {
   record.link = link;
   record.client_wscale = random.chance(0.8) ? client_scales[random.below(8)] : kWscaleOff;
   record.mss = config.minimum_size ? 536 : client_mss[random.below(8)];
-  record.client_isn = random.chance(config.near_wrap) ? 0u - 1u - random.below(3000000)
+  uint32_t wrap_span = config.max_flow_bytes < 3000000 ? config.max_flow_bytes + 1 : 3000000;
+  record.client_isn = random.chance(config.near_wrap) ? 0u - 1u - random.below(wrap_span)
                                                       : random.next32();
   FlowState state;
   state.plan_reset = random.chance(config.reset);
@@ -583,6 +584,10 @@ GenFrame TrafficGenerator::next() {
       while (s.active.size() < s.config.concurrent_flows) {
         unsigned link = s.pick_link();
         s.add_flow(s.new_client(link), link);
+      }
+      if (s.active.empty()) {
+        s.make_noise(ORIGIN_NON_IPV4);
+        continue;
       }
       size_t flow = s.active[s.random.below(static_cast<uint32_t>(s.active.size()))];
       s.step_flow(flow);
