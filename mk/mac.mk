@@ -1,20 +1,27 @@
-# MAC and clock-crossing library: lint and unit tests
+# MAC and clock-crossing library: lint, unit tests and out-of-context timing
 
 MAC_BUILD := build/mac
 MAC_LIB   := $(shell cat rtl/lib/files.f)
+MAC_RTL   := rtl/pkg/ackf_pkg.sv $(MAC_LIB) $(shell cat rtl/mac/files.f)
+MAC_PRIMS := tb/prims/IDDRX1F.sv tb/prims/ODDRX1F.sv
 MAC_TESTS := tests/unit/mac
+MAC_WAIVER := rtl/mac/package.vlt
 
-.PHONY: mac-lint mac-test mac-test-fifo
+.PHONY: mac-lint mac-test mac-test-fifo mac-test-port mac-timing
 
 mac-lint:
 	verilator --lint-only -Wall rtl/lib/reset_sync.sv
 	verilator --lint-only -Wall rtl/lib/sync_bits.sv
 	verilator --lint-only -Wall rtl/lib/reset_sync.sv rtl/lib/async_fifo.sv
-	iverilog -g2012 -o /dev/null $(MAC_LIB)
-	TMPDIR=/tmp yosys -q -p 'read_slang $(MAC_LIB) --top async_fifo'
+	verilator --lint-only -Wall $(MAC_WAIVER) rtl/pkg/ackf_pkg.sv rtl/mac/rx_mac.sv
+	verilator --lint-only -Wall $(MAC_WAIVER) rtl/pkg/ackf_pkg.sv rtl/mac/tx_mac.sv
+	verilator --lint-only -Wall $(MAC_WAIVER) $(MAC_RTL) $(MAC_PRIMS) --top-module mac_port
+	verilator --lint-only -Wall $(MAC_WAIVER) +define+ACKF_ASSERT $(MAC_RTL) $(MAC_PRIMS) --top-module mac_port
+	iverilog -g2012 -o /dev/null $(MAC_RTL) $(MAC_PRIMS)
+	TMPDIR=/tmp yosys -q -p 'read_slang -D SYNTHESIS syn/ecp5_cells.sv $(MAC_RTL) --top mac_port; hierarchy -check -top mac_port'
 
 # A run passes only if it prints its PASS line, so a crash or a timeout fails.
-mac-test: mac-test-fifo
+mac-test: mac-test-fifo mac-test-port
 
 mac-test-fifo:
 	mkdir -p $(MAC_BUILD)
@@ -26,3 +33,11 @@ mac-test-fifo:
 	  -o $(MAC_BUILD)/tb_fifo_deep.vvp $(MAC_LIB) $(MAC_TESTS)/tb_async_fifo.sv
 	timeout 600 vvp -n $(MAC_BUILD)/tb_fifo_deep.vvp > $(MAC_BUILD)/tb_fifo_deep.log
 	grep -q '^PASS tb_async_fifo' $(MAC_BUILD)/tb_fifo_deep.log
+
+mac-test-port:
+	mkdir -p $(MAC_BUILD)
+	iverilog -g2012 -DACKF_ASSERT -o $(MAC_BUILD)/tb_port.vvp $(MAC_RTL) $(MAC_PRIMS) $(MAC_TESTS)/tb_mac_port.sv
+	timeout 900 vvp -n $(MAC_BUILD)/tb_port.vvp > $(MAC_BUILD)/tb_port.log
+	tail -5 $(MAC_BUILD)/tb_port.log
+	! grep -q 'ERROR' $(MAC_BUILD)/tb_port.log
+	grep -q '^PASS tb_mac_port' $(MAC_BUILD)/tb_port.log

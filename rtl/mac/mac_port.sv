@@ -1,4 +1,10 @@
-// RGMII port: receive and transmit MACs with their clock-crossing FIFOs
+// One RGMII port: receive path in the port's own RXC domain, transmit path in clk125,
+// and a FIFO of frame words towards core_clk on each side. The link status decoder and
+// the RXC presence detector sit outside the receive reset, so a quarantined port still
+// reports its link and clock. A receive reset flushes the RX FIFO, so a frame the reader
+// has begun is closed here with a status word that has the truncated bit. A FIFO reset
+// under a frame that is still being written to the TX FIFO drops the rest of that frame
+// at the FIFO input, so the transmit MAC never sees a frame without its head.
 // verilator lint_off UNUSEDPARAM
 module mac_port #(
   parameter int PORT = 0
@@ -14,7 +20,9 @@ module mac_port #(
   input  logic        tx_rst,
   input  logic        core_clk,
   input  logic        core_rst,
+  // verilator lint_off SYNCASYNCNET
   input  logic        rx_rst_req,
+  // verilator lint_on SYNCASYNCNET
   output logic        rx_word_valid,
   output logic [35:0] rx_word,
   input  logic        rx_word_ready,
@@ -28,23 +36,291 @@ module mac_port #(
   output logic        tx_underrun
 );
 
-  // placeholder outputs until the MAC is filled in
-  assign rgmii_txc     = 1'b0;
-  assign rgmii_tx_ctl  = 1'b0;
-  assign rgmii_txd     = '0;
-  assign rx_word_valid = 1'b0;
-  assign rx_word       = '0;
-  assign tx_free       = '0;
-  assign link_up       = 1'b0;
-  assign link_duplex   = 1'b0;
-  assign link_speed    = '0;
-  assign rxc_present   = 1'b0;
-  assign tx_underrun   = 1'b0;
+  import ackf_pkg::FW_DATA, ackf_pkg::FW_LAST, ackf_pkg::FW_STATUS, ackf_pkg::FW_ABORT;
+  import ackf_pkg::ST_TRUNCATED;
 
+  localparam int          FIFO_DEPTH_LOG2 = 10;
+  localparam logic [7:0]  RXC_TIMEOUT     = 8'd150;
+
+  // ------------------------------------------------------------------
+  // receive
+  // ------------------------------------------------------------------
+
+  logic rx_clk;
+  logic rx_rst;
+  logic status_rst;
+
+  assign rx_clk = rgmii_rxc;
+
+  reset_sync rx_reset     (.clk(rx_clk), .rst_in(rx_rst_req), .rst_out(rx_rst));
+  reset_sync status_reset (.clk(rx_clk), .rst_in(core_rst),   .rst_out(status_rst));
+
+  logic       rx_dv;
+  logic       rx_er;
+  logic [7:0] rx_data;
+  logic       rx_link_up;
+  logic       rx_link_duplex;
+  logic [1:0] rx_link_speed;
+
+  rgmii_rx receive_io (
+    .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd,
+    .rx_rst, .status_rst,
+    .rx_dv, .rx_er, .rx_data,
+    .link_up(rx_link_up), .link_duplex(rx_link_duplex), .link_speed(rx_link_speed)
+  );
+
+  logic        rx_fifo_full;
+  logic [10:0] rx_fifo_free;
+  logic        rx_fifo_write;
+  logic [35:0] rx_fifo_word;
+
+  rx_mac receive_mac (
+    .rx_clk, .rx_rst, .rx_dv, .rx_er, .rx_data,
+    .fifo_full(rx_fifo_full), .fifo_free(rx_fifo_free),
+    .fifo_write(rx_fifo_write), .fifo_word(rx_fifo_word)
+  );
+
+  logic        rx_fifo_read;
+  logic [35:0] rx_fifo_head;
+  logic        rx_fifo_empty;
   // verilator lint_off UNUSEDSIGNAL
-  logic unused_inputs;
-  assign unused_inputs = ^{rgmii_rxc, rgmii_rx_ctl, rgmii_rxd, clk125, tx_rst, core_clk,
-                           core_rst, rx_rst_req, rx_word_ready, tx_word_valid, tx_word};
+  logic [10:0] rx_fifo_count;
   // verilator lint_on UNUSEDSIGNAL
+
+  async_fifo #(.WIDTH(36), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) rx_fifo (
+    .wr_clk(rx_clk), .wr_rst(rx_rst), .wr_en(rx_fifo_write), .wr_data(rx_fifo_word),
+    .wr_full(rx_fifo_full), .wr_free(rx_fifo_free),
+    .rd_clk(core_clk), .rd_rst(core_rst), .rd_en(rx_fifo_read), .rd_data(rx_fifo_head),
+    .rd_empty(rx_fifo_empty), .rd_count(rx_fifo_count)
+  );
+
+  // reader position within the frame word stream
+  localparam logic [1:0] READER_IDLE   = 2'd0;
+  localparam logic [1:0] READER_DATA   = 2'd1;
+  localparam logic [1:0] READER_STATUS = 2'd2;
+
+  localparam logic [31:0] CLOSING_STATUS = 32'd1 << ST_TRUNCATED;
+
+  logic [1:0]  reader_state;
+  logic        close_hold;
+  logic        closing;
+
+  assign closing       = (rx_rst_req || close_hold) && reader_state != READER_IDLE;
+  assign rx_fifo_read  = rx_word_ready && !closing && !rx_rst_req;
+  assign rx_word_valid = closing || (!rx_rst_req && !rx_fifo_empty);
+
+  always_comb begin
+    if (!closing)                         rx_word = rx_fifo_head;
+    else if (reader_state == READER_DATA) rx_word = {FW_LAST, 2'd0, 32'd0};
+    else                                  rx_word = {FW_STATUS, 2'd0, CLOSING_STATUS};
+  end
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      reader_state <= READER_IDLE;
+      close_hold   <= 1'b0;
+    end else begin
+      if (rx_word_valid && rx_word_ready) begin
+        case (rx_word[35:34])
+          FW_DATA: reader_state <= READER_DATA;
+          FW_LAST: reader_state <= READER_STATUS;
+          default: reader_state <= READER_IDLE;
+        endcase
+      end
+      if (rx_rst_req && reader_state != READER_IDLE) close_hold <= 1'b1;
+      else if (reader_state == READER_IDLE)          close_hold <= 1'b0;
+    end
+  end
+
+  // link status into core_clk, taken once two samples agree
+  logic [3:0] link_synced;
+  logic [3:0] link_sample;
+  logic [3:0] link_state;
+
+  sync_bits #(.WIDTH(4)) link_sync (
+    .clk(core_clk), .d({rx_link_duplex, rx_link_speed, rx_link_up}), .q(link_synced)
+  );
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      link_sample <= '0;
+      link_state  <= '0;
+    end else begin
+      link_sample <= link_synced;
+      if (link_synced == link_sample) link_state <= link_synced;
+    end
+  end
+
+  assign link_up     = link_state[0] && rxc_present;
+  assign link_speed  = link_state[2:1];
+  assign link_duplex = link_state[3];
+
+  // RXC presence: a divided RXC bit watched from core_clk
+  logic [2:0] rxc_divider;
+  logic       rxc_toggle;
+  logic       rxc_toggle_prev;
+  logic [7:0] rxc_quiet;
+
+  always_ff @(posedge rx_clk or posedge status_rst) begin
+    if (status_rst) rxc_divider <= '0;
+    else            rxc_divider <= rxc_divider + 1'b1;
+  end
+
+  sync_bits #(.WIDTH(1)) rxc_sync (.clk(core_clk), .d(rxc_divider[2]), .q(rxc_toggle));
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      rxc_toggle_prev <= 1'b0;
+      rxc_quiet       <= RXC_TIMEOUT;
+    end else begin
+      rxc_toggle_prev <= rxc_toggle;
+      if (rxc_toggle != rxc_toggle_prev) rxc_quiet <= '0;
+      else if (rxc_quiet != RXC_TIMEOUT)  rxc_quiet <= rxc_quiet + 1'b1;
+    end
+  end
+
+  assign rxc_present = rxc_quiet != RXC_TIMEOUT;
+
+  // ------------------------------------------------------------------
+  // transmit
+  // ------------------------------------------------------------------
+
+  // Own copies of the TX FIFO's combined reset, asserted together with it. Each is
+  // both a reset and a level that the logic reads.
+  logic either_tx_rst;
+  // verilator lint_off SYNCASYNCNET
+  logic tx_flush_core;
+  logic tx_flush;
+  // verilator lint_on SYNCASYNCNET
+
+  assign either_tx_rst = tx_rst | core_rst;
+
+  reset_sync tx_flush_core_reset (.clk(core_clk), .rst_in(either_tx_rst), .rst_out(tx_flush_core));
+  reset_sync tx_flush_reset      (.clk(clk125),   .rst_in(either_tx_rst), .rst_out(tx_flush));
+
+  // drop the tail of a frame whose head a FIFO reset discarded
+  logic [1:0] tx_kind;
+  logic       tx_ends;
+  logic       lane_in_frame;
+  logic       frame_open;
+  logic       drop_tail;
+  logic       tx_fifo_write;
+  logic       tx_fifo_full;
+
+  assign tx_kind    = tx_word[35:34];
+  assign tx_ends    = tx_kind == FW_LAST || tx_kind == FW_ABORT;
+  assign frame_open = tx_word_valid ? (tx_kind == FW_DATA || (tx_kind == FW_STATUS && lane_in_frame))
+                                    : lane_in_frame;
+  assign tx_fifo_write = tx_word_valid && !drop_tail;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      lane_in_frame <= 1'b0;
+      drop_tail     <= 1'b0;
+    end else begin
+      lane_in_frame <= frame_open;
+      if (tx_word_valid && tx_ends) drop_tail <= 1'b0;
+      if (tx_flush_core && frame_open) drop_tail <= 1'b1;
+    end
+  end
+
+  logic        tx_fifo_read;
+  logic [35:0] tx_fifo_head;
+  logic        tx_fifo_empty;
+  logic [10:0] tx_fifo_count;
+
+  async_fifo #(.WIDTH(36), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) tx_fifo (
+    .wr_clk(core_clk), .wr_rst(core_rst), .wr_en(tx_fifo_write), .wr_data(tx_word),
+    .wr_full(tx_fifo_full), .wr_free(tx_free),
+    .rd_clk(clk125), .rd_rst(tx_rst), .rd_en(tx_fifo_read), .rd_data(tx_fifo_head),
+    .rd_empty(tx_fifo_empty), .rd_count(tx_fifo_count)
+  );
+
+  // whole frames in the TX FIFO: Gray count of frame ends written, seen in clk125
+  logic [3:0] ends_written;
+  logic [3:0] ends_written_gray;
+  logic [3:0] ends_gray_meta;
+  logic [3:0] ends_gray_sync;
+  logic [3:0] ends_seen;
+  logic [3:0] ends_read;
+  logic       frame_waiting;
+  logic [1:0] head_kind;
+
+  always_ff @(posedge core_clk or posedge tx_flush_core) begin
+    if (tx_flush_core) begin
+      ends_written      <= '0;
+      ends_written_gray <= '0;
+    end else if (tx_fifo_write && !tx_fifo_full && tx_ends) begin
+      ends_written      <= ends_written + 1'b1;
+      ends_written_gray <= (ends_written + 1'b1) ^ ((ends_written + 1'b1) >> 1);
+    end
+  end
+
+  assign head_kind = tx_fifo_head[35:34];
+
+  always_ff @(posedge clk125 or posedge tx_flush) begin
+    if (tx_flush) begin
+      ends_gray_meta <= '0;
+      ends_gray_sync <= '0;
+      ends_seen      <= '0;
+      ends_read      <= '0;
+    end else begin
+      ends_gray_meta <= ends_written_gray;
+      ends_gray_sync <= ends_gray_meta;
+      ends_seen      <= ends_gray_sync ^ (ends_gray_sync >> 1) ^ (ends_gray_sync >> 2) ^ (ends_gray_sync >> 3);
+      if (tx_fifo_read && !tx_fifo_empty && (head_kind == FW_LAST || head_kind == FW_ABORT))
+        ends_read <= ends_read + 1'b1;
+    end
+  end
+
+  assign frame_waiting = ends_seen != ends_read;
+
+  logic       tx_en;
+  logic       tx_er;
+  logic [7:0] tx_data;
+  logic       underrun;
+
+  tx_mac transmit_mac (
+    .clk125, .tx_rst,
+    .fifo_empty(tx_fifo_empty), .fifo_word(tx_fifo_head), .fifo_count(tx_fifo_count),
+    .frame_waiting, .flush(tx_flush),
+    .fifo_read(tx_fifo_read),
+    .tx_en, .tx_er, .tx_data, .underrun
+  );
+
+  rgmii_tx transmit_io (
+    .clk125, .tx_en, .tx_er, .tx_data,
+    .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd
+  );
+
+  // underrun pulse into core_clk
+  logic underrun_toggle;
+  logic underrun_synced;
+  logic underrun_prev;
+
+  always_ff @(posedge clk125 or posedge tx_rst) begin
+    if (tx_rst)        underrun_toggle <= 1'b0;
+    else if (underrun) underrun_toggle <= ~underrun_toggle;
+  end
+
+  sync_bits #(.WIDTH(1)) underrun_sync (.clk(core_clk), .d(underrun_toggle), .q(underrun_synced));
+
+  // A TX reset clears the toggle, so edges seen while the FIFO reset is held are ignored
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      underrun_prev <= 1'b0;
+      tx_underrun   <= 1'b0;
+    end else begin
+      underrun_prev <= underrun_synced;
+      tx_underrun   <= underrun_synced != underrun_prev && !tx_flush_core;
+    end
+  end
+
+`ifdef ACKF_ASSERT
+  always @(posedge core_clk) begin
+    if (!core_rst && !tx_flush_core && tx_fifo_write && tx_fifo_full)
+      assert (0) else $error("mac_port %0d: word written to a full TX FIFO", PORT);
+  end
+`endif
 
 endmodule
