@@ -100,6 +100,20 @@ $(BITSTREAM): $(PNR_DIR)/seed$(PNR_SEED)/report.json
 	@mv $@.tmp $@
 	@ls -l $@
 
+# unit tests of the reset control and the request slice
+TOP_TEST_DIR := $(BUILD)/top-test
+
+.PHONY: top-test
+top-test:
+	@mkdir -p $(TOP_TEST_DIR)
+	iverilog -g2012 -o $(TOP_TEST_DIR)/reset_ctrl.vvp rtl/lib/reset_sync.sv rtl/lib/sync_bits.sv \
+	  rtl/top/reset_ctrl.sv tests/unit/top/tb_reset_ctrl.sv
+	timeout 300 vvp -n $(TOP_TEST_DIR)/reset_ctrl.vvp | tee $(TOP_TEST_DIR)/reset_ctrl.log
+	grep -qE '^[1-9][0-9]* passed, 0 failed$$' $(TOP_TEST_DIR)/reset_ctrl.log
+	iverilog -g2012 -o $(TOP_TEST_DIR)/pipe_slice.vvp rtl/top/pipe_slice.sv tests/unit/top/tb_pipe_slice.sv
+	timeout 300 vvp -n $(TOP_TEST_DIR)/pipe_slice.vvp | tee $(TOP_TEST_DIR)/pipe_slice.log
+	grep -qE '^[1-9][0-9]* passed, 0 failed$$' $(TOP_TEST_DIR)/pipe_slice.log
+
 # pins
 .PHONY: pins
 pins:
@@ -133,7 +147,7 @@ faults:
 	python3 scripts/faults.py check --table faults/table.tsv --work $(BUILD)/faults
 
 # the checks CI runs, in stages separated by /
-CI_STEPS := faults synth tb-short lint pins mac-test lane-test flow-test sram-test host-test \
+CI_STEPS := faults synth tb-short lint pins top-test datapath-test mac-test lane-test flow-test sram-test host-test \
             model-test / pack
 
 .PHONY: ci
