@@ -13,7 +13,7 @@ device=(--85k --package CABGA554 --speed 7)
 case $mode in
   pack)
     nextpnr-ecp5 "${device[@]}" --json "$json" --lpf "$lpf" \
-      --pack-only --report "$out/report.json" --log "$out/nextpnr.log" > /dev/null
+      --pack-only --report "$out/report.json" --log "$out/nextpnr.log" > /dev/null 2>&1
     ;;
   route)
     # one thread per seed, so four seeds run side by side on four cores
@@ -21,7 +21,7 @@ case $mode in
       --placer static --seed "$seed" --threads 1 \
       --report "$out/report.json" --detailed-timing-report \
       --write "$out/routed.json" --textcfg "$out/ackf_top.config" \
-      --log "$out/nextpnr.log" > /dev/null
+      --log "$out/nextpnr.log" > /dev/null 2>&1
     ;;
   *)
     echo "nextpnr.sh: unknown mode $mode" >&2

@@ -17,7 +17,7 @@ yosys -q -l "$out/yosys.log" \
 
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
   --json "$out/$module.json" --freq "$mhz" --placer static --seed 1 --threads 1 \
-  --report "$out/report.json" --log "$out/nextpnr.log" > /dev/null || {
+  --report "$out/report.json" --log "$out/nextpnr.log" > /dev/null 2>&1 || {
     grep -E "Max frequency|ERROR" "$out/nextpnr.log" | tail -4 | sed "s/^/ooc $module: /"
     exit 1
   }

@@ -1,5 +1,6 @@
 // Internal clocks: one PLL from the 25 MHz reference and the on-chip oscillator
 module ackf_clocks #(
+  parameter bit CAPTURE_ENABLE = 1'b0,
   parameter int CAPTURE_CPHASE = 5,   // VCO periods of 1.33 ns
   parameter int CAPTURE_FPHASE = 0    // eighths of a VCO period
 ) (
@@ -13,7 +14,8 @@ module ackf_clocks #(
 
   // PLL: VCO 750 MHz = 25 MHz x 5 x 6, feedback from CLKOP
   // CLKOP /6 = 125 MHz, CLKOS /10 = 75 MHz, CLKOS2 /6 = 125 MHz at its own phase.
-  // A zero phase offset is CPHASE = DIV - 1.
+  // A zero phase offset is CPHASE = DIV - 1. CLKOS2 stays off while the SRAM read
+  // capture works on clk125.
   logic clk125_pll;
 
   // verilator lint_off PINCONNECTEMPTY
@@ -37,7 +39,7 @@ module ackf_clocks #(
     .CLKOS_DIV        (10),
     .CLKOS_CPHASE     (9),
     .CLKOS_FPHASE     (0),
-    .CLKOS2_ENABLE    ("ENABLED"),
+    .CLKOS2_ENABLE    (CAPTURE_ENABLE ? "ENABLED" : "DISABLED"),
     .CLKOS2_DIV       (6),
     .CLKOS2_CPHASE    (CAPTURE_CPHASE),
     .CLKOS2_FPHASE    (CAPTURE_FPHASE),

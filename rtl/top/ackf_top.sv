@@ -276,6 +276,8 @@ module ackf_top (
   logic [127:0] port_event;
   logic [87:0]  rx_bytes;
 
+  // Transmit counters belong to the port a frame arrived on, so an underrun on the
+  // paired MAC counts as an abort of this port. Quarantine comes from the monitor.
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
       port_event <= '0;
@@ -283,7 +285,7 @@ module ackf_top (
       for (int port = 0; port < 8; port++) begin
         port_event[16*port +: 16] <= lane_event[port] |
                                      (16'(quarantine_event[port]) << 12) |
-                                     (16'(tx_underrun[port]) << 11);
+                                     (16'(tx_underrun[port ^ 4]) << 11);
       end
     end
   end
