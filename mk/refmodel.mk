@@ -28,7 +28,7 @@ model-test: $(MODEL_BUILD)/model_test
 	$(MODEL_BUILD)/model_test $(MODEL_BUILD)/kat_vectors.txt
 
 # random forged ACKs against a table at rated load, outside CI
-FORGED_ACKS ?= 100000000
+FORGED_ACKS ?= 1000000000
 FORGED_THREADS ?= 6
 
 $(MODEL_BUILD)/forged_rate: model/forged_rate.cpp $(MODEL_LIBRARY)
