@@ -1,4 +1,6 @@
 rtl/flow/flow_hash.sv
 rtl/flow/window_check.sv
 rtl/flow/cookie_verifier.sv
+rtl/flow/flow_fifo.sv
+rtl/flow/flow_valid_map.sv
 rtl/flow/flow_engine.sv

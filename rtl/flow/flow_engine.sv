@@ -1,5 +1,17 @@
 // Flow table engine
-module flow_engine (
+//
+// Lookups from the eight ports, inserts from valid cookies, stash moves, scrubs and
+// flushes share one in-order pipeline: arbitration, hash, valid-map read, SRAM reads,
+// gather, then a serial three-cycle loop (merge, window check, write-back) that fixes
+// the S8 order every other unit replays. The merge takes each slot from the newest
+// forwarding entry logged since the operation's valid-map read, else from what it read,
+// and write-back puts its SRAM write ahead of any later read, so no update is lost
+// however close two segments of one flow follow each other.
+module flow_engine
+  import ackf_pkg::*;
+#(
+  parameter int CYCLES_PER_MS = 75000
+) (
   input  logic core_clk, table_rst,
   input  logic [7:0] req_valid, input logic [8*ackf_pkg::REQ_W-1:0] req_data, output logic [7:0] req_ready,
   output logic verdict_valid, output logic [2:0] verdict_port, output logic [7:0] verdict_handle, output logic verdict_pass,
@@ -14,19 +26,1494 @@ module flow_engine (
   output logic [15:0] engine_event
 );
 
-  assign req_ready      = '0;
-  assign verdict_valid  = 1'b0;
-  assign verdict_port   = '0;
-  assign verdict_handle = '0;
-  assign verdict_pass   = 1'b0;
-  assign cmd_valid      = 1'b0;
-  assign cmd_write      = 1'b0;
-  assign cmd_addr       = '0;
-  assign cmd_wdata      = '0;
-  assign cmd_tag        = '0;
-  assign cmd_epoch      = '0;
-  assign flush_busy     = 1'b0;
-  assign table_ready    = 1'b0;
-  assign engine_event   = '0;
+  localparam int OPS       = 8;
+  localparam int ID_W      = 3;
+  localparam int FB_DEPTH  = 16;
+  localparam int FB_PTR_W  = 4;
+  localparam int ORDER_W   = 6;
+  localparam int RESERVE   = 16;
+  localparam int RES_W     = 5;
+  localparam int MOVE_SLOTS = 8;
+  localparam int SCRUB_URGENT = 64;
+  localparam int BUCKET_ADDR_W = BUCKET_W + 1;
+
+  localparam logic [2:0] K_LOOKUP = 3'(OP_LOOKUP);
+  localparam logic [2:0] K_INSERT = 3'(OP_INSERT);
+  localparam logic [2:0] K_MOVE   = 3'(OP_MOVE);
+  localparam logic [2:0] K_SCRUB  = 3'(OP_SCRUB);
+  localparam logic [2:0] K_FLUSH  = 3'(OP_FLUSH);
+  localparam logic [2:0] K_LEARN  = 3'(OP_LEARN);
+
+  // operation record: kind, port, request, cookie scale, stash index and version
+  localparam int OR_VERSION = 0;
+  localparam int OR_STASH   = 2;
+  localparam int OR_CWS     = 4;
+  localparam int OR_REQ     = 8;
+  localparam int OR_PORT    = OR_REQ + REQ_W;
+  localparam int OR_KIND    = OR_PORT + 3;
+  localparam int OPREC_W    = OR_KIND + 3;
+
+  function automatic logic [1:0] age_distance(input logic [1:0] now, input logic [1:0] age);
+    return now - age;
+  endfunction
+
+  function automatic logic is_lookup_like(input logic [2:0] kind);
+    return kind == K_LOOKUP || kind == K_INSERT || kind == K_LEARN;
+  endfunction
+
+  logic rst;
+  assign rst = table_rst;
+
+  // -------------------------------------------------------------------------
+  // table reset epoch, kept across resets so stale read data can be recognised
+  //
+  // It steps in the first cycle after each release, which is synchronous, and has no
+  // reset of its own. Its initial value is the configuration value of the flip-flops.
+  logic [1:0] table_epoch;
+  logic       just_released;
+
+  initial table_epoch = 2'd0;
+
+  always_ff @(posedge core_clk or posedge rst) begin
+    if (rst)
+      just_released <= 1'b1;
+    else
+      just_released <= 1'b0;
+  end
+
+  always_ff @(posedge core_clk)
+    if (just_released)
+      table_epoch <= table_epoch + 2'd1;
+
+  assign cmd_epoch = table_epoch;
+
+  // -------------------------------------------------------------------------
+  // state shared by several stages
+  logic                generation;
+  logic                ready_state;
+  logic                init_started;
+  logic [1:0]          map_clearing;
+  logic [1:0]          map_clear_start;
+  logic [1:0]          aging_epoch;
+  logic [ORDER_W-1:0]  order_count, order_count_held;
+  logic [ORDER_W-1:0]  fb_inserted;
+
+  // stash
+  logic                stash_valid   [STASH_DEPTH];
+  logic                stash_bank    [STASH_DEPTH];
+  logic [BUCKET_W-1:0] stash_bucket  [STASH_DEPTH];
+  logic [ENTRY_W-1:0]  stash_data    [STASH_DEPTH];
+  logic [1:0]          stash_moves   [STASH_DEPTH];
+  logic [1:0]          stash_version [STASH_DEPTH];
+
+  // write-back results that other stages use
+  logic                retire_flush;
+
+  assign table_ready = ready_state;
+
+  // -------------------------------------------------------------------------
+  // S1: arbitration
+  logic [ID_W:0]       in_flight;
+  logic [ID_W-1:0]     alloc_id;
+  logic [RES_W-1:0]    reserved;
+  logic [2:0]          port_pointer;
+  logic [1:0]          service_wait;
+  logic                service_toggle;
+  logic                scrub_last;
+  logic [9:0]          scrub_owed;
+  logic [BUCKET_W:0]   scrub_pointer;
+  logic                flush_pending, flush_in_pipe;
+
+  // insert queue: port, request, cookie scale, learning flag
+  localparam int IQ_W = 3 + REQ_W + 4 + 1;
+  logic            iq_push, iq_pop, iq_empty;
+  logic [IQ_W-1:0] iq_push_data, iq_head;
+  // verilator lint_off UNUSEDSIGNAL
+  logic            iq_full;
+  logic [$clog2(RESERVE+1)-1:0] iq_count;
+  // verilator lint_on UNUSEDSIGNAL
+
+  flow_fifo #(.WIDTH(IQ_W), .DEPTH(RESERVE)) insert_queue (
+    .clk(core_clk), .rst(rst), .push(iq_push), .push_data(iq_push_data), .pop(iq_pop),
+    .head(iq_head), .empty(iq_empty), .full(iq_full), .count(iq_count));
+
+  // move queue: stash index and version
+  logic       mq_push, mq_pop, mq_empty;
+  logic [3:0] mq_push_data, mq_head;
+  // verilator lint_off UNUSEDSIGNAL
+  logic       mq_full;
+  logic [$clog2(MOVE_SLOTS+1)-1:0] mq_count;
+  // verilator lint_on UNUSEDSIGNAL
+
+  flow_fifo #(.WIDTH(4), .DEPTH(MOVE_SLOTS)) move_queue (
+    .clk(core_clk), .rst(rst), .push(mq_push), .push_data(mq_push_data), .pop(mq_pop),
+    .head(mq_head), .empty(mq_empty), .full(mq_full), .count(mq_count));
+
+  logic       can_issue;
+  logic       port_admit;
+  logic [7:0] port_candidates;
+  logic       port_found;
+  logic [2:0] port_choice;
+  logic       grant_flush, grant_scrub, grant_insert, grant_move, grant_port;
+  logic       service_turn, scrub_urgent;
+
+  assign can_issue  = ready_state && in_flight < (ID_W+1)'(OPS);
+  assign port_admit = can_issue && reserved < RES_W'(RESERVE);
+  assign port_candidates = port_admit ? req_valid : 8'd0;
+
+  always_comb begin
+    port_found  = 1'b0;
+    port_choice = port_pointer;
+    for (int step = 1; step <= 8; step++) begin
+      if (!port_found && port_candidates[3'(port_pointer + 3'(step))]) begin
+        port_found  = 1'b1;
+        port_choice = 3'(port_pointer + 3'(step));
+      end
+    end
+  end
+
+  assign scrub_urgent = scrub_owed >= 10'(SCRUB_URGENT) && !scrub_last;
+  assign service_turn = (!iq_empty || !mq_empty) && (service_wait == 2'd3 || !port_found);
+
+  always_comb begin
+    grant_flush  = 1'b0;
+    grant_scrub  = 1'b0;
+    grant_insert = 1'b0;
+    grant_move   = 1'b0;
+    grant_port   = 1'b0;
+    if (can_issue) begin
+      if (flush_pending)
+        grant_flush = 1'b1;
+      else if (scrub_urgent)
+        grant_scrub = 1'b1;
+      else if (service_turn) begin
+        if (!iq_empty && (mq_empty || service_toggle))
+          grant_insert = 1'b1;
+        else
+          grant_move = 1'b1;
+      end else if (port_found)
+        grant_port = 1'b1;
+      else if (scrub_owed != '0)
+        grant_scrub = 1'b1;
+    end
+  end
+
+  always_comb begin
+    req_ready = '0;
+    if (grant_port)
+      req_ready[port_choice] = 1'b1;
+  end
+
+  assign iq_pop = grant_insert;
+  assign mq_pop = grant_move;
+
+  // record of the granted operation
+  logic                 s1_valid;
+  logic [ID_W-1:0]      s1_id;
+  logic [OPREC_W-1:0]   s1_record;
+  logic                 s1_target_bank;
+  logic [BUCKET_W-1:0]  s1_target_bucket;
+
+  logic [OPREC_W-1:0]   grant_record;
+  logic                 grant_bank;
+  logic [BUCKET_W-1:0]  grant_bucket;
+  logic [1:0]           move_index;
+
+  assign move_index = mq_head[3:2];
+
+  always_comb begin
+    grant_record = '0;
+    grant_bank   = 1'b0;
+    grant_bucket = '0;
+    if (grant_flush)
+      grant_record[OR_KIND +: 3] = K_FLUSH;
+    else if (grant_scrub) begin
+      grant_record[OR_KIND +: 3] = K_SCRUB;
+      grant_bank   = scrub_pointer[BUCKET_W];
+      grant_bucket = scrub_pointer[BUCKET_W-1:0];
+    end else if (grant_insert) begin
+      grant_record[OR_KIND +: 3]     = iq_head[0] ? K_LEARN : K_INSERT;
+      grant_record[OR_CWS +: 4]      = iq_head[4:1];
+      grant_record[OR_REQ +: REQ_W]  = iq_head[5 +: REQ_W];
+      grant_record[OR_PORT +: 3]     = iq_head[5 + REQ_W +: 3];
+    end else if (grant_move) begin
+      grant_record[OR_KIND +: 3]     = K_MOVE;
+      grant_record[OR_STASH +: 2]    = move_index;
+      grant_record[OR_VERSION +: 2]  = mq_head[1:0];
+      grant_bank   = !stash_bank[move_index];
+      grant_bucket = stash_bucket[move_index] ^ tag_fold(stash_data[move_index][EN_TAG +: TAG_W]);
+    end else begin
+      grant_record[OR_KIND +: 3]     = K_LOOKUP;
+      grant_record[OR_REQ +: REQ_W]  = req_data[port_choice*REQ_W +: REQ_W];
+      grant_record[OR_PORT +: 3]     = port_choice;
+    end
+  end
+
+  logic grant_any;
+  assign grant_any = grant_flush || grant_scrub || grant_insert || grant_move || grant_port;
+
+  always_ff @(posedge core_clk or posedge rst) begin
+    if (rst) begin
+      s1_valid       <= 1'b0;
+      s1_id          <= '0;
+      alloc_id       <= '0;
+      port_pointer   <= 3'd7;
+      service_wait   <= '0;
+      service_toggle <= 1'b0;
+      scrub_last     <= 1'b0;
+    end else begin
+      s1_valid <= grant_any;
+      if (grant_any) begin
+        s1_id    <= alloc_id;
+        alloc_id <= alloc_id + 1'b1;
+        scrub_last <= grant_scrub;
+      end
+      if (grant_port)
+        port_pointer <= port_choice;
+      if (grant_insert || grant_move) begin
+        service_wait   <= '0;
+        service_toggle <= grant_move;
+      end else if (grant_port && (!iq_empty || !mq_empty) && service_wait != 2'd3)
+        service_wait <= service_wait + 2'd1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    s1_record        <= grant_record;
+    s1_target_bank   <= grant_bank;
+    s1_target_bucket <= grant_bucket;
+  end
+
+  // operation table, written one cycle after the grant
+  logic [OPREC_W-1:0] op_table [OPS];
+  logic [ID_W-1:0]    merge_id;
+  logic [OPREC_W-1:0] merge_record;
+
+  always_ff @(posedge core_clk)
+    if (s1_valid)
+      op_table[s1_id] <= s1_record;
+
+  assign merge_record = op_table[merge_id];
+
+  // -------------------------------------------------------------------------
+  // S2: hash, three stages
+  logic [BUCKET_W-1:0] hash_b0, hash_b1;
+  logic [TAG_W-1:0]    hash_tag;
+
+  flow_hash hash (
+    .clk(core_clk), .key(s1_record[OR_REQ + RQ_KEY +: KEY_W]), .seed(hash_seed),
+    .b0(hash_b0), .b1(hash_b1), .tag(hash_tag));
+
+  localparam int S2_W = 1 + ID_W + 3 + 1 + BUCKET_W;
+  logic [S2_W-1:0] s2_pipe [3];
+
+  always_ff @(posedge core_clk or posedge rst) begin
+    if (rst) begin
+      for (int i = 0; i < 3; i++)
+        s2_pipe[i] <= '0;
+    end else begin
+      s2_pipe[0] <= {s1_valid, s1_id, s1_record[OR_KIND +: 3], s1_target_bank, s1_target_bucket};
+      s2_pipe[1] <= s2_pipe[0];
+      s2_pipe[2] <= s2_pipe[1];
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // S3: valid-map read of both buckets
+  logic                s3_valid;
+  logic [ID_W-1:0]     s3_id;
+  logic [2:0]          s3_kind;
+  logic                s3_target_bank;
+  logic [BUCKET_W-1:0] s3_target_bucket;
+  logic [BUCKET_W-1:0] s3_bucket0, s3_bucket1;
+  logic [3:0]          s3_present;
+
+  assign {s3_valid, s3_id, s3_kind, s3_target_bank, s3_target_bucket} = s2_pipe[2];
+  assign s3_bucket0 = is_lookup_like(s3_kind) ? hash_b0 : s3_target_bucket;
+  assign s3_bucket1 = is_lookup_like(s3_kind) ? hash_b1 : s3_target_bucket;
+
+  always_comb begin
+    if (is_lookup_like(s3_kind))
+      s3_present = 4'b1111;
+    else if (s3_kind == K_MOVE || s3_kind == K_SCRUB)
+      s3_present = s3_target_bank ? 4'b1100 : 4'b0011;
+    else
+      s3_present = 4'b0000;
+  end
+
+  logic [1:0] map_word0, map_word1;
+  logic       map_write_enable, map_write_copy, map_write_bank;
+  logic [BUCKET_W-1:0] map_write_bucket;
+  logic [1:0] map_write_word;
+
+  flow_valid_map valid_map (
+    .clk(core_clk), .rst(rst),
+    .read_bucket0(s3_bucket0), .read_bucket1(s3_bucket1), .read_copy(generation),
+    .read_word0(map_word0), .read_word1(map_word1),
+    .write_enable(map_write_enable), .write_copy(map_write_copy), .write_bank(map_write_bank),
+    .write_bucket(map_write_bucket), .write_word(map_write_word),
+    .clear_start(map_clear_start), .clearing(map_clearing));
+
+  // addresses, tag, present slots, generation and S3 mark, two cycles to the map data
+  localparam int S3_W = 1 + ID_W + 2*BUCKET_W + TAG_W + 4 + 1 + ORDER_W;
+  logic [S3_W-1:0] s3_pipe [2];
+
+  // The map writes one cycle after write-back, so the mark lags the order count by
+  // one cycle to count a write landing on the read edge as not yet seen.
+  always_ff @(posedge core_clk or posedge rst) begin
+    if (rst) begin
+      s3_pipe[0] <= '0;
+      s3_pipe[1] <= '0;
+    end else begin
+      s3_pipe[0] <= {s3_valid, s3_id, s3_bucket0, s3_bucket1, hash_tag, s3_present,
+                     generation, order_count_held};
+      s3_pipe[1] <= s3_pipe[0];
+    end
+  end
+
+  logic                s3c_valid;
+  logic [ID_W-1:0]     s3c_id;
+  logic [BUCKET_W-1:0] s3c_bucket0, s3c_bucket1;
+  logic [TAG_W-1:0]    s3c_tag;
+  logic [3:0]          s3c_present;
+  logic                s3c_generation;
+  logic [ORDER_W-1:0]  s3c_mark;
+  logic [3:0]          s3c_bits;
+
+  assign {s3c_valid, s3c_id, s3c_bucket0, s3c_bucket1, s3c_tag, s3c_present, s3c_generation,
+          s3c_mark} = s3_pipe[1];
+  assign s3c_bits = {map_word1, map_word0} & s3c_present;
+
+  // address table: written when the valid bits are known, read for the merge
+  localparam int AT_W = 2*BUCKET_W + TAG_W + 4 + 4 + 1 + ORDER_W;
+  logic [AT_W-1:0] address_table [OPS];
+  logic [OPS-1:0]  address_written;
+
+  always_ff @(posedge core_clk)
+    if (s3c_valid)
+      address_table[s3c_id] <= {s3c_bucket0, s3c_bucket1, s3c_tag, s3c_present, s3c_bits,
+                                s3c_generation, s3c_mark};
+
+  // -------------------------------------------------------------------------
+  // S4: SRAM reads of the slots whose valid bit was set
+  localparam int S4Q_W = ID_W + 2*BUCKET_W + 4;
+  logic             s4q_pop, s4q_empty;
+  logic [S4Q_W-1:0] s4q_head;
+  // verilator lint_off UNUSEDSIGNAL
+  logic             s4q_full;
+  logic [$clog2(OPS+1)-1:0] s4q_count;
+  // verilator lint_on UNUSEDSIGNAL
+
+  flow_fifo #(.WIDTH(S4Q_W), .DEPTH(OPS)) read_queue (
+    .clk(core_clk), .rst(rst), .push(s3c_valid),
+    .push_data({s3c_id, s3c_bucket0, s3c_bucket1, s3c_bits}), .pop(s4q_pop),
+    .head(s4q_head), .empty(s4q_empty), .full(s4q_full), .count(s4q_count));
+
+  logic [ID_W-1:0]     s4_id;
+  logic [BUCKET_W-1:0] s4_bucket0, s4_bucket1;
+  logic [3:0]          s4_bits, s4_issued, s4_pending;
+  logic [1:0]          s4_candidate;
+  logic                s4_read_valid, s4_read_fire;
+
+  assign {s4_id, s4_bucket0, s4_bucket1, s4_bits} = s4q_head;
+  assign s4_pending = s4q_empty ? 4'd0 : (s4_bits & ~s4_issued);
+
+  always_comb begin
+    s4_candidate = 2'd0;
+    for (int c = 3; c >= 0; c--)
+      if (s4_pending[c])
+        s4_candidate = 2'(c);
+  end
+
+  // write queue of S8, ahead of every read
+  localparam int WQ_W = ADDR_W + ENTRY_W;
+  logic            wq_push, wq_pop, wq_empty, wq_full;
+  logic [WQ_W-1:0] wq_push_data, wq_head;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [2:0]      wq_count;
+  // verilator lint_on UNUSEDSIGNAL
+
+  flow_fifo #(.WIDTH(WQ_W), .DEPTH(4)) write_queue (
+    .clk(core_clk), .rst(rst), .push(wq_push), .push_data(wq_push_data), .pop(wq_pop),
+    .head(wq_head), .empty(wq_empty), .full(wq_full), .count(wq_count));
+
+  assign s4_read_valid = s4_pending != 4'd0 && wq_empty;
+  assign cmd_valid     = !rst && (!wq_empty || s4_read_valid);
+  assign cmd_write     = !wq_empty;
+  assign cmd_addr      = !wq_empty ? wq_head[ENTRY_W +: ADDR_W]
+                                   : {s4_candidate[1], s4_candidate[1] ? s4_bucket1 : s4_bucket0,
+                                      s4_candidate[0]};
+  assign cmd_wdata     = wq_head[ENTRY_W-1:0];
+  assign cmd_tag       = !wq_empty ? 8'd0 : {3'd0, s4_id, s4_candidate};
+  assign wq_pop        = cmd_valid && cmd_ready && !wq_empty;
+  assign s4_read_fire  = cmd_valid && cmd_ready && wq_empty;
+
+  logic [3:0] s4_left;
+  assign s4_left = s4_pending & ~(s4_read_fire ? (4'd1 << s4_candidate) : 4'd0);
+  assign s4q_pop = !s4q_empty && s4_left == 4'd0;
+
+  always_ff @(posedge core_clk or posedge rst) begin
+    if (rst)
+      s4_issued <= '0;
+    else if (s4q_pop)
+      s4_issued <= '0;
+    else if (s4_read_fire)
+      s4_issued <= s4_issued | (4'd1 << s4_candidate);
+  end
+
+  // -------------------------------------------------------------------------
+  // S6: gather read data per operation and candidate
+  logic            response_ok;
+  logic [ID_W-1:0] response_id;
+  logic [1:0]      response_candidate;
+  logic [2:0]      needed   [OPS];
+  logic [2:0]      received [OPS];
+  logic [4*ENTRY_W-1:0] gathered;
+
+  assign response_ok        = rsp_valid && rsp_epoch == table_epoch && rsp_tag[7:5] == 3'd0;
+  assign response_id        = rsp_tag[4:2];
+  assign response_candidate = rsp_tag[1:0];
+
+  for (genvar c = 0; c < 4; c++) begin : gather
+    logic [ENTRY_W-1:0] words [OPS];
+    always_ff @(posedge core_clk)
+      if (response_ok && response_candidate == 2'(c))
+        words[response_id] <= rsp_data;
+    assign gathered[c*ENTRY_W +: ENTRY_W] = words[merge_id];
+  end
+
+  // -------------------------------------------------------------------------
+  // S7: merge head and its pre-merge against the forwarding buffer
+  //
+  // Forwarding entries cover one bucket each, with a mask of the slots they changed.
+  // Only the newest entry for a slot keeps that slot live, so at most one entry can
+  // match a candidate and the select is a plain AND-OR.
+  logic                     fb_live  [FB_DEPTH][2];
+  logic                     fb_bit   [FB_DEPTH][2];
+  logic [BUCKET_ADDR_W-1:0] fb_address [FB_DEPTH];
+  logic [ENTRY_W-1:0]       fb_data  [FB_DEPTH];
+  logic [ORDER_W-1:0]       fb_order [FB_DEPTH];
+
+  // latest entry, not yet in the buffer
+  logic                     latest_valid, latest_pending;
+  logic [1:0]               latest_mask, latest_bits;
+  logic [BUCKET_ADDR_W-1:0] latest_address;
+  logic [ENTRY_W-1:0]       latest_data;
+  logic [ORDER_W-1:0]       latest_order;
+
+  // head operation as seen by the pre-merge
+  logic                head_ok;
+  logic [ID_W-1:0]     head_id;
+  logic [AT_W-1:0]     head_info;
+  logic [ID_W-1:0]     merge_id_next;
+  logic                merge_fire;
+
+  assign merge_id_next = merge_fire ? merge_id + 1'b1 : merge_id;
+
+  always_ff @(posedge core_clk or posedge rst) begin
+    if (rst) begin
+      head_ok <= 1'b0;
+      head_id <= '0;
+    end else begin
+      head_ok <= address_written[merge_id_next];
+      head_id <= merge_id_next;
+    end
+  end
+
+  always_ff @(posedge core_clk)
+    head_info <= address_table[merge_id_next];
+
+  logic [BUCKET_W-1:0] head_bucket0, head_bucket1;
+  logic [ORDER_W-1:0]  head_mark;
+
+  assign head_bucket0 = head_info[AT_W-1 -: BUCKET_W];
+  assign head_bucket1 = head_info[AT_W-1-BUCKET_W -: BUCKET_W];
+  assign head_mark    = head_info[ORDER_W-1:0];
+
+  function automatic logic order_visible(input logic [ORDER_W-1:0] order, input logic [ORDER_W-1:0] mark);
+    logic [ORDER_W-1:0] distance;
+    distance = order - mark;
+    return !distance[ORDER_W-1];
+  endfunction
+
+  logic               pm_hit  [4];
+  logic               pm_bit  [4];
+  logic [ENTRY_W-1:0] pm_data [4];
+  logic               pm_ok;
+  logic [ID_W-1:0]    pm_id;
+
+  logic               pm_hit_next  [4];
+  logic               pm_bit_next  [4];
+  logic [ENTRY_W-1:0] pm_data_next [4];
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      pm_hit_next[c]  = 1'b0;
+      pm_bit_next[c]  = 1'b0;
+      pm_data_next[c] = '0;
+      for (int p = 0; p < FB_DEPTH; p++) begin
+        if (fb_live[p][c & 1] && order_visible(fb_order[p], head_mark) &&
+            fb_address[p] == {c[1], c[1] ? head_bucket1 : head_bucket0}) begin
+          pm_hit_next[c]  = 1'b1;
+          pm_bit_next[c]  = pm_bit_next[c] | fb_bit[p][c & 1];
+          pm_data_next[c] = pm_data_next[c] | fb_data[p];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk or posedge rst) begin
+    if (rst) begin
+      pm_ok <= 1'b0;
+      pm_id <= '0;
+      for (int c = 0; c < 4; c++) begin
+        pm_hit[c] <= 1'b0;
+        pm_bit[c] <= 1'b0;
+      end
+    end else begin
+      pm_ok <= head_ok;
+      pm_id <= head_id;
+      for (int c = 0; c < 4; c++) begin
+        pm_hit[c] <= pm_hit_next[c] && !retire_flush;
+        pm_bit[c] <= pm_bit_next[c];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk)
+    for (int c = 0; c < 4; c++)
+      pm_data[c] <= pm_data_next[c];
+
+  // -------------------------------------------------------------------------
+  // S7 merge, then the window checks
+  logic                merge_ready;
+  logic [ID_W:0]       unmerged;
+  logic                head_reads_in;
+  logic [2:0]          loop_busy;
+  logic [BUCKET_W-1:0] merge_bucket0, merge_bucket1;
+  logic [TAG_W-1:0]    merge_tag;
+  logic [3:0]          merge_present, merge_bits;
+  logic                merge_generation;
+  logic [ORDER_W-1:0]  merge_mark;
+  logic [2:0]          merge_kind;
+
+  assign {merge_bucket0, merge_bucket1, merge_tag, merge_present, merge_bits, merge_generation,
+          merge_mark} = head_info;
+  assign merge_kind = merge_record[OR_KIND +: 3];
+
+  assign merge_ready = unmerged != '0 && head_reads_in && pm_ok && pm_id == merge_id &&
+                       head_ok && head_id == merge_id;
+  assign merge_fire  = merge_ready && loop_busy == 3'd0 && !wq_full;
+
+  logic               cand_valid [4];
+  logic [ENTRY_W-1:0] cand_data  [4];
+  logic               cand_match [4];
+  logic               stash_match [STASH_DEPTH];
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      logic latest_hit;
+      latest_hit = latest_valid && latest_mask[c & 1] && order_visible(latest_order, merge_mark) &&
+                   latest_address == {c[1], c[1] ? merge_bucket1 : merge_bucket0};
+      if (latest_hit) begin
+        cand_valid[c] = latest_bits[c & 1];
+        cand_data[c]  = latest_data;
+      end else if (pm_hit[c]) begin
+        cand_valid[c] = pm_bit[c];
+        cand_data[c]  = pm_data[c];
+      end else begin
+        cand_valid[c] = merge_bits[c] && merge_generation == generation;
+        cand_data[c]  = gathered[c*ENTRY_W +: ENTRY_W];
+      end
+      cand_valid[c] = cand_valid[c] && merge_present[c];
+      cand_match[c] = cand_valid[c] && cand_data[c][EN_TAG +: TAG_W] == merge_tag &&
+                      is_lookup_like(merge_kind);
+    end
+    for (int s = 0; s < STASH_DEPTH; s++)
+      stash_match[s] = stash_valid[s] && stash_data[s][EN_TAG +: TAG_W] == merge_tag &&
+                       is_lookup_like(merge_kind) &&
+                       ((!stash_bank[s] && stash_bucket[s] == merge_bucket0) ||
+                        (stash_bank[s] && stash_bucket[s] == merge_bucket1));
+  end
+
+  // one window check per slot candidate and per stash entry
+  logic [REQ_W-1:0]   merge_request;
+  logic [3:0]         merge_cws;
+  logic [7:0]           check_pass;
+  logic [8*ENTRY_W-1:0] check_updated;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [8*ENTRY_W-1:0] check_fresh;
+  // verilator lint_on UNUSEDSIGNAL
+
+  assign merge_request = merge_record[OR_REQ +: REQ_W];
+  assign merge_cws     = merge_kind == K_LEARN ? 4'd14 : merge_record[OR_CWS +: 4];
+
+  for (genvar unit = 0; unit < 8; unit++) begin : check
+    logic               unit_pass;
+    logic [ENTRY_W-1:0] unit_entry, unit_updated, unit_fresh;
+
+    if (unit < 4) begin : slot
+      assign unit_entry = cand_data[unit];
+    end else begin : stashed
+      assign unit_entry = stash_data[unit - 4];
+    end
+
+    window_check window (
+      .clk(core_clk),
+      .entry(unit_entry),
+      .dir(merge_request[RQ_DIR]),
+      .seq(merge_request[RQ_SEQ +: 32]), .ack(merge_request[RQ_ACK +: 32]),
+      .len(merge_request[RQ_LEN +: 16]), .win(merge_request[RQ_WIN +: 16]),
+      .flags(merge_request[RQ_FLAGS +: 8]),
+      .server_wscale(server_wscale), .epoch(aging_epoch), .tag(merge_tag),
+      .cookie_cws(merge_cws),
+      .pass(unit_pass), .updated(unit_updated), .fresh(unit_fresh));
+
+    assign check_pass[unit] = unit_pass;
+    assign check_updated[unit*ENTRY_W +: ENTRY_W] = unit_updated;
+    assign check_fresh[unit*ENTRY_W +: ENTRY_W]   = unit_fresh;
+  end
+
+  // loop registers, held from the merge to the write-back
+  // verilator lint_off UNUSEDSIGNAL
+  logic [OPREC_W-1:0]  loop_record;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [2:0]          loop_kind;
+
+  assign loop_kind = loop_record[OR_KIND +: 3];
+  logic [BUCKET_W-1:0] loop_bucket0, loop_bucket1;
+  logic [1:0]          loop_tag;
+  logic                loop_target_bank;
+  logic                loop_valid [4];
+  logic [ENTRY_W-1:0]  loop_data  [4];
+  logic                loop_match [4];
+  logic                loop_stash_match [STASH_DEPTH];
+
+  always_ff @(posedge core_clk or posedge rst) begin
+    if (rst)
+      loop_busy <= '0;
+    else
+      loop_busy <= {loop_busy[1:0], merge_fire};
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (merge_fire) begin
+      loop_record  <= merge_record;
+      loop_bucket0 <= merge_bucket0;
+      loop_bucket1 <= merge_bucket1;
+      loop_tag     <= merge_tag[1:0];
+      loop_target_bank <= merge_present[2];
+      for (int c = 0; c < 4; c++) begin
+        loop_valid[c] <= cand_valid[c];
+        loop_data[c]  <= cand_data[c];
+        loop_match[c] <= cand_match[c];
+      end
+      for (int s = 0; s < STASH_DEPTH; s++)
+        loop_stash_match[s] <= stash_match[s];
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // choices that do not depend on the window checks, one cycle after the merge
+  logic [1:0] loop_distance [4];
+  logic       pre_free_any;
+  logic [1:0] pre_free;
+  logic [1:0] pre_victim;
+  logic       pre_stash_free_any;
+  logic [1:0] pre_stash_free;
+  logic [1:0] loop_stash_index;
+  logic [1:0] loop_version;
+  logic       pre_move_live;
+  logic       pre_move_free_any;
+  logic       pre_move_free;
+  logic       pre_move_victim;
+  logic       pre_move_evict_self;
+  logic [1:0] pre_scrub_clear;
+
+  assign loop_stash_index = loop_record[OR_STASH +: 2];
+  assign loop_version     = loop_record[OR_VERSION +: 2];
+
+  always_comb
+    for (int c = 0; c < 4; c++)
+      loop_distance[c] = age_distance(aging_epoch, loop_data[c][EN_AGE +: 2]);
+
+  logic       next_free_any;
+  logic [1:0] next_free;
+  logic [1:0] next_victim;
+  logic [1:0] next_victim_distance;
+  logic       next_stash_free_any;
+  logic [1:0] next_stash_free;
+  logic       next_move_free_any;
+  logic       next_move_free;
+  logic       next_move_victim;
+  logic [1:0] pair_distance [2];
+  logic       pair_valid [2];
+  logic [ENTRY_W-1:0] moving_entry;
+  logic [1:0] moving_distance;
+
+  assign moving_entry    = stash_data[loop_stash_index];
+  assign moving_distance = age_distance(aging_epoch, moving_entry[EN_AGE +: 2]);
+
+  always_comb begin
+    // insert: first free slot, else the stalest, ties in circular order from tag[1:0]
+    next_free_any = 1'b0;
+    next_free     = 2'd0;
+    for (int c = 3; c >= 0; c--)
+      if (!loop_valid[c]) begin
+        next_free_any = 1'b1;
+        next_free     = 2'(c);
+      end
+    next_victim          = loop_tag;
+    next_victim_distance = loop_distance[loop_tag];
+    for (int step = 1; step < 4; step++) begin
+      logic [1:0] index;
+      index = 2'(loop_tag + 2'(step));
+      if (loop_distance[index] > next_victim_distance) begin
+        next_victim          = index;
+        next_victim_distance = loop_distance[index];
+      end
+    end
+
+    // lowest free stash entry
+    next_stash_free_any = 1'b0;
+    next_stash_free     = 2'd0;
+    for (int s = STASH_DEPTH-1; s >= 0; s--)
+      if (!stash_valid[s]) begin
+        next_stash_free_any = 1'b1;
+        next_stash_free     = 2'(s);
+      end
+
+    // move: the two slots of the target bucket
+    for (int s = 0; s < 2; s++) begin
+      pair_valid[s]    = loop_valid[{loop_target_bank, 1'(s)}];
+      pair_distance[s] = loop_distance[{loop_target_bank, 1'(s)}];
+    end
+    next_move_free_any = !pair_valid[0] || !pair_valid[1];
+    next_move_free     = pair_valid[0];
+    if (pair_distance[!moving_entry[EN_TAG]] > pair_distance[moving_entry[EN_TAG]])
+      next_move_victim = !moving_entry[EN_TAG];
+    else
+      next_move_victim = moving_entry[EN_TAG];
+  end
+
+  always_ff @(posedge core_clk) begin
+    pre_free_any        <= next_free_any;
+    pre_free            <= next_free;
+    pre_victim          <= next_victim;
+    pre_stash_free_any  <= next_stash_free_any;
+    pre_stash_free      <= next_stash_free;
+    pre_move_live       <= stash_valid[loop_stash_index] && stash_version[loop_stash_index] == loop_version;
+    pre_move_free_any   <= next_move_free_any;
+    pre_move_free       <= next_move_free;
+    pre_move_victim     <= next_move_victim;
+    pre_move_evict_self <= moving_distance >= pair_distance[next_move_victim];
+    for (int s = 0; s < 2; s++)
+      pre_scrub_clear[s] <= pair_valid[s] && pair_distance[s] >= 2'd2;
+  end
+
+  // -------------------------------------------------------------------------
+  // S8 write-back
+  logic               write_back;
+  logic [7:0]         qualified;
+  logic               hit;
+  logic [2:0]         hit_where;
+  logic [ENTRY_W-1:0] hit_entry;
+
+  assign write_back = loop_busy[1];
+
+  always_comb begin
+    for (int c = 0; c < 4; c++)
+      qualified[c] = check_pass[c] && loop_match[c];
+    for (int s = 0; s < STASH_DEPTH; s++)
+      qualified[4+s] = check_pass[4+s] && loop_stash_match[s];
+    hit       = qualified != 8'd0;
+    hit_where = 3'd0;
+    for (int k = 7; k >= 0; k--)
+      if (qualified[k])
+        hit_where = 3'(k);
+    hit_entry = '0;
+    for (int k = 0; k < 8; k++)
+      if (qualified[k] && hit_where == 3'(k))
+        hit_entry = hit_entry | check_updated[k*ENTRY_W +: ENTRY_W];
+  end
+
+  // effects of the write-back
+  logic               wb_slot_write;
+  logic [1:0]         wb_slot;
+  logic [ENTRY_W-1:0] wb_slot_entry;
+  logic               wb_map_write;
+  logic [1:0]         wb_map_word;
+  logic               wb_log;
+  logic [1:0]         wb_log_mask, wb_log_bits;
+  logic               wb_stash_update;
+  logic [1:0]         wb_stash_index;
+  logic               wb_stash_fill;
+  logic               wb_stash_free;
+  logic [ENTRY_W-1:0] wb_stash_entry;
+  logic               wb_stash_bank;
+  logic [BUCKET_W-1:0] wb_stash_bucket;
+  logic [1:0]         wb_stash_moves;
+  logic               wb_move_queue;
+  logic               wb_flush;
+  logic [2:0]         wb_result;
+  // verilator lint_off UNUSEDSIGNAL
+  logic signed [3:0]  wb_where;
+  logic [ENTRY_W-1:0] wb_entry;
+  // verilator lint_on UNUSEDSIGNAL
+  logic               wb_evict;
+  logic [1:0]         wb_cleared;
+  logic               wb_tag_fail;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [1:0]         wb_trace_stash;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [ENTRY_W-1:0] fresh_entry;
+
+  assign fresh_entry = check_fresh[ENTRY_W-1:0];
+
+  always_comb begin
+    wb_slot_write   = 1'b0;
+    wb_slot         = 2'd0;
+    wb_slot_entry   = '0;
+    wb_map_write    = 1'b0;
+    wb_map_word     = 2'd0;
+    wb_log          = 1'b0;
+    wb_log_mask     = 2'd0;
+    wb_log_bits     = 2'd0;
+    wb_stash_update = 1'b0;
+    wb_stash_index  = loop_stash_index;
+    wb_stash_fill   = 1'b0;
+    wb_stash_free   = 1'b0;
+    wb_stash_entry  = '0;
+    wb_stash_bank   = 1'b0;
+    wb_stash_bucket = '0;
+    wb_stash_moves  = 2'd0;
+    wb_move_queue   = 1'b0;
+    wb_flush        = 1'b0;
+    wb_result       = 3'(RES_NOOP);
+    wb_where        = -4'sd1;
+    wb_entry        = '0;
+    wb_evict        = 1'b0;
+    wb_cleared      = 2'd0;
+    wb_tag_fail     = 1'b0;
+    wb_trace_stash  = 2'd0;
+
+    if (is_lookup_like(loop_kind) && hit) begin
+      wb_result = 3'(RES_HIT);
+      wb_where  = 4'(hit_where);
+      wb_entry  = hit_entry;
+      if (!hit_where[2]) begin
+        wb_slot_write = 1'b1;
+        wb_slot       = hit_where[1:0];
+        wb_slot_entry = hit_entry;
+      end else begin
+        wb_stash_update = 1'b1;
+        wb_stash_index  = hit_where[1:0];
+        wb_stash_entry  = hit_entry;
+      end
+    end else if (loop_kind == K_LOOKUP) begin
+      wb_result   = 3'(RES_MISS);
+      wb_tag_fail = loop_match[0] || loop_match[1] || loop_match[2] || loop_match[3] ||
+                    loop_stash_match[0] || loop_stash_match[1] || loop_stash_match[2] ||
+                    loop_stash_match[3];
+    end else if (loop_kind == K_INSERT || loop_kind == K_LEARN) begin
+      wb_entry      = fresh_entry;
+      wb_slot_write = 1'b1;
+      wb_slot_entry = fresh_entry;
+      if (pre_free_any) begin
+        wb_result   = 3'(RES_INSERTED);
+        wb_slot     = pre_free;
+        wb_map_write = 1'b1;
+      end else if (pre_stash_free_any) begin
+        wb_result       = 3'(RES_STASHED);
+        wb_slot         = pre_victim;
+        wb_stash_fill   = 1'b1;
+        wb_stash_index  = pre_stash_free;
+        wb_stash_entry  = loop_data[pre_victim];
+        wb_stash_bank   = pre_victim[1];
+        wb_stash_bucket = pre_victim[1] ? loop_bucket1 : loop_bucket0;
+        wb_stash_moves  = 2'd0;
+        wb_move_queue   = 1'b1;
+        wb_trace_stash  = pre_stash_free;
+      end else begin
+        wb_result = 3'(RES_EVICTED);
+        wb_slot   = pre_victim;
+        wb_evict  = 1'b1;
+      end
+      wb_where = 4'(wb_slot);
+    end else if (loop_kind == K_MOVE) begin
+      wb_trace_stash = loop_stash_index;
+      if (pre_move_live) begin
+        wb_entry = moving_entry;
+        if (pre_move_free_any) begin
+          wb_result     = 3'(RES_MOVED);
+          wb_slot       = {loop_target_bank, pre_move_free};
+          wb_slot_write = 1'b1;
+          wb_map_write  = 1'b1;
+          wb_stash_free = 1'b1;
+        end else if (stash_moves[loop_stash_index] != 2'(MAX_MOVES)) begin
+          wb_result       = 3'(RES_MOVED);
+          wb_slot         = {loop_target_bank, pre_move_victim};
+          wb_slot_write   = 1'b1;
+          wb_stash_fill   = 1'b1;
+          wb_stash_entry  = loop_data[{loop_target_bank, pre_move_victim}];
+          wb_stash_bank   = loop_target_bank;
+          wb_stash_bucket = loop_target_bank ? loop_bucket1 : loop_bucket0;
+          wb_stash_moves  = stash_moves[loop_stash_index] + 2'd1;
+          wb_move_queue   = 1'b1;
+        end else begin
+          wb_result     = 3'(RES_EVICTED);
+          wb_evict      = 1'b1;
+          wb_stash_free = 1'b1;
+          wb_slot       = {loop_target_bank, pre_move_victim};
+          wb_slot_write = !pre_move_evict_self;
+          if (pre_move_evict_self)
+            wb_entry = '0;
+        end
+        wb_slot_entry = moving_entry;
+        if (wb_slot_write)
+          wb_where = 4'(wb_slot);
+      end
+    end else if (loop_kind == K_SCRUB) begin
+      if (pre_scrub_clear != 2'd0) begin
+        wb_result    = 3'(RES_CLEARED);
+        wb_cleared   = pre_scrub_clear;
+        wb_map_write = 1'b1;
+        wb_log       = 1'b1;
+        wb_log_mask  = pre_scrub_clear;
+        wb_log_bits  = 2'd0;
+      end
+    end else if (loop_kind == K_FLUSH) begin
+      wb_result = 3'(RES_CLEARED);
+      wb_flush  = 1'b1;
+    end
+
+    // every slot write is logged with its valid bit set
+    if (wb_slot_write) begin
+      wb_log      = 1'b1;
+      wb_log_mask = wb_slot[0] ? 2'b10 : 2'b01;
+      wb_log_bits = 2'b11;
+    end
+
+    // bucket word after the change
+    if (loop_kind == K_SCRUB)
+      wb_map_word = {pair_valid[1] && !pre_scrub_clear[1], pair_valid[0] && !pre_scrub_clear[0]};
+    else
+      wb_map_word = {wb_slot[0] ? 1'b1 : loop_valid[{wb_slot[1], 1'b1}],
+                     wb_slot[0] ? loop_valid[{wb_slot[1], 1'b0}] : 1'b1};
+  end
+
+  assign retire_flush = write_back && wb_flush;
+
+  logic [BUCKET_W-1:0] wb_bucket;
+  logic                wb_bank;
+  assign wb_bank   = loop_kind == K_SCRUB ? loop_target_bank : wb_slot[1];
+  assign wb_bucket = wb_bank ? loop_bucket1 : loop_bucket0;
+
+  // SRAM write, ahead of any later read
+  assign wq_push      = write_back && wb_slot_write;
+  assign wq_push_data = {wb_bank, wb_bucket, wb_slot[0], wb_slot_entry};
+
+  // valid-map write, one cycle later
+  always_ff @(posedge core_clk or posedge rst) begin
+    if (rst)
+      map_write_enable <= 1'b0;
+    else
+      map_write_enable <= write_back && wb_map_write;
+  end
+
+  always_ff @(posedge core_clk) begin
+    map_write_copy   <= generation;
+    map_write_bank   <= wb_bank;
+    map_write_bucket <= wb_bucket;
+    map_write_word   <= wb_map_word;
+  end
+
+  // forwarding log
+  always_ff @(posedge core_clk or posedge rst) begin
+    if (rst) begin
+      latest_valid   <= 1'b0;
+      latest_pending <= 1'b0;
+      order_count    <= '0;
+      order_count_held <= '0;
+      fb_inserted    <= '0;
+      for (int p = 0; p < FB_DEPTH; p++) begin
+        fb_live[p][0] <= 1'b0;
+        fb_live[p][1] <= 1'b0;
+      end
+    end else begin
+      order_count_held <= order_count;
+
+      // move the previous latest entry into the buffer, retiring older copies of its slots
+      if (latest_pending && !retire_flush) begin
+        for (int p = 0; p < FB_DEPTH; p++)
+          if (fb_address[p] == latest_address)
+            for (int s = 0; s < 2; s++)
+              if (latest_mask[s])
+                fb_live[p][s] <= 1'b0;
+        fb_live[fb_inserted[FB_PTR_W-1:0]][0] <= latest_mask[0];
+        fb_live[fb_inserted[FB_PTR_W-1:0]][1] <= latest_mask[1];
+        fb_inserted <= fb_inserted + 1'b1;
+      end
+
+      latest_pending <= 1'b0;
+      if (retire_flush) begin
+        latest_valid <= 1'b0;
+        for (int p = 0; p < FB_DEPTH; p++) begin
+          fb_live[p][0] <= 1'b0;
+          fb_live[p][1] <= 1'b0;
+        end
+        fb_inserted <= order_count;
+      end else if (write_back && wb_log) begin
+        latest_valid   <= 1'b1;
+        latest_pending <= 1'b1;
+        order_count    <= order_count + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (latest_pending) begin
+      fb_address[fb_inserted[FB_PTR_W-1:0]] <= latest_address;
+      fb_bit[fb_inserted[FB_PTR_W-1:0]][0]  <= latest_bits[0];
+      fb_bit[fb_inserted[FB_PTR_W-1:0]][1]  <= latest_bits[1];
+      fb_data[fb_inserted[FB_PTR_W-1:0]]    <= latest_data;
+      fb_order[fb_inserted[FB_PTR_W-1:0]]   <= latest_order;
+    end
+    if (write_back && wb_log) begin
+      latest_address <= {wb_bank, wb_bucket};
+      latest_mask    <= wb_log_mask;
+      latest_bits    <= wb_log_bits;
+      latest_data    <= wb_slot_entry;
+      latest_order   <= order_count;
+    end
+  end
+
+  // stash
+  always_ff @(posedge core_clk or posedge rst) begin
+    if (rst) begin
+      for (int s = 0; s < STASH_DEPTH; s++) begin
+        stash_valid[s]   <= 1'b0;
+        stash_version[s] <= 2'd0;
+      end
+    end else if (retire_flush) begin
+      for (int s = 0; s < STASH_DEPTH; s++)
+        stash_valid[s] <= 1'b0;
+    end else if (write_back) begin
+      if (wb_stash_fill) begin
+        stash_valid[wb_stash_index]   <= 1'b1;
+        stash_version[wb_stash_index] <= stash_version[wb_stash_index] + 2'd1;
+      end else if (wb_stash_free)
+        stash_valid[wb_stash_index] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (write_back && (wb_stash_fill || wb_stash_update))
+      stash_data[wb_stash_index] <= wb_stash_entry;
+    if (write_back && wb_stash_fill) begin
+      stash_bank[wb_stash_index]   <= wb_stash_bank;
+      stash_bucket[wb_stash_index] <= wb_stash_bucket;
+      stash_moves[wb_stash_index]  <= wb_stash_moves;
+    end
+  end
+
+  assign mq_push      = write_back && wb_move_queue;
+  assign mq_push_data = {wb_stash_index, stash_version[wb_stash_index] + 2'd1};
+
+  // generation flip and background clear
+  always_ff @(posedge core_clk or posedge rst) begin
+    if (rst) begin
+      generation   <= 1'b0;
+      ready_state  <= 1'b0;
+      init_started <= 1'b0;
+    end else begin
+      if (retire_flush)
+        generation <= !generation;
+      if (!init_started)
+        init_started <= 1'b1;
+      else if (map_clearing == 2'b00 && map_clear_start == 2'b00)
+        ready_state <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    map_clear_start = 2'b00;
+    if (!rst && !init_started)
+      map_clear_start = 2'b11;
+    else if (retire_flush)
+      map_clear_start = generation ? 2'b10 : 2'b01;
+  end
+
+  // -------------------------------------------------------------------------
+  // credits and read accounting
+  //
+  // Per-operation flags are cleared at the grant, in the same cycle the operation
+  // becomes visible to the merge head, so a reused id never shows stale state.
+  logic [5:0]      reads_outstanding;
+  logic [OPS-1:0]  s4_finished;
+
+  always_ff @(posedge core_clk or posedge rst) begin
+    if (rst) begin
+      in_flight       <= '0;
+      unmerged        <= '0;
+      merge_id        <= '0;
+      address_written <= '0;
+      s4_finished     <= '0;
+      reads_outstanding <= '0;
+      for (int i = 0; i < OPS; i++) begin
+        needed[i]   <= '0;
+        received[i] <= '0;
+      end
+    end else begin
+      in_flight <= in_flight + (ID_W+1)'(grant_any) - (ID_W+1)'(write_back);
+      unmerged  <= unmerged + (ID_W+1)'(grant_any) - (ID_W+1)'(merge_fire);
+      if (merge_fire)
+        merge_id <= merge_id + 1'b1;
+      reads_outstanding <= reads_outstanding + 6'(s4_read_fire) - 6'(response_ok);
+
+      if (s3c_valid) begin
+        address_written[s3c_id] <= 1'b1;
+        needed[s3c_id] <= 3'(s3c_bits[0]) + 3'(s3c_bits[1]) + 3'(s3c_bits[2]) + 3'(s3c_bits[3]);
+      end
+      if (s4q_pop)
+        s4_finished[s4_id] <= 1'b1;
+      if (response_ok)
+        received[response_id] <= received[response_id] + 3'd1;
+      if (grant_any) begin
+        address_written[alloc_id] <= 1'b0;
+        s4_finished[alloc_id]     <= 1'b0;
+        received[alloc_id]        <= '0;
+      end
+    end
+  end
+
+  assign head_reads_in = s4_finished[merge_id] && received[merge_id] == needed[merge_id];
+
+  // -------------------------------------------------------------------------
+  // S9: verdicts, misses to the cookie verifier, inserts
+  logic               s9_valid, s9_hit;
+  logic [2:0]         s9_kind;
+  logic [2:0]         s9_port;
+  logic [REQ_W-1:0]   s9_request;
+
+  always_ff @(posedge core_clk or posedge rst) begin
+    if (rst)
+      s9_valid <= 1'b0;
+    else
+      s9_valid <= write_back;
+  end
+
+  always_ff @(posedge core_clk) begin
+    s9_hit     <= hit && is_lookup_like(loop_kind);
+    s9_kind    <= loop_kind;
+    s9_port    <= loop_record[OR_PORT +: 3];
+    s9_request <= loop_record[OR_REQ +: REQ_W];
+  end
+
+  logic s9_pass_hit, s9_miss;
+  assign s9_pass_hit = s9_valid && s9_kind == K_LOOKUP && s9_hit;
+  assign s9_miss     = s9_valid && s9_kind == K_LOOKUP && !s9_hit;
+
+  // sender's 4-tuple from the canonical key
+  logic [KEY_W-1:0] s9_key;
+  logic             s9_dir;
+  assign s9_key = s9_request[RQ_KEY +: KEY_W];
+  assign s9_dir = s9_request[RQ_DIR];
+
+  logic       verify_valid, verify_pass;
+  logic [3:0] verify_cws;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [7:0] verify_handle;
+  // verilator lint_on UNUSEDSIGNAL
+
+  cookie_verifier #(.CTX_W(8)) verifier (
+    .clk(core_clk), .rst(rst), .in_valid(s9_miss),
+    .src_ip(s9_dir ? s9_key[63:32] : s9_key[95:64]),
+    .dst_ip(s9_dir ? s9_key[95:64] : s9_key[63:32]),
+    .src_port(s9_dir ? s9_key[15:0] : s9_key[31:16]),
+    .dst_port(s9_dir ? s9_key[31:16] : s9_key[15:0]),
+    .ack(s9_request[RQ_ACK +: 32]), .in_ctx(s9_request[RQ_HANDLE +: HANDLE_W]),
+    .secret_cur(secret_cur), .secret_prev(secret_prev), .slot_cur(slot_cur),
+    .slot_prev(slot_prev), .prev_valid(prev_valid),
+    .out_valid(verify_valid), .out_pass(verify_pass), .out_cws(verify_cws),
+    .out_ctx(verify_handle));
+
+  // misses waiting for their cookie result
+  localparam int MISS_W = 3 + REQ_W;
+  logic [MISS_W-1:0] miss_head;
+  // verilator lint_off UNUSEDSIGNAL
+  logic              miss_empty, miss_full;
+  logic [2:0]        miss_count;
+  // verilator lint_on UNUSEDSIGNAL
+
+  flow_fifo #(.WIDTH(MISS_W), .DEPTH(4)) miss_queue (
+    .clk(core_clk), .rst(rst), .push(s9_miss), .push_data({s9_port, s9_request}),
+    .pop(verify_valid), .head(miss_head), .empty(miss_empty), .full(miss_full),
+    .count(miss_count));
+
+  logic verify_insert, verify_learn, verify_drop;
+  assign verify_insert = verify_valid && verify_pass;
+  assign verify_learn  = verify_valid && !verify_pass && learn_active;
+  assign verify_drop   = verify_valid && !verify_pass && !learn_active;
+
+  assign iq_push      = verify_insert || verify_learn;
+  assign iq_push_data = {miss_head, verify_pass ? verify_cws : 4'd14, verify_learn};
+
+  // hit verdicts wait here while a cookie verdict holds the bus
+  logic       vq_empty;
+  logic [10:0] vq_head;
+  // verilator lint_off UNUSEDSIGNAL
+  logic       vq_full;
+  logic [2:0] vq_count;
+  // verilator lint_on UNUSEDSIGNAL
+  logic       vq_pop;
+
+  assign vq_pop = !vq_empty && !verify_valid;
+
+  flow_fifo #(.WIDTH(11), .DEPTH(4)) verdict_queue (
+    .clk(core_clk), .rst(rst), .push(s9_pass_hit),
+    .push_data({s9_port, s9_request[RQ_HANDLE +: HANDLE_W]}), .pop(vq_pop),
+    .head(vq_head), .empty(vq_empty), .full(vq_full), .count(vq_count));
+
+  always_ff @(posedge core_clk or posedge rst) begin
+    if (rst)
+      verdict_valid <= 1'b0;
+    else
+      verdict_valid <= verify_valid || !vq_empty;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (verify_valid) begin
+      verdict_port   <= miss_head[REQ_W +: 3];
+      verdict_handle <= miss_head[RQ_HANDLE +: HANDLE_W];
+      verdict_pass   <= verify_pass || learn_active;
+    end else begin
+      verdict_port   <= vq_head[10:8];
+      verdict_handle <= vq_head[7:0];
+      verdict_pass   <= 1'b1;
+    end
+  end
+
+  // insert-queue reservations
+  always_ff @(posedge core_clk or posedge rst) begin
+    if (rst)
+      reserved <= '0;
+    else
+      reserved <= reserved + RES_W'(grant_port) - RES_W'(s9_pass_hit) - RES_W'(verify_drop)
+                  - RES_W'(grant_insert);
+  end
+
+  // -------------------------------------------------------------------------
+  // flush requests
+  always_ff @(posedge core_clk or posedge rst) begin
+    if (rst) begin
+      flush_pending <= 1'b0;
+      flush_in_pipe <= 1'b0;
+    end else begin
+      if (flush_req && !flush_busy)
+        flush_pending <= 1'b1;
+      if (grant_flush) begin
+        flush_pending <= 1'b0;
+        flush_in_pipe <= 1'b1;
+      end
+      if (retire_flush)
+        flush_in_pipe <= 1'b0;
+    end
+  end
+
+  assign flush_busy = flush_pending || flush_in_pipe || map_clearing != 2'b00 || !ready_state;
+
+  // -------------------------------------------------------------------------
+  // aging epoch and scrub pacing
+  //
+  // Each millisecond adds 2^18 (the bucket count of both banks) to an accumulator
+  // that pays out one scrub per epoch_period_ms, so one sweep takes one epoch. The
+  // epoch itself only steps while the loop is idle, so one operation sees one epoch
+  // from its merge to its write-back.
+  logic [$clog2(CYCLES_PER_MS)-1:0] ms_cycles;
+  logic [15:0] ms_count;
+  logic [20:0] scrub_credit;
+  logic        ms_tick, epoch_due, credit_pay, aging_on;
+
+  assign aging_on   = epoch_period_ms != 16'd0;
+  assign ms_tick    = epoch_run && ms_cycles == ($clog2(CYCLES_PER_MS))'(CYCLES_PER_MS - 1);
+  assign credit_pay = aging_on && !ms_tick && scrub_credit >= 21'(epoch_period_ms);
+
+  always_ff @(posedge core_clk or posedge rst) begin
+    if (rst) begin
+      ms_cycles     <= '0;
+      ms_count      <= '0;
+      epoch_due     <= 1'b0;
+      aging_epoch   <= '0;
+      scrub_credit  <= '0;
+      scrub_owed    <= '0;
+      scrub_pointer <= '0;
+    end else begin
+      if (epoch_run)
+        ms_cycles <= ms_tick ? '0 : ms_cycles + 1'b1;
+      if (ms_tick && aging_on) begin
+        if (ms_count + 16'd1 >= epoch_period_ms) begin
+          ms_count  <= '0;
+          epoch_due <= 1'b1;
+        end else
+          ms_count <= ms_count + 16'd1;
+      end
+      if (epoch_due && !merge_fire && loop_busy == 3'd0) begin
+        epoch_due   <= 1'b0;
+        aging_epoch <= aging_epoch + 2'd1;
+      end
+
+      if (ms_tick && aging_on)
+        scrub_credit <= scrub_credit + 21'(1 << (BUCKET_W + 1));
+      else if (credit_pay)
+        scrub_credit <= scrub_credit - 21'(epoch_period_ms);
+      if (credit_pay && scrub_owed != '1 && !grant_scrub)
+        scrub_owed <= scrub_owed + 10'd1;
+      else if (grant_scrub && !credit_pay)
+        scrub_owed <= scrub_owed - 10'd1;
+      if (grant_scrub)
+        scrub_pointer <= scrub_pointer + 1'b1;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // engine counters
+  logic scrub_second;
+
+  always_ff @(posedge core_clk or posedge rst) begin
+    if (rst) begin
+      engine_event <= '0;
+      scrub_second <= 1'b0;
+    end else begin
+      engine_event <= '0;
+      if (write_back) begin
+        engine_event[0]  <= loop_kind == K_LOOKUP;
+        engine_event[1]  <= wb_result == 3'(RES_HIT);
+        engine_event[2]  <= loop_kind == K_LOOKUP && wb_result == 3'(RES_MISS);
+        engine_event[5]  <= (loop_kind == K_INSERT || loop_kind == K_LEARN) && wb_result != 3'(RES_HIT);
+        engine_event[6]  <= loop_kind == K_MOVE && wb_result == 3'(RES_MOVED);
+        engine_event[7]  <= wb_evict;
+        engine_event[8]  <= wb_cleared != 2'd0;
+        engine_event[9]  <= wb_flush;
+        engine_event[10] <= loop_kind == K_LEARN && wb_result != 3'(RES_HIT);
+        engine_event[11] <= loop_kind == K_LOOKUP && wb_tag_fail;
+      end
+      if (scrub_second)
+        engine_event[8] <= 1'b1;
+      scrub_second <= write_back && wb_cleared == 2'b11;
+      engine_event[3] <= verify_valid && verify_pass;
+      engine_event[4] <= verify_valid && !verify_pass;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // simulation trace of S8 order and cookie results
+`ifdef ACKF_TRACE
+  import "DPI-C" function void ackf_s8_retire(input int kind, input int port,
+    input int handle, input bit [95:0] key, input int dir, input int seq,
+    input int ack, input int len, input int win, input int flags, input int cws,
+    input int stash_index, input int scrub_addr, input int epoch,
+    input int result, input int where, input bit [71:0] entry);
+  import "DPI-C" function void ackf_cookie_result(input int port, input int handle,
+    input int valid, input int cws);
+
+  logic [REQ_W-1:0] trace_request;
+  logic [3:0]       loop_cws;
+  assign loop_cws = loop_kind == K_LEARN ? 4'd14 : loop_record[OR_CWS +: 4];
+  logic             trace_has_request;
+  assign trace_request     = loop_record[OR_REQ +: REQ_W];
+  assign trace_has_request = is_lookup_like(loop_kind);
+
+  always_ff @(posedge core_clk or posedge rst) begin
+    if (!rst && write_back)
+      ackf_s8_retire(int'(loop_kind), int'(loop_record[OR_PORT +: 3]),
+        int'(trace_request[RQ_HANDLE +: HANDLE_W]), trace_request[RQ_KEY +: KEY_W],
+        int'(trace_request[RQ_DIR]), int'(trace_request[RQ_SEQ +: 32]),
+        int'(trace_request[RQ_ACK +: 32]), int'(trace_request[RQ_LEN +: 16]),
+        int'(trace_request[RQ_WIN +: 16]), int'(trace_request[RQ_FLAGS +: 8]),
+        trace_has_request && loop_kind != K_LOOKUP ? int'(loop_cws) : 0,
+        int'(wb_trace_stash),
+        loop_kind == K_SCRUB ? int'({loop_target_bank, loop_bucket0}) : 0,
+        int'(aging_epoch), int'(wb_result), int'(wb_where), wb_entry);
+    if (!rst && verify_valid)
+      ackf_cookie_result(int'(miss_head[REQ_W +: 3]), int'(verify_handle), int'(verify_pass),
+        int'(verify_cws));
+  end
+`endif
+
+  // -------------------------------------------------------------------------
+`ifdef ACKF_ASSERT
+  logic [3:0] merge_spacing;
+
+  always_ff @(posedge core_clk or posedge rst) begin
+    if (rst)
+      merge_spacing <= 4'd15;
+    else if (merge_fire)
+      merge_spacing <= 4'd0;
+    else if (merge_spacing != 4'd15)
+      merge_spacing <= merge_spacing + 4'd1;
+  end
+
+  always_ff @(posedge core_clk or posedge rst) begin
+    if (!rst) begin
+      // the window checks are a two-cycle path that only the loop spacing makes legal
+      if (merge_fire)
+        assert (merge_spacing >= 4'd2)
+          else $error("flow engine: merge %0d cycles after the previous one", merge_spacing + 1);
+      if (write_back)
+        assert (merge_spacing == 4'd1)
+          else $error("flow engine: write-back not two cycles after its merge");
+
+      // forwarding buffer must still hold every entry a merging operation can see
+      if (merge_fire)
+        assert (ORDER_W'(fb_inserted - merge_mark) <= ORDER_W'(FB_DEPTH) ||
+                order_visible(merge_mark, fb_inserted))
+          else $error("flow engine: forwarding buffer overflow, %0d entries since the mark",
+                      ORDER_W'(fb_inserted - merge_mark));
+
+      // credits
+      assert (in_flight <= (ID_W+1)'(OPS))
+        else $error("flow engine: %0d operations in flight", in_flight);
+      if (write_back)
+        assert (in_flight != '0) else $error("flow engine: credit underflow");
+      if (merge_fire)
+        assert (unmerged != '0) else $error("flow engine: merge without an operation");
+      assert (reads_outstanding <= 6'd32)
+        else $error("flow engine: %0d reads outstanding", reads_outstanding);
+      if (response_ok)
+        assert (reads_outstanding != '0 || s4_read_fire)
+          else $error("flow engine: read response without a read");
+      assert (reserved <= RES_W'(RESERVE))
+        else $error("flow engine: %0d insert reservations", reserved);
+      if (s9_pass_hit || verify_drop || grant_insert)
+        assert (reserved != '0) else $error("flow engine: reservation underflow");
+
+      // queues that must never overflow
+      if (iq_push) assert (!iq_full) else $error("flow engine: insert queue overflow");
+      if (mq_push) assert (!mq_full) else $error("flow engine: move queue overflow");
+      if (wq_push) assert (!wq_full) else $error("flow engine: write queue overflow");
+      if (s9_miss) assert (!miss_full) else $error("flow engine: miss queue overflow");
+      if (s9_pass_hit) assert (!vq_full) else $error("flow engine: verdict queue overflow");
+      if (s3c_valid) assert (!s4q_full) else $error("flow engine: read queue overflow");
+      if (verify_valid) assert (!miss_empty) else $error("flow engine: cookie result without a miss");
+      if (verify_valid) assert (verify_handle == miss_head[RQ_HANDLE +: HANDLE_W])
+        else $error("flow engine: cookie result out of order");
+
+      // ownership: a stored entry lives in exactly one place, slot or stash
+      if (merge_fire)
+        for (int c = 0; c < 4; c++)
+          for (int s = 0; s < STASH_DEPTH; s++)
+            assert (!(cand_valid[c] && stash_valid[s] && stash_data[s] == cand_data[c] &&
+                      {stash_bank[s], stash_bucket[s]} ==
+                      {c[1] == 1, c[1] ? merge_bucket1 : merge_bucket0}))
+              else $error("flow engine: entry %h both in slot %0d and stash %0d", cand_data[c], c, s);
+      for (int s = 0; s < STASH_DEPTH; s++)
+        for (int t = s + 1; t < STASH_DEPTH; t++)
+          assert (!(stash_valid[s] && stash_valid[t] && stash_data[s] == stash_data[t] &&
+                    stash_bank[s] == stash_bank[t] && stash_bucket[s] == stash_bucket[t]))
+            else $error("flow engine: stash entries %0d and %0d hold the same entry", s, t);
+    end
+  end
+`endif
 
 endmodule

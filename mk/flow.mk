@@ -1,0 +1,43 @@
+# Flow engine: lint, unit testbench and out-of-context timing
+
+FLOW_BUILD := build/flow
+FLOW_RTL   := rtl/pkg/ackf_pkg.sv $(shell cat rtl/flow/files.f)
+FLOW_TB    := tests/unit/flow/tb_flow_engine.cpp
+FLOW_MODEL := model/ackf_core.cpp model/ackf_frame.cpp model/ackf_traffic.cpp model/ackf_model.h
+FLOW_CASE  ?= all
+FLOW_MIXED_CYCLES ?= 200000
+
+.PHONY: flow-lint flow-test flow-timing
+
+flow-lint:
+	verilator --lint-only -Wall --top-module flow_engine tests/unit/flow/lint.vlt $(FLOW_RTL)
+	verilator --lint-only -Wall --top-module flow_engine +define+ACKF_ASSERT +define+ACKF_TRACE \
+	  tests/unit/flow/lint.vlt $(FLOW_RTL)
+	TMPDIR=/tmp yosys -q -p 'read_slang $(FLOW_RTL) --top flow_engine; hierarchy -check -top flow_engine'
+	iverilog -g2012 -s flow_engine -o /dev/null $(FLOW_RTL)
+	iverilog -g2012 -s flow_engine -DACKF_ASSERT -o /dev/null $(FLOW_RTL)
+
+# The engine runs with 1000 cycles per millisecond so scrubs run in every case.
+$(FLOW_BUILD)/obj/Vflow_engine: $(FLOW_RTL) $(FLOW_TB) $(FLOW_MODEL)
+	mkdir -p $(FLOW_BUILD)
+	verilator --cc --exe --build -j 2 --assert --public-flat-rw --top-module flow_engine \
+	  --x-assign unique --x-initial unique -GCYCLES_PER_MS=1000 \
+	  +define+ACKF_ASSERT +define+ACKF_TRACE -Mdir $(FLOW_BUILD)/obj \
+	  -CFLAGS "-O2 -std=c++17 -I$(CURDIR)/model" \
+	  $(FLOW_RTL) $(FLOW_TB) $(addprefix $(CURDIR)/,$(filter %.cpp,$(FLOW_MODEL)))
+
+# A run passes only on its closing count line, so a crash, an assertion or a timeout fails.
+flow-test: $(FLOW_BUILD)/obj/Vflow_engine
+	timeout 1200 $(FLOW_BUILD)/obj/Vflow_engine $(FLOW_CASE) $(FLOW_MIXED_CYCLES) \
+	  +verilator+rand+reset+2 | tee $(FLOW_BUILD)/test.log
+	grep -q '^[1-9][0-9]* passed, 0 failed$$' $(FLOW_BUILD)/test.log
+
+flow-timing:
+	mkdir -p $(FLOW_BUILD)/timing
+	TMPDIR=/tmp yosys -q -l $(FLOW_BUILD)/timing/yosys.log \
+	  -p 'read_slang $(FLOW_RTL) --top flow_engine; synth_ecp5 -top flow_engine -json $(FLOW_BUILD)/timing/flow_engine.json; tee -q -o $(FLOW_BUILD)/timing/stat.txt stat'
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 100 --seed 1 \
+	  --threads 2 --json $(FLOW_BUILD)/timing/flow_engine.json \
+	  --report $(FLOW_BUILD)/timing/report.json --log $(FLOW_BUILD)/timing/nextpnr.log
+	python3 -c "import json,sys; r=json.load(open('$(FLOW_BUILD)/timing/report.json')); \
+	  f=r['fmax']; print(f); sys.exit(0 if all(v['achieved'] >= 100.0 for v in f.values()) else 1)"

@@ -1,0 +1,959 @@
+// Flow engine unit testbench: directed ordering cases replayed against the reference model
+//
+// The engine runs alone with a behavioural SRAM behind its command port. Every S8
+// retirement is replayed into the model table and compared field by field, every
+// verdict is matched to its request, and each case checks its own race happened.
+#include <verilated.h>
+
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <deque>
+#include <functional>
+#include <map>
+#include <memory>
+#include <string>
+#include <vector>
+
+#include "Vflow_engine.h"
+#include "Vflow_engine___024root.h"
+#include "ackf_model.h"
+#include "svdpi.h"
+
+using namespace ackf;
+
+namespace {
+
+// request layout of ackf_pkg
+constexpr unsigned kReqFlags = 0, kReqWin = 8, kReqLen = 24, kReqAck = 40, kReqSeq = 72,
+                   kReqDir = 104, kReqKey = 105, kReqHandle = 201, kReqWidth = 209;
+constexpr unsigned kPorts = 8;
+constexpr unsigned kPortQueue = 4;
+
+struct Request {
+  Segment segment;
+  bool legit = true;  // must pass
+};
+
+struct Retired {
+  TraceRecord record;
+  uint64_t cycle = 0;
+  uint64_t s3_cycle = 0;
+};
+
+struct PendingRead {
+  uint64_t due = 0;
+  uint32_t data[3];
+  uint8_t tag = 0;
+  uint8_t epoch = 0;
+};
+
+struct Bench;
+Bench* bench = nullptr;
+
+struct Bench {
+  std::unique_ptr<VerilatedContext> context;
+  std::unique_ptr<Vflow_engine> top;
+  uint64_t cycle = 0;
+
+  // configuration
+  HashSeed seed{};
+  CookieKeys cookies;
+  unsigned server_wscale = 7;
+
+  // reference table replayed in S8 order
+  FlowTable model;
+  std::vector<Retired> retired;
+  std::deque<uint64_t> s3_cycles;
+  unsigned mismatches = 0;
+  unsigned failures = 0;
+
+  // ports
+  std::deque<Request> queues[kPorts];
+  uint8_t next_handle[kPorts] = {};
+  std::map<unsigned, Request> outstanding;  // port << 8 | handle
+  uint64_t offered = 0, accepted = 0, shed = 0, verdicts = 0, passed = 0, dropped = 0;
+  uint64_t legit_dropped = 0;
+  std::function<void(const Retired&)> on_retire;
+
+  // SRAM
+  std::vector<std::array<uint32_t, 3>> sram;
+  std::deque<PendingRead> reads;
+  unsigned sram_latency = 9;
+  unsigned stall_percent = 0;
+  Random random{7};
+  uint64_t commands = 0;
+
+  // engine counters seen on engine_event
+  uint64_t events[16] = {};
+  uint64_t cookie_valid = 0, cookie_invalid = 0;
+
+  Bench() : model(HashSeed{}, 7), sram(1u << 19) {
+    context = std::make_unique<VerilatedContext>();
+    top = std::make_unique<Vflow_engine>(context.get());
+    for (unsigned i = 0; i < 8; ++i) seed[i] = 0x9e3779b9u * (i + 1) ^ 0x5a5a1234u;
+    for (unsigned i = 0; i < 8; ++i) cookies.shadow_secret[i] = 0x0badc0deu + 0x01010101u * i;
+    cookies.shadow_slot = 5;
+    cookies.commit();
+    model.set_seed(seed);
+    model.set_server_wscale(server_wscale);
+    apply_configuration();
+  }
+
+  void apply_configuration() {
+    for (unsigned i = 0; i < 8; ++i) {
+      top->hash_seed[i] = seed[i];
+      top->secret_cur[i] = cookies.current[i];
+      top->secret_prev[i] = cookies.previous[i];
+    }
+    top->slot_cur = cookies.slot_current;
+    top->slot_prev = cookies.slot_previous;
+    top->prev_valid = cookies.previous_valid;
+    top->server_wscale = server_wscale;
+    top->epoch_period_ms = 10000;
+    top->epoch_run = 1;
+    top->learn_active = 0;
+    top->flush_req = 0;
+  }
+
+  void fail(const char* what) {
+    ++failures;
+    if (failures <= 20) std::printf("FAIL cycle %llu: %s\n", (unsigned long long)cycle, what);
+  }
+
+  // request bits
+  static void put_bits(VlWide<53>& wide, unsigned lsb, unsigned width, uint64_t value) {
+    for (unsigned bit = 0; bit < width; ++bit) {
+      unsigned position = lsb + bit;
+      uint32_t mask = 1u << (position & 31);
+      if ((value >> bit) & 1) wide[position >> 5] |= mask;
+      else wide[position >> 5] &= ~mask;
+    }
+  }
+
+  void drive_request(unsigned port, const Request& request) {
+    unsigned base = port * kReqWidth;
+    const Segment& s = request.segment;
+    put_bits(top->req_data, base + kReqFlags, 8, s.flags);
+    put_bits(top->req_data, base + kReqWin, 16, s.win);
+    put_bits(top->req_data, base + kReqLen, 16, s.len);
+    put_bits(top->req_data, base + kReqAck, 32, s.ack);
+    put_bits(top->req_data, base + kReqSeq, 32, s.seq);
+    put_bits(top->req_data, base + kReqDir, 1, s.dir);
+    uint32_t words[3];
+    s.key.to_words(words);
+    put_bits(top->req_data, base + kReqKey, 32, words[0]);
+    put_bits(top->req_data, base + kReqKey + 32, 32, words[1]);
+    put_bits(top->req_data, base + kReqKey + 64, 32, words[2]);
+    put_bits(top->req_data, base + kReqHandle, 8, s.handle);
+  }
+
+  // offer a segment to a port's four-entry request queue; shed when full
+  bool offer(unsigned port, Segment segment, bool legit = true) {
+    ++offered;
+    if (queues[port].size() >= kPortQueue) {
+      ++shed;
+      return false;
+    }
+    segment.port = static_cast<uint8_t>(port);
+    segment.handle = next_handle[port]++;
+    Request request;
+    request.segment = segment;
+    request.legit = legit;
+    queues[port].push_back(request);
+    return true;
+  }
+
+  void step() {
+    // inputs for this cycle
+    uint8_t valid = 0;
+    for (unsigned p = 0; p < kPorts; ++p)
+      if (!queues[p].empty()) {
+        valid |= static_cast<uint8_t>(1u << p);
+        drive_request(p, queues[p].front());
+      }
+    top->req_valid = valid;
+    top->cmd_ready = (stall_percent == 0 || random.below(100) >= stall_percent) ? 1 : 0;
+    top->rsp_valid = 0;
+    if (!reads.empty() && reads.front().due <= cycle) {
+      const PendingRead& read = reads.front();
+      top->rsp_valid = 1;
+      for (unsigned i = 0; i < 3; ++i) top->rsp_data[i] = read.data[i];
+      top->rsp_tag = read.tag;
+      top->rsp_epoch = read.epoch;
+    }
+    top->core_clk = 0;
+    top->eval();
+
+    // transfers decided on the values before the edge
+    uint8_t ready = top->req_ready;
+    if (ready & ~valid) fail("req_ready without req_valid");
+    for (unsigned p = 0; p < kPorts; ++p)
+      if (ready & (1u << p)) {
+        if (top->table_rst) fail("request accepted in table reset");
+        Request request = queues[p].front();
+        queues[p].pop_front();
+        unsigned key = (p << 8) | request.segment.handle;
+        if (outstanding.count(key)) fail("handle reused while outstanding");
+        outstanding[key] = request;
+        ++accepted;
+      }
+    if (top->rsp_valid) reads.pop_front();
+    if (top->cmd_valid && top->cmd_ready) {
+      ++commands;
+      uint32_t address = top->cmd_addr & ((1u << 19) - 1);
+      if (top->cmd_write) {
+        for (unsigned i = 0; i < 3; ++i) sram[address][i] = top->cmd_wdata[i];
+        sram[address][2] &= 0xff;
+      } else {
+        PendingRead read;
+        read.due = cycle + sram_latency;
+        for (unsigned i = 0; i < 3; ++i) read.data[i] = sram[address][i];
+        read.tag = top->cmd_tag;
+        read.epoch = top->cmd_epoch;
+        reads.push_back(read);
+      }
+    }
+    if (top->verdict_valid) take_verdict();
+    for (unsigned n = 0; n < 16; ++n)
+      if ((top->engine_event >> n) & 1) ++events[n];
+
+    // S3 cycles of operations, in order
+    if (top->rootp->flow_engine__DOT__s3c_valid) s3_cycles.push_back(cycle);
+
+    top->core_clk = 1;
+    top->eval();
+    ++cycle;
+  }
+
+  void take_verdict() {
+    unsigned key = (static_cast<unsigned>(top->verdict_port) << 8) | top->verdict_handle;
+    auto found = outstanding.find(key);
+    if (found == outstanding.end()) {
+      fail("verdict for no outstanding request");
+      return;
+    }
+    ++verdicts;
+    if (top->verdict_pass) ++passed;
+    else {
+      ++dropped;
+      if (found->second.legit) {
+        ++legit_dropped;
+        char text[160];
+        std::snprintf(text, sizeof text, "legitimate segment dropped: port %u handle %u key %s",
+                      top->verdict_port, top->verdict_handle, found->second.segment.key.text().c_str());
+        fail(text);
+        explain(found->second.segment);
+        if (legit_dropped == 1 && std::getenv("FLOW_TB_DUMP")) dump(found->second.segment.key);
+      }
+    }
+    outstanding.erase(found);
+  }
+
+  void dump(const Key& key) {
+    for (const Retired& r : retired)
+      if (r.record.key == key || r.record.kind == OP_MOVE || r.record.kind == OP_FLUSH)
+        std::printf("  S3 %llu S8 %llu %s port %d handle %d dir %d seq %08x ack %08x %s where %d entry %s\n",
+                    (unsigned long long)r.s3_cycle, (unsigned long long)r.cycle, op_kind_name(r.record.kind),
+                    r.record.port, r.record.handle, r.record.dir, r.record.seq, r.record.ack,
+                    op_result_name(r.record.result), r.record.where, r.record.entry.hex().c_str());
+  }
+
+  // why the model rejects a segment
+  void explain(const Segment& s) {
+    HashResult h = hash_key(s.key, seed);
+    for (unsigned c = 0; c < 4; ++c) {
+      uint32_t address = sram_address(c >> 1, c < 2 ? h.b0 : h.b1, c & 1);
+      if (!model.valid(address) || model.word(address).field(51, 21) != h.tag) continue;
+      WindowChecks w = window_checks(unpack(model.word(address)), s, server_wscale);
+      std::printf("  candidate %u: c1 %d c2 %d c3 %d c4 %d, seq %08x ack %08x len %u dir %u entry %s\n", c,
+                  w.c1, w.c2, w.c3, w.c4, s.seq, s.ack, s.len, s.dir, model.word(address).hex().c_str());
+    }
+  }
+
+  void run(uint64_t cycles) {
+    for (uint64_t i = 0; i < cycles; ++i) step();
+  }
+
+  // reset, then wait for table ready
+  void table_reset(unsigned cycles = 8) {
+    top->table_rst = 1;
+    run(cycles);
+    top->table_rst = 0;
+    model.clear();
+    s3_cycles.clear();
+    outstanding.clear();
+  }
+
+  bool wait_ready(uint64_t limit = 20000) {
+    for (uint64_t i = 0; i < limit; ++i) {
+      if (top->table_ready) return true;
+      step();
+    }
+    return false;
+  }
+
+  // every accepted request has its verdict and the engine is idle
+  bool drain(uint64_t limit = 20000) {
+    for (uint64_t i = 0; i < limit; ++i) {
+      bool queued = false;
+      for (unsigned p = 0; p < kPorts; ++p) queued |= !queues[p].empty();
+      if (!queued && outstanding.empty() && reads.empty() &&
+          top->rootp->flow_engine__DOT__in_flight == 0 && top->rootp->flow_engine__DOT__iq_empty &&
+          top->rootp->flow_engine__DOT__mq_empty)
+        return true;
+      step();
+    }
+    fail("engine did not drain");
+    return false;
+  }
+};
+
+// ---------------------------------------------------------------------------
+// legitimate flows through the SYN proxy
+struct Flow {
+  Tuple client;
+  Key key;
+  unsigned client_dir = 0;
+  unsigned client_port = 0, server_port = 4;
+  uint32_t client_next = 0, server_next = 0;
+  uint32_t cookie = 0;
+  HashResult hash;
+};
+
+constexpr uint32_t kJump = 1u << 21;  // one granule
+constexpr uint16_t kWindow = 65535;    // 8 MB at scale 7 on both sides
+
+Flow make_flow(Bench& b, const Tuple& client, unsigned link) {
+  Flow flow;
+  flow.client = client;
+  CanonicalKey canonical = canonical_key(client);
+  flow.key = canonical.key;
+  flow.client_dir = canonical.dir;
+  flow.client_port = link;
+  flow.server_port = link + 4;
+  flow.cookie = b.cookies.issue(client, 3, 7);
+  flow.client_next = 0x10000000u + (client.src_port << 8);
+  flow.server_next = flow.cookie + 1;
+  flow.hash = hash_key(flow.key, b.seed);
+  return flow;
+}
+
+Tuple random_tuple(Random& random) {
+  Tuple tuple;
+  tuple.src_ip = 0x0a000000u | (random.next32() & 0xffffff);
+  tuple.dst_ip = 0xc0a80000u | (random.next32() & 0xffff);
+  tuple.src_port = static_cast<uint16_t>(1024 + random.below(60000));
+  tuple.dst_port = static_cast<uint16_t>(random.chance(0.5) ? 443 : 80);
+  return tuple;
+}
+
+Segment handshake_ack(const Flow& flow) {
+  Segment s;
+  s.key = flow.key;
+  s.dir = flow.client_dir;
+  s.seq = flow.client_next;
+  s.ack = flow.cookie + 1;
+  s.win = kWindow;
+  s.flags = kAck;
+  return s;
+}
+
+// Data from one side, acknowledging the other. The sequence number first skips ahead by
+// the jump (data the card did not see), so with a granule jump every update changes the
+// entry and the other side's next ACK fails if that update was lost.
+Segment client_data(Flow& flow, uint32_t jump = kJump) {
+  Segment s;
+  s.key = flow.key;
+  s.dir = flow.client_dir;
+  s.seq = flow.client_next + jump;
+  s.ack = flow.server_next;
+  s.len = 100;
+  s.win = kWindow;
+  s.flags = kAck | kPsh;
+  flow.client_next = s.seq + s.len;
+  return s;
+}
+
+Segment server_data(Flow& flow, uint32_t jump = kJump) {
+  Segment s;
+  s.key = flow.key;
+  s.dir = 1 - flow.client_dir;
+  s.seq = flow.server_next + jump;
+  s.ack = flow.client_next;
+  s.len = 100;
+  s.win = kWindow;
+  s.flags = kAck | kPsh;
+  flow.server_next = s.seq + s.len;
+  return s;
+}
+
+Segment client_ack(const Flow& flow) {
+  Segment s;
+  s.key = flow.key;
+  s.dir = flow.client_dir;
+  s.seq = flow.client_next;
+  s.ack = flow.server_next;
+  s.win = kWindow;
+  s.flags = kAck;
+  return s;
+}
+
+Segment server_ack(const Flow& flow) {
+  Segment s;
+  s.key = flow.key;
+  s.dir = 1 - flow.client_dir;
+  s.seq = flow.server_next;
+  s.ack = flow.client_next;
+  s.win = kWindow;
+  s.flags = kAck;
+  return s;
+}
+
+// open a flow and wait until its insert retired
+bool open_flow(Bench& b, Flow& flow) {
+  size_t before = b.retired.size();
+  b.offer(flow.client_port, handshake_ack(flow));
+  for (int i = 0; i < 400; ++i) {
+    b.step();
+    for (size_t k = before; k < b.retired.size(); ++k)
+      if (b.retired[k].record.kind == OP_INSERT && b.retired[k].record.key == flow.key) return true;
+  }
+  b.fail("flow did not open");
+  return false;
+}
+
+// the server answers once, so later ACKs no longer carry a valid cookie
+void settle_flow(Bench& b, Flow& flow) {
+  b.offer(flow.server_port, server_data(flow));
+  b.run(60);
+  b.offer(flow.client_port, client_ack(flow));
+  b.run(60);
+}
+
+// a tuple whose key hashes as the predicate wants
+Tuple search(Bench& b, Random& random, const std::function<bool(const HashResult&)>& wanted) {
+  for (;;) {
+    Tuple tuple = random_tuple(random);
+    HashResult hash = hash_key(canonical_key(tuple).key, b.seed);
+    if (wanted(hash)) return tuple;
+  }
+}
+
+// Fills bucket (0, b) with flows A and F and both slots of G's second bucket, so that
+// inserting G displaces F from (0, b, 1) into the stash.
+struct Crowd {
+  Flow a, f, g;
+  std::vector<Flow> others;
+};
+
+Crowd build_crowd(Bench& b, Random& random) {
+  Crowd crowd;
+  Tuple ta = random_tuple(random);
+  uint32_t bucket = hash_key(canonical_key(ta).key, b.seed).b0;
+  Tuple tf = search(b, random, [&](const HashResult& h) { return h.b0 == bucket; });
+  Tuple tg = search(b, random, [&](const HashResult& h) { return h.b0 == bucket && (h.tag & 3) == 1; });
+  crowd.a = make_flow(b, ta, 0);
+  crowd.f = make_flow(b, tf, 1);
+  crowd.g = make_flow(b, tg, 2);
+  uint32_t second = crowd.g.hash.b1;
+  for (int filler = 0; filler < 2; ++filler) {
+    Tuple tp = search(b, random, [&](const HashResult& h) {
+      return h.b1 == second && h.b0 != bucket && h.b0 != crowd.f.hash.b1;
+    });
+    uint32_t own = hash_key(canonical_key(tp).key, b.seed).b0;
+    for (int i = 0; i < 2; ++i)
+      crowd.others.push_back(make_flow(b, search(b, random, [&](const HashResult& h) {
+        return h.b0 == own && h.b1 != second;
+      }), 3));
+    crowd.others.push_back(make_flow(b, tp, 3));
+  }
+  return crowd;
+}
+
+bool open_crowd(Bench& b, Crowd& crowd) {
+  bool ok = open_flow(b, crowd.a) && open_flow(b, crowd.f);
+  for (Flow& flow : crowd.others) ok = ok && open_flow(b, flow);
+  settle_flow(b, crowd.f);
+  // F must sit in (0, b, 1) and G's four candidates must be taken
+  uint32_t f_slot = sram_address(0, crowd.f.hash.b0, 1);
+  if (!b.model.valid(f_slot) || ((b.model.word(f_slot).field(51, 21)) != crowd.f.hash.tag)) {
+    b.fail("crowd: F is not in (0, b, 1)");
+    return false;
+  }
+  for (unsigned c = 0; c < 4; ++c) {
+    uint32_t address = sram_address(c >> 1, c < 2 ? crowd.g.hash.b0 : crowd.g.hash.b1, c & 1);
+    if (!b.model.valid(address)) {
+      b.fail("crowd: a candidate of G is free");
+      return false;
+    }
+  }
+  return ok;
+}
+
+// ---------------------------------------------------------------------------
+// cases
+
+// DR-1 and case 3: insert G displaces F into the stash while lookups of F are in flight
+bool case_stash_race(Bench& b) {
+  Random random(101);
+  unsigned races = 0, forwarded_moves = 0, stash_hits = 0;
+  for (unsigned offset = 24; offset <= 72; offset += 2) {
+    b.table_reset();
+    if (!b.wait_ready()) return false;
+    Crowd crowd = build_crowd(b, random);
+    if (!open_crowd(b, crowd)) return false;
+
+    size_t start = b.retired.size();
+    b.offer(crowd.g.client_port, handshake_ack(crowd.g));
+    for (unsigned t = 0; t < 140; ++t) {
+      if (t >= offset && t < offset + 60 && t % 3 == 0) b.offer(crowd.f.client_port, client_ack(crowd.f));
+      b.step();
+    }
+    if (!b.drain()) return false;
+
+    // find G's insert and F's move, then classify F's lookups
+    uint64_t insert_s8 = 0, move_s8 = 0;
+    uint32_t move_address = 0;
+    for (size_t k = start; k < b.retired.size(); ++k) {
+      const Retired& r = b.retired[k];
+      if (r.record.kind == OP_INSERT && r.record.key == crowd.g.key && r.record.result == RES_STASHED)
+        insert_s8 = r.cycle;
+      if (r.record.kind == OP_MOVE && r.record.result == RES_MOVED && move_s8 == 0) {
+        move_s8 = r.cycle;
+        move_address = sram_address(1, crowd.f.hash.b1, static_cast<unsigned>(r.record.where) & 1);
+      }
+    }
+    if (insert_s8 == 0 || move_s8 == 0) {
+      b.fail("stash race: G did not displace F, or F did not move");
+      return false;
+    }
+    for (size_t k = start; k < b.retired.size(); ++k) {
+      const Retired& r = b.retired[k];
+      if (r.record.kind != OP_LOOKUP || !(r.record.key == crowd.f.key)) continue;
+      if (r.record.result != RES_HIT) b.fail("stash race: a lookup of F missed");
+      if (r.record.where >= 4) ++stash_hits;
+      if (r.s3_cycle < insert_s8 && r.cycle > insert_s8 && r.cycle < move_s8 && r.record.where >= 4)
+        ++races;
+      if (r.s3_cycle < move_s8 && r.cycle > move_s8 && r.record.where >= 2 && r.record.where < 4 &&
+          sram_address(1, crowd.f.hash.b1, r.record.where & 1) == move_address)
+        ++forwarded_moves;
+    }
+  }
+  std::printf("stash race: %u stash hits, %u read before the displacement, %u read before the move\n",
+              stash_hits, races, forwarded_moves);
+  if (races == 0) b.fail("stash race: no lookup passed S3 before the displacement");
+  if (forwarded_moves == 0) b.fail("stash race: no lookup read the valid bit before the move set it");
+  return b.failures == 0;
+}
+
+// DR-2: data one way at S8 and the other side's ACK right behind it, every spacing
+bool case_two_directions(Bench& b) {
+  Random random(202);
+  b.table_reset();
+  if (!b.wait_ready()) return false;
+  unsigned covered = 0;
+  for (int direction = 0; direction < 2; ++direction) {
+    for (unsigned spacing = 0; spacing <= 25; ++spacing) {
+      Flow flow = make_flow(b, random_tuple(random), spacing % 4);
+      if (!open_flow(b, flow)) return false;
+      settle_flow(b, flow);
+      size_t start = b.retired.size();
+      for (int round = 0; round < 4; ++round) {
+        // the second segment answers the first, so it enters S1 after it
+        Segment first = direction == 0 ? server_data(flow) : client_data(flow);
+        unsigned first_port = direction == 0 ? flow.server_port : flow.client_port;
+        b.offer(first_port, first);
+        while (!b.queues[first_port].empty()) b.step();
+        b.run(spacing);
+        Segment second = direction == 0 ? client_data(flow) : server_data(flow);
+        b.offer(direction == 0 ? flow.client_port : flow.server_port, second);
+        b.run(40);
+      }
+      if (!b.drain()) return false;
+      for (size_t k = start + 1; k < b.retired.size(); ++k) {
+        const Retired& r = b.retired[k];
+        if (r.record.kind != OP_LOOKUP || !(r.record.key == flow.key)) continue;
+        if (r.record.result != RES_HIT) b.fail("two directions: a segment missed");
+        for (size_t j = start; j < k; ++j)
+          if (b.retired[j].record.key == flow.key && r.s3_cycle < b.retired[j].cycle) {
+            ++covered;
+            break;
+          }
+      }
+    }
+  }
+  std::printf("two directions: %u lookups merged an update made after their S3 read\n", covered);
+  if (covered == 0) b.fail("two directions: no lookup needed forwarding");
+  return b.failures == 0;
+}
+
+// flush while F sits in the stash and a lookup behind the flush holds an older digest
+bool case_flush_stash(Bench& b) {
+  Random random(303);
+  unsigned stale_lookups = 0;
+  for (unsigned delay = 0; delay < 6; ++delay) {
+    b.table_reset();
+    if (!b.wait_ready()) return false;
+    Crowd crowd = build_crowd(b, random);
+    if (!open_crowd(b, crowd)) return false;
+    Flow hot = make_flow(b, random_tuple(random), 0);
+    if (!open_flow(b, hot)) return false;
+    settle_flow(b, hot);
+
+    size_t start = b.retired.size();
+    uint64_t flush_s8 = 0;
+    bool stashed = false;
+    int flush_at = -1;
+    b.on_retire = [&](const Retired& r) {
+      if (r.record.kind == OP_INSERT && r.record.result == RES_STASHED) stashed = true;
+      if (r.record.kind == OP_FLUSH) flush_s8 = r.cycle;
+    };
+    b.offer(crowd.g.client_port, handshake_ack(crowd.g));
+    for (unsigned t = 0; t < 200; ++t) {
+      if (t % 4 == 0 && t < 150) b.offer(hot.server_port, server_data(hot), false);
+      if (stashed && flush_at < 0) flush_at = static_cast<int>(t + delay);
+      b.top->flush_req = (flush_at >= 0 && static_cast<int>(t) == flush_at) ? 1 : 0;
+      b.step();
+    }
+    b.top->flush_req = 0;
+    b.on_retire = nullptr;
+    if (!b.drain()) return false;
+    if (flush_s8 == 0) {
+      b.fail("flush with stash: no flush retired");
+      return false;
+    }
+    bool move_after = false;
+    for (size_t k = start; k < b.retired.size(); ++k) {
+      const Retired& r = b.retired[k];
+      if (r.cycle <= flush_s8) continue;
+      if (r.record.kind == OP_MOVE) {
+        move_after = true;
+        if (r.record.result != RES_NOOP) b.fail("flush with stash: a move after the flush did something");
+      }
+      if (r.record.kind == OP_LOOKUP && r.record.result != RES_MISS)
+        b.fail("flush with stash: a lookup after the flush hit");
+      if (r.record.kind == OP_LOOKUP && r.s3_cycle < flush_s8) ++stale_lookups;
+    }
+    if (delay == 0 && !move_after) b.fail("flush with stash: the move did not follow the flush");
+    // the flushed flow must stay gone
+    b.offer(crowd.f.client_port, client_ack(crowd.f), false);
+    b.run(100);
+    if (!b.drain()) return false;
+    b.run(9000);
+  }
+  std::printf("flush with stash: %u lookups read S3 before the flush and merged after it\n", stale_lookups);
+  if (stale_lookups == 0) b.fail("flush with stash: no lookup straddled the flush");
+  return b.failures == 0;
+}
+
+// connection flood: valid cookies on every port at line rate and at twice that
+bool case_connection_flood(Bench& b) {
+  Random random(404);
+  b.table_reset();
+  if (!b.wait_ready()) return false;
+  uint64_t shed_before = b.shed, offered_before = b.offered, accepted_before = b.accepted;
+  std::vector<Flow> flows;
+  for (int phase = 0; phase < 2; ++phase) {
+    unsigned period = phase == 0 ? 50 : 25;
+    for (unsigned t = 0; t < 6000; ++t) {
+      for (unsigned p = 0; p < kPorts; ++p)
+        if ((t + p * 7) % period == 0) {
+          Flow flow = make_flow(b, random_tuple(random), p & 3);
+          Segment s = handshake_ack(flow);
+          b.offer(p, s);
+        }
+      b.step();
+    }
+    if (!b.drain(50000)) return false;
+  }
+  uint64_t shed = b.shed - shed_before;
+  uint64_t offered = b.offered - offered_before;
+  uint64_t accepted = b.accepted - accepted_before;
+  std::printf("connection flood: %llu offered, %llu accepted, %llu shed\n",
+              (unsigned long long)offered, (unsigned long long)accepted, (unsigned long long)shed);
+  if (offered != accepted + shed) b.fail("connection flood: a request was neither accepted nor shed");
+  if (shed == 0) b.fail("connection flood: twice line rate shed nothing");
+  return b.failures == 0;
+}
+
+// flush in mid-traffic and a new flow right after it
+bool case_flush_then_insert(Bench& b) {
+  Random random(505);
+  b.table_reset();
+  if (!b.wait_ready()) return false;
+  std::vector<Flow> flows;
+  for (int i = 0; i < 12; ++i) {
+    flows.push_back(make_flow(b, random_tuple(random), i % 4));
+    if (!open_flow(b, flows.back())) return false;
+    settle_flow(b, flows.back());
+  }
+  Flow fresh = make_flow(b, random_tuple(random), 1);
+  uint64_t flush_s8 = 0;
+  b.on_retire = [&](const Retired& r) {
+    if (r.record.kind == OP_FLUSH) flush_s8 = r.cycle;
+  };
+  size_t start = b.retired.size();
+  for (unsigned t = 0; t < 400; ++t) {
+    if (t % 5 == 0) {
+      Flow& flow = flows[random.below(static_cast<uint32_t>(flows.size()))];
+      b.offer(flow.client_port, client_ack(flow), flush_s8 == 0 && t < 100);
+    }
+    b.top->flush_req = t == 120 ? 1 : 0;
+    if (t == 121) b.offer(fresh.client_port, handshake_ack(fresh));
+    b.step();
+  }
+  b.top->flush_req = 0;
+  b.on_retire = nullptr;
+  if (!b.drain()) return false;
+  if (flush_s8 == 0) {
+    b.fail("flush then insert: no flush");
+    return false;
+  }
+  bool inserted = false;
+  for (size_t k = start; k < b.retired.size(); ++k) {
+    const Retired& r = b.retired[k];
+    if (r.cycle <= flush_s8) continue;
+    if (r.record.kind == OP_INSERT && r.record.key == fresh.key) inserted = true;
+    if (r.record.kind == OP_LOOKUP && !(r.record.key == fresh.key) && r.record.result != RES_MISS)
+      b.fail("flush then insert: a lookup after the flush saw an old entry");
+  }
+  if (!inserted) b.fail("flush then insert: the new flow was not inserted after the flush");
+  // after the background clear the new flow must still be there
+  b.run(9000);
+  if (b.top->flush_busy) b.fail("flush then insert: flush still busy after the clear");
+  settle_flow(b, fresh);
+  size_t check = b.retired.size();
+  b.offer(fresh.client_port, client_data(fresh));
+  b.run(100);
+  if (!b.drain()) return false;
+  bool hit = false;
+  for (size_t k = check; k < b.retired.size(); ++k)
+    if (b.retired[k].record.key == fresh.key && b.retired[k].record.result == RES_HIT) hit = true;
+  if (!hit) b.fail("flush then insert: the new flow did not survive the clear");
+  return b.failures == 0;
+}
+
+// table reset in mid-traffic, an access in the first cycle after it, a stale response
+bool case_table_reset(Bench& b) {
+  Random random(606);
+  b.table_reset();
+  if (!b.wait_ready()) return false;
+  std::vector<Flow> flows;
+  for (int i = 0; i < 8; ++i) {
+    flows.push_back(make_flow(b, random_tuple(random), i % 4));
+    if (!open_flow(b, flows.back())) return false;
+    settle_flow(b, flows.back());
+  }
+  // traffic, then reset while reads are outstanding
+  for (unsigned t = 0; t < 30; ++t) {
+    if (t % 2 == 0) {
+      Flow& flow = flows[t % flows.size()];
+      b.offer(flow.client_port, client_ack(flow), false);
+    }
+    b.step();
+  }
+  size_t stale = b.reads.size();
+  b.sram_latency = 40;  // reads of the old epoch come back after the reset
+  b.top->table_rst = 1;
+  b.run(4);
+  b.top->table_rst = 0;
+  b.model.clear();
+  b.s3_cycles.clear();
+  b.outstanding.clear();
+  for (unsigned p = 0; p < kPorts; ++p) b.queues[p].clear();
+  // first cycle after the reset: a request is waiting and must not be taken
+  Flow& first = flows[0];
+  b.offer(first.client_port, client_ack(first), false);
+  b.step();
+  if (b.accepted && b.outstanding.size()) b.fail("table reset: request taken in the first cycle");
+  if (!b.wait_ready()) return false;
+  b.sram_latency = 9;
+  std::printf("table reset: %zu reads outstanding at the reset\n", stale);
+  if (stale == 0) b.fail("table reset: no read was outstanding at the reset");
+  // a forged response of the old epoch while a lookup waits
+  for (unsigned t = 0; t < 40; ++t) {
+    if (t == 2) b.offer(flows[1].client_port, client_ack(flows[1]), false);
+    if (t == 20) {
+      PendingRead read;
+      read.due = b.cycle;
+      std::memset(read.data, 0xff, sizeof read.data);
+      read.tag = 0;
+      read.epoch = static_cast<uint8_t>((b.top->cmd_epoch + 3) & 3);
+      b.reads.push_front(read);
+    }
+    b.step();
+  }
+  if (!b.drain()) return false;
+  // the table is empty after the reset: old flows miss, new ones work
+  Flow fresh = make_flow(b, random_tuple(random), 2);
+  if (!open_flow(b, fresh)) return false;
+  settle_flow(b, fresh);
+  size_t check = b.retired.size();
+  b.offer(fresh.client_port, client_data(fresh));
+  if (!b.drain()) return false;
+  bool hit = false;
+  for (size_t k = check; k < b.retired.size(); ++k)
+    if (b.retired[k].record.key == fresh.key && b.retired[k].record.result == RES_HIT) hit = true;
+  if (!hit) b.fail("table reset: a new flow did not work after the reset");
+  return b.failures == 0;
+}
+
+// random mixed traffic with SRAM stalls, as a background soak
+bool case_mixed(Bench& b, uint64_t cycles) {
+  Random random(707);
+  b.table_reset();
+  if (!b.wait_ready()) return false;
+  b.stall_percent = 20;
+  std::vector<Flow> flows;
+  for (uint64_t t = 0; t < cycles; ++t) {
+    uint32_t roll = random.below(100);
+    if (roll < 4 || flows.size() < 8) {
+      flows.push_back(make_flow(b, random_tuple(random), random.below(4)));
+      b.offer(flows.back().client_port, handshake_ack(flows.back()));
+    } else if (roll < 20) {
+      Flow& flow = flows[random.below(static_cast<uint32_t>(flows.size()))];
+      switch (random.below(4)) {
+        case 0: b.offer(flow.client_port, client_data(flow, random.chance(0.5) ? kJump : 100), false); break;
+        case 1: b.offer(flow.server_port, server_data(flow, random.chance(0.5) ? kJump : 100), false); break;
+        case 2: b.offer(flow.client_port, client_ack(flow), false); break;
+        default: b.offer(flow.server_port, server_ack(flow), false); break;
+      }
+    } else if (roll < 24) {
+      Tuple forged = random_tuple(random);
+      Segment s;
+      s.key = canonical_key(forged).key;
+      s.dir = canonical_key(forged).dir;
+      s.seq = random.next32();
+      s.ack = random.next32();
+      s.flags = kAck;
+      b.offer(random.below(8), s, false);
+    }
+    if (flows.size() > 4000) flows.erase(flows.begin(), flows.begin() + 1000);
+    b.step();
+  }
+  b.stall_percent = 0;
+  return b.drain(50000) && b.failures == 0;
+}
+
+}  // namespace
+
+// ---------------------------------------------------------------------------
+// DPI
+extern "C" void ackf_s8_retire(int kind, int port, int handle, const svBitVecVal* key, int dir,
+                               int seq, int ack, int len, int win, int flags, int cws,
+                               int stash_index, int scrub_addr, int epoch, int result, int where,
+                               const svBitVecVal* entry) {
+  Bench& b = *bench;
+  Retired retired;
+  TraceRecord& r = retired.record;
+  r.kind = kind;
+  r.port = port;
+  r.handle = handle;
+  uint32_t words[3] = {key[0], key[1], key[2]};
+  r.key = Key::from_words(words);
+  r.dir = dir;
+  r.seq = static_cast<uint32_t>(seq);
+  r.ack = static_cast<uint32_t>(ack);
+  r.len = len;
+  r.win = win;
+  r.flags = flags;
+  r.cws = cws;
+  r.stash_index = stash_index;
+  r.scrub_address = static_cast<uint32_t>(scrub_addr);
+  r.epoch = epoch;
+  r.result = result;
+  r.where = where;
+  uint32_t entry_words[3] = {entry[0], entry[1], entry[2] & 0xff};
+  r.entry = Word72::from_words(entry_words);
+  retired.cycle = b.cycle;
+  if (b.s3_cycles.empty()) {
+    b.fail("retirement without an S3 read");
+  } else {
+    retired.s3_cycle = b.s3_cycles.front();
+    b.s3_cycles.pop_front();
+  }
+  OpOutcome outcome = replay(b.model, r);
+  std::string difference = compare(r, outcome);
+  if (!difference.empty()) {
+    ++b.mismatches;
+    if (b.mismatches <= 10)
+      std::printf("MISMATCH cycle %llu %s key %s: %s\n", (unsigned long long)b.cycle,
+                  op_kind_name(kind), r.key.text().c_str(), difference.c_str());
+    b.fail("trace differs from the model");
+  }
+  b.retired.push_back(retired);
+  if (b.on_retire) b.on_retire(retired);
+}
+
+extern "C" void ackf_cookie_result(int port, int handle, int valid, int cws) {
+  Bench& b = *bench;
+  if (valid) ++b.cookie_valid;
+  else ++b.cookie_invalid;
+  auto found = b.outstanding.find((static_cast<unsigned>(port) << 8) | static_cast<unsigned>(handle));
+  if (found == b.outstanding.end()) {
+    b.fail("cookie result for no outstanding request");
+    return;
+  }
+  const Segment& s = found->second.segment;
+  CookieResult expected = b.cookies.verify(sender_tuple(s.key, s.dir), s.ack);
+  if (expected.valid != (valid != 0) || (valid && expected.cws != static_cast<unsigned>(cws)))
+    b.fail("cookie result differs from the model");
+}
+
+int main(int argc, char** argv) {
+  Verilated::commandArgs(argc, argv);
+  Bench b;
+  bench = &b;
+  std::string only = argc > 1 ? argv[1] : "";
+  uint64_t mixed_cycles = argc > 2 ? std::strtoull(argv[2], nullptr, 10) : 200000;
+
+  struct Case {
+    const char* name;
+    std::function<bool()> run;
+  };
+  std::vector<Case> cases = {
+      {"stash_race", [&] { return case_stash_race(b); }},
+      {"two_directions", [&] { return case_two_directions(b); }},
+      {"flush_stash", [&] { return case_flush_stash(b); }},
+      {"connection_flood", [&] { return case_connection_flood(b); }},
+      {"flush_then_insert", [&] { return case_flush_then_insert(b); }},
+      {"table_reset", [&] { return case_table_reset(b); }},
+      {"mixed", [&] { return case_mixed(b, mixed_cycles); }},
+  };
+
+  b.top->table_rst = 1;
+  b.run(4);
+  b.top->table_rst = 0;
+  unsigned passed = 0, failed = 0;
+  for (Case& c : cases) {
+    if (!only.empty() && only != "all" && only != c.name) continue;
+    unsigned before = b.failures;
+    bool ok = c.run() && b.failures == before;
+    std::printf("%s %s (cycle %llu)\n", ok ? "PASS" : "FAIL", c.name, (unsigned long long)b.cycle);
+    if (ok) ++passed;
+    else ++failed;
+  }
+
+  // engine counters against the model's, over the whole run
+  std::printf("retired %zu, verdicts %llu (pass %llu, drop %llu), shed %llu, SRAM commands %llu\n",
+              b.retired.size(), (unsigned long long)b.verdicts, (unsigned long long)b.passed,
+              (unsigned long long)b.dropped, (unsigned long long)b.shed,
+              (unsigned long long)b.commands);
+  std::printf("events: lookups %llu hits %llu misses %llu cookie %llu/%llu inserts %llu moves %llu "
+              "evictions %llu scrubbed %llu flushes %llu tag-fails %llu\n",
+              (unsigned long long)b.events[0], (unsigned long long)b.events[1],
+              (unsigned long long)b.events[2], (unsigned long long)b.events[3],
+              (unsigned long long)b.events[4], (unsigned long long)b.events[5],
+              (unsigned long long)b.events[6], (unsigned long long)b.events[7],
+              (unsigned long long)b.events[8], (unsigned long long)b.events[9],
+              (unsigned long long)b.events[11]);
+  if (b.events[3] != b.cookie_valid || b.events[4] != b.cookie_invalid) {
+    std::printf("FAIL cookie events differ from cookie results\n");
+    ++failed;
+  }
+  if (b.mismatches) std::printf("%u trace mismatches\n", b.mismatches);
+  std::printf("%u passed, %u failed\n", passed, failed + (b.failures && !failed ? 1 : 0));
+  b.top->final();
+  return failed == 0 && b.failures == 0 && passed > 0 ? 0 : 1;
+}
