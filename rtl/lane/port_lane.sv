@@ -1,6 +1,9 @@
-// Per-port lane: parser, request queue and hold buffer in core_clk
-/* verilator lint_off UNUSEDSIGNAL */
-/* verilator lint_off UNUSEDPARAM */
+// Per-port lane in core_clk: the parser and classifier feed the hold buffer and the
+// lookup request queue, and the hold buffer releases frames to the paired port. The
+// lane also keeps the port epoch that tags every frame handle. It advances at every
+// core reset, quarantine and table reset, and it is never cleared.
+// core_rst is sampled on purpose for the epoch, besides resetting the lane
+// verilator lint_off SYNCASYNCNET
 module port_lane #(parameter int PORT = 0) (
   input  logic        core_clk, core_rst,
   input  logic        filter_en, table_ready, quarantine,
@@ -14,14 +17,86 @@ module port_lane #(parameter int PORT = 0) (
   output logic [15:0] port_event,
   output logic [10:0] rx_bytes
 );
+// verilator lint_on SYNCASYNCNET
 
-  assign port_epoch    = '0;
-  assign rx_word_ready = 1'b0;
-  assign req_valid     = 1'b0;
-  assign req_data      = '0;
-  assign tx_word_valid = 1'b0;
-  assign tx_word       = '0;
-  assign port_event    = '0;
-  assign rx_bytes      = '0;
+  // port epoch
+  // The epoch sits outside core_rst and powers up at 0. The reset is seen through a
+  // synchronizer because it is asserted asynchronously, and verdicts are refused until
+  // the synchronizer has emptied, so a verdict from before the reset never meets the
+  // old epoch in the first cycles after the release.
+  logic [1:0] epoch;
+  logic       reset_synced;
+  logic       reset_synced_prev;
+  logic       quarantine_prev;
+  logic       table_ready_prev;
+  logic       verdict_block;
+
+  initial begin
+    epoch             = 2'd0;
+    reset_synced_prev = 1'b0;
+    quarantine_prev   = 1'b0;
+    table_ready_prev  = 1'b0;
+  end
+
+  sync_bits #(.WIDTH(1), .STAGES(2)) reset_sampler (
+    .clk(core_clk), .d(core_rst), .q(reset_synced)
+  );
+
+  always_ff @(posedge core_clk) begin
+    reset_synced_prev <= reset_synced;
+    quarantine_prev   <= quarantine;
+    table_ready_prev  <= table_ready;
+    if ((reset_synced && !reset_synced_prev) || (quarantine && !quarantine_prev)
+        || (table_ready_prev && !table_ready))
+      epoch <= epoch + 2'd1;
+  end
+
+  assign port_epoch    = epoch;
+  assign verdict_block = core_rst || reset_synced || reset_synced_prev;
+
+  // parser to hold buffer
+  logic        admit_ok;
+  logic [5:0]  alloc_index;
+  logic        alloc;
+  logic        store_write;
+  logic [35:0] store_data;
+  logic        frame_end;
+  logic        frame_good;
+  logic        frame_late;
+  logic        frame_late_pass;
+  logic        decide_valid;
+  logic        decide_alloc;
+  logic [5:0]  decide_index;
+  logic [1:0]  decide_state;
+  logic        decide_pass;
+  logic [15:0] parser_event;
+  logic [15:0] buffer_event;
+
+  lane_parser parser (
+    .core_clk, .core_rst, .filter_en, .table_ready, .quarantine, .policy,
+    .port_epoch(epoch),
+    .rx_word_valid, .rx_word, .rx_word_ready,
+    .req_valid, .req_data, .req_ready,
+    .admit_ok, .alloc_index, .alloc,
+    .store_write, .store_data,
+    .frame_end, .frame_good, .frame_late, .frame_late_pass,
+    .decide_valid, .decide_alloc, .decide_index, .decide_state, .decide_pass,
+    .port_event(parser_event), .rx_bytes
+  );
+
+  hold_buffer #(.PORT(PORT)) buffer (
+    .core_clk, .core_rst, .quarantine, .verdict_block,
+    .unavailable_pass(policy[5]),
+    .port_epoch(epoch),
+    .admit_ok, .alloc_index, .alloc,
+    .store_write, .store_data,
+    .frame_end, .frame_good, .frame_late, .frame_late_pass,
+    .decide_valid, .decide_alloc, .decide_index, .decide_state, .decide_pass,
+    .verdict_valid, .verdict_port, .verdict_handle, .verdict_pass,
+    .tx_word_valid, .tx_word, .tx_free,
+    .port_event(buffer_event)
+  );
+
+  assign port_event = parser_event | buffer_event;
 
 endmodule

@@ -1,0 +1,43 @@
+# Port lane: parser, request queue and hold buffer
+
+LANE_BUILD := build/lane
+LANE_FILES := $(shell cat rtl/lane/files.f)
+LANE_RTL   := rtl/pkg/ackf_pkg.sv rtl/lib/sync_bits.sv $(LANE_FILES)
+LANE_TESTS := tests/unit/lane
+LANE_VLT   := $(LANE_TESTS)/lint.vlt
+
+.PHONY: lane-lint lane-test lane-mutants lane-timing
+
+lane-lint:
+	verilator --lint-only -Wall $(LANE_VLT) rtl/pkg/ackf_pkg.sv rtl/lane/lane_parser.sv --top-module lane_parser
+	verilator --lint-only -Wall $(LANE_VLT) rtl/pkg/ackf_pkg.sv rtl/lane/hold_buffer.sv --top-module hold_buffer
+	verilator --lint-only -Wall $(LANE_VLT) $(LANE_RTL) --top-module port_lane
+	iverilog -g2012 -o /dev/null $(LANE_RTL)
+	TMPDIR=/tmp yosys -q -p 'read_slang $(LANE_RTL) --top port_lane'
+
+# A run passes only if it prints its PASS line, so a crash or a timeout fails.
+lane-test:
+	mkdir -p $(LANE_BUILD)
+	iverilog -g2012 -o $(LANE_BUILD)/tb_port_lane.vvp $(LANE_RTL) $(LANE_TESTS)/tb_port_lane.sv
+	timeout 1200 vvp -n $(LANE_BUILD)/tb_port_lane.vvp > $(LANE_BUILD)/tb_port_lane.log
+	grep '^latency' $(LANE_BUILD)/tb_port_lane.log
+	grep -q '^PASS tb_port_lane' $(LANE_BUILD)/tb_port_lane.log
+
+# Every fault of the table must make the testbench fail (about ten minutes on two cores).
+lane-mutants:
+	mkdir -p $(LANE_BUILD)
+	python3 $(LANE_TESTS)/run_mutants.py $(LANE_BUILD)/mutants
+
+# Parser and hold buffer placed and routed alone, at 100 MHz against the 75 MHz core clock.
+# nextpnr stops with an error when the clock misses its target.
+lane-timing:
+	mkdir -p $(LANE_BUILD)
+	TMPDIR=/tmp yosys -q -l $(LANE_BUILD)/syn_lane_parser.log \
+	  -p 'read_slang $(LANE_RTL) --top lane_parser; synth_ecp5 -top lane_parser -json $(LANE_BUILD)/lane_parser.json'
+	TMPDIR=/tmp yosys -q -l $(LANE_BUILD)/syn_hold_buffer.log \
+	  -p 'read_slang $(LANE_RTL) --top hold_buffer; synth_ecp5 -top hold_buffer -json $(LANE_BUILD)/hold_buffer.json'
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 100 --seed 1 --threads 2 \
+	  --json $(LANE_BUILD)/lane_parser.json --log $(LANE_BUILD)/pnr_lane_parser.log
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 100 --seed 1 --threads 2 \
+	  --json $(LANE_BUILD)/hold_buffer.json --log $(LANE_BUILD)/pnr_hold_buffer.log
+	grep -h 'Max frequency' $(LANE_BUILD)/pnr_lane_parser.log $(LANE_BUILD)/pnr_hold_buffer.log

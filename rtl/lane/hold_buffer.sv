@@ -1,0 +1,384 @@
+// Hold buffer of one port: an 8 KB frame store (2048 x 36 in four EBRs) and a ring of
+// 64 descriptors, released strictly in arrival order towards the paired TX FIFO. The
+// descriptor slots live in small LUT RAMs with one writer each: the parser's decision
+// (state, pass, the epoch of its request), the flow engine's verdict and the frame end
+// (last store address, status good, late malformed). A verdict counts as given when its
+// token matches the one written at allocation, so nothing ever has to be cleared.
+module hold_buffer #(
+  parameter int PORT            = 0,
+  parameter int TX_SLACK        = 8,
+  parameter int VERDICT_TIMEOUT = 1024
+) (
+  input  logic        core_clk,
+  input  logic        core_rst,
+  input  logic        quarantine,
+  input  logic        verdict_block,
+  input  logic        unavailable_pass,
+  input  logic [1:0]  port_epoch,
+
+  output logic        admit_ok,
+  output logic [5:0]  alloc_index,
+  input  logic        alloc,
+  input  logic        store_write,
+  input  logic [35:0] store_data,
+  input  logic        frame_end,
+  input  logic        frame_good,
+  input  logic        frame_late,
+  input  logic        frame_late_pass,
+
+  input  logic        decide_valid,
+  input  logic        decide_alloc,
+  input  logic [5:0]  decide_index,
+  input  logic [1:0]  decide_state,
+  input  logic        decide_pass,
+
+  input  logic        verdict_valid,
+  input  logic [2:0]  verdict_port,
+  input  logic [7:0]  verdict_handle,
+  input  logic        verdict_pass,
+
+  output logic        tx_word_valid,
+  output logic [35:0] tx_word,
+  input  logic [10:0] tx_free,
+
+  output logic [15:0] port_event
+);
+
+  import ackf_pkg::*;
+
+  localparam logic [1:0] STATE_IMMEDIATE = 2'd1;
+  localparam logic [1:0] STATE_LOOKUP    = 2'd2;
+
+  localparam logic [1:0] READ_IDLE  = 2'd0;
+  localparam logic [1:0] READ_SEND  = 2'd1;
+  localparam logic [1:0] READ_ABORT = 2'd2;
+
+  // admission needs room for a full-size frame: 1536 bytes
+  localparam logic [11:0] ADMIT_LIMIT = 12'd2048 - 12'd384;
+  // Cut-through starts with 64 bytes stored ahead, but not once the last data word is
+  // in: the status word is then one word away, and a short frame with a bad FCS is
+  // dropped whole instead of being aborted on the wire.
+  localparam logic [11:0] CUT_THROUGH = 12'd16;
+
+  // release control signals
+  logic [10:0] tx_credit;
+  logic        credit;
+  logic        start;
+  logic        skip;
+  logic        sending;
+  logic        issue_read;
+  logic        issue_abort;
+  logic        retire;
+  logic        frame_sent;
+  logic        frame_aborted;
+  logic [11:0] ahead;
+
+  // store and ring pointers
+  logic [11:0] write_pointer;
+  logic [11:0] read_pointer;
+  logic [6:0]  head;
+  logic [6:0]  tail;
+  logic [6:0]  tail_seen;
+  logic        writing;
+  logic        tail_stored;
+  logic [5:0]  write_index;
+
+  logic [11:0] stored;
+  logic [6:0]  frames;
+
+  assign stored      = write_pointer - read_pointer;
+  assign frames      = tail - head;
+  assign admit_ok    = frames < 7'd64 && stored <= ADMIT_LIMIT;
+  assign alloc_index = tail[5:0];
+
+  // frame store
+  logic [35:0] store [2048];
+  logic [35:0] store_out;
+
+  always_ff @(posedge core_clk) begin
+    if (store_write && !quarantine) store[write_pointer[10:0]] <= store_data;
+  end
+
+  always_ff @(posedge core_clk) begin
+    store_out <= store[read_pointer[10:0]];
+  end
+
+  // descriptor slots
+  logic [5:0]  decision_ram [64];
+  logic [1:0]  verdict_ram  [64];
+  logic [13:0] end_ram      [64];
+
+  initial begin
+    for (int i = 0; i < 64; i++) begin
+      decision_ram[i] = '0;
+      verdict_ram[i]  = '0;
+      end_ram[i]      = '0;
+    end
+  end
+
+  // decision slot {state, pass, token, request epoch}, verdict slot {token, pass},
+  // end slot {last address, good, late malformed, late pass}
+  logic token;
+  logic slot_token;
+
+  assign slot_token = decide_alloc ? !verdict_ram[decide_index][1] : token;
+
+  always_ff @(posedge core_clk) begin
+    if (decide_valid && !quarantine)
+      decision_ram[decide_index] <= {decide_state, decide_pass, slot_token, port_epoch};
+    if (decide_valid && decide_alloc && !quarantine)
+      token <= slot_token;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (frame_end && !quarantine)
+      end_ram[write_index] <= {write_pointer[10:0], frame_good, frame_late, frame_late_pass};
+  end
+
+  // verdict input
+  logic       verdict_in;
+  logic [7:0] verdict_in_handle;
+  logic       verdict_in_pass;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) verdict_in <= 1'b0;
+    else          verdict_in <= verdict_valid && verdict_port == 3'(PORT);
+  end
+
+  always_ff @(posedge core_clk) begin
+    verdict_in_handle <= verdict_handle;
+    verdict_in_pass   <= verdict_pass;
+  end
+
+  logic [5:0] verdict_index;
+  logic [5:0] verdict_distance;
+  logic       verdict_live;
+  logic       verdict_accept;
+  logic [1:0] found_state;
+  logic       found_token;
+  logic       found_answer;
+
+  assign verdict_index    = verdict_in_handle[5:0];
+  assign verdict_distance = verdict_index - head[5:0];
+  assign verdict_live     = {1'b0, verdict_distance} < tail_seen - head;
+  assign found_state      = decision_ram[verdict_index][5:4];
+  assign found_token      = decision_ram[verdict_index][2];
+  assign found_answer     = verdict_ram[verdict_index][1];
+  assign verdict_accept   = verdict_in && !quarantine && !verdict_block
+                         && verdict_in_handle[7:6] == port_epoch && verdict_live
+                         && found_state == STATE_LOOKUP && found_token != found_answer;
+
+  always_ff @(posedge core_clk) begin
+    if (verdict_accept) verdict_ram[verdict_index] <= {found_token, verdict_in_pass};
+  end
+
+  // head of the ring
+  logic [1:0]  head_state;
+  logic        head_pass;
+  logic        head_token;
+  logic [1:0]  head_epoch;
+  logic        head_answer_token;
+  logic        head_answer_pass;
+  logic [10:0] head_last;
+  logic        head_good;
+  logic        head_late;
+  logic        head_late_pass;
+
+  assign {head_state, head_pass, head_token, head_epoch} = decision_ram[head[5:0]];
+  assign {head_answer_token, head_answer_pass}          = verdict_ram[head[5:0]];
+  assign {head_last, head_good, head_late, head_late_pass} = end_ram[head[5:0]];
+
+  logic       head_live;
+  logic       head_done;
+  logic       head_answered;
+  logic       head_lost;
+  logic       head_resolved;
+  logic       base_pass;
+  logic       base_engine;
+  logic       final_pass;
+  logic       final_engine;
+  logic       frame_ok;
+  logic       sent_pass;
+  logic       sent_engine;
+  logic [1:0] read_state;
+  logic       timed_out;
+
+  localparam int WAIT_W = $clog2(VERDICT_TIMEOUT + 1);
+  logic [WAIT_W-1:0] wait_cycles;
+
+  assign head_live     = head != tail_seen;
+  assign head_done     = !(writing && write_index == head[5:0]);
+  assign head_answered = head_answer_token == head_token;
+  assign timed_out     = wait_cycles == WAIT_W'(VERDICT_TIMEOUT - 1);
+  assign head_lost     = head_epoch != port_epoch || timed_out;
+  assign head_resolved = head_state == STATE_IMMEDIATE
+                      || (head_state == STATE_LOOKUP && (head_answered || head_lost));
+  assign base_pass     = head_state == STATE_IMMEDIATE ? head_pass
+                       : head_answered ? head_answer_pass : unavailable_pass;
+  assign base_engine   = head_state == STATE_LOOKUP && head_answered;
+  assign final_pass    = head_late ? head_late_pass : (read_state == READ_SEND ? sent_pass : base_pass);
+  assign final_engine  = !head_late && (read_state == READ_SEND ? sent_engine : base_engine);
+  assign frame_ok      = head_good && final_pass;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst)
+      wait_cycles <= '0;
+    else if (retire || quarantine || !head_live || head_state != STATE_LOOKUP
+             || head_answered)
+      wait_cycles <= '0;
+    else if (!timed_out)
+      wait_cycles <= wait_cycles + 1'b1;
+  end
+
+  // The decision is kept from the start of a release, so a verdict that comes after a
+  // timeout cannot change a frame that is already leaving.
+  always_ff @(posedge core_clk) begin
+    if (start) begin
+      sent_pass   <= base_pass;
+      sent_engine <= base_engine;
+    end
+  end
+
+  // release control
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) tx_credit <= '0;
+    else          tx_credit <= tx_free;
+  end
+
+  logic [10:0] read_address;
+
+  assign read_address = read_pointer[10:0];
+  assign credit = tx_credit > 11'(TX_SLACK);
+  assign ahead  = stored;
+
+  always_comb begin
+    start         = 1'b0;
+    skip          = 1'b0;
+    issue_read    = 1'b0;
+    issue_abort   = 1'b0;
+    retire        = 1'b0;
+    frame_sent    = 1'b0;
+    frame_aborted = 1'b0;
+
+    if (read_state == READ_IDLE && head_live && head_resolved && !quarantine) begin
+      if (head_done) begin
+        if (frame_ok) start = 1'b1;
+        else          skip  = 1'b1;
+      end else if (base_pass && ahead >= CUT_THROUGH && !tail_stored) begin
+        start = 1'b1;
+      end
+    end
+    sending = (read_state == READ_SEND && !quarantine) || start;
+
+    if (read_state == READ_ABORT) begin
+      issue_abort   = credit;
+      frame_aborted = credit;
+    end else if (sending && credit) begin
+      if (head_done && !frame_ok) begin
+        issue_abort   = 1'b1;
+        frame_aborted = 1'b1;
+        retire        = 1'b1;
+      end else if (head_done && read_address == head_last) begin
+        issue_read = 1'b1;
+        frame_sent = 1'b1;
+        retire     = 1'b1;
+      end else if (head_done || ahead >= 12'd2) begin
+        issue_read = 1'b1;
+      end
+    end
+    if (skip) retire = 1'b1;
+  end
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      read_state    <= READ_IDLE;
+      read_pointer  <= '0;
+      write_pointer <= '0;
+      head          <= '0;
+      tail          <= '0;
+      tail_seen     <= '0;
+      writing       <= 1'b0;
+      tail_stored   <= 1'b0;
+      write_index   <= '0;
+    end else if (quarantine) begin
+      if (read_state == READ_SEND) read_state <= READ_ABORT;
+      else if (read_state == READ_ABORT && credit) read_state <= READ_IDLE;
+      read_pointer <= write_pointer;
+      head         <= tail;
+      tail_seen    <= tail;
+      writing      <= 1'b0;
+    end else begin
+      if (store_write) write_pointer <= write_pointer + 12'd1;
+      if (alloc) begin
+        tail        <= tail + 7'd1;
+        writing     <= 1'b1;
+        tail_stored <= 1'b0;
+        write_index <= tail[5:0];
+      end else if (frame_end) begin
+        writing <= 1'b0;
+      end
+      if (store_write && store_data[35:34] == FW_LAST) tail_stored <= 1'b1;
+      tail_seen <= tail;
+
+      if (read_state == READ_ABORT) begin
+        if (credit) read_state <= READ_IDLE;
+      end else if (retire) begin
+        read_state <= READ_IDLE;
+      end else if (start) begin
+        read_state <= READ_SEND;
+      end
+
+      if (skip || (retire && issue_abort))
+        read_pointer <= {read_pointer[11] ^ (head_last < read_pointer[10:0]), head_last} + 12'd1;
+      else if (issue_read)
+        read_pointer <= read_pointer + 12'd1;
+      if (retire) head <= head + 7'd1;
+    end
+  end
+
+  // release pipeline: store read, then two register stages towards the far TX FIFO
+  logic        read_valid;
+  logic        read_abort;
+  logic        stage_valid;
+  logic [35:0] stage_word;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      read_valid    <= 1'b0;
+      read_abort    <= 1'b0;
+      stage_valid   <= 1'b0;
+      tx_word_valid <= 1'b0;
+    end else begin
+      read_valid    <= issue_read || issue_abort;
+      read_abort    <= issue_abort;
+      stage_valid   <= read_valid;
+      tx_word_valid <= stage_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    stage_word <= read_abort ? {FW_ABORT, 34'd0} : store_out;
+    tx_word    <= stage_word;
+  end
+
+  // counter events
+  logic [15:0] event_pulse;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      event_pulse <= '0;
+    end else begin
+      event_pulse     <= '0;
+      event_pulse[5]  <= retire && final_pass;
+      event_pulse[6]  <= retire && !final_pass && final_engine;
+      event_pulse[7]  <= retire && !final_pass && !final_engine;
+      event_pulse[10] <= frame_sent;
+      event_pulse[11] <= frame_aborted;
+      event_pulse[13] <= verdict_in && !verdict_accept;
+    end
+  end
+
+  assign port_event = event_pulse;
+
+endmodule
