@@ -11,22 +11,22 @@ module ODDRX1F #(
 );
 // verilator lint_on UNUSEDPARAM
 
-  // Both bits are registered at the rising edge. D0 drives the pin while SCLK
-  // is high and D1 while it is low, so a forwarded clock (D0 = 1, D1 = 0) is in
-  // phase with SCLK.
-  logic high_bit;
-  logic low_bit;
+  // Both bits are loaded at a rising edge and reach the pin after the second
+  // rising edge that follows, D0 in the high phase and D1 in the low phase. A
+  // forwarded clock (constant D0 = 1, D1 = 0) therefore stays in phase with SCLK.
+  logic [2:0] high_stage;
+  logic [2:0] low_stage;
 
   always_ff @(posedge SCLK or posedge RST) begin
     if (RST) begin
-      high_bit <= 1'b0;
-      low_bit  <= 1'b0;
+      high_stage <= '0;
+      low_stage  <= '0;
     end else begin
-      high_bit <= D0;
-      low_bit  <= D1;
+      high_stage <= {high_stage[1:0], D0};
+      low_stage  <= {low_stage[1:0], D1};
     end
   end
 
-  assign Q = SCLK ? high_bit : low_bit;
+  assign Q = SCLK ? high_stage[2] : low_stage[2];
 
 endmodule

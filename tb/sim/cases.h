@@ -1,0 +1,28 @@
+// Named testbench cases
+#ifndef ACKF_CASES_H
+#define ACKF_CASES_H
+
+#include <cstdint>
+#include <functional>
+#include <map>
+#include <string>
+
+namespace tb {
+
+struct CaseOptions {
+  uint64_t seed = 1;
+  uint64_t frames = 0;   // 0: the case's own default
+  double time_ms = 0.0;  // 0: the case's own default
+};
+
+struct CaseResult {
+  uint64_t passed = 0;
+  uint64_t failed = 0;
+};
+
+using CaseFunction = std::function<CaseResult(const CaseOptions&)>;
+const std::map<std::string, CaseFunction>& all_cases();
+
+}  // namespace tb
+
+#endif

@@ -1,0 +1,432 @@
+// Scoreboard
+#include "scoreboard.h"
+
+#include <cinttypes>
+#include <cstdio>
+#include <sstream>
+
+#include "svdpi.h"
+
+namespace tb {
+
+namespace {
+std::string frame_text(const FrameRecord& frame) {
+  std::ostringstream text;
+  text << "frame " << frame.id << " (port " << frame.port << ", " << ackf::origin_name(frame.generated.origin)
+       << ", " << ackf::frame_class_name(frame.classification.frame_class);
+  if (frame.generated.kind != ackf::SEG_NONE) text << ", " << ackf::segment_kind_name(frame.generated.kind);
+  if (frame.generated.flow >= 0) text << ", flow " << frame.generated.flow;
+  text << ", " << frame.generated.bytes.size() << " bytes)";
+  return text.str();
+}
+}  // namespace
+
+Scoreboard::Scoreboard(Bench& bench) : bench_(bench) {}
+
+void Scoreboard::mismatch(const std::string& what) {
+  mismatches++;
+  bench_.checks().fail(bench_.now(), what);
+}
+
+uint64_t Scoreboard::add_frame(unsigned port, const ackf::GenFrame& generated, int rx_error_at) {
+  uint64_t id = next_id_++;
+  FrameRecord& frame = frames_[id];
+  frame.id = id;
+  frame.port = port;
+  frame.generated = generated;
+  frame.classification = ackf::classify(generated.bytes);
+  frame.status = ackf::frame_status(generated.bytes);
+  frame.rx_error = rx_error_at >= 0;
+  if (frame.rx_error) frame.status.good = false;
+  frame.lookup = frame.classification.frame_class == ackf::CLASS_LOOKUP;
+  last_frame_of_index_[static_cast<int64_t>(generated.index)] = id;
+  return id;
+}
+
+bool Scoreboard::frame_ready(const FrameRecord& frame) const {
+  int64_t after = frame.generated.causal_after;
+  if (after < 0) return true;
+  auto found = last_frame_of_index_.find(after);
+  if (found == last_frame_of_index_.end()) return true;
+  const FrameRecord& before = frames_.at(found->second);
+  if (before.end < 0) return false;
+  if (before.resolved) return true;
+  // a lost predecessor must not stall the port for ever
+  return bench_.now() - before.end > 100 * kUs;
+}
+
+void Scoreboard::decide(FrameRecord& frame, Expect expect, const std::string& reason) {
+  if (frame.expect == Expect::Drop && !frame.status.good) return;  // a bad frame stays dropped
+  frame.expect = expect;
+  frame.reason = reason;
+  if (expect == Expect::Drop && frame.end >= 0 && !frame.transmitted) {
+    // counted when it is seen not to leave
+  }
+}
+
+void Scoreboard::frame_sent(uint64_t id, Time start, Time end) {
+  FrameRecord& frame = frames_.at(id);
+  frame.start = start;
+  frame.end = end;
+  expect_rx_frames[frame.port]++;
+  if (frame.status.fcs_error) expect_fcs[frame.port]++;
+  if (frame.generated.kind == ackf::SEG_HANDSHAKE_ACK && frame.generated.flow >= 0 &&
+      !flow_opened_.count(frame.generated.flow))
+    flow_opened_[frame.generated.flow] = end;
+
+  if (!frame.status.good) {
+    frame.expect = Expect::Drop;
+    frame.reason = "receive status not good";
+  } else if (!filter_enabled) {
+    frame.expect = Expect::Pass;
+    frame.reason = "filter disabled";
+  } else if (frame.classification.frame_class == ackf::CLASS_LOOKUP) {
+    frame.expect = Expect::Unknown;
+  } else {
+    bool pass = ackf::policy_pass(frame.classification.frame_class, policy);
+    frame.expect = pass ? Expect::Pass : Expect::Drop;
+    frame.reason = std::string("class ") + ackf::frame_class_name(frame.classification.frame_class);
+    verdicts_checked++;
+  }
+  if (frame.lookup && filter_enabled) lookup_queue_[frame.port].push_back(id);
+  in_flight_[frame.port].push_back(id);
+}
+
+bool Scoreboard::excused_at(unsigned port, Time time, bool table) const {
+  for (const auto& window : windows_) {
+    if (table && !window.table) continue;
+    if (((window.port_mask >> port) & 1) && time >= window.from && time <= window.to) return true;
+  }
+  return false;
+}
+
+void Scoreboard::excuse_window(Time from, Time to, unsigned port_mask, bool table, const std::string& why) {
+  windows_.push_back(Window{from, to, port_mask, table});
+  unsigned count = 0;
+  for (auto& [id, frame] : frames_) {
+    if (frame.end < 0 || frame.excused) continue;
+    if (((port_mask >> frame.port) & 1) && frame.end >= from && frame.start <= to) {
+      frame.excused = true;
+      count++;
+    }
+  }
+  printf("note: %s excuses %u frames already sent\n", why.c_str(), count);
+}
+
+void Scoreboard::table_cleared() {
+  model_.table.clear();
+  pending_moves_.clear();
+  orphaned_.insert(inserted_flows_.begin(), inserted_flows_.end());
+  inserted_flows_.clear();
+}
+
+bool Scoreboard::fields_match(const FrameRecord& frame, const ackf::TraceRecord& record) const {
+  const ackf::Segment& segment = frame.classification.segment;
+  return segment.key == record.key && segment.dir == static_cast<unsigned>(record.dir) &&
+         segment.seq == record.seq && segment.ack == record.ack && segment.len == record.len &&
+         segment.win == record.win && segment.flags == record.flags;
+}
+
+void Scoreboard::s8_retire(const ackf::TraceRecord& record) {
+  trace_records++;
+  std::ostringstream where;
+  where << "S8 " << ackf::op_kind_name(record.kind) << " port " << record.port << " handle " << record.handle;
+
+  FrameRecord* frame = nullptr;
+  if (record.kind == ackf::OP_LOOKUP) {
+    if (record.port < 0 || record.port > 7) {
+      mismatch(where.str() + ": port out of range");
+      return;
+    }
+    auto& queue = lookup_queue_[record.port];
+    size_t index = 0;
+    while (index < queue.size() && !fields_match(frames_.at(queue[index]), record)) index++;
+    if (index == queue.size()) {
+      mismatch(where.str() + ": key " + record.key.text() + " seq " + std::to_string(record.seq) +
+               " matches no lookup sent on that port");
+      return;
+    }
+    for (size_t skipped = 0; skipped < index; skipped++) {
+      FrameRecord& lost = frames_.at(queue.front());
+      queue.pop_front();
+      if (!lost.excused && !excused_at(lost.port, lost.end, true))
+        mismatch(frame_text(lost) + " has no S8 LOOKUP although a later lookup of its port has");
+      lost.expect = Expect::Either;
+    }
+    frame = &frames_.at(queue.front());
+    queue.pop_front();
+    frame->traced = true;
+    frame->handle = record.handle;
+    by_handle_[record.port][record.handle] = frame->id;
+  } else if (record.kind == ackf::OP_INSERT || record.kind == ackf::OP_LEARN) {
+    auto found = record.port >= 0 && record.port < 8 ? by_handle_[record.port].find(record.handle)
+                                                     : by_handle_[0].end();
+    if (record.port < 0 || record.port > 7 || found == by_handle_[record.port].end()) {
+      mismatch(where.str() + ": no frame waits for this insert");
+      return;
+    }
+    frame = &frames_.at(found->second);
+    if (!frame->awaiting_insert) mismatch(where.str() + ": " + frame_text(*frame) + " did not pass a cookie check");
+    if (!fields_match(*frame, record)) mismatch(where.str() + ": fields differ from " + frame_text(*frame));
+    frame->awaiting_insert = false;
+  } else if (record.kind == ackf::OP_MOVE) {
+    bool queued = false;
+    for (auto it = pending_moves_.begin(); it != pending_moves_.end(); ++it) {
+      if (static_cast<int>(*it) == record.stash_index) {
+        pending_moves_.erase(it);
+        queued = true;
+        break;
+      }
+    }
+    if (!queued) mismatch(where.str() + ": MOVE of stash " + std::to_string(record.stash_index) + " was never queued");
+  }
+
+  ackf::OpOutcome outcome = ackf::replay(model_.table, record);
+  std::string difference = ackf::compare(record, outcome);
+  verdicts_checked++;
+  if (!difference.empty()) {
+    mismatch(where.str() + (frame ? " " + frame_text(*frame) : std::string()) + ": " + difference);
+  }
+  for (unsigned index : outcome.queued_moves) pending_moves_.push_back(index);
+  if (record.kind == ackf::OP_FLUSH) {
+    pending_moves_.clear();
+    orphaned_.insert(inserted_flows_.begin(), inserted_flows_.end());
+    inserted_flows_.clear();
+  }
+
+  if (!frame) return;
+  if (record.kind == ackf::OP_LOOKUP) {
+    if (outcome.result == ackf::RES_HIT) decide(*frame, Expect::Pass, "window hit");
+    else frame->awaiting_cookie = true;
+  } else {
+    decide(*frame, Expect::Pass, record.kind == ackf::OP_LEARN ? "learned" : "inserted");
+    if (frame->generated.flow >= 0) inserted_flows_.insert(frame->generated.flow);
+  }
+}
+
+void Scoreboard::cookie_result(int port, int handle, bool valid, int cws) {
+  cookie_results++;
+  if (port < 0 || port > 7 || !by_handle_[port].count(handle)) {
+    mismatch("cookie result for port " + std::to_string(port) + " handle " + std::to_string(handle) +
+             " matches no missed lookup");
+    return;
+  }
+  FrameRecord& frame = frames_.at(by_handle_[port][handle]);
+  if (!frame.awaiting_cookie) {
+    mismatch("cookie result for " + frame_text(frame) + ", which did not miss");
+    return;
+  }
+  frame.awaiting_cookie = false;
+  ackf::CookieResult expected =
+      model_.cookies.verify(frame.classification.tuple, frame.classification.segment.ack);
+  verdicts_checked++;
+  if (expected.valid != valid || (valid && static_cast<int>(expected.cws) != cws)) {
+    std::ostringstream text;
+    text << "cookie check of " << frame_text(frame) << ": valid " << valid << " cws " << cws << ", expected valid "
+         << expected.valid << " cws " << expected.cws;
+    mismatch(text.str());
+  }
+  if (expected.valid) cookie_valid++;
+  else cookie_invalid++;
+  if (valid) {
+    frame.awaiting_insert = true;
+    decide(frame, Expect::Pass, "valid cookie");
+  } else if (learn_active) {
+    frame.awaiting_insert = true;
+    decide(frame, Expect::Pass, "learning");
+  } else {
+    decide(frame, Expect::Drop, "miss and invalid cookie");
+  }
+}
+
+void Scoreboard::frame_transmitted(const TxFrame& tx) {
+  unsigned input = tx.port ^ 4;
+  auto& queue = in_flight_[input];
+  for (const auto& window : tx_windows_) {
+    if (tx.last_time >= window.first && tx.first_time <= window.second) {
+      bool found = false;
+      for (uint64_t id : queue) found = found || frames_.at(id).generated.bytes == tx.bytes;
+      if (!found) {
+        printf("note: port %u frame of %zu bytes cut by the transmit reset, ignored\n", tx.port, tx.bytes.size());
+        return;
+      }
+    }
+  }
+  if (!tx.preamble_ok) mismatch("port " + std::to_string(tx.port) + ": frame without a 7-byte preamble and SFD");
+  while (!queue.empty()) {
+    FrameRecord& frame = frames_.at(queue.front());
+    const auto& sent = frame.generated.bytes;
+    bool whole = !tx.tx_error && tx.bytes == sent;
+    bool aborted_prefix = tx.tx_error && tx.bytes.size() <= sent.size() &&
+                          std::equal(tx.bytes.begin(), tx.bytes.end(), sent.begin());
+    if (whole || aborted_prefix) {
+      queue.pop_front();
+      frame.transmitted = true;
+      frame.resolved = true;
+      frame.left = tx.last_time;
+      if (aborted_prefix) {
+        if (frame.status.good && !frame.excused)
+          mismatch(frame_text(frame) + " left port " + std::to_string(tx.port) + " ended with TX_ER although it was good");
+        return;
+      }
+      if (!frame.status.good) {
+        mismatch(frame_text(frame) + " left whole although its receive status was bad");
+        return;
+      }
+      if (frame.expect == Expect::Drop && !frame.excused) {
+        mismatch(frame_text(frame) + " left port " + std::to_string(tx.port) + " but should be dropped (" +
+                 frame.reason + ")");
+      } else if (frame.expect == Expect::Unknown && !frame.excused && !excused_at(frame.port, frame.end, true)) {
+        mismatch(frame_text(frame) + " left before any S8 verdict for it");
+      } else {
+        frames_passed++;
+        expect_passed[frame.port]++;
+        expect_tx[tx.port]++;
+      }
+      Time latency = tx.last_time - frame.end;
+      latency_samples++;
+      if (latency > worst_latency) worst_latency = latency;
+      if (latency > latency_bound && !frame.excused) {
+        char text[96];
+        snprintf(text, sizeof text, " left %.3f us after its last byte arrived", latency / 1e9);
+        mismatch(frame_text(frame) + text);
+      }
+      return;
+    }
+
+    // a later frame left, so this one was dropped
+    queue.pop_front();
+    frame.resolved = true;
+    frames_dropped++;
+    bool orphan = orphaned(frame.generated.flow);
+    if (frame.expect == Expect::Pass && !frame.excused) {
+      mismatch(frame_text(frame) + " was dropped but should pass (" + frame.reason + ")");
+      if (frame.generated.legit && !orphan) legit_dropped++;
+    } else if (frame.expect == Expect::Unknown && !frame.excused && !excused_at(frame.port, frame.end, true)) {
+      mismatch(frame_text(frame) + " was dropped without an S8 verdict");
+    } else if (frame.generated.legit && !frame.excused && !orphan) {
+      legit_dropped++;
+      mismatch(frame_text(frame) + " is legitimate but was dropped (" + frame.reason + ")");
+    } else if (frame.expect == Expect::Drop && frame.status.good) {
+      if (frame.lookup && filter_enabled) expect_drop_lookup[frame.port]++;
+      else expect_drop_policy[frame.port]++;
+    }
+  }
+  mismatch("port " + std::to_string(tx.port) + ": a " + std::to_string(tx.bytes.size()) +
+           "-byte frame left that matches no frame received on port " + std::to_string(input));
+}
+
+bool Scoreboard::quiet() const {
+  for (unsigned port = 0; port < 8; port++) {
+    for (uint64_t id : in_flight_[port]) {
+      const FrameRecord& frame = frames_.at(id);
+      if (frame.expect == Expect::Pass || frame.expect == Expect::Unknown) return false;
+      if (frame.awaiting_cookie || frame.awaiting_insert) return false;
+    }
+  }
+  return true;
+}
+
+void Scoreboard::finish() {
+  for (unsigned port = 0; port < 8; port++) {
+    for (uint64_t id : in_flight_[port]) {
+      FrameRecord& frame = frames_.at(id);
+      frame.resolved = true;
+      bool orphan = orphaned(frame.generated.flow);
+      if (frame.excused) continue;
+      if (frame.expect == Expect::Pass) {
+        mismatch(frame_text(frame) + " never left but should pass (" + frame.reason + ")");
+        if (frame.generated.legit && !orphan) legit_dropped++;
+      } else if (frame.expect == Expect::Unknown && !excused_at(frame.port, frame.end, true)) {
+        mismatch(frame_text(frame) + " never got an S8 verdict");
+        if (frame.generated.legit && !orphan) legit_dropped++;
+      } else if (frame.expect == Expect::Drop) {
+        frames_dropped++;
+        if (frame.generated.legit && !orphan && frame.status.good) {
+          legit_dropped++;
+          mismatch(frame_text(frame) + " is legitimate but was dropped (" + frame.reason + ")");
+        }
+        if (frame.status.good) {
+          if (frame.lookup && filter_enabled) expect_drop_lookup[frame.port]++;
+          else expect_drop_policy[frame.port]++;
+        }
+      }
+      if (frame.awaiting_insert) mismatch(frame_text(frame) + " passed its cookie check but was never inserted");
+    }
+    in_flight_[port].clear();
+  }
+  if (!pending_moves_.empty())
+    mismatch(std::to_string(pending_moves_.size()) + " queued MOVE operations never reached S8");
+}
+
+void Scoreboard::compare_counters(const CounterSet& before, const CounterSet& after, bool engine_only_totals) {
+  auto check = [&](const std::string& name, uint32_t got, uint64_t expected) {
+    verdicts_checked++;
+    if (got != static_cast<uint32_t>(expected))
+      mismatch("counter " + name + " is " + std::to_string(got) + ", expected " + std::to_string(expected));
+    else
+      bench_.checks().pass();
+  };
+  if (!engine_only_totals) {
+    for (unsigned port = 0; port < 8; port++) {
+      auto delta = [&](unsigned n) { return after.port[port][n] - before.port[port][n]; };
+      std::string prefix = "port " + std::to_string(port) + " ";
+      check(prefix + "rx frames", delta(PC_RX_FRAMES), expect_rx_frames[port]);
+      check(prefix + "FCS errors", delta(PC_FCS_ERRORS), expect_fcs[port]);
+      check(prefix + "passed", delta(PC_PASSED), expect_passed[port]);
+      check(prefix + "dropped by lookup", delta(PC_DROPPED_LOOKUP), expect_drop_lookup[port]);
+      check(prefix + "dropped by policy", delta(PC_DROPPED_POLICY), expect_drop_policy[port]);
+      check(prefix + "tx frames", delta(PC_TX_FRAMES), expect_tx[port]);
+    }
+  }
+  const auto& model = model_.table.counters;
+  auto engine = [&](unsigned n) { return after.engine[n] - before.engine[n]; };
+  check("engine lookups", engine(0), model.lookups);
+  check("engine hits", engine(1), model.hits);
+  check("engine misses", engine(2), model.misses);
+  check("engine cookie valid", engine(3), cookie_valid);
+  check("engine cookie invalid", engine(4), cookie_invalid);
+  check("engine inserts", engine(5), model.inserts);
+  check("engine moves", engine(6), model.moves);
+  check("engine evictions", engine(7), model.evictions);
+  check("engine scrubbed", engine(8), model.scrubbed);
+  check("engine flushes", engine(9), model.flushes);
+  check("engine learned", engine(10), model.learned);
+  check("engine tag hits failing the window", engine(11), model.tag_window_fails);
+}
+
+}  // namespace tb
+
+// S8 trace from the flow engine
+extern "C" void ackf_s8_retire(int kind, int port, int handle, const svBitVecVal* key, int dir, int seq, int ack,
+                               int len, int win, int flags, int cws, int stash_index, int scrub_addr, int epoch,
+                               int result, int where, const svBitVecVal* entry) {
+  tb::Bench* bench = tb::current_bench();
+  if (!bench) return;
+  ackf::TraceRecord record;
+  record.kind = kind;
+  record.port = port;
+  record.handle = handle;
+  uint32_t key_words[3] = {key[0], key[1], key[2]};
+  record.key = ackf::Key::from_words(key_words);
+  record.dir = dir;
+  record.seq = static_cast<uint32_t>(seq);
+  record.ack = static_cast<uint32_t>(ack);
+  record.len = len;
+  record.win = win;
+  record.flags = flags;
+  record.cws = cws;
+  record.stash_index = stash_index;
+  record.scrub_address = static_cast<uint32_t>(scrub_addr);
+  record.epoch = epoch;
+  record.result = result;
+  record.where = where;
+  uint32_t entry_words[3] = {entry[0], entry[1], entry[2] & 0xFF};
+  record.entry = ackf::Word72::from_words(entry_words);
+  bench->scoreboard().s8_retire(record);
+}
+
+extern "C" void ackf_cookie_result(int port, int handle, int valid, int cws) {
+  tb::Bench* bench = tb::current_bench();
+  if (bench) bench->scoreboard().cookie_result(port, handle, valid != 0, cws);
+}

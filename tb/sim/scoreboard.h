@@ -1,0 +1,166 @@
+// Scoreboard: expected treatment of every frame, S8 trace replay and output checks
+#ifndef ACKF_SCOREBOARD_H
+#define ACKF_SCOREBOARD_H
+
+#include <array>
+#include <cstdint>
+#include <deque>
+#include <map>
+#include <memory>
+#include <set>
+#include <string>
+#include <vector>
+
+#include "../../model/ackf_model.h"
+#include "bench.h"
+#include "phy.h"
+
+namespace tb {
+
+enum class Expect { Unknown, Pass, Drop, Either };
+
+struct FrameRecord {
+  uint64_t id = 0;
+  unsigned port = 0;
+  ackf::GenFrame generated;
+  ackf::Classification classification;
+  ackf::FrameStatus status;
+  bool rx_error = false;
+  Time start = 0;
+  Time end = -1;               // last nibble on the receive pins, -1 while not sent
+  Expect expect = Expect::Unknown;
+  std::string reason;          // what decided the verdict
+  bool lookup = false;
+  bool traced = false;         // LOOKUP reached S8
+  bool awaiting_cookie = false;
+  bool awaiting_insert = false;
+  int handle = -1;
+  bool transmitted = false;
+  bool resolved = false;       // left, or known not to leave
+  bool excused = false;        // inside a reset window: either outcome is accepted
+  Time left = 0;
+};
+
+// Register addresses
+enum Register : uint16_t {
+  REG_ID = 0x0000,
+  REG_CONTROL = 0x0001,
+  REG_STATUS = 0x0002,
+  REG_RESET = 0x0003,
+  REG_POLICY = 0x0004,
+  REG_SERVER_WSCALE = 0x0005,
+  REG_EPOCH_PERIOD = 0x0006,
+  REG_FLUSH = 0x0007,
+  REG_WATCHDOG = 0x0008,
+  REG_WATCHDOG_PERIOD = 0x0009,
+  REG_RELAY = 0x000A,
+  REG_QUARANTINE = 0x000B,
+  REG_LEARN_PERIOD = 0x000C,
+  REG_PHY_RESET = 0x000E,
+  REG_HASH_SEED = 0x0010,
+  REG_SECRET = 0x0018,
+  REG_SLOT = 0x0020,
+  REG_COMMIT = 0x0021,
+  REG_SNAPSHOT = 0x0030,
+  REG_PORT_COUNTERS = 0x0100,
+  REG_ENGINE_COUNTERS = 0x0200
+};
+
+// Per-port counter numbers of the register map
+enum PortCounter {
+  PC_RX_FRAMES = 0,
+  PC_RX_BYTES = 1,
+  PC_FCS_ERRORS = 2,
+  PC_LENGTH_ERRORS = 3,
+  PC_FIFO_OVERFLOWS = 4,
+  PC_PASSED = 5,
+  PC_DROPPED_LOOKUP = 6,
+  PC_DROPPED_POLICY = 7,
+  PC_SHED = 8,
+  PC_HOLD_OVERFLOW = 9,
+  PC_TX_FRAMES = 10,
+  PC_TX_ABORTED = 11,
+  PC_QUARANTINE_EVENTS = 12,
+  PC_STALE_VERDICTS = 13,
+  PORT_COUNTERS = 14
+};
+constexpr unsigned kEngineCounters = 12;
+
+struct CounterSet {
+  uint32_t port[8][PORT_COUNTERS] = {};
+  uint32_t engine[kEngineCounters] = {};
+};
+
+class Scoreboard {
+ public:
+  explicit Scoreboard(Bench& bench);
+
+  // configuration mirrored from what the test writes to the device
+  ackf::ReferenceFilter& model() { return model_; }
+  unsigned policy = ackf::kPolicyReset;
+  bool filter_enabled = false;
+  bool learn_active = false;
+  Time latency_bound = 4 * kUs;
+
+  // traffic
+  uint64_t add_frame(unsigned port, const ackf::GenFrame& frame, int rx_error_at = -1);
+  bool frame_ready(const FrameRecord& frame) const;
+  void frame_sent(uint64_t id, Time start, Time end);
+  void frame_transmitted(const TxFrame& frame);
+  FrameRecord& frame(uint64_t id) { return frames_[id]; }
+  size_t frame_count() const { return frames_.size(); }
+  bool quiet() const;            // nothing sent is still unresolved
+  void excuse_window(Time from, Time to, unsigned port_mask, bool table, const std::string& why);
+  void tx_window(Time from, Time to) { tx_windows_.push_back({from, to}); }
+  bool orphaned(int64_t flow) const { return flow >= 0 && orphaned_.count(flow); }
+  void table_cleared();                  // the DUT table was emptied by a reset
+
+  // trace
+  void s8_retire(const ackf::TraceRecord& record);
+  void cookie_result(int port, int handle, bool valid, int cws);
+
+  // end of run
+  void finish();
+  void compare_counters(const CounterSet& before, const CounterSet& after, bool engine_only_totals);
+
+  // statistics
+  uint64_t frames_passed = 0, frames_dropped = 0, verdicts_checked = 0, mismatches = 0;
+  uint64_t legit_dropped = 0, trace_records = 0, cookie_results = 0;
+  Time worst_latency = 0;
+  uint64_t latency_samples = 0;
+
+  // expected counter increments, per port
+  uint64_t expect_rx_frames[8] = {}, expect_fcs[8] = {}, expect_passed[8] = {}, expect_tx[8] = {};
+  uint64_t expect_drop_lookup[8] = {}, expect_drop_policy[8] = {};
+  uint64_t cookie_valid = 0, cookie_invalid = 0;
+
+ private:
+  void mismatch(const std::string& what);
+  void decide(FrameRecord& frame, Expect expect, const std::string& reason);
+  bool excused_at(unsigned port, Time time, bool table) const;
+  bool fields_match(const FrameRecord& frame, const ackf::TraceRecord& record) const;
+
+  struct Window {
+    Time from, to;
+    unsigned port_mask;
+    bool table;
+  };
+
+  Bench& bench_;
+  ackf::ReferenceFilter model_;
+  std::map<uint64_t, FrameRecord> frames_;
+  uint64_t next_id_ = 0;
+  std::array<std::deque<uint64_t>, 8> in_flight_;      // per input port, in send order
+  std::array<std::deque<uint64_t>, 8> lookup_queue_;   // per input port, lookups not yet traced
+  std::array<std::map<int, uint64_t>, 8> by_handle_;   // DUT handle to frame
+  std::deque<unsigned> pending_moves_;
+  std::vector<Window> windows_;
+  std::map<int64_t, Time> flow_opened_;
+  std::set<int64_t> inserted_flows_, orphaned_;
+  std::vector<std::pair<Time, Time>> tx_windows_;
+  std::map<int64_t, uint64_t> last_frame_of_index_;   // generator index to frame id
+};
+
+}  // namespace tb
+
+#endif
