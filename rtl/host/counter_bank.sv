@@ -1,13 +1,10 @@
-// Statistics counters: narrow event accumulators in fabric, 32-bit totals in EBR.
-// A sequencer visits the 112 port counters and the 12 engine counters in turn,
-// one per cycle, adds each accumulator to its total with a read-modify-write of
-// the live RAM and clears it. During the round after a SNAPSHOT request every sum
-// is also written to the snapshot RAM, which the host reads. The round after a
-// reset writes zeros, so a core reset clears every counter.
-module counter_bank #(
-  parameter int PORT_PENDING_W   = 7,
-  parameter int ENGINE_PENDING_W = 8
-) (
+// Statistics counters: narrow free-running event counters in fabric, 32-bit totals in EBR.
+// A sequencer visits the 112 port counters and the 12 engine counters in turn, one
+// per cycle. Each visit reads the total and the narrow value seen at the last visit,
+// adds the difference and writes both back, so the narrow counters never need a
+// clear. During the round after a SNAPSHOT request every new total is also written
+// to the snapshot RAM, which the host reads. The round after a reset writes zeros.
+module counter_bank (
   input  logic         clk, rst,
   input  logic [127:0] port_event,
   input  logic [87:0]  rx_bytes,
@@ -20,16 +17,26 @@ module counter_bank #(
   localparam int PORTS           = 8;
   localparam int PORT_COUNTERS   = 14;
   localparam int ENGINE_COUNTERS = 12;
-  localparam int BYTES_PENDING_W = 11 + PORT_PENDING_W;
   localparam int ROUND           = PORTS * PORT_COUNTERS + ENGINE_COUNTERS;
+
+  // Narrow widths per class. A round is 124 cycles. Counters fed once per frame see
+  // at most three events in a round at 64-byte line rate, so two bits suffice. Drops
+  // (6, 7) and stale verdicts (13) can come in bursts of a hold buffer's 64
+  // descriptors, the engine counters once per cycle.
+  localparam int REGULAR_W = 2;
+  localparam int BURST_W   = 7;
+  localparam int BYTES_W   = 13;
+  localparam int ENGINE_W  = 8;
+  localparam int DELTA_W   = 13;
+
+  function automatic logic bursty(input int counter);
+    return counter == 6 || counter == 7 || counter == 13;
+  endfunction
 
   // sequencer position
   logic       visit_engine;
   logic [2:0] visit_port;
   logic [3:0] visit_counter;
-  logic [7:0] visit_index;
-
-  assign visit_index = {visit_engine, visit_port, visit_counter};
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -52,53 +59,61 @@ module counter_bank #(
     end
   end
 
-  // accumulators
-  logic [PORT_PENDING_W-1:0]   port_pending   [PORTS * PORT_COUNTERS];
-  logic [BYTES_PENDING_W-1:0]  bytes_pending  [PORTS];
-  logic [ENGINE_PENDING_W-1:0] engine_pending [ENGINE_COUNTERS];
+  // free-running narrow counters, unused slots stay zero
+  logic [REGULAR_W-1:0] regular_count [PORTS][16];
+  logic [BURST_W-1:0]   burst_count   [PORTS][16];
+  logic [BYTES_W-1:0]   bytes_count   [PORTS];
+  logic [ENGINE_W-1:0]  engine_count  [16];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      for (int i = 0; i < PORTS * PORT_COUNTERS; i++) port_pending[i] <= '0;
-      for (int p = 0; p < PORTS; p++) bytes_pending[p] <= '0;
-      for (int n = 0; n < ENGINE_COUNTERS; n++) engine_pending[n] <= '0;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int n = 0; n < 16; n++) begin
+          regular_count[p][n] <= '0;
+          burst_count[p][n]   <= '0;
+        end
+        bytes_count[p] <= '0;
+      end
+      for (int n = 0; n < 16; n++) engine_count[n] <= '0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
-        for (int n = 0; n < PORT_COUNTERS; n++) begin
-          if (!visit_engine && visit_port == 3'(p) && visit_counter == 4'(n))
-            port_pending[p * PORT_COUNTERS + n] <= PORT_PENDING_W'(port_event[16 * p + n]);
-          else if (port_event[16 * p + n])
-            port_pending[p * PORT_COUNTERS + n] <= port_pending[p * PORT_COUNTERS + n] + 1'b1;
+        for (int n = 0; n < 16; n++) begin
+          if (n >= PORT_COUNTERS || n == 1 || bursty(n)) regular_count[p][n] <= '0;
+          else if (port_event[16 * p + n])               regular_count[p][n] <= regular_count[p][n] + 1'b1;
+          if (!bursty(n))                                burst_count[p][n] <= '0;
+          else if (port_event[16 * p + n])               burst_count[p][n] <= burst_count[p][n] + 1'b1;
         end
-        if (!visit_engine && visit_port == 3'(p) && visit_counter == 4'd1)
-          bytes_pending[p] <= port_event[16 * p + 1] ? BYTES_PENDING_W'(rx_bytes[11 * p +: 11]) : '0;
-        else if (port_event[16 * p + 1])
-          bytes_pending[p] <= bytes_pending[p] + BYTES_PENDING_W'(rx_bytes[11 * p +: 11]);
+        if (port_event[16 * p + 1]) bytes_count[p] <= bytes_count[p] + BYTES_W'(rx_bytes[11 * p +: 11]);
       end
-      for (int n = 0; n < ENGINE_COUNTERS; n++) begin
-        if (visit_engine && visit_counter == 4'(n))
-          engine_pending[n] <= ENGINE_PENDING_W'(engine_event[n]);
-        else if (engine_event[n])
-          engine_pending[n] <= engine_pending[n] + 1'b1;
+      for (int n = 0; n < 16; n++) begin
+        if (n >= ENGINE_COUNTERS) engine_count[n] <= '0;
+        else if (engine_event[n]) engine_count[n] <= engine_count[n] + 1'b1;
       end
     end
   end
 
-  // amount to add at the visited counter
-  logic [31:0] visit_delta;
+  // value and width at the visited counter
+  logic [DELTA_W-1:0] visit_value;
+  logic [DELTA_W-1:0] visit_mask;
 
   always_comb begin
-    if (visit_engine)
-      visit_delta = 32'(engine_pending[visit_counter < 4'(ENGINE_COUNTERS) ? visit_counter : 4'd0]);
-    else if (visit_counter == 4'd1)
-      visit_delta = 32'(bytes_pending[visit_port]);
-    else
-      visit_delta = 32'(port_pending[{visit_port, 4'd0} - {3'd0, visit_port, 1'b0} + 7'(visit_counter)]);
+    if (visit_engine) begin
+      visit_value = DELTA_W'(engine_count[visit_counter]);
+      visit_mask  = DELTA_W'((1 << ENGINE_W) - 1);
+    end else if (visit_counter == 4'd1) begin
+      visit_value = bytes_count[visit_port];
+      visit_mask  = DELTA_W'((1 << BYTES_W) - 1);
+    end else begin
+      visit_value = DELTA_W'(regular_count[visit_port][visit_counter])
+                  | DELTA_W'(burst_count[visit_port][visit_counter]);
+      visit_mask  = (visit_counter == 4'd6 || visit_counter == 4'd7 || visit_counter == 4'd13)
+                  ? DELTA_W'((1 << BURST_W) - 1) : DELTA_W'((1 << REGULAR_W) - 1);
+    end
   end
 
   // clear and snapshot rounds
   logic       clearing, snapshotting;
-  logic [6:0] round_count, snapshot_count;
+  logic [7:0] round_count, snapshot_count;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -108,55 +123,85 @@ module counter_bank #(
       snapshot_count <= '0;
     end else begin
       if (clearing) begin
-        if (round_count == 7'(ROUND + 2)) clearing <= 1'b0;
+        if (round_count == 8'(ROUND + 4)) clearing <= 1'b0;
         round_count <= round_count + 1'b1;
       end
       if (snapshot_request && !snapshotting) begin
         snapshotting   <= 1'b1;
         snapshot_count <= '0;
       end else if (snapshotting) begin
-        if (snapshot_count == 7'(ROUND + 2)) snapshotting <= 1'b0;
+        if (snapshot_count == 8'(ROUND + 4)) snapshotting <= 1'b0;
         snapshot_count <= snapshot_count + 1'b1;
       end
     end
   end
 
-  // read-modify-write of the live totals
-  logic [31:0] live_ram [256];
-  logic [31:0] live_total, stage_delta, sum;
-  logic [7:0]  stage_index, write_index;
-  logic        write_snapshot, stage_snapshot, stage_clear;
+  // read-modify-write of {total, last seen value}
+  // The RAM output is registered once more and the difference and the sum take a
+  // stage each, so the EBR clock-to-out does not share a cycle with the adders.
+  logic [31 + DELTA_W:0] live_ram [256];
+  logic [31 + DELTA_W:0] live_word, live_word_q, write_word;
+  logic [DELTA_W-1:0]    value [3];
+  logic [DELTA_W-1:0]    mask [2];
+  logic [7:0]            index [3];
+  logic [2:0]            clear_pipe, snapshot_pipe;
+  logic [31:0]           total;
+  logic [DELTA_W-1:0]    delta;
+  logic                  write_snapshot;
+  logic [7:0]            write_index;
 
   always_ff @(posedge clk) begin
-    live_total     <= live_ram[visit_index];
-    stage_index    <= visit_index;
-    stage_delta    <= visit_delta;
-    stage_clear    <= clearing;
-    stage_snapshot <= snapshotting | clearing;
-    sum            <= stage_clear ? 32'd0 : live_total + stage_delta;
-    write_index    <= stage_index;
-    write_snapshot <= stage_snapshot;
-    live_ram[write_index] <= sum;
+    live_word     <= live_ram[{visit_engine, visit_port, visit_counter}];
+    live_word_q   <= live_word;
+    index[0]      <= {visit_engine, visit_port, visit_counter};
+    value[0]      <= visit_value;
+    mask[0]       <= visit_mask;
+    clear_pipe    <= {clear_pipe[1:0], clearing};
+    snapshot_pipe <= {snapshot_pipe[1:0], snapshotting | clearing};
+    for (int i = 1; i < 3; i++) index[i] <= index[i-1];
+    value[1] <= value[0];
+    value[2] <= value[1];
+    mask[1]  <= mask[0];
+
+    total <= live_word_q[31 + DELTA_W:DELTA_W];
+    delta <= (value[1] - live_word_q[DELTA_W-1:0]) & mask[1];
+
+    write_word     <= {clear_pipe[2] ? 32'd0 : total + 32'(delta), value[2]};
+    write_index    <= index[2];
+    write_snapshot <= snapshot_pipe[2];
+    live_ram[write_index] <= write_word;
   end
 
   // snapshot copy, read by the host
   logic [31:0] snapshot_ram [256];
 
   always_ff @(posedge clk) begin
-    if (write_snapshot) snapshot_ram[write_index] <= sum;
+    if (write_snapshot) snapshot_ram[write_index] <= write_word[31 + DELTA_W:DELTA_W];
     read_data <= snapshot_ram[read_index];
   end
 
 `ifdef ACKF_ASSERT
+  // a narrow counter must not pass its last visited value within one round
+  // verilator lint_off BLKSEQ
+  int events_since_visit [256];
+  int visited, limit;
+
   always @(posedge clk) begin
-    if (!rst) begin
-      for (int i = 0; i < PORTS * PORT_COUNTERS; i++)
-        if (port_event[16 * (i / PORT_COUNTERS) + i % PORT_COUNTERS] && &port_pending[i])
-          $error("counter_bank: port accumulator %0d overflow", i);
-      for (int n = 0; n < ENGINE_COUNTERS; n++)
-        if (engine_event[n] && &engine_pending[n]) $error("counter_bank: engine accumulator %0d overflow", n);
+    if (rst) begin
+      for (int i = 0; i < 256; i++) events_since_visit[i] = 0;
+    end else begin
+      visited = int'({visit_engine, visit_port, visit_counter});
+      limit = visit_engine ? (1 << ENGINE_W) : bursty(int'(visit_counter)) ? (1 << BURST_W) : (1 << REGULAR_W);
+      if (visited != 1 && events_since_visit[visited] >= limit)
+        $error("counter_bank: counter %0d lost events", visited);
+      events_since_visit[visited] = 0;
+      if (|port_event)
+        for (int i = 0; i < 128; i++) if (port_event[i]) events_since_visit[i]++;
+      if (|engine_event)
+        for (int n = 0; n < ENGINE_COUNTERS; n++) if (engine_event[n]) events_since_visit[128 + n]++;
     end
   end
+  // verilator lint_on BLKSEQ
 `endif
 
 endmodule

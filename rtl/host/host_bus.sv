@@ -156,20 +156,36 @@ module host_bus #(
   end
 
   // wide key registers, written a word at a time
+  logic [31:0] seed_word [8];
+  logic [31:0] shadow_word [8];
+
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
-      hash_seed     <= '0;
-      secret_shadow <= '0;
-      secret_cur    <= '0;
-      secret_prev   <= '0;
-    end else if (write_strobe) begin
-      if (address[15:3] == 13'h0002) hash_seed[32 * address[2:0] +: 32] <= write_data;
-      if (address[15:3] == 13'h0003) secret_shadow[32 * address[2:0] +: 32] <= write_data;
-      if (address == A_COMMIT && write_data[0]) begin
-        secret_prev <= secret_cur;
-        secret_cur  <= secret_shadow;
+      for (int j = 0; j < 8; j++) begin
+        seed_word[j]   <= '0;
+        shadow_word[j] <= '0;
+      end
+    end else begin
+      for (int j = 0; j < 8; j++) begin
+        if (writes(write_strobe, address, 16'h0010 + 16'(j))) seed_word[j]   <= write_data;
+        if (writes(write_strobe, address, 16'h0018 + 16'(j))) shadow_word[j] <= write_data;
       end
     end
+  end
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      secret_cur  <= '0;
+      secret_prev <= '0;
+    end else if (writes(write_strobe, address, A_COMMIT) && write_data[0]) begin
+      secret_prev <= secret_cur;
+      secret_cur  <= secret_shadow;
+    end
+  end
+
+  for (genvar j = 0; j < 8; j++) begin : key_words
+    assign hash_seed[32 * j +: 32]     = seed_word[j];
+    assign secret_shadow[32 * j +: 32] = shadow_word[j];
   end
 
   // pulses
@@ -276,8 +292,8 @@ module host_bus #(
       A_SLOT_CURRENT:    register_value = {slot_prev, slot_cur};
       A_IRQ_STATUS:      register_value = 32'(irq_status);
       default: begin
-        if (address[15:3] == 13'h0002) register_value = hash_seed[32 * address[2:0] +: 32];
-        if (address[15:3] == 13'h0003) register_value = secret_shadow[32 * address[2:0] +: 32];
+        if (address[15:3] == 13'h0002) register_value = seed_word[address[2:0]];
+        if (address[15:3] == 13'h0003) register_value = shadow_word[address[2:0]];
       end
     endcase
   end
