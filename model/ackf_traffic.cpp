@@ -30,7 +30,6 @@ struct Endpoint {
   uint32_t fin_seq = 0;
   bool fin_received = false;
   bool ack_pending = false;
-  unsigned unacked_segments = 0;
   unsigned stall = 0;
   unsigned reading_paused = 0;  // steps left with the application not reading
   bool timestamps = false;
@@ -230,10 +229,7 @@ void TrafficGenerator::State::emit(size_t flow, unsigned side, SegmentKind kind,
   state.last_index[side] = static_cast<int64_t>(pending.back().index);
   ++record.frames;
 
-  if (flags & kAck) {
-    end.ack_pending = false;
-    end.unacked_segments = 0;
-  }
+  if (flags & kAck) end.ack_pending = false;
   if (!fcs_error)
     deliver(flow, 1 - side, seq, length, flags, spec.ack, spec.window, spec.options.ts_value);
 }
@@ -267,7 +263,6 @@ void TrafficGenerator::State::deliver(size_t flow, unsigned side, uint32_t seq, 
     if (fresh > space) fresh = space;
     end.rcv_nxt += fresh;
     end.buffered += fresh;
-    ++end.unacked_segments;
   }
   if ((flags & kFin) && end.rcv_nxt == finish && !end.fin_received) {
     end.fin_received = true;
@@ -589,8 +584,10 @@ GenFrame TrafficGenerator::next() {
         s.make_noise(ORIGIN_NON_IPV4);
         continue;
       }
-      size_t flow = s.active[s.random.below(static_cast<uint32_t>(s.active.size()))];
-      s.step_flow(flow);
+
+      // a step may send nothing, so keep the legitimate share of frames
+      for (unsigned tries = 0; tries < 64 && s.pending.empty() && !s.active.empty(); ++tries)
+        s.step_flow(s.active[s.random.below(static_cast<uint32_t>(s.active.size()))]);
       continue;
     }
     pick -= mix.legit;
