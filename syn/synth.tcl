@@ -7,6 +7,10 @@ set files [split [string trim [read [open $::env(ACKF_RTL_LIST)]]] "\n"]
 read_slang -D SYNTHESIS syn/ecp5_cells.sv {*}$files --top ackf_top
 hierarchy -check -top ackf_top
 
+# Every reset synchronizer keeps its own flops. Copies in different units see the same
+# inputs, and merging them would leave one chain driving logic on both edges of the die.
+setattr -set keep 1 {w:*.stages} %ci1 {t:$aldff} {t:$adff} {t:$dff} %u %i
+
 # Wide LUTs stay enabled. The PFU multiplexers save LUTs on the wide
 # classifier and merge selects, and the logic levels they add are checked in the
 # routed timing like any others.
