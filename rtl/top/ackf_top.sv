@@ -37,6 +37,8 @@ module ackf_top (
   input  logic        card_reset_n
 );
 
+  localparam int PORTS = ackf_pkg::PORTS;
+  localparam int FW_W  = ackf_pkg::FW_W;
   localparam int REQ_W = ackf_pkg::REQ_W;
 
   // Register stages on every path between an edge of the die and the centre
@@ -107,29 +109,29 @@ module ackf_top (
   end
 
   // per-port signals
-  logic        rx_word_valid [8];
-  logic [35:0] rx_word       [8];
-  logic        rx_word_ready [8];
-  logic        lane_tx_valid [8];
-  logic [35:0] lane_tx_word  [8];
-  logic [10:0] lane_tx_free  [8];
-  logic        mac_tx_valid  [8];
-  logic [35:0] mac_tx_word   [8];
-  logic [10:0] mac_tx_free   [8];
+  logic            rx_word_valid [PORTS];
+  logic [FW_W-1:0] rx_word       [PORTS];
+  logic            rx_word_ready [PORTS];
+  logic            lane_tx_valid [PORTS];
+  logic [FW_W-1:0] lane_tx_word  [PORTS];
+  logic [10:0]     lane_tx_free  [PORTS];
+  logic            mac_tx_valid  [PORTS];
+  logic [FW_W-1:0] mac_tx_word   [PORTS];
+  logic [10:0]     mac_tx_free   [PORTS];
   logic [7:0]  link_up, rxc_present, tx_underrun, quarantine_event;
 
   // verilator lint_off UNUSEDSIGNAL
   logic [7:0]  link_duplex;
-  logic [1:0]  link_speed [8];
-  logic [1:0]  port_epoch [8];
+  logic [1:0]  link_speed [PORTS];
+  logic [1:0]  port_epoch [PORTS];
   // verilator lint_on UNUSEDSIGNAL
 
   logic [7:0]           lane_req_valid, lane_req_ready;
-  logic [REQ_W-1:0]     lane_req_data [8];
+  logic [REQ_W-1:0]     lane_req_data [PORTS];
   logic [7:0]           engine_req_valid, engine_req_ready;
   logic [8*REQ_W-1:0]   engine_req_data;
-  logic [15:0]          lane_event [8];
-  logic [10:0]          lane_rx_bytes [8];
+  logic [15:0]          lane_event [PORTS];
+  logic [10:0]          lane_rx_bytes [PORTS];
 
   // verdict bus, pipelined towards the edges
   logic       verdict_valid, verdict_pass;
@@ -163,7 +165,7 @@ module ackf_top (
   end
 
   // ports
-  for (genvar port = 0; port < 8; port++) begin : ports
+  for (genvar port = 0; port < PORTS; port++) begin : ports
     localparam int PAIR = port ^ 4;
 
     mac_port #(.PORT(port)) mac (
@@ -241,7 +243,7 @@ module ackf_top (
     // CROSS_STAGES cycles old and up to CROSS_STAGES words are in the pipe, so the lane
     // is shown that many fewer free words twice over, which hides the pipe from it.
     logic        cross_valid [CROSS_STAGES];
-    logic [35:0] cross_word  [CROSS_STAGES];
+    logic [FW_W-1:0] cross_word [CROSS_STAGES];
     logic [10:0] cross_free  [CROSS_STAGES];
 
     always_ff @(posedge core_clk or posedge core_rst) begin
@@ -282,7 +284,7 @@ module ackf_top (
     if (core_rst) begin
       port_event <= '0;
     end else begin
-      for (int port = 0; port < 8; port++) begin
+      for (int port = 0; port < PORTS; port++) begin
         port_event[16*port +: 16] <= lane_event[port] |
                                      (16'(quarantine_event[port]) << 12) |
                                      (16'(tx_underrun[port ^ 4]) << 11);
@@ -291,7 +293,7 @@ module ackf_top (
   end
 
   always_ff @(posedge core_clk) begin
-    for (int port = 0; port < 8; port++)
+    for (int port = 0; port < PORTS; port++)
       rx_bytes[11*port +: 11] <= lane_rx_bytes[port];
   end
 
