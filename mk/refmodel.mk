@@ -37,3 +37,15 @@ $(MODEL_BUILD)/forged_rate: model/forged_rate.cpp $(MODEL_LIBRARY)
 forged-rate: $(MODEL_BUILD)/forged_rate
 	@mkdir -p runs
 	$(MODEL_BUILD)/forged_rate --acks $(FORGED_ACKS) --threads $(FORGED_THREADS) --record runs/forged_rate.md
+
+# the lead flow blocks against the model
+MODEL_RTL_CHECK_SOURCES := rtl/pkg/ackf_pkg.sv rtl/flow/flow_hash.sv rtl/flow/window_check.sv \
+                           rtl/flow/cookie_verifier.sv tests/unit/model/rtl_check.sv
+
+.PHONY: model-rtl-check
+model-rtl-check: $(MODEL_LIBRARY)
+	verilator --cc --exe --build -j 2 -Wno-fatal --top-module rtl_check -Mdir $(MODEL_BUILD)/rtl_check \
+	  -CFLAGS "-std=c++17 -O1 -I$(CURDIR)/model" $(MODEL_RTL_CHECK_SOURCES) \
+	  tests/unit/model/rtl_check.cpp $(CURDIR)/$(MODEL_LIBRARY) -o rtl_check > $(MODEL_BUILD)/rtl_check.log 2>&1 \
+	  || { tail -20 $(MODEL_BUILD)/rtl_check.log; exit 1; }
+	$(MODEL_BUILD)/rtl_check/rtl_check
