@@ -538,8 +538,10 @@ SRAM
 The SRAM is assumed to be a pipelined no-bus-latency part, 512K x 72 at 1.8 V,
 with byte writes, clock enable, sleep and mode strapped on the board. It samples
 address and control at a rising clock edge k, drives read data tCO after edge
-k + 2, and takes write data at edge k + 2, so reads and writes follow each other
-with no idle cycle. Its timing figures are assumptions and the SRAM timing budget
+k + 1 for capture at edge k + 2, and takes write data at edge k + 2, so a read
+and a write occupy the data bus in the same slot. The controller still leaves one
+idle cycle between a write and a following read, because the FPGA's output enable
+comes from a fabric register and could overlap the SRAM's first read drive. Its timing figures are assumptions and the SRAM timing budget
 marks them so. Address, control and write data leave from I/O-cell registers, the
 SRAM clock is forwarded from an output DDR cell on the same path, and read data is
 captured in I/O-cell registers a fixed number of ``clk125`` cycles after its
