@@ -466,6 +466,7 @@ int main(int argc, char** argv) {
   bool collision = find_tag_collision(seed, options.seed + 4, &first, &second);
   size_t collision_frames = 0;
   size_t collision_dropped = 0;
+  size_t collision_missed = 0;
   size_t collision_shared = 0;
   bool both_done = false;
   if (collision) {
@@ -491,14 +492,19 @@ int main(int argc, char** argv) {
       ++collision_frames;
       FrameVerdict verdict = filter.process_frame(frame.bytes, frame.port);
       if (frame.legit && !verdict.pass) ++collision_dropped;
+      if (frame.legit && verdict.looked_up && frame.kind != SEG_HANDSHAKE_ACK &&
+          verdict.segment.lookup.result != RES_HIT)
+        ++collision_missed;
       if (verdict.looked_up && verdict.segment.lookup.tag_hits_failed > 0) ++collision_shared;
     }
     both_done = generator.flows()[flow_a].done && generator.flows()[flow_b].done;
   }
-  bool collision_ok = collision && both_done && collision_dropped == 0 && collision_shared > 0;
-  std::printf("forced tag collision: %s, %zu frames, %zu legitimate dropped, %zu lookups met the other flow: %s\n",
-              collision ? "found" : "NOT found", collision_frames, collision_dropped, collision_shared,
-              collision_ok ? "pass" : "FAIL");
+  bool collision_ok = collision && both_done && collision_dropped == 0 && collision_missed == 0 &&
+                      collision_shared > 0;
+  std::printf("forced tag collision: %s, %zu frames, %zu legitimate dropped, %zu missed the table, "
+              "%zu lookups met the other flow: %s\n",
+              collision ? "found" : "NOT found", collision_frames, collision_dropped, collision_missed,
+              collision_shared, collision_ok ? "pass" : "FAIL");
 
   bool load_ok = occupied >= target;
   bool ok = bar_met && alias_agrees && live_agrees && collision_ok && load_ok && fill.legit_dropped == 0;
@@ -597,9 +603,11 @@ int main(int argc, char** argv) {
     std::snprintf(line, sizeof line,
                   "Two client tuples whose keys share the tag and both buckets were found by a search with the "
                   "model, then both flows ran their full legitimate traffic through the loaded table: %zu "
-                  "frames, %zu legitimate segments dropped, %zu lookups checked the other flow's entry before "
-                  "their own. Result: %s.\n\n",
-                  collision_frames, collision_dropped, collision_shared, collision_ok ? "pass" : "fail");
+                  "frames, %zu legitimate segments dropped, %zu that missed the table after the handshake (and "
+                  "passed only through the cookie), and %zu lookups that checked the other flow's entry "
+                  "first. Result: %s.\n\n",
+                  collision_frames, collision_dropped, collision_missed, collision_shared,
+                  collision_ok ? "pass" : "fail");
     out << line;
     out << "## Not covered\n\n";
     out << "Passing forged ACKs would update an entry, but the run probes a fixed table, because passes are "

@@ -939,6 +939,7 @@ void run_property(const GeneratorConfig& config, size_t frames, const std::strin
   size_t dropped = 0;
   size_t wraps = 0;
   size_t below_wrap = 0;
+  size_t missed = 0;
   size_t lookups = 0;
   std::map<int, size_t> kinds;
   for (size_t i = 0; i < frames; ++i) {
@@ -953,6 +954,15 @@ void run_property(const GeneratorConfig& config, size_t frames, const std::strin
     if (!frame.legit) continue;
     ++legit;
     ++kinds[frame.kind];
+
+    // only the handshake ACK may pass through the cookie; every later segment must hit
+    if (verdict.looked_up && frame.kind != SEG_HANDSHAKE_ACK && verdict.segment.lookup.result != RES_HIT) {
+      ++missed;
+      if (missed <= 3)
+        std::printf("  %s: legitimate %s of flow %lld missed the table (frame %llu)\n", label.c_str(),
+                    segment_kind_name(frame.kind), static_cast<long long>(frame.flow),
+                    static_cast<unsigned long long>(frame.index));
+    }
     if (!verdict.pass) {
       ++dropped;
       if (dropped <= 3)
@@ -962,6 +972,7 @@ void run_property(const GeneratorConfig& config, size_t frames, const std::strin
     }
   }
   expect_equal(dropped, static_cast<size_t>(0), label + ": legitimate frames dropped");
+  expect_equal(missed, static_cast<size_t>(0), label + ": legitimate segments that failed the window check");
   expect(legit > frames / 2, label + ": too few legitimate frames");
   for (int kind : {SEG_HANDSHAKE_ACK, SEG_DATA, SEG_PURE_ACK, SEG_RETRANSMIT, SEG_KEEPALIVE,
                    SEG_WINDOW_PROBE, SEG_FIN})
@@ -1039,6 +1050,9 @@ void test_tag_collision() {
     ++frames;
     FrameVerdict verdict = filter.process_frame(frame.bytes, frame.port);
     if (frame.legit && !verdict.pass) ++dropped;
+    if (frame.legit && verdict.looked_up && frame.kind != SEG_HANDSHAKE_ACK &&
+        verdict.segment.lookup.result != RES_HIT)
+      ++dropped;
     if (verdict.looked_up && verdict.segment.lookup.tag_hits_failed > 0) ++shared;
   }
   expect(generator.flows()[flow_a].done && generator.flows()[flow_b].done, "both flows ran to the end");

@@ -2,7 +2,7 @@
 
 The run fills the model table through real SYN-proxy handshakes, then sends random forged ACKs at it and counts how many the window rules or the cookie check let through. The customer's bar is at most one pass in 10^6 random forged ACKs.
 
-Command: `make forged-rate` (`forged_rate --acks 1000000000 --threads 6 --record runs/forged_rate.md`), 6 threads, wall time 96 s.
+Command: `make forged-rate` (`forged_rate --acks 1000000000 --threads 6 --record runs/forged_rate.md`), 6 threads, wall time 64 s.
 
 ## Rated load
 
@@ -42,7 +42,7 @@ Forged ACKs that reuse a live 4-tuple are outside the bar, which is about random
 
 ## Forced tag collision
 
-Two client tuples whose keys share the tag and both buckets were found by a search with the model, then both flows ran their full legitimate traffic through the loaded table: 2066 frames, 0 legitimate segments dropped, 1568 lookups checked the other flow's entry before their own. Result: pass.
+Two client tuples whose keys share the tag and both buckets were found by a search with the model, then both flows ran their full legitimate traffic through the loaded table: 2148 frames, 0 legitimate segments dropped, 0 that missed the table after the handshake (and passed only through the cookie), and 1638 lookups that checked the other flow's entry first. Result: pass.
 
 ## Not covered
 
