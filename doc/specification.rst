@@ -170,12 +170,18 @@ words s0 to s15 in the same order. With every sum taken mod 2^32::
 
    x   = sum over i = 0..3 of (k[2i] ^ s[2i])   * (k[2i+1] ^ s[2i+1])
    y   = sum over i = 0..3 of (k[2i] ^ s[8+2i]) * (k[2i+1] ^ s[9+2i])
-   b0  = x[31:15]                              bucket in bank 0, 17 bits
-   tag = y[31:11]                              21 bits
+   b0  = x[31:15] ^ x[16:0]                    bucket in bank 0, 17 bits
+   tag = y[31:11] ^ y[20:0]                    21 bits
    f   = tag[16:0] ^ {tag[20:17], 13'b0}
    b1  = b0 ^ f                                bucket in bank 1
 
-The hash takes eight 16 x 16 multipliers in three register stages. An SRAM
+The hash takes eight 16 x 16 multipliers in three register stages. Each sum is
+folded onto itself because the top bits of a sum of products are crowded towards
+small values when part of the key is fixed. With every flow going to one server
+address and port and clients drawn from one /20, the unfolded top bits of x gave
+a chi-square of 182 per degree of freedom over the 2^17 buckets, and the folded
+bucket gives 1.02, the value of a uniform hash (8M keys, a study program run
+outside the repository). An SRAM
 address is {bank, bucket, slot}, so each key has four candidate slots, taken in
 this priority order: bank 0 slot 0, bank 0 slot 1, bank 1 slot 0, bank 1 slot 1.
 Because b1 depends on b0 only through the tag, an entry at (bank h, bucket b)

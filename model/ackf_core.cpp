@@ -149,8 +149,8 @@ HashResult hash_key(const Key& key, const HashSeed& seed) {
   }
 
   HashResult result;
-  result.b0 = x >> 15;
-  result.tag = y >> 11;
+  result.b0 = ((x >> 15) ^ x) & 0x1ffffu;
+  result.tag = ((y >> 11) ^ y) & 0x1fffffu;
   result.b1 = result.b0 ^ tag_fold(result.tag);
   return result;
 }

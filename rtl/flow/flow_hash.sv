@@ -1,9 +1,9 @@
 // Keyed flow hash: first bucket, tag and second bucket of a canonical key
 //
 // Two multiply-accumulate sums over the key's 16-bit words, each under its own
-// half of the seed, give 64 hash bits. The upper bits of the first sum pick the
-// bucket in bank 0, the upper bits of the second make the tag, and the tag folds
-// into the bank-1 bucket so a displaced entry can find its other bucket alone.
+// half of the seed, give 64 hash bits. The first sum, folded onto itself, picks
+// the bucket in bank 0, the second, folded, makes the tag, and the tag folds into
+// the bank-1 bucket so a displaced entry can find its other bucket alone.
 module flow_hash
   import ackf_pkg::*;
 (
@@ -51,19 +51,22 @@ module flow_hash
   end
 
   // sums and bucket fold
-  // verilator lint_off UNUSEDSIGNAL
   logic [31:0] x_sum, y_sum;
-  // verilator lint_on UNUSEDSIGNAL
   logic [TAG_W-1:0] tag_next;
 
   assign x_sum    = x_product[0] + x_product[1] + x_product[2] + x_product[3];
   assign y_sum    = y_product[0] + y_product[1] + y_product[2] + y_product[3];
-  assign tag_next = y_sum[31:11];
+  logic [BUCKET_W-1:0] b0_next;
+
+  // Fold the low bits into the high ones, because a sum of products alone
+  // crowds the top bits when half the key is fixed (one server port, say).
+  assign b0_next  = x_sum[31:15] ^ x_sum[16:0];
+  assign tag_next = y_sum[31:11] ^ y_sum[20:0];
 
   always_ff @(posedge clk) begin
-    b0  <= x_sum[31:15];
+    b0  <= b0_next;
     tag <= tag_next;
-    b1  <= x_sum[31:15] ^ tag_fold(tag_next);
+    b1  <= b0_next ^ tag_fold(tag_next);
   end
 
 endmodule

@@ -6,7 +6,7 @@ def fhash(key, seed):
     k=words(key,6)+[0,0]; s=words(seed,16)
     x=sum((k[2*i]^s[2*i])*(k[2*i+1]^s[2*i+1]) for i in range(4))&M32
     y=sum((k[2*i]^s[8+2*i])*(k[2*i+1]^s[9+2*i]) for i in range(4))&M32
-    b0=x>>15; tag=y>>11; f=(tag&0x1FFFF)^((tag>>17)<<13); return b0, b0^f, tag
+    b0=((x>>15)^x)&0x1FFFF; tag=((y>>11)^y)&0x1FFFFF; f=(tag&0x1FFFF)^((tag>>17)<<13); return b0, b0^f, tag
 G=1<<21
 def up(v): return (((v+G-1)&M32)>>21)&0x7FF
 def val(f): return (f<<21)&M32

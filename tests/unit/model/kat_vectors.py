@@ -21,8 +21,8 @@ def hash_key(ip0, ip1, port0, port1, seed):
     s = halves(seed)
     x = sum((k[2 * i] ^ s[2 * i]) * (k[2 * i + 1] ^ s[2 * i + 1]) for i in range(4)) & M32
     y = sum((k[2 * i] ^ s[8 + 2 * i]) * (k[2 * i + 1] ^ s[9 + 2 * i]) for i in range(4)) & M32
-    b0 = x >> 15
-    tag = y >> 11
+    b0 = ((x >> 15) ^ x) & 0x1FFFF
+    tag = ((y >> 11) ^ y) & 0x1FFFFF
     fold = (tag & 0x1FFFF) ^ (((tag >> 17) & 0xF) << 13)
     return b0, b0 ^ fold, tag
 
