@@ -1499,13 +1499,12 @@ module flow_engine
       if (verify_valid) assert (verify_handle == miss_head[RQ_HANDLE +: HANDLE_W])
         else $error("flow engine: cookie result out of order");
 
-      // ownership: a stored entry lives in exactly one place, slot or stash
+      // ownership: a stored entry lives in exactly one place, slot or stash, so a slot and
+      // a stash entry never hold the same 72 bits (tag included)
       if (merge_fire)
         for (int c = 0; c < 4; c++)
           for (int s = 0; s < STASH_DEPTH; s++)
-            assert (!(cand_valid[c] && stash_valid[s] && stash_data[s] == cand_data[c] &&
-                      {stash_bank[s], stash_bucket[s]} ==
-                      {c[1] == 1, c[1] ? merge_bucket1 : merge_bucket0}))
+            assert (!(cand_valid[c] && stash_valid[s] && stash_data[s] == cand_data[c]))
               else $error("flow engine: entry %h both in slot %0d and stash %0d", cand_data[c], c, s);
       for (int s = 0; s < STASH_DEPTH; s++)
         for (int t = s + 1; t < STASH_DEPTH; t++)

@@ -87,6 +87,7 @@ struct Bench {
   // engine counters seen on engine_event
   uint64_t events[16] = {};
   uint64_t cookie_valid = 0, cookie_invalid = 0;
+  uint64_t merges = 0, waiting = 0;
 
   Bench() : model(HashSeed{}, 7), sram(1u << 19) {
     context = std::make_unique<VerilatedContext>();
@@ -220,6 +221,8 @@ struct Bench {
 
     // S3 cycles of operations, in order
     if (top->rootp->flow_engine__DOT__s3c_valid) s3_cycles.push_back(cycle);
+    if (top->rootp->flow_engine__DOT__merge_fire) ++merges;
+    if (top->rootp->flow_engine__DOT__unmerged != 0) ++waiting;
 
     top->core_clk = 1;
     top->eval();
@@ -474,6 +477,7 @@ Crowd build_crowd(Bench& b, Random& random) {
 bool open_crowd(Bench& b, Crowd& crowd) {
   bool ok = open_flow(b, crowd.a) && open_flow(b, crowd.f);
   for (Flow& flow : crowd.others) ok = ok && open_flow(b, flow);
+  settle_flow(b, crowd.a);
   settle_flow(b, crowd.f);
   // F must sit in (0, b, 1) and G's four candidates must be taken
   uint32_t f_slot = sram_address(0, crowd.f.hash.b0, 1);
@@ -544,7 +548,7 @@ bool case_stash_race(Bench& b) {
               stash_hits, races, forwarded_moves);
   if (races == 0) b.fail("stash race: no lookup passed S3 before the displacement");
   if (forwarded_moves == 0) b.fail("stash race: no lookup read the valid bit before the move set it");
-  return b.failures == 0;
+  return true;
 }
 
 // DR-2: data one way at S8 and the other side's ACK right behind it, every spacing
@@ -583,9 +587,36 @@ bool case_two_directions(Bench& b) {
       }
     }
   }
-  std::printf("two directions: %u lookups merged an update made after their S3 read\n", covered);
+  // bursts: each segment answers the one before and enters S1 right behind it, so several
+  // updates of one flow are between S3 and S8 together
+  unsigned deep = 0;
+  for (unsigned burst = 0; burst < 12; ++burst) {
+    Flow flow = make_flow(b, random_tuple(random), burst % 4);
+    if (!open_flow(b, flow)) return false;
+    settle_flow(b, flow);
+    size_t start = b.retired.size();
+    for (unsigned k = 0; k < 10; ++k) {
+      bool client = (k + burst) % 2 == 0;
+      unsigned port = client ? flow.client_port : flow.server_port;
+      b.offer(port, client ? client_data(flow) : server_data(flow));
+      while (!b.queues[port].empty()) b.step();
+    }
+    if (!b.drain()) return false;
+    for (size_t k = start; k < b.retired.size(); ++k) {
+      const Retired& r = b.retired[k];
+      if (r.record.kind != OP_LOOKUP || !(r.record.key == flow.key)) continue;
+      if (r.record.result != RES_HIT) b.fail("two directions: a burst segment missed");
+      unsigned later = 0;
+      for (size_t j = start; j < k; ++j)
+        if (b.retired[j].record.key == flow.key && r.s3_cycle < b.retired[j].cycle) ++later;
+      if (later >= 2) ++deep;
+    }
+  }
+  std::printf("two directions: %u lookups merged an update made after their S3 read, "
+              "%u merged two or more\n", covered, deep);
+  if (deep == 0) b.fail("two directions: no lookup needed more than the newest forwarding entry");
   if (covered == 0) b.fail("two directions: no lookup needed forwarding");
-  return b.failures == 0;
+  return true;
 }
 
 // flush while F sits in the stash and a lookup behind the flush holds an older digest
@@ -612,6 +643,7 @@ bool case_flush_stash(Bench& b) {
     b.offer(crowd.g.client_port, handshake_ack(crowd.g));
     for (unsigned t = 0; t < 200; ++t) {
       if (t % 4 == 0 && t < 150) b.offer(hot.server_port, server_data(hot), false);
+      if (t % 3 == 1 && t < 150) b.offer(crowd.a.client_port, client_ack(crowd.a), false);
       if (stashed && flush_at < 0) flush_at = static_cast<int>(t + delay);
       b.top->flush_req = (flush_at >= 0 && static_cast<int>(t) == flush_at) ? 1 : 0;
       b.step();
@@ -644,7 +676,7 @@ bool case_flush_stash(Bench& b) {
   }
   std::printf("flush with stash: %u lookups read S3 before the flush and merged after it\n", stale_lookups);
   if (stale_lookups == 0) b.fail("flush with stash: no lookup straddled the flush");
-  return b.failures == 0;
+  return true;
 }
 
 // connection flood: valid cookies on every port at line rate and at twice that
@@ -653,6 +685,7 @@ bool case_connection_flood(Bench& b) {
   b.table_reset();
   if (!b.wait_ready()) return false;
   uint64_t shed_before = b.shed, offered_before = b.offered, accepted_before = b.accepted;
+  uint64_t merges_before = b.merges, waiting_before = b.waiting;
   std::vector<Flow> flows;
   for (int phase = 0; phase < 2; ++phase) {
     unsigned period = phase == 0 ? 50 : 25;
@@ -667,6 +700,8 @@ bool case_connection_flood(Bench& b) {
     }
     if (!b.drain(50000)) return false;
   }
+  std::printf("connection flood: loop merged in %.1f%% of cycles with work waiting\n",
+              100.0 * 3 * (b.merges - merges_before) / (b.waiting - waiting_before));
   uint64_t shed = b.shed - shed_before;
   uint64_t offered = b.offered - offered_before;
   uint64_t accepted = b.accepted - accepted_before;
@@ -674,7 +709,7 @@ bool case_connection_flood(Bench& b) {
               (unsigned long long)offered, (unsigned long long)accepted, (unsigned long long)shed);
   if (offered != accepted + shed) b.fail("connection flood: a request was neither accepted nor shed");
   if (shed == 0) b.fail("connection flood: twice line rate shed nothing");
-  return b.failures == 0;
+  return true;
 }
 
 // flush in mid-traffic and a new flow right after it
@@ -731,7 +766,7 @@ bool case_flush_then_insert(Bench& b) {
   for (size_t k = check; k < b.retired.size(); ++k)
     if (b.retired[k].record.key == fresh.key && b.retired[k].record.result == RES_HIT) hit = true;
   if (!hit) b.fail("flush then insert: the new flow did not survive the clear");
-  return b.failures == 0;
+  return true;
 }
 
 // table reset in mid-traffic, an access in the first cycle after it, a stale response
@@ -796,7 +831,7 @@ bool case_table_reset(Bench& b) {
   for (size_t k = check; k < b.retired.size(); ++k)
     if (b.retired[k].record.key == fresh.key && b.retired[k].record.result == RES_HIT) hit = true;
   if (!hit) b.fail("table reset: a new flow did not work after the reset");
-  return b.failures == 0;
+  return true;
 }
 
 // random mixed traffic with SRAM stalls, as a background soak
@@ -833,7 +868,7 @@ bool case_mixed(Bench& b, uint64_t cycles) {
     b.step();
   }
   b.stall_percent = 0;
-  return b.drain(50000) && b.failures == 0;
+  return b.drain(50000);
 }
 
 }  // namespace
