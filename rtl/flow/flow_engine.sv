@@ -161,12 +161,17 @@ module flow_engine
   assign port_admit = can_issue && reserved < RES_W'(RESERVE);
   assign port_candidates = port_admit ? req_valid : 8'd0;
 
+  // The grant only needs to know that some port is waiting; the round robin picks
+  // which one in parallel.
+  assign port_found = port_candidates != 8'd0;
+
   always_comb begin
-    port_found  = 1'b0;
+    logic taken;
+    taken       = 1'b0;
     port_choice = port_pointer;
     for (int step = 1; step <= 8; step++) begin
-      if (!port_found && port_candidates[3'(port_pointer + 3'(step))]) begin
-        port_found  = 1'b1;
+      if (!taken && port_candidates[3'(port_pointer + 3'(step))]) begin
+        taken       = 1'b1;
         port_choice = 3'(port_pointer + 3'(step));
       end
     end
