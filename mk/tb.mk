@@ -33,3 +33,33 @@ tb-case: $(TB_SIM)
 
 tb-short: $(TB_SIM)
 	bash tb/run_cases.sh $(TB_SIM) $(TB_DIR)/short $(TB_SHORT_CASES)
+
+# four-state Icarus run of ackf_top after reset
+TB_FOUR_STATE := $(TB_DIR)/four_state/$(call content_key,$(RTL_FILES) $(PRIM_FILES) tb/icarus/tb_four_state.sv)
+.PHONY: tb-4state
+tb-4state:
+	mkdir -p $(TB_FOUR_STATE)
+	iverilog -g2012 -DACKF_ASSERT -s tb_four_state -o $(TB_FOUR_STATE)/sim.vvp \
+	  $(addprefix -y ,$(sort $(dir $(RTL_FILES)))) \
+	  $(RTL_FILES) $(PRIM_FILES) tb/icarus/tb_four_state.sv
+	timeout 1800 vvp -n $(TB_FOUR_STATE)/sim.vvp | tee $(TB_FOUR_STATE)/run.log
+	grep -qx '1 passed, 0 failed' $(TB_FOUR_STATE)/run.log
+
+# full-length run outside CI: line rate, 64-byte frames, 90 percent forged ACKs
+TB_FULL_MS ?= 100
+.PHONY: tb-full
+tb-full: $(TB_SIM)
+	mkdir -p $(TB_DIR)/full
+	/usr/bin/time -v $(TB_SIM) --case=full --time-ms=$(TB_FULL_MS) > $(TB_DIR)/full/run.log 2> $(TB_DIR)/full/time.log; \
+	  status=$$?; grep -E '^(PASS|FAIL|full)' $(TB_DIR)/full/run.log; grep 'Elapsed' $(TB_DIR)/full/time.log; \
+	  tail -n 1 $(TB_DIR)/full/run.log; exit $$status
+
+# Gate-level smoke test on the synthesized netlist. It needs simulation models of
+# every mapped ECP5 cell, written from the cell documentation; until they exist the
+# target fails and says so.
+TB_GATE_CELLS := tb/gate/cells.sv
+.PHONY: tb-gate
+tb-gate:
+	@if [ ! -f $(TB_GATE_CELLS) ]; then \
+	  echo "tb-gate: no models of the mapped ECP5 cells ($(TB_GATE_CELLS)), the netlist cannot be simulated"; \
+	  echo "0 passed, 1 failed"; exit 1; fi

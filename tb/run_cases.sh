@@ -29,9 +29,11 @@ for name in "$@"; do
     failed=$((failed + BASH_REMATCH[2]))
     if [ "$status" != 0 ] && [ "${BASH_REMATCH[2]}" = 0 ]; then failed=$((failed + 1)); fi
   else
-    echo "FAIL $name: no closing count (exit $status)"
-    tail -n 5 "$log" | sed 's/^/    /'
-    failed=$((failed + 1))
+    # an aborted case still counts the phases it reported, and fails once more
+    passed=$((passed + $(grep -c '^PASS ' "$log")))
+    failed=$((failed + $(grep -c '^FAIL [a-z]' "$log") + 1))
+    echo "FAIL $name: aborted without its closing count (exit $status)"
+    tail -n 3 "$log" | sed 's/^/    /'
   fi
   grep -m 8 '^FAIL at' "$log" | sed 's/^/    /'
 done

@@ -2,6 +2,7 @@
 #include "sram.h"
 
 #include <cstdio>
+#include <cstdlib>
 
 namespace tb {
 
@@ -188,6 +189,13 @@ void Sram::sram_edge(Time now) {
   Time at_fpga = timing_.board * 2;  // SRAM output to FPGA pin, after the clock reached the SRAM
   bool was_driving_read = sram_driving_ || (!drives_.empty() && drives_.back().kind != DriveKind::Release);
 
+  static const bool log_operations = getenv("ACKF_SRAM_LOG") != nullptr;
+  if (log_operations && due.active && reads_ + writes_ < 60) {
+    const Data72& word = memory_[due.address];
+    printf("SRAM %s at %.3f us address %05x data %02x%016llx\n", due.write ? "write" : "read ", now / 1e9,
+           due.address, due.write ? drive_out_.high : word.high,
+           static_cast<unsigned long long>(due.write ? drive_out_.low : word.low));
+  }
   if (due.active && !due.write) {
     reads_++;
     schedule_drive(now + at_fpga + timing_.output_hold, DriveKind::Garbage, Data72());
