@@ -337,8 +337,9 @@ module lane_parser (
   logic        tcp_shape_ok;
   logic [15:0] payload_length;
 
-  assign checksum_ok = checksum_sum == 18'd0 || checksum_sum == 18'd65535
-                    || checksum_sum == 18'd131070 || checksum_sum == 18'd196605;
+  // The last step adds one half-word only, so a good header always ends at 0xFFFF or
+  // 0x1FFFE; 0x1FFFE needs a final half-word of 0xFFFC or more (x.x.255.255).
+  assign checksum_ok = checksum_sum == 18'd65535 || checksum_sum == 18'd131070;
   assign ip_header_bytes  = {1'b0, ihl, 2'b00};
   assign tcp_header_bytes = {1'b0, data_offset, 2'b00};
 
@@ -356,6 +357,10 @@ module lane_parser (
   logic             queue_full;
   logic             push;
   logic [REQ_W-1:0] request;
+
+  initial begin
+    for (int i = 0; i < 4; i++) queue[i] = '0;
+  end
 
   assign queue_full = queue_write == {~queue_read[2], queue_read[1:0]};
   assign req_valid  = queue_write != queue_read;

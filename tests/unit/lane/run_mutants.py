@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 """Plant each fault of mutants.tsv in a copy of the lane and check that tb_port_lane fails.
 
+Arguments: the build directory, then optionally a comma-separated list of fault numbers.
+
 A fault whose text is not found exactly once, a copy that does not compile and a
 fault that the testbench lets through all make this script exit non-zero.
 """
@@ -60,12 +62,14 @@ def main():
         if line.strip():
             path, original, replacement = line.split("\t")
             faults.append((path, original, replacement))
+    chosen = [int(n) for n in sys.argv[2].split(",")] if len(sys.argv) > 2 else range(1, len(faults) + 1)
+    faults = [(n, fault) for n, fault in enumerate(faults, 1) if n in chosen]
     bad = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
-        jobs = [pool.submit(run_one, n + 1, *fault, build) for n, fault in enumerate(faults)]
-        for job in jobs:
+        jobs = [pool.submit(run_one, n, *fault, build) for n, fault in faults]
+        for job, (_, fault) in zip(jobs, faults):
             number, result, detail = job.result()
-            path, original, _ = faults[number - 1]
+            path, original, _ = fault
             print(f"{number:2d} {result:8s} {path}: {original.strip()[:60]} | {detail}")
             if result != "killed":
                 bad += 1

@@ -695,7 +695,7 @@ module tb_port_lane;
   task automatic mixed_frames(input int rounds);
     int id;
     for (int r = 0; r < rounds; r++) begin
-      for (int kind = 0; kind < 17; kind++) begin
+      for (int kind = 0; kind < 18; kind++) begin
         default_spec();
         spec_payload = next_random() % 40;
         case (kind)
@@ -718,6 +718,10 @@ module tb_port_lane;
             spec_total_adjust = 1 + next_random() % 8;
           end
           15: begin spec_engine_pass = 1'b0; spec_flags = 8'h18; end
+          16: begin
+            spec_destination_ip[15:0] = 16'hffff;
+            spec_bad_checksum = r % 2;
+          end
           default: begin
             spec_source_ip = spec_destination_ip;
             if (r % 2) spec_source_port = spec_destination_port;
@@ -812,6 +816,19 @@ module tb_port_lane;
     end
     wait_quiet(40000);
     check_phase("status errors", ALL_COUNTERS);
+
+    // minimum-size frames with an early pass verdict wait for their status word
+    for (int k = 0; k < 8; k++) begin
+      default_spec();
+      spec_ether = k % 2 ? 16'h0806 : 16'h0800;
+      spec_flags = 8'h02;
+      spec_errors = k % 4 < 2 ? 6'b000010 : 6'b010000;
+      build_frame(id);
+      if (frame_length[id] != 64) fail("testbench: frame is not 64 bytes");
+      send_frame(id);
+    end
+    wait_quiet(40000);
+    check_phase("status errors, 64-byte frames", ALL_COUNTERS);
 
     // bad FCS found after cut-through started: the frame is ended by an abort word
     start_phase("FCS error after cut-through");
@@ -1117,6 +1134,8 @@ module tb_port_lane;
     send_frame(id);
     @(negedge core_clk);
     engine_mode = 0;
+    // a verdict from before the reset, on the bus in the first cycle after the release
+    schedule_verdict(cycle, 3'(PORT), popped_handle[held_first - 1], 1'b1, -1);
     @(negedge core_clk);
     core_rst = 1'b0;
     @(posedge core_clk);
@@ -1136,7 +1155,7 @@ module tb_port_lane;
     wait_cycles(5);
     if (port_epoch != 2'(stamp + 1)) fail("core reset did not advance the epoch");
     release_reverse(held_first - 1, held_first - 1);
-    expect_events[13] = 1;
+    expect_events[13] = 2;
     line_rate = 1'b1;
     wait_quiet(40000);
     check_phase("core reset", ALL_COUNTERS);
