@@ -1,8 +1,4 @@
 // Flow engine unit testbench: directed ordering cases replayed against the reference model
-//
-// The engine runs alone with a behavioural SRAM behind its command port. Every S8
-// retirement is replayed into the model table and compared field by field, every
-// verdict is matched to its request, and each case checks its own race happened.
 #include <verilated.h>
 
 #include <cstdio>
@@ -590,13 +586,18 @@ bool case_two_directions(Bench& b) {
   // bursts: each segment answers the one before and enters S1 right behind it, so several
   // updates of one flow are between S3 and S8 together
   unsigned deep = 0;
+  // Two flows alternate, so the update a lookup needs is usually not the newest entry.
   for (unsigned burst = 0; burst < 12; ++burst) {
-    Flow flow = make_flow(b, random_tuple(random), burst % 4);
-    if (!open_flow(b, flow)) return false;
-    settle_flow(b, flow);
+    Flow pair[2] = {make_flow(b, random_tuple(random), burst % 4),
+                    make_flow(b, random_tuple(random), (burst + 1) % 4)};
+    for (Flow& flow : pair) {
+      if (!open_flow(b, flow)) return false;
+      settle_flow(b, flow);
+    }
     size_t start = b.retired.size();
-    for (unsigned k = 0; k < 10; ++k) {
-      bool client = (k + burst) % 2 == 0;
+    for (unsigned k = 0; k < 16; ++k) {
+      Flow& flow = pair[k % 2];
+      bool client = (k / 2 + burst) % 2 == 0;
       unsigned port = client ? flow.client_port : flow.server_port;
       b.offer(port, client ? client_data(flow) : server_data(flow));
       while (!b.queues[port].empty()) b.step();
@@ -604,16 +605,23 @@ bool case_two_directions(Bench& b) {
     if (!b.drain()) return false;
     for (size_t k = start; k < b.retired.size(); ++k) {
       const Retired& r = b.retired[k];
-      if (r.record.kind != OP_LOOKUP || !(r.record.key == flow.key)) continue;
+      if (r.record.kind != OP_LOOKUP) continue;
+      if (!(r.record.key == pair[0].key) && !(r.record.key == pair[1].key)) continue;
       if (r.record.result != RES_HIT) b.fail("two directions: a burst segment missed");
       unsigned later = 0;
+      bool newest = true;
       for (size_t j = start; j < k; ++j)
-        if (b.retired[j].record.key == flow.key && r.s3_cycle < b.retired[j].cycle) ++later;
-      if (later >= 2) ++deep;
+        if (r.s3_cycle < b.retired[j].cycle && b.retired[j].record.kind != OP_SCRUB) {
+          if (b.retired[j].record.key == r.record.key) {
+            ++later;
+            newest = j + 1 == k;
+          }
+        }
+      if (later >= 1 && !newest) ++deep;
     }
   }
   std::printf("two directions: %u lookups merged an update made after their S3 read, "
-              "%u merged two or more\n", covered, deep);
+              "%u needed an entry older than the newest\n", covered, deep);
   if (deep == 0) b.fail("two directions: no lookup needed more than the newest forwarding entry");
   if (covered == 0) b.fail("two directions: no lookup needed forwarding");
   return true;
