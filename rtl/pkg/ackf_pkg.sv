@@ -1,4 +1,5 @@
 // Shared widths, field offsets and constants of the filter
+// verilator lint_off UNUSEDPARAM
 package ackf_pkg;
 
   // ports and links
@@ -100,3 +101,4 @@ package ackf_pkg;
   endfunction
 
 endpackage
+// verilator lint_on UNUSEDPARAM

@@ -96,18 +96,21 @@ module sram_ctrl #(
   assign hold_for_turnaround = (TURNAROUND != 0) & issue_valid & issue_write & ~head_write;
   assign cmd_pop             = ~cmd_empty & ~hold_for_turnaround;
 
+  // The address holds between commands and resets to zero, so the pins never
+  // carry an unknown value while the SRAM is deselected.
   always_ff @(posedge clk125 or posedge sram_rst) begin
     if (sram_rst) begin
       issue_valid <= 1'b0;
       issue_write <= 1'b0;
+      issue_addr  <= '0;
     end else begin
       issue_valid <= cmd_pop;
       issue_write <= cmd_pop & head_write;
+      if (cmd_pop) issue_addr <= head_addr;
     end
   end
 
   always_ff @(posedge clk125) begin
-    issue_addr  <= head_addr;
     issue_wdata <= head_wdata;
   end
 

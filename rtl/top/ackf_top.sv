@@ -3,7 +3,10 @@
 // right edge (4-7), and a frame received on port p leaves on port p ^ 4. Every lane hands
 // its lookups to the one flow engine in the upper middle, which reads and writes the flow
 // table in the external SRAM on the top edge and broadcasts verdicts back to all lanes.
-module ackf_top (
+module ackf_top #(
+  // link-good time before a port leaves quarantine, 10 ms at 75 MHz
+  parameter int LINK_GOOD_CYCLES = 750000
+) (
   input  logic        ref_clk,
 
   input  logic [7:0]  rgmii_rxc,
@@ -193,7 +196,7 @@ module ackf_top (
       .tx_underrun   (tx_underrun[port])
     );
 
-    link_monitor monitor (
+    link_monitor #(.GOOD_CYCLES(LINK_GOOD_CYCLES)) monitor (
       .clk              (core_clk),
       .rst              (core_rst),
       .link_up          (link_up[port]),
