@@ -6,7 +6,7 @@ LANE_RTL   := rtl/pkg/ackf_pkg.sv rtl/lib/sync_bits.sv $(LANE_FILES)
 LANE_TESTS := tests/unit/lane
 LANE_VLT   := $(LANE_TESTS)/lint.vlt
 
-.PHONY: lane-lint lane-test lane-mutants lane-timing
+.PHONY: lane-lint lane-test lane-test-icarus lane-test-verilator lane-mutants lane-timing
 
 lane-lint:
 	verilator --lint-only -Wall $(LANE_VLT) rtl/pkg/ackf_pkg.sv rtl/lane/lane_parser.sv --top-module lane_parser
@@ -15,13 +15,24 @@ lane-lint:
 	iverilog -g2012 -o /dev/null $(LANE_RTL)
 	TMPDIR=/tmp yosys -q -p 'read_slang $(LANE_RTL) --top port_lane'
 
-# A run passes only if it prints its PASS line, so a crash or a timeout fails.
-lane-test:
+# The testbench runs in Icarus (four-state) and in Verilator. A run passes only if it
+# prints its PASS line, so a crash or a timeout fails.
+lane-test: lane-test-icarus lane-test-verilator
+
+lane-test-icarus:
 	mkdir -p $(LANE_BUILD)
 	iverilog -g2012 -o $(LANE_BUILD)/tb_port_lane.vvp $(LANE_RTL) $(LANE_TESTS)/tb_port_lane.sv
 	timeout 1200 vvp -n $(LANE_BUILD)/tb_port_lane.vvp > $(LANE_BUILD)/tb_port_lane.log
 	grep '^latency' $(LANE_BUILD)/tb_port_lane.log
 	grep -q '^PASS tb_port_lane' $(LANE_BUILD)/tb_port_lane.log
+
+lane-test-verilator:
+	mkdir -p $(LANE_BUILD)/verilator
+	timeout 1800 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tb_port_lane --Mdir $(LANE_BUILD)/verilator -o tb_port_lane \
+	  $(LANE_RTL) $(LANE_TESTS)/tb_port_lane.sv > $(LANE_BUILD)/verilator/build.log 2>&1
+	timeout 600 $(LANE_BUILD)/verilator/tb_port_lane > $(LANE_BUILD)/verilator/tb_port_lane.log
+	grep -q '^PASS tb_port_lane' $(LANE_BUILD)/verilator/tb_port_lane.log
 
 # Every fault of the table must make the testbench fail (about ten minutes on two cores).
 lane-mutants:
