@@ -50,7 +50,7 @@ module lane_parser (
   localparam int POL_SHED        = 4;
   localparam int POL_UNAVAILABLE = 5;
 
-  // descriptor states, shared with hold_buffer
+  // descriptor states, as hold_buffer decodes them
   localparam logic [1:0] STATE_OPEN      = 2'd0;
   localparam logic [1:0] STATE_IMMEDIATE = 2'd1;
   localparam logic [1:0] STATE_LOOKUP    = 2'd2;

@@ -1,3 +1,3 @@
 `verilator_config
-// shared package constants that one unit does not use
+// package constants that one unit does not use
 lint_off -rule UNUSEDPARAM -file "*ackf_pkg.sv"

@@ -634,7 +634,7 @@ module tb_port_lane;
     end
   end
 
-  // helpers
+  // waits and phase bookkeeping
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge core_clk);
   endtask
