@@ -20,17 +20,18 @@ module counter_bank (
   localparam int ROUND           = PORTS * PORT_COUNTERS + ENGINE_COUNTERS;
 
   // Narrow widths per class. A round is 124 cycles. Counters fed once per frame see
-  // at most three events in a round at 64-byte line rate, so two bits suffice. Drops
-  // (6, 7) and stale verdicts (13) can come in bursts of a hold buffer's 64
-  // descriptors, the engine counters once per cycle.
-  localparam int REGULAR_W = 2;
+  // at most eight events in a round, because the parser and the release side move
+  // one 64-byte frame per 16 cycles when they catch up after a stall. Verdicts (5, 6,
+  // 7), releases (10) and stale verdicts (13) can come in bursts of a hold buffer's
+  // 64 descriptors, the engine counters once per cycle.
+  localparam int REGULAR_W = 4;
   localparam int BURST_W   = 7;
   localparam int BYTES_W   = 13;
   localparam int ENGINE_W  = 8;
   localparam int DELTA_W   = 13;
 
   function automatic logic bursty(input int counter);
-    return counter == 6 || counter == 7 || counter == 13;
+    return counter == 5 || counter == 6 || counter == 7 || counter == 10 || counter == 13;
   endfunction
 
   // sequencer position
