@@ -41,3 +41,17 @@ mac-test-port:
 	tail -5 $(MAC_BUILD)/tb_port.log
 	! grep -q 'ERROR' $(MAC_BUILD)/tb_port.log
 	grep -q '^PASS tb_mac_port' $(MAC_BUILD)/tb_port.log
+
+# Out-of-context timing of the two MACs, placed for 125 MHz. Each must reach a third
+# more than its clock, so it keeps its margin inside the full design.
+MAC_FMAX_MIN := 167
+
+mac-timing:
+	mkdir -p $(MAC_BUILD)
+	printf '%s\n' $(MAC_RTL) > $(MAC_BUILD)/ooc.list
+	scripts/ooc.sh rx_mac 125 $(MAC_BUILD)/ooc/rx_mac $(MAC_BUILD)/ooc.list > $(MAC_BUILD)/ooc_rx_mac.txt
+	scripts/ooc.sh tx_mac 125 $(MAC_BUILD)/ooc/tx_mac $(MAC_BUILD)/ooc.list > $(MAC_BUILD)/ooc_tx_mac.txt
+	cat $(MAC_BUILD)/ooc_rx_mac.txt $(MAC_BUILD)/ooc_tx_mac.txt
+	awk -v floor=$(MAC_FMAX_MIN) '/ MHz \(target/ { seen++; if ($$4 + 0 < floor) low++ } \
+	  END { if (seen != 2 || low) { print "mac-timing: " seen + 0 " clocks reported, " low + 0 " below " floor " MHz"; exit 1 } }' \
+	  $(MAC_BUILD)/ooc_rx_mac.txt $(MAC_BUILD)/ooc_tx_mac.txt

@@ -92,8 +92,8 @@ module rx_mac (
       fifo_write     <= 1'b0;
       status_pending <= 1'b0;
 
-      // a reset of the FIFO flushes what this frame wrote so far
-      if (state == FRAME && fifo_full) abandoned <= 1'b1;
+      // a reset of the FIFO flushes what a taken frame wrote so far
+      if (state == FRAME && accepted && fifo_full) abandoned <= 1'b1;
 
       if (status_pending) fifo_write <= ~fifo_full & ~abandoned;
 
