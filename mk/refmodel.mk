@@ -49,3 +49,12 @@ model-rtl-check: $(MODEL_LIBRARY)
 	  tests/unit/model/rtl_check.cpp $(CURDIR)/$(MODEL_LIBRARY) -o rtl_check > $(MODEL_BUILD)/rtl_check.log 2>&1 \
 	  || { tail -20 $(MODEL_BUILD)/rtl_check.log; exit 1; }
 	$(MODEL_BUILD)/rtl_check/rtl_check
+
+# bucket chi-square of candidate hash folds over structured keys, outside CI
+$(MODEL_BUILD)/hash_study: model/hash_study.cpp
+	@mkdir -p $(MODEL_BUILD)
+	$(MODEL_CXX) -std=c++17 -O2 $< -o $@
+
+.PHONY: hash-study
+hash-study: $(MODEL_BUILD)/hash_study
+	$(MODEL_BUILD)/hash_study

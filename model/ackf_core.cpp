@@ -382,6 +382,8 @@ void FlowTable::clear() {
   std::fill(valid_.begin(), valid_.end(), 0);
   std::fill(words_.begin(), words_.end(), Word72());
   stash_ = {};
+  pending_moves_ = {};
+  stale_moves_ = {};
   counters = EngineCounters();
 }
 
@@ -530,6 +532,7 @@ OpOutcome FlowTable::insert_core(const Segment& segment, unsigned cws) {
     stash_[i].moves = 0;
     outcome.result = RES_STASHED;
     outcome.queued_moves.push_back(i);
+    ++pending_moves_[i];
     return outcome;
   }
 
@@ -552,7 +555,16 @@ OpOutcome FlowTable::learn_insert(const Segment& segment) {
 
 OpOutcome FlowTable::move(unsigned stash_index) {
   OpOutcome outcome;
-  StashEntry& moving = stash_[stash_index % kStashDepth];
+  unsigned index = stash_index % kStashDepth;
+  StashEntry& moving = stash_[index];
+  if (pending_moves_[index] > 0) --pending_moves_[index];
+
+  // a move queued before a flush never acts, even on a refilled entry
+  if (stale_moves_[index] > 0) {
+    --stale_moves_[index];
+    outcome.result = RES_NOOP;
+    return outcome;
+  }
   if (!moving.valid) {
     outcome.result = RES_NOOP;
     return outcome;
@@ -579,7 +591,8 @@ OpOutcome FlowTable::move(unsigned stash_index) {
 
   unsigned distance[2] = {age_distance(epoch_, word_age(words_[slots[0]])),
                           age_distance(epoch_, word_age(words_[slots[1]]))};
-  unsigned preferred = tag & 1u;
+  // the tie alternates with the move count, so a chain does not bounce between two slots
+  unsigned preferred = (tag ^ moving.moves) & 1u;
   unsigned victim = distance[1 - preferred] > distance[preferred] ? 1 - preferred : preferred;
 
   // displace into the same stash entry
@@ -596,7 +609,8 @@ OpOutcome FlowTable::move(unsigned stash_index) {
     moving.origin_bucket = bucket;
     moving.data = displaced;
     moving.moves = moves;
-    outcome.queued_moves.push_back(stash_index % kStashDepth);
+    outcome.queued_moves.push_back(index);
+    ++pending_moves_[index];
     ++counters.moves;
     return outcome;
   }
@@ -636,6 +650,7 @@ OpOutcome FlowTable::scrub(unsigned bank, uint32_t bucket) {
 OpOutcome FlowTable::flush() {
   std::fill(valid_.begin(), valid_.end(), 0);
   stash_ = {};
+  stale_moves_ = pending_moves_;
   ++counters.flushes;
   OpOutcome outcome;
   outcome.result = RES_CLEARED;

@@ -20,7 +20,7 @@ constexpr unsigned kFieldBits = 11;
 constexpr unsigned kGranuleShift = 21;
 constexpr uint32_t kGranule = 1u << kGranuleShift;
 constexpr unsigned kStashDepth = 4;
-constexpr unsigned kMaxMoves = 3;
+constexpr unsigned kMaxMoves = 15;
 constexpr unsigned kWscaleOff = 15;
 
 // TCP flag bits
@@ -285,6 +285,9 @@ class FlowTable {
   std::vector<uint8_t> valid_;
   std::vector<Word72> words_;
   std::array<StashEntry, kStashDepth> stash_{};
+  // MOVE ops queued per stash entry, and how many of them a flush made stale
+  std::array<unsigned, kStashDepth> pending_moves_{};
+  std::array<unsigned, kStashDepth> stale_moves_{};
 };
 
 // One ackf_s8_retire call of the DUT trace

@@ -20,7 +20,7 @@ struct Options {
   uint64_t acks = 1000000000;
   uint64_t live_acks = 10000000;
   unsigned threads = 6;
-  double load = 0.90;
+  double load = 0.60;
   double bar = 1e-6;
   uint64_t seed = 2026;
   std::string record;
@@ -527,8 +527,8 @@ int main(int argc, char** argv) {
     out << line;
     out << "## Rated load\n\n";
     std::snprintf(line, sizeof line,
-                  "We rate the table at %.0f%% of its %u slots, the load at which the design review worked "
-                  "out the tag-aliasing case. The fill opened %llu flows, each through its handshake ACK "
+                  "We rate the table at %.0f%% of its %u slots, the highest load at which inserts still "
+                  "evict no live flow in the fill (runs/cuckoo_load.md). The fill opened %llu flows, each through its handshake ACK "
                   "and three more legitimate segments that leave both sides in a random window state "
                   "(random ISNs, client scale 0 to 14 or off, server scale 7). ",
                   options.load * 100, kSlots, static_cast<unsigned long long>(fill.flows));
@@ -540,7 +540,7 @@ int main(int argc, char** argv) {
                   static_cast<unsigned long long>(fill.evictions),
                   static_cast<unsigned long long>(fill.legit_segments));
     out << line;
-    out << "Evictions per insert rise steeply with the load, because a displaced entry gets only three "
+    out << "Evictions per insert rise steeply above the rated load, because a displaced entry gets fifteen "
            "moves to find a free slot. The stash does not limit this run, since the model runs every "
            "queued move at once. An evicted flow loses its entry, so its next segment is dropped. "
            "The second column below is the same rule run on uniform random buckets and tags, which "
@@ -553,11 +553,9 @@ int main(int argc, char** argv) {
       out << line;
     }
     std::snprintf(line, sizeof line,
-                  "\nThe first bucket (b0 = x[31:15]) is not uniform: its chi-square per degree of freedom "
-                  "is %.2f over the fill keys and %.2f over as many random keys, against 1 for a uniform "
-                  "hash. We think the cause is that the high bits of a 16 x 16 product favour small values and a "
-                  "sum of three products does not even them out. The tag "
-                  "is close to uniform (see the aliasing count below).\n",
+                  "\nThe first bucket (b0 = x[31:15] ^ x[16:0]) has a chi-square per degree of freedom "
+                  "of %.2f over the fill keys and %.2f over as many random keys, against 1 for a uniform "
+                  "hash. The tag is close to uniform too (see the aliasing count below).\n",
                   fill_chi, random_chi);
     out << line;
     out << "\n## Results\n\n";

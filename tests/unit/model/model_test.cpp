@@ -729,12 +729,21 @@ void test_move_rules() {
     table.poke_stash(0, tie);
     outcome = table.move(0);
     expect_equal(outcome.where, static_cast<int>(2 + parity), "age tie goes to slot tag[0]");
+
+    // after one move the tie goes to the other slot
+    table.clear();
+    tie.moves = 1;
+    table.poke(sram_address(1, bucket, 0), other_tag(c.hash.tag, 1), true);
+    table.poke(sram_address(1, bucket, 1), other_tag(c.hash.tag, 1), true);
+    table.poke_stash(0, tie);
+    outcome = table.move(0);
+    expect_equal(outcome.where, static_cast<int>(3 - parity), "age tie goes to slot tag[0] ^ moves[0]");
   }
 
   // out of moves: evict the stalest of three, the moving entry on a tie
   table.clear();
   StashEntry tired = moving;
-  tired.moves = 3;
+  tired.moves = kMaxMoves;
   table.poke(target0, other_tag(c.hash.tag, 1), true);
   table.poke(target1, other_tag(c.hash.tag, 0), true);
   table.poke_stash(1, tired);
@@ -760,6 +769,23 @@ void test_move_rules() {
              table.word(target0) == slot0 && table.word(target1) == slot1 && !table.stash(1).valid,
          "moving entry ties with slot 0 and is evicted");
   expect(outcome.queued_moves.empty(), "nothing queued after an eviction");
+
+  // a move queued before a flush does nothing, even once its stash entry is refilled
+  Segment newcomer = segment_for(key, 0, 1000, 2000);
+  table.clear();
+  for (unsigned k = 0; k < 4; ++k) table.poke(c.address[k], other_tag(c.hash.tag, 0), true);
+  outcome = table.insert(newcomer, 7);
+  expect(outcome.result == RES_STASHED && outcome.queued_moves.size() == 1, "insert displaces into the stash");
+  unsigned first = outcome.queued_moves[0];
+  table.flush();
+  for (unsigned k = 0; k < 4; ++k) table.poke(c.address[k], other_tag(c.hash.tag, 0), true);
+  outcome = table.insert(newcomer, 7);
+  expect(outcome.result == RES_STASHED && outcome.queued_moves.size() == 1 && outcome.queued_moves[0] == first,
+         "refill of the same stash entry after the flush");
+  outcome = table.move(first);
+  expect(outcome.result == RES_NOOP && table.stash(first).valid, "stale move does nothing");
+  outcome = table.move(first);
+  expect(outcome.result != RES_NOOP, "the refill's own move acts");
 }
 
 void test_scrub_flush_learn() {
