@@ -409,14 +409,17 @@ Move
 ~~~~
 
 A move takes stash entry i to its other bucket. If the entry is no longer valid
-(a flush emptied the stash) the move does nothing. Otherwise the first free slot
-of the target bucket takes it and the stash entry is freed. If both slots are
-taken and the entry has made fewer than three moves, the target slot with the
-oldest age is displaced (a tie goes to slot ``tag[0]`` of the moving entry), the
-victim takes stash entry i with the target as its origin and one more move, the
-moving entry takes the slot, and another move is queued for entry i. After three
-moves the stalest of the moving entry and the two occupants is evicted and
-counted, the moving entry is tied-stalest first, and the stash entry is freed.
+(a flush emptied the stash), or was refilled after a flush that came after this
+move was queued, the move does nothing. Otherwise the first free slot of the
+target bucket takes it and the stash entry is freed. If both slots are taken and
+the entry has made fewer than fifteen moves, the target slot with the oldest age
+is displaced, the victim takes stash entry i with the target as its origin and one
+more move, the moving entry takes the slot, and another move is queued for entry
+i. A tie in age goes to slot ``tag[0] ^ moves[0]`` of the moving entry, so that a
+chain alternates between the two slots instead of bouncing between two entries.
+After fifteen moves the stalest of the moving entry and the two occupants is
+evicted and counted, the moving entry being taken first on a tie, and the stash
+entry is freed.
 
 Aging
 ~~~~~
@@ -586,8 +589,11 @@ third to spare.
 Rated rates
 ~~~~~~~~~~~
 
-The rated load of the table is 90 % of its 512K slots, 471,859 flows. Above it,
-moves run out more often and evictions rise.
+The rated load of the table is 60 % of its 512K slots, 314,573 flows. A fill
+through real handshakes evicts no flow up to it, 4e-5 of inserts at 65 % and 0.6 %
+at 75 % (load study run record). Buckets of two slots with two choices cannot hold
+90 % with a bounded number of moves, because cuckoo insertion with this geometry
+fails near 89.7 % even with unbounded moves.
 
 A new flow costs an insert (up to four reads and a write) and, on a full bucket
 pair, about one move (two reads and a write), so about eight commands. With every
@@ -598,20 +604,21 @@ request queues fill and lookups are shed under the shed policy, counted per port
 
 A random forged ACK (random 4-tuple, sequence and acknowledgement) passes in two
 ways. It can match a tag in one of its four candidates, with probability
-``4 x 0.9 x 2^-21 = 1.7e-6`` at rated load, and then pass the window check. The
+``4 x 0.6 x 2^-21 = 1.1e-6`` at rated load, and then pass the window check. The
 window check accepts a range of ``MAXWIN(Y) + G`` plus the open window for the
 sequence number and ``MAXWIN(X) + G`` for the acknowledgement, out of 2^32 each.
 For scale 7 (8 MB windows) that is about 4.4e-3 times 2.4e-3, and for the worst
 case of scale 14 on both sides at most 1/8. Otherwise it misses and needs a
 cookie whose slot bits match the current or the previous slot (at most 1/2) and
-whose 24-bit MAC matches, 3.0e-8. The total is below 3.0e-8 + 1.7e-6 / 8 =
-2.4e-7 even at scale 14, and about 3.0e-8 for typical flows, against the
-requirement of at most 1e-6. The model's run of random forged ACKs against a full
-table measures it (forged-ACK run record).
+whose 24-bit MAC matches, 3.0e-8. The total is below 3.0e-8 + 1.1e-6 / 8 =
+1.7e-7 even at scale 14, and about 3.0e-8 for typical flows, against the
+requirement of at most 1e-6. The model's run of 10^9 random forged ACKs against a
+table at rated load measured 3.1e-8, 31 passes, all by cookie (forged-ACK run
+record).
 
 A new flow's handshake ACK meets a live flow with the same tag in one of its
-candidates with the same probability, 1.7e-6, which is one connection in every
-580,000. That hit fails the window check, goes on to the cookie check and inserts
+candidates with the same probability, 1.1e-6 at rated load (1.7e-6 at 90 %), which
+is one connection in every 870,000. That hit fails the window check, goes on to the cookie check and inserts
 the flow anyway, so it costs a slot and no connection.
 
 Latency
