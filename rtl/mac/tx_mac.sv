@@ -3,8 +3,8 @@
 // only once the FIFO holds four words or a whole frame, so cut-through frames do not
 // run dry. The gap is 12 idle bytes, or 8 when the first word of the next frame was
 // already in the FIFO as the current frame ended. An abort word or an empty FIFO in
-// mid-frame ends the frame with one byte time of TX_ER. After an underrun the rest of
-// that frame is read and discarded when it arrives.
+// mid-frame ends the frame with one byte time of TX_ER, and after an underrun the rest
+// of that frame is discarded as it arrives.
 module tx_mac (
   input  logic        clk125,
   input  logic        tx_rst,

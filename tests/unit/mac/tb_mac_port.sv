@@ -195,6 +195,8 @@ module tb_mac_port;
   // ------------------------------------------------------------------
 
   int reader_percent = 100;
+  bit measure_latency = 0;
+  real rx_latency = 0, tx_latency = 0, first_write_time = 0;
   logic [7:0] got [4096];
   int got_len = 0;
   bit got_last = 0;
@@ -272,7 +274,11 @@ module tb_mac_port;
           if (rx_word[35:34] == KIND_LAST) got_last = 1;
           else if (rx_word[33:32] != 0) fail("byte count on a data word");
         end
-        KIND_STATUS: rx_frame_done(rx_word[31:0]);
+        KIND_STATUS: begin
+          if (measure_latency && rx_expected.size() != 0 && $realtime - id_rx_end[rx_expected[0]] > rx_latency)
+            rx_latency = $realtime - id_rx_end[rx_expected[0]];
+          rx_frame_done(rx_word[31:0]);
+        end
         default: fail("abort word in the receive stream");
       endcase
     end
@@ -310,6 +316,7 @@ module tb_mac_port;
         else begin
           writer_head = writer_q.pop_front();
           if (writer_head[37]) begin
+            first_write_time = $realtime;
             writer_in_frame = 1;
             writer_frame = writer_head[55:40];
             id_written[writer_head[55:40]] = 1;
@@ -479,6 +486,8 @@ module tb_mac_port;
         if (idle_bytes == 8) gaps_short++;
         else if (idle_bytes >= 12) gaps_normal++;
         else gaps_other++;
+        if (measure_latency && $realtime - first_write_time > tx_latency)
+          tx_latency = $realtime - first_write_time;
         wire_active = 1;
         wire_len = 0;
         wire_error = 0;
@@ -593,17 +602,21 @@ module tb_mac_port;
     // receive gaps of exactly 8 and 12 bytes, reader always ready
     $display("%0t: back-to-back receive, 8- and 12-byte gaps", $time);
     reader_percent = 100;
+    measure_latency = 1;
     random_rx_traffic(TRAFFIC / 3, 1);
     random_rx_traffic(TRAFFIC / 3, 0);
     wait_rx_line_idle();
     #20000;
+    measure_latency = 0;
 
     // transmit with the next frame written only after the line went idle
     $display("%0t: spaced transmit", $time);
     minimum_gap_required = 12;
+    measure_latency = 1;
     random_tx_traffic(30, 1);
     wait_writer_idle();
     #20000;
+    measure_latency = 0;
     minimum_gap_required = 8;
 
     // transmit underrun: the writer stops for 2 us in mid-frame
@@ -792,6 +805,8 @@ module tb_mac_port;
     if (rx_closures == 0) fail("no reader closure exercised");
     if (underrun_pulses != 3) fail($sformatf("%0d underrun pulses in all, expected 3", underrun_pulses));
 
+    $display("latency: last byte on RXD to status word read %0.1f ns, first word written to TX_EN %0.1f ns",
+             rx_latency, tx_latency);
     $display("receive: %0d whole, %0d markers, %0d closures, %0d skipped (optional)",
              rx_whole, rx_markers, rx_closures, rx_skipped);
     $display("transmit: %0d good, %0d with TX_ER, %0d cut by reset, %0d skipped; gaps: %0d of 8, %0d of 12 or more, %0d other, minimum %0d",
