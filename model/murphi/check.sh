@@ -10,7 +10,7 @@ expect=$3
 shift 3
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-limit=300
+limit=${MURPHI_LIMIT:-300}
 
 # variant name and source
 name=$model

@@ -28,7 +28,7 @@ const
   MOVE_LIMIT: 1;
   VERSIONS: 2;
   FB_DEPTH: 6;
-  LATE_DEPTH: 2;
+  LATE_DEPTH: 3;
   FLUSHES: 1;
   SCRUBS: 1;
   OTHER_INSERTS: 2;
@@ -40,7 +40,8 @@ const
   FLUSH_ADMIT: FLOWS + 4;
   NOWHERE: 4 + STASH;
 
-  -- deliberate faults, all off in the design
+  -- Deliberate faults, all off in the design. LATE_WRITE_CYCLES delays the S8
+  -- write into the command queue by that many cycles, behind the S4 reads.
   MERGE_IGNORES_FB: false;
   STASH_READ_AT_S3: false;
   LATE_WRITE_CYCLES: 0;
@@ -288,7 +289,7 @@ begin
     n := 0;
     for i: 0..LATE_DEPTH-1 do
       if i < late_count then
-        if late[i].wait <= 1 then
+        if late[i].wait = 0 then
           sram[late[i].addr] := late[i].data;
         else
           late[n] := late[i];
