@@ -532,6 +532,46 @@ faster than the engine takes them, a port's four-entry request queue fills and
 the parser gives further lookups the shed policy, counted, and never stalls the
 port.
 
+Ordering models
+~~~~~~~~~~~~~~~
+
+Two Murphi models check these rules (``make model``, rumur, outside CI). The
+message model covers the flow engine and the SRAM controller across the clock
+crossing, with credits, both FIFOs and a table reset starting on either side. The
+pipeline model covers S3 to S9 cycle by cycle with the forwarding buffer, the
+valid map and its generation, the stash, inserts, moves, scrubs and flushes, at
+two buckets of two slots and three operations in flight. Both pass with the rules
+above, and each deliberate fault of the design review (DR-1, DR-2, DR-7, a flush
+that keeps the stash) gives its counterexample (ordering model run record). The
+models taught us four things that the rules now state:
+
+* A flush counts as busy from the moment it is admitted at S1, not from its S8,
+  because two flushes in flight would flip the generation back to the copy that
+  is still being cleared.
+* A response discarded as stale returns no credit. After a reset of one side alone,
+  old responses can still sit in the response FIFO while the credits are restored,
+  so the FIFO (64 entries) is deeper than the 32 reads that can be outstanding.
+* With the group reset, the S6 epoch compare can never fire, because both FIFOs are
+  empty once both sides have been in reset. It stays as protection against a reset
+  that reaches one side alone, and its discard path is expected to show as
+  uncovered.
+* The write order has one cycle of margin: an S8 write that enters the queue one
+  cycle late still passes, because the S3 mark precedes the operation's S4. Two
+  cycles late fails.
+
+The pipeline model was cut to one tracked flow with filler entries, one scrub, one
+flush and two foreign inserts per path, a one-entry stash and one move per entry,
+to stay under five minutes. Neither model covers tag aliasing, window failures,
+ages, the S7/S8 loop length, FIFO pointer synchronization or epoch wrap, and the
+pipeline model has no table reset. These are left to the flow engine unit
+testbench and the top-level testbench.
+
+One case the rules allow is a flow held twice. If a flow's own entry fails the
+window check (its digest fell behind, for example after a long idle period) and a
+retransmitted handshake ACK carries a valid cookie, the insert adds a second entry
+for the same flow. Lookups then pass on whichever entry accepts, and the stale one
+ages out.
+
 Verdicts
 ~~~~~~~~
 
@@ -540,6 +580,13 @@ ends: pass and an insert for a valid cookie, drop for an invalid one, or pass an
 a learning insert during a learning interval. At most one verdict leaves the
 engine per cycle on a bus that every hold buffer watches, and a small queue
 merges the two sources. The verdict path has no back-pressure.
+
+A hold buffer resolves a frame whose verdict has not come within 1024 core
+cycles (13.7 us, far beyond the engine's latency) with the table-unavailable
+policy, and discards a late verdict for it. While the table is not ready a lane
+empties its request queue, gives every waiting lookup the table-unavailable
+policy, and advances its port epoch when the table goes down, so that no verdict
+from before a table reset can meet a frame that arrived after it.
 
 SRAM
 ----
@@ -642,7 +689,8 @@ frame the budget is split as follows.
        verdict queue (2)
    * - verdict to first bit on the pins
      - 0.2 us
-     - descriptor update and hold-buffer read (3 core cycles), two pipeline
+     - descriptor update, hold-buffer read and the lane's output registers (5
+       core cycles, lane unit testbench), two pipeline
        registers across the die, TX FIFO crossing (about 4 ``clk125`` cycles),
        TX MAC start and the output DDR cell
    * - previous frame still leaving
@@ -662,7 +710,11 @@ engine fully loaded. The testbench measures the bound on every frame.
 
 A long frame cuts through: it starts to leave once its verdict is known and 64
 bytes are stored ahead of the read point, so its last byte leaves a fixed delay
-after it arrives, however long it is.
+after it arrives, however long it is. A frame whose last word is already stored
+waits for its status word instead, so a bad 64-byte frame is always dropped whole
+rather than aborted. The IPv4 rule that the total length must fit in the frame
+can only be decided at the end of the frame, and a frame that fails it after it
+started is aborted.
 
 Transmit gap and drift
 ~~~~~~~~~~~~~~~~~~~~~~
