@@ -228,7 +228,9 @@ Registers
      - WATCHDOG
      - WO
      -
-     - any write restarts the watchdog period
+     - any write restarts the watchdog period and loads WATCHDOG_PERIOD into it;
+       the watchdog starts lapsed at power-on, so the relays stay in bypass
+       until the first write
    * - 0x0009
      - WATCHDOG_PERIOD
      - RW
@@ -299,7 +301,8 @@ Registers
      - SNAPSHOT
      - WO
      -
-     - write 1 to copy every counter into its snapshot
+     - write 1 to copy every counter into its snapshot; the copy takes one
+       124-cycle round (1.7 us), so counters are sampled up to 1.7 us apart
    * - 0x0100 + 16p + n
      - port counters
      - RO
@@ -377,7 +380,9 @@ Reading an unlisted address returns 0, and writing one has no effect.
    * - 11
      - tag hits that failed the window check
 
-Counters are 32 bits and wrap.
+Counters are 32 bits and wrap. A core reset clears every counter. Counters 5, 6
+and 7 count a frame once, when it leaves or is dropped, and counter 13 counts
+every verdict for the port that is refused.
 
 Where requests meet
 -------------------
@@ -421,8 +426,8 @@ case the reference model follows the order the hardware chose.
    * - a secret commit and a cookie check in flight
      - The check uses the pair in force in the cycle it enters the verifier.
    * - a host read of a counter while it counts
-     - The host reads the snapshot, which changes only at SNAPSHOT. An event in
-       the cycle of the snapshot is counted in it or in the next, never in both
+     - The host reads the snapshot, which changes only at SNAPSHOT. An event
+       during the snapshot round is counted in it or in the next, never in both
        and never in neither.
    * - a write to HASH_SEED while lookups run
      - Lookups hashed before and after the write can be in flight together, and
