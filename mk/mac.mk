@@ -7,7 +7,7 @@ MAC_PRIMS := tb/prims/IDDRX1F.sv tb/prims/ODDRX1F.sv
 MAC_TESTS := tests/unit/mac
 MAC_WAIVER := rtl/mac/package.vlt
 
-.PHONY: mac-lint mac-test mac-test-fifo mac-test-port mac-timing
+.PHONY: mac-lint mac-test mac-test-fifo mac-test-port mac-test-seeds mac-timing
 
 mac-lint:
 	verilator --lint-only -Wall rtl/lib/reset_sync.sv
@@ -41,6 +41,21 @@ mac-test-port:
 	tail -5 $(MAC_BUILD)/tb_port.log
 	! grep -q 'ERROR' $(MAC_BUILD)/tb_port.log
 	grep -q '^PASS tb_mac_port' $(MAC_BUILD)/tb_port.log
+
+# Longer check outside CI: the port testbench on four more seeds, two at a time.
+# Other seeds change the order in which events meet across the clock domains.
+MAC_SEEDS := 2 3 4 5
+
+mac-test-seeds: $(foreach seed,$(MAC_SEEDS),$(MAC_BUILD)/seed$(seed).pass)
+
+$(MAC_BUILD)/seed%.pass: $(MAC_RTL) $(MAC_PRIMS) $(MAC_TESTS)/tb_mac_port.sv
+	mkdir -p $(MAC_BUILD)
+	iverilog -g2012 -DACKF_ASSERT -P tb_mac_port.SEED=$* -o $(MAC_BUILD)/tb_port_seed$*.vvp \
+	  $(MAC_RTL) $(MAC_PRIMS) $(MAC_TESTS)/tb_mac_port.sv
+	timeout 900 vvp -n $(MAC_BUILD)/tb_port_seed$*.vvp > $(MAC_BUILD)/tb_port_seed$*.log
+	! grep -q 'ERROR' $(MAC_BUILD)/tb_port_seed$*.log
+	grep -q '^PASS tb_mac_port' $(MAC_BUILD)/tb_port_seed$*.log
+	touch $@
 
 # Out-of-context timing of the two MACs, placed for 125 MHz. Each must reach a third
 # more than its clock, so it keeps its margin inside the full design.
