@@ -42,9 +42,7 @@ module mac_port #(
   localparam int          FIFO_DEPTH_LOG2 = 10;
   localparam logic [7:0]  RXC_TIMEOUT     = 8'd150;
 
-  // ------------------------------------------------------------------
-  // receive
-  // ------------------------------------------------------------------
+  // receive side
 
   logic rx_clk;
   logic rx_rst;
@@ -181,9 +179,7 @@ module mac_port #(
 
   assign rxc_present = rxc_quiet != RXC_TIMEOUT;
 
-  // ------------------------------------------------------------------
-  // transmit
-  // ------------------------------------------------------------------
+  // transmit side
 
   // Own copies of the TX FIFO's combined reset, asserted together with it. Each is
   // both a reset and a level that the logic reads.

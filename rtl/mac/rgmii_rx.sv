@@ -1,5 +1,5 @@
 // RGMII receive: DDR capture in the port's own RXC domain and in-band link status.
-// The PHY delays RXC internally, so the data is centred on both clock edges at the
+// The PHY delays RXC internally, so the data is centered on both clock edges at the
 // pins and IDDRX1F cells take it directly. The rising edge carries RXD[3:0] and DV,
 // the falling edge RXD[7:4] and DV xor ER. Between frames (DV and ER low) the PHY
 // drives its link state on RXD, which is decoded under its own reset, so a port held

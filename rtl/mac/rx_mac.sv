@@ -1,6 +1,6 @@
-// Receive MAC in the port's RXC domain. It strips preamble and SFD, checks the FCS
-// and the length, packs the bytes into frame words and writes them, then one status
-// word, into the RX FIFO. A frame is taken only if the FIFO has room for a whole
+// The receive MAC runs in the port's RXC domain. It strips preamble and SFD, checks the
+// FCS and the length, and writes the frame as frame words plus one status word into the
+// RX FIFO. A frame is taken only if the FIFO has room for a whole
 // maximum-length frame when its SFD arrives, so a taken frame always completes. A
 // frame refused for room leaves a two-word marker (one pad byte as the last data word
 // and a status word with the truncated bit) if two words are free at its end, else it

@@ -1,5 +1,5 @@
-// Transmit MAC in clk125. It reads frame words from the TX FIFO, sends the preamble and
-// SFD, then the frame bytes as stored (the FCS is already in the data). A frame starts
+// The transmit MAC in clk125 sends the preamble and SFD, then the bytes of the frame
+// words it reads from the TX FIFO as stored (the FCS is already in the data). A frame starts
 // only once the FIFO holds four words or a whole frame, so cut-through frames do not
 // run dry. The gap is 12 idle bytes, or 8 when the first word of the next frame was
 // already in the FIFO as the current frame ended. An abort word or an empty FIFO in
