@@ -36,6 +36,7 @@ module flow_engine
   localparam int MOVE_SLOTS = 8;
   localparam int SCRUB_URGENT = 64;
   localparam int BUCKET_ADDR_W = BUCKET_W + 1;
+  localparam int MOVES_W = $clog2(MAX_MOVES + 1);
 
   localparam logic [2:0] K_LOOKUP = 3'(OP_LOOKUP);
   localparam logic [2:0] K_INSERT = 3'(OP_INSERT);
@@ -103,7 +104,7 @@ module flow_engine
   logic                stash_bank    [STASH_DEPTH];
   logic [BUCKET_W-1:0] stash_bucket  [STASH_DEPTH];
   logic [ENTRY_W-1:0]  stash_data    [STASH_DEPTH];
-  logic [1:0]          stash_moves   [STASH_DEPTH];
+  logic [MOVES_W-1:0]  stash_moves   [STASH_DEPTH];
   logic [1:0]          stash_version [STASH_DEPTH];
 
   // write-back results that other stages use
@@ -755,6 +756,7 @@ module flow_engine
   logic       pair_valid [2];
   logic [ENTRY_W-1:0] moving_entry;
   logic [1:0] moving_distance;
+  logic       move_preferred;
 
   assign moving_entry    = stash_data[loop_stash_index];
   assign moving_distance = age_distance(aging_epoch, moving_entry[EN_AGE +: 2]);
@@ -795,10 +797,12 @@ module flow_engine
     end
     next_move_free_any = !pair_valid[0] || !pair_valid[1];
     next_move_free     = pair_valid[0];
-    if (pair_distance[!moving_entry[EN_TAG]] > pair_distance[moving_entry[EN_TAG]])
-      next_move_victim = !moving_entry[EN_TAG];
+    // The tie alternates along a chain so two full buckets do not trade one entry back and forth.
+    move_preferred = moving_entry[EN_TAG] ^ stash_moves[loop_stash_index][0];
+    if (pair_distance[!move_preferred] > pair_distance[move_preferred])
+      next_move_victim = !move_preferred;
     else
-      next_move_victim = moving_entry[EN_TAG];
+      next_move_victim = move_preferred;
   end
 
   always_ff @(posedge core_clk) begin
@@ -857,7 +861,7 @@ module flow_engine
   logic [ENTRY_W-1:0] wb_stash_entry;
   logic               wb_stash_bank;
   logic [BUCKET_W-1:0] wb_stash_bucket;
-  logic [1:0]         wb_stash_moves;
+  logic [MOVES_W-1:0] wb_stash_moves;
   logic               wb_move_queue;
   logic               wb_flush;
   logic [2:0]         wb_result;
@@ -891,7 +895,7 @@ module flow_engine
     wb_stash_entry  = '0;
     wb_stash_bank   = 1'b0;
     wb_stash_bucket = '0;
-    wb_stash_moves  = 2'd0;
+    wb_stash_moves  = '0;
     wb_move_queue   = 1'b0;
     wb_flush        = 1'b0;
     wb_result       = 3'(RES_NOOP);
@@ -936,7 +940,7 @@ module flow_engine
         wb_stash_entry  = loop_data[pre_victim];
         wb_stash_bank   = pre_victim[1];
         wb_stash_bucket = pre_victim[1] ? loop_bucket1 : loop_bucket0;
-        wb_stash_moves  = 2'd0;
+        wb_stash_moves  = '0;
         wb_move_queue   = 1'b1;
         wb_trace_stash  = pre_stash_free;
       end else begin
@@ -955,7 +959,7 @@ module flow_engine
           wb_slot_write = 1'b1;
           wb_map_write  = 1'b1;
           wb_stash_free = 1'b1;
-        end else if (stash_moves[loop_stash_index] != 2'(MAX_MOVES)) begin
+        end else if (stash_moves[loop_stash_index] != MOVES_W'(MAX_MOVES)) begin
           wb_result       = 3'(RES_MOVED);
           wb_slot         = {loop_target_bank, pre_move_victim};
           wb_slot_write   = 1'b1;
@@ -963,7 +967,7 @@ module flow_engine
           wb_stash_entry  = loop_data[{loop_target_bank, pre_move_victim}];
           wb_stash_bank   = loop_target_bank;
           wb_stash_bucket = loop_target_bank ? loop_bucket1 : loop_bucket0;
-          wb_stash_moves  = stash_moves[loop_stash_index] + 2'd1;
+          wb_stash_moves  = stash_moves[loop_stash_index] + 1'b1;
           wb_move_queue   = 1'b1;
         end else begin
           wb_result     = 3'(RES_EVICTED);

@@ -292,6 +292,36 @@ struct Bench {
     return false;
   }
 
+  // Fills the live valid map, the SRAM and the model with random entries, each slot
+  // taken with probability load, so inserts meet full buckets without real flows.
+  void prefill(double load, Random& random) {
+#define FLOW_TB_BLOCK(c, h, k) \
+  &top->rootp->flow_engine__DOT__valid_map__DOT__generation__BRA__##c##__KET____DOT__hash_bank__BRA__##h##__KET____DOT__ram__BRA__##k##__KET____DOT__words
+#define FLOW_TB_BANK(c, h)                                                                          \
+  FLOW_TB_BLOCK(c, h, 0), FLOW_TB_BLOCK(c, h, 1), FLOW_TB_BLOCK(c, h, 2), FLOW_TB_BLOCK(c, h, 3),      \
+      FLOW_TB_BLOCK(c, h, 4), FLOW_TB_BLOCK(c, h, 5), FLOW_TB_BLOCK(c, h, 6), FLOW_TB_BLOCK(c, h, 7),  \
+      FLOW_TB_BLOCK(c, h, 8), FLOW_TB_BLOCK(c, h, 9), FLOW_TB_BLOCK(c, h, 10), FLOW_TB_BLOCK(c, h, 11), \
+      FLOW_TB_BLOCK(c, h, 12), FLOW_TB_BLOCK(c, h, 13), FLOW_TB_BLOCK(c, h, 14), FLOW_TB_BLOCK(c, h, 15)
+    VlUnpacked<CData, 8192>* blocks[2][2][16] = {{{FLOW_TB_BANK(0, 0)}, {FLOW_TB_BANK(0, 1)}},
+                                                 {{FLOW_TB_BANK(1, 0)}, {FLOW_TB_BANK(1, 1)}}};
+#undef FLOW_TB_BANK
+#undef FLOW_TB_BLOCK
+    unsigned live = top->rootp->flow_engine__DOT__generation & 1;
+    for (unsigned bank = 0; bank < 2; ++bank)
+      for (uint32_t bucket = 0; bucket < (1u << 17); ++bucket) {
+        unsigned bits = 0;
+        for (unsigned slot = 0; slot < 2; ++slot) {
+          uint32_t address = sram_address(bank, bucket, slot);
+          bool taken = random.chance(load);
+          uint32_t words[3] = {random.next32(), random.next32(), random.next32() & 0xff};
+          for (unsigned i = 0; i < 3; ++i) sram[address][i] = taken ? words[i] : 0;
+          model.poke(address, Word72::from_words(words), taken);
+          if (taken) bits |= 1u << slot;
+        }
+        (*blocks[live][bank][bucket >> 13])[bucket & 8191] = static_cast<CData>(bits);
+      }
+  }
+
   // every accepted request has its verdict and the engine is idle
   bool drain(uint64_t limit = 20000) {
     for (uint64_t i = 0; i < limit; ++i) {
@@ -879,6 +909,57 @@ bool case_mixed(Bench& b, uint64_t cycles) {
   return b.drain(50000);
 }
 
+// Displacement chains, out-of-moves evictions and scrubs on a prefilled table. Every
+// epoch lasts one millisecond here, so prefilled entries age out while the case runs.
+bool case_move_chains(Bench& b) {
+  Random random(808);
+  unsigned longest = 0, moves = 0, move_evictions = 0, insert_evictions = 0, stashed = 0;
+  unsigned scrub_clears = 0, move_noops = 0;
+  b.on_retire = [&](const Retired& r) {
+    if (r.record.kind == OP_MOVE && r.record.result == RES_MOVED) {
+      ++moves;
+      const StashEntry& entry = b.model.stash(static_cast<unsigned>(r.record.stash_index));
+      if (entry.valid && entry.moves > longest) longest = entry.moves;
+    }
+    if (r.record.kind == OP_MOVE && r.record.result == RES_EVICTED) ++move_evictions;
+    if (r.record.kind == OP_MOVE && r.record.result == RES_NOOP) ++move_noops;
+    if (r.record.kind == OP_INSERT && r.record.result == RES_EVICTED) ++insert_evictions;
+    if (r.record.kind == OP_INSERT && r.record.result == RES_STASHED) ++stashed;
+    if (r.record.kind == OP_SCRUB && r.record.result == RES_CLEARED) ++scrub_clears;
+  };
+  const double loads[2] = {0.85, 1.0};
+  for (double load : loads) {
+    b.table_reset();
+    if (!b.wait_ready()) return false;
+    b.top->epoch_period_ms = 1;
+    b.prefill(load, random);
+    std::vector<Flow> flows;
+    for (unsigned t = 0; t < 30000; ++t) {
+      if (t % 24 == 0 && t < 24000) {
+        flows.push_back(make_flow(b, random_tuple(random), random.below(4)));
+        b.offer(flows.back().client_port, handshake_ack(flows.back()), false);
+      } else if (t % 24 == 12 && !flows.empty()) {
+        Flow& flow = flows[random.below(static_cast<uint32_t>(flows.size()))];
+        b.offer(flow.server_port, server_data(flow, 100), false);
+      }
+      b.step();
+    }
+    // aging off, so the owed scrubs run out and the engine can drain
+    b.top->epoch_period_ms = 0;
+    if (!b.drain(50000)) return false;
+  }
+  b.top->epoch_period_ms = 10000;
+  b.on_retire = nullptr;
+  std::printf("move chains: %u moves, longest chain %u, %u stashed, evictions %u out of moves and "
+              "%u at insert, %u stale moves, %u scrubs cleared entries\n",
+              moves, longest, stashed, move_evictions, insert_evictions, move_noops, scrub_clears);
+  if (longest < 4) b.fail("move chains: no chain of four moves or more");
+  if (move_evictions == 0) b.fail("move chains: no move ran out of moves");
+  if (insert_evictions == 0) b.fail("move chains: no insert found the stash full");
+  if (scrub_clears == 0) b.fail("move chains: no scrub cleared an entry");
+  return true;
+}
+
 }  // namespace
 
 // ---------------------------------------------------------------------------
@@ -962,6 +1043,7 @@ int main(int argc, char** argv) {
       {"connection_flood", [&] { return case_connection_flood(b); }},
       {"flush_then_insert", [&] { return case_flush_then_insert(b); }},
       {"table_reset", [&] { return case_table_reset(b); }},
+      {"move_chains", [&] { return case_move_chains(b); }},
       {"mixed", [&] { return case_mixed(b, mixed_cycles); }},
   };
 
