@@ -960,6 +960,62 @@ bool case_move_chains(Bench& b) {
   return true;
 }
 
+// A handshake ACK misses, passes the cookie verifier and comes back as an insert, with
+// the client as the lower and as the upper endpoint and every cookie scale. The inserted
+// tag must be the one the flow's own key hashes to, not only what the trace replays, and
+// the client's data right behind the ACK and the server's answer must both hit.
+bool case_insert_then_lookup(Bench& b) {
+  Random random(909);
+  b.table_reset();
+  if (!b.wait_ready()) return false;
+  unsigned inserts = 0, orientations[2] = {0, 0}, hits = 0;
+  for (unsigned n = 0; n < 64; ++n) {
+    Tuple client = random_tuple(random);
+    if (n % 2) {
+      std::swap(client.src_ip, client.dst_ip);
+      std::swap(client.src_port, client.dst_port);
+    }
+    Flow flow = make_flow(b, client, n % 4);
+    unsigned cws = n % 16;
+    flow.cookie = b.cookies.issue(client, n % 4, cws);
+    flow.server_next = flow.cookie + 1;
+    ++orientations[flow.client_dir];
+    size_t start = b.retired.size();
+    b.offer(flow.client_port, handshake_ack(flow));
+    b.offer(flow.client_port, client_data(flow, 100));
+    b.run(80);
+    b.offer(flow.server_port, server_data(flow, 100));
+    b.run(40);
+    b.offer(flow.client_port, client_ack(flow));
+    if (!b.drain()) return false;
+    bool inserted = false;
+    for (size_t k = start; k < b.retired.size(); ++k) {
+      const TraceRecord& r = b.retired[k].record;
+      if (r.kind == OP_SCRUB) continue;
+      if (!(r.key == flow.key)) {
+        b.fail("insert then lookup: an operation carried another key");
+        continue;
+      }
+      if (r.kind == OP_INSERT && r.result == RES_INSERTED) {
+        inserted = true;
+        ++inserts;
+        if (r.entry.field(51, 21) != flow.hash.tag) b.fail("insert then lookup: inserted tag is not the key's");
+        if (r.entry.field(48, 1) != flow.client_dir) b.fail("insert then lookup: client side is wrong");
+        if (r.entry.field(44, 4) != cws) b.fail("insert then lookup: cookie scale is wrong");
+        if (r.where != 0) b.fail("insert then lookup: an empty table did not take the first slot");
+      } else if (inserted && r.kind == OP_LOOKUP) {
+        if (r.result == RES_HIT) ++hits;
+        else b.fail("insert then lookup: a lookup after the insert missed");
+      }
+    }
+    if (!inserted) b.fail("insert then lookup: the handshake ACK was not inserted");
+  }
+  std::printf("insert then lookup: %u inserts (client lower %u, upper %u), %u lookups hit after them\n",
+              inserts, orientations[0], orientations[1], hits);
+  if (orientations[0] == 0 || orientations[1] == 0) b.fail("insert then lookup: one orientation never ran");
+  return true;
+}
+
 }  // namespace
 
 // ---------------------------------------------------------------------------
@@ -1043,6 +1099,7 @@ int main(int argc, char** argv) {
       {"connection_flood", [&] { return case_connection_flood(b); }},
       {"flush_then_insert", [&] { return case_flush_then_insert(b); }},
       {"table_reset", [&] { return case_table_reset(b); }},
+      {"insert_then_lookup", [&] { return case_insert_then_lookup(b); }},
       {"move_chains", [&] { return case_move_chains(b); }},
       {"mixed", [&] { return case_mixed(b, mixed_cycles); }},
   };
