@@ -114,6 +114,12 @@ module flow_engine
 
   // -------------------------------------------------------------------------
   // S1: arbitration
+  //
+  // Each port's request waits in a holding register, so the arbiter decides from
+  // registered state only. A grant is decided in one cycle and carried out in the next,
+  // and nothing is decided in a cycle that carries one out, so every count and queue
+  // head a decision reads already includes the previous grant. One grant per two cycles
+  // is still faster than the four-cycle loop it feeds.
   logic [ID_W:0]       in_flight;
   logic [ID_W-1:0]     alloc_id;
   logic [RES_W-1:0]    reserved;
@@ -150,20 +156,39 @@ module flow_engine
     .clk(core_clk), .rst(rst), .push(mq_push), .push_data(mq_push_data), .pop(mq_pop),
     .head(mq_head), .empty(mq_empty), .full(mq_full), .count(mq_count));
 
-  logic       can_issue;
-  logic       port_admit;
+  // port holding registers
+  logic [7:0]       held_valid;
+  logic [REQ_W-1:0] held_request [8];
+  logic [7:0]       take_port;
+
+  assign req_ready = ~held_valid & {8{ready_state}};
+
+  always_ff @(posedge core_clk or posedge rst) begin
+    if (rst)
+      held_valid <= '0;
+    else
+      held_valid <= (held_valid & ~take_port) | (req_valid & req_ready);
+  end
+
+  always_ff @(posedge core_clk)
+    for (int p = 0; p < 8; p++)
+      if (req_valid[p] && req_ready[p])
+        held_request[p] <= req_data[p*REQ_W +: REQ_W];
+
+  // decision, from registers only
+  logic       take_any, take_flush, take_scrub, take_insert, take_move, take_lookup;
+  logic       decide;
+  logic       can_issue, port_admit;
   logic [7:0] port_candidates;
   logic       port_found;
   logic [2:0] port_choice;
-  logic       grant_flush, grant_scrub, grant_insert, grant_move, grant_port;
+  logic       pick_flush, pick_scrub, pick_insert, pick_move, pick_port;
   logic       service_turn, scrub_urgent;
 
-  assign can_issue  = ready_state && in_flight < (ID_W+1)'(OPS);
+  assign decide     = !take_any;
+  assign can_issue  = decide && ready_state && in_flight < (ID_W+1)'(OPS);
   assign port_admit = can_issue && reserved < RES_W'(RESERVE);
-  assign port_candidates = port_admit ? req_valid : 8'd0;
-
-  // The grant only needs to know that some port is waiting; the round robin picks
-  // which one in parallel.
+  assign port_candidates = port_admit ? held_valid : 8'd0;
   assign port_found = port_candidates != 8'd0;
 
   always_comb begin
@@ -182,38 +207,65 @@ module flow_engine
   assign service_turn = (!iq_empty || !mq_empty) && (service_wait == 2'd3 || !port_found);
 
   always_comb begin
-    grant_flush  = 1'b0;
-    grant_scrub  = 1'b0;
-    grant_insert = 1'b0;
-    grant_move   = 1'b0;
-    grant_port   = 1'b0;
+    pick_flush  = 1'b0;
+    pick_scrub  = 1'b0;
+    pick_insert = 1'b0;
+    pick_move   = 1'b0;
+    pick_port   = 1'b0;
     if (can_issue) begin
       if (flush_pending)
-        grant_flush = 1'b1;
+        pick_flush = 1'b1;
       else if (scrub_urgent)
-        grant_scrub = 1'b1;
+        pick_scrub = 1'b1;
       else if (service_turn) begin
         if (!iq_empty && (mq_empty || service_toggle))
-          grant_insert = 1'b1;
+          pick_insert = 1'b1;
         else
-          grant_move = 1'b1;
+          pick_move = 1'b1;
       end else if (port_found)
-        grant_port = 1'b1;
+        pick_port = 1'b1;
       else if (scrub_owed != '0)
-        grant_scrub = 1'b1;
+        pick_scrub = 1'b1;
     end
   end
 
-  always_comb begin
-    req_ready = '0;
-    if (grant_port)
-      req_ready[port_choice] = 1'b1;
+  always_ff @(posedge core_clk or posedge rst) begin
+    if (rst) begin
+      take_any       <= 1'b0;
+      take_flush     <= 1'b0;
+      take_scrub     <= 1'b0;
+      take_insert    <= 1'b0;
+      take_move      <= 1'b0;
+      take_lookup    <= 1'b0;
+      take_port      <= '0;
+      port_pointer   <= 3'd7;
+      service_wait   <= '0;
+      service_toggle <= 1'b0;
+      scrub_last     <= 1'b0;
+    end else begin
+      take_any    <= pick_flush || pick_scrub || pick_insert || pick_move || pick_port;
+      take_flush  <= pick_flush;
+      take_scrub  <= pick_scrub;
+      take_insert <= pick_insert;
+      take_move   <= pick_move;
+      take_lookup <= pick_port;
+      take_port   <= pick_port ? 8'd1 << port_choice : 8'd0;
+      if (pick_flush || pick_scrub || pick_insert || pick_move || pick_port)
+        scrub_last <= pick_scrub;
+      if (pick_port)
+        port_pointer <= port_choice;
+      if (pick_insert || pick_move) begin
+        service_wait   <= '0;
+        service_toggle <= pick_move;
+      end else if (pick_port && (!iq_empty || !mq_empty) && service_wait != 2'd3)
+        service_wait <= service_wait + 2'd1;
+    end
   end
 
-  assign iq_pop = grant_insert;
-  assign mq_pop = grant_move;
+  assign iq_pop = take_insert;
+  assign mq_pop = take_move;
 
-  // record of the granted operation
+  // record of the granted operation, an AND-OR of the one-hot takes
   logic                 s1_valid;
   logic [ID_W-1:0]      s1_id;
   logic [OPREC_W-1:0]   s1_record;
@@ -224,63 +276,58 @@ module flow_engine
   logic                 grant_bank;
   logic [BUCKET_W-1:0]  grant_bucket;
   logic [1:0]           move_index;
+  logic [OPREC_W-1:0]   insert_record, move_record, scrub_record, flush_record;
 
   assign move_index = mq_head[3:2];
 
   always_comb begin
-    grant_record = '0;
+    flush_record = '0;
+    flush_record[OR_KIND +: 3] = K_FLUSH;
+    scrub_record = '0;
+    scrub_record[OR_KIND +: 3] = K_SCRUB;
+    insert_record = '0;
+    insert_record[OR_KIND +: 3]    = iq_head[0] ? K_LEARN : K_INSERT;
+    insert_record[OR_CWS +: 4]     = iq_head[4:1];
+    insert_record[OR_REQ +: REQ_W] = iq_head[5 +: REQ_W];
+    insert_record[OR_PORT +: 3]    = iq_head[5 + REQ_W +: 3];
+    move_record = '0;
+    move_record[OR_KIND +: 3]      = K_MOVE;
+    move_record[OR_STASH +: 2]     = move_index;
+    move_record[OR_VERSION +: 2]   = mq_head[1:0];
+
+    grant_record = ({OPREC_W{take_flush}} & flush_record) | ({OPREC_W{take_scrub}} & scrub_record) |
+                   ({OPREC_W{take_insert}} & insert_record) | ({OPREC_W{take_move}} & move_record);
+    for (int p = 0; p < 8; p++) begin
+      logic [OPREC_W-1:0] port_record;
+      port_record = '0;
+      port_record[OR_KIND +: 3]    = K_LOOKUP;
+      port_record[OR_REQ +: REQ_W] = held_request[p];
+      port_record[OR_PORT +: 3]    = 3'(p);
+      grant_record = grant_record | ({OPREC_W{take_port[p]}} & port_record);
+    end
+
     grant_bank   = 1'b0;
     grant_bucket = '0;
-    if (grant_flush)
-      grant_record[OR_KIND +: 3] = K_FLUSH;
-    else if (grant_scrub) begin
-      grant_record[OR_KIND +: 3] = K_SCRUB;
+    if (take_scrub) begin
       grant_bank   = scrub_pointer[BUCKET_W];
       grant_bucket = scrub_pointer[BUCKET_W-1:0];
-    end else if (grant_insert) begin
-      grant_record[OR_KIND +: 3]     = iq_head[0] ? K_LEARN : K_INSERT;
-      grant_record[OR_CWS +: 4]      = iq_head[4:1];
-      grant_record[OR_REQ +: REQ_W]  = iq_head[5 +: REQ_W];
-      grant_record[OR_PORT +: 3]     = iq_head[5 + REQ_W +: 3];
-    end else if (grant_move) begin
-      grant_record[OR_KIND +: 3]     = K_MOVE;
-      grant_record[OR_STASH +: 2]    = move_index;
-      grant_record[OR_VERSION +: 2]  = mq_head[1:0];
+    end else if (take_move) begin
       grant_bank   = !stash_bank[move_index];
       grant_bucket = stash_bucket[move_index] ^ tag_fold(stash_data[move_index][EN_TAG +: TAG_W]);
-    end else begin
-      grant_record[OR_KIND +: 3]     = K_LOOKUP;
-      grant_record[OR_REQ +: REQ_W]  = req_data[port_choice*REQ_W +: REQ_W];
-      grant_record[OR_PORT +: 3]     = port_choice;
     end
   end
 
-  logic grant_any;
-  assign grant_any = grant_flush || grant_scrub || grant_insert || grant_move || grant_port;
-
   always_ff @(posedge core_clk or posedge rst) begin
     if (rst) begin
-      s1_valid       <= 1'b0;
-      s1_id          <= '0;
-      alloc_id       <= '0;
-      port_pointer   <= 3'd7;
-      service_wait   <= '0;
-      service_toggle <= 1'b0;
-      scrub_last     <= 1'b0;
+      s1_valid <= 1'b0;
+      s1_id    <= '0;
+      alloc_id <= '0;
     end else begin
-      s1_valid <= grant_any;
-      if (grant_any) begin
+      s1_valid <= take_any;
+      if (take_any) begin
         s1_id    <= alloc_id;
         alloc_id <= alloc_id + 1'b1;
-        scrub_last <= grant_scrub;
       end
-      if (grant_port)
-        port_pointer <= port_choice;
-      if (grant_insert || grant_move) begin
-        service_wait   <= '0;
-        service_toggle <= grant_move;
-      end else if (grant_port && (!iq_empty || !mq_empty) && service_wait != 2'd3)
-        service_wait <= service_wait + 2'd1;
     end
   end
 
@@ -293,13 +340,11 @@ module flow_engine
   // operation table, written one cycle after the grant
   logic [OPREC_W-1:0] op_table [OPS];
   logic [ID_W-1:0]    merge_id;
-  logic [OPREC_W-1:0] merge_record;
 
   always_ff @(posedge core_clk)
     if (s1_valid)
       op_table[s1_id] <= s1_record;
 
-  assign merge_record = op_table[merge_id];
 
   // -------------------------------------------------------------------------
   // S2: hash, three stages
@@ -433,11 +478,12 @@ module flow_engine
 
   // write queue of S8, ahead of every read
   localparam int WQ_W = ADDR_W + ENTRY_W;
-  logic            wq_push, wq_pop, wq_empty, wq_full;
-  logic [WQ_W-1:0] wq_push_data, wq_head;
+  logic            wq_push, wq_pop, wq_empty;
   // verilator lint_off UNUSEDSIGNAL
-  logic [2:0]      wq_count;
+  logic            wq_full;
   // verilator lint_on UNUSEDSIGNAL
+  logic [WQ_W-1:0] wq_push_data, wq_head;
+  logic [2:0]      wq_count;
 
   flow_fifo #(.WIDTH(WQ_W), .DEPTH(4)) write_queue (
     .clk(core_clk), .rst(rst), .push(wq_push), .push_data(wq_push_data), .pop(wq_pop),
@@ -489,11 +535,15 @@ module flow_engine
   end
 
   // -------------------------------------------------------------------------
-  // S7: merge head and its pre-merge against the forwarding buffer
+  // S7: merge head and its two-stage pre-merge against the forwarding buffer
   //
   // Forwarding entries cover one bucket each, with a mask of the slots they changed.
   // Only the newest entry for a slot keeps that slot live, so at most one entry can
-  // match a candidate and the select is a plain AND-OR.
+  // match a candidate and the select is a plain AND-OR. The pre-merge runs every cycle
+  // for the head operation: the first stage compares, the second selects the data. It
+  // reads the buffer two cycles before the merge, which is late enough because the
+  // loop spaces merges four cycles apart, so only the previous operation's change can
+  // be missing, and that one is still the latest entry the merge checks itself.
   logic                     fb_live  [FB_DEPTH][2];
   logic                     fb_bit   [FB_DEPTH][2];
   logic [BUCKET_ADDR_W-1:0] fb_address [FB_DEPTH];
@@ -542,28 +592,51 @@ module flow_engine
     return !distance[ORDER_W-1];
   endfunction
 
+  // first stage: which entry feeds which candidate
+  logic [FB_DEPTH-1:0] select_next [4];
+  logic [FB_DEPTH-1:0] select      [4];
+  logic                select_ok, select_killed;
+  logic [ID_W-1:0]     select_id;
+
+  always_comb
+    for (int c = 0; c < 4; c++)
+      for (int p = 0; p < FB_DEPTH; p++)
+        select_next[c][p] = fb_live[p][c & 1] && order_visible(fb_order[p], head_mark) &&
+                            fb_address[p] == {c[1], c[1] ? head_bucket1 : head_bucket0};
+
+  always_ff @(posedge core_clk or posedge rst) begin
+    if (rst) begin
+      select_ok     <= 1'b0;
+      select_id     <= '0;
+      select_killed <= 1'b0;
+      for (int c = 0; c < 4; c++)
+        select[c] <= '0;
+    end else begin
+      select_ok     <= head_ok;
+      select_id     <= head_id;
+      select_killed <= retire_flush;
+      for (int c = 0; c < 4; c++)
+        select[c] <= select_next[c];
+    end
+  end
+
+  // second stage: data of the selected entries
   logic               pm_hit  [4];
   logic               pm_bit  [4];
   logic [ENTRY_W-1:0] pm_data [4];
   logic               pm_ok;
   logic [ID_W-1:0]    pm_id;
 
-  logic               pm_hit_next  [4];
   logic               pm_bit_next  [4];
   logic [ENTRY_W-1:0] pm_data_next [4];
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      pm_hit_next[c]  = 1'b0;
       pm_bit_next[c]  = 1'b0;
       pm_data_next[c] = '0;
       for (int p = 0; p < FB_DEPTH; p++) begin
-        if (fb_live[p][c & 1] && order_visible(fb_order[p], head_mark) &&
-            fb_address[p] == {c[1], c[1] ? head_bucket1 : head_bucket0}) begin
-          pm_hit_next[c]  = 1'b1;
-          pm_bit_next[c]  = pm_bit_next[c] | fb_bit[p][c & 1];
-          pm_data_next[c] = pm_data_next[c] | fb_data[p];
-        end
+        pm_bit_next[c]  = pm_bit_next[c] | (select[c][p] & fb_bit[p][c & 1]);
+        pm_data_next[c] = pm_data_next[c] | ({ENTRY_W{select[c][p]}} & fb_data[p]);
       end
     end
   end
@@ -577,10 +650,10 @@ module flow_engine
         pm_bit[c] <= 1'b0;
       end
     end else begin
-      pm_ok <= head_ok;
-      pm_id <= head_id;
+      pm_ok <= select_ok;
+      pm_id <= select_id;
       for (int c = 0; c < 4; c++) begin
-        pm_hit[c] <= pm_hit_next[c] && !retire_flush;
+        pm_hit[c] <= select[c] != '0 && !select_killed && !retire_flush;
         pm_bit[c] <= pm_bit_next[c];
       end
     end
@@ -592,7 +665,11 @@ module flow_engine
 
   // -------------------------------------------------------------------------
   // S7 merge, then the window checks
-  logic                merge_ready;
+  //
+  // The loop takes four cycles: merge into the loop registers, two window-check stages,
+  // then write-back. The merge is decided a cycle ahead from the same conditions, so the
+  // wide enable of the loop registers comes straight from a flip-flop.
+  logic                merge_ready, merge_go;
   logic [ID_W:0]       unmerged;
   logic                head_reads_in;
   logic [2:0]          loop_busy;
@@ -601,20 +678,26 @@ module flow_engine
   logic [3:0]          merge_present, merge_bits;
   logic                merge_generation;
   logic [ORDER_W-1:0]  merge_mark;
-  logic [2:0]          merge_kind;
 
   assign {merge_bucket0, merge_bucket1, merge_tag, merge_present, merge_bits, merge_generation,
           merge_mark} = head_info;
-  assign merge_kind = merge_record[OR_KIND +: 3];
 
   assign merge_ready = unmerged != '0 && head_reads_in && pm_ok && pm_id == merge_id &&
                        head_ok && head_id == merge_id;
-  assign merge_fire  = merge_ready && loop_busy == 3'd0 && !wq_full;
+
+  // The write queue must have room when this operation writes back, whatever the
+  // write-back of the previous one adds this cycle.
+  always_ff @(posedge core_clk or posedge rst) begin
+    if (rst)
+      merge_go <= 1'b0;
+    else
+      merge_go <= !merge_go && merge_ready && loop_busy[1:0] == 2'd0 && wq_count <= 3'd2;
+  end
+
+  assign merge_fire = merge_go;
 
   logic               cand_valid [4];
   logic [ENTRY_W-1:0] cand_data  [4];
-  logic               cand_match [4];
-  logic               stash_match [STASH_DEPTH];
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
@@ -632,52 +715,7 @@ module flow_engine
         cand_data[c]  = gathered[c*ENTRY_W +: ENTRY_W];
       end
       cand_valid[c] = cand_valid[c] && merge_present[c];
-      cand_match[c] = cand_valid[c] && cand_data[c][EN_TAG +: TAG_W] == merge_tag &&
-                      is_lookup_like(merge_kind);
     end
-    for (int s = 0; s < STASH_DEPTH; s++)
-      stash_match[s] = stash_valid[s] && stash_data[s][EN_TAG +: TAG_W] == merge_tag &&
-                       is_lookup_like(merge_kind) &&
-                       ((!stash_bank[s] && stash_bucket[s] == merge_bucket0) ||
-                        (stash_bank[s] && stash_bucket[s] == merge_bucket1));
-  end
-
-  // one window check per slot candidate and per stash entry
-  logic [REQ_W-1:0]   merge_request;
-  logic [3:0]         merge_cws;
-  logic [7:0]           check_pass;
-  logic [8*ENTRY_W-1:0] check_updated;
-  // verilator lint_off UNUSEDSIGNAL
-  logic [8*ENTRY_W-1:0] check_fresh;
-  // verilator lint_on UNUSEDSIGNAL
-
-  assign merge_request = merge_record[OR_REQ +: REQ_W];
-  assign merge_cws     = merge_kind == K_LEARN ? 4'd14 : merge_record[OR_CWS +: 4];
-
-  for (genvar unit = 0; unit < 8; unit++) begin : check
-    logic               unit_pass;
-    logic [ENTRY_W-1:0] unit_entry, unit_updated, unit_fresh;
-
-    if (unit < 4) begin : slot
-      assign unit_entry = cand_data[unit];
-    end else begin : stashed
-      assign unit_entry = stash_data[unit - 4];
-    end
-
-    window_check window (
-      .clk(core_clk),
-      .entry(unit_entry),
-      .dir(merge_request[RQ_DIR]),
-      .seq(merge_request[RQ_SEQ +: 32]), .ack(merge_request[RQ_ACK +: 32]),
-      .len(merge_request[RQ_LEN +: 16]), .win(merge_request[RQ_WIN +: 16]),
-      .flags(merge_request[RQ_FLAGS +: 8]),
-      .server_wscale(server_wscale), .epoch(aging_epoch), .tag(merge_tag),
-      .cookie_cws(merge_cws),
-      .pass(unit_pass), .updated(unit_updated), .fresh(unit_fresh));
-
-    assign check_pass[unit] = unit_pass;
-    assign check_updated[unit*ENTRY_W +: ENTRY_W] = unit_updated;
-    assign check_fresh[unit*ENTRY_W +: ENTRY_W]   = unit_fresh;
   end
 
   // loop registers, held from the merge to the write-back
@@ -685,15 +723,15 @@ module flow_engine
   logic [OPREC_W-1:0]  loop_record;
   // verilator lint_on UNUSEDSIGNAL
   logic [2:0]          loop_kind;
-
-  assign loop_kind = loop_record[OR_KIND +: 3];
   logic [BUCKET_W-1:0] loop_bucket0, loop_bucket1;
+  logic [TAG_W-1:0]    loop_full_tag;
   logic [1:0]          loop_tag;
   logic                loop_target_bank;
   logic                loop_valid [4];
   logic [ENTRY_W-1:0]  loop_data  [4];
-  logic                loop_match [4];
-  logic                loop_stash_match [STASH_DEPTH];
+
+  assign loop_kind = loop_record[OR_KIND +: 3];
+  assign loop_tag  = loop_full_tag[1:0];
 
   always_ff @(posedge core_clk or posedge rst) begin
     if (rst)
@@ -704,19 +742,69 @@ module flow_engine
 
   always_ff @(posedge core_clk) begin
     if (merge_fire) begin
-      loop_record  <= merge_record;
-      loop_bucket0 <= merge_bucket0;
-      loop_bucket1 <= merge_bucket1;
-      loop_tag     <= merge_tag[1:0];
+      loop_record      <= op_table[merge_id];
+      loop_bucket0     <= merge_bucket0;
+      loop_bucket1     <= merge_bucket1;
+      loop_full_tag    <= merge_tag;
       loop_target_bank <= merge_present[2];
       for (int c = 0; c < 4; c++) begin
         loop_valid[c] <= cand_valid[c];
         loop_data[c]  <= cand_data[c];
-        loop_match[c] <= cand_match[c];
       end
-      for (int s = 0; s < STASH_DEPTH; s++)
-        loop_stash_match[s] <= stash_match[s];
     end
+  end
+
+  // tag matches, one cycle after the merge
+  logic loop_match [4];
+  logic loop_stash_match [STASH_DEPTH];
+
+  always_ff @(posedge core_clk) begin
+    for (int c = 0; c < 4; c++)
+      loop_match[c] <= loop_valid[c] && loop_data[c][EN_TAG +: TAG_W] == loop_full_tag &&
+                       is_lookup_like(loop_kind);
+    for (int s = 0; s < STASH_DEPTH; s++)
+      loop_stash_match[s] <= stash_valid[s] && stash_data[s][EN_TAG +: TAG_W] == loop_full_tag &&
+                             is_lookup_like(loop_kind) &&
+                             ((!stash_bank[s] && stash_bucket[s] == loop_bucket0) ||
+                              (stash_bank[s] && stash_bucket[s] == loop_bucket1));
+  end
+
+  // one window check per slot candidate and per stash entry, fed from the loop registers
+  logic [REQ_W-1:0]   loop_request;
+  logic [3:0]         loop_cws;
+  logic [7:0]           check_pass;
+  logic [8*ENTRY_W-1:0] check_updated;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [8*ENTRY_W-1:0] check_fresh;
+  // verilator lint_on UNUSEDSIGNAL
+
+  assign loop_request = loop_record[OR_REQ +: REQ_W];
+  assign loop_cws     = loop_kind == K_LEARN ? 4'd14 : loop_record[OR_CWS +: 4];
+
+  for (genvar unit = 0; unit < 8; unit++) begin : check
+    logic               unit_pass;
+    logic [ENTRY_W-1:0] unit_entry, unit_updated, unit_fresh;
+
+    if (unit < 4) begin : slot
+      assign unit_entry = loop_data[unit];
+    end else begin : stashed
+      assign unit_entry = stash_data[unit - 4];
+    end
+
+    window_check window (
+      .clk(core_clk),
+      .entry(unit_entry),
+      .dir(loop_request[RQ_DIR]),
+      .seq(loop_request[RQ_SEQ +: 32]), .ack(loop_request[RQ_ACK +: 32]),
+      .len(loop_request[RQ_LEN +: 16]), .win(loop_request[RQ_WIN +: 16]),
+      .flags(loop_request[RQ_FLAGS +: 8]),
+      .server_wscale(server_wscale), .epoch(aging_epoch), .tag(loop_full_tag),
+      .cookie_cws(loop_cws),
+      .pass(unit_pass), .updated(unit_updated), .fresh(unit_fresh));
+
+    assign check_pass[unit] = unit_pass;
+    assign check_updated[unit*ENTRY_W +: ENTRY_W] = unit_updated;
+    assign check_fresh[unit*ENTRY_W +: ENTRY_W]   = unit_fresh;
   end
 
   // -------------------------------------------------------------------------
@@ -828,7 +916,7 @@ module flow_engine
   logic [2:0]         hit_where;
   logic [ENTRY_W-1:0] hit_entry;
 
-  assign write_back = loop_busy[1];
+  assign write_back = loop_busy[2];
 
   always_comb begin
     for (int c = 0; c < 4; c++)
@@ -1174,8 +1262,8 @@ module flow_engine
         received[i] <= '0;
       end
     end else begin
-      in_flight <= in_flight + (ID_W+1)'(grant_any) - (ID_W+1)'(write_back);
-      unmerged  <= unmerged + (ID_W+1)'(grant_any) - (ID_W+1)'(merge_fire);
+      in_flight <= in_flight + (ID_W+1)'(take_any) - (ID_W+1)'(write_back);
+      unmerged  <= unmerged + (ID_W+1)'(take_any) - (ID_W+1)'(merge_fire);
       if (merge_fire)
         merge_id <= merge_id + 1'b1;
       reads_outstanding <= reads_outstanding + 6'(s4_read_fire) - 6'(response_ok);
@@ -1188,7 +1276,7 @@ module flow_engine
         s4_finished[s4_id] <= 1'b1;
       if (response_ok)
         received[response_id] <= received[response_id] + 3'd1;
-      if (grant_any) begin
+      if (take_any) begin
         address_written[alloc_id] <= 1'b0;
         s4_finished[alloc_id]     <= 1'b0;
         received[alloc_id]        <= '0;
@@ -1308,8 +1396,8 @@ module flow_engine
     if (rst)
       reserved <= '0;
     else
-      reserved <= reserved + RES_W'(grant_port) - RES_W'(s9_pass_hit) - RES_W'(verify_drop)
-                  - RES_W'(grant_insert);
+      reserved <= reserved + RES_W'(take_lookup) - RES_W'(s9_pass_hit) - RES_W'(verify_drop)
+                  - RES_W'(take_insert);
   end
 
   // -------------------------------------------------------------------------
@@ -1321,7 +1409,7 @@ module flow_engine
     end else begin
       if (flush_req && !flush_busy)
         flush_pending <= 1'b1;
-      if (grant_flush) begin
+      if (take_flush) begin
         flush_pending <= 1'b0;
         flush_in_pipe <= 1'b1;
       end
@@ -1376,11 +1464,11 @@ module flow_engine
         scrub_credit <= scrub_credit + 21'(1 << (BUCKET_W + 1));
       else if (credit_pay)
         scrub_credit <= scrub_credit - 21'(epoch_period_ms);
-      if (credit_pay && scrub_owed != '1 && !grant_scrub)
+      if (credit_pay && scrub_owed != '1 && !take_scrub)
         scrub_owed <= scrub_owed + 10'd1;
-      else if (grant_scrub && !credit_pay)
+      else if (take_scrub && !credit_pay)
         scrub_owed <= scrub_owed - 10'd1;
-      if (grant_scrub)
+      if (take_scrub)
         scrub_pointer <= scrub_pointer + 1'b1;
     end
   end
@@ -1427,8 +1515,6 @@ module flow_engine
     input int valid, input int cws);
 
   logic [REQ_W-1:0] trace_request;
-  logic [3:0]       loop_cws;
-  assign loop_cws = loop_kind == K_LEARN ? 4'd14 : loop_record[OR_CWS +: 4];
   logic             trace_has_request;
   assign trace_request     = loop_record[OR_REQ +: REQ_W];
   assign trace_has_request = is_lookup_like(loop_kind);
@@ -1465,13 +1551,14 @@ module flow_engine
 
   always_ff @(posedge core_clk or posedge rst) begin
     if (!rst) begin
-      // the window checks are a two-cycle path that only the loop spacing makes legal
+      // the pre-merge reads the forwarding buffer two cycles early, which only four
+      // cycles between merges makes complete
       if (merge_fire)
-        assert (merge_spacing >= 4'd2)
+        assert (merge_spacing >= 4'd3)
           else $error("flow engine: merge %0d cycles after the previous one", merge_spacing + 1);
       if (write_back)
-        assert (merge_spacing == 4'd1)
-          else $error("flow engine: write-back not two cycles after its merge");
+        assert (merge_spacing == 4'd2)
+          else $error("flow engine: write-back not three cycles after its merge");
 
       // forwarding buffer must still hold every entry a merging operation can see
       if (merge_fire)
@@ -1494,7 +1581,7 @@ module flow_engine
           else $error("flow engine: read response without a read");
       assert (reserved <= RES_W'(RESERVE))
         else $error("flow engine: %0d insert reservations", reserved);
-      if (s9_pass_hit || verify_drop || grant_insert)
+      if (s9_pass_hit || verify_drop || take_insert)
         assert (reserved != '0) else $error("flow engine: reservation underflow");
 
       // queues that must never overflow

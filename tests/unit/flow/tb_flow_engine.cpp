@@ -183,10 +183,10 @@ struct Bench {
     top->eval();
 
     // transfers decided on the values before the edge
+    // ready may be up without valid; a transfer needs both
     uint8_t ready = top->req_ready;
-    if (ready & ~valid) fail("req_ready without req_valid");
     for (unsigned p = 0; p < kPorts; ++p)
-      if (ready & (1u << p)) {
+      if (ready & valid & (1u << p)) {
         if (top->table_rst) fail("request accepted in table reset");
         Request request = queues[p].front();
         queues[p].pop_front();
@@ -739,7 +739,7 @@ bool case_connection_flood(Bench& b) {
     if (!b.drain(50000)) return false;
   }
   std::printf("connection flood: loop merged in %.1f%% of cycles with work waiting\n",
-              100.0 * 3 * (b.merges - merges_before) / (b.waiting - waiting_before));
+              100.0 * 4 * (b.merges - merges_before) / (b.waiting - waiting_before));
   uint64_t shed = b.shed - shed_before;
   uint64_t offered = b.offered - offered_before;
   uint64_t accepted = b.accepted - accepted_before;
