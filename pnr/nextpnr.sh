@@ -16,9 +16,11 @@ case $mode in
       --pack-only --report "$out/report.json" --log "$out/nextpnr.log" > /dev/null 2>&1
     ;;
   route)
-    # one thread per seed, so four seeds run side by side on four cores
+    # One thread per seed, so four seeds run side by side on four cores. router1
+    # stalls on this design's congestion with over 190k arcs left after 18 minutes,
+    # so router2 is used.
     nextpnr-ecp5 "${device[@]}" --json "$json" --lpf "$lpf" \
-      --placer static --seed "$seed" --threads 1 \
+      --placer static --router router2 --seed "$seed" --threads 1 \
       --report "$out/report.json" --detailed-timing-report \
       --write "$out/routed.json" --textcfg "$out/ackf_top.config" \
       --log "$out/nextpnr.log" > /dev/null 2>&1
