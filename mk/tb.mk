@@ -11,7 +11,9 @@ TB_SIM := $(TB_DIR)/$(TB_KEY)/Vtb_top
 TB_JOBS ?= 2
 
 # case list of the short run, each its own test
-TB_SHORT_CASES := short-a short-b
+TB_SHORT_CASES := short-a short-b short-c
+# cases outside CI
+TB_LONG_CASES := long-a
 
 $(TB_SIM): $(TB_INPUTS)
 	rm -rf $(TB_DIR)/$(TB_KEY)
@@ -19,7 +21,7 @@ $(TB_SIM): $(TB_INPUTS)
 	verilator --cc --exe --build -j $(TB_JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  --pins-inout-enables --top-module tb_top $(addprefix -y ,$(sort $(dir $(RTL_FILES)))) -Mdir $(TB_DIR)/$(TB_KEY)/obj \
 	  +define+ACKF_TB_TOP=tb_top +define+ACKF_TRACE +define+ACKF_ASSERT \
-	  -CFLAGS "-O2 -std=c++17 -I$(CURDIR)/model" -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1" \
+	  -CFLAGS "-O2 -std=c++17 -I$(CURDIR)/model" -MAKEFLAGS "OPT_FAST=-O3 OPT_SLOW=-O1" \
 	  $(RTL_FILES) $(PRIM_FILES) tb/tb_top.sv \
 	  $(abspath $(TB_SOURCES) $(TB_MODEL)) -o $(CURDIR)/$(TB_SIM) \
 	  > $(TB_DIR)/$(TB_KEY)/build.log 2>&1 || { tail -40 $(TB_DIR)/$(TB_KEY)/build.log; exit 1; }
@@ -33,6 +35,14 @@ tb-case: $(TB_SIM)
 
 tb-short: $(TB_SIM)
 	bash tb/run_cases.sh $(TB_SIM) $(TB_DIR)/short $(TB_SHORT_CASES)
+
+.PHONY: tb-long tb-seen-to-fail
+tb-long: $(TB_SIM)
+	bash tb/run_cases.sh $(TB_SIM) $(TB_DIR)/long $(TB_LONG_CASES)
+
+# every check of the testbench made to fail once by an injected fault
+tb-seen-to-fail: $(TB_SIM)
+	bash tb/seen_to_fail.sh $(CURDIR)/$(TB_SIM) $(TB_DIR)/seen_to_fail
 
 # four-state Icarus run of ackf_top after reset
 TB_FOUR_STATE := $(TB_DIR)/four_state/$(call content_key,$(RTL_FILES) $(PRIM_FILES) tb/icarus/tb_four_state.sv)
@@ -54,12 +64,56 @@ tb-full: $(TB_SIM)
 	  status=$$?; grep -E '^(PASS|FAIL|full)' $(TB_DIR)/full/run.log; grep 'Elapsed' $(TB_DIR)/full/time.log; \
 	  tail -n 1 $(TB_DIR)/full/run.log; exit $$status
 
-# Gate-level smoke test on the synthesized netlist. It needs simulation models of
-# every mapped ECP5 cell, written from the cell documentation; until they exist the
-# target fails and says so.
-TB_GATE_CELLS := tb/gate/cells.sv
+# Gate-level smoke test on the synthesized netlist. The mapped fabric cells take
+# Yosys's installed ECP5 simulation library, read by path at build time; the I/O,
+# clock and multiplier cells take the testbench's own models.
+ECP5_SIM_DIR := $(shell yosys-config --datdir 2>/dev/null)/ecp5
+TB_GATE_KEY := $(call content_key,$(RTL_LISTS) $(RTL_FILES) syn/ecp5_cells.sv tb/gate/gate.tcl,$(YOSYS_VERSION))
+TB_GATE_DIR := $(TB_DIR)/gate/$(TB_GATE_KEY)
+TB_GATE_NETLIST := $(TB_GATE_DIR)/netlist.v
+TB_GATE_PRIMS := tb/prims/IDDRX1F.sv tb/prims/ODDRX1F.sv tb/prims/EHXPLLL.sv tb/prims/OSCG.sv \
+                 tb/prims/DCCA.sv tb/prims/DELAYG.sv tb/prims/DELAYF.sv tb/gate/MULT18X18D.sv \
+                 tb/gate/tristate_buffer.v
+TB_GATE_SIM := $(TB_DIR)/gate/$(call content_key,$(TB_GATE_NETLIST) $(TB_GATE_PRIMS) tb/tb_top.sv $(TB_SOURCES) $(TB_MODEL) $(TB_HEADERS) mk/tb.mk,$(TB_GATE_KEY))/Vtb_top
+
+$(TB_GATE_NETLIST): $(RTL_FILES) syn/ecp5_cells.sv tb/gate/gate.tcl
+	@test -f $(ECP5_SIM_DIR)/cells_sim.v || { echo "tb-gate: no ECP5 simulation library at $(ECP5_SIM_DIR)"; exit 1; }
+	rm -rf $(TB_GATE_DIR).tmp && mkdir -p $(TB_GATE_DIR).tmp
+	printf '%s\n' $(RTL_FILES) > $(TB_GATE_DIR).tmp/rtl.list
+	ACKF_GATE_OUT=$(TB_GATE_DIR).tmp ACKF_RTL_LIST=$(TB_GATE_DIR).tmp/rtl.list \
+	  yosys -q -l $(TB_GATE_DIR).tmp/yosys.log -c tb/gate/gate.tcl > /dev/null 2>&1 || \
+	  { grep -i -B2 -A6 "error" $(TB_GATE_DIR).tmp/yosys.log | tail -40; exit 1; }
+	rm -rf $(TB_GATE_DIR) && mv $(TB_GATE_DIR).tmp $(TB_GATE_DIR)
+
+$(TB_GATE_SIM): $(TB_GATE_NETLIST) $(TB_GATE_PRIMS) tb/tb_top.sv $(TB_SOURCES) $(TB_MODEL) $(TB_HEADERS)
+	rm -rf $(dir $@) && mkdir -p $(dir $@)
+	verilator --cc --exe --build -j $(TB_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+	  --pins-inout-enables --top-module tb_top -Mdir $(dir $@)obj -I$(ECP5_SIM_DIR) \
+	  +define+ACKF_TB_TOP=tb_top +define+ACKF_GATE \
+	  -CFLAGS "-O2 -std=c++17 -I$(CURDIR)/model -DACKF_GATE" -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1" \
+	  $(TB_GATE_PRIMS) $(ECP5_SIM_DIR)/cells_sim.v $(TB_GATE_NETLIST) tb/tb_top.sv \
+	  $(abspath $(TB_SOURCES) $(TB_MODEL)) -o $(CURDIR)/$@ \
+	  > $(dir $@)build.log 2>&1 || { tail -40 $(dir $@)build.log; exit 1; }
+
 .PHONY: tb-gate
-tb-gate:
-	@if [ ! -f $(TB_GATE_CELLS) ]; then \
-	  echo "tb-gate: no models of the mapped ECP5 cells ($(TB_GATE_CELLS)), the netlist cannot be simulated"; \
-	  echo "0 passed, 1 failed"; exit 1; fi
+tb-gate: $(TB_GATE_SIM)
+	bash tb/run_cases.sh $(CURDIR)/$(TB_GATE_SIM) $(TB_DIR)/gate/run smoke
+
+# line coverage of rtl/ over the short run's cases
+TB_COVERAGE_SIM := $(TB_DIR)/coverage/$(TB_KEY)/Vtb_top
+$(TB_COVERAGE_SIM): $(TB_INPUTS)
+	rm -rf $(dir $@) && mkdir -p $(dir $@)
+	verilator --cc --exe --build -j $(TB_JOBS) -Wno-fatal -Wno-lint -Wno-style --coverage-line \
+	  --pins-inout-enables --top-module tb_top $(addprefix -y ,$(sort $(dir $(RTL_FILES)))) -Mdir $(dir $@)obj \
+	  +define+ACKF_TB_TOP=tb_top +define+ACKF_TRACE +define+ACKF_ASSERT \
+	  -CFLAGS "-O2 -std=c++17 -I$(CURDIR)/model -DACKF_COVERAGE" -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1" \
+	  $(RTL_FILES) $(PRIM_FILES) tb/tb_top.sv \
+	  $(abspath $(TB_SOURCES) $(TB_MODEL)) -o $(CURDIR)/$@ \
+	  > $(dir $@)build.log 2>&1 || { tail -40 $(dir $@)build.log; exit 1; }
+
+.PHONY: tb-coverage
+tb-coverage: $(TB_COVERAGE_SIM)
+	rm -f $(dir $(TB_COVERAGE_SIM))*.dat
+	cd $(dir $(TB_COVERAGE_SIM)) && ACKF_COVERAGE_DIR=$(CURDIR)/$(dir $(TB_COVERAGE_SIM)) \
+	  bash $(CURDIR)/tb/run_cases.sh $(CURDIR)/$(TB_COVERAGE_SIM) run $(TB_SHORT_CASES) || true
+	bash tb/coverage_report.sh $(dir $(TB_COVERAGE_SIM)) 90

@@ -35,6 +35,13 @@ module tb_top (
   input  logic        card_reset_n
 );
 
+  // 20 us of good link ends quarantine instead of 10 ms; the production value is
+  // exercised by the link_monitor unit testbench. The gate-level netlist is
+  // synthesized with the same value.
+`ifdef ACKF_GATE
   ackf_top dut (.*);
+`else
+  ackf_top #(.LINK_GOOD_CYCLES(1500)) dut (.*);
+`endif
 
 endmodule

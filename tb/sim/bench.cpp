@@ -3,6 +3,11 @@
 
 #include <cmath>
 #include <cstdlib>
+#include <string>
+#include <unistd.h>
+#if VM_COVERAGE
+#include "verilated_cov.h"
+#endif
 
 #include "phy.h"
 #include "scoreboard.h"
@@ -17,6 +22,20 @@ constexpr double kPi = 3.14159265358979323846;
 }
 
 Bench* current_bench() { return active_bench; }
+
+namespace {
+std::string injected_fault;
+bool injected = false;
+}
+
+void select_injected_fault(const std::string& name) { injected_fault = name; }
+
+bool inject_once(const char* name) {
+  if (injected || injected_fault != name) return false;
+  injected = true;
+  printf("note: injecting fault %s\n", name);
+  return true;
+}
 
 void Checks::fail(Time time, const std::string& what) {
   failed_++;
@@ -116,6 +135,13 @@ Bench::Bench(const BenchConfig& config) : config_(config) {
 
 Bench::~Bench() {
   top_->final();
+#if VM_COVERAGE
+  // one coverage file per process, merged by the coverage report
+  if (const char* directory = getenv("ACKF_COVERAGE_DIR")) {
+    std::string path = std::string(directory) + "/coverage_" + std::to_string(getpid()) + ".dat";
+    context_->coveragep()->write(path.c_str());
+  }
+#endif
   active_bench = nullptr;
 }
 

@@ -178,6 +178,11 @@ class Bench {
 // The bench that the DPI callbacks report to
 Bench* current_bench();
 
+// Test-only fault injection between the DUT and a check (--inject=name), used to
+// see each check fail once. True exactly once when the named fault is selected.
+void select_injected_fault(const std::string& name);
+bool inject_once(const char* name);
+
 }  // namespace tb
 
 #endif

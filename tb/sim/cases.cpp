@@ -109,6 +109,7 @@ void open_flow(Harness& harness, DirectedFlow& flow, Time spacing = 2 * kUs) {
 void phase_mixed(Harness& harness, Phases& phases, uint64_t seed, uint64_t frames) {
   phases.begin("mixed");
   CounterSet baseline = harness.read_counters();
+  harness.scoreboard.mark_counters();
   harness.rx_error_rate = 0.02;
   harness.extra_gap_max = 6;
   harness.use_generator(mixed_traffic(seed), frames);
@@ -421,6 +422,7 @@ CaseResult run_full(const CaseOptions& options) {
   config.server_wscale = 14;
   config.mix = ackf::TrafficMix{0.10, 0.60, 0.30, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0};
   CounterSet baseline = harness.read_counters();
+  harness.scoreboard.mark_counters();
   harness.use_generator(config, frames);
   harness.drain(static_cast<Time>(milliseconds * 3 * kMs));
   CounterSet after = harness.read_counters();
@@ -431,6 +433,389 @@ CaseResult run_full(const CaseOptions& options) {
   return phases.result();
 }
 
+
+// Waits for a register condition, polling every step; false on the limit
+bool wait_register(Harness& harness, uint16_t address, uint32_t mask, uint32_t value, Time limit, Time step,
+                   uint32_t* last = nullptr) {
+  Time end = harness.bench.now() + limit;
+  uint32_t read = 0;
+  while (true) {
+    read = harness.spi.read_now(address);
+    if ((read & mask) == value) break;
+    if (harness.bench.now() >= end) break;
+    harness.bench.run_until(harness.bench.now() + step);
+  }
+  if (last) *last = read;
+  return (read & mask) == value;
+}
+
+void expect(Harness& harness, bool condition, const std::string& what) {
+  if (condition) harness.bench.checks().pass();
+  else harness.bench.checks().fail(harness.bench.now(), what);
+}
+
+// Smoke run, also used on the synthesized netlist: bring-up, a few frames per port,
+// the ID register, the counters and the relay drive.
+CaseResult run_smoke(const CaseOptions& options) {
+  Harness harness(drifting_config(options.seed));
+  Phases phases(harness);
+  if (!harness.bring_up()) return phases.abort(2);
+  configure(harness, options.seed, 14);
+  ackf::Random random(options.seed * 313 + 7);
+
+  phases.begin("smoke-traffic");
+  CounterSet baseline = harness.read_counters();
+  harness.scoreboard.mark_counters();
+  std::vector<std::unique_ptr<DirectedFlow>> flows;
+  for (unsigned link = 0; link < 4; link++) {
+    flows.push_back(std::make_unique<DirectedFlow>(random_client(random), link, harness.scoreboard.model().cookies,
+                                                    next_flow_number++));
+    open_flow(harness, *flows.back());
+  }
+  harness.drain(300 * kUs);
+  for (unsigned i = 0; i < 3; i++) {
+    for (auto& flow : flows) {
+      harness.queue(flow->client_port(), flow->client_data(6 + 40 * i));
+      harness.queue(flow->server_port(), flow->server_data(6 + 100 * i));
+    }
+  }
+  for (auto& flow : flows) {
+    harness.queue(flow->client_port(), flow->forged_ack(true, random.next32(), random.next32()));
+    harness.queue(flow->server_port(), flow->forged_ack(false, random.next32(), random.next32()));
+  }
+  harness.drain(300 * kUs);
+  uint32_t id = harness.spi.read_now(REG_ID);
+  expect(harness, id == 0xACF10001u, "ID register does not read 0xACF10001 after traffic");
+  CounterSet after = harness.read_counters();
+  harness.scoreboard.finish();
+  harness.scoreboard.compare_counters(baseline, after, false);
+  phases.end();
+
+  phases.begin("smoke-relays");
+  expect(harness, harness.relays() == 0xF, "relays not energized with the watchdog alive");
+  harness.spi.write_now(REG_WATCHDOG_PERIOD, 1);
+  Time kicked = harness.bench.now();
+  harness.spi.write_now(REG_WATCHDOG, 1);
+  bool dropped = harness.bench.run_until(kicked + 1300 * kUs, [&] { return harness.relays() == 0; });
+  expect(harness, dropped, "relays still energized 1.3 ms after the last watchdog write (period 1 ms)");
+  phases.end();
+  harness.finish("smoke", false, nullptr);
+  return phases.result();
+}
+
+// A port loses its link (in-band status) and then its receive clock, comes back, and
+// must leave quarantine after the link-good time and pass traffic again, while the
+// other links keep running.
+void phase_quarantine_return(Harness& harness, Phases& phases, ackf::Random& random, uint64_t seed) {
+  phases.begin("quarantine-link-return");
+  const unsigned link = 1, port = 1;
+  DirectedFlow flow(random_client(random), link, harness.scoreboard.model().cookies, next_flow_number++);
+  open_flow(harness, flow);
+  harness.drain(200 * kUs);
+  CounterSet baseline = harness.read_counters();
+  harness.scoreboard.mark_counters();
+
+  ackf::GeneratorConfig config = mixed_traffic(seed + 11);
+  config.link_mask = 0xF & ~(1u << link);
+  harness.use_generator(config, 900);
+  harness.bench.run_until(harness.bench.now() + 50 * kUs);
+
+  Phy& phy = harness.bench.phy(port);
+  phy.set_link(false);
+  harness.bench.run_until(harness.bench.now() + 2 * kUs);
+  uint32_t quarantine = 0;
+  bool entered = wait_register(harness, REG_QUARANTINE, 1u << port, 1u << port, 20 * kUs, 2 * kUs, &quarantine);
+  expect(harness, entered, "port 1 not quarantined after its in-band status reported link down");
+  expect(harness, ((quarantine >> (8 + port)) & 1) == 0, "QUARANTINE still shows link up on port 1");
+  phy.stop_clock();
+  harness.bench.run_until(harness.bench.now() + 10 * kUs);
+  quarantine = harness.spi.read_now(REG_QUARANTINE);
+  expect(harness, ((quarantine >> (16 + port)) & 1) == 0, "QUARANTINE still shows the receive clock of port 1");
+  expect(harness, (quarantine & 0xFF) == (1u << port), "a port other than 1 is quarantined");
+  harness.bench.run_until(harness.bench.now() + 100 * kUs);
+
+  Time back = harness.bench.now();
+  phy.start_clock(back);
+  phy.set_link(true);
+  bool left = wait_register(harness, REG_QUARANTINE, 1u << port, 0, 2 * kMs, 4 * kUs, &quarantine);
+  Time left_after = harness.bench.now() - back;
+  printf("quarantine-link-return: port 1 left quarantine %.1f us after its link and clock returned\n",
+         left_after / 1e9);
+  expect(harness, left, "port 1 still quarantined 2 ms after its link and clock returned");
+  expect(harness, left_after >= 20 * kUs, "port 1 left quarantine before the 20 us link-good time");
+
+  for (unsigned i = 0; i < 6; i++) {
+    harness.queue(flow.client_port(), flow.client_data(6 + 20 * i));
+    harness.queue(flow.server_port(), flow.server_data(6 + 30 * i));
+  }
+  harness.drain(2 * kMs);
+  CounterSet after = harness.read_counters();
+  uint32_t events = after.port[port][PC_QUARANTINE_EVENTS] - baseline.port[port][PC_QUARANTINE_EVENTS];
+  expect(harness, events == 1, "port 1 counted " + std::to_string(events) + " quarantine events, expected 1");
+  uint64_t passed_after = 0;
+  for (const auto& [id, frame] : harness.scoreboard.frames())
+    if (frame.generated.flow == flow.number() && frame.start > back && frame.transmitted) passed_after++;
+  expect(harness, passed_after == 12, "only " + std::to_string(passed_after) + " of 12 frames of the returned link left");
+  harness.scoreboard.finish();
+  phases.end();
+}
+
+// A lookup of each port is in flight when a core reset starts; frames arriving right
+// after it must never be released or dropped by those stale verdicts.
+void phase_core_reset_epoch(Harness& harness, Phases& phases, ackf::Random& random, uint64_t seed) {
+  phases.begin("core-reset-epoch");
+  auto& keys = harness.scoreboard.model().cookies;
+  DirectedFlow legit(random_client(random), 0, keys, next_flow_number++);
+  DirectedFlow other(random_client(random), 2, keys, next_flow_number++);
+  open_flow(harness, legit);
+  open_flow(harness, other);
+  harness.drain(200 * kUs);
+
+  // the reset starts when CS_N rises after 56 SCK, 117 half periods after the write starts
+  Time start = harness.bench.now();
+  Time reset_at = start + 117 * 40 * kNs;
+  // the request is hashed well before the reset and retires at S8 after it
+  Time frame_end = reset_at - 300 * kNs;
+  Time frame_time = (64 + 8) * 8 * kNs;
+  harness.queue(legit.client_port(), legit.client_data(6), -1, 12, frame_end - frame_time - 8 * kNs);
+  harness.queue(other.client_port(), other.forged_ack(true, random.next32(), random.next32()), -1, 12,
+                frame_end - frame_time - 8 * kNs);
+  for (unsigned i = 0; i < 8; i++) {
+    harness.queue(legit.client_port(), legit.forged_ack(true, random.next32(), random.next32()), -1, 12,
+                  reset_at + 400 * kNs);
+    harness.queue(other.client_port(), other.client_data(6), -1, 12, reset_at + 400 * kNs);
+  }
+  harness.spi.write(REG_RESET, 1u << 1);
+  harness.bench.run_until(reset_at, [&] { return !harness.spi.busy(); });
+  harness.bench.run_until(harness.bench.now() + 1);
+  Time reset_seen = harness.bench.now();
+  harness.scoreboard.filter_enabled = false;
+  harness.scoreboard.excuse_window(start, reset_seen + 300 * kNs, 0xFF, false, "core-reset-epoch");
+  harness.stop_generator();
+  uint32_t quarantine = harness.spi.read_now(REG_QUARANTINE);
+  printf("core-reset-epoch: QUARANTINE 0x%08X right after the reset\n", quarantine);
+  expect(harness, (quarantine & 0xFF) == 0, "ports quarantined after a core reset, so frames right after it are lost");
+  harness.drain(500 * kUs);
+
+  // both lookups must have retired after the reset, or the case tested nothing
+  unsigned in_flight = 0;
+  for (const auto& [id, frame] : harness.scoreboard.frames())
+    if (frame.end >= start && frame.end < reset_seen && frame.traced && frame.traced_at > reset_seen) in_flight++;
+  printf("core-reset-epoch: %u lookups retired after the reset at %.3f us\n", in_flight, reset_seen / 1e9);
+  expect(harness, in_flight == 2, "set-up: " + std::to_string(in_flight) + " of 2 lookups were in flight at the reset");
+  CounterSet counters = harness.read_counters();
+  expect(harness, counters.port[0][PC_STALE_VERDICTS] == 1 && counters.port[2][PC_STALE_VERDICTS] == 1,
+         "stale verdicts counted on ports 0 and 2: " + std::to_string(counters.port[0][PC_STALE_VERDICTS]) + " and " +
+             std::to_string(counters.port[2][PC_STALE_VERDICTS]) + ", expected 1 each");
+
+  // the host sets the card up again, then forged ACKs must be dropped once more
+  harness.scoreboard.model().cookies = ackf::CookieKeys();
+  configure(harness, seed, 14);
+  harness.spi.write_now(REG_WATCHDOG_PERIOD, 1000);
+  harness.spi.write_now(REG_WATCHDOG, 1);
+  harness.spi.write_now(REG_RELAY, 0xF);
+  for (unsigned i = 0; i < 4; i++) {
+    harness.queue(legit.client_port(), legit.forged_ack(true, random.next32(), random.next32()));
+    harness.queue(legit.client_port(), legit.client_data(6));
+    harness.queue(legit.server_port(), legit.server_data(6));
+  }
+  harness.drain(500 * kUs);
+  harness.scoreboard.finish();
+  phases.end();
+}
+
+// Flush, then a table reset 50 us into the background clear. No flow inserted before
+// the flush may pass afterwards without a new cookie.
+void phase_table_reset_in_clear(Harness& harness, Phases& phases, ackf::Random& random) {
+  phases.begin("table-reset-during-flush-clear");
+  auto& keys = harness.scoreboard.model().cookies;
+  std::vector<std::unique_ptr<DirectedFlow>> flows;
+  for (unsigned link = 1; link < 4; link++) {
+    flows.push_back(std::make_unique<DirectedFlow>(random_client(random), link, keys, next_flow_number++));
+    open_flow(harness, *flows.back());
+  }
+  harness.drain(200 * kUs);
+  for (auto& flow : flows) {
+    harness.queue(flow->client_port(), flow->client_data(6));
+    harness.queue(flow->server_port(), flow->server_data(6));
+  }
+  harness.drain(200 * kUs);
+
+  Time flushed = harness.bench.now();
+  harness.spi.write_now(REG_FLUSH, 1);
+  harness.bench.run_until(flushed + 50 * kUs);
+  uint32_t status = harness.spi.read_now(REG_STATUS);
+  expect(harness, (status & 4) != 0, "set-up: STATUS shows no flush busy 50 us into the clear");
+  Time from = harness.bench.now();
+  harness.spi.write_now(REG_RESET, 1u << 0);
+  harness.bench.run_until(harness.bench.now() + 2 * kUs);
+  harness.scoreboard.table_cleared();
+  bool ready = wait_register(harness, REG_STATUS, 2, 2, 1 * kMs, 10 * kUs, &status);
+  expect(harness, ready, "table not ready 1 ms after the table reset");
+  expect(harness, (status & 4) == 0, "STATUS still shows flush busy after the table reset");
+  harness.scoreboard.excuse_window(from - 5 * kUs, harness.bench.now(), 0xFF, true, "table reset in the clear");
+
+  // the old flows' server segments carry no cookie and must be dropped
+  for (auto& flow : flows) flow->protected_flow = false;
+  Time after_reset = harness.bench.now();
+  for (unsigned i = 0; i < 3; i++)
+    for (auto& flow : flows) harness.queue(flow->server_port(), flow->server_data(6));
+  harness.drain(300 * kUs);
+  unsigned passed = 0;
+  for (const auto& [id, frame] : harness.scoreboard.frames())
+    for (auto& flow : flows)
+      if (frame.generated.flow == flow->number() && frame.start > after_reset && frame.transmitted) passed++;
+  expect(harness, passed == 0, std::to_string(passed) + " segments of flows inserted before the flush passed without a cookie");
+
+  // a client segment carries the cookie again and reopens its flow
+  for (auto& flow : flows) {
+    flow->protected_flow = true;
+    harness.queue(flow->client_port(), flow->client_data(6));
+    harness.queue(flow->server_port(), flow->server_data(6), -1, 12, harness.bench.now() + 20 * kUs);
+  }
+  harness.drain(300 * kUs);
+  harness.scoreboard.finish();
+  phases.end();
+}
+
+// DR-7: handshake ACKs with valid cookies at line rate on every outside port while
+// legitimate server traffic runs inside. No port may stall, every shed is counted and
+// every verdict equals the model.
+void phase_connection_flood(Harness& harness, Phases& phases, ackf::Random& random, double milliseconds) {
+  phases.begin("connection-flood");
+  auto& keys = harness.scoreboard.model().cookies;
+  std::vector<std::unique_ptr<DirectedFlow>> inside;
+  for (unsigned link = 0; link < 4; link++) {
+    inside.push_back(std::make_unique<DirectedFlow>(random_client(random), link, keys, next_flow_number++));
+    open_flow(harness, *inside.back());
+  }
+  harness.drain(200 * kUs);
+  CounterSet baseline = harness.read_counters();
+  harness.scoreboard.mark_counters();
+  harness.scoreboard.allow_legit_shed = true;
+  Time start = harness.bench.now();
+  Time frame_time = (64 + 20) * 8 * kNs;
+  uint64_t per_port = static_cast<uint64_t>(milliseconds * kMs / frame_time);
+  std::vector<std::unique_ptr<DirectedFlow>> flood;
+  for (uint64_t i = 0; i < per_port; i++) {
+    for (unsigned link = 0; link < 4; link++) {
+      DirectedFlow flow(random_client(random), link, keys, next_flow_number++);
+      harness.queue(flow.client_port(), flow.handshake_ack(), -1, 12, start);
+    }
+  }
+  for (uint64_t i = 0; i < per_port / 3; i++)
+    for (auto& flow : inside)
+      harness.queue(flow->server_port(), flow->server_data(6), -1, 12, start + static_cast<Time>(i) * 3 * frame_time);
+  bool drained = harness.drain(static_cast<Time>(milliseconds * 10 * kMs));
+  expect(harness, drained, "the card did not drain the connection flood (stall or deadlock)");
+  CounterSet after = harness.read_counters();
+  harness.scoreboard.finish();
+  harness.scoreboard.compare_counters(baseline, after, false);
+  harness.scoreboard.allow_legit_shed = false;
+  uint32_t inserts = after.engine[5] - baseline.engine[5];
+  printf("connection-flood: %llu handshake ACKs, %u inserts, %llu lookups shed (%llu legitimate), %.1f us\n",
+         static_cast<unsigned long long>(per_port * 4), inserts, static_cast<unsigned long long>(harness.scoreboard.sheds),
+         static_cast<unsigned long long>(harness.scoreboard.legit_sheds), (harness.bench.now() - start) / 1e9);
+  phases.end();
+}
+
+// DR-9: the watchdog lapses, the relays drop, and after the return the card meets
+// flows it never saw. With learning their segments pass and insert; without it a
+// segment without a cookie is dropped and a client segment with one reopens the flow.
+void phase_bypass_return(Harness& harness, Phases& phases, ackf::Random& random, bool learn) {
+  phases.begin(learn ? "bypass-and-return-learning" : "bypass-and-return-no-learning");
+  auto& checks = harness.bench.checks();
+  harness.spi.write_now(REG_LEARN_PERIOD, 2);
+  harness.set_control(true, learn);
+  harness.spi.write_now(REG_WATCHDOG_PERIOD, 1);
+  harness.spi.write_now(REG_WATCHDOG, 1);
+  harness.spi.write_now(REG_RELAY, 0xF);
+  harness.bench.run_until(harness.bench.now() + 50 * kUs);
+  expect(harness, harness.relays() == 0xF, "relays not energized before the lapse");
+  bool dropped = harness.bench.run_until(harness.bench.now() + 1500 * kUs, [&] { return harness.relays() == 0; });
+  expect(harness, dropped, "relays did not drop after the watchdog lapsed");
+  uint32_t status = harness.spi.read_now(REG_STATUS);
+  expect(harness, (status & 8) != 0, "STATUS does not show bypass with every relay down");
+  harness.bench.run_until(harness.bench.now() + 50 * kUs);
+
+  CounterSet baseline = harness.read_counters();
+  harness.scoreboard.mark_counters();
+  harness.spi.write_now(REG_WATCHDOG_PERIOD, 1000);
+  harness.spi.write_now(REG_WATCHDOG, 1);
+  harness.spi.write_now(REG_RELAY, 0xF);
+  bool inline_again = harness.bench.run_until(harness.bench.now() + 200 * kUs, [&] { return harness.relays() == 0xF; });
+  expect(harness, inline_again, "relays not energized again after the watchdog restart");
+  status = harness.spi.read_now(REG_STATUS);
+  expect(harness, ((status >> 5) & 1) == (learn ? 1u : 0u),
+         std::string("STATUS learning bit is ") + std::to_string((status >> 5) & 1) + " after the return");
+  harness.scoreboard.learn_active = learn;
+
+  std::vector<std::unique_ptr<DirectedFlow>> unseen;
+  for (unsigned link = 0; link < 4; link++) {
+    unseen.push_back(std::make_unique<DirectedFlow>(random_client(random), link, harness.scoreboard.model().cookies,
+                                                     next_flow_number++));
+    unseen.back()->protected_flow = learn;
+  }
+  Time sent = harness.bench.now();
+  for (unsigned i = 0; i < 3; i++)
+    for (auto& flow : unseen) harness.queue(flow->server_port(), flow->server_data(6), -1, 12, sent + i * 20 * kUs);
+  harness.drain(500 * kUs);
+  unsigned server_passed = 0;
+  for (const auto& [id, frame] : harness.scoreboard.frames())
+    for (auto& flow : unseen)
+      if (frame.generated.flow == flow->number() && frame.transmitted) server_passed++;
+  if (learn) expect(harness, server_passed == 12, std::to_string(server_passed) + " of 12 unseen-flow segments passed while learning");
+  else expect(harness, server_passed == 0, std::to_string(server_passed) + " unseen-flow segments without a cookie passed");
+
+  if (learn) {
+    uint32_t remaining = 0;
+    bool ended = wait_register(harness, REG_STATUS, 1u << 5, 0, 3 * kMs, 50 * kUs, &remaining);
+    expect(harness, ended, "the learning interval did not end");
+    harness.scoreboard.learn_active = false;
+  }
+  // client segments: they hit a learned entry, or their cookie reopens the flow
+  for (auto& flow : unseen) {
+    flow->protected_flow = true;
+    harness.queue(flow->client_port(), flow->client_data(6));
+    harness.queue(flow->server_port(), flow->server_data(6), -1, 12, harness.bench.now() + 20 * kUs);
+  }
+  harness.drain(500 * kUs);
+  CounterSet after = harness.read_counters();
+  uint32_t learned = after.engine[10] - baseline.engine[10];
+  expect(harness, learn ? learned == 4 : learned == 0,
+         "engine learned counter moved by " + std::to_string(learned) + ", expected " + (learn ? "4" : "0"));
+  harness.scoreboard.finish();
+  harness.set_control(true, false);
+  (void)checks;
+  phases.end();
+}
+
+CaseResult run_short_c(const CaseOptions& options) {
+  Harness harness(drifting_config(options.seed + 2000));
+  Phases phases(harness);
+  if (!harness.bring_up()) return phases.abort(4);
+  configure(harness, options.seed + 2000, 14);
+  ackf::Random random(options.seed * 733 + 5);
+  phase_quarantine_return(harness, phases, random, options.seed);
+  phase_table_reset_in_clear(harness, phases, random);
+  phase_connection_flood(harness, phases, random, options.time_ms > 0 ? options.time_ms : 0.3);
+  phase_core_reset_epoch(harness, phases, random, options.seed + 2000);
+  harness.finish("short-c", false, nullptr);
+  return phases.result();
+}
+
+CaseResult run_long_a(const CaseOptions& options) {
+  Harness harness(drifting_config(options.seed + 3000));
+  Phases phases(harness);
+  if (!harness.bring_up()) return phases.abort(2);
+  configure(harness, options.seed + 3000, 14);
+  ackf::Random random(options.seed * 811 + 9);
+  phase_bypass_return(harness, phases, random, true);
+  phase_bypass_return(harness, phases, random, false);
+  harness.finish("long-a", false, nullptr);
+  return phases.result();
+}
+
 }  // namespace
 
 const std::map<std::string, CaseFunction>& all_cases() {
@@ -438,6 +823,9 @@ const std::map<std::string, CaseFunction>& all_cases() {
       {"short-a", run_short_a},
       {"short-b", run_short_b},
       {"full", run_full},
+      {"smoke", run_smoke},
+      {"short-c", run_short_c},
+      {"long-a", run_long_a},
   };
   return cases;
 }

@@ -12,6 +12,7 @@ Harness::Harness(const BenchConfig& config)
     Phy& phy = bench.phy(port);
     phy.source = [this, port](PhyFrame& out) { return feed(port, out); };
     phy.on_sent = [this](uint64_t id, Time start, Time end) { scoreboard.frame_sent(id, start, end); };
+    phy.on_start = [this](uint64_t id) { scoreboard.frame_started(id); };
     phy.on_transmit = [this](const TxFrame& frame) { scoreboard.frame_transmitted(frame); };
   }
 }
@@ -56,7 +57,7 @@ bool Harness::bring_up() {
   Time limit = bench.now() + 15 * kMs;
   uint32_t quarantine = 0xFF;
   while (bench.now() < limit) {
-    bench.run_until(bench.now() + 500 * kUs);
+    bench.run_until(bench.now() + 10 * kUs);
     quarantine = spi.read_now(REG_QUARANTINE);
     if ((quarantine & 0xFF) == 0) break;
   }
@@ -103,6 +104,12 @@ CounterSet Harness::read_counters() {
   return set;
 }
 
+unsigned Harness::relays() {
+  unsigned value = bench.top().relay & 0xF;
+  if (inject_once("relay")) value ^= 0xF;
+  return value;
+}
+
 void Harness::use_generator(const ackf::GeneratorConfig& config, uint64_t frame_budget) {
   generator_ = std::make_unique<ackf::TrafficGenerator>(config, scoreboard.model().cookies);
   frame_budget_ = frame_budget;
@@ -145,7 +152,7 @@ ackf::GenFrame DirectedFlow::make(bool from_client, uint8_t flags, uint32_t seq,
   frame.index = next_index_++;
   frame.port = from_client ? link_ : link_ + 4;
   frame.bytes = ackf::build_frame(spec);
-  frame.legit = true;
+  frame.legit = protected_flow;
   frame.origin = ackf::ORIGIN_LEGIT;
   frame.kind = kind;
   frame.flow = number_;
@@ -162,6 +169,15 @@ ackf::GenFrame DirectedFlow::syn_ack() {
 ackf::GenFrame DirectedFlow::handshake_ack() {
   return make(true, ackf::kAck, client_isn_ + 1, cookie_ + 1, 4000, 0, ackf::SEG_HANDSHAKE_ACK, -1);
 }
+// An ACK on the flow's own tuple whose numbers the test chooses
+ackf::GenFrame DirectedFlow::forged_ack(bool from_client, uint32_t seq, uint32_t ack) {
+  ackf::GenFrame frame = make(from_client, ackf::kAck, seq, ack, 4000, 0, ackf::SEG_DATA, -1);
+  frame.legit = false;
+  frame.origin = ackf::ORIGIN_FORGED_LIVE;
+  frame.flow = -1;
+  return frame;
+}
+
 ackf::GenFrame DirectedFlow::client_data(unsigned length, uint16_t window) {
   ackf::GenFrame frame = make(true, ackf::kAck | ackf::kPsh, client_next_, cookie_ + 1, window, length,
                               ackf::SEG_DATA, -1);
@@ -186,6 +202,7 @@ void Harness::refill() {
       rx_error_at = static_cast<int>(frame.bytes.size()) - 2;
     unsigned gap = 12 + (extra_gap_max ? random_.below(extra_gap_max + 1) : 0);
     unsigned port = frame.port;
+    unsent_indices_.insert(frame.index);
     queues_[port].push_back(PendingFrame{std::move(frame), rx_error_at, gap});
     if (queues_[port].size() > 2) break;
   }
@@ -202,6 +219,9 @@ bool Harness::feed(unsigned port, PhyFrame& out) {
     for (size_t earlier = 0; earlier < index && !blocked; earlier++)
       blocked = pending.frame.flow >= 0 && queue[earlier].frame.flow == pending.frame.flow;
     if (blocked || pending.not_before > bench.now()) continue;
+    // a causal predecessor still waiting in another port's queue holds this frame back
+    if (pending.frame.causal_after >= 0 && unsent_indices_.count(static_cast<uint64_t>(pending.frame.causal_after)))
+      continue;
     FrameRecord probe;
     probe.generated.causal_after = pending.frame.causal_after;
     if (!scoreboard.frame_ready(probe)) continue;
@@ -209,6 +229,7 @@ bool Harness::feed(unsigned port, PhyFrame& out) {
     out.bytes = pending.frame.bytes;
     out.rx_error_at = pending.rx_error_at;
     out.gap_bytes = pending.gap_bytes;
+    unsent_indices_.erase(pending.frame.index);
     queue.erase(queue.begin() + index);
     frames_queued_++;
     return true;
@@ -263,6 +284,9 @@ bool Harness::finish(const std::string& name, bool check_counters, const Counter
            return gap;
          }(),
          bench.now() / 1e12);
+  printf("%s: sheds %llu (legitimate %llu), longest insert after its frame left %.3f us\n", name.c_str(),
+         static_cast<unsigned long long>(scoreboard.sheds), static_cast<unsigned long long>(scoreboard.legit_sheds),
+         scoreboard.insert_lag / 1e9);
   bool ok = checks.failed() == 0;
   printf("%s: %s (%llu checks passed, %llu failed)\n", name.c_str(), ok ? "PASS" : "FAIL",
          static_cast<unsigned long long>(checks.passed()), static_cast<unsigned long long>(checks.failed()));

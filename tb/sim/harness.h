@@ -3,6 +3,7 @@
 #define ACKF_HARNESS_H
 
 #include <deque>
+#include <set>
 #include <memory>
 #include <string>
 
@@ -33,7 +34,9 @@ class DirectedFlow {
   ackf::GenFrame handshake_ack();
   ackf::GenFrame client_data(unsigned length, uint16_t window = 4000);
   ackf::GenFrame server_data(unsigned length, uint16_t window = 4000);
+  ackf::GenFrame forged_ack(bool from_client, uint32_t seq, uint32_t ack);
   unsigned client_port() const { return link_; }
+  bool protected_flow = true;  // false: the card may rightly drop it, so no legitimate frame
   unsigned server_port() const { return link_ + 4; }
   int64_t number() const { return number_; }
 
@@ -62,6 +65,7 @@ class Harness {
   void write_seed(const ackf::HashSeed& seed);
   void set_control(bool filter, bool learn);
   CounterSet read_counters();
+  unsigned relays();
 
   // traffic
   void use_generator(const ackf::GeneratorConfig& config, uint64_t frame_budget);
@@ -85,6 +89,7 @@ class Harness {
   void refill();
 
   std::deque<PendingFrame> queues_[8];
+  std::set<uint64_t> unsent_indices_;   // generated frames still waiting in a port queue
   std::unique_ptr<ackf::TrafficGenerator> generator_;
   uint64_t frame_budget_ = 0;
   uint64_t generated_ = 0;

@@ -7,6 +7,7 @@
 #include <map>
 #include <string>
 
+#include "bench.h"
 #include "cases.h"
 #include "verilated.h"
 
@@ -24,6 +25,7 @@ int main(int argc, char** argv) {
     else if (const char* text = value("--seed")) options.seed = strtoull(text, nullptr, 0);
     else if (const char* text = value("--frames")) options.frames = strtoull(text, nullptr, 0);
     else if (const char* text = value("--time-ms")) options.time_ms = atof(text);
+    else if (const char* text = value("--inject")) tb::select_injected_fault(text);
     else if (arg.rfind("+verilator", 0) == 0) continue;
     else {
       fprintf(stderr, "unknown argument %s\n", arg.c_str());

@@ -9,6 +9,7 @@ namespace tb {
 namespace {
 constexpr Time kTxSampleDelay = 2 * kNs;  // PHY internal delay on TXC
 constexpr uint8_t kStatusUp = 0xD;        // full duplex, 1000 Mb/s, link up
+constexpr unsigned kMinimumGap = 8;       // shortened gap of the TX MAC
 }
 
 Phy::Phy(Bench& bench, unsigned port, double offset_ppm, Time phase)
@@ -89,6 +90,7 @@ void Phy::prepare_next_half(Time now) {
     position_ = 0;
     state_ = State::Frame;
     frame_start_ = next_edge;
+    if (on_start) on_start(frame_.id);
   }
   if (state_ == State::Frame) {
     current_byte_ = wire_[position_];
@@ -126,8 +128,14 @@ void Phy::take_byte(Time now, bool enable, bool error, uint8_t byte) {
     receiving_ = TxFrame();
     receiving_.port = port_;
     receiving_.first_time = now;
+    if (seen_frame_ && inject_once("gap")) idle_bytes_ = 5;
     receiving_.gap_bytes = idle_bytes_;
-    if (seen_frame_) min_gap_ = std::min(min_gap_, idle_bytes_);
+    if (seen_frame_) {
+      min_gap_ = std::min(min_gap_, idle_bytes_);
+      if (idle_bytes_ < kMinimumGap && now >= gap_excused_until)
+        bench_.checks().fail(now, "port " + std::to_string(port_) + ": transmit gap of " +
+                                      std::to_string(idle_bytes_) + " bytes, under 8");
+    }
   }
   if (enable) {
     receiving_.bytes.push_back(byte);
@@ -142,6 +150,7 @@ void Phy::take_byte(Time now, bool enable, bool error, uint8_t byte) {
   idle_bytes_ = 1;
   frames_received_++;
   auto& bytes = receiving_.bytes;
+  if (!bytes.empty() && inject_once("preamble")) bytes.erase(bytes.begin());
   receiving_.preamble_ok = bytes.size() >= 8 &&
                            std::all_of(bytes.begin(), bytes.begin() + 7, [](uint8_t b) { return b == 0x55; }) &&
                            bytes[7] == 0xD5;

@@ -38,6 +38,8 @@ class Phy : public Agent {
   std::function<bool(PhyFrame&)> source;
   // Reports the time the last nibble of a frame was presented
   std::function<void(uint64_t id, Time start, Time end)> on_sent;
+  // Reports the first preamble nibble; a long frame's lookup can retire before it ends
+  std::function<void(uint64_t id)> on_start;
   std::function<void(const TxFrame&)> on_transmit;
 
   Clock& clock() { return clock_; }
@@ -45,6 +47,7 @@ class Phy : public Agent {
   void stop_clock() { clock_.stop(); }
   void start_clock(Time now) { clock_.start(now); }
   bool idle() const { return state_ == State::Idle; }
+  Time gap_excused_until = 0;  // a transmit reset may cut a frame and its gap
   unsigned port() const { return port_; }
 
   Time next_time() const override;

@@ -1,8 +1,10 @@
 // Scoreboard
 #include "scoreboard.h"
 
+#include <algorithm>
 #include <cinttypes>
 #include <cstdio>
+#include <cstdlib>
 #include <sstream>
 
 #include "svdpi.h"
@@ -50,9 +52,31 @@ bool Scoreboard::frame_ready(const FrameRecord& frame) const {
   if (found == last_frame_of_index_.end()) return true;
   const FrameRecord& before = frames_.at(found->second);
   if (before.end < 0) return false;
+  // The generator's causal order is S8 order. A pass verdict on a valid cookie is
+  // given before its insert reaches S8, so a reply waits for the insert too.
+  if (before.queued_lookup && !before.excused && (!before.traced || before.awaiting_cookie || before.awaiting_insert))
+    return bench_.now() - before.end > 100 * kUs;
   if (before.resolved) return true;
   // a lost predecessor must not stall the port for ever
   return bench_.now() - before.end > 100 * kUs;
+}
+
+// A lookup that never reached S8 while a later one of its port did was shed by
+// the parser's full request queue; the counter compare checks that it was counted.
+void Scoreboard::mark_shed(FrameRecord& frame) {
+  frame.shed = true;
+  sheds++;
+  expect_shed[frame.port]++;
+  bool pass = (policy >> 4) & 1;
+  frame.expect = pass ? Expect::Pass : Expect::Drop;
+  frame.reason = "shed";
+  if (frame.generated.legit && !pass) {
+    legit_sheds++;
+    if (!allow_legit_shed || frame.generated.kind != ackf::SEG_HANDSHAKE_ACK) {
+      legit_dropped++;
+      mismatch(frame_text(frame) + " is legitimate but its lookup was shed");
+    }
+  }
 }
 
 void Scoreboard::decide(FrameRecord& frame, Expect expect, const std::string& reason) {
@@ -64,8 +88,20 @@ void Scoreboard::decide(FrameRecord& frame, Expect expect, const std::string& re
   }
 }
 
+void Scoreboard::frame_started(uint64_t id) {
+  FrameRecord& frame = frames_.at(id);
+  if (frame.lookup && filter_enabled && !predict_verdicts) {
+    lookup_queue_[frame.port].push_back(id);
+    frame.queued_lookup = true;
+  }
+}
+
 void Scoreboard::frame_sent(uint64_t id, Time start, Time end) {
   FrameRecord& frame = frames_.at(id);
+  static const char* watched_flow = getenv("ACKF_WATCH_FLOW");
+  if (watched_flow && frame.generated.flow == atoll(watched_flow))
+    printf("watch: %.3f us sent %s start %.3f causal_after %lld\n", end / 1e9, frame_text(frame).c_str(), start / 1e9,
+           static_cast<long long>(frame.generated.causal_after));
   frame.start = start;
   frame.end = end;
   expect_rx_frames[frame.port]++;
@@ -80,15 +116,26 @@ void Scoreboard::frame_sent(uint64_t id, Time start, Time end) {
   } else if (!filter_enabled) {
     frame.expect = Expect::Pass;
     frame.reason = "filter disabled";
+  } else if (frame.classification.frame_class == ackf::CLASS_LOOKUP && predict_verdicts) {
+    ackf::SegmentVerdict verdict = model_.process_segment(frame.classification.segment);
+    if (verdict.cookie_checked) (verdict.cookie.valid ? cookie_valid : cookie_invalid)++;
+    frame.traced = true;
+    frame.expect = verdict.pass ? Expect::Pass : Expect::Drop;
+    frame.reason = verdict.pass ? "model pass" : "model drop";
+    verdicts_checked++;
   } else if (frame.classification.frame_class == ackf::CLASS_LOOKUP) {
-    frame.expect = Expect::Unknown;
+    // a long frame's verdict can be known before its last byte
+    if (!frame.traced && !frame.shed) frame.expect = Expect::Unknown;
   } else {
     bool pass = ackf::policy_pass(frame.classification.frame_class, policy);
     frame.expect = pass ? Expect::Pass : Expect::Drop;
     frame.reason = std::string("class ") + ackf::frame_class_name(frame.classification.frame_class);
     verdicts_checked++;
   }
-  if (frame.lookup && filter_enabled) lookup_queue_[frame.port].push_back(id);
+  if (frame.lookup && filter_enabled && !predict_verdicts && !frame.queued_lookup) {
+    lookup_queue_[frame.port].push_back(id);
+    frame.queued_lookup = true;
+  }
   in_flight_[frame.port].push_back(id);
 }
 
@@ -142,22 +189,54 @@ void Scoreboard::s8_retire(const ackf::TraceRecord& record) {
     size_t index = 0;
     while (index < queue.size() && !fields_match(frames_.at(queue[index]), record)) index++;
     if (index == queue.size()) {
+      std::string known;
+      FrameRecord* misclassified = nullptr;
+      for (auto it = frames_.rbegin(); it != frames_.rend() && known.empty(); ++it) {
+        const FrameRecord& candidate = it->second;
+        const auto& bytes = candidate.generated.bytes;
+        bool seq_inside = false;
+        for (size_t at = 0; at + 4 <= bytes.size() && !seq_inside; at++)
+          seq_inside = (static_cast<uint32_t>(bytes[at]) << 24 | static_cast<uint32_t>(bytes[at + 1]) << 16 |
+                        static_cast<uint32_t>(bytes[at + 2]) << 8 | bytes[at + 3]) == record.seq;
+        if (seq_inside && candidate.port == static_cast<unsigned>(record.port)) {
+          char head[80];
+          snprintf(head, sizeof head, "; bytes 12-23: %02x%02x %02x%02x %02x%02x %02x%02x %02x%02x %02x%02x", bytes[12],
+                   bytes[13], bytes[14], bytes[15], bytes[16], bytes[17], bytes[18], bytes[19], bytes[20], bytes[21],
+                   bytes[22], bytes[23]);
+          known = "; it is " + frame_text(candidate) + head;
+          if (!candidate.lookup) misclassified = &frames_.at(candidate.id);
+          break;
+        }
+        bool same_tuple = candidate.classification.tcp &&
+                          ackf::canonical_key(candidate.classification.tuple).key == record.key;
+        if (candidate.port == static_cast<unsigned>(record.port) && (same_tuple || (candidate.lookup && fields_match(candidate, record))))
+          known = "; it is " + frame_text(candidate) + (candidate.traced ? ", already traced" : "") +
+                  (candidate.shed ? ", taken as shed" : "") + (candidate.queued_lookup ? "" : ", never queued");
+      }
       mismatch(where.str() + ": key " + record.key.text() + " seq " + std::to_string(record.seq) +
-               " matches no lookup sent on that port");
-      return;
+               " matches no lookup waiting on that port" + known);
+      if (!misclassified) return;
+      // replay it anyway, so the model keeps the table state the card has
+      frame = misclassified;
+      frame->traced = true;
+      frame->traced_at = bench_.now();
+      frame->handle = record.handle;
+      by_handle_[record.port][record.handle] = frame->id;
     }
+    if (!frame) {
     for (size_t skipped = 0; skipped < index; skipped++) {
       FrameRecord& lost = frames_.at(queue.front());
       queue.pop_front();
-      if (!lost.excused && !excused_at(lost.port, lost.end, true))
-        mismatch(frame_text(lost) + " has no S8 LOOKUP although a later lookup of its port has");
-      lost.expect = Expect::Either;
+      if (!lost.excused && !excused_at(lost.port, lost.end, true)) mark_shed(lost);
+      else lost.expect = Expect::Either;
     }
     frame = &frames_.at(queue.front());
     queue.pop_front();
     frame->traced = true;
+    frame->traced_at = bench_.now();
     frame->handle = record.handle;
     by_handle_[record.port][record.handle] = frame->id;
+    }
   } else if (record.kind == ackf::OP_INSERT || record.kind == ackf::OP_LEARN) {
     auto found = record.port >= 0 && record.port < 8 ? by_handle_[record.port].find(record.handle)
                                                      : by_handle_[0].end();
@@ -167,8 +246,9 @@ void Scoreboard::s8_retire(const ackf::TraceRecord& record) {
     }
     frame = &frames_.at(found->second);
     if (!frame->awaiting_insert) mismatch(where.str() + ": " + frame_text(*frame) + " did not pass a cookie check");
-    if (!fields_match(*frame, record)) mismatch(where.str() + ": fields differ from " + frame_text(*frame));
+    if (frame->lookup && !fields_match(*frame, record)) mismatch(where.str() + ": fields differ from " + frame_text(*frame));
     frame->awaiting_insert = false;
+    if (frame->transmitted) insert_lag = std::max(insert_lag, bench_.now() - frame->left);
   } else if (record.kind == ackf::OP_MOVE) {
     bool queued = false;
     for (auto it = pending_moves_.begin(); it != pending_moves_.end(); ++it) {
@@ -182,6 +262,11 @@ void Scoreboard::s8_retire(const ackf::TraceRecord& record) {
   }
 
   ackf::OpOutcome outcome = ackf::replay(model_.table, record);
+  static const char* watched_flow = getenv("ACKF_WATCH_FLOW");
+  if (watched_flow && frame && frame->generated.flow == atoll(watched_flow))
+    printf("watch: %.3f us %s %s result %d where %d\n", bench_.now() / 1e9, where.str().c_str(),
+           frame_text(*frame).c_str(), outcome.result, outcome.where);
+  if (record.kind == ackf::OP_LOOKUP && inject_once("verdict")) outcome.result = outcome.result == 0 ? 1 : 0;
   std::string difference = ackf::compare(record, outcome);
   verdicts_checked++;
   if (!difference.empty()) {
@@ -195,6 +280,11 @@ void Scoreboard::s8_retire(const ackf::TraceRecord& record) {
   }
 
   if (!frame) return;
+  if (!frame->lookup) {
+    // a frame the classifier rules never look up keeps its policy verdict
+    if (record.kind == ackf::OP_LOOKUP && outcome.result != ackf::RES_HIT) frame->awaiting_cookie = true;
+    return;
+  }
   if (record.kind == ackf::OP_LOOKUP) {
     if (outcome.result == ackf::RES_HIT) decide(*frame, Expect::Pass, "window hit");
     else frame->awaiting_cookie = true;
@@ -217,6 +307,10 @@ void Scoreboard::cookie_result(int port, int handle, bool valid, int cws) {
     return;
   }
   frame.awaiting_cookie = false;
+  if (!frame.lookup) {
+    frame.awaiting_insert = valid;
+    return;
+  }
   ackf::CookieResult expected =
       model_.cookies.verify(frame.classification.tuple, frame.classification.segment.ack);
   verdicts_checked++;
@@ -281,9 +375,10 @@ void Scoreboard::frame_transmitted(const TxFrame& tx) {
       } else {
         frames_passed++;
         expect_passed[frame.port]++;
-        expect_tx[tx.port]++;
+        expect_tx[frame.port]++;  // counted against the port it arrived on
       }
       Time latency = tx.last_time - frame.end;
+      if (inject_once("latency")) latency += 4 * kUs;
       latency_samples++;
       if (latency > worst_latency) worst_latency = latency;
       if (latency > latency_bound && !frame.excused) {
@@ -304,6 +399,8 @@ void Scoreboard::frame_transmitted(const TxFrame& tx) {
       if (frame.generated.legit && !orphan) legit_dropped++;
     } else if (frame.expect == Expect::Unknown && !frame.excused && !excused_at(frame.port, frame.end, true)) {
       mismatch(frame_text(frame) + " was dropped without an S8 verdict");
+    } else if (frame.shed) {
+      if (frame.status.good) expect_drop_policy[frame.port]++;
     } else if (frame.generated.legit && !frame.excused && !orphan) {
       legit_dropped++;
       mismatch(frame_text(frame) + " is legitimate but was dropped (" + frame.reason + ")");
@@ -340,6 +437,9 @@ void Scoreboard::finish() {
       } else if (frame.expect == Expect::Unknown && !excused_at(frame.port, frame.end, true)) {
         mismatch(frame_text(frame) + " never got an S8 verdict");
         if (frame.generated.legit && !orphan) legit_dropped++;
+      } else if (frame.expect == Expect::Drop && frame.shed) {
+        frames_dropped++;
+        if (frame.status.good) expect_drop_policy[frame.port]++;
       } else if (frame.expect == Expect::Drop) {
         frames_dropped++;
         if (frame.generated.legit && !orphan && frame.status.good) {
@@ -359,8 +459,18 @@ void Scoreboard::finish() {
     mismatch(std::to_string(pending_moves_.size()) + " queued MOVE operations never reached S8");
 }
 
+void Scoreboard::mark_counters() {
+  for (unsigned port = 0; port < 8; port++) {
+    expect_rx_frames[port] = expect_fcs[port] = expect_passed[port] = expect_tx[port] = 0;
+    expect_drop_lookup[port] = expect_drop_policy[port] = expect_shed[port] = 0;
+  }
+  cookie_valid = cookie_invalid = 0;
+  model_mark_ = model_.table.counters;
+}
+
 void Scoreboard::compare_counters(const CounterSet& before, const CounterSet& after, bool engine_only_totals) {
   auto check = [&](const std::string& name, uint32_t got, uint64_t expected) {
+    if (inject_once("counter")) got++;
     verdicts_checked++;
     if (got != static_cast<uint32_t>(expected))
       mismatch("counter " + name + " is " + std::to_string(got) + ", expected " + std::to_string(expected));
@@ -376,23 +486,25 @@ void Scoreboard::compare_counters(const CounterSet& before, const CounterSet& af
       check(prefix + "passed", delta(PC_PASSED), expect_passed[port]);
       check(prefix + "dropped by lookup", delta(PC_DROPPED_LOOKUP), expect_drop_lookup[port]);
       check(prefix + "dropped by policy", delta(PC_DROPPED_POLICY), expect_drop_policy[port]);
+      check(prefix + "shed", delta(PC_SHED), expect_shed[port]);
       check(prefix + "tx frames", delta(PC_TX_FRAMES), expect_tx[port]);
     }
   }
   const auto& model = model_.table.counters;
+  const auto& mark = model_mark_;
   auto engine = [&](unsigned n) { return after.engine[n] - before.engine[n]; };
-  check("engine lookups", engine(0), model.lookups);
-  check("engine hits", engine(1), model.hits);
-  check("engine misses", engine(2), model.misses);
+  check("engine lookups", engine(0), model.lookups - mark.lookups);
+  check("engine hits", engine(1), model.hits - mark.hits);
+  check("engine misses", engine(2), model.misses - mark.misses);
   check("engine cookie valid", engine(3), cookie_valid);
   check("engine cookie invalid", engine(4), cookie_invalid);
-  check("engine inserts", engine(5), model.inserts);
-  check("engine moves", engine(6), model.moves);
-  check("engine evictions", engine(7), model.evictions);
-  check("engine scrubbed", engine(8), model.scrubbed);
-  check("engine flushes", engine(9), model.flushes);
-  check("engine learned", engine(10), model.learned);
-  check("engine tag hits failing the window", engine(11), model.tag_window_fails);
+  check("engine inserts", engine(5), model.inserts - mark.inserts);
+  check("engine moves", engine(6), model.moves - mark.moves);
+  check("engine evictions", engine(7), model.evictions - mark.evictions);
+  check("engine scrubbed", engine(8), model.scrubbed - mark.scrubbed);
+  check("engine flushes", engine(9), model.flushes - mark.flushes);
+  check("engine learned", engine(10), model.learned - mark.learned);
+  check("engine tag hits failing the window", engine(11), model.tag_window_fails - mark.tag_window_fails);
 }
 
 }  // namespace tb

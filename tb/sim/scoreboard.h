@@ -31,7 +31,10 @@ struct FrameRecord {
   Expect expect = Expect::Unknown;
   std::string reason;          // what decided the verdict
   bool lookup = false;
+  bool queued_lookup = false;  // waits in the S8 match queue of its port
   bool traced = false;         // LOOKUP reached S8
+  Time traced_at = -1;
+  bool shed = false;           // lookup given the shed policy, never reached S8
   bool awaiting_cookie = false;
   bool awaiting_insert = false;
   int handle = -1;
@@ -100,14 +103,24 @@ class Scoreboard {
   unsigned policy = ackf::kPolicyReset;
   bool filter_enabled = false;
   bool learn_active = false;
+  bool allow_legit_shed = false;
+  // The gate-level netlist has no S8 trace, so lookups are decided by the model in
+  // the order their frames end, which directed traffic with spaced frames allows.
+#ifdef ACKF_GATE
+  bool predict_verdicts = true;
+#else
+  bool predict_verdicts = false;
+#endif   // overload cases: a shed legitimate lookup is no failure
   Time latency_bound = 4 * kUs;
 
   // traffic
   uint64_t add_frame(unsigned port, const ackf::GenFrame& frame, int rx_error_at = -1);
   bool frame_ready(const FrameRecord& frame) const;
+  void frame_started(uint64_t id);
   void frame_sent(uint64_t id, Time start, Time end);
   void frame_transmitted(const TxFrame& frame);
   FrameRecord& frame(uint64_t id) { return frames_[id]; }
+  const std::map<uint64_t, FrameRecord>& frames() const { return frames_; }
   size_t frame_count() const { return frames_.size(); }
   bool quiet() const;            // nothing sent is still unresolved
   void excuse_window(Time from, Time to, unsigned port_mask, bool table, const std::string& why);
@@ -122,20 +135,24 @@ class Scoreboard {
   // end of run
   void finish();
   void compare_counters(const CounterSet& before, const CounterSet& after, bool engine_only_totals);
+  void mark_counters();   // expected counts restart from zero with a new counter baseline
 
   // statistics
   uint64_t frames_passed = 0, frames_dropped = 0, verdicts_checked = 0, mismatches = 0;
   uint64_t legit_dropped = 0, trace_records = 0, cookie_results = 0;
+  uint64_t sheds = 0, legit_sheds = 0;
   Time worst_latency = 0;
+  Time insert_lag = 0;   // longest time from a frame leaving to its own insert at S8
   uint64_t latency_samples = 0;
 
   // expected counter increments, per port
   uint64_t expect_rx_frames[8] = {}, expect_fcs[8] = {}, expect_passed[8] = {}, expect_tx[8] = {};
-  uint64_t expect_drop_lookup[8] = {}, expect_drop_policy[8] = {};
+  uint64_t expect_drop_lookup[8] = {}, expect_drop_policy[8] = {}, expect_shed[8] = {};
   uint64_t cookie_valid = 0, cookie_invalid = 0;
 
  private:
   void mismatch(const std::string& what);
+  void mark_shed(FrameRecord& frame);
   void decide(FrameRecord& frame, Expect expect, const std::string& reason);
   bool excused_at(unsigned port, Time time, bool table) const;
   bool fields_match(const FrameRecord& frame, const ackf::TraceRecord& record) const;
@@ -159,6 +176,7 @@ class Scoreboard {
   std::set<int64_t> inserted_flows_, orphaned_;
   std::vector<std::pair<Time, Time>> tx_windows_;
   std::map<int64_t, uint64_t> last_frame_of_index_;   // generator index to frame id
+  ackf::EngineCounters model_mark_;
 };
 
 }  // namespace tb

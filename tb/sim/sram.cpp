@@ -68,15 +68,24 @@ bool Sram::fire(Time now) {
     DriveEvent event = drives_.front();
     drives_.pop_front();
     bool output_enabled = !bench_.top().sram_oe_n;
-    if (event.kind == DriveKind::Release || !output_enabled) {
-      if (sram_driving_) sram_value_ = garbage();
-      sram_driving_ = false;
-    } else {
-      sram_driving_ = true;
-      sram_value_ = event.kind == DriveKind::Data ? event.data : garbage();
+    switch (event.kind) {
+      case DriveKind::BusOn:
+        sram_driving_ = output_enabled;
+        check_conflict(now);
+        break;
+      case DriveKind::BusOff:
+        sram_driving_ = false;
+        check_conflict(now);
+        break;
+      case DriveKind::Data:
+        sram_value_ = output_enabled ? event.data : garbage();
+        update_pins();
+        break;
+      default:
+        sram_value_ = garbage();
+        update_pins();
+        break;
     }
-    update_pins();
-    check_conflict(now);
   }
   while (!feedback_.empty() && feedback_.front().first == now) {
     // sram_clk_fb is a monitor input only, so no evaluation is forced
@@ -184,41 +193,54 @@ void Sram::sram_edge(Time now) {
   pipeline_[2] = pipeline_[1];
   pipeline_[1] = pipeline_[0];
   pipeline_[0] = operation;
-  const Operation& due = pipeline_[2];
 
-  Time at_fpga = timing_.board * 2;  // SRAM output to FPGA pin, after the clock reached the SRAM
-  bool was_driving_read = sram_driving_ || (!drives_.empty() && drives_.back().kind != DriveKind::Release);
+  // A read sampled at edge k drives its data tCO after edge k + 1, and a write
+  // sampled at edge k takes its data at edge k + 2, so both use the same bus slot.
+  // Clock, address and write data share the FPGA output path and the board trace,
+  // so the SRAM sees them in the same relation as the FPGA pins do. Read data
+  // reaches the input register after both traces and both pad delays.
+  const Operation& read_due = pipeline_[1];
+  const Operation& due = pipeline_[2];
+  Time at_fpga = timing_.fpga_out + 2 * timing_.board + timing_.fpga_in;
 
   static const bool log_operations = getenv("ACKF_SRAM_LOG") != nullptr;
-  if (log_operations && due.active && reads_ + writes_ < 60) {
-    const Data72& word = memory_[due.address];
-    printf("SRAM %s at %.3f us address %05x data %02x%016llx\n", due.write ? "write" : "read ", now / 1e9,
-           due.address, due.write ? drive_out_.high : word.high,
-           static_cast<unsigned long long>(due.write ? drive_out_.low : word.low));
+  if (log_operations && read_due.active && !read_due.write && reads_ + writes_ < 60) {
+    const Data72& word = memory_[read_due.address];
+    printf("SRAM read  at %.3f us address %05x data %02x%016llx\n", now / 1e9, read_due.address, word.high,
+           static_cast<unsigned long long>(word.low));
   }
-  if (due.active && !due.write) {
+
+  // The bus is checked for contention at the SRAM pins, where our drive arrives
+  // with the output-register delay like the clock does, so the SRAM's own drive
+  // window is taken relative to the edge as seen at our pins.
+  if (read_due.active && !read_due.write) {
     reads_++;
+    schedule_drive(now + timing_.clock_to_low_z, DriveKind::BusOn, Data72());
     schedule_drive(now + at_fpga + timing_.output_hold, DriveKind::Garbage, Data72());
-    schedule_drive(now + at_fpga + timing_.clock_to_out, DriveKind::Data, memory_[due.address]);
-  } else {
-    if (was_driving_read) {
-      schedule_drive(now + at_fpga + timing_.output_hold, DriveKind::Garbage, Data72());
-      schedule_drive(now + at_fpga + timing_.clock_to_high_z, DriveKind::Release, Data72());
-    }
-    if (due.active && due.write) {
-      writes_++;
-      Data72 out = drive_out_;
-      Data72 enable = drive_enable_;
-      if (drive_changed_ == now) violation(now, "write data changed with the sram_clk rising edge (hold)");
-      else if (drive_changed_ >= 0 && now - drive_changed_ < timing_.setup)
-        violation(now, "write data set up only " + nanoseconds(now - drive_changed_) + " before sram_clk");
-      if (enable.low != ~0ull || enable.high != 0xFF)
-        violation(now, "write data not driven on every DQ bit (unknown value written)");
-      memory_[due.address] = out;
-      pending_write_check_ = true;
-      write_edge_ = now;
-      write_address_ = due.address;
-    }
+    schedule_drive(now + at_fpga + timing_.clock_to_out, DriveKind::Data, memory_[read_due.address]);
+    read_drive_scheduled_ = true;
+  } else if (read_drive_scheduled_) {
+    schedule_drive(now + timing_.clock_to_high_z, DriveKind::BusOff, Data72());
+    schedule_drive(now + at_fpga + timing_.output_hold, DriveKind::Garbage, Data72());
+    schedule_drive(now + at_fpga + timing_.clock_to_high_z, DriveKind::Release, Data72());
+    read_drive_scheduled_ = false;
+  }
+  if (due.active && due.write) {
+    writes_++;
+    Data72 out = drive_out_;
+    Data72 enable = drive_enable_;
+    if (drive_changed_ == now) violation(now, "write data changed with the sram_clk rising edge (hold)");
+    else if (drive_changed_ >= 0 && now - drive_changed_ < timing_.setup)
+      violation(now, "write data set up only " + nanoseconds(now - drive_changed_) + " before sram_clk");
+    if (enable.low != ~0ull || enable.high != 0xFF)
+      violation(now, "write data not driven on every DQ bit (unknown value written)");
+    if (log_operations && reads_ + writes_ < 60)
+      printf("SRAM write at %.3f us address %05x data %02x%016llx\n", now / 1e9, due.address, out.high,
+             static_cast<unsigned long long>(out.low));
+    memory_[due.address] = out;
+    pending_write_check_ = true;
+    write_edge_ = now;
+    write_address_ = due.address;
   }
 }
 

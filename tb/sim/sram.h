@@ -11,8 +11,10 @@
 
 namespace tb {
 
-// Assumed part and board figures, the same as the SRAM timing budget
+// Assumed part, board and FPGA pad figures, the same as the SRAM timing budget
 struct SramTiming {
+  Time fpga_out = 4000000;    // output register to pad
+  Time fpga_in = 500000;      // pad to input register
   Time board = 700000;        // trace delay each way
   Time clock_to_out = 3000000;
   Time output_hold = 1300000;
@@ -56,7 +58,7 @@ class Sram : public Agent {
     bool write = false;
     uint32_t address = 0;
   };
-  enum class DriveKind { Garbage, Data, Release };
+  enum class DriveKind { Garbage, Data, Release, BusOn, BusOff };
   struct DriveEvent {
     Time time;
     DriveKind kind;
@@ -96,6 +98,7 @@ class Sram : public Agent {
   // output drive
   std::deque<DriveEvent> drives_;
   bool sram_driving_ = false;
+  bool read_drive_scheduled_ = false;
   Data72 sram_value_;
   bool in_conflict_ = false;
   bool pending_write_check_ = false;

@@ -1,0 +1,65 @@
+#!/bin/bash
+# Shows each testbench check failing once: every injected fault must make the smoke
+# case fail with its own message, and the case runner must fail on a missing
+# simulator, an unknown case and a crash.
+simulator=$1
+log_dir=$2
+mkdir -p "$log_dir"
+caught=0
+missed=0
+
+judge() {
+  local name=$1 status=$2 log=$3 pattern=$4
+  if [ "$status" != 0 ] && grep -q -- "$pattern" "$log"; then
+    echo "PASS $name: failed as it must ($pattern)"
+    caught=$((caught + 1))
+  else
+    echo "FAIL $name: not caught (exit $status, no line matching '$pattern')"
+    missed=$((missed + 1))
+  fi
+}
+
+if [ ! -x "$simulator" ]; then
+  echo "simulator $simulator missing"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+# fault name and the message its check must print
+faults=(
+  "latency|us after its last byte arrived"
+  "preamble|frame without a 7-byte preamble and SFD"
+  "gap|transmit gap of 5 bytes, under 8"
+  "counter|counter port 0 rx frames is"
+  "verdict|result "
+  "relay|relays not energized with the watchdog alive"
+)
+pids=()
+for entry in "${faults[@]}"; do
+  name=${entry%%|*}
+  ( timeout 900 "$simulator" --case=smoke --inject="$name" > "$log_dir/$name.log" 2>&1
+    echo $? > "$log_dir/$name.status" ) &
+  pids+=($!)
+  if [ ${#pids[@]} -ge 2 ]; then wait "${pids[0]}"; pids=("${pids[@]:1}"); fi
+done
+wait
+for entry in "${faults[@]}"; do
+  name=${entry%%|*}
+  pattern=${entry#*|}
+  judge "inject-$name" "$(cat "$log_dir/$name.status" 2>/dev/null || echo missing)" "$log_dir/$name.log" "$pattern"
+done
+
+# the runner's own failure paths
+runner=$(dirname "$0")/run_cases.sh
+bash "$runner" /nonexistent/Vtb_top "$log_dir/runner-missing" smoke > "$log_dir/runner-missing.log" 2>&1
+judge "runner-missing-simulator" $? "$log_dir/runner-missing.log" "aborted without its closing count"
+bash "$runner" "$simulator" "$log_dir/runner-unknown" no-such-case > "$log_dir/runner-unknown.log" 2>&1
+judge "runner-unknown-case" $? "$log_dir/runner-unknown.log" "^0 passed, 1 failed"
+crasher=$log_dir/crashing-simulator
+printf '#!/bin/bash\necho "PASS early-phase (0 failures)"\nkill -SEGV $$\n' > "$crasher"
+chmod +x "$crasher"
+bash "$runner" "$crasher" "$log_dir/runner-crash" smoke > "$log_dir/runner-crash.log" 2>&1
+judge "runner-crash" $? "$log_dir/runner-crash.log" "aborted without its closing count"
+
+echo "$caught passed, $missed failed"
+[ $missed -eq 0 ]
