@@ -71,7 +71,7 @@ ECP5_SIM_DIR := $(shell yosys-config --datdir 2>/dev/null)/ecp5
 TB_GATE_KEY := $(call content_key,$(RTL_LISTS) $(RTL_FILES) syn/ecp5_cells.sv tb/gate/gate.tcl,$(YOSYS_VERSION))
 TB_GATE_DIR := $(TB_DIR)/gate/$(TB_GATE_KEY)
 TB_GATE_NETLIST := $(TB_GATE_DIR)/netlist.v
-TB_GATE_PRIMS := tb/prims/IDDRX1F.sv tb/prims/ODDRX1F.sv tb/prims/EHXPLLL.sv tb/prims/OSCG.sv \
+TB_GATE_PRIMS := tb/prims/BB.sv tb/prims/IDDRX1F.sv tb/prims/ODDRX1F.sv tb/prims/EHXPLLL.sv tb/prims/OSCG.sv \
                  tb/prims/DCCA.sv tb/prims/DELAYG.sv tb/prims/DELAYF.sv tb/gate/MULT18X18D.sv \
                  tb/gate/tristate_buffer.v
 TB_GATE_SIM := $(TB_DIR)/gate/$(call content_key,$(TB_GATE_NETLIST) $(TB_GATE_PRIMS) tb/tb_top.sv $(TB_SOURCES) $(TB_MODEL) $(TB_HEADERS) mk/tb.mk,$(TB_GATE_KEY))/Vtb_top

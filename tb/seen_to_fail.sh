@@ -25,6 +25,17 @@ if [ ! -x "$simulator" ]; then
   exit 1
 fi
 
+# control: without a fault the smoke case passes, so each failure below is the fault's
+timeout 900 "$simulator" --case=smoke > "$log_dir/control.log" 2>&1
+control=$?
+if [ $control = 0 ]; then
+  echo "PASS control: the smoke case passes without a fault"
+  caught=$((caught + 1))
+else
+  echo "FAIL control: the smoke case fails without a fault (exit $control), so the runs below prove less"
+  missed=$((missed + 1))
+fi
+
 # fault name and the message its check must print
 faults=(
   "latency|us after its last byte arrived"

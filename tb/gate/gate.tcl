@@ -11,5 +11,9 @@ hierarchy -check -top ackf_top
 setattr -set keep 1 {w:*.stages} %ci1 {t:$aldff} {t:$adff} {t:$dff} %u %i
 synth_ecp5 -top ackf_top -abc9
 
+# The library's TRELLIS_IO tests its enable against z, which Verilator cannot
+# simulate, so the I/O buffers go back to the testbench's own BB model.
+chtype -set BB t:TRELLIS_IO
+
 tee -o $out/stat.txt stat
 write_verilog -noattr $out/netlist.v

@@ -34,13 +34,17 @@ module tb_four_state;
   always #4 rgmii_rxc = ~rgmii_rxc;
 
   // control outputs, every one of which must be 0 or 1
-  wire [127:0] control = {rgmii_txc, rgmii_tx_ctl, rgmii_txd, phy_reset_n, led_n, mdc, sram_a, sram_clk,
+  wire [94:0]  control = {rgmii_txc, rgmii_tx_ctl, rgmii_txd, phy_reset_n, led_n, mdc, sram_a, sram_clk,
                           sram_ce_n, sram_we_n, sram_adv_ld, sram_oe_n, host_int_n, relay};
 
   integer checks = 0;
   integer unknown = 0;
   realtime settle = 30000.0;
   realtime finish_time = 60000.0;
+
+  // bits seen unknown at any sample after the settle time
+  logic [94:0]  ever_unknown = '0;
+  logic         miso_unknown = 1'b0;
 
   initial begin
     #3000 card_reset_n = 1'b1;
@@ -49,24 +53,36 @@ module tb_four_state;
   always @(posedge ref_clk) begin
     if ($realtime > settle) begin
       checks = checks + 1;
-      if ((^control) === 1'bx || spi_miso === 1'bx) begin
-        unknown = unknown + 1;
-        if (unknown <= 3) begin
-          $display("unknown control output at %0.1f ns:", $realtime);
-          if ((^{rgmii_txc, rgmii_tx_ctl, rgmii_txd}) === 1'bx) $display("  RGMII transmit %b %b %h", rgmii_txc, rgmii_tx_ctl, rgmii_txd);
-          if ((^{phy_reset_n, led_n, mdc}) === 1'bx) $display("  PHY management %b %b %b", phy_reset_n, led_n, mdc);
-          if ((^sram_a) === 1'bx) $display("  sram_a %b", sram_a);
-          if ((^{sram_clk, sram_ce_n, sram_we_n, sram_adv_ld, sram_oe_n}) === 1'bx)
-            $display("  SRAM control %b", {sram_clk, sram_ce_n, sram_we_n, sram_adv_ld, sram_oe_n});
-          if ((^{host_int_n, relay}) === 1'bx) $display("  host %b %b", host_int_n, relay);
-          if (spi_miso === 1'bx) $display("  spi_miso x");
-        end
-      end
+      for (int i = 0; i < 95; i++)
+        if (control[i] !== 1'b0 && control[i] !== 1'b1) ever_unknown[i] = 1'b1;
+      if (spi_miso === 1'bx) miso_unknown = 1'b1;
+      if ((^control) === 1'bx || spi_miso === 1'bx) unknown = unknown + 1;
     end
   end
 
+  // names of the bits of control, from bit 94 down
+  task automatic report_group(input string name, input int high, input int width);
+    for (int i = 0; i < width; i++)
+      if (ever_unknown[high - width + 1 + i]) $display("  unknown after reset: %s[%0d]", name, i);
+  endtask
+
   initial begin
     #(finish_time);
+    report_group("rgmii_txc", 94, 8);
+    report_group("rgmii_tx_ctl", 86, 8);
+    report_group("rgmii_txd", 78, 32);
+    report_group("phy_reset_n", 46, 8);
+    report_group("led_n", 38, 8);
+    report_group("mdc", 30, 2);
+    report_group("sram_a", 28, 19);
+    report_group("sram_clk", 9, 1);
+    report_group("sram_ce_n", 8, 1);
+    report_group("sram_we_n", 7, 1);
+    report_group("sram_adv_ld", 6, 1);
+    report_group("sram_oe_n", 5, 1);
+    report_group("host_int_n", 4, 1);
+    report_group("relay", 3, 4);
+    if (miso_unknown) $display("  unknown after reset: spi_miso");
     $display("four-state: %0d samples after %0.0f ns, %0d with an unknown control output", checks, settle, unknown);
     if (checks > 0 && unknown == 0) $display("1 passed, 0 failed");
     else $display("0 passed, 1 failed");

@@ -322,16 +322,18 @@ void phase_reset(Harness& harness, Phases& phases, const std::string& name, uint
   harness.use_generator(mixed_traffic(seed), 1200);
   harness.bench.run_until(harness.bench.now() + 150 * kUs);
   Time from = harness.bench.now() - 5 * kUs;
+  // the windows are set before the write, because a frame cut by the reset leaves
+  // the pins while the write and the read after it are still running
+  Time to = harness.bench.now() + 10 * kUs + (table ? 250 * kUs : 10 * kUs);
+  if (transmit) harness.scoreboard.tx_window(from, to);
   harness.spi.write_now(REG_RESET, bits);
   // an access right after the reset: the register bus, and frames already queued back to back
   uint32_t status = harness.spi.read_now(REG_STATUS);
-  Time to = harness.bench.now() + (table ? 250 * kUs : 10 * kUs);
   if (table) {
     harness.bench.run_until(harness.bench.now() + 2 * kUs);
     harness.scoreboard.table_cleared();
   }
   harness.scoreboard.excuse_window(from, to, port_mask, table, name);
-  if (transmit) harness.scoreboard.tx_window(from, to);
   printf("%s: STATUS 0x%08X right after the reset\n", name.c_str(), status);
   harness.drain(10 * kMs);
   harness.scoreboard.finish();
