@@ -32,12 +32,16 @@ flow-test: $(FLOW_BUILD)/obj/Vflow_engine
 	  +verilator+rand+reset+2 | tee $(FLOW_BUILD)/test.log
 	grep -q '^[1-9][0-9]* passed, 0 failed$$' $(FLOW_BUILD)/test.log
 
+# Out of context the engine must reach 100 MHz, a third above its 75 MHz clock, to
+# leave room for the routes to the lanes and the SRAM controller in the full design.
+FLOW_SEED ?= 1
+
 flow-timing:
 	mkdir -p $(FLOW_BUILD)/timing
 	TMPDIR=/tmp yosys -q -l $(FLOW_BUILD)/timing/yosys.log \
 	  -p 'read_slang $(FLOW_RTL) --top flow_engine; synth_ecp5 -top flow_engine -json $(FLOW_BUILD)/timing/flow_engine.json; tee -q -o $(FLOW_BUILD)/timing/stat.txt stat'
-	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 100 --seed 1 \
-	  --threads 2 --json $(FLOW_BUILD)/timing/flow_engine.json \
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --freq 100 \
+	  --seed $(FLOW_SEED) --threads 2 --json $(FLOW_BUILD)/timing/flow_engine.json \
 	  --report $(FLOW_BUILD)/timing/report.json --log $(FLOW_BUILD)/timing/nextpnr.log
 	python3 -c "import json,sys; r=json.load(open('$(FLOW_BUILD)/timing/report.json')); \
 	  f=r['fmax']; print(f); sys.exit(0 if all(v['achieved'] >= 100.0 for v in f.values()) else 1)"

@@ -2,7 +2,7 @@
 //
 // Lookups from the eight ports, inserts from valid cookies, stash moves, scrubs and
 // flushes share one in-order pipeline: arbitration, hash, valid-map read, SRAM reads,
-// gather, then a serial three-cycle loop (merge, window check, write-back) that fixes
+// gather, then a serial four-cycle loop (merge, window check, write-back) that fixes
 // the S8 order every other unit replays. The merge takes each slot from the newest
 // forwarding entry logged since the operation's valid-map read, else from what it read,
 // and write-back puts its SRAM write ahead of any later read, so no update is lost
@@ -28,8 +28,10 @@ module flow_engine
 
   localparam int OPS       = 8;
   localparam int ID_W      = 3;
-  localparam int FB_DEPTH  = 16;
-  localparam int FB_PTR_W  = 4;
+  // At most seven operations ahead of one write back between its valid-map read and
+  // its merge, and the read mark lags by one, so eight forwarding entries are enough.
+  localparam int FB_DEPTH  = 8;
+  localparam int FB_PTR_W  = 3;
   localparam int ORDER_W   = 6;
   localparam int RESERVE   = 16;
   localparam int RES_W     = 5;
@@ -405,9 +407,9 @@ module flow_engine
     .write_bucket(map_write_bucket), .write_word(map_write_word),
     .clear_start(map_clear_start), .clearing(map_clearing));
 
-  // addresses, tag, present slots, generation and S3 mark, two cycles to the map data
+  // addresses, tag, present slots, generation and S3 mark, three cycles to the map data
   localparam int S3_W = 1 + ID_W + 2*BUCKET_W + TAG_W + 4 + 1 + ORDER_W;
-  logic [S3_W-1:0] s3_pipe [2];
+  logic [S3_W-1:0] s3_pipe [3];
 
   // The map writes one cycle after write-back, so the mark lags the order count by
   // one cycle to count a write landing on the read edge as not yet seen.
@@ -415,10 +417,12 @@ module flow_engine
     if (rst) begin
       s3_pipe[0] <= '0;
       s3_pipe[1] <= '0;
+      s3_pipe[2] <= '0;
     end else begin
       s3_pipe[0] <= {s3_valid, s3_id, s3_bucket0, s3_bucket1, hash_tag, s3_present,
                      generation, order_count_held};
       s3_pipe[1] <= s3_pipe[0];
+      s3_pipe[2] <= s3_pipe[1];
     end
   end
 
@@ -432,7 +436,7 @@ module flow_engine
   logic [3:0]          s3c_bits;
 
   assign {s3c_valid, s3c_id, s3c_bucket0, s3c_bucket1, s3c_tag, s3c_present, s3c_generation,
-          s3c_mark} = s3_pipe[1];
+          s3c_mark} = s3_pipe[2];
   assign s3c_bits = {map_word1, map_word0} & s3c_present;
 
   // address table: written when the valid bits are known, read for the merge
@@ -915,6 +919,7 @@ module flow_engine
   logic               hit;
   logic [2:0]         hit_where;
   logic [ENTRY_W-1:0] hit_entry;
+  logic [7:0]         hit_first;
 
   assign write_back = loop_busy[2];
 
@@ -928,10 +933,13 @@ module flow_engine
     for (int k = 7; k >= 0; k--)
       if (qualified[k])
         hit_where = 3'(k);
+
+    // first passing candidate as a one-hot select, so the entry mux is a flat AND-OR
+    for (int k = 0; k < 8; k++)
+      hit_first[k] = qualified[k] && (qualified & ((8'd1 << k) - 8'd1)) == 8'd0;
     hit_entry = '0;
     for (int k = 0; k < 8; k++)
-      if (qualified[k] && hit_where == 3'(k))
-        hit_entry = hit_entry | check_updated[k*ENTRY_W +: ENTRY_W];
+      hit_entry = hit_entry | ({ENTRY_W{hit_first[k]}} & check_updated[k*ENTRY_W +: ENTRY_W]);
   end
 
   // effects of the write-back
@@ -942,7 +950,6 @@ module flow_engine
   logic [1:0]         wb_map_word;
   logic               wb_log;
   logic [1:0]         wb_log_mask, wb_log_bits;
-  logic               wb_stash_update;
   logic [1:0]         wb_stash_index;
   logic               wb_stash_fill;
   logic               wb_stash_free;
@@ -967,136 +974,209 @@ module flow_engine
 
   assign fresh_entry = check_fresh[ENTRY_W-1:0];
 
-  always_comb begin
-    wb_slot_write   = 1'b0;
-    wb_slot         = 2'd0;
-    wb_slot_entry   = '0;
-    wb_map_write    = 1'b0;
-    wb_map_word     = 2'd0;
-    wb_log          = 1'b0;
-    wb_log_mask     = 2'd0;
-    wb_log_bits     = 2'd0;
-    wb_stash_update = 1'b0;
-    wb_stash_index  = loop_stash_index;
-    wb_stash_fill   = 1'b0;
-    wb_stash_free   = 1'b0;
-    wb_stash_entry  = '0;
-    wb_stash_bank   = 1'b0;
-    wb_stash_bucket = '0;
-    wb_stash_moves  = '0;
-    wb_move_queue   = 1'b0;
-    wb_flush        = 1'b0;
-    wb_result       = 3'(RES_NOOP);
-    wb_where        = -4'sd1;
-    wb_entry        = '0;
-    wb_evict        = 1'b0;
-    wb_cleared      = 2'd0;
-    wb_tag_fail     = 1'b0;
-    wb_trace_stash  = 2'd0;
+  // what the write-back does when no candidate passes, worked out a cycle ahead
+  logic                plan_slot_write, planned_slot_write;
+  logic [1:0] plan_slot, planned_slot;
+  logic [ENTRY_W-1:0] plan_slot_entry, planned_slot_entry;
+  logic                plan_map_write, planned_map_write;
+  logic [1:0] plan_map_word, planned_map_word;
+  logic                plan_log, planned_log;
+  logic [1:0] plan_log_mask, planned_log_mask;
+  logic [1:0] plan_log_bits, planned_log_bits;
+  logic [1:0] plan_stash_index, planned_stash_index;
+  logic                plan_stash_fill, planned_stash_fill;
+  logic                plan_stash_free, planned_stash_free;
+  logic [ENTRY_W-1:0] plan_stash_entry, planned_stash_entry;
+  logic                plan_stash_bank, planned_stash_bank;
+  logic [BUCKET_W-1:0] plan_stash_bucket, planned_stash_bucket;
+  logic [MOVES_W-1:0] plan_stash_moves, planned_stash_moves;
+  logic                plan_move_queue, planned_move_queue;
+  logic                plan_flush, planned_flush;
+  logic [2:0] plan_result, planned_result;
+  logic signed [3:0] plan_where, planned_where;
+  logic [ENTRY_W-1:0] plan_entry, planned_entry;
+  logic                plan_evict, planned_evict;
+  logic [1:0] plan_cleared, planned_cleared;
+  logic                plan_tag_fail, planned_tag_fail;
+  logic [1:0] plan_trace_stash, planned_trace_stash;
+  logic plan_fresh, planned_fresh;
 
-    if (is_lookup_like(loop_kind) && hit) begin
-      wb_result = 3'(RES_HIT);
-      wb_where  = 4'(hit_where);
-      wb_entry  = hit_entry;
-      if (!hit_where[2]) begin
-        wb_slot_write = 1'b1;
-        wb_slot       = hit_where[1:0];
-        wb_slot_entry = hit_entry;
-      end else begin
-        wb_stash_update = 1'b1;
-        wb_stash_index  = hit_where[1:0];
-        wb_stash_entry  = hit_entry;
-      end
-    end else if (loop_kind == K_LOOKUP) begin
-      wb_result   = 3'(RES_MISS);
-      wb_tag_fail = loop_match[0] || loop_match[1] || loop_match[2] || loop_match[3] ||
+  always_comb begin
+    plan_slot_write   = 1'b0;
+    plan_slot         = 2'd0;
+    plan_slot_entry   = '0;
+    plan_map_write    = 1'b0;
+    plan_map_word     = 2'd0;
+    plan_log          = 1'b0;
+    plan_log_mask     = 2'd0;
+    plan_log_bits     = 2'd0;
+    plan_stash_index  = loop_stash_index;
+    plan_stash_fill   = 1'b0;
+    plan_stash_free   = 1'b0;
+    plan_stash_entry  = '0;
+    plan_stash_bank   = 1'b0;
+    plan_stash_bucket = '0;
+    plan_stash_moves  = '0;
+    plan_move_queue   = 1'b0;
+    plan_flush        = 1'b0;
+    plan_result       = 3'(RES_NOOP);
+    plan_where        = -4'sd1;
+    plan_entry        = '0;
+    plan_evict        = 1'b0;
+    plan_cleared      = 2'd0;
+    plan_tag_fail     = 1'b0;
+    plan_trace_stash  = 2'd0;
+    plan_fresh        = 1'b0;
+
+    if (loop_kind == K_LOOKUP) begin
+      plan_result   = 3'(RES_MISS);
+      plan_tag_fail = loop_match[0] || loop_match[1] || loop_match[2] || loop_match[3] ||
                     loop_stash_match[0] || loop_stash_match[1] || loop_stash_match[2] ||
                     loop_stash_match[3];
     end else if (loop_kind == K_INSERT || loop_kind == K_LEARN) begin
-      wb_entry      = fresh_entry;
-      wb_slot_write = 1'b1;
-      wb_slot_entry = fresh_entry;
+      plan_fresh      = 1'b1;
+      plan_slot_write = 1'b1;
       if (pre_free_any) begin
-        wb_result   = 3'(RES_INSERTED);
-        wb_slot     = pre_free;
-        wb_map_write = 1'b1;
+        plan_result   = 3'(RES_INSERTED);
+        plan_slot     = pre_free;
+        plan_map_write = 1'b1;
       end else if (pre_stash_free_any) begin
-        wb_result       = 3'(RES_STASHED);
-        wb_slot         = pre_victim;
-        wb_stash_fill   = 1'b1;
-        wb_stash_index  = pre_stash_free;
-        wb_stash_entry  = loop_data[pre_victim];
-        wb_stash_bank   = pre_victim[1];
-        wb_stash_bucket = pre_victim[1] ? loop_bucket1 : loop_bucket0;
-        wb_stash_moves  = '0;
-        wb_move_queue   = 1'b1;
-        wb_trace_stash  = pre_stash_free;
+        plan_result       = 3'(RES_STASHED);
+        plan_slot         = pre_victim;
+        plan_stash_fill   = 1'b1;
+        plan_stash_index  = pre_stash_free;
+        plan_stash_entry  = loop_data[pre_victim];
+        plan_stash_bank   = pre_victim[1];
+        plan_stash_bucket = pre_victim[1] ? loop_bucket1 : loop_bucket0;
+        plan_stash_moves  = '0;
+        plan_move_queue   = 1'b1;
+        plan_trace_stash  = pre_stash_free;
       end else begin
-        wb_result = 3'(RES_EVICTED);
-        wb_slot   = pre_victim;
-        wb_evict  = 1'b1;
+        plan_result = 3'(RES_EVICTED);
+        plan_slot   = pre_victim;
+        plan_evict  = 1'b1;
       end
-      wb_where = 4'(wb_slot);
+      plan_where = 4'(plan_slot);
     end else if (loop_kind == K_MOVE) begin
-      wb_trace_stash = loop_stash_index;
+      plan_trace_stash = loop_stash_index;
       if (pre_move_live) begin
-        wb_entry = moving_entry;
+        plan_entry = moving_entry;
         if (pre_move_free_any) begin
-          wb_result     = 3'(RES_MOVED);
-          wb_slot       = {loop_target_bank, pre_move_free};
-          wb_slot_write = 1'b1;
-          wb_map_write  = 1'b1;
-          wb_stash_free = 1'b1;
+          plan_result     = 3'(RES_MOVED);
+          plan_slot       = {loop_target_bank, pre_move_free};
+          plan_slot_write = 1'b1;
+          plan_map_write  = 1'b1;
+          plan_stash_free = 1'b1;
         end else if (stash_moves[loop_stash_index] != MOVES_W'(MAX_MOVES)) begin
-          wb_result       = 3'(RES_MOVED);
-          wb_slot         = {loop_target_bank, pre_move_victim};
-          wb_slot_write   = 1'b1;
-          wb_stash_fill   = 1'b1;
-          wb_stash_entry  = loop_data[{loop_target_bank, pre_move_victim}];
-          wb_stash_bank   = loop_target_bank;
-          wb_stash_bucket = loop_target_bank ? loop_bucket1 : loop_bucket0;
-          wb_stash_moves  = stash_moves[loop_stash_index] + 1'b1;
-          wb_move_queue   = 1'b1;
+          plan_result       = 3'(RES_MOVED);
+          plan_slot         = {loop_target_bank, pre_move_victim};
+          plan_slot_write   = 1'b1;
+          plan_stash_fill   = 1'b1;
+          plan_stash_entry  = loop_data[{loop_target_bank, pre_move_victim}];
+          plan_stash_bank   = loop_target_bank;
+          plan_stash_bucket = loop_target_bank ? loop_bucket1 : loop_bucket0;
+          plan_stash_moves  = stash_moves[loop_stash_index] + 1'b1;
+          plan_move_queue   = 1'b1;
         end else begin
-          wb_result     = 3'(RES_EVICTED);
-          wb_evict      = 1'b1;
-          wb_stash_free = 1'b1;
-          wb_slot       = {loop_target_bank, pre_move_victim};
-          wb_slot_write = !pre_move_evict_self;
+          plan_result     = 3'(RES_EVICTED);
+          plan_evict      = 1'b1;
+          plan_stash_free = 1'b1;
+          plan_slot       = {loop_target_bank, pre_move_victim};
+          plan_slot_write = !pre_move_evict_self;
           if (pre_move_evict_self)
-            wb_entry = '0;
+            plan_entry = '0;
         end
-        wb_slot_entry = moving_entry;
-        if (wb_slot_write)
-          wb_where = 4'(wb_slot);
+        plan_slot_entry = moving_entry;
+        if (plan_slot_write)
+          plan_where = 4'(plan_slot);
       end
     end else if (loop_kind == K_SCRUB) begin
       if (pre_scrub_clear != 2'd0) begin
-        wb_result    = 3'(RES_CLEARED);
-        wb_cleared   = pre_scrub_clear;
-        wb_map_write = 1'b1;
-        wb_log       = 1'b1;
-        wb_log_mask  = pre_scrub_clear;
-        wb_log_bits  = 2'd0;
+        plan_result    = 3'(RES_CLEARED);
+        plan_cleared   = pre_scrub_clear;
+        plan_map_write = 1'b1;
+        plan_log       = 1'b1;
+        plan_log_mask  = pre_scrub_clear;
+        plan_log_bits  = 2'd0;
       end
     end else if (loop_kind == K_FLUSH) begin
-      wb_result = 3'(RES_CLEARED);
-      wb_flush  = 1'b1;
+      plan_result = 3'(RES_CLEARED);
+      plan_flush  = 1'b1;
     end
 
     // every slot write is logged with its valid bit set
-    if (wb_slot_write) begin
-      wb_log      = 1'b1;
-      wb_log_mask = wb_slot[0] ? 2'b10 : 2'b01;
-      wb_log_bits = 2'b11;
+    if (plan_slot_write) begin
+      plan_log      = 1'b1;
+      plan_log_mask = plan_slot[0] ? 2'b10 : 2'b01;
+      plan_log_bits = 2'b11;
     end
 
     // bucket word after the change
     if (loop_kind == K_SCRUB)
-      wb_map_word = {pair_valid[1] && !pre_scrub_clear[1], pair_valid[0] && !pre_scrub_clear[0]};
+      plan_map_word = {pair_valid[1] && !pre_scrub_clear[1], pair_valid[0] && !pre_scrub_clear[0]};
     else
-      wb_map_word = {wb_slot[0] ? 1'b1 : loop_valid[{wb_slot[1], 1'b1}],
-                     wb_slot[0] ? loop_valid[{wb_slot[1], 1'b0}] : 1'b1};
+      plan_map_word = {plan_slot[0] ? 1'b1 : loop_valid[{plan_slot[1], 1'b1}],
+                     plan_slot[0] ? loop_valid[{plan_slot[1], 1'b0}] : 1'b1};
+  end
+
+
+  always_ff @(posedge core_clk) begin
+    planned_slot_write <= plan_slot_write;
+    planned_slot <= plan_slot;
+    planned_slot_entry <= plan_slot_entry;
+    planned_map_write <= plan_map_write;
+    planned_map_word <= plan_map_word;
+    planned_log <= plan_log;
+    planned_log_mask <= plan_log_mask;
+    planned_log_bits <= plan_log_bits;
+    planned_stash_index <= plan_stash_index;
+    planned_stash_fill <= plan_stash_fill;
+    planned_stash_free <= plan_stash_free;
+    planned_stash_entry <= plan_stash_entry;
+    planned_stash_bank <= plan_stash_bank;
+    planned_stash_bucket <= plan_stash_bucket;
+    planned_stash_moves <= plan_stash_moves;
+    planned_move_queue <= plan_move_queue;
+    planned_flush <= plan_flush;
+    planned_result <= plan_result;
+    planned_where <= plan_where;
+    planned_entry <= plan_entry;
+    planned_evict <= plan_evict;
+    planned_cleared <= plan_cleared;
+    planned_tag_fail <= plan_tag_fail;
+    planned_trace_stash <= plan_trace_stash;
+    planned_fresh <= plan_fresh;
+  end
+
+  // the write-back itself: the winner if a candidate passed, else the prepared change
+  logic hit_now;
+  assign hit_now = is_lookup_like(loop_kind) && hit;
+
+  always_comb begin
+    wb_slot_write   = hit_now ? !hit_where[2] : planned_slot_write;
+    wb_slot         = hit_now ? hit_where[1:0] : planned_slot;
+    wb_slot_entry   = hit_now ? hit_entry : planned_fresh ? fresh_entry : planned_slot_entry;
+    wb_map_write    = !hit_now && planned_map_write;
+    wb_map_word     = planned_map_word;
+    wb_log          = hit_now ? !hit_where[2] : planned_log;
+    wb_log_mask     = hit_now ? (hit_where[0] ? 2'b10 : 2'b01) : planned_log_mask;
+    wb_log_bits     = hit_now ? 2'b11 : planned_log_bits;
+    wb_stash_index  = hit_now ? hit_where[1:0] : planned_stash_index;
+    wb_stash_fill   = !hit_now && planned_stash_fill;
+    wb_stash_free   = !hit_now && planned_stash_free;
+    wb_stash_entry  = planned_stash_entry;
+    wb_stash_bank   = planned_stash_bank;
+    wb_stash_bucket = planned_stash_bucket;
+    wb_stash_moves  = planned_stash_moves;
+    wb_move_queue   = !hit_now && planned_move_queue;
+    wb_flush        = planned_flush;
+    wb_result       = hit_now ? 3'(RES_HIT) : planned_result;
+    wb_where        = hit_now ? 4'(hit_where) : planned_where;
+    wb_entry        = hit_now ? hit_entry : planned_fresh ? fresh_entry : planned_entry;
+    wb_evict        = !hit_now && planned_evict;
+    wb_cleared      = planned_cleared;
+    wb_tag_fail     = !hit_now && planned_tag_fail;
+    wb_trace_stash  = planned_trace_stash;
   end
 
   assign retire_flush = write_back && wb_flush;
@@ -1185,7 +1265,15 @@ module flow_engine
     end
   end
 
-  // stash
+  // stash, with the data write enables taken straight from the one-hot winner
+  logic [STASH_DEPTH-1:0] stash_update_select, stash_fill_select;
+
+  always_comb
+    for (int e = 0; e < STASH_DEPTH; e++) begin
+      stash_update_select[e] = is_lookup_like(loop_kind) && hit_first[4+e];
+      stash_fill_select[e]   = wb_stash_fill && wb_stash_index == 2'(e);
+    end
+
   always_ff @(posedge core_clk or posedge rst) begin
     if (rst) begin
       for (int s = 0; s < STASH_DEPTH; s++) begin
@@ -1205,8 +1293,11 @@ module flow_engine
   end
 
   always_ff @(posedge core_clk) begin
-    if (write_back && (wb_stash_fill || wb_stash_update))
-      stash_data[wb_stash_index] <= wb_stash_entry;
+    for (int e = 0; e < STASH_DEPTH; e++)
+      if (write_back && stash_update_select[e])
+        stash_data[e] <= hit_entry;
+      else if (write_back && stash_fill_select[e])
+        stash_data[e] <= wb_stash_entry;
     if (write_back && wb_stash_fill) begin
       stash_bank[wb_stash_index]   <= wb_stash_bank;
       stash_bucket[wb_stash_index] <= wb_stash_bucket;

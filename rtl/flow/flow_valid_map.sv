@@ -2,7 +2,9 @@
 //
 // Each generation holds one bank per hash, and each bank is sixteen 8K x 2 block
 // RAMs with one bucket (both slot bits) per word. Port A of every block serves the
-// bucket reads, so a read returns the bucket word of both banks two cycles later.
+// bucket reads, so a read returns the bucket word of both banks three cycles later.
+// Every block's output is registered beside it, because the block RAM's own output is
+// slow and the 64 blocks are spread over the die.
 // Port B takes the single bucket writes of the live generation, or clears a whole
 // generation at one word per block per cycle, 8192 cycles in all.
 module flow_valid_map
@@ -48,14 +50,17 @@ module flow_valid_map
   end
 
   // block select of a read, two copies by two banks of data
-  logic [3:0] read_block0, read_block1;
-  logic       read_copy_held;
+  logic [3:0] read_block0 [2], read_block1 [2];
+  logic       read_copy_held [2];
   logic [1:0] block_data [2][2][BLOCKS];
 
   always_ff @(posedge clk) begin
-    read_block0    <= read_bucket0[BUCKET_W-1:BLOCK_W];
-    read_block1    <= read_bucket1[BUCKET_W-1:BLOCK_W];
-    read_copy_held <= read_copy;
+    read_block0[0]    <= read_bucket0[BUCKET_W-1:BLOCK_W];
+    read_block1[0]    <= read_bucket1[BUCKET_W-1:BLOCK_W];
+    read_copy_held[0] <= read_copy;
+    read_block0[1]    <= read_block0[0];
+    read_block1[1]    <= read_block1[0];
+    read_copy_held[1] <= read_copy_held[0];
   end
 
   for (genvar copy = 0; copy < 2; copy++) begin : generation
@@ -66,7 +71,7 @@ module flow_valid_map
         logic [BLOCK_W-1:0] port_b_address;
         logic [1:0]         port_b_data;
         logic [BLOCK_W-1:0] port_a_address;
-        logic [1:0]         port_a_data;
+        logic [1:0]         port_a_data, port_a_held;
 
         assign port_b_enable  = clearing[copy] ||
                                 (write_enable && write_copy == copy && write_bank == bank &&
@@ -82,15 +87,18 @@ module flow_valid_map
         always_ff @(posedge clk)
           port_a_data <= words[port_a_address];
 
-        assign block_data[copy][bank][block] = port_a_data;
+        always_ff @(posedge clk)
+          port_a_held <= port_a_data;
+
+        assign block_data[copy][bank][block] = port_a_held;
       end
     end
   end
 
   // block and generation select
   always_ff @(posedge clk) begin
-    read_word0 <= block_data[read_copy_held][0][read_block0];
-    read_word1 <= block_data[read_copy_held][1][read_block1];
+    read_word0 <= block_data[read_copy_held[1]][0][read_block0[1]];
+    read_word1 <= block_data[read_copy_held[1]][1][read_block1[1]];
   end
 
 `ifdef ACKF_ASSERT
