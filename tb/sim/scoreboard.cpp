@@ -341,6 +341,8 @@ void Scoreboard::frame_transmitted(const TxFrame& tx) {
       bool found = false;
       for (uint64_t id : queue) found = found || frames_.at(id).generated.bytes == tx.bytes;
       if (!found) {
+        // the frame that was leaving is the oldest one of its input port
+        if (!queue.empty()) frames_.at(queue.front()).excused = true;
         printf("note: port %u frame of %zu bytes cut by the transmit reset, ignored\n", tx.port, tx.bytes.size());
         return;
       }
