@@ -64,8 +64,8 @@ module ackf_top #(
   );
 
   // resets
-  logic       core_rst, tx_rst, table_rst_core, table_rst_sram, osc_rst;
-  logic [7:0] rx_rst_req;
+  logic       core_rst, table_rst_core, table_rst_sram, osc_rst;
+  logic [7:0] core_rst_port, tx_rst, rx_rst_req;
   logic       table_reset_req, core_reset_req, tx_reset_req;
   logic [7:0] rx_reset_req;
   logic [7:0] quarantine;
@@ -84,6 +84,7 @@ module ackf_top #(
     .quarantine      (quarantine),
     .queue_empty     (queue_empty),
     .core_rst        (core_rst),
+    .core_rst_port   (core_rst_port),
     .tx_rst          (tx_rst),
     .table_rst_core  (table_rst_core),
     .table_rst_sram  (table_rst_sram),
@@ -179,9 +180,9 @@ module ackf_top #(
       .rgmii_tx_ctl  (rgmii_tx_ctl[port]),
       .rgmii_txd     (rgmii_txd[4*port +: 4]),
       .clk125        (clk125),
-      .tx_rst        (tx_rst),
+      .tx_rst        (tx_rst[port]),
       .core_clk      (core_clk),
-      .core_rst      (core_rst),
+      .core_rst      (core_rst_port[port]),
       .rx_rst_req    (rx_rst_req[port]),
       .rx_word_valid (rx_word_valid[port]),
       .rx_word       (rx_word[port]),
@@ -198,7 +199,7 @@ module ackf_top #(
 
     link_monitor #(.GOOD_CYCLES(LINK_GOOD_CYCLES)) monitor (
       .clk              (core_clk),
-      .rst              (core_rst),
+      .rst              (core_rst_port[port]),
       .link_up          (link_up[port]),
       .rxc_present      (rxc_present[port]),
       .quarantine       (quarantine[port]),
@@ -207,7 +208,7 @@ module ackf_top #(
 
     port_lane #(.PORT(port)) lane (
       .core_clk       (core_clk),
-      .core_rst       (core_rst),
+      .core_rst       (core_rst_port[port]),
       .filter_en      (filter_en_lane),
       .table_ready    (table_ready_lane),
       .quarantine     (quarantine[port]),
@@ -230,13 +231,28 @@ module ackf_top #(
       .rx_bytes       (lane_rx_bytes[port])
     );
 
-    // requests to the centre
+    // Requests cross to the centre through two slices, one at each end. The ready of
+    // each slice is a register, so the engine's ready only reaches the slice beside it.
+    logic             middle_valid, middle_ready;
+    logic [REQ_W-1:0] middle_data;
+
     pipe_slice #(.WIDTH(REQ_W)) request_slice (
       .clk       (core_clk),
-      .rst       (core_rst),
+      .rst       (core_rst_port[port]),
       .in_valid  (lane_req_valid[port]),
       .in_data   (lane_req_data[port]),
       .in_ready  (lane_req_ready[port]),
+      .out_valid (middle_valid),
+      .out_data  (middle_data),
+      .out_ready (middle_ready)
+    );
+
+    pipe_slice #(.WIDTH(REQ_W)) request_slice_centre (
+      .clk       (core_clk),
+      .rst       (core_rst),
+      .in_valid  (middle_valid),
+      .in_data   (middle_data),
+      .in_ready  (middle_ready),
       .out_valid (engine_req_valid[port]),
       .out_data  (engine_req_data[REQ_W*port +: REQ_W]),
       .out_ready (engine_req_ready[port])
@@ -249,8 +265,8 @@ module ackf_top #(
     logic [FW_W-1:0] cross_word [CROSS_STAGES];
     logic [10:0] cross_free  [CROSS_STAGES];
 
-    always_ff @(posedge core_clk or posedge core_rst) begin
-      if (core_rst) begin
+    always_ff @(posedge core_clk or posedge core_rst_port[port]) begin
+      if (core_rst_port[port]) begin
         for (int stage = 0; stage < CROSS_STAGES; stage++) begin
           cross_valid[stage] <= 1'b0;
           cross_free[stage]  <= '0;

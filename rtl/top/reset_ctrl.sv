@@ -23,7 +23,8 @@ module reset_ctrl #(
   input  logic       queue_empty,
 
   output logic       core_rst,
-  output logic       tx_rst,
+  output logic [7:0] core_rst_port,
+  output logic [7:0] tx_rst,
   output logic       table_rst_core,
   output logic       table_rst_sram,
   output logic [7:0] rx_rst_req,
@@ -111,11 +112,21 @@ module reset_ctrl #(
       core_hold <= core_stretch;
   end
 
+  // Each port gets its own copy of the core and tx resets, so every release is a short
+  // local net. All copies see the same input and leave reset on the same edge.
   reset_sync core_reset_sync (
     .clk     (core_clk),
     .rst_in  (core_hold || power_up),
     .rst_out (core_rst)
   );
+
+  for (genvar port = 0; port < 8; port++) begin : core_copies
+    reset_sync core_reset_sync (
+      .clk     (core_clk),
+      .rst_in  (core_hold || power_up),
+      .rst_out (core_rst_port[port])
+    );
+  end
 
   // tx group
   logic tx_hold;
@@ -127,11 +138,13 @@ module reset_ctrl #(
       tx_hold <= tx_stretch;
   end
 
-  reset_sync tx_reset_sync (
-    .clk     (clk125),
-    .rst_in  (tx_hold || power_up),
-    .rst_out (tx_rst)
-  );
+  for (genvar port = 0; port < 8; port++) begin : tx_copies
+    reset_sync tx_reset_sync (
+      .clk     (clk125),
+      .rst_in  (tx_hold || power_up),
+      .rst_out (tx_rst[port])
+    );
+  end
 
   // rx groups, synchronized into rx_clk inside each MAC
   always_ff @(posedge core_clk or posedge power_up_core) begin

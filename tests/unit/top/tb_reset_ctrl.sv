@@ -7,7 +7,15 @@ module tb_reset_ctrl;
   logic table_reset_req = 0, core_reset_req = 0, tx_reset_req = 0;
   logic [7:0] rx_reset_req = '0, quarantine = '0;
   logic queue_empty = 1;
-  logic core_rst, tx_rst, table_rst_core, table_rst_sram, osc_rst;
+  logic core_rst, table_rst_core, table_rst_sram, osc_rst;
+  logic [7:0] core_rst_port, tx_rst;
+
+  // every copy of a reset must agree
+  logic core_all, core_none, tx_all, tx_none;
+  assign core_all  = core_rst && (&core_rst_port);
+  assign core_none = !core_rst && !(|core_rst_port);
+  assign tx_all    = &tx_rst;
+  assign tx_none   = !(|tx_rst);
   logic [7:0] rx_rst_req;
 
   always #6.667 core_clk = !core_clk;
@@ -60,15 +68,15 @@ module tb_reset_ctrl;
   initial begin
     // power-up: everything held while the PLL is unlocked
     #50;
-    check("core reset at power-up", core_rst);
-    check("tx reset at power-up", tx_rst);
+    check("core reset at power-up", core_all);
+    check("tx reset at power-up", tx_all);
     check("table reset at power-up", table_rst_core && table_rst_sram);
     check("rx reset at power-up", rx_rst_req == 8'hFF);
 
     pll_locked = 1;
     core_cycles(20);
-    check("core released after lock", !core_rst);
-    check("tx released after lock", !tx_rst);
+    check("core released after lock", core_none);
+    check("tx released after lock", tx_none);
     check("table released after lock", !table_rst_core && !table_rst_sram);
     check("rx released after lock", rx_rst_req == 8'h00);
 
@@ -79,19 +87,19 @@ module tb_reset_ctrl;
     // each host reset alone
     pulse(1);
     core_cycles(3);
-    check("core reset alone", core_rst && !tx_rst && !table_rst_core && rx_rst_req == 0);
+    check("core reset alone", core_all && tx_none && !table_rst_core && rx_rst_req == 0);
     core_cycles(30);
-    check("core reset ends", !core_rst);
+    check("core reset ends", core_none);
 
     pulse(2);
     core_cycles(3);
-    check("tx reset alone", tx_rst && !core_rst && !table_rst_core && rx_rst_req == 0);
+    check("tx reset alone", tx_all && core_none && !table_rst_core && rx_rst_req == 0);
     core_cycles(30);
-    check("tx reset ends", !tx_rst);
+    check("tx reset ends", tx_none);
 
     pulse_rx(5);
     core_cycles(3);
-    check("rx reset of port 5 alone", rx_rst_req == 8'h20 && !core_rst && !tx_rst && !table_rst_core);
+    check("rx reset of port 5 alone", rx_rst_req == 8'h20 && core_none && tx_none && !table_rst_core);
     core_cycles(30);
     check("rx reset ends", rx_rst_req == 0);
 
@@ -106,7 +114,7 @@ module tb_reset_ctrl;
     queue_empty = 0;
     pulse(0);
     core_cycles(3);
-    check("table reset both halves", table_rst_core && table_rst_sram && !core_rst && !tx_rst);
+    check("table reset both halves", table_rst_core && table_rst_sram && core_none && tx_none);
     core_cycles(60);
     check("table held while queue busy", table_rst_core && table_rst_sram);
     queue_empty = 1;
@@ -116,15 +124,15 @@ module tb_reset_ctrl;
     // a card reset is a power-up of every group
     card_reset_n = 0;
     core_cycles(5);
-    check("card reset asserts all", core_rst && tx_rst && table_rst_core && table_rst_sram && rx_rst_req == 8'hFF);
+    check("card reset asserts all", core_all && tx_all && table_rst_core && table_rst_sram && rx_rst_req == 8'hFF);
     card_reset_n = 1;
     core_cycles(30);
-    check("card reset released", !core_rst && !tx_rst && !table_rst_core && rx_rst_req == 0);
+    check("card reset released", core_none && tx_none && !table_rst_core && rx_rst_req == 0);
 
     // PLL loss asserts at once, without a clock edge
     pll_locked = 0;
     #1;
-    check("lock loss asserts core at once", core_rst && table_rst_core);
+    check("lock loss asserts core at once", core_all && table_rst_core);
     pll_locked = 1;
     core_cycles(30);
 
