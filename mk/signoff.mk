@@ -1,4 +1,4 @@
-# Sign-off on the routed design: clock-domain crossings and the RGMII budget
+# Sign-off on the routed design: clock-domain crossings, the RGMII budget and the floorplan
 
 # routed seed, from make pnr unless pointed elsewhere
 SIGNOFF_SEED   ?= $(PNR_SEED)
@@ -28,6 +28,11 @@ crossings: $(SIGNOFF_DIR)/routed.sdf
 rgmii-budget: $(SIGNOFF_DIR)/routed.sdf
 	python3 scripts/rgmii_budget.py --routed $(SIGNOFF_ROUTED)/routed.json --sdf $< \
 	  --lpf $(LPF) --out $(SIGNOFF_DIR)/rgmii_budget.txt
+
+.PHONY: floorplan
+floorplan: $(SIGNOFF_DIR)/routed.sdf
+	python3 scripts/placement_summary.py --routed $(SIGNOFF_ROUTED)/routed.json --sdf $< \
+	  --out $(SIGNOFF_DIR)/floorplan.txt
 
 # The crossing check on a small three-clock design: it must pass as written, and fail
 # with one unsynchronized register or with a report section missing.

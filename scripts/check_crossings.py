@@ -38,10 +38,12 @@ FIFO_MEMORY = re.compile(r"^(?P<inst>.+)\.mem\.\d+\.\d+")
 
 # Configuration registers read by another clock while the protocol holds them still:
 # (destination pattern, source pattern, reason)
+# (instance, destination name or source file, source register pattern). Synthesis may
+# merge the destination register into its comparator, so its source file counts too.
 QUASI_STATIC = [
-    (re.compile(r"^(?P<inst>.+)\.relay_watchdog\.period(\[\d+\])?$"),
-     re.compile(r"\.watchdog_period_ms(\[\d+\])?$"),
-     "loaded only on a synchronized restart toggle, written at least one SPI transaction apart"),
+    ("host.relay_watchdog.period",
+     re.compile(r"(\.relay_watchdog\.period(\[\d+\])?$)|(^rtl/host/watchdog\.sv:)"),
+     re.compile(r"\.watchdog_period_ms(\[\d+\])?$")),
 ]
 
 
@@ -406,11 +408,20 @@ def classify(design, timing, cell_name, pin, capture, launch_domain, kind, found
     source_names = {node: flop_names(design, node[0]) for node in found}
     direct = all(levels == 0 for _total, levels in found.values())
     registers = all(timing.launch[node][0] == "register" for node in found)
-    capture_period = periods[capture]
+    # A pin or the PLL lock has no launching edge, so its path delay only shifts an
+    # event that is asynchronous anyway and no bound applies.
+    capture_period = periods[capture] if kind in ("register", "distributed RAM") else None
     launch_period = periods.get(launch_domain)
 
     if cell["type"] == "TRELLIS_FF" and pin == "LSR":
-        stage = next((RESET_STAGE.match(n) for n in names if RESET_STAGE.match(n)), None)
+        # the last stage often drives a net named after its loads, so look one stage back too
+        chain = list(names)
+        for data_pin in ("M", "DI"):
+            bit = design.net(cell_name, data_pin)
+            driver = design.driver.get(bit) if bit is not None else None
+            if driver and design.cells[driver[0]]["type"] == "TRELLIS_FF":
+                chain += flop_names(design, driver[0])
+        stage = next((RESET_STAGE.match(n) for n in chain if RESET_STAGE.match(n)), None)
         asynchronous = cell.get("parameters", {}).get("SRMODE") == "ASYNC"
         if asynchronous and (stage or RESET_SOURCE in source_file(design, cell_name)):
             return "reset synchronizer", capture_period, stage.group("inst") if stage else names[0]
@@ -448,11 +459,10 @@ def classify(design, timing, cell_name, pin, capture, launch_domain, kind, found
             return "FIFO memory read", 3 * capture_period, instances.pop()
         return None, None, "distributed RAM read by another clock outside a synchronized FIFO"
 
-    for destination, source_pattern, _reason in QUASI_STATIC:
-        for name in names:
-            match = destination.match(name)
-            if match and all(any(source_pattern.search(n) for n in source_names[s]) for s in found):
-                return "quasi-static register", capture_period, match.group("inst")
+    for instance, destination, source_pattern in QUASI_STATIC:
+        if any(destination.search(n) for n in names + [source_file(design, cell_name)]) and \
+                all(any(source_pattern.search(n) for n in source_names[s]) for s in found):
+            return "quasi-static register", capture_period, instance
 
     return None, None, "no listed synchronizer at %s (%s)" % (cell_name, names[0])
 
@@ -557,7 +567,7 @@ def main():
         if mechanism == "UNSYNCHRONIZED":
             verdict = "FAIL"
             failures.append("%s -> %s into %s: %s" % (from_label, to_label, instance, paths[0][5]))
-        elif latest > bound:
+        elif bound is not None and latest > bound:
             verdict = "FAIL"
             failures.append("%s %s: %.2f ns over its bound of %.2f ns" % (mechanism, instance, latest, bound))
         elif mechanism == "Gray pointer" and latest - earliest > bound:
