@@ -132,6 +132,21 @@ def worst_path_lines(report, count=3):
     return lines
 
 
+def crossing_lines(seed):
+    """Each crossing's routed delay against one period of the clock it enters."""
+    periods = {clock: 1000.0 / target for clock, (_, target, _) in seed["fmax"].items()}
+    lines = []
+    for (source, destination), delay in sorted(seed["crossings"].items()):
+        clock = re.sub(r"^(posedge|negedge) ", "", destination)
+        if clock in periods:
+            verdict = "within" if delay < periods[clock] else "OVER"
+            lines.append("%s -> %s: %.2f ns, %s one %s period of %.2f ns" %
+                         (source, destination, delay, verdict, clock, periods[clock]))
+        else:
+            lines.append("%s -> %s: %.2f ns" % (source, destination, delay))
+    return lines
+
+
 def group_of(name):
     if re.match(r"ports\[\d+\]\.mac|rgmii_", name):
         return "mac"
@@ -195,6 +210,7 @@ def main():
     parser.add_argument("--synth")
     parser.add_argument("--out")
     parser.add_argument("--summary-only", action="store_true")
+    parser.add_argument("--commit", help="commit the run was made from, when not the current one")
     args = parser.parse_args()
 
     seeds = [read_seed(args.pnr, seed) for seed in args.seeds]
@@ -208,7 +224,7 @@ def main():
         print("results: the committed seed %s has no report in %s" % (args.seeds[0], args.pnr))
         return 1
     os.makedirs(args.out, exist_ok=True)
-    header = ["source: commit %s, seeds %s, %s" % (source_commit(), " ".join(args.seeds), args.pnr)]
+    header = ["source: commit %s, seeds %s" % (args.commit or source_commit(), " ".join(args.seeds))]
 
     with open(os.path.join(args.out, "fmax.txt"), "w") as handle:
         handle.write("\n".join(header + ["", "Fmax achieved / target in MHz after routing"] +
@@ -226,7 +242,7 @@ def main():
         lines = header + ["", "critical path of every clock and crossing, seed %s" % args.seeds[0]] + \
             worst_path_lines(committed["report"]) + ["", "routed delay of every clock crossing, seed %s" %
                                                      args.seeds[0]]
-        lines += ["%s -> %s: %.2f ns" % (a, b, d) for (a, b), d in sorted(committed["crossings"].items())]
+        lines += crossing_lines(committed)
         handle.write("\n".join(lines) + "\n")
     routed = os.path.join(committed["dir"], "routed.json")
     if os.path.exists(routed):

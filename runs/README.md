@@ -1,0 +1,13 @@
+# Run results
+
+Each file here holds the figures of one kind of run, with the commit it was made from at its top.
+
+| Path | Contents | Written by |
+|---|---|---|
+| pnr/fmax.txt | Fmax of every clock on the four seeds, hold violations, nextpnr's exit | `make results` |
+| pnr/utilization.txt | device use after routing on the committed seed, and synthesis cell counts | `make results` |
+| pnr/worst_paths.txt | the critical path of every clock and crossing, and the routed delay of each clock crossing | `make results` |
+| pnr/placement.png | placement of the committed seed, one square per tile coloured by unit | `make results` |
+| pnr.md | record of each place-and-route run that decided something | by hand |
+
+In the placement picture the MACs are blue, the lanes green, the flow engine red, the SRAM controller orange, the host bus purple and everything else grey. A paler square holds fewer cells.

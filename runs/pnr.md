@@ -1,0 +1,62 @@
+# Place and route records
+
+Each run below was made with `make synth` and `make pnr` in a copy of the named commit (`git archive`), so the figures belong to that commit and to nothing uncommitted. The flow is Yosys 0.69 `synth_ecp5 -abc9` with wide LUTs, then nextpnr-ecp5 0.11.1 with `--placer static`, one thread per seed and seeds 1 to 4 side by side.
+
+## Reset synchronizers merged across the die (commits 14da7bd and 5d732dc, seed 1)
+
+The first routed build held the MACs, SRAM controller and host bus in full and the lanes and flow engine as skeletons. clk125 passed by 0.03 ns. Its worst path ran from one transmit flush flop in port 0 to the transmit data of port 3:
+
+```
+posedge clk125 -> posedge clk125: 7.97 ns (1.10 logic, 6.87 routing, 9 steps)
+    from ports[0].mac.transmit_mac.flush_TRELLIS_FF_Q
+    to   ports[3].mac.transmit_mac.tx_data_TRELLIS_FF_Q_1_DI_PFUMX_C0_Z_TRELLIS_FF_DI
+```
+
+Every MAC has its own reset synchronizer for the flush, but all eight see the same inputs, so `opt_merge` kept one chain and routed it to all eight ports. `syn/synth.tcl` now sets `keep` on every flop of a reset synchronizer (the `stages` register of `reset_sync`), which costs 230 flops.
+
+| Seed 1 | clk125 | core_clk | flops |
+|---|---|---|---|
+| synchronizers merged | 125.5 MHz | 104.6 MHz | 2622 |
+| synchronizers kept | 177.5 MHz | 101.4 MHz | 2852 |
+
+## router1 stalls on the full design (commit b41bc33)
+
+With every unit filled in, router1 made no progress. After 18 minutes each seed still had between 194,000 and 216,000 arcs to route, and each batch of 1000 arcs took longer than the one before (up to 320 s). The runs were stopped and `pnr/nextpnr.sh` now uses router2, which routed seeds 1 to 3 in about 30 minutes each, placement included.
+
+## Full design misses every clock but osc_clk (commit b41bc33)
+
+| Resource | Used | Device | Share |
+|---|---|---|---|
+| logic cells (TRELLIS_COMB) | 49,101 | 83,640 | 58.7% |
+| flops | 25,724 | 83,640 | 30.8% |
+| distributed RAM (RAMW) | 1,093 | 10,455 | 10.5% |
+| DP16KD | 134 | 208 | 64.4% |
+| MULT18X18D | 24 | 156 | 15.4% |
+| I/O | 226 | 365 | 61.9% |
+
+Synthesis gave 32,348 LUT4 and 3,876 CCU2C, about 40,100 LUTs counting each carry cell as two, against the requirements' budget of 50,300.
+
+| Clock (target) | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| clk125 (125 MHz) | 81.3 | 82.7 | 80.5 | stopped |
+| core_clk (75 MHz) | 50.9 | 46.9 | 43.5 | stopped |
+| rgmii_rxc, worst of 8 (125 MHz) | 98.2 | 103.5 | 101.0 | stopped |
+| osc_clk (2.4 MHz) | 90.6 | 106.7 | 109.1 | stopped |
+| hold violations | 0 | 0 | 0 | not routed |
+
+Seed 4 was stopped after 754 router2 iterations, with 22 to 26 wires still overused for the last hundred of them.
+
+Two of the worst paths were the top level's own. A single tx reset flop fed logic in all eight MACs (12.31 ns, 11.49 ns of it routing), and the flow engine's ready reached the request slices at both die edges through 23 steps (19.64 ns, 17.11 ns routing):
+
+```
+posedge clk125 -> posedge clk125: 12.31 ns (0.82 logic, 11.49 routing, 3 steps)
+    from ports[0].mac.transmit_mac.tx_rst_TRELLIS_FF_Q
+    to   ports[2].mac.transmit_mac.tx_data_TRELLIS_FF_Q_7
+posedge core_clk -> posedge core_clk: 19.64 ns (2.53 logic, 17.11 routing, 23 steps)
+    from engine.ready_state_LUT4_C_D_TRELLIS_FF_Q
+    to   ports[7].request_slice.out_data_TRELLIS_FF_Q_138
+```
+
+Commit 1a7fc9b gives every port its own core and tx reset copy and puts a request slice at each end of the lane-to-engine path, so the engine's ready only reaches the slice beside it. The next slowest core_clk endpoints, all above 18 ns, lie inside the flow engine (the forwarding merge, the insert queue read and the window checks), and the receive clocks are limited by the RX FIFO's free-space arithmetic in the MACs (10.19 ns, 6.76 ns of it routing).
+
+Not checked by these runs: the I/O timing of the RGMII and SRAM pins, which nextpnr reports only as unconstrained paths to and from `<async>` (the SRAM write enable reaches its pins 8.00 ns after the clk125 edge on seed 1). Those budgets are worked out by hand in doc/budgets.
