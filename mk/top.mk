@@ -123,11 +123,12 @@ pins:
 pinplan:
 	python3 scripts/pinplan.py --out $(LPF)
 
-# out-of-context timing of single units, as module:MHz (unit makefiles add theirs)
+# out-of-context timing of single units: each unit's own timing target, and ooc-MODULE
+# for any module listed as module:MHz
 OOC_UNITS += flow_engine:100 port_lane:100 host_bus:100
 
 .PHONY: ooc
-ooc: $(foreach unit,$(OOC_UNITS),ooc-$(firstword $(subst :, ,$(unit))))
+ooc: mac-timing lane-timing flow-timing sram-timing host-timing
 
 ooc-%:
 	@unit=$*; mhz=$$(printf '%s\n' $(OOC_UNITS) | awk -F: -v u=$* '$$1 == u {print $$2}'); \
@@ -148,15 +149,15 @@ faults:
 
 # the checks CI runs, in stages separated by /
 CI_STEPS := faults synth tb-short lint pins top-test datapath-test mac-test lane-test flow-test sram-test host-test \
-            model-test / pack
+            model-test signoff-test / pack
 
 .PHONY: ci
 ci:
 	python3 scripts/run_checks.py --jobs $${ACKF_JOBS:-2} --log-dir $(BUILD)/ci $(CI_STEPS)
 
 # every result from committed files
-RELEASE_STEPS := $(CI_STEPS) / tb-full tb-gate tb-4state coverage model forged-rate ooc / pnr / \
-                 bitstream results
+RELEASE_STEPS := $(CI_STEPS) / tb-full tb-gate tb-4state tb-coverage model forged-rate ooc / pnr / \
+                 bitstream results crossings rgmii-budget floorplan
 
 .PHONY: release
 release:
