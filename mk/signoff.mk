@@ -27,7 +27,7 @@ crossings: $(SIGNOFF_DIR)/routed.sdf
 .PHONY: rgmii-budget
 rgmii-budget: $(SIGNOFF_DIR)/routed.sdf
 	python3 scripts/rgmii_budget.py --routed $(SIGNOFF_ROUTED)/routed.json --sdf $< \
-	  --lpf $(LPF) --out $(SIGNOFF_DIR)/rgmii_budget.txt
+	  --lpf $(LPF) --report $(SIGNOFF_ROUTED)/report.json --out $(SIGNOFF_DIR)/rgmii_budget.txt
 
 .PHONY: floorplan
 floorplan: $(SIGNOFF_DIR)/routed.sdf
