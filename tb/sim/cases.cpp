@@ -806,7 +806,7 @@ CaseResult run_short_c(const CaseOptions& options) {
   return phases.result();
 }
 
-CaseResult run_long_a(const CaseOptions& options) {
+CaseResult run_short_d(const CaseOptions& options) {
   Harness harness(drifting_config(options.seed + 3000));
   Phases phases(harness);
   if (!harness.bring_up()) return phases.abort(2);
@@ -814,6 +814,18 @@ CaseResult run_long_a(const CaseOptions& options) {
   ackf::Random random(options.seed * 811 + 9);
   phase_bypass_return(harness, phases, random, true);
   phase_bypass_return(harness, phases, random, false);
+  harness.finish("short-d", false, nullptr);
+  return phases.result();
+}
+
+// A longer connection flood, outside CI
+CaseResult run_long_a(const CaseOptions& options) {
+  Harness harness(drifting_config(options.seed + 4000));
+  Phases phases(harness);
+  if (!harness.bring_up()) return phases.abort(1);
+  configure(harness, options.seed + 4000, 14);
+  ackf::Random random(options.seed * 907 + 3);
+  phase_connection_flood(harness, phases, random, options.time_ms > 0 ? options.time_ms : 3.0);
   harness.finish("long-a", false, nullptr);
   return phases.result();
 }
@@ -827,6 +839,7 @@ const std::map<std::string, CaseFunction>& all_cases() {
       {"full", run_full},
       {"smoke", run_smoke},
       {"short-c", run_short_c},
+      {"short-d", run_short_d},
       {"long-a", run_long_a},
   };
   return cases;

@@ -16,8 +16,8 @@ counts it expects.
 
 | Target | Cases | In CI | Wall time |
 |---|---|---|---|
-| `make tb-short` | short-a, short-b, short-c, two processes at a time | yes | about 1 min |
-| `make tb-long` | long-a | no | about 1 min |
+| `make tb-short` | short-a, short-b, short-c, short-d, two processes at a time | yes | about 1.5 min plus the build |
+| `make tb-long` | long-a | no | about 3 min |
 | `make tb-seen-to-fail` | smoke with each injected fault, runner failure paths | no | about 2 min |
 | `make tb-full` | full, line rate on all eight ports, 100 ms | no | see runs/tb_full.md |
 | `make tb-gate` | smoke on the synthesized netlist | no | see below |
@@ -34,7 +34,8 @@ them up. A case that crashes, times out or ends without that line counts as fail
 | short-a | mixed traffic with receive errors, DR-2 two directions at every spacing, DR-3 tag collision, DR-1 insert and stash race, DR-10 flush then insert, DR-5 fast receive clocks |
 | short-b | rx, tx, table and core reset alone in mid-traffic with an access right after, watchdog lapse and reference clock loss |
 | short-c | quarantine-link-return, table-reset-during-flush-clear, connection-flood (DR-7), core-reset-epoch |
-| long-a | bypass-and-return with learning on and off (DR-9) |
+| short-d | bypass-and-return with learning on and off (DR-9) |
+| long-a | connection-flood over 3 ms |
 | smoke | a flow per link, a few frames each way, forged ACKs, ID, counters, relay drop |
 | full | line rate on all ports, 64-byte frames, 90 % forged ACKs |
 
