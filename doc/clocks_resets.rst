@@ -1,0 +1,505 @@
+Clock and reset plan
+====================
+
+The card has one PLL, eight receive clocks from the PHYs and the on-chip
+oscillator. The 25 MHz reference drives the PLL, whose VCO runs at 750 MHz and
+gives ``clk125`` and ``core_clk``. Each PHY's RXC clocks its own port's receive
+path, and the watchdog runs on ``osc_clk`` so that it keeps working when the
+reference or the PLL fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Frequency
+     - Period
+     - Logic
+   * - ``ref_clk``
+     - pin C2 (ULC_GPLL0T_IN)
+     - 25 MHz
+     - 40 ns
+     - PLL reference only
+   * - ``rgmii_rxc[p]`` (rx_clk of port p)
+     - RXC of port p, on a PCLK pin of its bank
+     - 125 MHz, +/-100 ppm
+     - 8 ns
+     - IDDRX1F capture, in-band status, RX MAC, RX FIFO write side, RXC divider
+   * - ``clk125``
+     - EHXPLLL CLKOP, VCO / 6
+     - 125 MHz
+     - 8 ns
+     - TX MACs, ODDRX1F transmit cells, TX FIFO read sides, SRAM controller
+       issue and capture, forwarded SRAM clock
+   * - ``core_clk``
+     - EHXPLLL CLKOS, VCO / 10
+     - 75 MHz
+     - 13.33 ns
+     - parsers, hold buffers, flow engine, valid map, window check, cookie
+       verifier, host bus, link monitors, reset control
+   * - ``osc_clk``
+     - OSCG, DIV = 128
+     - 2.42 MHz nominal
+     - 413 ns
+     - watchdog, relay drive, oscillator power-on counter
+
+The PLL's third output (CLKOS2, 125 MHz at its own phase) is built but disabled
+while the SRAM read capture works on ``clk125``. The host's SPI clock is not a
+clock of the design: SCK, CS_N and MOSI are sampled in ``core_clk``.
+
+``clk125`` and ``core_clk`` share the VCO, but we treat them as unrelated. nextpnr
+times each clock on its own and reports only the longest path between two
+clocks, without checking it, so every transfer between any two clocks goes
+through one of the synchronizers below and ``make crossings`` bounds each of
+them in the routed design.
+
+Crossing mechanisms
+-------------------
+
+Five mechanisms are used, and nothing else may carry a signal from one clock
+to another.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mechanism
+     - Module
+     - Stages
+     - Bound on each routed path
+   * - Gray-pointer FIFO
+     - ``async_fifo``
+     - 2 flops, then a Gray-to-binary register
+     - source pointer flop to first stage under one period of the faster clock,
+       and the skew between the bits of one pointer under the same figure
+   * - Gray frame count
+     - ``mac_port`` (frame ends in the TX FIFO)
+     - 2 flops, then a decode register
+     - as for a FIFO pointer
+   * - Two-flop synchronizer
+     - ``sync_bits``
+     - 2 flops
+     - source flop or pin to first stage under one destination period
+   * - Reset synchronizer
+     - ``reset_sync``
+     - 3 flops, asserted at once, released on the third edge
+     - every path into the flops' asynchronous set under one destination
+       period
+   * - Quasi-static register
+     - ``watchdog`` (period)
+     - none, loaded on a synchronized event
+     - under one destination period, and held still by protocol for much longer
+
+A Gray pointer changes one bit per step, so a sample taken while it moves is
+either the old or the new value as long as every bit reaches the first stage
+within one period of the faster clock. A longer path, or more skew than that
+between bits, would let the first stage see two steps at once, one old bit and
+one new, which decodes to a pointer that was never written. That is why the
+bound is the faster period and not the destination period.
+
+A two-flop synchronizer needs the level at its input to be steady for a
+destination period, so one period is the bound. Every signal through
+``sync_bits`` is either a single bit or a group of bits that are used one at a
+time or filtered, as listed below.
+
+The FIFO memory itself is written in one clock and read in the other, but never
+at the same address at the same time. A word is written on the edge that
+advances the write pointer, and the reader can first fetch it three read edges
+after the pointer reaches its first stage. For a distributed-RAM FIFO the path
+from the write clock through the RAM to the read-data register must therefore be
+under three read periods. For a block-RAM FIFO the two ports have separate
+clocks and no timing arc between them.
+
+Crossings in the RTL
+--------------------
+
+Every instance is listed once. Per-port instances exist eight times, one for each
+value of ``p``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Mechanism
+     - From
+     - To
+     - What crosses
+     - Bound
+   * - ``ports[p].mac.rx_fifo``
+     - Gray-pointer FIFO, 36 x 1024, block RAM
+     - ``rgmii_rxc[p]``
+     - ``core_clk``
+     - received frame words; write and read pointers
+     - 8 ns
+   * - ``ports[p].mac.tx_fifo``
+     - Gray-pointer FIFO, 36 x 1024, block RAM
+     - ``core_clk``
+     - ``clk125``
+     - transmit frame words; write and read pointers
+     - 8 ns
+   * - ``ports[p].mac`` frame-end count
+     - Gray frame count, 4 bits
+     - ``core_clk``
+     - ``clk125``
+     - number of frame ends written to the TX FIFO
+     - 8 ns
+   * - ``ports[p].mac.link_sync``
+     - two-flop, 4 bits
+     - ``rgmii_rxc[p]``
+     - ``core_clk``
+     - in-band link, speed and duplex
+     - 13.33 ns
+   * - ``ports[p].mac.rxc_sync``
+     - two-flop, 1 bit
+     - ``rgmii_rxc[p]``
+     - ``core_clk``
+     - RXC divided by 8 (15.6 MHz), watched for toggles
+     - 13.33 ns
+   * - ``ports[p].mac.underrun_sync``
+     - two-flop, 1 bit
+     - ``clk125``
+     - ``core_clk``
+     - underrun toggle
+     - 13.33 ns
+   * - ``ports[p].mac.rx_reset``
+     - reset synchronizer
+     - ``core_clk``
+     - ``rgmii_rxc[p]``
+     - receive reset request (host pulse or quarantine)
+     - 8 ns
+   * - ``ports[p].mac.status_reset``
+     - reset synchronizer
+     - ``core_clk``
+     - ``rgmii_rxc[p]``
+     - core reset, for the status decoder and RXC divider
+     - 8 ns
+   * - ``ports[p].mac.tx_flush_core_reset``, ``tx_flush_reset``
+     - reset synchronizers
+     - ``clk125`` and ``core_clk``
+     - ``core_clk`` and ``clk125``
+     - either TX reset or core reset, to drop a frame tail and clear the frame
+       count on both sides
+     - 13.33 ns and 8 ns
+   * - ``sram.command_fifo``
+     - Gray-pointer FIFO, 102 x 16, distributed RAM
+     - ``core_clk``
+     - ``clk125``
+     - SRAM commands; write and read pointers; RAM read within 24 ns
+     - 8 ns
+   * - ``sram.response_fifo``
+     - Gray-pointer FIFO, 82 x 64, block RAM
+     - ``clk125``
+     - ``core_clk``
+     - read data with tag and epoch; write and read pointers
+     - 8 ns
+   * - ``sram.busy_sync``
+     - two-flop, 1 bit
+     - ``clk125``
+     - ``core_clk``
+     - SRAM pipeline busy, held 8 cycles after the last response
+     - 13.33 ns
+   * - ``sram.sram_reset``, ``sram.core_reset``
+     - reset synchronizers
+     - ``core_clk`` and ``clk125``
+     - ``clk125`` and ``core_clk``
+     - either half of the table reset, so both sides restart together
+     - 8 ns and 13.33 ns
+   * - ``resets.card_reset_sync``
+     - two-flop, 1 bit
+     - pin ``card_reset_n``
+     - ``core_clk``
+     - card reset
+     - 13.33 ns
+   * - ``resets.table_sram_state_sync``
+     - two-flop, 1 bit
+     - ``clk125``
+     - ``core_clk``
+     - table reset state of the SRAM side
+     - 13.33 ns
+   * - ``resets.tx_reset_sync``, ``resets.table_sram_reset_sync``
+     - reset synchronizers
+     - ``core_clk`` and the PLL lock
+     - ``clk125``
+     - TX and table reset holds, power-up
+     - 8 ns
+   * - ``resets.power_up_core_sync``, ``core_reset_sync``,
+       ``table_core_reset_sync``
+     - reset synchronizers
+     - PLL lock
+     - ``core_clk``
+     - power-up
+     - 13.33 ns
+   * - ``host.spi.pin_sync``
+     - two-flop, 3 bits
+     - pins ``spi_sck``, ``spi_cs_n``, ``spi_mosi``
+     - ``core_clk``
+     - SPI pins, sampled and edge-detected
+     - 13.33 ns
+   * - ``host.status_sync``
+     - two-flop, 4 bits
+     - PLL lock, ``osc_clk``, pins ``mdio``
+     - ``core_clk``
+     - PLL lock, watchdog lapsed, MDIO inputs
+     - 13.33 ns
+   * - ``host.relay_back``
+     - two-flop, 4 bits
+     - ``osc_clk``
+     - ``core_clk``
+     - relay drive, read back for STATUS and the epoch clock
+     - 13.33 ns
+   * - ``host.relay_watchdog.input_sync``
+     - two-flop, 6 bits
+     - ``core_clk``, PLL lock
+     - ``osc_clk``
+     - restart toggle, PLL lock, relay requests
+     - 413 ns
+   * - ``host.relay_watchdog.period``
+     - quasi-static register, 16 bits
+     - ``core_clk``
+     - ``osc_clk``
+     - WATCHDOG_PERIOD, loaded on a restart
+     - 413 ns
+
+Every ``async_fifo`` also holds two reset synchronizers of its own
+(``wr_reset``, ``rd_reset``), one per side, both fed by the OR of the two side
+resets, so a reset of either side restarts both pointer sets together.
+
+Multi-bit groups through two-flop synchronizers are safe for these reasons:
+
+* ``link_sync``: the core side takes a new link state only after two
+  consecutive samples agree, so a sample taken while the bits change is never
+  used. The bits may arrive up to one core period apart.
+* ``pin_sync`` (SPI): SCK is edge-detected and MOSI is taken on the first core
+  edge that sees SCK high. MOSI changes at the falling SCK edge, 40 ns away, so
+  it is steady whenever it is sampled.
+* ``status_sync``, ``relay_back`` and ``input_sync``: every bit is used on its
+  own, and a relay request or a relay state that arrives one cycle before its
+  neighbours is harmless.
+
+The watchdog period crosses without a synchronizer. The watchdog copies
+WATCHDOG_PERIOD into its own register only in the ``osc_clk`` cycle in which it
+sees the restart toggle change, at most three ``osc_clk`` cycles (1.3 us
+nominal) after a WATCHDOG write. Two SPI writes are at least one 56-bit
+transaction apart (4.5 us at 12.5 MHz), so the period register is steady for
+more than 3 us on both sides of the load.
+
+The TX FIFO and the frame-end count cross on separate synchronizers and can be
+seen one ``clk125`` cycle apart. The transmit MAC only needs a frame's second
+word eight preamble cycles after it starts, so the earlier of the two is
+harmless.
+
+How the bounds are checked
+--------------------------
+
+nextpnr ignores ``set_false_path`` on this architecture and does not check a
+path between two clocks. It prints the longest such path per clock pair and
+leaves it at that. ``make crossings`` therefore does its own analysis of the
+routed design:
+
+1. nextpnr reloads the routed netlist of the committed seed and writes an SDF
+   with every cell and net delay (slow corner) of that routing.
+2. ``scripts/check_crossings.py`` builds the timing graph from the netlist and
+   the SDF, finds the clock of every flop, block RAM and I/O register from its
+   clock net, and propagates the latest arrival from every launching clock to
+   every register input. Primary inputs and the PLL lock count as asynchronous
+   sources.
+3. Its arrivals are compared with those in nextpnr's own report. None may be
+   earlier than nextpnr's, which shows that the graph has no missing arc.
+4. Every register input reached from another clock must be the first stage of
+   one of the mechanisms above, with the right source and nothing else in front
+   of it, and every path must be within its bound. A path into anything else
+   fails the check, as does a block RAM with ports on two clocks outside a FIFO,
+   a missing or unreadable report section, or a clock pair that nextpnr reports
+   and the check did not find.
+
+Flops are recognised by the names of the nets they drive, their cell names and
+their source lines, because synthesis keeps few net names. The check also adds
+the write-clock-to-output arc of distributed RAM (0.82 ns, speed grade 7, from
+the Trellis timing database), which nextpnr leaves out, so a distributed-RAM
+FIFO read counts as a crossing and a distributed RAM read in its own clock is
+checked against that clock's period.
+
+``make signoff-test`` runs the check on a small three-clock design built from the
+same library and the same PLL settings. The design passes as written and fails
+when one ``core_clk`` register drives ``clk125`` logic directly, which nextpnr
+reports only as a 1.8 ns ``core_clk -> clk125`` path. It also fails when the
+report loses its net timing section.
+
+A path that starts at a pin or at the PLL lock output has no launching clock
+edge, so its delay only shifts an event that is asynchronous anyway. The check
+reports such paths but applies no bound to them.
+
+Routed results
+--------------
+
+The figures below come from seed 1 of commit b41bc33 (slow corner). The check
+found every crossing of the table above and nothing else: no register in one
+clock feeds logic in another except through a listed synchronizer, and every
+block RAM with two clocks is the memory of a synchronized FIFO (35 in all).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mechanism
+     - From
+     - To
+     - Paths
+     - Latest
+     - Bound
+     - Over the bound
+   * - Gray pointers and frame counts
+     - ``core_clk``
+     - ``clk125``
+     - 132
+     - 1.91 ns
+     - 8 ns
+     - none
+   * - Gray pointers
+     - ``clk125``
+     - ``core_clk``
+     - 100
+     - 1.81 ns
+     - 8 ns
+     - none
+   * - Gray pointers
+     - ``rgmii_rxc[p]``
+     - ``core_clk``
+     - 88
+     - 1.79 ns
+     - 8 ns
+     - none
+   * - Gray pointers
+     - ``core_clk``
+     - ``rgmii_rxc[p]``
+     - 88
+     - 1.61 ns
+     - 8 ns
+     - none
+   * - distributed-RAM FIFO read
+     - ``core_clk``
+     - ``clk125``
+     - 99
+     - 0.94 ns
+     - 24 ns
+     - none
+   * - two-flop synchronizers
+     - ``rgmii_rxc[p]``, ``clk125``, ``osc_clk``
+     - ``core_clk``
+     - 55
+     - 1.95 ns
+     - 13.33 ns
+     - none
+   * - two-flop synchronizers and the watchdog period
+     - ``core_clk``
+     - ``osc_clk``
+     - 21
+     - 2.26 ns
+     - 413 ns
+     - none
+   * - reset synchronizers
+     - ``clk125``, ``rgmii_rxc[p]``
+     - ``core_clk``
+     - 81
+     - 10.63 ns
+     - 13.33 ns
+     - none
+   * - reset synchronizers
+     - ``core_clk``
+     - ``clk125``
+     - 69
+     - 11.85 ns
+     - 8 ns
+     - 16 of 21 synchronizers
+   * - reset synchronizers
+     - ``core_clk``
+     - ``rgmii_rxc[p]``
+     - 72
+     - 11.32 ns
+     - 8 ns
+     - 7 of 24 synchronizers
+
+The largest skew between the bits of one Gray pointer is 1.01 ns. Every data
+crossing is within a quarter of its bound. The misses are all on one net: the
+core reset leaves a single flop (``resets.core_reset_sync``) and fans out to
+every ``core_clk`` register with an asynchronous reset, and its branches to the
+TX FIFO, frame-tail and status synchronizers of the MACs take 8.4 to 11.9 ns.
+Such a path never corrupts data, since the reset synchronizer resolves any
+arrival time, but it lets a core reset release in ``clk125`` or an RXC domain
+one cycle later than the design assumes, and it breaks the rule that every
+crossing meets its bound. The fix belongs in the RTL: a separate copy of the
+core reset per port, released by its own ``reset_sync`` next to the MAC, would
+keep each branch short.
+
+The check also found a path inside ``core_clk`` that nextpnr does not time:
+from the write clock of the distributed RAM ``engine.op_table`` through its read
+port to ``engine.check[0].window.s1_advance`` takes 15.9 ns against a 13.33 ns
+period, and 495 register inputs are reached this way within 2 ns of their period.
+A write followed by
+a read of the same entry in the next cycle would fail on the board. Either the
+flow engine never reads an entry in the cycle after writing it, which then needs
+a testbench assertion, or the read needs a register.
+
+Resets
+------
+
+Every reset is asserted asynchronously and released on the third edge of its own
+clock through a ``reset_sync``. Power-up is the PLL not locked or
+``card_reset_n`` low, seen through ``card_reset_sync``. Host pulses from the
+RESET register are stretched to 16 ``core_clk`` cycles in ``reset_ctrl`` before
+they reach a synchronizer, so a pulse is never shorter than a cycle of the
+slowest clock that must see it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Sources
+     - Clock and synchronizer
+     - Logic
+     - Release
+   * - core
+     - RESET[1], ``card_reset_n``, PLL unlocked
+     - ``core_clk``, ``resets.core_reset_sync``
+     - parsers, hold buffers, host bus registers, link monitors, the core side
+       of every MAC
+     - third ``core_clk`` edge after the stretched pulse and power-up end
+   * - tx
+     - RESET[2], ``card_reset_n``, PLL unlocked
+     - ``clk125``, ``resets.tx_reset_sync``
+     - TX MACs, TX FIFO read sides
+     - third ``clk125`` edge after the hold ends
+   * - table
+     - RESET[0], ``card_reset_n``, PLL unlocked
+     - ``core_clk``, ``resets.table_core_reset_sync``; ``clk125``,
+       ``resets.table_sram_reset_sync``
+     - flow engine, valid map, window check, cookie verifier; SRAM controller;
+       both SRAM FIFOs
+     - once both halves have been seen in reset together, the SRAM queue is
+       empty and the pulse has ended; then the valid map clears both copies
+       (109 us) before STATUS shows the table ready
+   * - rx[p]
+     - RESET[8 + p], quarantine of port p, power-up
+     - ``rgmii_rxc[p]``, ``ports[p].mac.rx_reset``
+     - receive DV and ER registers, RX MAC, RX FIFO write side
+     - third RXC edge after the request ends; a port without RXC stays in reset
+   * - status of port p
+     - core reset
+     - ``rgmii_rxc[p]``, ``ports[p].mac.status_reset``
+     - in-band status decoder, RXC divider
+     - never held by quarantine, so the port still reports its link
+   * - watchdog
+     - configuration only
+     - ``osc_clk``, 16-cycle counter with an initial value
+     - watchdog, relay drive
+     - 16 ``osc_clk`` cycles (6.6 us) after configuration
+
+The FIFOs and the SRAM controller combine resets across their two clocks:
+
+* every ``async_fifo`` ORs its write and read resets and synchronizes the result
+  into each side, so either side's reset empties the FIFO and shows full to the
+  writer and empty to the reader until both sides are out of reset;
+* ``sram_ctrl`` does the same with the two halves of the table reset;
+* each ``mac_port`` ORs the TX reset with the core reset for its frame-end count
+  and its frame-tail drop, on both sides.
+
+The specification, section Resets, gives what each reset alone does to frames,
+lookups and counters, and the first access after it.
