@@ -60,9 +60,10 @@ TB_FULL_MS ?= 100
 .PHONY: tb-full
 tb-full: $(TB_SIM)
 	mkdir -p $(TB_DIR)/full
-	/usr/bin/time -v $(TB_SIM) --case=full --time-ms=$(TB_FULL_MS) > $(TB_DIR)/full/run.log 2> $(TB_DIR)/full/time.log; \
-	  status=$$?; grep -E '^(PASS|FAIL|full)' $(TB_DIR)/full/run.log; grep 'Elapsed' $(TB_DIR)/full/time.log; \
-	  tail -n 1 $(TB_DIR)/full/run.log; exit $$status
+	status=0; /usr/bin/time -v $(TB_SIM) --case=full --time-ms=$(TB_FULL_MS) > $(TB_DIR)/full/run.log \
+	  2> $(TB_DIR)/full/time.log || status=$$?; \
+	grep -E '^(PASS|FAIL) [a-z]|^full' $(TB_DIR)/full/run.log || true; grep 'Elapsed' $(TB_DIR)/full/time.log || true; \
+	tail -n 1 $(TB_DIR)/full/run.log; exit $$status
 
 # Gate-level smoke test on the synthesized netlist. The mapped fabric cells take
 # Yosys's installed ECP5 simulation library, read by path at build time; the I/O,

@@ -107,3 +107,16 @@ the library's TRELLIS_IO tests its enable against z, which Verilator cannot
 simulate, so the I/O buffers are retyped to BB, and the library has no MULT18X18D.
 The netlist has no S8 trace, so the scoreboard decides lookups with the model in
 the order their frames end, which the smoke case's spaced directed frames allow.
+
+## Open findings
+
+These are disagreements between the RTL and the specification or the interface
+description that the testbench reports as failures. The cases keep failing until
+the RTL changes.
+
+| Seen in | Finding |
+|---|---|
+| every case with mixed traffic | A segment whose IPv4 total length runs past the end of its frame is looked up (S8 LOOKUP, cookie check, and an insert if the cookie is valid), although the classifier rules call it malformed. The frame itself is dropped on the wire. |
+| core-reset-epoch, reset-core | After a core reset every port is quarantined again (QUARANTINE reads 0x00FFFFFF) until the link-good time passes, so the frames that arrive right after the reset are lost. The reset table of the specification says the first frame after the release is handled whole. The verdicts of the two lookups in flight arrive after the reset but are not counted as stale (counter 13 reads 0 on both ports). |
+| mixed | Per-port counters 5 (passed) and 6 (dropped by lookup) read 1 to 7 above the testbench's counts on every port over 3000 frames. Part of counter 6 comes from the malformed lookups above; the excess in counter 5 is not explained yet. |
+| full, 5 ms trial | Forged ACKs on live tuples sometimes pass the window check and move a flow's window, and later legitimate segments of that flow miss. The model does the same, so this is a question for the window rules or the traffic mix, see runs/tb_full.md. |
