@@ -56,25 +56,41 @@ module async_fifo #(
   logic [DEPTH_LOG2:0] rd_gray_meta;
   logic [DEPTH_LOG2:0] rd_gray_sync;
   logic [DEPTH_LOG2:0] rd_ptr_seen;
-  logic [DEPTH_LOG2:0] wr_used;
+  logic [DEPTH_LOG2:0] wr_ptr_next;
+  logic [DEPTH_LOG2:0] read_limit;
+  logic [DEPTH_LOG2:0] free_if_idle, free_if_write;
+  logic [DEPTH_LOG2:0] free_count;
+  logic                full_flag;
   logic                wr_accept;
 
-  assign wr_used   = wr_ptr - rd_ptr_seen;
-  assign wr_full   = wr_side_rst | wr_used[DEPTH_LOG2];
-  assign wr_free   = wr_side_rst ? '0 : DEPTH_COUNT - wr_used;
+  // Full and free are registered and worked out for both outcomes of this cycle's
+  // write, each from registers through one subtraction, so the write enable only
+  // meets a mux. The read pointer they use is a cycle old, which only understates
+  // the room. Adding the depth to a pointer only flips its top bit.
+  assign read_limit    = {~rd_ptr_seen[DEPTH_LOG2], rd_ptr_seen[DEPTH_LOG2-1:0]};
+  assign free_if_idle  = read_limit - wr_ptr;
+  assign free_if_write = read_limit - wr_ptr_next;
+  assign wr_full   = wr_side_rst | full_flag;
+  assign wr_free   = wr_side_rst ? '0 : free_count;
   assign wr_accept = wr_en & ~wr_full;
 
   always_ff @(posedge wr_clk or posedge wr_side_rst) begin
     if (wr_side_rst) begin
       wr_ptr       <= '0;
+      wr_ptr_next  <= {{DEPTH_LOG2{1'b0}}, 1'b1};
       wr_gray      <= '0;
       rd_gray_meta <= '0;
       rd_gray_sync <= '0;
       rd_ptr_seen  <= '0;
+      full_flag    <= 1'b0;
+      free_count   <= DEPTH_COUNT;
     end else begin
+      free_count <= wr_accept ? free_if_write : free_if_idle;
+      full_flag  <= wr_accept ? free_if_write == '0 : free_if_idle == '0;
       if (wr_accept) begin
-        wr_ptr  <= wr_ptr + 1'b1;
-        wr_gray <= to_gray(wr_ptr + 1'b1);
+        wr_ptr      <= wr_ptr_next;
+        wr_ptr_next <= wr_ptr_next + 1'b1;
+        wr_gray     <= to_gray(wr_ptr_next);
       end
       rd_gray_meta <= rd_gray;
       rd_gray_sync <= rd_gray_meta;

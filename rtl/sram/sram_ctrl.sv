@@ -134,17 +134,20 @@ module sram_ctrl #(
   logic [WRITE_DELAY-1:0] write_pipe;
   logic [READ_DELAY-1:0]  read_pipe;
   logic [9:0]             ident_pipe [READ_DELAY];
-  logic                   dq_drive;
+
+  // The tristate control is kept inverted in its own register, so it reaches the
+  // pads without a LUT in the way.
+  logic dq_tristate;
 
   always_ff @(posedge clk125 or posedge sram_rst) begin
     if (sram_rst) begin
-      write_pipe <= '0;
-      read_pipe  <= '0;
-      dq_drive   <= 1'b0;
+      write_pipe  <= '0;
+      read_pipe   <= '0;
+      dq_tristate <= 1'b1;
     end else begin
-      write_pipe <= {write_pipe[WRITE_DELAY-2:0], cmd_pop & head_write};
-      read_pipe  <= {read_pipe[READ_DELAY-2:0], cmd_pop & ~head_write};
-      dq_drive   <= write_pipe[WRITE_DELAY-1];
+      write_pipe  <= {write_pipe[WRITE_DELAY-2:0], cmd_pop & head_write};
+      read_pipe   <= {read_pipe[READ_DELAY-2:0], cmd_pop & ~head_write};
+      dq_tristate <= ~write_pipe[WRITE_DELAY-1];
     end
   end
 
@@ -178,7 +181,7 @@ module sram_ctrl #(
   for (genvar i = 0; i < DATA_W; i++) begin : data_pins
     ODDRX1F write_register (.D0(wdata_delay[1][i]), .D1(wdata_delay[1][i]), .SCLK(clk125), .RST(1'b0),
                             .Q(dq_out[i]));
-    BB data_buffer (.I(dq_out[i]), .T(~dq_drive), .O(dq_in[i]), .B(sram_dq[i]));
+    BB data_buffer (.I(dq_out[i]), .T(dq_tristate), .O(dq_in[i]), .B(sram_dq[i]));
     IDDRX1F capture_register (.D(dq_in[i]), .SCLK(clk125), .RST(1'b0),
                               .Q0(read_word[i]), .Q1(read_word_falling[i]));
   end

@@ -66,7 +66,7 @@ module sram_ctrl_tb;
   always @(sram_we_n)   board_we_n     <= #(OUT_DELAY) sram_we_n;
   always @(sram_adv_ld) board_adv_ld   <= #(OUT_DELAY) sram_adv_ld;
   always @(sram_oe_n)   board_oe_n     <= #(OUT_DELAY) sram_oe_n;
-  always @(dut.dq_drive) board_dq_drive <= #(OUT_DELAY) dut.dq_drive;
+  always @(dut.dq_tristate) board_dq_drive <= #(OUT_DELAY) ~dut.dq_tristate;
   always @(dut.dq_out)  board_dq_value <= #(OUT_DELAY) dut.dq_out;
   always @(sram_drive)  returned       <= #(IN_DELAY) sram_drive;
 
