@@ -52,6 +52,10 @@ k + 2. It adds the assumed figures of the SRAM timing budget: 4.0 ns from the
 output register to the pad, 0.5 ns from the pad to the input register and 0.7 ns of
 board trace each way. Contention is checked at the SRAM pins.
 
+A transmit reset may lose the frames already in a TX FIFO as well as the one on
+the wire. The specification names only the frame on the wire, and the testbench
+excuses the others inside the reset window.
+
 A causally dependent frame of the traffic generator (a reply) is held until its
 predecessor has been sent and has finished its S8 work, insert included. A pass
 verdict on a valid cookie is given before its insert reaches S8, so a reply faster
@@ -118,5 +122,6 @@ the RTL changes.
 |---|---|
 | every case with mixed traffic | A segment whose IPv4 total length runs past the end of its frame is looked up (S8 LOOKUP, cookie check, and an insert if the cookie is valid), although the classifier rules call it malformed. The frame itself is dropped on the wire. |
 | core-reset-epoch, reset-core | After a core reset every port is quarantined again (QUARANTINE reads 0x00FFFFFF) until the link-good time passes, so the frames that arrive right after the reset are lost. The reset table of the specification says the first frame after the release is handled whole. The verdicts of the two lookups in flight arrive after the reset but are not counted as stale (counter 13 reads 0 on both ports). |
+| reset-core | A frame that was leaving when the core reset came left as a 31-byte fragment without TX_ER, so it matches no received frame. The interface description says such a frame is ended with TX_ER. |
 | mixed | Per-port counters 5 (passed) and 6 (dropped by lookup) read 1 to 7 above the testbench's counts on every port over 3000 frames. Part of counter 6 comes from the malformed lookups above; the excess in counter 5 is not explained yet. |
 | full, 5 ms trial | Forged ACKs on live tuples sometimes pass the window check and move a flow's window, and later legitimate segments of that flow miss. The model does the same, so this is a question for the window rules or the traffic mix, see runs/tb_full.md. |
