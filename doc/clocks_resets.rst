@@ -21,7 +21,7 @@ reference or the PLL fails.
      - 40 ns
      - PLL reference only
    * - ``rgmii_rxc[p]`` (rx_clk of port p)
-     - RXC of port p, on a PCLK pin of its bank
+     - RXC of port p, on a PCLKT or GR_PCLK pin of its bank
      - 125 MHz, +/-100 ppm
      - 8 ns
      - IDDRX1F capture, in-band status, RX MAC, RX FIFO write side, RXC divider
@@ -432,11 +432,11 @@ keep each branch short.
 The check also found a path inside ``core_clk`` that nextpnr does not time:
 from the write clock of the distributed RAM ``engine.op_table`` through its read
 port to ``engine.check[0].window.s1_advance`` takes 15.9 ns against a 13.33 ns
-period, and 495 register inputs are reached this way within 2 ns of their period.
-A write followed by
-a read of the same entry in the next cycle would fail on the board. Either the
-flow engine never reads an entry in the cycle after writing it, which then needs
-a testbench assertion, or the read needs a register.
+period, and 495 register inputs are reached this way within 2 ns of their
+period. A write followed by a read of the same entry in the next cycle would
+fail on the board. Either the flow engine never reads an entry in the cycle
+after writing it, which then needs a testbench assertion, or the read needs a
+register.
 
 Resets
 ------

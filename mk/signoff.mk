@@ -1,8 +1,10 @@
 # Sign-off on the routed design: clock-domain crossings, the RGMII budget and the floorplan
 
-# routed seed, from make pnr unless pointed elsewhere
+# Routed seed from make pnr, unless pointed elsewhere. A seed that missed its clocks is
+# kept as seedN.failed and is still checked, because its crossings are routed all the same.
 SIGNOFF_SEED   ?= $(PNR_SEED)
-SIGNOFF_ROUTED ?= $(PNR_DIR)/seed$(SIGNOFF_SEED)
+SIGNOFF_ROUTED ?= $(firstword $(wildcard $(PNR_DIR)/seed$(SIGNOFF_SEED) $(PNR_DIR)/seed$(SIGNOFF_SEED).failed) \
+                    $(PNR_DIR)/seed$(SIGNOFF_SEED))
 SIGNOFF_DIR    := $(BUILD)/signoff/$(subst /,_,$(patsubst $(BUILD)/%,%,$(SIGNOFF_ROUTED)))
 SIGNOFF_DEVICE := --85k --package CABGA554 --speed 7
 
