@@ -525,17 +525,22 @@ module flow_engine
   logic [2:0]      needed   [OPS];
   logic [2:0]      received [OPS];
   logic [4*ENTRY_W-1:0] gathered;
+  logic [ID_W-1:0] merge_id_next;
 
   assign response_ok        = rsp_valid && rsp_epoch == table_epoch && rsp_tag[7:5] == 3'd0;
   assign response_id        = rsp_tag[4:2];
   assign response_candidate = rsp_tag[1:0];
 
+  // The read is registered with the next merge id, like the address table, because
+  // nextpnr does not time the write-clock path through a distributed RAM's read port.
+  // A merge waits a cycle after its last response, so that response is always seen.
   for (genvar c = 0; c < 4; c++) begin : gather
     logic [ENTRY_W-1:0] words [OPS];
     always_ff @(posedge core_clk)
       if (response_ok && response_candidate == 2'(c))
         words[response_id] <= rsp_data;
-    assign gathered[c*ENTRY_W +: ENTRY_W] = words[merge_id];
+    always_ff @(posedge core_clk)
+      gathered[c*ENTRY_W +: ENTRY_W] <= words[merge_id_next];
   end
 
   // -------------------------------------------------------------------------
@@ -547,25 +552,24 @@ module flow_engine
   // for the head operation: the first stage compares, the second selects the data. It
   // reads the buffer two cycles before the merge, which is late enough because the
   // loop spaces merges four cycles apart, so only the previous operation's change can
-  // be missing, and that one is still the latest entry the merge checks itself.
+  // be missing, and the merge takes that one from the write-back registers itself.
   logic                     fb_live  [FB_DEPTH][2];
   logic                     fb_bit   [FB_DEPTH][2];
   logic [BUCKET_ADDR_W-1:0] fb_address [FB_DEPTH];
   logic [ENTRY_W-1:0]       fb_data  [FB_DEPTH];
   logic [ORDER_W-1:0]       fb_order [FB_DEPTH];
 
-  // latest entry, not yet in the buffer
-  logic                     latest_valid, latest_pending;
-  logic [1:0]               latest_mask, latest_bits;
-  logic [BUCKET_ADDR_W-1:0] latest_address;
-  logic [ENTRY_W-1:0]       latest_data;
-  logic [ORDER_W-1:0]       latest_order;
+  // write-back registers of the previous operation, not yet in the buffer
+  logic                     commit_log, commit_flush;
+  logic [1:0]               commit_mask, commit_bits;
+  logic [BUCKET_ADDR_W-1:0] commit_address;
+  logic [ENTRY_W-1:0]       commit_merge_entry;
+  logic [ORDER_W-1:0]       commit_order;
 
   // head operation as seen by the pre-merge
   logic                head_ok;
   logic [ID_W-1:0]     head_id;
   logic [AT_W-1:0]     head_info;
-  logic [ID_W-1:0]     merge_id_next;
   logic                merge_fire;
 
   assign merge_id_next = merge_fire ? merge_id + 1'b1 : merge_id;
@@ -671,12 +675,14 @@ module flow_engine
   // S7 merge, then the window checks
   //
   // The loop takes four cycles: merge into the loop registers, two window-check stages,
-  // then write-back. The merge is decided a cycle ahead from the same conditions, so the
-  // wide enable of the loop registers comes straight from a flip-flop.
+  // then the winner and every change it makes are registered, and they are written back
+  // in the cycle of the next merge. That merge takes the change from those registers. The
+  // merge is decided a cycle ahead from the same conditions, so the wide enable of the
+  // loop registers comes straight from a flip-flop.
   logic                merge_ready, merge_go;
   logic [ID_W:0]       unmerged;
   logic                head_reads_in;
-  logic [2:0]          loop_busy;
+  logic [3:0]          loop_busy;
   logic [BUCKET_W-1:0] merge_bucket0, merge_bucket1;
   logic [TAG_W-1:0]    merge_tag;
   logic [3:0]          merge_present, merge_bits;
@@ -703,14 +709,18 @@ module flow_engine
   logic               cand_valid [4];
   logic [ENTRY_W-1:0] cand_data  [4];
 
+  // A flush just decided empties every candidate, since nothing has been written after it.
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       logic latest_hit;
-      latest_hit = latest_valid && latest_mask[c & 1] && order_visible(latest_order, merge_mark) &&
-                   latest_address == {c[1], c[1] ? merge_bucket1 : merge_bucket0};
-      if (latest_hit) begin
-        cand_valid[c] = latest_bits[c & 1];
-        cand_data[c]  = latest_data;
+      latest_hit = commit_log && commit_mask[c & 1] && order_visible(commit_order, merge_mark) &&
+                   commit_address == {c[1], c[1] ? merge_bucket1 : merge_bucket0};
+      if (commit_flush) begin
+        cand_valid[c] = 1'b0;
+        cand_data[c]  = commit_merge_entry;
+      end else if (latest_hit) begin
+        cand_valid[c] = commit_bits[c & 1];
+        cand_data[c]  = commit_merge_entry;
       end else if (pm_hit[c]) begin
         cand_valid[c] = pm_bit[c];
         cand_data[c]  = pm_data[c];
@@ -741,7 +751,7 @@ module flow_engine
     if (rst)
       loop_busy <= '0;
     else
-      loop_busy <= {loop_busy[1:0], merge_fire};
+      loop_busy <= {loop_busy[2:0], merge_fire};
   end
 
   always_ff @(posedge core_clk) begin
@@ -914,14 +924,15 @@ module flow_engine
 
   // -------------------------------------------------------------------------
   // S8 write-back
-  logic               write_back;
+  logic               loop_decide, write_back;
   logic [7:0]         qualified;
   logic               hit;
   logic [2:0]         hit_where;
   logic [ENTRY_W-1:0] hit_entry;
   logic [7:0]         hit_first;
 
-  assign write_back = loop_busy[2];
+  assign loop_decide = loop_busy[2];
+  assign write_back  = loop_busy[3];
 
   always_comb begin
     for (int c = 0; c < 4; c++)
@@ -1148,7 +1159,7 @@ module flow_engine
     planned_fresh <= plan_fresh;
   end
 
-  // the write-back itself: the winner if a candidate passed, else the prepared change
+  // the decision: the winner if a candidate passed, else the prepared change
   logic hit_now;
   assign hit_now = is_lookup_like(loop_kind) && hit;
 
@@ -1164,7 +1175,7 @@ module flow_engine
     wb_stash_index  = hit_now ? hit_where[1:0] : planned_stash_index;
     wb_stash_fill   = !hit_now && planned_stash_fill;
     wb_stash_free   = !hit_now && planned_stash_free;
-    wb_stash_entry  = planned_stash_entry;
+    wb_stash_entry  = hit_now ? hit_entry : planned_stash_entry;
     wb_stash_bank   = planned_stash_bank;
     wb_stash_bucket = planned_stash_bucket;
     wb_stash_moves  = planned_stash_moves;
@@ -1179,40 +1190,114 @@ module flow_engine
     wb_trace_stash  = planned_trace_stash;
   end
 
-  assign retire_flush = write_back && wb_flush;
-
   logic [BUCKET_W-1:0] wb_bucket;
   logic                wb_bank;
   assign wb_bank   = loop_kind == K_SCRUB ? loop_target_bank : wb_slot[1];
   assign wb_bucket = wb_bank ? loop_bucket1 : loop_bucket0;
 
+  // stash writes, one-hot: a hit updates its entry, a displacement fills a free one
+  logic [STASH_DEPTH-1:0] wb_stash_write;
+
+  always_comb
+    for (int e = 0; e < STASH_DEPTH; e++)
+      wb_stash_write[e] = (hit_now && hit_first[4+e]) ||
+                          (wb_stash_fill && wb_stash_index == 2'(e));
+
+  // write-back registers, loaded in the cycle before the write-back
+  logic                   commit_slot_write, commit_map_write, commit_stash_fill, commit_stash_free;
+  logic                   commit_move_queue, commit_hit;
+  logic                   commit_bank;
+  logic [BUCKET_W-1:0]    commit_bucket;
+  logic                   commit_slot;
+  logic [ENTRY_W-1:0]     commit_entry, commit_stash_entry;
+  logic [1:0]             commit_map_word;
+  logic [1:0]             commit_stash_index;
+  logic [STASH_DEPTH-1:0] commit_stash_write;
+  logic                   commit_stash_bank;
+  logic [BUCKET_W-1:0]    commit_stash_bucket;
+  logic [MOVES_W-1:0]     commit_stash_moves;
+  logic [2:0]             commit_result;
+  // verilator lint_off UNUSEDSIGNAL
+  logic signed [3:0]      commit_where;
+  logic [ENTRY_W-1:0]     commit_trace_entry;
+  logic [1:0]             commit_trace_stash;
+  // verilator lint_on UNUSEDSIGNAL
+  logic                   commit_evict, commit_tag_fail;
+  logic [1:0]             commit_cleared;
+
+  always_ff @(posedge core_clk or posedge rst) begin
+    if (rst) begin
+      commit_log   <= 1'b0;
+      commit_flush <= 1'b0;
+    end else if (loop_decide) begin
+      commit_log   <= wb_log;
+      commit_flush <= wb_flush;
+    end
+  end
+
+  // The entry is registered twice, one copy for the merge and the forwarding buffer and
+  // one for the SRAM write, to halve the load on the decision logic.
+  always_ff @(posedge core_clk) begin
+    if (loop_decide) begin
+      commit_slot_write   <= wb_slot_write;
+      commit_map_write    <= wb_map_write;
+      commit_stash_fill   <= wb_stash_fill;
+      commit_stash_free   <= wb_stash_free;
+      commit_move_queue   <= wb_move_queue;
+      commit_hit          <= hit_now;
+      commit_bank         <= wb_bank;
+      commit_bucket       <= wb_bucket;
+      commit_slot         <= wb_slot[0];
+      commit_address      <= {wb_bank, wb_bucket};
+      commit_mask         <= wb_log_mask;
+      commit_bits         <= wb_log_bits;
+      commit_order        <= order_count;
+      commit_merge_entry  <= wb_slot_entry;
+      commit_entry        <= wb_slot_entry;
+      commit_map_word     <= wb_map_word;
+      commit_stash_index  <= wb_stash_index;
+      commit_stash_write  <= wb_stash_write;
+      commit_stash_entry  <= wb_stash_entry;
+      commit_stash_bank   <= wb_stash_bank;
+      commit_stash_bucket <= wb_stash_bucket;
+      commit_stash_moves  <= wb_stash_moves;
+      commit_result       <= wb_result;
+      commit_where        <= wb_where;
+      commit_trace_entry  <= wb_entry;
+      commit_trace_stash  <= wb_trace_stash;
+      commit_evict        <= wb_evict;
+      commit_cleared      <= wb_cleared;
+      commit_tag_fail     <= wb_tag_fail;
+    end
+  end
+
+  assign retire_flush = write_back && commit_flush;
+
   // SRAM write, ahead of any later read
-  assign wq_push      = write_back && wb_slot_write;
-  assign wq_push_data = {wb_bank, wb_bucket, wb_slot[0], wb_slot_entry};
+  assign wq_push      = write_back && commit_slot_write;
+  assign wq_push_data = {commit_bank, commit_bucket, commit_slot, commit_entry};
 
   // valid-map write, one cycle later
   always_ff @(posedge core_clk or posedge rst) begin
     if (rst)
       map_write_enable <= 1'b0;
     else
-      map_write_enable <= write_back && wb_map_write;
+      map_write_enable <= write_back && commit_map_write;
   end
 
   always_ff @(posedge core_clk) begin
     map_write_copy   <= generation;
-    map_write_bank   <= wb_bank;
-    map_write_bucket <= wb_bucket;
-    map_write_word   <= wb_map_word;
+    map_write_bank   <= commit_bank;
+    map_write_bucket <= commit_bucket;
+    map_write_word   <= commit_map_word;
   end
 
-  // forwarding log
+  // forwarding log, straight from the write-back registers
   always_ff @(posedge core_clk or posedge rst) begin
     if (rst) begin
-      latest_valid   <= 1'b0;
-      latest_pending <= 1'b0;
-      order_count    <= '0;
+      order_count      <= '0;
       order_count_held <= '0;
-      fb_inserted    <= '0;
+      fb_inserted      <= '0;
       for (int p = 0; p < FB_DEPTH; p++) begin
         fb_live[p][0] <= 1'b0;
         fb_live[p][1] <= 1'b0;
@@ -1220,60 +1305,38 @@ module flow_engine
     end else begin
       order_count_held <= order_count;
 
-      // move the previous latest entry into the buffer, retiring older copies of its slots
-      if (latest_pending && !retire_flush) begin
-        for (int p = 0; p < FB_DEPTH; p++)
-          if (fb_address[p] == latest_address)
-            for (int s = 0; s < 2; s++)
-              if (latest_mask[s])
-                fb_live[p][s] <= 1'b0;
-        fb_live[fb_inserted[FB_PTR_W-1:0]][0] <= latest_mask[0];
-        fb_live[fb_inserted[FB_PTR_W-1:0]][1] <= latest_mask[1];
-        fb_inserted <= fb_inserted + 1'b1;
-      end
-
-      latest_pending <= 1'b0;
       if (retire_flush) begin
-        latest_valid <= 1'b0;
         for (int p = 0; p < FB_DEPTH; p++) begin
           fb_live[p][0] <= 1'b0;
           fb_live[p][1] <= 1'b0;
         end
         fb_inserted <= order_count;
-      end else if (write_back && wb_log) begin
-        latest_valid   <= 1'b1;
-        latest_pending <= 1'b1;
-        order_count    <= order_count + 1'b1;
+      end else if (write_back && commit_log) begin
+        // retire older copies of the slots this entry changes
+        for (int p = 0; p < FB_DEPTH; p++)
+          if (fb_address[p] == commit_address)
+            for (int s = 0; s < 2; s++)
+              if (commit_mask[s])
+                fb_live[p][s] <= 1'b0;
+        fb_live[fb_inserted[FB_PTR_W-1:0]][0] <= commit_mask[0];
+        fb_live[fb_inserted[FB_PTR_W-1:0]][1] <= commit_mask[1];
+        fb_inserted <= fb_inserted + 1'b1;
+        order_count <= order_count + 1'b1;
       end
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (latest_pending) begin
-      fb_address[fb_inserted[FB_PTR_W-1:0]] <= latest_address;
-      fb_bit[fb_inserted[FB_PTR_W-1:0]][0]  <= latest_bits[0];
-      fb_bit[fb_inserted[FB_PTR_W-1:0]][1]  <= latest_bits[1];
-      fb_data[fb_inserted[FB_PTR_W-1:0]]    <= latest_data;
-      fb_order[fb_inserted[FB_PTR_W-1:0]]   <= latest_order;
-    end
-    if (write_back && wb_log) begin
-      latest_address <= {wb_bank, wb_bucket};
-      latest_mask    <= wb_log_mask;
-      latest_bits    <= wb_log_bits;
-      latest_data    <= wb_slot_entry;
-      latest_order   <= order_count;
+    if (write_back && commit_log && !retire_flush) begin
+      fb_address[fb_inserted[FB_PTR_W-1:0]] <= commit_address;
+      fb_bit[fb_inserted[FB_PTR_W-1:0]][0]  <= commit_bits[0];
+      fb_bit[fb_inserted[FB_PTR_W-1:0]][1]  <= commit_bits[1];
+      fb_data[fb_inserted[FB_PTR_W-1:0]]    <= commit_merge_entry;
+      fb_order[fb_inserted[FB_PTR_W-1:0]]   <= commit_order;
     end
   end
 
-  // stash, with the data write enables taken straight from the one-hot winner
-  logic [STASH_DEPTH-1:0] stash_update_select, stash_fill_select;
-
-  always_comb
-    for (int e = 0; e < STASH_DEPTH; e++) begin
-      stash_update_select[e] = is_lookup_like(loop_kind) && hit_first[4+e];
-      stash_fill_select[e]   = wb_stash_fill && wb_stash_index == 2'(e);
-    end
-
+  // stash
   always_ff @(posedge core_clk or posedge rst) begin
     if (rst) begin
       for (int s = 0; s < STASH_DEPTH; s++) begin
@@ -1284,29 +1347,27 @@ module flow_engine
       for (int s = 0; s < STASH_DEPTH; s++)
         stash_valid[s] <= 1'b0;
     end else if (write_back) begin
-      if (wb_stash_fill) begin
-        stash_valid[wb_stash_index]   <= 1'b1;
-        stash_version[wb_stash_index] <= stash_version[wb_stash_index] + 2'd1;
-      end else if (wb_stash_free)
-        stash_valid[wb_stash_index] <= 1'b0;
+      if (commit_stash_fill) begin
+        stash_valid[commit_stash_index]   <= 1'b1;
+        stash_version[commit_stash_index] <= stash_version[commit_stash_index] + 2'd1;
+      end else if (commit_stash_free)
+        stash_valid[commit_stash_index] <= 1'b0;
     end
   end
 
   always_ff @(posedge core_clk) begin
     for (int e = 0; e < STASH_DEPTH; e++)
-      if (write_back && stash_update_select[e])
-        stash_data[e] <= hit_entry;
-      else if (write_back && stash_fill_select[e])
-        stash_data[e] <= wb_stash_entry;
-    if (write_back && wb_stash_fill) begin
-      stash_bank[wb_stash_index]   <= wb_stash_bank;
-      stash_bucket[wb_stash_index] <= wb_stash_bucket;
-      stash_moves[wb_stash_index]  <= wb_stash_moves;
+      if (write_back && commit_stash_write[e])
+        stash_data[e] <= commit_stash_entry;
+    if (write_back && commit_stash_fill) begin
+      stash_bank[commit_stash_index]   <= commit_stash_bank;
+      stash_bucket[commit_stash_index] <= commit_stash_bucket;
+      stash_moves[commit_stash_index]  <= commit_stash_moves;
     end
   end
 
-  assign mq_push      = write_back && wb_move_queue;
-  assign mq_push_data = {wb_stash_index, stash_version[wb_stash_index] + 2'd1};
+  assign mq_push      = write_back && commit_move_queue;
+  assign mq_push_data = {commit_stash_index, stash_version[commit_stash_index] + 2'd1};
 
   // generation flip and background clear
   always_ff @(posedge core_clk or posedge rst) begin
@@ -1392,7 +1453,7 @@ module flow_engine
   end
 
   always_ff @(posedge core_clk) begin
-    s9_hit     <= hit && is_lookup_like(loop_kind);
+    s9_hit     <= commit_hit;
     s9_kind    <= loop_kind;
     s9_port    <= loop_record[OR_PORT +: 3];
     s9_request <= loop_record[OR_REQ +: REQ_W];
@@ -1518,14 +1579,19 @@ module flow_engine
   // that pays out one scrub per epoch_period_ms, so one sweep takes one epoch. The
   // epoch itself only steps while the loop is idle, so one operation sees one epoch
   // from its merge to its write-back.
+  // Below about 4 ms per epoch the accumulator gains more than one payment per cycle
+  // can take out, so it saturates instead of wrapping and dropping the owed scrubs.
+  localparam logic [20:0] CREDIT_PER_MS = 21'(1 << (BUCKET_W + 1));
+
   logic [$clog2(CYCLES_PER_MS)-1:0] ms_cycles;
   logic [15:0] ms_count;
   logic [20:0] scrub_credit;
-  logic        ms_tick, epoch_due, credit_pay, aging_on;
+  logic        ms_tick, epoch_due, credit_pay, aging_on, credit_full;
 
   assign aging_on   = epoch_period_ms != 16'd0;
   assign ms_tick    = epoch_run && ms_cycles == ($clog2(CYCLES_PER_MS))'(CYCLES_PER_MS - 1);
-  assign credit_pay = aging_on && !ms_tick && scrub_credit >= 21'(epoch_period_ms);
+  assign credit_pay  = aging_on && !ms_tick && scrub_credit >= 21'(epoch_period_ms);
+  assign credit_full = scrub_credit > ~CREDIT_PER_MS;
 
   always_ff @(posedge core_clk or posedge rst) begin
     if (rst) begin
@@ -1546,13 +1612,13 @@ module flow_engine
         end else
           ms_count <= ms_count + 16'd1;
       end
-      if (epoch_due && !merge_fire && loop_busy == 3'd0) begin
+      if (epoch_due && !merge_fire && loop_busy == 4'd0) begin
         epoch_due   <= 1'b0;
         aging_epoch <= aging_epoch + 2'd1;
       end
 
       if (ms_tick && aging_on)
-        scrub_credit <= scrub_credit + 21'(1 << (BUCKET_W + 1));
+        scrub_credit <= credit_full ? '1 : scrub_credit + CREDIT_PER_MS;
       else if (credit_pay)
         scrub_credit <= scrub_credit - 21'(epoch_period_ms);
       if (credit_pay && scrub_owed != '1 && !take_scrub)
@@ -1576,19 +1642,19 @@ module flow_engine
       engine_event <= '0;
       if (write_back) begin
         engine_event[0]  <= loop_kind == K_LOOKUP;
-        engine_event[1]  <= wb_result == 3'(RES_HIT);
-        engine_event[2]  <= loop_kind == K_LOOKUP && wb_result == 3'(RES_MISS);
-        engine_event[5]  <= (loop_kind == K_INSERT || loop_kind == K_LEARN) && wb_result != 3'(RES_HIT);
-        engine_event[6]  <= loop_kind == K_MOVE && wb_result == 3'(RES_MOVED);
-        engine_event[7]  <= wb_evict;
-        engine_event[8]  <= wb_cleared != 2'd0;
-        engine_event[9]  <= wb_flush;
-        engine_event[10] <= loop_kind == K_LEARN && wb_result != 3'(RES_HIT);
-        engine_event[11] <= loop_kind == K_LOOKUP && wb_tag_fail;
+        engine_event[1]  <= commit_result == 3'(RES_HIT);
+        engine_event[2]  <= loop_kind == K_LOOKUP && commit_result == 3'(RES_MISS);
+        engine_event[5]  <= (loop_kind == K_INSERT || loop_kind == K_LEARN) && commit_result != 3'(RES_HIT);
+        engine_event[6]  <= loop_kind == K_MOVE && commit_result == 3'(RES_MOVED);
+        engine_event[7]  <= commit_evict;
+        engine_event[8]  <= commit_cleared != 2'd0;
+        engine_event[9]  <= commit_flush;
+        engine_event[10] <= loop_kind == K_LEARN && commit_result != 3'(RES_HIT);
+        engine_event[11] <= loop_kind == K_LOOKUP && commit_tag_fail;
       end
       if (scrub_second)
         engine_event[8] <= 1'b1;
-      scrub_second <= write_back && wb_cleared == 2'b11;
+      scrub_second <= write_back && commit_cleared == 2'b11;
       engine_event[3] <= verify_valid && verify_pass;
       engine_event[4] <= verify_valid && !verify_pass;
     end
@@ -1618,9 +1684,9 @@ module flow_engine
         int'(trace_request[RQ_ACK +: 32]), int'(trace_request[RQ_LEN +: 16]),
         int'(trace_request[RQ_WIN +: 16]), int'(trace_request[RQ_FLAGS +: 8]),
         trace_has_request && loop_kind != K_LOOKUP ? int'(loop_cws) : 0,
-        int'(wb_trace_stash),
+        int'(commit_trace_stash),
         loop_kind == K_SCRUB ? int'({loop_target_bank, loop_bucket0}) : 0,
-        int'(aging_epoch), int'(wb_result), int'(wb_where), wb_entry);
+        int'(aging_epoch), int'(commit_result), int'(commit_where), commit_trace_entry);
     if (!rst && verify_valid)
       ackf_cookie_result(int'(miss_head[REQ_W +: 3]), int'(verify_handle), int'(verify_pass),
         int'(verify_cws));
@@ -1629,7 +1695,18 @@ module flow_engine
 
   // -------------------------------------------------------------------------
 `ifdef ACKF_ASSERT
-  logic [3:0] merge_spacing;
+  logic [3:0]  merge_spacing;
+  logic        credit_ticked;
+  logic [20:0] credit_before;
+
+  always_ff @(posedge core_clk or posedge rst)
+    if (rst)
+      credit_ticked <= 1'b0;
+    else
+      credit_ticked <= ms_tick && aging_on;
+
+  always_ff @(posedge core_clk)
+    credit_before <= scrub_credit;
 
   always_ff @(posedge core_clk or posedge rst) begin
     if (rst)
@@ -1648,8 +1725,8 @@ module flow_engine
         assert (merge_spacing >= 4'd3)
           else $error("flow engine: merge %0d cycles after the previous one", merge_spacing + 1);
       if (write_back)
-        assert (merge_spacing == 4'd2)
-          else $error("flow engine: write-back not three cycles after its merge");
+        assert (merge_spacing == 4'd3)
+          else $error("flow engine: write-back not four cycles after its merge");
 
       // forwarding buffer must still hold every entry a merging operation can see
       if (merge_fire)
@@ -1657,6 +1734,11 @@ module flow_engine
                 order_visible(merge_mark, fb_inserted))
           else $error("flow engine: forwarding buffer overflow, %0d entries since the mark",
                       ORDER_W'(fb_inserted - merge_mark));
+
+      // scrub credit never wraps
+      if (credit_ticked)
+        assert (scrub_credit >= credit_before)
+          else $error("flow engine: scrub credit wrapped from %0d to %0d", credit_before, scrub_credit);
 
       // credits
       assert (in_flight <= (ID_W+1)'(OPS))
@@ -1687,12 +1769,13 @@ module flow_engine
         else $error("flow engine: cookie result out of order");
 
       // ownership: a stored entry lives in exactly one place, slot or stash, so a slot and
-      // a stash entry never hold the same 72 bits (tag included)
-      if (merge_fire)
+      // a stash entry never hold the same 72 bits (tag included); checked a cycle after the
+      // merge, when the previous write-back has reached the stash
+      if (loop_busy[0])
         for (int c = 0; c < 4; c++)
           for (int s = 0; s < STASH_DEPTH; s++)
-            assert (!(cand_valid[c] && stash_valid[s] && stash_data[s] == cand_data[c]))
-              else $error("flow engine: entry %h both in slot %0d and stash %0d", cand_data[c], c, s);
+            assert (!(loop_valid[c] && stash_valid[s] && stash_data[s] == loop_data[c]))
+              else $error("flow engine: entry %h both in slot %0d and stash %0d", loop_data[c], c, s);
       for (int s = 0; s < STASH_DEPTH; s++)
         for (int t = s + 1; t < STASH_DEPTH; t++)
           assert (!(stash_valid[s] && stash_valid[t] && stash_data[s] == stash_data[t] &&

@@ -1,4 +1,9 @@
 // Small synchronous show-ahead FIFO
+//
+// The head is a register. Storage read data goes straight into it, because
+// nextpnr does not time the write-clock path through a distributed RAM's read
+// port. A push into an empty FIFO, or one that the pop is about to empty, loads the
+// head from the push data instead.
 module flow_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4
@@ -14,14 +19,26 @@ module flow_fifo #(
   output logic [$clog2(DEPTH+1)-1:0] count
 );
 
-  localparam int PTR_W = $clog2(DEPTH);
+  localparam int PTR_W   = $clog2(DEPTH);
+  localparam int COUNT_W = $clog2(DEPTH+1);
 
   logic [WIDTH-1:0] storage [DEPTH];
-  logic [PTR_W-1:0] write_ptr, read_ptr;
+  logic [PTR_W-1:0] write_ptr, read_ptr, read_next;
+  logic             push_ok, pop_ok, head_from_push;
+
+  assign push_ok   = push && !full;
+  assign pop_ok    = pop && !empty;
+  assign read_next = pop_ok ? read_ptr + 1'b1 : read_ptr;
+
+  // the entry at read_next is only in storage if it was pushed before this cycle
+  assign head_from_push = count == COUNT_W'(pop_ok);
 
   always_ff @(posedge clk)
-    if (push && !full)
+    if (push_ok)
       storage[write_ptr] <= push_data;
+
+  always_ff @(posedge clk)
+    head <= head_from_push ? push_data : storage[read_next];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -29,16 +46,14 @@ module flow_fifo #(
       read_ptr  <= '0;
       count     <= '0;
     end else begin
-      if (push && !full)
+      if (push_ok)
         write_ptr <= write_ptr + 1'b1;
-      if (pop && !empty)
-        read_ptr <= read_ptr + 1'b1;
-      count <= count + ($clog2(DEPTH+1))'(push && !full) - ($clog2(DEPTH+1))'(pop && !empty);
+      read_ptr <= read_next;
+      count    <= count + COUNT_W'(push_ok) - COUNT_W'(pop_ok);
     end
   end
 
-  assign head  = storage[read_ptr];
   assign empty = count == '0;
-  assign full  = count == ($clog2(DEPTH+1))'(DEPTH);
+  assign full  = count == COUNT_W'(DEPTH);
 
 endmodule

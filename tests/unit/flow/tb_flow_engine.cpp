@@ -590,11 +590,17 @@ bool case_two_directions(Bench& b) {
       settle_flow(b, flow);
       size_t start = b.retired.size();
       for (int round = 0; round < 4; ++round) {
-        // the second segment answers the first, so it enters S1 after it
+        // The second segment answers the first, so it is offered only once S1 has
+        // granted the first and emptied its port's holding register. Offered earlier, both
+        // could wait there together and the round robin could take the second first.
         Segment first = direction == 0 ? server_data(flow) : client_data(flow);
         unsigned first_port = direction == 0 ? flow.server_port : flow.client_port;
         b.offer(first_port, first);
-        while (!b.queues[first_port].empty()) b.step();
+        unsigned waited = 0;
+        while ((!b.queues[first_port].empty() || !((b.top->req_ready >> first_port) & 1u)) &&
+               waited++ < 1000)
+          b.step();
+        if (waited > 1000) b.fail("two directions: the first segment was never granted");
         b.run(spacing);
         Segment second = direction == 0 ? client_data(flow) : server_data(flow);
         b.offer(direction == 0 ? flow.client_port : flow.server_port, second);
