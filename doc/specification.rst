@@ -245,13 +245,13 @@ A segment passes when all four checks hold. C3 and C4 apply only when ACK is set
      - ``d(seq, val(edge_Y)) <= 0``
      - the segment starts no later than Y's right edge
    * - C2
-     - ``d(end, val(hi_X) - G - MAXWIN(Y)) >= 0``
+     - ``d(end, val(hi_X) - 2G - MAXWIN(Y)) >= 0``
      - it ends no earlier than one window below what X has sent
    * - C3
      - ``d(ack, val(hi_Y)) <= 0``
      - it acknowledges nothing that Y has not sent
    * - C4
-     - ``d(ack, val(hi_Y) - G - MAXWIN(X)) >= 0``
+     - ``d(ack, val(hi_Y) - 2G - MAXWIN(X)) >= 0``
      - its acknowledgement is no older than one window
 
 A passing segment updates only its sender's fields and the age::
@@ -287,7 +287,19 @@ MAXWIN <= 2^30 - 2^14.
   after Y has sent more than a full window beyond it is older than TCP itself
   accepts.
 
-Every difference the checks form is below 2^30 + 2^22 in magnitude for a
+The lower bounds of C2 and C4 carry a second granule beyond what the argument
+needs. A forged segment on a live 4-tuple that happens to pass can raise hi_X
+only to the start bound of C1 plus its own length, that is up to
+``edge_Y + 65536``. With one granule of slack, a legitimate retransmission at
+the left edge of a full window would then fail C2, and the testbench saw this
+with both sides at scale 14. The second granule (2 MB, far above any segment
+length) keeps every legitimate segment passing after any single forged update.
+Forged segments that pass alternately in both directions can still walk the
+fields forward, so a flow under a sustained forgery of its own 4-tuple with large
+windows can lose segments. That attack is outside the random forged-ACK bar and is
+listed as a known limit.
+
+Every difference the checks form is below 2^30 + 2^23 in magnitude for a
 legitimate segment, so reading it as a signed 32-bit number is exact across
 sequence wraparound. The 11-bit ``maxf`` is exact for moves of up to 1023
 granules, 2^31 - 2^21 bytes, for the same reason. For example, a flow whose side

@@ -223,10 +223,10 @@ WindowChecks window_checks(const Entry& entry, const Segment& segment, unsigned 
   Scales scales = entry_scales(entry.client_side, entry.cws, server_wscale);
   WindowChecks checks;
   checks.c1 = seq_diff(segment.seq, val(entry.edge[y])) <= 0;
-  checks.c2 = seq_diff(segment.end(), val(entry.hi[x]) - kGranule - max_window(scales.side[y])) >= 0;
+  checks.c2 = seq_diff(segment.end(), val(entry.hi[x]) - 2 * kGranule - max_window(scales.side[y])) >= 0;
   if (segment.flags & kAck) {
     checks.c3 = seq_diff(segment.ack, val(entry.hi[y])) <= 0;
-    checks.c4 = seq_diff(segment.ack, val(entry.hi[y]) - kGranule - max_window(scales.side[x])) >= 0;
+    checks.c4 = seq_diff(segment.ack, val(entry.hi[y]) - 2 * kGranule - max_window(scales.side[x])) >= 0;
   } else {
     checks.c3 = true;
     checks.c4 = true;

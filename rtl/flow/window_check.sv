@@ -100,8 +100,8 @@ module window_check
     s1_advance   <= ack + ({16'd0, win} << scale_x);
     s1_edge_y    <= field_value(edge_y);
     s1_hi_y      <= field_value(hi_y);
-    s1_seq_floor <= field_value(hi_x) - GRANULE - maxwin_y;
-    s1_ack_floor <= field_value(hi_y) - GRANULE - maxwin_x;
+    s1_seq_floor <= field_value(hi_x) - 2 * GRANULE - maxwin_y;
+    s1_ack_floor <= field_value(hi_y) - 2 * GRANULE - maxwin_x;
     s1_fresh_advance <= ack + ({16'd0, win} << fresh_scale_x);
     s1_fresh_edge    <= seq + fresh_maxwin_y;
     s1_ack_flag  <= flags[TCP_ACK];

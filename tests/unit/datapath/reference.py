@@ -27,9 +27,9 @@ def wcheck(e,dr,seq,ack,ln,win,flags,sws,epoch,tag,ccws):
     end=(seq+ln+fin)&M32
     mwx=65535<<scx; mwy=65535<<scy
     c1=sgn(seq-val(E[Y]))<=0
-    c2=sgn(end-((val(H[X])-G-mwy)&M32))>=0
+    c2=sgn(end-((val(H[X])-2*G-mwy)&M32))>=0
     c3=(not ackf) or sgn(ack-val(H[Y]))<=0
-    c4=(not ackf) or sgn(ack-((val(H[Y])-G-mwx)&M32))>=0
+    c4=(not ackf) or sgn(ack-((val(H[Y])-2*G-mwx)&M32))>=0
     p=c1 and c2 and c3 and c4
     H2=list(H); E2=list(E)
     H2[X]=fmax(H[X],up(end))

@@ -108,11 +108,11 @@ def check(e, d, seq, ack, ln, win, flags, sws, epoch):
     hi = [e["hi0"], e["hi1"]]
     edge = [e["edge0"], e["edge1"]]
     c1 = signed(seq - val(edge[y])) <= 0
-    c2 = signed(end - ((val(hi[x]) - G - maxwin(sc[y])) & M32)) >= 0
+    c2 = signed(end - ((val(hi[x]) - 2 * G - maxwin(sc[y])) & M32)) >= 0
     c3 = c4 = True
     if flags & 0x10:
         c3 = signed(ack - val(hi[y])) <= 0
-        c4 = signed(ack - ((val(hi[y]) - G - maxwin(sc[x])) & M32)) >= 0
+        c4 = signed(ack - ((val(hi[y]) - 2 * G - maxwin(sc[x])) & M32)) >= 0
     n = dict(e)
     n["hi%d" % x] = maxf(hi[x], up(end))
     if flags & 0x10:
@@ -184,14 +184,14 @@ def main():
         if mode == 0:
             seq = (val(edge[y]) + delta) & M32
         elif mode == 1:
-            seq = (val(hi[x]) - G - maxwin(sc[y]) + delta - ln - fin) & M32
+            seq = (val(hi[x]) - 2 * G - maxwin(sc[y]) + delta - ln - fin) & M32
         else:
             seq = r32() if mode == 5 else (val(edge[y]) - rng.randrange(0, 1 << 22)) & M32
         amode = rng.randrange(4)
         if amode == 0:
             ack = (val(hi[y]) + rng.choice([-1, 0, 1])) & M32
         elif amode == 1:
-            ack = (val(hi[y]) - G - maxwin(sc[x]) + rng.choice([-1, 0, 1])) & M32
+            ack = (val(hi[y]) - 2 * G - maxwin(sc[x]) + rng.choice([-1, 0, 1])) & M32
         elif amode == 2:
             ack = (val(hi[y]) - rng.randrange(0, 1 << 22)) & M32
         else:

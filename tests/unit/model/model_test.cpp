@@ -199,7 +199,7 @@ void test_hand_window() {
   expect(window_pass(entry, segment, 7), "seq at the right edge and ack at hi_Y pass");
   segment.seq = val(400) + 1;
   expect(!window_checks(entry, segment, 7).c1, "seq one past the right edge fails C1");
-  segment.seq = val(100) - kGranule - 65535u;
+  segment.seq = val(100) - 2 * kGranule - 65535u;
   expect(window_checks(entry, segment, 7).c2, "seg_end on the C2 bound passes");
   segment.seq -= 1;
   expect(!window_checks(entry, segment, 7).c2, "seg_end one below the C2 bound fails");
@@ -212,7 +212,7 @@ void test_hand_window() {
   segment.seq = val(400);
   segment.ack = val(300) + 1;
   expect(!window_checks(entry, segment, 7).c3, "ack past hi_Y fails C3");
-  segment.ack = val(300) - kGranule - 65535u;
+  segment.ack = val(300) - 2 * kGranule - 65535u;
   expect(window_checks(entry, segment, 7).c4, "ack on the C4 bound passes");
   segment.ack -= 1;
   expect(!window_checks(entry, segment, 7).c4, "ack below the C4 bound fails");
@@ -225,17 +225,17 @@ void test_hand_window() {
   segment.flags = kAck;
   segment.ack = val(300);
   // side 1 is the client (scale 3), side 0 the server (scale 7); the sender is side 0
-  segment.seq = val(100) - kGranule - (65535u << 3);
+  segment.seq = val(100) - 2 * kGranule - (65535u << 3);
   expect(window_checks(entry, segment, 7).c2, "C2 bound uses the receiver's scale 3");
   segment.seq -= 1;
   expect(!window_checks(entry, segment, 7).c2, "one below the scaled C2 bound fails");
   segment.seq = val(400);
-  segment.ack = val(300) - kGranule - (65535u << 7);
+  segment.ack = val(300) - 2 * kGranule - (65535u << 7);
   expect(window_checks(entry, segment, 7).c4, "C4 bound uses the sender's scale 7");
   segment.ack -= 1;
   expect(!window_checks(entry, segment, 7).c4, "one below the scaled C4 bound fails");
   segment.ack = val(300);
-  segment.seq = val(100) - kGranule - 65536u;
+  segment.seq = val(100) - 2 * kGranule - 65536u;
   expect(!window_checks(entry, segment, 15).c2, "SERVER_WSCALE 15 leaves both sides unscaled");
   entry.cws = 15;
   expect(!window_checks(entry, segment, 7).c2, "cws 15 leaves both sides unscaled");
