@@ -134,10 +134,10 @@ double window_probability(const Entry& entry, unsigned dir, uint32_t length, uns
   unsigned y = 1 - dir;
   Scales scales = entry_scales(entry.client_side, entry.cws, server_wscale);
   uint32_t right = val(entry.edge[y]);
-  uint32_t low = val(entry.hi[x]) - kGranule - max_window(scales.side[y]) - length;
+  uint32_t low = val(entry.hi[x]) - 2 * kGranule - max_window(scales.side[y]) - length;
   uint32_t span = right - low;
   double seq_values = span < 0x80000000u ? static_cast<double>(span) + 1.0 : 4294967296.0 - span;
-  double ack_values = static_cast<double>(kGranule) + max_window(scales.side[x]) + 1.0;
+  double ack_values = 2.0 * kGranule + max_window(scales.side[x]) + 1.0;
   return seq_values * ack_values / 18446744073709551616.0;
 }
 
@@ -592,7 +592,7 @@ int main(int argc, char** argv) {
                   "Forged ACKs that reuse a live 4-tuple are outside the bar, which is about random forged "
                   "ACKs, but they pass far more often (%.2g per ACK here, %.0f times the bar). A random "
                   "sequence number passes C1 and C2 when it falls in a span of the receive window plus "
-                  "MAXWIN(Y) + 2G, and a random ack passes C3 and C4 in a span of MAXWIN(X) + G, so the "
+                  "MAXWIN(Y) + 3G, and a random ack passes C3 and C4 in a span of MAXWIN(X) + 2G, so the "
                   "rate grows with the window scales, to about %.2g for a flow whose two sides both scale "
                   "by 14 and keep full windows.\n\n",
                   live_rate, live_rate / options.bar, worst_live);
