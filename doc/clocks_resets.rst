@@ -331,10 +331,13 @@ reports such paths but applies no bound to them.
 Routed results
 --------------
 
-The figures below come from seed 1 of commit b41bc33 (slow corner). The check
-found every crossing of the table above and nothing else: no register in one
-clock feeds logic in another except through a listed synchronizer, and every
-block RAM with two clocks is the memory of a synchronized FIFO (35 in all).
+The figures below come from seed 1 of commit f376cec (slow corner), whose own
+clocks did not meet timing (``core_clk`` 55.7 MHz). The check found every
+crossing of the table above and nothing else: no register in one clock feeds
+logic in another except through a listed synchronizer, and every block RAM with
+two clocks is the memory of a synchronized FIFO (35 in all). Its arrivals agree
+with nextpnr's report at 70,730 of 76,930 register inputs to within 0.1 ns and
+are never earlier, and it found all 20 clock pairs that nextpnr lists.
 
 .. list-table::
    :header-rows: 1
@@ -350,28 +353,28 @@ block RAM with two clocks is the memory of a synchronized FIFO (35 in all).
      - ``core_clk``
      - ``clk125``
      - 132
-     - 1.91 ns
+     - 1.58 ns
      - 8 ns
      - none
    * - Gray pointers
      - ``clk125``
      - ``core_clk``
      - 100
-     - 1.81 ns
+     - 1.57 ns
      - 8 ns
      - none
    * - Gray pointers
      - ``rgmii_rxc[p]``
      - ``core_clk``
      - 88
-     - 1.79 ns
+     - 1.59 ns
      - 8 ns
      - none
    * - Gray pointers
      - ``core_clk``
      - ``rgmii_rxc[p]``
      - 88
-     - 1.61 ns
+     - 1.55 ns
      - 8 ns
      - none
    * - distributed-RAM FIFO read
@@ -385,58 +388,56 @@ block RAM with two clocks is the memory of a synchronized FIFO (35 in all).
      - ``rgmii_rxc[p]``, ``clk125``, ``osc_clk``
      - ``core_clk``
      - 55
-     - 1.95 ns
+     - 2.90 ns
      - 13.33 ns
      - none
    * - two-flop synchronizers and the watchdog period
      - ``core_clk``
      - ``osc_clk``
      - 21
-     - 2.26 ns
+     - 2.64 ns
      - 413 ns
      - none
    * - reset synchronizers
      - ``clk125``, ``rgmii_rxc[p]``
      - ``core_clk``
      - 81
-     - 10.63 ns
+     - 8.30 ns
      - 13.33 ns
      - none
    * - reset synchronizers
      - ``core_clk``
      - ``clk125``
      - 69
-     - 11.85 ns
+     - 10.06 ns
      - 8 ns
-     - 16 of 21 synchronizers
+     - 11 of 21 synchronizers
    * - reset synchronizers
      - ``core_clk``
      - ``rgmii_rxc[p]``
      - 72
-     - 11.32 ns
+     - 8.76 ns
      - 8 ns
-     - 7 of 24 synchronizers
+     - 3 of 24 synchronizers
 
-The largest skew between the bits of one Gray pointer is 1.01 ns. Every data
+The largest skew between the bits of one Gray pointer is 0.69 ns, and every data
 crossing is within a quarter of its bound. The misses are all on one net: the
 core reset leaves a single flop (``resets.core_reset_sync``) and fans out to
 every ``core_clk`` register with an asynchronous reset, and its branches to the
-TX FIFO, frame-tail and status synchronizers of the MACs take 8.4 to 11.9 ns.
+TX FIFO, frame-tail and status synchronizers of the MACs take 8.0 to 10.1 ns.
 Such a path never corrupts data, since the reset synchronizer resolves any
 arrival time, but it lets a core reset release in ``clk125`` or an RXC domain
 one cycle later than the design assumes, and it breaks the rule that every
 crossing meets its bound. The fix belongs in the RTL: a separate copy of the
 core reset per port, released by its own ``reset_sync`` next to the MAC, would
-keep each branch short.
+keep each branch short. On the earlier routing of commit b41bc33 the same net
+missed at 23 synchronizers, by up to 3.9 ns.
 
-The check also found a path inside ``core_clk`` that nextpnr does not time:
-from the write clock of the distributed RAM ``engine.op_table`` through its read
-port to ``engine.check[0].window.s1_advance`` takes 15.9 ns against a 13.33 ns
-period, and 495 register inputs are reached this way within 2 ns of their
-period. A write followed by a read of the same entry in the next cycle would
-fail on the board. Either the flow engine never reads an entry in the cycle
-after writing it, which then needs a testbench assertion, or the read needs a
-register.
+The check also times what nextpnr leaves out inside one clock: the write clock
+of a distributed RAM through its read port. On f376cec the worst such path takes
+11.52 ns of 13.33 ns (into a hold buffer of port 5). On b41bc33 it failed: from
+``engine.op_table`` to the window check took 15.9 ns. The flow engine now
+registers that read, which removed the path.
 
 Resets
 ------

@@ -55,9 +55,10 @@ port) take one register stage towards the host bus.
 What the placer did
 -------------------
 
-Seed 1 of commit b41bc33 uses 49,101 of 83,640 logic cells (59 %), 25,724
+Seed 1 of commit f376cec uses 41,881 of 83,640 logic cells (50 %), 27,213
 flip-flops, 134 of 208 block RAMs and 24 of 156 multipliers. Rows are counted
-from the top (y = 0) and columns from the left (x = 0) of the 127 x 96 grid.
+from the top (y = 0) and columns from the left (x = 0) of the 127 x 96 grid, and
+cells are counted with their flip-flops.
 
 .. list-table::
    :header-rows: 1
@@ -68,111 +69,123 @@ from the top (y = 0) and columns from the left (x = 0) of the 127 x 96 grid.
      - Middle 90 % in x
      - Middle 90 % in y
    * - MACs 0 and 1 (bank 6)
-     - 1,105 each
-     - 25, 80 and 11, 76
-     - 3 to 32
-     - 69 to 87
+     - 1,104 and 1,136
+     - 28, 76 and 24, 67
+     - 14 to 36
+     - 64 to 86
    * - MACs 2 and 3 (bank 7)
-     - 1,102 and 1,108
-     - 26, 18 and 19, 21
-     - 6 to 37
-     - 14 to 27
-   * - MACs 4 to 7 (bank 3)
-     - 1,096 to 1,281
-     - 95 to 99, 63 to 77
-     - 76 to 117 (MAC 6 also has about 180 cells named after its nets on the
-       far left)
-     - 44 to 88
+     - 1,222 and 1,294
+     - 49, 30 and 46, 24
+     - 3 to 96
+     - 13 to 55
+   * - MACs 4, 6 and 7 (bank 3)
+     - 1,111 to 1,223
+     - 88 to 106, 57 to 76
+     - 81 to 118
+     - 42 to 87
+   * - MAC 5 (bank 3)
+     - 1,219
+     - 91, 65
+     - 18 to 119
+     - 48 to 86
    * - lanes 0 to 5
-     - about 2,380 each
-     - 49 to 64, 61 to 77
-     - 17 to 98
-     - 32 to 93
+     - about 2,610 each
+     - 45 to 70, 55 to 71
+     - 15 to 97
+     - 32 to 90
    * - lanes 6 and 7
-     - 2,356 and 2,433
-     - 51, 36 and 50, 35
-     - 16 to 100
-     - 11 to 56
+     - 2,599 and 2,631
+     - 58, 42 and 60, 37
+     - 29 to 100
+     - 24 to 54
    * - flow engine (arbiter, queues, forwarding, merge)
-     - 20,708
-     - 78, 34
-     - 11 to 122
-     - 3 to 64
+     - 13,772
+     - 72, 23
+     - 23 to 118
+     - 3 to 53
    * - window check
-     - 7,464
-     - 86, 21
-     - 62 to 116
-     - 8 to 35
+     - 7,504
+     - 102, 24
+     - 81 to 122
+     - 9 to 39
    * - valid map
-     - 706
-     - 87, 39
-     - 54 to 107
-     - 24 to 46
+     - 867
+     - 49, 23
+     - 25 to 72
+     - 17 to 28
    * - cookie verifier
-     - 3,296
-     - 20, 29
-     - 7 to 44
-     - 12 to 38
+     - 3,288
+     - 21, 33
+     - 6 to 57
+     - 27 to 39
    * - hash
-     - 944
-     - 35, 34
-     - 21 to 46
-     - 31 to 38
+     - 946
+     - 36, 20
+     - 18 to 44
+     - 11 to 32
    * - SRAM controller
      - 862
-     - 77, 11
-     - 40 to 121
-     - 2 to 26
+     - 75, 10
+     - 38 to 120
+     - 2 to 23
    * - host bus
-     - 3,938
-     - 30, 51
-     - 3 to 105
-     - 19 to 86
+     - 5,002
+     - 32, 51
+     - 3 to 57
+     - 19 to 85
 
-The MACs sit at their pins, as they must, because their I/O registers are in the
-pad ring. The SRAM controller sits along the top, and the window check and the
-valid map below it on the right, which matches the plan. Everything else differs
-from it:
+The MACs' I/O registers sit in the pad ring, and the SRAM controller sits along
+the top with the flow engine, valid map and window check below it, which matches
+the plan. Everything else differs from it:
 
-* All eight lanes were pulled into the lower middle of the die instead of along
-  their edges. A lane has one narrow path to its MAC (the RX FIFO read side and
-  the TX FIFO write side, both in the MAC) and many wide ones to the centre (the
+* All eight lanes were pulled into the middle of the die instead of along their
+  edges. A lane has one narrow path to its MAC (the RX FIFO read side and the TX
+  FIFO write side, both in the MAC) and many wide ones to the centre (the
   209-bit request, the verdict bus and the frame words to the other side), so the
   placer put it next to the centre. The long paths now run from each MAC's FIFO
   to its lane instead of from the lane to the engine.
-* The flow engine does not stay in the upper middle. Its 20,708 cells fill the
-  upper half from x = 11 to x = 122, with the cookie verifier and the hash on the
-  left and the window check on the right.
-* The host bus has no place of its own. Its counters are spread from x = 3 to
-  x = 105 next to the lanes that feed them, and its centre is left of the middle,
-  44 rows from its pins at the bottom.
+* The core-clock halves of MACs 2, 3 and 5 (FIFO read and write sides, link and
+  clock monitors) followed their lanes towards the middle, so those MACs spread
+  far from their pins (MAC 3 to x = 96, MAC 5 to x = 18).
+* The engine group spreads over the whole upper half: the cookie verifier and
+  the hash on the left, the window check on the right.
+* The host bus has no place of its own. It sits left of the middle, 44 rows
+  above its pins at the bottom, and its counters spread towards the lanes.
 
-The longest routed nets on the cross-die stages are 6.0 to 7.3 ns, inside one
-``core_clk`` period, and the longest lane-to-stage net is 6.2 ns. So the stages
-do their job, but they no longer sit where the plan expected, because the lanes
-moved.
+The longest routed nets on the cross-die stages are 5.0 to 6.9 ns, inside one
+``core_clk`` period. One lane-to-stage net takes 9.6 ns (lane 3), because lane
+and stage were placed apart. The worst ``core_clk`` path on this seed is not a
+cross-die stage at all: it starts at a host configuration register at x = 8 and
+crosses 92 columns to the window check (7.4 ns of routing in one net).
+Configuration registers reach every unit in one cycle and have no stages, so
+wherever the host bus lands, some of them cross the die.
 
 The placement picture that ``make results`` writes to ``runs/pnr/placement.png``
-shows the same: red flow engine tiles over the whole upper half, green lanes over
-the lower middle, blue MACs in two strips at the left and right edges, the SRAM
-I/O in orange along the top and the host bus in purple patches between the lanes.
-The bottom eight rows are nearly empty.
+shows the same: red flow engine tiles over the upper half, green lanes over the
+middle, blue MACs along the left and right edges with some strays towards the
+middle, the SRAM I/O in orange along the top and the host bus in purple patches
+on the left. The bottom rows are nearly empty.
 
 Would region constraints help
 -----------------------------
 
-The routed design misses ``core_clk`` by a wide margin (50.9 MHz against 75 MHz
-on this seed), and its critical path lies inside the flow engine (from the
-engine's ready state to its S9 hit logic), not on the cross-die stages. Pinning the lanes to their edges would not shorten those. It
-would move the long nets back onto the lane-to-engine stages, which have the
-registers to absorb them, and it would free the middle of the die for the flow
-engine, whose cells are now spread across 110 columns. That is the case for
-regions: one per side for the MACs and lanes, and one in the upper middle for
-the flow engine, valid map, window check and cookie verifier.
+The routed design misses ``core_clk`` by a wide margin (55.7 MHz against 75 MHz
+on this seed), and its critical paths lie inside the engine group and on the
+host configuration nets, not on the cross-die stages. Regions would help in two
+ways. Pinning the lanes to their edges moves the long nets back onto the
+lane-to-engine stages, which have the registers to absorb them, and frees the
+middle of the die for the engine group, now spread across the whole width. A
+region for the host bus next to its pins, with a register stage on each
+configuration output near its users, takes the configuration nets out of the
+critical paths.
 
 nextpnr-ecp5 does not read region constraints from the constraint file. It takes
 them from a Python script run before placement (``--pre-place``), which creates
-a rectangular region and constrains cells to it by name. Such regions would have
-to leave the placer enough room: the flow engine group alone takes 23,536 logic
-cells (28 % of the device), 9,202 flip-flops, 64 block RAMs and 24 multipliers.
-We have not tried this, so whether it closes ``core_clk`` is open.
+a rectangular region and constrains cells to it by name. Such regions must leave
+the placer room: the engine group alone takes 15,576 logic cells (19 % of the
+device), 10,420 flip-flops, 64 block RAMs and 24 multipliers. We have not tried
+this, so whether it closes ``core_clk`` is open.
+
+The earlier routing of commit b41bc33 placed the units the same way (lanes in
+the middle, engine group across the upper half) and reached 50.9 MHz on
+``core_clk``.

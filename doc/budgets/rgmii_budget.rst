@@ -257,28 +257,29 @@ in bank 4 at the bottom.
      - Pad buffer (LVCMOS33, database)
      - Total
    * - MISO register to pad
-     - 8.34 ns
+     - 7.68 ns
      - 2.43 ns
-     - 10.77 ns
+     - 10.11 ns
    * - MISO enable register to pad
-     - 11.88 ns
+     - 11.45 ns
      - 2.78 ns
-     - 14.66 ns
+     - 14.23 ns
 
-With 10.77 ns in place of 8 ns, the host still has 80 - 40.0 - 10.77 - 2 x 1.0 -
-5.0 = 22.2 ns of setup margin at 12.5 MHz, against the 26.0 ns that the SPI budget
+With 10.11 ns in place of 8 ns, the host still has 80 - 40.0 - 10.11 - 2 x 1.0 -
+5.0 = 22.9 ns of setup margin at 12.5 MHz, against the 26.0 ns that the SPI budget
 gives. The enable follows CS_N, which leads the first bit that the host samples
-by a whole command, so its 14.66 ns does not count. The SPI inputs go straight
-from their pads to the first stage of ``host.spi.pin_sync`` in 3.96 ns (CS_N),
-5.51 ns (MOSI) and 4.71 ns (SCK). Those paths start at pins with no clock, so they
+by a whole command, so its 14.23 ns does not count. The SPI inputs go straight
+from their pads to the first stage of ``host.spi.pin_sync`` in 4.67 ns (CS_N),
+6.25 ns (MOSI) and 4.92 ns (SCK). Those paths start at pins with no clock, so they
 shift the sampling instant by a fixed amount and need no bound.
 
 Runs
 ----
 
 ``make rgmii-budget`` prints every figure above. The figures in this document come
-from the routing of commit b41bc33, seed 1, whose own clocks did not meet timing
-(``core_clk`` 50.9 MHz). The I/O placement is fixed by the constraint file, so
-the receive and transmit figures do not depend on that. The check fails when a
+from the routing of commit f376cec, seed 1, whose own clocks did not meet timing
+(``core_clk`` 55.7 MHz). The I/O placement is fixed by the constraint file, so
+the receive and transmit figures do not depend on that, and the routing of
+commit b41bc33 gave the same receive and transmit figures. The check fails when a
 port's pins are not where it expects them: with one RXD pin changed to LVCMOS33 in
 a copy of the constraint file it stops with ``rgmii_rxd[9] is LVCMOS33``.
