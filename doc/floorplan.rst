@@ -164,7 +164,7 @@ The placement picture that ``make results`` writes to ``runs/pnr/placement.png``
 shows the same: red flow engine tiles over the upper half, green lanes over the
 middle, blue MACs along the left and right edges with some strays towards the
 middle, the SRAM I/O in orange along the top and the host bus in purple patches
-on the left. The bottom rows are nearly empty.
+on the left and among the lanes. The bottom rows are nearly empty.
 
 Would region constraints help
 -----------------------------
