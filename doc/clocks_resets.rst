@@ -311,6 +311,14 @@ routed design:
    a missing or unreadable report section, or a clock pair that nextpnr reports
    and the check did not find.
 
+A path's delay is counted from the launching flop's clock pin to the capturing
+flop's data pin, including setup. nextpnr gives the global clock networks no
+delay, so neither does the check, and for a crossing that is what matters: the
+two clocks have no fixed phase, and the Gray skew is a difference between data
+paths. The reloaded design gives carry cells a slightly larger delay than the
+routing run did (at most 0.04 ns per cell), which only makes the check more
+cautious.
+
 Flops are recognised by the names of the nets they drive, their cell names and
 their source lines, because synthesis keeps few net names. The check also adds
 the write-clock-to-output arc of distributed RAM (0.82 ns, speed grade 7, from
