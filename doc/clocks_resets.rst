@@ -316,7 +316,7 @@ flop's data pin, including setup. nextpnr gives the global clock networks no
 delay, so neither does the check, and for a crossing that is what matters: the
 two clocks have no fixed phase, and the Gray skew is a difference between data
 paths. The reloaded design gives carry cells a slightly larger delay than the
-routing run did (at most 0.04 ns per cell), which only makes the check more
+routing run did (at most 0.07 ns per carry cell), which only makes the check more
 cautious.
 
 Flops are recognised by the names of the nets they drive, their cell names and
