@@ -563,7 +563,7 @@ module flow_engine
   logic                     commit_log, commit_flush;
   logic [1:0]               commit_mask, commit_bits;
   logic [BUCKET_ADDR_W-1:0] commit_address;
-  logic [ENTRY_W-1:0]       commit_merge_entry;
+  logic [ENTRY_W-1:0]       latest_entry;
   logic [ORDER_W-1:0]       commit_order;
 
   // head operation as seen by the pre-merge
@@ -710,17 +710,20 @@ module flow_engine
   logic [ENTRY_W-1:0] cand_data  [4];
 
   // A flush just decided empties every candidate, since nothing has been written after it.
+  // A slot the previous operation writes takes its valid bit here and its data from the
+  // latest entry register one cycle later, when that entry has been written.
+  logic latest_hit [4];
+
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      logic latest_hit;
-      latest_hit = commit_log && commit_mask[c & 1] && order_visible(commit_order, merge_mark) &&
-                   commit_address == {c[1], c[1] ? merge_bucket1 : merge_bucket0};
+      latest_hit[c] = commit_log && commit_mask[c & 1] && order_visible(commit_order, merge_mark) &&
+                      commit_address == {c[1], c[1] ? merge_bucket1 : merge_bucket0};
       if (commit_flush) begin
         cand_valid[c] = 1'b0;
-        cand_data[c]  = commit_merge_entry;
-      end else if (latest_hit) begin
+        cand_data[c]  = pm_data[c];
+      end else if (latest_hit[c]) begin
         cand_valid[c] = commit_bits[c & 1];
-        cand_data[c]  = commit_merge_entry;
+        cand_data[c]  = pm_data[c];
       end else if (pm_hit[c]) begin
         cand_valid[c] = pm_bit[c];
         cand_data[c]  = pm_data[c];
@@ -743,6 +746,9 @@ module flow_engine
   logic                loop_target_bank;
   logic                loop_valid [4];
   logic [ENTRY_W-1:0]  loop_data  [4];
+  logic                loop_override [4];
+  logic [ENTRY_W-1:0]  loop_entry [4];
+  logic [3:0]          loop_wscale;
 
   assign loop_kind = loop_record[OR_KIND +: 3];
   assign loop_tag  = loop_full_tag[1:0];
@@ -761,12 +767,19 @@ module flow_engine
       loop_bucket1     <= merge_bucket1;
       loop_full_tag    <= merge_tag;
       loop_target_bank <= merge_present[2];
+      loop_wscale      <= server_wscale;
       for (int c = 0; c < 4; c++) begin
         loop_valid[c] <= cand_valid[c];
         loop_data[c]  <= cand_data[c];
+        loop_override[c] <= latest_hit[c] && !commit_flush;
       end
     end
   end
+
+  // candidates after the previous operation's slot write
+  always_comb
+    for (int c = 0; c < 4; c++)
+      loop_entry[c] = loop_override[c] ? latest_entry : loop_data[c];
 
   // tag matches, one cycle after the merge
   logic loop_match [4];
@@ -774,7 +787,7 @@ module flow_engine
 
   always_ff @(posedge core_clk) begin
     for (int c = 0; c < 4; c++)
-      loop_match[c] <= loop_valid[c] && loop_data[c][EN_TAG +: TAG_W] == loop_full_tag &&
+      loop_match[c] <= loop_valid[c] && loop_entry[c][EN_TAG +: TAG_W] == loop_full_tag &&
                        is_lookup_like(loop_kind);
     for (int s = 0; s < STASH_DEPTH; s++)
       loop_stash_match[s] <= stash_valid[s] && stash_data[s][EN_TAG +: TAG_W] == loop_full_tag &&
@@ -800,7 +813,7 @@ module flow_engine
     logic [ENTRY_W-1:0] unit_entry, unit_updated, unit_fresh;
 
     if (unit < 4) begin : slot
-      assign unit_entry = loop_data[unit];
+      assign unit_entry = loop_entry[unit];
     end else begin : stashed
       assign unit_entry = stash_data[unit - 4];
     end
@@ -812,7 +825,7 @@ module flow_engine
       .seq(loop_request[RQ_SEQ +: 32]), .ack(loop_request[RQ_ACK +: 32]),
       .len(loop_request[RQ_LEN +: 16]), .win(loop_request[RQ_WIN +: 16]),
       .flags(loop_request[RQ_FLAGS +: 8]),
-      .server_wscale(server_wscale), .epoch(aging_epoch), .tag(loop_full_tag),
+      .server_wscale(loop_wscale), .epoch(aging_epoch), .tag(loop_full_tag),
       .cookie_cws(loop_cws),
       .pass(unit_pass), .updated(unit_updated), .fresh(unit_fresh));
 
@@ -843,7 +856,7 @@ module flow_engine
 
   always_comb
     for (int c = 0; c < 4; c++)
-      loop_distance[c] = age_distance(aging_epoch, loop_data[c][EN_AGE +: 2]);
+      loop_distance[c] = age_distance(aging_epoch, loop_entry[c][EN_AGE +: 2]);
 
   logic       next_free_any;
   logic [1:0] next_free;
@@ -928,7 +941,6 @@ module flow_engine
   logic [7:0]         qualified;
   logic               hit;
   logic [2:0]         hit_where;
-  logic [ENTRY_W-1:0] hit_entry;
   logic [7:0]         hit_first;
 
   assign loop_decide = loop_busy[2];
@@ -945,12 +957,10 @@ module flow_engine
       if (qualified[k])
         hit_where = 3'(k);
 
-    // first passing candidate as a one-hot select, so the entry mux is a flat AND-OR
+    // first passing candidate as a one-hot select; its updated entry is taken a cycle
+    // later, when this select is in a register
     for (int k = 0; k < 8; k++)
       hit_first[k] = qualified[k] && (qualified & ((8'd1 << k) - 8'd1)) == 8'd0;
-    hit_entry = '0;
-    for (int k = 0; k < 8; k++)
-      hit_entry = hit_entry | ({ENTRY_W{hit_first[k]}} & check_updated[k*ENTRY_W +: ENTRY_W]);
   end
 
   // effects of the write-back
@@ -1056,7 +1066,7 @@ module flow_engine
         plan_slot         = pre_victim;
         plan_stash_fill   = 1'b1;
         plan_stash_index  = pre_stash_free;
-        plan_stash_entry  = loop_data[pre_victim];
+        plan_stash_entry  = loop_entry[pre_victim];
         plan_stash_bank   = pre_victim[1];
         plan_stash_bucket = pre_victim[1] ? loop_bucket1 : loop_bucket0;
         plan_stash_moves  = '0;
@@ -1083,7 +1093,7 @@ module flow_engine
           plan_slot         = {loop_target_bank, pre_move_victim};
           plan_slot_write   = 1'b1;
           plan_stash_fill   = 1'b1;
-          plan_stash_entry  = loop_data[{loop_target_bank, pre_move_victim}];
+          plan_stash_entry  = loop_entry[{loop_target_bank, pre_move_victim}];
           plan_stash_bank   = loop_target_bank;
           plan_stash_bucket = loop_target_bank ? loop_bucket1 : loop_bucket0;
           plan_stash_moves  = stash_moves[loop_stash_index] + 1'b1;
@@ -1166,7 +1176,7 @@ module flow_engine
   always_comb begin
     wb_slot_write   = hit_now ? !hit_where[2] : planned_slot_write;
     wb_slot         = hit_now ? hit_where[1:0] : planned_slot;
-    wb_slot_entry   = hit_now ? hit_entry : planned_fresh ? fresh_entry : planned_slot_entry;
+    wb_slot_entry   = planned_fresh ? fresh_entry : planned_slot_entry;
     wb_map_write    = !hit_now && planned_map_write;
     wb_map_word     = planned_map_word;
     wb_log          = hit_now ? !hit_where[2] : planned_log;
@@ -1175,7 +1185,7 @@ module flow_engine
     wb_stash_index  = hit_now ? hit_where[1:0] : planned_stash_index;
     wb_stash_fill   = !hit_now && planned_stash_fill;
     wb_stash_free   = !hit_now && planned_stash_free;
-    wb_stash_entry  = hit_now ? hit_entry : planned_stash_entry;
+    wb_stash_entry  = planned_stash_entry;
     wb_stash_bank   = planned_stash_bank;
     wb_stash_bucket = planned_stash_bucket;
     wb_stash_moves  = planned_stash_moves;
@@ -1183,7 +1193,7 @@ module flow_engine
     wb_flush        = planned_flush;
     wb_result       = hit_now ? 3'(RES_HIT) : planned_result;
     wb_where        = hit_now ? 4'(hit_where) : planned_where;
-    wb_entry        = hit_now ? hit_entry : planned_fresh ? fresh_entry : planned_entry;
+    wb_entry        = planned_fresh ? fresh_entry : planned_entry;
     wb_evict        = !hit_now && planned_evict;
     wb_cleared      = planned_cleared;
     wb_tag_fail     = !hit_now && planned_tag_fail;
@@ -1195,13 +1205,12 @@ module flow_engine
   assign wb_bank   = loop_kind == K_SCRUB ? loop_target_bank : wb_slot[1];
   assign wb_bucket = wb_bank ? loop_bucket1 : loop_bucket0;
 
-  // stash writes, one-hot: a hit updates its entry, a displacement fills a free one
+  // stash fills, one-hot
   logic [STASH_DEPTH-1:0] wb_stash_write;
 
   always_comb
     for (int e = 0; e < STASH_DEPTH; e++)
-      wb_stash_write[e] = (hit_now && hit_first[4+e]) ||
-                          (wb_stash_fill && wb_stash_index == 2'(e));
+      wb_stash_write[e] = wb_stash_fill && wb_stash_index == 2'(e);
 
   // write-back registers, loaded in the cycle before the write-back
   logic                   commit_slot_write, commit_map_write, commit_stash_fill, commit_stash_free;
@@ -1209,7 +1218,8 @@ module flow_engine
   logic                   commit_bank;
   logic [BUCKET_W-1:0]    commit_bucket;
   logic                   commit_slot;
-  logic [ENTRY_W-1:0]     commit_entry, commit_stash_entry;
+  logic [ENTRY_W-1:0]     commit_plan_entry, commit_stash_entry;
+  logic [7:0]             commit_first;
   logic [1:0]             commit_map_word;
   logic [1:0]             commit_stash_index;
   logic [STASH_DEPTH-1:0] commit_stash_write;
@@ -1235,8 +1245,6 @@ module flow_engine
     end
   end
 
-  // The entry is registered twice, one copy for the merge and the forwarding buffer and
-  // one for the SRAM write, to halve the load on the decision logic.
   always_ff @(posedge core_clk) begin
     if (loop_decide) begin
       commit_slot_write   <= wb_slot_write;
@@ -1252,8 +1260,8 @@ module flow_engine
       commit_mask         <= wb_log_mask;
       commit_bits         <= wb_log_bits;
       commit_order        <= order_count;
-      commit_merge_entry  <= wb_slot_entry;
-      commit_entry        <= wb_slot_entry;
+      commit_first        <= hit_now ? hit_first : 8'd0;
+      commit_plan_entry   <= wb_slot_entry;
       commit_map_word     <= wb_map_word;
       commit_stash_index  <= wb_stash_index;
       commit_stash_write  <= wb_stash_write;
@@ -1273,9 +1281,34 @@ module flow_engine
 
   assign retire_flush = write_back && commit_flush;
 
-  // SRAM write, ahead of any later read
-  assign wq_push      = write_back && commit_slot_write;
-  assign wq_push_data = {commit_bank, commit_bucket, commit_slot, commit_entry};
+  // slot entry: the winning slot's updated entry, else the prepared one
+  logic [ENTRY_W-1:0] slot_entry;
+
+  always_comb begin
+    slot_entry = commit_hit ? '0 : commit_plan_entry;
+    for (int c = 0; c < 4; c++)
+      slot_entry = slot_entry | ({ENTRY_W{commit_first[c]}} & check_updated[c*ENTRY_W +: ENTRY_W]);
+  end
+
+  always_ff @(posedge core_clk)
+    if (write_back)
+      latest_entry <= slot_entry;
+
+  // SRAM write and forwarding entry, one cycle after the write-back from the latest entry
+  logic log_pending, write_pending;
+
+  always_ff @(posedge core_clk or posedge rst) begin
+    if (rst) begin
+      log_pending   <= 1'b0;
+      write_pending <= 1'b0;
+    end else begin
+      log_pending   <= write_back && commit_log;
+      write_pending <= write_back && commit_slot_write;
+    end
+  end
+
+  assign wq_push      = write_pending;
+  assign wq_push_data = {commit_bank, commit_bucket, commit_slot, latest_entry};
 
   // valid-map write, one cycle later
   always_ff @(posedge core_clk or posedge rst) begin
@@ -1292,7 +1325,7 @@ module flow_engine
     map_write_word   <= commit_map_word;
   end
 
-  // forwarding log, straight from the write-back registers
+  // forwarding log
   always_ff @(posedge core_clk or posedge rst) begin
     if (rst) begin
       order_count      <= '0;
@@ -1304,6 +1337,8 @@ module flow_engine
       end
     end else begin
       order_count_held <= order_count;
+      if (write_back && commit_log)
+        order_count <= order_count + 1'b1;
 
       if (retire_flush) begin
         for (int p = 0; p < FB_DEPTH; p++) begin
@@ -1311,7 +1346,7 @@ module flow_engine
           fb_live[p][1] <= 1'b0;
         end
         fb_inserted <= order_count;
-      end else if (write_back && commit_log) begin
+      end else if (log_pending) begin
         // retire older copies of the slots this entry changes
         for (int p = 0; p < FB_DEPTH; p++)
           if (fb_address[p] == commit_address)
@@ -1321,22 +1356,21 @@ module flow_engine
         fb_live[fb_inserted[FB_PTR_W-1:0]][0] <= commit_mask[0];
         fb_live[fb_inserted[FB_PTR_W-1:0]][1] <= commit_mask[1];
         fb_inserted <= fb_inserted + 1'b1;
-        order_count <= order_count + 1'b1;
       end
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (write_back && commit_log && !retire_flush) begin
+    if (log_pending) begin
       fb_address[fb_inserted[FB_PTR_W-1:0]] <= commit_address;
       fb_bit[fb_inserted[FB_PTR_W-1:0]][0]  <= commit_bits[0];
       fb_bit[fb_inserted[FB_PTR_W-1:0]][1]  <= commit_bits[1];
-      fb_data[fb_inserted[FB_PTR_W-1:0]]    <= commit_merge_entry;
+      fb_data[fb_inserted[FB_PTR_W-1:0]]    <= latest_entry;
       fb_order[fb_inserted[FB_PTR_W-1:0]]   <= commit_order;
     end
   end
 
-  // stash
+  // stash: a hit takes its own window check's updated entry, a fill the prepared victim
   always_ff @(posedge core_clk or posedge rst) begin
     if (rst) begin
       for (int s = 0; s < STASH_DEPTH; s++) begin
@@ -1357,13 +1391,17 @@ module flow_engine
 
   always_ff @(posedge core_clk) begin
     for (int e = 0; e < STASH_DEPTH; e++)
-      if (write_back && commit_stash_write[e])
+      if (write_back && commit_first[4+e])
+        stash_data[e] <= check_updated[(4+e)*ENTRY_W +: ENTRY_W];
+      else if (write_back && commit_stash_write[e])
         stash_data[e] <= commit_stash_entry;
-    if (write_back && commit_stash_fill) begin
-      stash_bank[commit_stash_index]   <= commit_stash_bank;
-      stash_bucket[commit_stash_index] <= commit_stash_bucket;
-      stash_moves[commit_stash_index]  <= commit_stash_moves;
-    end
+    // one enable per entry, so these stay flip-flops rather than a distributed RAM
+    for (int e = 0; e < STASH_DEPTH; e++)
+      if (write_back && commit_stash_write[e]) begin
+        stash_bank[e]   <= commit_stash_bank;
+        stash_bucket[e] <= commit_stash_bucket;
+        stash_moves[e]  <= commit_stash_moves;
+      end
   end
 
   assign mq_push      = write_back && commit_move_queue;
@@ -1671,8 +1709,15 @@ module flow_engine
   import "DPI-C" function void ackf_cookie_result(input int port, input int handle,
     input int valid, input int cws);
 
-  logic [REQ_W-1:0] trace_request;
-  logic             trace_has_request;
+  logic [REQ_W-1:0]   trace_request;
+  logic               trace_has_request;
+  logic [ENTRY_W-1:0] trace_entry;
+
+  always_comb begin
+    trace_entry = commit_hit ? '0 : commit_trace_entry;
+    for (int k = 0; k < 8; k++)
+      trace_entry = trace_entry | ({ENTRY_W{commit_first[k]}} & check_updated[k*ENTRY_W +: ENTRY_W]);
+  end
   assign trace_request     = loop_record[OR_REQ +: REQ_W];
   assign trace_has_request = is_lookup_like(loop_kind);
 
@@ -1686,7 +1731,7 @@ module flow_engine
         trace_has_request && loop_kind != K_LOOKUP ? int'(loop_cws) : 0,
         int'(commit_trace_stash),
         loop_kind == K_SCRUB ? int'({loop_target_bank, loop_bucket0}) : 0,
-        int'(aging_epoch), int'(commit_result), int'(commit_where), commit_trace_entry);
+        int'(aging_epoch), int'(commit_result), int'(commit_where), trace_entry);
     if (!rst && verify_valid)
       ackf_cookie_result(int'(miss_head[REQ_W +: 3]), int'(verify_handle), int'(verify_pass),
         int'(verify_cws));
@@ -1774,8 +1819,8 @@ module flow_engine
       if (loop_busy[0])
         for (int c = 0; c < 4; c++)
           for (int s = 0; s < STASH_DEPTH; s++)
-            assert (!(loop_valid[c] && stash_valid[s] && stash_data[s] == loop_data[c]))
-              else $error("flow engine: entry %h both in slot %0d and stash %0d", loop_data[c], c, s);
+            assert (!(loop_valid[c] && stash_valid[s] && stash_data[s] == loop_entry[c]))
+              else $error("flow engine: entry %h both in slot %0d and stash %0d", loop_entry[c], c, s);
       for (int s = 0; s < STASH_DEPTH; s++)
         for (int t = s + 1; t < STASH_DEPTH; t++)
           assert (!(stash_valid[s] && stash_valid[t] && stash_data[s] == stash_data[t] &&
