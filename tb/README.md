@@ -69,14 +69,17 @@ the shared build machine:
 
 | Build | s per simulated ms | tb-short |
 |---|---|---|
-| before (10 ms link-good, clock-selected ODDRX1F output) | 14.5 | 9 min |
-| after | 6.6 to 8.5 | about 1 min |
+| before (10 ms link-good, clock-selected ODDRX1F output), full line rate | 14.5 | 9 min |
+| after, full line rate | 9.5 | |
+| after, tb-short cases | 5.6 to 11 | 2 to 3.5 min with the build |
 
 A callgrind profile showed 54 % of the time in Verilator's input-combinational
 region, inserting single bits into the 72-bit SRAM data vector. The ODDRX1F model
 selected its pin value with `SCLK` combinationally, so every one of its 170
 instances was re-evaluated at every input change. Its pin is now a register
-updated on both edges. `OPT_FAST` is -O3. `--threads` was not used, because the
+updated on both edges. `OPT_FAST` is -O3. A second profile puts 32 % of the time in
+Verilator's trigger computation and 23 % in the clocked logic, which leaves little
+to gain in the testbench's own C++ (under 15 %). `--threads` was not used, because the
 two cases of tb-short run side by side within two cores.
 
 ## Seen to fail
