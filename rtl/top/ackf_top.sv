@@ -102,6 +102,39 @@ module ackf_top #(
   logic         prev_valid, flush_req;
   logic         table_ready, flush_busy;
 
+  // Engine side copies of the host configuration. The host registers sit far from the
+  // engine, so every setting and the flush request take one register stage on the way.
+  // A commit of secret and slot moves all of its fields together, one cycle later.
+  logic         learn_active_engine, epoch_run_engine, prev_valid_engine, flush_req_engine;
+  logic [3:0]   server_wscale_engine;
+  logic [15:0]  epoch_period_engine;
+  logic [255:0] hash_seed_engine, secret_cur_engine, secret_prev_engine;
+  logic [15:0]  slot_cur_engine, slot_prev_engine;
+
+  always_ff @(posedge core_clk) begin
+    hash_seed_engine     <= hash_seed;
+    secret_cur_engine    <= secret_cur;
+    secret_prev_engine   <= secret_prev;
+    slot_cur_engine      <= slot_cur;
+    slot_prev_engine     <= slot_prev;
+    server_wscale_engine <= server_wscale;
+    epoch_period_engine  <= epoch_period_ms;
+  end
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      learn_active_engine <= 1'b0;
+      epoch_run_engine    <= 1'b0;
+      prev_valid_engine   <= 1'b0;
+      flush_req_engine    <= 1'b0;
+    end else begin
+      learn_active_engine <= learn_active;
+      epoch_run_engine    <= epoch_run;
+      prev_valid_engine   <= prev_valid;
+      flush_req_engine    <= flush_req;
+    end
+  end
+
   // lane side copies of the table state and policy
   logic       filter_en_lane, table_ready_lane;
   logic [5:0] policy_lane;
@@ -349,17 +382,17 @@ module ackf_top #(
     .rsp_data        (rsp_data),
     .rsp_tag         (rsp_tag),
     .rsp_epoch       (rsp_epoch),
-    .hash_seed       (hash_seed),
-    .secret_cur      (secret_cur),
-    .secret_prev     (secret_prev),
-    .slot_cur        (slot_cur),
-    .slot_prev       (slot_prev),
-    .prev_valid      (prev_valid),
-    .server_wscale   (server_wscale),
-    .epoch_period_ms (epoch_period_ms),
-    .epoch_run       (epoch_run),
-    .learn_active    (learn_active),
-    .flush_req       (flush_req),
+    .hash_seed       (hash_seed_engine),
+    .secret_cur      (secret_cur_engine),
+    .secret_prev     (secret_prev_engine),
+    .slot_cur        (slot_cur_engine),
+    .slot_prev       (slot_prev_engine),
+    .prev_valid      (prev_valid_engine),
+    .server_wscale   (server_wscale_engine),
+    .epoch_period_ms (epoch_period_engine),
+    .epoch_run       (epoch_run_engine),
+    .learn_active    (learn_active_engine),
+    .flush_req       (flush_req_engine),
     .flush_busy      (flush_busy),
     .table_ready     (table_ready),
     .engine_event    (engine_event)
