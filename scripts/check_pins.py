@@ -86,9 +86,20 @@ def load_pins(db_path):
 def parse_top_ports(path):
     text = open(path).read()
     text = re.sub(r"//.*", "", text)
-    header = re.search(r"\bmodule\s+ackf_top\b.*?\((.*?)\);", text, re.S)
-    if not header:
+    start = re.search(r"\bmodule\s+ackf_top\b\s*", text)
+    if not start:
         raise SystemExit("no ackf_top module header in %s" % path)
+    text = text[start.end():]
+    if text.startswith("#"):
+        depth = 0
+        for index, char in enumerate(text):
+            depth += {"(": 1, ")": -1}.get(char, 0)
+            if char == ")" and depth == 0:
+                text = text[index + 1:]
+                break
+    header = re.match(r"\s*\((.*?)\);", text, re.S)
+    if not header:
+        raise SystemExit("no port list after module ackf_top in %s" % path)
     ports = {}
     direction = width = None
     pattern = re.compile(r"(input|output|inout)?\s*(?:wire|logic|tri)?\s*(?:\[(\d+):(\d+)\])?\s*(\w+)\s*$")
