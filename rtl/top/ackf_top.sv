@@ -64,7 +64,7 @@ module ackf_top #(
   );
 
   // resets
-  logic       core_rst, table_rst_core, table_rst_sram, osc_rst;
+  logic       core_rst, table_rst_core, table_rst_sram, osc_rst, power_up_rst;
   logic [7:0] core_rst_port, tx_rst, rx_rst_req;
   logic       table_reset_req, core_reset_req, tx_reset_req;
   logic [7:0] rx_reset_req;
@@ -89,6 +89,7 @@ module ackf_top #(
     .table_rst_core  (table_rst_core),
     .table_rst_sram  (table_rst_sram),
     .rx_rst_req      (rx_rst_req),
+    .power_up_rst    (power_up_rst),
     .osc_rst         (osc_rst)
   );
 
@@ -230,9 +231,11 @@ module ackf_top #(
       .tx_underrun   (tx_underrun[port])
     );
 
+    // The monitor is cleared at power-up only. A host core reset must not quarantine a
+    // port whose link stayed good, or the frames right after the reset would be lost.
     link_monitor #(.GOOD_CYCLES(LINK_GOOD_CYCLES)) monitor (
       .clk              (core_clk),
-      .rst              (core_rst_port[port]),
+      .rst              (power_up_rst),
       .link_up          (link_up[port]),
       .rxc_present      (rxc_present[port]),
       .quarantine       (quarantine[port]),

@@ -28,6 +28,7 @@ module reset_ctrl #(
   output logic       table_rst_core,
   output logic       table_rst_sram,
   output logic [7:0] rx_rst_req,
+  output logic       power_up_rst,
   output logic       osc_rst
 );
 
@@ -55,6 +56,8 @@ module reset_ctrl #(
     .rst_in  (power_up),
     .rst_out (power_up_core)
   );
+
+  assign power_up_rst = power_up_core;
 
   // host request stretchers
   logic [STRETCH_W-1:0] table_count, core_count, tx_count;

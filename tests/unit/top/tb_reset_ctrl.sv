@@ -7,7 +7,7 @@ module tb_reset_ctrl;
   logic table_reset_req = 0, core_reset_req = 0, tx_reset_req = 0;
   logic [7:0] rx_reset_req = '0, quarantine = '0;
   logic queue_empty = 1;
-  logic core_rst, table_rst_core, table_rst_sram, osc_rst;
+  logic core_rst, table_rst_core, table_rst_sram, osc_rst, power_up_rst;
   logic [7:0] core_rst_port, tx_rst;
 
   // every copy of a reset must agree
@@ -68,7 +68,7 @@ module tb_reset_ctrl;
   initial begin
     // power-up: everything held while the PLL is unlocked
     #50;
-    check("core reset at power-up", core_all);
+    check("core reset at power-up", core_all && power_up_rst);
     check("tx reset at power-up", tx_all);
     check("table reset at power-up", table_rst_core && table_rst_sram);
     check("rx reset at power-up", rx_rst_req == 8'hFF);
@@ -87,7 +87,7 @@ module tb_reset_ctrl;
     // each host reset alone
     pulse(1);
     core_cycles(3);
-    check("core reset alone", core_all && tx_none && !table_rst_core && rx_rst_req == 0);
+    check("core reset alone", core_all && tx_none && !table_rst_core && rx_rst_req == 0 && !power_up_rst);
     core_cycles(30);
     check("core reset ends", core_none);
 
@@ -124,7 +124,7 @@ module tb_reset_ctrl;
     // a card reset is a power-up of every group
     card_reset_n = 0;
     core_cycles(5);
-    check("card reset asserts all", core_all && tx_all && table_rst_core && table_rst_sram && rx_rst_req == 8'hFF);
+    check("card reset asserts all", core_all && power_up_rst && tx_all && table_rst_core && table_rst_sram && rx_rst_req == 8'hFF);
     card_reset_n = 1;
     core_cycles(30);
     check("card reset released", core_none && tx_none && !table_rst_core && rx_rst_req == 0);
