@@ -65,23 +65,22 @@ A row is found by the content of its line and the line before it, never by numbe
 
 ## Status
 
-The whole design lints clean, synthesizes and packs. Its routed timing misses every clock but the oscillator's. The last full place and route (commit b41bc33, recorded in `runs/pnr.md`) gave these figures in MHz:
+The whole design lints clean, synthesizes and packs. Its routed timing misses every clock but the oscillator's. The last full place and route (commit 1a7fc9b, figures in `runs/pnr/` and the record in `runs/pnr.md`) gave these figures in MHz:
 
-| Clock | Target | seed 1 | seed 2 | seed 3 |
-|---|---|---|---|---|
-| clk125 | 125 | 81.3 | 82.7 | 80.5 |
-| core_clk | 75 | 50.9 | 46.9 | 43.5 |
-| rgmii_rxc, worst of 8 | 125 | 98.2 | 103.5 | 101.0 |
-| osc_clk | 2.4 | 90.6 | 106.7 | 109.1 |
+| Clock | Target | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| clk125 | 125 | 73.8 | 79.4 | 77.2 | 76.9 |
+| core_clk | 75 | 55.5 | 60.0 | 58.7 | 53.8 |
+| rgmii_rxc, worst of 8 | 125 | 104.5 | 93.5 | 98.7 | 100.9 |
+| osc_clk | 2.4 | 110.7 | 142.2 | 146.6 | 107.6 |
 
-No seed had a hold violation. The design uses 49,101 of 83,640 logic cells, 134 of 208 block RAMs and 24 of 156 multipliers after routing on seed 1.
+No seed has a hold violation, and every clock crossing's routed delay is within one period of the clock it enters. After routing on seed 1 the design uses 43,610 of 83,640 logic cells, 30,639 flops, 134 of 208 block RAMs and 24 of 156 multipliers.
 
 ### Known issues
 
-- Timing is not met on any seed (table above). The top level's two worst paths are fixed in commit 1a7fc9b, which has not been routed yet. The remaining core_clk paths lie inside the flow engine, and the receive clocks are limited by the MAC's RX FIFO arithmetic.
-- Seed 4 did not finish routing. router2 still had 22 overused wires after 754 iterations and was stopped.
+- Timing is not met on any seed (table above). The core_clk worst path of commit 1a7fc9b ran from a host register to the engine's window checks, and commit 033f2e3 registers the host settings beside the engine; it has not been routed yet. The next core_clk paths lie inside the flow engine's window checks and merge, clk125 is limited by the MAC's TX FIFO read path and the receive clocks by its RX FIFO arithmetic.
 - router1, nextpnr's default, stalls on this design, so the flow uses router2.
-- The short top-level testbench fails both of its cases with verdict mismatches against the model, so `make faults` cannot judge the three RTL faults, and CI fails. The two constraint faults are caught by the pin check.
+- The short top-level testbench does not pass on the design as it is (its open findings are listed in `tb/README.md`). `make faults` therefore cannot judge the three RTL faults, and CI fails. The two constraint faults are caught by the pin check.
 - The I/O timing of the RGMII and SRAM pins is not checked by nextpnr. It rests on the hand budgets under `doc/budgets/`.
 - The two PHY interrupt inputs reach no register. The interface description places them in STATUS[7:6], but the host bus has no input for them yet.
 - Drop capture (headers of recent dropped frames) is not built.

@@ -60,3 +60,24 @@ posedge core_clk -> posedge core_clk: 19.64 ns (2.53 logic, 17.11 routing, 23 st
 Commit 1a7fc9b gives every port its own core and tx reset copy and puts a request slice at each end of the lane-to-engine path, so the engine's ready only reaches the slice beside it. The next slowest core_clk endpoints, all above 18 ns, lie inside the flow engine (the forwarding merge, the insert queue read and the window checks), and the receive clocks are limited by the RX FIFO's free-space arithmetic in the MACs (10.19 ns, 6.76 ns of it routing).
 
 Not checked by these runs: the I/O timing of the RGMII and SRAM pins, which nextpnr reports only as unconstrained paths to and from `<async>` (the SRAM write enable reaches its pins 8.00 ns after the clk125 edge on seed 1). Those budgets are worked out by hand in doc/budgets.
+
+## Per-port resets and split request slices (commit 1a7fc9b)
+
+All four seeds routed with router2 this time, and core_clk gained 5 to 13 MHz. clk125 lost a few MHz, and its worst path is now inside the MAC, from the TX FIFO's block RAM to the transmit word register (13.55 ns, 6.04 ns of it logic). Flops rose from 25,724 to 30,639, mostly from the flow engine's own changes in this commit range, and logic cells fell from 49,101 to 43,610.
+
+| Clock (target) | b41bc33 seed 1 / 2 / 3 | 1a7fc9b seed 1 / 2 / 3 / 4 |
+|---|---|---|
+| clk125 (125 MHz) | 81.3 / 82.7 / 80.5 | 73.8 / 79.4 / 77.2 / 76.9 |
+| core_clk (75 MHz) | 50.9 / 46.9 / 43.5 | 55.5 / 60.0 / 58.7 / 53.8 |
+| rgmii_rxc, worst of 8 (125 MHz) | 98.2 / 103.5 / 101.0 | 104.5 / 93.5 / 98.7 / 100.9 |
+| hold violations | 0 / 0 / 0 | 0 / 0 / 0 / 0 |
+
+The core_clk worst path now starts at a host configuration register placed at (10,39) and spends 7.48 ns reaching the window checks of the engine at (96,21), before 10 ns of the check's own arithmetic:
+
+```
+posedge core_clk -> posedge core_clk: 18.02 ns (3.03 logic, 15.00 routing, 59 steps)
+    from led_n_LUT4_Z_4_D_LUT4_A_D_LUT4_D_Z_TRELLIS_FF_CE_Q_TRELLIS_FF_Q_1
+    to   engine.check[5].window.s1_advance_TRELLIS_FF_Q_1
+```
+
+Commit 033f2e3 registers every host setting once more beside the engine. Every clock crossing's routed delay stays within one period of the clock it enters (`runs/pnr/worst_paths.txt`).
