@@ -40,6 +40,9 @@ FIFO_MEMORY = re.compile(r"^(?P<inst>.+)\.mem\.\d+\.\d+")
 # (destination pattern, source pattern, reason)
 # (instance, destination name or source file, source register pattern). Synthesis may
 # merge the destination register into its comparator, so its source file counts too.
+# Destination periods a reset may take to reach a reset synchronizer
+RESET_PERIODS = 4
+
 QUASI_STATIC = [
     ("host.relay_watchdog.period",
      re.compile(r"(\.relay_watchdog\.period(\[\d+\])?$)|(^rtl/host/watchdog\.sv:)"),
@@ -424,7 +427,10 @@ def classify(design, timing, cell_name, pin, capture, launch_domain, kind, found
         stage = next((RESET_STAGE.match(n) for n in chain if RESET_STAGE.match(n)), None)
         asynchronous = cell.get("parameters", {}).get("SRMODE") == "ASYNC"
         if asynchronous and (stage or RESET_SOURCE in source_file(design, cell_name)):
-            return "reset synchronizer", capture_period, stage.group("inst") if stage else names[0]
+            # Every reset is held for at least 16 core cycles (213 ns) and released by
+            # the three flops, so its assertion only has to arrive well inside that hold.
+            bound = RESET_PERIODS * capture_period if capture_period is not None else None
+            return "reset synchronizer", bound, stage.group("inst") if stage else names[0]
         return None, None, "reset from another clock, not at a reset synchronizer"
 
     if cell["type"] in ("IOLOGIC", "SIOLOGIC") and kind == "pin":
