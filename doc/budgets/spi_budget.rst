@@ -23,8 +23,8 @@ Figures
      - 13.3 ns
      - clock plan
    * - MISO register to pin, LVCMOS33
-     - 8 ns max
-     - assumed
+     - 10.11 ns max
+     - routed design of commit f376cec, seed 1 (sign-off run record)
    * - board trace, each way
      - 1 ns
      - assumed
@@ -69,13 +69,13 @@ the edge detector and the shift register. The interface allows two to four. At
      - -40.0 ns
      -
    * - pin and board
-     - -9.0 ns
+     - -11.1 ns
      -
    * - host requirement
      - -5.0 ns
      - -5.0 ns
    * - margin
-     - 26.0 ns
+     - 23.9 ns
      - 21.7 ns
 
 The unit testbench runs SCK at 12.5 MHz with random stretches on a clock
