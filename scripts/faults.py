@@ -327,6 +327,18 @@ def run_checks(tree, checks, log_dir, label):
     return results
 
 
+def closing_count(log_path):
+    """The last 'N passed, N failed' line of a check's log, or its exit."""
+    try:
+        lines = open(log_path, errors="replace").read().splitlines()
+    except OSError:
+        return "no log"
+    for line in reversed(lines):
+        if re.search(r"\d+ passed, \d+ failed", line):
+            return line.strip()
+    return "no count" if lines else "empty log"
+
+
 def check(args):
     root = subprocess.run(["git", "rev-parse", "--show-toplevel"], check=True,
                           capture_output=True, text=True).stdout.strip()
@@ -376,9 +388,16 @@ def check(args):
             if catchers:
                 verdict = "caught by %s" % ",".join(catchers)
                 caught_count += 1
+            elif any(not baseline[c] for c in results):
+                verdict = "NOT JUDGED (%s fails unplanted)" % ",".join(c for c in results if not baseline[c])
             else:
                 verdict = "MISSED"
         print("%s %-6s %-18s %-34s %s" % (row["id"], row["kind"], row["operator"], row["file"], verdict))
+        if not problem:
+            for name in results:
+                print("    %-10s planted: %s, unplanted: %s" % (
+                    name, closing_count(os.path.join(log_dir, "%s-%s.log" % (row["id"], name))),
+                    closing_count(os.path.join(log_dir, "baseline-%s.log" % name))))
     missed = len(rows) - caught_count
     print("faults: %d caught, %d missed" % (caught_count, missed))
     return 0 if missed == 0 else 1
