@@ -501,7 +501,7 @@ module flow_engine
                                       s4_candidate[0]};
   assign cmd_wdata     = wq_head[ENTRY_W-1:0];
   assign cmd_tag       = !wq_empty ? 8'd0 : {3'd0, s4_id, s4_candidate};
-  assign wq_pop        = cmd_valid && cmd_ready && !wq_empty;
+  assign wq_pop        = cmd_ready && !wq_empty;
   assign s4_read_fire  = cmd_valid && cmd_ready && wq_empty;
 
   logic [3:0] s4_left;
@@ -1741,6 +1741,11 @@ module flow_engine
   // -------------------------------------------------------------------------
 `ifdef ACKF_ASSERT
   logic [3:0]  merge_spacing;
+  logic [8*ENTRY_W-1:0] updated_at_decision;
+
+  always_ff @(posedge core_clk)
+    if (loop_decide)
+      updated_at_decision <= check_updated;
   logic        credit_ticked;
   logic [20:0] credit_before;
 
@@ -1779,6 +1784,12 @@ module flow_engine
                 order_visible(merge_mark, fb_inserted))
           else $error("flow engine: forwarding buffer overflow, %0d entries since the mark",
                       ORDER_W'(fb_inserted - merge_mark));
+
+      // the write-back takes the winner's entry from the window checks a cycle after the
+      // decision, which is only right while their inputs hold still
+      if (write_back)
+        assert (check_updated == updated_at_decision)
+          else $error("flow engine: window check outputs changed between decision and write-back");
 
       // scrub credit never wraps
       if (credit_ticked)

@@ -14,6 +14,9 @@ above its clock. Each run below synthesizes with `synth_ecp5` and places and rou
 | r2 | eight forwarding entries, one-hot winner mux | 82.7 / 86.8 | pass bits through the write-back decision into the move queue and stash enables | 11,796 | 9,823 | 64 | 24 |
 | r3 | register beside every valid-map block, stash write enables from the winner | 89.1 / 85.9 | pass bits, winner (synthesized as a carry chain) and entry mux into stash data | 12,078 | 10,028 | 64 | 24 |
 | r5 | no-hit write-back prepared a cycle ahead, winner as plain logic (committed) | 83.2 / 84.5 | pass bits through the hit decision into the write-queue data and stash enables | 12,066 | 10,216 | 64 | 24 |
+| r6 | write-back registered a cycle after the window checks, next merge forwards from those registers; gather RAM and FIFO heads read into registers | 90.2 / 89.3 | pass bits, winner and the 8-way entry mux into the registered entry, 11.1 ns (8.9 ns routing) | 12,409 | 11,196 | 64 | 24 |
+| r7 | only the one-hot winner registered, entry taken from the window check outputs at write-back, data of the previous slot write replaced before the window checks | 84.1 / 92.0 | read-queue count through the command handshake into the write-queue head load, 11.9 ns (9.6 ns routing) | 13,001 | 11,302 | 64 | 24 |
+| r8 | write-queue pop no longer waits for the read side of the command mux (committed) | 98.0 / 88.9 | override select or copied server scale into the window checks' first-stage bounds, 10.2 and 11.3 ns (7.0 and 7.8 ns routing) | 13,426 | 11,302 | 64 | 24 |
 
 LUT4 and FF counts are from `stat` after `synth_ecp5`; run B's routing was stopped with
 60,825 of 98,449 arcs still unrouted. DSP is MULT18X18D (8 hash, 16 cookie).
@@ -47,23 +50,81 @@ forwarding buffer holds eight entries, since at most seven operations ahead of o
 back between its valid-map read and its merge, plus one for the lagging mark. That and a
 flat winner mux took 2.7K LUT4 out.
 
+## Registered write-back (r6 to r8)
+
+The four-cycle loop is kept. The decision cycle now only turns the pass bits into a
+one-hot winner and registers it with the control outputs of the write-back. In the next
+cycle the write-back takes the winning slot's entry from its window check's output
+register, which still holds the same value because the checks' inputs (loop registers,
+stash, epoch and a copy of the server scale taken at the merge) hold still until then. A
+testbench assertion compares those outputs between the two cycles, and it fires when the
+epoch is allowed to step inside the loop. A stash hit writes its check's output straight
+into the stash. That write-back cycle is also the cycle of the next merge, so the merge
+takes the previous slot write's valid bit from the write-back registers and replaces the
+candidate's data with the latest entry register one cycle later, in front of the window
+checks. The SRAM write and the forwarding entry follow one cycle after the write-back, from
+that register, which keeps the write ahead of every read that could see the new valid bit.
+With the override disabled, two_directions gives model mismatches at once.
+
+```
+r6 seed 1:
+clk-to-q  0.46  0.46 Source check[4].window.pass_TRELLIS_FF_Q.Q
+routing   1.65  2.11 Net check_pass[4] (67,50) -> (67,32)
+setup     0.00 11.09 Source commit_entry_TRELLIS_FF_Q_53.M
+2.16 ns logic, 8.93 ns routing
+r7 seed 1:
+clk-to-q  0.46  0.46 Source read_queue.push_ok_LUT4_C_Z_TRELLIS_FF_DI.Q
+setup     0.00 11.89 Source write_queue.head_TRELLIS_FF_Q_13.DI
+2.33 ns logic, 9.56 ns routing
+```
+
+The crossing check of the routed full design (made from the engine of b41bc33) found a
+15.9 ns distributed RAM path in core_clk. It starts at the operation table, which that
+engine read without a register into the window checks. The operation table and the
+address table have been read into registers since r1, but the gather RAM still fed the
+merge mux, and every FIFO head (the read queue reached 13.1 ns in the full design) fed
+logic directly. The gather RAM is now read a cycle ahead with the next merge id, each
+FIFO has a head register loaded from its storage or from the push data, and the stash
+origin and move count, which synthesis had put in a distributed RAM, are flip-flops. The
+same check run on the out-of-context routing gives 7.49 ns (r6, through the stash move
+count) and 2.18 ns (r7 seed 2, an insert-queue head bit), against 10 ns. The full
+design was not routed again.
+
+The scrub credit saturates instead of wrapping. Below about 4 ms per epoch each
+millisecond adds more credit than one payment per cycle can take out, and the 21-bit
+accumulator wrapped after a few milliseconds. An assertion checks that the credit never
+falls on a millisecond tick, and it fired on the old accumulator in move_chains (from
+2095507 to 260499).
+
+The two_directions case had offered its second segment as soon as the first had left the
+testbench queue. With the write-back a cycle later, a scrub burst kept both segments in
+their holding registers together, the round robin took the answer first, and the model
+agreed with the engine that it must miss. The case now waits until S1 has granted the
+first segment, which is what its comment always assumed.
+
 ## Open
 
-The engine does not reach 100 MHz. In r3 and r5 every worst path starts at a window
-check's pass flip-flop and ends at the stash, write-queue or move-queue registers.
+The engine does not reach 100 MHz. The best run is r8 seed 1 at 98.0 MHz, but seed 2 of
+the same netlist gives 88.9 MHz, so the spread between two seeds is larger than most
+single changes. Before r6, every worst path in r3 and r5 started at a window check's pass
+flip-flop and ended at the stash, write-queue or move-queue registers. In r8 both worst
+paths end inside the window checks' first stage instead.
 
 ```
-clk-to-q  0.46  0.46 Source check[4].window.pass_TRELLIS_FF_Q.Q
-routing   1.52  1.98 Net check_pass[4] (78,36) -> (78,19)
-routing   1.80  7.58 Net check[7].window.pass_LUT4_A_Z[2] (88,27) -> (88,53)
-setup     0.00 12.01 Source write_queue.storage.0.1$DPRAM_COMB3.WD
-2.14 ns logic, 9.87 ns routing
+r8 seed 1:
+clk-to-q  0.46  0.46 Source loop_override[1]_TRELLIS_FF_Q.Q
+routing   1.35  1.81 Net loop_override[1] (69,72) -> (83,71)
+setup     0.00 10.21 Source check[1].window.s1_ack_floor_TRELLIS_FF_Q_31.DI
+3.19 ns logic, 7.01 ns routing
+r8 seed 2:
+clk-to-q  0.46  0.46 Source loop_wscale_TRELLIS_FF_Q_2.Q
+setup     0.00 11.26 Source check[5].window.s1_seq_floor_TRELLIS_FF_Q_31.DI
+3.42 ns logic, 7.84 ns routing
 ```
 
-The eight window checks are large and spread out, so their pass bits travel far before
-the winner is known, and the winner then fans out to about 400 registers. Preparing the
-no-hit case a cycle ahead (r5) did not help on these two seeds. The next step is a
-registered winner: feed the window checks straight from the merge, register the winner
-and its entry, and write back from registers, keeping the loop at four cycles. The
-difference between r3 and r5 is within what two seeds can show. No run was made of the
-full design with the new engine.
+The first stage forms the 32-bit bounds from the entry's window scale, so the scale
+select, the shift and a 32-bit subtraction sit behind the override mux and the scale
+registers. Per-check copies of the override select and of the copied server scale would
+let each check's registers sit beside it. LUT4 rose from 12,066 (r5) to 13,426 (r8), mostly
+for the override muxes and the FIFO head registers, and FF from 10,216 to 11,302. Only
+two seeds were run per step and the full design was not routed again with this engine.
