@@ -503,12 +503,16 @@ The hard part of the engine is that several segments of one flow, from both
 directions, can be between S3 and S8 at once, and each must see every update
 made before it in S8 order. We solve this with three rules.
 
-First, S7 and S8 form one serial loop of at most three cycles per operation:
-merge, window check (two stages) and write-back. The next operation merges only
-after the previous one's changes are in place, so the stash and the newest
-forwarding entries never need a bypass within the loop. A multicycle path inside
-one clock needs backing, and here it is the loop spacing itself, which an
-assertion in the flow engine checks on every operation.
+First, S7 and S8 form one serial loop of four cycles per operation: merge,
+window check (two stages) and write-back, with the winner of the window checks
+registered between them. The next operation merges after the previous one's
+write-back, taking that change from the write-back registers, so no other bypass
+is needed within the loop. The loop grew from the planned three cycles to four
+because the merge, the eight window checks and the winner choice could not close
+at 75 MHz in three. A multicycle path inside one clock needs backing, and here it
+is the loop spacing itself, which an assertion in the flow engine checks on every
+operation, together with an assertion that the window-check outputs hold still
+from the decision to the write-back.
 
 Second, every change S8 makes (an SRAM write, a valid bit set or cleared, a stash
 change) is logged in a forwarding buffer with its S8 order number. Each operation
@@ -520,15 +524,18 @@ because its S3 valid bit was 0 is covered by the same rule: if anything was
 written there after S3, the forwarding buffer has it.
 
 Third, S8 puts its SRAM write into the single command queue in the same cycle as
-its forwarding entry, ahead of any read S4 issues in that cycle. A read issued
+its forwarding entry (one cycle after the write-back), ahead of any read S4
+issues in that cycle. A read issued
 after that write therefore returns the written data from the SRAM, and a read
 issued before it is overridden by the forwarding entry, so SRAM order and
 forwarding order always agree.
 
 The forwarding buffer must hold every change since the S3 mark of the oldest
 operation in flight. A credit limit of eight operations between S3 and S8 and at
-most one logged change per operation bound that to eight entries, and the buffer
-has sixteen. An operation also records the valid-map generation at S3, and if a
+most one logged change per operation bound that to seven changes ahead of any
+operation, plus one because the mark lags the order count by a cycle (the
+valid-map write lands a cycle after the write-back), so the buffer has eight
+entries. An assertion checks that it never overflows. An operation also records the valid-map generation at S3, and if a
 flush has flipped it since, its S3 valid bits count as zero.
 
 Admission
@@ -641,9 +648,10 @@ so the command FIFO never backs up and the core-side port is the binding limit.
      - 59 %
      - 36 %
 
-The S7/S8 loop takes at most three cycles per operation, 25 M operations/s, and
-S4 at most four cycles, so the engine handles the full segment rate with about a
-third to spare.
+The S7/S8 loop takes four cycles per operation, 18.75 M operations/s, and S4 at
+most four cycles, so the engine handles the full segment rate of 11.9 M/s with a
+little over a third to spare. S1 decides at most every other cycle, from
+registered requests, which is faster than the loop.
 
 Rated rates
 ~~~~~~~~~~~
