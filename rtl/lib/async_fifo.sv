@@ -3,8 +3,8 @@
 // combined reset, asserted at once and released on its own clock, so the two
 // pointer sets always restart together and the stored words are discarded.
 // While that copy is asserted the writer sees full (wr_free = 0) and the reader
-// sees empty. The head word sits in the memory output register, so one extra
-// word can be held beyond the memory depth.
+// sees empty. The memory output register and the head register each hold a
+// word, so two words can be held beyond the memory depth.
 module async_fifo #(
   parameter int WIDTH      = 36,
   parameter int DEPTH_LOG2 = 10
@@ -102,33 +102,46 @@ module async_fifo #(
     if (wr_accept) mem[wr_ptr[DEPTH_LOG2-1:0]] <= wr_data;
   end
 
-  // read side, memory output register holds the head word
+  // Read side. The memory's own output register feeds a fabric register that
+  // holds the head word, because a block RAM's clock-to-out leaves too little of
+  // a 125 MHz cycle for the reader's logic.
   logic [DEPTH_LOG2:0] rd_ptr;
+  logic [DEPTH_LOG2:0] rd_ptr_next;
   logic [DEPTH_LOG2:0] wr_gray_meta;
   logic [DEPTH_LOG2:0] wr_gray_sync;
   logic [DEPTH_LOG2:0] wr_ptr_seen;
+  logic [WIDTH-1:0]    memory_word;
+  logic                memory_valid;
   logic                head_valid;
+  logic                advance;
   logic                fetch;
 
-  assign fetch    = (wr_ptr_seen != rd_ptr) & (~head_valid | rd_en);
+  assign advance  = memory_valid & (~head_valid | rd_en);
+  assign fetch    = (wr_ptr_seen != rd_ptr) & (~memory_valid | advance);
   assign rd_empty = ~head_valid;
-  assign rd_count = wr_ptr_seen - rd_ptr + {{DEPTH_LOG2{1'b0}}, head_valid};
+  assign rd_count = wr_ptr_seen - rd_ptr + {{DEPTH_LOG2{1'b0}}, memory_valid}
+                    + {{DEPTH_LOG2{1'b0}}, head_valid};
 
   always_ff @(posedge rd_clk or posedge rd_side_rst) begin
     if (rd_side_rst) begin
       rd_ptr       <= '0;
+      rd_ptr_next  <= {{DEPTH_LOG2{1'b0}}, 1'b1};
       rd_gray      <= '0;
+      memory_valid <= 1'b0;
       head_valid   <= 1'b0;
       wr_gray_meta <= '0;
       wr_gray_sync <= '0;
       wr_ptr_seen  <= '0;
     end else begin
       if (fetch) begin
-        rd_ptr  <= rd_ptr + 1'b1;
-        rd_gray <= to_gray(rd_ptr + 1'b1);
+        rd_ptr      <= rd_ptr_next;
+        rd_ptr_next <= rd_ptr_next + 1'b1;
+        rd_gray     <= to_gray(rd_ptr_next);
       end
-      if (fetch)      head_valid <= 1'b1;
-      else if (rd_en) head_valid <= 1'b0;
+      if (fetch)        memory_valid <= 1'b1;
+      else if (advance) memory_valid <= 1'b0;
+      if (advance)      head_valid <= 1'b1;
+      else if (rd_en)   head_valid <= 1'b0;
       wr_gray_meta <= wr_gray;
       wr_gray_sync <= wr_gray_meta;
       wr_ptr_seen  <= from_gray(wr_gray_sync);
@@ -136,7 +149,8 @@ module async_fifo #(
   end
 
   always_ff @(posedge rd_clk) begin
-    if (fetch) rd_data <= mem[rd_ptr[DEPTH_LOG2-1:0]];
+    if (fetch)   memory_word <= mem[rd_ptr[DEPTH_LOG2-1:0]];
+    if (advance) rd_data <= memory_word;
   end
 
 endmodule
