@@ -733,8 +733,10 @@ bytes are stored ahead of the read point, so its last byte leaves a fixed delay
 after it arrives, however long it is. A frame whose last word is already stored
 waits for its status word instead, so a bad 64-byte frame is always dropped whole
 rather than aborted. The IPv4 rule that the total length must fit in the frame
-can only be decided at the end of the frame, and a frame that fails it after it
-started is aborted.
+can only be decided at the end of the frame. By then the segment has been looked
+up like any other, and its update or insert stands, as for a frame whose FCS
+fails late. The frame itself gets the malformed policy, and one that fails the
+rule after it started to leave is aborted.
 
 Transmit gap and drift
 ~~~~~~~~~~~~~~~~~~~~~~
