@@ -380,9 +380,13 @@ Reading an unlisted address returns 0, and writing one has no effect.
    * - 11
      - tag hits that failed the window check
 
-Counters are 32 bits and wrap. A core reset clears every counter. Counters 5, 6
-and 7 count a frame once, when it leaves or is dropped, and counter 13 counts
-every verdict for the port that is refused.
+Counters are 32 bits and wrap. A core reset clears every counter. Every received
+frame counts once in counter 0. A frame whose status is not good counts in 2, 3
+or 4 for its error and in none of 5, 6 and 7. A good frame counts in exactly one
+of 5 (released with a pass verdict, by the lookup, a policy or with filtering
+off), 6 (dropped by the lookup or the cookie check), 7 (dropped by a policy,
+shed lookups included, which count in 8 as well) and 9 (no hold-buffer room).
+Counter 13 counts every verdict for the port that is refused.
 
 Where requests meet
 -------------------
