@@ -249,21 +249,25 @@ Classification classify(const std::vector<uint8_t>& frame) {
   if (ip + ihl * 4 > length) return result;
   if (fold(ones_sum(&frame[ip], ihl * 4, 0)) != 0xffff) return result;
   unsigned total = get16(frame, ip + 2);
-  if (total < ihl * 4 || total + 14 + 4 > length) return result;
+  if (total < ihl * 4) return result;
+
+  // the overrun is only known at the end of the frame, after the lookup
+  bool overrun = total + 14 + 4 > length;
 
   uint16_t fragment = get16(frame, ip + 6);
   if ((fragment & 0x2000) || (fragment & 0x1fff)) {
-    result.frame_class = CLASS_FRAGMENT;
+    if (!overrun) result.frame_class = CLASS_FRAGMENT;
     return result;
   }
   if (frame[ip + 9] != 6) {
-    result.frame_class = CLASS_NON_TCP;
+    if (!overrun) result.frame_class = CLASS_NON_TCP;
     return result;
   }
 
   // TCP header
   if (ihl * 4 + 20 > total) return result;
   const size_t tcp = ip + ihl * 4;
+  if (tcp + 20 > length) return result;
   unsigned offset = frame[tcp + 12] >> 4;
   if (offset < 5 || ihl * 4 + offset * 4 > total) return result;
 
@@ -274,12 +278,14 @@ Classification classify(const std::vector<uint8_t>& frame) {
   result.tuple.dst_port = get16(frame, tcp + 2);
   uint8_t flags = frame[tcp + 13];
   if (flags & kSyn) {
-    result.frame_class = CLASS_SYN;
+    if (!overrun) result.frame_class = CLASS_SYN;
     return result;
   }
+  if (overrun && tcp + offset * 4 > length) return result;
 
   CanonicalKey canonical = canonical_key(result.tuple);
-  result.frame_class = CLASS_LOOKUP;
+  result.frame_class = overrun ? CLASS_MALFORMED : CLASS_LOOKUP;
+  result.lookup_anyway = overrun;
   result.segment.key = canonical.key;
   result.segment.dir = canonical.dir;
   result.segment.seq = get32(frame, tcp + 4);

@@ -343,6 +343,9 @@ struct Classification {
   Segment segment;   // valid for CLASS_LOOKUP (port and handle left 0)
   Tuple tuple;       // valid for every TCP class, sender orientation
   bool tcp = false;  // IPv4 TCP header parsed
+  // A segment whose total length overruns the frame is malformed, but the card has
+  // looked it up before the frame ended; the segment holds what it looked up.
+  bool lookup_anyway = false;
 };
 
 struct FrameStatus {

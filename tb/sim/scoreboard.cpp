@@ -40,7 +40,7 @@ uint64_t Scoreboard::add_frame(unsigned port, const ackf::GenFrame& generated, i
   frame.status = ackf::frame_status(generated.bytes);
   frame.rx_error = rx_error_at >= 0;
   if (frame.rx_error) frame.status.good = false;
-  frame.lookup = frame.classification.frame_class == ackf::CLASS_LOOKUP;
+  frame.lookup = frame.classification.frame_class == ackf::CLASS_LOOKUP || frame.classification.lookup_anyway;
   last_frame_of_index_[static_cast<int64_t>(generated.index)] = id;
   return id;
 }
@@ -81,6 +81,8 @@ void Scoreboard::mark_shed(FrameRecord& frame) {
 
 void Scoreboard::decide(FrameRecord& frame, Expect expect, const std::string& reason) {
   if (frame.expect == Expect::Drop && !frame.status.good) return;  // a bad frame stays dropped
+  // a segment found malformed at its end keeps the malformed policy, whatever its lookup gave
+  if (frame.classification.lookup_anyway) return;
   frame.expect = expect;
   frame.reason = reason;
   if (expect == Expect::Drop && frame.end >= 0 && !frame.transmitted) {
@@ -116,6 +118,14 @@ void Scoreboard::frame_sent(uint64_t id, Time start, Time end) {
   } else if (!filter_enabled) {
     frame.expect = Expect::Pass;
     frame.reason = "filter disabled";
+  } else if (frame.classification.lookup_anyway && predict_verdicts) {
+    ackf::SegmentVerdict verdict = model_.process_segment(frame.classification.segment);
+    if (verdict.cookie_checked) (verdict.cookie.valid ? cookie_valid : cookie_invalid)++;
+    frame.traced = true;
+    bool pass = ackf::policy_pass(ackf::CLASS_MALFORMED, policy);
+    frame.expect = pass ? Expect::Pass : Expect::Drop;
+    frame.reason = "malformed at its end, looked up";
+    verdicts_checked++;
   } else if (frame.classification.frame_class == ackf::CLASS_LOOKUP && predict_verdicts) {
     ackf::SegmentVerdict verdict = model_.process_segment(frame.classification.segment);
     if (verdict.cookie_checked) (verdict.cookie.valid ? cookie_valid : cookie_invalid)++;
