@@ -65,20 +65,21 @@ A row is found by the content of its line and the line before it, never by numbe
 
 ## Status
 
-The whole design lints clean, synthesizes and packs. Its routed timing misses every clock but the oscillator's. The last full place and route (commit 1a7fc9b, figures in `runs/pnr/` and the record in `runs/pnr.md`) gave these figures in MHz:
+The whole design lints clean, synthesizes and packs. Its routed timing misses clk125 and core_clk on every seed and one receive clock on three of the four seeds. The last full place and route (commit 033f2e3, figures in `runs/pnr/` and the record in `runs/pnr.md`) gave these figures in MHz:
 
 | Clock | Target | seed 1 | seed 2 | seed 3 | seed 4 |
 |---|---|---|---|---|---|
-| clk125 | 125 | 73.8 | 79.4 | 77.2 | 76.9 |
-| core_clk | 75 | 55.5 | 60.0 | 58.7 | 53.8 |
-| rgmii_rxc, worst of 8 | 125 | 104.5 | 93.5 | 98.7 | 100.9 |
-| osc_clk | 2.4 | 110.7 | 142.2 | 146.6 | 107.6 |
+| clk125 | 125 | 68.7 | 72.6 | 66.8 | 76.7 |
+| core_clk | 75 | 60.4 | 54.3 | 60.2 | 59.0 |
+| rgmii_rxc, worst of 8 | 125 | 113.3 | 123.6 | 115.9 | 134.5 |
+| osc_clk | 2.4 | 138.3 | 125.4 | 133.7 | 125.8 |
 
-No seed has a hold violation, and every clock crossing's routed delay is within one period of the clock it enters. After routing on seed 1 the design uses 43,610 of 83,640 logic cells, 30,639 flops, 134 of 208 block RAMs and 24 of 156 multipliers.
+No seed has a hold violation. After routing on seed 1 the design uses 44,888 of 83,640 logic cells, 32,928 flops, 134 of 208 block RAMs and 24 of 156 multipliers.
 
 ### Known issues
 
-- Timing is not met on any seed (table above). The core_clk worst path of commit 1a7fc9b ran from a host register to the engine's window checks, and commit 033f2e3 registers the host settings beside the engine; it has not been routed yet. The next core_clk paths lie inside the flow engine's window checks and merge, clk125 is limited by the MAC's TX FIFO read path and the receive clocks by its RX FIFO arithmetic.
+- Timing is not met on any seed (table above). The worst core_clk path lies inside the flow engine (move picker to insert queue, 16.54 ns), clk125 is limited by the MAC's TX FIFO read path (14.57 ns) and the receive clocks by its RX FIFO arithmetic. Routing is most of every failing path, because the static placer spreads the flow engine over the upper half of the die and no floorplan region constraints are applied yet.
+- On seed 1 the core_clk to rgmii_rxc[6] crossing (the receive reset request) takes 8.09 ns, just over one receive period.
 - router1, nextpnr's default, stalls on this design, so the flow uses router2.
 - The short top-level testbench does not pass on the design as it is (its open findings are listed in `tb/README.md`). `make faults` therefore cannot judge the three RTL faults, and CI fails. The two constraint faults are caught by the pin check.
 - The I/O timing of the RGMII and SRAM pins is not checked by nextpnr. It rests on the hand budgets under `doc/budgets/`.

@@ -81,3 +81,18 @@ posedge core_clk -> posedge core_clk: 18.02 ns (3.03 logic, 15.00 routing, 59 st
 ```
 
 Commit 033f2e3 registers every host setting once more beside the engine. Every clock crossing's routed delay stays within one period of the clock it enters (`runs/pnr/worst_paths.txt`).
+
+## Host settings registered beside the engine (commit 033f2e3)
+
+This range also holds the MAC's registered FIFO full flag and free count, and with it seven or eight of the eight receive clocks pass on every seed. core_clk is about the same. Its worst path is now inside the flow engine, from the move picker to the insert queue head (16.54 ns, 14.63 ns of it routing). clk125 is still limited by the MAC's TX FIFO read path (14.57 ns).
+
+| Clock (target) | 1a7fc9b seed 1 / 2 / 3 / 4 | 033f2e3 seed 1 / 2 / 3 / 4 |
+|---|---|---|
+| clk125 (125 MHz) | 73.8 / 79.4 / 77.2 / 76.9 | 68.7 / 72.6 / 66.8 / 76.7 |
+| core_clk (75 MHz) | 55.5 / 60.0 / 58.7 / 53.8 | 60.4 / 54.3 / 60.2 / 59.0 |
+| rgmii_rxc, worst of 8 (125 MHz) | 104.5 / 93.5 / 98.7 / 100.9 | 113.3 / 123.6 / 115.9 / 134.5 |
+| hold violations | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0 |
+
+The placement picture shows why routing dominates every failing path. The flow engine is spread over the whole upper half of the die and the lanes over its middle, while the MACs stay at the edges, so most core_clk nets cross a third of the die. The static placer keeps no floorplan, and the plan's floorplan (lanes beside their MACs, the engine under the SRAM) has not been imposed with region constraints yet.
+
+On seed 1 the core_clk to rgmii_rxc[6] crossing took 8.09 ns, just over one receive period. That path is the receive reset request, which is asserted asynchronously and released through the port's own synchronizer.
