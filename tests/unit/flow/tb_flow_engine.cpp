@@ -847,6 +847,11 @@ bool case_table_reset(Bench& b) {
   b.step();
   if (b.accepted && b.outstanding.size()) b.fail("table reset: request taken in the first cycle");
   if (!b.wait_ready()) return false;
+
+  // the waiting request is taken in the first cycle that shows the table ready
+  if (b.outstanding.size()) b.fail("table reset: request taken before the table was ready");
+  b.step();
+  if (b.outstanding.size() != 1) b.fail("table reset: request not taken in the first cycle of table ready");
   b.sram_latency = 9;
   std::printf("table reset: %zu reads outstanding at the reset\n", stale);
   if (stale == 0) b.fail("table reset: no read was outstanding at the reset");
