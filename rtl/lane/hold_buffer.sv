@@ -363,6 +363,8 @@ module hold_buffer #(
   end
 
   // counter events
+  // A frame with a bad receive status is counted by its error alone, whatever its
+  // verdict, so counters 5 to 7 take good frames only.
   logic [15:0] event_pulse;
 
   always_ff @(posedge core_clk or posedge core_rst) begin
@@ -370,9 +372,9 @@ module hold_buffer #(
       event_pulse <= '0;
     end else begin
       event_pulse     <= '0;
-      event_pulse[5]  <= retire && final_pass;
-      event_pulse[6]  <= retire && !final_pass && final_engine;
-      event_pulse[7]  <= retire && !final_pass && !final_engine;
+      event_pulse[5]  <= retire && head_good && final_pass;
+      event_pulse[6]  <= retire && head_good && !final_pass && final_engine;
+      event_pulse[7]  <= retire && head_good && !final_pass && !final_engine;
       event_pulse[10] <= frame_sent;
       event_pulse[11] <= frame_aborted;
       event_pulse[13] <= verdict_in && !verdict_accept;

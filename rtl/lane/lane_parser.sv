@@ -509,7 +509,8 @@ module lane_parser (
         event_pulse[4] <= data[ST_TRUNCATED];
         byte_count     <= status_length;
       end
-      if (first && !is_end && !admit_ok) event_pulse[9] <= 1'b1;
+      // counted at the status word, since a bad frame counts by its error only
+      if (take && frame_active && !frame_admitted && status_good) event_pulse[9] <= 1'b1;
       if (decide_enable && shed) event_pulse[8] <= 1'b1;
     end
   end

@@ -412,7 +412,9 @@ module tb_port_lane;
     if (frame_errors[id][2] | frame_errors[id][3] | frame_errors[id][4]) expect_events[3]++;
     if (frame_errors[id][5]) expect_events[4]++;
     if (frame_outcome[id] != OUT_MAYBE) begin
-      if (frame_verdict[id]) expect_events[5]++;
+      // a frame with a bad status counts by its error only
+      if (frame_errors[id] != 0) ;
+      else if (frame_verdict[id]) expect_events[5]++;
       else if (frame_class[id] == CL_LOOKUP) expect_events[6]++;
       else expect_events[7]++;
       if (frame_class[id] == CL_SHED) expect_events[8]++;
