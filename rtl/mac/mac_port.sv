@@ -1,10 +1,11 @@
 // One RGMII port: receive path in the port's own RXC domain, transmit path in clk125,
 // and a FIFO of frame words towards core_clk on each side. The link status decoder and
-// the RXC presence detector sit outside the receive reset, so a quarantined port still
-// reports its link and clock. A receive reset flushes the RX FIFO, so a frame the reader
-// has begun is closed here with a status word that has the truncated bit. A FIFO reset
-// under a frame that is still being written to the TX FIFO drops the rest of that frame
-// at the FIFO input, so the transmit MAC never sees a frame without its head.
+// the RXC presence detector are cleared at power-up only, so a quarantined port still
+// reports its link and clock and a core reset never makes a good link look lost. A
+// receive reset flushes the RX FIFO, so a frame the reader has begun is closed here
+// with a status word that has the truncated bit. A FIFO reset under a frame that is
+// still being written to the TX FIFO drops the rest of that frame at the FIFO input,
+// so the transmit MAC never sees a frame without its head.
 // verilator lint_off UNUSEDPARAM
 module mac_port #(
   parameter int PORT = 0
@@ -20,6 +21,7 @@ module mac_port #(
   input  logic        tx_rst,
   input  logic        core_clk,
   input  logic        core_rst,
+  input  logic        power_up_rst,
   // verilator lint_off SYNCASYNCNET
   input  logic        rx_rst_req,
   // verilator lint_on SYNCASYNCNET
@@ -51,7 +53,7 @@ module mac_port #(
   assign rx_clk = rgmii_rxc;
 
   reset_sync rx_reset     (.clk(rx_clk), .rst_in(rx_rst_req), .rst_out(rx_rst));
-  reset_sync status_reset (.clk(rx_clk), .rst_in(core_rst),   .rst_out(status_rst));
+  reset_sync status_reset (.clk(rx_clk), .rst_in(power_up_rst), .rst_out(status_rst));
 
   logic       rx_dv;
   logic       rx_er;
@@ -139,8 +141,8 @@ module mac_port #(
     .clk(core_clk), .d({rx_link_duplex, rx_link_speed, rx_link_up}), .q(link_synced)
   );
 
-  always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) begin
+  always_ff @(posedge core_clk or posedge power_up_rst) begin
+    if (power_up_rst) begin
       link_sample <= '0;
       link_state  <= '0;
     end else begin
@@ -166,8 +168,8 @@ module mac_port #(
 
   sync_bits #(.WIDTH(1)) rxc_sync (.clk(core_clk), .d(rxc_divider[2]), .q(rxc_toggle));
 
-  always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) begin
+  always_ff @(posedge core_clk or posedge power_up_rst) begin
+    if (power_up_rst) begin
       rxc_toggle_prev <= 1'b0;
       rxc_quiet       <= RXC_TIMEOUT;
     end else begin
@@ -314,7 +316,7 @@ module mac_port #(
 
 `ifdef ACKF_ASSERT
   always @(posedge core_clk) begin
-    if (!core_rst && !tx_flush_core && tx_fifo_write && tx_fifo_full)
+    if (!tx_flush_core && tx_fifo_write && tx_fifo_full)
       assert (0) else $error("mac_port %0d: word written to a full TX FIFO", PORT);
   end
 `endif

@@ -217,6 +217,7 @@ module ackf_top #(
       .tx_rst        (tx_rst[port]),
       .core_clk      (core_clk),
       .core_rst      (core_rst_port[port]),
+      .power_up_rst  (power_up_rst),
       .rx_rst_req    (rx_rst_req[port]),
       .rx_word_valid (rx_word_valid[port]),
       .rx_word       (rx_word[port]),

@@ -45,7 +45,7 @@ module tb_mac_port;
     rx_half = 4.0 / (1.0 + ppm * 1.0e-6);
   endtask
 
-  logic tx_rst = 1, core_rst = 1, rx_rst_req = 1;
+  logic tx_rst = 1, core_rst = 1, rx_rst_req = 1, power_up_rst = 1;
 
   // ------------------------------------------------------------------
   // device under test
@@ -414,6 +414,7 @@ module tb_mac_port;
   int tx_good = 0, tx_errors_seen = 0, tx_skipped = 0, tx_cut = 0;
   bit previous_error = 0;
   bit tx_disturbed = 0;
+  bit cut_needs_error = 0;
   real tx_end_time [FRAMES];
   real lag [$];
   int frames_on_wire = 0;
@@ -454,6 +455,8 @@ module tb_mac_port;
       if (!matched && id_optional[id] && data_len <= id_len[id] && wire_matches(id, data_len)) begin
         matched = 1;
         tx_cut++;
+        if (cut_needs_error && !wire_error && data_len < id_len[id])
+          fail($sformatf("transmit frame %0d cut to %0d bytes by a core reset without TX_ER", id, data_len));
       end
       if (!matched) begin
         if (!id_optional[id])
@@ -506,6 +509,12 @@ module tb_mac_port;
       idle_bytes++;
     end
   end
+
+  // link and RXC must hold through core resets, or the port would be quarantined
+  bit watch_link = 0;
+  always @(posedge core_clk)
+    if (watch_link && (link_up !== 1'b1 || rxc_present !== 1'b1))
+      fail($sformatf("link %b RXC %b during a core reset", link_up, rxc_present));
 
   int underrun_pulses = 0;
   always @(posedge core_clk) if (!core_rst && tx_underrun) underrun_pulses++;
@@ -579,7 +588,7 @@ module tb_mac_port;
 
     // power-up: every reset released apart
     #100;
-    @(posedge core_clk); #0.5 core_rst = 0;
+    @(posedge core_clk); #0.5 core_rst = 0; power_up_rst = 0;
     #50;
     @(posedge clk125); #0.5 tx_rst = 0;
     #50;
@@ -706,6 +715,8 @@ module tb_mac_port;
 
     $display("%0t: core reset in mid-frame", $time);
     reader_percent = 50;
+    watch_link = 1;
+    cut_needs_error = 1;
     for (int n = 0; n < 4; n++) begin
       for (int k = 0; k < 3; k++) begin
         id = new_frame(1000, 1);
@@ -729,6 +740,8 @@ module tb_mac_port;
       tx_disturbed = 0;
     end
     reader_percent = 100;
+    watch_link = 0;
+    cut_needs_error = 0;
     if (link_up !== 1'b1 || rxc_present !== 1'b1) fail("link or RXC lost after core reset");
 
     // link status and RXC presence, with the receive path held in reset
