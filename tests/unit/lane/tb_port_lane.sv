@@ -1012,6 +1012,34 @@ module tb_port_lane;
       fail($sformatf("passed %0d + overflow %0d != 90", seen_events[5], seen_events[9]));
     check_phase("hold buffer overflow", 16'h001f);
 
+    // the same with every other frame bad: a bad frame counts by its error only,
+    // whether the full buffer refused it or not
+    start_phase("hold buffer overflow, bad frames");
+    @(negedge core_clk);
+    tx_stall = 1'b1;
+    line_rate = 1'b0;
+    for (int k = 0; k < 90; k++) begin
+      default_spec();
+      spec_flags = 8'h02;
+      spec_payload = (k % 4) * 300;
+      if (k % 2 == 1) spec_errors = 6'b000010;
+      spec_expect = OUT_MAYBE;
+      make_frame(id);
+    end
+    wait_cycles(6000);
+    @(negedge core_clk);
+    tx_stall = 1'b0;
+    line_rate = 1'b1;
+    wait_quiet(80000);
+    if (seen_events[9] == 0) fail("bad frames: no hold-buffer overflow counted");
+    if (seen_events[9] + seen_events[10] != 45)
+      fail($sformatf("bad frames: overflow %0d + sent %0d != 45 good frames", seen_events[9], seen_events[10]));
+    if (seen_events[5] + seen_events[9] != 45)
+      fail($sformatf("bad frames: passed %0d + overflow %0d != 45 good frames", seen_events[5], seen_events[9]));
+    if (seen_events[6] + seen_events[7] != 0)
+      fail($sformatf("bad frames: %0d frames counted as dropped", seen_events[6] + seen_events[7]));
+    check_phase("hold buffer overflow, bad frames", 16'h001f);
+
     // quarantine in mid-frame, while a frame cuts through
     start_phase("quarantine");
     engine_delay = 20;
