@@ -711,7 +711,8 @@ module flow_engine
 
   // A flush just decided empties every candidate, since nothing has been written after it.
   // A slot the previous operation writes takes its valid bit here and its data from the
-  // latest entry register one cycle later, when that entry has been written.
+  // latest entry register one cycle later, when that entry has been written. Its data
+  // here is never used, so the address compare stays out of the wide data select.
   logic latest_hit [4];
 
   always_comb begin
@@ -723,7 +724,7 @@ module flow_engine
         cand_data[c]  = pm_data[c];
       end else if (latest_hit[c]) begin
         cand_valid[c] = commit_bits[c & 1];
-        cand_data[c]  = pm_data[c];
+        cand_data[c]  = pm_hit[c] ? pm_data[c] : gathered[c*ENTRY_W +: ENTRY_W];
       end else if (pm_hit[c]) begin
         cand_valid[c] = pm_bit[c];
         cand_data[c]  = pm_data[c];
@@ -748,10 +749,13 @@ module flow_engine
   logic [ENTRY_W-1:0]  loop_data  [4];
   logic                loop_override [4];
   logic [ENTRY_W-1:0]  loop_entry [4];
-  logic [3:0]          loop_wscale;
 
   assign loop_kind = loop_record[OR_KIND +: 3];
   assign loop_tag  = loop_full_tag[1:0];
+
+  logic [OPREC_W-1:0] merge_record;
+
+  assign merge_record = op_table[merge_id];
 
   always_ff @(posedge core_clk or posedge rst) begin
     if (rst)
@@ -762,12 +766,11 @@ module flow_engine
 
   always_ff @(posedge core_clk) begin
     if (merge_fire) begin
-      loop_record      <= op_table[merge_id];
+      loop_record      <= merge_record;
       loop_bucket0     <= merge_bucket0;
       loop_bucket1     <= merge_bucket1;
       loop_full_tag    <= merge_tag;
       loop_target_bank <= merge_present[2];
-      loop_wscale      <= server_wscale;
       for (int c = 0; c < 4; c++) begin
         loop_valid[c] <= cand_valid[c];
         loop_data[c]  <= cand_data[c];
@@ -797,7 +800,7 @@ module flow_engine
   end
 
   // one window check per slot candidate and per stash entry, fed from the loop registers
-  logic [REQ_W-1:0]   loop_request;
+  logic [RQ_DIR-1:0]  loop_request;
   logic [3:0]         loop_cws;
   logic [7:0]           check_pass;
   logic [8*ENTRY_W-1:0] check_updated;
@@ -805,15 +808,33 @@ module flow_engine
   logic [8*ENTRY_W-1:0] check_fresh;
   // verilator lint_on UNUSEDSIGNAL
 
-  assign loop_request = loop_record[OR_REQ +: REQ_W];
+  assign loop_request = loop_record[OR_REQ +: RQ_DIR];
   assign loop_cws     = loop_kind == K_LEARN ? 4'd14 : loop_record[OR_CWS +: 4];
 
+  // Each check loads its own copy of the direction, the server scale and its slot's
+  // override select at the merge, so these start next to the check's first stage rather
+  // than fanning out from one register across all eight. The copies hold the same values
+  // as the loop registers, and keep stops synthesis from merging them back into one.
   for (genvar unit = 0; unit < 8; unit++) begin : check
     logic               unit_pass;
+    logic               unit_dir;
+    logic [3:0]         unit_wscale;
     logic [ENTRY_W-1:0] unit_entry, unit_updated, unit_fresh;
 
+    (* keep *) always_ff @(posedge core_clk)
+      if (merge_fire) begin
+        unit_dir    <= merge_record[OR_REQ + RQ_DIR];
+        unit_wscale <= server_wscale;
+      end
+
     if (unit < 4) begin : slot
-      assign unit_entry = loop_entry[unit];
+      logic unit_override;
+
+      (* keep *) always_ff @(posedge core_clk)
+        if (merge_fire)
+          unit_override <= latest_hit[unit] && !commit_flush;
+
+      assign unit_entry = unit_override ? latest_entry : loop_data[unit];
     end else begin : stashed
       assign unit_entry = stash_data[unit - 4];
     end
@@ -821,11 +842,11 @@ module flow_engine
     window_check window (
       .clk(core_clk),
       .entry(unit_entry),
-      .dir(loop_request[RQ_DIR]),
+      .dir(unit_dir),
       .seq(loop_request[RQ_SEQ +: 32]), .ack(loop_request[RQ_ACK +: 32]),
       .len(loop_request[RQ_LEN +: 16]), .win(loop_request[RQ_WIN +: 16]),
       .flags(loop_request[RQ_FLAGS +: 8]),
-      .server_wscale(loop_wscale), .epoch(aging_epoch), .tag(loop_full_tag),
+      .server_wscale(unit_wscale), .epoch(aging_epoch), .tag(loop_full_tag),
       .cookie_cws(loop_cws),
       .pass(unit_pass), .updated(unit_updated), .fresh(unit_fresh));
 
