@@ -171,20 +171,21 @@ value of ``p``.
      - ``core_clk``
      - ``rgmii_rxc[p]``
      - receive reset request (host pulse or quarantine)
-     - 8 ns
+     - 32 ns
    * - ``ports[p].mac.status_reset``
      - reset synchronizer
      - ``core_clk``
      - ``rgmii_rxc[p]``
-     - core reset, for the status decoder and RXC divider
-     - 8 ns
+     - power-up reset (PLL unlocked or card reset), for the status decoder and
+       RXC divider
+     - 32 ns
    * - ``ports[p].mac.tx_flush_core_reset``, ``tx_flush_reset``
      - reset synchronizers
      - ``clk125`` and ``core_clk``
      - ``core_clk`` and ``clk125``
      - either TX reset or core reset, to drop a frame tail and clear the frame
        count on both sides
-     - 13.33 ns and 8 ns
+     - 53 ns and 32 ns
    * - ``sram.command_fifo``
      - Gray-pointer FIFO, 102 x 16, distributed RAM
      - ``core_clk``
@@ -208,7 +209,7 @@ value of ``p``.
      - ``core_clk`` and ``clk125``
      - ``clk125`` and ``core_clk``
      - either half of the table reset, so both sides restart together
-     - 8 ns and 13.33 ns
+     - 32 ns and 53 ns
    * - ``resets.card_reset_sync``
      - two-flop, 1 bit
      - pin ``card_reset_n``
@@ -226,14 +227,14 @@ value of ``p``.
      - ``core_clk`` and the PLL lock
      - ``clk125``
      - TX and table reset holds, power-up
-     - 8 ns
+     - 32 ns
    * - ``resets.power_up_core_sync``, ``core_reset_sync``,
        ``table_core_reset_sync``
      - reset synchronizers
      - PLL lock
      - ``core_clk``
      - power-up
-     - 13.33 ns
+     - 53 ns
    * - ``host.spi.pin_sync``
      - two-flop, 3 bits
      - pins ``spi_sck``, ``spi_cs_n``, ``spi_mosi``
@@ -494,10 +495,11 @@ slowest clock that must see it.
      - receive DV and ER registers, RX MAC, RX FIFO write side
      - third RXC edge after the request ends; a port without RXC stays in reset
    * - status of port p
-     - core reset
+     - power-up only
      - ``rgmii_rxc[p]``, ``ports[p].mac.status_reset``
      - in-band status decoder, RXC divider
-     - never held by quarantine, so the port still reports its link
+     - never held by quarantine or a host core reset, so the port still reports
+       its link and a core reset quarantines no port
    * - watchdog
      - configuration only
      - ``osc_clk``, 16-cycle counter with an initial value

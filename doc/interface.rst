@@ -386,6 +386,9 @@ or 4 for its error and in none of 5, 6 and 7. A good frame counts in exactly one
 of 5 (released with a pass verdict, by the lookup, a policy or with filtering
 off), 6 (dropped by the lookup or the cookie check), 7 (dropped by a policy,
 shed lookups included, which count in 8 as well) and 9 (no hold-buffer room).
+A good frame discarded by a quarantine or a core reset while it is stored counts
+in none of them. A segment whose total length overruns its frame is looked up
+but dropped by the malformed policy, so it counts in 7.
 Counter 13 counts every verdict for the port that is refused.
 
 Where requests meet

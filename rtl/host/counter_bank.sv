@@ -107,8 +107,8 @@ module counter_bank (
     end else begin
       visit_value = DELTA_W'(regular_count[visit_port][visit_counter])
                   | DELTA_W'(burst_count[visit_port][visit_counter]);
-      visit_mask  = (visit_counter == 4'd6 || visit_counter == 4'd7 || visit_counter == 4'd13)
-                  ? DELTA_W'((1 << BURST_W) - 1) : DELTA_W'((1 << REGULAR_W) - 1);
+      visit_mask  = bursty(int'(visit_counter)) ? DELTA_W'((1 << BURST_W) - 1)
+                                                : DELTA_W'((1 << REGULAR_W) - 1);
     end
   end
 
@@ -167,7 +167,9 @@ module counter_bank (
     total <= live_word_q[31 + DELTA_W:DELTA_W];
     delta <= (value[1] - live_word_q[DELTA_W-1:0]) & mask[1];
 
-    write_word     <= {clear_pipe[2] ? 32'd0 : total + 32'(delta), value[2]};
+    // The clearing round after a reset starts each total at the narrow count, which
+    // was reset with it, so events before the counter's first visit still count.
+    write_word     <= {clear_pipe[2] ? 32'(value[2]) : total + 32'(delta), value[2]};
     write_index    <= index[2];
     write_snapshot <= snapshot_pipe[2];
     live_ram[write_index] <= write_word;

@@ -425,7 +425,7 @@ void Scoreboard::frame_transmitted(const TxFrame& tx) {
       legit_dropped++;
       mismatch(frame_text(frame) + " is legitimate but was dropped (" + frame.reason + ")");
     } else if (frame.expect == Expect::Drop && frame.status.good) {
-      if (frame.lookup && filter_enabled) expect_drop_lookup[frame.port]++;
+      if (frame.lookup && filter_enabled && !frame.classification.lookup_anyway) expect_drop_lookup[frame.port]++;
       else expect_drop_policy[frame.port]++;
     }
   }
@@ -467,7 +467,7 @@ void Scoreboard::finish() {
           mismatch(frame_text(frame) + " is legitimate but was dropped (" + frame.reason + ")");
         }
         if (frame.status.good) {
-          if (frame.lookup && filter_enabled) expect_drop_lookup[frame.port]++;
+          if (frame.lookup && filter_enabled && !frame.classification.lookup_anyway) expect_drop_lookup[frame.port]++;
           else expect_drop_policy[frame.port]++;
         }
       }
