@@ -17,6 +17,7 @@ above its clock. Each run below synthesizes with `synth_ecp5` and places and rou
 | r6 | write-back registered a cycle after the window checks, next merge forwards from those registers; gather RAM and FIFO heads read into registers | 90.2 / 89.3 | pass bits, winner and the 8-way entry mux into the registered entry, 11.1 ns (8.9 ns routing) | 12,409 | 11,196 | 64 | 24 |
 | r7 | only the one-hot winner registered, entry taken from the window check outputs at write-back, data of the previous slot write replaced before the window checks | 84.1 / 92.0 | read-queue count through the command handshake into the write-queue head load, 11.9 ns (9.6 ns routing) | 13,001 | 11,302 | 64 | 24 |
 | r8 | write-queue pop no longer waits for the read side of the command mux (committed) | 98.0 / 88.9 | override select or copied server scale into the window checks' first-stage bounds, 10.2 and 11.3 ns (7.0 and 7.8 ns routing) | 13,426 | 11,302 | 64 | 24 |
+| r9 | per-check copies of direction, server scale and override select, kept apart in synthesis; merge data select freed of the previous write-back's compare (commit 3425077) | 99.1 / 98.8 | a check's direction copy into its own first stage (seed 1); an override copy into its check's first stage with a 2.57 ns hop inside the check (seed 2) | 13,534 | 11,346 | 64 | 24 |
 
 LUT4 and FF counts are from `stat` after `synth_ecp5`; run B's routing was stopped with
 60,825 of 98,449 arcs still unrouted. DSP is MULT18X18D (8 hash, 16 cookie).
@@ -128,3 +129,10 @@ registers. Per-check copies of the override select and of the copied server scal
 let each check's registers sit beside it. LUT4 rose from 12,066 (r5) to 13,426 (r8), mostly
 for the override muxes and the FIFO head registers, and FF from 10,216 to 11,302. Only
 two seeds were run per step and the full design was not routed again with this engine.
+
+Run r9 put copies of the direction, the server scale and the override select beside each
+of the eight window checks. Yosys merged plain copies back into one register, so the copies
+carry `keep`. Seeds 1 and 2 reached 99.1 and 98.8 MHz, one percent short of the 100 MHz
+target. Two netlists with the same logic differed by up to 13 MHz on one seed, so the
+remaining worst paths are set by how far the placer spreads one check's logic rather than by
+fan-out. A floorplan region for the engine is the next step, tried on the full design.
