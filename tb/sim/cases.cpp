@@ -390,12 +390,13 @@ CaseResult run_short_b(const CaseOptions& options) {
   harness.use_generator(mixed_traffic(options.seed + 4), 600);
   harness.bench.run_until(harness.bench.now() + 150 * kUs);
   Time from = harness.bench.now() - 5 * kUs;
-  // as in phase_reset, the window and the filter state are set before the write,
-  // because frames cut or discarded by the reset resolve while the write and the
-  // read after it are still running
-  harness.scoreboard.filter_enabled = false;
-  harness.scoreboard.excuse_window(from, harness.bench.now() + 20 * kMs, 0xFF, true, "reset-core");
+  // As in phase_reset, the window is set before the write, because frames cut or
+  // discarded by the reset resolve while the write and the read after it are still
+  // running. Filtering stays expected until the write has landed, since frames that
+  // start before it are still looked up.
+  harness.scoreboard.excuse_window(from, harness.bench.now() + 20 * kUs, 0xFF, true, "reset-core");
   harness.spi.write_now(REG_RESET, 1u << 1);
+  harness.scoreboard.filter_enabled = false;
   uint32_t id = harness.spi.read_now(REG_ID);
   if (id != 0xACF10001u) harness.bench.checks().fail(harness.bench.now(), "ID unreadable right after a core reset");
   harness.stop_generator();

@@ -106,6 +106,8 @@ void Scoreboard::frame_sent(uint64_t id, Time start, Time end) {
            static_cast<long long>(frame.generated.causal_after));
   frame.start = start;
   frame.end = end;
+  // a window set before a reset also covers frames that end after it was set
+  if (excused_at(frame.port, end, false)) frame.excused = true;
   expect_rx_frames[frame.port]++;
   if (frame.status.fcs_error) expect_fcs[frame.port]++;
   if (frame.generated.kind == ackf::SEG_HANDSHAKE_ACK && frame.generated.flow >= 0 &&
