@@ -119,8 +119,6 @@ module async_fifo #(
   assign advance  = memory_valid & (~head_valid | rd_en);
   assign fetch    = (wr_ptr_seen != rd_ptr) & (~memory_valid | advance);
   assign rd_empty = ~head_valid;
-  assign rd_count = wr_ptr_seen - rd_ptr + {{DEPTH_LOG2{1'b0}}, memory_valid}
-                    + {{DEPTH_LOG2{1'b0}}, head_valid};
 
   always_ff @(posedge rd_clk or posedge rd_side_rst) begin
     if (rd_side_rst) begin
@@ -132,7 +130,11 @@ module async_fifo #(
       wr_gray_meta <= '0;
       wr_gray_sync <= '0;
       wr_ptr_seen  <= '0;
+      rd_count     <= '0;
     end else begin
+      // the count is registered, so it is one cycle old; it only paces readers
+      rd_count <= wr_ptr_seen - rd_ptr + {{DEPTH_LOG2{1'b0}}, memory_valid}
+                  + {{DEPTH_LOG2{1'b0}}, head_valid};
       if (fetch) begin
         rd_ptr      <= rd_ptr_next;
         rd_ptr_next <= rd_ptr_next + 1'b1;

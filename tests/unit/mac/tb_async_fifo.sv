@@ -72,14 +72,23 @@ module tb_async_fifo;
   end
 
   // read side
+  logic read_last = 1'b0, empty_last = 1'b1;
+
+  always @(posedge rd_clk) begin
+    read_last  <= rd_en && !rd_empty && !(wr_rst || rd_rst);
+    empty_last <= rd_empty;
+  end
+
   always @(posedge rd_clk) begin
     if (wr_rst || rd_rst) begin
       if (!rd_empty || rd_count != 0) fail("reader not held empty during reset");
     end else begin
       if (rd_empty) empty_cycles++;
-      if (int'(rd_count) > expected.size())
+      // rd_count is registered, so it may still hold a word read in the last cycle
+      // and may not yet show a head that has just become valid
+      if (int'(rd_count) > expected.size() + (read_last ? 1 : 0))
         fail($sformatf("rd_count %0d overstates, %0d stored", rd_count, expected.size()));
-      if (!rd_empty && rd_count == 0) fail("head valid with rd_count 0");
+      if (!rd_empty && !empty_last && rd_count == 0) fail("head valid with rd_count 0");
       if (rd_en && !rd_empty) begin
         if (expected.size() == 0) fail("read from a FIFO the model holds empty");
         else begin
