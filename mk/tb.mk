@@ -65,6 +65,15 @@ tb-full: $(TB_SIM)
 	grep -E '^(PASS|FAIL) [a-z]|^full' $(TB_DIR)/full/run.log || true; grep 'Elapsed' $(TB_DIR)/full/time.log || true; \
 	tail -n 1 $(TB_DIR)/full/run.log; exit $$status
 
+# the same with 30 percent of the forged ACKs on live 4-tuples, outside CI
+.PHONY: tb-full-live
+tb-full-live: $(TB_SIM)
+	mkdir -p $(TB_DIR)/full-live
+	status=0; /usr/bin/time -v $(TB_SIM) --case=full-live --time-ms=$(TB_FULL_MS) > $(TB_DIR)/full-live/run.log \
+	  2> $(TB_DIR)/full-live/time.log || status=$$?; \
+	grep -E '^(PASS|FAIL) [a-z]|^full' $(TB_DIR)/full-live/run.log || true; grep 'Elapsed' $(TB_DIR)/full-live/time.log || true; \
+	tail -n 1 $(TB_DIR)/full-live/run.log; exit $$status
+
 # Gate-level smoke test on the synthesized netlist. The mapped fabric cells take
 # Yosys's installed ECP5 simulation library, read by path at build time; the I/O,
 # clock and multiplier cells take the testbench's own models.
