@@ -10,10 +10,13 @@ verifier in the upper middle under the SRAM controller, and the host bus at the
 bottom centre. Everything that runs between an edge and the centre is
 registered at both ends and in between.
 
-We do not constrain placement. The constraint file holds only pins, I/O
+The flow does not constrain placement. The constraint file holds only pins, I/O
 standards and clock frequencies, so the floorplan below is the placer's result
 (nextpnr, static placer). ``make floorplan`` prints where each unit landed from
-the routed design of the committed seed.
+the routed design of the committed seed. Region constraints that follow the plan
+are in ``pnr/floorplan.py``, but the static placer does not finish with them in
+a usable time, so ``pnr/nextpnr.sh`` does not load them (see Region constraints
+below).
 
 Cross-die paths
 ---------------
@@ -181,11 +184,118 @@ critical paths.
 
 nextpnr-ecp5 does not read region constraints from the constraint file. It takes
 them from a Python script run before placement (``--pre-place``), which creates
-a rectangular region and constrains cells to it by name. Such regions must leave
-the placer room: the engine group alone takes 15,576 logic cells (19 % of the
-device), 10,420 flip-flops, 64 block RAMs and 24 multipliers. We have not tried
-this, so whether it closes ``core_clk`` is open.
+a rectangular region and constrains cells to it by name.
 
 The earlier routing of commit b41bc33 placed the units the same way (lanes in
 the middle, engine group across the upper half) and reached 50.9 MHz on
 ``core_clk``.
+
+Region constraints
+------------------
+
+``pnr/floorplan.py`` is a ``--pre-place`` script for nextpnr-ecp5. It holds
+every fabric cell (logic cell, flip-flop, distributed RAM write port, block RAM,
+multiplier) whose name starts with a unit's instance path in that unit's
+rectangle. I/O cells and their registers stay at their pads. The pipeline stages
+between units (``request_slice``, ``request_slice_centre``, ``cross_*``), the
+host settings registered beside the engine, the link monitors and the reset
+synchronizers stay free, so the placer can put them between the rectangles.
+
+The rectangles come from the device grid. Columns run from 0 to 126 and rows
+from 0 (top) to 95. Logic sits in columns 2 to 124 and rows 2 to 93, except the
+multiplier rows 10, 34 and 58 and the block RAM rows 22, 46, 70 and 82, each of
+which holds 52 sites across the die. A rectangle must therefore span a block RAM
+row to hold a unit's FIFOs, and the flow engine's 64 valid-map block RAMs need
+two of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Columns
+     - Rows
+     - Units
+     - Logic cells used
+     - Block RAMs used
+   * - port3, port2, port1, port0
+     - 2 to 36
+     - 2-23, 24-47, 48-71, 72-93
+     - MAC and lane of ports 3, 2, 1 and 0
+     - 42 to 47 %
+     - 8 of 15
+   * - engine
+     - 37 to 124
+     - 2 to 47
+     - flow engine (with the SRAM controller's rectangle inside it)
+     - 57 %
+     - 67 of 74
+   * - sram
+     - 37 to 124
+     - 2 to 23
+     - SRAM controller
+     - 2 %
+     - 3 of 37
+   * - inside_macs
+     - 100 to 124
+     - 48 to 93
+     - MACs 4 to 7
+     - 31 %
+     - 16 of 20
+   * - lane4, lane6
+     - 78 to 99
+     - 48-70, 71-93
+     - lanes 4 and 6
+     - 54 and 50 %
+     - 4 of 10
+   * - lane5, lane7
+     - 56 to 77
+     - 48-70, 71-93
+     - lanes 5 and 7
+     - 54 and 53 %
+     - 4 of 8
+   * - host
+     - 37 to 55
+     - 48 to 93
+     - host bus
+     - 44 %
+     - 3 of 18
+
+The script stops the run with an error when a name rule matches no cell, when
+two rectangles overlap without one holding the other, or when a rectangle's
+cells (with those of any rectangle inside it) would take more than 75 % of its
+logic cells, flip-flops or RAM write ports or more than 95 % of its block RAMs
+or multipliers. It writes the fill table to the file named by
+``ACKF_FLOORPLAN_REPORT``, because nextpnr.sh discards nextpnr's standard
+output. To try it by hand, add ``--pre-place pnr/floorplan.py`` to the route
+command of ``pnr/nextpnr.sh``.
+
+With these regions, seeds 1 and 2 of commit a1a3011 did not get through
+placement. The static placer's global step took about 7 minutes, as without
+regions, and the block RAMs and multipliers (581 cells) were legalised into
+their rectangles at once. The legalisation of the 45,353 logic cells then ran
+for 49 minutes on seed 2 before it was stopped and for over 54 minutes on seed
+1, while the unconstrained run of the same commit placed in under 13 minutes and
+routed in 21 to 23. A run holding only the eight MACs
+(10,347 cells, all within a few columns of where the placer puts them anyway)
+was also still legalising after 11 minutes.
+
+The cause is in the static placer. Its global step spreads every cell over the
+whole die and does not look at regions at all. Only the final legaliser honours
+them: it searches for a free site at random in a square that widens step by step
+around the cell's unconstrained position, and rips up cells it lands on. Every
+cell that the global step leaves outside its rectangle (most lanes, the core
+halves of the MACs, the host bus) is moved by that search, and the ripped-up
+cells queue again. The same property means a rectangle as large as the engine
+group's natural spread cannot compact it. The engine would be packed only by a
+smaller rectangle, which makes the legaliser's work larger still.
+
+So the plan's floorplan is not reachable with ``--placer static`` through
+regions alone. The routed worst paths of a1a3011 point at what a floorplan was
+meant to fix: clk125 is limited on both seeds by MAC 2's TX FIFO, whose read
+data registers were placed at x = 78 while the MAC sits at x = 14 to 30 (8.9 to
+9.8 ns of routing), and core_clk by nets inside the engine group that cross 46
+columns (13.6 ns of routing in 17.2 ns). Ways forward are a placer that honours
+regions in its global step (nextpnr's HeAP placer uses the region bounds in its
+own steps, which we have not tried because the plan fixes the static placer), or
+locating the few cells that matter with fixed sites, which the static placer
+treats as placed from the start.
