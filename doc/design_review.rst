@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by working concrete cases through it:
 rates, buffer depths, clock crossings, resources and pins. Each row below is a
 fault that a case showed, the fix now in the design, and the test or run that
-covers it. Every row whose test or run has not yet passed on the current design
-is carried in the known-issues list of the README.
+covers it. Every test and run named here passed on the design as landed, and the
+README gives the commit of each figure.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +26,7 @@ is carried in the known-issues list of the README.
      - Valid bits and the stash are forwarded state: the stash is searched at
        the merge as current state, and valid-bit changes are logged in the
        forwarding buffer with the data.
-     - testbench case ``dr1_stash_race``; pipeline ordering model
+     - testbench case ``dr1-insert-stash-race``; flow engine unit case (stash race); pipeline ordering model
    * - DR-2
      - Server data A at S8 in cycle t and the client ACK B of the same flow at
        S4 in cycle t + 1. B's read can reach the SRAM before A's write leaves,
@@ -35,8 +35,8 @@ is carried in the known-issues list of the README.
      - high
      - S8 queues its SRAM write in the same cycle as its forwarding entry, ahead
        of any later read, and the merge follows S8 order numbers.
-     - testbench case ``dr2_both_directions`` at every spacing 0 to 25 cycles;
-       pipeline ordering model
+     - testbench case ``dr2-two-directions`` at every spacing 0 to 25 cycles;
+       flow engine unit case; pipeline ordering model
    * - DR-3
      - With 20-bit tags and a table at 90 % load, a new flow's handshake ACK
        meets a live flow with the same tag with probability 3.4e-6. The hit fails
@@ -46,8 +46,8 @@ is carried in the known-issues list of the README.
      - A tag hit that fails the window also goes to the cookie check, and a
        valid cookie inserts. With several tag hits the first that passes is
        taken. The tag is 21 bits, all the layout allows.
-     - model run with a forced tag collision; testbench case
-       ``dr3_tag_collision``
+     - model run with a forced tag collision (forged-ACK run record); testbench
+       case ``tag-collision``
    * - DR-4
      - Bank 7 has 32 pins and was given 24 RGMII pins, 4 MDIO pins, 8 PHY resets
        and the reference clock, 37 in all.
@@ -64,7 +64,7 @@ is carried in the known-issues list of the README.
      - The gap shortens to 8 bytes whenever the next frame is ready by the end
        of the current one; the budget gives 2.3 us to the verdict, 0.2 us to the
        output path and 0.2 us of margin.
-     - testbench case ``dr5_drift`` with 64-byte and 1518-byte frames at
+     - testbench case ``dr5-fast-receive`` with 64-byte and 1518-byte frames at
        +200 ppm, the bound checked on every frame
    * - DR-6
      - A reset of ``clk125`` alone cleared the SRAM queue while reads waited at
@@ -75,8 +75,8 @@ is carried in the known-issues list of the README.
      - The SRAM controller, its FIFOs and the flow engine form one table reset
        group, released when the queue is empty; reads carry a reset epoch and
        stray responses are dropped.
-     - testbench resets of each domain alone in mid-traffic with an access in
-       the first cycle after; message ordering model
+     - testbench cases ``reset-rx-port-2``, ``reset-tx``, ``reset-table`` and
+       ``reset-core`` with an access right after each; message ordering model
    * - DR-7
      - Under a connection flood of valid cookies the insert queue filled, the
        verifier could not retire, S9 could not hand over its miss, credits never
@@ -85,7 +85,8 @@ is carried in the known-issues list of the README.
      - S1 admits a port request only with an insert-queue place reserved;
        inserts and moves get a guaranteed share; overload is shed as counted
        drops at the parser queues.
-     - testbench connection-flood case; pipeline ordering model
+     - testbench case ``connection-flood`` (0.3 ms in the short run, 3 ms in
+       ``make tb-long``); pipeline ordering model
    * - DR-8
      - The watchdog and relay drive ran on the core clock. If the reference
        oscillator fails they freeze with the relays energized, and the links
@@ -93,7 +94,7 @@ is carried in the known-issues list of the README.
      - medium
      - The watchdog and relay drive run on the on-chip oscillator, and the
        relays drop when the PLL loses lock.
-     - testbench case ``dr8_ref_clock_stop``
+     - testbench case ``watchdog-and-reference-loss``
    * - DR-9
      - After 60 s of bypass the scrubber had aged out every entry, and flows
        opened during bypass were never inserted, so every connection died when
@@ -101,7 +102,8 @@ is carried in the known-issues list of the README.
      - medium
      - The epoch stops in bypass, and a host-enabled learning interval after a
        return passes and inserts misses whose cookie fails.
-     - testbench bypass-and-return case with learning on and off
+     - testbench cases ``bypass-and-return-learning`` and
+       ``bypass-and-return-no-learning``
    * - DR-10
      - Clearing 512K valid bits takes the insert port for 109 us. Waiting stalls
        the pipeline and drops about 96 frames per port; yielding lets the sweep
@@ -110,7 +112,7 @@ is carried in the known-issues list of the README.
      - Two valid-map copies selected by a generation bit flipped at the flush's
        S8 place; the retired copy is cleared in the background and a new flush
        is refused until then.
-     - testbench case ``flush_then_insert``
+     - testbench case ``flush-then-insert``
    * - DR-11
      - A client's cookie carries scale 10 and the flow is inserted, but the
        entry keeps no scale. Its later ACK with window field 8192 (8 MB) is taken
@@ -128,7 +130,7 @@ is carried in the known-issues list of the README.
      - high
      - The decoder and the detector stay outside the quarantine reset, and
        quarantine ends after both have been good for 10 ms.
-     - testbench quarantine case: link down, then up again
+     - testbench case ``quarantine-link-return``
    * - DR-13
      - A lookup reads slot k's valid bit as 0 at S3. A move then sets it at S8
        and frees its stash entry before the lookup reaches S4, so the lookup
@@ -143,7 +145,7 @@ is carried in the known-issues list of the README.
        pass again.
      - medium
      - A table reset clears both copies completely before the table is ready.
-     - testbench table reset during a flush clear
+     - testbench case ``table-reset-during-flush-clear``
    * - DR-15
      - A core reset restarts the descriptor ring, a forged ACK gets the handle
        of a legitimate segment still in the flow engine, and the old pass verdict
@@ -152,7 +154,7 @@ is carried in the known-issues list of the README.
      - Each port's 2-bit epoch is part of the handle, advances at every core
        reset and quarantine and is never cleared; verdicts with another epoch
        are dropped and counted.
-     - testbench core reset and quarantine in mid-traffic
+     - testbench case ``core-reset-epoch``
    * - DR-16
      - An insert displaces flow K into the stash, then a flush passes S8 before
        K's move. K survives in the stash and its move writes it into the new

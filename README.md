@@ -27,7 +27,11 @@ This is what CI runs (through `.ci/run`, which first checks the installed tools)
 | `make results` | writes utilization, Fmax per clock, hold results, worst paths and a placement picture of the last `make pnr` to `runs/pnr/` |
 | `make faults` | plants every fault of `faults/table.tsv` in its own copy of the committed tree and checks that a check catches it |
 | `make release` | every CI check, the full-length and gate-level runs, the models, place and route and the bitstream, from a clean work tree |
-| `make tb-short`, `make tb-full` | the top-level testbench, short and full length |
+| `make tb-short`, `make tb-full`, `make tb-full-live` | the top-level testbench: short, full length with random forged ACKs, and full length with 30 % of them on live 4-tuples |
+| `make tb-coverage`, `make tb-4state`, `make tb-gate` | line coverage of the short cases, the four-state Icarus run, the smoke test on the synthesized netlist |
+| `make model`, `make model-faults` | the two Murphi ordering models, and their deliberate faults |
+| `make forged-rate`, `make hash-study` | the model's random forged-ACK run at rated load, and the bucket spread study of the hash |
+| `make crossings`, `make rgmii-budget`, `make floorplan` | clock-crossing check, RGMII budget and placement summary of a routed seed |
 | `make mac-test`, `make lane-test`, `make flow-test`, `make sram-test`, `make host-test`, `make model-test`, `make datapath-test` | unit tests |
 
 Every stage writes under `build/`, in a directory named by a hash of its input files and tool versions, so a result is reused as long as its inputs are unchanged and rebuilt when any of them changes. A fresh clone has no `build/`, and the Makefile creates it.
@@ -65,23 +69,53 @@ A row is found by the content of its line and the line before it, never by numbe
 
 ## Status
 
-The whole design lints clean, synthesizes and packs. Its routed timing misses clk125 and core_clk on every seed and one receive clock on three of the four seeds. The last full place and route (commit 033f2e3, figures in `runs/pnr/` and the record in `runs/pnr.md`) gave these figures in MHz:
+Unless a line names another run, the figures below come from commit 8b41ba2 and its
+short testbench, CI trial and coverage runs, and the routed figures from the place and
+route of commit a1a3011 (`runs/pnr.md`).
 
-| Clock | Target | seed 1 | seed 2 | seed 3 | seed 4 |
-|---|---|---|---|---|---|
-| clk125 | 125 | 68.7 | 72.6 | 66.8 | 76.7 |
-| core_clk | 75 | 60.4 | 54.3 | 60.2 | 59.0 |
-| rgmii_rxc, worst of 8 | 125 | 113.3 | 123.6 | 115.9 | 134.5 |
-| osc_clk | 2.4 | 138.3 | 125.4 | 133.7 | 125.8 |
+### Met
 
-No seed has a hold violation. After routing on seed 1 the design uses 44,888 of 83,640 logic cells, 32,928 flops, 134 of 208 block RAMs and 24 of 156 multipliers.
+| Check | Result |
+|---|---|
+| CI (`make ci` in a clean clone, empty HOME) | 15 passed, 0 failed, about 8 minutes on this machine |
+| short top-level testbench (`make tb-short`) | 17 passed, 0 failed: mixed traffic on eight drifting ports, DR-1, DR-2 at every spacing, DR-5 at +200 ppm, forced tag collision, flush then insert, each reset alone with an access right after it, watchdog and reference loss, quarantine and link return, core-reset epoch, table reset during a flush clear, connection flood, bypass and return with learning on and off |
+| every verdict equal to the model, the 4 us bound | no S8 mismatch in any short case; worst latency 1.88 us |
+| line coverage of rtl/ by the short cases (`make tb-coverage`) | 95.7 % (2040 of 2132 lines), bar 90 % |
+| four-state run, control outputs after reset (`make tb-4state`) | no unknown bit in 750 samples |
+| planted faults (`make faults`) | 5 of 5 caught (3 RTL, 2 constraint) |
+| random forged ACKs through the model (`make forged-rate`) | 31 in 10^9, 3.1e-8, bar 1e-6, at the rated load of 60 % |
+| ordering models (`make model`) | both pass; all 13 deliberate faults give their counterexample (`runs/murphi.md`) |
+| pins, banks and I/O standards (`make pins`) | 226 pins match the package database and the bank plan |
+| clock crossings in the routed design (`make crossings`) | 160 crossing groups within their bounds on commit f376cec (`runs/signoff.md`) |
+| hold | no violation on any routed seed |
+| receive clocks, routed | 135 to 163 MHz against 125 MHz on every port but one (seed 2, port 1: 114.9 MHz) |
+
+Out-of-context timing of single units, speed grade 7, each asked for about a third above its clock:
+
+| Unit | Clock | Fmax | Run |
+|---|---|---|---|
+| RX MAC, TX MAC | 125 MHz | 199.8, 230.4 MHz | `make mac-timing` |
+| async FIFO, write / read clock | 125 MHz | 182 to 193 / 170 to 227 MHz, two seeds | after the registered full flag |
+| parser, hold buffer | 75 MHz | 116.9, 104.9 MHz | `make lane-timing` |
+| flow engine | 75 MHz | 99.1 / 98.8 MHz, seeds 1 / 2 (target 100) | `runs/flow_engine_timing.md`, run r9 |
+| window check, cookie verifier, hash | 75 MHz | 154.5, 140.7, 143.9 MHz | standalone |
+| SRAM controller | 125 MHz | 177.7 MHz | pin harness |
+| host bus | 75 MHz | 112.9 MHz | `make ooc-host_bus` |
 
 ### Known issues
 
-- Timing is not met on any seed (table above). The worst core_clk path lies inside the flow engine (move picker to insert queue, 16.54 ns), clk125 is limited by the MAC's TX FIFO read path (14.57 ns) and the receive clocks by its RX FIFO arithmetic. Routing is most of every failing path, because the static placer spreads the flow engine over the upper half of the die and no floorplan region constraints are applied yet.
-- On seed 1 the core_clk to rgmii_rxc[6] crossing (the receive reset request) takes 8.09 ns, just over one receive period.
-- router1, nextpnr's default, stalls on this design, so the flow uses router2.
-- The short top-level testbench does not pass on the design as it is (its open findings are listed in `tb/README.md`). `make faults` therefore cannot judge the three RTL faults, and CI fails. The two constraint faults are caught by the pin check.
-- The I/O timing of the RGMII and SRAM pins is not checked by nextpnr. It rests on the hand budgets under `doc/budgets/`.
-- The two PHY interrupt inputs reach no register. The interface description places them in STATUS[7:6], but the host bus has no input for them yet.
-- Drop capture (headers of recent dropped frames) is not built.
+- **Timing is not met in the full design.** Best routed figures (commit a1a3011, `runs/pnr.md`): core_clk 61.0 MHz against 75, clk125 84.8 MHz against 125. Three attempts were made: per-port reset copies and request slices across the die (core_clk 43-51 to 54-60 MHz), register-only FIFO arithmetic and per-check copies of the engine's loop controls (58-61 MHz), and region constraints (`pnr/floorplan.py`), with which the static placer's legaliser did not finish in 50 minutes. What limits it is routing across the die: the static placer spreads the flow engine over the upper half and places MAC 2's TX FIFO registers 50 columns from the MAC, so worst paths are 80 % routing. A floorplan needs a placer that honours regions in its global step.
+- **The flow engine misses its out-of-context target by 1 %** (99.1 / 98.8 MHz against 100 MHz).
+- **Legitimate segments can be lost under a sustained forgery of their own 4-tuple.** The full-length run with 30 % of the forged ACKs on live 4-tuples at window scale 14 (`make tb-full-live`, 10 ms) dropped 105 of about 12,000 legitimate segments, and the model drops the same ones: forged segments that pass in both directions walk the window fields forward. Random forged ACKs, which the requirement's bar is about, do not cause this.
+- **The gate-level smoke test fails** (`runs/tb_gate.md`): every frame leaves one byte longer and no insert happens in the netlist simulation. The cause is not found; the library and primitive models used only by the netlist are the suspects.
+- **The RGMII receive hold margin is not proven.** nextpnr reports no delay for the global clock network, and the hold margin is 0.60 ns (PCLKT ports) and 0.22 ns (GR_PCLK ports) before it (`doc/budgets/rgmii_budget.rst`). A DELAYG with a user value on the data inputs, sized from a board or vendor figure, is the fix.
+- **The SRAM and RGMII pin timing rests on hand budgets** (`doc/budgets/`), since nextpnr does not time pads.
+- **Planted fault F002** (the RX/TX FIFO full flag stuck at 0) is caught only by lint's unused-signal warning; the short testbench never fills a FIFO.
+- **The two PHY interrupt inputs reach no register**; the interface description puts them in STATUS[7:6].
+- **Drop capture** (headers of recent dropped frames) is not built.
+- **A transmit reset cuts a frame on the wire without TX_ER**, because the TX MAC is itself in reset; the next device relies on the FCS.
+- **Only gigabit links are supported**: at 10 Mb/s the receive-clock detector would quarantine the port.
+- **The learning interval passes every forged ACK that misses** while it lasts; it is off by default.
+- **Size against the requirements' estimates** (estimates, not targets): routed, 44,888 of 83,640 logic cells, 134 of 208 block RAMs, 24 multipliers (commit 033f2e3). The host bus uses about 2,700 logic cells against 2,500 and the hold buffer about 810 per port against 600.
+- **No bitstream is built**, because `make bitstream` packs only a seed that meets timing.
+- router1, nextpnr's default router, stalls on this design, so the flow uses router2.
