@@ -1,45 +1,54 @@
-# Full-load testbench run
+# Full-length testbench runs
 
-`make tb-full` drives all eight ports at line rate with 64-byte frames, 10 %
-legitimate segments, 60 % forged ACKs on random tuples and 30 % forged ACKs on live
-tuples, and checks every verdict against the reference model, every legitimate
-segment and the 4 us bound on every frame. The release run is 100 ms of traffic.
+Both runs drive all eight ports at line rate with 64-byte frames on drifting clocks:
+10 % legitimate segments of flows opened through the SYN-proxy handshake and 90 %
+forged ACKs. Every verdict is checked against the reference model in the card's S8
+order, every legitimate segment must pass, and every frame must leave within 4 us of
+its last byte. Both were made from commit 411fde9.
 
-The 100 ms run has not been made yet, because it waits for the short run to pass,
-and the short run still fails on the RTL findings listed in the testbench README.
-What follows is a 5 ms trial
-(`make tb-full TB_FULL_MS=5`) made to check the target and its speed, from commit
-9e9c0eb with the RTL of the work tree at that time.
+## Random forged ACKs, 100 ms (`make tb-full`)
 
-| Figure | Trial, 5 ms |
+The forged ACKs carry random 4-tuples, sequence and acknowledgement numbers, as the
+requirement's forged-ACK bar assumes.
+
+| Figure | Value |
 |---|---|
-| frames sent | 59,520 |
-| frames passed / dropped | 6,116 / 53,404 |
-| S8 records / cookie results | 59,417 / 53,664 |
-| verdicts checked | 113,669 |
-| mismatches | 21 |
-| legitimate segments dropped | 17 |
+| frames sent | 1,190,400 |
+| frames passed / dropped | 121,149 / 1,069,251 |
+| S8 records / cookie results | 1,192,730 / 1,069,644 |
+| verdicts checked | 2,263,231 |
+| mismatches with the model | 0 |
+| legitimate segments dropped | 0 |
 | lookups shed | 0 |
-| worst latency, last byte in to last byte out | 1.610 us |
-| minimum transmit gap | 8 bytes |
-| simulated time, bring-up included | 6.844 ms |
-| wall time | 65.3 s (9.5 s per simulated ms) |
+| worst latency, last byte in to last byte out | 1.596 us |
+| smallest transmit gap | 8 bytes |
+| simulated time, bring-up included | 104.589 ms |
+| wall time | 15 min 38 s on one core |
 
-No S8 record differed from the model. The 17 legitimate drops are misses that the
-model makes as well, so the card and the model agree and the traffic is the cause.
-In the traced flows, forged ACKs on a live tuple with random numbers hit the flow
-now and then (2 of 14 on flow 66) and move its window fields, and a later
-legitimate segment of that flow then fails the window. With both window scales at
-14 a receive window spans about 2^30, so a random sequence number lands inside it
-about one time in four. This needs a look from the owners of the model and the
-traffic generator before the 100 ms run: the mix or the scales may not match what
-the forged-rate record assumed, or the rules let live-tuple forgeries disturb
-legitimate flows.
+Result: pass, 2,263,301 checks passed and 0 failed.
 
-The other four mismatches are the per-port "dropped by lookup" counters, which read
-one to four above the testbench's count. The short run shows the same excess. One
-cause seen there is that the card looks up a segment whose IPv4 total length runs
-past the end of the frame, which the classifier rules call malformed.
+## Forged ACKs on live 4-tuples, 10 ms (`make tb-full-live TB_FULL_MS=10`)
 
-At 9.5 s per simulated millisecond the 100 ms run takes about 17 minutes of wall
-time on one core.
+Here a third of the forged ACKs (30 % of all frames) reuse the 4-tuple of a live
+flow with random sequence and acknowledgement numbers, and both window scales are
+14, so a random number falls inside a window about one time in eight.
+
+| Figure | Value |
+|---|---|
+| frames sent | 119,040 |
+| verdicts checked | 226,843 |
+| S8 records that differ from the model | 0 |
+| legitimate segments dropped | 105 |
+| worst latency | 1.666 us |
+| wall time | 2 min 42 s |
+
+Result: fail, 111 checks failed. The model drops the same 105 legitimate segments, so
+the card follows the rules; the rules are what let it happen. A forged segment that
+passes moves its sender's fields forward, and forged segments passing alternately in
+both directions walk a flow's digest away from the real connection until its next
+legitimate segment fails. The second granule of slack in C2 and C4 removed the loss
+from a single forged update (the earlier 5 ms trial of the mixed run lost 17), but not
+from such a walk. This is listed as a known issue.
+
+Not covered by either run: long frames (the DR-5 case of the short run covers 1518-byte
+frames), SYN floods and non-TCP traffic at line rate.
