@@ -37,13 +37,16 @@ flow with random sequence and acknowledgement numbers, and both window scales ar
 |---|---|
 | frames sent | 119,040 |
 | verdicts checked | 226,843 |
-| S8 records that differ from the model | 0 |
+| failed checks | 111 |
 | legitimate segments dropped | 105 |
 | worst latency | 1.666 us |
 | wall time | 2 min 42 s |
 
-Result: fail, 111 checks failed. The model drops the same 105 legitimate segments, so
-the card follows the rules; the rules are what let it happen. A forged segment that
+Result: fail, 111 checks failed. The log prints the first 40 failures, all of them
+legitimate segments dropped after a miss and an invalid cookie, a verdict that the
+model, replaying the card's S8 order, gives as well. The other six failed checks were
+not printed and are not identified. For the dropped segments the card follows the
+rules, and the rules are what let it happen. A forged segment that
 passes moves its sender's fields forward, and forged segments passing alternately in
 both directions walk a flow's digest away from the real connection until its next
 legitimate segment fails. The second granule of slack in C2 and C4 removed the loss
