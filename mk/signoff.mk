@@ -40,20 +40,20 @@ floorplan: $(SIGNOFF_DIR)/routed.sdf
 # with one unsynchronized register or with a report section missing.
 SIGNOFF_TEST_DIR := $(BUILD)/signoff/selftest
 SIGNOFF_TEST_RTL := rtl/lib/reset_sync.sv rtl/lib/sync_bits.sv rtl/lib/async_fifo.sv \
-                    tests/unit/signoff/crossing_top.sv
+                    tests/cases/signoff/crossing_top.sv
 
-$(SIGNOFF_TEST_DIR)/%/routed.sdf: $(SIGNOFF_TEST_RTL) tests/unit/signoff/crossing.lpf
+$(SIGNOFF_TEST_DIR)/%/routed.sdf: $(SIGNOFF_TEST_RTL) tests/cases/signoff/crossing.lpf
 	@rm -rf $(@D) && mkdir -p $(@D)
 	@echo "signoff-test: $* design"
 	@yosys -q -l $(@D)/yosys.log -p "read_slang -D SYNTHESIS $(if $(filter bad,$*),-D UNSYNCHRONIZED) \
 	  syn/ecp5_cells.sv $(SIGNOFF_TEST_RTL) --top crossing_top; hierarchy -check -top crossing_top; \
 	  synth_ecp5 -top crossing_top -abc9 -json $(@D)/crossing.json" > /dev/null 2>&1 || \
 	  { tail -20 $(@D)/yosys.log; exit 1; }
-	@nice -n 10 nextpnr-ecp5 $(SIGNOFF_DEVICE) --json $(@D)/crossing.json --lpf tests/unit/signoff/crossing.lpf \
+	@nice -n 10 nextpnr-ecp5 $(SIGNOFF_DEVICE) --json $(@D)/crossing.json --lpf tests/cases/signoff/crossing.lpf \
 	  --placer static --seed 1 --threads 1 --report $(@D)/report.json --detailed-timing-report \
 	  --write $(@D)/routed.json --log $(@D)/nextpnr.log > /dev/null 2>&1 || \
 	  { grep -E "ERROR" $(@D)/nextpnr.log; exit 1; }
-	@nextpnr-ecp5 $(SIGNOFF_DEVICE) --json $(@D)/routed.json --lpf tests/unit/signoff/crossing.lpf \
+	@nextpnr-ecp5 $(SIGNOFF_DEVICE) --json $(@D)/routed.json --lpf tests/cases/signoff/crossing.lpf \
 	  --no-pack --no-place --no-route --sdf $@ --log $(@D)/sdf.log > /dev/null 2>&1 || \
 	  { tail -5 $(@D)/sdf.log; exit 1; }
 

@@ -66,11 +66,11 @@ sram-timing:
 	mkdir -p $(SRAMHOST_BUILD)/sram_timing
 	cd /tmp && yosys -q -l $(CURDIR)/$(SRAMHOST_BUILD)/sram_timing/yosys.log \
 	  -p 'read_verilog -lib $(YOSYS_CELLS)/lattice/cells_io.vh' \
-	  -p 'read_slang -v $(YOSYS_CELLS)/ecp5/cells_bb.v $(addprefix $(CURDIR)/,$(SRAM_RTL) tests/unit/sram/sram_timing_top.sv) --top sram_timing_top' \
+	  -p 'read_slang -v $(YOSYS_CELLS)/ecp5/cells_bb.v $(addprefix $(CURDIR)/,$(SRAM_RTL) tests/cases/sram/sram_timing_top.sv) --top sram_timing_top' \
 	  -p 'synth_ecp5 -top sram_timing_top -json $(CURDIR)/$(SRAMHOST_BUILD)/sram_timing/harness.json' \
 	  -p 'tee -q -o $(CURDIR)/$(SRAMHOST_BUILD)/sram_timing/stat.txt stat'
 	timeout 1800 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --threads 2 --seed 1 \
-	  --json $(SRAMHOST_BUILD)/sram_timing/harness.json --lpf tests/unit/sram/sram_timing.lpf \
+	  --json $(SRAMHOST_BUILD)/sram_timing/harness.json --lpf tests/cases/sram/sram_timing.lpf \
 	  --report $(SRAMHOST_BUILD)/sram_timing/report.json --log $(SRAMHOST_BUILD)/sram_timing/nextpnr.log > /dev/null
 	grep -E 'Max frequency' $(SRAMHOST_BUILD)/sram_timing/nextpnr.log | tail -2
 

@@ -13,7 +13,7 @@ import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[3]
-TABLE = ROOT / "tests/unit/lane/mutants.tsv"
+TABLE = ROOT / "tests/cases/lane/mutants.tsv"
 LANE_FILES = [line.strip() for line in (ROOT / "rtl/lane/files.f").read_text().split("\n") if line.strip()]
 OTHER_FILES = ["rtl/pkg/ackf_pkg.sv", "rtl/lib/sync_bits.sv"]
 TESTBENCH = "tests/unit/lane/tb_port_lane.sv"

@@ -4,7 +4,7 @@ Each run below used `make crossings`, `make rgmii-budget` and `make floorplan` o
 
 ## Crossing check self-test
 
-`make signoff-test` places and routes a small three-clock design (`tests/unit/signoff/crossing_top.sv`, the card's PLL settings and crossing library) twice. As written it passes with 16 crossing groups. With one `core_clk` register feeding `clk125` logic directly, which nextpnr reports only as a 1.78 ns `core_clk -> clk125` path and does not check, it fails:
+`make signoff-test` places and routes a small three-clock design (`tests/cases/signoff/crossing_top.sv`, the card's PLL settings and crossing library) twice. As written it passes with 16 crossing groups. With one `core_clk` register feeding `clk125` logic directly, which nextpnr reports only as a 1.78 ns `core_clk -> clk125` path and does not check, it fails:
 
 ```
 FAIL UNSYNCHRONIZED         sram_data_TRELLIS_FF_Q       core_clk       -> clk125           1   1.44 ...
