@@ -273,11 +273,11 @@ With these regions, seeds 1 and 2 of commit a1a3011 did not get through
 placement. The static placer's global step took about 7 minutes, as without
 regions, and the block RAMs and multipliers (581 cells) were legalised into
 their rectangles at once. The legalisation of the 45,353 logic cells then ran
-for 49 minutes on seed 2 before it was stopped and for over 54 minutes on seed
-1, while the unconstrained run of the same commit placed in under 13 minutes and
+for 49 minutes on seed 2 and 67 minutes on seed 1 without ending, when both
+were stopped, while the unconstrained run of the same commit placed in under 13 minutes and
 routed in 21 to 23. A run holding only the eight MACs
 (10,347 cells, all within a few columns of where the placer puts them anyway)
-was also still legalising after 11 minutes.
+was stopped after 24 minutes of legalisation.
 
 The cause is in the static placer. Its global step spreads every cell over the
 whole die and does not look at regions at all. Only the final legaliser honours

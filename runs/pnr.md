@@ -101,7 +101,7 @@ On seed 1 the core_clk to rgmii_rxc[6] crossing took 8.09 ns, just over one rece
 
 `pnr/floorplan.py` holds each unit in a rectangle that follows the plan (doc/floorplan.rst, Region constraints): ports 0 to 3 with MAC and lane together along the left edge, MACs 4 to 7 along the right edge with their lanes beside them, the flow engine and the SRAM controller across the upper half, the host bus in the lower middle. It was loaded with `--pre-place` into the route command of `pnr/nextpnr.sh`, and seeds 1 and 2 were run in a copy of a1a3011 beside the unconstrained run of the same commit and the same synthesized netlist.
 
-The static placer's global step ends after about 7 minutes in both runs. With regions, the block RAMs and multipliers still legalised at once, but the legalisation of the 45,353 logic cells did not end. Seed 2 was stopped after 49 minutes in it and seed 1 was still in it after 54 minutes:
+The static placer's global step ends after about 7 minutes in both runs. With regions, the block RAMs and multipliers still legalised at once, but the legalisation of the 45,353 logic cells did not end. Seed 2 was stopped after 49 minutes in it and seed 1 after 67 minutes:
 
 ```
 Info: Strict legalising 581 cells...
@@ -112,14 +112,14 @@ Info: Strict legalising 45353 cells...
 
 | Commit a1a3011, seed 1 / 2 | no regions | with regions |
 |---|---|---|
-| placement (global step and legalisation) | under 13 / under 13 min | not finished after 54 / 49 min |
+| placement (global step and legalisation) | under 13 / under 13 min | not finished after 74 / 56 min |
 | place and route | 20.7 / 23.4 min | not routed |
 | clk125 (125 MHz) | 79.8 / 84.8 | not routed |
 | core_clk (75 MHz) | 58.3 / 61.0 | not routed |
 | rgmii_rxc, worst of 8 (125 MHz) | 135.1 / 114.9 | not routed |
 | hold violations | 0 / 0 | not routed |
 
-Two changes were tried on seed 1. A tighter engine rectangle (columns 58 to 124, 73 % of its logic cells, with the valid map's block RAMs in the wider one around it) was stopped after 7 minutes of legalisation to free its core. A placement-only run holding only the eight MACs (10,347 cells, none far from where the placer puts them) was still legalising after 11 minutes.
+Two changes were tried on seed 1. A tighter engine rectangle (columns 58 to 124, 73 % of its logic cells, with the valid map's block RAMs in the wider one around it) was stopped after 7 minutes of legalisation to free its core. A placement-only run holding only the eight MACs (10,347 cells, none far from where the placer puts them) was stopped after 24 minutes of legalisation.
 
 The static placer's global step does not look at regions. Only its legaliser does, by a random search that widens around the cell's unconstrained position and rips up whatever it lands on, so every cell outside its rectangle costs a search and the cells it displaces queue again. `pnr/nextpnr.sh` therefore does not load the floorplan, and the unconstrained figures above stand. The script stops with an error when a name rule matches nothing (seen with `hostbus.` in place of `host.`) or a rectangle is too full (seen when the engine rectangle first held 67 block RAMs in 70 sites).
 
