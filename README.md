@@ -105,7 +105,7 @@ Out-of-context timing of single units, speed grade 7, each asked for about a thi
 
 ### Known issues
 
-- **Timing is not met in the full design.** Best routed figures (commit a1a3011, `runs/pnr.md`): core_clk 61.0 MHz against 75, clk125 84.8 MHz against 125. Three attempts were made: per-port reset copies and request slices across the die (core_clk 43-51 to 54-60 MHz), register-only FIFO arithmetic and per-check copies of the engine's loop controls (58-61 MHz), and region constraints (`pnr/floorplan.py`), with which the static placer's legaliser did not finish in 50 minutes. What limits it is routing across the die: the static placer spreads the flow engine over the upper half and places MAC 2's TX FIFO registers 50 columns from the MAC, so worst paths are 80 % routing. A floorplan needs a placer that honours regions in its global step.
+- **Timing is not met in the full design.** Best routed figures (commit a1a3011, `runs/pnr.md`): core_clk 61.0 MHz against 75, clk125 84.8 MHz against 125. Three attempts were made: per-port reset copies and request slices across the die (core_clk 43-51 to 54-60 MHz), register-only FIFO arithmetic and per-check copies of the engine's loop controls (58-61 MHz), and region constraints (`pnr/floorplan.py`), with which the static placer's legaliser had not finished after 49 to 67 minutes. What limits it is routing across the die: the static placer spreads the flow engine over the upper half and places MAC 2's TX FIFO registers 50 columns from the MAC, so worst paths are 80 % routing. A floorplan needs a placer that honours regions in its global step.
 - **The flow engine misses its out-of-context target by 1 %** (99.1 / 98.8 MHz against 100 MHz).
 - **Legitimate segments can be lost under a sustained forgery of their own 4-tuple.** The full-length run with 30 % of the forged ACKs on live 4-tuples at window scale 14 (`make tb-full-live`, 10 ms) dropped 105 of about 12,000 legitimate segments, and the model drops the same ones: forged segments that pass in both directions walk the window fields forward. Random forged ACKs, which the requirement's bar is about, do not cause this.
 - **The gate-level smoke test fails** (`runs/tb_gate.md`): every frame leaves one byte longer and no insert happens in the netlist simulation. The cause is not found; the library and primitive models used only by the netlist are the suspects.
