@@ -668,6 +668,10 @@ port at line rate and every segment a legitimate lookup, 15.5 M commands/s are
 left over, so the rated new-flow rate is 1.5 M flows/s at full line rate, and more
 when part of the traffic is forged, because misses write nothing. Beyond it, port
 request queues fill and lookups are shed under the shed policy, counted per port.
+The testbench's connection flood (valid cookies at line rate on the four outside
+ports, 3 ms, with legitimate traffic on the inside ports) inserted all 17,856 flows
+it offered, about 6 M/s, and shed no lookup, because the flooded ports' own
+lookups are misses that write nothing.
 
 A random forged ACK (random 4-tuple, sequence and acknowledgement) passes in two
 ways. It can match a tag in one of its four candidates, with probability
@@ -726,7 +730,10 @@ frame the budget is split as follows.
 The lookup of a 64-byte frame is issued when its TCP header ends, 10 bytes
 before its last byte, so the first line has 80 ns in hand as well. The estimate
 of the first line is about 70 core cycles, 0.93 us, so the bound holds with the
-engine fully loaded. The testbench measures the bound on every frame.
+engine fully loaded. The testbench measures the bound on every frame: the worst
+frame of the 100 ms full-length run at line rate on all eight ports left 1.60 us
+after its last byte arrived, and the worst of the short cases 1.88 us
+(full-length run record).
 
 A long frame cuts through: it starts to leave once its verdict is known and 64
 bytes are stored ahead of the read point, so its last byte leaves a fixed delay

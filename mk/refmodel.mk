@@ -38,7 +38,7 @@ forged-rate: $(MODEL_BUILD)/forged_rate
 	@mkdir -p runs
 	$(MODEL_BUILD)/forged_rate --acks $(FORGED_ACKS) --threads $(FORGED_THREADS) --record runs/forged_rate.md
 
-# the lead flow blocks against the model
+# the hash, window check and cookie verifier RTL against the model
 MODEL_RTL_CHECK_SOURCES := rtl/pkg/ackf_pkg.sv rtl/flow/flow_hash.sv rtl/flow/window_check.sv \
                            rtl/flow/cookie_verifier.sv tests/unit/model/rtl_check.sv
 
