@@ -143,7 +143,9 @@ Frames on the ports
 A good frame received on port p leaves port p XOR 4 unchanged, FCS included,
 after a 7-byte preamble and the SFD, unless its verdict is drop. Frames leave each
 port in the order they arrived on its pair. The gap between two frames is 12
-bytes, or 8 bytes when the second frame was ready before the first ended. A frame
+bytes. When the first word of the second frame is in the TX FIFO as the first
+ends, the second starts once 8 bytes have passed and four of its words, or all of
+it, are in the FIFO, so its gap is 8 to 12 bytes. A frame
 that must be ended after it has started to leave (its FCS failed or its receive
 port was quarantined) is ended with TX_ER asserted in its last byte time, so the
 next device discards it. A core reset or a transmit reset ends a frame that is

@@ -1223,8 +1223,9 @@ Transmit gap and drift
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The receive link of port p can run up to 200 ppm faster than ``clk125`` (100 ppm
-at each end). The TX MAC keeps a 12-byte gap, and shortens it to 8 bytes whenever
-the next frame is ready to start by the end of the current one. For 64-byte frames
+at each end). The TX MAC keeps a 12-byte gap, and shortens it to as little as 8 bytes
+whenever the first word of the next frame is in the TX FIFO by the end of the
+current one. For 64-byte frames
 that turns 84 byte times into 80, which is 4.8 % of headroom against 0.02 % of
 drift, so the transmit side never falls more than one gap behind its receive link,
 for long frames as well as short ones.
