@@ -233,7 +233,9 @@ Registers
      - 10000
      - [15:0] aging epoch in ms; 0 stops the epoch and the scrubber. The latency
        budget and the rated rates assume 1000 or more, and below about 100 the
-       scrubber takes grants that line-rate lookups need
+       scrubber takes grants that line-rate lookups need. At the rated rates one
+       sweep of the scrubber fits in an epoch from 69 up. With a shorter period a
+       slot two or more epochs behind is cleared when the sweep reaches it
    * - 0x0007
      - FLUSH
      - WO
