@@ -267,7 +267,8 @@ Registers
      - LEARN_PERIOD
      - RW
      - 0
-     - [15:0] learning interval in ms after a return from bypass
+     - [15:0] learning interval in ms after a return from bypass; 0 opens no
+       interval
    * - 0x000D
      - MDIO
      - RW
@@ -313,8 +314,9 @@ Registers
      - IRQ_STATUS
      - RW1C
      - 0
-     - [0] quarantine changed, [1] watchdog lapsed, [2] flush done, [3] capture
-       record stored, [4] outside PHY interrupt, [5] inside PHY interrupt
+     - [0] quarantine changed, [1] watchdog lapsed (not set by the lapsed state
+       at power-on), [2] flush done, [3] capture record stored, [4] outside PHY
+       interrupt, [5] inside PHY interrupt
    * - 0x0024
      - IRQ_MASK
      - RW
@@ -393,7 +395,7 @@ reset, because every port starts quarantined.
    * - 0
      - frames received
    * - 1
-     - bytes received, FCS included
+     - bytes received, FCS included, at most 2047 per frame
    * - 2
      - FCS errors
    * - 3
@@ -411,9 +413,10 @@ reset, because every port starts quarantined.
    * - 9
      - frames dropped for lack of hold-buffer space
    * - 10
-     - frames transmitted on the paired port
+     - frames of this port transmitted whole on the paired port (a frame ended
+       with TX_ER is not counted)
    * - 11
-     - frames ended with TX_ER
+     - frames of this port ended with TX_ER on the paired port
    * - 12
      - quarantine events
    * - 13
@@ -433,7 +436,7 @@ reset, because every port starts quarantined.
    * - 0
      - lookups
    * - 1
-     - hits
+     - hits, including inserts and learning inserts that found their flow
    * - 2
      - misses
    * - 3
@@ -441,28 +444,30 @@ reset, because every port starts quarantined.
    * - 4
      - invalid cookies
    * - 5
-     - inserts
+     - new entries, learning inserts included
    * - 6
-     - moves
+     - moves that placed their entry (the step that evicts after 31 moves counts
+       in 7 only)
    * - 7
      - evictions
    * - 8
      - slots cleared by aging
    * - 9
-     - flushes
+     - flushes taken (a table reset is not counted)
    * - 10
      - learning inserts
    * - 11
-     - tag hits that failed the window check
+     - lookups that missed after a tag matched
    * - 12
      - lookups discarded at S1 past their deadline
 
 Counters are 32 bits and wrap. A core reset clears every counter. Every received
-frame counts once in counter 0. A frame whose status is not good counts in 2, 3
-or 4 for its error and in none of 5, 6 and 7. A good frame counts in exactly one
-of 5 (released with a pass verdict, by the lookup, a policy or with filtering
-off), 6 (dropped by the lookup or the cookie check), 7 (dropped by a policy or
-late, shed lookups included, which count in 8 as well) and 9 (no hold-buffer room).
+frame counts once in counter 0. A frame whose status is not good counts in each
+of 2, 3 and 4 that names one of its errors and in none of 5, 6 and 7. A good
+frame counts in exactly one of 5 (released with a pass verdict, by the lookup, a
+policy or with filtering off), 6 (dropped by the lookup or the cookie check), 7
+(dropped by a policy or late, shed lookups included, which count in 8 as well)
+and 9 (no hold-buffer room).
 A good frame discarded by a quarantine or a core reset while it is stored counts
 in none of them. A segment whose total length overruns its frame is looked up
 but dropped by the malformed policy, so it counts in 7. A frame resolved late

@@ -823,8 +823,8 @@ choices cannot hold 90 % with a bounded number of moves, because cuckoo insertio
 with this geometry fails near 89.7 % even with unbounded moves.
 
 The card has no occupancy register, but since the last flush or table reset the
-number of flows held is inserts (engine counter 5) minus evictions (7) minus slots
-cleared by aging (8), so the host can see the load approach the rated one. The
+number of flows held is new entries (engine counter 5) minus evictions (7) minus
+slots cleared by aging (8), so the host can see the load approach the rated one. The
 random forged-ACK rate below grows with the load only through its tag term, and at
 90 % it is still below 3.0e-8 + 4 x 0.9 x 2^-21 / 8 = 2.45e-7.
 
