@@ -67,9 +67,10 @@ is listed in the clock and reset plan.
 Frames
 ------
 
-The RX MAC strips the preamble and SFD and checks the FCS and the length. A
-frame is kept from its destination address through its FCS and is forwarded
-unchanged, so the transmit side never computes an FCS. A good frame is 64 to
+The RX MAC strips the preamble and SFD and checks the FCS and the length. It
+takes a frame after one to seven preamble bytes and the SFD, and frames separated
+by gaps of 8 bytes or more. A frame is kept from its destination address through
+its FCS and is forwarded unchanged, so the transmit side never computes an FCS. A good frame is 64 to
 1522 bytes long including the FCS, has a correct FCS and saw no RX_ER.
 
 Inside the card a frame travels as 36-bit frame words. Bits 35:34 give the kind
