@@ -67,9 +67,10 @@ is listed in the clock and reset plan.
 Frames
 ------
 
-The RX MAC strips the preamble and SFD and checks the FCS and the length. A
-frame is kept from its destination address through its FCS and is forwarded
-unchanged, so the transmit side never computes an FCS. A good frame is 64 to
+The RX MAC strips the preamble and SFD and checks the FCS and the length. It
+takes a frame after one to seven preamble bytes and the SFD, and frames separated
+by gaps of 8 bytes or more. A frame is kept from its destination address through
+its FCS and is forwarded unchanged, so the transmit side never computes an FCS. A good frame is 64 to
 1522 bytes long including the FCS, has a correct FCS and saw no RX_ER.
 
 Inside the card a frame travels as 36-bit frame words. Bits 35:34 give the kind
@@ -449,11 +450,21 @@ Aging
 
 The 2-bit epoch advances every EPOCH_PERIOD milliseconds while the relays are
 inline, and stops while they are in bypass, because no traffic reaches the card
-then and every flow would otherwise age out. Every hit and insert writes the
-current epoch into the entry. The scrubber visits every bucket once per epoch and
-clears the valid bit of every slot whose age is two or more epochs behind, which
-needs no SRAM write. An idle flow therefore lives between two and three epoch
-periods, 20 to 30 s at the default period of 10 s.
+then and every flow would otherwise age out. The epoch is 0 after a table reset.
+Every hit and insert writes the current epoch into the entry. The scrubber visits
+every bucket once per epoch and clears the valid bit of every slot whose age is two
+or more epochs behind, which needs no SRAM write. An idle flow therefore lives
+between two and three epoch periods, 20 to 30 s at the default period of 10 s.
+
+Both statements hold only while a whole sweep fits in one epoch. A sweep is 2^18
+scrubs, one per bucket of each bank, and every scrub takes a turn of the four-cycle
+S7/S8 loop, so a sweep takes at least 14 ms on an idle engine. S1 grants a scrub
+in a turn that nothing else takes, and ahead of the ports only once 64 scrubs are
+owed. At the rated rates lookups (11.9 M/s), inserts (1.5 M/s) and moves (about
+1.5 M/s) take 14.9 M of the loop's 18.75 M turns a second, and the 3.85 M/s left
+over complete a sweep in 68 ms. The shortest EPOCH_PERIOD for which both
+statements hold at the rated rates is therefore 69 ms. With a shorter period a
+slot two or more epochs behind is cleared when the sweep reaches it.
 
 Flush
 ~~~~~
@@ -813,8 +824,8 @@ choices cannot hold 90 % with a bounded number of moves, because cuckoo insertio
 with this geometry fails near 89.7 % even with unbounded moves.
 
 The card has no occupancy register, but since the last flush or table reset the
-number of flows held is inserts (engine counter 5) minus evictions (7) minus slots
-cleared by aging (8), so the host can see the load approach the rated one. The
+number of flows held is new entries (engine counter 5) minus evictions (7) minus
+slots cleared by aging (8), so the host can see the load approach the rated one. The
 random forged-ACK rate below grows with the load only through its tag term, and at
 90 % it is still below 3.0e-8 + 4 x 0.9 x 2^-21 / 8 = 2.45e-7.
 
@@ -1223,8 +1234,9 @@ Transmit gap and drift
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The receive link of port p can run up to 200 ppm faster than ``clk125`` (100 ppm
-at each end). The TX MAC keeps a 12-byte gap, and shortens it to 8 bytes whenever
-the next frame is ready to start by the end of the current one. For 64-byte frames
+at each end). The TX MAC keeps a 12-byte gap, and shortens it to as little as 8 bytes
+whenever the first word of the next frame is in the TX FIFO by the end of the
+current one. For 64-byte frames
 that turns 84 byte times into 80, which is 4.8 % of headroom against 0.02 % of
 drift, so the transmit side never falls more than one gap behind its receive link,
 for long frames as well as short ones.
