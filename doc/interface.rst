@@ -235,7 +235,8 @@ Registers
        budget and the rated rates assume 1000 or more, and below about 100 the
        scrubber takes grants that line-rate lookups need. At the rated rates one
        sweep of the scrubber fits in an epoch from 69 up. With a shorter period a
-       slot two or more epochs behind is cleared when the sweep reaches it
+       slot two or more epochs behind is cleared when the sweep reaches it, if its
+       2-bit age is then two or three behind the epoch
    * - 0x0007
      - FLUSH
      - WO
@@ -455,7 +456,7 @@ reset, because every port starts quarantined.
    * - 9
      - flushes taken (a table reset is not counted)
    * - 10
-     - learning inserts
+     - learning inserts that made a new entry
    * - 11
      - lookups that missed after a tag matched
    * - 12

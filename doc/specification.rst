@@ -453,8 +453,10 @@ inline, and stops while they are in bypass, because no traffic reaches the card
 then and every flow would otherwise age out. The epoch is 0 after a table reset.
 Every hit and insert writes the current epoch into the entry. The scrubber visits
 every bucket once per epoch and clears the valid bit of every slot whose age is two
-or more epochs behind, which needs no SRAM write. An idle flow therefore lives
-between two and three epoch periods, 20 to 30 s at the default period of 10 s.
+or more epochs behind, which needs no SRAM write. The sweep is paced by the
+period but not aligned to the epoch step, so a flow last hit just before a step can
+be cleared early in the epoch after next. An idle flow therefore lives between one
+and three epoch periods, 10 to 30 s at the default period of 10 s.
 
 Both statements hold only while a whole sweep fits in one epoch. A sweep is 2^18
 scrubs, one per bucket of each bank, and every scrub takes a turn of the four-cycle
@@ -464,7 +466,9 @@ owed. At the rated rates lookups (11.9 M/s), inserts (1.5 M/s) and moves (about
 1.5 M/s) take 14.9 M of the loop's 18.75 M turns a second, and the 3.85 M/s left
 over complete a sweep in 68 ms. The shortest EPOCH_PERIOD for which both
 statements hold at the rated rates is therefore 69 ms. With a shorter period a
-slot two or more epochs behind is cleared when the sweep reaches it.
+slot two or more epochs behind is cleared when the sweep reaches it, as long as its
+2-bit age is two or three behind the epoch. A slot that the sweep reaches four or
+more epochs after its last hit can look current and is then kept until a later pass.
 
 Flush
 ~~~~~
