@@ -166,13 +166,13 @@ ci:
 	python3 scripts/run_checks.py --jobs $${ACKF_JOBS:-2} --log-dir $(BUILD)/ci $(CI_STEPS)
 
 # every result from committed files
-# Place and route runs beside the long simulations. A seed that meets timing routes in
+# Place and route runs beside the long simulations, the table-loaded one included. A seed that meets timing routes in
 # 15 to 20 minutes, but timing-driven ripup keeps working on one that misses up to
 # router2's limit of 1500 iterations, about 75 minutes, so each target may take up to
 # two hours.
 # The sign-off checks share one SDF of the routed seed, so it is written in a stage of
 # its own first; four checks writing it at once removed each other's file.
-RELEASE_STEPS := $(CI_STEPS) / pnr tb-full tb-gate tb-4state tb-coverage model forged-rate ooc / \
+RELEASE_STEPS := $(CI_STEPS) / pnr tb-full tb-full-loaded tb-gate tb-4state tb-coverage model forged-rate ooc / \
                  bitstream results routed-sdf / crossings io-budgets budget-test floorplan census
 
 .PHONY: release
