@@ -329,7 +329,8 @@ uint32_t cookie_make(const Tuple& client, uint16_t slot, unsigned mss_index, uns
 void CookieKeys::commit() {
   previous = current;
   slot_previous = slot_current;
-  previous_valid = true;
+  previous_valid = committed;
+  committed = true;
   current = shadow_secret;
   slot_current = shadow_slot;
 }

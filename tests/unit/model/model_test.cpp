@@ -460,6 +460,9 @@ void test_cookie_keys() {
   expect_equal(cookie >> 30, 1u, "slot bits");
   CookieResult result = keys.verify(client, cookie + 1);
   expect(result.valid && result.cws == 7 && !result.previous, "current secret verifies");
+  expect(!keys.previous_valid, "the first commit leaves no previous pair");
+  uint32_t reset_pair_cookie = cookie_make(client, 0, 0, 0, Secret{});
+  expect(!keys.verify(client, reset_pair_cookie + 1).valid, "the reset pair fails after the first commit");
   expect(!keys.verify(client, cookie).valid, "ack without the +1 fails");
   expect(!keys.verify(client, (cookie ^ 1u) + 1).valid, "one MAC bit off fails");
   expect(!keys.verify(client, (cookie ^ (1u << 24)) + 1).valid, "cws changed fails");
