@@ -140,6 +140,7 @@ void Phy::take_byte(Time now, bool enable, bool error, uint8_t byte) {
   if (enable) {
     if (error && !receiving_.tx_error) receiving_.error_at = static_cast<int>(receiving_.bytes.size());
     receiving_.bytes.push_back(byte);
+    receiving_.errors.push_back(error);
     receiving_.last_time = now;
     if (error) receiving_.tx_error = true;
     return;
@@ -151,12 +152,16 @@ void Phy::take_byte(Time now, bool enable, bool error, uint8_t byte) {
   idle_bytes_ = 1;
   frames_received_++;
   auto& bytes = receiving_.bytes;
-  if (!bytes.empty() && inject_once("preamble")) bytes.erase(bytes.begin());
+  if (!bytes.empty() && inject_once("preamble")) {
+    bytes.erase(bytes.begin());
+    receiving_.errors.erase(receiving_.errors.begin());
+  }
   receiving_.preamble_ok = bytes.size() >= 8 &&
                            std::all_of(bytes.begin(), bytes.begin() + 7, [](uint8_t b) { return b == 0x55; }) &&
                            bytes[7] == 0xD5;
   if (receiving_.preamble_ok) {
     bytes.erase(bytes.begin(), bytes.begin() + 8);
+    receiving_.errors.erase(receiving_.errors.begin(), receiving_.errors.begin() + 8);
     if (receiving_.error_at >= 0) receiving_.error_at = std::max(0, receiving_.error_at - 8);
   }
   if (error)

@@ -23,6 +23,7 @@ struct PhyFrame {
 struct TxFrame {
   unsigned port = 0;
   std::vector<uint8_t> bytes;  // after the SFD
+  std::vector<bool> errors;    // TX_ER in each byte time, beside bytes
   Time first_time = 0;         // first nibble of the preamble
   Time last_time = 0;          // last nibble
   bool tx_error = false;
