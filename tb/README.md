@@ -16,7 +16,7 @@ counts it expects.
 
 | Target | Cases | In CI | Wall time |
 |---|---|---|---|
-| `make tb-short` | short-a, short-b, short-c, short-d, short-overflow, capture, queues, deadline, in-phase, two processes at a time | yes | 3 min 24 s with the build (32 passed, 1 failed, overload-105) |
+| `make tb-short` | short-a, short-b, short-c, short-d, short-overflow, capture, queues, deadline, in-phase, control, two processes at a time | yes | 3 min 24 s with the build (32 passed, 1 failed, overload-105) |
 | `make tb-long` | long-a, capture-shed | no | about 3.5 min |
 | `make tb-in-phase` | in-phase with 10 ms of line rate (`TB_IN_PHASE_MS`) | no | about 80 s |
 | `make tb-seen-to-fail` | smoke, capture and deadline with each injected fault, runner failure paths | no | about 11 min |
@@ -43,6 +43,7 @@ them up. A case that crashes, times out or ends without that line counts as fail
 | capture-shed | lookups shed or discarded under a flood of valid cookies on all eight ports for 150 us, and their records; outside CI |
 | deadline | late-drop, late-pass, overload-105 (see Frame deadline) |
 | in-phase | the design review's DR-17 load: in-phase-fill, in-phase-line-rate (see Frame deadline), 0.5 ms in tb-short |
+| control | watchdog-lapse-core-reset and watchdog-lapse-card-reset (a lapsed watchdog stays lapsed across the reset, STATUS[4] and the relay pins, after one and after two WATCHDOG writes), watchdog-period-core-reset (a 1 ms period survives a core reset 0.3 ms in), watchdog-period-zero (relay pins sampled at every evaluation), secret-first-commit (zero-secret cookies fail after the first commit following a core reset, the first pair passes as previous after the second), oversize-abort-count (port counter 11 of a cut-through oversize SYN), transmit-reset-cut (eight transmit resets stepped 5 ns against clk125) and card-reset-cut (a card reset while every port sends), each cut frame ending in one byte time of TX_ER |
 | long-a | connection-flood over 3 ms |
 | smoke | a flow per link, a few frames each way, forged ACKs, ID, counters, relay drop |
 | full | line rate on all ports, 64-byte frames, 90 % forged ACKs |
@@ -69,7 +70,9 @@ the wire. The specification names only the frame on the wire, and the testbench
 excuses the others inside the reset window.
 
 A frame ended with TX_ER is compared with its received frame up to the byte that
-carries TX_ER, because the PHY sends an error symbol in its place. A cut-through
+carries TX_ER, because the PHY sends an error symbol in its place. The PHY model
+keeps TX_ER for every byte time, so a case can require exactly one such byte time at
+the end of a cut frame. A cut-through
 frame cut by a reset can end on the pins before its own last byte has arrived, so
 it is matched against the frame still on the receive pins.
 
