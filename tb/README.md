@@ -16,7 +16,7 @@ counts it expects.
 
 | Target | Cases | In CI | Wall time |
 |---|---|---|---|
-| `make tb-short` | short-a, short-b, short-c, short-d, short-overflow, capture, queues, deadline, in-phase, control, two processes at a time | yes | 3 min 24 s with the build (32 passed, 1 failed, overload-105) |
+| `make tb-short` | short-a, short-b, short-c, short-d, short-overflow, capture, queues, deadline, in-phase, control, two processes at a time | yes | 3 min 22 s without the build (34 passed, 7 failed, every control phase but transmit-reset-cut, on the present RTL) |
 | `make tb-long` | long-a, capture-shed | no | about 3.5 min |
 | `make tb-in-phase` | in-phase with 10 ms of line rate (`TB_IN_PHASE_MS`) | no | about 80 s |
 | `make tb-seen-to-fail` | smoke, capture and deadline with each injected fault, runner failure paths | no | about 11 min |
