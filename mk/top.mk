@@ -159,7 +159,7 @@ faults:
 
 # the checks CI runs, in stages separated by /
 CI_STEPS := faults synth tb-short lint pins pins-doc top-test datapath-test mac-test lane-test flow-test flow-multiply-test sram-test host-test \
-            model-test signoff-test / pack
+            model-test signoff-test tx-registers-test / pack tx-registers
 
 .PHONY: ci
 ci:
