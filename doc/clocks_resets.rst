@@ -582,3 +582,57 @@ counts their flops after ``synth_ecp5``, so a merged copy fails the run.
 
 The specification, section Resets, gives what each reset alone does to frames,
 lookups and counters, and the first access after it.
+
+Transmit output registers
+-------------------------
+
+Every RGMII transmit pin leaves through an ODDRX1F clocked by ``clk125``, and the
+byte it sends is whatever its D0 and D1 inputs hold at the rising edge. A change
+of those inputs between two edges that no edge decided is a race at the pin, so
+``make tx-registers`` checks the synthesized netlist for these rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - The ODDRX1F inputs D0 and D1 come from
+     - Asynchronous set or reset allowed on those flops
+   * - ``rgmii_tx_ctl[p]``, ``rgmii_txc[p]``
+     - a constant or a ``TRELLIS_FF`` Q with no cell between, clocked on the
+       rising edge of ``clk125``
+     - none, and none on any register that reaches their D, CE or synchronous
+       LSR through logic alone
+   * - ``rgmii_txd[4p+3:4p]``
+     - the same
+     - a clear or set whose LSR is the Q of a ``clk125`` flop (the last stage of
+       a reset synchronizer)
+
+Every ODDRX1F must also have its RST tied low. A pin without its own ODDRX1F, an
+input pin in front of a TX_CTL register or a cell type the check does not know
+fails it.
+
+The control pins are strict because a card reset, a transmit reset and a core
+reset can each arrive while a frame is leaving, and that frame must end with one
+byte time of TX_ER. A flop that is cleared at once drops TX_EN before any clock edge has
+decided the error byte. The same holds one register back: if the TX MAC's enable
+is cleared at once and the output stage only sees the reset a cycle later, the
+edge in between sends TX_EN low with no TX_ER. The assertion of a reset
+synchronizer reaches its group within four periods, not one, so two flops of
+the same group can be cleared several edges apart. The reset therefore has to
+enter the output stage as a data input through one register, and everything
+that decides TX_CTL changes only on ``clk125`` edges. Note that an asynchronous
+clear of these flops gains nothing when the clock stops, since the ODDRX1F only
+moves on an SCLK edge.
+
+TXD is looked at only while TX_EN is high. A TXD flop that is cleared at once
+can spoil the last bytes of a frame only in the few byte times before the error
+byte that ends it, and between frames it is ignored, so a clear from a
+synchronizer output is accepted there. The check does not show that the error
+byte follows the clear, which the testbench's reset phases do.
+
+``make tx-registers-test`` runs the check on a one-port design
+(``tests/cases/tx_registers``). It passes as written and fails on copies of its
+netlist with a LUT in front of TX_CTL, an asynchronous clear on a TX_CTL flop,
+the same on a flop behind one, an unknown cell behind TX_CTL, a TXD pin without
+its ODDRX1F, a TXD clear formed in logic, and with no netlist at all, each for its
+own reason.
