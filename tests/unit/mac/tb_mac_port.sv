@@ -294,6 +294,7 @@ module tb_mac_port;
 
   // entry: [35:0] word, [36] pause (count in [31:0]), [37] first word, [38] frame end, [55:40] id
   logic [55:0] writer_q [$];
+  int aborts_written = 0;
   int pause_left = 0;
   bit writer_in_frame = 0;
   int writer_frame = 0;
@@ -313,6 +314,7 @@ module tb_mac_port;
       writer_in_frame = 0;
     end else begin
       if (tx_word_valid && tx_free != 0) begin
+        if (tx_word[35:34] == KIND_ABORT) aborts_written++;
         if (loopback) void'(forward_q.pop_front());
         else begin
           writer_head = writer_q.pop_front();
@@ -393,7 +395,7 @@ module tb_mac_port;
       first = 0;
     end
     if (with_status) writer_q.push_back({tag, 4'b0000, KIND_STATUS, 2'd0, 32'd1});
-    tx_expected.push_back(id);
+    if (abort_word != 0) tx_expected.push_back(id);
   endtask
 
   task automatic wait_writer_idle();
@@ -419,6 +421,7 @@ module tb_mac_port;
   real tx_end_time [FRAMES];
   real lag [$];
   int frames_on_wire = 0;
+  int wire_error_frames = 0;
 
   function automatic bit wire_matches(input int id, input int count);
     for (int i = 0; i < count; i++)
@@ -432,6 +435,7 @@ module tb_mac_port;
     bit matched;
     bit preamble_ok;
     frames_on_wire++;
+    if (wire_error) wire_error_frames++;
     preamble_ok = wire_len >= 8 && line_bytes[7] == 8'hD5;
     for (int i = 0; i < 7 && i < wire_len; i++) if (line_bytes[i] != 8'h55) preamble_ok = 0;
     data_len = wire_len - 8;
@@ -521,6 +525,46 @@ module tb_mac_port;
   int underrun_pulses = 0;
   always @(posedge core_clk) if (!core_rst && tx_underrun) underrun_pulses++;
 
+  // Port counter 11 events of the paired port, as the top level forms them: the lane's
+  // abort words and the MAC's underruns. Each frame on the wire that ends with TX_ER
+  // must count exactly once, except where a core reset clears the counters.
+  function automatic int error_events();
+    return aborts_written + underrun_pulses;
+  endfunction
+
+  int events_mark = 0, wire_mark = 0;
+
+  task automatic mark_error_counts();
+    events_mark = error_events();
+    wire_mark = wire_error_frames;
+  endtask
+
+  task automatic check_error_counts(input string phase, input bit exact);
+    int events, frames;
+    events = error_events() - events_mark;
+    frames = wire_error_frames - wire_mark;
+    if (exact ? events != frames : events > frames)
+      fail($sformatf("%s: %0d counter 11 events for %0d frames ended with TX_ER", phase, events, frames));
+  endtask
+
+  // The ODDRX1F inputs may change only on a rising clk125 edge, so a reset asserted
+  // between edges never reaches the pins except through a register.
+  realtime clk125_rise = 0;
+  always @(posedge clk125) clk125_rise = $realtime;
+
+  wire [9:0] line_inputs = {dut.transmit_io.control_out.D0, dut.transmit_io.control_out.D1,
+                            dut.transmit_io.data_out[3].drive.D1, dut.transmit_io.data_out[2].drive.D1,
+                            dut.transmit_io.data_out[1].drive.D1, dut.transmit_io.data_out[0].drive.D1,
+                            dut.transmit_io.data_out[3].drive.D0, dut.transmit_io.data_out[2].drive.D0,
+                            dut.transmit_io.data_out[1].drive.D0, dut.transmit_io.data_out[0].drive.D0};
+  int line_input_changes = 0;
+  always @(line_inputs)
+    if ($realtime > 50.0 && $realtime != clk125_rise) begin
+      line_input_changes++;
+      if (line_input_changes <= 3)
+        fail($sformatf("ODDRX1F input changed %0.2f ns after the clk125 edge", $realtime - clk125_rise));
+    end
+
   // ------------------------------------------------------------------
   // scenario helpers
   // ------------------------------------------------------------------
@@ -602,6 +646,7 @@ module tb_mac_port;
     // normal receive with random gaps, and transmit back to back
     $display("%0t: receive and transmit traffic", $time);
     reader_percent = 70;
+    mark_error_counts();
     fork
       random_rx_traffic(TRAFFIC, 2);
       random_tx_traffic(TRAFFIC, 0);
@@ -609,6 +654,7 @@ module tb_mac_port;
     wait_rx_line_idle();
     wait_writer_idle();
     #20000;
+    check_error_counts("traffic", 1);
 
     // receive gaps of exactly 8 and 12 bytes, reader always ready
     $display("%0t: back-to-back receive, 8- and 12-byte gaps", $time);
@@ -642,6 +688,25 @@ module tb_mac_port;
     wait_writer_idle();
     #20000;
     if (underrun_pulses - count_before != 3) fail($sformatf("%0d underrun pulses for 3 underruns", underrun_pulses - count_before));
+
+    // An oversize frame cuts through, runs the TX FIFO dry at its 1522nd byte and is
+    // then aborted once its status arrives, which must count once. An abort word with
+    // no data before it sends nothing and must not count.
+    $display("%0t: underrun, then an abort word for the same frame", $time);
+    mark_error_counts();
+    for (int n = 0; n < 3; n++) begin
+      id = new_frame(1600 + 200 * n, 1);
+      send_tx(id, 0, 381, 381, 1500);
+      id = new_frame(100, 1);
+      send_tx(id, 1, -1, -1, 0);
+    end
+    id = new_frame(100, 1);
+    send_tx(id, 0, 0, -1, 0);
+    id = new_frame(100, 1);
+    send_tx(id, 1, -1, -1, 0);
+    wait_writer_idle();
+    #20000;
+    check_error_counts("underrun and abort", 1);
 
     // receive FIFO overflow: reader stalled while 40 long frames arrive
     $display("%0t: receive FIFO overflow", $time);
@@ -699,6 +764,7 @@ module tb_mac_port;
     $display("%0t: transmit reset in mid-frame", $time);
     cut_needs_error = 1;
     count_before = cuts_with_error;
+    mark_error_counts();
     for (int n = 0; n < 4; n++) begin
       for (int k = 0; k < 3; k++) begin
         id = new_frame(1000, 1);
@@ -719,11 +785,13 @@ module tb_mac_port;
     end
     cut_needs_error = 0;
     if (cuts_with_error == count_before) fail("no frame cut in its data by a transmit reset");
+    check_error_counts("transmit reset", 1);
 
     $display("%0t: core reset in mid-frame", $time);
     reader_percent = 50;
     watch_link = 1;
     cut_needs_error = 1;
+    mark_error_counts();
     for (int n = 0; n < 4; n++) begin
       for (int k = 0; k < 3; k++) begin
         id = new_frame(1000, 1);
@@ -750,6 +818,41 @@ module tb_mac_port;
     watch_link = 0;
     cut_needs_error = 0;
     if (link_up !== 1'b1 || rxc_present !== 1'b1) fail("link or RXC lost after core reset");
+    check_error_counts("core reset", 0);
+
+    // A card reset asserts every reset of the port at once, between clock edges. The
+    // frames cut by it must still end with TX_ER.
+    $display("%0t: card reset in mid-frame", $time);
+    cut_needs_error = 1;
+    count_before = cuts_with_error;
+    mark_error_counts();
+    for (int n = 0; n < 6; n++) begin
+      for (int k = 0; k < 3; k++) begin
+        id = new_frame(1000, 1);
+        send_tx(id, 1, -1, -1, 0);
+      end
+      repeat (400 + $urandom(seed) % 800) @(posedge clk125);
+      #(0.5 + ($urandom(seed) % 70) / 10.0);
+      power_up_rst = 1;
+      core_rst = 1;
+      tx_rst = 1;
+      rx_rst_req = 1;
+      tx_disturbed = 1;
+      mark_pending_optional();
+      #100;
+      @(posedge core_clk); #0.5 core_rst = 0; power_up_rst = 0;
+      @(posedge clk125); #0.5 tx_rst = 0;
+      @(posedge core_clk); #0.5 rx_rst_req = 0;
+      id = new_frame(100, 1);
+      send_tx(id, 1, -1, -1, 0);
+      wait_writer_idle();
+      #30000;
+      tx_disturbed = 0;
+    end
+    cut_needs_error = 0;
+    if (cuts_with_error == count_before) fail("no frame cut in its data by a card reset");
+    check_error_counts("card reset", 0);
+    if (!rxc_present || !link_up) fail("RXC or link not back after the card reset");
 
     // link status and RXC presence, with the receive path held in reset
     $display("%0t: link status and RXC presence", $time);
