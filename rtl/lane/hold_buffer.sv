@@ -104,7 +104,6 @@ module hold_buffer #(
   logic        issue_abort;
   logic        retire;
   logic        frame_sent;
-  logic        frame_aborted;
   logic        examine;
   logic        capture_start;
   logic        capture_done;
@@ -844,7 +843,6 @@ module hold_buffer #(
     send_abort    = sending && abort_ok;
     frame_sent    = sending && last_ok && at_last;
     issue_abort   = send_abort || (state_abort && credit);
-    frame_aborted = issue_abort;
     issue_read    = (sending && read_ok) || (start && launch_ok);
     retire        = send_abort || frame_sent || skip;
   end
@@ -1093,7 +1091,6 @@ module hold_buffer #(
   logic        count_engine;
   logic        count_late;
   logic        count_sent;
-  logic        count_aborted;
   logic        count_refused;
   logic        count_lost;
 
@@ -1103,14 +1100,12 @@ module hold_buffer #(
     if (core_rst) begin
       count_frame   <= 1'b0;
       count_sent    <= 1'b0;
-      count_aborted <= 1'b0;
       count_refused <= 1'b0;
       count_lost    <= 1'b0;
       event_pulse   <= '0;
     end else begin
       count_frame   <= counted;
       count_sent    <= frame_sent;
-      count_aborted <= frame_aborted;
       count_refused <= verdict_in && !verdict_accept;
       count_lost    <= capture_lost;
 
@@ -1119,7 +1114,6 @@ module hold_buffer #(
       event_pulse[6]  <= count_frame && count_good && !count_pass && count_engine;
       event_pulse[7]  <= count_frame && count_good && !count_pass && !count_engine;
       event_pulse[10] <= count_sent;
-      event_pulse[11] <= count_aborted;
       event_pulse[13] <= count_refused;
       event_pulse[14] <= count_lost;
       event_pulse[15] <= count_frame && count_late;

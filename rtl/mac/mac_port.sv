@@ -39,7 +39,7 @@ module mac_port #(
   output logic        link_duplex,
   output logic [1:0]  link_speed,
   output logic        rxc_present,
-  output logic        tx_underrun
+  output logic        tx_error
 );
 
   import ackf_pkg::FW_DATA, ackf_pkg::FW_LAST, ackf_pkg::FW_STATUS, ackf_pkg::FW_ABORT;
@@ -298,50 +298,55 @@ module mac_port #(
     end
   end
 
+  // The MAC sees either reset through a synchronizer, so it ends a frame that is leaving
+  // on one clock edge. The FIFO's read side is cleared two edges earlier.
+  logic tx_stop;
+
+  sync_bits #(.WIDTH(1)) tx_stop_sync (.clk(clk125), .d(tx_flush), .q(tx_stop));
+
   logic       tx_en;
-  logic       tx_er;
+  logic       tx_ctl_fall;
   logic [7:0] tx_data;
-  logic       underrun;
 
   tx_mac transmit_mac (
-    .clk125, .tx_rst,
+    .clk125, .stop(tx_stop),
     .fifo_empty(tx_fifo_empty), .fifo_word(tx_fifo_head), .fifo_count(tx_fifo_count),
-    .fifo_next_valid(tx_fifo_next_valid), .frame_waiting, .flush(tx_flush),
+    .fifo_next_valid(tx_fifo_next_valid), .frame_waiting,
     .fifo_request(tx_fifo_request), .fifo_take(tx_fifo_take),
-    .tx_en, .tx_er, .tx_data, .underrun
+    .tx_en, .tx_ctl_fall, .tx_data
   );
 
-  // The output stage has its own reset from power-up, so it outlives a transmit reset.
-  logic line_rst;
-
-  reset_sync line_reset (.clk(clk125), .rst_in(power_up_rst), .rst_out(line_rst));
-
   rgmii_tx transmit_io (
-    .clk125, .line_rst, .tx_rst, .tx_en, .tx_er, .tx_data,
+    .clk125, .tx_en, .tx_ctl_fall, .tx_data,
     .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd
   );
 
-  // underrun pulse into core_clk
-  logic underrun_toggle;
-  logic underrun_synced;
-  logic underrun_prev;
+  // frames ended with TX_ER, one pulse each in core_clk
+  // Every error byte on the line ends exactly one frame, so it is counted there and not
+  // where its cause was found. Only power-up clears the toggle and its copy, so a cut
+  // made by a transmit reset still counts, and a core reset drops the pulse itself.
+  logic error_rst;
+  logic error_toggle;
+  logic error_synced;
+  logic error_prev;
 
-  always_ff @(posedge clk125 or posedge tx_rst) begin
-    if (tx_rst)        underrun_toggle <= 1'b0;
-    else if (underrun) underrun_toggle <= ~underrun_toggle;
+  reset_sync error_reset (.clk(clk125), .rst_in(power_up_rst), .rst_out(error_rst));
+
+  always_ff @(posedge clk125 or posedge error_rst) begin
+    if (error_rst)                      error_toggle <= 1'b0;
+    else if (tx_en && !tx_ctl_fall)     error_toggle <= ~error_toggle;
   end
 
-  sync_bits #(.WIDTH(1)) underrun_sync (.clk(core_clk), .d(underrun_toggle), .q(underrun_synced));
+  sync_bits #(.WIDTH(1)) error_sync (.clk(core_clk), .d(error_toggle), .q(error_synced));
 
-  // A TX reset clears the toggle, so edges seen while the FIFO reset is held are ignored
+  always_ff @(posedge core_clk or posedge power_up_rst) begin
+    if (power_up_rst) error_prev <= 1'b0;
+    else              error_prev <= error_synced;
+  end
+
   always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) begin
-      underrun_prev <= 1'b0;
-      tx_underrun   <= 1'b0;
-    end else begin
-      underrun_prev <= underrun_synced;
-      tx_underrun   <= underrun_synced != underrun_prev && !tx_flush_core;
-    end
+    if (core_rst) tx_error <= 1'b0;
+    else          tx_error <= error_synced != error_prev;
   end
 
 `ifdef ACKF_ASSERT

@@ -6,21 +6,21 @@
 // mid-frame ends the frame with one byte time of TX_ER, and after an underrun the rest
 // of that frame is discarded as it arrives. Every word is asked for a cycle before it
 // is taken (fifo_request), so the FIFO's take and our word register load from registers.
+// A reset reaches us only as stop, a synchronized level that resets every register on
+// the clock edge, and the line registers feed the DDR cells with no logic in between.
 module tx_mac (
   input  logic        clk125,
-  input  logic        tx_rst,
+  input  logic        stop,
   input  logic        fifo_empty,
   input  logic [35:0] fifo_word,
   input  logic [10:0] fifo_count,
   input  logic        fifo_next_valid,
   input  logic        frame_waiting,
-  input  logic        flush,
   output logic        fifo_request,
   output logic        fifo_take,
   output logic        tx_en,
-  output logic        tx_er,
-  output logic [7:0]  tx_data,
-  output logic        underrun
+  output logic        tx_ctl_fall,
+  output logic [7:0]  tx_data
 );
 
   import ackf_pkg::FW_DATA, ackf_pkg::FW_LAST, ackf_pkg::FW_STATUS, ackf_pkg::FW_ABORT;
@@ -74,7 +74,7 @@ module tx_mac (
   assign request_data    = word_due && fifo_next_valid;
   assign request_idle    = idle_quiet && !fifo_take && !fifo_empty && (!head_data || start_allowed);
   assign request_discard = state[DISCARD] && fifo_next_valid && !(fifo_take && head_end);
-  assign fifo_request    = !flush && (request_data || request_idle || request_discard);
+  assign fifo_request    = !stop && (request_data || request_idle || request_discard);
 
   // The start test is formed a cycle before the request and two before the start, so
   // the gap is compared two counts early. A frame whose words or frame end arrive only
@@ -85,8 +85,8 @@ module tx_mac (
   assign gap_normal_done = gap >= GAP_NORMAL - 4'd2;
   assign gap_short_done  = gap >= GAP_SHORT - 4'd2 && ahead != '0;
 
-  always_ff @(posedge clk125 or posedge tx_rst) begin
-    if (tx_rst) begin
+  always_ff @(posedge clk125) begin
+    if (stop) begin
       fifo_take     <= 1'b0;
       take_copy     <= 1'b0;
       take_before   <= 1'b0;
@@ -99,9 +99,9 @@ module tx_mac (
       take_copy     <= fifo_request;
       take_before   <= fifo_take;
       idle_quiet    <= state[IDLE] && !fifo_take && !take_before;
-      start_allowed <= state[IDLE] && !flush && (gap_normal_done || gap_short_done) &&
+      start_allowed <= state[IDLE] && (gap_normal_done || gap_short_done) &&
                        (frame_waiting || fifo_count >= START_WORDS);
-      word_due      <= state[DATA] && byte_index == 2'd1 && !word_last && !flush;
+      word_due      <= state[DATA] && byte_index == 2'd1 && !word_last;
     end
   end
 
@@ -123,87 +123,102 @@ module tx_mac (
     end
   end
 
-  always_ff @(posedge clk125 or posedge tx_rst) begin
-    if (tx_rst) frame_done <= 1'b0;
-    else        frame_done <= next_last && next_last_index == next_byte;
+  always_ff @(posedge clk125) begin
+    if (stop) frame_done <= 1'b0;
+    else      frame_done <= next_last && next_last_index == next_byte;
   end
 
-  // control and line outputs
-  always_ff @(posedge clk125 or posedge tx_rst) begin
-    if (tx_rst) begin
+  // byte for the line
+  logic       send_en;
+  logic       send_er;
+  logic       send_last;
+  logic [7:0] send_data;
+
+  always_comb begin
+    send_en   = 1'b0;
+    send_er   = 1'b0;
+    send_last = 1'b0;
+    send_data = '0;
+    if (!stop) begin
+      if (state[IDLE]) begin
+        if (fifo_take && head_data) begin
+          send_en   = 1'b1;
+          send_data = PREAMBLE_BYTE;
+        end
+      end else if (state[PREAMBLE]) begin
+        send_en   = 1'b1;
+        send_data = preamble_count == 3'd7 ? SFD_BYTE : PREAMBLE_BYTE;
+      end else if (state[DATA]) begin
+        send_en   = 1'b1;
+        send_last = frame_done;
+        send_data = word[8*byte_index +: 8];
+      end else if (state[ERROR]) begin
+        send_en   = 1'b1;
+        send_er   = 1'b1;
+      end
+    end
+  end
+
+  // Line registers, with no reset. A frame that stops after a byte that was neither its
+  // last nor an error byte gets one byte time of TX_EN and TX_ER here. That is how a
+  // reset ends a frame, decided on the first edge that sees stop, and it also covers a
+  // frame whose state a FIFO reset disturbed in the cycles before stop arrived.
+  logic frame_open;
+
+  always_ff @(posedge clk125) begin
+    tx_en       <= send_en || frame_open;
+    tx_ctl_fall <= send_en && !send_er;
+    tx_data     <= send_data;
+    frame_open  <= send_en && !send_er && !send_last;
+  end
+
+  // control
+  always_ff @(posedge clk125) begin
+    if (stop) begin
       state          <= 5'd1 << IDLE;
       preamble_count <= '0;
       byte_index     <= '0;
       gap            <= '0;
       ahead          <= '0;
       discard_rest   <= 1'b0;
-      tx_en          <= 1'b0;
-      tx_er          <= 1'b0;
-      tx_data        <= '0;
-      underrun       <= 1'b0;
     end else begin
-      tx_en    <= 1'b0;
-      tx_er    <= 1'b0;
-      tx_data  <= '0;
-      underrun <= 1'b0;
-
       if (state[IDLE] || state[DISCARD]) begin
         if (gap != '1) gap <= gap + 1'b1;
       end
 
-      if (flush && (state[PREAMBLE] || state[DATA])) begin
-        // FIFO reset under a frame: end it at once with an error byte
-        tx_en <= 1'b1;
-        tx_er <= 1'b1;
-        state <= 5'd1 << IDLE;
+      if (state[IDLE]) begin
+        if (fifo_take && head_data) begin
+          state          <= 5'd1 << PREAMBLE;
+          preamble_count <= 3'd1;
+        end else if (fifo_take && ahead != '0) begin
+          ahead <= ahead - 1'b1;
+        end
+      end else if (state[PREAMBLE]) begin
+        preamble_count <= preamble_count + 1'b1;
+        if (preamble_count == 3'd7) begin
+          state      <= 5'd1 << DATA;
+          byte_index <= '0;
+        end
+      end else if (state[DATA]) begin
+        byte_index <= byte_index + 1'b1;
+        if (frame_done) begin
+          state <= 5'd1 << IDLE;
+          gap   <= '0;
+          ahead <= fifo_count > 11'd15 ? 4'd15 : fifo_count[3:0];
+        end else if (word_done) begin
+          if (head_data) begin
+            byte_index <= '0;
+          end else begin
+            state        <= 5'd1 << ERROR;
+            discard_rest <= fifo_empty;
+          end
+        end
+      end else if (state[ERROR]) begin
         gap   <= '0;
         ahead <= '0;
+        state <= 5'd1 << (discard_rest ? DISCARD : IDLE);
       end else begin
-        if (state[IDLE]) begin
-          if (flush) begin
-            ahead <= '0;
-          end else if (fifo_take && head_data) begin
-            state          <= 5'd1 << PREAMBLE;
-            preamble_count <= 3'd1;
-            tx_en          <= 1'b1;
-            tx_data        <= PREAMBLE_BYTE;
-          end else if (fifo_take && ahead != '0) begin
-            ahead <= ahead - 1'b1;
-          end
-        end else if (state[PREAMBLE]) begin
-          tx_en          <= 1'b1;
-          tx_data        <= preamble_count == 3'd7 ? SFD_BYTE : PREAMBLE_BYTE;
-          preamble_count <= preamble_count + 1'b1;
-          if (preamble_count == 3'd7) begin
-            state      <= 5'd1 << DATA;
-            byte_index <= '0;
-          end
-        end else if (state[DATA]) begin
-          tx_en      <= 1'b1;
-          tx_data    <= word[8*byte_index +: 8];
-          byte_index <= byte_index + 1'b1;
-          if (frame_done) begin
-            state <= 5'd1 << IDLE;
-            gap   <= '0;
-            ahead <= fifo_count > 11'd15 ? 4'd15 : fifo_count[3:0];
-          end else if (word_done) begin
-            if (head_data) begin
-              byte_index <= '0;
-            end else begin
-              state        <= 5'd1 << ERROR;
-              discard_rest <= fifo_empty;
-              underrun     <= fifo_empty;
-            end
-          end
-        end else if (state[ERROR]) begin
-          tx_en <= 1'b1;
-          tx_er <= 1'b1;
-          gap   <= '0;
-          ahead <= '0;
-          state <= 5'd1 << (discard_rest ? DISCARD : IDLE);
-        end else begin
-          if (flush || (fifo_take && head_end)) state <= 5'd1 << IDLE;
-        end
+        if (fifo_take && head_end) state <= 5'd1 << IDLE;
       end
     end
   end

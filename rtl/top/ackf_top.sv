@@ -162,7 +162,7 @@ module ackf_top #(
   logic            mac_tx_valid  [PORTS];
   logic [FW_W-1:0] mac_tx_word   [PORTS];
   logic [10:0]     mac_tx_free   [PORTS];
-  logic [7:0]  link_up, rxc_present, tx_underrun, quarantine_event;
+  logic [7:0]  link_up, rxc_present, tx_error, quarantine_event;
 
   // verilator lint_off UNUSEDSIGNAL
   logic [7:0]  link_duplex;
@@ -273,7 +273,7 @@ module ackf_top #(
       .link_duplex   (link_duplex[port]),
       .link_speed    (link_speed[port]),
       .rxc_present   (rxc_present[port]),
-      .tx_underrun   (tx_underrun[port])
+      .tx_error      (tx_error[port])
     );
 
     // The monitor is cleared at power-up only. A host core reset must not quarantine a
@@ -472,9 +472,9 @@ module ackf_top #(
   end
 
   // Statistics events towards the host bus, registered beside each lane and again
-  // beside the host. Transmit counters belong to the port a frame arrived on, so an
-  // underrun on the paired MAC counts as an abort of this port. Quarantine comes
-  // from the monitor.
+  // beside the host. Transmit counters belong to the port a frame arrived on, so a
+  // frame that the paired MAC ends with TX_ER counts in counter 11 of this port.
+  // Quarantine comes from the monitor.
   logic [15:0]  lane_event_sent [PORTS];
   logic [10:0]  lane_bytes_sent [PORTS];
   logic [127:0] port_event;
@@ -488,7 +488,7 @@ module ackf_top #(
     end else begin
       for (int port = 0; port < PORTS; port++) begin
         lane_event_sent[port] <= lane_event[port] | (16'(quarantine_event[port]) << 12);
-        port_event[16*port +: 16] <= lane_event_sent[port] | (16'(tx_underrun[port ^ 4]) << 11);
+        port_event[16*port +: 16] <= lane_event_sent[port] | (16'(tx_error[port ^ 4]) << 11);
       end
     end
   end

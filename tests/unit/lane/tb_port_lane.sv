@@ -719,7 +719,6 @@ module tb_port_lane;
       if (frame_class[id] == CL_SHED) expect_events[8]++;
       if (frame_class[id] == CL_LATE) expect_events[15]++;
       if (frame_outcome[id] == OUT_PASS) expect_events[10]++;
-      if (frame_outcome[id] == OUT_ABORT) expect_events[11]++;
     end
     if (capture_model) model_capture(id);
   endtask

@@ -64,7 +64,7 @@ module tb_mac_port;
   logic [10:0] tx_free;
   logic        link_up, link_duplex;
   logic [1:0]  link_speed;
-  logic        rxc_present, tx_underrun;
+  logic        rxc_present, tx_error;
 
   mac_port #(.PORT(3)) dut (.*);
 
@@ -294,7 +294,6 @@ module tb_mac_port;
 
   // entry: [35:0] word, [36] pause (count in [31:0]), [37] first word, [38] frame end, [55:40] id
   logic [55:0] writer_q [$];
-  int aborts_written = 0;
   int pause_left = 0;
   bit writer_in_frame = 0;
   int writer_frame = 0;
@@ -314,7 +313,6 @@ module tb_mac_port;
       writer_in_frame = 0;
     end else begin
       if (tx_word_valid && tx_free != 0) begin
-        if (tx_word[35:34] == KIND_ABORT) aborts_written++;
         if (loopback) void'(forward_q.pop_front());
         else begin
           writer_head = writer_q.pop_front();
@@ -522,14 +520,13 @@ module tb_mac_port;
     if (watch_link && (link_up !== 1'b1 || rxc_present !== 1'b1))
       fail($sformatf("link %b RXC %b during a core reset", link_up, rxc_present));
 
-  int underrun_pulses = 0;
-  always @(posedge core_clk) if (!core_rst && tx_underrun) underrun_pulses++;
+  // Port counter 11 events of the paired port. Each frame on the wire that ends with
+  // TX_ER must count exactly once, except where a core reset clears the counters.
+  int error_pulses = 0;
+  always @(posedge core_clk) if (!core_rst && tx_error) error_pulses++;
 
-  // Port counter 11 events of the paired port, as the top level forms them: the lane's
-  // abort words and the MAC's underruns. Each frame on the wire that ends with TX_ER
-  // must count exactly once, except where a core reset clears the counters.
   function automatic int error_events();
-    return aborts_written + underrun_pulses;
+    return error_pulses;
   endfunction
 
   int events_mark = 0, wire_mark = 0;
@@ -678,7 +675,8 @@ module tb_mac_port;
 
     // transmit underrun: the writer stops for 2 us in mid-frame
     $display("%0t: transmit underrun", $time);
-    count_before = underrun_pulses;
+    count_before = wire_error_frames;
+    mark_error_counts();
     for (int n = 0; n < 3; n++) begin
       id = new_frame(600, 1);
       send_tx(id, 1, -1, 8 + 10 * n, 150);
@@ -687,7 +685,9 @@ module tb_mac_port;
     end
     wait_writer_idle();
     #20000;
-    if (underrun_pulses - count_before != 3) fail($sformatf("%0d underrun pulses for 3 underruns", underrun_pulses - count_before));
+    if (wire_error_frames - count_before != 3)
+      fail($sformatf("%0d frames ended with TX_ER for 3 underruns", wire_error_frames - count_before));
+    check_error_counts("underrun", 1);
 
     // An oversize frame cuts through, runs the TX FIFO dry at its 1522nd byte and is
     // then aborted once its status arrives, which must count once. An abort word with
@@ -926,7 +926,8 @@ module tb_mac_port;
       if (!id_optional[tx_expected[i]]) fail($sformatf("frame %0d never transmitted", tx_expected[i]));
     if (gaps_short == 0 || gaps_normal == 0) fail("8- and 12-byte transmit gaps not both seen");
     if (rx_closures == 0) fail("no reader closure exercised");
-    if (underrun_pulses != 3) fail($sformatf("%0d underrun pulses in all, expected 3", underrun_pulses));
+    if (error_pulses > wire_error_frames)
+      fail($sformatf("%0d counter 11 events in all for %0d frames ended with TX_ER", error_pulses, wire_error_frames));
 
     $display("latency: last byte on RXD to status word read %0.1f ns, first word written to TX_EN %0.1f ns",
              rx_latency, tx_latency);
