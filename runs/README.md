@@ -14,6 +14,7 @@ Each file here holds the figures of one kind of run, with the commit it was made
 | signoff.md | clock-crossing check and I/O budget runs on routed seeds | by hand |
 | flow_engine_timing.md | out-of-context timing of the flow engine, run by run | by hand |
 | mac_timing.md | the receive MAC and RX FIFO write side in the RXC domain, their levels, harness and out-of-context timing, and the differential run against the old MAC | by hand |
+| tx_error.md | the transmit error byte under resets and port counter 11, the testbench's failures before the fix and the harness timing | by hand |
 | lane_timing.md | out-of-context timing of the parser, hold buffer and whole lane at 140 MHz, with the lane's changes of behaviour | by hand |
 | drop_capture.md | out-of-context timing of the hold buffer, parser and host bus with drop capture, and the synthesis size change | by hand |
 | tb_full.md | full-length top-level runs against the model | by hand |
