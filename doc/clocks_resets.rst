@@ -179,12 +179,24 @@ value of ``p``.
      - ``core_clk``
      - RXC divided by 8 (15.6 MHz), watched for toggles
      - 13.33 ns
-   * - ``ports[p].mac.underrun_sync``
+   * - ``ports[p].mac.error_sync``
      - two-flop, 1 bit
      - ``clk125``
      - ``core_clk``
-     - underrun toggle
+     - error-byte toggle (frames ended with TX_ER)
      - 13.33 ns
+   * - ``ports[p].mac.error_reset``
+     - reset synchronizer
+     - ``core_clk``
+     - ``clk125``
+     - power-up reset of the error-byte toggle
+     - 32 ns
+   * - ``ports[p].mac.tx_stop_sync``
+     - two-flop, 1 bit
+     - ``clk125`` (asynchronous assertion)
+     - ``clk125``
+     - transmit flush, which the TX MAC takes as its only reset
+     - 8 ns
    * - ``ports[p].mac.rx_reset``
      - reset synchronizer
      - ``core_clk``
@@ -532,7 +544,8 @@ slowest clock that must see it.
      - RESET[2], ``card_reset_n``, PLL unlocked
      - ``clk125``, ``resets.tx_copies[p].tx_reset_sync``, one per port from the
        same input
-     - TX MAC and TX FIFO read side of port p
+     - TX FIFO read side of port p, and the TX MAC through
+       ``ports[p].mac.tx_stop_sync`` two ``clk125`` edges later
      - third ``clk125`` edge after the hold ends
    * - table
      - RESET[0], ``card_reset_n``, PLL unlocked

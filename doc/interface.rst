@@ -148,10 +148,12 @@ ends, the second starts once 8 bytes have passed and four of its words, or all o
 it, are in the FIFO, so its gap is 8 to 12 bytes. A frame
 that must be ended after it has started to leave (its FCS failed or its receive
 port was quarantined) is ended with TX_ER asserted in its last byte time, so the
-next device discards it. A core reset or a transmit reset ends a frame that is
-leaving in the same way. Under a transmit reset the TX MAC is itself in reset, so
-the error byte comes from the output stage, which has its own reset, and the frame
-is not counted in port counter 11.
+next device discards it. A core reset, a transmit reset or a card reset ends a
+frame that is leaving in the same way. The TX MAC sees the reset through a
+two-flop synchronizer and sends the error byte on the second clk125 edge after
+the reset is asserted, from registers that no reset clears. When the PLL loses
+lock, clk125 may stop with it, so a frame leaving then is not sure to get the
+error byte.
 
 SPI transactions
 ----------------

@@ -1463,8 +1463,9 @@ transfer while the logic behind it is in reset.
      - the first frame whose preamble starts after the release is received whole
    * - tx
      - TX MACs and TX FIFO read sides
-     - frames leaving are cut short on the wire with one byte time of TX_ER;
-       the TX FIFOs show full to the hold buffers, which hold their frames
+     - frames leaving are cut short on the wire with one byte time of TX_ER,
+       each counted once in port counter 11; the TX FIFOs show full to the hold
+       buffers, which hold their frames
      - the TX MACs restart with a full gap before their next frame
    * - table
      - SRAM controller, both SRAM FIFOs, flow engine, valid map, window check,
