@@ -152,7 +152,7 @@ module host_bus #(
   logic [6:0]  mdio_control;
   logic [255:0] secret_shadow;
   logic [15:0] slot_shadow;
-  logic        watchdog_toggle;
+  logic        watchdog_toggle, current_committed;
   logic [5:0]  irq_mask;
 
   assign filter_en = control[0];
@@ -178,6 +178,7 @@ module host_bus #(
       slot_prev          <= '0;
       prev_valid         <= 1'b0;
       watchdog_toggle    <= 1'b0;
+      current_committed  <= 1'b0;
       irq_mask           <= 6'h3F;
       capture_rate       <= '0;
     end else begin
@@ -196,10 +197,13 @@ module host_bus #(
       if (writes(A_SLOT))            slot_shadow        <= write_data[15:0];
       if (writes(A_IRQ_MASK))        irq_mask           <= write_data[5:0];
       if (writes(A_CAPTURE_RATE))    capture_rate       <= write_data[19:0];
+      // The pair in force after a reset is zero and was never set by the host, so the
+      // first commit after a reset leaves no previous pair.
       if (writes(A_COMMIT) && write_data[0]) begin
-        slot_prev  <= slot_cur;
-        slot_cur   <= slot_shadow;
-        prev_valid <= 1'b1;
+        slot_prev         <= slot_cur;
+        slot_cur          <= slot_shadow;
+        prev_valid        <= current_committed;
+        current_committed <= 1'b1;
       end
     end
   end

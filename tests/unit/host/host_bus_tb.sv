@@ -566,6 +566,40 @@ module host_bus_tb;
     check("host_int_n released after the change", host_int_n, 1);
   endtask
 
+  // core_rst as reset_ctrl drives it for a core reset or a card reset
+  task automatic pulse_core_reset(input int cycles);
+    @(posedge core_clk);
+    core_rst <= 1'b1;
+    repeat (cycles) @(posedge core_clk);
+    core_rst <= 1'b0;
+    repeat (4) @(posedge core_clk);
+  endtask
+
+  // The zero pair after a reset was never set by the host, so the first commit leaves
+  // no previous pair and the second makes the first one previous.
+  task automatic commit_after_core_reset();
+    logic [31:0] word;
+
+    pulse_core_reset(19);
+    check("prev valid after a core reset", prev_valid, 0);
+    check("secret after a core reset", secret_cur, 0);
+    for (int j = 0; j < 8; j++) spi_write(16'h0018 + 16'(j), 32'hC000_0000 + j);
+    spi_write(16'h0020, 2);
+    spi_write(16'h0021, 0);
+    check("commit with bit 0 clear", {prev_valid, secret_cur[31:0]}, 33'h0);
+    spi_write(16'h0021, 1);
+    check("prev valid after the first commit after a core reset", prev_valid, 0);
+    check("secret after the first commit after a core reset", secret_cur[255:224], 32'hC000_0007);
+    spi_read(16'h0022, word); check("SLOT_CURRENT after the first commit after a core reset", word, 32'h0000_0002);
+    spi_write(16'h0018, 32'hD000_0000);
+    spi_write(16'h0020, 3);
+    spi_write(16'h0021, 1);
+    check("prev valid after the second commit after a core reset", prev_valid, 1);
+    check("previous secret after the second commit", secret_prev[31:0], 32'hC000_0000);
+    check("current secret after the second commit", secret_cur[31:0], 32'hD000_0000);
+    spi_read(16'h0022, word); check("SLOT_CURRENT after the second commit after a core reset", word, 32'h0002_0003);
+  endtask
+
   // stimulus
   logic [31:0] value;
   realtime drop_start;
@@ -630,12 +664,13 @@ module host_bus_tb;
     spi_write(16'h0021, 1);
     check("secret after commit", secret_cur[255:224], 32'hA000_0007);
     check("slot after commit", slot_cur, 16'h42);
-    check("prev valid", prev_valid, 1);
+    check("no previous pair after the first commit", prev_valid, 0);
     spi_write(16'h0018, 32'hB000_0000);
     spi_write(16'h0020, 32'h0043);
     spi_write(16'h0021, 1);
     check("previous secret", secret_prev[31:0], 32'hA000_0000);
     check("current secret", secret_cur[31:0], 32'hB000_0000);
+    check("prev valid after the second commit", prev_valid, 1);
     spi_read(16'h0022, value); check("SLOT_CURRENT after two commits", value, 32'h0042_0043);
 
     // pulses
@@ -737,6 +772,8 @@ module host_bus_tb;
     core_clock_run = 1'b1;
     pll_locked = 1'b1;
     repeat (10) @(posedge core_clk);
+
+    commit_after_core_reset();
 
     // core reset in the middle of a write, then an access in the first cycle after it
     fork
