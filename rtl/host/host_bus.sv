@@ -152,7 +152,7 @@ module host_bus #(
   logic [6:0]  mdio_control;
   logic [255:0] secret_shadow;
   logic [15:0] slot_shadow;
-  logic        watchdog_toggle, current_committed;
+  logic        current_committed;
   logic [5:0]  irq_mask;
 
   assign filter_en = control[0];
@@ -177,7 +177,6 @@ module host_bus #(
       slot_cur           <= '0;
       slot_prev          <= '0;
       prev_valid         <= 1'b0;
-      watchdog_toggle    <= 1'b0;
       current_committed  <= 1'b0;
       irq_mask           <= 6'h3F;
       capture_rate       <= '0;
@@ -186,7 +185,6 @@ module host_bus #(
       if (writes(A_POLICY))          policy             <= write_data[6:0];
       if (writes(A_SERVER_WSCALE))   server_wscale      <= write_data[3:0];
       if (writes(A_EPOCH_PERIOD))    epoch_period_ms    <= write_data[15:0];
-      if (writes(A_WATCHDOG))        watchdog_toggle    <= ~watchdog_toggle;
       if (writes(A_WATCHDOG_PERIOD)) watchdog_period_ms <= write_data[15:0];
       if (writes(A_RELAY))           relay_request      <= write_data[3:0];
       if (writes(A_LEARN_PERIOD))    learn_period_ms    <= write_data[15:0];
@@ -206,6 +204,18 @@ module host_bus #(
         current_committed <= 1'b1;
       end
     end
+  end
+
+  // watchdog restart
+  // The toggle has no reset and starts at its configuration value, as the watchdog
+  // does. The watchdog takes every change of it as a restart, so a core or card reset
+  // that cleared it would restart a watchdog or end a lapse.
+  // verilator lint_off PROCASSINIT
+  logic watchdog_toggle = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge core_clk) begin
+    if (writes(A_WATCHDOG)) watchdog_toggle <= ~watchdog_toggle;
   end
 
   // wide key registers, written a word at a time

@@ -1,9 +1,9 @@
 // Host watchdog and relay drive on the on-chip oscillator.
 // Every WATCHDOG write flips restart_toggle in core_clk; the flip restarts the
 // millisecond count here and loads the period from WATCHDOG_PERIOD. If the count
-// reaches the period, or the PLL loses lock, all four relays drop at once. After
-// power-on the watchdog counts as lapsed until the first restart, so the card
-// stays in bypass until the host is running.
+// reaches the period, or the PLL loses lock, all four relays drop at once. Only
+// power-on resets the watchdog, which then counts as lapsed until the first restart,
+// so the card stays in bypass until the host is running.
 module watchdog #(
   parameter int TICKS_PER_MS = 2422
 ) (
@@ -28,10 +28,12 @@ module watchdog #(
 
   // millisecond count since the last restart
   logic [TICK_W-1:0] tick_count;
-  logic [15:0]       elapsed_ms, period;
-  logic              restart;
+  logic [15:0]       elapsed_ms, period, elapsed_next;
+  logic              restart, ms_end;
 
-  assign restart = toggle_sync ^ toggle_last;
+  assign restart      = toggle_sync ^ toggle_last;
+  assign ms_end       = tick_count == TICK_W'(TICKS_PER_MS - 1);
+  assign elapsed_next = elapsed_ms + 16'(ms_end);
 
   always_ff @(posedge osc_clk or posedge osc_rst) begin
     if (osc_rst) begin
@@ -42,19 +44,18 @@ module watchdog #(
       lapsed      <= 1'b1;
     end else begin
       toggle_last <= toggle_sync;
+      // Lapsed is set on the edge that the period runs out, and a period of 0 has run
+      // out at its restart. The relay register samples lapsed, so a late flag would let
+      // the relays rise for a cycle.
       if (restart) begin
         tick_count <= '0;
         elapsed_ms <= '0;
         period     <= period_ms;
-        lapsed     <= 1'b0;
+        lapsed     <= period_ms == 16'd0;
       end else if (!lapsed) begin
-        if (tick_count == TICK_W'(TICKS_PER_MS - 1)) begin
-          tick_count <= '0;
-          elapsed_ms <= elapsed_ms + 1'b1;
-        end else begin
-          tick_count <= tick_count + 1'b1;
-        end
-        if (elapsed_ms >= period) lapsed <= 1'b1;
+        tick_count <= ms_end ? '0 : tick_count + 1'b1;
+        elapsed_ms <= elapsed_next;
+        lapsed     <= elapsed_next >= period;
       end
     end
   end

@@ -144,6 +144,25 @@ module host_bus_tb;
     end
   end
 
+  // The watchdog must count as lapsed in every cycle in which its period has run out.
+  int watchdog_overruns = 0;
+
+  always @(posedge osc_clk) begin
+    if (!osc_rst && !dut.relay_watchdog.lapsed &&
+        dut.relay_watchdog.elapsed_ms >= dut.relay_watchdog.period) begin
+      watchdog_overruns++;
+      if (watchdog_overruns <= 3)
+        $display("%t FAIL watchdog not lapsed at %0d ms of a %0d ms period", $realtime,
+                 dut.relay_watchdog.elapsed_ms, dut.relay_watchdog.period);
+    end
+  end
+
+  // oscillator cycles with any relay energized while they are watched
+  logic watch_relay = 1'b0;
+  int   relay_high_cycles = 0;
+
+  always @(posedge osc_clk) if (watch_relay && relay !== 4'h0) relay_high_cycles++;
+
   // counter reference
   logic [31:0] port_reference [8][16];
   logic [31:0] engine_reference [13];
@@ -575,6 +594,134 @@ module host_bus_tb;
     repeat (4) @(posedge core_clk);
   endtask
 
+  // oscillator cycles until every relay is down, or limit if they stay up
+  task automatic wait_relays_down(input int limit, output int waited);
+    waited = 0;
+    while (relay !== 4'h0 && waited < limit) begin
+      @(posedge osc_clk);
+      waited++;
+    end
+  endtask
+
+  // Neither a core reset nor a card reset may restart or end the watchdog. Both reach
+  // host_bus as core_rst, and each case runs twice, so the restart toggle is high at
+  // one of the resets whatever its state before.
+  task automatic watchdog_over_resets();
+    logic [31:0] word;
+    int          waited;
+    realtime     restarted;
+    string       name;
+
+    // a lapse is kept
+    for (int round = 0; round < 2; round++) begin
+      name = round == 0 ? "core reset" : "card reset";
+      spi_write(16'h0009, 1);
+      spi_write(16'h000A, 32'hF);
+      spi_write(16'h0008, 0);
+      repeat (10) @(posedge osc_clk);
+      check($sformatf("relays up before a lapse and a %s", name), relay, 4'hF);
+      wait_relays_down(4 * OSC_TICKS_PER_MS, waited);
+      repeat (10) @(posedge core_clk);
+      spi_read(16'h0002, word); check($sformatf("STATUS lapsed before a %s", name), word & 32'h18, 32'h18);
+      pulse_core_reset(round == 0 ? 19 : 10);
+      watch_relay = 1'b1;
+      relay_high_cycles = 0;
+      repeat (10) @(posedge osc_clk);
+      spi_read(16'h0002, word); check($sformatf("STATUS lapsed after a %s", name), word & 32'h18, 32'h18);
+      spi_write(16'h000A, 32'hF);
+      repeat (40) @(posedge osc_clk);
+      spi_read(16'h0002, word); check($sformatf("STATUS lapsed after a RELAY write, %s", name), word & 32'h18, 32'h18);
+      watch_relay = 1'b0;
+      check($sformatf("cycles of relays up after a lapse and a %s", name), relay_high_cycles, 0);
+    end
+
+    // A running watchdog keeps its count and the period it loaded. The register itself
+    // returns to its reset value, which the next WATCHDOG write loads.
+    for (int round = 0; round < 2; round++) begin
+      name = round == 0 ? "core reset" : "PLL loss with its power-up reset";
+      spi_write(16'h0009, 8);
+      spi_write(16'h000A, 32'hF);
+      spi_write(16'h0008, 0);
+      restarted = $realtime;
+      repeat (10) @(posedge osc_clk);
+      check($sformatf("relays up before a %s", name), relay, 4'hF);
+      #(2 * OSC_TICKS_PER_MS * 2 * OSC_HALF);
+      if (round == 0) begin
+        pulse_core_reset(19);
+      end else begin
+        pll_locked = 1'b0;
+        @(posedge core_clk);
+        core_rst <= 1'b1;
+        @(posedge core_clk);
+        core_clock_run = 1'b0;
+        #(OSC_TICKS_PER_MS * 2 * OSC_HALF);
+        core_clock_run = 1'b1;
+        pll_locked = 1'b1;
+        repeat (10) @(posedge core_clk);
+        core_rst <= 1'b0;
+        repeat (4) @(posedge core_clk);
+      end
+      spi_read(16'h0009, word); check($sformatf("WATCHDOG_PERIOD after a %s", name), word, 1000);
+      spi_read(16'h0002, word); check($sformatf("STATUS running after a %s", name), word & 32'h10, 0);
+      spi_write(16'h000A, 32'hF);
+      repeat (10) @(posedge osc_clk);
+      check($sformatf("relays up again after a %s", name), relay, 4'hF);
+      wait_relays_down(10 * OSC_TICKS_PER_MS, waited);
+      if (relay === 4'h0)
+        $display("watchdog: lapse %0.1f us after its restart, across a %s", ($realtime - restarted) / 1000.0, name);
+      else
+        $display("watchdog: no lapse %0.1f us after its restart, across a %s", ($realtime - restarted) / 1000.0, name);
+      check($sformatf("lapse on the period loaded before a %s", name),
+            $realtime - restarted >= 8 * OSC_TICKS_PER_MS * 2 * OSC_HALF &&
+            $realtime - restarted <= 9 * OSC_TICKS_PER_MS * 2 * OSC_HALF, 1);
+      repeat (10) @(posedge core_clk);
+    end
+  endtask
+
+  // A period of 0 has run out when it starts, so a restart with it never raises the
+  // relays and drops raised ones. A WATCHDOG_PERIOD write alone changes nothing.
+  task automatic watchdog_zero_period();
+    logic [31:0] word;
+    int          waited;
+    realtime     restarted;
+
+    spi_write(16'h0009, 0);
+    spi_write(16'h000A, 32'hF);
+    watch_relay = 1'b1;
+    relay_high_cycles = 0;
+    spi_write(16'h0008, 0);
+    repeat (40) @(posedge osc_clk);
+    watch_relay = 1'b0;
+    check("cycles of relays up after a restart with period 0", relay_high_cycles, 0);
+    spi_read(16'h0002, word); check("STATUS lapsed after a restart with period 0", word & 32'h18, 32'h18);
+
+    // running, then restarted with period 0
+    spi_write(16'h0009, 5);
+    spi_write(16'h0008, 0);
+    repeat (10) @(posedge osc_clk);
+    check("relays up before a restart with period 0", relay, 4'hF);
+    spi_write(16'h0009, 0);
+    spi_write(16'h0008, 0);
+    wait_relays_down(10, waited);
+    check("relays drop at a restart with period 0", relay, 0);
+    repeat (10) @(posedge core_clk);
+    spi_read(16'h0002, word); check("STATUS lapsed after a running watchdog restarted with 0", word & 32'h18, 32'h18);
+
+    // a shorter period written while the count is past it
+    spi_write(16'h0009, 5);
+    spi_write(16'h0008, 0);
+    restarted = $realtime;
+    #(3 * OSC_TICKS_PER_MS * 2 * OSC_HALF);
+    spi_write(16'h0009, 1);
+    repeat (10) @(posedge osc_clk);
+    check("relays up after a shorter WATCHDOG_PERIOD", relay, 4'hF);
+    wait_relays_down(10 * OSC_TICKS_PER_MS, waited);
+    check("lapse on the period in force after a shorter WATCHDOG_PERIOD",
+          $realtime - restarted >= 5 * OSC_TICKS_PER_MS * 2 * OSC_HALF &&
+          $realtime - restarted <= 6 * OSC_TICKS_PER_MS * 2 * OSC_HALF, 1);
+    spi_write(16'h000A, 32'h0);
+  endtask
+
   // The zero pair after a reset was never set by the host, so the first commit leaves
   // no previous pair and the second makes the first one previous.
   task automatic commit_after_core_reset();
@@ -773,7 +920,10 @@ module host_bus_tb;
     pll_locked = 1'b1;
     repeat (10) @(posedge core_clk);
 
+    watchdog_over_resets();
+    watchdog_zero_period();
     commit_after_core_reset();
+    check("cycles of the watchdog running past its period", watchdog_overruns, 0);
 
     // core reset in the middle of a write, then an access in the first cycle after it
     fork
