@@ -444,6 +444,7 @@ void Scoreboard::s8_retire(const ackf::TraceRecord& record) {
 
   size_t occupancy_before = model_.table.stash_occupancy();
   ackf::OpOutcome outcome = ackf::replay(model_.table, record);
+  if (on_retire) on_retire(record, outcome);
   static const char* watched_flow = getenv("ACKF_WATCH_FLOW");
   if (watched_flow && frame && frame->generated.flow == atoll(watched_flow))
     printf("watch: %.3f us %s %s result %d where %d\n", bench_.now() / 1e9, where.str().c_str(),

@@ -5,6 +5,7 @@
 #include <array>
 #include <cstdint>
 #include <deque>
+#include <functional>
 #include <map>
 #include <memory>
 #include <set>
@@ -183,6 +184,8 @@ class Scoreboard {
   // trace
   void s8_retire(const ackf::TraceRecord& record);
   std::vector<Time>* s8_times = nullptr;   // when set, the time of every S8 retirement
+  // every S8 retirement with what the model made of it, after the replay
+  std::function<void(const ackf::TraceRecord&, const ackf::OpOutcome&)> on_retire;
   void cookie_result(int port, int handle, bool valid, int cws);
 
   // end of run

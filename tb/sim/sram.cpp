@@ -261,6 +261,7 @@ void Sram::sram_edge(Time now) {
       printf("SRAM write at %.3f us address %05x data %02x%016llx\n", now / 1e9, due.address, out.high,
              static_cast<unsigned long long>(out.low));
     memory_[due.address] = out;
+    if (on_write) on_write(now, due.address, out);
     pending_write_check_ = true;
     write_edge_ = now;
     write_address_ = due.address;

@@ -5,6 +5,7 @@
 #include <array>
 #include <cstdint>
 #include <deque>
+#include <functional>
 #include <vector>
 
 #include "bench.h"
@@ -52,6 +53,9 @@ class Sram : public Agent {
   uint64_t writes() const { return writes_; }
   uint64_t violations() const { return violations_; }
   uint64_t conflicts() const { return conflicts_; }
+
+  // every word written, with the time of the SRAM clock edge that took it
+  std::function<void(Time, uint32_t, const Data72&)> on_write;
 
  private:
   struct Control {
