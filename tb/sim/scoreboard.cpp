@@ -77,10 +77,9 @@ bool Scoreboard::frame_ready(const FrameRecord& frame) const {
   if (found == last_frame_of_index_.end()) return true;
   const FrameRecord& before = frames_.at(found->second);
   if (before.end < 0) return false;
-  // The generator's causal order is S8 order. A pass verdict on a valid cookie is
-  // given before its insert reaches S8, so a reply waits for the insert too.
-  if (before.queued_lookup && !before.excused && (!before.traced || before.awaiting_cookie || before.awaiting_insert))
-    return bench_.now() - before.end > 100 * kUs;
+  // A host answers a frame once it has received it, so a reply waits only until its
+  // predecessor has left the card, and no longer for its lookup or insert at S8. A
+  // predecessor that was dropped releases its reply as soon as the drop is known.
   if (before.resolved) return true;
   // a lost predecessor must not stall the port for ever
   return bench_.now() - before.end > 100 * kUs;

@@ -74,10 +74,13 @@ frame cut by a reset can end on the pins before its own last byte has arrived, s
 it is matched against the frame still on the receive pins.
 
 A causally dependent frame of the traffic generator (a reply) is held until its
-predecessor has been sent and has finished its S8 work, insert included. A pass
-verdict on a valid cookie is given before its insert reaches S8, so a reply faster
-than that would miss. The case summary prints the longest time from a frame
-leaving to its own insert.
+predecessor has left the card, that is until its last byte is on the transmit pins,
+because a host can answer only what it has received. It does not wait for the
+predecessor's lookup or insert at S8, since a segment that arrives after its flow's
+handshake ACK has left the card must find the flow. A predecessor that is dropped
+releases its reply when the drop is seen, and one that is never seen to leave or
+drop releases it 100 us after its last byte. The case summary prints the longest time
+from a frame leaving to its own insert.
 
 ## Overload cases
 
