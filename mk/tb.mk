@@ -3,7 +3,7 @@
 TB_DIR := $(BUILD)/tb
 TB_SOURCES := tb/sim/main.cpp tb/sim/cases.cpp tb/sim/case_util.cpp tb/sim/harness.cpp tb/sim/bench.cpp tb/sim/phy.cpp \
               tb/sim/sram.cpp tb/sim/spi.cpp tb/sim/scoreboard.cpp tb/sim/overflow_cases.cpp tb/sim/capture_cases.cpp \
-              tb/sim/fifo_cases.cpp tb/sim/deadline_cases.cpp
+              tb/sim/fifo_cases.cpp tb/sim/deadline_cases.cpp tb/sim/admission_cases.cpp
 TB_MODEL := $(wildcard model/ackf_*.cpp)
 TB_HEADERS := $(wildcard tb/sim/*.h) model/ackf_model.h
 TB_INPUTS := $(RTL_FILES) $(PRIM_FILES) tb/tb_top.sv $(TB_SOURCES) $(TB_MODEL) $(TB_HEADERS) mk/tb.mk
@@ -12,7 +12,7 @@ TB_SIM := $(TB_DIR)/$(TB_KEY)/Vtb_top
 TB_JOBS ?= 2
 
 # case list of the short run, each its own test
-TB_SHORT_CASES := short-a short-b short-c short-d short-overflow capture queues deadline in-phase
+TB_SHORT_CASES := short-a short-b short-c short-d short-overflow capture queues deadline in-phase aging-admission
 # cases outside CI
 TB_LONG_CASES := long-a capture-shed
 

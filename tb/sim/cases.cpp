@@ -953,6 +953,7 @@ const std::map<std::string, CaseFunction>& all_cases() {
       {"queues", run_queues},
       {"deadline", run_deadline},
       {"in-phase", run_in_phase},
+      {"aging-admission", run_aging_admission},
   };
   return cases;
 }

@@ -32,6 +32,7 @@ CaseResult run_capture_shed(const CaseOptions& options);
 CaseResult run_queues(const CaseOptions& options);
 CaseResult run_deadline(const CaseOptions& options);
 CaseResult run_in_phase(const CaseOptions& options);
+CaseResult run_aging_admission(const CaseOptions& options);
 
 }  // namespace tb
 

@@ -1,0 +1,496 @@
+// Aging epoch under a busy loop, and a server's answer behind an insert held for a stash entry
+#include <algorithm>
+#include <cstdio>
+#include <map>
+#include <memory>
+#include <vector>
+
+#include "case_util.h"
+
+namespace tb {
+
+namespace {
+
+int64_t next_flow_number = 9ll << 30;
+
+// 720720 has 240 divisors, so every set finds enough port pairs whose product it is
+constexpr uint32_t kPortProduct = 720720;
+
+// A step of the epoch shows at the first hit or insert after it, and the steady flow
+// writes every 50 us, so a step interval can be seen up to 50 us off. Another 10 us
+// covers the clock of the millisecond tick.
+constexpr Time kEpochTolerance = 60 * kUs;
+constexpr Time kWriteSpacing = 50 * kUs;
+
+// A scrub this long after an entry's last write finds it at least two epochs behind
+constexpr Time kStaleAfter = 2 * kMs + kEpochTolerance;
+
+unsigned stored_age(const Data72& word) { return static_cast<unsigned>(word.low >> 49) & 3; }
+
+ackf::Segment segment_of(const ackf::GenFrame& frame) { return ackf::classify(frame.bytes).segment; }
+
+const FrameRecord* find_frame(Harness& harness, uint64_t index) {
+  for (const auto& [id, frame] : harness.scoreboard.frames())
+    if (frame.generated.index == index) return &frame;
+  return nullptr;
+}
+
+void expect_counter(Harness& harness, const std::string& name, uint32_t got, uint32_t expected) {
+  expect(harness, got == expected,
+         name + " rose by " + std::to_string(got) + ", expected " + std::to_string(expected));
+}
+
+// A flow of a colliding set. Its numbers are chosen so that no segment of it passes
+// the window check of another entry of the set (see build_set).
+struct SetFlow {
+  ackf::Tuple client;
+  uint32_t isn = 0, cookie = 0;
+  unsigned client_port = 0, server_port = 4;
+  int64_t number = 0;
+
+  ackf::GenFrame make(bool from_client, uint8_t flags, uint32_t seq, uint32_t ack, uint16_t window,
+                      unsigned length, ackf::SegmentKind kind, int wscale) const {
+    ackf::FrameSpec spec;
+    spec.src_ip = from_client ? client.src_ip : client.dst_ip;
+    spec.dst_ip = from_client ? client.dst_ip : client.src_ip;
+    spec.src_port = from_client ? client.src_port : client.dst_port;
+    spec.dst_port = from_client ? client.dst_port : client.src_port;
+    spec.seq = seq;
+    spec.ack = ack;
+    spec.flags = flags;
+    spec.window = window;
+    spec.options.wscale = wscale;
+    spec.payload.assign(length, 0x5A);
+    ackf::GenFrame frame;
+    frame.index = next_index++;
+    frame.port = from_client ? client_port : server_port;
+    frame.bytes = ackf::build_frame(spec);
+    frame.legit = true;
+    frame.origin = ackf::ORIGIN_LEGIT;
+    frame.kind = kind;
+    frame.flow = number;
+    return frame;
+  }
+  ackf::GenFrame syn() const { return make(true, ackf::kSyn, isn, 0, 65535, 0, ackf::SEG_SYN, 14); }
+  ackf::GenFrame syn_ack() const {
+    return make(false, ackf::kSyn | ackf::kAck, cookie, isn + 1, 65535, 0, ackf::SEG_SYN_ACK, 14);
+  }
+  ackf::GenFrame handshake_ack() const {
+    return make(true, ackf::kAck, isn + 1, cookie + 1, 4000, 0, ackf::SEG_HANDSHAKE_ACK, -1);
+  }
+  // the server's first answer: 4 bytes of data acknowledging the client's sequence number
+  ackf::GenFrame answer() const {
+    return make(false, ackf::kAck | ackf::kPsh, cookie + 1, isn + 1, 4000, 4, ackf::SEG_DATA, -1);
+  }
+
+  // above the generator's indices and those of DirectedFlow
+  static uint64_t next_index;
+};
+uint64_t SetFlow::next_index = 3ull << 40;
+
+struct CollidingSet {
+  std::vector<SetFlow> flows;
+  ackf::HashResult hash;
+};
+
+// With HASH_SEED4 equal to HASH_SEED0, s8 = s0 and s9 = s1, so x and y both take the
+// product (k0 ^ s0)(k1 ^ s1) of the port words. Port pairs (a, 720720 / a), each XORed
+// with its seed word, give the same product, and with the addresses fixed the same
+// b0, b1 and tag. Set 4 has its client on the inside port 4 and its server on port 0.
+//
+// The tags are equal, so every segment is window-checked against the whole set. The
+// flows are taken in rising order of the cookie's bits 23:21, one granule apart, so a
+// handshake ACK acknowledges more than any earlier entry's server has sent (C3 fails),
+// and the fifth flow's client ISN lies 16 MB above the others', so its server's answer
+// acknowledges more than any other entry's client has sent. A copy of the model table
+// confirms both before any frame is sent.
+bool build_set(Harness& harness, ackf::Random& random, unsigned index, ackf::FlowTable& scratch,
+               CollidingSet& set) {
+  const ackf::HashSeed& seed = harness.scoreboard.model().table.seed();
+  const auto& keys = harness.scoreboard.model().cookies;
+  uint16_t s0 = static_cast<uint16_t>(seed[0]), s1 = static_cast<uint16_t>(seed[0] >> 16);
+  std::string name = "set " + std::to_string(index);
+
+  // one candidate port pair for each value of the cookie's bits 23:21
+  ackf::Tuple base = random_client(random);
+  std::vector<ackf::Tuple> by_granule(8);
+  std::vector<bool> found(8, false);
+  for (uint32_t a = kPortProduct / 65535 + 1; a <= 65535; a++) {
+    if (kPortProduct % a != 0) continue;
+    ackf::Tuple client = base;
+    client.dst_port = static_cast<uint16_t>(a ^ s0);
+    client.src_port = static_cast<uint16_t>((kPortProduct / a) ^ s1);
+    unsigned granule = (keys.issue(client, 0, 14) >> 21) & 7;
+    if (!found[granule] || random.below(4) == 0) by_granule[granule] = client;
+    found[granule] = true;
+  }
+  std::vector<unsigned> granules;
+  for (unsigned granule = 0; granule < 8; granule++)
+    if (found[granule]) granules.push_back(granule);
+  while (granules.size() > 5) granules.erase(granules.begin() + random.below(granules.size()));
+  if (inject_once("admission-order")) std::reverse(granules.begin(), granules.end());
+  if (granules.size() < 5) {
+    harness.bench.checks().fail(harness.bench.now(), name + ": fewer than five cookie granules among its port pairs");
+    return false;
+  }
+
+  uint32_t isn = random.next32();
+  for (unsigned member = 0; member < 5; member++) {
+    SetFlow flow;
+    flow.client = by_granule[granules[member]];
+    if (member > 0 && inject_once("admission-collision")) flow.client.src_port ^= 1;
+    flow.isn = isn + member * (8u << 21) + random.below(1u << 20);
+    flow.cookie = keys.issue(flow.client, 0, 14);
+    flow.client_port = index < 4 ? index : 4;
+    flow.server_port = flow.client_port ^ 4;
+    flow.number = next_flow_number++;
+    ackf::HashResult hash = ackf::hash_key(ackf::canonical_key(flow.client).key, seed);
+    if (member == 0) set.hash = hash;
+    char text[200];
+    snprintf(text, sizeof text, "%s: ports %u and %u give b0 %05x b1 %05x tag %06x, the set has %05x %05x %06x",
+             name.c_str(), flow.client.src_port, flow.client.dst_port, hash.b0, hash.b1, hash.tag, set.hash.b0,
+             set.hash.b1, set.hash.tag);
+    if (hash.b0 != set.hash.b0 || hash.b1 != set.hash.b1 || hash.tag != set.hash.tag) {
+      harness.bench.checks().fail(harness.bench.now(), text);
+      return false;
+    }
+    ackf::Segment handshake = segment_of(flow.handshake_ack());
+    bool misses = scratch.probe(handshake).result == ackf::RES_MISS;
+    if (member == 4) misses = misses && scratch.probe(segment_of(flow.answer())).result == ackf::RES_MISS;
+    else misses = misses && scratch.insert(handshake, 14).result == ackf::RES_INSERTED;
+    if (!misses) {
+      harness.bench.checks().fail(harness.bench.now(),
+                                  name + ": flow " + std::to_string(member) + " would pass on another entry of its set");
+      return false;
+    }
+    set.flows.push_back(flow);
+  }
+  return true;
+}
+
+void queue_handshake(Harness& harness, const SetFlow& flow, Time at, bool with_ack) {
+  harness.queue(flow.client_port, flow.syn(), -1, 12, at);
+  harness.queue(flow.server_port, flow.syn_ack(), -1, 12, at + 2 * kUs);
+  if (with_ack) harness.queue(flow.client_port, flow.handshake_ack(), -1, 12, at + 4 * kUs);
+}
+
+// phase: five sets of five colliding flows, the first four of each opened, then the
+// five fifth handshake ACKs at once on ports 0 to 4. Four inserts fill the stash and
+// the fifth is held at S1. Each server answers as soon as its ACK has left the card,
+// and every answer must find its flow.
+void phase_held_insert(Harness& harness, Phases& phases, ackf::Random& random) {
+  phases.begin("held-insert-answer");
+  Scoreboard& scoreboard = harness.scoreboard;
+  const ackf::HashSeed& seed = scoreboard.model().table.seed();
+  ackf::FlowTable scratch = scoreboard.model().table;
+  std::vector<CollidingSet> sets(5);
+  for (unsigned index = 0; index < sets.size(); index++) {
+    if (!build_set(harness, random, index, scratch, sets[index])) {
+      phases.end();
+      return;
+    }
+  }
+
+  // fill every set's four slots
+  for (unsigned round = 0; round < 4; round++) {
+    for (auto& set : sets)
+      queue_handshake(harness, set.flows[round], harness.bench.now(), !(round == 3 && inject_once("admission-open")));
+    harness.drain(300 * kUs);
+  }
+  for (unsigned index = 0; index < sets.size(); index++) {
+    const auto& table = scoreboard.model().table;
+    const ackf::HashResult& hash = sets[index].hash;
+    unsigned taken = 0;
+    for (unsigned slot = 0; slot < 2; slot++)
+      taken += table.valid(ackf::sram_address(0, hash.b0, slot)) + table.valid(ackf::sram_address(1, hash.b1, slot));
+    expect(harness, taken == 4,
+           "set " + std::to_string(index) + " holds " + std::to_string(taken) + " of its four slots after its opens");
+  }
+  for (auto& set : sets) queue_handshake(harness, set.flows[4], harness.bench.now(), false);
+  harness.drain(100 * kUs);
+
+  // S8 times of the burst's inserts and the answers' lookups
+  std::map<uint32_t, Time> insert_at, answer_at;
+  std::map<uint32_t, int> answer_result;
+  size_t most_stashed = 0;
+  scoreboard.on_retire = [&](const ackf::TraceRecord& record, const ackf::OpOutcome& outcome) {
+    uint32_t b0 = ackf::hash_key(record.key, seed).b0;
+    if (record.kind == ackf::OP_INSERT) insert_at[b0] = harness.bench.now();
+    if (record.kind == ackf::OP_LOOKUP && record.dir == 1 && answer_at.count(b0) == 0) {
+      answer_at[b0] = harness.bench.now();
+      answer_result[b0] = outcome.result;
+    }
+    most_stashed = std::max(most_stashed, scoreboard.model().table.stash_occupancy());
+  };
+  CounterSet baseline = harness.read_counters();
+  scoreboard.mark_counters();
+
+  // the five handshake ACKs at one instant, then each answer behind its ACK
+  Time burst = harness.bench.now() + 2 * kUs;
+  std::vector<ackf::GenFrame> acks, answers;
+  for (auto& set : sets) {
+    acks.push_back(set.flows[4].handshake_ack());
+    harness.queue(set.flows[4].client_port, acks.back(), -1, 12, burst);
+  }
+  harness.bench.run_until(burst + 100 * kNs);
+  for (unsigned index = 0; index < sets.size(); index++) {
+    answers.push_back(sets[index].flows[4].answer());
+    answers.back().causal_after = static_cast<int64_t>(acks[index].index);
+    harness.queue(sets[index].flows[4].server_port, answers.back());
+  }
+  harness.drain(500 * kUs);
+
+  // The held insert and the displacement chains run on after the last frame has left,
+  // so the counters are read only once every insert is in and the stash is empty.
+  bool settled = harness.bench.run_until(harness.bench.now() + 200 * kUs, [&] {
+    return insert_at.size() == sets.size() && scoreboard.model().table.stash_occupancy() == 0;
+  });
+  if (inject_once("admission-settle")) settled = false;
+  expect(harness, settled, "an insert was still held or the stash still held entries 200 us after the burst");
+  harness.bench.run_until(harness.bench.now() + 5 * kUs);
+  CounterSet after = harness.read_counters();
+  scoreboard.on_retire = nullptr;
+  scoreboard.finish();
+  scoreboard.compare_counters(baseline, after, false);
+
+  // every answer left, sent right behind its ACK
+  for (unsigned index = 0; index < sets.size(); index++) {
+    const FrameRecord* ack = find_frame(harness, acks[index].index);
+    const FrameRecord* answer = find_frame(harness, answers[index].index);
+    std::string name = "set " + std::to_string(index);
+    if (!ack || !answer || !ack->transmitted) {
+      harness.bench.checks().fail(harness.bench.now(), name + ": the handshake ACK or the answer was never sent or left");
+      continue;
+    }
+    uint32_t b0 = sets[index].hash.b0;
+    Time insert = insert_at.count(b0) ? insert_at[b0] : -1;
+    Time lookup = answer_at.count(b0) ? answer_at[b0] : -1;
+    printf("%s: ACK on port %u left at %.3f us, insert at S8 %.3f us after that, answer on port %u started %.3f us "
+           "after it, its lookup at S8 %.3f us after it (%s), answer %s\n",
+           name.c_str(), sets[index].flows[4].client_port, ack->left / 1e9, insert < 0 ? -1.0 : (insert - ack->left) / 1e9,
+           sets[index].flows[4].server_port, (answer->start - ack->left) / 1e9,
+           lookup < 0 ? -1.0 : (lookup - ack->left) / 1e9,
+           lookup < 0 ? "none" : ackf::op_result_name(answer_result[b0]), answer->transmitted ? "passed" : "dropped");
+    Time started = answer->start;
+    if (inject_once("admission-answer")) started += kUs;
+    expect(harness, started - ack->left < 500 * kNs,
+           name + ": the answer started " + std::to_string((started - ack->left) / kNs) +
+               " ns after its handshake ACK left, not right behind it");
+    expect(harness, answer->transmitted, name + ": the server's answer was dropped (" + answer->reason + ")");
+  }
+  if (inject_once("admission-stash")) most_stashed--;
+  expect(harness, most_stashed == ackf::kStashDepth,
+         "the burst's inserts filled " + std::to_string(most_stashed) + " stash entries, not all four");
+
+  // the counters the burst must move
+  auto engine = [&](unsigned n) { return after.engine[n] - baseline.engine[n]; };
+  expect_counter(harness, "engine counter 0 (lookups)", engine(0), 10);
+  expect_counter(harness, "engine counter 1 (hits)", engine(1), 5);
+  expect_counter(harness, "engine counter 2 (misses)", engine(2), 5);
+  expect_counter(harness, "engine counter 3 (valid cookies)", engine(3), 5);
+  expect_counter(harness, "engine counter 4 (invalid cookies)", engine(4), 0);
+  expect_counter(harness, "engine counter 5 (inserts)", engine(5), 5);
+  for (unsigned port = 0; port < 8; port++) {
+    auto delta = [&](unsigned n) { return after.port[port][n] - baseline.port[port][n]; };
+    std::string name = "port " + std::to_string(port) + " counter ";
+    unsigned passed = (port < 5 ? 1 : 0) + (port >= 4 || port == 0 ? 1 : 0);
+    expect_counter(harness, name + "5 (passed)", delta(PC_PASSED), passed);
+    expect_counter(harness, name + "6 (dropped by the lookup or the cookie check)", delta(PC_DROPPED_LOOKUP), 0);
+    expect_counter(harness, name + "7 (dropped by a policy)", delta(PC_DROPPED_POLICY), 0);
+  }
+  printf("held-insert-answer: most stash entries in use %zu, longest insert after its frame left %.3f us\n",
+         most_stashed, scoreboard.insert_lag / 1e9);
+  phases.end();
+}
+
+// A client tuple whose first bucket lies in [from, from + span) modulo the bank
+ackf::Tuple tuple_in_buckets(const ackf::HashSeed& seed, ackf::Random& random, uint32_t from, uint32_t span) {
+  for (;;) {
+    ackf::Tuple tuple = random_client(random);
+    uint32_t b0 = ackf::hash_key(ackf::canonical_key(tuple).key, seed).b0;
+    if (((b0 - from) & (ackf::kBuckets - 1)) < span) return tuple;
+  }
+}
+
+// phase: EPOCH_PERIOD 1 with the loop kept full by the scrubber. One steady flow
+// writes every 50 us, from each side in turn, and a new flow is opened every
+// millisecond, placed just ahead of where the scrubber will be 2.4 ms later. The age
+// written must step by one every millisecond, and a scrub that finds an idle flow two
+// epochs behind must clear it.
+void phase_aging_epoch(Harness& harness, Phases& phases, ackf::Random& random) {
+  phases.begin("aging-epoch");
+  Scoreboard& scoreboard = harness.scoreboard;
+  const ackf::HashSeed& seed = scoreboard.model().table.seed();
+  auto& keys = scoreboard.model().cookies;
+  DirectedFlow steady(random_client(random), 0, keys, next_flow_number++);
+  open_flow(harness, steady);
+  harness.drain(200 * kUs);
+
+  struct Write {
+    Time time;
+    uint32_t address;
+    unsigned age;
+  };
+  std::vector<Write> writes;
+  std::vector<std::pair<Time, uint32_t>> scrubs;
+  struct Idle {
+    std::unique_ptr<DirectedFlow> flow;
+    ackf::Key key;
+    int address = -1;
+    Time inserted = -1;
+    Time visited = -1;
+  };
+  std::vector<Idle> idle;
+  unsigned stale_visits = 0;
+  harness.bench.sram().on_write = [&](Time time, uint32_t address, const Data72& word) {
+    writes.push_back({time, address, stored_age(word)});
+  };
+  scoreboard.on_retire = [&](const ackf::TraceRecord& record, const ackf::OpOutcome& outcome) {
+    Time now = harness.bench.now();
+    if (record.kind == ackf::OP_INSERT) {
+      for (auto& entry : idle)
+        if (entry.inserted < 0 && record.key == entry.key) {
+          entry.address = outcome.address;
+          entry.inserted = now;
+        }
+    }
+    if (record.kind != ackf::OP_SCRUB) return;
+    scrubs.push_back({now, record.scrub_address});
+    for (auto& entry : idle) {
+      if (entry.address < 0 || record.scrub_address != static_cast<uint32_t>(entry.address) >> 1) continue;
+      entry.visited = now;
+      if (now - entry.inserted < kStaleAfter) continue;
+      stale_visits++;
+      bool cleared = !scoreboard.model().table.valid(static_cast<uint32_t>(entry.address));
+      char text[200];
+      snprintf(text, sizeof text,
+               "idle flow %lld at address %05x, written %.3f ms before, was not cleared by its scrub (epoch %d)",
+               static_cast<long long>(entry.flow->number()), entry.address, (now - entry.inserted) / 1e12,
+               record.epoch);
+      expect(harness, cleared, text);
+    }
+  };
+  CounterSet baseline = harness.read_counters();
+  scoreboard.mark_counters();
+  uint64_t moves_before = scoreboard.model().table.counters.moves;
+
+  harness.spi.write_now(REG_EPOCH_PERIOD, 1);
+  Time start = harness.bench.now();
+  writes.clear();
+  const Time length = 6500 * kUs;
+  for (unsigned step = 0; step * kWriteSpacing < length; step++) {
+    Time at = start + step * kWriteSpacing;
+    if (step % 2 == 0) harness.queue(steady.client_port(), steady.client_data(4), -1, 12, at);
+    else harness.queue(steady.server_port(), steady.server_data(4), -1, 12, at);
+  }
+
+  // new flows at 0.9 to 3.9 ms, each where the scrubber's measured pace puts it 2.4 ms on
+  const Time ahead = inject_once("aging-aim") ? 1200 * kUs : 2400 * kUs;
+  for (unsigned count = 0; count < 4; count++) {
+    harness.bench.run_until(start + 900 * kUs + count * kMs);
+    Time now = harness.bench.now();
+    double pointer = 0, rate = 75e6 / 4 / 1e15;
+    if (scrubs.size() >= 100) {
+      auto first = std::lower_bound(scrubs.begin(), scrubs.end(), std::make_pair(scrubs.back().first - 200 * kUs, 0u));
+      if (first == scrubs.end() || first->first == scrubs.back().first) first = scrubs.begin();
+      rate = static_cast<double>((scrubs.back().second - first->second) & 0x3FFFF) /
+             static_cast<double>(scrubs.back().first - first->first);
+      pointer = scrubs.back().second + rate * static_cast<double>(now - scrubs.back().first);
+    }
+    uint32_t target = static_cast<uint32_t>(pointer + rate * static_cast<double>(ahead)) & (ackf::kBuckets - 1);
+    Idle entry;
+    ackf::Tuple client = tuple_in_buckets(seed, random, target, 64);
+    entry.key = ackf::canonical_key(client).key;
+    entry.flow = std::make_unique<DirectedFlow>(client, 1 + count % 3, keys, next_flow_number++);
+    printf("aging-epoch: idle flow %lld opened at %.3f ms aimed at bucket %05x, scrubber at %05x, %.2f buckets/us\n",
+           static_cast<long long>(entry.flow->number()), (now - start) / 1e12, target,
+           static_cast<uint32_t>(pointer), rate * 1e9);
+    open_flow(harness, *entry.flow);
+    idle.push_back(std::move(entry));
+  }
+  harness.bench.run_until(start + length);
+  harness.drain(200 * kUs);
+  harness.bench.sram().on_write = nullptr;
+  scoreboard.on_retire = nullptr;
+  harness.spi.write_now(REG_EPOCH_PERIOD, 10000);
+  CounterSet after = harness.read_counters();
+  scoreboard.finish();
+  scoreboard.compare_counters(baseline, after, false);
+
+  // the age written steps by one every millisecond
+  if (!writes.empty() && inject_once("aging-age")) writes[writes.size() / 2].age ^= 2;
+  if (inject_once("aging-writes")) writes.resize(std::min<size_t>(writes.size(), 10));
+  std::vector<Time> steps;
+  unsigned printed = 0;
+  for (size_t at = 1; at < writes.size(); at++) {
+    if (writes[at].age == writes[at - 1].age) continue;
+    steps.push_back(writes[at].time);
+    bool next = writes[at].age == ((writes[at - 1].age + 1) & 3);
+    if (!next && printed++ < 4) {
+      char text[120];
+      snprintf(text, sizeof text, "the age written stepped from %u to %u at %.3f ms", writes[at - 1].age,
+               writes[at].age, (writes[at].time - start) / 1e12);
+      expect(harness, false, text);
+    }
+  }
+  std::string ages;
+  for (size_t at = 0; at < writes.size(); at++)
+    if (at == 0 || writes[at].age != writes[at - 1].age) ages += " " + std::to_string(writes[at].age);
+  printf("aging-epoch: %zu SRAM writes, ages in order%s, steps at", writes.size(), ages.c_str());
+  for (Time step : steps) printf(" %.3f", (step - start) / 1e12);
+  printf(" ms\n");
+  expect(harness, static_cast<Time>(writes.size()) >= length / kWriteSpacing, "only " + std::to_string(writes.size()) + " SRAM writes");
+  expect(harness, steps.size() >= 5, "the age written stepped " + std::to_string(steps.size()) +
+                                           " times in " + std::to_string(length / kUs) + " us, expected 5 or more");
+  if (!writes.empty()) {
+    // each stretch of one age, from its first write to the next step or the last write
+    std::vector<std::pair<Time, unsigned>> marks{{writes.front().time, writes.front().age}};
+    for (size_t at = 1; at < writes.size(); at++)
+      if (writes[at].age != writes[at - 1].age) marks.push_back({writes[at].time, writes[at].age});
+    marks.push_back({writes.back().time, writes.back().age});
+    for (size_t at = 1; at < marks.size(); at++) {
+      Time gap = marks[at].first - marks[at - 1].first;
+      bool edge = at == 1 || at + 1 == marks.size();
+      bool good = gap <= kMs + kEpochTolerance && (edge || gap >= kMs - kEpochTolerance);
+      char text[160];
+      snprintf(text, sizeof text, "the age written stayed at %u for %.3f ms (%.3f to %.3f ms), expected a step every "
+               "1 ms +- %.0f us", marks[at - 1].second, gap / 1e12, (marks[at - 1].first - start) / 1e12,
+               (marks[at].first - start) / 1e12, kEpochTolerance / 1e9);
+      expect(harness, good, text);
+    }
+  }
+  uint64_t moves = scoreboard.model().table.counters.moves - moves_before;
+  if (inject_once("aging-moves")) moves++;
+  expect(harness, moves == 0,
+         "moves wrote entries with their own ages during the phase");
+
+  // stale idle flows cleared
+  uint32_t scrubbed = after.engine[8] - baseline.engine[8];
+  printf("aging-epoch: %zu scrubs, %u of them on an idle flow two epochs behind, engine counter 8 rose by %u\n",
+         scrubs.size(), stale_visits, scrubbed);
+  expect(harness, stale_visits >= 3,
+         "the scrubber reached only " + std::to_string(stale_visits) + " idle flows two epochs behind, expected 3 or more");
+  expect(harness, scrubbed >= stale_visits,
+         "engine counter 8 rose by " + std::to_string(scrubbed) + " after " + std::to_string(stale_visits) +
+             " scrubs of idle flows two epochs behind");
+  phases.end();
+}
+
+}  // namespace
+
+CaseResult run_aging_admission(const CaseOptions& options) {
+  uint64_t seed = options.seed + 9000;
+  Harness harness(drifting_config(seed));
+  Phases phases(harness, true);
+  if (!harness.bring_up()) return phases.abort(2);
+  ackf::Random random(seed * 131 + 17);
+  ackf::HashSeed hash_seed = random_seed(random);
+  hash_seed[4] = hash_seed[0];
+  write_host_config(harness, hash_seed, random_secret(random), static_cast<uint16_t>(random.next32()));
+  phase_held_insert(harness, phases, random);
+  phase_aging_epoch(harness, phases, random);
+  harness.finish("aging-admission", false, nullptr);
+  return phases.result();
+}
+
+}  // namespace tb

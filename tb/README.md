@@ -16,7 +16,7 @@ counts it expects.
 
 | Target | Cases | In CI | Wall time |
 |---|---|---|---|
-| `make tb-short` | short-a, short-b, short-c, short-d, short-overflow, capture, queues, deadline, in-phase, two processes at a time | yes | 3 min 24 s with the build (32 passed, 1 failed, overload-105) |
+| `make tb-short` | short-a, short-b, short-c, short-d, short-overflow, capture, queues, deadline, in-phase, aging-admission, two processes at a time | yes | 3 min 24 s without the build (33 passed, 2 failed, held-insert-answer and aging-epoch) |
 | `make tb-long` | long-a, capture-shed | no | about 3.5 min |
 | `make tb-in-phase` | in-phase with 10 ms of line rate (`TB_IN_PHASE_MS`) | no | about 80 s |
 | `make tb-seen-to-fail` | smoke, capture and deadline with each injected fault, runner failure paths | no | about 11 min |
@@ -43,6 +43,7 @@ them up. A case that crashes, times out or ends without that line counts as fail
 | capture-shed | lookups shed or discarded under a flood of valid cookies on all eight ports for 150 us, and their records; outside CI |
 | deadline | late-drop, late-pass, overload-105 (see Frame deadline) |
 | in-phase | the design review's DR-17 load: in-phase-fill, in-phase-line-rate (see Frame deadline), 0.5 ms in tb-short |
+| aging-admission | held-insert-answer, aging-epoch (see Aging and held inserts) |
 | long-a | connection-flood over 3 ms |
 | smoke | a flow per link, a few frames each way, forged ACKs, ID, counters, relay drop |
 | full | line rate on all ports, 64-byte frames, 90 % forged ACKs |
@@ -197,6 +198,43 @@ Recorded runs on the RTL of commit 2dca6aa, seeds 1 to 3 (runs/shed_bound.md):
 | late-pass | 54 or 55 frames late, every one left 3.04 to 3.06 us after its last byte |
 | overload-105 | 5,900 operations offered against 5,618, excess 282; 338, 329 and 327 lost (5.5 to 5.7 % of the offer), none after a grant, the loop retiring 0.985 to 0.988 operations per four cycles |
 | in-phase-line-rate | 0.5 ms, 5,952 lookups at 4.00 SRAM reads per live lookup, no shed, no late frame, no legitimate segment dropped, worst latency 2.050 us (the release RTL gives the same); 10 ms with `make tb-in-phase`, 119,040 lookups, worst 2.146 us |
+
+## Aging and held inserts
+
+The case aging-admission has one phase for each of two rules that the present RTL
+breaks, and both phases fail on it (see Open findings).
+
+| Phase | Load | Checked |
+|---|---|---|
+| held-insert-answer | HASH_SEED4 equal to HASH_SEED0, five sets of five flows whose keys share b0, b1 and the tag, each set with its own client and server address; the first four flows of every set opened by valid handshakes, then the five fifth handshake ACKs at one instant on ports 0 to 4 (set 4 has its client on port 4), and each server's answer, 64 bytes with 4 bytes of data, on the paired port as soon as its ACK has left | each set's four slots taken after its opens, the burst fills all four stash entries and every insert is in and the stash empty within 200 us, every answer starts within 0.5 us of its ACK leaving and passes, engine counters 0 to 5 rise by 10, 5, 5, 5, 0 and 5, port counter 5 by the frames of the port and counters 6 and 7 by 0, every counter against the model |
+| aging-epoch | EPOCH_PERIOD 1, at which the scrubs keep the S7/S8 loop full; a steady flow with a 4-byte segment every 50 us, from each side in turn, for 6.5 ms; a new flow at 0.9, 1.9, 2.9 and 3.9 ms, each on a bucket that the scrubber will reach 2.4 ms later | the age of the SRAM writes steps by one modulo 4, at least five times, each step 1 ms +- 60 us after the one before; every idle flow that the scrubber visits 2.06 ms or more after its insert is cleared by that scrub, at least three are visited, engine counter 8 rises by at least as many; no move in the phase; every counter |
+
+With HASH_SEED4 equal to HASH_SEED0 the seed words s8 and s9 equal s0 and s1, so x
+and y both contain the product (k0 ^ s0)(k1 ^ s1) of the port words. With the
+addresses fixed, the port pairs (a ^ s0, (720720 / a) ^ s1) for every divisor a of
+720720 give the same b0, b1 and tag. Since the tags are equal, every segment of a
+set is window-checked against the other entries of its set too, and a segment that
+passed on another flow's entry would hide the defect. The flows of a set are
+therefore taken in rising order of their cookie's bits 23:21, so each handshake ACK
+acknowledges more than any earlier entry's server has sent (C3 fails), and the fifth
+flow's client ISN lies 16 MB above the others', so its answer acknowledges more than
+any other entry's client has sent. A copy of the model table confirms both before
+the first frame is sent.
+
+A step of the epoch shows in the first hit or insert after it. The steady flow writes
+every 50 us, so a step interval can be seen up to 50 us off, and the tolerance adds
+10 us for the clock of the millisecond tick. At EPOCH_PERIOD 1 the scrubber owes far
+more buckets than the loop can serve, so it walks the table at one bucket per loop
+turn (18.7 per us) and a flow on a random bucket would wait milliseconds for its
+visit. The phase therefore places each idle flow where the scrubber will be 2.4 ms
+after the insert, at the pace seen in the last 200 us of scrubs in the trace, and
+the visit finds it two or three epochs behind.
+
+Each check of the case's own set-up and measurements has an injection
+(`--inject=` admission-order, admission-collision, admission-open, admission-answer,
+admission-stash, admission-settle, aging-aim, aging-age, aging-writes, aging-moves),
+and each was seen to fire its check once. They are not in `make tb-seen-to-fail`,
+whose control run must pass, because the case fails on the present RTL.
 
 ## Speed
 
@@ -373,6 +411,8 @@ failing until the RTL or the documents change.
 
 | Seen in | Finding |
 |---|---|
+| held-insert-answer in aging-admission (tb-short), seeds 1 and 2 | The answer of set 4, whose client is on port 4, is dropped as a miss whose ack is no cookie (port 0 counter 6, engine counter 4). Its flow's insert waited at S1 for a stash entry and reached S8 15.9 us after the handshake ACK had left, while the answer's lookup reached S8 1.4 us after it. The other four answers pass. |
+| aging-epoch in aging-admission (tb-short), seeds 1 and 2 | At EPOCH_PERIOD 1 the age written steps once, to 1 at 0.35 ms, and stays at 1 for the remaining 6.1 ms. The four idle flows, each scrubbed 2.4 ms after its insert, stay valid, and engine counter 8 stays 0. |
 | overload-105 in deadline (tb-short), seed 1, integration commits 40e0b70 and 247ca73 | 364 operations lost against an excess of 282, above the bound of the excess plus 0.5 % of the offer plus 40 (351). The recorded run on 2dca6aa lost 338. No frame was dropped by its start deadline in the phase and none lost after a grant, so the loss is at S1. |
 
 Closed since the table was written:
