@@ -954,6 +954,7 @@ const std::map<std::string, CaseFunction>& all_cases() {
       {"deadline", run_deadline},
       {"in-phase", run_in_phase},
       {"control", run_control},
+      {"aging-admission", run_aging_admission},
   };
   return cases;
 }
