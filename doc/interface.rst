@@ -255,7 +255,8 @@ Registers
      - WATCHDOG_PERIOD
      - RW
      - 1000
-     - [15:0] period in ms
+     - [15:0] period in ms, loaded at the next WATCHDOG write; 0 lapses at once,
+       so the relays never rise
    * - 0x000A
      - RELAY
      - RW
@@ -388,7 +389,10 @@ value. Until the host writes them again, every PHY is therefore held in reset
 (PHY_RESET), every relay request is withdrawn, so the relays drop to bypass
 (RELAY), and filtering is off (CONTROL). QUARANTINE and the watchdog are not
 reset by a core reset. QUARANTINE reads 0xFF after power-up and after a card
-reset, because every port starts quarantined.
+reset, because every port starts quarantined. Neither a core reset nor a card
+reset restarts or ends the watchdog: a lapse, the running count and the period it
+loaded all survive, although WATCHDOG_PERIOD itself reads 1000 again and is loaded
+at the next WATCHDOG write. Only power-on resets the watchdog.
 
 .. list-table:: Port counters
    :header-rows: 1

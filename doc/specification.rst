@@ -381,7 +381,9 @@ previous slot's low bits is checked under the previous pair, and any other cooki
 fails. Handshakes in flight across one commit therefore survive. A check uses the
 pair in force in the cycle it enters the verifier, so a commit never splits one
 check. After a core reset there is no previous pair and the current secret is
-zero until the first commit.
+zero until the first commit. That zero pair was never set by the host, so the
+first commit after a core reset leaves no previous pair, and the second commit
+makes the first commit's pair the previous one.
 
 Table operations
 ----------------
@@ -1288,7 +1290,9 @@ times of at least 40 ns. The transactions and the register map are given in the
 interface description.
 
 The watchdog and the relay drive run on the on-chip oscillator, not on the PLL.
-Any write to WATCHDOG restarts the watchdog period. If WATCHDOG_PERIOD
+Any write to WATCHDOG restarts the watchdog period. Only power-on resets the
+watchdog, so a core reset, a card reset or a PLL loss neither restarts it nor ends
+a lapse. A period of 0 has lapsed as soon as it starts. If WATCHDOG_PERIOD
 milliseconds pass without one, or the PLL loses lock, all four relays drop at
 once. A de-energized relay is the bypass, so an unconfigured, reset or dead card
 leaves every link connected straight through. The oscillator's tolerance applies
