@@ -335,7 +335,8 @@ std::string cut_fault(const TxFrame& tx, const std::vector<uint8_t>& sent) {
   return "";
 }
 
-// Port 2's counter 11 counts one for an oversize SYN that cuts through and is ended with TX_ER
+// Port 2's counter 11 counts one for an oversize SYN that cuts through and is ended with TX_ER,
+// and counter 10 nothing
 void phase_oversize_count(Harness& harness, Phases& phases, PinWatch& watch, ackf::Random& random) {
   phases.begin("oversize-abort-count");
   const unsigned port = 2, out = port ^ 4;
@@ -345,6 +346,7 @@ void phase_oversize_count(Harness& harness, Phases& phases, PinWatch& watch, ack
     harness.spi.write_now(REG_SNAPSHOT, 1);
     harness.bench.run_until(harness.bench.now() + 2 * kUs);
     uint32_t received = read(PC_RX_FRAMES), length_errors = read(PC_LENGTH_ERRORS), aborted = read(PC_TX_ABORTED);
+    uint32_t whole = read(PC_TX_FRAMES);
     size_t mark = watch.sent[out].size();
 
     ackf::GenFrame syn = long_syn(random_client(random), port, length, random);
@@ -358,10 +360,14 @@ void phase_oversize_count(Harness& harness, Phases& phases, PinWatch& watch, ack
     received = read(PC_RX_FRAMES) - received;
     length_errors = read(PC_LENGTH_ERRORS) - length_errors;
     aborted = read(PC_TX_ABORTED) - aborted;
-    printf("oversize-abort-count: SYN of %u bytes, port %u counters 0, 3 and 11 rose by %u, %u and %u\n", length, port,
-           received, length_errors, aborted);
+    whole = read(PC_TX_FRAMES) - whole;
+    printf("oversize-abort-count: SYN of %u bytes, port %u counters 0, 3, 10 and 11 rose by %u, %u, %u and %u\n", length,
+           port, received, length_errors, whole, aborted);
     expect(harness, aborted == 1,
            format("port %u counter 11 rose by %u for one %u-byte SYN ended with TX_ER, expected 1", port, aborted,
+                  length));
+    expect(harness, whole == 0,
+           format("port %u counter 10 rose by %u for one %u-byte SYN ended with TX_ER, expected 0", port, whole,
                   length));
     expect(harness, received == 1 && length_errors == 1,
            format("port %u counters 0 and 3 rose by %u and %u for one %u-byte SYN, expected 1 each", port, received,
@@ -411,10 +417,14 @@ void expect_cut_frames(Harness& harness, PinWatch& watch, const size_t (&mark)[8
 // Transmit resets cut leaving frames at several offsets against clk125. Each write
 // starts 5 ns later against a clk125 edge than the one before, so over eight writes the
 // reset is asserted on core_clk edges of each of their three phases against clk125.
+// Every cut frame counts once in counter 11 of the port it arrived on and never in
+// counter 10, although the hold buffer still issues its last word after the reset.
 void phase_transmit_reset_cut(Harness& harness, Phases& phases, PinWatch& watch, ackf::Random& random) {
   phases.begin("transmit-reset-cut");
   auto& top = harness.bench.top();
-  for (unsigned step = 0; step < 8; step++) {
+  const unsigned steps = 8;
+  CounterSet before = harness.read_counters();
+  for (unsigned step = 0; step < steps; step++) {
     std::string name = format("transmit reset %u", step);
     bool aligned = harness.bench.run_until(harness.bench.now() + 1 * kUs,
                                            [&] { return watch.clk125_rise == harness.bench.now(); });
@@ -440,6 +450,17 @@ void phase_transmit_reset_cut(Harness& harness, Phases& phases, PinWatch& watch,
     expect_cut_frames(harness, watch, mark, frames, name);
     harness.scoreboard.finish();
   }
+  CounterSet after = harness.read_counters();
+  std::string counts;
+  for (unsigned port = 0; port < 8; port++) {
+    uint32_t whole = after.port[port][PC_TX_FRAMES] - before.port[port][PC_TX_FRAMES];
+    uint32_t aborted = after.port[port][PC_TX_ABORTED] - before.port[port][PC_TX_ABORTED];
+    counts += format(" %u/%u", whole, aborted);
+    expect(harness, whole == 0 && aborted == steps,
+           format("port %u counters 10 and 11 rose by %u and %u for %u frames cut by transmit resets, expected 0 and %u",
+                  port, whole, aborted, steps, steps));
+  }
+  printf("transmit-reset-cut: counters 10/11 of each port:%s\n", counts.c_str());
   phases.end();
 }
 

@@ -64,7 +64,7 @@ module tb_mac_port;
   logic [10:0] tx_free;
   logic        link_up, link_duplex;
   logic [1:0]  link_speed;
-  logic        rxc_present, tx_error;
+  logic        rxc_present, tx_sent, tx_error;
 
   mac_port #(.PORT(3)) dut (.*);
 
@@ -420,6 +420,7 @@ module tb_mac_port;
   real lag [$];
   int frames_on_wire = 0;
   int wire_error_frames = 0;
+  int wire_whole_frames = 0;
 
   function automatic bit wire_matches(input int id, input int count);
     for (int i = 0; i < count; i++)
@@ -434,6 +435,7 @@ module tb_mac_port;
     bit preamble_ok;
     frames_on_wire++;
     if (wire_error) wire_error_frames++;
+    else wire_whole_frames++;
     preamble_ok = wire_len >= 8 && line_bytes[7] == 8'hD5;
     for (int i = 0; i < 7 && i < wire_len; i++) if (line_bytes[i] != 8'h55) preamble_ok = 0;
     data_len = wire_len - 8;
@@ -520,26 +522,32 @@ module tb_mac_port;
     if (watch_link && (link_up !== 1'b1 || rxc_present !== 1'b1))
       fail($sformatf("link %b RXC %b during a core reset", link_up, rxc_present));
 
-  // Port counter 11 events of the paired port. Each frame on the wire that ends with
-  // TX_ER must count exactly once, except where a core reset clears the counters.
-  int error_pulses = 0;
-  always @(posedge core_clk) if (!core_rst && tx_error) error_pulses++;
+  // Port counter 10 and 11 events of the paired port. Each frame on the wire must count
+  // exactly once, in 10 if it ended whole and in 11 if it ended with TX_ER, except where
+  // a core reset clears the counters.
+  int sent_pulses = 0, error_pulses = 0;
+  always @(posedge core_clk) begin
+    if (!core_rst && tx_sent) sent_pulses++;
+    if (!core_rst && tx_error) error_pulses++;
+  end
 
-  function automatic int error_events();
-    return error_pulses;
-  endfunction
-
-  int events_mark = 0, wire_mark = 0;
+  int sent_mark = 0, whole_mark = 0, events_mark = 0, wire_mark = 0;
 
   task automatic mark_error_counts();
-    events_mark = error_events();
+    sent_mark = sent_pulses;
+    whole_mark = wire_whole_frames;
+    events_mark = error_pulses;
     wire_mark = wire_error_frames;
   endtask
 
   task automatic check_error_counts(input string phase, input bit exact);
-    int events, frames;
-    events = error_events() - events_mark;
+    int sent, whole, events, frames;
+    sent = sent_pulses - sent_mark;
+    whole = wire_whole_frames - whole_mark;
+    events = error_pulses - events_mark;
     frames = wire_error_frames - wire_mark;
+    if (exact ? sent != whole : sent > whole)
+      fail($sformatf("%s: %0d counter 10 events for %0d frames sent whole", phase, sent, whole));
     if (exact ? events != frames : events > frames)
       fail($sformatf("%s: %0d counter 11 events for %0d frames ended with TX_ER", phase, events, frames));
   endtask
@@ -667,9 +675,11 @@ module tb_mac_port;
     $display("%0t: spaced transmit", $time);
     minimum_gap_required = 12;
     measure_latency = 1;
+    mark_error_counts();
     random_tx_traffic(30, 1);
     wait_writer_idle();
     #20000;
+    check_error_counts("spaced transmit", 1);
     measure_latency = 0;
     minimum_gap_required = 8;
 
@@ -787,6 +797,38 @@ module tb_mac_port;
     if (cuts_with_error == count_before) fail("no frame cut in its data by a transmit reset");
     check_error_counts("transmit reset", 1);
 
+    // The whole frame is in the TX FIFO before the reset cuts it on the line, so it must
+    // count in counter 11 alone. The short frame behind it is lost in the FIFO and
+    // counts nowhere.
+    $display("%0t: transmit reset after the last word was written", $time);
+    cut_needs_error = 1;
+    count_before = cuts_with_error;
+    mark_error_counts();
+    for (int n = 0; n < 4; n++) begin
+      id = new_frame(1500, 1);
+      send_tx(id, 1, -1, -1, 0);
+      id = new_frame(64, 1);
+      send_tx(id, 1, -1, -1, 0);
+      wait_writer_idle();
+      while (!wire_active || wire_len < 900) @(posedge clk125);
+      repeat ($urandom(seed) % 400) @(posedge clk125);
+      #(0.5 + ($urandom(seed) % 70) / 10.0);
+      tx_rst = 1;
+      tx_disturbed = 1;
+      mark_pending_optional();
+      repeat (1 + $urandom(seed) % 4) @(posedge clk125);
+      #0.5 tx_rst = 0;
+      id = new_frame(100, 1);
+      send_tx(id, 1, -1, -1, 0);
+      wait_writer_idle();
+      #30000;
+      tx_disturbed = 0;
+    end
+    cut_needs_error = 0;
+    if (cuts_with_error - count_before != 4)
+      fail($sformatf("%0d of 4 whole frames in the TX FIFO cut by a transmit reset", cuts_with_error - count_before));
+    check_error_counts("transmit reset after the last word", 1);
+
     $display("%0t: core reset in mid-frame", $time);
     reader_percent = 50;
     watch_link = 1;
@@ -883,6 +925,7 @@ module tb_mac_port;
     $display("%0t: loop-back, receive clock 200 ppm fast", $time);
     set_rx_ppm(200.0);
     #1000;
+    mark_error_counts();
     loopback = 1;
     for (int n = 0; n < LOOP_LONG; n++) begin
       id = new_frame(1518, 1);
@@ -918,6 +961,7 @@ module tb_mac_port;
     if (lag.size() != LOOP_SHORT) fail($sformatf("%0d of %0d loop-back frames", lag.size(), LOOP_SHORT));
     if (late_lag > early_lag + 40.0) fail("transmit lag grows behind a fast receive clock");
     loopback = 0;
+    check_error_counts("loop-back", 1);
 
     // final accounting
     for (int i = 0; i < rx_expected.size(); i++)
@@ -926,6 +970,8 @@ module tb_mac_port;
       if (!id_optional[tx_expected[i]]) fail($sformatf("frame %0d never transmitted", tx_expected[i]));
     if (gaps_short == 0 || gaps_normal == 0) fail("8- and 12-byte transmit gaps not both seen");
     if (rx_closures == 0) fail("no reader closure exercised");
+    if (sent_pulses > wire_whole_frames)
+      fail($sformatf("%0d counter 10 events in all for %0d frames sent whole", sent_pulses, wire_whole_frames));
     if (error_pulses > wire_error_frames)
       fail($sformatf("%0d counter 11 events in all for %0d frames ended with TX_ER", error_pulses, wire_error_frames));
 
@@ -933,6 +979,7 @@ module tb_mac_port;
              rx_latency, tx_latency);
     $display("receive: %0d whole, %0d markers, %0d closures, %0d skipped (optional)",
              rx_whole, rx_markers, rx_closures, rx_skipped);
+    $display("counter events: %0d in 10, %0d in 11", sent_pulses, error_pulses);
     $display("transmit: %0d good, %0d with TX_ER, %0d cut by reset, %0d skipped; gaps: %0d of 8, %0d of 12 or more, %0d other, minimum %0d",
              tx_good, tx_errors_seen, tx_cut, tx_skipped, gaps_short, gaps_normal, gaps_other, min_gap);
     if (errors == 0) $display("PASS tb_mac_port");
