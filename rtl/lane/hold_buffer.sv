@@ -1090,7 +1090,6 @@ module hold_buffer #(
   logic        count_pass;
   logic        count_engine;
   logic        count_late;
-  logic        count_sent;
   logic        count_refused;
   logic        count_lost;
 
@@ -1099,13 +1098,11 @@ module hold_buffer #(
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
       count_frame   <= 1'b0;
-      count_sent    <= 1'b0;
       count_refused <= 1'b0;
       count_lost    <= 1'b0;
       event_pulse   <= '0;
     end else begin
       count_frame   <= counted;
-      count_sent    <= frame_sent;
       count_refused <= verdict_in && !verdict_accept;
       count_lost    <= capture_lost;
 
@@ -1113,7 +1110,6 @@ module hold_buffer #(
       event_pulse[5]  <= count_frame && count_good && count_pass;
       event_pulse[6]  <= count_frame && count_good && !count_pass && count_engine;
       event_pulse[7]  <= count_frame && count_good && !count_pass && !count_engine;
-      event_pulse[10] <= count_sent;
       event_pulse[13] <= count_refused;
       event_pulse[14] <= count_lost;
       event_pulse[15] <= count_frame && count_late;

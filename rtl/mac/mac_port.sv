@@ -39,6 +39,7 @@ module mac_port #(
   output logic        link_duplex,
   output logic [1:0]  link_speed,
   output logic        rxc_present,
+  output logic        tx_sent,
   output logic        tx_error
 );
 
@@ -307,13 +308,14 @@ module mac_port #(
   logic       tx_en;
   logic       tx_ctl_fall;
   logic [7:0] tx_data;
+  logic       tx_last;
 
   tx_mac transmit_mac (
     .clk125, .stop(tx_stop),
     .fifo_empty(tx_fifo_empty), .fifo_word(tx_fifo_head), .fifo_count(tx_fifo_count),
     .fifo_next_valid(tx_fifo_next_valid), .frame_waiting,
     .fifo_request(tx_fifo_request), .fifo_take(tx_fifo_take),
-    .tx_en, .tx_ctl_fall, .tx_data
+    .tx_en, .tx_ctl_fall, .tx_data, .tx_last
   );
 
   rgmii_tx transmit_io (
@@ -321,32 +323,52 @@ module mac_port #(
     .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd
   );
 
-  // frames ended with TX_ER, one pulse each in core_clk
-  // Every error byte on the line ends exactly one frame, so it is counted there and not
-  // where its cause was found. Only power-up clears the toggle and its copy, so a cut
-  // made by a transmit reset still counts, and a core reset drops the pulse itself.
-  logic error_rst;
+  // frames on the line, one core_clk pulse each for counters 10 and 11
+  // A frame is counted where it ends on the line, whole or with one error byte, and not
+  // where it was issued or its fault was found, so every frame counts exactly once. Only
+  // power-up clears the toggles and their copies, so a frame cut by a transmit reset
+  // still counts, and a core reset drops the pulses themselves.
+  logic count_rst;
+  logic sent_toggle;
   logic error_toggle;
+  logic sent_synced;
   logic error_synced;
+  logic sent_prev;
   logic error_prev;
 
-  reset_sync error_reset (.clk(clk125), .rst_in(power_up_rst), .rst_out(error_rst));
+  reset_sync count_reset (.clk(clk125), .rst_in(power_up_rst), .rst_out(count_rst));
 
-  always_ff @(posedge clk125 or posedge error_rst) begin
-    if (error_rst)                      error_toggle <= 1'b0;
-    else if (tx_en && !tx_ctl_fall)     error_toggle <= ~error_toggle;
+  always_ff @(posedge clk125 or posedge count_rst) begin
+    if (count_rst) begin
+      sent_toggle  <= 1'b0;
+      error_toggle <= 1'b0;
+    end else begin
+      if (tx_last)                sent_toggle  <= ~sent_toggle;
+      if (tx_en && !tx_ctl_fall)  error_toggle <= ~error_toggle;
+    end
   end
 
+  sync_bits #(.WIDTH(1)) sent_sync  (.clk(core_clk), .d(sent_toggle),  .q(sent_synced));
   sync_bits #(.WIDTH(1)) error_sync (.clk(core_clk), .d(error_toggle), .q(error_synced));
 
   always_ff @(posedge core_clk or posedge power_up_rst) begin
-    if (power_up_rst) error_prev <= 1'b0;
-    else              error_prev <= error_synced;
+    if (power_up_rst) begin
+      sent_prev  <= 1'b0;
+      error_prev <= 1'b0;
+    end else begin
+      sent_prev  <= sent_synced;
+      error_prev <= error_synced;
+    end
   end
 
   always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) tx_error <= 1'b0;
-    else          tx_error <= error_synced != error_prev;
+    if (core_rst) begin
+      tx_sent  <= 1'b0;
+      tx_error <= 1'b0;
+    end else begin
+      tx_sent  <= sent_synced != sent_prev;
+      tx_error <= error_synced != error_prev;
+    end
   end
 
 `ifdef ACKF_ASSERT

@@ -20,7 +20,8 @@ module tx_mac (
   output logic        fifo_take,
   output logic        tx_en,
   output logic        tx_ctl_fall,
-  output logic [7:0]  tx_data
+  output logic [7:0]  tx_data,
+  output logic        tx_last
 );
 
   import ackf_pkg::FW_DATA, ackf_pkg::FW_LAST, ackf_pkg::FW_STATUS, ackf_pkg::FW_ABORT;
@@ -163,12 +164,14 @@ module tx_mac (
   // last nor an error byte gets one byte time of TX_EN and TX_ER here. That is how a
   // reset ends a frame, decided on the first edge that sees stop, and it also covers a
   // frame whose state a FIFO reset disturbed in the cycles before stop arrived.
+  // tx_last marks the last byte of a frame that leaves whole, for the frame count.
   logic frame_open;
 
   always_ff @(posedge clk125) begin
     tx_en       <= send_en || frame_open;
     tx_ctl_fall <= send_en && !send_er;
     tx_data     <= send_data;
+    tx_last     <= send_last;
     frame_open  <= send_en && !send_er && !send_last;
   end
 

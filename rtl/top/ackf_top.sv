@@ -162,7 +162,7 @@ module ackf_top #(
   logic            mac_tx_valid  [PORTS];
   logic [FW_W-1:0] mac_tx_word   [PORTS];
   logic [10:0]     mac_tx_free   [PORTS];
-  logic [7:0]  link_up, rxc_present, tx_error, quarantine_event;
+  logic [7:0]  link_up, rxc_present, tx_sent, tx_error, quarantine_event;
 
   // verilator lint_off UNUSEDSIGNAL
   logic [7:0]  link_duplex;
@@ -273,6 +273,7 @@ module ackf_top #(
       .link_duplex   (link_duplex[port]),
       .link_speed    (link_speed[port]),
       .rxc_present   (rxc_present[port]),
+      .tx_sent       (tx_sent[port]),
       .tx_error      (tx_error[port])
     );
 
@@ -473,8 +474,8 @@ module ackf_top #(
 
   // Statistics events towards the host bus, registered beside each lane and again
   // beside the host. Transmit counters belong to the port a frame arrived on, so a
-  // frame that the paired MAC ends with TX_ER counts in counter 11 of this port.
-  // Quarantine comes from the monitor.
+  // frame that the paired MAC sends whole counts in counter 10 of this port and one it
+  // ends with TX_ER in counter 11. Quarantine comes from the monitor.
   logic [15:0]  lane_event_sent [PORTS];
   logic [10:0]  lane_bytes_sent [PORTS];
   logic [127:0] port_event;
@@ -488,7 +489,8 @@ module ackf_top #(
     end else begin
       for (int port = 0; port < PORTS; port++) begin
         lane_event_sent[port] <= lane_event[port] | (16'(quarantine_event[port]) << 12);
-        port_event[16*port +: 16] <= lane_event_sent[port] | (16'(tx_error[port ^ 4]) << 11);
+        port_event[16*port +: 16] <= lane_event_sent[port] | (16'(tx_sent[port ^ 4]) << 10)
+                                     | (16'(tx_error[port ^ 4]) << 11);
       end
     end
   end

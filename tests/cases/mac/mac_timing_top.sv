@@ -26,7 +26,7 @@ module mac_timing_top (
   logic        rx_word_valid;
   logic [35:0] rx_word;
   logic [10:0] tx_free;
-  logic        link_up, link_duplex, rxc_present, tx_error;
+  logic        link_up, link_duplex, rxc_present, tx_sent, tx_error;
   logic [1:0]  link_speed;
 
   mac_port #(.PORT(0)) port (
@@ -34,10 +34,10 @@ module mac_timing_top (
     .clk125, .tx_rst, .core_clk, .core_rst, .power_up_rst(core_rst), .rx_rst_req(core_rst),
     .rx_word_valid, .rx_word, .rx_word_ready(lfsr[7]),
     .tx_word_valid(lfsr[0] && tx_free != '0), .tx_word({lfsr[5:4], lfsr[31:0], lfsr[9:8]}), .tx_free,
-    .link_up, .link_duplex, .link_speed, .rxc_present, .tx_error
+    .link_up, .link_duplex, .link_speed, .rxc_present, .tx_sent, .tx_error
   );
 
   always_ff @(posedge core_clk)
-    observe <= ^{rx_word_valid, rx_word, link_up, link_duplex, link_speed, rxc_present, tx_error};
+    observe <= ^{rx_word_valid, rx_word, link_up, link_duplex, link_speed, rxc_present, tx_sent, tx_error};
 
 endmodule

@@ -728,11 +728,13 @@ module tb_port_lane;
     send_frame(id);
   endtask
 
-  // counters seen at the port
+  // Counters seen at the port. Counter 10 is counted on the paired line now, so the
+  // lane must never raise it, and its slot holds the frames that leave the lane whole.
   always @(posedge core_clk) begin
     for (int n = 0; n < 16; n++)
-      if (port_event[n]) seen_events[n]++;
+      if (port_event[n] && n != 10) seen_events[n]++;
     if (port_event[1]) seen_bytes += rx_bytes;
+    if (port_event[10]) fail("counter 10 event from the lane");
   end
 
   // flow engine model
@@ -933,7 +935,10 @@ module tb_port_lane;
     end
     out_length = 0;
     if (aborted) aborts_out++;
-    else frames_out++;
+    else begin
+      frames_out++;
+      seen_events[10]++;
+    end
   endtask
 
   always @(posedge core_clk) begin
