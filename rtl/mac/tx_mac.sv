@@ -164,14 +164,15 @@ module tx_mac (
   // last nor an error byte gets one byte time of TX_EN and TX_ER here. That is how a
   // reset ends a frame, decided on the first edge that sees stop, and it also covers a
   // frame whose state a FIFO reset disturbed in the cycles before stop arrived.
-  // tx_last marks the last byte of a frame that leaves whole, for the frame count.
+  // tx_last marks the last byte of a frame that leaves whole, for the frame count. It
+  // reads the one-hot DATA bit alone rather than send_last, to stay one LUT deep.
   logic frame_open;
 
   always_ff @(posedge clk125) begin
     tx_en       <= send_en || frame_open;
     tx_ctl_fall <= send_en && !send_er;
     tx_data     <= send_data;
-    tx_last     <= send_last;
+    tx_last     <= !stop && state[DATA] && frame_done;
     frame_open  <= send_en && !send_er && !send_last;
   end
 
