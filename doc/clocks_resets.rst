@@ -179,11 +179,17 @@ value of ``p``.
      - ``core_clk``
      - RXC divided by 8 (15.6 MHz), watched for toggles
      - 13.33 ns
-   * - ``ports[p].mac.underrun_sync``
+   * - ``ports[p].mac.sent_sync``
      - two-flop, 1 bit
      - ``clk125``
      - ``core_clk``
-     - underrun toggle
+     - toggle on the last byte of every frame that leaves whole (counter 10)
+     - 13.33 ns
+   * - ``ports[p].mac.error_sync``
+     - two-flop, 1 bit
+     - ``clk125``
+     - ``core_clk``
+     - toggle on every byte sent with TX_EN and TX_ER (counter 11)
      - 13.33 ns
    * - ``ports[p].mac.rx_reset``
      - reset synchronizer
@@ -197,6 +203,12 @@ value of ``p``.
      - ``rgmii_rxc[p]``
      - power-up reset (PLL unlocked or card reset), for the status decoder and
        RXC divider
+     - 32 ns
+   * - ``ports[p].mac.count_reset``
+     - reset synchronizer
+     - ``core_clk``
+     - ``clk125``
+     - power-up reset, for the two frame count toggles
      - 32 ns
    * - ``ports[p].mac.tx_flush_core_reset``, ``tx_flush_reset``
      - reset synchronizers

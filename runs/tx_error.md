@@ -60,3 +60,56 @@ testbench applies the card reset to the port's reset inputs, not through `reset_
 Zero-delay simulation cannot show the two edges in which the FIFO's read side is
 already cleared and the MAC has not yet seen `tx_stop`. The line registers cover that
 window by construction, and only that argument stands behind it.
+
+# Port counter 10
+
+Commits 44512b6 (testbenches), d58454a and 3301498 (RTL), on top of 417598b.
+
+## Cause
+
+Counter 10 was the hold buffer's event when it issued a frame's last word. A transmit
+reset does not stop the lane, so the words of a frame it cut kept coming and `mac_port`
+dropped them at the TX FIFO input, but the last of them still counted. A frame cut on
+the line after its last word was in the FIFO, or ended there by an underrun, counted in
+10 and in 11, and a frame lost inside the FIFO counted in 10 without leaving.
+
+## Fix
+
+We count 10 on the line, like 11. The TX MAC sets `tx_last` with the last byte of a
+frame that leaves whole, `mac_port` toggles `sent_toggle` on it and `sent_sync` carries
+the toggle into `core_clk` beside `error_sync`. Both toggles and their copies are
+cleared at power-up only, through `count_reset` (formerly `error_reset`), and the
+`tx_sent` pulse is held off during a core reset. `tx_last` reads the one-hot DATA bit
+and not `send_last`, because the latter came out three LUTs deep. The hold buffer's
+event 10 is gone.
+
+## Results
+
+Before the fix, the control case's transmit-reset-cut phase:
+
+```
+FAIL at 7171.100 us: port 0 counters 10 and 11 rose by 8 and 8 for 8 frames cut by transmit resets, expected 0 and 8
+```
+
+| Run | Before | After |
+|---|---|---|
+| `tb_mac_port`, seed 1 | FAIL, 7 errors (no counter 10 event in `mac_port`) | PASS, 1231 events in 10, 32 in 11 |
+| `tb_mac_port`, seeds 2 to 5 | not run | PASS |
+| control, transmit-reset-cut, counters 10/11 per port | 8/8 | 0/8 |
+| `tb_port_lane` with the lane raising event 10 | 796 errors (old hold buffer) | PASS |
+| `make tb-short` | not run | 36 passed, 5 failed (the watchdog and first-commit phases) |
+| harness clk125 (`make mac-port-timing`, seed 1) | 216.1 MHz | 212.0 MHz |
+| harness rgmii_rxc | 228.2 MHz | 223.4 MHz |
+| harness core_clk | 201.8 MHz | 192.5 MHz |
+| `tx_mac` out of context | 262.3 MHz, 159 LUTs, 71 flops | 273.9 MHz, 148 LUTs, 72 flops |
+| LUT levels into `tx_last`, `sent_toggle` | none | 1, 1 |
+| `make synth`, LUT4 and flops | 39,759 and 50,880 | 39,980 and 50,904 |
+| `make tx-registers` | FAIL, 16 faults on 8 ports | FAIL, 16 faults on 8 ports |
+
+## Not checked
+
+`make tx-registers` fails before and after on the same flops. `tx_en` and `tx_ctl_fall`
+are fed through logic by the TX FIFO's read-side registers (`fifo_next_valid` and the
+prefetch stage), which `rd_side_rst` clears at once, so the check's rule for TX_CTL is
+not met by the present FIFO. No full-device routing was made, so the crossing check has
+not seen `sent_sync`, `error_sync` and `count_reset`.
