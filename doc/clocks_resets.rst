@@ -179,18 +179,18 @@ value of ``p``.
      - ``core_clk``
      - RXC divided by 8 (15.6 MHz), watched for toggles
      - 13.33 ns
+   * - ``ports[p].mac.sent_sync``
+     - two-flop, 1 bit
+     - ``clk125``
+     - ``core_clk``
+     - toggle on the last byte of every frame that leaves whole (counter 10)
+     - 13.33 ns
    * - ``ports[p].mac.error_sync``
      - two-flop, 1 bit
      - ``clk125``
      - ``core_clk``
-     - error-byte toggle (frames ended with TX_ER)
+     - toggle on every byte sent with TX_EN and TX_ER (counter 11)
      - 13.33 ns
-   * - ``ports[p].mac.error_reset``
-     - reset synchronizer
-     - ``core_clk``
-     - ``clk125``
-     - power-up reset of the error-byte toggle
-     - 32 ns
    * - ``ports[p].mac.tx_stop_sync``
      - two-flop, 1 bit
      - ``clk125`` (asynchronous assertion)
@@ -209,6 +209,12 @@ value of ``p``.
      - ``rgmii_rxc[p]``
      - power-up reset (PLL unlocked or card reset), for the status decoder and
        RXC divider
+     - 32 ns
+   * - ``ports[p].mac.count_reset``
+     - reset synchronizer
+     - ``core_clk``
+     - ``clk125``
+     - power-up reset, for the two frame count toggles
      - 32 ns
    * - ``ports[p].mac.tx_flush_core_reset``, ``tx_flush_reset``
      - reset synchronizers
@@ -565,10 +571,10 @@ slowest clock that must see it.
      - third RXC edge after the request ends; a port without RXC stays in reset
    * - status of port p
      - power-up only
-     - ``rgmii_rxc[p]``, ``ports[p].mac.status_reset``; ``core_clk``,
-       ``resets.power_up_core_sync``
-     - in-band status decoder, RXC divider; link state filter, RXC presence
-       counter and the port's link monitor
+     - ``rgmii_rxc[p]``, ``ports[p].mac.status_reset``; ``clk125``,
+       ``ports[p].mac.count_reset``; ``core_clk``, ``resets.power_up_core_sync``
+     - in-band status decoder, RXC divider; the frame count toggles of counters 10
+       and 11; link state filter, RXC presence counter and the port's link monitor
      - never held by quarantine or a host core reset, so the port still reports
        its link and a core reset quarantines no port
    * - watchdog

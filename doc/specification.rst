@@ -1468,8 +1468,9 @@ transfer while the logic behind it is in reset.
    * - tx
      - TX MACs and TX FIFO read sides
      - frames leaving are cut short on the wire with one byte time of TX_ER,
-       each counted once in port counter 11; the TX FIFOs show full to the hold
-       buffers, which hold their frames
+       each counted in port counter 11 of the port it arrived on and not in
+       counter 10, and a frame lost in a TX FIFO counts in neither; the TX FIFOs
+       show full to the hold buffers, which hold their frames
      - the TX MACs restart with a full gap before their next frame
    * - table
      - SRAM controller, both SRAM FIFOs, flow engine, valid map, window check,
