@@ -1352,7 +1352,9 @@ Reasons
 The hold buffer gives a drop the first reason that applies: a bad receive status
 (8), the late length rule (5), then the parser's policy reason for an immediate
 decision (2 to 7), the engine's verdict for a lookup (0 if the window bit is set,
-else 1), or table unavailable (7) for a lookup whose verdict was lost. A frame with
+else 1), table unavailable (7) for a lookup whose verdict was lost, or late (9)
+for a lookup whose verdict missed its deadline under the drop policy and for a
+frame that could not start to leave by its start deadline. A frame with
 a bad status is therefore always reason 8, even if its lookup or a policy would
 have dropped it too. This matches the counters, where such a frame counts by its
 error alone.
