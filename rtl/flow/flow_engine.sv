@@ -970,6 +970,7 @@ module flow_engine
   logic [TAG_W-1:0]    loop_full_tag;
   logic [1:0]          loop_tag;
   logic                loop_target_bank;
+  logic [1:0]          loop_epoch;
   logic                loop_valid [4];
   logic [ENTRY_W-1:0]  loop_data  [4];
   logic                loop_override [4];
@@ -998,6 +999,7 @@ module flow_engine
       loop_bucket1     <= merge_bucket1;
       loop_full_tag    <= merge_tag;
       loop_target_bank <= merge_present[2];
+      loop_epoch       <= aging_epoch;
       for (int c = 0; c < 4; c++) begin
         loop_valid[c] <= cand_valid[c];
         loop_data[c]  <= cand_data[c];
@@ -1142,7 +1144,7 @@ module flow_engine
 
     window_core window (
       .clk(core_clk), .entry(unit_entry[unit]), .dir(unit_dir),
-      .scale_x(unit_scale_x[unit]), .scale_y(unit_scale_y[unit]), .epoch(aging_epoch),
+      .scale_x(unit_scale_x[unit]), .scale_y(unit_scale_y[unit]), .epoch(loop_epoch),
       .ack_floor(loop_ack_floor), .advance(loop_advance), .end_floor(loop_end_floor),
       .seq_top(loop_seq_top), .ack_top(loop_ack_top), .end_up(loop_end_up),
       .seq_aligned(loop_seq_aligned), .ack_aligned(loop_ack_aligned), .ack_flag(loop_ack_flag),
@@ -1181,7 +1183,7 @@ module flow_engine
     .seq(loop_request[RQ_SEQ +: 32]), .ack(loop_request[RQ_ACK +: 32]),
     .len(loop_request[RQ_LEN +: 16]), .win(loop_request[RQ_WIN +: 16]),
     .flags(loop_request[RQ_FLAGS +: 8]), .scale_x(loop_fresh_scale_x),
-    .scale_y(loop_fresh_scale_y), .epoch(aging_epoch),
+    .scale_y(loop_fresh_scale_y), .epoch(loop_epoch),
     .tag(loop_full_tag), .cookie_cws(loop_cws), .fresh(fresh_entry));
 
   // -------------------------------------------------------------------------
@@ -1208,7 +1210,7 @@ module flow_engine
 
   always_comb
     for (int c = 0; c < 4; c++)
-      loop_distance[c] = age_distance(aging_epoch, loop_entry[c][EN_AGE +: 2]);
+      loop_distance[c] = age_distance(loop_epoch, loop_entry[c][EN_AGE +: 2]);
 
   logic       next_free_any;
   logic [1:0] next_free;
@@ -1226,7 +1228,7 @@ module flow_engine
   logic       move_preferred;
 
   assign moving_entry    = stash_data[loop_stash_index];
-  assign moving_distance = age_distance(aging_epoch, moving_entry[EN_AGE +: 2]);
+  assign moving_distance = age_distance(loop_epoch, moving_entry[EN_AGE +: 2]);
 
   always_comb begin
     // insert: first free slot, else the stalest, ties in circular order from tag[1:0]
@@ -2035,8 +2037,8 @@ module flow_engine
   //
   // Each millisecond adds 2^18 (the bucket count of both banks) to an accumulator
   // that pays out one scrub per epoch_period_ms, so one sweep takes one epoch. The
-  // epoch itself only steps while the loop is idle, so one operation sees one epoch
-  // from its merge to its write-back.
+  // epoch steps on its period whatever the loop is doing, and each operation works
+  // with the copy it took at its merge.
   // Below about 4 ms per epoch the accumulator gains more than one payment per cycle
   // can take out, so it saturates instead of wrapping and dropping the owed scrubs.
   localparam logic [20:0] CREDIT_PER_MS = 21'(1 << (BUCKET_W + 1));
@@ -2047,7 +2049,7 @@ module flow_engine
   logic        ms_last;
   logic [15:0] ms_count;
   logic [20:0] scrub_credit;
-  logic        ms_tick, epoch_due, aging_on, credit_full;
+  logic        ms_tick, aging_on, credit_full;
 
   // ms_last is registered so the millisecond compare stays out of the credit enables
   assign aging_on   = epoch_period_ms != 16'd0;
@@ -2060,7 +2062,6 @@ module flow_engine
       ms_cycles     <= '0;
       ms_last       <= 1'b0;
       ms_count      <= '0;
-      epoch_due     <= 1'b0;
       aging_epoch   <= '0;
       scrub_credit  <= '0;
       scrub_owed    <= '0;
@@ -2072,14 +2073,10 @@ module flow_engine
       end
       if (ms_tick && aging_on) begin
         if (ms_count + 16'd1 >= epoch_period_ms) begin
-          ms_count  <= '0;
-          epoch_due <= 1'b1;
+          ms_count    <= '0;
+          aging_epoch <= aging_epoch + 2'd1;
         end else
           ms_count <= ms_count + 16'd1;
-      end
-      if (epoch_due && !merge_fire && loop_busy == 4'd0) begin
-        epoch_due   <= 1'b0;
-        aging_epoch <= aging_epoch + 2'd1;
       end
 
       if (ms_tick && aging_on)
@@ -2159,7 +2156,7 @@ module flow_engine
         trace_has_request && loop_kind != K_LOOKUP ? int'(loop_cws) : 0,
         int'(commit_trace_stash),
         loop_kind == K_SCRUB ? int'({loop_target_bank, loop_bucket0}) : 0,
-        int'(aging_epoch), int'(commit_result), int'(commit_where), trace_entry);
+        int'(loop_epoch), int'(commit_result), int'(commit_where), trace_entry);
     if (!rst && verify_valid)
       ackf_cookie_result(int'(miss_head[REQ_W +: 3]), int'(verify_handle), int'(verify_pass),
         int'(verify_cws));

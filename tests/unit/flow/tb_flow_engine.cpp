@@ -1223,6 +1223,69 @@ bool case_loop_rate(Bench& b) {
   return true;
 }
 
+// EPOCH_PERIOD 1 with the loop never idle: the scrubs owed keep a merge in every
+// loop turn, a flow exchanges a segment every 50 cycles and new flows displace
+// entries of a nearly full table. The epoch must still step once per millisecond,
+// and the model, which replays each operation with the epoch of its trace record,
+// checks that victims, scrubs and the ages written all use the operation's own copy.
+bool case_epoch_steps(Bench& b) {
+  Random random(1111);
+  b.table_reset();
+  if (!b.wait_ready()) return false;
+  b.prefill(0.85, random);
+  Flow flow = make_flow(b, random_tuple(random), 1);
+  if (!open_flow(b, flow)) return false;
+  settle_flow(b, flow);
+
+  std::vector<std::pair<uint64_t, int>> steps;
+  int last_epoch = -1;
+  unsigned scrubs = 0, inserts = 0;
+  b.on_retire = [&](const Retired& r) {
+    if (r.record.kind == OP_SCRUB) ++scrubs;
+    if (r.record.kind == OP_INSERT) ++inserts;
+    if (r.record.epoch != last_epoch) {
+      steps.push_back({r.cycle, r.record.epoch});
+      last_epoch = r.record.epoch;
+    }
+  };
+  b.top->epoch_period_ms = 1;
+  uint64_t start = b.cycle;
+  for (unsigned t = 0; t < 7000; ++t) {
+    if (t % 50 == 0) {
+      bool client = (t / 50) % 2 == 0;
+      b.offer(client ? flow.client_port : flow.server_port, client ? client_data(flow, 4) : server_data(flow, 4));
+    }
+    if (t % 97 == 0) {
+      Flow fresh = make_flow(b, random_tuple(random), random.below(4));
+      b.offer(fresh.client_port, handshake_ack(fresh), false);
+    }
+    b.step();
+  }
+  b.top->epoch_period_ms = 0;
+  b.on_retire = nullptr;
+  if (!b.drain(50000)) return false;
+  b.top->epoch_period_ms = 10000;
+
+  // the first entry is the epoch the loop had when the case began
+  unsigned good = 0;
+  for (size_t k = 1; k < steps.size(); ++k) {
+    bool next = steps[k].second == ((steps[k - 1].second + 1) & 3);
+    uint64_t gap = steps[k].first - steps[k - 1].first;
+    bool spaced = k == 1 || (gap >= 990 && gap <= 1010);
+    if (next && spaced) ++good;
+    else {
+      char text[160];
+      std::snprintf(text, sizeof text, "epoch steps: epoch %d at cycle %llu, %llu cycles after epoch %d",
+                    steps[k].second, (unsigned long long)(steps[k].first - start),
+                    (unsigned long long)gap, steps[k - 1].second);
+      b.fail(text);
+    }
+  }
+  std::printf("epoch steps: %u steps in 7 ms of a busy loop, %u scrubs, %u inserts\n", good, scrubs, inserts);
+  if (good < 6) b.fail("epoch steps: the epoch did not step once per millisecond");
+  return true;
+}
+
 int main(int argc, char** argv) {
   Verilated::commandArgs(argc, argv);
   Bench b;
@@ -1246,6 +1309,7 @@ int main(int argc, char** argv) {
       {"mixed", [&] { return case_mixed(b, mixed_cycles); }},
       {"deadline", [&] { return case_deadline(b); }},
       {"loop_rate", [&] { return case_loop_rate(b); }},
+      {"epoch_steps", [&] { return case_epoch_steps(b); }},
   };
 
   b.top->table_rst = 1;
