@@ -70,7 +70,8 @@ live-forgery: $(MODEL_BUILD)/live_forgery
 	$(MODEL_BUILD)/live_forgery --frames $(LIVE_FORGERY_FRAMES)
 
 # stash occupancy under the engine's S1 shares during a fill at line rate, outside CI,
-# with the release's S1 rules and with the current ones, both at the current move limit
+# with the release's S1 rules, those of release 1.1 and the current ones, all at the
+# current move limit
 STASH_STUDY_SEEDS ?= 40
 
 $(MODEL_BUILD)/stash_study: model/stash_study.cpp $(MODEL_LIBRARY)
@@ -78,5 +79,6 @@ $(MODEL_BUILD)/stash_study: model/stash_study.cpp $(MODEL_LIBRARY)
 
 .PHONY: stash-study
 stash-study: $(MODEL_BUILD)/stash_study
-	$(MODEL_BUILD)/stash_study --seeds $(STASH_STUDY_SEEDS) --moves turn --stash-room off
+	$(MODEL_BUILD)/stash_study --seeds $(STASH_STUDY_SEEDS) --moves turn --inserts turn --stash-room off
+	$(MODEL_BUILD)/stash_study --seeds $(STASH_STUDY_SEEDS) --moves turn-first --inserts turn
 	$(MODEL_BUILD)/stash_study --seeds $(STASH_STUDY_SEEDS)

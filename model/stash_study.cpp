@@ -2,8 +2,8 @@
 //
 // The table is the reference model, so displacement chains are the card's own. Around
 // it we run the engine's scheduling cycle by cycle: eight ports at line rate with a
-// request queue each, S1 with its port round robin, its one-in-four turn for inserts
-// and the moves placed by the chosen rule, eight operations in flight, serial SRAM
+// request queue each, S1 with its port round robin and the inserts and moves placed
+// by the chosen rules, eight operations in flight, serial SRAM
 // reads and the four-cycle S7/S8 loop. Handshake ACKs take the place of forged ACKs on
 // the outside ports when due, as in the testbench's fill, and come back as inserts
 // after the cookie check. Only the timing of lookups is simulated, since a forged ACK
@@ -29,9 +29,14 @@ struct Options {
   double rate = 1.5e6;
   bool poisson = false;
   // moves in the one-in-four turn ahead of inserts, or ahead of everything, or sharing
-  // that turn with inserts in alternation as in release 1.0
-  enum Moves { FIRST, TURN_FIRST, TURN } moves = TURN_FIRST;
+  // that turn with inserts in alternation as in release 1.0, or in the turn and taking
+  // every other grant while an insert is held
+  enum Moves { FIRST, TURN_FIRST, TURN, HELD_FIRST } moves = HELD_FIRST;
   bool stash_room = true;    // an insert waits for a free stash entry
+  // a ready insert goes ahead of the ports, or first in the turn, or after the moves in it
+  enum Inserts { INSERTS_FIRST, INSERTS_TURN_FIRST, INSERTS_TURN } inserts = INSERTS_FIRST;
+  unsigned drain_at = kStashDepth;  // held-first: moves also go first at this stash use
+  unsigned held_ports = 1;          // held-first: port grants between two moves
   uint64_t seed = 1;
   unsigned seeds = 1;
   // last S4 read to its data in the gather store, in core cycles: command FIFO, SRAM
@@ -50,6 +55,12 @@ constexpr unsigned kToS4 = 9;        // take to S4: record, three hash stages, t
 constexpr unsigned kToMerge = 6;     // reads in to the merge: gather, pre-merge and the merge decision
 constexpr unsigned kToVerdict = 14;  // write-back to the cookie result
 constexpr double kLegit = 0.10;
+// A lookup is queued about 32 cycles after its frame's allocation. S1 grants it up to an
+// age of 124 cycles, and a verdict given at an insert's grant is accepted seven cycles
+// after the decision (take, verdict queue and register, four cycles of verdict path),
+// which must be by age 192.
+constexpr uint64_t kLookupBudget = 124 - 32;
+constexpr uint64_t kGrantBudget = 192 - 7 - 32;
 
 enum Kind { LOOKUP, HANDSHAKE, INSERT, MOVE };
 
@@ -68,11 +79,19 @@ struct Request {
   uint64_t arrived = 0;
 };
 
+// a valid cookie waiting for its insert's grant, with its handshake's arrival
+struct Pending {
+  Segment segment;
+  uint64_t arrived = 0, queued = 0;
+};
+
 struct Figures {
   uint64_t inserts = 0, stash_inserts = 0, insert_evictions = 0, move_evictions = 0, moves = 0;
   uint64_t held_inserts = 0, sheds = 0, lookups = 0;
   uint64_t lookup_wait = 0, longest_lookup_wait = 0, longest_lookup = 0;
   uint64_t hold_cycles = 0, longest_hold = 0;
+  uint64_t longest_insert_wait = 0, longest_cookie = 0, longest_grant = 0;
+  uint64_t late_lookups = 0, late_grants = 0;
   std::vector<uint64_t> round_trips;
   std::array<uint64_t, kStashDepth + 1> time_at{};
   std::array<uint64_t, kStashDepth + 1> seen{};
@@ -152,8 +171,12 @@ class Engine {
       }
       while (!cookies_.empty() && cookies_.front().first <= cycle_) {
         const Later& item = cookies_.front().second;
-        if (item.insert) insert_queue_.push_back(item.segment);
-        else reserved_--;
+        if (item.insert) {
+          figures.longest_cookie = std::max(figures.longest_cookie, cycle_ - item.arrived);
+          insert_queue_.push_back(Pending{item.segment, item.arrived, cycle_});
+        } else {
+          reserved_--;
+        }
         cookies_.pop_front();
       }
 
@@ -178,6 +201,7 @@ class Engine {
   struct Later {
     bool insert = false;
     Segment segment;
+    uint64_t arrived = 0;
   };
   bool quiet() const {
     return offered_ == inserts_done_ + lost_handshakes_ && move_queue_.empty() && moves_in_flight_ == 0;
@@ -207,11 +231,19 @@ class Engine {
       holding_ = true;
     }
     bool service = (insert_ready || !move_queue_.empty()) && (service_wait_ == 3 || !port_found);
+    bool held = (!insert_queue_.empty() && !insert_ready) ||
+                table_.stash_occupancy() + inserts_in_flight_ >= options_.drain_at;
     Operation operation;
     if (options_.moves == Options::FIRST && !move_queue_.empty()) {
       operation.kind = MOVE;
+    } else if (options_.moves == Options::HELD_FIRST && held && !move_queue_.empty() &&
+               (service_wait_ >= options_.held_ports || !port_found)) {
+      operation.kind = MOVE;
+    } else if (options_.inserts == Options::INSERTS_FIRST && insert_ready) {
+      operation.kind = INSERT;
     } else if (service) {
-      bool insert_turn = options_.moves == Options::TURN ? service_toggle_ : false;
+      bool insert_turn = options_.moves == Options::TURN ? service_toggle_
+                                                         : options_.inserts == Options::INSERTS_TURN_FIRST;
       operation.kind = insert_ready && (move_queue_.empty() || insert_turn) ? INSERT : MOVE;
     } else if (port_found) {
       operation.kind = held_[choice].kind;
@@ -225,6 +257,7 @@ class Engine {
       figures.lookups++;
       figures.lookup_wait += cycle_ - held_[choice].arrived;
       figures.longest_lookup_wait = std::max(figures.longest_lookup_wait, cycle_ - held_[choice].arrived);
+      if (cycle_ - held_[choice].arrived > kLookupBudget) figures.late_lookups++;
       bool queued = !insert_queue_.empty() || (options_.moves != Options::FIRST && !move_queue_.empty());
       if (queued) service_wait_ = std::min(service_wait_ + 1, 3u);
     } else {
@@ -239,7 +272,11 @@ class Engine {
         figures.longest_hold = std::max(figures.longest_hold, held);
         holding_ = false;
       }
-      operation.segment = insert_queue_.front();
+      const Pending& pending = insert_queue_.front();
+      operation.segment = pending.segment;
+      figures.longest_insert_wait = std::max(figures.longest_insert_wait, cycle_ - pending.queued);
+      figures.longest_grant = std::max(figures.longest_grant, cycle_ - pending.arrived);
+      if (cycle_ - pending.arrived > kGrantBudget) figures.late_grants++;
       insert_queue_.pop_front();
       reserved_--;
       inserts_in_flight_++;
@@ -283,7 +320,7 @@ class Engine {
         write = true;
         hits_.push_back(cycle_ + 2);
       } else {
-        cookies_.push_back({cycle_ + kToVerdict, Later{operation.kind == HANDSHAKE, operation.segment}});
+        cookies_.push_back({cycle_ + kToVerdict, Later{operation.kind == HANDSHAKE, operation.segment, operation.arrived}});
       }
     } else if (operation.kind == INSERT) {
       inserts_in_flight_--;
@@ -331,7 +368,7 @@ class Engine {
   unsigned inserts_in_flight_ = 0, moves_in_flight_ = 0;
   bool holding_ = false;
   uint64_t hold_since_ = 0;
-  std::deque<Segment> insert_queue_;
+  std::deque<Pending> insert_queue_;
   std::deque<std::pair<unsigned, uint64_t>> move_queue_;
   std::deque<Operation> pipeline_;
   std::deque<uint64_t> hits_;
@@ -354,6 +391,11 @@ void merge_figures(Figures& sum, const Figures& part) {
   sum.longest_lookup = std::max(sum.longest_lookup, part.longest_lookup);
   sum.hold_cycles += part.hold_cycles;
   sum.longest_hold = std::max(sum.longest_hold, part.longest_hold);
+  sum.longest_insert_wait = std::max(sum.longest_insert_wait, part.longest_insert_wait);
+  sum.longest_cookie = std::max(sum.longest_cookie, part.longest_cookie);
+  sum.longest_grant = std::max(sum.longest_grant, part.longest_grant);
+  sum.late_lookups += part.late_lookups;
+  sum.late_grants += part.late_grants;
   sum.round_trips.insert(sum.round_trips.end(), part.round_trips.begin(), part.round_trips.end());
   for (size_t i = 0; i <= kStashDepth; ++i) {
     sum.time_at[i] += part.time_at[i];
@@ -380,13 +422,26 @@ bool parse(int argc, char** argv, Options& options) {
     else if (name == "--rate") options.rate = std::strtod(value.c_str(), &end);
     else if (name == "--seed") options.seed = std::strtoull(value.c_str(), &end, 10);
     else if (name == "--seeds") options.seeds = static_cast<unsigned>(std::strtoul(value.c_str(), &end, 10));
+    else if (name == "--held-ports")
+      options.held_ports = static_cast<unsigned>(std::strtoul(value.c_str(), &end, 10));
+    else if (name == "--drain-at")
+      options.drain_at = static_cast<unsigned>(std::strtoul(value.c_str(), &end, 10));
     else if (name == "--read-latency")
       options.read_latency = static_cast<unsigned>(std::strtoul(value.c_str(), &end, 10));
-    else if (name == "--moves" && (value == "first" || value == "turn-first" || value == "turn")) {
-      options.moves = value == "first" ? Options::FIRST : value == "turn" ? Options::TURN : Options::TURN_FIRST;
+    else if (name == "--moves" &&
+             (value == "first" || value == "turn-first" || value == "turn" || value == "held-first")) {
+      options.moves = value == "first"        ? Options::FIRST
+                      : value == "turn"       ? Options::TURN
+                      : value == "turn-first" ? Options::TURN_FIRST
+                                              : Options::HELD_FIRST;
       continue;
     } else if (name == "--stash-room" && (value == "wait" || value == "off")) {
       options.stash_room = value == "wait";
+      continue;
+    } else if (name == "--inserts" && (value == "first" || value == "turn-first" || value == "turn")) {
+      options.inserts = value == "first"        ? Options::INSERTS_FIRST
+                        : value == "turn-first" ? Options::INSERTS_TURN_FIRST
+                                                : Options::INSERTS_TURN;
       continue;
     } else {
       std::fprintf(stderr, "unknown option %s\n", name.c_str());
@@ -405,11 +460,15 @@ bool parse(int argc, char** argv, Options& options) {
 int main(int argc, char** argv) {
   Options options;
   if (!parse(argc, argv, options)) return 2;
-  std::printf("stash study: moves %s, inserts %s, fill to %.2f of the slots at %.2f M new flows/s (%s), %u seeds "
+  std::printf("stash study: moves %s, inserts %s and %s, fill to %.2f of the slots at %.2f M new flows/s (%s), %u seeds "
               "from %llu, read latency %u cycles\n",
-              options.moves == Options::FIRST ? "first"
-              : options.moves == Options::TURN ? "sharing the insert queue's turn"
-                                               : "first in the insert queue's turn",
+              options.moves == Options::FIRST        ? "first"
+              : options.moves == Options::TURN       ? "sharing the insert queue's turn"
+              : options.moves == Options::TURN_FIRST ? "first in the insert queue's turn"
+                                                     : "first in the turn, ahead of the ports while an insert is held",
+              options.inserts == Options::INSERTS_FIRST        ? "ahead of the ports"
+              : options.inserts == Options::INSERTS_TURN_FIRST ? "first in the turn"
+                                                               : "in the turn behind the moves",
               options.stash_room ? "wait for a free stash entry" : "evict on a full stash", options.load,
               options.rate / 1e6, options.poisson ? "Poisson" : "even", options.seeds, static_cast<unsigned long long>(options.seed), options.read_latency);
 
@@ -427,7 +486,7 @@ int main(int argc, char** argv) {
 
   std::printf("load   inserts  to stash  seen with 0 1 2 3 4 in use       evicted at insert, out of moves  "
               "held inserts, mean, most  moves  S8 to S8 least mean 99%% most  stash busy  most pending  chain  "
-              "lookup wait mean, most, to S8\n");
+              "lookup wait mean, most, to S8  handshake to cookie, insert wait, to grant  late lookups, grants\n");
   for (size_t i = 0; i < total.size(); ++i) {
     Figures& f = total[i];
     if (f.inserts == 0 && f.lookups == 0) continue;
@@ -443,7 +502,7 @@ int main(int argc, char** argv) {
     uint64_t time = 0;
     for (uint64_t t : f.time_at) time += t;
     std::printf("%.2f  %8llu  %8llu  %6llu %5llu %5llu %4llu %4llu   %6llu %6llu   %6llu %5.1f %5llu   %6llu   "
-                "%4.0f %5.1f %4.0f %4.0f   %6.3f %%   %4zu   %3u   %5.1f %4llu %4llu\n",
+                "%4.0f %5.1f %4.0f %4.0f   %6.3f %%   %4zu   %3u   %5.1f %4llu %4llu   %4llu %4llu %4llu   %6llu %6llu\n",
                 0.05 * static_cast<double>(i), static_cast<unsigned long long>(f.inserts),
                 static_cast<unsigned long long>(f.stash_inserts), static_cast<unsigned long long>(f.seen[0]),
                 static_cast<unsigned long long>(f.seen[1]), static_cast<unsigned long long>(f.seen[2]),
@@ -456,7 +515,11 @@ int main(int argc, char** argv) {
                 time ? 100.0 * static_cast<double>(time - f.time_at[0]) / time : 0.0, f.most_pending,
                 f.longest_chain, f.lookups ? static_cast<double>(f.lookup_wait) / f.lookups : 0.0,
                 static_cast<unsigned long long>(f.longest_lookup_wait),
-                static_cast<unsigned long long>(f.longest_lookup));
+                static_cast<unsigned long long>(f.longest_lookup),
+                static_cast<unsigned long long>(f.longest_cookie),
+                static_cast<unsigned long long>(f.longest_insert_wait),
+                static_cast<unsigned long long>(f.longest_grant),
+                static_cast<unsigned long long>(f.late_lookups), static_cast<unsigned long long>(f.late_grants));
   }
   std::printf("lookups shed %llu, handshakes among them %llu, simulated %.1f ms\n",
               static_cast<unsigned long long>(sheds), static_cast<unsigned long long>(lost),

@@ -263,7 +263,7 @@ module flow_engine
   logic [7:0] port_pick;
   logic [2:0] port_choice;
   logic       pick_flush, pick_scrub, pick_insert, pick_move, pick_port;
-  logic       insert_ready, service_turn, scrub_urgent, queue_waiting;
+  logic       insert_ready, move_turn, queue_turn, scrub_urgent, queue_waiting;
   logic       insert_waiting, move_waiting, scrub_due, scrub_high;
   logic       stash_room;
 
@@ -286,18 +286,20 @@ module flow_engine
         port_choice = port_choice | 3'(p);
   end
 
-  // A move takes the turn of the insert and move queues ahead of any insert, and an
-  // insert waits until a stash entry is sure to be free for it, so an insert never
-  // evicts. Moves stay behind the port requests, which keeps the lookup wait bounded.
+  // A valid cookie's verdict leaves at its insert's grant, so a ready insert goes ahead
+  // of the ports to keep that verdict early. An insert waits until a stash entry is
+  // sure to be free for it, so it never evicts. While one waits, the moves that free
+  // the entries take every other grant, and otherwise one grant in four.
   assign scrub_urgent  = scrub_high && !scrub_last;
   assign insert_ready  = insert_waiting && stash_room;
   assign queue_waiting = insert_ready || move_waiting;
-  assign service_turn  = queue_waiting && (service_wait == 2'd3 || !port_found);
+  assign move_turn     = move_waiting && (insert_waiting && !stash_room && service_wait != 2'd0 ||
+                                         service_wait == 2'd3);
+  assign queue_turn    = insert_ready || move_turn || move_waiting && !port_found;
 
   // A port is granted when one is found and nothing ahead of it takes the cycle. This
   // leaves the fresh flags out, so it forms beside the pick and meets it at the take.
-  assign port_turn = port_admit && !flush_pending && !scrub_urgent &&
-                     !(queue_waiting && service_wait == 2'd3);
+  assign port_turn = port_admit && !flush_pending && !scrub_urgent && !insert_ready && !move_turn;
 
   // queue and scrub flags
   // The decision reads the queues' and the scrub debt's next state from registers of
@@ -341,11 +343,11 @@ module flow_engine
         pick_flush = 1'b1;
       else if (scrub_urgent)
         pick_scrub = 1'b1;
-      else if (service_turn) begin
-        if (move_waiting)
-          pick_move = 1'b1;
-        else
+      else if (queue_turn) begin
+        if (insert_ready)
           pick_insert = 1'b1;
+        else
+          pick_move = 1'b1;
       end else if (port_found)
         pick_port = 1'b1;
       else if (scrub_due)
@@ -1966,7 +1968,25 @@ module flow_engine
   assign iq_push      = verify_insert || verify_learn;
   assign iq_push_data = {miss_head[REQ_W+2:0], verify_pass ? verify_cws : 4'd14, verify_learn};
 
-  // hit verdicts wait here while a cookie verdict holds the bus
+  // A valid cookie or a learning miss passes when its insert is granted, not when the
+  // check ends. A later segment of the flow can only be granted after that, so it
+  // merges behind the insert however long the insert was held for a stash entry.
+  logic       gq_empty;
+  logic [10:0] gq_head;
+  // verilator lint_off UNUSEDSIGNAL
+  logic       gq_full;
+  logic [2:0] gq_count;
+  // verilator lint_on UNUSEDSIGNAL
+  logic       gq_pop;
+
+  assign gq_pop = !gq_empty && !verify_drop;
+
+  flow_fifo #(.WIDTH(11), .DEPTH(4)) grant_verdict_queue (
+    .clk(core_clk), .rst(rst), .push(take_insert),
+    .push_data({iq_head[5 + REQ_W +: 3], iq_head[5 + RQ_HANDLE +: HANDLE_W]}), .pop(gq_pop),
+    .head(gq_head), .empty(gq_empty), .full(gq_full), .count(gq_count));
+
+  // hit verdicts wait here while a drop or an insert's verdict holds the bus
   logic       vq_empty;
   logic [10:0] vq_head;
   // verilator lint_off UNUSEDSIGNAL
@@ -1975,7 +1995,7 @@ module flow_engine
   // verilator lint_on UNUSEDSIGNAL
   logic       vq_pop;
 
-  assign vq_pop = !vq_empty && !verify_valid;
+  assign vq_pop = !vq_empty && !verify_drop && gq_empty;
 
   flow_fifo #(.WIDTH(11), .DEPTH(4)) verdict_queue (
     .clk(core_clk), .rst(rst), .push(s9_pass_hit),
@@ -1986,15 +2006,20 @@ module flow_engine
     if (rst)
       verdict_valid <= 1'b0;
     else
-      verdict_valid <= verify_valid || !vq_empty;
+      verdict_valid <= verify_drop || !gq_empty || !vq_empty;
   end
 
   always_ff @(posedge core_clk) begin
-    if (verify_valid) begin
+    if (verify_drop) begin
       verdict_port   <= miss_head[REQ_W +: 3];
       verdict_handle <= miss_head[RQ_HANDLE +: HANDLE_W];
-      verdict_pass   <= verify_pass || learn_active;
+      verdict_pass   <= 1'b0;
       verdict_window <= miss_head[REQ_W + 3];
+    end else if (!gq_empty) begin
+      verdict_port   <= gq_head[10:8];
+      verdict_handle <= gq_head[7:0];
+      verdict_pass   <= 1'b1;
+      verdict_window <= 1'b0;
     end else begin
       verdict_port   <= vq_head[10:8];
       verdict_handle <= vq_head[7:0];
@@ -2175,6 +2200,12 @@ module flow_engine
     if (take_lookup)
       lookup_born[take_choice][held_request[take_choice][RQ_HANDLE +: HANDLE_W]] <= take_born;
 
+  // verdict register loaded from an insert's grant
+  logic verdict_granted;
+
+  always_ff @(posedge core_clk)
+    verdict_granted <= !verify_drop && !gq_empty;
+
   logic [3:0]  merge_spacing;
   logic [8*ENTRY_W-1:0] updated_at_decision;
 
@@ -2276,17 +2307,20 @@ module flow_engine
       if (wq_push) assert (!wq_full) else $error("flow engine: write queue overflow");
       if (s9_miss) assert (!miss_full) else $error("flow engine: miss queue overflow");
       if (s9_pass_hit) assert (!vq_full) else $error("flow engine: verdict queue overflow");
+      if (take_insert) assert (!gq_full) else $error("flow engine: insert verdict queue overflow");
       if (s3c_valid) assert (!s4q_full) else $error("flow engine: read queue overflow");
       if (verify_valid) assert (!miss_empty) else $error("flow engine: cookie result without a miss");
       if (verify_valid) assert (verify_handle == miss_head[RQ_HANDLE +: HANDLE_W])
         else $error("flow engine: cookie result out of order");
 
-      // a granted lookup was fresh at its decision, and its verdict leaves in time to be
-      // accepted by its deadline
+      // A granted lookup was fresh at its decision, and a hit's or a drop's verdict leaves
+      // in time to be accepted by its deadline. An insert's verdict is left out, because
+      // it waits for the insert's grant, which a held insert delays for as long as the
+      // moves take to free a stash entry. Only the rated fill bounds that wait.
       if (take_lookup)
         assert (TIME_W'(now - take_born) <= TIME_W'(LOOKUP_DISCARD_AGE + 1))
           else $error("flow engine: lookup granted at age %0d", TIME_W'(now - take_born - 1'b1));
-      if (verdict_valid)
+      if (verdict_valid && !verdict_granted)
         assert (TIME_W'(now - lookup_born[verdict_port][verdict_handle]) <=
                 TIME_W'(VERDICT_DEADLINE - VERDICT_PATH))
           else $error("flow engine: verdict for port %0d handle %h at age %0d", verdict_port,

@@ -84,6 +84,7 @@ struct Bench {
   uint64_t discards = 0;
   uint64_t legit_dropped = 0;
   std::function<void(const Retired&)> on_retire;
+  std::function<void(unsigned port, unsigned handle, bool pass)> on_verdict;
 
   // SRAM
   std::vector<std::array<uint32_t, 3>> sram;
@@ -262,6 +263,7 @@ struct Bench {
       return;
     }
     ++verdicts;
+    if (on_verdict) on_verdict(top->verdict_port, top->verdict_handle, top->verdict_pass);
     if (top->verdict_pass) ++passed;
     else {
       ++dropped;
@@ -1286,6 +1288,58 @@ bool case_epoch_steps(Bench& b) {
   return true;
 }
 
+// Handshake ACKs of five new flows at once into a full table: each insert displaces an
+// entry, four fill the stash and the fifth waits for a move to free one. Every server
+// answers with data in the cycle its ACK's verdict leaves the engine, and every answer
+// must find its flow.
+bool case_held_insert(Bench& b) {
+  Random random(1212);
+  unsigned answers = 0;
+  uint64_t waits_before = b.stash_waits;
+  for (unsigned round = 0; round < 4; ++round) {
+    b.table_reset();
+    if (!b.wait_ready()) return false;
+    b.prefill(1.0, random);
+    std::vector<Flow> flows;
+    for (unsigned n = 0; n < 5; ++n) {
+      flows.push_back(make_flow(b, random_tuple(random), n % 4));
+      if (n == 4) {
+        flows.back().client_port = 4;
+        flows.back().server_port = 0;
+      }
+    }
+    std::map<unsigned, size_t> waiting;  // port << 8 | handle of each ACK
+    for (size_t n = 0; n < flows.size(); ++n) {
+      unsigned handle = b.next_handle[flows[n].client_port];
+      b.offer(flows[n].client_port, handshake_ack(flows[n]));
+      waiting[(flows[n].client_port << 8) | handle] = n;
+    }
+    std::set<unsigned> replies;
+    b.on_verdict = [&](unsigned port, unsigned handle, bool pass) {
+      if (replies.erase((port << 8) | handle) && pass) ++answers;
+      auto found = waiting.find((port << 8) | handle);
+      if (found == waiting.end() || !pass) return;
+      Flow& flow = flows[found->second];
+      replies.insert((flow.server_port << 8) | b.next_handle[flow.server_port]);
+      b.offer(flow.server_port, server_data(flow, 4));
+      waiting.erase(found);
+    };
+    for (unsigned t = 0; t < 6000 && !waiting.empty(); ++t) b.step();
+    if (!waiting.empty()) b.fail("held insert: a handshake ACK got no verdict");
+    b.top->epoch_period_ms = 0;
+    if (!b.drain(60000)) return false;
+    b.on_verdict = nullptr;
+    b.top->epoch_period_ms = 10000;
+    if (!replies.empty()) b.fail("held insert: an answer got no verdict");
+  }
+  uint64_t waits = b.stash_waits - waits_before;
+  std::printf("held insert: %u of 20 answers passed, %llu cycles of inserts held\n", answers,
+              (unsigned long long)waits);
+  if (answers != 20) b.fail("held insert: an answer did not pass");
+  if (waits == 0) b.fail("held insert: no insert was held");
+  return true;
+}
+
 int main(int argc, char** argv) {
   Verilated::commandArgs(argc, argv);
   Bench b;
@@ -1310,6 +1364,7 @@ int main(int argc, char** argv) {
       {"deadline", [&] { return case_deadline(b); }},
       {"loop_rate", [&] { return case_loop_rate(b); }},
       {"epoch_steps", [&] { return case_epoch_steps(b); }},
+      {"held_insert", [&] { return case_held_insert(b); }},
   };
 
   b.top->table_rst = 1;
