@@ -465,7 +465,7 @@ int main(int argc, char** argv) {
               options.moves == Options::FIRST        ? "first"
               : options.moves == Options::TURN       ? "sharing the insert queue's turn"
               : options.moves == Options::TURN_FIRST ? "first in the insert queue's turn"
-                                                     : "first in the turn, ahead of the ports while an insert is held",
+                                                     : "in the turn, taking every other grant while an insert is held",
               options.inserts == Options::INSERTS_FIRST        ? "ahead of the ports"
               : options.inserts == Options::INSERTS_TURN_FIRST ? "first in the turn"
                                                                : "in the turn behind the moves",
