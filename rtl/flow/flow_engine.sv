@@ -36,12 +36,18 @@ module flow_engine
   localparam int ORDER_W   = 6;
   localparam int RESERVE   = 16;
   localparam int RES_W     = 5;
-  localparam int MOVE_SLOTS = 8;
+  // room for a move per stash entry twice over, because a flush leaves its moves queued
+  localparam int MOVE_SLOTS = 2*STASH_DEPTH;
   localparam int SCRUB_URGENT = 64;
   localparam int BUCKET_ADDR_W = BUCKET_W + 1;
   localparam int MOVES_W = $clog2(MAX_MOVES + 1);
   // scale key: client scale is 15, client side, client scale
   localparam int SCALE_KEY_W = 6;
+  // window checks: the four slot candidates, then the stash entries
+  localparam int STASH_W = $clog2(STASH_DEPTH);
+  localparam int UNITS   = 4 + STASH_DEPTH;
+  localparam int UNIT_W  = $clog2(UNITS);
+  localparam int WHERE_W = UNIT_W + 1;
 
   localparam logic [2:0] K_LOOKUP = 3'(OP_LOOKUP);
   localparam logic [2:0] K_INSERT = 3'(OP_INSERT);
@@ -53,8 +59,8 @@ module flow_engine
   // operation record: kind, port, request, cookie scale, stash index and version
   localparam int OR_VERSION = 0;
   localparam int OR_STASH   = 2;
-  localparam int OR_CWS     = 4;
-  localparam int OR_REQ     = 8;
+  localparam int OR_CWS     = OR_STASH + STASH_W;
+  localparam int OR_REQ     = OR_CWS + 4;
   localparam int OR_PORT    = OR_REQ + REQ_W;
   localparam int OR_KIND    = OR_PORT + 3;
   localparam int OPREC_W    = OR_KIND + 3;
@@ -174,14 +180,15 @@ module flow_engine
     .head(iq_head), .empty(iq_empty), .full(iq_full), .count(iq_count));
 
   // move queue: stash index and version
-  logic       mq_push, mq_pop;
-  logic [3:0] mq_push_data, mq_head;
+  localparam int MQ_W = STASH_W + 2;
+  logic            mq_push, mq_pop;
+  logic [MQ_W-1:0] mq_push_data, mq_head;
   // verilator lint_off UNUSEDSIGNAL
   logic       mq_full, mq_empty;
   logic [$clog2(MOVE_SLOTS+1)-1:0] mq_count;
   // verilator lint_on UNUSEDSIGNAL
 
-  flow_fifo #(.WIDTH(4), .DEPTH(MOVE_SLOTS)) move_queue (
+  flow_fifo #(.WIDTH(MQ_W), .DEPTH(MOVE_SLOTS)) move_queue (
     .clk(core_clk), .rst(rst), .push(mq_push), .push_data(mq_push_data), .pop(mq_pop),
     .head(mq_head), .empty(mq_empty), .full(mq_full), .count(mq_count));
 
@@ -263,7 +270,7 @@ module flow_engine
   logic [7:0] port_pick;
   logic [2:0] port_choice;
   logic       pick_flush, pick_scrub, pick_insert, pick_move, pick_port;
-  logic       insert_ready, move_turn, queue_turn, scrub_urgent, queue_waiting;
+  logic       insert_ready, service_turn, scrub_urgent, queue_waiting;
   logic       insert_waiting, move_waiting, scrub_due, scrub_high;
   logic       stash_room;
 
@@ -286,20 +293,19 @@ module flow_engine
         port_choice = port_choice | 3'(p);
   end
 
-  // A valid cookie's verdict leaves at its insert's grant, so a ready insert goes ahead
-  // of the ports to keep that verdict early. An insert waits until a stash entry is
-  // sure to be free for it, so it never evicts. While one waits, the moves that free
-  // the entries take every other grant, and otherwise one grant in four.
+  // Inserts and moves share one grant in four, and a ready insert goes first in that
+  // turn, because a valid cookie's verdict leaves at its insert's grant. An insert waits
+  // until a stash entry is sure to be free for it, so it never evicts. Moves stay behind
+  // the port requests, which keeps the lookup wait bounded.
   assign scrub_urgent  = scrub_high && !scrub_last;
   assign insert_ready  = insert_waiting && stash_room;
   assign queue_waiting = insert_ready || move_waiting;
-  assign move_turn     = move_waiting && (insert_waiting && !stash_room && service_wait != 2'd0 ||
-                                         service_wait == 2'd3);
-  assign queue_turn    = insert_ready || move_turn || move_waiting && !port_found;
+  assign service_turn  = queue_waiting && (service_wait == 2'd3 || !port_found);
 
   // A port is granted when one is found and nothing ahead of it takes the cycle. This
   // leaves the fresh flags out, so it forms beside the pick and meets it at the take.
-  assign port_turn = port_admit && !flush_pending && !scrub_urgent && !insert_ready && !move_turn;
+  assign port_turn = port_admit && !flush_pending && !scrub_urgent &&
+                     !(queue_waiting && service_wait == 2'd3);
 
   // queue and scrub flags
   // The decision reads the queues' and the scrub debt's next state from registers of
@@ -322,7 +328,7 @@ module flow_engine
       scrub_high     <= 1'b0;
     end else begin
       insert_waiting <= iq_push || iq_count > 5'd1 || (iq_count == 5'd1 && !iq_pop);
-      move_waiting   <= mq_push || mq_count > 4'd1 || (mq_count == 4'd1 && !mq_pop);
+      move_waiting   <= mq_push || mq_count > 1 || (mq_count == 1 && !mq_pop);
       if (credit_pay) begin
         scrub_due  <= take_scrub ? owed_any : 1'b1;
         scrub_high <= take_scrub ? owed_at : owed_below;
@@ -343,7 +349,7 @@ module flow_engine
         pick_flush = 1'b1;
       else if (scrub_urgent)
         pick_scrub = 1'b1;
-      else if (queue_turn) begin
+      else if (service_turn) begin
         if (insert_ready)
           pick_insert = 1'b1;
         else
@@ -458,10 +464,10 @@ module flow_engine
   logic [OPREC_W-1:0]   grant_record;
   logic                 grant_bank;
   logic [BUCKET_W-1:0]  grant_bucket;
-  logic [1:0]           move_index;
+  logic [STASH_W-1:0]   move_index;
   logic [OPREC_W-1:0]   insert_record, move_record, scrub_record, flush_record;
 
-  assign move_index = mq_head[3:2];
+  assign move_index = mq_head[2 +: STASH_W];
 
   always_comb begin
     flush_record = '0;
@@ -475,7 +481,7 @@ module flow_engine
     insert_record[OR_PORT +: 3]    = iq_head[5 + REQ_W +: 3];
     move_record = '0;
     move_record[OR_KIND +: 3]      = K_MOVE;
-    move_record[OR_STASH +: 2]     = move_index;
+    move_record[OR_STASH +: STASH_W] = move_index;
     move_record[OR_VERSION +: 2]   = mq_head[1:0];
 
     grant_record = ({OPREC_W{take_flush}} & flush_record) | ({OPREC_W{take_scrub}} & scrub_record) |
@@ -1016,8 +1022,8 @@ module flow_engine
       loop_entry[c] = loop_override[c] ? latest_entry : loop_data[c];
 
   // tag matches, one cycle after the merge
-  logic loop_match [4];
-  logic loop_stash_match [STASH_DEPTH];
+  logic                   loop_match [4];
+  logic [STASH_DEPTH-1:0] loop_stash_match;
 
   always_ff @(posedge core_clk) begin
     for (int c = 0; c < 4; c++)
@@ -1086,16 +1092,16 @@ module flow_engine
   // are those of the entry the check will see a cycle later: the merged candidate, the
   // entry the previous operation writes back in this cycle, or the stash after that
   // write-back. keep stops synthesis from merging the copies back into one register.
-  logic [7:0]           check_pass;
-  logic [8*ENTRY_W-1:0] check_updated;
+  logic [UNITS-1:0]     check_pass;
+  logic [UNITS*ENTRY_W-1:0] check_updated;
   logic [ENTRY_W-1:0]   latest_next;
   logic [SCALE_KEY_W-1:0] latest_key;
   logic [ENTRY_W-1:0]   stash_next [STASH_DEPTH];
-  logic [3:0]           unit_scale_x [8];
-  logic [3:0]           unit_scale_y [8];
-  logic [ENTRY_W-1:0]   unit_entry [8];
+  logic [3:0]           unit_scale_x [UNITS];
+  logic [3:0]           unit_scale_y [UNITS];
+  logic [ENTRY_W-1:0]   unit_entry [UNITS];
 
-  for (genvar unit = 0; unit < 8; unit++) begin : check
+  for (genvar unit = 0; unit < UNITS; unit++) begin : check
     logic               unit_pass, unit_dir;
     logic [ENTRY_W-1:0] unit_updated;
 
@@ -1195,8 +1201,8 @@ module flow_engine
   logic [1:0] pre_free;
   logic [1:0] pre_victim;
   logic       pre_stash_free_any;
-  logic [1:0] pre_stash_free;
-  logic [1:0] loop_stash_index;
+  logic [STASH_W-1:0] pre_stash_free;
+  logic [STASH_W-1:0] loop_stash_index;
   logic [1:0] loop_version;
   logic       pre_move_live;
   logic       pre_move_more;
@@ -1207,7 +1213,7 @@ module flow_engine
   logic       pre_move_evict_self;
   logic [1:0] pre_scrub_clear;
 
-  assign loop_stash_index = loop_record[OR_STASH +: 2];
+  assign loop_stash_index = loop_record[OR_STASH +: STASH_W];
   assign loop_version     = loop_record[OR_VERSION +: 2];
 
   always_comb
@@ -1219,7 +1225,7 @@ module flow_engine
   logic [1:0] next_victim;
   logic [1:0] next_victim_distance;
   logic       next_stash_free_any;
-  logic [1:0] next_stash_free;
+  logic [STASH_W-1:0] next_stash_free;
   logic       next_move_free_any;
   logic       next_move_free;
   logic       next_move_victim;
@@ -1254,11 +1260,11 @@ module flow_engine
 
     // lowest free stash entry
     next_stash_free_any = 1'b0;
-    next_stash_free     = 2'd0;
+    next_stash_free     = '0;
     for (int s = STASH_DEPTH-1; s >= 0; s--)
       if (!stash_valid[s]) begin
         next_stash_free_any = 1'b1;
-        next_stash_free     = 2'(s);
+        next_stash_free     = STASH_W'(s);
       end
 
     // move: the two slots of the target bucket
@@ -1296,10 +1302,12 @@ module flow_engine
   // -------------------------------------------------------------------------
   // S8 write-back
   logic               loop_decide, write_back;
-  logic [7:0]         qualified;
-  logic               hit;
-  logic [2:0]         hit_where;
-  logic [7:0]         hit_first;
+  logic [UNITS-1:0]   qualified;
+  logic               hit, hit_in_slot;
+  logic [1:0]         hit_slot;
+  logic [STASH_W-1:0] hit_stash;
+  logic [UNIT_W-1:0]  hit_where;
+  logic [UNITS-1:0]   hit_first;
 
   assign loop_decide = loop_busy[2];
   assign write_back  = loop_busy[3];
@@ -1309,16 +1317,22 @@ module flow_engine
       qualified[c] = check_pass[c] && loop_match[c];
     for (int s = 0; s < STASH_DEPTH; s++)
       qualified[4+s] = check_pass[4+s] && loop_stash_match[s];
-    hit       = qualified != 8'd0;
-    hit_where = 3'd0;
-    for (int k = 7; k >= 0; k--)
-      if (qualified[k])
-        hit_where = 3'(k);
+    hit         = qualified != '0;
+    hit_in_slot = qualified[3:0] != 4'd0;
+    hit_slot    = 2'd0;
+    for (int c = 3; c >= 0; c--)
+      if (qualified[c])
+        hit_slot = 2'(c);
+    hit_stash = '0;
+    for (int s = STASH_DEPTH-1; s >= 0; s--)
+      if (qualified[4+s])
+        hit_stash = STASH_W'(s);
+    hit_where = hit_in_slot ? UNIT_W'(hit_slot) : UNIT_W'(4 + int'(hit_stash));
 
     // first passing candidate as a one-hot select; its updated entry is taken a cycle
     // later, when this select is in a register
-    for (int k = 0; k < 8; k++)
-      hit_first[k] = qualified[k] && (qualified & ((8'd1 << k) - 8'd1)) == 8'd0;
+    for (int k = 0; k < UNITS; k++)
+      hit_first[k] = qualified[k] && (qualified & ((UNITS'(1) << k) - UNITS'(1))) == '0;
   end
 
   // effects of the write-back
@@ -1329,7 +1343,7 @@ module flow_engine
   logic [1:0]         wb_map_word;
   logic               wb_log;
   logic [1:0]         wb_log_mask, wb_log_bits;
-  logic [1:0]         wb_stash_index;
+  logic [STASH_W-1:0] wb_stash_index;
   logic               wb_stash_fill;
   logic               wb_stash_free;
   logic [ENTRY_W-1:0] wb_stash_entry;
@@ -1340,14 +1354,14 @@ module flow_engine
   logic               wb_flush;
   logic [2:0]         wb_result;
   // verilator lint_off UNUSEDSIGNAL
-  logic signed [3:0]  wb_where;
+  logic signed [WHERE_W-1:0] wb_where;
   logic [ENTRY_W-1:0] wb_entry;
   // verilator lint_on UNUSEDSIGNAL
   logic               wb_evict;
   logic [1:0]         wb_cleared;
   logic               wb_tag_fail;
   // verilator lint_off UNUSEDSIGNAL
-  logic [1:0]         wb_trace_stash;
+  logic [STASH_W-1:0] wb_trace_stash;
   // verilator lint_on UNUSEDSIGNAL
 
   // what the write-back does when no candidate passes, worked out a cycle ahead
@@ -1359,7 +1373,7 @@ module flow_engine
   logic                plan_log, planned_log;
   logic [1:0] plan_log_mask, planned_log_mask;
   logic [1:0] plan_log_bits, planned_log_bits;
-  logic [1:0] plan_stash_index, planned_stash_index;
+  logic [STASH_W-1:0] plan_stash_index, planned_stash_index;
   logic                plan_stash_fill, planned_stash_fill;
   logic                plan_stash_free, planned_stash_free;
   logic [ENTRY_W-1:0] plan_stash_entry, planned_stash_entry;
@@ -1369,12 +1383,12 @@ module flow_engine
   logic                plan_move_queue, planned_move_queue;
   logic                plan_flush, planned_flush;
   logic [2:0] plan_result, planned_result;
-  logic signed [3:0] plan_where, planned_where;
+  logic signed [WHERE_W-1:0] plan_where, planned_where;
   logic [ENTRY_W-1:0] plan_entry, planned_entry;
   logic                plan_evict, planned_evict;
   logic [1:0] plan_cleared, planned_cleared;
   logic                plan_tag_fail, planned_tag_fail;
-  logic [1:0] plan_trace_stash, planned_trace_stash;
+  logic [STASH_W-1:0] plan_trace_stash, planned_trace_stash;
   logic plan_fresh, planned_fresh;
 
   always_comb begin
@@ -1396,19 +1410,18 @@ module flow_engine
     plan_move_queue   = 1'b0;
     plan_flush        = 1'b0;
     plan_result       = 3'(RES_NOOP);
-    plan_where        = -4'sd1;
+    plan_where        = '1;
     plan_entry        = '0;
     plan_evict        = 1'b0;
     plan_cleared      = 2'd0;
     plan_tag_fail     = 1'b0;
-    plan_trace_stash  = 2'd0;
+    plan_trace_stash  = '0;
     plan_fresh        = 1'b0;
 
     if (loop_kind == K_LOOKUP) begin
       plan_result   = 3'(RES_MISS);
       plan_tag_fail = loop_match[0] || loop_match[1] || loop_match[2] || loop_match[3] ||
-                    loop_stash_match[0] || loop_stash_match[1] || loop_stash_match[2] ||
-                    loop_stash_match[3];
+                      loop_stash_match != '0;
     end else if (loop_kind == K_INSERT || loop_kind == K_LEARN) begin
       plan_fresh      = 1'b1;
       plan_slot_write = 1'b1;
@@ -1432,7 +1445,7 @@ module flow_engine
         plan_slot   = pre_victim;
         plan_evict  = 1'b1;
       end
-      plan_where = 4'(plan_slot);
+      plan_where = WHERE_W'(plan_slot);
     end else if (loop_kind == K_MOVE) begin
       plan_trace_stash = loop_stash_index;
       if (pre_move_live) begin
@@ -1464,7 +1477,7 @@ module flow_engine
         end
         plan_slot_entry = moving_entry;
         if (plan_slot_write)
-          plan_where = 4'(plan_slot);
+          plan_where = WHERE_W'(plan_slot);
       end
     end else if (loop_kind == K_SCRUB) begin
       if (pre_scrub_clear != 2'd0) begin
@@ -1529,15 +1542,15 @@ module flow_engine
   assign hit_now = is_lookup_like(loop_kind) && hit;
 
   always_comb begin
-    wb_slot_write   = hit_now ? !hit_where[2] : planned_slot_write;
-    wb_slot         = hit_now ? hit_where[1:0] : planned_slot;
+    wb_slot_write   = hit_now ? hit_in_slot : planned_slot_write;
+    wb_slot         = hit_now ? hit_slot : planned_slot;
     wb_slot_entry   = planned_fresh ? fresh_entry : planned_slot_entry;
     wb_map_write    = !hit_now && planned_map_write;
     wb_map_word     = planned_map_word;
-    wb_log          = hit_now ? !hit_where[2] : planned_log;
-    wb_log_mask     = hit_now ? (hit_where[0] ? 2'b10 : 2'b01) : planned_log_mask;
+    wb_log          = hit_now ? hit_in_slot : planned_log;
+    wb_log_mask     = hit_now ? (hit_slot[0] ? 2'b10 : 2'b01) : planned_log_mask;
     wb_log_bits     = hit_now ? 2'b11 : planned_log_bits;
-    wb_stash_index  = hit_now ? hit_where[1:0] : planned_stash_index;
+    wb_stash_index  = hit_now ? hit_stash : planned_stash_index;
     wb_stash_fill   = !hit_now && planned_stash_fill;
     wb_stash_free   = !hit_now && planned_stash_free;
     wb_stash_entry  = planned_stash_entry;
@@ -1547,7 +1560,7 @@ module flow_engine
     wb_move_queue   = !hit_now && planned_move_queue;
     wb_flush        = planned_flush;
     wb_result       = hit_now ? 3'(RES_HIT) : planned_result;
-    wb_where        = hit_now ? 4'(hit_where) : planned_where;
+    wb_where        = hit_now ? WHERE_W'(hit_where) : planned_where;
     wb_entry        = planned_fresh ? fresh_entry : planned_entry;
     wb_evict        = !hit_now && planned_evict;
     wb_cleared      = planned_cleared;
@@ -1565,7 +1578,7 @@ module flow_engine
 
   always_comb
     for (int e = 0; e < STASH_DEPTH; e++)
-      wb_stash_write[e] = wb_stash_fill && wb_stash_index == 2'(e);
+      wb_stash_write[e] = wb_stash_fill && wb_stash_index == STASH_W'(e);
 
   // write-back registers, loaded in the cycle before the write-back
   logic                   commit_slot_write, commit_map_write, commit_stash_fill, commit_stash_free;
@@ -1574,18 +1587,18 @@ module flow_engine
   logic [BUCKET_W-1:0]    commit_bucket;
   logic                   commit_slot;
   logic [ENTRY_W-1:0]     commit_plan_entry, commit_stash_entry;
-  logic [7:0]             commit_first;
+  logic [UNITS-1:0]       commit_first;
   logic [1:0]             commit_map_word;
-  logic [1:0]             commit_stash_index;
+  logic [STASH_W-1:0]     commit_stash_index;
   logic [STASH_DEPTH-1:0] commit_stash_write;
   logic                   commit_stash_bank;
   logic [BUCKET_W-1:0]    commit_stash_bucket;
   logic [MOVES_W-1:0]     commit_stash_moves;
   logic [2:0]             commit_result;
   // verilator lint_off UNUSEDSIGNAL
-  logic signed [3:0]      commit_where;
+  logic signed [WHERE_W-1:0] commit_where;
   logic [ENTRY_W-1:0]     commit_trace_entry;
-  logic [1:0]             commit_trace_stash;
+  logic [STASH_W-1:0]     commit_trace_stash;
   // verilator lint_on UNUSEDSIGNAL
   logic                   commit_evict, commit_tag_fail;
   logic [1:0]             commit_cleared;
@@ -1615,7 +1628,7 @@ module flow_engine
       commit_mask         <= wb_log_mask;
       commit_bits         <= wb_log_bits;
       commit_order        <= order_count;
-      commit_first        <= hit_now ? hit_first : 8'd0;
+      commit_first        <= hit_now ? hit_first : '0;
       commit_plan_entry   <= wb_slot_entry;
       commit_map_word     <= wb_map_word;
       commit_stash_index  <= wb_stash_index;
@@ -2165,7 +2178,7 @@ module flow_engine
 
   always_comb begin
     trace_entry = commit_hit ? '0 : commit_trace_entry;
-    for (int k = 0; k < 8; k++)
+    for (int k = 0; k < UNITS; k++)
       trace_entry = trace_entry | ({ENTRY_W{commit_first[k]}} & check_updated[k*ENTRY_W +: ENTRY_W]);
   end
   assign trace_request     = loop_record[OR_REQ +: REQ_W];
@@ -2207,7 +2220,7 @@ module flow_engine
     verdict_granted <= !verify_drop && !gq_empty;
 
   logic [3:0]  merge_spacing;
-  logic [8*ENTRY_W-1:0] updated_at_decision;
+  logic [UNITS*ENTRY_W-1:0] updated_at_decision;
 
   always_ff @(posedge core_clk)
     if (loop_decide)

@@ -1288,25 +1288,28 @@ bool case_epoch_steps(Bench& b) {
   return true;
 }
 
-// Handshake ACKs of five new flows at once into a full table: each insert displaces an
-// entry, four fill the stash and the fifth waits for a move to free one. Every server
-// answers with data in the cycle its ACK's verdict leaves the engine, and every answer
-// must find its flow.
-bool case_held_insert(Bench& b) {
-  Random random(1212);
+// Handshake ACKs of new flows at once into a full table, so every insert displaces an
+// entry into the stash. Every server answers with data in the cycle its ACK's verdict
+// leaves the engine, and every answer must find its flow. The flows take the ports in
+// turn, the ninth queueing behind the first. An insert is held exactly when there are
+// more of them than stash entries.
+bool displacing_inserts(Bench& b, const char* name, unsigned count, uint64_t seed) {
+  Random random(seed);
   unsigned answers = 0;
+  const unsigned rounds = 4;
   uint64_t waits_before = b.stash_waits;
-  for (unsigned round = 0; round < 4; ++round) {
+  for (unsigned round = 0; round < rounds; ++round) {
+    // Aging stays off until the table is ready. Otherwise the scrubs owed for the clear
+    // would take every other grant, and the last lookups would go stale at S1.
+    b.top->epoch_period_ms = 0;
     b.table_reset();
     if (!b.wait_ready()) return false;
     b.prefill(1.0, random);
+    b.top->epoch_period_ms = 10000;
     std::vector<Flow> flows;
-    for (unsigned n = 0; n < 5; ++n) {
+    for (unsigned n = 0; n < count; ++n) {
       flows.push_back(make_flow(b, random_tuple(random), n % 4));
-      if (n == 4) {
-        flows.back().client_port = 4;
-        flows.back().server_port = 0;
-      }
+      if (n % 8 >= 4) std::swap(flows.back().client_port, flows.back().server_port);
     }
     std::map<unsigned, size_t> waiting;  // port << 8 | handle of each ACK
     for (size_t n = 0; n < flows.size(); ++n) {
@@ -1325,18 +1328,19 @@ bool case_held_insert(Bench& b) {
       waiting.erase(found);
     };
     for (unsigned t = 0; t < 6000 && !waiting.empty(); ++t) b.step();
-    if (!waiting.empty()) b.fail("held insert: a handshake ACK got no verdict");
+    if (!waiting.empty()) b.fail("displacing inserts: a handshake ACK got no verdict");
     b.top->epoch_period_ms = 0;
     if (!b.drain(60000)) return false;
     b.on_verdict = nullptr;
     b.top->epoch_period_ms = 10000;
-    if (!replies.empty()) b.fail("held insert: an answer got no verdict");
+    if (!replies.empty()) b.fail("displacing inserts: an answer got no verdict");
   }
   uint64_t waits = b.stash_waits - waits_before;
-  std::printf("held insert: %u of 20 answers passed, %llu cycles of inserts held\n", answers,
-              (unsigned long long)waits);
-  if (answers != 20) b.fail("held insert: an answer did not pass");
-  if (waits == 0) b.fail("held insert: no insert was held");
+  std::printf("%s: %u inserts at once into a stash of %u, %u of %u answers passed, %llu cycles of inserts held\n",
+              name, count, kStashDepth, answers, count * rounds, (unsigned long long)waits);
+  if (answers != count * rounds) b.fail("displacing inserts: an answer did not pass");
+  if (count > kStashDepth && waits == 0) b.fail("displacing inserts: no insert was held");
+  if (count <= kStashDepth && waits != 0) b.fail("displacing inserts: an insert was held with stash entries free");
   return true;
 }
 
@@ -1364,7 +1368,8 @@ int main(int argc, char** argv) {
       {"deadline", [&] { return case_deadline(b); }},
       {"loop_rate", [&] { return case_loop_rate(b); }},
       {"epoch_steps", [&] { return case_epoch_steps(b); }},
-      {"held_insert", [&] { return case_held_insert(b); }},
+      {"held_insert", [&] { return displacing_inserts(b, "held insert", 5, 1212); }},
+      {"stash_full", [&] { return displacing_inserts(b, "stash full", 9, 1313); }},
   };
 
   b.top->table_rst = 1;
