@@ -28,13 +28,14 @@ struct Options {
   double load = 0.60;
   double rate = 1.5e6;
   bool poisson = false;
-  // moves in the one-in-four turn ahead of inserts, or ahead of everything, or sharing
-  // that turn with inserts in alternation as in release 1.0, or in the turn and taking
-  // every other grant while an insert is held
-  enum Moves { FIRST, TURN_FIRST, TURN, HELD_FIRST } moves = HELD_FIRST;
+  // moves in the one-in-four turn ahead of inserts as in the engine, or ahead of
+  // everything, or sharing that turn with inserts in alternation as in release 1.0, or
+  // in the turn and taking every other grant while an insert is held
+  enum Moves { FIRST, TURN_FIRST, TURN, HELD_FIRST } moves = TURN_FIRST;
   bool stash_room = true;    // an insert waits for a free stash entry
-  // a ready insert goes ahead of the ports, or first in the turn, or after the moves in it
-  enum Inserts { INSERTS_FIRST, INSERTS_TURN_FIRST, INSERTS_TURN } inserts = INSERTS_FIRST;
+  // a ready insert goes ahead of the ports, or first in the turn as in the engine, or
+  // after the moves in it
+  enum Inserts { INSERTS_FIRST, INSERTS_TURN_FIRST, INSERTS_TURN } inserts = INSERTS_TURN_FIRST;
   unsigned drain_at = kStashDepth;  // held-first: moves also go first at this stash use
   unsigned held_ports = 1;          // held-first: port grants between two moves
   uint64_t seed = 1;
@@ -460,8 +461,9 @@ bool parse(int argc, char** argv, Options& options) {
 int main(int argc, char** argv) {
   Options options;
   if (!parse(argc, argv, options)) return 2;
-  std::printf("stash study: moves %s, inserts %s and %s, fill to %.2f of the slots at %.2f M new flows/s (%s), %u seeds "
+  std::printf("stash study: %u stash entries, moves %s, inserts %s and %s, fill to %.2f of the slots at %.2f M new flows/s (%s), %u seeds "
               "from %llu, read latency %u cycles\n",
+              kStashDepth,
               options.moves == Options::FIRST        ? "first"
               : options.moves == Options::TURN       ? "sharing the insert queue's turn"
               : options.moves == Options::TURN_FIRST ? "first in the insert queue's turn"
@@ -484,9 +486,10 @@ int main(int argc, char** argv) {
     cycles += engine.cycles();
   }
 
-  std::printf("load   inserts  to stash  seen with 0 1 2 3 4 in use       evicted at insert, out of moves  "
+  std::printf("load   inserts  to stash  seen with 0 to %u in use  evicted at insert, out of moves  "
               "held inserts, mean, most  moves  S8 to S8 least mean 99%% most  stash busy  most pending  chain  "
-              "lookup wait mean, most, to S8  handshake to cookie, insert wait, to grant  late lookups, grants\n");
+              "lookup wait mean, most, to S8  handshake to cookie, insert wait, to grant  late lookups, grants\n",
+              kStashDepth);
   for (size_t i = 0; i < total.size(); ++i) {
     Figures& f = total[i];
     if (f.inserts == 0 && f.lookups == 0) continue;
@@ -501,12 +504,11 @@ int main(int argc, char** argv) {
     if (!f.round_trips.empty()) mean /= static_cast<double>(f.round_trips.size());
     uint64_t time = 0;
     for (uint64_t t : f.time_at) time += t;
-    std::printf("%.2f  %8llu  %8llu  %6llu %5llu %5llu %4llu %4llu   %6llu %6llu   %6llu %5.1f %5llu   %6llu   "
+    std::printf("%.2f  %8llu  %8llu ", 0.05 * static_cast<double>(i), static_cast<unsigned long long>(f.inserts),
+                static_cast<unsigned long long>(f.stash_inserts));
+    for (uint64_t seen : f.seen) std::printf(" %llu", static_cast<unsigned long long>(seen));
+    std::printf("   %6llu %6llu   %6llu %5.1f %5llu   %6llu   "
                 "%4.0f %5.1f %4.0f %4.0f   %6.3f %%   %4zu   %3u   %5.1f %4llu %4llu   %4llu %4llu %4llu   %6llu %6llu\n",
-                0.05 * static_cast<double>(i), static_cast<unsigned long long>(f.inserts),
-                static_cast<unsigned long long>(f.stash_inserts), static_cast<unsigned long long>(f.seen[0]),
-                static_cast<unsigned long long>(f.seen[1]), static_cast<unsigned long long>(f.seen[2]),
-                static_cast<unsigned long long>(f.seen[3]), static_cast<unsigned long long>(f.seen[4]),
                 static_cast<unsigned long long>(f.insert_evictions), static_cast<unsigned long long>(f.move_evictions),
                 static_cast<unsigned long long>(f.held_inserts),
                 f.held_inserts ? static_cast<double>(f.hold_cycles) / f.held_inserts : 0.0,
