@@ -166,8 +166,23 @@ module flow_engine
   logic [BUCKET_W:0]   scrub_pointer;
   logic                flush_pending, flush_in_pipe;
 
-  // insert queue: port, request, cookie scale, learning flag
-  localparam int IQ_W = 3 + REQ_W + 4 + 1;
+  // Verdict deadlines of inserts are kept on a cycle counter of their own, because a
+  // held insert can wait longer than the 10-bit request time takes to wrap. A hold
+  // ends once the moves have freed a stash entry, which takes at most 32 moves for
+  // each of the eight chains in the stash and the fifteen inserts ahead, about 750
+  // moves at one queue grant in eight. That is well under 1 ms at the loop's rate,
+  // and the deadline test below stays right for holds of up to 2^23 cycles (110 ms).
+  localparam int CYCLE_W = 24;
+
+  logic [CYCLE_W-1:0] cycle_count;
+
+  initial cycle_count = '0;
+
+  always_ff @(posedge core_clk)
+    cycle_count <= cycle_count + 1'b1;
+
+  // insert queue: verdict deadline, port, request, cookie scale, learning flag
+  localparam int IQ_W = CYCLE_W + 3 + REQ_W + 4 + 1;
   logic            iq_push, iq_pop;
   logic [IQ_W-1:0] iq_push_data, iq_head;
   // verilator lint_off UNUSEDSIGNAL
@@ -222,13 +237,15 @@ module flow_engine
   // register and the age compare adds nothing to the grant logic. The arriving and the
   // held request are compared side by side and only the results are selected, which
   // keeps the handshake off the compare. Only fresh requests are granted. A stale one
-  // is discarded, one port per cycle so that each discard counts once, and its frame is
-  // left to its hold buffer's deadline.
+  // is discarded and its frame is left to its hold buffer's deadline. Discards share
+  // counter 12 with the insert verdicts withheld past their deadline, so at most one
+  // port is discarded in a cycle, and none in a cycle that counts a withheld verdict.
   logic [TIME_W-1:0] now;
   logic [7:0]        arriving_young, held_young;
   logic [7:0]        held_fresh, fresh_next;
   logic [7:0]        stale, discard;
   logic              discard_event;
+  logic              withheld_event;
 
   time_base clock (.core_clk, .now);
 
@@ -244,7 +261,7 @@ module flow_engine
   end
 
   assign stale   = held_valid & ~held_fresh & ~take_port;
-  assign discard = stale & (~stale + 8'd1);
+  assign discard = stale & (~stale + 8'd1) & {8{!withheld_event}};
 
   assign held_valid_next = (held_valid & ~take_port & ~discard) | held_load;
 
@@ -258,7 +275,7 @@ module flow_engine
       held_valid    <= held_valid_next;
       req_ready     <= ~held_valid_next & {8{ready_next}};
       held_fresh    <= fresh_next;
-      discard_event <= stale != 8'd0;
+      discard_event <= stale != 8'd0 || withheld_event;
     end
   end
 
@@ -1978,26 +1995,56 @@ module flow_engine
   assign verify_learn  = verify_valid && !verify_pass && learn_active;
   assign verify_drop   = verify_valid && !verify_pass && !learn_active;
 
+  // The request's age is exact here, because every lookup reaches its cookie result
+  // within its verdict budget. It becomes the last cycle of the insert's verdict on
+  // the wide counter.
+  localparam int VERDICT_BUDGET = VERDICT_DEADLINE - VERDICT_PATH;
+
+  logic [TIME_W-1:0]  verify_age;
+  logic [CYCLE_W-1:0] verify_deadline;
+
+  assign verify_age      = now - miss_head[RQ_TIME +: TIME_W];
+  assign verify_deadline = cycle_count + CYCLE_W'(VERDICT_BUDGET) - CYCLE_W'(verify_age);
+
   assign iq_push      = verify_insert || verify_learn;
-  assign iq_push_data = {miss_head[REQ_W+2:0], verify_pass ? verify_cws : 4'd14, verify_learn};
+  assign iq_push_data = {verify_deadline, miss_head[REQ_W+2:0], verify_pass ? verify_cws : 4'd14,
+                         verify_learn};
 
   // A valid cookie or a learning miss passes when its insert is granted, not when the
   // check ends. A later segment of the flow can only be granted after that, so it
   // merges behind the insert however long the insert was held for a stash entry.
+  // A pass that would leave after its deadline is withheld instead, because its hold
+  // buffer slot may by then hold another frame. The frame is resolved late, and the
+  // insert still goes ahead.
+  localparam int GQ_W = CYCLE_W + 3 + HANDLE_W;
+
   logic       gq_empty;
-  logic [10:0] gq_head;
+  logic [GQ_W-1:0] gq_head;
   // verilator lint_off UNUSEDSIGNAL
   logic       gq_full;
   logic [2:0] gq_count;
   // verilator lint_on UNUSEDSIGNAL
   logic       gq_pop;
+  logic [CYCLE_W-1:0] gq_overdue;
+  logic       gq_timely;
 
   assign gq_pop = !gq_empty && !verify_drop;
 
-  flow_fifo #(.WIDTH(11), .DEPTH(4)) grant_verdict_queue (
+  flow_fifo #(.WIDTH(GQ_W), .DEPTH(4)) grant_verdict_queue (
     .clk(core_clk), .rst(rst), .push(take_insert),
-    .push_data({iq_head[5 + REQ_W +: 3], iq_head[5 + RQ_HANDLE +: HANDLE_W]}), .pop(gq_pop),
-    .head(gq_head), .empty(gq_empty), .full(gq_full), .count(gq_count));
+    .push_data({iq_head[8 + REQ_W +: CYCLE_W], iq_head[5 + REQ_W +: 3], iq_head[5 + RQ_HANDLE +: HANDLE_W]}),
+    .pop(gq_pop), .head(gq_head), .empty(gq_empty), .full(gq_full), .count(gq_count));
+
+  // a verdict loaded in this cycle leaves in the next, which must not be past the deadline
+  assign gq_overdue = cycle_count - gq_head[11 +: CYCLE_W];
+  assign gq_timely  = gq_overdue[CYCLE_W-1];
+
+  always_ff @(posedge core_clk or posedge rst) begin
+    if (rst)
+      withheld_event <= 1'b0;
+    else
+      withheld_event <= gq_pop && !gq_timely;
+  end
 
   // hit verdicts wait here while a drop or an insert's verdict holds the bus
   logic       vq_empty;
@@ -2019,7 +2066,7 @@ module flow_engine
     if (rst)
       verdict_valid <= 1'b0;
     else
-      verdict_valid <= verify_drop || !gq_empty || !vq_empty;
+      verdict_valid <= verify_drop || (gq_empty ? !vq_empty : gq_timely);
   end
 
   always_ff @(posedge core_clk) begin
@@ -2203,21 +2250,32 @@ module flow_engine
 
   // -------------------------------------------------------------------------
 `ifdef ACKF_ASSERT
-  // allocation time of every granted lookup, by port and handle
-  logic [TIME_W-1:0] lookup_born [8][256];
-  logic [TIME_W-1:0] take_born;
+  // allocation time of every granted lookup on the wide counter, by port and handle
+  logic [CYCLE_W-1:0] lookup_born [8][256];
+  logic [TIME_W-1:0]  take_born;
 
   assign take_born = held_request[take_choice][RQ_TIME +: TIME_W];
 
   always_ff @(posedge core_clk)
     if (take_lookup)
-      lookup_born[take_choice][held_request[take_choice][RQ_HANDLE +: HANDLE_W]] <= take_born;
+      lookup_born[take_choice][held_request[take_choice][RQ_HANDLE +: HANDLE_W]] <=
+        cycle_count - CYCLE_W'(TIME_W'(now - take_born));
 
-  // verdict register loaded from an insert's grant
-  logic verdict_granted;
+  // last cycle of the verdict in the verdict register, from the lookup's own time for
+  // drops and hits, and from the insert queue's deadline for a pass at an insert's grant
+  logic [CYCLE_W-1:0] verdict_due;
+  logic [CYCLE_W-1:0] verdict_slack;
 
   always_ff @(posedge core_clk)
-    verdict_granted <= !verify_drop && !gq_empty;
+    if (verify_drop)
+      verdict_due <= lookup_born[miss_head[REQ_W +: 3]][miss_head[RQ_HANDLE +: HANDLE_W]] +
+                     CYCLE_W'(VERDICT_BUDGET);
+    else if (!gq_empty)
+      verdict_due <= gq_head[11 +: CYCLE_W];
+    else
+      verdict_due <= lookup_born[vq_head[10:8]][vq_head[7:0]] + CYCLE_W'(VERDICT_BUDGET);
+
+  assign verdict_slack = verdict_due - cycle_count;
 
   logic [3:0]  merge_spacing;
   logic [UNITS*ENTRY_W-1:0] updated_at_decision;
@@ -2326,18 +2384,20 @@ module flow_engine
       if (verify_valid) assert (verify_handle == miss_head[RQ_HANDLE +: HANDLE_W])
         else $error("flow engine: cookie result out of order");
 
-      // A granted lookup was fresh at its decision, and a hit's or a drop's verdict leaves
-      // in time to be accepted by its deadline. An insert's verdict is left out, because
-      // it waits for the insert's grant, which a held insert delays for as long as the
-      // moves take to free a stash entry. Only the rated fill bounds that wait.
+      // A granted lookup was fresh at its decision, and every verdict leaves in time to be
+      // accepted by its deadline. The deadline that an insert carries must be its
+      // lookup's own, taken while the request's age was still exact.
       if (take_lookup)
         assert (TIME_W'(now - take_born) <= TIME_W'(LOOKUP_DISCARD_AGE + 1))
           else $error("flow engine: lookup granted at age %0d", TIME_W'(now - take_born - 1'b1));
-      if (verdict_valid && !verdict_granted)
-        assert (TIME_W'(now - lookup_born[verdict_port][verdict_handle]) <=
-                TIME_W'(VERDICT_DEADLINE - VERDICT_PATH))
-          else $error("flow engine: verdict for port %0d handle %h at age %0d", verdict_port,
-                      verdict_handle, TIME_W'(now - lookup_born[verdict_port][verdict_handle]));
+      if (iq_push)
+        assert (verify_age < TIME_W'(VERDICT_BUDGET) && verify_deadline ==
+                lookup_born[miss_head[REQ_W +: 3]][miss_head[RQ_HANDLE +: HANDLE_W]] + CYCLE_W'(VERDICT_BUDGET))
+          else $error("flow engine: insert queued at age %0d with a deadline not its lookup's", verify_age);
+      if (verdict_valid)
+        assert (!verdict_slack[CYCLE_W-1])
+          else $error("flow engine: verdict for port %0d handle %h %0d cycles past its deadline",
+                      verdict_port, verdict_handle, -verdict_slack);
 
       // ownership: a stored entry lives in exactly one place, slot or stash, so a slot and
       // a stash entry never hold the same 72 bits (tag included); checked a cycle after the

@@ -34,11 +34,16 @@ constexpr unsigned kPortQueue = 4;
 constexpr unsigned kTimeMask = (1u << 10) - 1;
 constexpr unsigned kRequestAge = 35;
 constexpr unsigned kDiscardAge = 124;
+constexpr unsigned kVerdictBudget = 192 - 4;
+
+// request layout of the insert queue entry: learning flag, cookie scale, request, port
+constexpr unsigned kInsertRequest = 5, kInsertPort = kInsertRequest + kReqWidth;
 
 struct Request {
   Segment segment;
   bool legit = true;  // must pass
   unsigned born = 0;  // allocation time of the frame, modulo 1024
+  uint64_t born_cycle = 0;
 };
 
 struct Retired {
@@ -83,8 +88,11 @@ struct Bench {
   uint64_t offered = 0, accepted = 0, shed = 0, verdicts = 0, passed = 0, dropped = 0;
   uint64_t discards = 0;
   uint64_t legit_dropped = 0;
+  uint64_t withheld = 0;                    // insert verdicts withheld past their deadline
+  std::map<unsigned, uint64_t> insert_granted;
   std::function<void(const Retired&)> on_retire;
   std::function<void(unsigned port, unsigned handle, bool pass)> on_verdict;
+  std::function<void(unsigned port, unsigned handle)> on_withheld;
 
   // SRAM
   std::vector<std::array<uint32_t, 3>> sram;
@@ -134,6 +142,14 @@ struct Bench {
   }
 
   // request bits
+  template <std::size_t N>
+  static unsigned get_bits(const VlWide<N>& wide, unsigned lsb, unsigned width) {
+    unsigned value = 0;
+    for (unsigned bit = 0; bit < width; ++bit)
+      value |= ((wide[(lsb + bit) >> 5] >> ((lsb + bit) & 31)) & 1u) << bit;
+    return value;
+  }
+
   static void put_bits(VlWide<55>& wide, unsigned lsb, unsigned width, uint64_t value) {
     for (unsigned bit = 0; bit < width; ++bit) {
       unsigned position = lsb + bit;
@@ -176,12 +192,22 @@ struct Bench {
     request.segment = segment;
     request.legit = legit;
     request.born = (now() - age) & kTimeMask;
+    request.born_cycle = cycle - age;
     discarded.erase((port << 8) | segment.handle);
     queues[port].push_back(request);
     return true;
   }
 
   void step() {
+    // A lane empties its request queue while the table is not ready, so a request that
+    // waits here across a table clear stands for one made as the table turns ready.
+    if (!top->table_ready)
+      for (unsigned p = 0; p < kPorts; ++p)
+        for (Request& request : queues[p]) {
+          request.born = (now() - kRequestAge) & kTimeMask;
+          request.born_cycle = cycle - kRequestAge;
+        }
+
     // inputs for this cycle
     uint8_t valid = 0;
     for (unsigned p = 0; p < kPorts; ++p)
@@ -241,6 +267,12 @@ struct Bench {
       }
     }
     if (top->verdict_valid) take_verdict();
+    if (top->rootp->flow_engine__DOT__take_insert) {
+      const auto& head = top->rootp->flow_engine__DOT__iq_head;
+      unsigned port = get_bits(head, kInsertPort, 3);
+      unsigned handle = get_bits(head, kInsertRequest + kReqHandle, 8);
+      insert_granted[(port << 8) | handle] = cycle;
+    }
     for (unsigned n = 0; n < 16; ++n)
       if ((top->engine_event >> n) & 1) ++events[n];
 
@@ -263,6 +295,13 @@ struct Bench {
       return;
     }
     ++verdicts;
+    if (cycle - found->second.born_cycle > kVerdictBudget) {
+      char text[160];
+      std::snprintf(text, sizeof text, "verdict for port %u handle %u at age %llu, past its deadline",
+                    top->verdict_port, top->verdict_handle,
+                    (unsigned long long)(cycle - found->second.born_cycle));
+      fail(text);
+    }
     if (on_verdict) on_verdict(top->verdict_port, top->verdict_handle, top->verdict_pass);
     if (top->verdict_pass) ++passed;
     else {
@@ -278,6 +317,27 @@ struct Bench {
       }
     }
     outstanding.erase(found);
+  }
+
+  // An insert retires long after its grant, so a valid cookie still waiting for its
+  // verdict then got none. That is right only if the verdict could not have left by
+  // its deadline: two cycles after the grant at the earliest, a few more when drops
+  // hold the verdict bus.
+  void check_withheld(unsigned port, unsigned handle) {
+    unsigned key = (port << 8) | handle;
+    auto found = outstanding.find(key);
+    if (found == outstanding.end()) return;
+    ++withheld;
+    auto granted = insert_granted.find(key);
+    if (granted == insert_granted.end()) fail("insert retired without its grant");
+    else if (granted->second + 2 + 4 <= found->second.born_cycle + kVerdictBudget) {
+      char text[160];
+      std::snprintf(text, sizeof text, "verdict of port %u handle %u withheld, granted at age %llu",
+                    port, handle, (unsigned long long)(granted->second - found->second.born_cycle));
+      fail(text);
+    }
+    outstanding.erase(found);
+    if (on_withheld) on_withheld(port, handle);
   }
 
   void dump(const Key& key) {
@@ -1107,6 +1167,7 @@ extern "C" void ackf_s8_retire(int kind, int port, int handle, const svBitVecVal
   }
   if (kind == OP_LOOKUP && b.discarded.count((static_cast<unsigned>(port) << 8) | static_cast<unsigned>(handle)))
     b.fail("a discarded lookup reached S8");
+  if (kind == OP_INSERT || kind == OP_LEARN) b.check_withheld(port, handle);
   OpOutcome outcome = replay(b.model, r);
   std::string difference = compare(r, outcome);
   if (!difference.empty()) {
@@ -1165,7 +1226,7 @@ bool case_deadline(Bench& b) {
   b.top->epoch_period_ms = 10000;
 
   // valid cookies on all eight ports at twice line rate
-  uint64_t offered_before = b.offered, shed_before = b.shed;
+  uint64_t offered_before = b.offered, shed_before = b.shed, withheld_before = b.withheld;
   discards_before = b.discards;
   verdicts_before = b.verdicts;
   for (unsigned t = 0; t < 20000; ++t) {
@@ -1176,11 +1237,13 @@ bool case_deadline(Bench& b) {
   if (!b.drain(50000)) return false;
   uint64_t offered = b.offered - offered_before, shed = b.shed - shed_before;
   uint64_t discards = b.discards - discards_before, verdicts = b.verdicts - verdicts_before;
-  std::printf("deadline flood: %llu offered, %llu shed at the queue, %llu discarded at S1, %llu verdicts\n",
+  uint64_t withheld = b.withheld - withheld_before;
+  std::printf("deadline flood: %llu offered, %llu shed at the queue, %llu discarded at S1, %llu verdicts, "
+              "%llu insert verdicts withheld\n",
               (unsigned long long)offered, (unsigned long long)shed, (unsigned long long)discards,
-              (unsigned long long)verdicts);
+              (unsigned long long)verdicts, (unsigned long long)withheld);
   if (discards == 0) b.fail("deadline: twice the engine's rate discarded nothing");
-  if (offered != shed + discards + verdicts) b.fail("deadline: a lookup was lost without a count");
+  if (offered != shed + discards + verdicts + withheld) b.fail("deadline: a lookup was lost without a count");
   return true;
 }
 
@@ -1292,12 +1355,14 @@ bool case_epoch_steps(Bench& b) {
 // entry into the stash. Every server answers with data in the cycle its ACK's verdict
 // leaves the engine, and every answer must find its flow. The flows take the ports in
 // turn, the ninth queueing behind the first. An insert is held exactly when there are
-// more of them than stash entries.
+// more of them than stash entries, and a held insert waits for a whole move chain,
+// far past its ACK's deadline. Its verdict must then be withheld, and its server
+// answers once the insert has retired, which must still find the flow.
 bool displacing_inserts(Bench& b, const char* name, unsigned count, uint64_t seed) {
   Random random(seed);
   unsigned answers = 0;
   const unsigned rounds = 4;
-  uint64_t waits_before = b.stash_waits;
+  uint64_t waits_before = b.stash_waits, withheld_before = b.withheld;
   for (unsigned round = 0; round < rounds; ++round) {
     // Aging stays off until the table is ready. Otherwise the scrubs owed for the clear
     // would take every other grant, and the last lookups would go stale at S1.
@@ -1318,27 +1383,42 @@ bool displacing_inserts(Bench& b, const char* name, unsigned count, uint64_t see
       waiting[(flows[n].client_port << 8) | handle] = n;
     }
     std::set<unsigned> replies;
-    b.on_verdict = [&](unsigned port, unsigned handle, bool pass) {
-      if (replies.erase((port << 8) | handle) && pass) ++answers;
+    auto answer = [&](unsigned port, unsigned handle) {
       auto found = waiting.find((port << 8) | handle);
-      if (found == waiting.end() || !pass) return;
+      if (found == waiting.end()) return;
       Flow& flow = flows[found->second];
       replies.insert((flow.server_port << 8) | b.next_handle[flow.server_port]);
       b.offer(flow.server_port, server_data(flow, 4));
       waiting.erase(found);
     };
-    for (unsigned t = 0; t < 6000 && !waiting.empty(); ++t) b.step();
-    if (!waiting.empty()) b.fail("displacing inserts: a handshake ACK got no verdict");
+    b.on_verdict = [&](unsigned port, unsigned handle, bool pass) {
+      if (replies.erase((port << 8) | handle) && pass) ++answers;
+      if (pass) answer(port, handle);
+    };
+    // the trace call comes inside the clock edge, so the answer waits for the step's end
+    std::vector<unsigned> late;
+    b.on_withheld = [&](unsigned port, unsigned handle) { late.push_back((port << 8) | handle); };
+    for (unsigned t = 0; t < 6000 && !waiting.empty(); ++t) {
+      b.step();
+      for (unsigned key : late) answer(key >> 8, key & 0xff);
+      late.clear();
+    }
+    if (!waiting.empty()) b.fail("displacing inserts: a handshake ACK got no verdict and no insert");
     b.top->epoch_period_ms = 0;
     if (!b.drain(60000)) return false;
     b.on_verdict = nullptr;
+    b.on_withheld = nullptr;
     b.top->epoch_period_ms = 10000;
     if (!replies.empty()) b.fail("displacing inserts: an answer got no verdict");
   }
-  uint64_t waits = b.stash_waits - waits_before;
-  std::printf("%s: %u inserts at once into a stash of %u, %u of %u answers passed, %llu cycles of inserts held\n",
-              name, count, kStashDepth, answers, count * rounds, (unsigned long long)waits);
+  uint64_t waits = b.stash_waits - waits_before, withheld = b.withheld - withheld_before;
+  uint64_t held = count > kStashDepth ? uint64_t(count - kStashDepth) * rounds : 0;
+  std::printf("%s: %u inserts at once into a stash of %u, %u of %u answers passed, %llu cycles of inserts held, "
+              "%llu verdicts withheld\n",
+              name, count, kStashDepth, answers, count * rounds, (unsigned long long)waits,
+              (unsigned long long)withheld);
   if (answers != count * rounds) b.fail("displacing inserts: an answer did not pass");
+  if (withheld != held) b.fail("displacing inserts: verdicts withheld other than those of the held inserts");
   if (count > kStashDepth && waits == 0) b.fail("displacing inserts: no insert was held");
   if (count <= kStashDepth && waits != 0) b.fail("displacing inserts: an insert was held with stash entries free");
   return true;
@@ -1398,10 +1478,11 @@ int main(int argc, char** argv) {
               (unsigned long long)b.events[6], (unsigned long long)b.events[7],
               (unsigned long long)b.events[8], (unsigned long long)b.events[9],
               (unsigned long long)b.events[11]);
-  std::printf("discarded at S1 %llu\n", (unsigned long long)b.events[12]);
-  if (b.events[12] != b.discards) {
-    std::printf("FAIL %llu discard events for %llu discards\n", (unsigned long long)b.events[12],
-                (unsigned long long)b.discards);
+  std::printf("discarded at S1 or withheld %llu\n", (unsigned long long)b.events[12]);
+  if (b.events[12] != b.discards + b.withheld) {
+    std::printf("FAIL %llu counter 12 events for %llu discards and %llu insert verdicts withheld\n",
+                (unsigned long long)b.events[12], (unsigned long long)b.discards,
+                (unsigned long long)b.withheld);
     ++failed;
   }
   if (b.events[3] != b.cookie_valid || b.events[4] != b.cookie_invalid) {
