@@ -38,6 +38,8 @@ struct Options {
   enum Inserts { INSERTS_FIRST, INSERTS_TURN_FIRST, INSERTS_TURN } inserts = INSERTS_TURN_FIRST;
   unsigned drain_at = kStashDepth;  // held-first: moves also go first at this stash use
   unsigned held_ports = 1;          // held-first: port grants between two moves
+  // a ready insert that has waited more than this many cycles goes ahead of the ports
+  uint64_t insert_after = UINT64_MAX;
   uint64_t seed = 1;
   unsigned seeds = 1;
   // last S4 read to its data in the gather store, in core cycles: command FIFO, SRAM
@@ -242,6 +244,8 @@ class Engine {
       operation.kind = MOVE;
     } else if (options_.inserts == Options::INSERTS_FIRST && insert_ready) {
       operation.kind = INSERT;
+    } else if (insert_ready && cycle_ - insert_queue_.front().queued > options_.insert_after) {
+      operation.kind = INSERT;
     } else if (service) {
       bool insert_turn = options_.moves == Options::TURN ? service_toggle_
                                                          : options_.inserts == Options::INSERTS_TURN_FIRST;
@@ -423,6 +427,8 @@ bool parse(int argc, char** argv, Options& options) {
     else if (name == "--rate") options.rate = std::strtod(value.c_str(), &end);
     else if (name == "--seed") options.seed = std::strtoull(value.c_str(), &end, 10);
     else if (name == "--seeds") options.seeds = static_cast<unsigned>(std::strtoul(value.c_str(), &end, 10));
+    else if (name == "--insert-after")
+      options.insert_after = std::strtoull(value.c_str(), &end, 10);
     else if (name == "--held-ports")
       options.held_ports = static_cast<unsigned>(std::strtoul(value.c_str(), &end, 10));
     else if (name == "--drain-at")
@@ -462,7 +468,7 @@ int main(int argc, char** argv) {
   Options options;
   if (!parse(argc, argv, options)) return 2;
   std::printf("stash study: %u stash entries, moves %s, inserts %s and %s, fill to %.2f of the slots at %.2f M new flows/s (%s), %u seeds "
-              "from %llu, read latency %u cycles\n",
+              "from %llu, read latency %u cycles%s\n",
               kStashDepth,
               options.moves == Options::FIRST        ? "first"
               : options.moves == Options::TURN       ? "sharing the insert queue's turn"
@@ -472,7 +478,10 @@ int main(int argc, char** argv) {
               : options.inserts == Options::INSERTS_TURN_FIRST ? "first in the turn"
                                                                : "in the turn behind the moves",
               options.stash_room ? "wait for a free stash entry" : "evict on a full stash", options.load,
-              options.rate / 1e6, options.poisson ? "Poisson" : "even", options.seeds, static_cast<unsigned long long>(options.seed), options.read_latency);
+              options.rate / 1e6, options.poisson ? "Poisson" : "even", options.seeds, static_cast<unsigned long long>(options.seed), options.read_latency,
+              options.insert_after == UINT64_MAX
+                  ? ""
+                  : (", an insert ahead of the ports after " + std::to_string(options.insert_after) + " cycles").c_str());
 
   std::vector<Figures> total;
   uint64_t lost = 0, cycles = 0, sheds = 0;
