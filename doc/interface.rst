@@ -466,7 +466,8 @@ at the next WATCHDOG write. Only power-on resets the watchdog.
    * - 11
      - lookups that missed after a tag matched
    * - 12
-     - lookups discarded at S1 past their deadline
+     - lookups discarded at S1 past their deadline, and valid-cookie pass
+       verdicts withheld past their deadline
 
 Counters are 32 bits and wrap. A core reset clears every counter. Every received
 frame counts once in counter 0. A frame whose status is not good counts in each
@@ -480,8 +481,8 @@ in none of them. A segment whose total length overruns its frame is looked up
 but dropped by the malformed policy, so it counts in 7. A frame resolved late
 for want of a verdict counts in 15 and, by POLICY[6], in 5 or 7. A frame that
 cannot start by its start deadline counts in 15 and 7. Counter 13 counts every verdict for
-the port that is refused. Every lookup discarded at S1 (engine counter 12)
-leaves its frame to be resolved late, so over a run without resets or
+the port that is refused. Every lookup discarded at S1 and every pass verdict
+withheld (engine counter 12) leaves its frame to be resolved late, so over a run without resets or
 quarantines engine counter 12 never exceeds the sum of port counter 15 over the
 ports.
 

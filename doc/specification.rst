@@ -394,7 +394,7 @@ left. The reference model replays operations in that order, and the testbench
 feeds it the order the hardware produced.
 
 The state is the valid bit of each of the 512K slots, the SRAM words, and a stash
-of four entries. A stash entry holds an entry that was displaced from its slot,
+of eight entries. A stash entry holds an entry that was displaced from its slot,
 with its origin (bank and bucket) and a count of the moves it has made.
 
 Lookup
@@ -453,7 +453,9 @@ Aging
 The 2-bit epoch advances every EPOCH_PERIOD milliseconds while the relays are
 inline, and stops while they are in bypass, because no traffic reaches the card
 then and every flow would otherwise age out. The epoch is 0 after a table reset.
-Every hit and insert writes the current epoch into the entry. The scrubber visits
+Every hit and insert writes the current epoch into the entry. The epoch steps on
+its period whatever the engine is doing, and each operation takes a copy of it at
+its merge for every age it compares and writes, so one operation sees one epoch. The scrubber visits
 every bucket once per epoch and clears the valid bit of every slot whose age is two
 or more epochs behind, which needs no SRAM write. The sweep is paced by the
 period but not aligned to the epoch step, so a flow last hit just before a step can
@@ -571,8 +573,8 @@ flush has flipped it since, its S3 valid bits count as zero.
 Window checks
 ~~~~~~~~~~~~~
 
-S8 window-checks all eight candidates of an operation at once, four slots and four
-stash entries, each in its own check, and all eight see the same segment. Every
+S8 window-checks all twelve candidates of an operation at once, four slots and
+eight stash entries, each in its own check, and all twelve see the same segment. Every
 bound of C1 to C4 is a segment value less a stored field, plus a constant that
 depends on one side's scale alone. C2, for example, holds when
 ``end + 2G + MAXWIN(Y) - val(hi_X)`` is not negative. Since ``val(hi_X)`` has no
@@ -618,11 +620,12 @@ slots is ready at 30 or 31 cycles and meets its turn, and one that reads three o
 four slots leaves the loop idle for one or two cycles.
 
 Inserts and moves share a turn of at least one grant in four while they wait,
-and a queued move takes it ahead of any insert. An insert is granted only while
-the stash entries in use and the inserts granted and not yet written back are
-fewer than four. Only an insert fills a free stash entry, so every insert finds
-one at its S8, and an assertion in the engine checks the count. A held insert
-waits for a move to free an entry.
+and a ready insert takes it ahead of any move, because a valid cookie's pass
+verdict waits for its insert's grant (see Verdicts). An insert is granted only
+while the stash entries in use and the inserts granted and not yet written back
+are fewer than eight. Only an insert fills a free stash entry, so every insert
+finds one at its S8, and an assertion in the engine checks the count. A held
+insert waits for a move to free an entry.
 
 S1 grants a port's request only while it is young enough for its verdict to
 arrive in time, and discards it otherwise (Frame deadline, under Latency). When
@@ -674,11 +677,22 @@ ages out.
 Verdicts
 ~~~~~~~~
 
-A hit gives a pass verdict at S9. A miss gives its verdict when the cookie check
-ends: pass and an insert for a valid cookie, drop for an invalid one, or pass and
-a learning insert during a learning interval. At most one verdict leaves the
-engine per cycle on a bus that every hold buffer watches, and a small queue
-merges the two sources. The verdict path has no back-pressure.
+A hit gives a pass verdict at S9. A miss with an invalid cookie is dropped when
+the cookie check ends. A miss with a valid cookie, or any miss during a learning
+interval, queues an insert, and its pass verdict is given when S1 grants that
+insert. Every later segment of the flow is then granted after the insert and
+finds the flow, however long the insert waited for a stash entry. A pass verdict
+that would leave the engine more than VERDICT_DEADLINE - VERDICT_PATH cycles
+after its frame's allocation is withheld instead and counted in engine counter
+12. The frame is then resolved late by its lane's late policy, and the insert
+still goes ahead. At most one verdict leaves the engine per cycle on a bus that
+every hold buffer watches, and small queues merge the three sources (drops,
+insert grants, hits, in that order). The verdict path has no back-pressure.
+
+Above the rated rates, for example under a flood of valid handshakes on every
+port, inserts wait in their queue and most handshake ACKs are resolved late. With
+the late-pass policy such an ACK can leave before its insert is granted, so a
+segment of its flow can still miss in that case.
 
 A hold buffer resolves a frame whose verdict has not come by its deadline with
 the late policy, and refuses a verdict that comes after that (Frame deadline,
@@ -820,11 +834,13 @@ moves, commit 0dd7c7e):
 The same table under the card's own scheduling, with S1, the pipeline and the
 stash, and handshakes at 1.5 M/s at line rate (stash study in the load study run
 record), lost no flow in 200 fills to 60 %, about 10.5 million inserts between 50
-and 60 %. No insert met more than three stash entries in use, and 32 inserts in
-the 200 fills waited for a stash entry, for at most 283 core cycles (3.8 us). A
-held insert delays only the flow's entry, since its verdict came from the cookie
-check. The release's rules, in which moves shared their turn with inserts and an
-insert evicted when the stash was full, lost about one flow in two such fills.
+and 60 %. With the eight-entry stash and a ready insert first in the shared turn,
+120 fills to 60 % held 4 inserts, for at most 28 cycles, and no lookup waited
+past its S1 budget (longest 89 cycles against 92). One insert in those fills was
+granted 156 cycles after its handshake's lookup was queued, 3 cycles past the 153
+that its verdict allows, so that ACK would be resolved late. The release's rules,
+in which moves shared their turn with inserts and an insert evicted when the
+stash was full, lost about one flow in two such fills.
 Above 60 % the card's rate has not been measured. Buckets of two slots with two
 choices cannot hold 90 % with a bounded number of moves, because cuckoo insertion
 with this geometry fails near 89.7 % even with unbounded moves.
