@@ -129,3 +129,36 @@ the program), and loads above 60 % under the card's scheduling. The study draws 
 per operation from the load instead of reading the valid map, and its S4 and SRAM timing is
 fitted to the move times above, so its lookup waits are estimates. It has no scrubber and
 no flush.
+
+## Eight stash entries, the verdict at the insert's grant
+
+A held insert used to delay only its flow's entry, because the cookie check gave the
+handshake ACK's verdict. A server answer that arrived while the insert waited then missed
+and was dropped. The top-level case held-insert-answer shows it on commit ba9df78: five
+sets of five flows that share both buckets and the tag, the fifth handshake of every set at
+once, and the held insert reached S8 15.9 us after its ACK had left, because every chain of
+those sets ping-pongs its 31 moves between two full buckets before it evicts. The answer
+sent right behind the ACK missed.
+
+The fix gives a valid cookie's pass verdict when S1 grants its insert, so a later segment
+is always granted behind it. A verdict that late must still come within the frame's
+deadline, so the stash grew to eight entries (the report's input then holds nothing) and a
+ready insert now takes the shared turn ahead of a move. A verdict that would leave past the
+deadline is withheld and counted in engine counter 12, and the lane resolves the frame
+late. `make stash-study` at the rated fill (1.5 M new flows/s, 55 to 60 % band, even
+arrivals), budgets 92 cycles for a lookup's wait at S1 and 153 from a handshake's lookup to
+its insert's grant:
+
+| Rule, eight entries | Fills | Lookups late | Grants late | Longest lookup wait | Longest lookup to grant |
+|---|---|---|---|---|---|
+| release 1.1 (inserts behind moves) | 1-40 / 41-120 | 0 / 0 | 2632 / 5095 | 78 / 75 | 405 / 434 |
+| a ready insert ahead of the ports | 1-40 / 41-120 | 0 / 25 | 0 / 1 | 90 / 112 | 127 / 158 |
+| a ready insert first in the turn (chosen) | 1-40 / 41-120 | 0 / 0 | 1 / 0 | 89 / 81 | 156 / 141 |
+| a ready insert ahead of the ports after 4 cycles | 1-120 | 6 | 0 | 101 | 147 |
+
+The chosen rule held 4 inserts in fills 41 to 120, for at most 28 cycles. Its one late
+grant, 3 cycles past the budget, would resolve that ACK late. With Poisson arrivals every
+rule misses both budgets (chosen: 246 lookups and 340 grants late in 40 fills), as release
+1.1's rule already did (580 lookups late). The model's fill that runs every move at once
+gives the same eviction rates with eight entries as the table above, since it never has more
+than one entry in use. The study's timing is an estimate, as above.
