@@ -84,6 +84,7 @@ struct Bench {
   uint64_t discards = 0;
   uint64_t legit_dropped = 0;
   std::function<void(const Retired&)> on_retire;
+  std::function<void(unsigned port, unsigned handle, bool pass)> on_verdict;
 
   // SRAM
   std::vector<std::array<uint32_t, 3>> sram;
@@ -262,6 +263,7 @@ struct Bench {
       return;
     }
     ++verdicts;
+    if (on_verdict) on_verdict(top->verdict_port, top->verdict_handle, top->verdict_pass);
     if (top->verdict_pass) ++passed;
     else {
       ++dropped;
@@ -1223,6 +1225,125 @@ bool case_loop_rate(Bench& b) {
   return true;
 }
 
+// EPOCH_PERIOD 1 with the loop never idle: the scrubs owed keep a merge in every
+// loop turn, a flow exchanges a segment every 50 cycles and new flows displace
+// entries of a nearly full table. The epoch must still step once per millisecond,
+// and the model, which replays each operation with the epoch of its trace record,
+// checks that victims, scrubs and the ages written all use the operation's own copy.
+bool case_epoch_steps(Bench& b) {
+  Random random(1111);
+  b.table_reset();
+  if (!b.wait_ready()) return false;
+  b.prefill(0.85, random);
+  Flow flow = make_flow(b, random_tuple(random), 1);
+  if (!open_flow(b, flow)) return false;
+  settle_flow(b, flow);
+
+  std::vector<std::pair<uint64_t, int>> steps;
+  int last_epoch = -1;
+  unsigned scrubs = 0, inserts = 0;
+  b.on_retire = [&](const Retired& r) {
+    if (r.record.kind == OP_SCRUB) ++scrubs;
+    if (r.record.kind == OP_INSERT) ++inserts;
+    if (r.record.epoch != last_epoch) {
+      steps.push_back({r.cycle, r.record.epoch});
+      last_epoch = r.record.epoch;
+    }
+  };
+  b.top->epoch_period_ms = 1;
+  uint64_t start = b.cycle;
+  for (unsigned t = 0; t < 7000; ++t) {
+    if (t % 50 == 0) {
+      bool client = (t / 50) % 2 == 0;
+      b.offer(client ? flow.client_port : flow.server_port, client ? client_data(flow, 4) : server_data(flow, 4));
+    }
+    if (t % 97 == 0) {
+      Flow fresh = make_flow(b, random_tuple(random), random.below(4));
+      b.offer(fresh.client_port, handshake_ack(fresh), false);
+    }
+    b.step();
+  }
+  b.top->epoch_period_ms = 0;
+  b.on_retire = nullptr;
+  if (!b.drain(50000)) return false;
+  b.top->epoch_period_ms = 10000;
+
+  // the first entry is the epoch the loop had when the case began
+  unsigned good = 0;
+  for (size_t k = 1; k < steps.size(); ++k) {
+    bool next = steps[k].second == ((steps[k - 1].second + 1) & 3);
+    uint64_t gap = steps[k].first - steps[k - 1].first;
+    bool spaced = k == 1 || (gap >= 990 && gap <= 1010);
+    if (next && spaced) ++good;
+    else {
+      char text[160];
+      std::snprintf(text, sizeof text, "epoch steps: epoch %d at cycle %llu, %llu cycles after epoch %d",
+                    steps[k].second, (unsigned long long)(steps[k].first - start),
+                    (unsigned long long)gap, steps[k - 1].second);
+      b.fail(text);
+    }
+  }
+  std::printf("epoch steps: %u steps in 7 ms of a busy loop, %u scrubs, %u inserts\n", good, scrubs, inserts);
+  if (good < 6) b.fail("epoch steps: the epoch did not step once per millisecond");
+  return true;
+}
+
+// Handshake ACKs of new flows at once into a full table, so every insert displaces an
+// entry into the stash. Every server answers with data in the cycle its ACK's verdict
+// leaves the engine, and every answer must find its flow. The flows take the ports in
+// turn, the ninth queueing behind the first. An insert is held exactly when there are
+// more of them than stash entries.
+bool displacing_inserts(Bench& b, const char* name, unsigned count, uint64_t seed) {
+  Random random(seed);
+  unsigned answers = 0;
+  const unsigned rounds = 4;
+  uint64_t waits_before = b.stash_waits;
+  for (unsigned round = 0; round < rounds; ++round) {
+    // Aging stays off until the table is ready. Otherwise the scrubs owed for the clear
+    // would take every other grant, and the last lookups would go stale at S1.
+    b.top->epoch_period_ms = 0;
+    b.table_reset();
+    if (!b.wait_ready()) return false;
+    b.prefill(1.0, random);
+    b.top->epoch_period_ms = 10000;
+    std::vector<Flow> flows;
+    for (unsigned n = 0; n < count; ++n) {
+      flows.push_back(make_flow(b, random_tuple(random), n % 4));
+      if (n % 8 >= 4) std::swap(flows.back().client_port, flows.back().server_port);
+    }
+    std::map<unsigned, size_t> waiting;  // port << 8 | handle of each ACK
+    for (size_t n = 0; n < flows.size(); ++n) {
+      unsigned handle = b.next_handle[flows[n].client_port];
+      b.offer(flows[n].client_port, handshake_ack(flows[n]));
+      waiting[(flows[n].client_port << 8) | handle] = n;
+    }
+    std::set<unsigned> replies;
+    b.on_verdict = [&](unsigned port, unsigned handle, bool pass) {
+      if (replies.erase((port << 8) | handle) && pass) ++answers;
+      auto found = waiting.find((port << 8) | handle);
+      if (found == waiting.end() || !pass) return;
+      Flow& flow = flows[found->second];
+      replies.insert((flow.server_port << 8) | b.next_handle[flow.server_port]);
+      b.offer(flow.server_port, server_data(flow, 4));
+      waiting.erase(found);
+    };
+    for (unsigned t = 0; t < 6000 && !waiting.empty(); ++t) b.step();
+    if (!waiting.empty()) b.fail("displacing inserts: a handshake ACK got no verdict");
+    b.top->epoch_period_ms = 0;
+    if (!b.drain(60000)) return false;
+    b.on_verdict = nullptr;
+    b.top->epoch_period_ms = 10000;
+    if (!replies.empty()) b.fail("displacing inserts: an answer got no verdict");
+  }
+  uint64_t waits = b.stash_waits - waits_before;
+  std::printf("%s: %u inserts at once into a stash of %u, %u of %u answers passed, %llu cycles of inserts held\n",
+              name, count, kStashDepth, answers, count * rounds, (unsigned long long)waits);
+  if (answers != count * rounds) b.fail("displacing inserts: an answer did not pass");
+  if (count > kStashDepth && waits == 0) b.fail("displacing inserts: no insert was held");
+  if (count <= kStashDepth && waits != 0) b.fail("displacing inserts: an insert was held with stash entries free");
+  return true;
+}
+
 int main(int argc, char** argv) {
   Verilated::commandArgs(argc, argv);
   Bench b;
@@ -1246,6 +1367,9 @@ int main(int argc, char** argv) {
       {"mixed", [&] { return case_mixed(b, mixed_cycles); }},
       {"deadline", [&] { return case_deadline(b); }},
       {"loop_rate", [&] { return case_loop_rate(b); }},
+      {"epoch_steps", [&] { return case_epoch_steps(b); }},
+      {"held_insert", [&] { return displacing_inserts(b, "held insert", 5, 1212); }},
+      {"stash_full", [&] { return displacing_inserts(b, "stash full", 9, 1313); }},
   };
 
   b.top->table_rst = 1;
