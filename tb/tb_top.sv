@@ -44,4 +44,25 @@ module tb_top (
   ackf_top #(.LINK_GOOD_CYCLES(1500)) dut (.*);
 `endif
 
+`ifdef ACKF_TRACE
+  // insert grants and verdicts of the flow engine
+  import "DPI-C" function void ackf_insert_grant(input int port, input int handle, input int seq,
+    input int now, input int born);
+  import "DPI-C" function void ackf_engine_verdict(input int port, input int handle, input int pass,
+    input int now);
+
+  localparam int GRANT_REQUEST = 5;
+
+  always_ff @(posedge dut.engine.core_clk) begin
+    if (!dut.engine.rst && dut.engine.take_insert)
+      ackf_insert_grant(int'(dut.engine.iq_head[GRANT_REQUEST + ackf_pkg::REQ_W +: 3]),
+        int'(dut.engine.iq_head[GRANT_REQUEST + ackf_pkg::RQ_HANDLE +: ackf_pkg::HANDLE_W]),
+        int'(dut.engine.iq_head[GRANT_REQUEST + ackf_pkg::RQ_SEQ +: 32]), int'(dut.engine.now),
+        int'(dut.engine.iq_head[GRANT_REQUEST + ackf_pkg::RQ_TIME +: ackf_pkg::TIME_W]));
+    if (!dut.engine.rst && dut.engine.verdict_valid)
+      ackf_engine_verdict(int'(dut.engine.verdict_port), int'(dut.engine.verdict_handle),
+        int'(dut.engine.verdict_pass), int'(dut.engine.now));
+  end
+`endif
+
 endmodule

@@ -24,14 +24,21 @@ constexpr double kPi = 3.14159265358979323846;
 Bench* current_bench() { return active_bench; }
 
 namespace {
-std::string injected_fault;
+std::string injected_fault, injected_phase, current_phase;
 bool injected = false;
 }
 
-void select_injected_fault(const std::string& name) { injected_fault = name; }
+void select_injected_fault(const std::string& name) {
+  size_t at = name.find('@');
+  injected_fault = name.substr(0, at);
+  injected_phase = at == std::string::npos ? std::string() : name.substr(at + 1);
+}
+
+void enter_injection_phase(const std::string& phase) { current_phase = phase; }
 
 bool inject_once(const char* name) {
   if (injected || injected_fault != name) return false;
+  if (!injected_phase.empty() && injected_phase != current_phase) return false;
   injected = true;
   printf("note: injecting fault %s\n", name);
   return true;

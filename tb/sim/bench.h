@@ -180,8 +180,10 @@ class Bench {
 Bench* current_bench();
 
 // Test-only fault injection between the DUT and a check (--inject=name), used to
-// see each check fail once. True exactly once when the named fault is selected.
+// see each check fail once. True exactly once when the named fault is selected. With
+// --inject=name@phase it fires only inside the named phase.
 void select_injected_fault(const std::string& name);
+void enter_injection_phase(const std::string& phase);
 bool inject_once(const char* name);
 
 }  // namespace tb

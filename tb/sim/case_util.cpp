@@ -25,6 +25,7 @@ void Phases::begin(const std::string& name) {
   begun_ = harness_.bench.now();
   started_ = std::chrono::steady_clock::now();
   failed_before_ = harness_.bench.checks().failed();
+  enter_injection_phase(name);
   printf("--- %s at %.1f us\n", name.c_str(), harness_.bench.now() / 1e9);
   fflush(stdout);
 }

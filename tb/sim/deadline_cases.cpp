@@ -107,15 +107,23 @@ void follow_up(Harness& harness, LateBurst& burst) {
 }
 
 struct LateCount {
-  unsigned late[8] = {}, late_left[8] = {}, shed[8] = {};
+  unsigned late[8] = {}, late_left[8] = {}, shed[8] = {}, late_insert[8] = {};
 };
+
+// A frame resolved late: its lookup discarded at S1, or its insert granted too late for
+// its verdict
+bool resolved_late(const FrameRecord& frame) {
+  return frame.untraced == Untraced::Late || frame.insert_timing == InsertTiming::Late ||
+         (frame.insert_timing == InsertTiming::Either && !frame.transmitted);
+}
 
 LateCount count_untraced(Harness& harness, const LateBurst& burst) {
   LateCount count;
   for (unsigned port = 0; port < 8; port++)
     for (uint64_t id : burst.burst_frames[port]) {
       const FrameRecord& frame = harness.scoreboard.frames().at(id);
-      if (frame.untraced == Untraced::Late) {
+      if (frame.untraced == Untraced::No && resolved_late(frame)) count.late_insert[port]++;
+      if (resolved_late(frame)) {
         count.late[port]++;
         if (frame.transmitted) count.late_left[port]++;
       } else if (frame.untraced == Untraced::Shed) {
@@ -152,14 +160,15 @@ void phase_late_drop(Harness& harness, Phases& phases, ackf::Random& random, uns
   scoreboard.allow_legit_shed = false;
 
   LateCount count = count_untraced(harness, burst);
-  printf("late-drop: %u rounds; late per port %s, shed per port %s, worst latency %.3f us\n", rounds,
-         per_port(count.late).c_str(), per_port(count.shed).c_str(), scoreboard.worst_latency / 1e9);
+  printf("late-drop: %u rounds; late per port %s, of them by a late insert grant %s, shed per port %s, worst latency "
+         "%.3f us\n", rounds, per_port(count.late).c_str(), per_port(count.late_insert).c_str(),
+         per_port(count.shed).c_str(), scoreboard.worst_latency / 1e9);
   expect(harness, count.late[0] > 0, "set-up: no frame of port 0 was resolved late");
   for (unsigned port = 0; port < 8; port++) {
     std::vector<const FrameRecord*> drops;
     for (uint64_t id : burst.burst_frames[port]) {
       const FrameRecord& frame = scoreboard.frames().at(id);
-      if (frame.untraced == Untraced::Late && !frame.transmitted) drops.push_back(&frame);
+      if (resolved_late(frame) && !frame.transmitted) drops.push_back(&frame);
     }
     scoreboard.expect_capture_lost[port] = check_late_records(harness, port, drops, port == 0);
   }
@@ -196,7 +205,7 @@ void phase_late_pass(Harness& harness, Phases& phases, ackf::Random& random, uns
   for (unsigned port = 0; port < 8; port++)
     for (uint64_t id : burst.burst_frames[port]) {
       const FrameRecord& frame = scoreboard.frames().at(id);
-      if (frame.untraced != Untraced::Late || !frame.transmitted) continue;
+      if (!resolved_late(frame) || !frame.transmitted) continue;
       Time latency = frame.left - frame.end;
       earliest_late = std::min(earliest_late, latency);
       worst_late = std::max(worst_late, latency);
@@ -205,9 +214,9 @@ void phase_late_pass(Harness& harness, Phases& phases, ackf::Random& random, uns
                "before its deadline", static_cast<unsigned long long>(id), port, latency / 1e9);
       expect(harness, latency >= 2400 * kNs, text);
     }
-  printf("late-pass: %u rounds; late and passed per port %s, shed per port %s, late frames left %.3f to %.3f us "
-         "after their last byte\n",
-         rounds, per_port(count.late_left).c_str(), per_port(count.shed).c_str(),
+  printf("late-pass: %u rounds; late and passed per port %s, of them by a late insert grant %s, shed per port %s, "
+         "late frames left %.3f to %.3f us after their last byte\n",
+         rounds, per_port(count.late_left).c_str(), per_port(count.late_insert).c_str(), per_port(count.shed).c_str(),
          earliest_late == INT64_MAX ? 0.0 : earliest_late / 1e9, worst_late / 1e9);
   expect(harness, count.late_left[0] > 0, "set-up: no frame of port 0 was resolved late");
   for (unsigned port = 0; port < 8; port++)
@@ -266,7 +275,7 @@ void phase_overload(Harness& harness, Phases& phases, ackf::Random& random, doub
 
   // A handshake ACK with a valid cookie costs two operations and any other lookup one.
   Time first_start = INT64_MAX, last_end = 0;
-  uint64_t offered = 0, lost = 0, frames = 0, lost_frames = 0, valid = 0, wasted = 0;
+  uint64_t offered = 0, lost = 0, frames = 0, lost_frames = 0, valid = 0, wasted = 0, insert_late = 0;
   uint64_t port_offered[8] = {}, port_lost[8] = {};
   for (const auto& [id, frame] : scoreboard.frames()) {
     if (id < first_frame) continue;
@@ -275,6 +284,8 @@ void phase_overload(Harness& harness, Phases& phases, ackf::Random& random, doub
     offered += cost;
     port_offered[frame.port] += cost;
     valid += cost == 2;
+    // both operations served, but the verdict came with a late insert grant
+    insert_late += frame.untraced == Untraced::No && resolved_late(frame);
     first_start = std::min(first_start, frame.start);
     last_end = std::max(last_end, frame.end);
     // A frame resolved without its verdict is lost, also when its lookup reached S8 too
@@ -326,7 +337,8 @@ void phase_overload(Harness& harness, Phases& phases, ackf::Random& random, doub
                std::to_string(port_offered[port]) + " operations, against an eighth of the loss, " +
                std::to_string(static_cast<long long>(share)));
   }
-  printf("overload-105: operations lost per port %s\n", losses.c_str());
+  printf("overload-105: operations lost per port %s; %llu handshake ACKs resolved late by a late insert grant\n",
+         losses.c_str(), static_cast<unsigned long long>(insert_late));
   phases.end();
 }
 

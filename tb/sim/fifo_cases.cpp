@@ -91,11 +91,13 @@ void phase_table_reset_slices(Harness& harness, Phases& phases, ackf::Random& ra
   std::string late_text;
   for (unsigned port = 0; port < 8; port++) {
     shed += quiet.port[port][PC_SHED] - baseline.port[port][PC_SHED];
-    uint32_t late = quiet.port[port][PC_LATE] - baseline.port[port][PC_LATE];
+    // frames resolved late because their insert came too late show no request waiting
+    int64_t late = static_cast<int64_t>(quiet.port[port][PC_LATE] - baseline.port[port][PC_LATE]) -
+                   static_cast<int64_t>(scoreboard.expect_insert_late[port]);
     late_text += " " + std::to_string(late);
     expect(harness, late > 0,
            "set-up: no frame of port " + std::to_string(port) +
-               " was resolved late before the reset, so its requests did not wait at the engine");
+               " was resolved late without its lookup before the reset, so its requests did not wait at the engine");
   }
   uint32_t discarded = quiet.engine[kEngineDiscarded] - baseline.engine[kEngineDiscarded];
   uint32_t discarded_last = quiet.engine[kEngineDiscarded] - discarded_mark;
@@ -103,7 +105,7 @@ void phase_table_reset_slices(Harness& harness, Phases& phases, ackf::Random& ra
   uint32_t inserts = ready.engine[5] - quiet.engine[5];
   uint32_t discarded_after = ready.engine[kEngineDiscarded] - quiet.engine[kEngineDiscarded];
   printf("table-reset-request-slices: before the reset %u lookups discarded at S1, %u of them in its last 12 us, "
-         "frames resolved late on ports 0 to 7%s, %lld lookups shed, worst latency %.3f us; after it, with no "
+         "frames resolved late without their lookup on ports 0 to 7%s, %lld lookups shed, worst latency %.3f us; after it, with no "
          "traffic, %llu S8 records, %u lookups, %u inserts and %u discards\n",
          discarded, discarded_last, late_text.c_str(), static_cast<long long>(shed),
          worst_latency_since(harness, start) / 1e9, static_cast<unsigned long long>(records_after - records_before),
@@ -156,12 +158,14 @@ void compare_port_counters(Harness& harness, const CounterSet& before, const Cou
     check("dropped by policy, shed and late excluded", delta(PC_DROPPED_POLICY) - delta(PC_SHED) - delta(PC_LATE),
           scoreboard.expect_drop_policy[port]);
     int64_t start_late = static_cast<int64_t>(scoreboard.expect_start_late[port]);
-    check("shed, late less the start deadline's, refused and truncated",
-          delta(PC_SHED) + delta(PC_LATE) - start_late + delta(PC_HOLD_OVERFLOW) + delta(PC_FIFO_OVERFLOWS),
+    int64_t insert_late = static_cast<int64_t>(scoreboard.expect_insert_late[port]);
+    check("shed, late less the start deadline's and the late inserts', refused and truncated",
+          delta(PC_SHED) + delta(PC_LATE) - start_late - insert_late + delta(PC_HOLD_OVERFLOW) +
+              delta(PC_FIFO_OVERFLOWS),
           scoreboard.expect_unseen[port]);
     check("tx frames", delta(PC_TX_FRAMES), scoreboard.expect_tx[port]);
     check("frames ended with TX_ER", delta(PC_TX_ABORTED), 0);
-    check("stale verdicts", delta(PC_STALE_VERDICTS), 0);
+    check("stale verdicts", delta(PC_STALE_VERDICTS), scoreboard.expect_stale[port]);
   }
   scoreboard.compare_counters(before, after, true);
 
@@ -171,13 +175,13 @@ void compare_port_counters(Harness& harness, const CounterSet& before, const Cou
   int64_t late = 0, start_late = 0;
   for (unsigned port = 0; port < 8; port++) {
     late += after.port[port][PC_LATE] - before.port[port][PC_LATE];
-    start_late += scoreboard.expect_start_late[port];
+    start_late += scoreboard.expect_start_late[port] + scoreboard.expect_insert_late[port];
   }
   int64_t discarded = after.engine[kEngineDiscarded] - before.engine[kEngineDiscarded];
   expect(harness, discarded == late - start_late,
          "engine counter 12 moved by " + std::to_string(discarded) + " and counter 15 of the ports by " +
              std::to_string(late) + ", of which " + std::to_string(start_late) +
-             " by the start deadline, expected the rest equal");
+             " by the start deadline or a late insert grant, expected the rest equal");
 }
 
 // The heaviest traffic the testbench offers each FIFO between clock domains, with

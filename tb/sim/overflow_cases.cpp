@@ -53,12 +53,14 @@ void compare_overload_counters(Harness& harness, const CounterSet& before, const
     check("dropped by policy, shed and late excluded", delta(PC_DROPPED_POLICY) - delta(PC_SHED) - delta(PC_LATE),
           scoreboard.expect_drop_policy[port]);
     int64_t start_late = static_cast<int64_t>(scoreboard.expect_start_late[port]);
-    check("shed, late less the start deadline's, refused and truncated",
-          delta(PC_SHED) + delta(PC_LATE) - start_late + delta(PC_HOLD_OVERFLOW) + delta(PC_FIFO_OVERFLOWS),
+    int64_t insert_late = static_cast<int64_t>(scoreboard.expect_insert_late[port]);
+    check("shed, late less the start deadline's and the late inserts', refused and truncated",
+          delta(PC_SHED) + delta(PC_LATE) - start_late - insert_late + delta(PC_HOLD_OVERFLOW) +
+              delta(PC_FIFO_OVERFLOWS),
           scoreboard.expect_unseen[port]);
     check("tx frames", delta(PC_TX_FRAMES), scoreboard.expect_tx[port]);
     check("frames ended with TX_ER", delta(PC_TX_ABORTED), 0);
-    check("stale verdicts", delta(PC_STALE_VERDICTS), 0);
+    check("stale verdicts", delta(PC_STALE_VERDICTS), scoreboard.expect_stale[port]);
     int64_t good = delta(PC_RX_FRAMES) - delta(PC_FCS_ERRORS) - delta(PC_LENGTH_ERRORS) - delta(PC_FIFO_OVERFLOWS);
     check("good frames outside 5, 6, 7 and 9",
           good - delta(PC_PASSED) - delta(PC_DROPPED_LOOKUP) - delta(PC_DROPPED_POLICY) - delta(PC_HOLD_OVERFLOW), 0);
@@ -67,13 +69,13 @@ void compare_overload_counters(Harness& harness, const CounterSet& before, const
   int64_t late = 0, start_late = 0;
   for (unsigned port = 0; port < 8; port++) {
     late += after.port[port][PC_LATE] - before.port[port][PC_LATE];
-    start_late += scoreboard.expect_start_late[port];
+    start_late += scoreboard.expect_start_late[port] + scoreboard.expect_insert_late[port];
   }
   int64_t discarded = after.engine[kEngineDiscarded] - before.engine[kEngineDiscarded];
   expect(harness, discarded == late - start_late,
          "engine counter 12 moved by " + std::to_string(discarded) + " and counter 15 of the ports by " +
              std::to_string(late) + ", of which " + std::to_string(start_late) +
-             " by the start deadline, expected the rest equal");
+             " by the start deadline or a late insert grant, expected the rest equal");
 }
 
 struct OverloadTotals {

@@ -26,6 +26,8 @@ std::string frame_text(const FrameRecord& frame) {
 int capture_reason(const FrameRecord& frame) {
   if (!frame.status.good) return 8;
   if (frame.start_late) return kReasonLate;
+  if (frame.insert_timing == InsertTiming::Late) return kReasonLate;
+  if (frame.insert_timing == InsertTiming::Either && !frame.transmitted) return kReasonLate;
   if (frame.classification.lookup_anyway) return 5;
   if (frame.untraced == Untraced::Shed) return kReasonShed;
   if (frame.untraced == Untraced::Late) return kReasonLate;
@@ -189,6 +191,20 @@ void Scoreboard::expire_lookups() {
       if (allow_refusal) mark_unseen(frame);
       else mark_untraced(frame);
     }
+    // no grant by now can still give a verdict in time
+    for (uint64_t id : in_flight_[port]) {
+      FrameRecord& frame = frames_.at(id);
+      if (!frame.awaiting_grant || frame.insert_timing != InsertTiming::Unknown || frame.end < 0 ||
+          now - frame.end <= kUntracedAfter)
+        continue;
+      if (frame.excused || excused_at(frame.port, frame.end, true)) {
+        frame.awaiting_grant = false;
+        frame.insert_timing = InsertTiming::Either;
+        frame.expect = Expect::Either;
+        continue;
+      }
+      settle_ungranted(frame);
+    }
   }
 }
 
@@ -227,6 +243,62 @@ bool Scoreboard::start_late_drop(FrameRecord& frame, Time next_start) {
   start_lates++;
   expect_start_late[frame.port]++;
   return true;
+}
+
+// The verdict of a valid cookie or a learning pass leaves when S1 grants its insert. A
+// verdict that can reach the hold buffer by VERDICT_DEADLINE passes the frame, and
+// otherwise the hold buffer resolves it late by the late policy.
+void Scoreboard::settle_insert(FrameRecord& frame, InsertTiming timing, const std::string& reason) {
+  bool late_pass = (policy >> kPolicyLate) & 1;
+  if (timing == InsertTiming::InTime && inject_once("insert-late")) timing = InsertTiming::Late;
+  if (timing == InsertTiming::Late && inject_once("insert-early")) timing = InsertTiming::InTime;
+  frame.insert_timing = timing;
+  frame.reason = reason;
+  if (timing == InsertTiming::InTime) {
+    inserts_in_time++;
+    frame.expect = Expect::Pass;
+  } else if (timing == InsertTiming::Late) {
+    inserts_late++;
+    frame.expect = late_pass ? Expect::Pass : Expect::Drop;
+    if (!frame.excused) expect_insert_late[frame.port]++;
+  } else {
+    // under a late pass both outcomes leave, and only counter 15 differs
+    inserts_either++;
+    frame.expect = late_pass ? Expect::Pass : Expect::Either;
+    if (late_pass && !frame.excused) expect_insert_either[frame.port]++;
+  }
+}
+
+// A frame resolved before its insert was granted can only have been resolved late. A
+// grant without a verdict is judged by its age, with either outcome accepted where the
+// grant-to-verdict latency spans the deadline.
+void Scoreboard::settle_ungranted(FrameRecord& frame) {
+  if (frame.insert_timing != InsertTiming::Unknown || (!frame.awaiting_grant && frame.grant_age < 0)) return;
+  if (frame.grant_age < 0) {
+    settle_insert(frame, InsertTiming::Late, frame.reason + ", insert not granted by its deadline");
+    return;
+  }
+  for (auto it = pending_grants_.begin(); it != pending_grants_.end(); ++it)
+    if (it->frame == frame.id) {
+      pending_grants_.erase(it);
+      break;
+    }
+  const int limit = kVerdictDeadline - kVerdictPath;
+  std::string reason = frame.reason + ", insert granted at age " + std::to_string(frame.grant_age) + " with no verdict";
+  if (frame.grant_age + kGrantVerdictMost <= limit) settle_insert(frame, InsertTiming::InTime, reason);
+  else if (frame.grant_age + kGrantVerdictLeast > limit) settle_insert(frame, InsertTiming::Late, reason);
+  else settle_insert(frame, InsertTiming::Either, reason);
+}
+
+// A dropped frame whose insert came too late: counter 7 as well as 15, and a loss that
+// only a case above the engine's rate accepts
+void Scoreboard::insert_outcome(FrameRecord& frame, bool left) {
+  if (left || frame.excused) return;
+  if (frame.insert_timing == InsertTiming::Either && !((policy >> kPolicyLate) & 1)) expect_insert_late[frame.port]++;
+  if (frame.status.good) expect_insert_late_dropped[frame.port]++;
+  if (!frame.generated.legit || orphaned(frame.generated.flow) || loss_allowed()) return;
+  legit_dropped++;
+  mismatch(frame_text(frame) + " is legitimate but was dropped late (" + frame.reason + ")");
 }
 
 void Scoreboard::decide(FrameRecord& frame, Expect expect, const std::string& reason) {
@@ -326,6 +398,7 @@ void Scoreboard::excuse_window(Time from, Time to, unsigned port_mask, bool tabl
 
 void Scoreboard::table_cleared() {
   model_.table.clear();
+  for (auto& waiting : grant_waiting_) waiting.clear();
   pending_moves_.clear();
   pending_move_times_.clear();
   orphaned_.insert(inserted_flows_.begin(), inserted_flows_.end());
@@ -485,9 +558,9 @@ void Scoreboard::s8_retire(const ackf::TraceRecord& record) {
   if (record.kind == ackf::OP_LOOKUP) {
     if (outcome.result == ackf::RES_HIT) decide(*frame, Expect::Pass, "window hit");
     else frame->awaiting_cookie = true;
-  } else {
-    decide(*frame, Expect::Pass, record.kind == ackf::OP_LEARN ? "learned" : "inserted");
-    if (frame->generated.flow >= 0) inserted_flows_.insert(frame->generated.flow);
+  } else if (frame->generated.flow >= 0) {
+    // the verdict came with the grant; S8 only puts the flow in the table
+    inserted_flows_.insert(frame->generated.flow);
   }
 }
 
@@ -523,16 +596,92 @@ void Scoreboard::cookie_result(int port, int handle, bool valid, int cws) {
     frame.awaiting_insert = valid || learn_active;
     return;
   }
-  if (valid) {
+  if (valid || learn_active) {
+    // the verdict waits for the insert's grant at S1
     frame.awaiting_insert = true;
-    decide(frame, Expect::Pass, "valid cookie");
-  } else if (learn_active) {
-    frame.awaiting_insert = true;
-    decide(frame, Expect::Pass, "learning");
+    if (frame.status.good && !frame.classification.lookup_anyway) {
+      frame.awaiting_grant = true;
+      frame.reason = valid ? "valid cookie" : "learning";
+      grant_waiting_[port][handle].push_back(frame.id);
+    }
   } else {
     frame.cookie_failed = true;
     decide(frame, Expect::Drop, "miss and invalid cookie");
   }
+}
+
+namespace {
+int cycles_between(unsigned from, unsigned to) { return static_cast<int>((to - from) & ((1u << 10) - 1)); }
+}  // namespace
+
+// A handle can be reused while an insert still waits, so the grant is matched to the
+// oldest frame of its port and handle that waits with the same sequence number.
+void Scoreboard::insert_granted(int port, int handle, uint32_t seq, unsigned now, unsigned born) {
+  if (port < 0 || port > 7) return;
+  auto found = grant_waiting_[port].find(handle);
+  if (found == grant_waiting_[port].end()) return;
+  auto& waiting = found->second;
+  while (!waiting.empty() && frames_.at(waiting.front()).classification.segment.seq != seq) waiting.pop_front();
+  if (waiting.empty()) return;
+  FrameRecord& frame = frames_.at(waiting.front());
+  waiting.pop_front();
+  if (!frame.awaiting_grant) return;
+  frame.awaiting_grant = false;
+  frame.grant_age = cycles_between(born, now);
+  frame.granted_at = bench_.now();
+  latest_grant_age = std::max(latest_grant_age, frame.grant_age);
+  // a frame already resolved must have been past its deadline at the grant
+  if (frame.insert_timing != InsertTiming::Unknown) {
+    if (frame.grant_age + kGrantVerdictLeast <= kVerdictDeadline - kVerdictPath && !frame.excused &&
+        frame.insert_timing != InsertTiming::InTime)
+      mismatch(frame_text(frame) + " was resolved late, but its insert was granted later at age " +
+               std::to_string(frame.grant_age));
+  }
+  pending_grants_.push_back(Grant{static_cast<unsigned>(port), handle, frame.id, now});
+}
+
+// Every verdict on the engine's verdict bus. An insert's verdict is matched to the
+// oldest grant of its port and handle; any other pass is a hit's.
+void Scoreboard::engine_verdict(int port, int handle, bool pass, unsigned now) {
+  while (!pending_grants_.empty() && cycles_between(pending_grants_.front().now, now) > kGrantVerdictMost) {
+    FrameRecord& frame = frames_.at(pending_grants_.front().frame);
+    pending_grants_.pop_front();
+    settle_ungranted(frame);
+  }
+  if (pass) {
+    for (auto it = pending_grants_.begin(); it != pending_grants_.end(); ++it) {
+      if (it->port != static_cast<unsigned>(port) || it->handle != handle) continue;
+      FrameRecord& frame = frames_.at(it->frame);
+      int delay = cycles_between(it->now, now);
+      pending_grants_.erase(it);
+      grant_verdict_least = std::min(grant_verdict_least, delay);
+      grant_verdict_most = std::max(grant_verdict_most, delay);
+      if (delay < kGrantVerdictLeast)
+        mismatch(frame_text(frame) + ": its pass verdict left " + std::to_string(delay) +
+                 " cycles after its insert was taken at S1");
+      frame.verdict_age = frame.grant_age + delay;
+      bool in_time = frame.verdict_age <= kVerdictDeadline - kVerdictPath;
+      if (!in_time) {
+        // refused by the hold buffer in counter 13
+        late_insert_verdicts++;
+        expect_stale[frame.port]++;
+      }
+      std::string reason = frame.reason + ", insert granted at age " + std::to_string(frame.grant_age) +
+                           ", verdict at " + std::to_string(frame.verdict_age);
+      if (frame.insert_timing == InsertTiming::Unknown)
+        settle_insert(frame, in_time ? InsertTiming::InTime : InsertTiming::Late, reason);
+      else if (in_time && frame.insert_timing == InsertTiming::Late && !frame.excused)
+        mismatch(frame_text(frame) + " was resolved late, but " + reason);
+      return;
+    }
+  }
+  if (port < 0 || port > 7) return;
+  auto found = by_handle_[port].find(handle);
+  if (found == by_handle_[port].end()) return;
+  FrameRecord& frame = frames_.at(found->second);
+  if (frame.awaiting_grant && !frame.excused)
+    mismatch(frame_text(frame) + (pass ? " had a pass verdict before its insert was granted"
+                                       : " had a drop verdict after a valid cookie"));
 }
 
 void Scoreboard::frame_transmitted(const TxFrame& tx) {
@@ -573,6 +722,7 @@ void Scoreboard::frame_transmitted(const TxFrame& tx) {
         mismatch(frame_text(frame) + " left whole although its receive status was bad");
         return;
       }
+      settle_ungranted(frame);
       // A lookup frame that leaves before its lookup reached S8 was resolved by the shed
       // or the late policy, since a verdict always follows its S8 retirement.
       if (frame.expect == Expect::Unknown && frame.queued_lookup && !frame.traced && !frame.excused &&
@@ -626,6 +776,7 @@ void Scoreboard::frame_transmitted(const TxFrame& tx) {
         if (frame.expect == Expect::Pass)
           printf("note: %s lost in the TX FIFO by the transmit reset\n", frame_text(frame).c_str());
       }
+    settle_ungranted(frame);
     if (start_late_drop(frame, tx.first_time)) continue;
     if (allow_refusal && !frame.traced && !frame.excused && frame.untraced == Untraced::No &&
         frame.expect != Expect::Drop)
@@ -642,6 +793,8 @@ void Scoreboard::frame_transmitted(const TxFrame& tx) {
       mismatch(frame_text(frame) + " was dropped without an S8 verdict");
     } else if (frame.untraced != Untraced::No && !frame.excused) {
       untraced_dropped(frame);
+    } else if (frame.insert_timing == InsertTiming::Late || frame.insert_timing == InsertTiming::Either) {
+      insert_outcome(frame, false);
     } else if (frame.generated.legit && !frame.excused && !orphan) {
       legit_dropped++;
       mismatch(frame_text(frame) + " is legitimate but was dropped (" + frame.reason + ")");
@@ -701,6 +854,7 @@ void Scoreboard::finish() {
         }
         mark_untraced(frame);
       }
+      settle_ungranted(frame);
       if (frame.expect == Expect::Pass && start_late_drop(frame, bench_.now())) {
         frames_dropped++;
       } else if (frame.expect == Expect::Pass) {
@@ -712,6 +866,9 @@ void Scoreboard::finish() {
       } else if (frame.untraced != Untraced::No) {
         frames_dropped++;
         untraced_dropped(frame);
+      } else if (frame.insert_timing == InsertTiming::Late || frame.insert_timing == InsertTiming::Either) {
+        frames_dropped++;
+        insert_outcome(frame, false);
       } else if (frame.expect == Expect::Drop) {
         frames_dropped++;
         if (frame.generated.legit && !orphan && frame.status.good) {
@@ -817,6 +974,8 @@ void Scoreboard::mark_counters() {
     expect_drop_lookup[port] = expect_drop_policy[port] = expect_shed[port] = expect_unseen[port] = 0;
     expect_late[port] = expect_shed_or_late[port] = expect_untraced_slack[port] = 0;
     expect_start_late[port] = 0;
+    expect_insert_late[port] = expect_insert_late_dropped[port] = expect_insert_either[port] = 0;
+    expect_stale[port] = 0;
     expect_capture_lost[port] = 0;
   }
   cookie_valid = cookie_invalid = 0;
@@ -840,7 +999,8 @@ void Scoreboard::compare_counters(const CounterSet& before, const CounterSet& af
       check(prefix + "FCS errors", delta(PC_FCS_ERRORS), expect_fcs[port]);
       check(prefix + "passed", delta(PC_PASSED), expect_passed[port]);
       check(prefix + "dropped by lookup", delta(PC_DROPPED_LOOKUP), expect_drop_lookup[port]);
-      check(prefix + "dropped by policy", delta(PC_DROPPED_POLICY), expect_drop_policy[port] + expect_start_late[port]);
+      check(prefix + "dropped by policy", delta(PC_DROPPED_POLICY),
+            expect_drop_policy[port] + expect_start_late[port] + expect_insert_late_dropped[port]);
       check(prefix + "tx frames", delta(PC_TX_FRAMES), expect_tx[port]);
       check(prefix + "capture lost", delta(PC_CAPTURE_LOST), expect_capture_lost[port]);
       compare_untraced(port, delta(PC_SHED), delta(PC_LATE));
@@ -882,15 +1042,19 @@ void Scoreboard::compare_counters(const CounterSet& before, const CounterSet& af
   else
     bench_.checks().pass();
   if (!engine_only_totals) {
-    // frames dropped by their start deadline count in 15 without a discard
-    int64_t late_total = 0;
-    for (unsigned port = 0; port < 8; port++)
+    // frames dropped by their start deadline or resolved late after a late insert grant
+    // count in 15 without a discard
+    int64_t late_total = 0, insert_either = 0;
+    for (unsigned port = 0; port < 8; port++) {
       late_total += static_cast<int64_t>(after.port[port][PC_LATE] - before.port[port][PC_LATE]) -
-                    static_cast<int64_t>(expect_start_late[port]);
+                    static_cast<int64_t>(expect_start_late[port] + expect_insert_late[port]);
+      insert_either += static_cast<int64_t>(expect_insert_either[port]);
+    }
     verdicts_checked++;
-    if (discarded < late_total || discarded > late_total + static_cast<int64_t>(slack))
+    if (discarded < late_total - insert_either || discarded > late_total + static_cast<int64_t>(slack))
       mismatch("engine counter 12 is " + std::to_string(discarded) + " but the ports counted " +
-               std::to_string(late_total) + " frames resolved late, those of the start deadline excluded");
+               std::to_string(late_total) + " frames resolved late, those of the start deadline and of late inserts "
+               "excluded");
     else
       bench_.checks().pass();
   }
@@ -904,17 +1068,26 @@ void Scoreboard::compare_untraced(unsigned port, uint32_t shed, uint32_t late) {
   if (inject_once("late")) late++;
   verdicts_checked++;
   int64_t extra_shed = static_cast<int64_t>(shed) - static_cast<int64_t>(expect_shed[port]);
-  int64_t extra_late =
-      static_cast<int64_t>(late) - static_cast<int64_t>(expect_late[port]) - static_cast<int64_t>(expect_start_late[port]);
+  int64_t extra_late = static_cast<int64_t>(late) - static_cast<int64_t>(expect_late[port]) -
+                       static_cast<int64_t>(expect_start_late[port]) - static_cast<int64_t>(expect_insert_late[port]);
   int64_t either = static_cast<int64_t>(expect_shed_or_late[port]);
   int64_t slack = static_cast<int64_t>(expect_untraced_slack[port]);
+  int64_t insert_either = static_cast<int64_t>(expect_insert_either[port]);
   std::string seen = "counters 8 and 15 are " + std::to_string(shed) + " and " + std::to_string(late) + ", expected " +
                      std::to_string(expect_shed[port]) + " shed and " +
-                     std::to_string(expect_late[port] + expect_start_late[port]) + " late";
+                     std::to_string(expect_late[port] + expect_start_late[port] + expect_insert_late[port]) + " late";
   if (expect_start_late[port]) seen += " (" + std::to_string(expect_start_late[port]) + " by the start deadline)";
+  if (expect_insert_late[port]) seen += " (" + std::to_string(expect_insert_late[port]) + " by a late insert grant)";
   if (either) seen += " and " + std::to_string(either) + " more in either";
+  if (insert_either) seen += ", " + std::to_string(insert_either) + " more late or not";
   if (slack) seen += ", with up to " + std::to_string(slack) + " more";
-  if (extra_shed < 0 || extra_late < 0 || extra_shed + extra_late < either || extra_shed + extra_late > either + slack)
+  // a late pass near the deadline may or may not count in 15
+  bool fits = false;
+  for (int64_t counted = 0; counted <= insert_either && !fits; counted++) {
+    int64_t rest = extra_late - counted;
+    fits = extra_shed >= 0 && rest >= 0 && extra_shed + rest >= either && extra_shed + rest <= either + slack;
+  }
+  if (!fits)
     mismatch(prefix + seen);
   else
     bench_.checks().pass();
@@ -949,6 +1122,18 @@ extern "C" void ackf_s8_retire(int kind, int port, int handle, const svBitVecVal
   uint32_t entry_words[3] = {entry[0], entry[1], entry[2] & 0xFF};
   record.entry = ackf::Word72::from_words(entry_words);
   bench->scoreboard().s8_retire(record);
+}
+
+extern "C" void ackf_insert_grant(int port, int handle, int seq, int now, int born) {
+  tb::Bench* bench = tb::current_bench();
+  if (bench)
+    bench->scoreboard().insert_granted(port, handle, static_cast<uint32_t>(seq), static_cast<unsigned>(now),
+                                       static_cast<unsigned>(born));
+}
+
+extern "C" void ackf_engine_verdict(int port, int handle, int pass, int now) {
+  tb::Bench* bench = tb::current_bench();
+  if (bench) bench->scoreboard().engine_verdict(port, handle, pass != 0, static_cast<unsigned>(now));
 }
 
 extern "C" void ackf_cookie_result(int port, int handle, int valid, int cws) {

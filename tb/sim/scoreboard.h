@@ -27,6 +27,10 @@ enum class Expect { Unknown, Pass, Drop, Either };
 // frame's capture record names its reason, or the counters leave one choice.
 enum class Untraced { No, Shed, Late, Either };
 
+// Where a valid cookie's insert fell against its frame's verdict deadline. Either is a
+// grant without a verdict inside the grant-to-verdict latency before the deadline.
+enum class InsertTiming { Unknown, InTime, Late, Either };
+
 struct FrameRecord {
   uint64_t id = 0;
   unsigned port = 0;
@@ -54,6 +58,13 @@ struct FrameRecord {
   bool tag_window_failed = false;  // the lookup found its tag but no candidate passed the window check
   bool cookie_failed = false;      // the missed lookup's cookie check failed outside learning
   bool start_late = false;         // dropped late by the hold buffer's start deadline
+  // A valid cookie's or a learning pass's verdict leaves at its insert's grant, so it
+  // is known only then, and a grant too late for the deadline leaves the late policy.
+  bool awaiting_grant = false;
+  int grant_age = -1;              // core cycles from allocation to the insert's take at S1
+  int verdict_age = -1;            // the same to its pass verdict at the engine's output
+  Time granted_at = -1;
+  InsertTiming insert_timing = InsertTiming::Unknown;
   Time left = 0;
 };
 
@@ -120,6 +131,13 @@ constexpr unsigned kPolicyLate = 6;
 
 // Start deadline of the hold buffer, in core cycles from a frame's allocation
 constexpr unsigned kStartDeadline = 212;
+// Verdict deadline and the path from the engine's verdict register to the hold buffer
+constexpr int kVerdictDeadline = 192;
+constexpr int kVerdictPath = 4;
+// Core cycles from an insert's take at S1 to its verdict at the engine's output. The
+// testbench accepts either outcome for a grant without a verdict only inside this span.
+constexpr int kGrantVerdictLeast = 1;
+constexpr int kGrantVerdictMost = 8;
 constexpr Time kCoreCycle = 40 * kNs / 3;
 // preamble and SFD on the receive pins
 constexpr Time kPreambleTime = 64 * kNs;
@@ -187,6 +205,8 @@ class Scoreboard {
   // every S8 retirement with what the model made of it, after the replay
   std::function<void(const ackf::TraceRecord&, const ackf::OpOutcome&)> on_retire;
   void cookie_result(int port, int handle, bool valid, int cws);
+  void insert_granted(int port, int handle, uint32_t seq, unsigned now, unsigned born);
+  void engine_verdict(int port, int handle, bool pass, unsigned now);
 
   // end of run
   void finish();
@@ -200,6 +220,11 @@ class Scoreboard {
   uint64_t legit_dropped = 0, trace_records = 0, cookie_results = 0;
   uint64_t sheds = 0, lates = 0, shed_or_late = 0, legit_sheds = 0, unseen = 0;
   uint64_t late_traced = 0;   // lookups that reached S8 after their frame was resolved without them
+  // valid cookies and learning passes by their insert's grant: verdict in time, late,
+  // inside the span where either outcome is accepted, and late verdicts the engine gave
+  uint64_t inserts_in_time = 0, inserts_late = 0, inserts_either = 0, late_insert_verdicts = 0;
+  int latest_grant_age = -1;   // oldest age at which an insert was granted
+  int grant_verdict_least = INT32_MAX, grant_verdict_most = -1;
   uint64_t start_lates = 0;   // frames dropped by their start deadline
   // least time from such a drop's earliest deadline to the next frame of its port
   Time start_late_margin = INT64_MAX;
@@ -215,6 +240,11 @@ class Scoreboard {
   uint64_t expect_late[8] = {}, expect_shed_or_late[8] = {};
   // frames dropped by their start deadline, which count in 7 and 15
   uint64_t expect_start_late[8] = {};
+  // valid cookies whose insert was granted too late: each counts in 15 without a discard,
+  // and in 7 when dropped; those inside the span count in 15 or not under a late pass
+  uint64_t expect_insert_late[8] = {}, expect_insert_late_dropped[8] = {}, expect_insert_either[8] = {};
+  // pass verdicts the engine gave after their frame's deadline, refused in counter 13
+  uint64_t expect_stale[8] = {};
   // Untraced lookups of bad frames and of segments found malformed at their end. Their
   // frames take another policy, and the documents do not say whether counter 8 or 15
   // or engine counter 12 counts them, so each may add one to those.
@@ -230,6 +260,10 @@ class Scoreboard {
   bool untraced_passes(const FrameRecord& frame) const;
   void mark_unseen(FrameRecord& frame);
   bool start_late_drop(FrameRecord& frame, Time next_start);
+  void settle_insert(FrameRecord& frame, InsertTiming timing, const std::string& reason);
+  void settle_ungranted(FrameRecord& frame);
+  void insert_outcome(FrameRecord& frame, bool left);
+  bool loss_allowed() const { return allow_legit_shed || allow_legit_late || allow_refusal; }
   void decide(FrameRecord& frame, Expect expect, const std::string& reason);
   bool excused_at(unsigned port, Time time, bool table) const;
   bool fields_match(const FrameRecord& frame, const ackf::TraceRecord& record) const;
@@ -249,6 +283,16 @@ class Scoreboard {
   std::array<std::deque<uint64_t>, 8> lookup_queue_;   // per input port, lookups not yet traced
   std::array<std::map<int, uint64_t>, 8> by_handle_;   // DUT handle to frame
   std::deque<unsigned> pending_moves_;
+  // inserts taken at S1 whose verdict has not yet left the engine, in grant order
+  struct Grant {
+    unsigned port;
+    int handle;
+    uint64_t frame;
+    unsigned now;
+  };
+  std::deque<Grant> pending_grants_;
+  // frames whose insert waits for its grant, per port and handle in cookie order
+  std::array<std::map<int, std::deque<uint64_t>>, 8> grant_waiting_;
   std::deque<Time> pending_move_times_;   // S8 time of the operation that queued each pending move
 
   // stash figures: occupancy over time, what each insert that needed the stash found,

@@ -93,7 +93,7 @@ The case short-overflow offers more than a port can send or the engine can take.
 | Phase | Load | Checked |
 |---|---|---|
 | hold-buffer-full | port 0 at +200 ppm against `clk125`, 64-byte frames with a 2-byte gap (74 byte times against the 80 that port 4 needs per frame) for 1.5 ms; port 4 at a quarter of the line rate the other way, a quarter of it forged ACKs | frames of port 0 dropped by their start deadline, as many as port 0 sends beyond port 4's rate (at most 8 fewer, at most 1 more), each seen to come after its deadline, the first 16 captured with reason 9 and the rest in counter 14, counters 7 and 15, no refusal, no shed lookup, the 4 us bound on both ports |
-| engine-overload | valid handshake ACKs at line rate on all eight ports for 0.3 ms, a lookup and an insert each (23.8 M operations/s against the 18.75 M/s of the S7/S8 loop) | lookups shed or discarded under the drop policies, engine counter 12 equal to the sum of counter 15, the 4 us bound |
+| engine-overload | valid handshake ACKs at line rate on all eight ports for 0.3 ms, a lookup and an insert each (23.8 M operations/s against the 18.75 M/s of the S7/S8 loop) | lookups shed or discarded and handshake ACKs resolved late after a late insert grant under the drop policies, engine counter 12 equal to the sum of counter 15 less the late inserts, counter 13 equal to the late insert verdicts, the 4 us bound |
 | core-reset-under-reception | a core reset while a 1518-byte frame arrives on ports 0 to 3 (start of frame 3 us before the reset) and a 64-byte frame starts on ports 4 to 7 while the RX FIFOs are in reset | no part of a frame cut by the reset leaves after it, each short frame counts once in counter 4 and never leaves, the next frame of every port leaves whole |
 
 A good frame that never reaches S8 and never leaves was shed by its parser (counter
@@ -101,7 +101,8 @@ A good frame that never reaches S8 and never leaves was shed by its parser (coun
 lack of hold-buffer room (counter 9) or truncated by an RX FIFO overflow (counter
 4). The card counts these apart, but at the pins they look the same, so the
 scoreboard counts them together and the case compares that count with the sum of
-the four counters. Both phases keep the shed and late policies at drop. Every other
+the four counters. A handshake ACK resolved late after a late insert grant had its
+lookup, so it is known and is taken out of counter 15 for that sum. Both phases keep the shed and late policies at drop. Every other
 port and engine counter is compared exactly, and on the card's own figures every
 good frame must count once in 5, 6, 7 or 9. The requirement's 4 us bound holds for
 every frame at any load, so both phases check it on every port.
@@ -143,13 +144,13 @@ line rate on all eight ports for the SRAM FIFOs. Port 0's excess is dropped by t
 start deadline as in hold-buffer-full, so the phase requires such drops and no
 refusal, and every frame of the phase must keep the 4 us bound. It compares counters
 4, 8, 9 and 15 by their sum as short-overflow does and requires engine counter 12 to
-equal the sum of counter 15, less the start-deadline drops. The fills it reached,
+equal the sum of counter 15, less the start-deadline drops and the late inserts. The fills it reached,
 read in an instrumented copy, and why no full flag can be reached by traffic are in
 `runs/queues.md`.
 
 The phase table-reset-request-slices cannot see the request slices. It requires a
-frame resolved late on every port during its flood and lookups discarded at S1 in
-the last 12 us before the reset, and after the reset no S8 record, lookup, insert or
+frame resolved late without its lookup on every port during its flood and lookups
+discarded at S1 in the last 12 us before the reset, and after the reset no S8 record, lookup, insert or
 discard while no traffic runs. Copies with a monitor showed six of the eight centre
 slices holding a request at the reset on seeds 1 to 3 (`runs/queues.md`).
 
@@ -178,6 +179,28 @@ operation reads four slots and the load is above the engine's rate of 15 M
 operations/s at four reads. No case offers that load, and the scoreboard would
 report it as a failure.
 
+A valid cookie's pass verdict, and a learning pass, leaves the engine when S1 grants
+the flow's insert, not when the cookie check ends. `tb/tb_top.sv` reports through DPI
+every insert taken at S1, with its age (the engine's time count less the request's
+RQ_TIME), and every verdict on the engine's verdict bus. The scoreboard matches each
+insert verdict to its grant and so knows the verdict's age at the engine's output.
+At 188 cycles (VERDICT_DEADLINE less VERDICT_PATH) or less the frame must pass.
+Later, the hold buffer resolves the frame late by the late policy: counter 15 with no
+engine discard, counter 7 and drop reason 9 when it is dropped, and the refused verdict
+in counter 13, which the overload phases compare. A frame resolved before its insert
+was granted can only have been resolved late, so its grant must come too late for a
+verdict. A pass verdict before the grant fails, and so does a drop verdict after a
+valid cookie. Every insert verdict in tb-short left 2 cycles after its take, and the
+scoreboard fails one that leaves in the same cycle.
+
+If the engine gives no verdict for a grant, as it should not for one that comes too
+late, the grant's age decides. Either outcome is accepted only for a grant whose
+verdict could have left 1 to 8 cycles later (kGrantVerdictLeast and
+kGrantVerdictMost) and so on either side of the limit. The case summary prints how
+many fell there, with the counts in time and late and the oldest grant. A
+legitimate handshake ACK dropped late this way fails, except in a phase above the
+engine's rate (one that allows sheds, late frames or refusals).
+
 | Phase | Load | Checked |
 |---|---|---|
 | late-drop (deadline) | 40 flows opened on link 0, then one data segment of each back to back on port 0 and handshake ACKs with valid cookies back to back on ports 1 to 7, 15 operations per 50.4 core cycles against the loop's 12.6; shed policy pass, late policy drop | at least one frame of port 0 late; every late frame dropped and counted in 15 and 7; its capture record with reason 9, port, status, length and bytes, in drop order, and counter 14 for those beyond 16; the next segment of every flow each way passes on its lookup; every counter |
@@ -190,7 +213,9 @@ The overload bound counts the operations the loop serves from the first frame's
 start to the last frame's end at four cycles each. Requests still waiting at the
 end, up to 124 cycles on each port, are served after it, which the fixed 40 of the
 tolerance covers. A frame resolved without its verdict counts as lost, also when its
-lookup reached S8 too late. full, full-live, full-loaded and its fill fail on any
+lookup reached S8 too late. A handshake ACK resolved late because its insert was
+granted too late is not counted as lost, since both of its operations were served,
+and the phase prints their number. full, full-live, full-loaded and its fill fail on any
 lookup shed or resolved late.
 
 Recorded runs on the RTL of commit 2dca6aa, seeds 1 to 3 (runs/shed_bound.md):
