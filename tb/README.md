@@ -190,7 +190,7 @@ engine discard, counter 7 and drop reason 9 when it is dropped, and the refused 
 in counter 13, which the overload phases compare. A frame resolved before its insert
 was granted can only have been resolved late, so its grant must come too late for a
 verdict. A pass verdict before the grant fails, and so does a drop verdict after a
-valid cookie. Every insert verdict in tb-short left 2 cycles after its take, and the
+valid cookie. Every insert verdict in tb-short left 2 or 3 cycles after its take, and the
 scoreboard fails one that leaves in the same cycle.
 
 If the engine gives no verdict for a grant, as it should not for one that comes too
@@ -404,6 +404,22 @@ The deadline case follows, with its own control run:
 Recorded run: 33 passed, 0 failed (three control runs, six smoke, 18 capture and
 three deadline injections, three runner paths), about 11 min, on the RTL of commit
 2dca6aa with the testbench of 4e148ab.
+
+The expectation of a valid cookie's verdict at its insert's grant has two injections,
+run by hand outside `make tb-seen-to-fail`. `--inject=name@phase` limits an injection
+to one phase, so each phase can be shown to fail on its own.
+
+| Injection | Check that must fire |
+|---|---|
+| insert-early | one insert granted too late taken as in time: the late drop of a frame that should pass, or counter 15 and engine counter 12 under a late pass |
+| insert-late | one insert granted in time taken as late: a frame that leaves although the late policy drops it, or counters 5, 10 and 15 |
+
+Recorded runs on the engine branch, seed 1: insert-early fails each of the seven
+phases engine-overload, capture-shed-short, table-reset-request-slices, fifo-fill,
+late-drop, late-pass and overload-105 with its own message. insert-late fails six of
+them. In late-pass it lands on a handshake of the flows that the phase opens before
+its counter baseline, whose frame passes under either expectation, so that run
+passes.
 The four-state run was seen to fail with the SRAM controller from before its
 address reset (`sram_a[18:0]` unknown, 750 of 750 samples), and passes after it.
 
