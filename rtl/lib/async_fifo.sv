@@ -7,7 +7,10 @@
 // With READ_AHEAD the reader asks for each word a cycle before it takes it, so the
 // take and the enables of the prefetch buffer are registers. With REGISTERED_FREE,
 // wr_full and wr_free are the write side's own registers. A reset sets full and clears
-// free, so after a reset the writer sees room one edge later than without it.
+// free, so after a reset the writer sees room one edge later than without it. With
+// SYNC_READ_RESET the read side is cleared on an rd_clk edge by a registered copy of its
+// reset, so its outputs never change between edges, and the write side stays in reset
+// until that copy has dropped.
 `ifdef SYNTHESIS
 `define ACKF_FIFO_CELLS
 `endif
@@ -18,7 +21,8 @@ module async_fifo #(
   parameter int PREFETCH        = 5,
   parameter bit OUTPUT_REGISTER = 1'b0,
   parameter bit READ_AHEAD      = 1'b0,
-  parameter bit REGISTERED_FREE = 1'b0
+  parameter bit REGISTERED_FREE = 1'b0,
+  parameter bit SYNC_READ_RESET = 1'b0
 ) (
   input  logic                  wr_clk,
   input  logic                  wr_rst,
@@ -55,13 +59,33 @@ module async_fifo #(
 
   // combined reset, one copy per side
   logic either_rst;
+  logic write_rst_in;
   logic wr_side_rst;
   logic rd_side_rst;
+  // verilator lint_off SYNCASYNCNET
+  logic rd_async_rst;
+  // verilator lint_on SYNCASYNCNET
+  logic rd_sync_rst;
 
   assign either_rst = wr_rst | rd_rst;
 
-  reset_sync wr_reset (.clk(wr_clk), .rst_in(either_rst), .rst_out(wr_side_rst));
+  reset_sync wr_reset (.clk(wr_clk), .rst_in(write_rst_in), .rst_out(wr_side_rst));
   reset_sync rd_reset (.clk(rd_clk), .rst_in(either_rst), .rst_out(rd_side_rst));
+
+  // Read-side reset, at once or on the clock edge. The registered copy clears the read
+  // side up to three edges after the write side, so the write side is held until the
+  // copy drops. Otherwise a writer released early would sample the reader's pointer
+  // from before the clear, and then its jump back to zero.
+  if (SYNC_READ_RESET) begin : sync_read_reset
+    sync_bits #(.WIDTH(1)) read_clear_sync (.clk(rd_clk), .d(rd_side_rst), .q(rd_sync_rst));
+
+    assign rd_async_rst = 1'b0;
+    assign write_rst_in = either_rst | rd_sync_rst;
+  end else begin : async_read_reset
+    assign rd_async_rst = rd_side_rst;
+    assign rd_sync_rst  = 1'b0;
+    assign write_rst_in = either_rst;
+  end
 
   // write side
   logic [DEPTH_LOG2:0] wr_ptr;
@@ -167,8 +191,18 @@ module async_fifo #(
 
   assign fetch = (wr_ptr_seen != rd_ptr) & (credit != '0);
 
-  always_ff @(posedge rd_clk or posedge rd_side_rst) begin
-    if (rd_side_rst) begin
+  always_ff @(posedge rd_clk or posedge rd_async_rst) begin
+    if (rd_async_rst) begin
+      rd_ptr        <= '0;
+      rd_ptr_next   <= {{DEPTH_LOG2{1'b0}}, 1'b1};
+      rd_gray       <= '0;
+      wr_gray_meta  <= '0;
+      wr_gray_sync  <= '0;
+      wr_ptr_seen   <= '0;
+      credit        <= CREDITS;
+      fetched       <= 1'b0;
+      deliver_valid <= 1'b0;
+    end else if (rd_sync_rst) begin
       rd_ptr        <= '0;
       rd_ptr_next   <= {{DEPTH_LOG2{1'b0}}, 1'b1};
       rd_gray       <= '0;
@@ -301,8 +335,16 @@ module async_fifo #(
   assign rd_data         = head_word;
   assign rd_empty        = ~head_valid;
 
-  always_ff @(posedge rd_clk or posedge rd_side_rst) begin
-    if (rd_side_rst) begin
+  always_ff @(posedge rd_clk or posedge rd_async_rst) begin
+    if (rd_async_rst) begin
+      fill            <= '0;
+      head_valid      <= 1'b0;
+      rd_second_valid <= 1'b0;
+      credit_return   <= 1'b0;
+      written_seen    <= '0;
+      taken_count     <= '0;
+      rd_count        <= '0;
+    end else if (rd_sync_rst) begin
       fill            <= '0;
       head_valid      <= 1'b0;
       rd_second_valid <= 1'b0;
@@ -334,9 +376,10 @@ module async_fifo #(
 
     logic take_next;
 
-    always_ff @(posedge rd_clk or posedge rd_side_rst) begin
-      if (rd_side_rst) take_next <= 1'b0;
-      else             take_next <= rd_en;
+    always_ff @(posedge rd_clk or posedge rd_async_rst) begin
+      if (rd_async_rst)     take_next <= 1'b0;
+      else if (rd_sync_rst) take_next <= 1'b0;
+      else                  take_next <= rd_en;
     end
 
     assign take = take_next;
@@ -350,8 +393,11 @@ module async_fifo #(
       logic [PREFETCH-1:0] shift;
 
       (* keep *)
-      always_ff @(posedge rd_clk or posedge rd_side_rst) begin
-        if (rd_side_rst) begin
+      always_ff @(posedge rd_clk or posedge rd_async_rst) begin
+        if (rd_async_rst) begin
+          enable <= '0;
+          shift  <= '0;
+        end else if (rd_sync_rst) begin
           enable <= '0;
           shift  <= '0;
         end else begin

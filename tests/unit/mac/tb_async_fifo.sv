@@ -11,6 +11,7 @@ module tb_async_fifo;
   parameter bit  OUTPUT_REGISTER = 1'b0;
   parameter bit  READ_AHEAD = 1'b0;
   parameter bit  REGISTERED_FREE = 1'b0;
+  parameter bit  SYNC_READ_RESET = 1'b0;
 
   localparam int DEPTH = 1 << DEPTH_LOG2;
   localparam int WIDTH = 36;
@@ -27,7 +28,7 @@ module tb_async_fifo;
 
   async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2), .PREFETCH(PREFETCH),
                .OUTPUT_REGISTER(OUTPUT_REGISTER), .READ_AHEAD(READ_AHEAD),
-               .REGISTERED_FREE(REGISTERED_FREE)) dut (.*);
+               .REGISTERED_FREE(REGISTERED_FREE), .SYNC_READ_RESET(SYNC_READ_RESET)) dut (.*);
 
   always #(WR_PERIOD / 2) wr_clk = ~wr_clk;
   always #(RD_PERIOD / 2) rd_clk = ~rd_clk;
@@ -59,6 +60,40 @@ module tb_async_fifo;
 
   assign either_rst = wr_rst || rd_rst;
   assign #0.5 held_in_reset = either_rst;
+
+  // With SYNC_READ_RESET the reader is cleared on the third rd_clk edge after a reset
+  // rises and may take words from before the reset until then, so it is judged as in
+  // reset up to that edge and as held empty from the next one. The count starts with
+  // the delayed copy, so an edge that meets the rising reset is never counted.
+  int reset_age = 3;
+  logic read_in_reset;
+  logic reader_held;
+
+  always @(posedge held_in_reset) reset_age = 0;
+
+  assign read_in_reset = either_rst || (SYNC_READ_RESET && reset_age < 3);
+  assign reader_held   = held_in_reset && (!SYNC_READ_RESET || reset_age >= 3);
+
+  // Every read output is a register, or logic of registers with READ_AHEAD, so with
+  // SYNC_READ_RESET it may change only in the time step of a rising rd_clk edge.
+  realtime rd_edge_time = -1.0;
+  int between_edges = 0;
+
+  always @(posedge rd_clk) rd_edge_time = $realtime;
+
+  always @(rd_empty, rd_count, rd_second_valid, rd_data, rd_second) begin
+    if (SYNC_READ_RESET && rd_edge_time >= 0.0 && $realtime != rd_edge_time) begin
+      between_edges++;
+      fail("read output changed between rd_clk edges");
+    end
+  end
+
+  always @(rd_next_valid) begin
+    if (SYNC_READ_RESET && READ_AHEAD && rd_edge_time >= 0.0 && $realtime != rd_edge_time) begin
+      between_edges++;
+      fail("rd_next_valid changed between rd_clk edges");
+    end
+  end
 
   // Reset assertion flushes the model and cancels a take that was asked for.
   always @(posedge wr_rst or posedge rd_rst) begin
@@ -100,16 +135,17 @@ module tb_async_fifo;
   assign taking = READ_AHEAD ? asked : rd_en && !rd_empty;
 
   always @(posedge rd_clk) begin
-    read_last  <= taking && !either_rst;
+    read_last  <= taking && !read_in_reset;
     empty_last <= rd_empty;
-    asked      <= rd_en && !either_rst;
-    second_valid_last <= rd_second_valid && !either_rst;
+    asked      <= rd_en && !read_in_reset;
+    second_valid_last <= rd_second_valid && !read_in_reset;
     second_last       <= rd_second;
+    if (reset_age < 3) reset_age <= reset_age + 1;
   end
 
   always @(posedge rd_clk) begin
-    if (either_rst) begin
-      if (held_in_reset && (!rd_empty || rd_count != 0)) fail("reader not held empty during reset");
+    if (read_in_reset) begin
+      if (reader_held && (!rd_empty || rd_count != 0)) fail("reader not held empty during reset");
     end else begin
       if (rd_empty) empty_cycles++;
       // rd_count is registered, so it may still hold a word read in the last cycle
@@ -208,6 +244,7 @@ module tb_async_fifo;
     if (first_writes != wr_resets + rd_resets) fail("missed a first-cycle write after reset");
     if (first_reads == 0) fail("no first-cycle read after reset");
 
+    if (SYNC_READ_RESET) $display("read outputs changed between rd_clk edges %0d times", between_edges);
     $display("streaming %0d reads in %0d read cycles", stream_reads, STREAM_CYCLES);
     $display("written %0d read %0d full_cycles %0d empty_cycles %0d wr_resets %0d rd_resets %0d first_writes %0d first_reads %0d",
              written, read, full_cycles, empty_cycles, wr_resets, rd_resets, first_writes, first_reads);
