@@ -191,11 +191,14 @@ value of ``p``.
      - ``core_clk``
      - toggle on every byte sent with TX_EN and TX_ER (counter 11)
      - 13.33 ns
-   * - ``ports[p].mac.tx_stop_sync``
+   * - ``ports[p].mac.tx_stop_sync``,
+       ``tx_fifo.sync_read_reset.read_clear_sync``
      - two-flop, 1 bit
      - ``clk125`` (asynchronous assertion)
      - ``clk125``
-     - transmit flush, which the TX MAC takes as its only reset
+     - transmit flush, which the TX MAC takes as its only reset and the TX
+       FIFO's read side as its synchronous clear (the same logic, merged by
+       synthesis)
      - 8 ns
    * - ``ports[p].mac.rx_reset``
      - reset synchronizer
@@ -221,7 +224,8 @@ value of ``p``.
      - ``clk125`` and ``core_clk``
      - ``core_clk`` and ``clk125``
      - either TX reset or core reset, to drop a frame tail and clear the frame
-       count on both sides
+       count on both sides; the ``core_clk`` copy is also held by ``tx_stop``,
+       like the TX FIFO's write side
      - 53 ns and 32 ns
    * - ``ports[p].mac.receive_io`` delay stepper
      - input delay control
@@ -317,7 +321,11 @@ value of ``p``.
 
 Every ``async_fifo`` also holds two reset synchronizers of its own
 (``wr_reset``, ``rd_reset``), one per side, both fed by the OR of the two side
-resets, so a reset of either side restarts both pointer sets together.
+resets, so a reset of either side restarts both pointer sets together. A FIFO
+built with ``SYNC_READ_RESET`` (the TX FIFOs) clears its read side through
+``read_clear_sync``, a two-flop copy of ``rd_reset``'s output, and that copy
+also holds ``wr_reset``, so the writer never samples a read pointer from before
+the clear.
 
 Multi-bit groups through two-flop synchronizers are safe for these reasons:
 
@@ -550,8 +558,9 @@ slowest clock that must see it.
      - RESET[2], ``card_reset_n``, PLL unlocked
      - ``clk125``, ``resets.tx_copies[p].tx_reset_sync``, one per port from the
        same input
-     - TX FIFO read side of port p, and the TX MAC through
-       ``ports[p].mac.tx_stop_sync`` two ``clk125`` edges later
+     - TX FIFO read side and TX MAC of port p, both cleared synchronously on
+       the same ``clk125`` edge, the third after the reset rises, through
+       ``ports[p].mac.tx_stop_sync`` and the FIFO's ``read_clear_sync``
      - third ``clk125`` edge after the hold ends
    * - table
      - RESET[0], ``card_reset_n``, PLL unlocked
@@ -588,6 +597,11 @@ The FIFOs and the SRAM controller combine resets across their two clocks:
 * every ``async_fifo`` ORs its write and read resets and synchronizes the result
   into each side, so either side's reset empties the FIFO and shows full to the
   writer and empty to the reader until both sides are out of reset;
+* a FIFO with ``SYNC_READ_RESET`` clears its read side on the third read edge
+  after either reset rises, and the reader may take words from before the reset
+  until then, so both side resets must last at least three read periods (every
+  reset here lasts 213 ns or more). Its writer stays full until two read edges
+  after the read side's synchronizer releases, and then three write edges more;
 * ``sram_ctrl`` does the same with the two halves of the table reset;
 * each ``mac_port`` ORs the TX reset with the core reset for its frame-end count
   and its frame-tail drop, on both sides.
@@ -639,7 +653,9 @@ edge in between sends TX_EN low with no TX_ER. The assertion of a reset
 synchronizer reaches its group within four periods, not one, so two flops of
 the same group can be cleared several edges apart. The reset therefore has to
 enter the output stage as a data input through one register, and everything
-that decides TX_CTL changes only on ``clk125`` edges. Note that an asynchronous
+that decides TX_CTL changes only on ``clk125`` edges. That includes the TX
+FIFO's head, fill and take registers, which reach TX_EN through the MAC's logic,
+so the TX FIFO clears its read side with ``tx_stop``'s twin and not at once. Note that an asynchronous
 clear of these flops gains nothing when the clock stops, since the ODDRX1F only
 moves on an SCLK edge.
 

@@ -198,18 +198,25 @@ module mac_port #(
 
   // transmit side
 
-  // Own copies of the TX FIFO's combined reset, asserted together with it. Each is
-  // both a reset and a level that the logic reads.
+  // Own copies of the TX FIFO's resets, asserted together with them. tx_flush is the
+  // read side's synchronizer, tx_stop its registered copy that clears the read side
+  // and stops the MAC on the same clk125 edge, and tx_flush_core the write side's,
+  // held until tx_stop drops. Each is both a reset and a level that the logic reads.
   logic either_tx_rst;
+  logic tx_hold;
   // verilator lint_off SYNCASYNCNET
   logic tx_flush_core;
   logic tx_flush;
+  logic tx_stop;
   // verilator lint_on SYNCASYNCNET
 
   assign either_tx_rst = tx_rst | core_rst;
+  assign tx_hold       = either_tx_rst | tx_stop;
 
-  reset_sync tx_flush_core_reset (.clk(core_clk), .rst_in(either_tx_rst), .rst_out(tx_flush_core));
+  reset_sync tx_flush_core_reset (.clk(core_clk), .rst_in(tx_hold), .rst_out(tx_flush_core));
   reset_sync tx_flush_reset      (.clk(clk125),   .rst_in(either_tx_rst), .rst_out(tx_flush));
+
+  sync_bits #(.WIDTH(1)) tx_stop_sync (.clk(clk125), .d(tx_flush), .q(tx_stop));
 
   // drop the tail of a frame whose head a FIFO reset discarded
   logic [1:0] tx_kind;
@@ -249,9 +256,11 @@ module mac_port #(
   // verilator lint_on UNUSEDSIGNAL
 
   // Three prefetched words keep the MAC's read loop local and still cover a word
-  // every four cycles, because a credit comes back to the memory in five.
+  // every four cycles, because a credit comes back to the memory in five. The read
+  // side resets on the clock edge, because its head and fill reach the MAC's line
+  // registers through logic alone.
   async_fifo #(.WIDTH(36), .DEPTH_LOG2(FIFO_DEPTH_LOG2), .PREFETCH(3),
-               .OUTPUT_REGISTER(1'b1), .READ_AHEAD(1'b1)) tx_fifo (
+               .OUTPUT_REGISTER(1'b1), .READ_AHEAD(1'b1), .SYNC_READ_RESET(1'b1)) tx_fifo (
     .wr_clk(core_clk), .wr_rst(core_rst), .wr_en(tx_fifo_write), .wr_data(tx_word),
     .wr_full(tx_fifo_full), .wr_free(tx_free),
     .rd_clk(clk125), .rd_rst(tx_rst), .rd_en(tx_fifo_request), .rd_data(tx_fifo_head),
@@ -299,12 +308,8 @@ module mac_port #(
     end
   end
 
-  // The MAC sees either reset through a synchronizer, so it ends a frame that is leaving
-  // on one clock edge. The FIFO's read side is cleared two edges earlier.
-  logic tx_stop;
-
-  sync_bits #(.WIDTH(1)) tx_stop_sync (.clk(clk125), .d(tx_flush), .q(tx_stop));
-
+  // The MAC sees either reset as tx_stop, so it ends a frame that is leaving on one
+  // clock edge, the same edge on which the FIFO's read side is cleared.
   logic       tx_en;
   logic       tx_ctl_fall;
   logic [7:0] tx_data;
