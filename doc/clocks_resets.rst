@@ -193,12 +193,11 @@ value of ``p``.
      - 13.33 ns
    * - ``ports[p].mac.tx_stop_sync``,
        ``tx_fifo.sync_read_reset.read_clear_sync``
-     - two-flop, 1 bit
+     - two-flop, 1 bit; three flops in the FIFO
      - ``clk125`` (asynchronous assertion)
      - ``clk125``
      - transmit flush, which the TX MAC takes as its only reset and the TX
-       FIFO's read side as its synchronous clear (the same logic, merged by
-       synthesis)
+       FIFO's read side as its synchronous clear
      - 8 ns
    * - ``ports[p].mac.rx_reset``
      - reset synchronizer
@@ -322,10 +321,10 @@ value of ``p``.
 Every ``async_fifo`` also holds two reset synchronizers of its own
 (``wr_reset``, ``rd_reset``), one per side, both fed by the OR of the two side
 resets, so a reset of either side restarts both pointer sets together. A FIFO
-built with ``SYNC_READ_RESET`` (the TX FIFOs) clears its read side through
-``read_clear_sync``, a two-flop copy of ``rd_reset``'s output, and that copy
-also holds ``wr_reset``, so the writer never samples a read pointer from before
-the clear.
+built with ``READ_RESET_STAGES`` above zero (the TX FIFOs, with three) clears its
+read side through ``read_clear_sync``, a copy of ``rd_reset``'s output through
+that many flops, and that copy also holds ``wr_reset``, so the writer never
+samples a read pointer from before the clear.
 
 Multi-bit groups through two-flop synchronizers are safe for these reasons:
 
@@ -558,9 +557,11 @@ slowest clock that must see it.
      - RESET[2], ``card_reset_n``, PLL unlocked
      - ``clk125``, ``resets.tx_copies[p].tx_reset_sync``, one per port from the
        same input
-     - TX FIFO read side and TX MAC of port p, both cleared synchronously on
-       the same ``clk125`` edge, the third after the reset rises, through
-       ``ports[p].mac.tx_stop_sync`` and the FIFO's ``read_clear_sync``
+     - TX MAC of port p through ``ports[p].mac.tx_stop_sync``, cleared on the
+       third ``clk125`` edge after the reset rises, and the TX FIFO read side
+       through its ``read_clear_sync``, cleared on the fourth (each may take
+       one edge more when its first flop resolves late, but the FIFO is never
+       cleared before the MAC)
      - third ``clk125`` edge after the hold ends
    * - table
      - RESET[0], ``card_reset_n``, PLL unlocked
@@ -597,11 +598,12 @@ The FIFOs and the SRAM controller combine resets across their two clocks:
 * every ``async_fifo`` ORs its write and read resets and synchronizes the result
   into each side, so either side's reset empties the FIFO and shows full to the
   writer and empty to the reader until both sides are out of reset;
-* a FIFO with ``SYNC_READ_RESET`` clears its read side on the third read edge
+* a FIFO with ``READ_RESET_STAGES`` n clears its read side on read edge n + 1
   after either reset rises, and the reader may take words from before the reset
-  until then, so both side resets must last at least three read periods (every
-  reset here lasts 213 ns or more). Its writer stays full until two read edges
-  after the read side's synchronizer releases, and then three write edges more;
+  until then, so both side resets must last longer than n + 1 read periods
+  (every reset here lasts 213 ns or more). Its writer stays full until n read
+  edges after the read side's synchronizer releases, and then three write edges
+  more;
 * ``sram_ctrl`` does the same with the two halves of the table reset;
 * each ``mac_port`` ORs the TX reset with the core reset for its frame-end count
   and its frame-tail drop, on both sides.
@@ -655,7 +657,12 @@ the same group can be cleared several edges apart. The reset therefore has to
 enter the output stage as a data input through one register, and everything
 that decides TX_CTL changes only on ``clk125`` edges. That includes the TX
 FIFO's head, fill and take registers, which reach TX_EN through the MAC's logic,
-so the TX FIFO clears its read side with ``tx_stop``'s twin and not at once. Note that an asynchronous
+so the TX FIFO clears its read side through three flops and not at once. With
+one flop more than ``tx_stop``, it is cleared on the MAC's stopping edge or
+later and restarts on the MAC's restarting edge or later, even when the two
+copies resolve the asynchronous assertion on different edges. The MAC, once
+stopped, asks the FIFO for nothing, and it finds the FIFO empty when it
+restarts. Note that an asynchronous
 clear of these flops gains nothing when the clock stops, since the ODDRX1F only
 moves on an SCLK edge.
 

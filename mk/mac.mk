@@ -56,13 +56,13 @@ mac-test-fifo:
 	  $(MAC_TESTS)/tb_async_fifo.sv
 	timeout 600 vvp -n $(MAC_BUILD)/tb_fifo_registered.vvp > $(MAC_BUILD)/tb_fifo_registered.log
 	grep -q '^PASS tb_async_fifo' $(MAC_BUILD)/tb_fifo_registered.log
-	iverilog -g2012 -DACKF_ASSERT -DACKF_FIFO_CELLS -P tb_async_fifo.SYNC_READ_RESET=1 -P tb_async_fifo.READ_AHEAD=1 \
+	iverilog -g2012 -DACKF_ASSERT -DACKF_FIFO_CELLS -P tb_async_fifo.READ_RESET_STAGES=3 -P tb_async_fifo.READ_AHEAD=1 \
 	  -P tb_async_fifo.DEPTH_LOG2=10 -P tb_async_fifo.OUTPUT_REGISTER=1 -P tb_async_fifo.PREFETCH=3 \
 	  -P tb_async_fifo.WR_PERIOD=13.3 -P tb_async_fifo.RD_PERIOD=8.0 -P tb_async_fifo.SEED=13 \
 	  -o $(MAC_BUILD)/tb_fifo_sync_reset.vvp $(MAC_LIB) $(MAC_TESTS)/DP16KD.sv $(MAC_TESTS)/tb_async_fifo.sv
 	timeout 600 vvp -n $(MAC_BUILD)/tb_fifo_sync_reset.vvp > $(MAC_BUILD)/tb_fifo_sync_reset.log
 	grep -q '^PASS tb_async_fifo' $(MAC_BUILD)/tb_fifo_sync_reset.log
-	iverilog -g2012 -DACKF_ASSERT -P tb_async_fifo.SYNC_READ_RESET=1 -P tb_async_fifo.WR_PERIOD=6.1 \
+	iverilog -g2012 -DACKF_ASSERT -P tb_async_fifo.READ_RESET_STAGES=2 -P tb_async_fifo.WR_PERIOD=6.1 \
 	  -P tb_async_fifo.RD_PERIOD=11.3 -P tb_async_fifo.SEED=17 -o $(MAC_BUILD)/tb_fifo_sync_direct.vvp \
 	  $(MAC_LIB) $(MAC_TESTS)/tb_async_fifo.sv
 	timeout 600 vvp -n $(MAC_BUILD)/tb_fifo_sync_direct.vvp > $(MAC_BUILD)/tb_fifo_sync_direct.log

@@ -8,9 +8,9 @@
 // take and the enables of the prefetch buffer are registers. With REGISTERED_FREE,
 // wr_full and wr_free are the write side's own registers. A reset sets full and clears
 // free, so after a reset the writer sees room one edge later than without it. With
-// SYNC_READ_RESET the read side is cleared on an rd_clk edge by a registered copy of its
-// reset, so its outputs never change between edges, and the write side stays in reset
-// until that copy has dropped.
+// READ_RESET_STAGES above zero the read side is cleared on an rd_clk edge by a copy of
+// its reset through that many flops, so its outputs never change between edges, and the
+// write side stays in reset until that copy has dropped.
 `ifdef SYNTHESIS
 `define ACKF_FIFO_CELLS
 `endif
@@ -22,7 +22,7 @@ module async_fifo #(
   parameter bit OUTPUT_REGISTER = 1'b0,
   parameter bit READ_AHEAD      = 1'b0,
   parameter bit REGISTERED_FREE = 1'b0,
-  parameter bit SYNC_READ_RESET = 1'b0
+  parameter int READ_RESET_STAGES = 0
 ) (
   input  logic                  wr_clk,
   input  logic                  wr_rst,
@@ -73,11 +73,13 @@ module async_fifo #(
   reset_sync rd_reset (.clk(rd_clk), .rst_in(either_rst), .rst_out(rd_side_rst));
 
   // Read-side reset, at once or on the clock edge. The registered copy clears the read
-  // side up to three edges after the write side, so the write side is held until the
-  // copy drops. Otherwise a writer released early would sample the reader's pointer
-  // from before the clear, and then its jump back to zero.
-  if (SYNC_READ_RESET) begin : sync_read_reset
-    sync_bits #(.WIDTH(1)) read_clear_sync (.clk(rd_clk), .d(rd_side_rst), .q(rd_sync_rst));
+  // side some edges after the write side, so the write side is held until the copy
+  // drops. Otherwise a writer released early would sample the reader's pointer from
+  // before the clear, and then its jump back to zero.
+  if (READ_RESET_STAGES > 0) begin : sync_read_reset
+    sync_bits #(.WIDTH(1), .STAGES(READ_RESET_STAGES)) read_clear_sync (
+      .clk(rd_clk), .d(rd_side_rst), .q(rd_sync_rst)
+    );
 
     assign rd_async_rst = 1'b0;
     assign write_rst_in = either_rst | rd_sync_rst;

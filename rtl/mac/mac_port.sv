@@ -199,9 +199,9 @@ module mac_port #(
   // transmit side
 
   // Own copies of the TX FIFO's resets, asserted together with them. tx_flush is the
-  // read side's synchronizer, tx_stop its registered copy that clears the read side
-  // and stops the MAC on the same clk125 edge, and tx_flush_core the write side's,
-  // held until tx_stop drops. Each is both a reset and a level that the logic reads.
+  // read side's synchronizer and tx_stop a two-flop copy of it that stops the MAC.
+  // tx_flush_core is the write side's, held until tx_stop drops as the FIFO's write
+  // side is held by its own copy. Each is both a reset and a level that the logic reads.
   logic either_tx_rst;
   logic tx_hold;
   // verilator lint_off SYNCASYNCNET
@@ -256,11 +256,13 @@ module mac_port #(
   // verilator lint_on UNUSEDSIGNAL
 
   // Three prefetched words keep the MAC's read loop local and still cover a word
-  // every four cycles, because a credit comes back to the memory in five. The read
-  // side resets on the clock edge, because its head and fill reach the MAC's line
-  // registers through logic alone.
-  async_fifo #(.WIDTH(36), .DEPTH_LOG2(FIFO_DEPTH_LOG2), .PREFETCH(3),
-               .OUTPUT_REGISTER(1'b1), .READ_AHEAD(1'b1), .SYNC_READ_RESET(1'b1)) tx_fifo (
+  // every four cycles, because a credit comes back to the memory in five. Its head
+  // and fill reach the MAC's line registers through logic alone, so its read side is
+  // cleared on a clock edge, through three flops, one more than tx_stop. The two copies
+  // may resolve an edge apart, so this way the MAC stops on the same edge as the FIFO
+  // is cleared or before it, and restarts on the same edge as the FIFO or after it.
+  async_fifo #(.WIDTH(36), .DEPTH_LOG2(FIFO_DEPTH_LOG2), .PREFETCH(3), .OUTPUT_REGISTER(1'b1),
+               .READ_AHEAD(1'b1), .READ_RESET_STAGES(3)) tx_fifo (
     .wr_clk(core_clk), .wr_rst(core_rst), .wr_en(tx_fifo_write), .wr_data(tx_word),
     .wr_full(tx_fifo_full), .wr_free(tx_free),
     .rd_clk(clk125), .rd_rst(tx_rst), .rd_en(tx_fifo_request), .rd_data(tx_fifo_head),
@@ -309,7 +311,7 @@ module mac_port #(
   end
 
   // The MAC sees either reset as tx_stop, so it ends a frame that is leaving on one
-  // clock edge, the same edge on which the FIFO's read side is cleared.
+  // clock edge.
   logic       tx_en;
   logic       tx_ctl_fall;
   logic [7:0] tx_data;

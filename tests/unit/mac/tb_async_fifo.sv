@@ -11,7 +11,7 @@ module tb_async_fifo;
   parameter bit  OUTPUT_REGISTER = 1'b0;
   parameter bit  READ_AHEAD = 1'b0;
   parameter bit  REGISTERED_FREE = 1'b0;
-  parameter bit  SYNC_READ_RESET = 1'b0;
+  parameter int  READ_RESET_STAGES = 0;
 
   localparam int DEPTH = 1 << DEPTH_LOG2;
   localparam int WIDTH = 36;
@@ -28,7 +28,7 @@ module tb_async_fifo;
 
   async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2), .PREFETCH(PREFETCH),
                .OUTPUT_REGISTER(OUTPUT_REGISTER), .READ_AHEAD(READ_AHEAD),
-               .REGISTERED_FREE(REGISTERED_FREE), .SYNC_READ_RESET(SYNC_READ_RESET)) dut (.*);
+               .REGISTERED_FREE(REGISTERED_FREE), .READ_RESET_STAGES(READ_RESET_STAGES)) dut (.*);
 
   always #(WR_PERIOD / 2) wr_clk = ~wr_clk;
   always #(RD_PERIOD / 2) rd_clk = ~rd_clk;
@@ -61,21 +61,24 @@ module tb_async_fifo;
   assign either_rst = wr_rst || rd_rst;
   assign #0.5 held_in_reset = either_rst;
 
-  // With SYNC_READ_RESET the reader is cleared on the third rd_clk edge after a reset
+  // With READ_RESET_STAGES n the reader is cleared on the edge n + 1 after a reset
   // rises and may take words from before the reset until then, so it is judged as in
   // reset up to that edge and as held empty from the next one. The count starts with
   // the delayed copy, so an edge that meets the rising reset is never counted.
-  int reset_age = 3;
+  localparam bit SYNC_READ_RESET = READ_RESET_STAGES > 0;
+  localparam int CLEAR_EDGE      = READ_RESET_STAGES + 1;
+
+  int reset_age = CLEAR_EDGE;
   logic read_in_reset;
   logic reader_held;
 
   always @(posedge held_in_reset) reset_age = 0;
 
-  assign read_in_reset = either_rst || (SYNC_READ_RESET && reset_age < 3);
-  assign reader_held   = held_in_reset && (!SYNC_READ_RESET || reset_age >= 3);
+  assign read_in_reset = either_rst || (SYNC_READ_RESET && reset_age < CLEAR_EDGE);
+  assign reader_held   = held_in_reset && (!SYNC_READ_RESET || reset_age >= CLEAR_EDGE);
 
   // Every read output is a register, or logic of registers with READ_AHEAD, so with
-  // SYNC_READ_RESET it may change only in the time step of a rising rd_clk edge.
+  // a synchronous read reset it may change only in the time step of a rising rd_clk edge.
   realtime rd_edge_time = -1.0;
   int between_edges = 0;
 
@@ -140,7 +143,7 @@ module tb_async_fifo;
     asked      <= rd_en && !read_in_reset;
     second_valid_last <= rd_second_valid && !read_in_reset;
     second_last       <= rd_second;
-    if (reset_age < 3) reset_age <= reset_age + 1;
+    if (reset_age < CLEAR_EDGE) reset_age <= reset_age + 1;
   end
 
   always @(posedge rd_clk) begin
