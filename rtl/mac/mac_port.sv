@@ -259,8 +259,8 @@ module mac_port #(
   // every four cycles, because a credit comes back to the memory in five. Its head
   // and fill reach the MAC's line registers through logic alone, so its read side is
   // cleared on a clock edge, through three flops, one more than tx_stop. The two copies
-  // may resolve an edge apart, so this way the MAC stops on the same edge as the FIFO
-  // is cleared or before it, and restarts on the same edge as the FIFO or after it.
+  // may resolve an edge apart, so this way the MAC stops no later than the FIFO is
+  // cleared and restarts no later than the FIFO does.
   async_fifo #(.WIDTH(36), .DEPTH_LOG2(FIFO_DEPTH_LOG2), .PREFETCH(3), .OUTPUT_REGISTER(1'b1),
                .READ_AHEAD(1'b1), .READ_RESET_STAGES(3)) tx_fifo (
     .wr_clk(core_clk), .wr_rst(core_rst), .wr_en(tx_fifo_write), .wr_data(tx_word),

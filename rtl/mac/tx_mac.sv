@@ -162,8 +162,8 @@ module tx_mac (
 
   // Line registers, with no reset. A frame that stops after a byte that was neither its
   // last nor an error byte gets one byte time of TX_EN and TX_ER here. That is how a
-  // reset ends a frame, decided on the first edge that sees stop, and it also covers a
-  // frame whose state a FIFO reset disturbed in the cycles before stop arrived.
+  // reset ends a frame, decided on the first edge that sees stop. The FIFO's read side
+  // is never cleared before that edge.
   // tx_last marks the last byte of a frame that leaves whole, for the frame count. It
   // reads the one-hot DATA bit alone rather than send_last, to stay one LUT deep.
   logic frame_open;
