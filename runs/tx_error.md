@@ -113,3 +113,83 @@ are fed through logic by the TX FIFO's read-side registers (`fifo_next_valid` an
 prefetch stage), which `rd_side_rst` clears at once, so the check's rule for TX_CTL is
 not met by the present FIFO. No full-device routing was made, so the crossing check has
 not seen `sent_sync`, `error_sync` and `count_reset`.
+
+# TX FIFO read side on the clock edge
+
+Commits 4e0d11f (FIFO and its testbench), 036ddc5 and 4150eb2 (TX port), on top of
+88a0dbc.
+
+## Cause
+
+`make tx-registers` failed with two faults per port, on TX_CTL's D0 and D1:
+
+```
+FAIL: rgmii_tx_ctl[0] D0: flop ports[0].mac.tx_en is fed by flop ports[0].mac.transmit_mac.word_due_LUT4_B_Z[1], which is set or cleared at once by ports[0].mac.tx_fifo.rd_side_rst
+tx-registers: FAIL, 16 faults on 8 ports
+```
+
+The flop is the TX FIFO's `head_valid` (synthesis names it after a load). The head,
+fill and take registers of the FIFO's read side reach `tx_en` and `tx_ctl_fall`
+through the MAC's logic, and the FIFO's own reset synchronizer cleared them between
+clock edges, while the MAC stops only on the edge that sees `tx_stop`.
+
+## Fix
+
+`async_fifo` has a new parameter, `READ_RESET_STAGES`. At 0 (every other instance)
+nothing changes, and for the SRAM command and response FIFOs and the RX FIFO
+`equiv_induct` finds the old and new modules equivalent after `async2sync`. Above
+zero, the read side is cleared on an rd_clk edge by a copy of its synchronizer's
+output through that many flops, and that copy also holds the write side's
+synchronizer. Without that hold a writer can leave reset before the read side is
+cleared and sample the old read pointer.
+
+The TX FIFO uses three flops, one more than `tx_stop`. The two chains each sample an
+asynchronous assertion and stay apart in `make synth`, so we cannot count on them
+resolving on the same edge. With the extra flop the FIFO is cleared on the MAC's
+stopping edge or later (one edge later in simulation) and restarts on the MAC's
+restarting edge or later. A stopped MAC asks for no word, and a restarted one finds
+the FIFO empty. `tx_flush_core` is now also held by `tx_stop`, so the frame-tail drop
+and the frame-end count stay in reset for about as long as the FIFO's write side.
+
+## Results
+
+`tb_async_fifo` now checks that, with a synchronous read reset, every read output
+changes only in the time step of a rising rd_clk edge, and that the reader is empty
+from edge n + 1 after a reset. On the FIFO before the fix (with the parameter added
+and ignored) the TX configuration fails:
+
+```
+ERROR 20037000: read output changed between rd_clk edges
+ERROR 20037000: rd_next_valid changed between rd_clk edges
+FAIL tb_async_fifo: 148 errors
+```
+
+Without the write-side hold, the direct configuration fails with `wr_free 21
+overstates room, 4 stored`.
+
+| Run | Before | After |
+|---|---|---|
+| `make tx-registers` | FAIL, 16 faults on 8 ports | pass, 48 ODDRX1F cells on 8 ports |
+| `make synth`, LUT4 and flops | 39,498 and 50,905 | 39,595 and 50,929 |
+| `tb_async_fifo`, synchronous read reset (2 configurations) | 148 errors (TX configuration) | PASS |
+| `tb_mac_port`, seed 1 | PASS, 1231 events in 10, 32 in 11 (3301498) | PASS, 1234 in 10, 31 in 11 |
+| `make mac-test-seeds` (seeds 2 to 5) | PASS (3301498) | PASS |
+| `make tb-short` | not run on 88a0dbc | 41 passed, 2 failed (held-insert-answer, aging-epoch) |
+| harness clk125 (`make mac-port-timing`, seed 1, 3301498 before) | 212.0 MHz | 218.3 MHz |
+| harness rgmii_rxc | 223.4 MHz | 224.7 MHz |
+| harness core_clk | 192.5 MHz | 184.8 MHz |
+
+The two failing tb-short phases belong to the aging-admission case. On 88a0dbc,
+`make tb-case CASE=aging-admission` fails in the same two phases with the same 14
+messages at the same times, so they are not caused by this change. `make lint`,
+`make lane-test`, `make top-test`, `make sram-test` and `make tx-registers-test` pass.
+
+## Not checked
+
+Zero-delay simulation shows the clear between edges only at the FIFO's outputs. In
+`tb_mac_port` the FIFO's early clear never changes a line register between edges,
+so there the structural check is the test. The order of the two chains in silicon
+comes from reasoning, not from a check. No full-device routing was made, so the
+crossing check has not seen `read_clear_sync` or the new inputs of `wr_reset` and
+`tx_flush_core_reset`. The equivalence proof of the default instances treats
+asynchronous resets as synchronous ones.
