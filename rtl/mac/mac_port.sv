@@ -198,18 +198,25 @@ module mac_port #(
 
   // transmit side
 
-  // Own copies of the TX FIFO's combined reset, asserted together with it. Each is
-  // both a reset and a level that the logic reads.
+  // Own copies of the TX FIFO's resets, asserted together with them. tx_flush is the
+  // read side's synchronizer and tx_stop a two-flop copy of it that stops the MAC.
+  // tx_flush_core is the write side's, held until tx_stop drops as the FIFO's write
+  // side is held by its own copy. Each is both a reset and a level that the logic reads.
   logic either_tx_rst;
+  logic tx_hold;
   // verilator lint_off SYNCASYNCNET
   logic tx_flush_core;
   logic tx_flush;
+  logic tx_stop;
   // verilator lint_on SYNCASYNCNET
 
   assign either_tx_rst = tx_rst | core_rst;
+  assign tx_hold       = either_tx_rst | tx_stop;
 
-  reset_sync tx_flush_core_reset (.clk(core_clk), .rst_in(either_tx_rst), .rst_out(tx_flush_core));
+  reset_sync tx_flush_core_reset (.clk(core_clk), .rst_in(tx_hold), .rst_out(tx_flush_core));
   reset_sync tx_flush_reset      (.clk(clk125),   .rst_in(either_tx_rst), .rst_out(tx_flush));
+
+  sync_bits #(.WIDTH(1)) tx_stop_sync (.clk(clk125), .d(tx_flush), .q(tx_stop));
 
   // drop the tail of a frame whose head a FIFO reset discarded
   logic [1:0] tx_kind;
@@ -249,9 +256,13 @@ module mac_port #(
   // verilator lint_on UNUSEDSIGNAL
 
   // Three prefetched words keep the MAC's read loop local and still cover a word
-  // every four cycles, because a credit comes back to the memory in five.
-  async_fifo #(.WIDTH(36), .DEPTH_LOG2(FIFO_DEPTH_LOG2), .PREFETCH(3),
-               .OUTPUT_REGISTER(1'b1), .READ_AHEAD(1'b1)) tx_fifo (
+  // every four cycles, because a credit comes back to the memory in five. Its head
+  // and fill reach the MAC's line registers through logic alone, so its read side is
+  // cleared on a clock edge, through three flops, one more than tx_stop. The two copies
+  // may resolve an edge apart, so this way the MAC stops no later than the FIFO is
+  // cleared and restarts no later than the FIFO does.
+  async_fifo #(.WIDTH(36), .DEPTH_LOG2(FIFO_DEPTH_LOG2), .PREFETCH(3), .OUTPUT_REGISTER(1'b1),
+               .READ_AHEAD(1'b1), .READ_RESET_STAGES(3)) tx_fifo (
     .wr_clk(core_clk), .wr_rst(core_rst), .wr_en(tx_fifo_write), .wr_data(tx_word),
     .wr_full(tx_fifo_full), .wr_free(tx_free),
     .rd_clk(clk125), .rd_rst(tx_rst), .rd_en(tx_fifo_request), .rd_data(tx_fifo_head),
@@ -299,12 +310,8 @@ module mac_port #(
     end
   end
 
-  // The MAC sees either reset through a synchronizer, so it ends a frame that is leaving
-  // on one clock edge. The FIFO's read side is cleared two edges earlier.
-  logic tx_stop;
-
-  sync_bits #(.WIDTH(1)) tx_stop_sync (.clk(clk125), .d(tx_flush), .q(tx_stop));
-
+  // The MAC sees either reset as tx_stop, so it ends a frame that is leaving on one
+  // clock edge.
   logic       tx_en;
   logic       tx_ctl_fall;
   logic [7:0] tx_data;
