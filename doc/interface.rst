@@ -308,7 +308,9 @@ Registers
      - COMMIT
      - WO
      -
-     - write 1: previous pair takes the current pair, current takes the shadow
+     - write 1: previous pair takes the current pair, current takes the shadow.
+       No cookie is valid before the first commit after a reset, and that commit
+       leaves no previous pair
    * - 0x0022
      - SLOT_CURRENT
      - RO

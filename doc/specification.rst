@@ -380,10 +380,10 @@ slot's low bits is checked under the current pair, otherwise one that equals the
 previous slot's low bits is checked under the previous pair, and any other cookie
 fails. Handshakes in flight across one commit therefore survive. A check uses the
 pair in force in the cycle it enters the verifier, so a commit never splits one
-check. After a core reset there is no previous pair and the current secret is
-zero until the first commit. That zero pair was never set by the host, so the
-first commit after a core reset leaves no previous pair, and the second commit
-makes the first commit's pair the previous one.
+check. After a core reset the current secret is zero and there is no previous
+pair. That zero pair was never set by the host, so no cookie is valid until the
+first commit, the first commit after a core reset leaves no previous pair, and the
+second commit makes the first commit's pair the previous one.
 
 Table operations
 ----------------

@@ -348,7 +348,7 @@ CookieResult CookieKeys::verify(const Tuple& sender, uint32_t ack) const {
   result.cws = (cookie >> 24) & 15u;
   const Secret* secret = nullptr;
   uint16_t slot = 0;
-  if (slot_bits == (slot_current & 3u)) {
+  if (committed && slot_bits == (slot_current & 3u)) {
     secret = &current;
     slot = slot_current;
   } else if (previous_valid && slot_bits == (slot_previous & 3u)) {

@@ -181,7 +181,7 @@ struct CookieKeys {
   uint16_t slot_current = 0;
   uint16_t slot_previous = 0;
   bool previous_valid = false;
-  bool committed = false;  // the reset pair is never a previous pair
+  bool committed = false;  // the reset pair is never checked
 
   void commit();
   void reset();

@@ -25,6 +25,7 @@ module cookie_verifier
   input  logic [255:0]      secret_prev,
   input  logic [15:0]       slot_cur,
   input  logic [15:0]       slot_prev,
+  input  logic              cur_valid,
   input  logic              prev_valid,
   output logic              out_valid,
   output logic              out_pass,
@@ -66,7 +67,7 @@ module cookie_verifier
   logic [15:0]  tuple_in [6];
   logic [255:0] secret_cur_in, secret_prev_in;
   logic [15:0]  slot_cur_in, slot_prev_in;
-  logic         prev_valid_in;
+  logic         cur_valid_in, prev_valid_in;
 
   always_ff @(posedge clk) begin
     ack_in         <= ack;
@@ -80,6 +81,7 @@ module cookie_verifier
     secret_prev_in <= secret_prev;
     slot_cur_in    <= slot_cur;
     slot_prev_in   <= slot_prev;
+    cur_valid_in   <= cur_valid;
     prev_valid_in  <= prev_valid;
   end
 
@@ -95,7 +97,7 @@ module cookie_verifier
 
   always_ff @(posedge clk) begin
     cookie             <= cookie_next[CK_SLOT-1:0];
-    match_cur          <= cookie_next[CK_SLOT +: 2] == slot_cur_in[1:0];
+    match_cur          <= cur_valid_in && cookie_next[CK_SLOT +: 2] == slot_cur_in[1:0];
     match_prev         <= prev_valid_in && cookie_next[CK_SLOT +: 2] == slot_prev_in[1:0];
     for (int i = 0; i < 6; i++)
       tuple_cookie[i] <= tuple_in[i];

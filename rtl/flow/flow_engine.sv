@@ -20,7 +20,7 @@ module flow_engine
   output logic [18:0] cmd_addr, output logic [71:0] cmd_wdata, output logic [7:0] cmd_tag, output logic [1:0] cmd_epoch,
   input  logic rsp_valid, input logic [71:0] rsp_data, input logic [7:0] rsp_tag, input logic [1:0] rsp_epoch,
   input  logic [255:0] hash_seed, secret_cur, secret_prev,
-  input  logic [15:0] slot_cur, slot_prev, input logic prev_valid,
+  input  logic [15:0] slot_cur, slot_prev, input logic cur_valid, prev_valid,
   input  logic [3:0] server_wscale, input logic [15:0] epoch_period_ms,
   input  logic epoch_run, learn_active, flush_req,
   output logic flush_busy, table_ready,
@@ -1972,7 +1972,7 @@ module flow_engine
     .dst_port(s9_dir ? s9_key[31:16] : s9_key[15:0]),
     .ack(s9_request[RQ_ACK +: 32]), .in_ctx(s9_request[RQ_HANDLE +: HANDLE_W]),
     .secret_cur(secret_cur), .secret_prev(secret_prev), .slot_cur(slot_cur),
-    .slot_prev(slot_prev), .prev_valid(prev_valid),
+    .slot_prev(slot_prev), .cur_valid(cur_valid), .prev_valid(prev_valid),
     .out_valid(verify_valid), .out_pass(verify_pass), .out_cws(verify_cws),
     .out_ctx(verify_handle));
 

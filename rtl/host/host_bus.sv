@@ -23,7 +23,7 @@ module host_bus #(
   output logic [15:0]  epoch_period_ms,
   output logic [255:0] hash_seed, secret_cur, secret_prev,
   output logic [15:0]  slot_cur, slot_prev,
-  output logic         prev_valid,
+  output logic         cur_valid, prev_valid,
   output logic         flush_req,
 
   // reset requests, one core_clk pulse each
@@ -205,6 +205,8 @@ module host_bus #(
       end
     end
   end
+
+  assign cur_valid = current_committed;
 
   // watchdog restart
   // The toggle has no reset and starts at its configuration value, as the watchdog

@@ -116,13 +116,14 @@ module ackf_top #(
   logic [15:0]  epoch_period_ms;
   logic [255:0] hash_seed, secret_cur, secret_prev;
   logic [15:0]  slot_cur, slot_prev;
-  logic         prev_valid, flush_req;
+  logic         cur_valid, prev_valid, flush_req;
   logic         table_ready, flush_busy;
 
   // Engine side copies of the host configuration. The host registers sit far from the
   // engine, so every setting and the flush request take one register stage on the way.
   // A commit of secret and slot moves all of its fields together, one cycle later.
-  logic         learn_active_engine, epoch_run_engine, prev_valid_engine, flush_req_engine;
+  logic         learn_active_engine, epoch_run_engine, cur_valid_engine, prev_valid_engine;
+  logic         flush_req_engine;
   logic [3:0]   server_wscale_engine;
   logic [15:0]  epoch_period_engine;
   logic [255:0] hash_seed_engine, secret_cur_engine, secret_prev_engine;
@@ -142,11 +143,13 @@ module ackf_top #(
     if (core_rst) begin
       learn_active_engine <= 1'b0;
       epoch_run_engine    <= 1'b0;
+      cur_valid_engine    <= 1'b0;
       prev_valid_engine   <= 1'b0;
       flush_req_engine    <= 1'b0;
     end else begin
       learn_active_engine <= learn_active;
       epoch_run_engine    <= epoch_run;
+      cur_valid_engine    <= cur_valid;
       prev_valid_engine   <= prev_valid;
       flush_req_engine    <= flush_req;
     end
@@ -547,6 +550,7 @@ module ackf_top #(
     .secret_prev     (secret_prev_engine),
     .slot_cur        (slot_cur_engine),
     .slot_prev       (slot_prev_engine),
+    .cur_valid       (cur_valid_engine),
     .prev_valid      (prev_valid_engine),
     .server_wscale   (server_wscale_engine),
     .epoch_period_ms (epoch_period_engine),
@@ -685,6 +689,7 @@ module ackf_top #(
     .secret_prev     (secret_prev),
     .slot_cur        (slot_cur),
     .slot_prev       (slot_prev),
+    .cur_valid       (cur_valid),
     .prev_valid      (prev_valid),
     .flush_req       (flush_req),
     .table_reset_req (table_reset_req),

@@ -266,7 +266,8 @@ void send_handshakes(Harness& harness, ackf::Random& random, const ackf::CookieK
                 invalid, inserts, pass ? 3 : 0, pass ? 0 : 3, pass ? 3 : 0));
 }
 
-// After a core reset the zero pair is no previous pair, and the second commit makes the first one previous
+// After a core reset the zero pair is in force for no cookie, the first commit leaves no previous pair,
+// and the second commit makes the first one previous
 void phase_first_commit(Harness& harness, Phases& phases, ackf::Random& random) {
   phases.begin("secret-first-commit");
   auto& cookies = harness.scoreboard.model().cookies;
@@ -279,6 +280,14 @@ void phase_first_commit(Harness& harness, Phases& phases, ackf::Random& random) 
   uint16_t first_slot, second_slot;
   do first_slot = static_cast<uint16_t>(random.next32()); while ((first_slot & 3) == 0);
   do second_slot = static_cast<uint16_t>(random.next32()); while ((second_slot & 3) == (first_slot & 3));
+
+  // before the first commit no pair is in force, so the zero secret's cookies fail as well
+  harness.write_seed(random_seed(random));
+  harness.spi.write_now(REG_POLICY, ackf::kPolicyReset);
+  harness.scoreboard.policy = ackf::kPolicyReset;
+  harness.set_control(true, false);
+  send_handshakes(harness, random, zero_pair, false, "cookies of the zero secret before the first commit");
+
   write_host_config(harness, random_seed(random), random_secret(random), first_slot);
   // the zero pair of the reset is no pair the host set, so there is no previous pair yet
   cookies.previous_valid = false;

@@ -13,7 +13,7 @@ module tb_datapath;
   // cookie
   logic [31:0] sip, dip, cack; logic [15:0] sp, dp, scur, sprev; logic [255:0] sc, spv; logic pv, cin, cvalid, cpass, eok; logic [3:0] ccw, ecw; logic [7:0] ctx_out;
   cookie_verifier uc(.clk, .rst(1'b0), .in_valid(cin), .src_ip(sip), .dst_ip(dip), .src_port(sp), .dst_port(dp), .ack(cack), .in_ctx(8'd0),
-    .secret_cur(sc), .secret_prev(spv), .slot_cur(scur), .slot_prev(sprev), .prev_valid(pv), .out_valid(cvalid), .out_pass(cpass), .out_cws(ccw), .out_ctx(ctx_out));
+    .secret_cur(sc), .secret_prev(spv), .slot_cur(scur), .slot_prev(sprev), .cur_valid(1'b1), .prev_valid(pv), .out_valid(cvalid), .out_pass(cpass), .out_cws(ccw), .out_ctx(ctx_out));
   initial begin
     fd = $fopen("hash.hex", "r");
     while ($fscanf(fd, "%h %h %h %h %h\n", key, seed, eb0, eb1, etag) == 5) begin

@@ -128,6 +128,7 @@ struct Bench {
     }
     top->slot_cur = cookies.slot_current;
     top->slot_prev = cookies.slot_previous;
+    top->cur_valid = cookies.committed;
     top->prev_valid = cookies.previous_valid;
     top->server_wscale = server_wscale;
     top->epoch_period_ms = 10000;

@@ -495,7 +495,7 @@ void test_cookie_keys() {
   CookieKeys reset;
   expect(!reset.previous_valid, "no previous secret after reset");
   uint32_t zero_cookie = cookie_make(client, 0, 0, 0, Secret{});
-  expect(reset.verify(client, zero_cookie + 1).valid, "zero secret and slot 0 before the first commit");
+  expect(!reset.verify(client, zero_cookie + 1).valid, "no cookie is valid before the first commit");
   expect(!reset.verify(client, (zero_cookie ^ 0x40000000u) + 1).valid, "slot bits 1 without a previous slot fail");
 }
 

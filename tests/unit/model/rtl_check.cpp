@@ -96,6 +96,7 @@ CookieCase cookie_case(Random& random) {
     item.keys.commit();
   }
   if (random.chance(0.3)) item.keys.previous_valid = false;
+  if (random.chance(0.1)) item.keys.committed = item.keys.previous_valid = false;
   uint32_t cookie;
   switch (random.below(4)) {
     case 0:
@@ -147,6 +148,7 @@ void drive(Vrtl_check& top, const HashCase& hash, const WindowCase& window, cons
   }
   top.slot_cur = cookie.keys.slot_current;
   top.slot_prev = cookie.keys.slot_previous;
+  top.cur_valid = cookie.keys.committed;
   top.prev_valid = cookie.keys.previous_valid;
 }
 

@@ -11,13 +11,13 @@ module rtl_check
   output logic pass, output logic [71:0] updated, fresh,
   input  logic in_valid, input logic [31:0] src_ip, dst_ip, input logic [15:0] src_port, dst_port,
   input  logic [31:0] cack, input logic [7:0] in_ctx, input logic [255:0] secret_cur, secret_prev,
-  input  logic [15:0] slot_cur, slot_prev, input logic prev_valid,
+  input  logic [15:0] slot_cur, slot_prev, input logic cur_valid, prev_valid,
   output logic out_valid, out_pass, output logic [3:0] out_cws, output logic [7:0] out_ctx
 );
   flow_hash hash (.clk, .key, .seed, .b0, .b1, .tag);
   window_check check (.clk, .entry, .dir, .seq, .ack, .len, .win, .flags, .server_wscale, .epoch,
                       .tag(wtag), .cookie_cws, .pass, .updated, .fresh);
   cookie_verifier #(.CTX_W(8)) verifier (.clk, .rst, .in_valid, .src_ip, .dst_ip, .src_port, .dst_port,
-                      .ack(cack), .in_ctx, .secret_cur, .secret_prev, .slot_cur, .slot_prev, .prev_valid,
+                      .ack(cack), .in_ctx, .secret_cur, .secret_prev, .slot_cur, .slot_prev, .cur_valid, .prev_valid,
                       .out_valid, .out_pass, .out_cws, .out_ctx);
 endmodule
