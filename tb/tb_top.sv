@@ -48,10 +48,23 @@ module tb_top (
   // insert grants and verdicts of the flow engine
   import "DPI-C" function void ackf_insert_grant(input int port, input int handle, input int seq,
     input int now, input int born);
-  import "DPI-C" function void ackf_engine_verdict(input int port, input int handle, input int pass,
-    input int now);
+  import "DPI-C" function void ackf_engine_verdict(input int port, input int handle, input int pass);
+  import "DPI-C" function void ackf_insert_verdict_slot(input int port, input int handle, input int now);
 
   localparam int GRANT_REQUEST = 5;
+
+  // An insert's pass verdict is loaded from the grant queue or withheld in the cycle
+  // of the pop, so the cycle after it is the verdict's slot on the bus. The slot is
+  // reported after the bus, so the testbench sees whether a verdict filled it.
+  logic                         slot_valid;
+  logic [2:0]                   slot_port;
+  logic [ackf_pkg::HANDLE_W-1:0] slot_handle;
+
+  always_ff @(posedge dut.engine.core_clk) begin
+    slot_valid  <= !dut.engine.rst && dut.engine.gq_pop;
+    slot_port   <= dut.engine.gq_head[ackf_pkg::HANDLE_W +: 3];
+    slot_handle <= dut.engine.gq_head[0 +: ackf_pkg::HANDLE_W];
+  end
 
   always_ff @(posedge dut.engine.core_clk) begin
     if (!dut.engine.rst && dut.engine.take_insert)
@@ -61,7 +74,9 @@ module tb_top (
         int'(dut.engine.iq_head[GRANT_REQUEST + ackf_pkg::RQ_TIME +: ackf_pkg::TIME_W]));
     if (!dut.engine.rst && dut.engine.verdict_valid)
       ackf_engine_verdict(int'(dut.engine.verdict_port), int'(dut.engine.verdict_handle),
-        int'(dut.engine.verdict_pass), int'(dut.engine.now));
+        int'(dut.engine.verdict_pass));
+    if (!dut.engine.rst && slot_valid)
+      ackf_insert_verdict_slot(int'(slot_port), int'(slot_handle), int'(dut.engine.now));
   end
 `endif
 

@@ -110,8 +110,8 @@ struct LateCount {
   unsigned late[8] = {}, late_left[8] = {}, shed[8] = {}, late_insert[8] = {};
 };
 
-// A frame resolved late: its lookup discarded at S1, or its insert granted too late for
-// its verdict
+// A frame resolved late: its lookup discarded at S1, or its insert's verdict withheld
+// past the deadline
 bool resolved_late(const FrameRecord& frame) {
   return frame.untraced == Untraced::Late || frame.insert_timing == InsertTiming::Late ||
          (frame.insert_timing == InsertTiming::Either && !frame.transmitted);
@@ -160,7 +160,7 @@ void phase_late_drop(Harness& harness, Phases& phases, ackf::Random& random, uns
   scoreboard.allow_legit_shed = false;
 
   LateCount count = count_untraced(harness, burst);
-  printf("late-drop: %u rounds; late per port %s, of them by a late insert grant %s, shed per port %s, worst latency "
+  printf("late-drop: %u rounds; late per port %s, of them with the insert verdict withheld %s, shed per port %s, worst latency "
          "%.3f us\n", rounds, per_port(count.late).c_str(), per_port(count.late_insert).c_str(),
          per_port(count.shed).c_str(), scoreboard.worst_latency / 1e9);
   expect(harness, count.late[0] > 0, "set-up: no frame of port 0 was resolved late");
@@ -214,7 +214,7 @@ void phase_late_pass(Harness& harness, Phases& phases, ackf::Random& random, uns
                "before its deadline", static_cast<unsigned long long>(id), port, latency / 1e9);
       expect(harness, latency >= 2400 * kNs, text);
     }
-  printf("late-pass: %u rounds; late and passed per port %s, of them by a late insert grant %s, shed per port %s, "
+  printf("late-pass: %u rounds; late and passed per port %s, of them with the insert verdict withheld %s, shed per port %s, "
          "late frames left %.3f to %.3f us after their last byte\n",
          rounds, per_port(count.late_left).c_str(), per_port(count.late_insert).c_str(), per_port(count.shed).c_str(),
          earliest_late == INT64_MAX ? 0.0 : earliest_late / 1e9, worst_late / 1e9);
@@ -284,7 +284,7 @@ void phase_overload(Harness& harness, Phases& phases, ackf::Random& random, doub
     offered += cost;
     port_offered[frame.port] += cost;
     valid += cost == 2;
-    // both operations served, but the verdict came with a late insert grant
+    // both operations served, but the insert verdict was withheld past the deadline
     insert_late += frame.untraced == Untraced::No && resolved_late(frame);
     first_start = std::min(first_start, frame.start);
     last_end = std::max(last_end, frame.end);
@@ -337,7 +337,7 @@ void phase_overload(Harness& harness, Phases& phases, ackf::Random& random, doub
                std::to_string(port_offered[port]) + " operations, against an eighth of the loss, " +
                std::to_string(static_cast<long long>(share)));
   }
-  printf("overload-105: operations lost per port %s; %llu handshake ACKs resolved late by a late insert grant\n",
+  printf("overload-105: operations lost per port %s; %llu handshake ACKs resolved late with the insert verdict withheld\n",
          losses.c_str(), static_cast<unsigned long long>(insert_late));
   phases.end();
 }

@@ -292,15 +292,15 @@ bool Harness::finish(const std::string& name, bool check_counters, const Counter
          static_cast<unsigned long long>(scoreboard.lates), static_cast<unsigned long long>(scoreboard.shed_or_late),
          static_cast<unsigned long long>(scoreboard.legit_sheds), static_cast<unsigned long long>(scoreboard.unseen),
          scoreboard.insert_lag / 1e9);
-  printf("%s: valid cookies and learning passes by their insert's grant: %llu in time, %llu late (%llu late verdicts "
-         "from the engine), %llu within %d to %d cycles of the deadline without a verdict; oldest grant at age %d, "
-         "grant to verdict %d to %d cycles\n",
+  printf("%s: valid cookies and learning passes by their insert's verdict: %llu passed in time, %llu resolved late "
+         "(%llu verdicts withheld), %llu verdicts past the deadline, %llu withheld in time; oldest grant at age %d, "
+         "grant to verdict slot %d to %d cycles\n",
          name.c_str(), static_cast<unsigned long long>(scoreboard.inserts_in_time),
          static_cast<unsigned long long>(scoreboard.inserts_late),
-         static_cast<unsigned long long>(scoreboard.late_insert_verdicts),
-         static_cast<unsigned long long>(scoreboard.inserts_either), kGrantVerdictLeast, kGrantVerdictMost,
-         scoreboard.latest_grant_age, scoreboard.grant_verdict_most < 0 ? 0 : scoreboard.grant_verdict_least,
-         scoreboard.grant_verdict_most);
+         static_cast<unsigned long long>(scoreboard.verdicts_withheld),
+         static_cast<unsigned long long>(scoreboard.verdicts_past_deadline),
+         static_cast<unsigned long long>(scoreboard.verdicts_missing), scoreboard.latest_grant_age,
+         scoreboard.grant_verdict_most < 0 ? 0 : scoreboard.grant_verdict_least, scoreboard.grant_verdict_most);
   bool ok = checks.failed() == 0;
   printf("%s: %s (%llu checks passed, %llu failed)\n", name.c_str(), ok ? "PASS" : "FAIL",
          static_cast<unsigned long long>(checks.passed()), static_cast<unsigned long long>(checks.failed()));

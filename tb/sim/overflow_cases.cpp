@@ -32,10 +32,12 @@ Time worst_latency(Harness& harness, unsigned port_mask, Time since) {
 // reached S8 or the pins was shed (8), resolved late and dropped (15), refused for
 // hold-buffer room (9) or truncated by an RX FIFO overflow (4). The card tells these
 // apart and the testbench cannot, so their sum is compared, and the rule that every
-// good frame counts once in 5, 6, 7 or 9 is checked on the card's own figures. A frame
-// dropped by its start deadline had its verdict and counts in 15 and 7, so it is taken
-// out of counter 15 for the sum and for engine counter 12. The phases keep the shed
-// and late policies at drop.
+// good frame counts once in 5, 6, 7 or 9 is checked on the card's own figures.
+// A handshake ACK whose insert verdict was withheld reached S8, so the testbench knows
+// it, and it is taken out of counter 15 for the sum, but its withheld verdict counts in
+// engine counter 12 beside the discards. A frame dropped by its start deadline had its
+// verdict and counts in 15 and 7 without either, so it is taken out of both compares.
+// The phases keep the shed and late policies at drop.
 void compare_overload_counters(Harness& harness, const CounterSet& before, const CounterSet& after) {
   auto& scoreboard = harness.scoreboard;
   for (unsigned port = 0; port < 8; port++) {
@@ -54,13 +56,13 @@ void compare_overload_counters(Harness& harness, const CounterSet& before, const
           scoreboard.expect_drop_policy[port]);
     int64_t start_late = static_cast<int64_t>(scoreboard.expect_start_late[port]);
     int64_t insert_late = static_cast<int64_t>(scoreboard.expect_insert_late[port]);
-    check("shed, late less the start deadline's and the late inserts', refused and truncated",
+    check("shed, late less the start deadline's and the withheld verdicts', refused and truncated",
           delta(PC_SHED) + delta(PC_LATE) - start_late - insert_late + delta(PC_HOLD_OVERFLOW) +
               delta(PC_FIFO_OVERFLOWS),
           scoreboard.expect_unseen[port]);
     check("tx frames", delta(PC_TX_FRAMES), scoreboard.expect_tx[port]);
     check("frames ended with TX_ER", delta(PC_TX_ABORTED), 0);
-    check("stale verdicts", delta(PC_STALE_VERDICTS), scoreboard.expect_stale[port]);
+    check("stale verdicts", delta(PC_STALE_VERDICTS), 0);
     int64_t good = delta(PC_RX_FRAMES) - delta(PC_FCS_ERRORS) - delta(PC_LENGTH_ERRORS) - delta(PC_FIFO_OVERFLOWS);
     check("good frames outside 5, 6, 7 and 9",
           good - delta(PC_PASSED) - delta(PC_DROPPED_LOOKUP) - delta(PC_DROPPED_POLICY) - delta(PC_HOLD_OVERFLOW), 0);
@@ -69,13 +71,14 @@ void compare_overload_counters(Harness& harness, const CounterSet& before, const
   int64_t late = 0, start_late = 0;
   for (unsigned port = 0; port < 8; port++) {
     late += after.port[port][PC_LATE] - before.port[port][PC_LATE];
-    start_late += scoreboard.expect_start_late[port] + scoreboard.expect_insert_late[port];
+    start_late += scoreboard.expect_start_late[port];
   }
   int64_t discarded = after.engine[kEngineDiscarded] - before.engine[kEngineDiscarded];
+  if (inject_once("late-total")) late++;
   expect(harness, discarded == late - start_late,
          "engine counter 12 moved by " + std::to_string(discarded) + " and counter 15 of the ports by " +
              std::to_string(late) + ", of which " + std::to_string(start_late) +
-             " by the start deadline or a late insert grant, expected the rest equal");
+             " by the start deadline, expected the rest equal");
 }
 
 struct OverloadTotals {
@@ -239,10 +242,13 @@ void phase_engine_overload(Harness& harness, Phases& phases, ackf::Random& rando
   OverloadTotals all = totals(baseline, after, 0xFF);
   uint32_t inserts = after.engine[5] - baseline.engine[5];
   uint32_t discarded = after.engine[kEngineDiscarded] - baseline.engine[kEngineDiscarded];
-  printf("engine-overload: %lld handshake ACKs, %u inserts, shed %lld, late %lld (engine discards %u), refused %lld, "
-         "truncated %lld, worst latency %.3f us\n",
+  uint64_t withheld = 0;
+  for (unsigned port = 0; port < 8; port++) withheld += scoreboard.expect_withheld[port];
+  printf("engine-overload: %lld handshake ACKs, %u inserts, shed %lld, late %lld (engine counter 12 %u, of which %llu "
+         "insert verdicts withheld), refused %lld, truncated %lld, worst latency %.3f us\n",
          static_cast<long long>(all.received), inserts, static_cast<long long>(all.shed),
-         static_cast<long long>(all.late), discarded, static_cast<long long>(all.refused),
+         static_cast<long long>(all.late), discarded, static_cast<unsigned long long>(withheld),
+         static_cast<long long>(all.refused),
          static_cast<long long>(all.truncated), worst_latency(harness, 0xFF, start) / 1e9);
   expect(harness, all.shed + all.late > 0, "set-up: no lookup was shed or discarded, so the engine was not overloaded");
   phases.end();

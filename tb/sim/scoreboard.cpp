@@ -191,19 +191,18 @@ void Scoreboard::expire_lookups() {
       if (allow_refusal) mark_unseen(frame);
       else mark_untraced(frame);
     }
-    // no grant by now can still give a verdict in time
+    // no insert verdict by now can still be in time
     for (uint64_t id : in_flight_[port]) {
       FrameRecord& frame = frames_.at(id);
-      if (!frame.awaiting_grant || frame.insert_timing != InsertTiming::Unknown || frame.end < 0 ||
-          now - frame.end <= kUntracedAfter)
+      if (frame.insert_timing != InsertTiming::Unknown || (!frame.awaiting_grant && frame.grant_age < 0) ||
+          frame.end < 0 || now - frame.end <= kUntracedAfter)
         continue;
       if (frame.excused || excused_at(frame.port, frame.end, true)) {
-        frame.awaiting_grant = false;
         frame.insert_timing = InsertTiming::Either;
         frame.expect = Expect::Either;
         continue;
       }
-      settle_ungranted(frame);
+      settle_unslotted(frame);
     }
   }
 }
@@ -245,9 +244,9 @@ bool Scoreboard::start_late_drop(FrameRecord& frame, Time next_start) {
   return true;
 }
 
-// The verdict of a valid cookie or a learning pass leaves when S1 grants its insert. A
-// verdict that can reach the hold buffer by VERDICT_DEADLINE passes the frame, and
-// otherwise the hold buffer resolves it late by the late policy.
+// The verdict of a valid cookie or a learning pass leaves when S1 grants its insert, and
+// the engine withholds it when it would leave after its frame's deadline. A verdict
+// passes the frame, and without one the hold buffer resolves it late by the late policy.
 void Scoreboard::settle_insert(FrameRecord& frame, InsertTiming timing, const std::string& reason) {
   bool late_pass = (policy >> kPolicyLate) & 1;
   if (timing == InsertTiming::InTime && inject_once("insert-late")) timing = InsertTiming::Late;
@@ -257,44 +256,26 @@ void Scoreboard::settle_insert(FrameRecord& frame, InsertTiming timing, const st
   if (timing == InsertTiming::InTime) {
     inserts_in_time++;
     frame.expect = Expect::Pass;
-  } else if (timing == InsertTiming::Late) {
+  } else {
     inserts_late++;
     frame.expect = late_pass ? Expect::Pass : Expect::Drop;
     if (!frame.excused) expect_insert_late[frame.port]++;
-  } else {
-    // under a late pass both outcomes leave, and only counter 15 differs
-    inserts_either++;
-    frame.expect = late_pass ? Expect::Pass : Expect::Either;
-    if (late_pass && !frame.excused) expect_insert_either[frame.port]++;
   }
 }
 
-// A frame resolved before its insert was granted can only have been resolved late. A
-// grant without a verdict is judged by its age, with either outcome accepted where the
-// grant-to-verdict latency spans the deadline.
-void Scoreboard::settle_ungranted(FrameRecord& frame) {
+// A frame resolved before its insert's verdict slot can only have been resolved late,
+// and the slot must then come past the deadline and stay empty.
+void Scoreboard::settle_unslotted(FrameRecord& frame) {
   if (frame.insert_timing != InsertTiming::Unknown || (!frame.awaiting_grant && frame.grant_age < 0)) return;
-  if (frame.grant_age < 0) {
-    settle_insert(frame, InsertTiming::Late, frame.reason + ", insert not granted by its deadline");
-    return;
-  }
-  for (auto it = pending_grants_.begin(); it != pending_grants_.end(); ++it)
-    if (it->frame == frame.id) {
-      pending_grants_.erase(it);
-      break;
-    }
-  const int limit = kVerdictDeadline - kVerdictPath;
-  std::string reason = frame.reason + ", insert granted at age " + std::to_string(frame.grant_age) + " with no verdict";
-  if (frame.grant_age + kGrantVerdictMost <= limit) settle_insert(frame, InsertTiming::InTime, reason);
-  else if (frame.grant_age + kGrantVerdictLeast > limit) settle_insert(frame, InsertTiming::Late, reason);
-  else settle_insert(frame, InsertTiming::Either, reason);
+  settle_insert(frame, InsertTiming::Late,
+                frame.reason + (frame.awaiting_grant ? ", insert not granted by its deadline"
+                                                     : ", resolved before its verdict slot"));
 }
 
-// A dropped frame whose insert came too late: counter 7 as well as 15, and a loss that
-// only a case above the engine's rate accepts
+// A dropped frame whose insert verdict was withheld: counter 7 as well as 15, and a loss
+// that only a case above the engine's rate accepts
 void Scoreboard::insert_outcome(FrameRecord& frame, bool left) {
-  if (left || frame.excused) return;
-  if (frame.insert_timing == InsertTiming::Either && !((policy >> kPolicyLate) & 1)) expect_insert_late[frame.port]++;
+  if (left || frame.excused || frame.insert_timing != InsertTiming::Late) return;
   if (frame.status.good) expect_insert_late_dropped[frame.port]++;
   if (!frame.generated.legit || orphaned(frame.generated.flow) || loss_allowed()) return;
   legit_dropped++;
@@ -398,7 +379,13 @@ void Scoreboard::excuse_window(Time from, Time to, unsigned port_mask, bool tabl
 
 void Scoreboard::table_cleared() {
   model_.table.clear();
-  for (auto& waiting : grant_waiting_) waiting.clear();
+  // the engine's reset empties the insert queue and the grant queue
+  for (auto& waiting : grant_waiting_) {
+    for (auto& [handle, frames] : waiting)
+      for (uint64_t id : frames) frames_.at(id).awaiting_grant = false;
+    waiting.clear();
+  }
+  pending_grants_.clear();
   pending_moves_.clear();
   pending_move_times_.clear();
   orphaned_.insert(inserted_flows_.begin(), inserted_flows_.end());
@@ -601,6 +588,7 @@ void Scoreboard::cookie_result(int port, int handle, bool valid, int cws) {
     frame.awaiting_insert = true;
     if (frame.status.good && !frame.classification.lookup_anyway) {
       frame.awaiting_grant = true;
+      frame.cookie_at = bench_.now();
       frame.reason = valid ? "valid cookie" : "learning";
       grant_waiting_[port][handle].push_back(frame.id);
     }
@@ -615,66 +603,46 @@ int cycles_between(unsigned from, unsigned to) { return static_cast<int>((to - f
 }  // namespace
 
 // A handle can be reused while an insert still waits, so the grant is matched to the
-// oldest frame of its port and handle that waits with the same sequence number.
+// oldest frame of its port and handle that waits with the same sequence number. The
+// request's 10-bit time wraps while an insert is held, so the age is taken as the one
+// of its residues that agrees with the time since the cookie result, which came before
+// the frame's deadline.
 void Scoreboard::insert_granted(int port, int handle, uint32_t seq, unsigned now, unsigned born) {
-  if (port < 0 || port > 7) return;
+  if (port < 0 || port > 7) {
+    mismatch("insert granted for port " + std::to_string(port));
+    return;
+  }
+  Grant grant{static_cast<unsigned>(port), handle, kNoFrame, now};
   auto found = grant_waiting_[port].find(handle);
-  if (found == grant_waiting_[port].end()) return;
-  auto& waiting = found->second;
-  while (!waiting.empty() && frames_.at(waiting.front()).classification.segment.seq != seq) waiting.pop_front();
-  if (waiting.empty()) return;
-  FrameRecord& frame = frames_.at(waiting.front());
-  waiting.pop_front();
-  if (!frame.awaiting_grant) return;
-  frame.awaiting_grant = false;
-  frame.grant_age = cycles_between(born, now);
-  frame.granted_at = bench_.now();
-  latest_grant_age = std::max(latest_grant_age, frame.grant_age);
-  // a frame already resolved must have been past its deadline at the grant
-  if (frame.insert_timing != InsertTiming::Unknown) {
-    if (frame.grant_age + kGrantVerdictLeast <= kVerdictDeadline - kVerdictPath && !frame.excused &&
-        frame.insert_timing != InsertTiming::InTime)
-      mismatch(frame_text(frame) + " was resolved late, but its insert was granted later at age " +
-               std::to_string(frame.grant_age));
-  }
-  pending_grants_.push_back(Grant{static_cast<unsigned>(port), handle, frame.id, now});
-}
-
-// Every verdict on the engine's verdict bus. An insert's verdict is matched to the
-// oldest grant of its port and handle; any other pass is a hit's.
-void Scoreboard::engine_verdict(int port, int handle, bool pass, unsigned now) {
-  while (!pending_grants_.empty() && cycles_between(pending_grants_.front().now, now) > kGrantVerdictMost) {
-    FrameRecord& frame = frames_.at(pending_grants_.front().frame);
-    pending_grants_.pop_front();
-    settle_ungranted(frame);
-  }
-  if (pass) {
-    for (auto it = pending_grants_.begin(); it != pending_grants_.end(); ++it) {
-      if (it->port != static_cast<unsigned>(port) || it->handle != handle) continue;
-      FrameRecord& frame = frames_.at(it->frame);
-      int delay = cycles_between(it->now, now);
-      pending_grants_.erase(it);
-      grant_verdict_least = std::min(grant_verdict_least, delay);
-      grant_verdict_most = std::max(grant_verdict_most, delay);
-      if (delay < kGrantVerdictLeast)
-        mismatch(frame_text(frame) + ": its pass verdict left " + std::to_string(delay) +
-                 " cycles after its insert was taken at S1");
-      frame.verdict_age = frame.grant_age + delay;
-      bool in_time = frame.verdict_age <= kVerdictDeadline - kVerdictPath;
-      if (!in_time) {
-        // refused by the hold buffer in counter 13
-        late_insert_verdicts++;
-        expect_stale[frame.port]++;
-      }
-      std::string reason = frame.reason + ", insert granted at age " + std::to_string(frame.grant_age) +
-                           ", verdict at " + std::to_string(frame.verdict_age);
-      if (frame.insert_timing == InsertTiming::Unknown)
-        settle_insert(frame, in_time ? InsertTiming::InTime : InsertTiming::Late, reason);
-      else if (in_time && frame.insert_timing == InsertTiming::Late && !frame.excused)
-        mismatch(frame_text(frame) + " was resolved late, but " + reason);
-      return;
+  if (found != grant_waiting_[port].end()) {
+    auto& waiting = found->second;
+    while (!waiting.empty() && frames_.at(waiting.front()).classification.segment.seq != seq) {
+      FrameRecord& skipped = frames_.at(waiting.front());
+      if (skipped.awaiting_grant && !skipped.excused)
+        mismatch(frame_text(skipped) + " passed its cookie check, but a later insert of its handle was granted first");
+      skipped.awaiting_grant = false;
+      waiting.pop_front();
+    }
+    if (!waiting.empty() && frames_.at(waiting.front()).awaiting_grant && !inject_once("insert-grant-lost")) {
+      FrameRecord& frame = frames_.at(waiting.front());
+      waiting.pop_front();
+      frame.awaiting_grant = false;
+      int age = cycles_between(born, now);
+      int elapsed = static_cast<int>((bench_.now() - frame.cookie_at) / kCoreCycle);
+      while (age < elapsed - 2) age += 1 << 10;
+      frame.grant_age = age;
+      frame.granted_at = bench_.now();
+      latest_grant_age = std::max(latest_grant_age, frame.grant_age);
+      grant.frame = frame.id;
     }
   }
+  pending_grants_.push_back(grant);
+}
+
+// Every verdict on the engine's verdict bus. A pass for a frame whose insert waits for
+// its grant came too early, and so did a drop after a valid cookie.
+void Scoreboard::engine_verdict(int port, int handle, bool pass) {
+  bus_verdict_ = BusVerdict{bench_.now(), port, handle, pass};
   if (port < 0 || port > 7) return;
   auto found = by_handle_[port].find(handle);
   if (found == by_handle_[port].end()) return;
@@ -682,6 +650,72 @@ void Scoreboard::engine_verdict(int port, int handle, bool pass, unsigned now) {
   if (frame.awaiting_grant && !frame.excused)
     mismatch(frame_text(frame) + (pass ? " had a pass verdict before its insert was granted"
                                        : " had a drop verdict after a valid cookie"));
+}
+
+// The cycle after an insert's verdict was loaded or withheld, reported after the bus.
+// A verdict due no later than VERDICT_DEADLINE - VERDICT_PATH cycles after allocation
+// must fill the slot, and a later one must be withheld, so that no insert's verdict
+// reaches a hold buffer after its deadline.
+void Scoreboard::insert_verdict_slot(int port, int handle, unsigned now) {
+  if (inject_once("verdict-slot-port")) port ^= 1;
+  if (inject_once("verdict-slot-lost")) return;
+  if (pending_grants_.empty()) {
+    mismatch("insert verdict slot of port " + std::to_string(port) + " handle " + std::to_string(handle) +
+             " without a grant");
+    return;
+  }
+  Grant grant = pending_grants_.front();
+  pending_grants_.pop_front();
+  if (grant.port != static_cast<unsigned>(port) || grant.handle != handle)
+    mismatch("insert verdict slot of port " + std::to_string(port) + " handle " + std::to_string(handle) +
+             ", but the oldest grant is of port " + std::to_string(grant.port) + " handle " +
+             std::to_string(grant.handle));
+  bool given = bus_verdict_.at == bench_.now();
+  if (given && (bus_verdict_.port != port || bus_verdict_.handle != handle || !bus_verdict_.pass))
+    mismatch("the verdict bus carried port " + std::to_string(bus_verdict_.port) + " handle " +
+             std::to_string(bus_verdict_.handle) + (bus_verdict_.pass ? " pass" : " drop") +
+             " in the insert verdict slot of port " + std::to_string(port) + " handle " + std::to_string(handle));
+  if (!given) {
+    expect_withheld[grant.port]++;
+    slots_withheld++;
+  }
+  if (grant.frame == kNoFrame) return;
+
+  FrameRecord& frame = frames_.at(grant.frame);
+  int delay = cycles_between(grant.now, now);
+  grant_verdict_least = std::min(grant_verdict_least, delay);
+  grant_verdict_most = std::max(grant_verdict_most, delay);
+  if (delay < kGrantVerdictLeast)
+    mismatch(frame_text(frame) + ": its insert verdict slot came " + std::to_string(delay) +
+             " cycles after its insert was taken at S1");
+  frame.verdict_age = frame.grant_age + delay;
+  if (frame.excused || frame.insert_timing == InsertTiming::Either) return;
+  const int limit = kVerdictDeadline - kVerdictPath;
+  int age = frame.verdict_age;
+  if (given && age <= limit && inject_once("verdict-past-deadline")) age = limit + 1;
+  if (!given && age > limit && inject_once("verdict-withheld-early")) age = limit;
+  bool in_time = age <= limit;
+  std::string reason = frame.reason + ", insert granted at age " + std::to_string(frame.grant_age) + ", verdict " +
+                       (given ? "given" : "withheld") + " at " + std::to_string(age);
+  if (!given) {
+    verdicts_withheld++;
+    frame.withheld = true;
+  }
+  if (given && !in_time) {
+    verdicts_past_deadline++;
+    mismatch(frame_text(frame) + ": its pass verdict left at age " + std::to_string(age) + ", past the " +
+             std::to_string(limit) + " cycles its deadline allows");
+  } else if (!given && in_time) {
+    verdicts_missing++;
+    mismatch(frame_text(frame) + ": its pass verdict was withheld at age " + std::to_string(age) +
+             ", within the " + std::to_string(limit) + " cycles its deadline allows");
+  }
+  if (frame.insert_timing == InsertTiming::Unknown)
+    settle_insert(frame, given ? InsertTiming::InTime : InsertTiming::Late, reason);
+  else if (given)
+    mismatch(frame_text(frame) + " was resolved late, but " + reason);
+  else
+    frame.reason = reason;
 }
 
 void Scoreboard::frame_transmitted(const TxFrame& tx) {
@@ -722,7 +756,7 @@ void Scoreboard::frame_transmitted(const TxFrame& tx) {
         mismatch(frame_text(frame) + " left whole although its receive status was bad");
         return;
       }
-      settle_ungranted(frame);
+      settle_unslotted(frame);
       // A lookup frame that leaves before its lookup reached S8 was resolved by the shed
       // or the late policy, since a verdict always follows its S8 retirement.
       if (frame.expect == Expect::Unknown && frame.queued_lookup && !frame.traced && !frame.excused &&
@@ -776,7 +810,7 @@ void Scoreboard::frame_transmitted(const TxFrame& tx) {
         if (frame.expect == Expect::Pass)
           printf("note: %s lost in the TX FIFO by the transmit reset\n", frame_text(frame).c_str());
       }
-    settle_ungranted(frame);
+    settle_unslotted(frame);
     if (start_late_drop(frame, tx.first_time)) continue;
     if (allow_refusal && !frame.traced && !frame.excused && frame.untraced == Untraced::No &&
         frame.expect != Expect::Drop)
@@ -793,7 +827,7 @@ void Scoreboard::frame_transmitted(const TxFrame& tx) {
       mismatch(frame_text(frame) + " was dropped without an S8 verdict");
     } else if (frame.untraced != Untraced::No && !frame.excused) {
       untraced_dropped(frame);
-    } else if (frame.insert_timing == InsertTiming::Late || frame.insert_timing == InsertTiming::Either) {
+    } else if (frame.insert_timing == InsertTiming::Late) {
       insert_outcome(frame, false);
     } else if (frame.generated.legit && !frame.excused && !orphan) {
       legit_dropped++;
@@ -854,7 +888,7 @@ void Scoreboard::finish() {
         }
         mark_untraced(frame);
       }
-      settle_ungranted(frame);
+      settle_unslotted(frame);
       if (frame.expect == Expect::Pass && start_late_drop(frame, bench_.now())) {
         frames_dropped++;
       } else if (frame.expect == Expect::Pass) {
@@ -866,7 +900,7 @@ void Scoreboard::finish() {
       } else if (frame.untraced != Untraced::No) {
         frames_dropped++;
         untraced_dropped(frame);
-      } else if (frame.insert_timing == InsertTiming::Late || frame.insert_timing == InsertTiming::Either) {
+      } else if (frame.insert_timing == InsertTiming::Late) {
         frames_dropped++;
         insert_outcome(frame, false);
       } else if (frame.expect == Expect::Drop) {
@@ -884,6 +918,19 @@ void Scoreboard::finish() {
     }
     in_flight_[port].clear();
   }
+  // an insert held past its frame's resolution must still be granted and retire
+  for (auto& waiting : grant_waiting_)
+    for (auto& [handle, ids] : waiting)
+      for (uint64_t id : ids) {
+        FrameRecord& frame = frames_.at(id);
+        if (!frame.awaiting_grant) continue;
+        frame.awaiting_grant = false;
+        if (!frame.excused && !orphaned(frame.generated.flow))
+          mismatch(frame_text(frame) + " passed its cookie check but its insert was never granted");
+      }
+  for (const Grant& grant : pending_grants_)
+    if (grant.frame != kNoFrame && !frames_.at(grant.frame).excused)
+      mismatch(frame_text(frames_.at(grant.frame)) + ": its insert was granted but its verdict slot never came");
   if (!pending_moves_.empty())
     mismatch(std::to_string(pending_moves_.size()) + " queued MOVE operations never reached S8");
 }
@@ -974,8 +1021,7 @@ void Scoreboard::mark_counters() {
     expect_drop_lookup[port] = expect_drop_policy[port] = expect_shed[port] = expect_unseen[port] = 0;
     expect_late[port] = expect_shed_or_late[port] = expect_untraced_slack[port] = 0;
     expect_start_late[port] = 0;
-    expect_insert_late[port] = expect_insert_late_dropped[port] = expect_insert_either[port] = 0;
-    expect_stale[port] = 0;
+    expect_insert_late[port] = expect_insert_late_dropped[port] = expect_withheld[port] = 0;
     expect_capture_lost[port] = 0;
   }
   cookie_valid = cookie_invalid = 0;
@@ -1022,39 +1068,37 @@ void Scoreboard::compare_counters(const CounterSet& before, const CounterSet& af
   check("engine learned", engine(10), model.learned - mark.learned);
   check("engine tag hits failing the window", engine(11), model.tag_window_fails - mark.tag_window_fails);
 
-  // Every discarded lookup's frame is resolved late, and every late frame's lookup is
-  // discarded once it reaches S1, so after a drain both counts agree, apart from the
-  // lookups of frames that take another policy.
-  uint64_t late_known = 0, either = 0, slack = 0;
+  // Engine counter 12 counts the lookups discarded at S1 and the insert verdicts withheld,
+  // and each leaves its frame to be resolved late, so after a drain it equals the frames
+  // resolved late less those of the start deadline, apart from the lookups of frames that
+  // take another policy.
+  uint64_t late_known = 0, either = 0, slack = 0, withheld = 0;
   for (unsigned port = 0; port < 8; port++) {
     late_known += expect_late[port];
     either += expect_shed_or_late[port];
+    withheld += expect_withheld[port];
     // an overload phase counts its untraced frames with the refused ones
     slack += expect_untraced_slack[port] + expect_unseen[port];
   }
   uint32_t discarded = engine(kEngineDiscarded);
   if (inject_once("discarded")) discarded++;
   verdicts_checked++;
-  if (discarded < late_known || discarded > late_known + either + slack)
-    mismatch("engine counter 12 (lookups discarded past their deadline) is " + std::to_string(discarded) +
-             ", expected " + std::to_string(late_known) +
-             (either + slack ? " to " + std::to_string(late_known + either + slack) : std::string()));
+  if (discarded < late_known + withheld || discarded > late_known + withheld + either + slack)
+    mismatch("engine counter 12 (lookups discarded and insert verdicts withheld past their deadline) is " +
+             std::to_string(discarded) + ", expected " + std::to_string(late_known) + " discarded" +
+             (either + slack ? " (up to " + std::to_string(late_known + either + slack) + ")" : std::string()) +
+             " and " + std::to_string(withheld) + " withheld");
   else
     bench_.checks().pass();
   if (!engine_only_totals) {
-    // frames dropped by their start deadline or resolved late after a late insert grant
-    // count in 15 without a discard
-    int64_t late_total = 0, insert_either = 0;
-    for (unsigned port = 0; port < 8; port++) {
+    int64_t late_total = 0;
+    for (unsigned port = 0; port < 8; port++)
       late_total += static_cast<int64_t>(after.port[port][PC_LATE] - before.port[port][PC_LATE]) -
-                    static_cast<int64_t>(expect_start_late[port] + expect_insert_late[port]);
-      insert_either += static_cast<int64_t>(expect_insert_either[port]);
-    }
+                    static_cast<int64_t>(expect_start_late[port]);
     verdicts_checked++;
-    if (discarded < late_total - insert_either || discarded > late_total + static_cast<int64_t>(slack))
+    if (discarded < late_total || discarded > late_total + static_cast<int64_t>(slack))
       mismatch("engine counter 12 is " + std::to_string(discarded) + " but the ports counted " +
-               std::to_string(late_total) + " frames resolved late, those of the start deadline and of late inserts "
-               "excluded");
+               std::to_string(late_total) + " frames resolved late, those of the start deadline excluded");
     else
       bench_.checks().pass();
   }
@@ -1072,22 +1116,14 @@ void Scoreboard::compare_untraced(unsigned port, uint32_t shed, uint32_t late) {
                        static_cast<int64_t>(expect_start_late[port]) - static_cast<int64_t>(expect_insert_late[port]);
   int64_t either = static_cast<int64_t>(expect_shed_or_late[port]);
   int64_t slack = static_cast<int64_t>(expect_untraced_slack[port]);
-  int64_t insert_either = static_cast<int64_t>(expect_insert_either[port]);
   std::string seen = "counters 8 and 15 are " + std::to_string(shed) + " and " + std::to_string(late) + ", expected " +
                      std::to_string(expect_shed[port]) + " shed and " +
                      std::to_string(expect_late[port] + expect_start_late[port] + expect_insert_late[port]) + " late";
   if (expect_start_late[port]) seen += " (" + std::to_string(expect_start_late[port]) + " by the start deadline)";
-  if (expect_insert_late[port]) seen += " (" + std::to_string(expect_insert_late[port]) + " by a late insert grant)";
+  if (expect_insert_late[port]) seen += " (" + std::to_string(expect_insert_late[port]) + " without their insert's verdict)";
   if (either) seen += " and " + std::to_string(either) + " more in either";
-  if (insert_either) seen += ", " + std::to_string(insert_either) + " more late or not";
   if (slack) seen += ", with up to " + std::to_string(slack) + " more";
-  // a late pass near the deadline may or may not count in 15
-  bool fits = false;
-  for (int64_t counted = 0; counted <= insert_either && !fits; counted++) {
-    int64_t rest = extra_late - counted;
-    fits = extra_shed >= 0 && rest >= 0 && extra_shed + rest >= either && extra_shed + rest <= either + slack;
-  }
-  if (!fits)
+  if (extra_shed < 0 || extra_late < 0 || extra_shed + extra_late < either || extra_shed + extra_late > either + slack)
     mismatch(prefix + seen);
   else
     bench_.checks().pass();
@@ -1131,9 +1167,14 @@ extern "C" void ackf_insert_grant(int port, int handle, int seq, int now, int bo
                                        static_cast<unsigned>(born));
 }
 
-extern "C" void ackf_engine_verdict(int port, int handle, int pass, int now) {
+extern "C" void ackf_engine_verdict(int port, int handle, int pass) {
   tb::Bench* bench = tb::current_bench();
-  if (bench) bench->scoreboard().engine_verdict(port, handle, pass != 0, static_cast<unsigned>(now));
+  if (bench) bench->scoreboard().engine_verdict(port, handle, pass != 0);
+}
+
+extern "C" void ackf_insert_verdict_slot(int port, int handle, int now) {
+  tb::Bench* bench = tb::current_bench();
+  if (bench) bench->scoreboard().insert_verdict_slot(port, handle, static_cast<unsigned>(now));
 }
 
 extern "C" void ackf_cookie_result(int port, int handle, int valid, int cws) {

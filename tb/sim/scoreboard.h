@@ -27,8 +27,8 @@ enum class Expect { Unknown, Pass, Drop, Either };
 // frame's capture record names its reason, or the counters leave one choice.
 enum class Untraced { No, Shed, Late, Either };
 
-// Where a valid cookie's insert fell against its frame's verdict deadline. Either is a
-// grant without a verdict inside the grant-to-verdict latency before the deadline.
+// Where a valid cookie's insert verdict fell against its frame's verdict deadline.
+// Either is left for a frame inside a reset window.
 enum class InsertTiming { Unknown, InTime, Late, Either };
 
 struct FrameRecord {
@@ -61,9 +61,11 @@ struct FrameRecord {
   // A valid cookie's or a learning pass's verdict leaves at its insert's grant, so it
   // is known only then, and a grant too late for the deadline leaves the late policy.
   bool awaiting_grant = false;
+  Time cookie_at = -1;
   int grant_age = -1;              // core cycles from allocation to the insert's take at S1
-  int verdict_age = -1;            // the same to its pass verdict at the engine's output
+  int verdict_age = -1;            // the same to its verdict's slot on the engine's verdict bus
   Time granted_at = -1;
+  bool withheld = false;           // the engine left the slot empty
   InsertTiming insert_timing = InsertTiming::Unknown;
   Time left = 0;
 };
@@ -134,10 +136,8 @@ constexpr unsigned kStartDeadline = 212;
 // Verdict deadline and the path from the engine's verdict register to the hold buffer
 constexpr int kVerdictDeadline = 192;
 constexpr int kVerdictPath = 4;
-// Core cycles from an insert's take at S1 to its verdict at the engine's output. The
-// testbench accepts either outcome for a grant without a verdict only inside this span.
+// an insert's verdict slot comes at least this many cycles after its take at S1
 constexpr int kGrantVerdictLeast = 1;
-constexpr int kGrantVerdictMost = 8;
 constexpr Time kCoreCycle = 40 * kNs / 3;
 // preamble and SFD on the receive pins
 constexpr Time kPreambleTime = 64 * kNs;
@@ -206,7 +206,8 @@ class Scoreboard {
   std::function<void(const ackf::TraceRecord&, const ackf::OpOutcome&)> on_retire;
   void cookie_result(int port, int handle, bool valid, int cws);
   void insert_granted(int port, int handle, uint32_t seq, unsigned now, unsigned born);
-  void engine_verdict(int port, int handle, bool pass, unsigned now);
+  void engine_verdict(int port, int handle, bool pass);
+  void insert_verdict_slot(int port, int handle, unsigned now);
 
   // end of run
   void finish();
@@ -220,9 +221,12 @@ class Scoreboard {
   uint64_t legit_dropped = 0, trace_records = 0, cookie_results = 0;
   uint64_t sheds = 0, lates = 0, shed_or_late = 0, legit_sheds = 0, unseen = 0;
   uint64_t late_traced = 0;   // lookups that reached S8 after their frame was resolved without them
-  // valid cookies and learning passes by their insert's grant: verdict in time, late,
-  // inside the span where either outcome is accepted, and late verdicts the engine gave
-  uint64_t inserts_in_time = 0, inserts_late = 0, inserts_either = 0, late_insert_verdicts = 0;
+  // valid cookies and learning passes by their insert's verdict: passed in time, resolved
+  // late, verdicts withheld, and verdicts that came past their deadline or were withheld
+  // in time (both failures)
+  uint64_t inserts_in_time = 0, inserts_late = 0, verdicts_withheld = 0, verdicts_past_deadline = 0;
+  uint64_t verdicts_missing = 0;
+  uint64_t slots_withheld = 0;   // every empty insert verdict slot, followed frame or not
   int latest_grant_age = -1;   // oldest age at which an insert was granted
   int grant_verdict_least = INT32_MAX, grant_verdict_most = -1;
   uint64_t start_lates = 0;   // frames dropped by their start deadline
@@ -240,11 +244,9 @@ class Scoreboard {
   uint64_t expect_late[8] = {}, expect_shed_or_late[8] = {};
   // frames dropped by their start deadline, which count in 7 and 15
   uint64_t expect_start_late[8] = {};
-  // valid cookies whose insert was granted too late: each counts in 15 without a discard,
-  // and in 7 when dropped; those inside the span count in 15 or not under a late pass
-  uint64_t expect_insert_late[8] = {}, expect_insert_late_dropped[8] = {}, expect_insert_either[8] = {};
-  // pass verdicts the engine gave after their frame's deadline, refused in counter 13
-  uint64_t expect_stale[8] = {};
+  // Valid cookies resolved late for want of their insert's verdict count in 15, and in 7
+  // when dropped. Each withheld verdict counts in engine counter 12 beside the discards.
+  uint64_t expect_insert_late[8] = {}, expect_insert_late_dropped[8] = {}, expect_withheld[8] = {};
   // Untraced lookups of bad frames and of segments found malformed at their end. Their
   // frames take another policy, and the documents do not say whether counter 8 or 15
   // or engine counter 12 counts them, so each may add one to those.
@@ -261,7 +263,7 @@ class Scoreboard {
   void mark_unseen(FrameRecord& frame);
   bool start_late_drop(FrameRecord& frame, Time next_start);
   void settle_insert(FrameRecord& frame, InsertTiming timing, const std::string& reason);
-  void settle_ungranted(FrameRecord& frame);
+  void settle_unslotted(FrameRecord& frame);
   void insert_outcome(FrameRecord& frame, bool left);
   bool loss_allowed() const { return allow_legit_shed || allow_legit_late || allow_refusal; }
   void decide(FrameRecord& frame, Expect expect, const std::string& reason);
@@ -283,14 +285,21 @@ class Scoreboard {
   std::array<std::deque<uint64_t>, 8> lookup_queue_;   // per input port, lookups not yet traced
   std::array<std::map<int, uint64_t>, 8> by_handle_;   // DUT handle to frame
   std::deque<unsigned> pending_moves_;
-  // inserts taken at S1 whose verdict has not yet left the engine, in grant order
+  // inserts taken at S1 whose verdict slot has not yet come, in grant order
   struct Grant {
     unsigned port;
     int handle;
     uint64_t frame;
     unsigned now;
   };
+  static constexpr uint64_t kNoFrame = UINT64_MAX;   // a grant the testbench follows no further
   std::deque<Grant> pending_grants_;
+  // the last verdict on the bus, which fills an insert's slot of the same cycle
+  struct BusVerdict {
+    Time at = -1;
+    int port = -1, handle = -1;
+    bool pass = false;
+  } bus_verdict_;
   // frames whose insert waits for its grant, per port and handle in cookie order
   std::array<std::map<int, std::deque<uint64_t>>, 8> grant_waiting_;
   std::deque<Time> pending_move_times_;   // S8 time of the operation that queued each pending move
