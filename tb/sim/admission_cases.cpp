@@ -96,7 +96,8 @@ struct CollidingSet {
 // With HASH_SEED4 equal to HASH_SEED0, s8 = s0 and s9 = s1, so x and y both take the
 // product (k0 ^ s0)(k1 ^ s1) of the port words. Port pairs (a, 720720 / a), each XORed
 // with its seed word, give the same product, and with the addresses fixed the same
-// b0, b1 and tag. Set 4 has its client on the inside port 4 and its server on port 0.
+// b0, b1 and tag. Set i has its client on port i modulo 8 and its server on the paired
+// port.
 //
 // The tags are equal, so every segment is window-checked against the whole set. The
 // flows are taken in rising order of the cookie's bits 23:21, one granule apart, so a
@@ -141,7 +142,7 @@ bool build_set(Harness& harness, ackf::Random& random, unsigned index, ackf::Flo
     if (member > 0 && inject_once("admission-collision")) flow.client.src_port ^= 1;
     flow.isn = isn + member * (8u << 21) + random.below(1u << 20);
     flow.cookie = keys.issue(flow.client, 0, 14);
-    flow.client_port = index < 4 ? index : 4;
+    flow.client_port = index % 8;
     flow.server_port = flow.client_port ^ 4;
     flow.number = next_flow_number++;
     ackf::HashResult hash = ackf::hash_key(ackf::canonical_key(flow.client).key, seed);
@@ -174,16 +175,21 @@ void queue_handshake(Harness& harness, const SetFlow& flow, Time at, bool with_a
   if (with_ack) harness.queue(flow.client_port, flow.handshake_ack(), -1, 12, at + 4 * kUs);
 }
 
-// phase: five sets of five colliding flows, the first four of each opened, then the
-// five fifth handshake ACKs at once on ports 0 to 4. Four inserts fill the stash and
-// the fifth is held at S1. Each server answers as soon as its ACK has left the card,
-// and every answer must find its flow.
-void phase_held_insert(Harness& harness, Phases& phases, ackf::Random& random) {
-  phases.begin("held-insert-answer");
+// Sets of five colliding flows, the first four of each opened, then every set's fifth
+// handshake ACK at one instant, one set per port and the ninth behind the first on port
+// 0. Each insert displaces an entry into the stash. Five sets leave the stash room for
+// every insert, and nine fill its eight entries, so one insert is held at S1 until a
+// displacement chain ends. Each server answers as soon as its ACK has left the card,
+// and every answer must find its flow. A held insert's ACK either passed at its grant
+// in time or, with the grant past its deadline, got no verdict and was resolved late,
+// its flow still inserted. Its server then never saw the ACK and sends nothing.
+void phase_colliding_inserts(Harness& harness, Phases& phases, ackf::Random& random, const std::string& name,
+                             unsigned set_count) {
+  phases.begin(name);
   Scoreboard& scoreboard = harness.scoreboard;
   const ackf::HashSeed& seed = scoreboard.model().table.seed();
   ackf::FlowTable scratch = scoreboard.model().table;
-  std::vector<CollidingSet> sets(5);
+  std::vector<CollidingSet> sets(set_count);
   for (unsigned index = 0; index < sets.size(); index++) {
     if (!build_set(harness, random, index, scratch, sets[index])) {
       phases.end();
@@ -209,10 +215,12 @@ void phase_held_insert(Harness& harness, Phases& phases, ackf::Random& random) {
   for (auto& set : sets) queue_handshake(harness, set.flows[4], harness.bench.now(), false);
   harness.drain(100 * kUs);
 
-  // S8 times of the burst's inserts and the answers' lookups
+  // S8 times of the burst's inserts and the answers' lookups, and when the stash first
+  // filled and first gave an entry back after that
   std::map<uint32_t, Time> insert_at, answer_at;
   std::map<uint32_t, int> answer_result;
   size_t most_stashed = 0;
+  Time stash_full = -1, stash_freed = -1;
   scoreboard.on_retire = [&](const ackf::TraceRecord& record, const ackf::OpOutcome& outcome) {
     uint32_t b0 = ackf::hash_key(record.key, seed).b0;
     if (record.kind == ackf::OP_INSERT) insert_at[b0] = harness.bench.now();
@@ -220,24 +228,37 @@ void phase_held_insert(Harness& harness, Phases& phases, ackf::Random& random) {
       answer_at[b0] = harness.bench.now();
       answer_result[b0] = outcome.result;
     }
-    most_stashed = std::max(most_stashed, scoreboard.model().table.stash_occupancy());
+    size_t stashed = scoreboard.model().table.stash_occupancy();
+    if (stashed == ackf::kStashDepth && stash_full < 0) stash_full = harness.bench.now();
+    if (stashed < ackf::kStashDepth && stash_full >= 0 && stash_freed < 0) stash_freed = harness.bench.now();
+    most_stashed = std::max(most_stashed, stashed);
   };
   CounterSet baseline = harness.read_counters();
   scoreboard.mark_counters();
+  // a held insert's ACK may rightly be resolved late, which the checks below confine to it
+  scoreboard.allow_legit_late = set_count > ackf::kStashDepth;
 
-  // the five handshake ACKs at one instant, then each answer behind its ACK
+  // every fifth handshake ACK at one instant, then each answer right behind its ACK
   Time burst = harness.bench.now() + 2 * kUs;
   std::vector<ackf::GenFrame> acks, answers;
   for (auto& set : sets) {
     acks.push_back(set.flows[4].handshake_ack());
+    answers.push_back(set.flows[4].answer());
     harness.queue(set.flows[4].client_port, acks.back(), -1, 12, burst);
   }
-  harness.bench.run_until(burst + 100 * kNs);
-  for (unsigned index = 0; index < sets.size(); index++) {
-    answers.push_back(sets[index].flows[4].answer());
-    answers.back().causal_after = static_cast<int64_t>(acks[index].index);
-    harness.queue(sets[index].flows[4].server_port, answers.back());
-  }
+  std::vector<bool> answered(sets.size(), false);
+  std::vector<const FrameRecord*> sent(sets.size(), nullptr);
+  auto answer_left_acks = [&] {
+    for (unsigned index = 0; index < sets.size(); index++) {
+      if (answered[index]) continue;
+      if (!sent[index] && scoreboard.frame_count() > 0) sent[index] = find_frame(harness, acks[index].index);
+      if (!sent[index] || !sent[index]->transmitted) continue;
+      answered[index] = true;
+      harness.queue(sets[index].flows[4].server_port, answers[index]);
+    }
+    return std::find(answered.begin(), answered.end(), false) == answered.end();
+  };
+  harness.bench.run_until(burst + 100 * kUs, answer_left_acks);
   harness.drain(500 * kUs);
 
   // The held insert and the displacement chains run on after the last frame has left,
@@ -251,55 +272,108 @@ void phase_held_insert(Harness& harness, Phases& phases, ackf::Random& random) {
   CounterSet after = harness.read_counters();
   scoreboard.on_retire = nullptr;
   scoreboard.finish();
+  scoreboard.allow_legit_late = false;
   scoreboard.compare_counters(baseline, after, false);
 
-  // every answer left, sent right behind its ACK
+  // the inserts granted once the stash was full were held for a stash entry
+  std::vector<unsigned> held;
+  for (unsigned index = 0; index < sets.size(); index++) {
+    const FrameRecord* ack = find_frame(harness, acks[index].index);
+    if (ack && stash_full >= 0 && ack->granted_at > stash_full) held.push_back(index);
+  }
+  if (inject_once("admission-held")) held.push_back(0);
+  size_t held_expected = set_count > ackf::kStashDepth ? set_count - ackf::kStashDepth : 0;
+  expect(harness, held.size() == held_expected,
+         std::to_string(held.size()) + " inserts were granted after the stash had filled, expected " +
+             std::to_string(held_expected));
+
+  // every answer sent right behind its ACK passes, and a held insert's ACK either
+  // passed in time or was resolved late with its flow inserted
+  unsigned withheld = 0;
+  uint32_t passed[8] = {}, late[8] = {};
   for (unsigned index = 0; index < sets.size(); index++) {
     const FrameRecord* ack = find_frame(harness, acks[index].index);
     const FrameRecord* answer = find_frame(harness, answers[index].index);
-    std::string name = "set " + std::to_string(index);
-    if (!ack || !answer || !ack->transmitted) {
-      harness.bench.checks().fail(harness.bench.now(), name + ": the handshake ACK or the answer was never sent or left");
-      continue;
-    }
+    const SetFlow& flow = sets[index].flows[4];
+    std::string set_name = "set " + std::to_string(index);
+    bool is_held = std::find(held.begin(), held.end(), index) != held.end();
     uint32_t b0 = sets[index].hash.b0;
     Time insert = insert_at.count(b0) ? insert_at[b0] : -1;
+    if (is_held && inject_once("admission-inserted")) insert = -1;
+    if (!ack) {
+      harness.bench.checks().fail(harness.bench.now(), set_name + ": the handshake ACK was never sent");
+      continue;
+    }
+    if (is_held) {
+      printf("%s: set %u held its insert for %.3f us, from its cookie result to its grant at age %d; ", name.c_str(),
+             index, (ack->granted_at - ack->cookie_at) / 1e9, ack->grant_age);
+      if (ack->withheld)
+        printf("no verdict, the ACK was resolved late and %s, its insert at S8 %.3f us after the stash gave an entry "
+               "back\n", ack->transmitted ? "left" : "dropped", insert < 0 ? -1.0 : (insert - stash_freed) / 1e9);
+      else
+        printf("its ACK %s at its grant\n", ack->transmitted ? "passed" : "did not pass");
+      expect(harness, stash_freed >= 0 && ack->granted_at >= stash_freed,
+             set_name + ": its insert was granted before any stash entry was given back");
+    }
+    if (ack->withheld) {
+      withheld++;
+      expect(harness, is_held, set_name + ": the insert verdict was withheld, but the insert was not held");
+      expect(harness, !ack->transmitted, set_name + ": the ACK left although the late policy drops it");
+      expect(harness, insert >= 0, set_name + ": the held insert never reached S8");
+      expect(harness, scoreboard.model().table.probe(segment_of(flow.answer())).result == ackf::RES_HIT,
+             set_name + ": the held insert's flow is not in the table");
+      expect(harness, !answer, set_name + ": an answer was sent to an ACK that did not leave");
+      late[flow.client_port]++;
+      continue;
+    }
+    if (!answer || !ack->transmitted) {
+      harness.bench.checks().fail(harness.bench.now(), set_name + ": the handshake ACK or the answer was never sent or left");
+      continue;
+    }
+    passed[flow.client_port]++;
+    passed[flow.server_port] += answer->transmitted;
     Time lookup = answer_at.count(b0) ? answer_at[b0] : -1;
-    printf("%s: ACK on port %u left at %.3f us, insert at S8 %.3f us after that, answer on port %u started %.3f us "
-           "after it, its lookup at S8 %.3f us after it (%s), answer %s\n",
-           name.c_str(), sets[index].flows[4].client_port, ack->left / 1e9, insert < 0 ? -1.0 : (insert - ack->left) / 1e9,
-           sets[index].flows[4].server_port, (answer->start - ack->left) / 1e9,
+    printf("%s: ACK on port %u left at %.3f us, grant at age %d, insert at S8 %.3f us after that, answer on port %u "
+           "started %.3f us after it, its lookup at S8 %.3f us after it (%s), answer %s\n",
+           set_name.c_str(), flow.client_port, ack->left / 1e9, ack->grant_age,
+           insert < 0 ? -1.0 : (insert - ack->left) / 1e9, flow.server_port, (answer->start - ack->left) / 1e9,
            lookup < 0 ? -1.0 : (lookup - ack->left) / 1e9,
            lookup < 0 ? "none" : ackf::op_result_name(answer_result[b0]), answer->transmitted ? "passed" : "dropped");
+    expect(harness, ack->insert_timing == InsertTiming::InTime,
+           set_name + ": the handshake ACK did not pass at its insert's grant (" + ack->reason + ")");
     Time started = answer->start;
     if (inject_once("admission-answer")) started += kUs;
     expect(harness, started - ack->left < 500 * kNs,
-           name + ": the answer started " + std::to_string((started - ack->left) / kNs) +
+           set_name + ": the answer started " + std::to_string((started - ack->left) / kNs) +
                " ns after its handshake ACK left, not right behind it");
-    expect(harness, answer->transmitted, name + ": the server's answer was dropped (" + answer->reason + ")");
+    expect(harness, answer->transmitted, set_name + ": the server's answer was dropped (" + answer->reason + ")");
   }
+  size_t stash_expected = std::min<size_t>(set_count, ackf::kStashDepth);
   if (inject_once("admission-stash")) most_stashed--;
-  expect(harness, most_stashed == ackf::kStashDepth,
-         "the burst's inserts filled " + std::to_string(most_stashed) + " stash entries, not all four");
+  expect(harness, most_stashed == stash_expected,
+         "the burst's inserts filled " + std::to_string(most_stashed) + " stash entries, expected " +
+             std::to_string(stash_expected));
 
   // the counters the burst must move
+  unsigned answered_count = static_cast<unsigned>(sets.size()) - withheld;
   auto engine = [&](unsigned n) { return after.engine[n] - baseline.engine[n]; };
-  expect_counter(harness, "engine counter 0 (lookups)", engine(0), 10);
-  expect_counter(harness, "engine counter 1 (hits)", engine(1), 5);
-  expect_counter(harness, "engine counter 2 (misses)", engine(2), 5);
-  expect_counter(harness, "engine counter 3 (valid cookies)", engine(3), 5);
+  expect_counter(harness, "engine counter 0 (lookups)", engine(0), set_count + answered_count);
+  expect_counter(harness, "engine counter 1 (hits)", engine(1), answered_count);
+  expect_counter(harness, "engine counter 2 (misses)", engine(2), set_count);
+  expect_counter(harness, "engine counter 3 (valid cookies)", engine(3), set_count);
   expect_counter(harness, "engine counter 4 (invalid cookies)", engine(4), 0);
-  expect_counter(harness, "engine counter 5 (inserts)", engine(5), 5);
+  expect_counter(harness, "engine counter 5 (inserts)", engine(5), set_count);
+  expect_counter(harness, "engine counter 12 (discarded or withheld)", engine(kEngineDiscarded), withheld);
   for (unsigned port = 0; port < 8; port++) {
     auto delta = [&](unsigned n) { return after.port[port][n] - baseline.port[port][n]; };
-    std::string name = "port " + std::to_string(port) + " counter ";
-    unsigned passed = (port < 5 ? 1 : 0) + (port >= 4 || port == 0 ? 1 : 0);
-    expect_counter(harness, name + "5 (passed)", delta(PC_PASSED), passed);
-    expect_counter(harness, name + "6 (dropped by the lookup or the cookie check)", delta(PC_DROPPED_LOOKUP), 0);
-    expect_counter(harness, name + "7 (dropped by a policy)", delta(PC_DROPPED_POLICY), 0);
+    std::string counter = "port " + std::to_string(port) + " counter ";
+    expect_counter(harness, counter + "5 (passed)", delta(PC_PASSED), passed[port]);
+    expect_counter(harness, counter + "6 (dropped by the lookup or the cookie check)", delta(PC_DROPPED_LOOKUP), 0);
+    expect_counter(harness, counter + "7 (dropped by a policy)", delta(PC_DROPPED_POLICY), late[port]);
+    expect_counter(harness, counter + "15 (resolved late)", delta(PC_LATE), late[port]);
   }
-  printf("held-insert-answer: most stash entries in use %zu, longest insert after its frame left %.3f us\n",
-         most_stashed, scoreboard.insert_lag / 1e9);
+  printf("%s: most stash entries in use %zu, inserts held %zu, verdicts withheld %u, longest insert after its frame "
+         "left %.3f us\n", name.c_str(), most_stashed, held.size(), withheld, scoreboard.insert_lag / 1e9);
   phases.end();
 }
 
@@ -487,7 +561,8 @@ CaseResult run_aging_admission(const CaseOptions& options) {
   ackf::HashSeed hash_seed = random_seed(random);
   hash_seed[4] = hash_seed[0];
   write_host_config(harness, hash_seed, random_secret(random), static_cast<uint16_t>(random.next32()));
-  phase_held_insert(harness, phases, random);
+  phase_colliding_inserts(harness, phases, random, "five-inserts-answer", 5);
+  phase_colliding_inserts(harness, phases, random, "held-insert-answer", 9);
   phase_aging_epoch(harness, phases, random);
   harness.finish("aging-admission", false, nullptr);
   return phases.result();
