@@ -44,7 +44,7 @@ them up. A case that crashes, times out or ends without that line counts as fail
 | deadline | late-drop, late-pass, overload-105 (see Frame deadline) |
 | in-phase | the design review's DR-17 load: in-phase-fill, in-phase-line-rate (see Frame deadline), 0.5 ms in tb-short |
 | control | watchdog-lapse-core-reset and watchdog-lapse-card-reset (a lapsed watchdog stays lapsed across the reset, STATUS[4] and the relay pins, after one and after two WATCHDOG writes), watchdog-period-core-reset (a 1 ms period survives a core reset 0.3 ms in), watchdog-period-zero (relay pins sampled at every evaluation), secret-first-commit (zero-secret cookies fail after the first commit following a core reset, the first pair passes as previous after the second), oversize-abort-count (port counters 10 and 11 of a cut-through oversize SYN), transmit-reset-cut (eight transmit resets stepped 5 ns against clk125, each cut frame counted in port counter 11 and not in 10) and card-reset-cut (a card reset while every port sends), each cut frame ending in one byte time of TX_ER |
-| aging-admission | held-insert-answer, aging-epoch (see Aging and held inserts) |
+| aging-admission | five-inserts-answer, held-insert-answer, aging-epoch (see Aging and held inserts) |
 | long-a | connection-flood over 3 ms |
 | smoke | a flow per link, a few frames each way, forged ACKs, ID, counters, relay drop |
 | full | line rate on all ports, 64-byte frames, 90 % forged ACKs |
@@ -93,7 +93,7 @@ The case short-overflow offers more than a port can send or the engine can take.
 | Phase | Load | Checked |
 |---|---|---|
 | hold-buffer-full | port 0 at +200 ppm against `clk125`, 64-byte frames with a 2-byte gap (74 byte times against the 80 that port 4 needs per frame) for 1.5 ms; port 4 at a quarter of the line rate the other way, a quarter of it forged ACKs | frames of port 0 dropped by their start deadline, as many as port 0 sends beyond port 4's rate (at most 8 fewer, at most 1 more), each seen to come after its deadline, the first 16 captured with reason 9 and the rest in counter 14, counters 7 and 15, no refusal, no shed lookup, the 4 us bound on both ports |
-| engine-overload | valid handshake ACKs at line rate on all eight ports for 0.3 ms, a lookup and an insert each (23.8 M operations/s against the 18.75 M/s of the S7/S8 loop) | lookups shed or discarded and handshake ACKs resolved late after a late insert grant under the drop policies, engine counter 12 equal to the sum of counter 15 less the late inserts, counter 13 equal to the late insert verdicts, the 4 us bound |
+| engine-overload | valid handshake ACKs at line rate on all eight ports for 0.3 ms, a lookup and an insert each (23.8 M operations/s against the 18.75 M/s of the S7/S8 loop) | lookups shed or discarded and handshake ACKs resolved late with their insert verdict withheld, under the drop policies, engine counter 12 equal to the sum of counter 15, no refused verdict (counter 13), the 4 us bound |
 | core-reset-under-reception | a core reset while a 1518-byte frame arrives on ports 0 to 3 (start of frame 3 us before the reset) and a 64-byte frame starts on ports 4 to 7 while the RX FIFOs are in reset | no part of a frame cut by the reset leaves after it, each short frame counts once in counter 4 and never leaves, the next frame of every port leaves whole |
 
 A good frame that never reaches S8 and never leaves was shed by its parser (counter
@@ -101,8 +101,9 @@ A good frame that never reaches S8 and never leaves was shed by its parser (coun
 lack of hold-buffer room (counter 9) or truncated by an RX FIFO overflow (counter
 4). The card counts these apart, but at the pins they look the same, so the
 scoreboard counts them together and the case compares that count with the sum of
-the four counters. A handshake ACK resolved late after a late insert grant had its
-lookup, so it is known and is taken out of counter 15 for that sum. Both phases keep the shed and late policies at drop. Every other
+the four counters. A handshake ACK whose insert verdict was withheld had its lookup,
+so it is known and is taken out of counter 15 for that sum, while engine counter 12
+counts it beside the discards. Both phases keep the shed and late policies at drop. Every other
 port and engine counter is compared exactly, and on the card's own figures every
 good frame must count once in 5, 6, 7 or 9. The requirement's 4 us bound holds for
 every frame at any load, so both phases check it on every port.
@@ -144,7 +145,7 @@ line rate on all eight ports for the SRAM FIFOs. Port 0's excess is dropped by t
 start deadline as in hold-buffer-full, so the phase requires such drops and no
 refusal, and every frame of the phase must keep the 4 us bound. It compares counters
 4, 8, 9 and 15 by their sum as short-overflow does and requires engine counter 12 to
-equal the sum of counter 15, less the start-deadline drops and the late inserts. The fills it reached,
+equal the sum of counter 15, less the start-deadline drops. The fills it reached,
 read in an instrumented copy, and why no full flag can be reached by traffic are in
 `runs/queues.md`.
 
@@ -167,12 +168,13 @@ alike. Where the two policies differ, the frame's fate at the pins tells them ap
 where they are equal, a capture record with reason 6 or 9 tells, and otherwise the
 frame counts as either. The counter compare then requires, per port, counter 8 to
 hold the known sheds, counter 15 the known late frames, and the two together to hold
-the frames that could be either. Engine counter 12 must lie between the known late
-frames and those plus the undecided ones, and over a phase without resets it must
-equal the sum of counter 15 over the ports, because the specification lets S1 grant
-only lookups whose verdict makes the deadline. A lookup that reaches S8 after its
-frame was resolved without it therefore fails, and so does a frame that the model
-passes but the card drops. The model never sees a lookup that did not reach S8.
+the frames that could be either. Engine counter 12 counts the discards and the
+withheld insert verdicts, so it must lie between the known late frames plus the
+withheld verdicts and the same plus the undecided frames. Over a phase without resets
+it must equal the sum of counter 15 over the ports, less the start-deadline drops,
+because the specification lets S1 grant only lookups whose verdict makes the
+deadline. A lookup that reaches S8 after its frame was resolved without it therefore
+fails, and so does a frame that the model passes but the card drops. The model never sees a lookup that did not reach S8.
 
 The specification allows a granted lookup to miss its deadline only when every
 operation reads four slots and the load is above the engine's rate of 15 M
@@ -180,26 +182,33 @@ operations/s at four reads. No case offers that load, and the scoreboard would
 report it as a failure.
 
 A valid cookie's pass verdict, and a learning pass, leaves the engine when S1 grants
-the flow's insert, not when the cookie check ends. `tb/tb_top.sv` reports through DPI
-every insert taken at S1, with its age (the engine's time count less the request's
-RQ_TIME), and every verdict on the engine's verdict bus. The scoreboard matches each
-insert verdict to its grant and so knows the verdict's age at the engine's output.
-At 188 cycles (VERDICT_DEADLINE less VERDICT_PATH) or less the frame must pass.
-Later, the hold buffer resolves the frame late by the late policy: counter 15 with no
-engine discard, counter 7 and drop reason 9 when it is dropped, and the refused verdict
-in counter 13, which the overload phases compare. A frame resolved before its insert
-was granted can only have been resolved late, so its grant must come too late for a
-verdict. A pass verdict before the grant fails, and so does a drop verdict after a
-valid cookie. Every insert verdict in tb-short left 2 or 3 cycles after its take, and the
-scoreboard fails one that leaves in the same cycle.
+the flow's insert, not when the cookie check ends, and the engine withholds it when it
+would leave more than 188 cycles (VERDICT_DEADLINE less VERDICT_PATH) after the
+frame's allocation. `tb/tb_top.sv` reports three things through DPI: every insert
+taken at S1 with its age (the engine's time count less the request's RQ_TIME), every
+verdict on the engine's verdict bus, and the insert's verdict slot, the cycle after
+the engine took the insert's verdict from its grant queue, in which the verdict is on
+the bus unless it was withheld. The scoreboard matches each slot to the oldest grant
+and knows the verdict's age in that slot exactly, so there is no window in which it
+accepts either outcome. A slot at age 188 or less must carry the frame's pass verdict,
+and the frame must pass. A later slot must stay empty, and the frame is resolved late
+by the late policy: counter 15, counter 7 and drop reason 9 when it is dropped, and
+engine counter 12. A pass verdict past the deadline, a withheld verdict within it, a
+pass verdict before the grant and a drop verdict after a valid cookie each fail, and
+the refused-verdict counter 13 must stay 0. A frame resolved before its slot can only
+have been resolved late, so its slot must come past the deadline and stay empty. An
+insert granted and never given a slot, or a valid cookie whose insert is never
+granted, fails at the end of the phase. Every slot in tb-short came 2 or 3 cycles after
+its take, and the scoreboard fails one in the same cycle.
 
-If the engine gives no verdict for a grant, as it should not for one that comes too
-late, the grant's age decides. Either outcome is accepted only for a grant whose
-verdict could have left 1 to 8 cycles later (kGrantVerdictLeast and
-kGrantVerdictMost) and so on either side of the limit. The case summary prints how
-many fell there, with the counts in time and late and the oldest grant. A
-legitimate handshake ACK dropped late this way fails, except in a phase above the
-engine's rate (one that allows sheds, late frames or refusals).
+The request's time is 10 bits wide, and a held insert can wait longer than it takes to
+wrap (1,337 cycles in held-insert-answer), so the scoreboard takes the grant's age as
+the residue that agrees with the time since the cookie result, which always comes
+before the deadline. The case summary prints the ACKs passed in time and resolved
+late, the withheld verdicts and the failures of each kind, the oldest grant and the
+grant-to-slot span. A legitimate handshake ACK dropped late fails, except in a phase
+above the engine's rate (one that allows sheds, late frames or refusals) and in
+held-insert-answer, whose own checks confine it to the held insert.
 
 | Phase | Load | Checked |
 |---|---|---|
@@ -213,9 +222,9 @@ The overload bound counts the operations the loop serves from the first frame's
 start to the last frame's end at four cycles each. Requests still waiting at the
 end, up to 124 cycles on each port, are served after it, which the fixed 40 of the
 tolerance covers. A frame resolved without its verdict counts as lost, also when its
-lookup reached S8 too late. A handshake ACK resolved late because its insert was
-granted too late is not counted as lost, since both of its operations were served,
-and the phase prints their number. full, full-live, full-loaded and its fill fail on any
+lookup reached S8 too late. A handshake ACK resolved late because its insert verdict
+was withheld is not counted as lost, since both of its operations were served, and
+the phase prints their number. full, full-live, full-loaded and its fill fail on any
 lookup shed or resolved late.
 
 Recorded runs on the RTL of commit 2dca6aa, seeds 1 to 3 (runs/shed_bound.md):
@@ -229,13 +238,24 @@ Recorded runs on the RTL of commit 2dca6aa, seeds 1 to 3 (runs/shed_bound.md):
 
 ## Aging and held inserts
 
-The case aging-admission has one phase for each of two rules that the present RTL
-breaks, and both phases fail on it (see Open findings).
+The case aging-admission checks that a server's answer finds its flow however long
+the flow's insert waits for a stash entry, and that the aging epoch steps on its
+period while the loop is full.
 
 | Phase | Load | Checked |
 |---|---|---|
-| held-insert-answer | HASH_SEED4 equal to HASH_SEED0, five sets of five flows whose keys share b0, b1 and the tag, each set with its own client and server address; the first four flows of every set opened by valid handshakes, then the five fifth handshake ACKs at one instant on ports 0 to 4 (set 4 has its client on port 4), and each server's answer, 64 bytes with 4 bytes of data, on the paired port as soon as its ACK has left | each set's four slots taken after its opens, the burst fills all four stash entries and every insert is in and the stash empty within 200 us, every answer starts within 0.5 us of its ACK leaving and passes, engine counters 0 to 5 rise by 10, 5, 5, 5, 0 and 5, port counter 5 by the frames of the port and counters 6 and 7 by 0, every counter against the model |
+| five-inserts-answer | HASH_SEED4 equal to HASH_SEED0, five sets of five flows whose keys share b0, b1 and the tag, each set with its own client and server address; the first four flows of every set opened by valid handshakes, then the five fifth handshake ACKs at one instant on ports 0 to 4 (set i has its client on port i modulo 8), and each server's answer, 64 bytes with 4 bytes of data, on the paired port as soon as its ACK has left | each set's four slots taken after its opens, the burst takes five stash entries, no insert granted after the stash filled, every insert is in and the stash empty within 200 us, every ACK passes at its insert's grant, every answer starts within 0.5 us of its ACK leaving and passes, engine counters 0 to 5 rise by 10, 5, 5, 5, 0 and 5 and counter 12 by 0, port counter 5 by the frames of the port and counters 6, 7 and 15 by 0, every counter against the model |
+| held-insert-answer | the same with nine sets, one per port and the ninth on port 0 right behind the first, so nine displacing inserts meet eight stash entries | the burst fills all eight entries and exactly one insert is granted after that, no earlier than the first entry given back; the other eight as in five-inserts-answer; the held insert's ACK either passed at its grant with its answer passing, or got no verdict and was dropped late under the reset POLICY (counters 7 and 15 of its port, engine counter 12 by 1), its insert reached S8 and the model table holds its flow, and no answer was sent for it; the case prints which happened and the hold time; engine counters 0 to 5 and 12 and port counters 5, 6, 7 and 15 by those figures, every counter against the model |
 | aging-epoch | EPOCH_PERIOD 1, at which the scrubs keep the S7/S8 loop full; a steady flow with a 4-byte segment every 50 us, from each side in turn, for 6.5 ms; a new flow at 0.9, 1.9, 2.9 and 3.9 ms, each on a bucket that the scrubber will reach 2.4 ms later | the age of the SRAM writes steps by one modulo 4, at least five times, each step 1 ms +- 60 us after the one before; every idle flow that the scrubber visits 2.06 ms or more after its insert is cleared by that scrub, at least three are visited, engine counter 8 rises by at least as many; no move in the phase; every counter |
+
+A displacement chain in a colliding set runs its full 31 moves, because both buckets
+of the moving entry hold only set members, so the held insert waits for the first of
+eight chains to end. On seed 1 it waited 16.7 us and was granted at age 1,337 cycles,
+far past the deadline, so its verdict was withheld, its ACK was dropped late and its
+insert reached S8 0.5 us after the stash gave an entry back. The server of a dropped
+ACK never saw it and sends nothing, so the answers are sent by the case as each ACK
+leaves rather than by the traffic generator's reply rule, which releases a reply when
+its predecessor is dropped.
 
 With HASH_SEED4 equal to HASH_SEED0 the seed words s8 and s9 equal s0 and s1, so x
 and y both contain the product (k0 ^ s0)(k1 ^ s1) of the port words. With the
@@ -260,9 +280,9 @@ the visit finds it two or three epochs behind.
 
 Each check of the case's own set-up and measurements has an injection
 (`--inject=` admission-order, admission-collision, admission-open, admission-answer,
-admission-stash, admission-settle, aging-aim, aging-age, aging-writes, aging-moves),
-and each was seen to fire its check once. They are not in `make tb-seen-to-fail`,
-whose control run must pass, because the case fails on the present RTL.
+admission-stash, admission-settle, admission-held, admission-inserted, aging-aim,
+aging-age, aging-writes, aging-moves), and each was seen to fire its check once. They
+are run by hand, outside `make tb-seen-to-fail`.
 
 ## Speed
 
@@ -405,21 +425,27 @@ Recorded run: 33 passed, 0 failed (three control runs, six smoke, 18 capture and
 three deadline injections, three runner paths), about 11 min, on the RTL of commit
 2dca6aa with the testbench of 4e148ab.
 
-The expectation of a valid cookie's verdict at its insert's grant has two injections,
-run by hand outside `make tb-seen-to-fail`. `--inject=name@phase` limits an injection
-to one phase, so each phase can be shown to fail on its own.
+The checks of a valid cookie's verdict at its insert's grant have injections of their
+own, run by hand outside `make tb-seen-to-fail`. `--inject=name@phase` limits an
+injection to one phase, so each phase can be shown to fail on its own.
 
 | Injection | Check that must fire |
 |---|---|
-| insert-early | one insert granted too late taken as in time: the late drop of a frame that should pass, or counter 15 and engine counter 12 under a late pass |
-| insert-late | one insert granted in time taken as late: a frame that leaves although the late policy drops it, or counters 5, 10 and 15 |
+| insert-early | one insert verdict withheld taken as given: the late drop of a frame that should pass, or counter 15 under a late pass |
+| insert-late | one insert verdict given taken as withheld: a frame that leaves although the late policy drops it, or counter 15 under a late pass |
+| verdict-past-deadline | one given verdict taken as due at age 189: a pass verdict past its deadline |
+| verdict-withheld-early | one withheld verdict taken as due at age 188: a verdict withheld within its deadline |
+| verdict-slot-port | one slot reported with its port flipped: the slot against the oldest grant |
+| verdict-slot-lost | one slot not reported: a grant whose slot never came |
+| insert-grant-lost | one grant not matched to its frame: a valid cookie whose insert was never granted |
+| late-total | counter 15 of the ports plus one in engine-overload or fifo-fill: their compare with engine counter 12 |
+| discarded | engine counter 12 plus one: the scoreboard's compare with the discards and withheld verdicts |
 
-Recorded runs on the engine branch, seed 1: insert-early fails each of the seven
-phases engine-overload, capture-shed-short, table-reset-request-slices, fifo-fill,
-late-drop, late-pass and overload-105 with its own message. insert-late fails six of
-them. In late-pass it lands on a handshake of the flows that the phase opens before
-its counter baseline, whose frame passes under either expectation, so that run
-passes.
+Recorded runs, seed 1: verdict-past-deadline, insert-late, verdict-slot-port,
+verdict-slot-lost and insert-grant-lost fire in smoke; verdict-withheld-early,
+insert-early and discarded fire in held-insert-answer; late-total fires in
+engine-overload and in fifo-fill. Each run failed with the check's own message.
+
 The four-state run was seen to fail with the SRAM controller from before its
 address reset (`sram_a[18:0]` unknown, 750 of 750 samples), and passes after it.
 
@@ -455,12 +481,20 @@ failing until the RTL or the documents change.
 
 | Seen in | Finding |
 |---|---|
-| held-insert-answer in aging-admission (tb-short), seeds 1 and 2 | The answer of set 4, whose client is on port 4, is dropped as a miss whose ack is no cookie (port 0 counter 6, engine counter 4). Its flow's insert waited at S1 for a stash entry and reached S8 15.9 us after the handshake ACK had left, while the answer's lookup reached S8 1.4 us after it. The other four answers pass. |
-| aging-epoch in aging-admission (tb-short), seeds 1 and 2 | At EPOCH_PERIOD 1 the age written steps once, to 1 at 0.35 ms, and stays at 1 for the remaining 6.1 ms. The four idle flows, each scrubbed 2.4 ms after its insert, stay valid, and engine counter 8 stays 0. |
 | overload-105 in deadline (tb-short), seed 1, integration commits 40e0b70 and 247ca73 | 364 operations lost against an excess of 282, above the bound of the excess plus 0.5 % of the offer plus 40 (351). The recorded run on 2dca6aa lost 338. No frame was dropped by its start deadline in the phase and none lost after a grant, so the loss is at S1. |
 
 Closed since the table was written:
 
+* A server's answer no longer misses behind its flow's insert held for a stash
+  entry. With five displacing inserts the eight-entry stash holds none, and in
+  held-insert-answer, with nine, the held insert's verdict is withheld past the
+  deadline and its ACK is dropped late, so no answer can come before the insert
+  (seeds 1 and 2). Before, the answer of set 4 was dropped as a miss whose ack is no
+  cookie, its insert at S8 15.9 us after the ACK had left.
+* The aging epoch steps once a millisecond at EPOCH_PERIOD 1 with the loop full
+  (aging-epoch, seeds 1 and 2, steps at 0.651 to 5.651 ms, four idle flows two
+  epochs behind cleared by their scrubs). Before, the age written stayed at 1 from
+  0.35 ms on and engine counter 8 stayed 0.
 * hold-buffer-full no longer holds frames behind a slow transmit side. Before the
   start deadline port 0's frames left up to 78.98 us after their last byte (2,411
   frames over 4 us on seed 1, commit 2dca6aa) until frames were refused. With the
