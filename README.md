@@ -27,13 +27,14 @@ This is what CI runs (through `.ci/run`, which first checks the installed tools)
 | `make ooc` | out-of-context timing of single units (`make ooc-flow_engine` for one) |
 | `make results` | writes utilization, Fmax per clock, hold results, worst paths and a placement picture of the last `make pnr` to `runs/pnr/` |
 | `make faults` | plants every fault of `faults/table.tsv` in its own copy of the committed tree and checks that a check catches it |
-| `make release` | every CI check, then place and route beside the full-length and gate-level runs, the models and the out-of-context runs, then the bitstream, results, crossings, I/O budgets and floorplan, from a clean work tree |
+| `make release` | every CI check, then place and route beside both full-length runs, the gate-level run, the models and the out-of-context runs, then the bitstream, results, crossings, I/O budgets, floorplan and census, from a clean work tree |
 | `make tb-short`, `make tb-long`, `make tb-full`, `make tb-full-live`, `make tb-full-loaded`, `make tb-in-phase` | the top-level testbench: short, the long overload cases, full length with random forged ACKs, full length with 30 % of them on live 4-tuples, full's traffic on a table first filled to its rated load, and the design review's in-phase load (`tb/README.md`) |
 | `make tb-coverage`, `make tb-4state`, `make tb-gate`, `make tb-gate-units` | line coverage of the short cases, the four-state Icarus run, the smoke test on the synthesized netlist, units of the netlist against their RTL |
 | `make model`, `make model-faults` | the two Murphi ordering models, and their deliberate faults |
 | `make live-forgery` | the model's run of forged ACKs on live 4-tuples |
 | `make lane-mutants`, `make sramhost-negative`, `make tb-seen-to-fail`, `make tb-gate-seen-to-fail` | planted faults of the lane, SRAM and host unit tests, the top-level testbench and the gate-level model check |
 | `make forged-rate`, `make hash-study` | the model's random forged-ACK run at rated load, and the bucket spread study of the hash |
+| `make tx-registers`, `make tx-registers-test` | every RGMII transmit ODDRX1F fed straight from `clk125` flops, with no asynchronous reset on or one register behind TX_CTL (`doc/clocks_resets.rst`, Transmit output registers), and the check failing on planted bad netlists |
 | `make crossings`, `make floorplan`, `make census` | clock-crossing check, placement summary, and the failing endpoints of core_clk and clk125 by unit with their levels of logic (`scripts/census.py`), of a routed seed |
 | `make io-budgets` (`rgmii-budget`, `sram-budget`, `spi-budget`), `make budget-test` | the I/O timing budgets of a routed seed, and each budget failing on planted bad inputs |
 | `make lane-levels`, `make mac-port-timing`, `make stash-study` | levels of logic of every lane path, the MAC on its pins out of context, and the model's stash study under the card's S1 shares |
