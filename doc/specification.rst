@@ -394,7 +394,7 @@ left. The reference model replays operations in that order, and the testbench
 feeds it the order the hardware produced.
 
 The state is the valid bit of each of the 512K slots, the SRAM words, and a stash
-of eight entries. A stash entry holds an entry that was displaced from its slot,
+of four entries. A stash entry holds an entry that was displaced from its slot,
 with its origin (bank and bucket) and a count of the moves it has made.
 
 Lookup
@@ -573,8 +573,8 @@ flush has flipped it since, its S3 valid bits count as zero.
 Window checks
 ~~~~~~~~~~~~~
 
-S8 window-checks all twelve candidates of an operation at once, four slots and
-eight stash entries, each in its own check, and all twelve see the same segment. Every
+S8 window-checks all eight candidates of an operation at once, four slots and four
+stash entries, each in its own check, and all eight see the same segment. Every
 bound of C1 to C4 is a segment value less a stored field, plus a constant that
 depends on one side's scale alone. C2, for example, holds when
 ``end + 2G + MAXWIN(Y) - val(hi_X)`` is not negative. Since ``val(hi_X)`` has no
@@ -623,7 +623,7 @@ Inserts and moves share a turn of at least one grant in four while they wait,
 and a ready insert takes it ahead of any move, because a valid cookie's pass
 verdict waits for its insert's grant (see Verdicts). An insert is granted only
 while the stash entries in use and the inserts granted and not yet written back
-are fewer than eight. Only an insert fills a free stash entry, so every insert
+are fewer than four. Only an insert fills a free stash entry, so every insert
 finds one at its S8, and an assertion in the engine checks the count. A held
 insert waits for a move to free an entry.
 
@@ -834,11 +834,12 @@ moves, commit 0dd7c7e):
 The same table under the card's own scheduling, with S1, the pipeline and the
 stash, and handshakes at 1.5 M/s at line rate (stash study in the load study run
 record), lost no flow in 200 fills to 60 %, about 10.5 million inserts between 50
-and 60 %. With the eight-entry stash and a ready insert first in the shared turn,
-120 fills to 60 % held 4 inserts, for at most 28 cycles, and no lookup waited
-past its S1 budget (longest 89 cycles against 92). One insert in those fills was
-granted 156 cycles after its handshake's lookup was queued, 3 cycles past the 153
-that its verdict allows, so that ACK would be resolved late. The release's rules,
+and 60 %. With a ready insert first in the shared turn, 40 fills to 60 % held 559
+inserts in the 55 to 60 % step, for at most 216 cycles, and granted 78 inserts past
+the 153 cycles that their verdict allows, so those handshake ACKs would be resolved
+late, and 3 lookups waited past their S1 budget (longest 141 cycles against 92). A
+stash of eight entries holds none of these, but it did not route (place and route
+run record). The release's rules,
 in which moves shared their turn with inserts and an insert evicted when the
 stash was full, lost about one flow in two such fills.
 Above 60 % the card's rate has not been measured. Buckets of two slots with two

@@ -19,7 +19,7 @@ constexpr unsigned kTagBits = 21;
 constexpr unsigned kFieldBits = 11;
 constexpr unsigned kGranuleShift = 21;
 constexpr uint32_t kGranule = 1u << kGranuleShift;
-constexpr unsigned kStashDepth = 8;
+constexpr unsigned kStashDepth = 4;
 constexpr unsigned kMaxMoves = 31;
 constexpr unsigned kWscaleOff = 15;
 

@@ -68,7 +68,7 @@ package ackf_pkg;
   localparam int ENTRY_W  = 72;
   localparam int FIELD_W  = 11;
   localparam int GRANULE_SHIFT = 21;
-  localparam int STASH_DEPTH   = 8;
+  localparam int STASH_DEPTH   = 4;
   localparam int MAX_MOVES     = 31;
 
   // entry fields

@@ -162,3 +162,13 @@ rule misses both budgets (chosen: 246 lookups and 340 grants late in 40 fills), 
 1.1's rule already did (580 lookups late). The model's fill that runs every move at once
 gives the same eviction rates with eight entries as the table above, since it never has more
 than one entry in use. The study's timing is an estimate, as above.
+
+### Back to four entries
+
+The eight-entry stash did not route (place and route run record, commit 707202d), so the
+card keeps four entries with the verdict at the insert's grant. `stash_study --seeds 40`
+with four entries and the chosen rule, 55 to 60 % step: 559 inserts held (mean 25.9, most
+216 cycles), lookups waiting up to 141 cycles (3 past the 92-cycle budget) and handshakes
+granted up to 378 cycles after their lookup was queued (78 past the 153-cycle budget). Each
+late grant withholds its ACK's verdict, so at the rated fill about two handshake ACKs per
+fill of 315,000 flows would be resolved late in the model's timing.

@@ -653,3 +653,21 @@ MAC's control byte into its word assembly (8.10 ns, 6.87 ns routing). The releas
 simulations and sign-off checks were made on 75238b1 before this change, so release 1.1
 keeps 75238b1's RTL, and this change follows it on the main line with its CI and this
 routing only.
+
+## The eight-entry stash does not route (commit 707202d)
+
+The repairs of the aging epoch, the watchdog, the first commit, the transmit error byte,
+the counters 10 and 11, the TX FIFO's read reset and the verdict at the insert's grant
+went in with a stash of eight entries (twelve window checks in the S7/S8 loop). Synthesis
+grew by 3,241 LUT4 and 1,447 flip-flops, and placement wire length by 11 % (504,094 against
+453,944 for the same RTL without the engine change, seed 1, after the static placer's
+tenth refinement). router2 did not converge on any seed of the release run: overused wires
+fell to a few thousand by iteration 30 and then rose again, to 16,108, 22,140, 23,919 and
+16,274 on seeds 1 to 4 after 43 to 61 iterations, with 5,500 to 9,000 arcs failing timing.
+Without timing-driven ripup seed 1 behaved the same (454 overused wires at iteration 31,
+5,002 at iteration 76). The run was stopped after 58 minutes.
+
+The netlist without the engine change (commit 88a0dbc) routed on seed 1 without
+timing-driven ripup in 73 iterations, with clk125 131.6 MHz, every receive clock met
+(worst 149.2 MHz) and core_clk 72.6 MHz. The stash went back to four entries for the
+layout below; the verdict at the insert's grant and its deadline stay.
