@@ -177,9 +177,8 @@ void queue_handshake(Harness& harness, const SetFlow& flow, Time at, bool with_a
 
 // Sets of five colliding flows, the first four of each opened, then every set's fifth
 // handshake ACK at one instant, one set per port and the ninth behind the first on port
-// 0. Each insert displaces an entry into the stash. Five sets leave the stash room for
-// every insert, and nine fill its eight entries, so one insert is held at S1 until a
-// displacement chain ends. Each server answers as soon as its ACK has left the card,
+// 0. Each insert displaces an entry into the stash. Every set beyond the stash's
+// entries holds its insert at S1 until a displacement chain ends. Each server answers as soon as its ACK has left the card,
 // and every answer must find its flow. A held insert's ACK either passed at its grant
 // in time or, with the grant past its deadline, got no verdict and was resolved late,
 // its flow still inserted. Its server then never saw the ACK and sends nothing.

@@ -244,8 +244,8 @@ period while the loop is full.
 
 | Phase | Load | Checked |
 |---|---|---|
-| five-inserts-answer | HASH_SEED4 equal to HASH_SEED0, five sets of five flows whose keys share b0, b1 and the tag, each set with its own client and server address; the first four flows of every set opened by valid handshakes, then the five fifth handshake ACKs at one instant on ports 0 to 4 (set i has its client on port i modulo 8), and each server's answer, 64 bytes with 4 bytes of data, on the paired port as soon as its ACK has left | each set's four slots taken after its opens, the burst takes five stash entries, no insert granted after the stash filled, every insert is in and the stash empty within 200 us, every ACK passes at its insert's grant, every answer starts within 0.5 us of its ACK leaving and passes, engine counters 0 to 5 rise by 10, 5, 5, 5, 0 and 5 and counter 12 by 0, port counter 5 by the frames of the port and counters 6, 7 and 15 by 0, every counter against the model |
-| held-insert-answer | the same with nine sets, one per port and the ninth on port 0 right behind the first, so nine displacing inserts meet eight stash entries | the burst fills all eight entries and exactly one insert is granted after that, no earlier than the first entry given back; the other eight as in five-inserts-answer; the held insert's ACK either passed at its grant with its answer passing, or got no verdict and was dropped late under the reset POLICY (counters 7 and 15 of its port, engine counter 12 by 1), its insert reached S8 and the model table holds its flow, and no answer was sent for it; the case prints which happened and the hold time; engine counters 0 to 5 and 12 and port counters 5, 6, 7 and 15 by those figures, every counter against the model |
+| five-inserts-answer | HASH_SEED4 equal to HASH_SEED0, five sets of five flows whose keys share b0, b1 and the tag, each set with its own client and server address; the first four flows of every set opened by valid handshakes, then the five fifth handshake ACKs at one instant on ports 0 to 4 (set i has its client on port i modulo 8), and each server's answer, 64 bytes with 4 bytes of data, on the paired port as soon as its ACK has left | each set's four slots taken after its opens, the burst fills every stash entry and each insert beyond them (one, with four entries) is granted only after an entry is given back, every insert is in and the stash empty within 200 us, every ACK whose insert was granted in time passes at that grant and its answer starts within 0.5 us of the ACK leaving and passes, a held insert's ACK is checked as in held-insert-answer, every counter against the model |
+| held-insert-answer | the same with nine sets, one per port and the ninth on port 0 right behind the first, so nine displacing inserts meet the stash's entries | the burst fills every entry and each insert beyond them is granted after that, no earlier than the first entry given back; the other eight as in five-inserts-answer; the held insert's ACK either passed at its grant with its answer passing, or got no verdict and was dropped late under the reset POLICY (counters 7 and 15 of its port, engine counter 12 by 1), its insert reached S8 and the model table holds its flow, and no answer was sent for it; the case prints which happened and the hold time; engine counters 0 to 5 and 12 and port counters 5, 6, 7 and 15 by those figures, every counter against the model |
 | aging-epoch | EPOCH_PERIOD 1, at which the scrubs keep the S7/S8 loop full; a steady flow with a 4-byte segment every 50 us, from each side in turn, for 6.5 ms; a new flow at 0.9, 1.9, 2.9 and 3.9 ms, each on a bucket that the scrubber will reach 2.4 ms later | the age of the SRAM writes steps by one modulo 4, at least five times, each step 1 ms +- 60 us after the one before; every idle flow that the scrubber visits 2.06 ms or more after its insert is cleared by that scrub, at least three are visited, engine counter 8 rises by at least as many; no move in the phase; every counter |
 
 A displacement chain in a colliding set runs its full 31 moves, because both buckets
@@ -486,10 +486,10 @@ failing until the RTL or the documents change.
 Closed since the table was written:
 
 * A server's answer no longer misses behind its flow's insert held for a stash
-  entry. With five displacing inserts the eight-entry stash holds none, and in
-  held-insert-answer, with nine, the held insert's verdict is withheld past the
-  deadline and its ACK is dropped late, so no answer can come before the insert
-  (seeds 1 and 2). Before, the answer of set 4 was dropped as a miss whose ack is no
+  entry. An insert held past its ACK's deadline withholds the ACK's verdict, and the
+  ACK is dropped late, so no answer can come before the insert (held-insert-answer,
+  seeds 1 and 2, with the eight-entry stash that did not route; with four entries
+  five-inserts-answer holds the fifth insert in the same way). Before, the answer of set 4 was dropped as a miss whose ack is no
   cookie, its insert at S8 15.9 us after the ACK had left.
 * The aging epoch steps once a millisecond at EPOCH_PERIOD 1 with the loop full
   (aging-epoch, seeds 1 and 2, steps at 0.651 to 5.651 ms, four idle flows two
