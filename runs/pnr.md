@@ -671,3 +671,25 @@ The netlist without the engine change (commit 88a0dbc) routed on seed 1 without
 timing-driven ripup in 73 iterations, with clk125 131.6 MHz, every receive clock met
 (worst 149.2 MHz) and core_clk 72.6 MHz. The stash went back to four entries for the
 layout below; the verdict at the insert's grant and its deadline stay.
+
+## The repairs with four stash entries (commit b59f065, release run)
+
+| Clock (target) | b59f065, seed 1 / 2 / 3 / 4 |
+|---|---|
+| clk125 (125 MHz) | 125.9 / 143.4 / 142.5 / 135.5 |
+| core_clk (75 MHz) | 76.7 / 78.3 / 75.9 / 76.4 |
+| worst receive clock (125 MHz) | 150.6 / 164.7 / 154.6 / 154.9 |
+| hold violations | 0 / 0 / 0 / 0 |
+
+Every seed meets every clock, the committed seed 1 by 2.3 % in core_clk and 0.7 % in
+clk125. The census of seed 1 finds no failing endpoint. The worst paths are routing between
+registers a level or two apart:
+
+```
+core_clk 13.03 ns (11.53 routing)  ports[2].lane.quarantine_buffer -> ports[2].lane.buffer.head
+clk125    7.94 ns (6.86 routing)   sram.command_fifo.rd_ptr -> sram.command_fifo.memory_word
+```
+
+Seed 1 without timing-driven ripup (a diagnostic run of the same netlist) gave core_clk
+64.2 MHz through a hold buffer's local core_rst copy into port 2's RX FIFO take (15.59 ns,
+11.64 ns of it one net), which the ripup then rerouted.

@@ -137,3 +137,56 @@ testbench's fifo-fill summary line and the planted-fault table against 75238b1.
 Not run for this release: `make ooc` as one target (the units' out-of-context figures
 come from their branches' runs, named in the README) and a repeat of the whole release
 from a clean clone.
+
+## Commit 707202d: the eight-entry stash does not route
+
+The first release run of the repairs (aging epoch, server answer behind a held insert,
+watchdog across resets, first commit, counters 10 and 11, error byte on every reset)
+passed all 19 CI checks in its first stage and was stopped 58 minutes into place and
+route, because router2 was diverging on all four seeds (place and route run record). The
+long simulations of that stage were stopped with it. The fix (commit b59f065) takes the
+stash back to four entries and keeps the verdict at the insert's grant.
+
+## Commit b59f065: the repairs laid out
+
+`make release` in a clean clone with an empty HOME and `ACKF_JOBS=9`: 35 passed, 1 failed,
+2,270 s.
+
+| Check | Result |
+|---|---|
+| CI checks (19) | all pass: 5 of 5 planted faults caught, tb-short 44 passed 0 failed, `tx-registers` 48 ODDRX1F cells on 8 ports fed from flops |
+| `make pnr`, seeds 1 to 4 | every clock met on every seed, hold met (table below) |
+| `make tb-full` | 2,263,247 verdicts equal to the model, no legitimate segment dropped, none shed or resolved late, worst latency 1.947 us, 1,634 s |
+| `make tb-full-loaded` | **fail**: 5,237,447 verdicts, one mismatch, one legitimate segment dropped (below), worst latency 2.802 us, no eviction, 1,479 s |
+| `make tb-gate` | smoke-traffic and smoke-relays pass on the netlist, 1,253 s |
+| `make tb-4state` | no unknown control output after reset |
+| `make tb-coverage` | 99.2 % of rtl/ lines (3,067 of 3,093), bar 90 % |
+| `make model` | sram_messages 667,848 states, pipeline 1,100,599 states, both pass |
+| `make forged-rate` | 31 passes in 10^9 random forged ACKs, 3.1e-8, bar 1e-6 |
+| `make ooc` | the MAC on its pins 218.3 / 224.7 / 184.8 MHz (clk125 / rgmii_rxc / core_clk), host bus 148.9 MHz, all above target |
+| `make bitstream` | seed 1 packs, 1,663,153 bytes |
+| `make crossings` | 240 crossing groups, every path within its bound |
+| `make io-budgets`, `make budget-test` | RGMII, SRAM and SPI budgets pass at both ends of every range; every planted bad input fails |
+| `make floorplan`, `make census` | pass; no failing endpoint in core_clk (117,855 timed) or clk125 (8,088) on seed 1 |
+
+| Clock (MHz) | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk125 | 125 | 125.9 | 143.4 | 142.5 | 135.5 |
+| core_clk | 75 | 76.7 | 78.3 | 75.9 | 76.4 |
+| rgmii_rxc[0..7], worst | 125 | 150.6 | 164.7 | 154.6 | 154.9 |
+
+The one failure is a handshake ACK of the table fill, at the rated 1.5 M new flows/s:
+
+```
+FAIL at 208842.347 us: frame 2418368 (port 1, legit, lookup, handshake-ack, flow 1074046585,
+64 bytes) is legitimate but was dropped late (valid cookie, insert granted at age 195,
+verdict withheld at 198)
+full-loaded: valid cookies and learning passes by their insert's verdict: 315507 passed in
+time, 1 resolved late (1 verdicts withheld)
+```
+
+Its insert waited for a stash entry and was granted 7 cycles past the 188 that its verdict
+allows, so the engine withheld the verdict and the hold buffer dropped the ACK late. The
+four-entry stash study predicted about two such ACKs per fill (load study run record).
+The fill's and the loaded phase's summaries both count this one drop. It stays a listed
+miss; the eight-entry stash that avoids it did not route.
