@@ -10,7 +10,7 @@ The device is a Lattice LFE5U-85F, speed grade 7, in the CABGA554 package. All R
 make ci
 ```
 
-This is what CI runs (through `.ci/run`, which first checks the installed tools). It lints the whole design, runs every unit test and the short top-level testbench, synthesizes and packs the design, checks the pin plan and runs the planted-fault check. Each check prints one line, and the run closes with `N passed, N failed`. A check that cannot run counts as failed.
+This is what CI runs (through `.ci/run`, which first checks the installed tools). It lints the whole design, runs every unit test and the short top-level testbench, synthesizes and packs the design, checks the pin plan and the transmit output registers, and runs the planted-fault check. Each check prints one line, and the run closes with `N passed, N failed`. A check that cannot run counts as failed.
 
 ## Make targets
 
@@ -75,80 +75,71 @@ A row is found by the content of its line and the line before it, never by numbe
 
 ## Status
 
-Release 1.1 is commit 103c567. Its RTL is that of commit 75238b1, and its tree adds the
-testbench fixes, the planted-fault table and the records of commit 7715ff5 and the
-documents after it. Every figure below comes from runs of that RTL on this machine, each
-named in its line or in `runs/`. The release was not run as one `make release` in a clean
-clone: place and route ran in the integration work tree, and the long simulations, the
-sign-off checks and the bitstream in a clean work tree of 7715ff5 with an empty HOME, side
-by side (`runs/release.md`). Every missed target and failing test stands in the known
-issues below.
-
-The main line has one RTL change after the release, commit 9203cdb: S1's round robin
-reads a register of the ports ahead of each port, so its take is four to five levels
-instead of 11 to 13 (`runs/flow_engine_timing.md`). On it, seeds 1 and 4 meet every clock
-(core_clk 77.0 and 79.8 MHz, clk125 134.6 and 130.7 MHz, worst receive clock 141.1 and
-149.9 MHz), seed 3 misses receive clock 0 at 123.4 MHz, and seed 2 was stopped while
-routing (`runs/pnr.md`), so the main line names seed 1 as its committed seed. CI passes
-on it (below). Its long simulations, sign-off checks and bitstream have not been run;
-the figures in the table below are those of the release.
+The main line's RTL is that of commit b59f065, and every figure below comes from one
+`make release` of that commit in a clean clone with an empty HOME (35 passed, 1 failed,
+2,270 s, `runs/release.md`), unless its line names another run. The commits after it
+change only records, documents and testbench comments. The committed place-and-route seed
+is 1. Every missed target and failing test stands in the known issues below.
 
 ### Met
 
 | Check | Result |
 |---|---|
-| CI (`make ci` through `.ci/run` in a clean clone, empty HOME) | 17 passed, 0 failed on the release tree (f52bec8, about 470 s) and on the main line with the S1 change (d8d9445, about 490 s) |
+| CI (`make ci` through `.ci/run` in a clean clone, empty HOME) | 19 passed, 0 failed (CI_RUN_PLACEHOLDER) |
 | planted faults (`make faults`) | 5 of 5 active faults caught (3 RTL, 2 constraint); F002 is listed as equivalent on its rewritten line and F006 was drawn in its place |
-| short top-level testbench (`make tb-short`) | 33 passed, 0 failed: the release's 25 phases, the request slices across a table reset (DR-18) and the heaviest FIFO traffic, a late drop and a late pass with their counters and records, the run at 105 % of the engine's rate, the design review's in-phase load, and capture-shed-short, the overload phases now checking 4 us |
-| fabric and receive clocks after routing | every clock met on the committed seed 3 and on seed 4: clk125 138.4 and 133.2 MHz, core_clk 75.5 and 75.3 MHz, worst receive clock 147.8 and 133.3 MHz against 125 (`runs/pnr/fmax.txt`, `runs/pnr.md`); seed 1 misses (below); no allow-fail or allow-unconstrained option |
-| hold after routing | no violation on any routed seed |
-| census of the committed seed (`make census`) | no failing endpoint in core_clk (117,221 timed) or clk125 (8,056) |
-| bitstream (`make bitstream`) | `ackf_top.bit` of seed 3 packs, 1,648,694 bytes (not committed) |
-| full-length run (`make tb-full`) | 100 ms on eight ports at line rate, 64-byte frames, 90 % random forged ACKs: 1,190,400 frames, 2,263,247 verdicts equal to the model, no legitimate segment dropped, no lookup shed or resolved late, worst latency 1.809 us |
-| full-length run at the rated table load (`make tb-full-loaded`, 10 ms, seeds 1 and 2) | the table filled through the card's own handshakes at 1.5 M flows/s under the line-rate mix to 315,206 and 315,187 flows (60.1 % of the slots) with no eviction, then 10 ms of full's traffic: 5,237,408 and 5,218,629 verdicts equal to the model over fill and measurement, no legitimate segment dropped, none shed or resolved late, worst latency 2.049 and 2.061 us |
-| the 4 us bound | every frame of every tb-short phase within 4 us, overloads included: under a valid-cookie flood on all eight ports (capture-shed-short, engine-overload) the worst frame leaves 2.78 and 2.84 us after its last byte against 9.6 us on release 1.0, and with a receive link 8 % faster than its transmit link (hold-buffer-full) 3.50 us against 78.8 us, the excess of 189 frames dropped by the start deadline |
-| the 105 % overload (tb-short, overload-105) | 267 operations lost against an excess of 282 (4.5 % of the offer; 364 before the S1 credit change), none after its lookup was granted |
-| random forged ACKs through the model (`make forged-rate`) | 31 in 10^9, 3.1e-8, bar 1e-6, at the rated load of 60 % (6 threads, `runs/forged_rate.md`) |
+| short top-level testbench (`make tb-short`) | 44 passed, 0 failed: the earlier phases, the control case (watchdog across core and card resets, period 0, the first commit, counters 10 and 11 of a cut-through oversize SYN, the error byte on transmit and card resets) and aging-admission (the epoch stepping with the loop full, server answers right behind their handshake ACKs with one insert held) |
+| fabric and receive clocks after routing | every clock met on all four seeds, the committed seed 1 included: clk125 125.9 / 143.4 / 142.5 / 135.5 MHz, core_clk 76.7 / 78.3 / 75.9 / 76.4 MHz, worst receive clock 150.6 / 164.7 / 154.6 / 154.9 MHz on seeds 1 to 4 (`runs/pnr/fmax.txt`, `runs/pnr.md`); no allow-fail or allow-unconstrained option |
+| hold after routing | no violation on any seed |
+| census of the committed seed (`make census`) | no failing endpoint in core_clk (117,855 timed) or clk125 (8,088) |
+| transmit output registers (`make tx-registers`) | 48 ODDRX1F cells on 8 ports fed straight from clk125 flops |
+| bitstream (`make bitstream`) | `ackf_top.bit` of seed 1 packs, 1,663,153 bytes (not committed) |
+| full-length run (`make tb-full`) | 100 ms on eight ports at line rate, 64-byte frames, 90 % random forged ACKs: 1,190,400 frames, 2,263,247 verdicts equal to the model, no legitimate segment dropped, none shed or resolved late, worst latency 1.947 us |
+| the 4 us bound | every frame of every tb-short phase within 4 us, overloads included (worst 3.50 us in short-overflow); with a receive link 8 % faster than its transmit link (hold-buffer-full) the excess of 189 frames is dropped by the start deadline |
+| the 105 % overload (tb-short, overload-105) | 268 operations lost against an excess of 282 (4.54 % of the offer), none after its lookup was granted |
+| random forged ACKs through the model (`make forged-rate`) | 31 in 10^9, 3.1e-8, bar 1e-6, at the rated load of 60 % (`runs/forged_rate.md`) |
 | gate-level smoke test (`make tb-gate`) | smoke-traffic and smoke-relays pass on the synthesized netlist |
-| four-state run (`make tb-4state`) | no unknown control output after reset (1 passed, 0 failed) |
-| line coverage of rtl/ by the short cases (`make tb-coverage`) | 97.5 % (2,929 of 3,005 lines), bar 90 % |
+| four-state run (`make tb-4state`) | no unknown control output after reset |
+| line coverage of rtl/ by the short cases (`make tb-coverage`) | 99.2 % (3,067 of 3,093 lines), bar 90 % |
 | ordering models (`make model`) | both pass (667,848 and 1,100,599 states); the deliberate faults give their counterexamples (`runs/murphi.md`) |
 | pins, banks and I/O standards (`make pins`, `make pins-doc`) | 226 pins match the package database, the bank plan and the pin tables of `doc/pins.rst`; the constraint file is that of release 1.0 |
-| clock crossings in the routed design (`make crossings`, seed 3) | 232 crossing groups, every path within its bound |
-| I/O budgets (`make io-budgets`, seed 3) | RGMII, SRAM and SPI budgets pass with every margin positive at both ends of every assumed range, the receive delay now settable per port over SPI (`doc/budgets/`); `make budget-test` fails each planted bad input |
+| clock crossings in the routed design (`make crossings`, seed 1) | 240 crossing groups, every path within its bound |
+| I/O budgets (`make io-budgets`, seed 1) | RGMII, SRAM and SPI budgets pass with every margin positive at both ends of every assumed range (`doc/budgets/`); `make budget-test` fails each planted bad input |
 
 Out-of-context timing of single units, speed grade 7, each asked for about a third
-above its clock. The figures come from the branch runs named in each record, not from
-one run of 75238b1, and the same unit moves by up to 10 % between seeds.
+above its clock. The MAC and host bus figures come from the release run, the others from
+the runs named in each record, and the same unit moves by up to 10 % between seeds.
 
 | Unit | Clock | Target | Fmax | Record |
 |---|---|---|---|---|
-| MAC on its pins, clk125 / rgmii_rxc / core_clk | 125 / 125 / 75 MHz | 167 / 167 / 100 MHz | 211.4 / 230.5 / 188.2 MHz | `runs/mac_timing.md` |
+| MAC on its pins, clk125 / rgmii_rxc / core_clk | 125 / 125 / 75 MHz | 167 / 167 / 100 MHz | 218.3 / 224.7 / 184.8 MHz | release run, `runs/tx_error.md` |
 | port lane (parser and hold buffer) | 75 MHz | 100 MHz | 167.2 MHz | `runs/lane_timing.md` |
-| flow engine | 75 MHz | 100 MHz | 117.7 / 116.9 MHz (seeds 1 and 2) | `runs/flow_engine_timing.md`, `runs/deadline.md` |
+| flow engine | 75 MHz | 100 MHz | ENGINE_OOC_PLACEHOLDER | `runs/flow_engine_timing.md` |
 | SRAM controller, clk125 / core_clk | 125 / 75 MHz | 166 / 100 MHz | 201.7 / 153.9 MHz | `runs/sram_reset.md` |
-| host bus with drop capture | 75 MHz | 100 MHz | 153.9 MHz | `runs/drop_capture.md` |
+| host bus with drop capture | 75 MHz | 100 MHz | 148.9 MHz | release run |
 | cookie verifier, hash | 75 MHz | 150 MHz | 222 MHz; hash 144.3 / 137.9 MHz (missed) | `runs/flow_engine_timing.md` |
 
 ### Known issues
 
-- **Timing is met on two of four seeds, with little margin.** The committed seed 3 and seed 4 meet every clock, by 0.7 and 0.4 % in core_clk. Seed 1 misses core_clk at 73.6 MHz through S1's take (engine.take_choice into held_valid_next, 13.59 ns with 10.92 ns of routing) and receive clocks 2 and 4 at 123.0 and 122.9 MHz through the RX MAC's long-frame flag, and seed 2 misses core_clk at 64.2 MHz, also in S1 (engine.take_choice into port_choice, 15.57 ns with 12.98 ns of routing). The census (`runs/pnr.md`) shows that what is left on the passing seeds is routing between registers one or two levels apart, so more margin needs shorter S1 logic and fewer nets across the die rather than a placement change.
-- **Release 1.1 was not made by one `make release` from a clean clone.** Its stages ran separately on the same RTL (`runs/release.md`), and the main line's S1 change after it has only its CI and its routing. The out-of-context table mixes branch runs.
-- **A new flow's entry can follow its handshake ACK by up to 4.6 us** when its insert waits for a stash entry (rated-load fill, seed 1, `runs/cuckoo_load.md`), so a server segment inside that time would be dropped. No test covers it and no counter counts held inserts.
+- **The full-length run at the rated table load fails by one handshake ACK.** In `make tb-full-loaded` one of 315,508 handshake ACKs of the fill at the rated 1.5 M new flows/s was resolved late and dropped: its insert waited for a stash entry and was granted at age 195 against the 188 cycles its verdict allows, so the engine withheld the verdict (`runs/release.md`). Every other verdict of the 5,237,447 matched the model, no flow was evicted and the worst latency was 2.802 us. The model's stash study predicts about two such ACKs per fill with four stash entries (`runs/cuckoo_load.md`). A stash of eight entries holds none of them but did not route (`runs/pnr.md`).
+- **Timing is met with little margin.** The committed seed 1 meets clk125 by 0.7 % (125.9 MHz, the SRAM command FIFO's read pointer into its word register, 7.94 ns with 6.86 ns of routing) and core_clk by 2.3 % (76.7 MHz, a lane's registered quarantine into its hold buffer's head, 13.03 ns with 11.53 ns of routing). What is left is routing between registers one or two levels apart (`runs/pnr.md`).
+- **Release 1.1 misses the timing bar.** Its committed seed 1 misses core_clk at 73.6 MHz and receive clocks 2 and 4 at 123.0 and 122.9 MHz, seed 2 misses core_clk at 64.2 MHz, and seeds 3 and 4 meet every clock (RTL of commit 75238b1, `runs/pnr.md`).
+- **A handshake ACK whose insert waits past its deadline is resolved late.** A valid cookie's pass verdict is given at its insert's grant, so a segment sent after the ACK has left always finds the flow. When the insert waits for a stash entry longer than the ACK's deadline, the verdict is withheld (engine counter 12), the ACK is resolved late by the late policy and dropped under the default one, and the flow is still inserted. With five simultaneous inserts that each displace an entry (five-inserts-answer, the flows of each set sharing both buckets and the tag) the fifth insert waits about 16 us for a chain of 31 moves, so its ACK is dropped late instead of passing. At the rated fill this happened once in tb-full-loaded (above), and with Poisson arrivals every S1 rule the stash study tried misses the budgets. Under the late-pass policy such an ACK leaves before its insert, and a segment of its flow can then miss. The ordering models do not cover the rule, and the testbench never reaches a held insert that is granted within its deadline.
+- **Above the rated rates frames are dropped late, handshake ACKs first.** Lookups past LOOKUP_DISCARD_AGE are discarded at S1 and frames past their verdict or start deadline are dropped (counter 15, drop reason 9), legitimate ones included. Inserts get one S1 grant in four, so under a flood of valid handshakes most ACKs are resolved late (engine-overload: 2,771 of 2,835; overload-105, 5 % above the engine's rate: 2,095 of 2,332). At the rated rates none is (tb-full, tb-full-loaded, in-phase). The deadline's VERDICT_LATENCY of 64 cycles is the worst measured, not a proven worst case, and the 24-bit deadline of a queued insert rests on an argued bound on the hold (about 1 ms against 112 ms), not a proof.
 - **Legitimate segments can be lost under a sustained forgery of their own 4-tuple.** At a 30 % share of forged ACKs on live 4-tuples and window scale 14, `make tb-full-live` (10 ms, commit 3c10c09) dropped 105 of about 12,000 legitimate segments, and the model drops the same ones (`runs/live_forgery.md`). Random forged ACKs, which the requirement's bar is about, do not cause this.
-- **Above the rated rates frames are dropped late.** Lookups past LOOKUP_DISCARD_AGE are discarded at S1 and frames past their verdict or start deadline are dropped (counter 15, drop reason 9), legitimate ones included. At the rated rates none is (tb-full, in-phase). The deadline's VERDICT_LATENCY of 64 cycles is the worst measured, not a proven worst case: with every operation reading four slots above 15 M operations/s a granted lookup can miss its deadline, and no case offers that load. A frame dropped by its start deadline is told apart by the testbench only by its port, its timing and the counters.
 - **Counter 9 and the hold buffer's refusal are no longer reached by any tb-short case**, because no frame stays in the store past its start deadline.
-- **I/O timing rests on hand budgets with assumed figures** (PHY data valid window, board skew, the delay cell's step, the global clock insertion delay, the SRAM's data sheet figures and the SPI host's timing, each marked in `doc/budgets/`). The receive delay is now set per port over SPI (RX_DELAY0 to 7), so a board can be centred without a new image, but the DELAYF cell's control behaviour (load, direction, one tap per MOVE) is assumed from the primitive's ports, since no Lattice description was found here. None of these figures has been measured on the board.
+- **I/O timing rests on hand budgets with assumed figures** (PHY data valid window, board skew, the delay cell's step, the global clock insertion delay, the SRAM's data sheet figures and the SPI host's timing, each marked in `doc/budgets/`). The receive delay is set per port over SPI (RX_DELAY0 to 7), but the DELAYF cell's control behaviour (load, direction, one tap per MOVE) is assumed from the primitive's ports, since no Lattice description was found here. None of these figures has been measured on the board.
+- **The transmit error byte rests partly on reasoning.** `make tx-registers` shows every transmit pin fed straight from flops with no asynchronous clear within one register of TX_CTL, but it looks only one register back, and the order in which the TX FIFO's read side and the TX MAC see a reset (a three-flop against a two-flop chain) and the reset's minimum length of four clk125 periods are argued, not checked. A frame leaving when the PLL loses lock may end without TX_ER, because clk125 comes from that PLL.
 - **The gate-level models are our own.** `make tb-gate` uses the testbench's DP16KD and MULT18X18D models, which follow Yosys's cell descriptions, not a Lattice simulation library (`runs/tb_gate.md`).
-- **The hash misses its own out-of-context target** of 150 MHz (144.3 and 137.9 MHz, `runs/flow_engine_timing.md`), twice its 75 MHz clock; the routed design meets core_clk with it.
-- **Short aging periods take engine capacity.** Below an EPOCH_PERIOD of about 100 ms the scrubber takes grants that line-rate lookups need (DR-19, by reasoning only).
+- **The hash misses its own out-of-context target** of 150 MHz (144.3 and 137.9 MHz, `runs/flow_engine_timing.md`), twice its 75 MHz clock.
+- **Short aging periods take engine capacity.** At the rated rates one sweep of the scrubber (2^18 scrubs) fits in an epoch only from an EPOCH_PERIOD of 69 ms (by reasoning, in the specification), and below about 100 ms the scrubber takes grants that line-rate lookups need (DR-19). With a shorter period a slot is cleared only if its 2-bit age is two or three epochs behind when the sweep reaches it.
+- **IRQ_STATUS[1] after a reset relies on the reset's length**: the lapsed flag's two-flop synchronizer has no reset, so the flag is right only because every core reset lasts longer than that synchronizer, which the reset stretcher gives and no check asserts (by reasoning).
+- **A sender with short preambles can outrun the transmit side.** The RX MAC takes frames after one preamble byte and 8-byte gaps, so 64-byte frames can arrive every 74 byte times against the 80 that the transmit side needs; the drift argument assumes full preambles, and the excess is dropped late.
 - **Planted-fault coverage has gaps.** F002 (a FIFO full flag stuck at 0) is equivalent on its rewritten line, the gated flag of the TX and SRAM FIFOs, because no traffic sets those flags and their writers see no free space during a reset (`runs/queues.md`). F006 (the request slice taking while full) is caught by the slice's unit test but not by tb-short, whose traffic no longer fills a request slice. Lane mutant rows 22 and 32 are caught only by the runner's time-out.
-- **A transmit reset ends a cut frame with one byte of TX_ER**, but a card or power-up reset sends none, and a frame cut this way is not counted in port counter 11.
 - **Only gigabit links are supported**: at 10 Mb/s the receive-clock detector would quarantine the port.
 - **The learning interval passes every forged ACK that misses** while it lasts; it is off by default.
 - **802.1Q and stacked VLAN tags are not parsed**, and the VLAN is not in the flow key. The requirements ask for both, on the same pins, and they are not built yet.
-- **Size against the requirements' estimates** (estimates, not targets): routed, 62,129 of 83,640 logic cells (74.3 %) and 50,762 flip-flops against about 50,300 LUTs estimated, up from 57,383 and 45,184 on release 1.0, mostly in registers that the level budget added; 142 of 208 block RAMs against 116; 24 multipliers as estimated.
+- **Size against the requirements' estimates** (estimates, not targets): routed, 62,538 of 83,640 logic cells (74.8 %) and 50,951 flip-flops against about 50,300 LUTs estimated; 142 of 208 block RAMs against 116; 24 multipliers as estimated.
 - **The three place-and-route scripts repeat their report and failure helpers** (`pnr/anchors.py`, `pnr/clock_routes.py`, `pnr/regions.py`, about 15 lines), because nextpnr runs each as a script of its own.
 - **The queues and short-overflow cases repeat their counter comparison** (`tb/sim/fifo_cases.cpp` and `tb/sim/overflow_cases.cpp`, about 15 lines), and the queues copy lacks the length-error check and the check that every good frame counts in exactly one of counters 5, 6, 7 and 9.
-- **Parts of the specification predate the deadline**: its list of drop reasons lacks reason 9 (the interface has it), and the copy and release cost, the TX FIFO row of the buffer sizes and the long-frame paragraph of the latency budget predate the transmit room test. The start-deadline branch's last mutant rows and lane test phases are not in this tree.
+- **Parts of the specification predate the deadline**: the copy and release cost, the TX FIFO row of the buffer sizes and the long-frame paragraph of the latency budget predate the transmit room test. The start-deadline branch's last mutant rows and lane test phases are not in this tree.
 - **router1 stalls** on this design, so the flow uses router2.

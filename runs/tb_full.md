@@ -230,3 +230,25 @@ that time would miss and be dropped, because its acknowledgement is no cookie. T
 testbench's fill flows send nothing after their handshake ACK, so no check covers that
 window, and the card counts no held inserts. Not run: the fill at new-flow rates above
 1.5 M/s, seeds beyond two, and `make tb-full` and `make tb-full-live` on the new RTL.
+
+## The repairs, with the verdict at the insert's grant (release run of b59f065)
+
+`make tb-full` passes as before: 2,263,247 verdicts equal to the model, no legitimate
+segment dropped, none shed or resolved late, worst latency 1.947 us (1.809 us on release
+1.1), 396 valid cookies all passed at their insert's grant, the oldest grant at age 106.
+The testbench now sends a reply as soon as its predecessor has left the card.
+
+`make tb-full-loaded` (seed 1, 10 ms after the fill) fails by one frame. The fill reached
+315,206 flows with no eviction and the stash never held more than two entries at once,
+but one handshake ACK, at 208.8 ms, had its insert granted at age 195 and its verdict
+withheld, so it was dropped late:
+
+```
+full-loaded: valid cookies and learning passes by their insert's verdict: 315507 passed in
+time, 1 resolved late (1 verdicts withheld), 0 verdicts past the deadline, 0 withheld in
+time; oldest grant at age 195, grant to verdict slot 2 to 3 cycles
+full-loaded: verdicts checked 5237447, mismatches 1, legitimate dropped 1, worst latency 2.802 us
+```
+
+The worst latency rose from 2.049 us on release 1.1 to 2.802 us, all of it on handshake
+ACKs whose verdict now waits for the insert's grant.
