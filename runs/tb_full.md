@@ -239,7 +239,7 @@ segment dropped, none shed or resolved late, worst latency 1.947 us (1.809 us on
 The testbench now sends a reply as soon as its predecessor has left the card.
 
 `make tb-full-loaded` (seed 1, 10 ms after the fill) fails by one frame. The fill reached
-315,206 flows with no eviction and the stash never held more than two entries at once,
+315,206 flows with no eviction,
 but one handshake ACK, at 208.8 ms, had its insert granted at age 195 and its verdict
 withheld, so it was dropped late:
 
