@@ -113,7 +113,7 @@ the runs named in each record, and the same unit moves by up to 10 % between see
 |---|---|---|---|---|
 | MAC on its pins, clk125 / rgmii_rxc / core_clk | 125 / 125 / 75 MHz | 167 / 167 / 100 MHz | 218.3 / 224.7 / 184.8 MHz | release run, `runs/tx_error.md` |
 | port lane (parser and hold buffer) | 75 MHz | 100 MHz | 167.2 MHz | `runs/lane_timing.md` |
-| flow engine | 75 MHz | 100 MHz | ENGINE_OOC_PLACEHOLDER | `runs/flow_engine_timing.md` |
+| flow engine | 75 MHz | 100 MHz | 115.7 MHz (seed 1, commit d709553) | `runs/flow_engine_timing.md` |
 | SRAM controller, clk125 / core_clk | 125 / 75 MHz | 166 / 100 MHz | 201.7 / 153.9 MHz | `runs/sram_reset.md` |
 | host bus with drop capture | 75 MHz | 100 MHz | 148.9 MHz | release run |
 | cookie verifier, hash | 75 MHz | 150 MHz | 222 MHz; hash 144.3 / 137.9 MHz (missed) | `runs/flow_engine_timing.md` |

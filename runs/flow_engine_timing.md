@@ -546,3 +546,12 @@ endpoints in the S1 lines of flow_engine.sv.
 | of these, the move's target bucket | 13 at 5 levels | 13 at 5 levels |
 | whole engine, endpoints above 4 levels | 590 | 672 |
 | LUT4 / FF / CCU2C | 14,193 / 13,312 / 1,480 | 14,116 / 13,366 / 1,492 |
+
+## The repairs: epoch copy, verdict at the insert's grant, deadline of queued inserts (RTL of b59f065)
+
+`make ooc-flow_engine` on commit d709553 (RTL of b59f065, four stash entries), seed 1: core_clk
+115.7 MHz against the 100 MHz target, 20,034 logic cells and 13,459 flip-flops (19,619 and
+13,385 before the repairs). The operation's copy of the epoch is one 2-bit register loaded
+at the merge, and the deadline of a queued insert is a 24-bit compare on the way to the
+verdict register. With eight stash entries the same unit gave 113.2 MHz and 23,271 logic
+cells, and the full design did not route (place and route run record).
