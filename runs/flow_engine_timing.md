@@ -551,7 +551,7 @@ endpoints in the S1 lines of flow_engine.sv.
 
 `make ooc-flow_engine` on commit d709553 (RTL of b59f065, four stash entries), seed 1: core_clk
 115.7 MHz against the 100 MHz target, 20,034 logic cells and 13,459 flip-flops (19,619 and
-13,385 before the repairs). The operation's copy of the epoch is one 2-bit register loaded
+13,385 and 120.1 MHz for the first version of the verdict at the grant, commit e22262c, without the deadline of queued inserts). The operation's copy of the epoch is one 2-bit register loaded
 at the merge, and the deadline of a queued insert is a 24-bit compare on the way to the
 verdict register. With eight stash entries the same unit gave 113.2 MHz and 23,271 logic
 cells, and the full design did not route (place and route run record).
