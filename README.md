@@ -85,7 +85,7 @@ is 1. Every missed target and failing test stands in the known issues below.
 
 | Check | Result |
 |---|---|
-| CI (`make ci` through `.ci/run` in a clean clone, empty HOME) | 19 passed, 0 failed (CI_RUN_PLACEHOLDER) |
+| CI (`make ci` through `.ci/run` in a clean clone, empty HOME) | 19 passed, 0 failed on commit 22d992a (about 520 s) |
 | planted faults (`make faults`) | 5 of 5 active faults caught (3 RTL, 2 constraint); F002 is listed as equivalent on its rewritten line and F006 was drawn in its place |
 | short top-level testbench (`make tb-short`) | 44 passed, 0 failed: the earlier phases, the control case (watchdog across core and card resets, period 0, the first commit, counters 10 and 11 of a cut-through oversize SYN, the error byte on transmit and card resets) and aging-admission (the epoch stepping with the loop full, server answers right behind their handshake ACKs with one insert held) |
 | fabric and receive clocks after routing | every clock met on all four seeds, the committed seed 1 included: clk125 125.9 / 143.4 / 142.5 / 135.5 MHz, core_clk 76.7 / 78.3 / 75.9 / 76.4 MHz, worst receive clock 150.6 / 164.7 / 154.6 / 154.9 MHz on seeds 1 to 4 (`runs/pnr/fmax.txt`, `runs/pnr.md`); no allow-fail or allow-unconstrained option |
