@@ -420,16 +420,27 @@ may have inserted the flow already. If a candidate passes, it is updated and the
 insert ends as a hit.
 
 Otherwise the new entry takes the first free slot in priority order. When all
-four are taken and a stash entry is free, one occupant is displaced. The victim
-is the slot whose age is furthest behind the current epoch,
-``(epoch - age) mod 4``, and a tie goes to the first tied slot in circular
-priority order starting at slot index ``tag[1:0]`` of the new entry. The victim
-moves to the lowest free stash entry with its slot's bank and bucket as origin
-and a move count of 0, the new entry takes its slot, and a move for that stash
-entry is queued. When the stash is full as well, the victim chosen by the same
-rule is evicted and counted, and the new entry takes its slot. S1 holds an insert
-back until a stash entry is sure to be free for it (see Admission), so the card
-itself never meets this case.
+four are taken, one occupant is displaced. The victim is the slot whose age is
+furthest behind the current epoch, ``(epoch - age) mod 4``, and a tie goes to the
+first tied slot in circular priority order starting at slot index ``tag[1:0]`` of
+the new entry. The victim moves to the lowest free stash entry with its slot's
+bank and bucket as origin and a move count of 0, the new entry takes its slot,
+and a move for that stash entry is queued.
+
+In two cases the victim is evicted and counted instead, and the new entry takes
+its slot. The first is a closed pair, in which every occupant belongs to the new
+entry's own pair of buckets, that is, its tag folds to the same ``f`` as the new
+entry's tag. Five entries then share two buckets of two slots, so a chain of moves
+could only pass them back and forth between the two buckets and would evict one of
+them after its 31 moves. Evicting at once costs the same flow without tying up a
+stash entry for the length of that chain, so a burst of such inserts is never held
+at S1. With a random HASH_SEED, five live flows share one pair of buckets at the
+rated load about 3e-16 times on average (314,573 flows over 2^34 pairs), but a
+badly chosen seed makes such sets easy to build (HASH_SEED4 equal to HASH_SEED0
+makes s8 and s9 equal s0 and s1, and keys whose port words give the same product
+``(k0 ^ s0)(k1 ^ s1)`` then share b0, b1 and the tag). The second case is a full
+stash. S1 holds an insert back until a stash entry is sure to be free for it (see
+Admission), so the card itself never meets it.
 
 Move
 ~~~~
@@ -811,7 +822,7 @@ A flow is lost when it is evicted, which engine counter 7 counts. Its next
 segment misses, its acknowledgement is no cookie, and it is dropped, so every
 eviction costs a live connection. Since an insert waits for a free stash entry
 (see Admission), a flow is only evicted when a displaced entry has made its 31
-moves without finding a free slot. The model's fill, which runs every queued move
+moves without finding a free slot, or when an insert meets a closed pair (Insert). The model's fill, which runs every queued move
 at once, gave these rates per insert in each 5 % step (load study run record, 31
 moves, commit 0dd7c7e):
 

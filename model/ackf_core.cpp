@@ -519,12 +519,18 @@ OpOutcome FlowTable::insert_core(const Segment& segment, unsigned cws) {
     }
   }
 
+  // A closed pair: every occupant has the new entry's two buckets, so no chain can
+  // make room and the victim goes at once.
+  bool closed = true;
+  for (unsigned i = 0; i < 4; ++i)
+    if (tag_fold(word_tag(words_[addresses[i]]) ^ hash.tag) != 0) closed = false;
+
   Word72 displaced = words_[addresses[victim]];
   words_[addresses[victim]] = fresh;
   outcome.where = static_cast<int>(victim);
   outcome.address = static_cast<int>(addresses[victim]);
 
-  for (unsigned i = 0; i < kStashDepth; ++i) {
+  for (unsigned i = 0; i < kStashDepth && !closed; ++i) {
     if (stash_[i].valid) continue;
     stash_[i].valid = true;
     stash_[i].origin_bank = victim >> 1;

@@ -1217,6 +1217,7 @@ module flow_engine
   logic       pre_free_any;
   logic [1:0] pre_free;
   logic [1:0] pre_victim;
+  logic       pre_closed;
   logic       pre_stash_free_any;
   logic [STASH_W-1:0] pre_stash_free;
   logic [STASH_W-1:0] loop_stash_index;
@@ -1241,6 +1242,7 @@ module flow_engine
   logic [1:0] next_free;
   logic [1:0] next_victim;
   logic [1:0] next_victim_distance;
+  logic       next_closed;
   logic       next_stash_free_any;
   logic [STASH_W-1:0] next_stash_free;
   logic       next_move_free_any;
@@ -1275,6 +1277,12 @@ module flow_engine
       end
     end
 
+    // closed pair: every occupant folds its tag to the new entry's other bucket
+    next_closed = 1'b1;
+    for (int c = 0; c < 4; c++)
+      if (!loop_valid[c] || tag_fold(loop_entry[c][EN_TAG +: TAG_W] ^ loop_full_tag) != '0)
+        next_closed = 1'b0;
+
     // lowest free stash entry
     next_stash_free_any = 1'b0;
     next_stash_free     = '0;
@@ -1303,6 +1311,7 @@ module flow_engine
     pre_free_any        <= next_free_any;
     pre_free            <= next_free;
     pre_victim          <= next_victim;
+    pre_closed          <= next_closed;
     pre_stash_free_any  <= next_stash_free_any;
     pre_stash_free      <= next_stash_free;
     pre_move_live       <= stash_valid[loop_stash_index] && stash_version[loop_stash_index] == loop_version;
@@ -1403,6 +1412,7 @@ module flow_engine
   logic signed [WHERE_W-1:0] plan_where, planned_where;
   logic [ENTRY_W-1:0] plan_entry, planned_entry;
   logic                plan_evict, planned_evict;
+  logic                plan_closed, planned_closed;
   logic [1:0] plan_cleared, planned_cleared;
   logic                plan_tag_fail, planned_tag_fail;
   logic [STASH_W-1:0] plan_trace_stash, planned_trace_stash;
@@ -1430,6 +1440,7 @@ module flow_engine
     plan_where        = '1;
     plan_entry        = '0;
     plan_evict        = 1'b0;
+    plan_closed       = 1'b0;
     plan_cleared      = 2'd0;
     plan_tag_fail     = 1'b0;
     plan_trace_stash  = '0;
@@ -1446,7 +1457,7 @@ module flow_engine
         plan_result   = 3'(RES_INSERTED);
         plan_slot     = pre_free;
         plan_map_write = 1'b1;
-      end else if (pre_stash_free_any) begin
+      end else if (pre_stash_free_any && !pre_closed) begin
         plan_result       = 3'(RES_STASHED);
         plan_slot         = pre_victim;
         plan_stash_fill   = 1'b1;
@@ -1461,6 +1472,7 @@ module flow_engine
         plan_result = 3'(RES_EVICTED);
         plan_slot   = pre_victim;
         plan_evict  = 1'b1;
+        plan_closed = pre_closed;
       end
       plan_where = WHERE_W'(plan_slot);
     end else if (loop_kind == K_MOVE) begin
@@ -1548,6 +1560,7 @@ module flow_engine
     planned_where <= plan_where;
     planned_entry <= plan_entry;
     planned_evict <= plan_evict;
+    planned_closed <= plan_closed;
     planned_cleared <= plan_cleared;
     planned_tag_fail <= plan_tag_fail;
     planned_trace_stash <= plan_trace_stash;
@@ -1616,6 +1629,7 @@ module flow_engine
   logic signed [WHERE_W-1:0] commit_where;
   logic [ENTRY_W-1:0]     commit_trace_entry;
   logic [STASH_W-1:0]     commit_trace_stash;
+  logic                   commit_closed;
   // verilator lint_on UNUSEDSIGNAL
   logic                   commit_evict, commit_tag_fail;
   logic [1:0]             commit_cleared;
@@ -1659,6 +1673,7 @@ module flow_engine
       commit_trace_entry  <= wb_entry;
       commit_trace_stash  <= wb_trace_stash;
       commit_evict        <= wb_evict;
+      commit_closed       <= planned_closed;
       commit_cleared      <= wb_cleared;
       commit_tag_fail     <= wb_tag_fail;
     end
@@ -2370,7 +2385,7 @@ module flow_engine
       assert (stash_used + inserts_ahead <= STASH_COUNT_W'(STASH_DEPTH))
         else $error("flow engine: %0d stash entries in use and %0d inserts ahead", stash_used, inserts_ahead);
       if (write_back && (loop_kind == K_INSERT || loop_kind == K_LEARN))
-        assert (!commit_evict) else $error("flow engine: an insert found the stash full");
+        assert (!commit_evict || commit_closed) else $error("flow engine: an insert found the stash full");
 
       // queues that must never overflow
       if (iq_push) assert (!iq_full) else $error("flow engine: insert queue overflow");
