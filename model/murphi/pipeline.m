@@ -673,7 +673,9 @@ ruleset p: Position do
   end;
   end;
 
-  ruleset victim: Addr do
+  -- With no tags the model cannot tell a closed pair, so an insert into four taken
+  -- slots may either evict its victim at once or displace it into the stash.
+  ruleset victim: Addr; closed: boolean do
     rule "S8 insert"
       Ready(p) & ops[p].kind = Insert & CanAdmit(admit)
     ==>
@@ -693,6 +695,10 @@ ruleset p: Position do
         if free < 4 then
           ChangeSlot(free, true, fresh, true);
           Release();
+        elsif closed then
+          Forget(MergedData(p, victim));
+          Release();
+          ChangeSlot(victim, true, fresh, true);
         else
           old := MergedData(p, victim);
           assert index < STASH "insert found the stash full";
