@@ -458,7 +458,7 @@ at the next WATCHDOG write. Only power-on resets the watchdog.
      - moves that placed their entry (the step that evicts after 31 moves counts
        in 7 only)
    * - 7
-     - evictions
+     - evictions, by a move out of moves or by an insert into a closed bucket pair
    * - 8
      - slots cleared by aging
    * - 9
@@ -617,6 +617,13 @@ case the reference model follows the order the hardware chose.
    * - a move and a lookup of the same flow
      - A lookup before the move in S8 order finds the entry in the stash, and one
        after it finds it in its other bucket. It never finds it in neither.
+   * - a new flow whose four slots hold flows of its own bucket pair
+     - Five flows cannot share two buckets of two slots. The insert evicts the
+       stalest occupant at once (a tie goes to the first in circular order from
+       slot ``tag[1:0]``), counts it in engine counter 7 and takes its slot, and
+       the evicted flow's later segments miss. The new flow's verdict is not held
+       back. With a random HASH_SEED such a set is far too rare to matter, so the
+       host must choose the seed at random.
    * - an aging clear and a hit on the same slot
      - In S8 order. A hit first refreshes the age, and the clear then keeps the
        slot. A clear first empties the slot, and the lookup misses and goes to
