@@ -49,10 +49,12 @@ module pipe_slice #(
     end
   end
 
+  // The skid entry follows the input while the slice accepts, which is only while it
+  // is empty, so its enable is one register and not the handshake across the die.
   always_ff @(posedge clk) begin
     if (load)
       out_data <= skid_valid ? skid_data : in_data;
-    if (!load && take)
+    if (accept)
       skid_data <= in_data;
   end
 
