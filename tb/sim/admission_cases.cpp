@@ -1,6 +1,8 @@
-// Aging epoch under a busy loop, and a server's answer behind an insert held for a stash entry
+// Aging epoch under a busy loop, and a server's answer behind an insert into a full pair of buckets
 #include <algorithm>
 #include <cstdio>
+#include <deque>
+#include <functional>
 #include <map>
 #include <memory>
 #include <vector>
@@ -89,24 +91,65 @@ struct SetFlow {
 uint64_t SetFlow::next_index = 3ull << 40;
 
 struct CollidingSet {
-  std::vector<SetFlow> flows;
+  std::vector<SetFlow> opens;  // opened in this order before the burst
+  SetFlow fresh;               // its handshake ACK comes in the burst
   ackf::HashResult hash;
 };
+
+SetFlow set_flow(Harness& harness, const ackf::Tuple& client, uint32_t isn, unsigned index) {
+  SetFlow flow;
+  flow.client = client;
+  flow.isn = isn;
+  flow.cookie = harness.scoreboard.model().cookies.issue(client, 0, 14);
+  flow.client_port = index % 8;
+  flow.server_port = flow.client_port ^ 4;
+  flow.number = next_flow_number++;
+  return flow;
+}
+
+// The four candidate slots of a key: how many are taken, and whether every occupant
+// folds its tag to the key's own f, so that all of them belong to its pair of buckets
+struct PairState {
+  unsigned taken = 0;
+  bool closed = true;
+};
+
+PairState pair_state(const ackf::FlowTable& table, const ackf::HashResult& hash) {
+  PairState state;
+  for (unsigned slot = 0; slot < 4; slot++) {
+    uint32_t address = ackf::sram_address(slot >> 1, slot < 2 ? hash.b0 : hash.b1, slot & 1);
+    if (!table.valid(address)) {
+      state.closed = false;
+      continue;
+    }
+    state.taken++;
+    if (ackf::tag_fold(table.word(address).field(51, 21) ^ hash.tag) != 0) state.closed = false;
+  }
+  return state;
+}
+
+ackf::Tuple tuple_where(const ackf::HashSeed& seed, ackf::Random& random,
+                        const std::function<bool(const ackf::HashResult&)>& wanted) {
+  for (;;) {
+    ackf::Tuple tuple = random_client(random);
+    if (wanted(ackf::hash_key(ackf::canonical_key(tuple).key, seed))) return tuple;
+  }
+}
 
 // With HASH_SEED4 equal to HASH_SEED0, s8 = s0 and s9 = s1, so x and y both take the
 // product (k0 ^ s0)(k1 ^ s1) of the port words. Port pairs (a, 720720 / a), each XORed
 // with its seed word, give the same product, and with the addresses fixed the same
 // b0, b1 and tag. Set i has its client on port i modulo 8 and its server on the paired
-// port.
+// port. All members but the last are opened, and the last is the burst's flow.
 //
 // The tags are equal, so every segment is window-checked against the whole set. The
 // flows are taken in rising order of the cookie's bits 23:21, one granule apart, so a
 // handshake ACK acknowledges more than any earlier entry's server has sent (C3 fails),
-// and the fifth flow's client ISN lies 16 MB above the others', so its server's answer
+// and the last flow's client ISN lies 16 MB above the others', so its server's answer
 // acknowledges more than any other entry's client has sent. A copy of the model table
 // confirms both before any frame is sent.
-bool build_set(Harness& harness, ackf::Random& random, unsigned index, ackf::FlowTable& scratch,
-               CollidingSet& set) {
+bool build_set(Harness& harness, ackf::Random& random, unsigned index, unsigned members,
+               ackf::FlowTable& scratch, CollidingSet& set) {
   const ackf::HashSeed& seed = harness.scoreboard.model().table.seed();
   const auto& keys = harness.scoreboard.model().cookies;
   uint16_t s0 = static_cast<uint16_t>(seed[0]), s1 = static_cast<uint16_t>(seed[0] >> 16);
@@ -128,23 +171,18 @@ bool build_set(Harness& harness, ackf::Random& random, unsigned index, ackf::Flo
   std::vector<unsigned> granules;
   for (unsigned granule = 0; granule < 8; granule++)
     if (found[granule]) granules.push_back(granule);
-  while (granules.size() > 5) granules.erase(granules.begin() + random.below(granules.size()));
+  while (granules.size() > members) granules.erase(granules.begin() + random.below(granules.size()));
   if (inject_once("admission-order")) std::reverse(granules.begin(), granules.end());
-  if (granules.size() < 5) {
-    harness.bench.checks().fail(harness.bench.now(), name + ": fewer than five cookie granules among its port pairs");
+  if (granules.size() < members) {
+    harness.bench.checks().fail(harness.bench.now(), name + ": too few cookie granules among its port pairs");
     return false;
   }
 
   uint32_t isn = random.next32();
-  for (unsigned member = 0; member < 5; member++) {
-    SetFlow flow;
-    flow.client = by_granule[granules[member]];
-    if (member > 0 && inject_once("admission-collision")) flow.client.src_port ^= 1;
-    flow.isn = isn + member * (8u << 21) + random.below(1u << 20);
-    flow.cookie = keys.issue(flow.client, 0, 14);
-    flow.client_port = index % 8;
-    flow.server_port = flow.client_port ^ 4;
-    flow.number = next_flow_number++;
+  for (unsigned member = 0; member < members; member++) {
+    ackf::Tuple client = by_granule[granules[member]];
+    if (member > 0 && inject_once("admission-collision")) client.src_port ^= 1;
+    SetFlow flow = set_flow(harness, client, isn + member * (8u << 21) + random.below(1u << 20), index);
     ackf::HashResult hash = ackf::hash_key(ackf::canonical_key(flow.client).key, seed);
     if (member == 0) set.hash = hash;
     char text[200];
@@ -155,16 +193,66 @@ bool build_set(Harness& harness, ackf::Random& random, unsigned index, ackf::Flo
       harness.bench.checks().fail(harness.bench.now(), text);
       return false;
     }
+    bool last = member + 1 == members;
     ackf::Segment handshake = segment_of(flow.handshake_ack());
     bool misses = scratch.probe(handshake).result == ackf::RES_MISS;
-    if (member == 4) misses = misses && scratch.probe(segment_of(flow.answer())).result == ackf::RES_MISS;
+    if (last) misses = misses && scratch.probe(segment_of(flow.answer())).result == ackf::RES_MISS;
     else misses = misses && scratch.insert(handshake, 14).result == ackf::RES_INSERTED;
     if (!misses) {
       harness.bench.checks().fail(harness.bench.now(),
                                   name + ": flow " + std::to_string(member) + " would pass on another entry of its set");
       return false;
     }
-    set.flows.push_back(flow);
+    if (last) set.fresh = flow;
+    else set.opens.push_back(flow);
+  }
+  return true;
+}
+
+// An open pair: two flows of the set take bucket b0 of bank 0, and two flows Y of other
+// pairs take bucket b1 of bank 1. A Y goes to bank 1 only when its own bank-0 bucket is
+// full, so two flows W fill that bucket first. The burst's insert then displaces into
+// the stash, and its chain ends within three moves in a free slot of a W's other bucket.
+bool build_open_set(Harness& harness, ackf::Random& random, unsigned index, ackf::FlowTable& scratch,
+                    CollidingSet& set) {
+  if (!build_set(harness, random, index, 3, scratch, set)) return false;
+  const ackf::HashSeed& seed = harness.scoreboard.model().table.seed();
+  std::string name = "set " + std::to_string(index);
+
+  // Y on the set's b1 and W on each Y's b0
+  std::vector<SetFlow> fillers, others;
+  uint32_t first_b0 = set.hash.b0;
+  for (unsigned pair = 0; pair < 2; pair++) {
+    ackf::Tuple other = tuple_where(seed, random, [&](const ackf::HashResult& hash) {
+      return hash.b1 == set.hash.b1 && hash.b0 != set.hash.b0 && hash.b0 != first_b0;
+    });
+    uint32_t own = ackf::hash_key(ackf::canonical_key(other).key, seed).b0;
+    first_b0 = own;
+    for (unsigned filler = 0; filler < 2; filler++)
+      fillers.push_back(set_flow(harness, tuple_where(seed, random, [&](const ackf::HashResult& hash) {
+        return hash.b0 == own;
+      }), random.next32(), index));
+    others.push_back(set_flow(harness, other, random.next32(), index));
+  }
+
+  // W to bank 0, then Y to bank 1, checked on the model copy
+  bool skip_fillers = inject_once("admission-place");
+  for (const SetFlow& flow : fillers) {
+    if (skip_fillers) break;
+    ackf::OpOutcome outcome = scratch.insert(segment_of(flow.handshake_ack()), 14);
+    if (outcome.result != ackf::RES_INSERTED || outcome.where >= 2) {
+      harness.bench.checks().fail(harness.bench.now(), name + ": a W flow would not take a free slot of bank 0");
+      return false;
+    }
+    set.opens.push_back(flow);
+  }
+  for (const SetFlow& flow : others) {
+    ackf::OpOutcome outcome = scratch.insert(segment_of(flow.handshake_ack()), 14);
+    if (outcome.result != ackf::RES_INSERTED || outcome.where < 2) {
+      harness.bench.checks().fail(harness.bench.now(), name + ": a Y flow would not take a slot of bank 1");
+      return false;
+    }
+    set.opens.push_back(flow);
   }
   return true;
 }
@@ -175,43 +263,86 @@ void queue_handshake(Harness& harness, const SetFlow& flow, Time at, bool with_a
   if (with_ack) harness.queue(flow.client_port, flow.handshake_ack(), -1, 12, at + 4 * kUs);
 }
 
-// Sets of five colliding flows, the first four of each opened, then every set's fifth
-// handshake ACK at one instant, one set per port and the ninth behind the first on port
-// 0. Each insert displaces an entry into the stash. Every set beyond the stash's
-// entries holds its insert at S1 until a displacement chain ends. Each server answers as soon as its ACK has left the card,
-// and every answer must find its flow. A held insert's ACK either passed at its grant
-// in time or, with the grant past its deadline, got no verdict and was resolved late,
-// its flow still inserted. Its server then never saw the ACK and sends nothing.
+// Sets of colliding flows, their slots filled first, then every set's burst handshake
+// ACK at one instant, one set per port and the ninth behind the first on port 0. Each
+// server answers as soon as its ACK has left the card, and every answer must find its
+// flow.
+//
+// In a closed pair every occupant of the four slots belongs to the new entry's own pair
+// of buckets, so the insert evicts one of them at once and leaves the stash alone. In an
+// open pair the insert displaces into the stash, and every set beyond the stash's
+// entries holds its insert at S1 until a chain ends. A held insert's ACK either passed
+// at its grant in time or, with the grant past its deadline, got no verdict and was
+// resolved late, its flow still inserted. Its server then never saw the ACK and sends
+// nothing.
 void phase_colliding_inserts(Harness& harness, Phases& phases, ackf::Random& random, const std::string& name,
-                             unsigned set_count) {
+                             unsigned set_count, bool open) {
   phases.begin(name);
   Scoreboard& scoreboard = harness.scoreboard;
   const ackf::HashSeed& seed = scoreboard.model().table.seed();
   ackf::FlowTable scratch = scoreboard.model().table;
   std::vector<CollidingSet> sets(set_count);
   for (unsigned index = 0; index < sets.size(); index++) {
-    if (!build_set(harness, random, index, scratch, sets[index])) {
+    bool built = open ? build_open_set(harness, random, index, scratch, sets[index])
+                      : build_set(harness, random, index, 5, scratch, sets[index]);
+    if (!built) {
       phases.end();
       return;
     }
   }
 
-  // fill every set's four slots
-  for (unsigned round = 0; round < 4; round++) {
+  // the burst on the model copy, one set at a time with its chain run to the end
+  uint32_t moves_expected = 0, evictions_expected = 0;
+  for (unsigned index = 0; index < sets.size(); index++) {
+    PairState state = pair_state(scratch, sets[index].hash);
+    ackf::OpOutcome outcome = scratch.insert(segment_of(sets[index].fresh.handshake_ack()), 14);
+    evictions_expected += outcome.evicted;
+    std::deque<unsigned> queued(outcome.queued_moves.begin(), outcome.queued_moves.end());
+    while (!queued.empty()) {
+      ackf::OpOutcome moved = scratch.move(queued.front());
+      queued.pop_front();
+      moves_expected += moved.result == ackf::RES_MOVED;
+      evictions_expected += moved.evicted;
+      queued.insert(queued.end(), moved.queued_moves.begin(), moved.queued_moves.end());
+    }
+    int wanted = open ? ackf::RES_STASHED : ackf::RES_EVICTED;
+    if (inject_once("admission-predict")) wanted = ackf::RES_INSERTED;
+    char text[200];
+    snprintf(text, sizeof text, "set %u: with %u slots taken and %s pair its insert would end %s, expected %s", index,
+             state.taken, state.closed ? "a closed" : "an open", ackf::op_result_name(outcome.result),
+             ackf::op_result_name(wanted));
+    if (state.taken != 4 || state.closed == open || outcome.result != wanted) {
+      harness.bench.checks().fail(harness.bench.now(), text);
+      phases.end();
+      return;
+    }
+  }
+  if (open && evictions_expected != 0) {
+    harness.bench.checks().fail(harness.bench.now(), "the open pairs' chains would evict " +
+                                                         std::to_string(evictions_expected) + " entries");
+    phases.end();
+    return;
+  }
+
+  // open every set's flows in turn
+  size_t rounds = sets.front().opens.size();
+  for (size_t round = 0; round < rounds; round++) {
     for (auto& set : sets)
-      queue_handshake(harness, set.flows[round], harness.bench.now(), !(round == 3 && inject_once("admission-open")));
+      queue_handshake(harness, set.opens[round], harness.bench.now(),
+                      !(round + 1 == rounds && inject_once("admission-open")));
     harness.drain(300 * kUs);
   }
   for (unsigned index = 0; index < sets.size(); index++) {
-    const auto& table = scoreboard.model().table;
-    const ackf::HashResult& hash = sets[index].hash;
-    unsigned taken = 0;
-    for (unsigned slot = 0; slot < 2; slot++)
-      taken += table.valid(ackf::sram_address(0, hash.b0, slot)) + table.valid(ackf::sram_address(1, hash.b1, slot));
-    expect(harness, taken == 4,
-           "set " + std::to_string(index) + " holds " + std::to_string(taken) + " of its four slots after its opens");
+    PairState state = pair_state(scoreboard.model().table, sets[index].hash);
+    if (inject_once("admission-pair")) state.closed = !state.closed;
+    std::string set_name = "set " + std::to_string(index);
+    expect(harness, state.taken == 4,
+           set_name + " holds " + std::to_string(state.taken) + " of its four slots after its opens");
+    expect(harness, state.closed != open,
+           set_name + ": its four occupants are " + (state.closed ? "a closed" : "an open") + " pair, expected " +
+               (open ? "an open" : "a closed") + " one");
   }
-  for (auto& set : sets) queue_handshake(harness, set.flows[4], harness.bench.now(), false);
+  for (auto& set : sets) queue_handshake(harness, set.fresh, harness.bench.now(), false);
   harness.drain(100 * kUs);
 
   // S8 times of the burst's inserts and the answers' lookups, and when the stash first
@@ -235,15 +366,15 @@ void phase_colliding_inserts(Harness& harness, Phases& phases, ackf::Random& ran
   CounterSet baseline = harness.read_counters();
   scoreboard.mark_counters();
   // a held insert's ACK may rightly be resolved late, which the checks below confine to it
-  scoreboard.allow_legit_late = set_count > ackf::kStashDepth;
+  scoreboard.allow_legit_late = open;
 
-  // every fifth handshake ACK at one instant, then each answer right behind its ACK
+  // every burst handshake ACK at one instant, then each answer right behind its ACK
   Time burst = harness.bench.now() + 2 * kUs;
   std::vector<ackf::GenFrame> acks, answers;
   for (auto& set : sets) {
-    acks.push_back(set.flows[4].handshake_ack());
-    answers.push_back(set.flows[4].answer());
-    harness.queue(set.flows[4].client_port, acks.back(), -1, 12, burst);
+    acks.push_back(set.fresh.handshake_ack());
+    answers.push_back(set.fresh.answer());
+    harness.queue(set.fresh.client_port, acks.back(), -1, 12, burst);
   }
   std::vector<bool> answered(sets.size(), false);
   std::vector<const FrameRecord*> sent(sets.size(), nullptr);
@@ -253,7 +384,7 @@ void phase_colliding_inserts(Harness& harness, Phases& phases, ackf::Random& ran
       if (!sent[index] && scoreboard.frame_count() > 0) sent[index] = find_frame(harness, acks[index].index);
       if (!sent[index] || !sent[index]->transmitted) continue;
       answered[index] = true;
-      harness.queue(sets[index].flows[4].server_port, answers[index]);
+      harness.queue(sets[index].fresh.server_port, answers[index]);
     }
     return std::find(answered.begin(), answered.end(), false) == answered.end();
   };
@@ -276,12 +407,14 @@ void phase_colliding_inserts(Harness& harness, Phases& phases, ackf::Random& ran
 
   // the inserts granted once the stash was full were held for a stash entry
   std::vector<unsigned> held;
+  Time longest_wait = 0;
   for (unsigned index = 0; index < sets.size(); index++) {
     const FrameRecord* ack = find_frame(harness, acks[index].index);
     if (ack && stash_full >= 0 && ack->granted_at > stash_full) held.push_back(index);
+    if (ack && ack->granted_at >= 0) longest_wait = std::max(longest_wait, ack->granted_at - ack->cookie_at);
   }
   if (inject_once("admission-held")) held.push_back(0);
-  size_t held_expected = set_count > ackf::kStashDepth ? set_count - ackf::kStashDepth : 0;
+  size_t held_expected = open && set_count > ackf::kStashDepth ? set_count - ackf::kStashDepth : 0;
   expect(harness, held.size() == held_expected,
          std::to_string(held.size()) + " inserts were granted after the stash had filled, expected " +
              std::to_string(held_expected));
@@ -293,7 +426,7 @@ void phase_colliding_inserts(Harness& harness, Phases& phases, ackf::Random& ran
   for (unsigned index = 0; index < sets.size(); index++) {
     const FrameRecord* ack = find_frame(harness, acks[index].index);
     const FrameRecord* answer = find_frame(harness, answers[index].index);
-    const SetFlow& flow = sets[index].flows[4];
+    const SetFlow& flow = sets[index].fresh;
     std::string set_name = "set " + std::to_string(index);
     bool is_held = std::find(held.begin(), held.end(), index) != held.end();
     uint32_t b0 = sets[index].hash.b0;
@@ -347,13 +480,14 @@ void phase_colliding_inserts(Harness& harness, Phases& phases, ackf::Random& ran
                " ns after its handshake ACK left, not right behind it");
     expect(harness, answer->transmitted, set_name + ": the server's answer was dropped (" + answer->reason + ")");
   }
-  size_t stash_expected = std::min<size_t>(set_count, ackf::kStashDepth);
-  if (inject_once("admission-stash")) most_stashed--;
+  size_t stash_expected = open ? std::min<size_t>(set_count, ackf::kStashDepth) : 0;
+  if (inject_once("admission-stash")) most_stashed++;
   expect(harness, most_stashed == stash_expected,
          "the burst's inserts filled " + std::to_string(most_stashed) + " stash entries, expected " +
              std::to_string(stash_expected));
 
-  // the counters the burst must move
+  // The counters the burst must move. A closed pair evicts once per set and queues no
+  // move, and no ACK of it may be resolved late.
   unsigned answered_count = static_cast<unsigned>(sets.size()) - withheld;
   auto engine = [&](unsigned n) { return after.engine[n] - baseline.engine[n]; };
   expect_counter(harness, "engine counter 0 (lookups)", engine(0), set_count + answered_count);
@@ -362,27 +496,29 @@ void phase_colliding_inserts(Harness& harness, Phases& phases, ackf::Random& ran
   expect_counter(harness, "engine counter 3 (valid cookies)", engine(3), set_count);
   expect_counter(harness, "engine counter 4 (invalid cookies)", engine(4), 0);
   expect_counter(harness, "engine counter 5 (inserts)", engine(5), set_count);
-  expect_counter(harness, "engine counter 12 (discarded or withheld)", engine(kEngineDiscarded), withheld);
+  expect_counter(harness, "engine counter 6 (moves)", engine(6), open ? moves_expected : 0);
+  expect_counter(harness, "engine counter 7 (evictions)", engine(7), open ? evictions_expected : set_count);
+  expect_counter(harness, "engine counter 12 (discarded or withheld)", engine(kEngineDiscarded), open ? withheld : 0);
   for (unsigned port = 0; port < 8; port++) {
     auto delta = [&](unsigned n) { return after.port[port][n] - baseline.port[port][n]; };
     std::string counter = "port " + std::to_string(port) + " counter ";
     expect_counter(harness, counter + "5 (passed)", delta(PC_PASSED), passed[port]);
     expect_counter(harness, counter + "6 (dropped by the lookup or the cookie check)", delta(PC_DROPPED_LOOKUP), 0);
-    expect_counter(harness, counter + "7 (dropped by a policy)", delta(PC_DROPPED_POLICY), late[port]);
-    expect_counter(harness, counter + "15 (resolved late)", delta(PC_LATE), late[port]);
+    expect_counter(harness, counter + "7 (dropped by a policy)", delta(PC_DROPPED_POLICY), open ? late[port] : 0);
+    expect_counter(harness, counter + "15 (resolved late)", delta(PC_LATE), open ? late[port] : 0);
   }
-  printf("%s: most stash entries in use %zu, inserts held %zu, verdicts withheld %u, longest insert after its frame "
-         "left %.3f us\n", name.c_str(), most_stashed, held.size(), withheld, scoreboard.insert_lag / 1e9);
+  printf("%s: most stash entries in use %zu, inserts held %zu, verdicts withheld %u, moves %u, evictions %u, longest "
+         "wait from a cookie result to its grant %.3f us, longest insert after its frame left %.3f us\n",
+         name.c_str(), most_stashed, held.size(), withheld, engine(6), engine(7), longest_wait / 1e9,
+         scoreboard.insert_lag / 1e9);
   phases.end();
 }
 
 // A client tuple whose first bucket lies in [from, from + span) modulo the bank
 ackf::Tuple tuple_in_buckets(const ackf::HashSeed& seed, ackf::Random& random, uint32_t from, uint32_t span) {
-  for (;;) {
-    ackf::Tuple tuple = random_client(random);
-    uint32_t b0 = ackf::hash_key(ackf::canonical_key(tuple).key, seed).b0;
-    if (((b0 - from) & (ackf::kBuckets - 1)) < span) return tuple;
-  }
+  return tuple_where(seed, random, [&](const ackf::HashResult& hash) {
+    return ((hash.b0 - from) & (ackf::kBuckets - 1)) < span;
+  });
 }
 
 // phase: EPOCH_PERIOD 1 with the loop kept full by the scrubber. One steady flow
@@ -555,13 +691,14 @@ CaseResult run_aging_admission(const CaseOptions& options) {
   uint64_t seed = options.seed + 9000;
   Harness harness(drifting_config(seed));
   Phases phases(harness, true);
-  if (!harness.bring_up()) return phases.abort(2);
+  if (!harness.bring_up()) return phases.abort(4);
   ackf::Random random(seed * 131 + 17);
   ackf::HashSeed hash_seed = random_seed(random);
   hash_seed[4] = hash_seed[0];
   write_host_config(harness, hash_seed, random_secret(random), static_cast<uint16_t>(random.next32()));
-  phase_colliding_inserts(harness, phases, random, "five-inserts-answer", 5);
-  phase_colliding_inserts(harness, phases, random, "held-insert-answer", 9);
+  phase_colliding_inserts(harness, phases, random, "five-inserts-answer", 5, false);
+  phase_colliding_inserts(harness, phases, random, "held-insert-answer", 9, true);
+  phase_colliding_inserts(harness, phases, random, "closed-nine", 9, false);
   phase_aging_epoch(harness, phases, random);
   harness.finish("aging-admission", false, nullptr);
   return phases.result();
