@@ -1129,6 +1129,130 @@ bool case_insert_then_lookup(Bench& b) {
   return true;
 }
 
+// With HASH_SEED4 equal to HASH_SEED0, s8 = s0 and s9 = s1, so keys whose port words
+// give one product (k0 ^ s0)(k1 ^ s1) share b0, b1 and the tag. Four such flows fill
+// their pair of buckets, and the fifth must evict one of them at once, with no stash
+// entry, no move and no wait at S1. With a flow of another pair among the four
+// occupants, the fifth displaces into the stash as before.
+bool case_closed_pair(Bench& b) {
+  Random random(1414);
+  HashSeed saved = b.seed;
+  b.seed[4] = b.seed[0];
+  b.model.set_seed(b.seed);
+  b.apply_configuration();
+  uint16_t s0 = static_cast<uint16_t>(b.seed[0]), s1 = static_cast<uint16_t>(b.seed[0] >> 16);
+  const uint32_t product = 720720;
+
+  for (int closed = 1; closed >= 0; --closed) {
+    const char* name = closed ? "closed pair" : "open pair";
+    b.table_reset();
+    if (!b.wait_ready()) return false;
+
+    // One client per value of the cookie's bits 23:21, taken in rising order, so every
+    // handshake ACK acknowledges more than an earlier entry's server has sent and fails
+    // C3 on it. The lookup of the fifth then passes on its own entry alone.
+    Tuple base = random_tuple(random);
+    std::map<unsigned, Flow> by_granule;
+    for (uint32_t a = product / 65535 + 1; a <= 65535; ++a) {
+      if (product % a != 0) continue;
+      Tuple client = base;
+      client.dst_port = static_cast<uint16_t>(a ^ s0);
+      client.src_port = static_cast<uint16_t>((product / a) ^ s1);
+      Flow flow = make_flow(b, client, 0);
+      by_granule.emplace((flow.cookie >> 21) & 7, flow);
+    }
+    std::vector<Flow> family;
+    for (auto& [granule, flow] : by_granule) {
+      if (family.size() == 5) break;
+      flow.client_port = static_cast<unsigned>(family.size()) % 4;
+      flow.server_port = flow.client_port + 4;
+      family.push_back(flow);
+    }
+    if (family.size() < 5) {
+      b.fail("closed pair: fewer than five cookie granules among the port pairs");
+      return false;
+    }
+    for (const Flow& flow : family)
+      if (flow.hash.b0 != family[0].hash.b0 || flow.hash.b1 != family[0].hash.b1 ||
+          flow.hash.tag != family[0].hash.tag) {
+        b.fail("closed pair: the port pairs do not share b0, b1 and the tag");
+        return false;
+      }
+    Flow& fifth = family[4];
+
+    // the occupants: four of the pair, or a flow of another pair on b0 and three of it
+    std::vector<Flow> occupants(family.begin(), family.begin() + 4);
+    if (!closed) {
+      uint32_t bucket = fifth.hash.b0, tag = fifth.hash.tag;
+      Tuple other = search(b, random, [&](const HashResult& h) {
+        return h.b0 == bucket && tag_fold(h.tag ^ tag) != 0;
+      });
+      occupants.pop_back();
+      occupants.insert(occupants.begin(), make_flow(b, other, 3));
+    }
+    for (Flow& flow : occupants)
+      if (!open_flow(b, flow)) return false;
+    if (!b.drain()) return false;
+    for (unsigned slot = 0; slot < 4; ++slot) {
+      uint32_t address = sram_address(slot >> 1, slot < 2 ? fifth.hash.b0 : fifth.hash.b1, slot & 1);
+      if (!b.model.valid(address)) {
+        b.fail("closed pair: a slot of the pair is free after the four opens");
+        return false;
+      }
+    }
+
+    // the fifth handshake ACK
+    uint64_t waits_before = b.stash_waits, moves_before = b.events[6], evictions_before = b.events[7];
+    int result = -1, where = -1;
+    size_t most_stashed = 0;
+    b.on_retire = [&](const Retired& r) {
+      if (r.record.kind == OP_INSERT && r.record.key == fifth.key) {
+        result = r.record.result;
+        where = r.record.where;
+      }
+      most_stashed = std::max(most_stashed, b.model.stash_occupancy());
+    };
+    b.offer(fifth.client_port, handshake_ack(fifth));
+    if (!b.drain()) return false;
+    // the engine's event pulses come a few cycles after the retirement
+    b.run(16);
+    b.on_retire = nullptr;
+    uint64_t waits = b.stash_waits - waits_before, moves = b.events[6] - moves_before;
+    uint64_t evictions = b.events[7] - evictions_before;
+    std::printf("%s: the fifth insert ended %s in slot %d, %zu stash entries in use at most, %llu moves, "
+                "%llu evictions, %llu cycles waiting at S1\n",
+                name, result < 0 ? "nowhere" : op_result_name(result), where, most_stashed,
+                (unsigned long long)moves, (unsigned long long)evictions, (unsigned long long)waits);
+    if (closed) {
+      if (result != RES_EVICTED) b.fail("closed pair: the fifth insert did not evict at once");
+      if (most_stashed != 0) b.fail("closed pair: the fifth insert used a stash entry");
+      if (moves != 0) b.fail("closed pair: a move ran");
+      if (evictions != 1) b.fail("closed pair: engine counter 7 did not rise by exactly one");
+      if (waits != 0) b.fail("closed pair: the fifth insert waited at S1");
+    } else {
+      if (result != RES_STASHED) b.fail("open pair: the fifth insert did not displace into the stash");
+      if (most_stashed == 0) b.fail("open pair: no stash entry was used");
+    }
+
+    // the client's next ACK finds the fifth in its own slot
+    size_t start = b.retired.size();
+    b.offer(fifth.client_port, client_ack(fifth));
+    if (!b.drain()) return false;
+    bool hit = false;
+    for (size_t k = start; k < b.retired.size(); ++k) {
+      const TraceRecord& r = b.retired[k].record;
+      if (r.kind == OP_LOOKUP && r.key == fifth.key && r.result == RES_HIT && (!closed || r.where == where)) hit = true;
+    }
+    if (!hit) b.fail(closed ? "closed pair: the fifth flow's ACK did not hit its slot" : "open pair: the fifth flow's ACK missed");
+  }
+
+  b.seed = saved;
+  b.model.set_seed(b.seed);
+  b.apply_configuration();
+  b.table_reset();
+  return b.wait_ready();
+}
+
 }  // namespace
 
 // ---------------------------------------------------------------------------
@@ -1451,6 +1575,7 @@ int main(int argc, char** argv) {
       {"epoch_steps", [&] { return case_epoch_steps(b); }},
       {"held_insert", [&] { return displacing_inserts(b, "held insert", 5, 1212); }},
       {"stash_full", [&] { return displacing_inserts(b, "stash full", 9, 1313); }},
+      {"closed_pair", [&] { return case_closed_pair(b); }},
   };
 
   b.top->table_rst = 1;
