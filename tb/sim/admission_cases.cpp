@@ -237,6 +237,7 @@ bool build_open_set(Harness& harness, ackf::Random& random, unsigned index, ackf
 
   // W to bank 0, then Y to bank 1, checked on the model copy
   bool skip_fillers = inject_once("admission-place");
+  if (inject_once("admission-fill")) scratch.insert(segment_of(fillers.front().handshake_ack()), 14);
   for (const SetFlow& flow : fillers) {
     if (skip_fillers) break;
     ackf::OpOutcome outcome = scratch.insert(segment_of(flow.handshake_ack()), 14);
@@ -291,37 +292,36 @@ void phase_colliding_inserts(Harness& harness, Phases& phases, ackf::Random& ran
     }
   }
 
-  // the burst on the model copy, one set at a time with its chain run to the end
+  // The burst on the model copy, one set at a time with its chain run to the end. A
+  // closed pair evicts at once, and an open pair's chain ends in a free slot.
   uint32_t moves_expected = 0, evictions_expected = 0;
   for (unsigned index = 0; index < sets.size(); index++) {
     PairState state = pair_state(scratch, sets[index].hash);
     ackf::OpOutcome outcome = scratch.insert(segment_of(sets[index].fresh.handshake_ack()), 14);
-    evictions_expected += outcome.evicted;
+    unsigned moves = 0, evictions = outcome.evicted;
     std::deque<unsigned> queued(outcome.queued_moves.begin(), outcome.queued_moves.end());
     while (!queued.empty()) {
       ackf::OpOutcome moved = scratch.move(queued.front());
       queued.pop_front();
-      moves_expected += moved.result == ackf::RES_MOVED;
-      evictions_expected += moved.evicted;
+      moves += moved.result == ackf::RES_MOVED;
+      evictions += moved.evicted;
       queued.insert(queued.end(), moved.queued_moves.begin(), moved.queued_moves.end());
     }
+    moves_expected += moves;
+    evictions_expected += evictions;
     int wanted = open ? ackf::RES_STASHED : ackf::RES_EVICTED;
     if (inject_once("admission-predict")) wanted = ackf::RES_INSERTED;
     char text[200];
-    snprintf(text, sizeof text, "set %u: with %u slots taken and %s pair its insert would end %s, expected %s", index,
-             state.taken, state.closed ? "a closed" : "an open", ackf::op_result_name(outcome.result),
-             ackf::op_result_name(wanted));
-    if (state.taken != 4 || state.closed == open || outcome.result != wanted) {
+    snprintf(text, sizeof text,
+             "set %u: with %u slots taken and %s pair its insert would end %s after %u moves and %u evictions in "
+             "the model, expected %s and %u evictions", index, state.taken, state.closed ? "a closed" : "an open",
+             ackf::op_result_name(outcome.result), moves, evictions, ackf::op_result_name(wanted), open ? 0 : 1);
+    if (state.taken != 4 || state.closed == open) {
       harness.bench.checks().fail(harness.bench.now(), text);
       phases.end();
       return;
     }
-  }
-  if (open && evictions_expected != 0) {
-    harness.bench.checks().fail(harness.bench.now(), "the open pairs' chains would evict " +
-                                                         std::to_string(evictions_expected) + " entries");
-    phases.end();
-    return;
+    expect(harness, outcome.result == wanted && evictions == (open ? 0u : 1u), text);
   }
 
   // open every set's flows in turn

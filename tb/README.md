@@ -44,7 +44,7 @@ them up. A case that crashes, times out or ends without that line counts as fail
 | deadline | late-drop, late-pass, overload-105 (see Frame deadline) |
 | in-phase | the design review's DR-17 load: in-phase-fill, in-phase-line-rate (see Frame deadline), 0.5 ms in tb-short |
 | control | watchdog-lapse-core-reset and watchdog-lapse-card-reset (a lapsed watchdog stays lapsed across the reset, STATUS[4] and the relay pins, after one and after two WATCHDOG writes), watchdog-period-core-reset (a 1 ms period survives a core reset 0.3 ms in), watchdog-period-zero (relay pins sampled at every evaluation), secret-first-commit (zero-secret cookies fail before and after the first commit following a core reset, the first pair passes as previous after the second), oversize-abort-count (port counters 10 and 11 of a cut-through oversize SYN), transmit-reset-cut (eight transmit resets stepped 5 ns against clk125, each cut frame counted in port counter 11 and not in 10) and card-reset-cut (a card reset while every port sends), each cut frame ending in one byte time of TX_ER |
-| aging-admission | five-inserts-answer, held-insert-answer, aging-epoch (see Aging and held inserts) |
+| aging-admission | five-inserts-answer, held-insert-answer, closed-nine, aging-epoch (see Aging and held inserts) |
 | long-a | connection-flood over 3 ms |
 | smoke | a flow per link, a few frames each way, forged ACKs, ID, counters, relay drop |
 | full | line rate on all ports, 64-byte frames, 90 % forged ACKs |
@@ -201,10 +201,12 @@ insert granted and never given a slot, or a valid cookie whose insert is never
 granted, fails at the end of the phase. Every slot in tb-short came 2 or 3 cycles after
 its take, and the scoreboard fails one in the same cycle.
 
-The request's time is 10 bits wide, and a held insert can wait longer than it takes to
-wrap (1,337 cycles in held-insert-answer), so the scoreboard takes the grant's age as
-the residue that agrees with the time since the cookie result, which always comes
-before the deadline. The case summary prints the ACKs passed in time and resolved
+The request's time is 10 bits wide, and an insert held behind a chain of 31 moves
+waits longer than it takes to wrap (about 1,300 cycles), so the scoreboard takes the
+grant's age as the residue that agrees with the time since the cookie result, which
+always comes before the deadline. No phase of tb-short holds an insert that long, so
+the wrap is not exercised there (the oldest grant in held-insert-answer is at age 303
+on seed 2). The case summary prints the ACKs passed in time and resolved
 late, the withheld verdicts and the failures of each kind, the oldest grant and the
 grant-to-slot span. A legitimate handshake ACK dropped late fails, except in a phase
 above the engine's rate (one that allows sheds, late frames or refusals) and in
@@ -239,23 +241,33 @@ Recorded runs on the RTL of commit 2dca6aa, seeds 1 to 3 (runs/shed_bound.md):
 ## Aging and held inserts
 
 The case aging-admission checks that a server's answer finds its flow however long
-the flow's insert waits for a stash entry, and that the aging epoch steps on its
-period while the loop is full.
+the flow's insert waits, that an insert into a closed pair of buckets is never held,
+and that the aging epoch steps on its period while the loop is full.
 
 | Phase | Load | Checked |
 |---|---|---|
-| five-inserts-answer | HASH_SEED4 equal to HASH_SEED0, five sets of five flows whose keys share b0, b1 and the tag, each set with its own client and server address; the first four flows of every set opened by valid handshakes, then the five fifth handshake ACKs at one instant on ports 0 to 4 (set i has its client on port i modulo 8), and each server's answer, 64 bytes with 4 bytes of data, on the paired port as soon as its ACK has left | each set's four slots taken after its opens, the burst fills every stash entry and each insert beyond them (one, with four entries) is granted only after an entry is given back, every insert is in and the stash empty within 200 us, every ACK whose insert was granted in time passes at that grant and its answer starts within 0.5 us of the ACK leaving and passes, a held insert's ACK is checked as in held-insert-answer, every counter against the model |
-| held-insert-answer | the same with nine sets, one per port and the ninth on port 0 right behind the first, so nine displacing inserts meet the stash's entries | the burst fills every entry and each insert beyond them is granted after that, no earlier than the first entry given back; the other eight as in five-inserts-answer; the held insert's ACK either passed at its grant with its answer passing, or got no verdict and was dropped late under the reset POLICY (counters 7 and 15 of its port, engine counter 12 by 1), its insert reached S8 and the model table holds its flow, and no answer was sent for it; the case prints which happened and the hold time; engine counters 0 to 5 and 12 and port counters 5, 6, 7 and 15 by those figures, every counter against the model |
+| five-inserts-answer | HASH_SEED4 equal to HASH_SEED0, five sets of five flows whose keys share b0, b1 and the tag, each set with its own client and server address; the first four flows of every set opened by valid handshakes, then the five fifth handshake ACKs at one instant on ports 0 to 4 (set i has its client on port i modulo 8), and each server's answer, 64 bytes with 4 bytes of data, on the paired port as soon as its ACK has left | each set's four slots taken by a closed pair after its opens; every ACK passes at its insert's grant in time and its answer starts within 0.5 us of the ACK leaving and passes; no insert granted after the stash filled and no stash entry used; engine counter 7 up by one per set, counter 6 (moves) and counter 12 unchanged, port counters 6, 7 and 15 unchanged; every counter against the model |
+| held-insert-answer | nine open pairs, one per port and the ninth on port 0 right behind the first: two flows of the set in bucket b0 of bank 0 and two flows Y of other pairs in bucket b1 of bank 1, each Y behind two flows W that filled its own bank-0 bucket first, so nine displacing inserts meet the stash's four entries | the burst fills every entry and exactly five inserts are granted after that, each no earlier than the first entry given back; the others as in five-inserts-answer; a held insert's ACK either passed at its grant with its answer passing, or got no verdict and was dropped late under the reset POLICY (counters 7 and 15 of its port, engine counter 12 by 1), its insert reached S8 and the model table holds its flow, and no answer was sent for it; the case prints which happened and the hold time; engine counters 0 to 7 and 12 and port counters 5, 6, 7 and 15 by those figures, every counter against the model |
+| closed-nine | nine closed sets as in five-inserts-answer, laid out as in held-insert-answer | as in five-inserts-answer, with nine evictions |
 | aging-epoch | EPOCH_PERIOD 1, at which the scrubs keep the S7/S8 loop full; a steady flow with a 4-byte segment every 50 us, from each side in turn, for 6.5 ms; a new flow at 0.9, 1.9, 2.9 and 3.9 ms, each on a bucket that the scrubber will reach 2.4 ms later | the age of the SRAM writes steps by one modulo 4, at least five times, each step 1 ms +- 60 us after the one before; every idle flow that the scrubber visits 2.06 ms or more after its insert is cleared by that scrub, at least three are visited, engine counter 8 rises by at least as many; no move in the phase; every counter |
 
-A displacement chain in a colliding set runs its full 31 moves, because both buckets
-of the moving entry hold only set members, so the held insert waits for the first of
-eight chains to end. On seed 1 it waited 16.7 us and was granted at age 1,337 cycles,
-far past the deadline, so its verdict was withheld, its ACK was dropped late and its
-insert reached S8 0.5 us after the stash gave an entry back. The server of a dropped
-ACK never saw it and sends nothing, so the answers are sent by the case as each ACK
-leaves rather than by the traffic generator's reply rule, which releases a reply when
-its predecessor is dropped.
+Before any frame is sent, each phase plays its burst on a copy of the model table,
+one set at a time with its chain run to the end. A closed set's insert must evict at
+once, and an open set's must displace into the stash and end its chain in a free
+slot (two moves when the victim is a Y, three when it is a flow of the set). The
+moves and evictions of that play are the expected engine counters 6 and 7.
+
+Five inserts into closed pairs at one instant still wait briefly at S1, because S1
+counts the inserts granted and not yet written back against the stash's four entries.
+The fifth is granted about 28 cycles after the fourth (grant ages 89 to 128 on
+seed 1), well within its deadline, so this is not counted as a held insert. An open
+set's held insert waits for the first chain to end. On seed 1 the five held inserts
+were granted at ages 187 to 262, 1.1 to 2.3 us after their cookie results, so all five
+verdicts were withheld and their ACKs dropped late, and each insert reached S8 0.5 to
+2.2 us after the stash gave an entry back. The server of a dropped ACK never saw it
+and sends nothing, so the answers are sent by the case as each ACK leaves rather than
+by the traffic generator's reply rule, which releases a reply when its predecessor is
+dropped.
 
 With HASH_SEED4 equal to HASH_SEED0 the seed words s8 and s9 equal s0 and s1, so x
 and y both contain the product (k0 ^ s0)(k1 ^ s1) of the port words. With the
@@ -267,7 +279,9 @@ therefore taken in rising order of their cookie's bits 23:21, so each handshake 
 acknowledges more than any earlier entry's server has sent (C3 fails), and the fifth
 flow's client ISN lies 16 MB above the others', so its answer acknowledges more than
 any other entry's client has sent. A copy of the model table confirms both before
-the first frame is sent.
+the first frame is sent. An open set takes three flows of this kind and looks for
+its Y and W flows among random tuples with the model's hash, about 2^17 hashes for
+each bucket match.
 
 A step of the epoch shows in the first hit or insert after it. The steady flow writes
 every 50 us, so a step interval can be seen up to 50 us off, and the tolerance adds
@@ -279,10 +293,16 @@ after the insert, at the pace seen in the last 200 us of scrubs in the trace, an
 the visit finds it two or three epochs behind.
 
 Each check of the case's own set-up and measurements has an injection
-(`--inject=` admission-order, admission-collision, admission-open, admission-answer,
-admission-stash, admission-settle, admission-held, admission-inserted, aging-aim,
-aging-age, aging-writes, aging-moves), and each was seen to fire its check once. They
-are run by hand, outside `make tb-seen-to-fail`.
+(`--inject=` admission-order, admission-collision, admission-fill, admission-place,
+admission-predict, admission-open, admission-pair, admission-answer, admission-stash,
+admission-settle, admission-held, admission-inserted, aging-aim, aging-age,
+aging-writes, aging-moves), and each was seen to fire its check once. They are run by
+hand, outside `make tb-seen-to-fail`. The checks of the closed phases were seen to
+fail on the RTL and model of commit 464aa7b, where five-inserts-answer ends with 12
+failures and closed-nine with 26 (the model's burst, inserts held, stash entries,
+late ACKs, engine counters 6 and 12, port counters 7 and 15). Engine counter 7 gave
+one eviction per set there too, after chains of 31 moves, so its compare was not seen
+to fail on its own, and the same compare fires on the other counters.
 
 ## Speed
 
@@ -488,9 +508,17 @@ Closed since the table was written:
 * A server's answer no longer misses behind its flow's insert held for a stash
   entry. An insert held past its ACK's deadline withholds the ACK's verdict, and the
   ACK is dropped late, so no answer can come before the insert (held-insert-answer,
-  seeds 1 and 2, with the eight-entry stash that did not route; with four entries
-  five-inserts-answer holds the fifth insert in the same way). Before, the answer of set 4 was dropped as a miss whose ack is no
+  seeds 1 and 2, with the eight-entry stash that did not route; with four entries the
+  open pairs of held-insert-answer hold five inserts in the same way). Before, the answer of set 4 was dropped as a miss whose ack is no
   cookie, its insert at S8 15.9 us after the ACK had left.
+* Five handshake ACKs into closed pairs at one instant, the input of
+  five-inserts-answer, no longer hold an insert. On the RTL and model of commit
+  464aa7b the first four inserts took every stash entry for chains of 31 moves (155
+  moves in all), the fifth was granted 16.2 us after its cookie result at age 1,315,
+  its verdict was withheld and the ACK of set 4 was dropped late (counters 7 and 15
+  of port 4, engine counter 12). With the closed-pair rule (commit a28a936) every
+  insert evicts at once, no stash entry is used, and all five ACKs and answers pass
+  on seeds 1 and 2, as do the nine of closed-nine.
 * The aging epoch steps once a millisecond at EPOCH_PERIOD 1 with the loop full
   (aging-epoch, seeds 1 and 2, steps at 0.651 to 5.651 ms, four idle flows two
   epochs behind cleared by their scrubs). Before, the age written stayed at 1 from
