@@ -71,14 +71,21 @@ live-forgery: $(MODEL_BUILD)/live_forgery
 
 # stash occupancy under the engine's S1 shares during a fill at line rate, outside CI,
 # with the release's S1 rules, those of release 1.1 and the current ones, all at the
-# current move limit
+# current move limit, then the current rules with the reservation given back at S3
 STASH_STUDY_SEEDS ?= 40
 
 $(MODEL_BUILD)/stash_study: model/stash_study.cpp $(MODEL_LIBRARY)
 	$(MODEL_CXX) $(MODEL_CXXFLAGS) -Imodel $< $(MODEL_LIBRARY) -o $@
 
+# An unchecked give-back must make the full-stash count fire, or that count proves nothing.
 .PHONY: stash-study
 stash-study: $(MODEL_BUILD)/stash_study
 	$(MODEL_BUILD)/stash_study --seeds $(STASH_STUDY_SEEDS) --moves turn --inserts turn --stash-room off
 	$(MODEL_BUILD)/stash_study --seeds $(STASH_STUDY_SEEDS) --moves turn-first --inserts turn
 	$(MODEL_BUILD)/stash_study --seeds $(STASH_STUDY_SEEDS)
+	$(MODEL_BUILD)/stash_study --seeds $(STASH_STUDY_SEEDS) --release count
+	$(MODEL_BUILD)/stash_study --seeds $(STASH_STUDY_SEEDS) --release address
+	$(MODEL_BUILD)/stash_study --seeds 4 --poisson --release unchecked > $(MODEL_BUILD)/stash_unchecked.txt; \
+	  status=$$?; tail -1 $(MODEL_BUILD)/stash_unchecked.txt; \
+	  if [ $$status -ne 1 ] || ! grep -q 'in use at S8: [1-9]' $(MODEL_BUILD)/stash_unchecked.txt; then \
+	    echo "stash study: an unchecked give-back did not show a full stash at S8"; exit 1; fi

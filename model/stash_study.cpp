@@ -40,6 +40,11 @@ struct Options {
   unsigned held_ports = 1;          // held-first: port grants between two moves
   // a ready insert that has waited more than this many cycles goes ahead of the ports
   uint64_t insert_after = UINT64_MAX;
+  // An insert keeps its stash reservation to its write-back, or gives it back at S3 when
+  // the valid bits show more free slots than the operations ahead can fill (count), or a
+  // free slot in a bucket that none of them targets (address). Unchecked gives it back
+  // at S3 whatever the bits show, to see the full-stash count fire.
+  enum Release { WRITE_BACK, COUNT, ADDRESS, UNCHECKED } release = WRITE_BACK;
   uint64_t seed = 1;
   unsigned seeds = 1;
   // last S4 read to its data in the gather store, in core cycles: command FIFO, SRAM
@@ -56,8 +61,13 @@ constexpr unsigned kPortQueue = 4;
 constexpr unsigned kLoop = 4;
 constexpr unsigned kToS4 = 9;        // take to S4: record, three hash stages, three map stages, read queue
 constexpr unsigned kToMerge = 6;     // reads in to the merge: gather, pre-merge and the merge decision
+constexpr unsigned kToMark = 4;      // take to the valid-map read and its S3 mark
+// Take to the first S1 decision that sees a reservation given back: the map data comes
+// three cycles after the read and the rule's result is registered once.
+constexpr unsigned kToRelease = 8;
 constexpr unsigned kToVerdict = 14;  // write-back to the cookie result
 constexpr double kLegit = 0.10;
+constexpr unsigned kTagField = 51;   // lowest bit of the tag in a table word
 // A lookup is queued about 32 cycles after its frame's allocation. S1 grants it up to an
 // age of 124 cycles, and a verdict given at an insert's grant is accepted seven cycles
 // after the decision (take, verdict queue and register, four cycles of verdict path),
@@ -73,6 +83,12 @@ struct Operation {
   Segment segment;
   unsigned stash = 0;
   uint64_t arrived = 0, queued = 0, taken = 0, write_back = 0;
+
+  // stash reservation of an insert, and the bucket a move fills
+  bool released = false;
+  uint64_t release_at = 0;
+  unsigned target_bank = 0;
+  uint32_t target_bucket = 0;
 };
 
 struct Request {
@@ -95,6 +111,7 @@ struct Figures {
   uint64_t hold_cycles = 0, longest_hold = 0;
   uint64_t longest_insert_wait = 0, longest_cookie = 0, longest_grant = 0;
   uint64_t late_lookups = 0, late_grants = 0;
+  uint64_t released = 0, full_stash = 0, released_to_stash = 0;
   std::vector<uint64_t> round_trips;
   std::array<uint64_t, kStashDepth + 1> time_at{};
   std::array<uint64_t, kStashDepth + 1> seen{};
@@ -183,6 +200,18 @@ class Engine {
         cookies_.pop_front();
       }
 
+      // S3 of the inserts, and reservations given back
+      for (size_t i = 0; i < pipeline_.size(); ++i) {
+        Operation& operation = pipeline_[i];
+        if (operation.kind != INSERT) continue;
+        if (cycle_ == operation.taken + kToMark && gives_back(i)) {
+          operation.released = true;
+          operation.release_at = operation.taken + kToRelease;
+          figures.released++;
+        }
+        if (operation.released && cycle_ == operation.release_at) stash_reserved_--;
+      }
+
       // held registers refill from the request queues
       for (unsigned p = 0; p < kPorts; ++p) {
         if (held_valid_[p] || port_queue_[p].empty() || cycle_ < held_free_at_[p]) continue;
@@ -211,7 +240,51 @@ class Engine {
   }
 
   bool stash_room() const {
-    return table_.stash_occupancy() + inserts_in_flight_ < kStashDepth;
+    return table_.stash_occupancy() + stash_reserved_ < kStashDepth;
+  }
+
+  // The table holds every write-back up to this cycle, so its valid bits are those of
+  // the S3 read, and the operations still in the pipeline ahead of the insert are the
+  // ones that can fill a slot before its S8.
+  bool gives_back(size_t position) const {
+    if (options_.release == Options::WRITE_BACK) return false;
+    if (options_.release == Options::UNCHECKED) return true;
+    HashResult hash = hash_key(pipeline_[position].segment.key, table_.seed());
+    uint32_t buckets[2] = {hash.b0, hash.b1};
+    unsigned free[2] = {};
+    for (unsigned bank = 0; bank < 2; ++bank)
+      for (unsigned slot = 0; slot < 2; ++slot)
+        free[bank] += table_.valid(sram_address(bank, buckets[bank], slot)) ? 0 : 1;
+
+    unsigned ahead = 0;
+    bool targeted[2] = {};
+    for (size_t i = 0; i < position; ++i) {
+      const Operation& other = pipeline_[i];
+      if (other.kind == INSERT) {
+        HashResult other_hash = hash_key(other.segment.key, table_.seed());
+        targeted[0] = targeted[0] || other_hash.b0 == hash.b0;
+        targeted[1] = targeted[1] || other_hash.b1 == hash.b1;
+        ahead++;
+      } else if (other.kind == MOVE) {
+        if (other.target_bucket == buckets[other.target_bank]) targeted[other.target_bank] = true;
+        ahead++;
+      }
+    }
+    if (options_.release == Options::COUNT) return free[0] + free[1] >= 1 + ahead;
+    return (free[0] > 0 && !targeted[0]) || (free[1] > 0 && !targeted[1]);
+  }
+
+  // all four slots taken and no closed pair, so the insert needs a stash entry
+  bool needs_stash_entry(const Segment& segment) const {
+    if (table_.probe(segment).result == RES_HIT) return false;
+    HashResult hash = hash_key(segment.key, table_.seed());
+    bool closed = true;
+    for (unsigned i = 0; i < 4; ++i) {
+      uint32_t address = sram_address(i >> 1, i < 2 ? hash.b0 : hash.b1, i & 1);
+      if (!table_.valid(address)) return false;
+      if (tag_fold(table_.word(address).field(kTagField, kTagBits) ^ hash.tag) != 0) closed = false;
+    }
+    return !closed;
   }
 
   void decide(Figures& figures) {
@@ -235,7 +308,7 @@ class Engine {
     }
     bool service = (insert_ready || !move_queue_.empty()) && (service_wait_ == 3 || !port_found);
     bool held = (!insert_queue_.empty() && !insert_ready) ||
-                table_.stash_occupancy() + inserts_in_flight_ >= options_.drain_at;
+                table_.stash_occupancy() + stash_reserved_ >= options_.drain_at;
     Operation operation;
     if (options_.moves == Options::FIRST && !move_queue_.empty()) {
       operation.kind = MOVE;
@@ -284,11 +357,14 @@ class Engine {
       if (cycle_ - pending.arrived > kGrantBudget) figures.late_grants++;
       insert_queue_.pop_front();
       reserved_--;
-      inserts_in_flight_++;
+      stash_reserved_++;
     }
     if (operation.kind == MOVE) {
       operation.stash = move_queue_.front().first;
       operation.queued = move_queue_.front().second;
+      const StashEntry& entry = table_.stash(operation.stash);
+      operation.target_bank = 1 - entry.origin_bank;
+      operation.target_bucket = entry.origin_bucket ^ tag_fold(entry.data.field(kTagField, kTagBits));
       move_queue_.pop_front();
       moves_in_flight_++;
     }
@@ -328,9 +404,13 @@ class Engine {
         cookies_.push_back({cycle_ + kToVerdict, Later{operation.kind == HANDSHAKE, operation.segment, operation.arrived}});
       }
     } else if (operation.kind == INSERT) {
-      inserts_in_flight_--;
+      if (!operation.released) stash_reserved_--;
       inserts_done_++;
       size_t used = table_.stash_occupancy();
+      if (needs_stash_entry(operation.segment)) {
+        if (used >= kStashDepth) figures.full_stash++;
+        if (operation.released) figures.released_to_stash++;
+      }
       OpOutcome outcome = table_.insert(operation.segment, 7);
       write = true;
       figures.inserts++;
@@ -370,7 +450,7 @@ class Engine {
   bool service_toggle_ = false;
   bool take_ = false;
   unsigned reserved_ = 0;
-  unsigned inserts_in_flight_ = 0, moves_in_flight_ = 0;
+  unsigned stash_reserved_ = 0, moves_in_flight_ = 0;
   bool holding_ = false;
   uint64_t hold_since_ = 0;
   std::deque<Pending> insert_queue_;
@@ -401,6 +481,9 @@ void merge_figures(Figures& sum, const Figures& part) {
   sum.longest_grant = std::max(sum.longest_grant, part.longest_grant);
   sum.late_lookups += part.late_lookups;
   sum.late_grants += part.late_grants;
+  sum.released += part.released;
+  sum.full_stash += part.full_stash;
+  sum.released_to_stash += part.released_to_stash;
   sum.round_trips.insert(sum.round_trips.end(), part.round_trips.begin(), part.round_trips.end());
   for (size_t i = 0; i <= kStashDepth; ++i) {
     sum.time_at[i] += part.time_at[i];
@@ -445,6 +528,13 @@ bool parse(int argc, char** argv, Options& options) {
     } else if (name == "--stash-room" && (value == "wait" || value == "off")) {
       options.stash_room = value == "wait";
       continue;
+    } else if (name == "--release" &&
+               (value == "write-back" || value == "count" || value == "address" || value == "unchecked")) {
+      options.release = value == "write-back" ? Options::WRITE_BACK
+                        : value == "count"    ? Options::COUNT
+                        : value == "address"  ? Options::ADDRESS
+                                              : Options::UNCHECKED;
+      continue;
     } else if (name == "--inserts" && (value == "first" || value == "turn-first" || value == "turn")) {
       options.inserts = value == "first"        ? Options::INSERTS_FIRST
                         : value == "turn-first" ? Options::INSERTS_TURN_FIRST
@@ -467,8 +557,8 @@ bool parse(int argc, char** argv, Options& options) {
 int main(int argc, char** argv) {
   Options options;
   if (!parse(argc, argv, options)) return 2;
-  std::printf("stash study: %u stash entries, moves %s, inserts %s and %s, fill to %.2f of the slots at %.2f M new flows/s (%s), %u seeds "
-              "from %llu, read latency %u cycles%s\n",
+  std::printf("stash study: %u stash entries, moves %s, inserts %s and %s, reservation kept %s, fill to %.2f of the slots at %.2f M "
+              "new flows/s (%s), %u seeds from %llu, read latency %u cycles%s\n",
               kStashDepth,
               options.moves == Options::FIRST        ? "first"
               : options.moves == Options::TURN       ? "sharing the insert queue's turn"
@@ -477,14 +567,19 @@ int main(int argc, char** argv) {
               options.inserts == Options::INSERTS_FIRST        ? "ahead of the ports"
               : options.inserts == Options::INSERTS_TURN_FIRST ? "first in the turn"
                                                                : "in the turn behind the moves",
-              options.stash_room ? "wait for a free stash entry" : "evict on a full stash", options.load,
+              options.stash_room ? "wait for a free stash entry" : "evict on a full stash",
+              options.release == Options::WRITE_BACK ? "to the write-back"
+              : options.release == Options::COUNT    ? "to S3 if more slots are free than operations ahead can fill"
+              : options.release == Options::ADDRESS  ? "to S3 if a free slot's bucket is targeted by no operation ahead"
+                                                     : "to S3 unchecked",
+              options.load,
               options.rate / 1e6, options.poisson ? "Poisson" : "even", options.seeds, static_cast<unsigned long long>(options.seed), options.read_latency,
               options.insert_after == UINT64_MAX
                   ? ""
                   : (", an insert ahead of the ports after " + std::to_string(options.insert_after) + " cycles").c_str());
 
   std::vector<Figures> total;
-  uint64_t lost = 0, cycles = 0, sheds = 0;
+  uint64_t lost = 0, cycles = 0, sheds = 0, full_stash = 0, released_to_stash = 0;
   for (unsigned s = 0; s < options.seeds; ++s) {
     Engine engine(options, options.seed + s);
     std::vector<Figures> steps;
@@ -497,12 +592,15 @@ int main(int argc, char** argv) {
 
   std::printf("load   inserts  to stash  seen with 0 to %u in use  evicted at insert, out of moves  "
               "held inserts, mean, most  moves  S8 to S8 least mean 99%% most  stash busy  most pending  chain  "
-              "lookup wait mean, most, to S8  handshake to cookie, insert wait, to grant  late lookups, grants\n",
+              "lookup wait mean, most, to S8  handshake to cookie, insert wait, to grant  late lookups, grants  "
+              "released at S3, full stash at S8\n",
               kStashDepth);
   for (size_t i = 0; i < total.size(); ++i) {
     Figures& f = total[i];
     if (f.inserts == 0 && f.lookups == 0) continue;
     sheds += f.sheds;
+    full_stash += f.full_stash;
+    released_to_stash += f.released_to_stash;
     std::sort(f.round_trips.begin(), f.round_trips.end());
     auto quantile = [&](double q) {
       if (f.round_trips.empty()) return 0.0;
@@ -517,7 +615,7 @@ int main(int argc, char** argv) {
                 static_cast<unsigned long long>(f.stash_inserts));
     for (uint64_t seen : f.seen) std::printf(" %llu", static_cast<unsigned long long>(seen));
     std::printf("   %6llu %6llu   %6llu %5.1f %5llu   %6llu   "
-                "%4.0f %5.1f %4.0f %4.0f   %6.3f %%   %4zu   %3u   %5.1f %4llu %4llu   %4llu %4llu %4llu   %6llu %6llu\n",
+                "%4.0f %5.1f %4.0f %4.0f   %6.3f %%   %4zu   %3u   %5.1f %4llu %4llu   %4llu %4llu %4llu   %6llu %6llu   %8llu %4llu\n",
                 static_cast<unsigned long long>(f.insert_evictions), static_cast<unsigned long long>(f.move_evictions),
                 static_cast<unsigned long long>(f.held_inserts),
                 f.held_inserts ? static_cast<double>(f.hold_cycles) / f.held_inserts : 0.0,
@@ -530,10 +628,21 @@ int main(int argc, char** argv) {
                 static_cast<unsigned long long>(f.longest_cookie),
                 static_cast<unsigned long long>(f.longest_insert_wait),
                 static_cast<unsigned long long>(f.longest_grant),
-                static_cast<unsigned long long>(f.late_lookups), static_cast<unsigned long long>(f.late_grants));
+                static_cast<unsigned long long>(f.late_lookups), static_cast<unsigned long long>(f.late_grants),
+                static_cast<unsigned long long>(f.released), static_cast<unsigned long long>(f.full_stash));
   }
   std::printf("lookups shed %llu, handshakes among them %llu, simulated %.1f ms\n",
               static_cast<unsigned long long>(sheds), static_cast<unsigned long long>(lost),
               static_cast<double>(cycles) / kCoreHz * 1e3);
+  std::printf("inserts that needed a stash entry and found all %u in use at S8: %llu, inserts given back at S3 that "
+              "needed one: %llu\n",
+              kStashDepth, static_cast<unsigned long long>(full_stash), static_cast<unsigned long long>(released_to_stash));
+
+  // An insert that waits for its entry must find one, and one that gave its entry back
+  // must never need it.
+  if (options.stash_room && (full_stash > 0 || released_to_stash > 0)) {
+    std::fprintf(stderr, "stash study: the stash reservation failed\n");
+    return 1;
+  }
   return 0;
 }
