@@ -172,3 +172,101 @@ with four entries and the chosen rule, 55 to 60 % step: 559 inserts held (mean 2
 granted up to 378 cycles after their lookup was queued (78 past the 153-cycle budget). Each
 late grant withholds its ACK's verdict, so at the rated fill about two handshake ACKs per
 fill of 315,000 flows would be resolved late in the model's timing.
+
+## The stash reservation given back at S3
+
+With four entries S1 holds an insert while the entries in use and the inserts granted but
+not yet written back come to four. In the 55 to 60 % step only about one insert in eight
+needs an entry (131,476 of 1,048,520 in fills 1 to 40), so most reservations that hold an
+insert back are never used. We tried giving the reservation back at S3, where the insert
+reads the valid bits of its four slots, once those bits show a slot that no operation
+ahead of it can fill before its S8. Two forms were tried:
+
+- R1 (count) gives it back when the free slots seen are at least one more than the
+  inserts, learns and moves granted ahead of the insert and not yet written back.
+- R2 (address) gives it back when a free slot lies in a bucket that none of those
+  operations targets. An insert targets both its buckets, a move its target bucket.
+
+An insert that keeps its reservation counts as before until its write-back.
+
+In `stash_study --release count` or `--release address` the valid bits at S3 are those
+of the model table four cycles after the take, with the write-backs of that cycle in.
+That is the cycle of the valid-map read and its S3 mark. The operations ahead are those
+still between their take and their write-back at that point. S1 sees a reservation given
+back from the eighth cycle after the take, because the map data comes three cycles after
+the read and the result is registered once. In the card the map write lands a cycle after
+the write-back and the mark lags by one, so an operation that writes back on that edge
+counts as ahead instead of being seen, which is safe either way. The study still draws
+each operation's SRAM reads from the load and not from the valid bits, and its timing is
+the fitted estimate described above.
+
+At each insert's S8 the study counts the inserts that need a stash entry (all four slots
+taken, no hit and no closed pair) and find all four entries in use, and the inserts that
+gave their reservation back but need an entry. Both stayed at 0 in every run of R1 and R2,
+and the program exits with status 1 if either does not. To see the first count fire we
+gave every reservation back at S3 unchecked (`--release unchecked`). It counted 3 inserts
+in 40 fills with even arrivals and 153 with Poisson arrivals, and each of them evicted a
+flow. `make stash-study` runs that case and fails if the count stays at 0.
+
+```
+$ stash_study --seeds 40 --release address
+inserts that needed a stash entry and found all 4 in use at S8: 0, inserts given back at S3 that needed one: 0
+$ stash_study --seeds 40 --poisson --release unchecked
+inserts that needed a stash entry and found all 4 in use at S8: 153, inserts given back at S3 that needed one: 331160
+stash study: the stash reservation failed
+```
+
+The 55 to 60 % step of fills 1 to 40 at 1.5 M new flows/s, with budgets of 153 cycles
+from a handshake's lookup to its insert's grant and 92 cycles for a lookup's wait at S1:
+
+| Arrivals | Rule | Inserts held | Longest hold | Grants late | Lookups late | Longest lookup wait | Evictions |
+|---|---|---|---|---|---|---|---|
+| even | reservation to the write-back | 559 | 216 | 78 | 3 | 96 | 0 |
+| even | R1, count | 360 | 174 | 73 | 1 | 93 | 0 |
+| even | R2, address | 237 | 174 | 50 | 1 | 94 | 0 |
+| Poisson | reservation to the write-back | 27,189 | 295 | 3,288 | 134 | 126 | 0 |
+| Poisson | R1, count | 13,412 | 253 | 2,672 | 361 | 155 | 0 |
+| Poisson | R2, address | 7,389 | 288 | 1,852 | 79 | 111 | 0 |
+
+Sets of 40 fills differ a lot in their late figures (the write-back rule gave 78 late
+grants in fills 1 to 40 and 31 in fills 41 to 80), so we ran fills 41 to 160 as well.
+The same step over all 160 fills:
+
+| Arrivals | Rule | Inserts held | Longest hold | Grants late | Lookups late | Longest lookup wait | Evictions |
+|---|---|---|---|---|---|---|---|
+| even | reservation to the write-back | 2,365 | 340 | 231 | 3 | 96 | 0 |
+| even | R1, count | 1,524 | 340 | 216 | 2 | 93 | 0 |
+| even | R2, address | 1,049 | 350 | 166 | 1 | 94 | 0 |
+| Poisson | reservation to the write-back | 104,853 | 310 | 12,353 | 861 | 175 | 0 |
+| Poisson | R1, count | 52,504 | 319 | 10,596 | 1,518 | 183 | 0 |
+| Poisson | R2, address | 30,671 | 288 | 8,198 | 783 | 134 | 0 |
+
+R2 gives back the reservation of nearly every insert that goes on to find a free slot, all
+but about ten of 3.67 million in the even fills. What still holds inserts back is entries that are really
+in use, so the longest hold does not shrink and late grants fall by only about a quarter,
+from 1.4 to 1.0 per fill. R1 kept about 283,000 reservations that were not needed, because an
+insert with another insert or a move ahead of it seldom sees two free slots, and its gain
+at even arrivals is within the spread between seed sets. With Poisson arrivals R1 made
+lookups later than the write-back rule in each of the three seed sets (361, 372 and 785
+against 134, 145 and 582), while R2 stayed close to it (79, 405 and 299). A held insert
+leaves its turn to a move or to the ports during a burst, and an insert that is granted
+instead takes that turn. We have not found why R1 loses more lookups to this than R2. Neither form
+brings the late grants at the rated fill to 0.
+
+The section above gives the longest lookup wait with four entries as 141 cycles. That is
+the handshake-to-cookie column of the output, and the longest wait at S1 in that run is 96
+cycles, the wait of the 3 lookups past their budget.
+
+Commands, each also with `--poisson`, and the first three with `--seed 41 --seeds 40` and
+`--seed 81 --seeds 80` for the other fills:
+
+```
+stash_study --seeds 40
+stash_study --seeds 40 --release count
+stash_study --seeds 40 --release address
+stash_study --seeds 40 --release unchecked
+```
+
+Not run: the rule in the RTL, the flow engine and top-level testbenches, and the pipeline
+Murphi model, which does not yet give an insert's reservation back. The study covers only
+the rated new-flow rate and loads up to 60 %.
