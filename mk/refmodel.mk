@@ -85,7 +85,7 @@ stash-study: $(MODEL_BUILD)/stash_study
 	$(MODEL_BUILD)/stash_study --seeds $(STASH_STUDY_SEEDS)
 	$(MODEL_BUILD)/stash_study --seeds $(STASH_STUDY_SEEDS) --release count
 	$(MODEL_BUILD)/stash_study --seeds $(STASH_STUDY_SEEDS) --release address
-	$(MODEL_BUILD)/stash_study --seeds 4 --poisson --release unchecked > $(MODEL_BUILD)/stash_unchecked.txt; \
-	  status=$$?; tail -1 $(MODEL_BUILD)/stash_unchecked.txt; \
+	status=0; $(MODEL_BUILD)/stash_study --seeds 4 --poisson --release unchecked > $(MODEL_BUILD)/stash_unchecked.txt || status=$$?; \
+	  tail -1 $(MODEL_BUILD)/stash_unchecked.txt; \
 	  if [ $$status -ne 1 ] || ! grep -q 'in use at S8: [1-9]' $(MODEL_BUILD)/stash_unchecked.txt; then \
 	    echo "stash study: an unchecked give-back did not show a full stash at S8"; exit 1; fi
