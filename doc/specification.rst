@@ -848,9 +848,12 @@ record), lost no flow in 200 fills to 60 %, about 10.5 million inserts between 5
 and 60 %. With a ready insert first in the shared turn, 40 fills to 60 % held 559
 inserts in the 55 to 60 % step, for at most 216 cycles, and granted 78 inserts past
 the 153 cycles that their verdict allows, so those handshake ACKs would be resolved
-late, and 3 lookups waited past their S1 budget (longest 141 cycles against 92). A
+late, and 3 lookups waited past their S1 budget (longest 96 cycles against 92). A
 stash of eight entries holds none of these, but it did not route (place and route
-run record). The release's rules,
+run record). Giving an insert's reservation back at S3 once its valid bits show a slot
+that no operation ahead of it can fill cut the late grants by only a quarter, because
+what holds the rest is entries really in use, so the card keeps the reservation to the
+write-back (load study run record). The release's rules,
 in which moves shared their turn with inserts and an insert evicted when the
 stash was full, lost about one flow in two such fills.
 Above 60 % the card's rate has not been measured. Buckets of two slots with two

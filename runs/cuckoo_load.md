@@ -251,7 +251,8 @@ lookups later than the write-back rule in each of the three seed sets (361, 372 
 against 134, 145 and 582), while R2 stayed close to it (79, 405 and 299). A held insert
 leaves its turn to a move or to the ports during a burst, and an insert that is granted
 instead takes that turn. We have not found why R1 loses more lookups to this than R2. Neither form
-brings the late grants at the rated fill to 0.
+brings the late grants at the rated fill to 0, so the card keeps the reservation to the
+write-back and the late handshake ACKs at the rated fill stay a known issue.
 
 The section above gives the longest lookup wait with four entries as 141 cycles. That is
 the handshake-to-cookie column of the output, and the longest wait at S1 in that run is 96
