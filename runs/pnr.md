@@ -693,3 +693,31 @@ clk125    7.94 ns (6.86 routing)   sram.command_fifo.rd_ptr -> sram.command_fifo
 Seed 1 without timing-driven ripup (a diagnostic run of the same netlist) gave core_clk
 64.2 MHz through a hold buffer's local core_rst copy into port 2's RX FIFO take (15.59 ns,
 11.64 ns of it one net), which the ripup then rerouted.
+
+## The closed-pair eviction, and the command slice's skid enable (commits 40dad22 and c582387)
+
+The closed-pair rule adds a fold-and-compare of four tags beside the victim choice in the
+S7/S8 loop, one register level, and the flow engine out of context went from 115.7 to
+119.0 MHz on seed 1 (`make ooc-flow_engine`). `make pnr` of 40dad22 in a clean clone met
+every clock on seeds 2 to 4 but missed core_clk on the committed seed 1 at 74.59 MHz
+(router2 converged; the first timing-driven pass had 63.3 MHz). The worst path was not in
+the new logic. It ran from the engine's S4 read queue through five LUTs of the command
+decode into the enables of the skid entry of the first command slice, the last net 5.93 ns
+across the die:
+
+```
+core_clk 13.41 ns (11.91 routing)  engine.read_queue.push_ok -> command_slice.skid_data (CE)
+```
+
+The skid entry of `pipe_slice` loaded on `!load && take`, so the engine's command valid
+reached the enables of all 94 skid flops. The slice accepts only while its skid entry is
+empty, so the entry now follows the input whenever its accept register is set, and its
+enable is that register alone. `make top-test` (the slice's own testbench included) passed
+unchanged. The same four seeds of c582387:
+
+| Clock (target) | 40dad22, seed 1 / 2 / 3 / 4 | c582387, seed 1 / 2 / 3 / 4 |
+|---|---|---|
+| clk125 (125 MHz) | 135.4 / 133.1 / 133.1 / 146.0 | 129.4 / 127.3 / 131.7 / 127.4 |
+| core_clk (75 MHz) | 74.6 / 76.4 / 78.8 / 77.5 | 77.4 / 76.2 / 77.4 / 78.8 |
+| worst receive clock (125 MHz) | 162.8 / 139.9 / 134.6 / 148.0 | 144.4 / 157.1 / 152.2 / 136.3 |
+| hold violations | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0 |
