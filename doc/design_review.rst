@@ -250,3 +250,44 @@ where it stands.
        the place and route record of each routing (``runs/pnr.md``, ``make
        census``), made for the release routing and for each routing of the
        changed design
+   * - CR-5
+     - With HASH_SEED4 equal to HASH_SEED0, five sets of five flows share b0, b1
+       and the tag within each set. The first four of each set fill its pair, and
+       the five fifth handshake ACKs arrive at one instant. Each insert displaces
+       an entry, four fill the stash, and every chain passes entries between the
+       two full buckets of its set for 31 moves, about 16 us, before it evicts.
+       The fifth insert is held that long, so with the verdict at the insert's
+       grant its ACK is resolved late and dropped.
+     - high
+     - Fixed. An insert whose four occupants all belong to its own pair evicts the
+       victim at once and takes no stash entry (specification, Insert).
+     - testbench phases ``five-inserts-answer`` and ``closed-nine`` of case
+       ``aging-admission`` (both fail on the RTL before the fix); flow engine unit
+       case ``closed_pair``; the pipeline ordering model, whose inserts into four
+       taken slots may evict at once
+   * - CR-6
+     - A closed-pair insert that arrives while four other inserts hold every stash
+       entry is held at S1 like any insert, since S1 cannot tell the pair is closed
+       before S8. In the unit case it waited 877 cycles and was granted at age 956,
+       so its verdict was withheld and the ACK resolved late.
+     - low
+     - Not fixed. The specification and the interface state that such an insert is
+       held like any other. It needs a badly chosen seed and a full stash at once.
+     - flow engine unit case ``closed_held``
+   * - CR-7
+     - An insert held for a stash entry keeps its insert-queue reservation. With
+       valid handshakes at line rate on the four outside ports of a table at the
+       rated load, all 16 reservations are taken, S1 admits no port, and 9 of 800
+       lookups of inside ports far below their share are discarded at S1.
+     - medium
+     - Open, listed in the README's known issues. One way out is to bound the
+       reservations to the operations between the take and the cookie result and to
+       give held inserts a queue of their own that sheds when full.
+     - flow engine case ``flood_loaded`` (``make flow-findings``, fails)
+   * - CR-8
+     - HASH_SEED resets to 0, which makes s8 and s9 equal s0 and s1, so with the
+       reset seed anyone can build sets of five flows on one bucket pair.
+     - low
+     - Not fixed in hardware. The interface tells the host to write a random seed
+       before it enables filtering.
+     - by reasoning, and the seed of ``five-inserts-answer``

@@ -621,9 +621,12 @@ case the reference model follows the order the hardware chose.
      - Five flows cannot share two buckets of two slots. The insert evicts the
        stalest occupant at once (a tie goes to the first in circular order from
        slot ``tag[1:0]``), counts it in engine counter 7 and takes its slot, and
-       the evicted flow's later segments miss. The new flow's verdict is not held
-       back. With a random HASH_SEED such a set is far too rare to matter, so the
-       host must choose the seed at random.
+       the evicted flow's later segments miss. The insert takes no stash entry,
+       but S1 holds it like any other insert while the stash has no room, because
+       the pair is known to be closed only at S8. With a random HASH_SEED such a
+       set is far too rare to matter. The reset value 0 is not random (it makes
+       words s8 and s9 equal s0 and s1), so the host must write a random seed
+       before it enables filtering.
    * - an aging clear and a hit on the same slot
      - In S8 order. A hit first refreshes the age, and the clear then keeps the
        slot. A clear first empties the slot, and the lookup misses and goes to

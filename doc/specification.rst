@@ -433,8 +433,9 @@ entry's own pair of buckets, that is, its tag folds to the same ``f`` as the new
 entry's tag. Five entries then share two buckets of two slots, so a chain of moves
 could only pass them back and forth between the two buckets and would evict one of
 them after its 31 moves. Evicting at once costs the same flow without tying up a
-stash entry for the length of that chain, so a burst of such inserts is never held
-at S1. With a random HASH_SEED, five live flows share one pair of buckets at the
+stash entry and a string of moves for the length of that chain. S1 cannot tell a
+closed pair before S8, so it still holds such an insert while the stash has no room,
+like any other (Admission). With a random HASH_SEED, five live flows share one pair of buckets at the
 rated load about 3e-16 times on average (314,573 flows over 2^34 pairs), but a
 badly chosen seed makes such sets easy to build (HASH_SEED4 equal to HASH_SEED0
 makes s8 and s9 equal s0 and s1, and keys whose port words give the same product
@@ -1150,12 +1151,18 @@ waiting, it is granted within 50 cycles of being queued, and its age at S1 is
 at most about 86 cycles, 38 below LOOKUP_DISCARD_AGE. IP options move the lookup
 2.4 cycles later per word, 24 cycles for the largest, which still leaves 14. The
 verdict is then accepted by 86 + 64 + 4 = 154 cycles, 38 inside the deadline. At
-the rated rates no lookup is discarded and no frame is resolved late, so the late
-policy never drops a legitimate segment there.
+the rated rates no lookup is discarded. A handshake ACK whose insert is held for a
+stash entry can still be resolved late (Verdicts), which the rated-load run saw for one
+ACK in 315,508 and the flow engine's in-phase case at the rated load for 3 of 20,124.
 
 Above the engine's rate each port's requests age while they wait for a grant.
 S1 grants the fresh requests round robin, so every port gets the same share of
-grants and a port that asks for less than its share loses nothing. The excess of
+grants and a port that asks for less than its share loses nothing, as long as S1 has
+insert-queue reservations to give. An insert held for a stash entry keeps its
+reservation. Under a flood of valid handshakes on a table at the rated load all 16 can
+be taken, S1 then admits no port, and lookups of ports far below their share are
+discarded as well (flow engine case flood_loaded: 9 of 800 lookups of lightly loaded
+ports discarded). The excess of
 the other ports grows old in their queues and is discarded at S1, and those
 frames are resolved late. With valid cookies on all eight ports at line rate
 (23.8 M operations/s against the loop's 18.75 M/s) each port loses about its
