@@ -386,7 +386,8 @@ struct Bench {
 
   // Fills the live valid map, the SRAM and the model with random entries, each slot
   // taken with probability load, so inserts meet full buckets without real flows.
-  void prefill(double load, Random& random) {
+  void prefill(double load, Random& random,
+               const std::function<bool(unsigned, uint32_t)>& keep_empty = nullptr) {
 #define FLOW_TB_BLOCK(c, h, k) \
   &top->rootp->flow_engine__DOT__valid_map__DOT__generation__BRA__##c##__KET____DOT__hash_bank__BRA__##h##__KET____DOT__ram__BRA__##k##__KET____DOT__words
 #define FLOW_TB_BANK(c, h)                                                                          \
@@ -406,7 +407,7 @@ struct Bench {
         unsigned bits = 0;
         for (unsigned slot = 0; slot < 2; ++slot) {
           uint32_t address = sram_address(bank, bucket, slot);
-          bool taken = random.chance(load);
+          bool taken = random.chance(load) && !(keep_empty && keep_empty(bank, bucket));
           uint32_t words[3] = {random.next32(), random.next32(), random.next32() & 0xff};
           for (unsigned i = 0; i < 3; ++i) sram[address][i] = taken ? words[i] : 0;
           model.poke(address, Word72::from_words(words), taken);
@@ -1549,6 +1550,263 @@ bool displacing_inserts(Bench& b, const char* name, unsigned count, uint64_t see
   return true;
 }
 
+// Review scratch: eight ports in phase at line rate (a frame every 50 or 51 cycles),
+// each frame a handshake ACK of a new flow with the rated share (1.5 M of 11.9 M/s)
+// and otherwise a forged ACK. The SRAM answers 20 cycles after the command. Prints the
+// age of every insert at its grant and the verdicts withheld.
+bool case_review_inphase(Bench& b, double load, uint64_t seed, unsigned rounds) {
+  Random random(seed);
+  b.top->epoch_period_ms = 0;
+  b.table_reset();
+  if (!b.wait_ready()) return false;
+  if (load > 0) b.prefill(load, random);
+  b.top->epoch_period_ms = 10000;
+  unsigned latency_before = b.sram_latency;
+  b.sram_latency = 20;
+  std::map<unsigned, uint64_t> born;
+  std::map<unsigned, unsigned> ages;  // grant age histogram
+  unsigned inserts = 0, late = 0, worst = 0, handshakes = 0;
+  uint64_t withheld_before = b.withheld, discards_before = b.discards, waits_before = b.stash_waits;
+  b.on_retire = [&](const Retired& r) {
+    if (r.record.kind != OP_INSERT) return;
+    unsigned key = (static_cast<unsigned>(r.record.port) << 8) | static_cast<unsigned>(r.record.handle);
+    auto g = b.insert_granted.find(key);
+    auto o = born.find(key);
+    if (g == b.insert_granted.end() || o == born.end()) return;
+    unsigned age = static_cast<unsigned>(g->second - o->second);
+    ++inserts;
+    ++ages[age / 10 * 10];
+    worst = std::max(worst, age);
+    if (age + 2 > kVerdictBudget) ++late;
+  };
+  uint64_t next = b.cycle;
+  for (unsigned round = 0; round < rounds; ++round) {
+    while (b.cycle < next) b.step();
+    for (unsigned p = 0; p < kPorts; ++p) {
+      Segment s;
+      bool handshake = random.chance(1.5 / 11.9);
+      if (handshake) {
+        s = handshake_ack(make_flow(b, random_tuple(random), p & 3));
+        ++handshakes;
+      } else {
+        Tuple forged = random_tuple(random);
+        s.key = canonical_key(forged).key;
+        s.dir = canonical_key(forged).dir;
+        s.seq = random.next32();
+        s.ack = random.next32();
+        s.flags = kAck;
+      }
+      if (b.offer(p, s, handshake)) born[(p << 8) | b.queues[p].back().segment.handle] = b.queues[p].back().born_cycle;
+    }
+    next += (round % 5 < 2) ? 51 : 50;
+  }
+  if (!b.drain(100000)) return false;
+  b.on_retire = nullptr;
+  b.sram_latency = latency_before;
+  std::printf("review in-phase, load %.2f: %u handshakes, %u inserts granted, worst grant age %u, "
+              "%u granted past %u, %llu withheld, %llu discarded at S1, %llu cycles held for the stash\n",
+              load, handshakes, inserts, worst, late, kVerdictBudget - 2,
+              (unsigned long long)(b.withheld - withheld_before),
+              (unsigned long long)(b.discards - discards_before),
+              (unsigned long long)(b.stash_waits - waits_before));
+  for (auto& [bin, n] : ages) std::printf("  grant age %u-%u: %u\n", bin, bin + 9, n);
+  return true;
+}
+
+// Review scratch: a closed-pair insert while four displacing inserts hold every stash
+// entry. The table is full but for the pair's four slots, which four flows of one
+// family (shared b0, b1 and tag) take. Four new flows then displace into the stash,
+// and the fifth of the family comes 60 cycles later. The specification and the
+// interface say that its insert evicts at once and its verdict is not held back.
+bool case_review_closed_held(Bench& b) {
+  Random random(1515);
+  HashSeed saved = b.seed;
+  b.seed[4] = b.seed[0];
+  b.model.set_seed(b.seed);
+  b.apply_configuration();
+  uint16_t s0 = static_cast<uint16_t>(b.seed[0]), s1 = static_cast<uint16_t>(b.seed[0] >> 16);
+  const uint32_t product = 720720;
+
+  b.top->epoch_period_ms = 0;
+  b.table_reset();
+  if (!b.wait_ready()) return false;
+
+  Tuple base = random_tuple(random);
+  std::map<unsigned, Flow> by_granule;
+  for (uint32_t a = product / 65535 + 1; a <= 65535; ++a) {
+    if (product % a != 0) continue;
+    Tuple client = base;
+    client.dst_port = static_cast<uint16_t>(a ^ s0);
+    client.src_port = static_cast<uint16_t>((product / a) ^ s1);
+    Flow flow = make_flow(b, client, 0);
+    by_granule.emplace((flow.cookie >> 21) & 7, flow);
+  }
+  std::vector<Flow> family;
+  for (auto& [granule, flow] : by_granule) {
+    if (family.size() == 5) break;
+    flow.client_port = static_cast<unsigned>(family.size()) % 4;
+    flow.server_port = flow.client_port + 4;
+    family.push_back(flow);
+  }
+  if (family.size() < 5) {
+    b.fail("review closed held: fewer than five family flows");
+    return false;
+  }
+  Flow& fifth = family[4];
+  uint32_t pair0 = fifth.hash.b0, pair1 = fifth.hash.b1;
+  b.prefill(1.0, random, [&](unsigned bank, uint32_t bucket) {
+    return bank == 0 ? bucket == pair0 : bucket == pair1;
+  });
+  b.top->epoch_period_ms = 10000;
+  for (int i = 0; i < 4; ++i)
+    if (!open_flow(b, family[i])) return false;
+  if (!b.drain()) return false;
+
+  // four displacing inserts fill the stash
+  for (unsigned p = 0; p < 4; ++p) {
+    Flow other = make_flow(b, search(b, random, [&](const HashResult& h) {
+      return h.b0 != pair0 && h.b1 != pair1;
+    }), p);
+    b.offer(p, handshake_ack(other), false);
+  }
+  b.run(60);
+  size_t stash_now = 0;
+  for (unsigned s = 0; s < 4; ++s) stash_now += b.top->rootp->flow_engine__DOT__stash_valid[s] ? 1 : 0;
+
+  uint64_t waits_before = b.stash_waits, withheld_before = b.withheld, evictions_before = b.events[7];
+  int result = -1;
+  uint64_t granted = 0, offered_at = b.cycle;
+  unsigned fifth_key = 0;
+  bool passed = false;
+  b.on_retire = [&](const Retired& r) {
+    if (r.record.kind == OP_INSERT && r.record.key == fifth.key) result = r.record.result;
+  };
+  b.on_verdict = [&](unsigned port, unsigned handle, bool pass) {
+    if (((port << 8) | handle) == fifth_key && pass) passed = true;
+  };
+  b.offer(4, handshake_ack(fifth));
+  fifth_key = (4u << 8) | b.queues[4].back().segment.handle;
+  if (!b.drain(100000)) return false;
+  b.run(16);
+  b.on_retire = nullptr;
+  b.on_verdict = nullptr;
+  auto g = b.insert_granted.find(fifth_key);
+  if (g != b.insert_granted.end()) granted = g->second;
+  std::printf("review closed held: %zu stash entries in use when the fifth came, its insert ended %s, "
+              "granted %llu cycles after its request (age %llu), %llu cycles held for the stash, "
+              "%llu verdicts withheld, pass verdict %s, evictions %llu\n",
+              stash_now, result < 0 ? "nowhere" : op_result_name(result),
+              (unsigned long long)(granted - offered_at), (unsigned long long)(granted - offered_at + kRequestAge),
+              (unsigned long long)(b.stash_waits - waits_before),
+              (unsigned long long)(b.withheld - withheld_before), passed ? "given" : "not given",
+              (unsigned long long)(b.events[7] - evictions_before));
+  if (result != RES_EVICTED) b.fail("review closed held: the fifth insert did not evict at once");
+  if (!passed) b.fail("review closed held: the fifth handshake ACK's pass verdict was held back");
+
+  b.seed = saved;
+  b.model.set_seed(b.seed);
+  b.apply_configuration();
+  b.table_reset();
+  return b.wait_ready();
+}
+
+// Review scratch: a full table, so every lookup reads four slots, and forged ACKs with
+// one valid cookie in five on all eight ports at twice line rate. The SRAM answers 20
+// cycles after the command.
+bool case_review_four_reads(Bench& b, double valid_share) {
+  Random random(1616);
+  b.top->epoch_period_ms = 0;
+  b.table_reset();
+  if (!b.wait_ready()) return false;
+  b.prefill(1.0, random);
+  b.top->epoch_period_ms = 10000;
+  unsigned latency_before = b.sram_latency;
+  b.sram_latency = 20;
+  uint64_t discards_before = b.discards, withheld_before = b.withheld, verdicts_before = b.verdicts;
+  for (unsigned t = 0; t < 6000; ++t) {
+    for (unsigned p = 0; p < kPorts; ++p)
+      if ((t + p * 3) % 25 == 0) {
+        Segment s;
+        if (random.chance(valid_share)) {
+          s = handshake_ack(make_flow(b, random_tuple(random), p & 3));
+        } else {
+          Tuple forged = random_tuple(random);
+          s.key = canonical_key(forged).key;
+          s.dir = canonical_key(forged).dir;
+          s.seq = random.next32();
+          s.ack = random.next32();
+          s.flags = kAck;
+        }
+        b.offer(p, s, false);
+      }
+    b.step();
+  }
+  if (!b.drain(200000)) return false;
+  b.sram_latency = latency_before;
+  std::printf("review four reads: %llu verdicts, %llu discarded at S1, %llu withheld\n",
+              (unsigned long long)(b.verdicts - verdicts_before),
+              (unsigned long long)(b.discards - discards_before),
+              (unsigned long long)(b.withheld - withheld_before));
+  return true;
+}
+
+// Review scratch: the connection flood (valid cookies at line rate on the four outside
+// ports) on a table at the rated load, with established flows sending one ACK per 100
+// cycles on each inside port. The SRAM answers 20 cycles after the command. Counts the
+// inside ports' lookups discarded at S1 and the insert reservations.
+bool case_review_flood_loaded(Bench& b, double load, unsigned flood_ports = 4) {
+  Random random(1717);
+  b.top->epoch_period_ms = 0;
+  b.table_reset();
+  if (!b.wait_ready()) return false;
+  if (load > 0) b.prefill(load, random);
+  b.top->epoch_period_ms = 10000;
+  std::vector<Flow> flows;
+  for (unsigned n = 0; n < 8; ++n) {
+    Flow flow = make_flow(b, random_tuple(random), n & 3);
+    if (!open_flow(b, flow)) return false;
+    if (!b.drain(100000)) return false;
+    settle_flow(b, flow);
+    flows.push_back(flow);
+  }
+  if (!b.drain(100000)) return false;
+  unsigned latency_before = b.sram_latency;
+  b.sram_latency = 20;
+  std::vector<unsigned> inside;
+  uint64_t discards_before = b.discards, withheld_before = b.withheld, legit_before = b.legit_dropped;
+  unsigned max_reserved = 0, full_cycles = 0, inside_offered = 0;
+  for (unsigned t = 0; t < 20000; ++t) {
+    for (unsigned p = 0; p < flood_ports; ++p)
+      if ((t + p * 7) % 50 == 0)
+        b.offer(p, handshake_ack(make_flow(b, random_tuple(random), p)), false);
+    for (unsigned p = 4; p < 8; ++p)
+      if ((t + p * 13) % 100 == 0) {
+        Flow& flow = flows[(p - 4) + 4 * ((t / 100) % 2)];
+        if (b.offer(flow.server_port, server_ack(flow), true)) {
+          inside.push_back((flow.server_port << 8) | b.queues[flow.server_port].back().segment.handle);
+          ++inside_offered;
+        }
+      }
+    b.step();
+    unsigned reserved = b.top->rootp->flow_engine__DOT__reserved;
+    max_reserved = std::max(max_reserved, reserved);
+    if (reserved >= 16) ++full_cycles;
+  }
+  if (!b.drain(200000)) return false;
+  b.sram_latency = latency_before;
+  unsigned inside_discarded = 0;
+  for (unsigned key : inside)
+    if (b.discarded.count(key)) ++inside_discarded;
+  std::printf("review flood on %u ports at load %.2f: %u inside ACKs offered, %u of them discarded at S1, %llu legitimate "
+              "dropped by verdict, %llu discards in all, %llu withheld, reservations at most %u, all 16 taken "
+              "in %u of 20000 cycles\n",
+              flood_ports, load, inside_offered, inside_discarded, (unsigned long long)(b.legit_dropped - legit_before),
+              (unsigned long long)(b.discards - discards_before),
+              (unsigned long long)(b.withheld - withheld_before), max_reserved, full_cycles);
+  if (inside_discarded != 0) b.fail("review flood: inside ports asking below their share lost lookups at S1");
+  return true;
+}
+
 int main(int argc, char** argv) {
   Verilated::commandArgs(argc, argv);
   Bench b;
@@ -1576,6 +1834,14 @@ int main(int argc, char** argv) {
       {"held_insert", [&] { return displacing_inserts(b, "held insert", 5, 1212); }},
       {"stash_full", [&] { return displacing_inserts(b, "stash full", 9, 1313); }},
       {"closed_pair", [&] { return case_closed_pair(b); }},
+      {"review_closed_held", [&] { return case_review_closed_held(b); }},
+      {"review_four_reads", [&] { return case_review_four_reads(b, 0.2); }},
+      {"review_four_reads_forged", [&] { return case_review_four_reads(b, 0.0); }},
+      {"review_flood_empty", [&] { return case_review_flood_loaded(b, 0.0); }},
+      {"review_flood_loaded", [&] { return case_review_flood_loaded(b, 0.6); }},
+      {"review_flood_loaded_two", [&] { return case_review_flood_loaded(b, 0.6, 2); }},
+      {"review_inphase_empty", [&] { return case_review_inphase(b, 0.0, 77, 20000); }},
+      {"review_inphase_rated", [&] { return case_review_inphase(b, 0.6, 78, 20000); }},
   };
 
   b.top->table_rst = 1;
