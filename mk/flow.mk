@@ -7,7 +7,7 @@ FLOW_MODEL := model/ackf_core.cpp model/ackf_frame.cpp model/ackf_traffic.cpp mo
 FLOW_CASE  ?= all
 FLOW_MIXED_CYCLES ?= 200000
 
-.PHONY: flow-lint flow-test flow-timing
+.PHONY: flow-lint flow-test flow-findings flow-timing
 
 flow-lint:
 	verilator --lint-only -Wall --top-module flow_engine tests/unit/flow/lint.vlt $(FLOW_RTL)
@@ -31,6 +31,14 @@ flow-test: $(FLOW_BUILD)/obj/Vflow_engine
 	timeout 1200 $(FLOW_BUILD)/obj/Vflow_engine $(FLOW_CASE) $(FLOW_MIXED_CYCLES) \
 	  +verilator+rand+reset+2 | tee $(FLOW_BUILD)/test.log
 	grep -q '^[1-9][0-9]* passed, 0 failed$$' $(FLOW_BUILD)/test.log
+
+# Cases that check bars the engine is known to miss: the inside ports' lookups under a
+# connection flood on a table at the rated load, and the insert verdicts of in-phase
+# ports at the rated rates. The target fails until both pass, and it stays out of CI.
+flow-findings: $(FLOW_BUILD)/obj/Vflow_engine
+	timeout 600 $(FLOW_BUILD)/obj/Vflow_engine findings $(FLOW_MIXED_CYCLES) \
+	  +verilator+rand+reset+2 | tee $(FLOW_BUILD)/findings.log
+	grep -q '^2 passed, 0 failed$$' $(FLOW_BUILD)/findings.log
 
 # Out of context the engine must reach 100 MHz, a third above its 75 MHz clock, to
 # leave room for the routes to the lanes and the SRAM controller in the full design.
