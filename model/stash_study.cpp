@@ -45,6 +45,17 @@ struct Options {
   // free slot in a bucket that none of them targets (address). Unchecked gives it back
   // at S3 whatever the bits show, to see the full-stash count fire.
   enum Release { WRITE_BACK, COUNT, ADDRESS, UNCHECKED } release = WRITE_BACK;
+  // An insert that cannot reserve a stash entry is granted unreserved, and its verdict
+  // leaves at its S9 unless it bounces at S8. It takes the turn ahead of the moves as a
+  // ready insert does (first), or only a turn that no queued move takes (behind), or
+  // every other turn while moves wait (alternate), or takes it first but only once, a
+  // bounced insert then waiting for its reservation (once).
+  enum Speculative { SPECULATIVE_OFF, SPECULATIVE_FIRST, SPECULATIVE_BEHIND, SPECULATIVE_ALTERNATE, SPECULATIVE_ONCE }
+      speculative = SPECULATIVE_OFF;
+  // A speculative insert bounces when it needs a stash entry and the entries in use and
+  // reserved come to four, or only when all four are in use (full), to see the
+  // full-stash count fire.
+  bool bounce_on_full = false;
   uint64_t seed = 1;
   unsigned seeds = 1;
   // last S4 read to its data in the gather store, in core cycles: command FIFO, SRAM
@@ -74,6 +85,12 @@ constexpr unsigned kTagField = 51;   // lowest bit of the tag in a table word
 // which must be by age 192.
 constexpr uint64_t kLookupBudget = 124 - 32;
 constexpr uint64_t kGrantBudget = 192 - 7 - 32;
+// A speculative insert's verdict takes the hit's path: S9 a cycle after the write-back,
+// the verdict queue and the verdict register, then the four cycles of the verdict path,
+// also seven cycles from the write-back to acceptance.
+constexpr uint64_t kSpeculativeBudget = 192 - 7 - 32;
+constexpr uint64_t kToAllocation = 32;
+constexpr uint64_t kToVerdictRegister = 3;
 
 enum Kind { LOOKUP, HANDSHAKE, INSERT, MOVE };
 
@@ -85,6 +102,9 @@ struct Operation {
   uint64_t arrived = 0, queued = 0, taken = 0, write_back = 0;
 
   // stash reservation of an insert, and the bucket a move fills
+  bool speculative = false;
+  unsigned bounces = 0;
+  uint64_t first_grant = 0;
   bool released = false;
   uint64_t release_at = 0;
   unsigned target_bank = 0;
@@ -102,6 +122,8 @@ struct Request {
 struct Pending {
   Segment segment;
   uint64_t arrived = 0, queued = 0;
+  unsigned bounces = 0;
+  uint64_t first_grant = 0;
 };
 
 struct Figures {
@@ -112,6 +134,9 @@ struct Figures {
   uint64_t longest_insert_wait = 0, longest_cookie = 0, longest_grant = 0;
   uint64_t late_lookups = 0, late_grants = 0;
   uint64_t released = 0, full_stash = 0, released_to_stash = 0;
+  uint64_t speculative = 0, bounces = 0, bounced_inserts = 0, longest_bounced = 0, longest_verdict = 0;
+  uint64_t late_speculative = 0;
+  unsigned most_bounces = 0;
   std::vector<uint64_t> round_trips;
   std::array<uint64_t, kStashDepth + 1> time_at{};
   std::array<uint64_t, kStashDepth + 1> seen{};
@@ -150,7 +175,12 @@ class Engine {
     double spacing = kCoreHz / options_.rate;
     double next_due = 0;
     steps.assign(static_cast<size_t>(std::ceil(load_limit / 0.05)) + 1, Figures());
+    uint64_t cycle_limit = 4 * static_cast<uint64_t>(target * spacing) + 1000000;
     for (cycle_ = 0; offered_ < target || !quiet(); ++cycle_) {
+      if (cycle_ > cycle_limit) {
+        stalled_ = true;
+        return;
+      }
       Figures& figures = steps[std::min(steps.size() - 1, static_cast<size_t>(held_flows() * 20 / kSlots))];
       figures.time_at[std::min<size_t>(table_.stash_occupancy(), kStashDepth)]++;
       figures.most_pending = std::max(figures.most_pending, move_queue_.size() + moves_in_flight_);
@@ -228,6 +258,7 @@ class Engine {
   uint64_t held_flows() const { return table_.counters.inserts - table_.counters.evictions; }
   uint64_t lost_handshakes() const { return lost_handshakes_; }
   uint64_t cycles() const { return cycle_; }
+  bool stalled() const { return stalled_; }
 
  private:
   struct Later {
@@ -302,13 +333,24 @@ class Engine {
       }
     }
     bool insert_ready = !insert_queue_.empty() && (!options_.stash_room || stash_room());
+    bool speculative = false;
+    if (!insert_queue_.empty() && !insert_ready) {
+      switch (options_.speculative) {
+        case Options::SPECULATIVE_OFF: break;
+        case Options::SPECULATIVE_FIRST: speculative = true; break;
+        case Options::SPECULATIVE_BEHIND: speculative = move_queue_.empty(); break;
+        case Options::SPECULATIVE_ALTERNATE: speculative = move_queue_.empty() || service_toggle_; break;
+        case Options::SPECULATIVE_ONCE: speculative = insert_queue_.front().bounces == 0; break;
+      }
+    }
+    bool held = (!insert_queue_.empty() && !insert_ready) ||
+                table_.stash_occupancy() + stash_reserved_ >= options_.drain_at;
+    insert_ready = insert_ready || speculative;
     if (!insert_queue_.empty() && !insert_ready) {
       if (!holding_) hold_since_ = cycle_;
       holding_ = true;
     }
     bool service = (insert_ready || !move_queue_.empty()) && (service_wait_ == 3 || !port_found);
-    bool held = (!insert_queue_.empty() && !insert_ready) ||
-                table_.stash_occupancy() + stash_reserved_ >= options_.drain_at;
     Operation operation;
     if (options_.moves == Options::FIRST && !move_queue_.empty()) {
       operation.kind = MOVE;
@@ -352,12 +394,23 @@ class Engine {
       }
       const Pending& pending = insert_queue_.front();
       operation.segment = pending.segment;
+      operation.arrived = pending.arrived;
+      operation.queued = pending.queued;
+      operation.bounces = pending.bounces;
+      operation.first_grant = pending.bounces ? pending.first_grant : cycle_;
       figures.longest_insert_wait = std::max(figures.longest_insert_wait, cycle_ - pending.queued);
       figures.longest_grant = std::max(figures.longest_grant, cycle_ - pending.arrived);
-      if (cycle_ - pending.arrived > kGrantBudget) figures.late_grants++;
       insert_queue_.pop_front();
-      reserved_--;
-      stash_reserved_++;
+
+      // the queue place is kept until the verdict, since a bounce comes back to it
+      if (speculative) {
+        operation.speculative = true;
+        figures.speculative++;
+      } else {
+        verdict(operation, cycle_, figures);
+        reserved_--;
+        stash_reserved_++;
+      }
     }
     if (operation.kind == MOVE) {
       operation.stash = move_queue_.front().first;
@@ -392,8 +445,38 @@ class Engine {
     pipeline_.push_back(operation);
   }
 
+  void verdict(const Operation& operation, uint64_t decision, Figures& figures) {
+    uint64_t age = decision - operation.arrived;
+    figures.longest_verdict = std::max(figures.longest_verdict, age);
+    if (age > (operation.speculative ? kSpeculativeBudget : kGrantBudget)) {
+      figures.late_grants++;
+      if (operation.speculative) figures.late_speculative++;
+    }
+    if (operation.bounces) {
+      figures.bounced_inserts++;
+      figures.longest_bounced = std::max(figures.longest_bounced, decision - operation.first_grant);
+    }
+  }
+
+  // Whatever it needs at S8 is there, or the insert changes nothing and goes back to
+  // the head of its queue.
+  bool bounces(const Operation& operation) const {
+    if (!needs_stash_entry(operation.segment)) return false;
+    size_t used = table_.stash_occupancy();
+    if (options_.bounce_on_full) return used >= kStashDepth;
+    return used + stash_reserved_ >= kStashDepth;
+  }
+
   void retire(Operation& operation, Figures& figures) {
     bool write = false;
+    if (operation.kind == INSERT && operation.speculative && bounces(operation)) {
+      figures.bounces++;
+      figures.most_bounces = std::max(figures.most_bounces, operation.bounces + 1);
+      insert_queue_.push_front(
+          Pending{operation.segment, operation.arrived, operation.queued, operation.bounces + 1, operation.first_grant});
+      return;
+    }
+
     if (operation.kind == LOOKUP || operation.kind == HANDSHAKE) {
       figures.longest_lookup = std::max(figures.longest_lookup, cycle_ - operation.arrived);
       // a legitimate segment hits and writes; a forged ACK or a handshake ACK misses
@@ -404,7 +487,12 @@ class Engine {
         cookies_.push_back({cycle_ + kToVerdict, Later{operation.kind == HANDSHAKE, operation.segment, operation.arrived}});
       }
     } else if (operation.kind == INSERT) {
-      if (!operation.released) stash_reserved_--;
+      if (operation.speculative) {
+        verdict(operation, cycle_, figures);
+        reserved_--;
+      } else if (!operation.released) {
+        stash_reserved_--;
+      }
       inserts_done_++;
       size_t used = table_.stash_occupancy();
       if (needs_stash_entry(operation.segment)) {
@@ -460,6 +548,7 @@ class Engine {
   std::deque<std::pair<uint64_t, Later>> cookies_;
   uint64_t s4_free_ = 0, last_merge_ = 0;
   uint64_t due_ = 0, offered_ = 0, lost_handshakes_ = 0, inserts_done_ = 0;
+  bool stalled_ = false;
 };
 
 void merge_figures(Figures& sum, const Figures& part) {
@@ -484,6 +573,13 @@ void merge_figures(Figures& sum, const Figures& part) {
   sum.released += part.released;
   sum.full_stash += part.full_stash;
   sum.released_to_stash += part.released_to_stash;
+  sum.speculative += part.speculative;
+  sum.late_speculative += part.late_speculative;
+  sum.bounces += part.bounces;
+  sum.bounced_inserts += part.bounced_inserts;
+  sum.longest_bounced = std::max(sum.longest_bounced, part.longest_bounced);
+  sum.longest_verdict = std::max(sum.longest_verdict, part.longest_verdict);
+  sum.most_bounces = std::max(sum.most_bounces, part.most_bounces);
   sum.round_trips.insert(sum.round_trips.end(), part.round_trips.begin(), part.round_trips.end());
   for (size_t i = 0; i <= kStashDepth; ++i) {
     sum.time_at[i] += part.time_at[i];
@@ -535,6 +631,17 @@ bool parse(int argc, char** argv, Options& options) {
                         : value == "address"  ? Options::ADDRESS
                                               : Options::UNCHECKED;
       continue;
+    } else if (name == "--speculative" && (value == "off" || value == "first" || value == "behind" ||
+                                           value == "alternate" || value == "once")) {
+      options.speculative = value == "off"         ? Options::SPECULATIVE_OFF
+                            : value == "first"     ? Options::SPECULATIVE_FIRST
+                            : value == "behind"    ? Options::SPECULATIVE_BEHIND
+                            : value == "alternate" ? Options::SPECULATIVE_ALTERNATE
+                                                   : Options::SPECULATIVE_ONCE;
+      continue;
+    } else if (name == "--bounce" && (value == "reserved" || value == "full")) {
+      options.bounce_on_full = value == "full";
+      continue;
     } else if (name == "--inserts" && (value == "first" || value == "turn-first" || value == "turn")) {
       options.inserts = value == "first"        ? Options::INSERTS_FIRST
                         : value == "turn-first" ? Options::INSERTS_TURN_FIRST
@@ -558,7 +665,7 @@ int main(int argc, char** argv) {
   Options options;
   if (!parse(argc, argv, options)) return 2;
   std::printf("stash study: %u stash entries, moves %s, inserts %s and %s, reservation kept %s, fill to %.2f of the slots at %.2f M "
-              "new flows/s (%s), %u seeds from %llu, read latency %u cycles%s\n",
+              "new flows/s (%s), %u seeds from %llu, read latency %u cycles%s%s%s\n",
               kStashDepth,
               options.moves == Options::FIRST        ? "first"
               : options.moves == Options::TURN       ? "sharing the insert queue's turn"
@@ -576,10 +683,19 @@ int main(int argc, char** argv) {
               options.rate / 1e6, options.poisson ? "Poisson" : "even", options.seeds, static_cast<unsigned long long>(options.seed), options.read_latency,
               options.insert_after == UINT64_MAX
                   ? ""
-                  : (", an insert ahead of the ports after " + std::to_string(options.insert_after) + " cycles").c_str());
+                  : (", an insert ahead of the ports after " + std::to_string(options.insert_after) + " cycles").c_str(),
+              options.speculative == Options::SPECULATIVE_OFF ? ""
+              : options.speculative == Options::SPECULATIVE_FIRST  ? ", an insert without room granted unreserved ahead of the moves"
+              : options.speculative == Options::SPECULATIVE_BEHIND ? ", an insert without room granted unreserved when no move is queued"
+              : options.speculative == Options::SPECULATIVE_ALTERNATE
+                  ? ", an insert without room granted unreserved in alternation with the moves"
+                  : ", an insert without room granted unreserved once ahead of the moves",
+              options.speculative != Options::SPECULATIVE_OFF && options.bounce_on_full ? " and bounced only on a full stash"
+                                                                                        : "");
 
   std::vector<Figures> total;
-  uint64_t lost = 0, cycles = 0, sheds = 0, full_stash = 0, released_to_stash = 0;
+  uint64_t lost = 0, cycles = 0, sheds = 0, full_stash = 0, released_to_stash = 0, speculative = 0, bounces = 0;
+  unsigned stalled = 0;
   for (unsigned s = 0; s < options.seeds; ++s) {
     Engine engine(options, options.seed + s);
     std::vector<Figures> steps;
@@ -588,12 +704,18 @@ int main(int argc, char** argv) {
     for (size_t i = 0; i < steps.size(); ++i) merge_figures(total[i], steps[i]);
     lost += engine.lost_handshakes();
     cycles += engine.cycles();
+    if (engine.stalled()) {
+      std::fprintf(stderr, "stash study: seed %llu stopped at %.1f ms with its inserts not done\n",
+                   static_cast<unsigned long long>(options.seed + s), static_cast<double>(engine.cycles()) / kCoreHz * 1e3);
+      stalled++;
+    }
   }
 
   std::printf("load   inserts  to stash  seen with 0 to %u in use  evicted at insert, out of moves  "
               "held inserts, mean, most  moves  S8 to S8 least mean 99%% most  stash busy  most pending  chain  "
               "lookup wait mean, most, to S8  handshake to cookie, insert wait, to grant  late lookups, grants  "
-              "released at S3, full stash at S8\n",
+              "released at S3, full stash at S8  speculative grants, bounces, inserts bounced, most bounces, "
+              "longest first grant to verdict  longest verdict age, late verdicts at S9\n",
               kStashDepth);
   for (size_t i = 0; i < total.size(); ++i) {
     Figures& f = total[i];
@@ -601,6 +723,8 @@ int main(int argc, char** argv) {
     sheds += f.sheds;
     full_stash += f.full_stash;
     released_to_stash += f.released_to_stash;
+    speculative += f.speculative;
+    bounces += f.bounces;
     std::sort(f.round_trips.begin(), f.round_trips.end());
     auto quantile = [&](double q) {
       if (f.round_trips.empty()) return 0.0;
@@ -615,7 +739,8 @@ int main(int argc, char** argv) {
                 static_cast<unsigned long long>(f.stash_inserts));
     for (uint64_t seen : f.seen) std::printf(" %llu", static_cast<unsigned long long>(seen));
     std::printf("   %6llu %6llu   %6llu %5.1f %5llu   %6llu   "
-                "%4.0f %5.1f %4.0f %4.0f   %6.3f %%   %4zu   %3u   %5.1f %4llu %4llu   %4llu %4llu %4llu   %6llu %6llu   %8llu %4llu\n",
+                "%4.0f %5.1f %4.0f %4.0f   %6.3f %%   %4zu   %3u   %5.1f %4llu %4llu   %4llu %4llu %4llu   %6llu %6llu   %8llu %4llu   "
+                "%7llu %7llu %6llu %3u %4llu   %4llu %6llu\n",
                 static_cast<unsigned long long>(f.insert_evictions), static_cast<unsigned long long>(f.move_evictions),
                 static_cast<unsigned long long>(f.held_inserts),
                 f.held_inserts ? static_cast<double>(f.hold_cycles) / f.held_inserts : 0.0,
@@ -629,7 +754,12 @@ int main(int argc, char** argv) {
                 static_cast<unsigned long long>(f.longest_insert_wait),
                 static_cast<unsigned long long>(f.longest_grant),
                 static_cast<unsigned long long>(f.late_lookups), static_cast<unsigned long long>(f.late_grants),
-                static_cast<unsigned long long>(f.released), static_cast<unsigned long long>(f.full_stash));
+                static_cast<unsigned long long>(f.released), static_cast<unsigned long long>(f.full_stash),
+                static_cast<unsigned long long>(f.speculative), static_cast<unsigned long long>(f.bounces),
+                static_cast<unsigned long long>(f.bounced_inserts), f.most_bounces,
+                static_cast<unsigned long long>(f.longest_bounced),
+                static_cast<unsigned long long>(f.inserts ? f.longest_verdict + kToAllocation + kToVerdictRegister : 0),
+                static_cast<unsigned long long>(f.late_speculative));
   }
   std::printf("lookups shed %llu, handshakes among them %llu, simulated %.1f ms\n",
               static_cast<unsigned long long>(sheds), static_cast<unsigned long long>(lost),
@@ -637,6 +767,11 @@ int main(int argc, char** argv) {
   std::printf("inserts that needed a stash entry and found all %u in use at S8: %llu, inserts given back at S3 that "
               "needed one: %llu\n",
               kStashDepth, static_cast<unsigned long long>(full_stash), static_cast<unsigned long long>(released_to_stash));
+
+  if (options.speculative != Options::SPECULATIVE_OFF)
+    std::printf("speculative grants: %llu, bounced at S8: %llu\n", static_cast<unsigned long long>(speculative),
+                static_cast<unsigned long long>(bounces));
+  if (stalled > 0) return 1;
 
   // An insert that waits for its entry must find one, and one that gave its entry back
   // must never need it.
