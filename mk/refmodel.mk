@@ -71,13 +71,16 @@ live-forgery: $(MODEL_BUILD)/live_forgery
 
 # stash occupancy under the engine's S1 shares during a fill at line rate, outside CI,
 # with the release's S1 rules, those of release 1.1 and the current ones, all at the
-# current move limit, then the current rules with the reservation given back at S3
+# current move limit, then the current rules with the reservation given back at S3 and
+# with an insert granted once without a reservation
 STASH_STUDY_SEEDS ?= 40
 
 $(MODEL_BUILD)/stash_study: model/stash_study.cpp $(MODEL_LIBRARY)
 	$(MODEL_CXX) $(MODEL_CXXFLAGS) -Imodel $< $(MODEL_LIBRARY) -o $@
 
-# An unchecked give-back must make the full-stash count fire, or that count proves nothing.
+# An unchecked give-back and a bounce on a full stash alone must each make the
+# full-stash count fire, or that count proves nothing, and a speculative insert must be
+# seen to bounce.
 .PHONY: stash-study
 stash-study: $(MODEL_BUILD)/stash_study
 	$(MODEL_BUILD)/stash_study --seeds $(STASH_STUDY_SEEDS) --moves turn --inserts turn --stash-room off
@@ -89,3 +92,13 @@ stash-study: $(MODEL_BUILD)/stash_study
 	  tail -1 $(MODEL_BUILD)/stash_unchecked.txt; \
 	  if [ $$status -ne 1 ] || ! grep -q 'in use at S8: [1-9]' $(MODEL_BUILD)/stash_unchecked.txt; then \
 	    echo "stash study: an unchecked give-back did not show a full stash at S8"; exit 1; fi
+	$(MODEL_BUILD)/stash_study --seeds $(STASH_STUDY_SEEDS) --speculative once
+	$(MODEL_BUILD)/stash_study --seeds 4 --poisson --speculative once > $(MODEL_BUILD)/stash_speculative.txt
+	tail -1 $(MODEL_BUILD)/stash_speculative.txt
+	if ! grep -q 'bounced at S8: [1-9]' $(MODEL_BUILD)/stash_speculative.txt; then \
+	  echo "stash study: no speculative insert bounced with Poisson arrivals"; exit 1; fi
+	status=0; $(MODEL_BUILD)/stash_study --seeds 4 --poisson --speculative once --bounce full \
+	  > $(MODEL_BUILD)/stash_bounce_full.txt || status=$$?; \
+	  tail -3 $(MODEL_BUILD)/stash_bounce_full.txt; \
+	  if [ $$status -ne 1 ] || ! grep -q 'in use at S8: [1-9]' $(MODEL_BUILD)/stash_bounce_full.txt; then \
+	    echo "stash study: a bounce on a full stash alone did not show a full stash at S8"; exit 1; fi

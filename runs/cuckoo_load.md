@@ -271,3 +271,98 @@ stash_study --seeds 40 --release unchecked
 Not run: the rule in the RTL, the flow engine and top-level testbenches, and the pipeline
 Murphi model, which does not yet give an insert's reservation back. The study covers only
 the rated new-flow rate and loads up to 60 %.
+
+## A speculative insert grant
+
+We also tried granting an insert that cannot reserve a stash entry anyway, unreserved,
+in the turn a ready insert takes. Its pass verdict then leaves at its S9 like a hit, and
+only if at its S8 it found a free slot, hit its flow, met a closed pair or needed a stash
+entry and found one beyond those reserved (entries in use plus reserved inserts below
+four). Otherwise it changes nothing at S8, counts as a bounce and goes back to the head
+of the insert queue. A reserved insert gives its verdict at the grant as before. The hit
+path in the engine puts the verdict in the verdict register three cycles after the
+write-back (S9, verdict queue, register), so the speculative verdict is accepted seven
+cycles after the write-back, and the budget of 153 cycles from the lookup's queueing
+applies to the write-back instead of the grant. A speculative insert keeps its place in
+the insert queue until its S8, so a bounce has somewhere to go back to.
+
+`stash_study --speculative first` is that rule as stated, with the unreserved insert
+ahead of the moves in the turn. It livelocks. A bounced insert is back at the head after
+its S8 and takes the next turn again, so the moves that would free the full stash never
+get one. The program stops a fill at four times its normal length and exits with status
+1. With even arrivals 3 of 40 fills stopped, with Poisson arrivals all 40, one insert
+having bounced 1.25 million times.
+
+Three forms keep the moves going:
+
+- once: the insert is granted unreserved ahead of the moves only once, and after a bounce
+  it waits for its reservation as today;
+- alternate: an unreserved grant takes every other turn while moves wait;
+- behind: an unreserved grant only takes a turn that no queued move wants.
+
+With even arrivals behind never grants at all in the 55 to 60 % step, since a full stash
+always has its moves queued, and alternate made late verdicts worse (97 against 78 in
+fills 1 to 40, with one insert bouncing 10 times). We ran once on all 160 fills. The 55 to
+60 % step at 1.5 M new flows/s, with a verdict counted late when it would leave the engine
+more than 188 cycles after its frame's allocation:
+
+| Arrivals | Rule | Fills | Speculative grants | Bounces | Verdicts late (at S9) | Inserts held | Longest hold | Lookups late | Longest lookup wait | Evictions |
+|---|---|---|---|---|---|---|---|---|---|---|
+| even | today | 1-40 | 0 | 0 | 78 | 559 | 216 | 3 | 96 | 0 |
+| even | once | 1-40 | 258 | 19 | 27 (15) | 19 | 118 | 0 | 81 | 0 |
+| even | alternate | 1-40 | 279 | 86 | 97 (16) | 244 | 37 | 6 | 102 | 0 |
+| even | today | 1-160 | 0 | 0 | 231 | 2,365 | 340 | 3 | 96 | 0 |
+| even | once | 1-160 | 1,072 | 76 | 128 (68) | 76 | 317 | 20 | 106 | 0 |
+| Poisson | today | 1-40 | 0 | 0 | 3,288 | 27,189 | 295 | 134 | 126 | 0 |
+| Poisson | once | 1-40 | 9,036 | 700 | 2,613 (1,576) | 700 | 257 | 746 | 212 | 0 |
+| Poisson | alternate | 1-40 | 2,417 | 499 | 3,346 (886) | 26,049 | 39 | 552 | 158 | 0 |
+| Poisson | today | 1-160 | 0 | 0 | 12,353 | 104,853 | 310 | 861 | 175 | 0 |
+| Poisson | once | 1-160 | 35,505 | 2,999 | 11,119 (6,683) | 2,998 | 257 | 3,285 | 215 | 0 |
+
+Under once an insert is held only after its bounce, so the held column counts the
+bounced inserts and their wait for a reservation. The rows of today repeat the figures of
+the previous section exactly.
+
+Once takes late verdicts at even arrivals from 1.4 to 0.8 per fill, far from zero. A
+speculative verdict leaves about 40 cycles after the grant when the insert reads any slot
+(S4 reads, the SRAM round trip, the merge and the loop), while the hold it replaces averages 26 cycles, so it only gains
+on a long hold. Half the late verdicts that remain are speculative inserts that reached
+S9 too late. The others are reserved grants, among them the bounced inserts, which
+reach their grant after a wasted pass and a wait for a reservation. The stash is still
+full while chains run, and one insert in eight needs an entry. The extra grants
+also take turns from the ports. Lookups past the 92-cycle budget rose from 3 to 20 with
+even arrivals and from 861 to 3,285 with Poisson arrivals, so with Poisson arrivals more
+frames are late in all (14,404 against 13,214). Late lookups with Poisson arrivals vary a
+lot between runs that differ only in a few grants (behind gave 698 in fills 1 to 40 with 8
+speculative grants in the step, against 134 for today), so only the 160-fill figures
+should be compared there. No rule evicted a flow, and no reserved insert found the stash
+full.
+
+To see the counts fire, `make stash-study` requires at least one bounce in
+`stash_study --seeds 4 --poisson --speculative once` (72) and runs a wrong variant,
+`--bounce full`, whose speculative insert bounces only when all four entries are in use.
+A reserved insert behind it then found the stash full 7 times in 4 fills and evicted each
+time, and the program exited with status 1:
+
+```
+$ stash_study --seeds 4 --poisson --speculative once --bounce full
+inserts that needed a stash entry and found all 4 in use at S8: 7, inserts given back at S3 that needed one: 0
+speculative grants: 1283, bounced at S8: 39
+stash study: the stash reservation failed
+```
+
+Commands, each also with `--poisson`, and the first two with `--seed 41 --seeds 120`:
+
+```
+stash_study --seeds 40
+stash_study --seeds 40 --speculative once
+stash_study --seeds 40 --speculative alternate
+stash_study --seeds 40 --speculative behind
+stash_study --seeds 40 --speculative first
+```
+
+The card keeps the reservation to the write-back. Not run: any of these rules in the RTL,
+the testbenches or the ordering models, loads above 60 % and other new-flow rates. The
+study does not model the verdict bus, where a speculative verdict would queue behind
+drops and grant verdicts, so its S9 figures are a lower bound, and its timing is the
+fitted estimate described above.
