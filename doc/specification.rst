@@ -1130,7 +1130,7 @@ gather and merge 2, write-back 4, S9 one, the cookie verifier 12 and the verdict
 register one, 46 in all. Credits allow seven operations ahead of it. Granted in a
 burst, one every other cycle, they pass the four-cycle loop 28 cycles after the
 first of them, while the last was granted 14 cycles after the first, so it waits
-14 more cycles, 60 in all. A hit needs 13 cycles less. The worst seen in the
+14 more cycles, 60 in all. A hit needs 11 cycles less, because its verdict passes a queue of its own. The worst seen in the
 testbench is 58 cycles (short-a, seed 1, deadline run record), and an
 assertion in the engine checks in every simulation that each granted lookup was
 at most LOOKUP_DISCARD_AGE old at its decision and that its verdict leaves the
