@@ -190,3 +190,47 @@ allows, so the engine withheld the verdict and the hold buffer dropped the ACK l
 four-entry stash study predicted about two such ACKs per fill (load study run record).
 The fill's and the loaded phase's summaries both count this one drop. It stays a listed
 miss; the eight-entry stash that avoids it did not route.
+
+## Commit fb7a2b9: closed-pair eviction and the command slice's skid enable
+
+`make release` in a clean clone with an empty HOME and `ACKF_JOBS=9`: 35 passed, 1 failed,
+2,357 s. The RTL is that of c582387 (closed-pair eviction, register slice skid enable);
+fb7a2b9 adds the new testbench phases and documents.
+
+| Check | Result |
+|---|---|
+| CI checks (19) | all pass: 5 of 5 planted faults caught, tb-short 45 passed 0 failed (five-inserts-answer and closed-nine pass with nothing held), flow-test 15 cases |
+| `make pnr`, seeds 1 to 4 | every clock met on every seed, hold met (table below), 1,154 s |
+| `make tb-full` | 2,263,247 verdicts equal to the model, no legitimate segment dropped, none shed or resolved late, worst latency 1.947 us, 1,653 s |
+| `make tb-full-loaded` | **fail**: 5,237,447 verdicts, one mismatch, one legitimate segment dropped (the same ACK as on b59f065), worst latency 2.802 us, no eviction, 1,590 s |
+| `make tb-gate` | smoke-traffic and smoke-relays pass on the netlist, 1,358 s |
+| `make tb-4state` | no unknown control output after reset |
+| `make tb-coverage` | 98.9 % of rtl/ lines (3,068 of 3,102), bar 90 % |
+| `make model` | sram_messages 667,848 states, pipeline 1,100,599 states (6,181,274 rules fired), both pass |
+| `make forged-rate` | 31 passes in 10^9 random forged ACKs, 3.1e-8, bar 1e-6 |
+| `make ooc` | the MAC on its pins 218.3 / 224.7 / 184.8 MHz (clk125 / rgmii_rxc / core_clk), host bus 148.9 MHz, flow engine 119.0 MHz, all above target but the hash (listed) |
+| `make bitstream` | seed 1 packs, 1,659,671 bytes |
+| `make crossings` | 240 crossing groups, every path within its bound |
+| `make io-budgets`, `make budget-test` | RGMII, SRAM and SPI budgets pass at both ends of every range; every planted bad input fails |
+| `make floorplan`, `make census` | pass; no failing endpoint in core_clk (117,857 timed) or clk125 (8,088) on seed 1 |
+
+| Clock (MHz) | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk125 | 125 | 129.4 | 127.3 | 131.7 | 127.4 |
+| core_clk | 75 | 77.4 | 76.2 | 77.4 | 78.8 |
+| rgmii_rxc[0..7], worst | 125 | 144.4 | 157.1 | 152.2 | 136.3 |
+
+The worst routed paths of seed 1 are routing between registers, as before:
+
+```
+core_clk 12.91 ns (11.68 routing)  server_wscale_engine -> engine.loop_fresh_scale_y
+clk125    7.73 ns (6.71 routing)   sram.command_fifo.ahead.groups[0].enable -> part[0]
+```
+
+The one failure is the handshake ACK of the table fill that failed on b59f065, frame
+2418368, its insert granted at age 195 against 188 and its verdict withheld. Neither
+change touches random traffic: no closed pair occurs in the fill, and the skid change
+moves no operation by a cycle, so the run repeats b59f065's figures exactly. It stays a
+listed miss. Three further rules were tried in the stash study (load study run record):
+the reservation given back at S3 cut late grants by a quarter, and a speculative insert
+grant by about 40 % with later lookups, so neither was taken into the RTL.
