@@ -233,4 +233,4 @@ change touches random traffic: no closed pair occurs in the fill, and the skid c
 moves no operation by a cycle, so the run repeats b59f065's figures exactly. It stays a
 listed miss. Three further rules were tried in the stash study (load study run record):
 the reservation given back at S3 cut late grants by a quarter, and a speculative insert
-grant by about 40 % with later lookups, so neither was taken into the RTL.
+grant from 231 to 128 in 160 fills with later lookups, so neither was taken into the RTL.
