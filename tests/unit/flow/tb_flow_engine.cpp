@@ -1131,48 +1131,58 @@ bool case_insert_then_lookup(Bench& b) {
 }
 
 // With HASH_SEED4 equal to HASH_SEED0, s8 = s0 and s9 = s1, so keys whose port words
-// give one product (k0 ^ s0)(k1 ^ s1) share b0, b1 and the tag. Four such flows fill
-// their pair of buckets, and the fifth must evict one of them at once, with no stash
-// entry, no move and no wait at S1. With a flow of another pair among the four
-// occupants, the fifth displaces into the stash as before.
-bool case_closed_pair(Bench& b) {
-  Random random(1414);
-  HashSeed saved = b.seed;
+// give one product (k0 ^ s0)(k1 ^ s1) share b0, b1 and the tag. The family takes one
+// client per value of the cookie's bits 23:21, in rising order, so every handshake ACK
+// acknowledges more than an earlier entry's server has sent and fails C3 on it.
+void weaken_seed(Bench& b) {
   b.seed[4] = b.seed[0];
   b.model.set_seed(b.seed);
   b.apply_configuration();
+}
+
+bool build_family(Bench& b, Random& random, const char* name, std::vector<Flow>& family) {
   uint16_t s0 = static_cast<uint16_t>(b.seed[0]), s1 = static_cast<uint16_t>(b.seed[0] >> 16);
   const uint32_t product = 720720;
+  Tuple base = random_tuple(random);
+  std::map<unsigned, Flow> by_granule;
+  for (uint32_t a = product / 65535 + 1; a <= 65535; ++a) {
+    if (product % a != 0) continue;
+    Tuple client = base;
+    client.dst_port = static_cast<uint16_t>(a ^ s0);
+    client.src_port = static_cast<uint16_t>((product / a) ^ s1);
+    Flow flow = make_flow(b, client, 0);
+    by_granule.emplace((flow.cookie >> 21) & 7, flow);
+  }
+  family.clear();
+  for (auto& [granule, flow] : by_granule) {
+    if (family.size() == 5) break;
+    flow.client_port = static_cast<unsigned>(family.size()) % 4;
+    flow.server_port = flow.client_port + 4;
+    family.push_back(flow);
+  }
+  if (family.size() < 5) {
+    b.fail((std::string(name) + ": fewer than five cookie granules among the port pairs").c_str());
+    return false;
+  }
+  return true;
+}
+
+// Four flows of one family fill their pair of buckets, and the fifth must evict one of
+// them at once, with no stash entry, no move and no wait at S1. With a flow of another
+// pair among the four occupants, the fifth displaces into the stash as before. The
+// lookup of the fifth then passes on its own entry alone.
+bool case_closed_pair(Bench& b) {
+  Random random(1414);
+  HashSeed saved = b.seed;
+  weaken_seed(b);
 
   for (int closed = 1; closed >= 0; --closed) {
     const char* name = closed ? "closed pair" : "open pair";
     b.table_reset();
     if (!b.wait_ready()) return false;
 
-    // One client per value of the cookie's bits 23:21, taken in rising order, so every
-    // handshake ACK acknowledges more than an earlier entry's server has sent and fails
-    // C3 on it. The lookup of the fifth then passes on its own entry alone.
-    Tuple base = random_tuple(random);
-    std::map<unsigned, Flow> by_granule;
-    for (uint32_t a = product / 65535 + 1; a <= 65535; ++a) {
-      if (product % a != 0) continue;
-      Tuple client = base;
-      client.dst_port = static_cast<uint16_t>(a ^ s0);
-      client.src_port = static_cast<uint16_t>((product / a) ^ s1);
-      Flow flow = make_flow(b, client, 0);
-      by_granule.emplace((flow.cookie >> 21) & 7, flow);
-    }
     std::vector<Flow> family;
-    for (auto& [granule, flow] : by_granule) {
-      if (family.size() == 5) break;
-      flow.client_port = static_cast<unsigned>(family.size()) % 4;
-      flow.server_port = flow.client_port + 4;
-      family.push_back(flow);
-    }
-    if (family.size() < 5) {
-      b.fail("closed pair: fewer than five cookie granules among the port pairs");
-      return false;
-    }
+    if (!build_family(b, random, "closed pair", family)) return false;
     for (const Flow& flow : family)
       if (flow.hash.b0 != family[0].hash.b0 || flow.hash.b1 != family[0].hash.b1 ||
           flow.hash.tag != family[0].hash.tag) {
@@ -1645,38 +1655,14 @@ bool case_in_phase(Bench& b, const char* name, double load, uint64_t seed, unsig
 bool case_closed_held(Bench& b) {
   Random random(1515);
   HashSeed saved = b.seed;
-  b.seed[4] = b.seed[0];
-  b.model.set_seed(b.seed);
-  b.apply_configuration();
-  uint16_t s0 = static_cast<uint16_t>(b.seed[0]), s1 = static_cast<uint16_t>(b.seed[0] >> 16);
-  const uint32_t product = 720720;
+  weaken_seed(b);
 
   b.top->epoch_period_ms = 0;
   b.table_reset();
   if (!b.wait_ready()) return false;
 
-  // the family, in rising order of the cookie's bits 23:21
-  Tuple base = random_tuple(random);
-  std::map<unsigned, Flow> by_granule;
-  for (uint32_t a = product / 65535 + 1; a <= 65535; ++a) {
-    if (product % a != 0) continue;
-    Tuple client = base;
-    client.dst_port = static_cast<uint16_t>(a ^ s0);
-    client.src_port = static_cast<uint16_t>((product / a) ^ s1);
-    Flow flow = make_flow(b, client, 0);
-    by_granule.emplace((flow.cookie >> 21) & 7, flow);
-  }
   std::vector<Flow> family;
-  for (auto& [granule, flow] : by_granule) {
-    if (family.size() == 5) break;
-    flow.client_port = static_cast<unsigned>(family.size()) % 4;
-    flow.server_port = flow.client_port + 4;
-    family.push_back(flow);
-  }
-  if (family.size() < 5) {
-    b.fail("closed held: fewer than five cookie granules among the port pairs");
-    return false;
-  }
+  if (!build_family(b, random, "closed held", family)) return false;
   Flow& fifth = family[4];
   fifth.client_port = 4;
   fifth.server_port = 0;
