@@ -982,6 +982,18 @@ bool case_table_reset(Bench& b) {
   return true;
 }
 
+// a forged ACK of a random 4-tuple
+Segment forged_ack(Random& random) {
+  Tuple forged = random_tuple(random);
+  Segment s;
+  s.key = canonical_key(forged).key;
+  s.dir = canonical_key(forged).dir;
+  s.seq = random.next32();
+  s.ack = random.next32();
+  s.flags = kAck;
+  return s;
+}
+
 // random mixed traffic with SRAM stalls, as a background soak
 bool case_mixed(Bench& b, uint64_t cycles) {
   Random random(707);
@@ -1003,13 +1015,7 @@ bool case_mixed(Bench& b, uint64_t cycles) {
         default: b.offer(flow.server_port, server_ack(flow), false); break;
       }
     } else if (roll < 24) {
-      Tuple forged = random_tuple(random);
-      Segment s;
-      s.key = canonical_key(forged).key;
-      s.dir = canonical_key(forged).dir;
-      s.seq = random.next32();
-      s.ack = random.next32();
-      s.flags = kAck;
+      Segment s = forged_ack(random);
       b.offer(random.below(8), s, false);
     }
     if (flows.size() > 4000) flows.erase(flows.begin(), flows.begin() + 1000);
@@ -1400,14 +1406,7 @@ bool case_loop_rate(Bench& b) {
   for (unsigned t = 0; t < 12000; ++t) {
     for (unsigned p = 0; p < kPorts; ++p)
       if ((t + p * 3) % 24 == 0) {
-        Tuple forged = random_tuple(random);
-        Segment s;
-        s.key = canonical_key(forged).key;
-        s.dir = canonical_key(forged).dir;
-        s.seq = random.next32();
-        s.ack = random.next32();
-        s.flags = kAck;
-        b.offer(p, s, false);
+        b.offer(p, forged_ack(random), false);
       }
     b.step();
   }
@@ -1558,18 +1557,6 @@ bool displacing_inserts(Bench& b, const char* name, unsigned count, uint64_t see
   if (count > kStashDepth && waits == 0) b.fail("displacing inserts: no insert was held");
   if (count <= kStashDepth && waits != 0) b.fail("displacing inserts: an insert was held with stash entries free");
   return true;
-}
-
-// a forged ACK of a random 4-tuple
-Segment forged_ack(Random& random) {
-  Tuple forged = random_tuple(random);
-  Segment s;
-  s.key = canonical_key(forged).key;
-  s.dir = canonical_key(forged).dir;
-  s.seq = random.next32();
-  s.ack = random.next32();
-  s.flags = kAck;
-  return s;
 }
 
 // Eight ports in phase at line rate, a frame every 50 or 51 cycles on each. A frame is
