@@ -656,8 +656,10 @@ valid map and its generation, the stash, inserts, moves, scrubs and flushes, at
 two buckets of two slots and three operations in flight. Both pass with the rules
 above, and each deliberate fault of the design review (DR-1, DR-2, DR-7, a flush
 that keeps the stash) gives its counterexample (ordering model run record), as
-does an insert admitted without a free stash entry. The
-models taught us four things that the rules now state:
+does an insert admitted without a free stash entry. The pipeline model has no
+tags, so an insert into four taken slots may either displace its victim into the
+stash or evict it at once as at a closed pair. The models taught us four things
+that the rules now state:
 
 * A flush counts as busy from the moment it is admitted at S1, not from its S8,
   because two flushes in flight would flip the generation back to the copy that

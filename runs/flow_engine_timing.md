@@ -555,3 +555,12 @@ endpoints in the S1 lines of flow_engine.sv.
 at the merge, and the deadline of a queued insert is a 24-bit compare on the way to the
 verdict register. With eight stash entries the same unit gave 113.2 MHz and 23,271 logic
 cells, and the full design did not route (place and route run record).
+
+## Closed-pair eviction (commit c582387, release run of fb7a2b9)
+
+The closed-pair compare (four 21-bit tag folds beside the victim choice, registered with
+it) adds one register level to the loop's preparation stage. `make ooc-flow_engine`, seed
+1: 119.0 MHz against the 100 MHz target (115.7 MHz on d709553). In the routed full design
+of seed 1 no flow engine endpoint fails, and the worst core_clk path is the engine's copy
+of SERVER_WSCALE into the loop's scale register (12.91 ns, 11.68 ns of it routing).
+

@@ -58,6 +58,23 @@ finds the stash full.
 The other thirteen deliberate faults still give their counterexamples with the changed
 model (`make model-faults`, 14 of 14, 91 s on the shared machine under load).
 
+## Closed-pair eviction, commit a28a936
+
+An insert whose four slots all hold entries of its own bucket pair now evicts its victim
+at once instead of displacing it into the stash. The model has no tags and cannot tell a
+closed pair, so an insert into four taken slots may now do either. The states reached are
+the same as before, because every state after an eviction at the insert is also reached
+through a displacement whose single move evicts, while more rules fire.
+
+| Run | States | Rules fired | Wall time | Result |
+|---|---|---|---|---|
+| `make model`, pipeline | 1,100,599 | 6,181,274 | 97.3 s | pass |
+| the same with the eviction branch's reservation release left out | 2,500 | 6,403 | 0.0 s | invariant "insert-queue reservations add up" fails, so the branch is reached |
+
+`make model-faults` on main after the change (commit 02ce9fc's model) gave all 14
+counterexamples again, NO_STASH_ROOM with 19,715 states. The release run of fb7a2b9 passed
+`make model` with the same figures (104.8 s).
+
 ## Not checked
 
 Neither model covers tag aliasing, window failures, entry ages, the S7/S8 loop length, the FIFO pointer synchronization delay or epoch wrap. The pipeline model has no table reset, and the message model has no forwarding. Each model's header lists what it leaves out. The counterexamples above become directed testbench cases.
