@@ -435,11 +435,11 @@ could only pass them back and forth between the two buckets and would evict one 
 them after its 31 moves. Evicting at once costs the same flow without tying up a
 stash entry and a string of moves for the length of that chain. S1 cannot tell a
 closed pair before S8, so it still holds such an insert while the stash has no room,
-like any other (Admission). With a random HASH_SEED, five live flows share one pair of buckets at the
-rated load about 3e-16 times on average (314,573 flows over 2^34 pairs), but a
-badly chosen seed makes such sets easy to build (HASH_SEED4 equal to HASH_SEED0
-makes s8 and s9 equal s0 and s1, and keys whose port words give the same product
-``(k0 ^ s0)(k1 ^ s1)`` then share b0, b1 and the tag). The second case is a full
+like any other (Admission). With a random HASH_SEED, five live flows share one pair
+of buckets at the rated load about 3e-16 times on average (314,573 flows over 2^34
+pairs), but a badly chosen seed makes such sets easy to build. With HASH_SEED4 equal
+to HASH_SEED0, as in the reset value 0, s8 and s9 equal s0 and s1, and keys whose
+port words give the same product ``(k0 ^ s0)(k1 ^ s1)`` share b0, b1 and the tag. The second case is a full
 stash. S1 holds an insert back until a stash entry is sure to be free for it (see
 Admission), so the card itself never meets it.
 
