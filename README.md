@@ -130,7 +130,7 @@ the runs named in each record, and the same unit moves by up to 10 % between see
 - **Lookups below their port's share are lost when a handshake flood meets a loaded table.** Inserts held for a stash entry keep their insert-queue reservations. With valid handshakes at line rate on the four outside ports of a table at the rated load, all 16 reservations are taken, S1 admits no port, and 9 of 800 lookups of inside ports far below their share were discarded at S1 and resolved late (`make flow-findings`, case flood_loaded, a failing test). On an empty table, or with two flooded ports, nothing is lost. This is above the rated new-flow rate.
 - **The hash seed resets to a weak value.** HASH_SEED resets to 0, which makes the seed words s8 and s9 equal s0 and s1, the kind of seed with which anyone can build five flows on one bucket pair. The card filters with whatever seed it holds, so the host must write a random seed before it enables filtering.
 - **Five flows on one bucket pair cannot all be held.** An insert into a closed pair evicts the stalest occupant at once (engine counter 7), and the evicted flow's later segments miss. With a random HASH_SEED such a set is about 3e-16 likely at the rated load, but a badly chosen seed (HASH_SEED4 equal to HASH_SEED0) lets anyone who knows it build one. A new flow whose slots hold three flows of its own pair and one of another is not closed. When the pair's flows share the tag, the move's tie rule (slot `tag[0] ^ moves[0]`) picks the same slot of a bucket on every visit and can miss the foreign entry, so the chain runs its 31 moves, holds inserts behind it and evicts (flow engine unit case closed_pair, its open form).
-- **Above the rated rates frames are dropped late, handshake ACKs first.** Lookups past LOOKUP_DISCARD_AGE are discarded at S1 and frames past their verdict or start deadline are dropped (counter 15, drop reason 9), legitimate ones included. Inserts get one S1 grant in four, so under a flood of valid handshakes most ACKs are resolved late (engine-overload: 2,771 of 2,835; overload-105, 5 % above the engine's rate: 2,095 of 2,332). At the rated rates none is (tb-full, tb-full-loaded, in-phase). The deadline's VERDICT_LATENCY of 64 cycles is the worst measured, not a proven worst case, and the 24-bit deadline of a queued insert rests on an argued bound on the hold (about 1 ms against 112 ms), not a proof.
+- **Above the rated rates frames are dropped late, handshake ACKs first.** Lookups past LOOKUP_DISCARD_AGE are discarded at S1 and frames past their verdict or start deadline are dropped (counter 15, drop reason 9), legitimate ones included. Inserts get one S1 grant in four, so under a flood of valid handshakes most ACKs are resolved late (engine-overload: 2,771 of 2,835; overload-105, 5 % above the engine's rate: 2,095 of 2,332). At the rated rates no lookup is discarded (tb-full, tb-full-loaded, in-phase), and the only ACKs resolved late there are those of inserts held for a stash entry (above). The deadline's VERDICT_LATENCY of 64 cycles is the worst measured, not a proven worst case, and the 24-bit deadline of a queued insert rests on an argued bound on the hold (about 1 ms against 112 ms), not a proof.
 - **Legitimate segments can be lost under a sustained forgery of their own 4-tuple.** At a 30 % share of forged ACKs on live 4-tuples and window scale 14, `make tb-full-live` (10 ms, commit 3c10c09) dropped 105 of about 12,000 legitimate segments, and the model drops the same ones (`runs/live_forgery.md`). Random forged ACKs, which the requirement's bar is about, do not cause this.
 - **Counter 9 and the hold buffer's refusal are no longer reached by any tb-short case**, because no frame stays in the store past its start deadline.
 - **I/O timing rests on hand budgets with assumed figures** (PHY data valid window, board skew, the delay cell's step, the global clock insertion delay, the SRAM's data sheet figures and the SPI host's timing, each marked in `doc/budgets/`). The receive delay is set per port over SPI (RX_DELAY0 to 7), but the DELAYF cell's control behaviour (load, direction, one tap per MOVE) is assumed from the primitive's ports, since no Lattice description was found here. None of these figures has been measured on the board.
@@ -148,5 +148,6 @@ the runs named in each record, and the same unit moves by up to 10 % between see
 - **The three place-and-route scripts repeat their report and failure helpers** (`pnr/anchors.py`, `pnr/clock_routes.py`, `pnr/regions.py`, about 15 lines), because nextpnr runs each as a script of its own.
 - **The queues and short-overflow cases repeat their counter comparison** (`tb/sim/fifo_cases.cpp` and `tb/sim/overflow_cases.cpp`, about 15 lines), and the queues copy lacks the length-error check and the check that every good frame counts in exactly one of counters 5, 6, 7 and 9.
 - **Parts of the specification predate the deadline**: the copy and release cost, the TX FIFO row of the buffer sizes and the long-frame paragraph of the latency budget predate the transmit room test. The start-deadline branch's last mutant rows and lane test phases are not in this tree.
+- **Some checks of the flow engine testbench were seen to fail only in a patched copy**: the checks of closed_held, four_reads, flood_empty and inphase_empty were each made to fail once with a wrong expectation in a copy outside the tree, which no make target can repeat.
 - **Some new code repeats itself**: `rtl/lib/async_fifo.sv` writes the read side's clear list twice, once for the asynchronous and once for the synchronous read reset, because yosys-slang accepts only the reset alone in the condition of an asynchronous clear, and `tests/unit/mac/tb_mac_port.sv` repeats its counter checks in several phases.
 - **router1 stalls** on this design, so the flow uses router2.
