@@ -463,11 +463,11 @@ Aging
 ~~~~~
 
 The 2-bit epoch advances every EPOCH_PERIOD milliseconds while the relays are
-inline, and stops while they are in bypass, because no traffic reaches the card
-then and every flow would otherwise age out. The epoch is 0 after a table reset.
-Every hit and insert writes the current epoch into the entry. The epoch steps on
-its period whatever the engine is doing, and each operation takes a copy of it at
-its merge for every age it compares and writes, so one operation sees one epoch. The scrubber visits
+inline, whatever the engine is doing, and stops while they are in bypass, because
+no traffic reaches the card then and every flow would otherwise age out. The epoch
+is 0 after a table reset. Each operation takes a copy of the epoch at its merge and
+uses it for every age it compares and writes, so one operation sees one epoch, and
+every hit and insert writes that copy into the entry. The scrubber visits
 every bucket once per epoch and clears the valid bit of every slot whose age is two
 or more epochs behind, which needs no SRAM write. The sweep is paced by the
 period but not aligned to the epoch step, so a flow last hit just before a step can
