@@ -817,9 +817,11 @@ The rated load of the table is 60 % of its 524,288 slots, 314,573 flows, reached
 at the rated new-flow rate of 1.5 M flows/s with every port at line rate. The
 testbench's rated-load run (``make tb-full-loaded``) fills the table through the
 card's own handshakes at that rate under the line-rate mix of the full-length run
-to 60.1 % of the slots, then runs 10 ms of that mix on it. On two seeds no flow
-was evicted, every verdict matched the model and no legitimate segment was
-dropped (full-length run record, the RTL of commit 3db2f4e).
+to 60.1 % of the slots, then runs 10 ms of that mix on it. On the RTL of commit
+c582387 no flow was evicted and 5,237,446 of 5,237,447 verdicts matched the model.
+The one miss is a handshake ACK of the fill whose insert waited for a stash entry and
+was granted at age 195, too late for its verdict, which was withheld, so the ACK was
+dropped late (Verdicts, and the release run record).
 
 A flow is lost when it is evicted, which engine counter 7 counts. Its next
 segment misses, its acknowledgement is no cookie, and it is dropped, so every
@@ -849,12 +851,13 @@ The same table under the card's own scheduling, with S1, the pipeline and the
 stash, and handshakes at 1.5 M/s at line rate (stash study in the load study run
 record), lost no flow in 200 fills to 60 %, about 10.5 million inserts between 50
 and 60 %. With a ready insert first in the shared turn, 40 fills to 60 % held 559
-inserts in the 55 to 60 % step, for at most 216 cycles, and granted 78 inserts past
-the 153 cycles that their verdict allows, so those handshake ACKs would be resolved
-late, and 3 lookups waited past their S1 budget (longest 96 cycles against 92). A
-stash of eight entries holds none of these, but it did not route (place and route
-run record). Giving an insert's reservation back at S3 once its valid bits show a slot
-that no operation ahead of it can fill cut the late grants by only a quarter, because
+inserts in the 55 to 60 % step, for at most 216 cycles, and granted 78 inserts more
+than 153 cycles after their lookup was queued, which the study takes as the limit for
+their verdict, so those handshake ACKs would be resolved late, and 3 lookups waited
+past their S1 budget (longest 96 cycles against 92). A stash of eight entries holds
+none of these, but it did not route (place and route run record). Giving an insert's
+reservation back at S3 once its valid bits show a slot that no operation ahead of it
+can fill cut the late grants by only a quarter, because
 what holds the rest is entries really in use, so the card keeps the reservation to the
 write-back (load study run record). The release's rules,
 in which moves shared their turn with inserts and an insert evicted when the
@@ -1078,7 +1081,8 @@ field RQ_TIME.
      - from the engine's verdict register to acceptance in the hold buffer
    * - VERDICT_LATENCY
      - 64 cycles
-     - from an S1 decision to the engine's verdict register, worst case
+     - from an S1 decision to the engine's verdict register for a hit or a drop,
+       worst case
    * - LOOKUP_DISCARD_AGE
      - 124 cycles (1.65 us)
      - the oldest age at which S1 grants a request
@@ -1112,12 +1116,14 @@ retransmission passes. A frame whose port epoch changed is still resolved at
 once with the table-unavailable policy, as before.
 
 S1 spends no grant on a lookup that can no longer be used. From the decision to
-the engine's verdict register a granted lookup takes at most VERDICT_LATENCY
-cycles, and VERDICT_PATH more cycles take the verdict through the shared verdict
-register, the lane's copy of it and the hold buffer's read and accept stages. S1
-therefore grants a request only while its age is at most
-LOOKUP_DISCARD_AGE = 192 - 4 - 64 = 124 cycles, and discards it otherwise. A
-discarded lookup never reaches S8, so it changes nothing in the table and the
+the engine's verdict register a granted lookup that hits or is dropped takes at most
+VERDICT_LATENCY cycles, and VERDICT_PATH more cycles take the verdict through the
+shared verdict register, the lane's copy of it and the hold buffer's read and accept
+stages. S1 therefore grants a request only while its age is at most
+LOOKUP_DISCARD_AGE = 192 - 4 - 64 = 124 cycles, and discards it otherwise. A valid
+cookie's pass is given at its insert's grant (Verdicts), so no such bound holds for
+it, and the engine withholds it once it would come too late. A discarded lookup
+never reaches S8, so it changes nothing in the table and the
 model never sees it. It is counted in engine counter 12, and its frame is resolved
 late by its hold buffer. The freshness of each held request is a register formed
 a cycle ahead from the age one cycle younger, so the round robin reads a register
@@ -1142,20 +1148,22 @@ take up to about 85 cycles. That load is above the engine's rate of 15 M
 operations/s at four reads, and a verdict that misses its frame there costs the
 grant but not the bound.
 
-At the rated rates the deadline never fires. The lookup of a 64-byte segment is
-queued about 32 cycles after its allocation, when the window field in word 12
-has been read (12 words at 2.4 core cycles each, and the event and queue
-registers), and it reaches the engine's holding register 4 cycles later. A
+At the rated rates the deadline never fires for a hit or a drop. The lookup of a
+64-byte segment is queued about 32 cycles after its allocation, when the window
+field in word 12 has been read (12 words at 2.4 core cycles each, and the event and
+queue registers), and it reaches the engine's holding register 4 cycles later. A
 port's lookups then come at least 47 cycles apart, and one round of S1 with
 inserts and moves at the rated new-flow rate takes at most 44 cycles, plus about
 6 of register delay (design review DR-17). So each port has at most one request
 waiting, it is granted within 50 cycles of being queued, and its age at S1 is
 at most about 86 cycles, 38 below LOOKUP_DISCARD_AGE. IP options move the lookup
 2.4 cycles later per word, 24 cycles for the largest, which still leaves 14. The
-verdict is then accepted by 86 + 64 + 4 = 154 cycles, 38 inside the deadline. At
-the rated rates no lookup is discarded. A handshake ACK whose insert is held for a
-stash entry can still be resolved late (Verdicts), which the rated-load run saw for one
-ACK in 315,508 and the flow engine's in-phase case at the rated load for 3 of 20,124.
+verdict of a hit or a drop is then accepted by 86 + 64 + 4 = 154 cycles, 38 inside
+the deadline. At the rated rates no lookup is discarded. A handshake ACK's pass waits
+for its insert's grant, and when the insert is held for a stash entry the grant can
+come too late, so the pass is withheld and the ACK resolved late (Verdicts), which
+the rated-load run saw for one ACK in 315,508 and the flow engine's in-phase case at
+the rated load for 3 of 20,124.
 
 Above the engine's rate each port's requests age while they wait for a grant.
 S1 grants the fresh requests round robin, so every port gets the same share of
@@ -1248,8 +1256,8 @@ edge. A pass verdict that starts its frame at once needs no test, because it was
 accepted by age 192.
 
 At the rated rates the start deadline never fires. A frame is ready to start once
-its verdict is accepted, by age 153 as shown above, or once it is stored if it
-needs no verdict. The transmit side keeps up with its receive link, so at most the
+its verdict is accepted, by age 153 as shown above for a hit or a drop, or once it is
+stored if it needs no verdict. The transmit side keeps up with its receive link, so at most the
 frame ahead of it is still leaving, and that frame arrived at least 50 cycles
 earlier. The room test lets a frame start behind a 64-byte frame once all of that
 frame's words are counted and five have gone, about 29 cycles after it started
@@ -1257,9 +1265,11 @@ frame's words are counted and five have gone, about 29 cycles after it started
 frames of 64 to 80 bytes), so a waiting frame gains on the frame ahead. Behind a
 long frame that cut through, a frame waits for that frame's tail, which leaves as
 far behind its arrival as that frame started after its own allocation, less the
-time between the two frames. Either way a frame starts by age 156, 56 cycles
-inside START_DEADLINE, and no legitimate segment is dropped late at the rated
-rates.
+time between the two frames. Either way such a frame starts by age 156, 56 cycles
+inside START_DEADLINE. A handshake ACK's pass can be accepted as late as age 192
+(Verdicts), and the ACK still starts well inside START_DEADLINE, because the frame
+ahead of it arrived at least 50 cycles earlier. No legitimate segment is dropped by
+the start deadline at the rated rates.
 
 A one-bit age test reads correctly up to an age of about 720 cycles and wraps
 after that. A frame can only be that old when the transmit side has given no room
