@@ -1534,15 +1534,23 @@ transfer while the logic behind it is in reset.
      - requests are admitted in the first cycle that STATUS shows the table ready;
        a read response from before the reset carries an old epoch and is dropped
    * - core
-     - parsers, hold buffers, host bus registers
-     - every stored frame is discarded and every port epoch advances; counters,
-       secrets and seeds return to their reset values
+     - parsers, hold buffers, host bus registers, TX FIFOs, and the TX MACs
+       through the same stop as a tx reset
+     - every stored frame is discarded and every port epoch advances; frames
+       leaving end with one byte time of TX_ER; counters, secrets and seeds
+       return to their reset values, and no cookie is valid until the next
+       commit; the quarantine state and the watchdog are kept
      - the first frame whose first word reaches the parser after the release is
        handled whole
    * - watchdog
      - watchdog and relay drive
      - power-on only: relays drop
      -
+
+A card reset asserts every reset above except the watchdog's at once, as a loss
+of PLL lock does. A frame that is leaving then ends with one byte time of TX_ER,
+as under a tx reset, and every port starts quarantined again. A loss of lock
+can stop ``clk125`` with it, so a frame leaving then may end without TX_ER.
 
 The table reset is released only when both its ``core_clk`` and its ``clk125``
 parts have been in reset together and the SRAM command queue is empty, so neither
