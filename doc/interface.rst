@@ -150,10 +150,11 @@ that must be ended after it has started to leave (its FCS failed or its receive
 port was quarantined) is ended with TX_ER asserted in its last byte time, so the
 next device discards it. A core reset, a transmit reset or a card reset ends a
 frame that is leaving in the same way. The TX MAC sees the reset through a
-two-flop synchronizer and sends the error byte on the second clk125 edge after
-the reset is asserted, from registers that no reset clears. When the PLL loses
-lock, clk125 may stop with it, so a frame leaving then is not sure to get the
-error byte.
+two-flop synchronizer, and its line registers, which no reset clears, take the
+error byte on the first clk125 edge after the synchronizer's output rises. That is
+the third edge after the reset is asserted, or the fourth when the synchronizer's
+first flop resolves late. When the PLL loses lock, clk125 may stop with it, so a
+frame leaving then is not sure to get the error byte.
 
 SPI transactions
 ----------------
@@ -320,9 +321,10 @@ Registers
      - IRQ_STATUS
      - RW1C
      - 0
-     - [0] quarantine changed, [1] watchdog lapsed (not set by the lapsed state
-       at power-on), [2] flush done, [3] capture record stored, [4] outside PHY
-       interrupt, [5] inside PHY interrupt
+     - [0] quarantine changed, [1] watchdog lapsed, [2] flush done, [3] capture
+       record stored, [4] outside PHY interrupt, [5] inside PHY interrupt. Bit 1
+       is set when the watchdog lapses, not by a lapse that is already there when
+       a core reset or power-up ends
    * - 0x0024
      - IRQ_MASK
      - RW
@@ -425,7 +427,8 @@ at the next WATCHDOG write. Only power-on resets the watchdog.
      - frames of this port transmitted whole on the paired port (a frame ended
        with TX_ER is not counted)
    * - 11
-     - frames of this port ended with TX_ER on the paired port
+     - frames of this port ended with TX_ER on the paired port, one count per
+       frame whatever ended it (an abort word, an underrun or a transmit reset)
    * - 12
      - quarantine events
    * - 13
@@ -468,8 +471,8 @@ at the next WATCHDOG write. Only power-on resets the watchdog.
    * - 11
      - lookups that missed after a tag matched
    * - 12
-     - lookups discarded at S1 past their deadline, and valid-cookie pass
-       verdicts withheld past their deadline
+     - lookups discarded at S1 past their deadline, and pass verdicts of inserts
+       (valid cookies and learning misses) withheld past their deadline
 
 Counters are 32 bits and wrap. A core reset clears every counter. Every received
 frame counts once in counter 0. A frame whose status is not good counts in each
