@@ -617,6 +617,13 @@ case the reference model follows the order the hardware chose.
      - A lookup before the insert in S8 order misses and goes to the cookie
        check, where a valid cookie makes it a second insert that finds the entry
        and updates it. A lookup after the insert hits.
+   * - a handshake ACK's pass and a later segment of its flow
+     - The pass is given when S1 grants the flow's insert, so a segment that
+       reaches S1 after the ACK has left is granted after the insert and finds the
+       flow. When the insert is granted too late for the ACK's verdict deadline,
+       the pass is withheld (engine counter 12), the ACK is resolved late by
+       POLICY[6] and the insert still goes ahead. Under a late policy of pass the
+       ACK can then leave before its insert, and a segment of its flow can miss.
    * - a move and a lookup of the same flow
      - A lookup before the move in S8 order finds the entry in the stash, and one
        after it finds it in its other bucket. It never finds it in neither.
@@ -636,8 +643,9 @@ case the reference model follows the order the hardware chose.
        the cookie check.
    * - a flush and an insert
      - An insert after the flush in S8 order survives it, and one before it is
-       flushed. An insert whose pass verdict was given before the flush still
-       enters the table if it reaches S8 after the flush.
+       flushed. S8 order is the order of the S1 grants, and a handshake ACK's pass
+       is given at its insert's grant, so the flow of an ACK whose insert was
+       granted before the flush is flushed.
    * - a flush and a lookup in flight
      - A lookup after the flush in S8 order misses, whatever it read before the
        flush.
@@ -678,7 +686,9 @@ case the reference model follows the order the hardware chose.
        has started is never dropped by this rule.
    * - a frame resolved late and its lookup still in the engine
      - The lookup goes on. A hit's digest update and a valid cookie's insert
-       stand, and only its verdict is refused.
+       stand. A verdict that comes after its frame was resolved is refused (port
+       counter 13), and an insert's pass that would come too late is withheld by
+       the engine instead (engine counter 12).
    * - a lookup request at S1 and its age
      - S1 grants a request only in a cycle in which its age (the engine's count
        minus RQ_TIME) is at most 124 (LOOKUP_DISCARD_AGE). A request that has
