@@ -546,8 +546,9 @@ slowest clock that must see it.
      - ``core_clk``, ``resets.core_reset_sync`` for the centre and
        ``resets.core_copies[p].core_reset_sync`` for port p, all nine from the
        same input
-     - centre: host bus registers and capture store, the engine's copies of the
-       host settings, the verdict pipeline, the engine-side request slices, the
+     - centre: host bus registers (not the watchdog restart toggle, which has no
+       reset) and capture store, the engine's copies of the host settings, the
+       verdict pipeline, the engine-side request slices, the
        capture-rate pipeline and the counter event registers; port p: parser,
        hold buffer, the lane's verdict copy, the lane-side request slice, the
        frame, capture record and pop-count pipelines across the die and the core
@@ -606,7 +607,8 @@ The FIFOs and the SRAM controller combine resets across their two clocks:
   more;
 * ``sram_ctrl`` does the same with the two halves of the table reset;
 * each ``mac_port`` ORs the TX reset with the core reset for its frame-end count
-  and its frame-tail drop, on both sides.
+  and its frame-tail drop, on both sides, and for the TX MAC's ``tx_stop``, so a
+  core reset also ends a leaving frame with TX_ER.
 
 The time stamp counters (``time_base``) beside every parser, hold buffer and the
 flow engine have no reset, like the port epochs and the table epoch, and start
