@@ -67,8 +67,9 @@ and the SRAM clock under the budget's ranges, for an assumed enable path of 2.0 
 4.3 ns. A write right after a read, with no idle cycle, then fails.
 
 A transmit reset may lose the frames already in a TX FIFO as well as the one on
-the wire. The specification names only the frame on the wire, and the testbench
-excuses the others inside the reset window.
+the wire, and a frame lost in a TX FIFO counts in neither port counter 10 nor 11
+(specification, Resets). The testbench excuses those frames inside the reset
+window.
 
 A frame ended with TX_ER is compared with its received frame up to the byte that
 carries TX_ER, because the PHY sends an error symbol in its place. The PHY model
@@ -302,7 +303,11 @@ fail on the RTL and model of commit 464aa7b, where five-inserts-answer ends with
 failures and closed-nine with 26 (the model's burst, inserts held, stash entries,
 late ACKs, engine counters 6 and 12, port counters 7 and 15). Engine counter 7 gave
 one eviction per set there too, after chains of 31 moves, so its compare was not seen
-to fail on its own, and the same compare fires on the other counters.
+to fail on its own, and the same compare fires on the other counters. On the RTL
+of commit cbf5f6c the answer check and aging-epoch were seen to fail (seeds 1 and
+2): the burst of five-inserts-answer dropped the answer of set 4 as a miss whose ack
+is no cookie, and aging-epoch wrote age 1 from 0.35 ms on with engine counter 8
+at 0.
 
 ## Speed
 
@@ -509,24 +514,6 @@ them and fails while either of them fails.
 
 Closed since the table was written:
 
-* A server's answer no longer misses behind its flow's insert held for a stash
-  entry. An insert held past its ACK's deadline withholds the ACK's verdict, and the
-  ACK is dropped late, so no answer can come before the insert (held-insert-answer,
-  seeds 1 and 2, with the eight-entry stash that did not route; with four entries the
-  open pairs of held-insert-answer hold five inserts in the same way). Before, the answer of set 4 was dropped as a miss whose ack is no
-  cookie, its insert at S8 15.9 us after the ACK had left.
-* Five handshake ACKs into closed pairs at one instant, the input of
-  five-inserts-answer, no longer hold an insert. On the RTL and model of commit
-  464aa7b the first four inserts took every stash entry for chains of 31 moves (155
-  moves in all), the fifth was granted 16.2 us after its cookie result at age 1,315,
-  its verdict was withheld and the ACK of set 4 was dropped late (counters 7 and 15
-  of port 4, engine counter 12). With the closed-pair rule (commit a28a936) every
-  insert evicts at once, no stash entry is used, and all five ACKs and answers pass
-  on seeds 1 and 2, as do the nine of closed-nine.
-* The aging epoch steps once a millisecond at EPOCH_PERIOD 1 with the loop full
-  (aging-epoch, seeds 1 and 2, steps at 0.651 to 5.651 ms, four idle flows two
-  epochs behind cleared by their scrubs). Before, the age written stayed at 1 from
-  0.35 ms on and engine counter 8 stayed 0.
 * hold-buffer-full no longer holds frames behind a slow transmit side. Before the
   start deadline port 0's frames left up to 78.98 us after their last byte (2,411
   frames over 4 us on seed 1, commit 2dca6aa) until frames were refused. With the
