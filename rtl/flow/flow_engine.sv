@@ -169,9 +169,9 @@ module flow_engine
   // Verdict deadlines of inserts are kept on a cycle counter of their own, because a
   // held insert can wait longer than the 10-bit request time takes to wrap. A hold
   // ends once the moves have freed a stash entry, which takes at most 32 moves for
-  // each of the eight chains in the stash and the fifteen inserts ahead, about 750
-  // moves at one queue grant in eight. That is well under 1 ms at the loop's rate,
-  // and the deadline test below stays right for holds of up to 2^23 cycles (110 ms).
+  // each of the four chains in the stash and the fifteen inserts ahead, about 600
+  // moves at one queue grant in eight cycles. That is well under 1 ms, and the
+  // deadline test below stays right for holds of up to 2^23 cycles (112 ms).
   localparam int CYCLE_W = 24;
 
   logic [CYCLE_W-1:0] cycle_count;
@@ -312,8 +312,9 @@ module flow_engine
 
   // Inserts and moves share one grant in four, and a ready insert goes first in that
   // turn, because a valid cookie's verdict leaves at its insert's grant. An insert waits
-  // until a stash entry is sure to be free for it, so it never evicts. Moves stay behind
-  // the port requests, which keeps the lookup wait bounded.
+  // until a stash entry is sure to be free for it, so it never finds the stash full. One
+  // into a closed pair waits as well, because only S8 can tell. Moves stay behind the
+  // port requests, which keeps the lookup wait bounded.
   assign scrub_urgent  = scrub_high && !scrub_last;
   assign insert_ready  = insert_waiting && stash_room;
   assign queue_waiting = insert_ready || move_waiting;

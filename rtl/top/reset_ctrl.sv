@@ -1,9 +1,10 @@
 // Reset generation for the rx, tx, table, core and watchdog groups.
-// Power-up (PLL unlocked or card reset) asserts every group at once, and the host can pulse
-// each group alone. A host pulse is stretched in core_clk, then every reset is asserted
-// asynchronously and released through its own synchronizer. The table group is released only
-// after its core_clk and clk125 halves have been seen in reset together and the SRAM command
-// queue has drained, so no SRAM read can outlive the reset on one side only.
+// Power-up (PLL unlocked or card reset) asserts every group but the watchdog at once, and
+// the host can pulse each of those groups alone. A host pulse is stretched in core_clk, then
+// every reset is asserted asynchronously and released through its own synchronizer. The
+// table group is released only after its core_clk and clk125 halves have been seen in reset
+// together and the SRAM command queue has drained, so no SRAM read can outlive the reset on
+// one side only.
 module reset_ctrl #(
   parameter int STRETCH_CYCLES = 16,
   parameter int OSC_POR_CYCLES = 16
