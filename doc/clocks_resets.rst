@@ -315,7 +315,8 @@ value of ``p``.
      - quasi-static register, 16 bits
      - ``core_clk``
      - ``osc_clk``
-     - WATCHDOG_PERIOD, loaded on a restart
+     - WATCHDOG_PERIOD, loaded on a restart, and its test for 0 into the lapsed
+       flag in the same cycle
      - 413 ns
 
 Every ``async_fifo`` also holds two reset synchronizers of its own
@@ -338,10 +339,11 @@ Multi-bit groups through two-flop synchronizers are safe for these reasons:
   bit is used on its own, and a relay request or a relay state that arrives one
   cycle before its neighbours is harmless.
 
-The watchdog period crosses without a synchronizer. The watchdog copies
-WATCHDOG_PERIOD into its own register only in the ``osc_clk`` cycle in which it
-sees the restart toggle change, at most three ``osc_clk`` cycles (1.3 us
-nominal) after a WATCHDOG write. Two SPI writes are at least one 56-bit
+The watchdog period crosses without a synchronizer. The watchdog reads
+WATCHDOG_PERIOD only in the ``osc_clk`` cycle in which it sees the restart toggle
+change, at most three ``osc_clk`` cycles (1.3 us nominal) after a WATCHDOG write.
+In that cycle it copies the period into its own register, and the lapsed flag
+takes the test of the period for 0. Two SPI writes are at least one 56-bit
 transaction apart (4.5 us at 12.5 MHz), so the period register is steady for
 more than 3 us on both sides of the load.
 
