@@ -678,8 +678,8 @@ that the rules now state:
 The pipeline model was cut to one tracked flow with filler entries, one scrub, one
 flush and two foreign inserts per path, a one-entry stash and one move per entry,
 to stay under five minutes. Neither model covers tag aliasing, window failures,
-ages, the S7/S8 loop length, FIFO pointer synchronization or epoch wrap, and the
-pipeline model has no table reset. These are left to the flow engine unit
+ages, the S7/S8 loop length, FIFO pointer synchronization, epoch wrap or the pass
+verdict at an insert's grant, and the pipeline model has no table reset. These are left to the flow engine unit
 testbench and the top-level testbench.
 
 One case the rules allow is a flow held twice. If a flow's own entry fails the
