@@ -1340,11 +1340,11 @@ times of at least 40 ns. The transactions and the register map are given in the
 interface description.
 
 The watchdog and the relay drive run on the on-chip oscillator, not on the PLL.
-Any write to WATCHDOG restarts the watchdog period. Only power-on resets the
-watchdog, so a core reset, a card reset or a PLL loss neither restarts it nor ends
-a lapse. A period of 0 has lapsed as soon as it starts. If WATCHDOG_PERIOD
-milliseconds pass without one, or the PLL loses lock, all four relays drop at
-once. A de-energized relay is the bypass, so an unconfigured, reset or dead card
+Any write to WATCHDOG restarts the watchdog period and loads it from
+WATCHDOG_PERIOD. If that many milliseconds pass without another write, or the PLL
+loses lock, all four relays drop at once, and a period of 0 has lapsed as soon as
+it starts. Only power-on resets the watchdog, so a core reset, a card reset or a
+PLL loss neither restarts it nor ends a lapse. A de-energized relay is the bypass, so an unconfigured, reset or dead card
 leaves every link connected straight through. The oscillator's tolerance applies
 to the period, so the host should service the watchdog at least twice per period.
 
