@@ -679,8 +679,8 @@ The pipeline model was cut to one tracked flow with filler entries, one scrub, o
 flush and two foreign inserts per path, a one-entry stash and one move per entry,
 to stay under five minutes. Neither model covers tag aliasing, window failures,
 ages, the S7/S8 loop length, FIFO pointer synchronization, epoch wrap or the pass
-verdict at an insert's grant, and the pipeline model has no table reset. These are left to the flow engine unit
-testbench and the top-level testbench.
+verdict at an insert's grant, and the pipeline model has no table reset. These are
+left to the flow engine unit testbench and the top-level testbench.
 
 One case the rules allow is a flow held twice. If a flow's own entry fails the
 window check (its digest fell behind, for example after a long idle period) and a
@@ -851,20 +851,20 @@ The same table under the card's own scheduling, with S1, the pipeline and the
 stash, and handshakes at 1.5 M/s at line rate (stash study in the load study run
 record), lost no flow in 200 fills to 60 %, about 10.5 million inserts between 50
 and 60 %. With a ready insert first in the shared turn, 40 fills to 60 % held 559
-inserts in the 55 to 60 % step, for at most 216 cycles, and granted 78 inserts more
-than 153 cycles after their lookup was queued, which the study takes as the limit for
-their verdict, so those handshake ACKs would be resolved late, and 3 lookups waited
-past their S1 budget (longest 96 cycles against 92). A stash of eight entries holds
-none of these, but it did not route (place and route run record). Giving an insert's
-reservation back at S3 once its valid bits show a slot that no operation ahead of it
-can fill cut the late grants by only a quarter, because
-what holds the rest is entries really in use, so the card keeps the reservation to the
-write-back (load study run record). The release's rules,
-in which moves shared their turn with inserts and an insert evicted when the
-stash was full, lost about one flow in two such fills.
-Above 60 % the card's rate has not been measured. Buckets of two slots with two
-choices cannot hold 90 % with a bounded number of moves, because cuckoo insertion
-with this geometry fails near 89.7 % even with unbounded moves.
+inserts in the 55 to 60 % step, for at most 216 cycles, and granted 78 inserts
+more than 153 cycles after their lookup was queued, which the study takes as the
+limit for their verdict, so those handshake ACKs would be resolved late, and 3
+lookups waited past their S1 budget (longest 96 cycles against 92). A stash of
+eight entries holds none of these, but it did not route (place and route run
+record). Giving an insert's reservation back at S3 once its valid bits show a slot
+that no operation ahead of it can fill cut the late grants by only a quarter,
+because what holds the rest is entries really in use, so the card keeps the
+reservation to the write-back (load study run record). The release's rules, in
+which moves shared their turn with inserts and an insert evicted when the stash
+was full, lost about one flow in two such fills. Above 60 % the card's rate has
+not been measured. Buckets of two slots with two choices cannot hold 90 % with a
+bounded number of moves, because cuckoo insertion with this geometry fails near
+89.7 % even with unbounded moves.
 
 The card has no occupancy register, but since the last flush or table reset the
 number of flows held is new entries (engine counter 5) minus evictions (7) minus
@@ -1116,20 +1116,20 @@ retransmission passes. A frame whose port epoch changed is still resolved at
 once with the table-unavailable policy, as before.
 
 S1 spends no grant on a lookup that can no longer be used. From the decision to
-the engine's verdict register a granted lookup that hits or is dropped takes at most
-VERDICT_LATENCY cycles, and VERDICT_PATH more cycles take the verdict through the
-shared verdict register, the lane's copy of it and the hold buffer's read and accept
-stages. S1 therefore grants a request only while its age is at most
+the engine's verdict register a granted lookup that hits or is dropped takes at
+most VERDICT_LATENCY cycles, and VERDICT_PATH more cycles take the verdict through
+the shared verdict register, the lane's copy of it and the hold buffer's read and
+accept stages. S1 therefore grants a request only while its age is at most
 LOOKUP_DISCARD_AGE = 192 - 4 - 64 = 124 cycles, and discards it otherwise. A valid
-cookie's pass is given at its insert's grant (Verdicts), so no such bound holds for
-it, and the engine withholds it once it would come too late. A discarded lookup
-never reaches S8, so it changes nothing in the table and the
-model never sees it. It is counted in engine counter 12, and its frame is resolved
-late by its hold buffer. The freshness of each held request is a register formed
-a cycle ahead from the age one cycle younger, so the round robin reads a register
-and the age compare adds no logic to the grant. Several ports can hold a stale
-request at once, and S1 discards them one per cycle, lowest port first, so that
-each counts once.
+cookie's pass is given at its insert's grant (Verdicts), so no such bound holds
+for it, and the engine withholds it once it would come too late. A discarded
+lookup never reaches S8, so it changes nothing in the table and the model never
+sees it. It is counted in engine counter 12, and its frame is resolved late by its
+hold buffer. The freshness of each held request is a register formed a cycle ahead
+from the age one cycle younger, so the round robin reads a register and the age
+compare adds no logic to the grant. Several ports can hold a stale request at
+once, and S1 discards them one per cycle, lowest port first, so that each counts
+once.
 
 VERDICT_LATENCY is a miss's path when it waits for nothing, plus the wait for
 the operations ahead of it. The decision, the take, S1's record and S2 and S3
@@ -1256,20 +1256,20 @@ edge. A pass verdict that starts its frame at once needs no test, because it was
 accepted by age 192.
 
 At the rated rates the start deadline never fires. A frame is ready to start once
-its verdict is accepted, by age 153 as shown above for a hit or a drop, or once it is
-stored if it needs no verdict. The transmit side keeps up with its receive link, so at most the
-frame ahead of it is still leaving, and that frame arrived at least 50 cycles
-earlier. The room test lets a frame start behind a 64-byte frame once all of that
-frame's words are counted and five have gone, about 29 cycles after it started
-(28 to 43 cycles in the lane testbench's phase of verdicts out of order, with
-frames of 64 to 80 bytes), so a waiting frame gains on the frame ahead. Behind a
-long frame that cut through, a frame waits for that frame's tail, which leaves as
-far behind its arrival as that frame started after its own allocation, less the
-time between the two frames. Either way such a frame starts by age 156, 56 cycles
-inside START_DEADLINE. A handshake ACK's pass can be accepted as late as age 192
-(Verdicts), and the ACK still starts well inside START_DEADLINE, because the frame
-ahead of it arrived at least 50 cycles earlier. No legitimate segment is dropped by
-the start deadline at the rated rates.
+its verdict is accepted, by age 153 as shown above for a hit or a drop, or once it
+is stored if it needs no verdict. The transmit side keeps up with its receive
+link, so at most the frame ahead of it is still leaving, and that frame arrived at
+least 50 cycles earlier. The room test lets a frame start behind a 64-byte frame
+once all of that frame's words are counted and five have gone, about 29 cycles
+after it started (28 to 43 cycles in the lane testbench's phase of verdicts out of
+order, with frames of 64 to 80 bytes), so a waiting frame gains on the frame
+ahead. Behind a long frame that cut through, a frame waits for that frame's tail,
+which leaves as far behind its arrival as that frame started after its own
+allocation, less the time between the two frames. Either way such a frame starts
+by age 156, 56 cycles inside START_DEADLINE. A handshake ACK's pass can be
+accepted as late as age 192 (Verdicts), and the ACK still starts well inside
+START_DEADLINE, because the frame ahead of it arrived at least 50 cycles earlier.
+No legitimate segment is dropped by the start deadline at the rated rates.
 
 A one-bit age test reads correctly up to an age of about 720 cycles and wraps
 after that. A frame can only be that old when the transmit side has given no room
