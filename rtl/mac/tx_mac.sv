@@ -6,8 +6,9 @@
 // mid-frame ends the frame with one byte time of TX_ER, and after an underrun the rest
 // of that frame is discarded as it arrives. Every word is asked for a cycle before it
 // is taken (fifo_request), so the FIFO's take and our word register load from registers.
-// A reset reaches us only as stop, a synchronized level that resets every register on
-// the clock edge, and the line registers feed the DDR cells with no logic in between.
+// A reset reaches us only as stop, a synchronized level that resets the control registers
+// on a clock edge. The line registers have no reset, end a leaving frame with its error
+// byte on that edge, and feed the DDR cells with no logic in between.
 module tx_mac (
   input  logic        clk125,
   input  logic        stop,
