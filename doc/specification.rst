@@ -1256,7 +1256,7 @@ edge. A pass verdict that starts its frame at once needs no test, because it was
 accepted by age 192.
 
 At the rated rates the start deadline never fires. A frame is ready to start once
-its verdict is accepted, by age 153 as shown above for a hit or a drop, or once it
+its verdict is accepted, by age 154 as shown above for a hit or a drop, or once it
 is stored if it needs no verdict. The transmit side keeps up with its receive
 link, so at most the frame ahead of it is still leaving, and that frame arrived at
 least 50 cycles earlier. The room test lets a frame start behind a 64-byte frame
