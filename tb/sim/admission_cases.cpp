@@ -209,13 +209,27 @@ bool build_set(Harness& harness, ackf::Random& random, unsigned index, unsigned 
   return true;
 }
 
-// An open pair: two flows of the set take bucket b0 of bank 0, and two flows Y of other
-// pairs take bucket b1 of bank 1. A Y goes to bank 1 only when its own bank-0 bucket is
-// full, so two flows W fill that bucket first. The burst's insert then displaces into
-// the stash, and its chain ends within three moves in a free slot of a W's other bucket.
-bool build_open_set(Harness& harness, ackf::Random& random, unsigned index, ackf::FlowTable& scratch,
-                    CollidingSet& set) {
-  if (!build_set(harness, random, index, 3, scratch, set)) return false;
+// Flows opened into the model copy, each of which must take a free slot of its bank
+bool place_flows(Harness& harness, ackf::FlowTable& scratch, const std::string& name, const char* label,
+                 unsigned bank, const std::vector<SetFlow>& flows, CollidingSet& set) {
+  if (!flows.empty() && inject_once("admission-fill")) scratch.insert(segment_of(flows.front().handshake_ack()), 14);
+  for (const SetFlow& flow : flows) {
+    ackf::OpOutcome outcome = scratch.insert(segment_of(flow.handshake_ack()), 14);
+    if (outcome.result != ackf::RES_INSERTED || outcome.where / 2 != static_cast<int>(bank)) {
+      harness.bench.checks().fail(harness.bench.now(), name + ": " + label +
+                                                           " flow would not take a free slot of bank " +
+                                                           std::to_string(bank));
+      return false;
+    }
+    set.opens.push_back(flow);
+  }
+  return true;
+}
+
+// Two flows Y of other pairs into bucket b1 of bank 1. A Y goes to bank 1 only when
+// its own bank-0 bucket is full, so two flows W fill that bucket first.
+bool fill_bank_one(Harness& harness, ackf::Random& random, unsigned index, ackf::FlowTable& scratch,
+                   CollidingSet& set) {
   const ackf::HashSeed& seed = harness.scoreboard.model().table.seed();
   std::string name = "set " + std::to_string(index);
 
@@ -236,26 +250,77 @@ bool build_open_set(Harness& harness, ackf::Random& random, unsigned index, ackf
   }
 
   // W to bank 0, then Y to bank 1, checked on the model copy
-  bool skip_fillers = inject_once("admission-place");
-  if (inject_once("admission-fill")) scratch.insert(segment_of(fillers.front().handshake_ack()), 14);
-  for (const SetFlow& flow : fillers) {
-    if (skip_fillers) break;
-    ackf::OpOutcome outcome = scratch.insert(segment_of(flow.handshake_ack()), 14);
-    if (outcome.result != ackf::RES_INSERTED || outcome.where >= 2) {
-      harness.bench.checks().fail(harness.bench.now(), name + ": a W flow would not take a free slot of bank 0");
-      return false;
-    }
-    set.opens.push_back(flow);
+  if (inject_once("admission-place")) fillers.clear();
+  return place_flows(harness, scratch, name, "a W", 0, fillers, set) &&
+         place_flows(harness, scratch, name, "a Y", 1, others, set);
+}
+
+// An open pair: two flows of the set take bucket b0 of bank 0, and the Y flows of
+// fill_bank_one take bucket b1. The burst's insert then displaces into the stash, and
+// its chain ends within three moves in a free slot of a W's other bucket.
+bool build_open_set(Harness& harness, ackf::Random& random, unsigned index, ackf::FlowTable& scratch,
+                    CollidingSet& set) {
+  return build_set(harness, random, index, 3, scratch, set) && fill_bank_one(harness, random, index, scratch, set);
+}
+
+// One insert on a table with the moves it queues run to the end
+struct Chain {
+  ackf::OpOutcome outcome;
+  unsigned moves = 0, evictions = 0;
+};
+
+Chain play_insert(ackf::FlowTable& table, const SetFlow& flow) {
+  Chain chain;
+  chain.outcome = table.insert(segment_of(flow.handshake_ack()), 14);
+  chain.evictions = chain.outcome.evicted;
+  std::deque<unsigned> queued(chain.outcome.queued_moves.begin(), chain.outcome.queued_moves.end());
+  while (!queued.empty()) {
+    ackf::OpOutcome moved = table.move(queued.front());
+    queued.pop_front();
+    chain.moves += moved.result == ackf::RES_MOVED;
+    chain.evictions += moved.evicted;
+    queued.insert(queued.end(), moved.queued_moves.begin(), moved.queued_moves.end());
   }
-  for (const SetFlow& flow : others) {
-    ackf::OpOutcome outcome = scratch.insert(segment_of(flow.handshake_ack()), 14);
-    if (outcome.result != ackf::RES_INSERTED || outcome.where < 2) {
-      harness.bench.checks().fail(harness.bench.now(), name + ": a Y flow would not take a slot of bank 1");
+  return chain;
+}
+
+constexpr unsigned kOneMoveDraws = 16;
+
+// A set whose insert ends its chain after one move: a random burst flow, two flows X
+// of other pairs in its bucket b0 and the Y flows of fill_bank_one in its b1. With
+// equal ages the victim is the first slot from the new tag's bits 1:0, and only an X
+// moves once into its own free bank-1 bucket, because a Y meets its full b0 and moves a
+// W on. The burst is played on a copy of the model table, and a draw whose chain is
+// not a single move is drawn again.
+bool build_one_move_set(Harness& harness, ackf::Random& random, unsigned index, ackf::FlowTable& scratch,
+                        CollidingSet& set) {
+  const ackf::HashSeed& seed = harness.scoreboard.model().table.seed();
+  std::string name = "set " + std::to_string(index);
+  bool reject = inject_once("admission-one-move");
+  for (unsigned draw = 0; draw < kOneMoveDraws; draw++) {
+    ackf::FlowTable trial = scratch;
+    CollidingSet candidate;
+    candidate.fresh = set_flow(harness, random_client(random), random.next32(), index);
+    candidate.hash = ackf::hash_key(ackf::canonical_key(candidate.fresh.client).key, seed);
+    std::vector<SetFlow> lodgers;
+    for (unsigned lodger = 0; lodger < 2; lodger++)
+      lodgers.push_back(set_flow(harness, tuple_where(seed, random, [&](const ackf::HashResult& hash) {
+        return hash.b0 == candidate.hash.b0 && hash.b1 != candidate.hash.b1;
+      }), random.next32(), index));
+    if (!place_flows(harness, trial, name, "an X", 0, lodgers, candidate) ||
+        !fill_bank_one(harness, random, index, trial, candidate))
       return false;
-    }
-    set.opens.push_back(flow);
+
+    ackf::FlowTable played = trial;
+    Chain chain = play_insert(played, candidate.fresh);
+    if (reject || chain.outcome.result != ackf::RES_STASHED || chain.moves != 1 || chain.evictions != 0) continue;
+    scratch = std::move(trial);
+    set = std::move(candidate);
+    return true;
   }
-  return true;
+  harness.bench.checks().fail(harness.bench.now(), name + ": none of " + std::to_string(kOneMoveDraws) +
+                                                       " draws gave an insert whose chain is one move");
+  return false;
 }
 
 void queue_handshake(Harness& harness, const SetFlow& flow, Time at, bool with_ack) {
@@ -275,17 +340,23 @@ void queue_handshake(Harness& harness, const SetFlow& flow, Time at, bool with_a
 // entries holds its insert at S1 until a chain ends. A held insert's ACK either passed
 // at its grant in time or, with the grant past its deadline, got no verdict and was
 // resolved late, its flow still inserted. Its server then never saw the ACK and sends
-// nothing.
+// nothing. When every chain is a single move, the first chain ends soon enough for the
+// held inserts' ACKs to pass in time, and the phase requires that.
+enum class Layout { Closed, Open, OneMove };
+
 void phase_colliding_inserts(Harness& harness, Phases& phases, ackf::Random& random, const std::string& name,
-                             unsigned set_count, bool open) {
+                             unsigned set_count, Layout layout) {
   phases.begin(name);
+  bool open = layout != Layout::Closed;
+  bool in_time = layout == Layout::OneMove;
   Scoreboard& scoreboard = harness.scoreboard;
   const ackf::HashSeed& seed = scoreboard.model().table.seed();
   ackf::FlowTable scratch = scoreboard.model().table;
   std::vector<CollidingSet> sets(set_count);
   for (unsigned index = 0; index < sets.size(); index++) {
-    bool built = open ? build_open_set(harness, random, index, scratch, sets[index])
-                      : build_set(harness, random, index, 5, scratch, sets[index]);
+    bool built = layout == Layout::Closed ? build_set(harness, random, index, 5, scratch, sets[index])
+                 : in_time               ? build_one_move_set(harness, random, index, scratch, sets[index])
+                                         : build_open_set(harness, random, index, scratch, sets[index]);
     if (!built) {
       phases.end();
       return;
@@ -297,31 +368,25 @@ void phase_colliding_inserts(Harness& harness, Phases& phases, ackf::Random& ran
   uint32_t moves_expected = 0, evictions_expected = 0;
   for (unsigned index = 0; index < sets.size(); index++) {
     PairState state = pair_state(scratch, sets[index].hash);
-    ackf::OpOutcome outcome = scratch.insert(segment_of(sets[index].fresh.handshake_ack()), 14);
-    unsigned moves = 0, evictions = outcome.evicted;
-    std::deque<unsigned> queued(outcome.queued_moves.begin(), outcome.queued_moves.end());
-    while (!queued.empty()) {
-      ackf::OpOutcome moved = scratch.move(queued.front());
-      queued.pop_front();
-      moves += moved.result == ackf::RES_MOVED;
-      evictions += moved.evicted;
-      queued.insert(queued.end(), moved.queued_moves.begin(), moved.queued_moves.end());
-    }
-    moves_expected += moves;
-    evictions_expected += evictions;
+    Chain chain = play_insert(scratch, sets[index].fresh);
+    moves_expected += chain.moves;
+    evictions_expected += chain.evictions;
     int wanted = open ? ackf::RES_STASHED : ackf::RES_EVICTED;
     if (inject_once("admission-predict")) wanted = ackf::RES_INSERTED;
-    char text[200];
+    if (in_time && inject_once("admission-chain")) chain.moves++;
+    char text[240];
     snprintf(text, sizeof text,
              "set %u: with %u slots taken and %s pair its insert would end %s after %u moves and %u evictions in "
-             "the model, expected %s and %u evictions", index, state.taken, state.closed ? "a closed" : "an open",
-             ackf::op_result_name(outcome.result), moves, evictions, ackf::op_result_name(wanted), open ? 0 : 1);
+             "the model, expected %s%s and %u evictions", index, state.taken, state.closed ? "a closed" : "an open",
+             ackf::op_result_name(chain.outcome.result), chain.moves, chain.evictions, ackf::op_result_name(wanted),
+             in_time ? " after one move" : "", open ? 0 : 1);
     if (state.taken != 4 || state.closed == open) {
       harness.bench.checks().fail(harness.bench.now(), text);
       phases.end();
       return;
     }
-    expect(harness, outcome.result == wanted && evictions == (open ? 0u : 1u), text);
+    expect(harness, chain.outcome.result == wanted && chain.evictions == (open ? 0u : 1u) &&
+                        (!in_time || chain.moves == 1), text);
   }
 
   // open every set's flows in turn
@@ -366,7 +431,7 @@ void phase_colliding_inserts(Harness& harness, Phases& phases, ackf::Random& ran
   CounterSet baseline = harness.read_counters();
   scoreboard.mark_counters();
   // a held insert's ACK may rightly be resolved late, which the checks below confine to it
-  scoreboard.allow_legit_late = open;
+  scoreboard.allow_legit_late = layout == Layout::Open;
 
   // every burst handshake ACK at one instant, then each answer right behind its ACK
   Time burst = harness.bench.now() + 2 * kUs;
@@ -446,6 +511,11 @@ void phase_colliding_inserts(Harness& harness, Phases& phases, ackf::Random& ran
         printf("its ACK %s at its grant\n", ack->transmitted ? "passed" : "did not pass");
       expect(harness, stash_freed >= 0 && ack->granted_at >= stash_freed,
              set_name + ": its insert was granted before any stash entry was given back");
+      bool withheld_here = ack->withheld;
+      if (in_time && inject_once("admission-in-time")) withheld_here = true;
+      expect(harness, !in_time || !withheld_here,
+             set_name + ": its held insert was granted at age " + std::to_string(ack->grant_age) +
+                 " behind chains of one move, and its verdict was withheld");
     }
     if (ack->withheld) {
       withheld++;
@@ -487,7 +557,13 @@ void phase_colliding_inserts(Harness& harness, Phases& phases, ackf::Random& ran
              std::to_string(stash_expected));
 
   // The counters the burst must move. A closed pair evicts once per set and queues no
-  // move, and no ACK of it may be resolved late.
+  // move, and only open pairs with longer chains may resolve an ACK late.
+  if (in_time && !held.empty() && inject_once("admission-late-count")) {
+    unsigned port = sets[held.front()].fresh.client_port;
+    after.engine[kEngineDiscarded]++;
+    after.port[port][PC_DROPPED_POLICY]++;
+    after.port[port][PC_LATE]++;
+  }
   unsigned answered_count = static_cast<unsigned>(sets.size()) - withheld;
   auto engine = [&](unsigned n) { return after.engine[n] - baseline.engine[n]; };
   expect_counter(harness, "engine counter 0 (lookups)", engine(0), set_count + answered_count);
@@ -498,14 +574,16 @@ void phase_colliding_inserts(Harness& harness, Phases& phases, ackf::Random& ran
   expect_counter(harness, "engine counter 5 (inserts)", engine(5), set_count);
   expect_counter(harness, "engine counter 6 (moves)", engine(6), open ? moves_expected : 0);
   expect_counter(harness, "engine counter 7 (evictions)", engine(7), open ? evictions_expected : set_count);
-  expect_counter(harness, "engine counter 12 (discarded or withheld)", engine(kEngineDiscarded), open ? withheld : 0);
+  expect_counter(harness, "engine counter 12 (discarded or withheld)", engine(kEngineDiscarded),
+                 layout == Layout::Open ? withheld : 0);
   for (unsigned port = 0; port < 8; port++) {
     auto delta = [&](unsigned n) { return after.port[port][n] - baseline.port[port][n]; };
     std::string counter = "port " + std::to_string(port) + " counter ";
     expect_counter(harness, counter + "5 (passed)", delta(PC_PASSED), passed[port]);
     expect_counter(harness, counter + "6 (dropped by the lookup or the cookie check)", delta(PC_DROPPED_LOOKUP), 0);
-    expect_counter(harness, counter + "7 (dropped by a policy)", delta(PC_DROPPED_POLICY), open ? late[port] : 0);
-    expect_counter(harness, counter + "15 (resolved late)", delta(PC_LATE), open ? late[port] : 0);
+    unsigned expected_late = layout == Layout::Open ? late[port] : 0;
+    expect_counter(harness, counter + "7 (dropped by a policy)", delta(PC_DROPPED_POLICY), expected_late);
+    expect_counter(harness, counter + "15 (resolved late)", delta(PC_LATE), expected_late);
   }
   printf("%s: most stash entries in use %zu, inserts held %zu, verdicts withheld %u, moves %u, evictions %u, longest "
          "wait from a cookie result to its grant %.3f us, longest insert after its frame left %.3f us\n",
@@ -691,15 +769,16 @@ CaseResult run_aging_admission(const CaseOptions& options) {
   uint64_t seed = options.seed + 9000;
   Harness harness(drifting_config(seed));
   Phases phases(harness, true);
-  if (!harness.bring_up()) return phases.abort(4);
+  if (!harness.bring_up()) return phases.abort(5);
   ackf::Random random(seed * 131 + 17);
   ackf::HashSeed hash_seed = random_seed(random);
   hash_seed[4] = hash_seed[0];
   write_host_config(harness, hash_seed, random_secret(random), static_cast<uint16_t>(random.next32()));
-  phase_colliding_inserts(harness, phases, random, "five-inserts-answer", 5, false);
-  phase_colliding_inserts(harness, phases, random, "held-insert-answer", 9, true);
-  phase_colliding_inserts(harness, phases, random, "closed-nine", 9, false);
+  phase_colliding_inserts(harness, phases, random, "five-inserts-answer", 5, Layout::Closed);
+  phase_colliding_inserts(harness, phases, random, "held-insert-answer", 9, Layout::Open);
+  phase_colliding_inserts(harness, phases, random, "closed-nine", 9, Layout::Closed);
   phase_aging_epoch(harness, phases, random);
+  phase_colliding_inserts(harness, phases, random, "held-in-time", 6, Layout::OneMove);
   harness.finish("aging-admission", false, nullptr);
   return phases.result();
 }
