@@ -44,7 +44,7 @@ them up. A case that crashes, times out or ends without that line counts as fail
 | deadline | late-drop, late-pass, overload-105 (see Frame deadline) |
 | in-phase | the design review's DR-17 load: in-phase-fill, in-phase-line-rate (see Frame deadline), 0.5 ms in tb-short |
 | control | watchdog-lapse-core-reset and watchdog-lapse-card-reset (a lapsed watchdog stays lapsed across the reset, STATUS[4] and the relay pins, after one and after two WATCHDOG writes), watchdog-period-core-reset (a 1 ms period survives a core reset 0.3 ms in), watchdog-period-zero (relay pins sampled at every evaluation), secret-first-commit (zero-secret cookies fail before and after the first commit following a core reset, the first pair passes as previous after the second), oversize-abort-count (port counters 10 and 11 of a cut-through oversize SYN), transmit-reset-cut (eight transmit resets stepped 5 ns against clk125, each cut frame counted in port counter 11 and not in 10) and card-reset-cut (a card reset while every port sends), each cut frame ending in one byte time of TX_ER |
-| aging-admission | five-inserts-answer, held-insert-answer, closed-nine, aging-epoch (see Aging and held inserts) |
+| aging-admission | five-inserts-answer, held-insert-answer, closed-nine, aging-epoch, held-in-time (see Aging and held inserts) |
 | long-a | connection-flood over 3 ms |
 | smoke | a flow per link, a few frames each way, forged ACKs, ID, counters, relay drop |
 | full | line rate on all ports, 64-byte frames, 90 % forged ACKs |
@@ -241,7 +241,8 @@ Recorded runs on the RTL of commit 2dca6aa, seeds 1 to 3 (runs/shed_bound.md):
 ## Aging and held inserts
 
 The case aging-admission checks that a server's answer finds its flow however long
-the flow's insert waits, that an insert into a closed pair of buckets evicts at once
+the flow's insert waits, that an insert held for a stash entry behind short chains is
+still granted in time, that an insert into a closed pair of buckets evicts at once
 without a stash entry, and that the aging epoch steps on its period while the loop is full.
 
 | Phase | Load | Checked |
@@ -250,12 +251,14 @@ without a stash entry, and that the aging epoch steps on its period while the lo
 | held-insert-answer | nine open pairs, one per port and the ninth on port 0 right behind the first: two flows of the set in bucket b0 of bank 0 and two flows Y of other pairs in bucket b1 of bank 1, each Y behind two flows W that filled its own bank-0 bucket first, so nine displacing inserts meet the stash's four entries | the burst fills every entry and exactly five inserts are granted after that, each no earlier than the first entry given back; the others as in five-inserts-answer; a held insert's ACK either passed at its grant with its answer passing, or got no verdict and was dropped late under the reset POLICY (counters 7 and 15 of its port, engine counter 12 by 1), its insert reached S8 and the model table holds its flow, and no answer was sent for it; the case prints which happened and the hold time; engine counters 0 to 7 and 12 and port counters 5, 6, 7 and 15 by those figures, every counter against the model |
 | closed-nine | nine closed sets as in five-inserts-answer, laid out as in held-insert-answer | as in five-inserts-answer, with nine evictions |
 | aging-epoch | EPOCH_PERIOD 1, at which the scrubs keep the S7/S8 loop full; a steady flow with a 4-byte segment every 50 us, from each side in turn, for 6.5 ms; a new flow at 0.9, 1.9, 2.9 and 3.9 ms, each on a bucket that the scrubber will reach 2.4 ms later | the age of the SRAM writes steps by one modulo 4, at least five times, each step 1 ms +- 60 us after the one before; every idle flow that the scrubber visits 2.06 ms or more after its insert is cleared by that scrub, at least three are visited, engine counter 8 rises by at least as many; no move in the phase; every counter |
+| held-in-time | six open pairs on ports 0 to 5, each a random burst flow with two flows X of other pairs in its bucket b0 and two flows Y, each behind two W, in its b1, drawn again until the model copy ends the insert's chain after exactly one move; the burst and answers as in five-inserts-answer | each chain one move and no eviction in the model's play; the burst fills every stash entry and exactly two inserts are granted after that, each no earlier than the first entry given back; every ACK, the two held ones included, passes at its insert's grant in time with no verdict withheld, and its answer starts within 0.5 us of it and passes; engine counter 6 up by six, counters 7 and 12 unchanged, port counters 6, 7 and 15 unchanged; every counter against the model |
 
 Before any frame is sent, each phase plays its burst on a copy of the model table,
 one set at a time with its chain run to the end. A closed set's insert must evict at
 once, and an open set's must displace into the stash and end its chain in a free
-slot (two moves when the victim is a Y, three when it is a flow of the set). The
-moves and evictions of that play are the expected engine counters 6 and 7.
+slot (two moves when the victim is a Y, three when it is a flow of the set, and
+exactly one in held-in-time). The moves and evictions of that play are the expected
+engine counters 6 and 7.
 
 Five inserts into closed pairs at one instant still wait briefly at S1, because S1
 counts the inserts granted and not yet written back against the stash's four entries.
@@ -268,6 +271,28 @@ verdicts were withheld and their ACKs dropped late, and each insert reached S8 0
 and sends nothing, so the answers are sent by the case as each ACK leaves rather than
 by the traffic generator's reply rule, which releases a reply when its predecessor is
 dropped.
+
+In held-in-time every chain is one move, so the first stash entry comes back about
+one move sooner. Its burst flows are random tuples found with the model's hash, not
+colliding sets. Two flows X of other pairs share the burst flow's b0 and fill it
+first, and Y and W flows as in held-insert-answer fill its b1. With equal ages the
+victim is the first slot in circular order from the new tag's bits 1:0. An X victim
+moves once into its own bank-1 bucket, which is free, while a Y victim meets its
+full b0 and moves a W on. A draw is kept only when the model's play shows a single
+move, and a set that finds none in 16 draws fails its set-up. With six sets two
+inserts are held. On the testbench and RTL of commit 93a65c3 both were granted in
+time on every seed run, at least 37 cycles inside the 188 allowed, and both ACKs and
+their answers passed. The hold time runs from the cookie result to the grant.
+
+| Seed | Held sets | Grant ages | Hold times | Held ACKs and answers |
+|---|---|---|---|---|
+| 1 | 3, 4 | 147, 151 | 0.587, 0.600 us | passed at the grant, answers passed |
+| 2 | 0, 5 | 151, 146 | 0.587, 0.587 us | passed at the grant, answers passed |
+| 3 | 3, 4 | 147, 151 | 0.587, 0.587 us | passed at the grant, answers passed |
+
+On seed 3 the case still ends with one failure, in aging-epoch, where engine counter 8
+rose by 28 against the model's 30. The case gives the same failure on seed 3 without
+held-in-time (commit 1f8061a), and its cause was not looked into.
 
 With HASH_SEED4 equal to HASH_SEED0 the seed words s8 and s9 equal s0 and s1, so x
 and y both contain the product (k0 ^ s0)(k1 ^ s1) of the port words. With the
@@ -292,17 +317,35 @@ visit. The phase therefore places each idle flow where the scrubber will be 2.4 
 after the insert, at the pace seen in the last 200 us of scrubs in the trace, and
 the visit finds it two or three epochs behind.
 
-Each check of the case's own set-up and measurements has an injection
-(`--inject=` admission-order, admission-collision, admission-fill, admission-place,
-admission-predict, admission-open, admission-pair, admission-answer, admission-stash,
-admission-settle, admission-held, admission-inserted, aging-aim, aging-age,
-aging-writes, aging-moves), and each was seen to fire its check once. They are run by
-hand, outside `make tb-seen-to-fail`. The checks of the closed phases were seen to
-fail on the RTL and model of commit 464aa7b, where five-inserts-answer ends with 12
-failures and closed-nine with 26 (the model's burst, inserts held, stash entries,
-late ACKs, engine counters 6 and 12, port counters 7 and 15). Engine counter 7 gave
-one eviction per set there too, after chains of 31 moves, so its compare was not seen
-to fail on its own, and the same compare fires on the other counters.
+Each check of the case's own set-up and measurements has an injection (`--inject=`
+admission-order, admission-collision, admission-fill, admission-place,
+admission-predict, admission-open, admission-pair, admission-answer,
+admission-stash, admission-settle, admission-held, admission-inserted, aging-aim,
+aging-age, aging-writes, aging-moves, and for held-in-time admission-one-move,
+admission-chain, admission-in-time, admission-late-count), and each was seen to fire
+its check once. They are run by hand, outside `make tb-seen-to-fail`. The checks of
+the closed phases were seen to fail on the RTL and model of commit 464aa7b, where
+five-inserts-answer ends with 12 failures and closed-nine with 26 (the model's
+burst, inserts held, stash entries, late ACKs, engine counters 6 and 12, port
+counters 7 and 15). Engine counter 7 gave one eviction per set there too, after
+chains of 31 moves, so its compare was not seen to fail on its own, and the same
+compare fires on the other counters.
+
+| Injection | Check that must fire in held-in-time |
+|---|---|
+| admission-one-move | every draw rejected: no draw of 16 gives a one-move chain |
+| admission-chain | one more move in the model's play: the chain of one move |
+| admission-in-time | a held insert's verdict taken as withheld: the held ACK passing in time |
+| admission-late-count | engine counter 12 and port counters 7 and 15 of a held insert's port read one higher: their compare with zero |
+
+The X, W and Y flows are placed by one routine, so admission-fill@held-in-time fires
+its check on an X flow and admission-place@held-in-time on a Y flow. With the
+testbench of commit 93a65c3 on seed 1 the four injections above, these two, and
+admission-predict, admission-open, admission-pair, admission-answer,
+admission-stash, admission-settle and admission-held limited to held-in-time, failed
+that phase alone, with its own message first, and admission-fill and admission-place
+without a phase still fire in held-insert-answer. admission-inserted checks only a
+withheld verdict, which held-in-time never gives.
 
 ## Speed
 
