@@ -281,8 +281,9 @@ moves once into its own bank-1 bucket, which is free, while a Y victim meets its
 full b0 and moves a W on. A draw is kept only when the model's play shows a single
 move, and a set that finds none in 16 draws fails its set-up. With six sets two
 inserts are held. On the testbench and RTL of commit 93a65c3 both were granted in
-time on every seed run, at least 37 cycles inside the 188 allowed, and both ACKs and
-their answers passed. The hold time runs from the cookie result to the grant.
+time on every seed run, the latest at age 151 with its verdict slot 2 cycles later,
+35 cycles inside the 188 allowed, and both ACKs and their answers passed. The hold
+time runs from the cookie result to the grant.
 
 | Seed | Held sets | Grant ages | Hold times | Held ACKs and answers |
 |---|---|---|---|---|
