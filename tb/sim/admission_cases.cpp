@@ -698,8 +698,17 @@ void phase_aging_epoch(Harness& harness, Phases& phases, ackf::Random& random) {
   harness.bench.run_until(start + length);
   harness.drain(200 * kUs);
   harness.bench.sram().on_write = nullptr;
-  scoreboard.on_retire = nullptr;
   harness.spi.write_now(REG_EPOCH_PERIOD, 10000);
+
+  // The scrubs owed at EPOCH_PERIOD 1 are still paid at the loop's rate after the
+  // period is restored. One that clears a slot after the counter snapshot would count
+  // in the model alone, so the counters are read once that run of scrubs has ended.
+  bool paid = harness.bench.run_until(harness.bench.now() + 2 * kMs, [&] {
+    return !scrubs.empty() && harness.bench.now() - scrubs.back().first > 5 * kUs;
+  });
+  if (inject_once("aging-debt")) paid = false;
+  expect(harness, paid, "the scrubber still ran at the loop's rate 2 ms after EPOCH_PERIOD was restored");
+  scoreboard.on_retire = nullptr;
   CounterSet after = harness.read_counters();
   scoreboard.finish();
   scoreboard.compare_counters(baseline, after, false);
