@@ -126,7 +126,7 @@ the runs named in each record, and the same unit moves by up to 10 % between see
 - **The full-length run at the rated table load fails by one handshake ACK.** In `make tb-full-loaded` one of 315,508 handshake ACKs of the fill at the rated 1.5 M new flows/s was resolved late and dropped: its insert waited for a stash entry and was granted at age 195 against the 188 cycles its verdict allows, so the engine withheld the verdict (`runs/release.md`, the same ACK on b59f065 and fb7a2b9). Every other verdict of the 5,237,447 matched the model, no flow was evicted and the worst latency was 2.802 us. The model's stash study predicts about 1.4 such ACKs per fill with four stash entries. Three ways to avoid it have missed: a stash of eight entries holds none of them but did not route (`runs/pnr.md`), giving an insert's reservation back at S3 cut the late grants by about a quarter, and a speculative insert grant from 231 to 128 in 160 fills while making lookups later (`runs/cuckoo_load.md`). What limits it is the stash itself being full while chains run.
 - **Timing is met with little margin.** The committed seed 1 meets clk125 by 3.5 % (129.4 MHz, the SRAM command FIFO's enable register into its word register, 7.73 ns with 6.71 ns of routing) and core_clk by 3.2 % (77.4 MHz, the engine's copy of SERVER_WSCALE into the loop's scale register, 12.91 ns with 11.68 ns of routing). What is left is routing between registers one or two levels apart. The same RTL without the skid-enable fix missed core_clk on seed 1 at 74.6 MHz (`runs/pnr.md`), so a small change can still move a seed across the line.
 - **Release 1.1 misses the timing bar.** Its committed seed 1 misses core_clk at 73.6 MHz and receive clocks 2 and 4 at 123.0 and 122.9 MHz, seed 2 misses core_clk at 64.2 MHz, and seeds 3 and 4 meet every clock (RTL of commit 75238b1, `runs/pnr.md`).
-- **A handshake ACK whose insert waits past its deadline is resolved late.** A valid cookie's pass verdict is given at its insert's grant, so a segment sent after the ACK has left always finds the flow. When the insert waits for a stash entry longer than the ACK's deadline, the verdict is withheld (engine counter 12), the ACK is resolved late by the late policy and dropped under the default one, and the flow is still inserted. An insert into a closed bucket pair (every occupant of its four slots on its own pair) evicts at once and needs no stash entry, so five or nine such inserts at one instant all pass in time (five-inserts-answer, closed-nine). S1 cannot tell a closed pair before S8, though, so behind a stash full of other chains such an insert is held like any other (flow engine case closed_held). Nine displacing inserts into open pairs at one instant hold five of them, which were granted at ages 187 to 262 cycles, too late for their verdicts to leave within the 188 cycles allowed, so all five were withheld and the ACKs dropped late (held-insert-answer, seed 1). At the rated fill this happened once in tb-full-loaded (above), and with eight ports in phase at the rated rates on a table at the rated load 3 of 20,124 insert verdicts were withheld, the oldest grant at age 219 (`make flow-findings`, case inphase_rated, a failing test). Under the late-pass policy such an ACK leaves before its insert, and a segment of its flow can then miss. The pipeline model lets an insert into four taken slots either evict or use the stash, but neither ordering model covers the verdict at the grant, and the testbench never reaches a held insert that is granted within its deadline.
+- **A handshake ACK whose insert waits past its deadline is resolved late.** A valid cookie's pass verdict is given at its insert's grant, so a segment sent after the ACK has left always finds the flow. When the insert waits for a stash entry longer than the ACK's deadline, the verdict is withheld (engine counter 12), the ACK is resolved late by the late policy and dropped under the default one, and the flow is still inserted. An insert into a closed bucket pair (every occupant of its four slots on its own pair) evicts at once and needs no stash entry, so five or nine such inserts at one instant all pass in time (five-inserts-answer, closed-nine). S1 cannot tell a closed pair before S8, though, so behind a stash full of other chains such an insert is held like any other (flow engine case closed_held). Six displacing inserts whose chains end after one move hold two, and both were granted in time at ages 146 to 152 with their ACKs and answers passing (held-in-time, seeds 1 to 3), but nine into open pairs with chains of two or three moves hold five, which were granted at ages 187 to 262 cycles, too late for their verdicts to leave within the 188 cycles allowed, so all five were withheld and the ACKs dropped late (held-insert-answer, seed 1). At the rated fill this happened once in tb-full-loaded (above), and with eight ports in phase at the rated rates on a table at the rated load 3 of 20,124 insert verdicts were withheld, the oldest grant at age 219 (`make flow-findings`, case inphase_rated, a failing test). Under the late-pass policy such an ACK leaves before its insert, and a segment of its flow can then miss. The pipeline model lets an insert into four taken slots either evict or use the stash, but neither ordering model covers the verdict at the grant.
 - **Lookups below their port's share are lost when a handshake flood meets a loaded table.** Inserts held for a stash entry keep their insert-queue reservations. With valid handshakes at line rate on the four outside ports of a table at the rated load, all 16 reservations are taken, S1 admits no port, and 9 of 800 lookups of inside ports far below their share were discarded at S1 and resolved late (`make flow-findings`, case flood_loaded, a failing test). On an empty table, or with two flooded ports, nothing is lost. This is above the rated new-flow rate.
 - **The hash seed resets to a weak value.** HASH_SEED resets to 0, which makes the seed words s8 and s9 equal s0 and s1, the kind of seed with which anyone can build five flows on one bucket pair. The card filters with whatever seed it holds, so the host must write a random seed before it enables filtering.
 - **Five flows on one bucket pair cannot all be held.** An insert into a closed pair evicts the stalest occupant at once (engine counter 7), and the evicted flow's later segments miss. With a random HASH_SEED such a set is about 3e-16 likely at the rated load, but a badly chosen seed (HASH_SEED4 equal to HASH_SEED0) lets anyone who knows it build one. A new flow whose slots hold three flows of its own pair and one of another is not closed. When the pair's flows share the tag, the move's tie rule (slot `tag[0] ^ moves[0]`) picks the same slot of a bucket on every visit and can miss the foreign entry, so the chain runs its 31 moves, holds inserts behind it and evicts (flow engine unit case closed_pair, its open form).

@@ -281,20 +281,24 @@ victim is the first slot in circular order from the new tag's bits 1:0. An X vic
 moves once into its own bank-1 bucket, which is free, while a Y victim meets its
 full b0 and moves a W on. A draw is kept only when the model's play shows a single
 move, and a set that finds none in 16 draws fails its set-up. With six sets two
-inserts are held. On the testbench and RTL of commit 93a65c3 both were granted in
-time on every seed run, the latest at age 151 with its verdict slot 2 cycles later,
-35 cycles inside the 188 allowed, and both ACKs and their answers passed. The hold
+inserts are held. On the testbench of commit ed5aaf7 both were granted in time on
+every seed run, the latest at age 152 with its verdict slot 2 cycles later, 34
+cycles inside the 188 allowed, and both ACKs and their answers passed. The hold
 time runs from the cookie result to the grant.
 
 | Seed | Held sets | Grant ages | Hold times | Held ACKs and answers |
 |---|---|---|---|---|
 | 1 | 3, 4 | 147, 151 | 0.587, 0.600 us | passed at the grant, answers passed |
-| 2 | 0, 5 | 151, 146 | 0.587, 0.587 us | passed at the grant, answers passed |
-| 3 | 3, 4 | 147, 151 | 0.587, 0.587 us | passed at the grant, answers passed |
+| 2 | 0, 5 | 150, 146 | 0.587, 0.587 us | passed at the grant, answers passed |
+| 3 | 3, 4 | 147, 152 | 0.587, 0.600 us | passed at the grant, answers passed |
 
-On seed 3 the case still ends with one failure, in aging-epoch, where engine counter 8
-rose by 28 against the model's 30. The case gives the same failure on seed 3 without
-held-in-time (commit 1f8061a), and its cause was not looked into.
+After EPOCH_PERIOD is set back to 10000, the scrubs owed at a period of 1 (up to
+1,023, and whatever the credit still pays) go on at the loop's rate for about 60 us.
+aging-epoch therefore reads the counters only after a gap of 5 us between two scrubs,
+and fails if the scrubber still runs at that rate 2 ms after the period was
+restored. Before, the snapshot could come inside that run, and on seed 3 a scrub
+that cleared two slots 25 us after the snapshot counted in the model alone (engine
+counter 8 rose by 28 against the model's 30, testbench of commit 1f8061a).
 
 With HASH_SEED4 equal to HASH_SEED0 the seed words s8 and s9 equal s0 and s1, so x
 and y both contain the product (k0 ^ s0)(k1 ^ s1) of the port words. With the
@@ -323,7 +327,7 @@ Each check of the case's own set-up and measurements has an injection (`--inject
 admission-order, admission-collision, admission-fill, admission-place,
 admission-predict, admission-open, admission-pair, admission-answer,
 admission-stash, admission-settle, admission-held, admission-inserted, aging-aim,
-aging-age, aging-writes, aging-moves, and for held-in-time admission-one-move,
+aging-age, aging-writes, aging-moves, aging-debt, and for held-in-time admission-one-move,
 admission-chain, admission-in-time, admission-late-count), and each was seen to fire
 its check once. They are run by hand, outside `make tb-seen-to-fail`. The checks of
 the closed phases were seen to fail on the RTL and model of commit 464aa7b, where
