@@ -28,5 +28,6 @@ Each file here holds the figures of one kind of run, with the commit it was made
 | live_forgery.md | the model's forged ACKs on live 4-tuples | by hand |
 | cuckoo_load.md | table load, move limit and hash fold study, and the stash under the card's S1 shares (`make stash-study`) | by hand |
 | murphi.md | the two ordering models and their deliberate faults | by hand |
+| aging_admission.md | the aging-admission case on seeds 1 to 3: a held insert granted in time, the aging-epoch counter race and its fix, and the other short cases on seeds 2 and 3 | by hand |
 
 In the placement picture a legend under the grid names the colours: MACs blue, lanes green, cross-die stages light blue, flow engine red, window checks dark red, cookie verifier and hash brown, valid map pink, SRAM controller orange, host bus purple, everything else grey. A paler square holds fewer cells.

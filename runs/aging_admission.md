@@ -1,0 +1,61 @@
+# aging-admission on seeds 1 to 3
+
+Testbench of commit ed5aaf7 on the RTL logic of commit c582387, run with
+`build/tb/<key>/Vtb_top --case=aging-admission --seed=N`.
+
+## A held insert granted in time
+
+The new phase held-in-time opens six open pairs whose inserts each end their chain
+after one move, so the burst of six handshake ACKs fills the stash's four entries and
+two inserts wait at S1 for the first chain to end. Both are granted within the
+verdict deadline on every seed, their ACKs pass at the grant and the servers' answers,
+sent as each ACK leaves, find the flow.
+
+| Seed | Held sets | Grant ages | Hold from cookie result to grant | Result |
+|---|---|---|---|---|
+| 1 | 3, 4 | 147, 151 | 0.587, 0.600 us | 5 passed, 0 failed |
+| 2 | 0, 5 | 150, 146 | 0.587, 0.587 us | 5 passed, 0 failed |
+| 3 | 3, 4 | 147, 152 | 0.587, 0.600 us | 5 passed, 0 failed |
+
+Each phase printed `most stash entries in use 4, inserts held 2, verdicts withheld 0,
+moves 6, evictions 0`. The phase's injections admission-one-move, admission-chain,
+admission-in-time and admission-late-count were each seen to fail the phase once on
+seed 1 (testbench of commit 93a65c3).
+
+## The aging-epoch counter race
+
+On the testbench of commit 1f8061a, aging-epoch failed on seed 3 alone:
+
+```
+FAIL at 13384.147 us: counter engine scrubbed is 28, expected 30
+aging-epoch: 106075 scrubs, 3 of them on an idle flow two epochs behind, engine counter 8 rose by 28
+```
+
+A debug build (not committed) printed each scrub's cleared mask from the engine
+beside the model's count, the counter bank's events and the snapshot write. Every one
+of the 17 clearing scrubs cleared the same slots in the RTL and the model (13 with two
+slots, 4 with one, 30 in all), and engine counter 8 took all 30 events. The snapshot
+of the closing counter read, though, was written at 12,609.6 us, 5 us after
+EPOCH_PERIOD went back to 10000, while the scrubs owed at a period of 1 were still
+being paid at one per loop turn until about 12,660 us. The last two-slot clear came at
+12,634.3 us, after the snapshot, so only the model counted it. Seeds 1 and 2 had no
+clear in that window.
+
+The phase now waits, after restoring the period, for a gap of 5 us between two scrubs
+(one per 53 ns during the run of owed scrubs, one per 38 us at a period of 10000)
+before it reads the counters, and fails if none comes within 2 ms. The injection
+aging-debt makes that check fail (seed 3). The RTL was not changed.
+
+| Run | Before (1f8061a) | After (ed5aaf7) |
+|---|---|---|
+| aging-admission, seed 1 | 4 passed, 0 failed | 5 passed, 0 failed (held-in-time added) |
+| aging-admission, seed 2 | 4 passed, 0 failed | 5 passed, 0 failed |
+| aging-admission, seed 3 | 3 passed, 1 failed (aging-epoch) | 5 passed, 0 failed |
+| aging-admission, seed 3, `--inject=aging-debt` | | 4 passed, 1 failed (aging-epoch, the new check) |
+
+## The other short cases on seeds 2 and 3
+
+CI runs tb-short on seed 1 only. Each other case of tb-short was run once on seed 2
+and once on seed 3 with the simulator of ed5aaf7, and every one passed: short-a 6,
+short-b 5, short-c 4, short-d 2, short-overflow 3, capture 6, queues 2, deadline 3,
+in-phase 2 and control 8 phases, 46 with aging-admission on each seed.
