@@ -49,7 +49,7 @@ aging-debt makes that check fail (seed 3). The RTL was not changed.
 | Run | Before (1f8061a) | After (ed5aaf7) |
 |---|---|---|
 | aging-admission, seed 1 | 4 passed, 0 failed | 5 passed, 0 failed (held-in-time added) |
-| aging-admission, seed 2 | 4 passed, 0 failed | 5 passed, 0 failed |
+| aging-admission, seed 2 | not run | 5 passed, 0 failed |
 | aging-admission, seed 3 | 3 passed, 1 failed (aging-epoch) | 5 passed, 0 failed |
 | aging-admission, seed 3, `--inject=aging-debt` | | 4 passed, 1 failed (aging-epoch, the new check) |
 
