@@ -88,9 +88,9 @@ stands in the known issues below.
 
 | Check | Result |
 |---|---|
-| CI (`make ci` through `.ci/run` in a clean clone, empty HOME) | 19 passed, 0 failed on commit 22d992a (about 520 s) |
+| CI (`make ci` through `.ci/run` in a clean clone, empty HOME) | 19 passed, 0 failed on commit 8e72b04 (1,125 s, on a machine shared with other runs) |
 | planted faults (`make faults`) | 5 of 5 active faults caught (3 RTL, 2 constraint); F002 is listed as equivalent on its rewritten line and F006 was drawn in its place |
-| short top-level testbench (`make tb-short`) | 45 passed, 0 failed: the earlier phases, the control case (watchdog across core and card resets, period 0, the first commit, counters 10 and 11 of a cut-through oversize SYN, the error byte on transmit and card resets) and aging-admission (the epoch stepping with the loop full, and server answers right behind their handshake ACKs: five and nine inserts into closed pairs evicting at once with nothing held, and nine into open pairs holding five) |
+| short top-level testbench (`make tb-short`) | 46 passed, 0 failed on commit 8e72b04 (in that CI run), and every case also on seeds 2 and 3 (`runs/aging_admission.md`): the earlier phases, the control case (watchdog across core and card resets, period 0, the first commit, counters 10 and 11 of a cut-through oversize SYN, the error byte on transmit and card resets) and aging-admission (the epoch stepping with the loop full, and server answers right behind their handshake ACKs: five and nine inserts into closed pairs evicting at once with nothing held, nine into open pairs holding five, and six into open pairs with one-move chains holding two, both granted in time) |
 | fabric and receive clocks after routing | every clock met on all four seeds, the committed seed 1 included: clk125 129.4 / 127.3 / 131.7 / 127.4 MHz, core_clk 77.4 / 76.2 / 77.4 / 78.8 MHz, worst receive clock 144.4 / 157.1 / 152.2 / 136.3 MHz on seeds 1 to 4 (`runs/pnr/fmax.txt`, `runs/pnr.md`); no allow-fail or allow-unconstrained option |
 | hold after routing | no violation on any seed |
 | census of the committed seed (`make census`) | no failing endpoint in core_clk (117,857 timed) or clk125 (8,088) |
