@@ -22,6 +22,18 @@ moves 6, evictions 0`. The phase's injections admission-one-move, admission-chai
 admission-in-time and admission-late-count were each seen to fail the phase once on
 seed 1 (testbench of commit 93a65c3).
 
+## The phases before it
+
+The same runs give these figures for the three phases that come before aging-epoch.
+Grant ages are those of the burst's inserts, and a held insert is one granted after
+the stash first filled.
+
+| Seed | five-inserts-answer | held-insert-answer | closed-nine |
+|---|---|---|---|
+| 1 | grant ages 89 to 128, 5 evictions, nothing held | 5 held, granted at ages 187 to 262 (1.12 to 2.35 us after their cookie results), all 5 withheld and dropped late, 23 moves | grant ages 88 to 143, 9 evictions, nothing held |
+| 2 | 88 to 128, 5 evictions | 5 held at ages 211 to 303 (1.45 to 2.89 us), all withheld, 23 moves | 88 to 143, 9 evictions |
+| 3 | 88 to 129, 5 evictions | 5 held at ages 215 to 286 (1.49 to 2.68 us), all withheld, 23 moves | 88 to 143, 9 evictions |
+
 ## The aging-epoch counter race
 
 On the testbench of commit 1f8061a, aging-epoch failed on seed 3 alone:

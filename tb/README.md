@@ -207,7 +207,7 @@ waits longer than it takes to wrap (about 1,300 cycles), so the scoreboard takes
 grant's age as the residue that agrees with the time since the cookie result, which
 always comes before the deadline. No phase of tb-short holds an insert that long, so
 the wrap is not exercised there (the oldest grant in held-insert-answer is at age 303
-on seed 2). The case summary prints the ACKs passed in time and resolved
+on seed 2, `runs/aging_admission.md`). The case summary prints the ACKs passed in time and resolved
 late, the withheld verdicts and the failures of each kind, the oldest grant and the
 grant-to-slot span. A legitimate handshake ACK dropped late fails, except in a phase
 above the engine's rate (one that allows sheds, late frames or refusals) and in
@@ -264,9 +264,9 @@ engine counters 6 and 7.
 Five inserts into closed pairs at one instant still wait briefly at S1, because S1
 counts the inserts granted and not yet written back against the stash's four entries.
 The fifth is granted about 28 cycles after the fourth (grant ages 89 to 128 on
-seed 1), well within its deadline, so this is not counted as a held insert. An open
+seed 1, testbench of commit ed5aaf7, `runs/aging_admission.md`), well within its deadline, so this is not counted as a held insert. An open
 set's held insert waits for the first chain to end. On seed 1 the five held inserts
-were granted at ages 187 to 262, 1.1 to 2.3 us after their cookie results, so all five
+were granted at ages 187 to 262 (211 to 303 on seed 2, 215 to 286 on seed 3), 1.1 to 2.3 us after their cookie results, so all five
 verdicts were withheld and their ACKs dropped late, and each insert reached S8 0.5 to
 2.2 us after the stash gave an entry back. The server of a dropped ACK never saw it
 and sends nothing, so the answers are sent by the case as each ACK leaves rather than
