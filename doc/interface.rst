@@ -446,15 +446,15 @@ at the next WATCHDOG write. Only power-on resets the watchdog.
    * - n
      - Counts
    * - 0
-     - lookups
+     - lookups, a re-lookup counted again
    * - 1
      - hits, including inserts and learning inserts that found their flow
    * - 2
-     - misses
+     - misses, deferred ones included
    * - 3
      - valid cookies
    * - 4
-     - invalid cookies
+     - invalid cookies, those of deferred misses included
    * - 5
      - new entries, learning inserts included
    * - 6
@@ -471,8 +471,8 @@ at the next WATCHDOG write. Only power-on resets the watchdog.
    * - 11
      - lookups that missed after a tag matched
    * - 12
-     - lookups discarded at S1 past their deadline, and pass verdicts of inserts
-       (valid cookies and learning misses) withheld past their deadline
+     - lookups discarded at S1 past their age limit, requests of the ports and
+       re-lookups
 
 Counters are 32 bits and wrap. A core reset clears every counter. Every received
 frame counts once in counter 0. A frame whose status is not good counts in each
@@ -486,10 +486,9 @@ in none of them. A segment whose total length overruns its frame is looked up
 but dropped by the malformed policy, so it counts in 7. A frame resolved late
 for want of a verdict counts in 15 and, by POLICY[6], in 5 or 7. A frame that
 cannot start by its start deadline counts in 15 and 7. Counter 13 counts every verdict for
-the port that is refused. Every lookup discarded at S1 and every pass verdict
-withheld (engine counter 12) leaves its frame to be resolved late, so over a run without resets or
-quarantines engine counter 12 never exceeds the sum of port counter 15 over the
-ports.
+the port that is refused. Every lookup discarded at S1 (engine counter 12) leaves
+its frame to be resolved late, so over a run without resets or quarantines engine
+counter 12 never exceeds the sum of port counter 15 over the ports.
 
 Drop capture
 ------------
@@ -618,12 +617,14 @@ case the reference model follows the order the hardware chose.
        check, where a valid cookie makes it a second insert that finds the entry
        and updates it. A lookup after the insert hits.
    * - a handshake ACK's pass and a later segment of its flow
-     - The pass is given when S1 grants the flow's insert, so a segment that
-       reaches S1 after the ACK has left is granted after the insert and finds the
-       flow. When the insert is granted too late for the ACK's verdict deadline,
-       the pass is withheld (engine counter 12), the ACK is resolved late by
-       POLICY[6] and the insert still goes ahead. Under a late policy of pass the
-       ACK can then leave before its insert, and a segment of its flow can miss.
+     - The pass is given when the ACK's cookie check ends, and the flow's insert
+       is pending from then until it reaches S8. A later segment of the flow that
+       reaches S8 before the insert misses, and unless its own cookie passes it is
+       deferred: it gets no verdict, waits in the insert queue behind the insert
+       and is looked up again after it, passing or failing on the new entry. A
+       segment that reaches S8 after the insert finds the flow. This holds under
+       either late policy. A re-lookup older than 124 cycles at the head of the
+       insert queue is discarded (engine counter 12) and its frame resolved late.
    * - a move and a lookup of the same flow
      - A lookup before the move in S8 order finds the entry in the stash, and one
        after it finds it in its other bucket. It never finds it in neither.
@@ -643,9 +644,8 @@ case the reference model follows the order the hardware chose.
        the cookie check.
    * - a flush and an insert
      - An insert after the flush in S8 order survives it, and one before it is
-       flushed. S8 order is the order of the S1 grants, and a handshake ACK's pass
-       is given at its insert's grant, so the flow of an ACK whose insert was
-       granted before the flush is flushed.
+       flushed. S8 order is the order of the S1 grants, so a handshake ACK that
+       passed before the flush keeps its flow if its insert is granted after it.
    * - a flush and a lookup in flight
      - A lookup after the flush in S8 order misses, whatever it read before the
        flush.
@@ -686,16 +686,17 @@ case the reference model follows the order the hardware chose.
        has started is never dropped by this rule.
    * - a frame resolved late and its lookup still in the engine
      - The lookup goes on. A hit's digest update and a valid cookie's insert
-       stand. A verdict that comes after its frame was resolved is refused (port
-       counter 13), and an insert's pass that would come too late is withheld by
-       the engine instead (engine counter 12).
+       stand, and a deferred lookup is still looked up again. A verdict that comes
+       after its frame was resolved is refused (port counter 13).
    * - a lookup request at S1 and its age
      - S1 grants a request only in a cycle in which its age (the engine's count
        minus RQ_TIME) is at most 124 (LOOKUP_DISCARD_AGE). A request that has
        grown older while it waits is discarded instead, counts in engine
        counter 12, never reaches S8 and is never replayed in the model. When
        several ports hold such a request, one is discarded per cycle, the
-       lowest port first.
+       lowest port first. A re-lookup is held to the same limit at the head of
+       the insert queue and is discarded and counted the same way, and no port
+       is discarded in a cycle that discards a re-lookup.
    * - a request discarded at S1 and a grant in the same cycle
      - Both go ahead. A discard takes no grant and never delays one.
    * - a host read of a capture record and a capture write on the same port

@@ -631,13 +631,15 @@ cycle later and merged a cycle after that. An operation that reads one or two
 slots is ready at 30 or 31 cycles and meets its turn, and one that reads three or
 four slots leaves the loop idle for one or two cycles.
 
-Inserts and moves share a turn of at least one grant in four while they wait,
-and a ready insert takes it ahead of any move, because a valid cookie's pass
-verdict waits for its insert's grant (see Verdicts). An insert is granted only
-while the stash entries in use and the inserts granted and not yet written back
-are fewer than four. Only an insert fills a free stash entry, so every insert
-finds one at its S8, and an assertion in the engine checks the count. A held
-insert waits for a move to free an entry.
+The head of the insert queue and the moves share a turn of at least one grant in
+four while they wait, and a ready head takes it ahead of any move, because
+deferred lookups wait in the insert queue behind the inserts (see Verdicts). An
+insert at the head is ready only while the stash entries in use and the inserts
+granted and not yet written back are fewer than four. Only an insert fills a free
+stash entry, so every insert finds one at its S8, and an assertion in the engine
+checks the count. A held insert waits for a move to free an entry, and everything
+behind it in the queue waits too. A re-lookup at the head needs no stash entry and
+is ready while it is young enough for its verdict (Frame deadline, under Latency).
 
 S1 grants a port's request only while it is young enough for its verdict to
 arrive in time, and discards it otherwise (Frame deadline, under Latency). When
@@ -678,9 +680,10 @@ that the rules now state:
 The pipeline model was cut to one tracked flow with filler entries, one scrub, one
 flush and two foreign inserts per path, a one-entry stash and one move per entry,
 to stay under five minutes. Neither model covers tag aliasing, window failures,
-ages, the S7/S8 loop length, FIFO pointer synchronization, epoch wrap or the pass
-verdict at an insert's grant, and the pipeline model has no table reset. These are
-left to the flow engine unit testbench and the top-level testbench.
+ages, the S7/S8 loop length, FIFO pointer synchronization, epoch wrap or the
+deferral of a miss behind a pending insert, and the pipeline model has no table
+reset. These are left to the flow engine unit testbench and the top-level
+testbench.
 
 One case the rules allow is a flow held twice. If a flow's own entry fails the
 window check (its digest fell behind, for example after a long idle period) and a
@@ -691,22 +694,51 @@ ages out.
 Verdicts
 ~~~~~~~~
 
-A hit gives a pass verdict at S9. A miss with an invalid cookie is dropped when
-the cookie check ends. A miss with a valid cookie, or any miss during a learning
-interval, queues an insert, and its pass verdict is given when S1 grants that
-insert. Every later segment of the flow is then granted after the insert and
-finds the flow, however long the insert waited for a stash entry. A pass verdict
-that would leave the engine more than VERDICT_DEADLINE - VERDICT_PATH cycles
-after its frame's allocation is withheld instead and counted in engine counter
-12. The frame is then resolved late by its lane's late policy, and the insert
-still goes ahead. At most one verdict leaves the engine per cycle on a bus that
-every hold buffer watches, and small queues merge the three sources (drops,
-insert grants, hits, in that order). The verdict path has no back-pressure.
+A hit gives a pass verdict at S9. A miss goes to the cookie verifier, and when
+the check ends a valid cookie, or any miss during a learning interval, passes at
+once and queues an insert. An invalid cookie is dropped at that point, unless the
+miss is deferred as described below. At most one verdict leaves the engine per
+cycle on a bus that every hold buffer watches, and a small queue holds hit
+verdicts while a cookie result takes the bus. The verdict path has no
+back-pressure.
+
+An insert is pending from the end of its cookie check until its write-back at
+S8, however long S1 holds it for a stash entry (Admission). The engine keeps the
+bucket b0 and the tag of every pending insert, at most 20 of them (16 in the
+insert queue and four granted). A lookup that misses at S8 while an insert with
+the same b0 and tag is pending came too early to see that flow. Unless its own
+cookie passes or a learning interval is open, it then gets no verdict and is
+deferred: it goes back into the insert queue, behind the insert, as a re-lookup,
+and keeps its insert-queue reservation. A re-lookup is an ordinary lookup in
+every other respect. It reaches S8 after the insert, gives its verdict at S9 if it
+hits, and if it misses it goes to the cookie check again and is not deferred a
+second time. For example, a server that answers a handshake ACK at once sends a
+segment that can reach S8 while the ACK's insert still waits for a stash entry.
+That segment misses, is deferred, and passes on the new entry once the insert has
+been written.
+
+So a segment sent after a handshake ACK has left the card either finds the flow
+or waits for it, under either late policy, and every lookup still sees every
+update made before it in S8 order. The miss is compared with the inserts pending
+in the cycle after its write-back. An insert that writes back after the miss
+comes at least four cycles later and is still pending then. An insert that became
+pending after the miss can defer a miss that did not need it, which costs that
+miss one pass through the insert queue. Tags can alias, so a segment of another
+flow with the same b0 and tag is also deferred, at the aliasing rate derived
+below, and a forged ACK on the 4-tuple of a flow being inserted is deferred and
+then dropped at the end of its re-lookup.
+
+A re-lookup waits in the insert queue behind every entry ahead of it, its own
+insert and any other. S1 grants it under the same age limit as a port's request
+(Frame deadline, under Latency), so its verdict, like a hit's or a drop's, leaves
+the engine within VERDICT_LATENCY of its decision. A re-lookup that is older than
+LOOKUP_DISCARD_AGE at the head of the queue is discarded, counted in engine
+counter 12, and its frame is resolved late.
 
 Above the rated rates, for example under a flood of valid handshakes on every
-port, inserts wait in their queue and most handshake ACKs are resolved late. With
-the late-pass policy such an ACK can leave before its insert is granted, so a
-segment of its flow can still miss in that case.
+port, lookups wait at S1 and are discarded, and most handshake ACKs are resolved
+late. An ACK whose lookup was discarded has no insert, so under the late-pass
+policy its flow's later segments miss.
 
 A hold buffer resolves a frame whose verdict has not come by its deadline with
 the late policy, and refuses a verdict that comes after that (Frame deadline,
@@ -1121,8 +1153,8 @@ most VERDICT_LATENCY cycles, and VERDICT_PATH more cycles take the verdict throu
 the shared verdict register, the lane's copy of it and the hold buffer's read and
 accept stages. S1 therefore grants a request only while its age is at most
 LOOKUP_DISCARD_AGE = 192 - 4 - 64 = 124 cycles, and discards it otherwise. A valid
-cookie's pass is given at its insert's grant (Verdicts), so no such bound holds
-for it, and the engine withholds it once it would come too late. A discarded
+cookie's pass leaves with its cookie result, as a drop does, and a re-lookup is
+granted under the same age limit (Verdicts), so the same bound holds for both. A discarded
 lookup never reaches S8, so it changes nothing in the table and the model never
 sees it. It is counted in engine counter 12, and its frame is resolved late by its
 hold buffer. The freshness of each held request is a register formed a cycle ahead
@@ -1159,11 +1191,8 @@ waiting, it is granted within 50 cycles of being queued, and its age at S1 is
 at most about 86 cycles, 38 below LOOKUP_DISCARD_AGE. IP options move the lookup
 2.4 cycles later per word, 24 cycles for the largest, which still leaves 14. The
 verdict of a hit or a drop is then accepted by 86 + 64 + 4 = 154 cycles, 38 inside
-the deadline. At the rated rates no lookup is discarded. A handshake ACK's pass waits
-for its insert's grant, and when the insert is held for a stash entry the grant can
-come too late, so the pass is withheld and the ACK resolved late (Verdicts), which
-the rated-load run saw for one ACK in 315,508 and the flow engine's in-phase case at
-the rated load for 3 of 20,124.
+the deadline. At the rated rates no lookup is discarded, and a handshake ACK's
+pass, which leaves with its cookie result, is accepted by the same age.
 
 Above the engine's rate each port's requests age while they wait for a grant.
 S1 grants the fresh requests round robin, so every port gets the same share of

@@ -56,14 +56,15 @@ module flow_engine
   localparam logic [2:0] K_FLUSH  = 3'(OP_FLUSH);
   localparam logic [2:0] K_LEARN  = 3'(OP_LEARN);
 
-  // operation record: kind, port, request, cookie scale, stash index and version
+  // operation record: re-lookup flag, kind, port, request, cookie scale, stash index and version
   localparam int OR_VERSION = 0;
   localparam int OR_STASH   = 2;
   localparam int OR_CWS     = OR_STASH + STASH_W;
   localparam int OR_REQ     = OR_CWS + 4;
   localparam int OR_PORT    = OR_REQ + REQ_W;
   localparam int OR_KIND    = OR_PORT + 3;
-  localparam int OPREC_W    = OR_KIND + 3;
+  localparam int OR_AGAIN   = OR_KIND + 3;
+  localparam int OPREC_W    = OR_AGAIN + 1;
 
   function automatic logic [1:0] age_distance(input logic [1:0] now, input logic [1:0] age);
     return now - age;
@@ -166,23 +167,13 @@ module flow_engine
   logic [BUCKET_W:0]   scrub_pointer;
   logic                flush_pending, flush_in_pipe;
 
-  // Verdict deadlines of inserts are kept on a cycle counter of their own, because a
-  // held insert can wait longer than the 10-bit request time takes to wrap. A hold
-  // ends once the moves have freed a stash entry, which takes at most 32 moves for
-  // each of the four chains in the stash and the fifteen inserts ahead, about 600
-  // moves at one queue grant in eight cycles. That is well under 1 ms, and the
-  // deadline test below stays right for holds of up to 2^23 cycles (112 ms).
-  localparam int CYCLE_W = 24;
-
-  logic [CYCLE_W-1:0] cycle_count;
-
-  initial cycle_count = '0;
-
-  always_ff @(posedge core_clk)
-    cycle_count <= cycle_count + 1'b1;
-
-  // insert queue: verdict deadline, port, request, cookie scale, learning flag
-  localparam int IQ_W = CYCLE_W + 3 + REQ_W + 4 + 1;
+  // insert queue: port, request, cookie scale, learning flag, re-lookup flag
+  localparam int IQ_AGAIN = 0;
+  localparam int IQ_LEARN = 1;
+  localparam int IQ_CWS   = 2;
+  localparam int IQ_REQ   = IQ_CWS + 4;
+  localparam int IQ_PORT  = IQ_REQ + REQ_W;
+  localparam int IQ_W     = IQ_PORT + 3;
   logic            iq_push, iq_pop;
   logic [IQ_W-1:0] iq_push_data, iq_head;
   // verilator lint_off UNUSEDSIGNAL
@@ -237,15 +228,15 @@ module flow_engine
   // register and the age compare adds nothing to the grant logic. The arriving and the
   // held request are compared side by side and only the results are selected, which
   // keeps the handshake off the compare. Only fresh requests are granted. A stale one
-  // is discarded and its frame is left to its hold buffer's deadline. Discards share
-  // counter 12 with the insert verdicts withheld past their deadline, so at most one
-  // port is discarded in a cycle, and none in a cycle that counts a withheld verdict.
+  // is discarded and its frame is left to its hold buffer's deadline. Re-lookups are
+  // discarded the same way at the head of the insert queue, and counter 12 takes one
+  // discard a cycle, so no port is discarded in a cycle that discards a re-lookup.
   logic [TIME_W-1:0] now;
   logic [7:0]        arriving_young, held_young;
   logic [7:0]        held_fresh, fresh_next;
   logic [7:0]        stale, discard;
   logic              discard_event;
-  logic              withheld_event;
+  logic              again_stale;
 
   time_base clock (.core_clk, .now);
 
@@ -261,7 +252,7 @@ module flow_engine
   end
 
   assign stale   = held_valid & ~held_fresh & ~take_port;
-  assign discard = stale & (~stale + 8'd1) & {8{!withheld_event}};
+  assign discard = stale & (~stale + 8'd1) & {8{!again_stale}};
 
   assign held_valid_next = (held_valid & ~take_port & ~discard) | held_load;
 
@@ -275,12 +266,13 @@ module flow_engine
       held_valid    <= held_valid_next;
       req_ready     <= ~held_valid_next & {8{ready_next}};
       held_fresh    <= fresh_next;
-      discard_event <= stale != 8'd0 || withheld_event;
+      discard_event <= stale != 8'd0 || again_stale;
     end
   end
 
   // decision, from registers only
   logic       take_any, take_flush, take_scrub, take_insert, take_move, take_lookup;
+  logic       take_again;
   logic       decide;
   logic       can_issue, port_admit;
   logic       port_found, port_turn;
@@ -290,6 +282,7 @@ module flow_engine
   logic       insert_ready, service_turn, scrub_urgent, queue_waiting;
   logic       insert_waiting, move_waiting, scrub_due, scrub_high;
   logic       stash_room;
+  logic       again_ready;
 
   assign decide     = !take_any;
   assign can_issue  = decide && (credit_free || merge_fire);
@@ -310,13 +303,14 @@ module flow_engine
         port_choice = port_choice | 3'(p);
   end
 
-  // Inserts and moves share one grant in four, and a ready insert goes first in that
-  // turn, because a valid cookie's verdict leaves at its insert's grant. An insert waits
-  // until a stash entry is sure to be free for it, so it never finds the stash full. One
-  // into a closed pair waits as well, because only S8 can tell. Moves stay behind the
-  // port requests, which keeps the lookup wait bounded.
+  // The insert queue and the moves share one grant in four, and a ready head of the
+  // insert queue goes first in that turn, because a deferred lookup waits behind it. An
+  // insert waits until a stash entry is sure to be free for it, so it never finds the
+  // stash full. One into a closed pair waits as well, because only S8 can tell. A
+  // re-lookup needs no stash entry, only the age limit of a port's request. Moves stay
+  // behind the port requests, which keeps the lookup wait bounded.
   assign scrub_urgent  = scrub_high && !scrub_last;
-  assign insert_ready  = insert_waiting && stash_room;
+  assign insert_ready  = insert_waiting && (iq_head[IQ_AGAIN] ? again_ready : stash_room);
   assign queue_waiting = insert_ready || move_waiting;
   assign service_turn  = queue_waiting && (service_wait == 2'd3 || !port_found);
 
@@ -355,6 +349,24 @@ module flow_engine
         scrub_high <= take_scrub ? owed_above : owed_at;
       end
     end
+
+  // re-lookup at the head of the insert queue
+  // Its age flag is formed a cycle ahead from the head it saw then, so it is not used
+  // in the cycle after the head changes. A stale re-lookup leaves the queue in a cycle
+  // that carries out no grant, so it never meets the pop of a take.
+  logic iq_head_new, again_young;
+
+  always_ff @(posedge core_clk or posedge rst)
+    if (rst) begin
+      iq_head_new <= 1'b1;
+      again_young <= 1'b0;
+    end else begin
+      iq_head_new <= iq_empty || iq_pop;
+      again_young <= TIME_W'(now - iq_head[IQ_REQ + RQ_TIME +: TIME_W]) < TIME_W'(LOOKUP_DISCARD_AGE);
+    end
+
+  assign again_ready = again_young && !iq_head_new;
+  assign again_stale = insert_waiting && iq_head[IQ_AGAIN] && !again_young && !iq_head_new && !take_any;
 
   always_comb begin
     pick_flush  = 1'b0;
@@ -396,6 +408,7 @@ module flow_engine
       take_flush      <= 1'b0;
       take_scrub      <= 1'b0;
       take_insert     <= 1'b0;
+      take_again      <= 1'b0;
       take_move       <= 1'b0;
       take_lookup     <= 1'b0;
       take_port       <= '0;
@@ -410,6 +423,7 @@ module flow_engine
       take_flush  <= pick_flush;
       take_scrub  <= pick_scrub;
       take_insert <= pick_insert;
+      take_again  <= pick_insert && iq_head[IQ_AGAIN];
       take_move   <= pick_move;
       take_lookup <= pick_port;
       take_port   <= {8{port_turn}} & port_pick;
@@ -432,7 +446,7 @@ module flow_engine
     end
   end
 
-  assign iq_pop = take_insert;
+  assign iq_pop = take_insert || again_stale;
   assign mq_pop = take_move;
 
 `ifdef ACKF_ASSERT
@@ -493,10 +507,11 @@ module flow_engine
     scrub_record = '0;
     scrub_record[OR_KIND +: 3] = K_SCRUB;
     insert_record = '0;
-    insert_record[OR_KIND +: 3]    = iq_head[0] ? K_LEARN : K_INSERT;
-    insert_record[OR_CWS +: 4]     = iq_head[4:1];
-    insert_record[OR_REQ +: REQ_W] = iq_head[5 +: REQ_W];
-    insert_record[OR_PORT +: 3]    = iq_head[5 + REQ_W +: 3];
+    insert_record[OR_KIND +: 3]    = iq_head[IQ_AGAIN] ? K_LOOKUP : iq_head[IQ_LEARN] ? K_LEARN : K_INSERT;
+    insert_record[OR_AGAIN]        = iq_head[IQ_AGAIN];
+    insert_record[OR_CWS +: 4]     = iq_head[IQ_CWS +: 4];
+    insert_record[OR_REQ +: REQ_W] = iq_head[IQ_REQ +: REQ_W];
+    insert_record[OR_PORT +: 3]    = iq_head[IQ_PORT +: 3];
     move_record = '0;
     move_record[OR_KIND +: 3]      = K_MOVE;
     move_record[OR_STASH +: STASH_W] = move_index;
@@ -1867,9 +1882,10 @@ module flow_engine
       inserts_ahead <= '0;
       stash_room    <= 1'b1;
     end else begin
-      inserts_ahead <= inserts_ahead + STASH_COUNT_W'(take_insert) -
+      inserts_ahead <= inserts_ahead + STASH_COUNT_W'(take_insert && !take_again) -
                        STASH_COUNT_W'(write_back && (loop_kind == K_INSERT || loop_kind == K_LEARN));
-      stash_room    <= stash_used + inserts_ahead + STASH_COUNT_W'(take_insert) < STASH_COUNT_W'(STASH_DEPTH);
+      stash_room    <= stash_used + inserts_ahead + STASH_COUNT_W'(take_insert && !take_again) <
+                       STASH_COUNT_W'(STASH_DEPTH);
     end
   end
 
@@ -1944,10 +1960,18 @@ module flow_engine
 
   // -------------------------------------------------------------------------
   // S9: verdicts, misses to the cookie verifier, inserts
-  logic               s9_valid, s9_hit, s9_tag_fail;
+  //
+  // A valid cookie passes when its check ends, and its insert is pending from then
+  // until its write-back, however long it waits for a stash entry. A miss whose bucket
+  // and tag match a pending insert was too early to see it, so unless its own cookie
+  // passes it gives no verdict yet and goes through the insert queue again, behind
+  // that insert, as a re-lookup. A re-lookup that misses is not deferred again.
+  logic               s9_valid, s9_hit, s9_tag_fail, s9_again;
   logic [2:0]         s9_kind;
   logic [2:0]         s9_port;
   logic [REQ_W-1:0]   s9_request;
+  logic [BUCKET_W-1:0] s9_bucket0;
+  logic [TAG_W-1:0]   s9_tag;
 
   always_ff @(posedge core_clk or posedge rst) begin
     if (rst)
@@ -1959,9 +1983,12 @@ module flow_engine
   always_ff @(posedge core_clk) begin
     s9_hit      <= commit_hit;
     s9_tag_fail <= commit_tag_fail;
-    s9_kind    <= loop_kind;
-    s9_port    <= loop_record[OR_PORT +: 3];
-    s9_request <= loop_record[OR_REQ +: REQ_W];
+    s9_again    <= loop_record[OR_AGAIN];
+    s9_kind     <= loop_kind;
+    s9_port     <= loop_record[OR_PORT +: 3];
+    s9_request  <= loop_record[OR_REQ +: REQ_W];
+    s9_bucket0  <= loop_bucket0;
+    s9_tag      <= loop_full_tag;
   end
 
   logic s9_pass_hit, s9_miss;
@@ -1993,8 +2020,11 @@ module flow_engine
     .out_ctx(verify_handle));
 
   // misses waiting for their cookie result
-  // {tag found but window failed, port, request}
-  localparam int MISS_W = 1 + 3 + REQ_W;
+  // {bucket, tag, tag found but window failed, port, request}
+  localparam int MISS_W = BUCKET_W + TAG_W + 1 + 3 + REQ_W;
+  localparam int MISS_TAG_FAIL = 3 + REQ_W;
+  localparam int MISS_TAG      = MISS_TAG_FAIL + 1;
+  localparam int MISS_BUCKET   = MISS_TAG + TAG_W;
   logic [MISS_W-1:0] miss_head;
   // verilator lint_off UNUSEDSIGNAL
   logic              miss_empty, miss_full;
@@ -2002,67 +2032,91 @@ module flow_engine
   // verilator lint_on UNUSEDSIGNAL
 
   flow_fifo #(.WIDTH(MISS_W), .DEPTH(4)) miss_queue (
-    .clk(core_clk), .rst(rst), .push(s9_miss), .push_data({s9_tag_fail, s9_port, s9_request}),
+    .clk(core_clk), .rst(rst), .push(s9_miss),
+    .push_data({s9_bucket0, s9_tag, s9_tag_fail, s9_port, s9_request}),
     .pop(verify_valid), .head(miss_head), .empty(miss_empty), .full(miss_full),
     .count(miss_count));
 
-  logic verify_insert, verify_learn, verify_drop;
-  assign verify_insert = verify_valid && verify_pass;
-  assign verify_learn  = verify_valid && !verify_pass && learn_active;
-  assign verify_drop   = verify_valid && !verify_pass && !learn_active;
+  // pending inserts, in insert-queue order
+  // An insert joins at its cookie result and leaves at its write-back. There are at
+  // most sixteen in the queue and four granted, because an insert is granted only with
+  // a stash entry free for it.
+  localparam int PEND_DEPTH = RESERVE + STASH_DEPTH;
+  localparam int PEND_W     = $clog2(PEND_DEPTH);
 
-  // The request's age is exact here, because every lookup reaches its cookie result
-  // within its verdict budget. It becomes the last cycle of the insert's verdict on
-  // the wide counter.
-  localparam int VERDICT_BUDGET = VERDICT_DEADLINE - VERDICT_PATH;
+  logic [PEND_DEPTH-1:0] pend_valid;
+  logic [BUCKET_W-1:0]   pend_bucket [PEND_DEPTH];
+  logic [TAG_W-1:0]      pend_tag    [PEND_DEPTH];
+  logic [PEND_W-1:0]     pend_in, pend_out;
+  logic                  pend_push, pend_pop;
 
-  logic [TIME_W-1:0]  verify_age;
-  logic [CYCLE_W-1:0] verify_deadline;
+  assign pend_pop = write_back && (loop_kind == K_INSERT || loop_kind == K_LEARN);
 
-  assign verify_age      = now - miss_head[RQ_TIME +: TIME_W];
-  assign verify_deadline = cycle_count + CYCLE_W'(VERDICT_BUDGET) - CYCLE_W'(verify_age);
+  always_ff @(posedge core_clk)
+    if (pend_push) begin
+      pend_bucket[pend_in] <= miss_head[MISS_BUCKET +: BUCKET_W];
+      pend_tag[pend_in]    <= miss_head[MISS_TAG +: TAG_W];
+    end
 
-  assign iq_push      = verify_insert || verify_learn;
-  assign iq_push_data = {verify_deadline, miss_head[REQ_W+2:0], verify_pass ? verify_cws : 4'd14,
-                         verify_learn};
+  always_ff @(posedge core_clk or posedge rst)
+    if (rst) begin
+      pend_valid <= '0;
+      pend_in    <= '0;
+      pend_out   <= '0;
+    end else begin
+      if (pend_push) begin
+        pend_valid[pend_in] <= 1'b1;
+        pend_in <= pend_in == PEND_W'(PEND_DEPTH - 1) ? '0 : pend_in + 1'b1;
+      end
+      if (pend_pop) begin
+        pend_valid[pend_out] <= 1'b0;
+        pend_out <= pend_out == PEND_W'(PEND_DEPTH - 1) ? '0 : pend_out + 1'b1;
+      end
+    end
 
-  // A valid cookie or a learning miss passes when its insert is granted, not when the
-  // check ends. A later segment of the flow can only be granted after that, so it
-  // merges behind the insert however long the insert was held for a stash entry.
-  // A pass that would leave after its deadline is withheld instead, because its hold
-  // buffer slot may by then hold another frame. The frame is resolved late, and the
-  // insert still goes ahead.
-  localparam int GQ_W = CYCLE_W + 3 + HANDLE_W;
-
-  logic       gq_empty;
-  logic [GQ_W-1:0] gq_head;
+  // deferral check, two cycles behind the miss's write-back
+  // The miss is compared with the inserts pending in the cycle after its write-back.
+  // An insert that writes back later is four cycles behind it, so it is still there,
+  // and one that became pending after the miss only defers a miss that did not need it.
+  logic [PEND_DEPTH-1:0] pend_match;
+  logic                  check_valid, check_again;
+  logic                  defer_head;
   // verilator lint_off UNUSEDSIGNAL
-  logic       gq_full;
-  logic [2:0] gq_count;
+  logic                  defer_empty, defer_full;
+  logic [2:0]            defer_count;
   // verilator lint_on UNUSEDSIGNAL
-  logic       gq_pop;
-  logic [CYCLE_W-1:0] gq_overdue;
-  logic       gq_timely;
 
-  assign gq_pop = !gq_empty && !verify_drop;
-
-  flow_fifo #(.WIDTH(GQ_W), .DEPTH(4)) grant_verdict_queue (
-    .clk(core_clk), .rst(rst), .push(take_insert),
-    .push_data({iq_head[8 + REQ_W +: CYCLE_W], iq_head[5 + REQ_W +: 3], iq_head[5 + RQ_HANDLE +: HANDLE_W]}),
-    .pop(gq_pop), .head(gq_head), .empty(gq_empty), .full(gq_full), .count(gq_count));
-
-  // a verdict loaded in this cycle leaves in the next, which must not be past the deadline
-  assign gq_overdue = cycle_count - gq_head[11 +: CYCLE_W];
-  assign gq_timely  = gq_overdue[CYCLE_W-1];
-
-  always_ff @(posedge core_clk or posedge rst) begin
+  always_ff @(posedge core_clk or posedge rst)
     if (rst)
-      withheld_event <= 1'b0;
+      check_valid <= 1'b0;
     else
-      withheld_event <= gq_pop && !gq_timely;
+      check_valid <= s9_miss;
+
+  always_ff @(posedge core_clk) begin
+    check_again <= s9_again;
+    for (int e = 0; e < PEND_DEPTH; e++)
+      pend_match[e] <= pend_valid[e] && pend_bucket[e] == s9_bucket0 && pend_tag[e] == s9_tag;
   end
 
-  // hit verdicts wait here while a drop or an insert's verdict holds the bus
+  flow_fifo #(.WIDTH(1), .DEPTH(4)) defer_queue (
+    .clk(core_clk), .rst(rst), .push(check_valid), .push_data(pend_match != '0 && !check_again),
+    .pop(verify_valid), .head(defer_head), .empty(defer_empty), .full(defer_full),
+    .count(defer_count));
+
+  // cookie results
+  logic verify_insert, verify_learn, verify_again, verify_drop, verify_verdict;
+  assign verify_insert  = verify_valid && verify_pass;
+  assign verify_learn   = verify_valid && !verify_pass && learn_active;
+  assign verify_again   = verify_valid && !verify_pass && !learn_active && defer_head;
+  assign verify_drop    = verify_valid && !verify_pass && !learn_active && !defer_head;
+  assign verify_verdict = verify_valid && !verify_again;
+
+  assign pend_push    = verify_insert || verify_learn;
+  assign iq_push      = verify_insert || verify_learn || verify_again;
+  assign iq_push_data = {miss_head[REQ_W +: 3], miss_head[REQ_W-1:0], verify_pass ? verify_cws : 4'd14,
+                         verify_learn, verify_again};
+
+  // hit verdicts wait here while a cookie result holds the bus
   logic       vq_empty;
   logic [10:0] vq_head;
   // verilator lint_off UNUSEDSIGNAL
@@ -2071,7 +2125,7 @@ module flow_engine
   // verilator lint_on UNUSEDSIGNAL
   logic       vq_pop;
 
-  assign vq_pop = !vq_empty && !verify_drop && gq_empty;
+  assign vq_pop = !vq_empty && !verify_verdict;
 
   flow_fifo #(.WIDTH(11), .DEPTH(4)) verdict_queue (
     .clk(core_clk), .rst(rst), .push(s9_pass_hit),
@@ -2082,20 +2136,15 @@ module flow_engine
     if (rst)
       verdict_valid <= 1'b0;
     else
-      verdict_valid <= verify_drop || (gq_empty ? !vq_empty : gq_timely);
+      verdict_valid <= verify_verdict || !vq_empty;
   end
 
   always_ff @(posedge core_clk) begin
-    if (verify_drop) begin
+    if (verify_verdict) begin
       verdict_port   <= miss_head[REQ_W +: 3];
       verdict_handle <= miss_head[RQ_HANDLE +: HANDLE_W];
-      verdict_pass   <= 1'b0;
-      verdict_window <= miss_head[REQ_W + 3];
-    end else if (!gq_empty) begin
-      verdict_port   <= gq_head[10:8];
-      verdict_handle <= gq_head[7:0];
-      verdict_pass   <= 1'b1;
-      verdict_window <= 1'b0;
+      verdict_pass   <= !verify_drop;
+      verdict_window <= verify_drop && miss_head[MISS_TAG_FAIL];
     end else begin
       verdict_port   <= vq_head[10:8];
       verdict_handle <= vq_head[7:0];
@@ -2110,7 +2159,7 @@ module flow_engine
       reserved <= '0;
     else
       reserved <= reserved + RES_W'(take_lookup) - RES_W'(s9_pass_hit) - RES_W'(verify_drop)
-                  - RES_W'(take_insert);
+                  - RES_W'(take_insert && !take_again) - RES_W'(again_stale);
   end
 
   // -------------------------------------------------------------------------
@@ -2233,7 +2282,7 @@ module flow_engine
     input int stash_index, input int scrub_addr, input int epoch,
     input int result, input int where, input bit [71:0] entry);
   import "DPI-C" function void ackf_cookie_result(input int port, input int handle,
-    input int valid, input int cws);
+    input int valid, input int cws, input int again);
 
   logic [REQ_W-1:0]   trace_request;
   logic               trace_has_request;
@@ -2260,12 +2309,24 @@ module flow_engine
         int'(loop_epoch), int'(commit_result), int'(commit_where), trace_entry);
     if (!rst && verify_valid)
       ackf_cookie_result(int'(miss_head[REQ_W +: 3]), int'(verify_handle), int'(verify_pass),
-        int'(verify_cws));
+        int'(verify_cws), int'(verify_again));
   end
 `endif
 
   // -------------------------------------------------------------------------
 `ifdef ACKF_ASSERT
+  // Verdict times are checked on a wide cycle count, because a re-lookup can wait
+  // longer than the 10-bit request time takes to wrap.
+  localparam int CYCLE_W = 24;
+  localparam int VERDICT_BUDGET = VERDICT_DEADLINE - VERDICT_PATH;
+
+  logic [CYCLE_W-1:0] cycle_count;
+
+  initial cycle_count = '0;
+
+  always_ff @(posedge core_clk)
+    cycle_count <= cycle_count + 1'b1;
+
   // allocation time of every granted lookup on the wide counter, by port and handle
   logic [CYCLE_W-1:0] lookup_born [8][256];
   logic [TIME_W-1:0]  take_born;
@@ -2277,21 +2338,44 @@ module flow_engine
       lookup_born[take_choice][held_request[take_choice][RQ_HANDLE +: HANDLE_W]] <=
         cycle_count - CYCLE_W'(TIME_W'(now - take_born));
 
-  // last cycle of the verdict in the verdict register, from the lookup's own time for
-  // drops and hits, and from the insert queue's deadline for a pass at an insert's grant
+  // last cycle of the verdict in the verdict register, from the lookup's own time
   logic [CYCLE_W-1:0] verdict_due;
   logic [CYCLE_W-1:0] verdict_slack;
 
   always_ff @(posedge core_clk)
-    if (verify_drop)
+    if (verify_verdict)
       verdict_due <= lookup_born[miss_head[REQ_W +: 3]][miss_head[RQ_HANDLE +: HANDLE_W]] +
                      CYCLE_W'(VERDICT_BUDGET);
-    else if (!gq_empty)
-      verdict_due <= gq_head[11 +: CYCLE_W];
     else
       verdict_due <= lookup_born[vq_head[10:8]][vq_head[7:0]] + CYCLE_W'(VERDICT_BUDGET);
 
   assign verdict_slack = verdict_due - cycle_count;
+
+  // A re-lookup must reach S8 behind every insert it was deferred for. Each pending
+  // insert carries its place in insert order, and each deferred lookup the count of
+  // inserts that had joined before it.
+  function automatic logic joined_before(input logic [CYCLE_W-1:0] number, input logic [CYCLE_W-1:0] mark);
+    logic [CYCLE_W-1:0] ahead;
+    ahead = mark - number;
+    return ahead != '0 && !ahead[CYCLE_W-1];
+  endfunction
+
+  logic [CYCLE_W-1:0] pend_number [PEND_DEPTH];
+  logic [CYCLE_W-1:0] pend_joined;
+  logic [CYCLE_W-1:0] again_mark [8][256];
+
+  always_ff @(posedge core_clk or posedge rst)
+    if (rst)
+      pend_joined <= '0;
+    else if (pend_push)
+      pend_joined <= pend_joined + 1'b1;
+
+  always_ff @(posedge core_clk) begin
+    if (pend_push)
+      pend_number[pend_in] <= pend_joined;
+    if (verify_again)
+      again_mark[miss_head[REQ_W +: 3]][miss_head[RQ_HANDLE +: HANDLE_W]] <= pend_joined;
+  end
 
   logic [3:0]  merge_spacing;
   logic [UNITS*ENTRY_W-1:0] updated_at_decision;
@@ -2379,7 +2463,7 @@ module flow_engine
           else $error("flow engine: read response without a read");
       assert (reserved <= RES_W'(RESERVE))
         else $error("flow engine: %0d insert reservations", reserved);
-      if (s9_pass_hit || verify_drop || take_insert)
+      if (s9_pass_hit || verify_drop || take_insert || again_stale)
         assert (reserved != '0) else $error("flow engine: reservation underflow");
 
       // an insert is granted only with a stash entry free for it
@@ -2394,7 +2478,18 @@ module flow_engine
       if (wq_push) assert (!wq_full) else $error("flow engine: write queue overflow");
       if (s9_miss) assert (!miss_full) else $error("flow engine: miss queue overflow");
       if (s9_pass_hit) assert (!vq_full) else $error("flow engine: verdict queue overflow");
-      if (take_insert) assert (!gq_full) else $error("flow engine: insert verdict queue overflow");
+      if (check_valid) assert (!defer_full) else $error("flow engine: deferral queue overflow");
+      if (verify_valid) assert (!defer_empty) else $error("flow engine: cookie result without its deferral flag");
+      if (pend_push) assert (!pend_valid[pend_in]) else $error("flow engine: pending insert overflow");
+      if (pend_pop)
+        assert (pend_valid[pend_out] && pend_bucket[pend_out] == loop_bucket0 && pend_tag[pend_out] == loop_full_tag)
+          else $error("flow engine: insert written back is not the oldest pending one");
+      if (write_back && loop_kind == K_LOOKUP && loop_record[OR_AGAIN])
+        for (int e = 0; e < PEND_DEPTH; e++)
+          assert (!(pend_valid[e] && pend_bucket[e] == loop_bucket0 && pend_tag[e] == loop_full_tag &&
+                    joined_before(pend_number[e],
+                                  again_mark[loop_record[OR_PORT +: 3]][loop_record[OR_REQ + RQ_HANDLE +: HANDLE_W]])))
+            else $error("flow engine: re-lookup at S8 ahead of the insert it waited for");
       if (s3c_valid) assert (!s4q_full) else $error("flow engine: read queue overflow");
       if (verify_valid) assert (!miss_empty) else $error("flow engine: cookie result without a miss");
       if (verify_valid) assert (verify_handle == miss_head[RQ_HANDLE +: HANDLE_W])
@@ -2406,10 +2501,10 @@ module flow_engine
       if (take_lookup)
         assert (TIME_W'(now - take_born) <= TIME_W'(LOOKUP_DISCARD_AGE + 1))
           else $error("flow engine: lookup granted at age %0d", TIME_W'(now - take_born - 1'b1));
-      if (iq_push)
-        assert (verify_age < TIME_W'(VERDICT_BUDGET) && verify_deadline ==
-                lookup_born[miss_head[REQ_W +: 3]][miss_head[RQ_HANDLE +: HANDLE_W]] + CYCLE_W'(VERDICT_BUDGET))
-          else $error("flow engine: insert queued at age %0d with a deadline not its lookup's", verify_age);
+      if (take_again)
+        assert (TIME_W'(now - iq_head[IQ_REQ + RQ_TIME +: TIME_W]) <= TIME_W'(LOOKUP_DISCARD_AGE + 1))
+          else $error("flow engine: re-lookup granted at age %0d",
+                      TIME_W'(now - iq_head[IQ_REQ + RQ_TIME +: TIME_W] - 1'b1));
       if (verdict_valid)
         assert (!verdict_slack[CYCLE_W-1])
           else $error("flow engine: verdict for port %0d handle %h %0d cycles past its deadline",
