@@ -702,7 +702,7 @@ cycle on a bus that every hold buffer watches, and a small queue holds hit
 verdicts while a cookie result takes the bus. The verdict path has no
 back-pressure.
 
-An insert is pending from the end of its cookie check until its write-back at
+An insert is pending from the cycle after its cookie result until its write-back at
 S8, however long S1 holds it for a stash entry (Admission). The engine keeps the
 bucket b0 and the tag of every pending insert, at most 20 of them (16 in the
 insert queue and four granted). A lookup that misses at S8 while an insert with

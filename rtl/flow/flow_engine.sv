@@ -2038,9 +2038,11 @@ module flow_engine
     .count(miss_count));
 
   // pending inserts, in insert-queue order
-  // An insert joins at its cookie result and leaves at its write-back. There are at
-  // most sixteen in the queue and four granted, because an insert is granted only with
-  // a stash entry free for it.
+  // An insert joins a cycle after its cookie result, which keeps the result off the
+  // entries' enables, and leaves at its write-back. There are at most sixteen in the
+  // queue and four granted, because an insert is granted only with a stash entry free
+  // for it. Its grant comes at least two cycles after the result, so it never leaves
+  // before it joins.
   localparam int PEND_DEPTH = RESERVE + STASH_DEPTH;
   localparam int PEND_W     = $clog2(PEND_DEPTH);
 
@@ -2048,23 +2050,30 @@ module flow_engine
   logic [BUCKET_W-1:0]   pend_bucket [PEND_DEPTH];
   logic [TAG_W-1:0]      pend_tag    [PEND_DEPTH];
   logic [PEND_W-1:0]     pend_in, pend_out;
-  logic                  pend_push, pend_pop;
+  logic                  pend_push, pend_join, pend_pop;
+  logic [BUCKET_W-1:0]   join_bucket;
+  logic [TAG_W-1:0]      join_tag;
 
   assign pend_pop = write_back && (loop_kind == K_INSERT || loop_kind == K_LEARN);
 
-  always_ff @(posedge core_clk)
-    if (pend_push) begin
-      pend_bucket[pend_in] <= miss_head[MISS_BUCKET +: BUCKET_W];
-      pend_tag[pend_in]    <= miss_head[MISS_TAG +: TAG_W];
+  always_ff @(posedge core_clk) begin
+    join_bucket <= miss_head[MISS_BUCKET +: BUCKET_W];
+    join_tag    <= miss_head[MISS_TAG +: TAG_W];
+    if (pend_join) begin
+      pend_bucket[pend_in] <= join_bucket;
+      pend_tag[pend_in]    <= join_tag;
     end
+  end
 
   always_ff @(posedge core_clk or posedge rst)
     if (rst) begin
+      pend_join  <= 1'b0;
       pend_valid <= '0;
       pend_in    <= '0;
       pend_out   <= '0;
     end else begin
-      if (pend_push) begin
+      pend_join <= pend_push;
+      if (pend_join) begin
         pend_valid[pend_in] <= 1'b1;
         pend_in <= pend_in == PEND_W'(PEND_DEPTH - 1) ? '0 : pend_in + 1'b1;
       end
@@ -2367,11 +2376,11 @@ module flow_engine
   always_ff @(posedge core_clk or posedge rst)
     if (rst)
       pend_joined <= '0;
-    else if (pend_push)
+    else if (pend_join)
       pend_joined <= pend_joined + 1'b1;
 
   always_ff @(posedge core_clk) begin
-    if (pend_push)
+    if (pend_join)
       pend_number[pend_in] <= pend_joined;
     if (verify_again)
       again_mark[miss_head[REQ_W +: 3]][miss_head[RQ_HANDLE +: HANDLE_W]] <= pend_joined;
@@ -2480,7 +2489,7 @@ module flow_engine
       if (s9_pass_hit) assert (!vq_full) else $error("flow engine: verdict queue overflow");
       if (check_valid) assert (!defer_full) else $error("flow engine: deferral queue overflow");
       if (verify_valid) assert (!defer_empty) else $error("flow engine: cookie result without its deferral flag");
-      if (pend_push) assert (!pend_valid[pend_in]) else $error("flow engine: pending insert overflow");
+      if (pend_join) assert (!pend_valid[pend_in]) else $error("flow engine: pending insert overflow");
       if (pend_pop)
         assert (pend_valid[pend_out] && pend_bucket[pend_out] == loop_bucket0 && pend_tag[pend_out] == loop_full_tag)
           else $error("flow engine: insert written back is not the oldest pending one");
