@@ -167,13 +167,29 @@ module flow_engine
   logic [BUCKET_W:0]   scrub_pointer;
   logic                flush_pending, flush_in_pipe;
 
-  // insert queue: port, request, cookie scale, learning flag, re-lookup flag
+  // A re-lookup's age is kept on a cycle count of its own, because it can wait behind a
+  // held insert longer than the 10-bit request time takes to wrap. A hold ends once the
+  // moves have freed a stash entry, which takes at most 32 moves for each of the four
+  // chains in the stash and the fifteen entries ahead, about 600 moves at one queue
+  // grant in eight cycles. That is well under 1 ms, against the 223 ms the count takes
+  // to wrap.
+  localparam int CYCLE_W = 24;
+
+  logic [CYCLE_W-1:0] cycle_count;
+
+  initial cycle_count = '0;
+
+  always_ff @(posedge core_clk)
+    cycle_count <= cycle_count + 1'b1;
+
+  // insert queue: allocation cycle, port, request, cookie scale, learning flag, re-lookup flag
   localparam int IQ_AGAIN = 0;
   localparam int IQ_LEARN = 1;
   localparam int IQ_CWS   = 2;
   localparam int IQ_REQ   = IQ_CWS + 4;
   localparam int IQ_PORT  = IQ_REQ + REQ_W;
-  localparam int IQ_W     = IQ_PORT + 3;
+  localparam int IQ_BORN  = IQ_PORT + 3;
+  localparam int IQ_W     = IQ_BORN + CYCLE_W;
   logic            iq_push, iq_pop;
   logic [IQ_W-1:0] iq_push_data, iq_head;
   // verilator lint_off UNUSEDSIGNAL
@@ -362,7 +378,7 @@ module flow_engine
       again_young <= 1'b0;
     end else begin
       iq_head_new <= iq_empty || iq_pop;
-      again_young <= TIME_W'(now - iq_head[IQ_REQ + RQ_TIME +: TIME_W]) < TIME_W'(LOOKUP_DISCARD_AGE);
+      again_young <= CYCLE_W'(cycle_count - iq_head[IQ_BORN +: CYCLE_W]) < CYCLE_W'(LOOKUP_DISCARD_AGE);
     end
 
   assign again_ready = again_young && !iq_head_new;
@@ -2122,8 +2138,13 @@ module flow_engine
 
   assign pend_push    = verify_insert || verify_learn;
   assign iq_push      = verify_insert || verify_learn || verify_again;
-  assign iq_push_data = {miss_head[REQ_W +: 3], miss_head[REQ_W-1:0], verify_pass ? verify_cws : 4'd14,
-                         verify_learn, verify_again};
+  // The request's age is exact here, because every lookup reaches its cookie result
+  // within its verdict deadline.
+  logic [TIME_W-1:0] verify_age;
+
+  assign verify_age   = now - miss_head[RQ_TIME +: TIME_W];
+  assign iq_push_data = {CYCLE_W'(cycle_count - CYCLE_W'(verify_age)), miss_head[REQ_W +: 3], miss_head[REQ_W-1:0],
+                         verify_pass ? verify_cws : 4'd14, verify_learn, verify_again};
 
   // hit verdicts wait here while a cookie result holds the bus
   logic       vq_empty;
@@ -2324,17 +2345,7 @@ module flow_engine
 
   // -------------------------------------------------------------------------
 `ifdef ACKF_ASSERT
-  // Verdict times are checked on a wide cycle count, because a re-lookup can wait
-  // longer than the 10-bit request time takes to wrap.
-  localparam int CYCLE_W = 24;
   localparam int VERDICT_BUDGET = VERDICT_DEADLINE - VERDICT_PATH;
-
-  logic [CYCLE_W-1:0] cycle_count;
-
-  initial cycle_count = '0;
-
-  always_ff @(posedge core_clk)
-    cycle_count <= cycle_count + 1'b1;
 
   // allocation time of every granted lookup on the wide counter, by port and handle
   logic [CYCLE_W-1:0] lookup_born [8][256];
@@ -2511,9 +2522,13 @@ module flow_engine
         assert (TIME_W'(now - take_born) <= TIME_W'(LOOKUP_DISCARD_AGE + 1))
           else $error("flow engine: lookup granted at age %0d", TIME_W'(now - take_born - 1'b1));
       if (take_again)
-        assert (TIME_W'(now - iq_head[IQ_REQ + RQ_TIME +: TIME_W]) <= TIME_W'(LOOKUP_DISCARD_AGE + 1))
+        assert (CYCLE_W'(cycle_count - iq_head[IQ_BORN +: CYCLE_W]) <= CYCLE_W'(LOOKUP_DISCARD_AGE + 1))
           else $error("flow engine: re-lookup granted at age %0d",
-                      TIME_W'(now - iq_head[IQ_REQ + RQ_TIME +: TIME_W] - 1'b1));
+                      CYCLE_W'(cycle_count - iq_head[IQ_BORN +: CYCLE_W] - 1'b1));
+      if (iq_push)
+        assert (verify_age < TIME_W'(VERDICT_BUDGET) && iq_push_data[IQ_BORN +: CYCLE_W] ==
+                lookup_born[miss_head[REQ_W +: 3]][miss_head[RQ_HANDLE +: HANDLE_W]])
+          else $error("flow engine: entry queued at age %0d with an allocation cycle not its lookup's", verify_age);
       if (verdict_valid)
         assert (!verdict_slack[CYCLE_W-1])
           else $error("flow engine: verdict for port %0d handle %h %0d cycles past its deadline",
