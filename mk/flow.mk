@@ -32,13 +32,20 @@ flow-test: $(FLOW_BUILD)/obj/Vflow_engine
 	  +verilator+rand+reset+2 | tee $(FLOW_BUILD)/test.log
 	grep -q '^[1-9][0-9]* passed, 0 failed$$' $(FLOW_BUILD)/test.log
 
-# Cases that check bars the engine is known to miss: the inside ports' lookups under a
-# connection flood on a table at the rated load, and the insert verdicts of in-phase
-# ports at the rated rates. The target fails until both pass, and it stays out of CI.
+# Long cases at the bars of the specification, outside CI: the inside ports' lookups
+# under a connection flood on a table at the rated load, which the engine is known to
+# miss, and the verdicts of in-phase ports at the rated rates. The target fails until
+# both pass.
 flow-findings: $(FLOW_BUILD)/obj/Vflow_engine
 	timeout 600 $(FLOW_BUILD)/obj/Vflow_engine findings $(FLOW_MIXED_CYCLES) \
 	  +verilator+rand+reset+2 | tee $(FLOW_BUILD)/findings.log
 	grep -q '^2 passed, 0 failed$$' $(FLOW_BUILD)/findings.log
+
+# every check of the deferral cases and of the scoreboard made to fail once by an
+# injection (--inject=name), outside CI
+.PHONY: flow-seen-to-fail
+flow-seen-to-fail: $(FLOW_BUILD)/obj/Vflow_engine
+	bash tests/unit/flow/seen_to_fail.sh $(CURDIR)/$(FLOW_BUILD)/obj/Vflow_engine $(FLOW_BUILD)/seen_to_fail
 
 # Out of context the engine must reach 100 MHz, a third above its 75 MHz clock, to
 # leave room for the routes to the lanes and the SRAM controller in the full design.

@@ -35,15 +35,65 @@ constexpr unsigned kTimeMask = (1u << 10) - 1;
 constexpr unsigned kRequestAge = 35;
 constexpr unsigned kDiscardAge = 124;
 constexpr unsigned kVerdictBudget = 192 - 4;
+constexpr uint64_t kNever = ~uint64_t(0);
 
-// request layout of the insert queue entry: learning flag, cookie scale, request, port
-constexpr unsigned kInsertRequest = 5, kInsertPort = kInsertRequest + kReqWidth;
+// request layout of the insert queue entry: re-lookup flag, learning flag, cookie scale,
+// request, port
+constexpr unsigned kInsertAgain = 0, kInsertRequest = 6, kInsertPort = kInsertRequest + kReqWidth;
+
+// Bad inputs for the checks: --inject=name corrupts one expectation or one stimulus
+// once, and the check that it aims at must then fail.
+std::string injection;
+bool injected = false;
+
+bool inject(const char* name) {
+  if (injected || injection != name) return false;
+  injected = true;
+  std::printf("note: injecting %s\n", name);
+  return true;
+}
+
+// the same for a change of stimulus that lasts the whole case
+bool injecting(const char* name) {
+  if (injection != name) return false;
+  if (!injected) std::printf("note: injecting %s\n", name);
+  injected = true;
+  return true;
+}
+
+// where a request stands between its grant and its verdict
+enum class Stage { Queued, Hit, Missed, Deferred, Decided };
+
+const char* stage_name(Stage stage) {
+  switch (stage) {
+    case Stage::Queued: return "before its S8";
+    case Stage::Hit: return "hit";
+    case Stage::Missed: return "waiting for its cookie result";
+    case Stage::Deferred: return "deferred";
+    default: return "decided";
+  }
+}
 
 struct Request {
   Segment segment;
   bool legit = true;  // must pass
   unsigned born = 0;  // allocation time of the frame, modulo 1024
   uint64_t born_cycle = 0;
+  Stage stage = Stage::Queued;
+  uint64_t s8_cycle = 0;          // write-back of its latest lookup
+  bool relookup = false;          // deferred once already
+  bool pass = false;              // verdict due at a cookie result
+  uint64_t decided = 0, due = 0;
+  std::vector<uint64_t> awaited;  // pending inserts it was deferred behind
+};
+
+// An insert is pending from its cookie result to its write-back at S8.
+struct PendingInsert {
+  unsigned key = 0;  // port << 8 | handle
+  HashResult hash;
+  uint64_t serial = 0;
+  uint64_t pushed = 0, granted = kNever, retired = kNever;
+  bool held = false;  // waited at the queue head for a stash entry
 };
 
 struct Retired {
@@ -88,11 +138,19 @@ struct Bench {
   uint64_t offered = 0, accepted = 0, shed = 0, verdicts = 0, passed = 0, dropped = 0;
   uint64_t discards = 0;
   uint64_t legit_dropped = 0;
-  uint64_t withheld = 0;                    // insert verdicts withheld past their deadline
   std::map<unsigned, uint64_t> insert_granted;
   std::function<void(const Retired&)> on_retire;
   std::function<void(unsigned port, unsigned handle, bool pass)> on_verdict;
-  std::function<void(unsigned port, unsigned handle)> on_withheld;
+  std::function<void(unsigned port, unsigned handle, bool valid, bool again)> on_cookie;
+  std::function<void(unsigned port, unsigned handle)> on_relookup_discard;
+
+  // pending inserts and deferred lookups
+  std::deque<PendingInsert> inserts;  // in cookie-result order, kept a while after write-back
+  uint64_t insert_serial = 0;
+  std::deque<std::pair<uint64_t, unsigned>> verdicts_due;  // cycle, port << 8 | handle
+  uint64_t deferrals = 0, relookups = 0, relookup_discards = 0, relookup_hits = 0;
+  uint64_t inserts_held = 0, late_verdicts = 0;
+  unsigned worst_verdict_age = 0;
 
   // SRAM
   std::vector<std::array<uint32_t, 3>> sram;
@@ -268,12 +326,18 @@ struct Bench {
       }
     }
     if (top->verdict_valid) take_verdict();
-    if (top->rootp->flow_engine__DOT__take_insert) {
-      const auto& head = top->rootp->flow_engine__DOT__iq_head;
-      unsigned port = get_bits(head, kInsertPort, 3);
-      unsigned handle = get_bits(head, kInsertRequest + kReqHandle, 8);
-      insert_granted[(port << 8) | handle] = cycle;
+    while (!verdicts_due.empty() && verdicts_due.front().first <= cycle) {
+      auto found = outstanding.find(verdicts_due.front().second);
+      if (found != outstanding.end() && found->second.stage == Stage::Decided &&
+          found->second.due == verdicts_due.front().first) {
+        char text[160];
+        std::snprintf(text, sizeof text, "no verdict for port %u handle %u in the cycle after its cookie result",
+                      found->first >> 8, found->first & 0xff);
+        fail(text);
+      }
+      verdicts_due.pop_front();
     }
+    insert_queue_head();
     for (unsigned n = 0; n < 16; ++n)
       if ((top->engine_event >> n) & 1) ++events[n];
 
@@ -288,6 +352,189 @@ struct Bench {
     ++cycle;
   }
 
+  // grants, holds and discards at the head of the insert queue, before the edge
+  void insert_queue_head() {
+    auto* root = top->rootp;
+    if (root->flow_engine__DOT__iq_empty) return;
+    const auto& head = root->flow_engine__DOT__iq_head;
+    unsigned key = (get_bits(head, kInsertPort, 3) << 8) | get_bits(head, kInsertRequest + kReqHandle, 8);
+    bool again = get_bits(head, kInsertAgain, 1);
+    char text[200];
+
+    if (again && root->flow_engine__DOT__again_stale) {
+      auto found = outstanding.find(key);
+      if (found != outstanding.end() && inject("stale-undeferred")) found->second.stage = Stage::Hit;
+      if (found == outstanding.end() || found->second.stage != Stage::Deferred) {
+        fail("re-lookup discarded at the insert queue head for no deferred lookup");
+        return;
+      }
+      uint64_t age = cycle - found->second.born_cycle;
+      if (inject("relookup-discard-age")) age = kDiscardAge;
+      if (age <= kDiscardAge) {
+        std::snprintf(text, sizeof text, "re-lookup of port %u handle %u discarded at age %llu, not past %u",
+                      key >> 8, key & 0xff, (unsigned long long)age, kDiscardAge);
+        fail(text);
+      }
+      outstanding.erase(found);
+      discarded.insert(key);
+      ++relookup_discards;
+      if (on_relookup_discard) on_relookup_discard(key >> 8, key & 0xff);
+      return;
+    }
+
+    if (root->flow_engine__DOT__take_insert) {
+      bool take_again = root->flow_engine__DOT__take_again;
+      if (take_again && inject("grant-kind")) take_again = false;
+      if (take_again != again) fail("insert queue grant of the wrong kind");
+      if (again) {
+        ++relookups;
+        auto found = outstanding.find(key);
+        if (found != outstanding.end() && inject("relookup-undeferred")) found->second.stage = Stage::Missed;
+        if (found == outstanding.end() || found->second.stage != Stage::Deferred) {
+          fail("re-lookup granted for no deferred lookup");
+          return;
+        }
+        // the decision came a cycle before the take
+        uint64_t age = cycle - found->second.born_cycle - 1;
+        if (inject("relookup-grant-age")) age = kDiscardAge + 1;
+        if (age > kDiscardAge) {
+          std::snprintf(text, sizeof text, "re-lookup of port %u handle %u granted at age %llu, past %u",
+                        key >> 8, key & 0xff, (unsigned long long)age, kDiscardAge);
+          fail(text);
+        }
+        return;
+      }
+      insert_granted[key] = cycle;
+      if (PendingInsert* insert = pending_insert(key))
+        if (!inject("insert-grant-unseen")) insert->granted = cycle;
+      return;
+    }
+
+    if (!again && !root->flow_engine__DOT__stash_room)
+      if (PendingInsert* insert = pending_insert(key))
+        if (!insert->held) {
+          insert->held = true;
+          ++inserts_held;
+        }
+  }
+
+  // the oldest insert of this port and handle not yet granted
+  PendingInsert* pending_insert(unsigned key) {
+    for (PendingInsert& insert : inserts)
+      if (insert.key == key && insert.granted == kNever && insert.retired == kNever) return &insert;
+    return nullptr;
+  }
+
+  // Inserts pending in the cycle after a miss's write-back in cycle s8 with this b0 and
+  // tag: the cookie result came by that write-back, and their own write-back after it.
+  std::vector<uint64_t> pending_matches(const HashResult& hash, uint64_t s8) const {
+    std::vector<uint64_t> serials;
+    for (const PendingInsert& insert : inserts)
+      if (insert.hash.b0 == hash.b0 && insert.hash.tag == hash.tag && insert.pushed <= s8 && insert.retired > s8)
+        serials.push_back(insert.serial);
+    return serials;
+  }
+
+  // A lookup reaches S8 once from its port and once more as a re-lookup if it was
+  // deferred, behind every insert it was deferred for.
+  void lookup_retired(unsigned key, bool hit) {
+    char text[200];
+    if (discarded.count(key)) {
+      std::snprintf(text, sizeof text, "discarded lookup of port %u handle %u reached S8", key >> 8, key & 0xff);
+      fail(text);
+      return;
+    }
+    auto found = outstanding.find(inject("s8-unknown") ? key ^ 0x80u : key);
+    if (found == outstanding.end()) {
+      fail("S8 lookup of no outstanding request");
+      return;
+    }
+    Request& request = found->second;
+    Stage stage = request.stage;
+    if (stage == Stage::Deferred && inject("relookup-unexpected")) stage = Stage::Hit;
+    if (stage == Stage::Deferred) {
+      if (hit) ++relookup_hits;
+      bool injected_order = inject("relookup-order");
+      for (uint64_t serial : request.awaited)
+        for (const PendingInsert& insert : inserts)
+          if (insert.serial == serial && (insert.retired == kNever || injected_order)) {
+            std::snprintf(text, sizeof text,
+                          "re-lookup of port %u handle %u reached S8 ahead of the insert of port %u handle %u "
+                          "it was deferred behind",
+                          key >> 8, key & 0xff, insert.key >> 8, insert.key & 0xff);
+            fail(text);
+          }
+    } else if (stage != Stage::Queued) {
+      std::snprintf(text, sizeof text, "lookup of port %u handle %u reached S8 again while %s", key >> 8, key & 0xff,
+                    stage_name(stage));
+      fail(text);
+    }
+    request.stage = hit ? Stage::Hit : Stage::Missed;
+    request.s8_cycle = cycle;
+  }
+
+  void insert_retired(unsigned key) {
+    for (PendingInsert& insert : inserts)
+      if (insert.key == key && insert.retired == kNever && insert.granted != kNever) {
+        insert.retired = cycle;
+        return;
+      }
+    fail("insert retired with no pending insert granted");
+  }
+
+  // A miss whose cookie fails outside a learning interval is deferred exactly when an
+  // insert of its b0 and tag was pending after its write-back, unless it is a
+  // re-lookup already. Every other cookie result gives its verdict in the next cycle.
+  void cookie_decided(unsigned key, Request& request, bool valid, bool again) {
+    if (inject("cookie-stage")) request.stage = Stage::Hit;
+    if (request.stage != Stage::Missed) {
+      fail("cookie result for a lookup that did not miss");
+      return;
+    }
+    bool learn = top->learn_active;
+    HashResult hash = hash_key(request.segment.key, seed);
+    std::vector<uint64_t> matches = pending_matches(hash, request.s8_cycle);
+    bool first = !request.relookup || inject("defer-twice");
+    bool predicted = !valid && !learn && first && !matches.empty();
+    if (!valid && !learn && inject("defer-predict")) predicted = !predicted;
+    if (again != predicted) {
+      char text[240];
+      std::snprintf(text, sizeof text,
+                    "cookie result of port %u handle %u %s, with %zu matching inserts pending after its S8%s",
+                    key >> 8, key & 0xff, again ? "deferred" : "not deferred", matches.size(),
+                    request.relookup ? " and a re-lookup" : "");
+      fail(text);
+    }
+    if (!again && !valid && !learn && inject("deferred-verdict")) again = true;
+    if (valid || learn) {
+      PendingInsert insert;
+      insert.key = key;
+      insert.hash = hash;
+      insert.serial = insert_serial++;
+      insert.pushed = cycle;
+      inserts.push_back(insert);
+    }
+    while (!inserts.empty() && inserts.front().retired != kNever && inserts.front().retired + 4096 < cycle)
+      inserts.pop_front();
+    if (again) {
+      ++deferrals;
+      request.stage = Stage::Deferred;
+      request.relookup = true;
+      request.awaited = matches;
+    } else {
+      request.stage = Stage::Decided;
+      request.pass = valid || learn;
+      if (!request.pass && inject("verdict-pass")) request.pass = true;
+      request.decided = cycle;
+      request.due = cycle + 1;
+      if (request.pass && inject("verdict-cycle")) ++request.due;
+      verdicts_due.push_back({request.due, key});
+    }
+    if (on_cookie) on_cookie(key >> 8, key & 0xff, valid, again);
+  }
+
+  // Every verdict must come by its deadline, and only once its lookup has been decided:
+  // a hit's pass after its S8, and a cookie result's pass or drop in the next cycle.
   void take_verdict() {
     unsigned key = (static_cast<unsigned>(top->verdict_port) << 8) | top->verdict_handle;
     auto found = outstanding.find(key);
@@ -296,11 +543,40 @@ struct Bench {
       return;
     }
     ++verdicts;
-    if (cycle - found->second.born_cycle > kVerdictBudget) {
-      char text[160];
+    Request& request = found->second;
+    uint64_t age = cycle - request.born_cycle;
+    if (inject("verdict-age")) age = kVerdictBudget + 1;
+    worst_verdict_age = std::max(worst_verdict_age, static_cast<unsigned>(age));
+    char text[200];
+    if (age > kVerdictBudget) {
+      ++late_verdicts;
       std::snprintf(text, sizeof text, "verdict for port %u handle %u at age %llu, past its deadline",
-                    top->verdict_port, top->verdict_handle,
-                    (unsigned long long)(cycle - found->second.born_cycle));
+                    top->verdict_port, top->verdict_handle, (unsigned long long)age);
+      fail(text);
+    }
+    bool pass = top->verdict_pass;
+    if (request.stage == Stage::Decided && inject("verdict-unseen")) return;
+    if (request.stage == Stage::Hit && inject("hit-drop")) pass = false;
+    if (request.stage == Stage::Hit && inject("verdict-before-s8")) request.stage = Stage::Queued;
+    if (request.stage == Stage::Hit) {
+      if (!pass) {
+        std::snprintf(text, sizeof text, "drop verdict for port %u handle %u after a hit", top->verdict_port,
+                      top->verdict_handle);
+        fail(text);
+      }
+    } else if (request.stage == Stage::Decided) {
+      if (request.due != cycle || request.pass != pass) {
+        std::snprintf(text, sizeof text,
+                      "%s verdict for port %u handle %u %llu cycles after its cookie result, which called for a %s "
+                      "after %llu",
+                      pass ? "pass" : "drop", top->verdict_port, top->verdict_handle,
+                      (unsigned long long)(cycle - request.decided), request.pass ? "pass" : "drop",
+                      (unsigned long long)(request.due - request.decided));
+        fail(text);
+      }
+    } else {
+      std::snprintf(text, sizeof text, "verdict for port %u handle %u while its lookup was %s", top->verdict_port,
+                    top->verdict_handle, stage_name(request.stage));
       fail(text);
     }
     if (on_verdict) on_verdict(top->verdict_port, top->verdict_handle, top->verdict_pass);
@@ -309,7 +585,6 @@ struct Bench {
       ++dropped;
       if (found->second.legit) {
         ++legit_dropped;
-        char text[160];
         std::snprintf(text, sizeof text, "legitimate segment dropped: port %u handle %u key %s",
                       top->verdict_port, top->verdict_handle, found->second.segment.key.text().c_str());
         fail(text);
@@ -318,27 +593,6 @@ struct Bench {
       }
     }
     outstanding.erase(found);
-  }
-
-  // An insert retires long after its grant, so a valid cookie still waiting for its
-  // verdict then got none. That is right only if the verdict could not have left by
-  // its deadline: two cycles after the grant at the earliest, a few more when drops
-  // hold the verdict bus.
-  void check_withheld(unsigned port, unsigned handle) {
-    unsigned key = (port << 8) | handle;
-    auto found = outstanding.find(key);
-    if (found == outstanding.end()) return;
-    ++withheld;
-    auto granted = insert_granted.find(key);
-    if (granted == insert_granted.end()) fail("insert retired without its grant");
-    else if (granted->second + 2 + 4 <= found->second.born_cycle + kVerdictBudget) {
-      char text[160];
-      std::snprintf(text, sizeof text, "verdict of port %u handle %u withheld, granted at age %llu",
-                    port, handle, (unsigned long long)(granted->second - found->second.born_cycle));
-      fail(text);
-    }
-    outstanding.erase(found);
-    if (on_withheld) on_withheld(port, handle);
   }
 
   void dump(const Key& key) {
@@ -372,8 +626,15 @@ struct Bench {
     run(cycles);
     top->table_rst = 0;
     model.clear();
+    forget();
+  }
+
+  // a table reset ends every operation in flight
+  void forget() {
     s3_cycles.clear();
     outstanding.clear();
+    inserts.clear();
+    verdicts_due.clear();
   }
 
   bool wait_ready(uint64_t limit = 20000) {
@@ -937,8 +1198,7 @@ bool case_table_reset(Bench& b) {
   b.run(4);
   b.top->table_rst = 0;
   b.model.clear();
-  b.s3_cycles.clear();
-  b.outstanding.clear();
+  b.forget();
   for (unsigned p = 0; p < kPorts; ++p) b.queues[p].clear();
   // first cycle after the reset: a request is waiting and must not be taken
   Flow& first = flows[0];
@@ -1307,9 +1567,9 @@ extern "C" void ackf_s8_retire(int kind, int port, int handle, const svBitVecVal
     retired.s3_cycle = b.s3_cycles.front();
     b.s3_cycles.pop_front();
   }
-  if (kind == OP_LOOKUP && b.discarded.count((static_cast<unsigned>(port) << 8) | static_cast<unsigned>(handle)))
-    b.fail("a discarded lookup reached S8");
-  if (kind == OP_INSERT || kind == OP_LEARN) b.check_withheld(port, handle);
+  unsigned request_key = (static_cast<unsigned>(port) << 8) | static_cast<unsigned>(handle);
+  if (kind == OP_LOOKUP) b.lookup_retired(request_key, result == RES_HIT);
+  if (kind == OP_INSERT || kind == OP_LEARN) b.insert_retired(request_key);
   OpOutcome outcome = replay(b.model, r);
   std::string difference = compare(r, outcome);
   if (!difference.empty()) {
@@ -1323,19 +1583,22 @@ extern "C" void ackf_s8_retire(int kind, int port, int handle, const svBitVecVal
   if (b.on_retire) b.on_retire(retired);
 }
 
-extern "C" void ackf_cookie_result(int port, int handle, int valid, int cws) {
+extern "C" void ackf_cookie_result(int port, int handle, int valid, int cws, int again) {
   Bench& b = *bench;
   if (valid) ++b.cookie_valid;
   else ++b.cookie_invalid;
-  auto found = b.outstanding.find((static_cast<unsigned>(port) << 8) | static_cast<unsigned>(handle));
+  unsigned key = (static_cast<unsigned>(port) << 8) | static_cast<unsigned>(handle);
+  auto found = b.outstanding.find(key);
   if (found == b.outstanding.end()) {
     b.fail("cookie result for no outstanding request");
     return;
   }
-  const Segment& s = found->second.segment;
+  Request& request = found->second;
+  const Segment& s = request.segment;
   CookieResult expected = b.cookies.verify(sender_tuple(s.key, s.dir), s.ack);
   if (expected.valid != (valid != 0) || (valid && expected.cws != static_cast<unsigned>(cws)))
     b.fail("cookie result differs from the model");
+  b.cookie_decided(key, request, valid != 0, again != 0);
 }
 
 // A lookup granted at an age of exactly the discard age, one a cycle older discarded,
@@ -1368,7 +1631,8 @@ bool case_deadline(Bench& b) {
   b.top->epoch_period_ms = 10000;
 
   // valid cookies on all eight ports at twice line rate
-  uint64_t offered_before = b.offered, shed_before = b.shed, withheld_before = b.withheld;
+  uint64_t offered_before = b.offered, shed_before = b.shed, relookup_discards_before = b.relookup_discards;
+  uint64_t deferrals_before = b.deferrals;
   discards_before = b.discards;
   verdicts_before = b.verdicts;
   for (unsigned t = 0; t < 20000; ++t) {
@@ -1379,13 +1643,15 @@ bool case_deadline(Bench& b) {
   if (!b.drain(50000)) return false;
   uint64_t offered = b.offered - offered_before, shed = b.shed - shed_before;
   uint64_t discards = b.discards - discards_before, verdicts = b.verdicts - verdicts_before;
-  uint64_t withheld = b.withheld - withheld_before;
+  uint64_t relookup_discards = b.relookup_discards - relookup_discards_before;
   std::printf("deadline flood: %llu offered, %llu shed at the queue, %llu discarded at S1, %llu verdicts, "
-              "%llu insert verdicts withheld\n",
+              "%llu deferred, %llu re-lookups discarded\n",
               (unsigned long long)offered, (unsigned long long)shed, (unsigned long long)discards,
-              (unsigned long long)verdicts, (unsigned long long)withheld);
+              (unsigned long long)verdicts, (unsigned long long)(b.deferrals - deferrals_before),
+              (unsigned long long)relookup_discards);
   if (discards == 0) b.fail("deadline: twice the engine's rate discarded nothing");
-  if (offered != shed + discards + verdicts + withheld) b.fail("deadline: a lookup was lost without a count");
+  if (offered != shed + discards + relookup_discards + verdicts)
+    b.fail("deadline: a lookup was lost without a count");
   return true;
 }
 
@@ -1487,17 +1753,17 @@ bool case_epoch_steps(Bench& b) {
 }
 
 // Handshake ACKs of new flows at once into a full table, so every insert displaces an
-// entry into the stash. Every server answers with data in the cycle its ACK's verdict
-// leaves the engine, and every answer must find its flow. The flows take the ports in
-// turn, the ninth queueing behind the first. An insert is held exactly when there are
-// more of them than stash entries, and a held insert waits for a whole move chain,
-// far past its ACK's deadline. Its verdict must then be withheld, and its server
-// answers once the insert has retired, which must still find the flow.
+// entry into the stash. The flows take the ports in turn, the ninth queueing behind the
+// first. Every ACK passes at its cookie result, and its server answers with data in that
+// cycle. An insert is held exactly when there are more of them than stash entries, and a
+// held insert waits for a whole move chain. An answer that reaches S8 before its flow's
+// insert is deferred behind it, and behind a held insert its re-lookup grows too old and
+// is discarded. No answer may be dropped, and only one behind a held insert discarded.
 bool displacing_inserts(Bench& b, const char* name, unsigned count, uint64_t seed) {
   Random random(seed);
-  unsigned answers = 0;
+  unsigned acks_passed = 0, answers = 0, answers_deferred = 0, answers_discarded = 0, discarded_unheld = 0;
   const unsigned rounds = 4;
-  uint64_t waits_before = b.stash_waits, withheld_before = b.withheld;
+  uint64_t waits_before = b.stash_waits, held_before = b.inserts_held;
   for (unsigned round = 0; round < rounds; ++round) {
     // Aging stays off until the table is ready. Otherwise the scrubs owed for the clear
     // would take every other grant, and the last lookups would go stale at S1.
@@ -1511,49 +1777,66 @@ bool displacing_inserts(Bench& b, const char* name, unsigned count, uint64_t see
       flows.push_back(make_flow(b, random_tuple(random), n % 4));
       if (n % 8 >= 4) std::swap(flows.back().client_port, flows.back().server_port);
     }
-    std::map<unsigned, size_t> waiting;  // port << 8 | handle of each ACK
+    std::map<unsigned, size_t> waiting;    // port << 8 | handle of each ACK
+    std::map<unsigned, unsigned> replies;  // each answer and its ACK
     for (size_t n = 0; n < flows.size(); ++n) {
       unsigned handle = b.next_handle[flows[n].client_port];
       b.offer(flows[n].client_port, handshake_ack(flows[n]));
       waiting[(flows[n].client_port << 8) | handle] = n;
     }
-    std::set<unsigned> replies;
-    auto answer = [&](unsigned port, unsigned handle) {
-      auto found = waiting.find((port << 8) | handle);
+    b.on_verdict = [&](unsigned port, unsigned handle, bool pass) {
+      unsigned key = (port << 8) | handle;
+      if (replies.erase(key)) {
+        if (pass) ++answers;
+        return;
+      }
+      auto found = waiting.find(key);
       if (found == waiting.end()) return;
-      Flow& flow = flows[found->second];
-      replies.insert((flow.server_port << 8) | b.next_handle[flow.server_port]);
-      b.offer(flow.server_port, server_data(flow, 4));
+      if (pass) {
+        ++acks_passed;
+        Flow& flow = flows[found->second];
+        replies[(flow.server_port << 8) | b.next_handle[flow.server_port]] = key;
+        b.offer(flow.server_port, server_data(flow, 4));
+      }
       waiting.erase(found);
     };
-    b.on_verdict = [&](unsigned port, unsigned handle, bool pass) {
-      if (replies.erase((port << 8) | handle) && pass) ++answers;
-      if (pass) answer(port, handle);
+    b.on_cookie = [&](unsigned port, unsigned handle, bool, bool again) {
+      if (again && replies.count((port << 8) | handle)) ++answers_deferred;
     };
-    // the trace call comes inside the clock edge, so the answer waits for the step's end
-    std::vector<unsigned> late;
-    b.on_withheld = [&](unsigned port, unsigned handle) { late.push_back((port << 8) | handle); };
-    for (unsigned t = 0; t < 6000 && !waiting.empty(); ++t) {
-      b.step();
-      for (unsigned key : late) answer(key >> 8, key & 0xff);
-      late.clear();
-    }
-    if (!waiting.empty()) b.fail("displacing inserts: a handshake ACK got no verdict and no insert");
+    b.on_relookup_discard = [&](unsigned port, unsigned handle) {
+      auto found = replies.find((port << 8) | handle);
+      if (found == replies.end()) return;
+      ++answers_discarded;
+      bool held = false;
+      for (const PendingInsert& insert : b.inserts)
+        if (insert.key == found->second && insert.held) held = true;
+      if (inject("displacing-held")) held = false;
+      if (!held) ++discarded_unheld;
+      replies.erase(found);
+    };
+    for (unsigned t = 0; t < 6000 && !waiting.empty(); ++t) b.step();
+    if (!waiting.empty()) b.fail("displacing inserts: a handshake ACK got no verdict");
     b.top->epoch_period_ms = 0;
     if (!b.drain(60000)) return false;
     b.on_verdict = nullptr;
-    b.on_withheld = nullptr;
+    b.on_cookie = nullptr;
+    b.on_relookup_discard = nullptr;
     b.top->epoch_period_ms = 10000;
-    if (!replies.empty()) b.fail("displacing inserts: an answer got no verdict");
+    if (!replies.empty()) b.fail("displacing inserts: an answer got neither a verdict nor a discard");
   }
-  uint64_t waits = b.stash_waits - waits_before, withheld = b.withheld - withheld_before;
-  uint64_t held = count > kStashDepth ? uint64_t(count - kStashDepth) * rounds : 0;
-  std::printf("%s: %u inserts at once into a stash of %u, %u of %u answers passed, %llu cycles of inserts held, "
-              "%llu verdicts withheld\n",
-              name, count, kStashDepth, answers, count * rounds, (unsigned long long)waits,
-              (unsigned long long)withheld);
-  if (answers != count * rounds) b.fail("displacing inserts: an answer did not pass");
-  if (withheld != held) b.fail("displacing inserts: verdicts withheld other than those of the held inserts");
+  uint64_t waits = b.stash_waits - waits_before, held = b.inserts_held - held_before;
+  uint64_t expected_held = count > kStashDepth ? uint64_t(count - kStashDepth) * rounds : 0;
+  if (inject("displacing-ack")) --acks_passed;
+  if (inject("displacing-answer")) --answers;
+  if (inject("displacing-held-count")) ++held;
+  std::printf("%s: %u inserts at once into a stash of %u, %llu held for %llu cycles, %u of %u ACKs passed, "
+              "answers %u passed, %u deferred, %u discarded as re-lookups\n",
+              name, count, kStashDepth, (unsigned long long)held, (unsigned long long)waits, acks_passed,
+              count * rounds, answers, answers_deferred, answers_discarded);
+  if (acks_passed != count * rounds) b.fail("displacing inserts: a handshake ACK did not pass");
+  if (answers + answers_discarded != count * rounds) b.fail("displacing inserts: an answer did not pass");
+  if (discarded_unheld != 0) b.fail("displacing inserts: an answer was discarded behind an insert that was not held");
+  if (held != expected_held) b.fail("displacing inserts: inserts held other than those beyond the stash");
   if (count > kStashDepth && waits == 0) b.fail("displacing inserts: no insert was held");
   if (count <= kStashDepth && waits != 0) b.fail("displacing inserts: an insert was held with stash entries free");
   return true;
@@ -1561,8 +1844,9 @@ bool displacing_inserts(Bench& b, const char* name, unsigned count, uint64_t see
 
 // Eight ports in phase at line rate, a frame every 50 or 51 cycles on each. A frame is
 // a handshake ACK of a new flow at the rated share (1.5 M of 11.9 M/s) and otherwise a
-// forged ACK. The SRAM answers 20 cycles after the command. At the rated rates no lookup
-// may be discarded and every insert must be granted early enough for its verdict.
+// forged ACK. The SRAM answers 20 cycles after the command. At the rated rates no verdict
+// may come late, no lookup or re-lookup may be discarded, and every handshake ACK must
+// pass.
 bool case_in_phase(Bench& b, const char* name, double load, uint64_t seed, unsigned rounds) {
   Random random(seed);
   b.top->epoch_period_ms = 0;
@@ -1575,8 +1859,13 @@ bool case_in_phase(Bench& b, const char* name, double load, uint64_t seed, unsig
 
   std::map<unsigned, uint64_t> born;
   std::map<unsigned, unsigned> ages;
-  unsigned inserts = 0, late = 0, worst = 0, handshakes = 0;
-  uint64_t withheld_before = b.withheld, discards_before = b.discards, waits_before = b.stash_waits;
+  std::set<unsigned> acks;
+  unsigned inserts = 0, worst_grant = 0, handshakes = 0, acks_passed = 0;
+  uint64_t discards_before = b.discards, relookup_discards_before = b.relookup_discards;
+  uint64_t waits_before = b.stash_waits, held_before = b.inserts_held, late_before = b.late_verdicts;
+  uint64_t deferrals_before = b.deferrals, relookups_before = b.relookups;
+  unsigned worst_before = b.worst_verdict_age;
+  b.worst_verdict_age = 0;
   b.on_retire = [&](const Retired& r) {
     if (r.record.kind != OP_INSERT) return;
     unsigned key = (static_cast<unsigned>(r.record.port) << 8) | static_cast<unsigned>(r.record.handle);
@@ -1586,8 +1875,10 @@ bool case_in_phase(Bench& b, const char* name, double load, uint64_t seed, unsig
     unsigned age = static_cast<unsigned>(granted->second - offered->second);
     ++inserts;
     ++ages[age / 20 * 20];
-    worst = std::max(worst, age);
-    if (age + 2 > kVerdictBudget) ++late;
+    worst_grant = std::max(worst_grant, age);
+  };
+  b.on_verdict = [&](unsigned port, unsigned handle, bool pass) {
+    if (acks.erase((port << 8) | handle) && pass) ++acks_passed;
   };
 
   uint64_t next = b.cycle;
@@ -1597,36 +1888,50 @@ bool case_in_phase(Bench& b, const char* name, double load, uint64_t seed, unsig
       bool handshake = random.chance(1.5 / 11.9);
       Segment s = handshake ? handshake_ack(make_flow(b, random_tuple(random), p & 3)) : forged_ack(random);
       if (handshake) ++handshakes;
-      if (b.offer(p, s, handshake)) born[(p << 8) | b.queues[p].back().segment.handle] = b.queues[p].back().born_cycle;
+      if (!b.offer(p, s, handshake)) continue;
+      unsigned key = (p << 8) | b.queues[p].back().segment.handle;
+      born[key] = b.queues[p].back().born_cycle;
+      if (handshake) acks.insert(key);
     }
     next += (round % 5 < 2) ? 51 : 50;
   }
   if (!b.drain(100000)) return false;
   b.on_retire = nullptr;
+  b.on_verdict = nullptr;
   b.sram_latency = latency_before;
 
-  uint64_t withheld = b.withheld - withheld_before, discards = b.discards - discards_before;
-  std::printf("%s: load %.2f, %u handshakes, %u inserts granted, worst grant age %u, %u granted past %u, "
-              "%llu verdicts withheld, %llu lookups discarded at S1, %llu cycles of inserts held for the stash\n",
-              name, load, handshakes, inserts, worst, late, kVerdictBudget - 2, (unsigned long long)withheld,
-              (unsigned long long)discards, (unsigned long long)(b.stash_waits - waits_before));
-  std::printf("%s: grant ages", name);
+  uint64_t discards = b.discards - discards_before, relookup_discards = b.relookup_discards - relookup_discards_before;
+  uint64_t late = b.late_verdicts - late_before;
+  unsigned worst = b.worst_verdict_age;
+  b.worst_verdict_age = std::max(worst, worst_before);
+  if (inject("inphase-pass")) --acks_passed;
+  if (inject("inphase-discard")) ++relookup_discards;
+  if (inject("inphase-late")) ++late;
+  std::printf("%s: load %.2f, %u handshakes, %u passed, worst verdict age %u, %llu verdicts past age %u, "
+              "%llu lookups and %llu re-lookups discarded at S1, %llu inserts held for the stash (%llu cycles), "
+              "%llu deferred, %llu re-lookups granted, worst insert grant age %u\n",
+              name, load, handshakes, acks_passed, worst, (unsigned long long)late, kVerdictBudget,
+              (unsigned long long)discards, (unsigned long long)relookup_discards,
+              (unsigned long long)(b.inserts_held - held_before), (unsigned long long)(b.stash_waits - waits_before),
+              (unsigned long long)(b.deferrals - deferrals_before), (unsigned long long)(b.relookups - relookups_before),
+              worst_grant);
+  std::printf("%s: insert grant ages", name);
   for (auto& [bin, count] : ages) std::printf(" %u-%u %u", bin, bin + 19, count);
   std::printf("\n");
 
   char text[200];
-  if (inserts != handshakes) {
-    std::snprintf(text, sizeof text, "%s: %u of %u handshake ACKs had their insert granted", name, inserts, handshakes);
+  if (acks_passed != handshakes) {
+    std::snprintf(text, sizeof text, "%s: %u of %u handshake ACKs passed", name, acks_passed, handshakes);
     b.fail(text);
   }
-  if (discards != 0) {
-    std::snprintf(text, sizeof text, "%s: %llu lookups discarded at S1 at the rated rates", name,
-                  (unsigned long long)discards);
+  if (discards + relookup_discards != 0) {
+    std::snprintf(text, sizeof text, "%s: %llu lookups and %llu re-lookups discarded at S1 at the rated rates", name,
+                  (unsigned long long)discards, (unsigned long long)relookup_discards);
     b.fail(text);
   }
-  if (withheld != 0 || late != 0) {
-    std::snprintf(text, sizeof text, "%s: %llu insert verdicts withheld at the rated rates, %u grants past age %u",
-                  name, (unsigned long long)withheld, late, kVerdictBudget - 2);
+  if (late != 0) {
+    std::snprintf(text, sizeof text, "%s: %llu verdicts past age %u at the rated rates", name,
+                  (unsigned long long)late, kVerdictBudget);
     b.fail(text);
   }
   return true;
@@ -1637,8 +1942,8 @@ bool case_in_phase(Bench& b, const char* name, double load, uint64_t seed, unsig
 // pair case). Four new flows then displace entries into the stash, each for a whole
 // chain of 31 moves, and the fifth of the family comes 60 cycles later. S1 cannot tell
 // that its pair is closed, so it holds the insert until a stash entry is sure to be
-// free. Granted past its deadline, its verdict is withheld and counted. At its S8 it
-// evicts at once and takes no stash entry.
+// free. Its ACK passes at its cookie result all the same, and nothing is counted in
+// engine counter 12. At its S8 it evicts at once and takes no stash entry.
 bool case_closed_held(Bench& b) {
   Random random(1515);
   HashSeed saved = b.seed;
@@ -1672,7 +1977,7 @@ bool case_closed_held(Bench& b) {
   b.run(60);
 
   // the fifth, followed until its insert has retired
-  uint64_t withheld_before = b.withheld, discarded_before = b.events[12], evictions_before = b.events[7];
+  uint64_t discarded_before = b.events[12], evictions_before = b.events[7];
   unsigned mismatches_before = b.mismatches;
   int result = -1, where = -1;
   size_t stash_before = 0, stash_after = 0, occupancy = b.model.stash_occupancy();
@@ -1691,8 +1996,12 @@ bool case_closed_held(Bench& b) {
   b.offer(fifth.client_port, handshake_ack(fifth));
   unsigned fifth_key = (fifth.client_port << 8) | b.queues[fifth.client_port].back().segment.handle;
   uint64_t fifth_born = b.queues[fifth.client_port].back().born_cycle;
+  uint64_t passed_at = 0;
   b.on_verdict = [&](unsigned port, unsigned handle, bool pass) {
-    if (((port << 8) | handle) == fifth_key && pass) passed = true;
+    if (((port << 8) | handle) == fifth_key && pass) {
+      passed = true;
+      passed_at = b.cycle;
+    }
   };
 
   bool at_head_seen = false, room_at_head = true, room_before = true, granted_without_room = false;
@@ -1701,6 +2010,7 @@ bool case_closed_held(Bench& b) {
   for (unsigned t = 0; t < 100000 && result < 0; ++t) {
     auto* root = b.top->rootp;
     bool at_head = !root->flow_engine__DOT__iq_empty &&
+                   !Bench::get_bits(root->flow_engine__DOT__iq_head, kInsertAgain, 1) &&
                    ((Bench::get_bits(root->flow_engine__DOT__iq_head, kInsertPort, 3) << 8) |
                     Bench::get_bits(root->flow_engine__DOT__iq_head, kInsertRequest + kReqHandle, 8)) == fifth_key;
     if (at_head && !at_head_seen) {
@@ -1721,16 +2031,19 @@ bool case_closed_held(Bench& b) {
 
   auto granted = b.insert_granted.find(fifth_key);
   uint64_t age = granted == b.insert_granted.end() ? 0 : granted->second - fifth_born;
-  uint64_t withheld = b.withheld - withheld_before, discarded = b.events[12] - discarded_before;
+  uint64_t discarded = b.events[12] - discarded_before;
   uint64_t evictions = b.events[7] - evictions_before;
+  if (inject("closed-held-pass")) passed = false;
+  if (inject("closed-held-counter")) ++discarded;
+  if (granted != b.insert_granted.end() && inject("closed-held-pass-late")) passed_at = granted->second;
   std::printf("closed held: %u stash entries in use or granted when the fifth insert reached the queue head, "
               "held %llu cycles, granted at age %llu, ended %s in slot %d, stash entries in use %zu before and "
-              "%zu after it, %llu verdicts withheld, engine counter 12 up %llu, pass verdict %s, "
+              "%zu after it, pass verdict %s at age %llu, engine counter 12 up %llu, "
               "%llu evictions (%u in the trace)\n",
               used_at_head, (unsigned long long)held, (unsigned long long)age,
               result < 0 ? "nowhere" : op_result_name(result), where, stash_before, stash_after,
-              (unsigned long long)withheld, (unsigned long long)discarded, passed ? "given" : "not given",
-              (unsigned long long)evictions, trace_evictions);
+              passed ? "given" : "not given", (unsigned long long)(passed ? passed_at - fifth_born : 0),
+              (unsigned long long)discarded, (unsigned long long)evictions, trace_evictions);
 
   // held while the stash has no room
   if (!at_head_seen) b.fail("closed held: the fifth insert never reached the head of the insert queue");
@@ -1739,11 +2052,11 @@ bool case_closed_held(Bench& b) {
   if (granted_without_room) b.fail("closed held: the fifth insert was granted while the stash had no room");
   if (granted == b.insert_granted.end()) b.fail("closed held: the fifth insert was never granted");
 
-  // verdict withheld past the deadline and counted
-  if (age + 2 <= kVerdictBudget) b.fail("closed held: the fifth insert was granted within its deadline");
-  if (passed) b.fail("closed held: the fifth handshake ACK got its pass verdict past the deadline");
-  if (withheld != 1) b.fail("closed held: the fifth insert's verdict was not withheld");
-  if (discarded != 1) b.fail("closed held: engine counter 12 did not rise by exactly one");
+  // the pass at the cookie result, ahead of the grant, and nothing discarded
+  if (!passed) b.fail("closed held: the fifth handshake ACK got no pass verdict");
+  else if (granted != b.insert_granted.end() && passed_at >= granted->second)
+    b.fail("closed held: the fifth handshake ACK passed only at its insert's grant");
+  if (discarded != 0) b.fail("closed held: engine counter 12 rose");
 
   // evicts at once at its S8, with no stash entry
   if (result != RES_EVICTED) b.fail("closed held: the fifth insert did not evict at once");
@@ -1772,6 +2085,275 @@ bool case_closed_held(Bench& b) {
   return ready;
 }
 
+// A full table and four displacing inserts, so every stash entry holds a chain of moves
+// and every further insert is held until one of the chains ends.
+bool fill_stash(Bench& b, Random& random) {
+  b.top->epoch_period_ms = 0;
+  b.table_reset();
+  if (!b.wait_ready()) return false;
+  b.prefill(1.0, random);
+  for (unsigned p = 0; p < 4; ++p) b.offer(p, handshake_ack(make_flow(b, random_tuple(random), p)));
+  for (unsigned t = 0; t < 2000 && b.model.stash_occupancy() < kStashDepth; ++t) b.step();
+  if (b.model.stash_occupancy() < kStashDepth) {
+    b.fail("fill stash: four displacing inserts did not fill the stash");
+    return false;
+  }
+  return true;
+}
+
+unsigned longest_chain(const Bench& b) {
+  unsigned longest = 0;
+  for (unsigned i = 0; i < kStashDepth; ++i)
+    if (b.model.stash(i).valid) longest = std::max(longest, b.model.stash(i).moves);
+  return longest;
+}
+
+// an ACK on the flow's 4-tuple far outside its window, with no cookie
+Segment forged_on(const Flow& flow) {
+  Segment s = client_ack(flow);
+  s.seq = flow.client_next + 0x80000000u;
+  s.ack = flow.cookie + 1 + 0x40000000u;
+  return s;
+}
+
+// What one watched segment met on its way through the engine
+struct Watched {
+  unsigned key = ~0u;
+  std::vector<uint64_t> s8;        // write-back of each lookup
+  std::vector<bool> hits;
+  std::vector<bool> again;         // each cookie result
+  int verdict = -1;                // 0 drop, 1 pass
+  bool discarded = false;
+};
+
+struct Watch {
+  std::vector<Watched*> list;
+
+  Watched* find(unsigned key) {
+    for (Watched* w : list)
+      if (w->key == key) return w;
+    return nullptr;
+  }
+
+  void attach(Bench& b) {
+    b.on_retire = [this](const Retired& r) {
+      if (r.record.kind != OP_LOOKUP) return;
+      if (Watched* w = find((static_cast<unsigned>(r.record.port) << 8) | static_cast<unsigned>(r.record.handle))) {
+        w->s8.push_back(r.cycle);
+        w->hits.push_back(r.record.result == RES_HIT);
+      }
+    };
+    b.on_cookie = [this](unsigned port, unsigned handle, bool, bool again) {
+      if (Watched* w = find((port << 8) | handle)) w->again.push_back(again);
+    };
+    b.on_relookup_discard = [this](unsigned port, unsigned handle) {
+      if (Watched* w = find((port << 8) | handle)) w->discarded = true;
+    };
+  }
+
+  static void detach(Bench& b) {
+    b.on_retire = nullptr;
+    b.on_verdict = nullptr;
+    b.on_cookie = nullptr;
+    b.on_relookup_discard = nullptr;
+  }
+};
+
+// the insert of this request pending in the cycle after a write-back in cycle s8
+bool insert_pending_at(const Bench& b, unsigned key, uint64_t s8) {
+  for (const PendingInsert& insert : b.inserts)
+    if (insert.key == key && insert.pushed <= s8 && insert.retired > s8) return true;
+  return false;
+}
+
+bool insert_written(const Bench& b, unsigned key) {
+  for (const PendingInsert& insert : b.inserts)
+    if (insert.key == key && insert.retired != kNever) return true;
+  return false;
+}
+
+void offer_watched(Bench& b, unsigned port, const Segment& segment, bool legit, Watched& watched) {
+  watched.key = (port << 8) | b.next_handle[port];
+  b.offer(port, segment, legit);
+}
+
+// A handshake ACK whose insert waits for a stash entry, and right after its pass verdict
+// four segments: the server's first data segment (S), a forged ACK on the flow's 4-tuple
+// (F), a retransmission of the handshake ACK behind it (R) and a forged ACK of an
+// unrelated flow (U). S and F miss while the insert is pending and are deferred behind
+// it. S then passes on the new entry, F misses again while R's insert is pending and
+// is dropped, since a re-lookup is never deferred twice, and U is dropped at its cookie
+// result. The ACK is offered when the longest move chain in the stash has made a given
+// number of moves, which sets how long its insert is held, and the rounds step that
+// number across the range in which the re-lookups are granted in time.
+bool case_deferral(Bench& b) {
+  Random random(1818);
+  unsigned answers_passed = 0, forged_dropped = 0, unrelated_dropped = 0, twice_refused = 0;
+  for (unsigned moves = 24; moves <= 30; ++moves) {
+    if (!fill_stash(b, random)) return false;
+    for (unsigned t = 0; t < 4000 && longest_chain(b) < moves; ++t) b.step();
+    if (b.model.stash_occupancy() < kStashDepth || longest_chain(b) < moves) {
+      b.fail("deferral: the stash emptied before the chain reached its mark");
+      return false;
+    }
+
+    Flow flow = make_flow(b, random_tuple(random), 0);
+    Watched ack, answer, forged, repeat, unrelated;
+    Watch watch;
+    watch.list = {&ack, &answer, &forged, &repeat, &unrelated};
+    watch.attach(b);
+    offer_watched(b, flow.client_port, injecting("deferral-ack-forged") ? forged_on(flow) : handshake_ack(flow), true,
+                  ack);
+    bool late_answer = injecting("deferral-answer-late");
+    bool answer_offered = false;
+    b.on_verdict = [&](unsigned port, unsigned handle, bool pass) {
+      unsigned key = (port << 8) | handle;
+      if (Watched* w = watch.find(key)) w->verdict = pass;
+      if (key != ack.key || !pass) return;
+      if (!late_answer) {
+        Segment data = server_data(flow, 4);
+        if (injecting("deferral-answer-forged")) data.seq += 0x80000000u;
+        offer_watched(b, flow.server_port, data, true, answer);
+        answer_offered = true;
+      }
+      Segment forgery = injecting("deferral-forged-legit") ? client_ack(flow) : forged_on(flow);
+      offer_watched(b, flow.client_port, forgery, false, forged);
+      Segment retransmission = handshake_ack(flow);
+      if (injecting("deferral-retransmission-forged")) retransmission.ack += 1;
+      if (!injecting("deferral-no-retransmission")) offer_watched(b, flow.client_port, retransmission, true, repeat);
+      Segment stranger = forged_ack(random);
+      if (injecting("deferral-unrelated-valid")) stranger = handshake_ack(make_flow(b, random_tuple(random), 1));
+      if (injecting("deferral-unrelated-on-flow")) {
+        stranger = forged_on(flow);
+        stranger.seq += 0x1000;
+      }
+      offer_watched(b, 1, stranger, false, unrelated);
+    };
+    for (unsigned t = 0; t < 20000 && !answer_offered; ++t) {
+      if (late_answer && insert_written(b, ack.key)) {
+        offer_watched(b, flow.server_port, server_data(flow, 4), true, answer);
+        answer_offered = true;
+      }
+      b.step();
+    }
+    bool drained = b.drain(60000);
+    Watch::detach(b);
+    if (!drained) return false;
+
+    // outcome of each
+    bool answer_deferred = !answer.again.empty() && answer.again[0] && !injecting("deferral-answer-undeferred");
+    bool answer_behind = !answer.s8.empty() && insert_pending_at(b, ack.key, answer.s8[0]);
+    bool forged_deferred = !forged.again.empty() && forged.again[0];
+    bool twice = forged.again.size() == 2 && forged.s8.size() == 2 && insert_pending_at(b, repeat.key, forged.s8[1]);
+    bool unrelated_beside = !unrelated.s8.empty() && insert_pending_at(b, ack.key, unrelated.s8[0]);
+    std::printf("deferral: chain at %u moves; server segment %s%s, %s; forged ACK %s, %s%s; unrelated miss "
+                "%s, %s\n",
+                moves, answer_behind ? "behind the insert, " : "", answer_deferred ? "deferred" : "not deferred",
+                answer.discarded ? "re-lookup discarded"
+                                 : answer.verdict == 1 ? (answer.s8.size() == 2 ? "passed on its re-lookup" : "passed")
+                                                       : "no pass",
+                forged_deferred ? "deferred" : "not deferred",
+                forged.discarded ? "re-lookup discarded" : forged.verdict == 0 ? "dropped" : "not dropped",
+                twice ? " with the retransmission's insert pending at its re-lookup" : "",
+                unrelated.again.empty() || unrelated.again[0] ? "deferred" : "not deferred",
+                unrelated.verdict == 0 ? "dropped" : "not dropped");
+
+    // every round
+    if (ack.verdict != 1) b.fail("deferral: the handshake ACK did not pass");
+    if (repeat.key != ~0u && repeat.verdict != 1) b.fail("deferral: the retransmitted handshake ACK did not pass");
+    if (answer_behind && !answer_deferred) b.fail("deferral: a server segment that missed the pending insert was not deferred");
+    if (answer.verdict == 0) b.fail("deferral: the server segment was dropped");
+    if (!unrelated.again.empty() && unrelated.again[0]) b.fail("deferral: the unrelated miss was deferred");
+    if (unrelated.verdict != 0) b.fail("deferral: the unrelated miss was not dropped");
+    if (forged.verdict == 1) b.fail("deferral: the forged ACK on the pending flow passed");
+
+    if (answer_deferred && answer.verdict == 1 && answer.s8.size() == 2 && answer.hits[1]) ++answers_passed;
+    if (forged_deferred && forged.verdict == 0 && forged.s8.size() == 2 && !forged.hits[1]) ++forged_dropped;
+    if (twice && !forged.again[1] && forged.verdict == 0) ++twice_refused;
+    if (unrelated_beside && !unrelated.again[0] && unrelated.verdict == 0) ++unrelated_dropped;
+  }
+  std::printf("deferral: %u server segments deferred and passed on their re-lookup, %u forged ACKs deferred and "
+              "dropped after it, %u of them with a matching insert pending at the re-lookup, %u unrelated misses "
+              "dropped beside a pending insert\n",
+              answers_passed, forged_dropped, twice_refused, unrelated_dropped);
+  if (answers_passed == 0) b.fail("deferral: no server segment was deferred and then passed on its re-lookup");
+  if (forged_dropped == 0) b.fail("deferral: no forged ACK was deferred and then dropped after its re-lookup");
+  if (twice_refused == 0) b.fail("deferral: no re-lookup missed while a matching insert was pending");
+  if (unrelated_dropped == 0) b.fail("deferral: no unrelated miss was dropped beside a pending insert");
+  b.top->epoch_period_ms = 10000;
+  return true;
+}
+
+// The same held insert, held long enough that the deferred server segment is too old
+// for a grant when it reaches the head of the insert queue. The re-lookup is discarded
+// there, counted once in engine counter 12, and gets no verdict. The flow's later
+// segments find it.
+bool case_relookup_stale(Bench& b) {
+  Random random(1919);
+  if (!fill_stash(b, random)) return false;
+  unsigned mark = injecting("stale-short-hold") ? 30 : 20;
+  for (unsigned t = 0; t < 4000 && longest_chain(b) < mark; ++t) b.step();
+
+  Flow flow = make_flow(b, random_tuple(random), 2);
+  Watched ack, answer;
+  Watch watch;
+  watch.list = {&ack, &answer};
+  watch.attach(b);
+  uint64_t counted_before = b.events[12], discards_before = b.discards, relookups_before = b.relookup_discards;
+  bool late_answer = injecting("stale-answer-late");
+  offer_watched(b, flow.client_port, injecting("stale-ack-forged") ? forged_on(flow) : handshake_ack(flow), true, ack);
+  b.on_verdict = [&](unsigned port, unsigned handle, bool pass) {
+    unsigned key = (port << 8) | handle;
+    if (Watched* w = watch.find(key)) w->verdict = pass;
+    if (key == ack.key && pass && !late_answer) offer_watched(b, flow.server_port, server_data(flow, 4), true, answer);
+  };
+  for (unsigned t = 0; t < 20000 && answer.key == ~0u; ++t) {
+    if (late_answer && insert_written(b, ack.key)) offer_watched(b, flow.server_port, server_data(flow, 4), true, answer);
+    b.step();
+  }
+  bool drained = b.drain(60000);
+  b.run(8);
+  Watch::detach(b);
+  if (!drained) return false;
+
+  uint64_t counted = b.events[12] - counted_before, relookup_discards = b.relookup_discards - relookups_before;
+  if (injecting("stale-counter")) ++counted;
+  uint64_t held = 0;
+  for (const PendingInsert& insert : b.inserts)
+    if (insert.key == ack.key && insert.granted != kNever) held = insert.granted - insert.pushed;
+  std::printf("re-lookup stale: insert held %llu cycles after the pass; server segment %s, %s, verdict %s; "
+              "engine counter 12 up %llu, %llu port requests and %llu re-lookups discarded\n",
+              (unsigned long long)held, !answer.again.empty() && answer.again[0] ? "deferred" : "not deferred",
+              answer.discarded ? "re-lookup discarded" : "not discarded",
+              answer.verdict < 0 ? "none" : answer.verdict ? "pass" : "drop", (unsigned long long)counted,
+              (unsigned long long)(b.discards - discards_before), (unsigned long long)relookup_discards);
+  if (ack.verdict != 1) b.fail("re-lookup stale: the handshake ACK did not pass");
+  if (answer.again.empty() || !answer.again[0]) b.fail("re-lookup stale: the server segment was not deferred");
+  if (!answer.discarded) b.fail("re-lookup stale: the server segment's re-lookup was not discarded");
+  if (answer.verdict >= 0) b.fail("re-lookup stale: the discarded re-lookup got a verdict");
+  if (answer.s8.size() > 1) b.fail("re-lookup stale: the discarded re-lookup reached S8");
+  if (counted != 1 || relookup_discards != 1 || b.discards != discards_before)
+    b.fail("re-lookup stale: engine counter 12 did not count the one re-lookup discarded");
+
+  // the flow is open all the same
+  Watched later;
+  watch.list = {&later};
+  watch.attach(b);
+  b.on_verdict = [&](unsigned port, unsigned handle, bool pass) {
+    if (((port << 8) | handle) == later.key) later.verdict = pass;
+  };
+  Segment next = server_data(flow, 4);
+  if (injecting("stale-later-forged")) next.seq += 0x80000000u;
+  offer_watched(b, flow.server_port, next, true, later);
+  drained = b.drain();
+  Watch::detach(b);
+  if (!drained) return false;
+  if (later.verdict != 1 || later.s8.size() != 1 || !later.hits[0])
+    b.fail("re-lookup stale: the flow's next server segment did not hit");
+  b.top->epoch_period_ms = 10000;
+  return true;
+}
+
 // A full table, so every lookup reads four slots, and forged ACKs on all eight ports at
 // twice line rate. The SRAM answers 20 cycles after the command. The engine must keep
 // its rate of 15 M operations/s at four reads, and every lookup must be granted,
@@ -1786,7 +2368,8 @@ bool case_four_reads(Bench& b) {
   unsigned latency_before = b.sram_latency;
   b.sram_latency = 20;
   uint64_t offered_before = b.offered, shed_before = b.shed, discards_before = b.discards;
-  uint64_t withheld_before = b.withheld, verdicts_before = b.verdicts, commands_before = b.commands;
+  uint64_t relookup_discards_before = b.relookup_discards, verdicts_before = b.verdicts;
+  uint64_t commands_before = b.commands;
   uint64_t merges_before = b.merges, waiting_before = b.waiting;
   for (unsigned t = 0; t < 6000; ++t) {
     for (unsigned p = 0; p < kPorts; ++p)
@@ -1799,13 +2382,14 @@ bool case_four_reads(Bench& b) {
 
   uint64_t offered = b.offered - offered_before, shed = b.shed - shed_before;
   uint64_t discards = b.discards - discards_before, verdicts = b.verdicts - verdicts_before;
-  uint64_t withheld = b.withheld - withheld_before;
+  uint64_t relookup_discards = b.relookup_discards - relookup_discards_before;
   double reads = static_cast<double>(b.commands - commands_before) / std::max<uint64_t>(verdicts, 1);
   std::printf("four reads: %llu offered, %llu shed, %llu discarded at S1, %llu verdicts, %.2f SRAM commands "
               "per verdict, %.1f M operations/s while work waited\n",
               (unsigned long long)offered, (unsigned long long)shed, (unsigned long long)discards,
               (unsigned long long)verdicts, reads, rate);
-  if (offered != shed + discards + verdicts + withheld) b.fail("four reads: a lookup was lost without a count");
+  if (offered != shed + discards + relookup_discards + verdicts)
+    b.fail("four reads: a lookup was lost without a count");
   if (shed + discards == 0) b.fail("four reads: the offer was not above the engine's rate");
   if (reads < 3.9) b.fail("four reads: lookups read fewer than four slots");
   if (rate < 15.0) b.fail("four reads: the engine fell below 15 M operations/s at four reads");
@@ -1837,7 +2421,8 @@ bool case_flood(Bench& b, const char* name, double load, unsigned flood_ports) {
 
   std::set<unsigned> inside;
   unsigned inside_offered = 0, inside_shed = 0, inside_passed = 0, most_reserved = 0, full_cycles = 0;
-  uint64_t discards_before = b.discards, withheld_before = b.withheld;
+  uint64_t discards_before = b.discards, relookup_discards_before = b.relookup_discards;
+  uint64_t deferrals_before = b.deferrals;
   b.on_verdict = [&](unsigned port, unsigned handle, bool pass) {
     if (pass && inside.count((port << 8) | handle)) ++inside_passed;
   };
@@ -1866,11 +2451,11 @@ bool case_flood(Bench& b, const char* name, double load, unsigned flood_ports) {
   for (unsigned key : inside)
     if (b.discarded.count(key)) ++inside_discarded;
   std::printf("%s: flood on %u ports at load %.2f, %u inside ACKs offered, %u shed, %u discarded at S1, %u passed, "
-              "%llu discards in all, %llu verdicts withheld, reservations at most %u, all 16 taken in %u of "
-              "20000 cycles\n",
+              "%llu port discards in all, %llu deferred, %llu re-lookups discarded, reservations at most %u, "
+              "all 16 taken in %u of 20000 cycles\n",
               name, flood_ports, load, inside_offered, inside_shed, inside_discarded, inside_passed,
-              (unsigned long long)(b.discards - discards_before), (unsigned long long)(b.withheld - withheld_before),
-              most_reserved, full_cycles);
+              (unsigned long long)(b.discards - discards_before), (unsigned long long)(b.deferrals - deferrals_before),
+              (unsigned long long)(b.relookup_discards - relookup_discards_before), most_reserved, full_cycles);
   if (inside_shed != 0 || inside_discarded != 0 || inside_passed != inside_offered) {
     char text[200];
     std::snprintf(text, sizeof text,
@@ -1885,8 +2470,14 @@ int main(int argc, char** argv) {
   Verilated::commandArgs(argc, argv);
   Bench b;
   bench = &b;
-  std::string only = argc > 1 ? argv[1] : "";
-  uint64_t mixed_cycles = argc > 2 ? std::strtoull(argv[2], nullptr, 10) : 200000;
+  std::vector<std::string> words;
+  for (int i = 1; i < argc; ++i) {
+    std::string word = argv[i];
+    if (word.rfind("--inject=", 0) == 0) injection = word.substr(9);
+    else if (word[0] != '+') words.push_back(word);
+  }
+  std::string only = words.size() > 0 ? words[0] : "";
+  uint64_t mixed_cycles = words.size() > 1 ? std::strtoull(words[1].c_str(), nullptr, 10) : 200000;
 
   // A finding checks a bar of the specification that the engine is known to miss. It
   // runs by its own name or with "findings", never with "all", so flow-test stays green.
@@ -1912,6 +2503,8 @@ int main(int argc, char** argv) {
       {"stash_full", [&] { return displacing_inserts(b, "stash full", 9, 1313); }},
       {"closed_pair", [&] { return case_closed_pair(b); }},
       {"closed_held", [&] { return case_closed_held(b); }},
+      {"deferral", [&] { return case_deferral(b); }},
+      {"relookup_stale", [&] { return case_relookup_stale(b); }},
       {"four_reads", [&] { return case_four_reads(b); }},
       {"flood_empty", [&] { return case_flood(b, "flood empty", 0.0, 4); }},
       {"flood_loaded_two", [&] { return case_flood(b, "flood loaded two", 0.6, 2); }},
@@ -1948,11 +2541,16 @@ int main(int argc, char** argv) {
               (unsigned long long)b.events[6], (unsigned long long)b.events[7],
               (unsigned long long)b.events[8], (unsigned long long)b.events[9],
               (unsigned long long)b.events[11]);
-  std::printf("discarded at S1 or withheld %llu\n", (unsigned long long)b.events[12]);
-  if (b.events[12] != b.discards + b.withheld) {
-    std::printf("FAIL %llu counter 12 events for %llu discards and %llu insert verdicts withheld\n",
+  std::printf("deferred %llu, re-lookups granted %llu, hit %llu, discarded %llu; inserts held %llu; "
+              "worst verdict age %u\n",
+              (unsigned long long)b.deferrals, (unsigned long long)b.relookups, (unsigned long long)b.relookup_hits,
+              (unsigned long long)b.relookup_discards, (unsigned long long)b.inserts_held, b.worst_verdict_age);
+  std::printf("discarded at S1 %llu\n", (unsigned long long)b.events[12]);
+  uint64_t discards = b.discards + b.relookup_discards + (inject("counter-12") ? 1 : 0);
+  if (b.events[12] != discards) {
+    std::printf("FAIL %llu counter 12 events for %llu port requests and %llu re-lookups discarded\n",
                 (unsigned long long)b.events[12], (unsigned long long)b.discards,
-                (unsigned long long)b.withheld);
+                (unsigned long long)(discards - b.discards));
     ++failed;
   }
   if (b.events[3] != b.cookie_valid || b.events[4] != b.cookie_invalid) {
@@ -1960,6 +2558,10 @@ int main(int argc, char** argv) {
     ++failed;
   }
   if (b.mismatches) std::printf("%u trace mismatches\n", b.mismatches);
+  if (!injection.empty() && !injected) {
+    std::printf("FAIL injection %s never fired\n", injection.c_str());
+    ++failed;
+  }
   std::printf("%u passed, %u failed\n", passed, failed + (b.failures && !failed ? 1 : 0));
   b.top->final();
   return failed == 0 && b.failures == 0 && passed > 0 ? 0 : 1;
