@@ -32,12 +32,12 @@ This is what CI runs (through `.ci/run`, which first checks the installed tools)
 | `make tb-coverage`, `make tb-4state`, `make tb-gate`, `make tb-gate-units` | line coverage of the short cases, the four-state Icarus run, the smoke test on the synthesized netlist, units of the netlist against their RTL |
 | `make model`, `make model-faults` | the two Murphi ordering models, and their deliberate faults |
 | `make live-forgery` | the model's run of forged ACKs on live 4-tuples |
-| `make lane-mutants`, `make sramhost-negative`, `make tb-seen-to-fail`, `make tb-gate-seen-to-fail` | planted faults of the lane, SRAM and host unit tests, the top-level testbench and the gate-level model check |
+| `make lane-mutants`, `make sramhost-negative`, `make tb-seen-to-fail`, `make tb-gate-seen-to-fail`, `make flow-seen-to-fail` | planted faults of the lane, SRAM and host unit tests, the top-level testbench, the gate-level model check and the flow engine testbench's injections |
 | `make forged-rate`, `make hash-study` | the model's random forged-ACK run at rated load, and the bucket spread study of the hash |
 | `make tx-registers`, `make tx-registers-test` | every RGMII transmit ODDRX1F fed straight from `clk125` flops, with no asynchronous reset on or one register behind TX_CTL (`doc/clocks_resets.rst`, Transmit output registers), and the check failing on planted bad netlists |
 | `make crossings`, `make floorplan`, `make census` | clock-crossing check, placement summary, and the failing endpoints of core_clk and clk125 by unit with their levels of logic (`scripts/census.py`), of a routed seed |
 | `make io-budgets` (`rgmii-budget`, `sram-budget`, `spi-budget`), `make budget-test` | the I/O timing budgets of a routed seed, and each budget failing on planted bad inputs |
-| `make flow-findings` | the flow engine testbench's findings (flood_loaded, inphase_rated), failing until the engine meets them, outside CI |
+| `make flow-findings` | the flow engine testbench's long cases at the specification's bars (flood_loaded, inphase_rated), failing while flood_loaded fails, outside CI |
 | `make lane-levels`, `make mac-port-timing`, `make stash-study` | levels of logic of every lane path, the MAC on its pins out of context, and the model's stash study under the card's S1 shares |
 | `make mac-test`, `make lane-test`, `make flow-test`, `make flow-multiply-test`, `make sram-test`, `make host-test`, `make model-test`, `make datapath-test` | unit tests |
 
@@ -149,6 +149,7 @@ the runs named in each record, and the same unit moves by up to 10 % between see
 - **The queues and short-overflow cases repeat their counter comparison** (`tb/sim/fifo_cases.cpp` and `tb/sim/overflow_cases.cpp`, about 15 lines), and the queues copy lacks the length-error check and the check that every good frame counts in exactly one of counters 5, 6, 7 and 9.
 - **Parts of the specification predate the deadline**: the copy and release cost, the TX FIFO row of the buffer sizes and the long-frame paragraph of the latency budget predate the transmit room test. The start-deadline branch's last mutant rows and lane test phases are not in this tree.
 - **The aging-admission case's own checks are seen to fail only by hand.** Each of its 21 injections was run once with `--inject=` and fired its check, but `make tb-seen-to-fail` does not run them, so a later change that stops one from firing would go unnoticed. held-in-time shows a held insert granted in time only with the other ports idle and chains of one move (grant ages 146 to 152 against 188), and no test reaches a held insert granted just inside its deadline.
-- **Some checks of the flow engine testbench were seen to fail only in a patched copy**: the checks of closed_held, four_reads, flood_empty and inphase_empty were each made to fail once with a wrong expectation in a copy outside the tree, which no make target can repeat.
+- **Some checks of the flow engine testbench were seen to fail only in a patched copy**: the checks of four_reads and flood_empty were each made to fail once with a wrong expectation in a copy outside the tree, which no make target can repeat. The scoreboard's checks of the deferral rule and those of deferral, relookup_stale, closed_held, stash_full and inphase_empty have injections that `make flow-seen-to-fail` runs (49 passed on commit 2f5861c).
+- **`make flow-test` fails in move_chains: a re-lookup's age wraps.** The engine tests a re-lookup's age at the head of the insert queue on the 10-bit time count, so a re-lookup that waits behind a held insert for more than about 900 cycles can look young again. On a table prefilled to 85 and 100 % a re-lookup of port 5 was granted at age 4,139 (43 modulo 1024) and its verdict left at age 4,178, which the testbench and the engine's own deadline assertion both report, and the assertion stops the run there (RTL of af8e3d6, testbench of 2f5861c). Every other case passes when run alone.
 - **Some new code repeats itself**: `rtl/lib/async_fifo.sv` writes the read side's clear list twice, once for the asynchronous and once for the synchronous read reset, because yosys-slang accepts only the reset alone in the condition of an asynchronous clear, and `tests/unit/mac/tb_mac_port.sv` repeats its counter checks in several phases.
 - **router1 stalls** on this design, so the flow uses router2.

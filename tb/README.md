@@ -557,9 +557,15 @@ them and fails while either of them fails.
 |---|---|
 | overload-105 in deadline (tb-short), seed 1, integration commits 40e0b70 and 247ca73 | 364 operations lost against an excess of 282, above the bound of the excess plus 0.5 % of the offer plus 40 (351). The recorded run on 2dca6aa lost 338. No frame was dropped by its start deadline in the phase and none lost after a grant, so the loss is at S1. |
 | flood_loaded of the flow engine unit testbench (`make flow-findings`) | Valid cookies at line rate on the four outside ports, on a table prefilled to the rated 60 %, while eight established flows send one ACK per 100 cycles on each inside port, far below a port's share. Inserts held for the stash keep their reservations, all 16 are taken in 9,857 of 20,000 cycles, and S1 then admits no port, so 9 of the 800 inside ACKs are discarded at S1. The specification says that a port asking for less than its share loses nothing. With the flood on two ports (flood_loaded_two) or on an empty table (flood_empty) no inside ACK is lost. |
-| inphase_rated of the flow engine unit testbench (`make flow-findings`) | Eight ports in phase at line rate for 20,000 frames each, handshake ACKs of new flows at the rated 1.5 M flows/s among forged ACKs, on a table prefilled to the rated load, with the SRAM answering 20 cycles after the command. 3 of 20,124 inserts waited for a stash entry and were granted past age 186 (the oldest at 219), so their verdicts were withheld. No lookup was discarded. On an empty table (inphase_empty) the oldest grant is at age 151 and nothing is withheld. |
 
 Closed since the table was written:
+
+* inphase_rated of the flow engine unit testbench passes since a valid cookie's pass
+  leaves with its cookie result. Before, 3 of 20,124 inserts waited for a stash entry
+  and were granted past age 186 (the oldest at 219), so their verdicts were withheld.
+  On the RTL of af8e3d6 (testbench of 2f5861c) all 20,124 handshake ACKs pass, the
+  worst verdict age is 135 against 188, no lookup is deferred or discarded, and 406
+  inserts still wait for the stash, the oldest granted at age 219.
 
 * hold-buffer-full no longer holds frames behind a slow transmit side. Before the
   start deadline port 0's frames left up to 78.98 us after their last byte (2,411
