@@ -337,11 +337,10 @@ void queue_handshake(Harness& harness, const SetFlow& flow, Time at, bool with_a
 // In a closed pair every occupant of the four slots belongs to the new entry's own pair
 // of buckets, so the insert evicts one of them at once and leaves the stash alone. In an
 // open pair the insert displaces into the stash, and every set beyond the stash's
-// entries holds its insert at S1 until a chain ends. A held insert's ACK either passed
-// at its grant in time or, with the grant past its deadline, got no verdict and was
-// resolved late, its flow still inserted. Its server then never saw the ACK and sends
-// nothing. When every chain is a single move, the first chain ends soon enough for the
-// held inserts' ACKs to pass in time, and the phase requires that.
+// entries holds its insert at S1 until a chain ends. However long it is held, its ACK
+// must pass within 4 us of its last byte and not by the late policy, and its answer
+// must find the flow. The open layout judges this at the pins and the counters only,
+// while the other layouts also require each ACK's pass at its insert's grant in time.
 enum class Layout { Closed, Open, OneMove };
 
 void phase_colliding_inserts(Harness& harness, Phases& phases, ackf::Random& random, const std::string& name,
@@ -430,8 +429,6 @@ void phase_colliding_inserts(Harness& harness, Phases& phases, ackf::Random& ran
   };
   CounterSet baseline = harness.read_counters();
   scoreboard.mark_counters();
-  // a held insert's ACK may rightly be resolved late, which the checks below confine to it
-  scoreboard.allow_legit_late = layout == Layout::Open;
 
   // every burst handshake ACK at one instant, then each answer right behind its ACK
   Time burst = harness.bench.now() + 2 * kUs;
@@ -467,7 +464,6 @@ void phase_colliding_inserts(Harness& harness, Phases& phases, ackf::Random& ran
   CounterSet after = harness.read_counters();
   scoreboard.on_retire = nullptr;
   scoreboard.finish();
-  scoreboard.allow_legit_late = false;
   scoreboard.compare_counters(baseline, after, false);
 
   // the inserts granted once the stash was full were held for a stash entry
@@ -484,10 +480,11 @@ void phase_colliding_inserts(Harness& harness, Phases& phases, ackf::Random& ran
          std::to_string(held.size()) + " inserts were granted after the stash had filled, expected " +
              std::to_string(held_expected));
 
-  // every answer sent right behind its ACK passes, and a held insert's ACK either
-  // passed in time or was resolved late with its flow inserted
-  unsigned withheld = 0;
-  uint32_t passed[8] = {}, late[8] = {};
+  // Every ACK leaves within 4 us of its last byte, its answer is sent as it leaves and
+  // passes, and every flow is in the table. A held insert's hold time and grant age are
+  // printed.
+  unsigned withheld = 0, answers_sent = 0;
+  uint32_t passed[8] = {};
   for (unsigned index = 0; index < sets.size(); index++) {
     const FrameRecord* ack = find_frame(harness, acks[index].index);
     const FrameRecord* answer = find_frame(harness, answers[index].index);
@@ -501,6 +498,7 @@ void phase_colliding_inserts(Harness& harness, Phases& phases, ackf::Random& ran
       harness.bench.checks().fail(harness.bench.now(), set_name + ": the handshake ACK was never sent");
       continue;
     }
+    withheld += ack->withheld;
     if (is_held) {
       printf("%s: set %u held its insert for %.3f us, from its cookie result to its grant at age %d; ", name.c_str(),
              index, (ack->granted_at - ack->cookie_at) / 1e9, ack->grant_age);
@@ -517,22 +515,26 @@ void phase_colliding_inserts(Harness& harness, Phases& phases, ackf::Random& ran
              set_name + ": its held insert was granted at age " + std::to_string(ack->grant_age) +
                  " behind chains of one move, and its verdict was withheld");
     }
-    if (ack->withheld) {
-      withheld++;
-      expect(harness, is_held, set_name + ": the insert verdict was withheld, but the insert was not held");
-      expect(harness, !ack->transmitted, set_name + ": the ACK left although the late policy drops it");
-      expect(harness, insert >= 0, set_name + ": the held insert never reached S8");
-      expect(harness, scoreboard.model().table.probe(segment_of(flow.answer())).result == ackf::RES_HIT,
-             set_name + ": the held insert's flow is not in the table");
-      expect(harness, !answer, set_name + ": an answer was sent to an ACK that did not leave");
-      late[flow.client_port]++;
-      continue;
-    }
-    if (!answer || !ack->transmitted) {
-      harness.bench.checks().fail(harness.bench.now(), set_name + ": the handshake ACK or the answer was never sent or left");
+    expect(harness, insert >= 0 && scoreboard.model().table.probe(segment_of(flow.answer())).result == ackf::RES_HIT,
+           set_name + ": its insert never reached S8 or its flow is not in the table");
+    if (!ack->transmitted) {
+      harness.bench.checks().fail(harness.bench.now(),
+                                  set_name + ": the handshake ACK on port " + std::to_string(flow.client_port) +
+                                      " was dropped (" + ack->reason + "), so its answer was never sent");
       continue;
     }
     passed[flow.client_port]++;
+    Time latency = ack->left - ack->end;
+    if (inject_once("admission-ack-latency")) latency += 4 * kUs;
+    char text[160];
+    snprintf(text, sizeof text, "%s: the handshake ACK left %.3f us after its last byte, more than 4 us",
+             set_name.c_str(), latency / 1e9);
+    expect(harness, latency <= 4 * kUs, text);
+    if (!answer) {
+      harness.bench.checks().fail(harness.bench.now(), set_name + ": no answer was sent after its ACK left");
+      continue;
+    }
+    answers_sent++;
     passed[flow.server_port] += answer->transmitted;
     Time lookup = answer_at.count(b0) ? answer_at[b0] : -1;
     printf("%s: ACK on port %u left at %.3f us, grant at age %d, insert at S8 %.3f us after that, answer on port %u "
@@ -541,8 +543,9 @@ void phase_colliding_inserts(Harness& harness, Phases& phases, ackf::Random& ran
            insert < 0 ? -1.0 : (insert - ack->left) / 1e9, flow.server_port, (answer->start - ack->left) / 1e9,
            lookup < 0 ? -1.0 : (lookup - ack->left) / 1e9,
            lookup < 0 ? "none" : ackf::op_result_name(answer_result[b0]), answer->transmitted ? "passed" : "dropped");
-    expect(harness, ack->insert_timing == InsertTiming::InTime,
-           set_name + ": the handshake ACK did not pass at its insert's grant (" + ack->reason + ")");
+    if (layout != Layout::Open)
+      expect(harness, ack->insert_timing == InsertTiming::InTime,
+             set_name + ": the handshake ACK did not pass at its insert's grant (" + ack->reason + ")");
     Time started = answer->start;
     if (inject_once("admission-answer")) started += kUs;
     expect(harness, started - ack->left < 500 * kNs,
@@ -557,39 +560,41 @@ void phase_colliding_inserts(Harness& harness, Phases& phases, ackf::Random& ran
              std::to_string(stash_expected));
 
   // The counters the burst must move. A closed pair evicts once per set and queues no
-  // move, and only open pairs with longer chains may resolve an ACK late.
+  // move, and no ACK of any layout is resolved late.
   if (in_time && !held.empty() && inject_once("admission-late-count")) {
     unsigned port = sets[held.front()].fresh.client_port;
     after.engine[kEngineDiscarded]++;
     after.port[port][PC_DROPPED_POLICY]++;
     after.port[port][PC_LATE]++;
   }
-  unsigned answered_count = static_cast<unsigned>(sets.size()) - withheld;
   auto engine = [&](unsigned n) { return after.engine[n] - baseline.engine[n]; };
-  expect_counter(harness, "engine counter 0 (lookups)", engine(0), set_count + answered_count);
-  expect_counter(harness, "engine counter 1 (hits)", engine(1), answered_count);
+  expect_counter(harness, "engine counter 0 (lookups)", engine(0), set_count + answers_sent);
+  expect_counter(harness, "engine counter 1 (hits)", engine(1), answers_sent);
   expect_counter(harness, "engine counter 2 (misses)", engine(2), set_count);
   expect_counter(harness, "engine counter 3 (valid cookies)", engine(3), set_count);
   expect_counter(harness, "engine counter 4 (invalid cookies)", engine(4), 0);
   expect_counter(harness, "engine counter 5 (inserts)", engine(5), set_count);
   expect_counter(harness, "engine counter 6 (moves)", engine(6), open ? moves_expected : 0);
   expect_counter(harness, "engine counter 7 (evictions)", engine(7), open ? evictions_expected : set_count);
-  expect_counter(harness, "engine counter 12 (discarded or withheld)", engine(kEngineDiscarded),
-                 layout == Layout::Open ? withheld : 0);
+  expect_counter(harness, "engine counter 12 (discarded or withheld)", engine(kEngineDiscarded), 0);
   for (unsigned port = 0; port < 8; port++) {
     auto delta = [&](unsigned n) { return after.port[port][n] - baseline.port[port][n]; };
     std::string counter = "port " + std::to_string(port) + " counter ";
     expect_counter(harness, counter + "5 (passed)", delta(PC_PASSED), passed[port]);
     expect_counter(harness, counter + "6 (dropped by the lookup or the cookie check)", delta(PC_DROPPED_LOOKUP), 0);
-    unsigned expected_late = layout == Layout::Open ? late[port] : 0;
-    expect_counter(harness, counter + "7 (dropped by a policy)", delta(PC_DROPPED_POLICY), expected_late);
-    expect_counter(harness, counter + "15 (resolved late)", delta(PC_LATE), expected_late);
+    expect_counter(harness, counter + "7 (dropped by a policy)", delta(PC_DROPPED_POLICY), 0);
+    expect_counter(harness, counter + "15 (resolved late)", delta(PC_LATE), 0);
   }
   printf("%s: most stash entries in use %zu, inserts held %zu, verdicts withheld %u, moves %u, evictions %u, longest "
          "wait from a cookie result to its grant %.3f us, longest insert after its frame left %.3f us\n",
          name.c_str(), most_stashed, held.size(), withheld, engine(6), engine(7), longest_wait / 1e9,
          scoreboard.insert_lag / 1e9);
   phases.end();
+}
+
+void write_policy(Harness& harness, uint32_t policy) {
+  harness.spi.write_now(REG_POLICY, policy);
+  harness.scoreboard.policy = policy;
 }
 
 // A client tuple whose first bucket lies in [from, from + span) modulo the bank
@@ -708,6 +713,13 @@ void phase_aging_epoch(Harness& harness, Phases& phases, ackf::Random& random) {
   });
   if (inject_once("aging-debt")) paid = false;
   expect(harness, paid, "the scrubber still ran at the loop's rate 2 ms after EPOCH_PERIOD was restored");
+
+  // At a period of 10000 the scrubber still pays about 26 scrubs at each millisecond
+  // tick, and every flow of the earlier phases is now stale. A scrub that clears one
+  // during a counter read (0.8 ms) counts on one side of the compare only, so the
+  // scrubber is stopped for the rest of the case.
+  harness.spi.write_now(REG_EPOCH_PERIOD, 0);
+  harness.bench.run_until(harness.bench.now() + 5 * kUs);
   scoreboard.on_retire = nullptr;
   CounterSet after = harness.read_counters();
   scoreboard.finish();
@@ -778,13 +790,21 @@ CaseResult run_aging_admission(const CaseOptions& options) {
   uint64_t seed = options.seed + 9000;
   Harness harness(drifting_config(seed));
   Phases phases(harness, true);
-  if (!harness.bring_up()) return phases.abort(5);
+  if (!harness.bring_up()) return phases.abort(6);
   ackf::Random random(seed * 131 + 17);
   ackf::HashSeed hash_seed = random_seed(random);
   hash_seed[4] = hash_seed[0];
   write_host_config(harness, hash_seed, random_secret(random), static_cast<uint16_t>(random.next32()));
   phase_colliding_inserts(harness, phases, random, "five-inserts-answer", 5, Layout::Closed);
   phase_colliding_inserts(harness, phases, random, "held-insert-answer", 9, Layout::Open);
+
+  // The same burst under the late-pass policy. Its layout is drawn from its own
+  // generator, so the phases after it keep the layouts they had without it.
+  ackf::Random late_pass_random(seed * 131 + 29);
+  write_policy(harness, ackf::kPolicyReset | 1u << kPolicyLate);
+  phase_colliding_inserts(harness, phases, late_pass_random, "held-insert-late-pass", 9, Layout::Open);
+  write_policy(harness, ackf::kPolicyReset);
+
   phase_colliding_inserts(harness, phases, random, "closed-nine", 9, Layout::Closed);
   phase_aging_epoch(harness, phases, random);
   phase_colliding_inserts(harness, phases, random, "held-in-time", 6, Layout::OneMove);

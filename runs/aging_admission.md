@@ -71,3 +71,43 @@ CI runs tb-short on seed 1 only. Each other case of tb-short was run once on see
 and once on seed 3 with the simulator of ed5aaf7, and every one passed: short-a 6,
 short-b 5, short-c 4, short-d 2, short-overflow 3, capture 6, queues 2, deadline 3,
 in-phase 2 and control 8 phases, 46 with aging-admission on each seed.
+
+## The held-insert phases against the requirements
+
+held-insert-answer now requires every handshake ACK of its burst to pass within 4 us
+of its last byte, none resolved late, and every answer to pass, and the new phase
+held-insert-late-pass runs the same burst on a layout of its own with POLICY[6] set.
+Both fail on the RTL of commit fbe09c6 on seeds 1 to 3, with every other phase
+passing (`4 passed, 2 failed`, about 3 min of wall time per seed, three seeds side by
+side). The RTL was not changed.
+
+| Seed | held-insert-answer | held-insert-late-pass |
+|---|---|---|
+| 1 | 19 failures: 5 ACKs dropped late, grants at ages 187 to 262 | 11 failures: 5 ACKs passed late, grants at 226 to 359, the ninth set's answer missed |
+| 2 | 19 failures: 5 ACKs dropped late, grants at 211 to 303 | 5 failures: 5 ACKs passed late, grants at 218 to 287 |
+| 3 | 19 failures: 5 ACKs dropped late, grants at 215 to 286 | 11 failures: 5 ACKs passed late, grants at 225 to 320, the ninth set's answer missed |
+
+Seed 1 printed, among others:
+
+```
+FAIL at 3663.923 us: set 5: the handshake ACK on port 5 was dropped (valid cookie, insert granted at age 187, verdict withheld at 189), so its answer was never sent
+FAIL at 3663.923 us: engine counter 12 (discarded or withheld) rose by 5, expected 0
+FAIL at 3663.923 us: port 0 counter 15 (resolved late) rose by 2, expected 0
+FAIL at 5354.273 us: set 8: the server's answer was dropped (miss and invalid cookie)
+FAIL at 5354.273 us: port 5 counter 15 (resolved late) rose by 1, expected 0
+```
+
+Moving aging-epoch 1.6 ms later exposed a second counter race there. At a period of
+10000 the scrubber pays about 26 scrubs at each millisecond tick, every flow of the
+earlier phases is stale by then, and a counter read lasts 0.8 ms. On seed 2 a debug
+build (not committed) showed the snapshot at 14,362.0 us and a burst of 26 scrubs at
+15,030.9 us, one of which cleared two slots in the model only:
+
+```
+FAIL at 15141.440 us: counter engine scrubbed is 56, expected 58
+```
+
+With EPOCH_PERIOD written 0 for that read and 10000 after it, the same race moved into
+the opening read of held-in-time (`counter engine scrubbed is 2, expected 0`, seed 2).
+aging-epoch now leaves EPOCH_PERIOD at 0 from its closing read on, and aging-epoch and
+held-in-time pass on seeds 1 to 3.

@@ -44,7 +44,7 @@ them up. A case that crashes, times out or ends without that line counts as fail
 | deadline | late-drop, late-pass, overload-105 (see Frame deadline) |
 | in-phase | the design review's DR-17 load: in-phase-fill, in-phase-line-rate (see Frame deadline), 0.5 ms in tb-short |
 | control | watchdog-lapse-core-reset and watchdog-lapse-card-reset (a lapsed watchdog stays lapsed across the reset, STATUS[4] and the relay pins, after one and after two WATCHDOG writes), watchdog-period-core-reset (a 1 ms period survives a core reset 0.3 ms in), watchdog-period-zero (relay pins sampled at every evaluation), secret-first-commit (zero-secret cookies fail before and after the first commit following a core reset, the first pair passes as previous after the second), oversize-abort-count (port counters 10 and 11 of a cut-through oversize SYN), transmit-reset-cut (eight transmit resets stepped 5 ns against clk125, each cut frame counted in port counter 11 and not in 10) and card-reset-cut (a card reset while every port sends), each cut frame ending in one byte time of TX_ER |
-| aging-admission | five-inserts-answer, held-insert-answer, closed-nine, aging-epoch, held-in-time (see Aging and held inserts) |
+| aging-admission | five-inserts-answer, held-insert-answer, held-insert-late-pass, closed-nine, aging-epoch, held-in-time (see Aging and held inserts) |
 | long-a | connection-flood over 3 ms |
 | smoke | a flow per link, a few frames each way, forged ACKs, ID, counters, relay drop |
 | full | line rate on all ports, 64-byte frames, 90 % forged ACKs |
@@ -210,8 +210,7 @@ the wrap is not exercised there (the oldest grant in held-insert-answer is at ag
 on seed 2, `runs/aging_admission.md`). The case summary prints the ACKs passed in time and resolved
 late, the withheld verdicts and the failures of each kind, the oldest grant and the
 grant-to-slot span. A legitimate handshake ACK dropped late fails, except in a phase
-above the engine's rate (one that allows sheds, late frames or refusals) and in
-held-insert-answer, whose own checks confine it to the held insert.
+above the engine's rate (one that allows sheds, late frames or refusals).
 
 | Phase | Load | Checked |
 |---|---|---|
@@ -249,7 +248,8 @@ without a stash entry, and that the aging epoch steps on its period while the lo
 | Phase | Load | Checked |
 |---|---|---|
 | five-inserts-answer | HASH_SEED4 equal to HASH_SEED0, five sets of five flows whose keys share b0, b1 and the tag, each set with its own client and server address; the first four flows of every set opened by valid handshakes, then the five fifth handshake ACKs at one instant on ports 0 to 4 (set i has its client on port i modulo 8), and each server's answer, 64 bytes with 4 bytes of data, on the paired port as soon as its ACK has left | each set's four slots taken by a closed pair after its opens; every ACK passes at its insert's grant in time and its answer starts within 0.5 us of the ACK leaving and passes; no insert granted after the stash filled and no stash entry used; engine counter 7 up by one per set, counter 6 (moves) and counter 12 unchanged, port counters 6, 7 and 15 unchanged; every counter against the model |
-| held-insert-answer | nine open pairs, one per port and the ninth on port 0 right behind the first: two flows of the set in bucket b0 of bank 0 and two flows Y of other pairs in bucket b1 of bank 1, each Y behind two flows W that filled its own bank-0 bucket first, so nine displacing inserts meet the stash's four entries | the burst fills every entry and exactly five inserts are granted after that, each no earlier than the first entry given back; the others as in five-inserts-answer; a held insert's ACK either passed at its grant with its answer passing, or got no verdict and was dropped late under the reset POLICY (counters 7 and 15 of its port, engine counter 12 by 1), its insert reached S8 and the model table holds its flow, and no answer was sent for it; the case prints which happened and the hold time; engine counters 0 to 7 and 12 and port counters 5, 6, 7 and 15 by those figures, every counter against the model |
+| held-insert-answer | nine open pairs, one per port and the ninth on port 0 right behind the first: two flows of the set in bucket b0 of bank 0 and two flows Y of other pairs in bucket b1 of bank 1, each Y behind two flows W that filled its own bank-0 bucket first, so nine displacing inserts meet the stash's four entries | the burst fills every entry and exactly five inserts are granted after that, each no earlier than the first entry given back; every ACK, the held ones included, passes and leaves within 4 us of its last byte, none is resolved late (port counters 7 and 15 of every port and engine counter 12 unchanged), its answer starts within 0.5 us of it leaving and passes, and every insert reaches S8 with its flow in the model table; engine counters 0 to 7 and port counters 5 and 6 by those figures, every counter against the model; each held insert's hold time and grant age are printed, but when the engine gives the verdict is not checked |
+| held-insert-late-pass | the burst of held-insert-answer on a layout of its own, with POLICY[6] set so that late frames pass, and POLICY back at 0x23 afterwards | as in held-insert-answer, so an ACK that passes only by the late policy fails on counter 15 and engine counter 12 |
 | closed-nine | nine closed sets as in five-inserts-answer, laid out as in held-insert-answer | as in five-inserts-answer, with nine evictions |
 | aging-epoch | EPOCH_PERIOD 1, at which the scrubs keep the S7/S8 loop full; a steady flow with a 4-byte segment every 50 us, from each side in turn, for 6.5 ms; a new flow at 0.9, 1.9, 2.9 and 3.9 ms, each on a bucket that the scrubber will reach 2.4 ms later | the age of the SRAM writes steps by one modulo 4, at least five times, each step 1 ms +- 60 us after the one before; every idle flow that the scrubber visits 2.06 ms or more after its insert is cleared by that scrub, at least three are visited, engine counter 8 rises by at least as many; no move in the phase; every counter |
 | held-in-time | six open pairs on ports 0 to 5, each a random burst flow with two flows X of other pairs in its bucket b0 and two flows Y, each behind two W, in its b1, drawn again until the model copy ends the insert's chain after exactly one move; the burst and answers as in five-inserts-answer | each chain one move and no eviction in the model's play; the burst fills every stash entry and exactly two inserts are granted after that, each no earlier than the first entry given back; every ACK, the two held ones included, passes at its insert's grant in time with no verdict withheld, and its answer starts within 0.5 us of it and passes; engine counter 6 up by six, counters 7 and 12 unchanged, port counters 6, 7 and 15 unchanged; every counter against the model |
@@ -265,13 +265,26 @@ Five inserts into closed pairs at one instant still wait briefly at S1, because 
 counts the inserts granted and not yet written back against the stash's four entries.
 The fifth is granted about 28 cycles after the fourth (grant ages 89 to 128 on
 seed 1, testbench of commit ed5aaf7, `runs/aging_admission.md`), well within its deadline, so this is not counted as a held insert. An open
-set's held insert waits for the first chain to end. On seed 1 the five held inserts
-were granted at ages 187 to 262 (211 to 303 on seed 2, 215 to 286 on seed 3), 1.1 to 2.3 us after their cookie results, so all five
-verdicts were withheld and their ACKs dropped late, and each insert reached S8 0.5 to
-2.2 us after the stash gave an entry back. The server of a dropped ACK never saw it
-and sends nothing, so the answers are sent by the case as each ACK leaves rather than
-by the traffic generator's reply rule, which releases a reply when its predecessor is
-dropped.
+set's held insert waits for the first chain to end.
+
+The requirements let no legitimate segment be dropped and no frame leave later than
+4 us after its last byte, however long an insert is held. held-insert-answer and
+held-insert-late-pass therefore require every ACK of the burst to pass in time and
+judge it only at the pins and the counters, not by when the engine gives its verdict.
+The answers are sent by the case as each ACK leaves rather than by the traffic
+generator's reply rule, which releases a reply when its predecessor is dropped, so a
+dropped ACK leaves its answer unsent and fails the phase.
+
+On the RTL of commit fbe09c6 both phases fail on seeds 1 to 3 (see Open findings).
+That engine gives a valid cookie's pass at its insert's grant, and the five held
+inserts of held-insert-answer were granted at ages 187 to 262 on seed 1 (211 to 303 on
+seed 2, 215 to 286 on seed 3), 1.1 to 2.9 us after their cookie results, so all five
+verdicts were withheld and their ACKs dropped late. Each insert reached S8 0.5 to
+2.2 us after the stash gave an entry back (seed 1). In held-insert-late-pass the held
+inserts were granted at ages 218 to 359, and their ACKs left by the late policy at most
+3.07 us after their last byte and counted in counter 15 and engine counter 12. On
+seeds 1 and 3 the ninth set's ACK left 1.9 and 1.4 us before its insert reached S8, so
+its server's answer missed and was dropped.
 
 In held-in-time every chain is one move, so the first stash entry comes back about
 one move sooner. Its burst flows are random tuples found with the model's hash, not
@@ -299,6 +312,15 @@ and fails if the scrubber still runs at that rate 2 ms after the period was
 restored. Before, the snapshot could come inside that run, and on seed 3 a scrub
 that cleared two slots 25 us after the snapshot counted in the model alone (engine
 counter 8 rose by 28 against the model's 30, testbench of commit 1f8061a).
+At the period of 10000 the scrubber still pays about 26 scrubs at every millisecond
+tick, every flow of the earlier phases is by then two or more epochs behind, and a
+counter read takes 0.8 ms. Once held-insert-late-pass moved the phase 1.6 ms later, a
+tick inside the closing read on seed 2 let a scrub clear two such slots after the
+snapshot, and engine counter 8 rose by 56 against the model's 58. With the period
+written 0 only for that read and 10000 after it, the same happened inside the
+opening read of held-in-time (engine counter 8 up by 2 against the model's 0). The
+phase now writes EPOCH_PERIOD 0, which stops the scrubber, before its closing read and
+leaves it there, so held-in-time runs without scrubs.
 
 With HASH_SEED4 equal to HASH_SEED0 the seed words s8 and s9 equal s0 and s1, so x
 and y both contain the product (k0 ^ s0)(k1 ^ s1) of the port words. With the
@@ -326,7 +348,8 @@ the visit finds it two or three epochs behind.
 Each check of the case's own set-up and measurements has an injection (`--inject=`
 admission-order, admission-collision, admission-fill, admission-place,
 admission-predict, admission-open, admission-pair, admission-answer,
-admission-stash, admission-settle, admission-held, admission-inserted, aging-aim,
+admission-stash, admission-settle, admission-held, admission-inserted,
+admission-ack-latency, aging-aim,
 aging-age, aging-writes, aging-moves, aging-debt, and for held-in-time admission-one-move,
 admission-chain, admission-in-time, admission-late-count), and each was seen to fire
 its check once. They are run by hand, outside `make tb-seen-to-fail`. The checks of
@@ -353,8 +376,13 @@ testbench of commit 93a65c3 on seed 1 the four injections above, these two, and
 admission-predict, admission-open, admission-pair, admission-answer,
 admission-stash, admission-settle and admission-held limited to held-in-time, failed
 that phase alone, with its own message first, and admission-fill and admission-place
-without a phase still fire in held-insert-answer. admission-inserted checks only a
-withheld verdict, which held-in-time never gives.
+without a phase still fire in held-insert-answer. admission-inserted takes a held
+insert as never having reached S8, and with the testbench that added
+held-insert-late-pass it fired the flow check of held-insert-answer on seed 1
+(admission-inserted@held-insert-answer, `set 0: its insert never reached S8 or its flow
+is not in the table`). admission-ack-latency adds 4 us to one ACK's time from its last
+byte to its end on the transmit pins, and it fired the 4 us check of
+five-inserts-answer and of held-insert-late-pass on seed 1.
 
 ## Speed
 
@@ -517,6 +545,11 @@ Recorded runs, seed 1: verdict-past-deadline, insert-late, verdict-slot-port,
 verdict-slot-lost and insert-grant-lost fire in smoke; verdict-withheld-early,
 insert-early and discarded fire in held-insert-answer; late-total fires in
 engine-overload and in fifo-fill. Each run failed with the check's own message.
+held-insert-answer now fails without an injection on the RTL of commit fbe09c6, and
+with the testbench that added held-insert-late-pass the three injections limited to
+that phase (seed 1) still printed their own messages in it. They need a withheld
+verdict, so once the engine gives a valid cookie's pass before its deadline,
+verdict-withheld-early and insert-early will have nothing to fire on there.
 
 The four-state run was seen to fail with the SRAM controller from before its
 address reset (`sram_a[18:0]` unknown, 750 of 750 samples), and passes after it.
@@ -558,6 +591,7 @@ them and fails while either of them fails.
 | overload-105 in deadline (tb-short), seed 1, integration commits 40e0b70 and 247ca73 | 364 operations lost against an excess of 282, above the bound of the excess plus 0.5 % of the offer plus 40 (351). The recorded run on 2dca6aa lost 338. No frame was dropped by its start deadline in the phase and none lost after a grant, so the loss is at S1. |
 | flood_loaded of the flow engine unit testbench (`make flow-findings`) | Valid cookies at line rate on the four outside ports, on a table prefilled to the rated 60 %, while eight established flows send one ACK per 100 cycles on each inside port, far below a port's share. Inserts held for the stash keep their reservations, all 16 are taken in 9,857 of 20,000 cycles, and S1 then admits no port, so 9 of the 800 inside ACKs are discarded at S1. The specification says that a port asking for less than its share loses nothing. With the flood on two ports (flood_loaded_two) or on an empty table (flood_empty) no inside ACK is lost. |
 | inphase_rated of the flow engine unit testbench (`make flow-findings`) | Eight ports in phase at line rate for 20,000 frames each, handshake ACKs of new flows at the rated 1.5 M flows/s among forged ACKs, on a table prefilled to the rated load, with the SRAM answering 20 cycles after the command. 3 of 20,124 inserts waited for a stash entry and were granted past age 186 (the oldest at 219), so their verdicts were withheld. No lookup was discarded. On an empty table (inphase_empty) the oldest grant is at age 151 and nothing is withheld. |
+| held-insert-answer and held-insert-late-pass in aging-admission (tb-short), seeds 1 to 3, RTL of commit fbe09c6 | Nine handshake ACKs at one instant whose inserts each start a chain of two or three moves hold five inserts at S1 until a stash entry comes back. They are granted at ages 187 to 359, past the 188 cycles in which a pass verdict must leave, so the engine withholds all five verdicts (engine counter 12 up by 5). Under the reset policy the five ACKs are dropped late (counters 7 and 15 of ports 0, 5, 6 and 7) and their answers are never sent. Under the late-pass policy they leave by that policy and count in counter 15, and on seeds 1 and 3 one of them left before its insert reached S8, so its server's answer missed and was dropped. Both phases fail on every seed run. |
 
 Closed since the table was written:
 
