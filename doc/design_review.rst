@@ -268,11 +268,13 @@ where it stands.
    * - CR-6
      - A closed-pair insert that arrives while four other inserts hold every stash
        entry is held at S1 like any insert, since S1 cannot tell the pair is closed
-       before S8. In the unit case it waited 877 cycles and was granted at age 956,
-       so its verdict was withheld and the ACK resolved late.
+       before S8. In the unit case it waited 877 cycles and was granted at age 956.
      - low
-     - Not fixed. The specification and the interface state that such an insert is
-       held like any other. It needs a badly chosen seed and a full stash at once.
+     - The ACK now passes at its cookie result (CR-9), so only a segment of the
+       flow that arrives during the hold waits, and one that waits longer than
+       its age limit is discarded. The specification and the interface state that
+       such an insert is held like any other. It needs a badly chosen seed and a
+       full stash at once.
      - flow engine unit case ``closed_held``
    * - CR-7
      - An insert held for a stash entry keeps its insert-queue reservation. With
@@ -291,3 +293,22 @@ where it stands.
      - Not fixed in hardware. The interface tells the host to write a random seed
        before it enables filtering.
      - by reasoning, and the seed of ``five-inserts-answer``
+   * - CR-9
+     - A valid cookie's pass verdict was given at its insert's grant, so that a
+       later segment of the flow would be granted behind the insert. When several
+       displacing inserts hold every stash entry, the later inserts wait for moves
+       to free one, and nine handshake ACKs at one instant into full bucket pairs
+       had five inserts granted at ages 187 to 359, past the 188 cycles a verdict
+       may take. Their verdicts were withheld and the ACKs resolved late, which the
+       rated-load run saw for one ACK of its fill. Under the late-pass policy an
+       ACK left before its insert and its server's answer missed.
+     - high
+     - Fixed. A valid cookie passes when its check ends, and its insert stays
+       pending until its write-back. A miss whose b0 and tag match a pending
+       insert is deferred behind it in the insert queue and looked up again, under
+       the age limit of a port's request (specification, Verdicts).
+     - testbench phases ``held-insert-answer`` and ``held-insert-late-pass`` of
+       case ``aging-admission`` (both fail on the RTL before the fix); flow engine
+       unit cases ``deferral`` and ``relookup_stale``; the engine's assertion that
+       a re-lookup reaches S8 behind every insert it was deferred for; the
+       rated-load full-length run

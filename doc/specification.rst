@@ -702,20 +702,20 @@ cycle on a bus that every hold buffer watches, and a small queue holds hit
 verdicts while a cookie result takes the bus. The verdict path has no
 back-pressure.
 
-An insert is pending from the cycle after its cookie result until its write-back at
-S8, however long S1 holds it for a stash entry (Admission). The engine keeps the
-bucket b0 and the tag of every pending insert, at most 20 of them (16 in the
+An insert is pending from the cycle after its cookie result until its write-back
+at S8, however long S1 holds it for a stash entry (Admission). The engine keeps
+the bucket b0 and the tag of every pending insert, at most 20 of them (16 in the
 insert queue and four granted). A lookup that misses at S8 while an insert with
 the same b0 and tag is pending came too early to see that flow. Unless its own
 cookie passes or a learning interval is open, it then gets no verdict and is
 deferred: it goes back into the insert queue, behind the insert, as a re-lookup,
 and keeps its insert-queue reservation. A re-lookup is an ordinary lookup in
-every other respect. It reaches S8 after the insert, gives its verdict at S9 if it
-hits, and if it misses it goes to the cookie check again and is not deferred a
-second time. For example, a server that answers a handshake ACK at once sends a
-segment that can reach S8 while the ACK's insert still waits for a stash entry.
-That segment misses, is deferred, and passes on the new entry once the insert has
-been written.
+every other respect. It reaches S8 after the insert, gives its verdict at S9 if
+it hits, and if it misses it goes to the cookie check again and is not deferred
+a second time. For example, a server that answers a handshake ACK at once sends
+a segment that can reach S8 while the ACK's insert still waits for a stash
+entry. That segment misses, is deferred, and passes on the new entry once the
+insert has been written.
 
 So a segment sent after a handshake ACK has left the card either finds the flow
 or waits for it, under either late policy, and every lookup still sees every
