@@ -71,28 +71,31 @@ live-forgery: $(MODEL_BUILD)/live_forgery
 
 # stash occupancy under the engine's S1 shares during a fill at line rate, outside CI,
 # with the release's S1 rules, those of release 1.1 and the current ones, all at the
-# current move limit, then the current rules with the reservation given back at S3 and
-# with an insert granted once without a reservation
+# current move limit, then the current rules with the reservation given back at S3,
+# with an insert granted once without a reservation, and with the server's answers
 STASH_STUDY_SEEDS ?= 40
+STASH_STUDY_THREADS ?= 4
 
 $(MODEL_BUILD)/stash_study: model/stash_study.cpp $(MODEL_LIBRARY)
-	$(MODEL_CXX) $(MODEL_CXXFLAGS) -Imodel $< $(MODEL_LIBRARY) -o $@
+	$(MODEL_CXX) $(MODEL_CXXFLAGS) -pthread -Imodel $< $(MODEL_LIBRARY) -o $@
 
 # An unchecked give-back and a bounce on a full stash alone must each make the
 # full-stash count fire, or that count proves nothing, and a speculative insert must be
-# seen to bounce.
+# seen to bounce. Answers sent with the ACK's verdict must make a re-lookup late. The
+# answers of the current rules are reported but not required, since some of their
+# re-lookups are discarded at the rated fill.
 .PHONY: stash-study
 stash-study: $(MODEL_BUILD)/stash_study
-	$(MODEL_BUILD)/stash_study --seeds $(STASH_STUDY_SEEDS) --moves turn --inserts turn --stash-room off
-	$(MODEL_BUILD)/stash_study --seeds $(STASH_STUDY_SEEDS) --moves turn-first --inserts turn
-	$(MODEL_BUILD)/stash_study --seeds $(STASH_STUDY_SEEDS)
-	$(MODEL_BUILD)/stash_study --seeds $(STASH_STUDY_SEEDS) --release count
-	$(MODEL_BUILD)/stash_study --seeds $(STASH_STUDY_SEEDS) --release address
+	$(MODEL_BUILD)/stash_study --seeds $(STASH_STUDY_SEEDS) --threads $(STASH_STUDY_THREADS) --moves turn --inserts turn --stash-room off
+	$(MODEL_BUILD)/stash_study --seeds $(STASH_STUDY_SEEDS) --threads $(STASH_STUDY_THREADS) --moves turn-first --inserts turn
+	$(MODEL_BUILD)/stash_study --seeds $(STASH_STUDY_SEEDS) --threads $(STASH_STUDY_THREADS)
+	$(MODEL_BUILD)/stash_study --seeds $(STASH_STUDY_SEEDS) --threads $(STASH_STUDY_THREADS) --release count
+	$(MODEL_BUILD)/stash_study --seeds $(STASH_STUDY_SEEDS) --threads $(STASH_STUDY_THREADS) --release address
 	status=0; $(MODEL_BUILD)/stash_study --seeds 4 --poisson --release unchecked > $(MODEL_BUILD)/stash_unchecked.txt || status=$$?; \
 	  tail -1 $(MODEL_BUILD)/stash_unchecked.txt; \
 	  if [ $$status -ne 1 ] || ! grep -q 'in use at S8: [1-9]' $(MODEL_BUILD)/stash_unchecked.txt; then \
 	    echo "stash study: an unchecked give-back did not show a full stash at S8"; exit 1; fi
-	$(MODEL_BUILD)/stash_study --seeds $(STASH_STUDY_SEEDS) --speculative once
+	$(MODEL_BUILD)/stash_study --seeds $(STASH_STUDY_SEEDS) --threads $(STASH_STUDY_THREADS) --speculative once
 	$(MODEL_BUILD)/stash_study --seeds 4 --poisson --speculative once > $(MODEL_BUILD)/stash_speculative.txt
 	tail -1 $(MODEL_BUILD)/stash_speculative.txt
 	if ! grep -q 'bounced at S8: [1-9]' $(MODEL_BUILD)/stash_speculative.txt; then \
@@ -102,3 +105,9 @@ stash-study: $(MODEL_BUILD)/stash_study
 	  tail -3 $(MODEL_BUILD)/stash_bounce_full.txt; \
 	  if [ $$status -ne 1 ] || ! grep -q 'in use at S8: [1-9]' $(MODEL_BUILD)/stash_bounce_full.txt; then \
 	    echo "stash study: a bounce on a full stash alone did not show a full stash at S8"; exit 1; fi
+	$(MODEL_BUILD)/stash_study --seeds $(STASH_STUDY_SEEDS) --threads $(STASH_STUDY_THREADS) --answers
+	status=0; $(MODEL_BUILD)/stash_study --seeds $(STASH_STUDY_SEEDS) --threads $(STASH_STUDY_THREADS) --require-answers \
+	  --answer-delay 0 > $(MODEL_BUILD)/stash_answer_delay0.txt || status=$$?; \
+	  tail -1 $(MODEL_BUILD)/stash_answer_delay0.txt; \
+	  if [ $$status -ne 1 ] || ! grep -q 're-lookups discarded [1-9]' $(MODEL_BUILD)/stash_answer_delay0.txt; then \
+	    echo "stash study: answers with no delay did not make a re-lookup late"; exit 1; fi

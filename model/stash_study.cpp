@@ -18,11 +18,21 @@
 #include <cstring>
 #include <deque>
 #include <string>
+#include <thread>
 #include <vector>
 
 using namespace ackf;
 
 namespace {
+
+constexpr uint64_t kLookupDiscardAge = 124;
+// The server answers a handshake ACK as soon as the ACK has left the card, so its
+// answer is allocated on the paired port 80 cycles after the ACK's cookie result: 4 of
+// verdict path, about 13 from the hold buffer's start to the first bit on the pins, 43
+// for the preamble and 64 bytes on the wire, and about 20 for the answer's preamble and
+// first word to reach the parser. A transmit port busy with a frame ahead of the ACK
+// would only make the answer later.
+constexpr uint64_t kAnswerDelay = 80;
 
 struct Options {
   double load = 0.60;
@@ -58,9 +68,20 @@ struct Options {
   bool bounce_on_full = false;
   uint64_t seed = 1;
   unsigned seeds = 1;
+  unsigned threads = 1;
   // last S4 read to its data in the gather store, in core cycles: command FIFO, SRAM
   // and read-data FIFO
   unsigned read_latency = 18;
+  // The server's answer to every handshake ACK, looked up on the paired port and
+  // deferred behind the ACK's insert if it gets there first. Require makes a discarded
+  // re-lookup an error.
+  bool answers = false;
+  bool require_answers = false;
+  // An answer takes the slot of the paired port's next frame at or after its time, as on
+  // a link at line rate, or comes at its own time and leaves that frame out (own).
+  enum AnswerSlot { NEXT, OWN } answer_slot = NEXT;
+  uint64_t answer_delay = kAnswerDelay;
+  uint64_t discard_age = kLookupDiscardAge;
 };
 
 constexpr double kCoreHz = 75e6;
@@ -83,7 +104,7 @@ constexpr unsigned kTagField = 51;   // lowest bit of the tag in a table word
 // age of 124 cycles, and a verdict given at an insert's grant is accepted seven cycles
 // after the decision (take, verdict queue and register, four cycles of verdict path),
 // which must be by age 192.
-constexpr uint64_t kLookupBudget = 124 - 32;
+constexpr uint64_t kLookupBudget = kLookupDiscardAge - 32;
 constexpr uint64_t kGrantBudget = 192 - 7 - 32;
 // A speculative insert's verdict takes the hit's path: S9 a cycle after the write-back,
 // the verdict queue and the verdict register, then the four cycles of the verdict path,
@@ -92,7 +113,7 @@ constexpr uint64_t kSpeculativeBudget = 192 - 7 - 32;
 constexpr uint64_t kToAllocation = 32;
 constexpr uint64_t kToVerdictRegister = 3;
 
-enum Kind { LOOKUP, HANDSHAKE, INSERT, MOVE };
+enum Kind { LOOKUP, HANDSHAKE, INSERT, MOVE, ANSWER, RELOOKUP };
 
 struct Operation {
   Kind kind = LOOKUP;
@@ -109,6 +130,10 @@ struct Operation {
   uint64_t release_at = 0;
   unsigned target_bank = 0;
   uint32_t target_bucket = 0;
+
+  // the handshake's flow and port, for its answer
+  uint64_t flow = 0;
+  unsigned port = 0;
 };
 
 struct Request {
@@ -116,14 +141,26 @@ struct Request {
   bool legit = false;
   Segment segment;
   uint64_t arrived = 0;
+  uint64_t flow = 0;
 };
 
-// a valid cookie waiting for its insert's grant, with its handshake's arrival
+// A valid cookie waiting for its insert's grant, with its handshake's arrival, or a
+// deferred answer waiting for its re-lookup.
 struct Pending {
   Segment segment;
   uint64_t arrived = 0, queued = 0;
   unsigned bounces = 0;
   uint64_t first_grant = 0;
+  uint64_t flow = 0;
+  unsigned port = 0;
+  bool relookup = false;
+};
+
+// an answer due on its inside port
+struct Answer {
+  uint64_t due = 0;
+  uint64_t flow = 0;
+  Segment segment;
 };
 
 struct Figures {
@@ -142,6 +179,12 @@ struct Figures {
   std::array<uint64_t, kStashDepth + 1> seen{};
   size_t most_pending = 0;
   unsigned longest_chain = 0;
+
+  // answers to handshake ACKs, their deferrals and re-lookups
+  uint64_t answers = 0, answers_shed = 0, deferred = 0, relookups = 0, discarded = 0, relookups_missed = 0;
+  uint64_t oldest_relookup = 0, oldest_answer = 0, late_answers = 0, late_legitimate = 0;
+  uint64_t youngest_deferred = UINT64_MAX, oldest_deferred = 0, most_ahead = 0;
+  std::array<uint64_t, 256> relookup_ages{};
 };
 
 Segment handshake_segment(Random& random) {
@@ -176,6 +219,7 @@ class Engine {
     double next_due = 0;
     steps.assign(static_cast<size_t>(std::ceil(load_limit / 0.05)) + 1, Figures());
     uint64_t cycle_limit = 4 * static_cast<uint64_t>(target * spacing) + 1000000;
+    inserted_.assign(target + 1, 0);
     for (cycle_ = 0; offered_ < target || !quiet(); ++cycle_) {
       if (cycle_ > cycle_limit) {
         stalled_ = true;
@@ -191,14 +235,29 @@ class Engine {
         next_due += options_.poisson ? -std::log(1.0 - random_.uniform()) * spacing : spacing;
       }
       for (unsigned p = 0; p < kPorts; ++p) {
+        // An answer at its own time leaves out the port's next frame, to keep the count
+        // of frames at line rate.
+        while (options_.answer_slot == Options::OWN && answer_due(p)) {
+          answer_frame(p, figures);
+          skipped_[p]++;
+        }
+
         if (cycle_ < next_frame_[p]) continue;
         next_frame_[p] += kFramePeriod;
+        if (skipped_[p] > 0) {
+          skipped_[p]--;
+          continue;
+        }
+        if (answer_due(p)) {
+          answer_frame(p, figures);
+          continue;
+        }
         Request request;
         request.arrived = cycle_;
         request.legit = random_.chance(kLegit);
         if (p < 4 && !request.legit && due_ > 0 && offered_ < target) {
           due_--;
-          offered_++;
+          request.flow = offered_++;
           request.kind = HANDSHAKE;
           request.segment = handshake_segment(random_);
         }
@@ -221,9 +280,28 @@ class Engine {
       }
       while (!cookies_.empty() && cookies_.front().first <= cycle_) {
         const Later& item = cookies_.front().second;
-        if (item.insert) {
+        if (item.kind == HANDSHAKE) {
           figures.longest_cookie = std::max(figures.longest_cookie, cycle_ - item.arrived);
-          insert_queue_.push_back(Pending{item.segment, item.arrived, cycle_});
+          Pending pending{item.segment, item.arrived, cycle_};
+          pending.flow = item.flow;
+          pending.port = item.port;
+          insert_queue_.push_back(pending);
+          if (options_.answers) {
+            Segment answer = item.segment;
+            answer.dir ^= 1;
+            answers_due_[item.port ^ 4].push_back(
+                Answer{cycle_ + options_.answer_delay + kToAllocation, item.flow, answer});
+            answers_outstanding_++;
+          }
+        } else if (item.kind == ANSWER) {
+          uint64_t age = cycle_ + kToAllocation - item.arrived;
+          figures.youngest_deferred = std::min(figures.youngest_deferred, age);
+          figures.oldest_deferred = std::max(figures.oldest_deferred, age);
+          figures.most_ahead = std::max<uint64_t>(figures.most_ahead, insert_queue_.size());
+          Pending pending{item.segment, item.arrived, cycle_};
+          pending.flow = item.flow;
+          pending.relookup = true;
+          insert_queue_.push_back(pending);
         } else {
           reserved_--;
         }
@@ -250,6 +328,16 @@ class Engine {
         port_queue_[p].pop_front();
       }
 
+      // A re-lookup at the head of the insert queue that is too old for its verdict is
+      // discarded, and its frame is resolved late.
+      while (!insert_queue_.empty() && insert_queue_.front().relookup &&
+             cycle_ + kToAllocation - insert_queue_.front().arrived > options_.discard_age) {
+        figures.discarded++;
+        reserved_--;
+        answers_outstanding_--;
+        insert_queue_.pop_front();
+      }
+
       if (take_) take_ = false;
       else decide(figures);
     }
@@ -262,12 +350,36 @@ class Engine {
 
  private:
   struct Later {
-    bool insert = false;
+    Kind kind = LOOKUP;
     Segment segment;
     uint64_t arrived = 0;
+    uint64_t flow = 0;
+    unsigned port = 0;
   };
   bool quiet() const {
-    return offered_ == inserts_done_ + lost_handshakes_ && move_queue_.empty() && moves_in_flight_ == 0;
+    return offered_ == inserts_done_ + lost_handshakes_ && move_queue_.empty() && moves_in_flight_ == 0 &&
+           answers_outstanding_ == 0;
+  }
+
+  bool answer_due(unsigned port) const {
+    return !answers_due_[port].empty() && answers_due_[port].front().due <= cycle_;
+  }
+
+  void answer_frame(unsigned port, Figures& figures) {
+    Request answer;
+    answer.kind = ANSWER;
+    answer.legit = true;
+    answer.segment = answers_due_[port].front().segment;
+    answer.flow = answers_due_[port].front().flow;
+    answer.arrived = cycle_;
+    answers_due_[port].pop_front();
+    if (port_queue_[port].size() >= kPortQueue) {
+      figures.sheds++;
+      figures.answers_shed++;
+      answers_outstanding_--;
+      return;
+    }
+    port_queue_[port].push_back(answer);
   }
 
   bool stash_room() const {
@@ -332,7 +444,8 @@ class Engine {
         }
       }
     }
-    bool insert_ready = !insert_queue_.empty() && (!options_.stash_room || stash_room());
+    bool relookup = !insert_queue_.empty() && insert_queue_.front().relookup;
+    bool insert_ready = !insert_queue_.empty() && (relookup || !options_.stash_room || stash_room());
     bool speculative = false;
     if (!insert_queue_.empty() && !insert_ready) {
       switch (options_.speculative) {
@@ -370,6 +483,8 @@ class Engine {
       operation.legit = held_[choice].legit;
       operation.segment = held_[choice].segment;
       operation.arrived = held_[choice].arrived;
+      operation.flow = held_[choice].flow;
+      operation.port = choice;
       held_valid_[choice] = false;
       held_free_at_[choice] = cycle_ + 2;
       pointer_ = choice;
@@ -377,14 +492,36 @@ class Engine {
       figures.lookups++;
       figures.lookup_wait += cycle_ - held_[choice].arrived;
       figures.longest_lookup_wait = std::max(figures.longest_lookup_wait, cycle_ - held_[choice].arrived);
-      if (cycle_ - held_[choice].arrived > kLookupBudget) figures.late_lookups++;
+      if (cycle_ - held_[choice].arrived > kLookupBudget) {
+        figures.late_lookups++;
+        if (operation.legit || operation.kind == HANDSHAKE) figures.late_legitimate++;
+      }
+      if (operation.kind == ANSWER) {
+        uint64_t age = cycle_ + kToAllocation - operation.arrived;
+        figures.oldest_answer = std::max(figures.oldest_answer, age);
+        if (age > options_.discard_age) figures.late_answers++;
+      }
       bool queued = !insert_queue_.empty() || (options_.moves != Options::FIRST && !move_queue_.empty());
       if (queued) service_wait_ = std::min(service_wait_ + 1, 3u);
     } else {
       return;
     }
 
-    if (operation.kind == INSERT) {
+    // a re-lookup keeps its insert-queue reservation until its verdict
+    if (operation.kind == INSERT && relookup) {
+      const Pending& pending = insert_queue_.front();
+      operation.kind = RELOOKUP;
+      operation.legit = true;
+      operation.segment = pending.segment;
+      operation.arrived = pending.arrived;
+      operation.queued = pending.queued;
+      operation.flow = pending.flow;
+      uint64_t age = cycle_ + kToAllocation - pending.arrived;
+      figures.relookups++;
+      figures.relookup_ages[std::min<uint64_t>(age, figures.relookup_ages.size() - 1)]++;
+      figures.oldest_relookup = std::max(figures.oldest_relookup, age);
+      insert_queue_.pop_front();
+    } else if (operation.kind == INSERT) {
       if (holding_) {
         figures.held_inserts++;
         uint64_t held = cycle_ - hold_since_;
@@ -398,6 +535,8 @@ class Engine {
       operation.queued = pending.queued;
       operation.bounces = pending.bounces;
       operation.first_grant = pending.bounces ? pending.first_grant : cycle_;
+      operation.flow = pending.flow;
+      operation.port = pending.port;
       figures.longest_insert_wait = std::max(figures.longest_insert_wait, cycle_ - pending.queued);
       figures.longest_grant = std::max(figures.longest_grant, cycle_ - pending.arrived);
       insert_queue_.pop_front();
@@ -421,7 +560,7 @@ class Engine {
       move_queue_.pop_front();
       moves_in_flight_++;
     }
-    if (operation.kind == INSERT || operation.kind == MOVE) {
+    if (operation.kind == INSERT || operation.kind == RELOOKUP || operation.kind == MOVE) {
       service_wait_ = 0;
       service_toggle_ = operation.kind == MOVE;
     }
@@ -472,19 +611,41 @@ class Engine {
     if (operation.kind == INSERT && operation.speculative && bounces(operation)) {
       figures.bounces++;
       figures.most_bounces = std::max(figures.most_bounces, operation.bounces + 1);
-      insert_queue_.push_front(
-          Pending{operation.segment, operation.arrived, operation.queued, operation.bounces + 1, operation.first_grant});
+      insert_queue_.push_front(Pending{operation.segment, operation.arrived, operation.queued, operation.bounces + 1,
+                                       operation.first_grant, operation.flow, operation.port});
       return;
     }
 
-    if (operation.kind == LOOKUP || operation.kind == HANDSHAKE) {
+    if (operation.kind == ANSWER || operation.kind == RELOOKUP) {
+      if (operation.kind == ANSWER) {
+        figures.answers++;
+        figures.longest_lookup = std::max(figures.longest_lookup, cycle_ - operation.arrived);
+      }
+
+      // An answer that comes before its flow's insert has written back misses while the
+      // insert is pending, and goes into the insert queue behind it at its cookie result.
+      if (inserted_[operation.flow]) {
+        write = true;
+        hits_.push_back(cycle_ + 2);
+        answers_outstanding_--;
+      } else if (operation.kind == ANSWER) {
+        figures.deferred++;
+        cookies_.push_back(
+            {cycle_ + kToVerdict, Later{ANSWER, operation.segment, operation.arrived, operation.flow, operation.port}});
+      } else {
+        figures.relookups_missed++;
+        cookies_.push_back({cycle_ + kToVerdict, Later{LOOKUP, operation.segment, operation.arrived}});
+        answers_outstanding_--;
+      }
+    } else if (operation.kind == LOOKUP || operation.kind == HANDSHAKE) {
       figures.longest_lookup = std::max(figures.longest_lookup, cycle_ - operation.arrived);
       // a legitimate segment hits and writes; a forged ACK or a handshake ACK misses
       if (operation.legit) {
         write = true;
         hits_.push_back(cycle_ + 2);
       } else {
-        cookies_.push_back({cycle_ + kToVerdict, Later{operation.kind == HANDSHAKE, operation.segment, operation.arrived}});
+        cookies_.push_back({cycle_ + kToVerdict, Later{operation.kind, operation.segment, operation.arrived,
+                                                       operation.flow, operation.port}});
       }
     } else if (operation.kind == INSERT) {
       if (operation.speculative) {
@@ -494,6 +655,7 @@ class Engine {
         stash_reserved_--;
       }
       inserts_done_++;
+      inserted_[operation.flow] = 1;
       size_t used = table_.stash_occupancy();
       if (needs_stash_entry(operation.segment)) {
         if (used >= kStashDepth) figures.full_stash++;
@@ -548,6 +710,10 @@ class Engine {
   std::deque<std::pair<uint64_t, Later>> cookies_;
   uint64_t s4_free_ = 0, last_merge_ = 0;
   uint64_t due_ = 0, offered_ = 0, lost_handshakes_ = 0, inserts_done_ = 0;
+  std::vector<uint8_t> inserted_;
+  std::deque<Answer> answers_due_[kPorts];
+  unsigned skipped_[kPorts] = {};
+  uint64_t answers_outstanding_ = 0;
   bool stalled_ = false;
 };
 
@@ -587,6 +753,20 @@ void merge_figures(Figures& sum, const Figures& part) {
   }
   sum.most_pending = std::max(sum.most_pending, part.most_pending);
   sum.longest_chain = std::max(sum.longest_chain, part.longest_chain);
+  sum.answers += part.answers;
+  sum.answers_shed += part.answers_shed;
+  sum.deferred += part.deferred;
+  sum.relookups += part.relookups;
+  sum.discarded += part.discarded;
+  sum.relookups_missed += part.relookups_missed;
+  sum.oldest_relookup = std::max(sum.oldest_relookup, part.oldest_relookup);
+  sum.oldest_answer = std::max(sum.oldest_answer, part.oldest_answer);
+  sum.late_answers += part.late_answers;
+  sum.late_legitimate += part.late_legitimate;
+  sum.youngest_deferred = std::min(sum.youngest_deferred, part.youngest_deferred);
+  sum.oldest_deferred = std::max(sum.oldest_deferred, part.oldest_deferred);
+  sum.most_ahead = std::max(sum.most_ahead, part.most_ahead);
+  for (size_t i = 0; i < sum.relookup_ages.size(); ++i) sum.relookup_ages[i] += part.relookup_ages[i];
 }
 
 bool parse(int argc, char** argv, Options& options) {
@@ -594,6 +774,11 @@ bool parse(int argc, char** argv, Options& options) {
     std::string name = argv[i];
     if (name == "--poisson") {
       options.poisson = true;
+      continue;
+    }
+    if (name == "--answers" || name == "--require-answers") {
+      options.answers = true;
+      options.require_answers = options.require_answers || name == "--require-answers";
       continue;
     }
     if (i + 1 >= argc) {
@@ -606,6 +791,9 @@ bool parse(int argc, char** argv, Options& options) {
     else if (name == "--rate") options.rate = std::strtod(value.c_str(), &end);
     else if (name == "--seed") options.seed = std::strtoull(value.c_str(), &end, 10);
     else if (name == "--seeds") options.seeds = static_cast<unsigned>(std::strtoul(value.c_str(), &end, 10));
+    else if (name == "--threads") options.threads = static_cast<unsigned>(std::strtoul(value.c_str(), &end, 10));
+    else if (name == "--answer-delay") options.answer_delay = std::strtoull(value.c_str(), &end, 10);
+    else if (name == "--discard-age") options.discard_age = std::strtoull(value.c_str(), &end, 10);
     else if (name == "--insert-after")
       options.insert_after = std::strtoull(value.c_str(), &end, 10);
     else if (name == "--held-ports")
@@ -639,6 +827,9 @@ bool parse(int argc, char** argv, Options& options) {
                             : value == "alternate" ? Options::SPECULATIVE_ALTERNATE
                                                    : Options::SPECULATIVE_ONCE;
       continue;
+    } else if (name == "--answer-slot" && (value == "next" || value == "own")) {
+      options.answer_slot = value == "own" ? Options::OWN : Options::NEXT;
+      continue;
     } else if (name == "--bounce" && (value == "reserved" || value == "full")) {
       options.bounce_on_full = value == "full";
       continue;
@@ -651,7 +842,8 @@ bool parse(int argc, char** argv, Options& options) {
       std::fprintf(stderr, "unknown option %s\n", name.c_str());
       return false;
     }
-    if (!end || *end != 0 || options.seeds == 0 || options.load <= 0 || options.load >= 0.9 || options.rate <= 0) {
+    if (!end || *end != 0 || options.seeds == 0 || options.threads == 0 || options.load <= 0 || options.load >= 0.9 ||
+        options.rate <= 0 || options.discard_age > 200) {
       std::fprintf(stderr, "bad value %s for %s\n", value.c_str(), name.c_str());
       return false;
     }
@@ -693,23 +885,54 @@ int main(int argc, char** argv) {
               options.speculative != Options::SPECULATIVE_OFF && options.bounce_on_full ? " and bounced only on a full stash"
                                                                                         : "");
 
-  std::vector<Figures> total;
-  uint64_t lost = 0, cycles = 0, sheds = 0, full_stash = 0, released_to_stash = 0, speculative = 0, bounces = 0;
-  unsigned stalled = 0;
-  for (unsigned s = 0; s < options.seeds; ++s) {
-    Engine engine(options, options.seed + s);
-    std::vector<Figures> steps;
-    engine.run(options.load, steps);
-    if (total.size() < steps.size()) total.resize(steps.size());
-    for (size_t i = 0; i < steps.size(); ++i) merge_figures(total[i], steps[i]);
-    lost += engine.lost_handshakes();
-    cycles += engine.cycles();
-    if (engine.stalled()) {
-      std::fprintf(stderr, "stash study: seed %llu stopped at %.1f ms with its inserts not done\n",
-                   static_cast<unsigned long long>(options.seed + s), static_cast<double>(engine.cycles()) / kCoreHz * 1e3);
-      stalled++;
-    }
+  if (options.answers)
+    std::printf("answers: allocated on the paired port %llu cycles after the handshake's cookie result%s, a re-lookup "
+                "granted up to age %llu\n",
+                static_cast<unsigned long long>(options.answer_delay),
+                options.answer_slot == Options::OWN ? " in place of the next frame" : " or in the next frame slot",
+                static_cast<unsigned long long>(options.discard_age));
+
+  // seeds dealt out to threads, the sums being the same in any order
+  struct Part {
+    std::vector<Figures> total;
+    uint64_t lost = 0, cycles = 0;
+    std::vector<std::pair<uint64_t, uint64_t>> stalled;
+  };
+  unsigned threads = std::min(options.threads, options.seeds);
+  std::vector<Part> parts(threads);
+  std::vector<std::thread> workers;
+  for (unsigned t = 0; t < threads; ++t) {
+    workers.emplace_back([&options, &parts, threads, t] {
+      Part& part = parts[t];
+      for (unsigned s = t; s < options.seeds; s += threads) {
+        Engine engine(options, options.seed + s);
+        std::vector<Figures> steps;
+        engine.run(options.load, steps);
+        if (part.total.size() < steps.size()) part.total.resize(steps.size());
+        for (size_t i = 0; i < steps.size(); ++i) merge_figures(part.total[i], steps[i]);
+        part.lost += engine.lost_handshakes();
+        part.cycles += engine.cycles();
+        if (engine.stalled()) part.stalled.push_back({options.seed + s, engine.cycles()});
+      }
+    });
   }
+  for (std::thread& worker : workers) worker.join();
+
+  std::vector<Figures> total;
+  std::vector<std::pair<uint64_t, uint64_t>> stalled_seeds;
+  uint64_t lost = 0, cycles = 0, sheds = 0, full_stash = 0, released_to_stash = 0, speculative = 0, bounces = 0;
+  for (const Part& part : parts) {
+    if (total.size() < part.total.size()) total.resize(part.total.size());
+    for (size_t i = 0; i < part.total.size(); ++i) merge_figures(total[i], part.total[i]);
+    lost += part.lost;
+    cycles += part.cycles;
+    stalled_seeds.insert(stalled_seeds.end(), part.stalled.begin(), part.stalled.end());
+  }
+  std::sort(stalled_seeds.begin(), stalled_seeds.end());
+  for (const auto& [seed, stopped] : stalled_seeds)
+    std::fprintf(stderr, "stash study: seed %llu stopped at %.1f ms with its inserts not done\n",
+                 static_cast<unsigned long long>(seed), static_cast<double>(stopped) / kCoreHz * 1e3);
+  size_t stalled = stalled_seeds.size();
 
   std::printf("load   inserts  to stash  seen with 0 to %u in use  evicted at insert, out of moves  "
               "held inserts, mean, most  moves  S8 to S8 least mean 99%% most  stash busy  most pending  chain  "
@@ -771,7 +994,45 @@ int main(int argc, char** argv) {
   if (options.speculative != Options::SPECULATIVE_OFF)
     std::printf("speculative grants: %llu, bounced at S8: %llu\n", static_cast<unsigned long long>(speculative),
                 static_cast<unsigned long long>(bounces));
+
+  uint64_t answers = 0, deferred = 0, discarded = 0, missed = 0, late_answers = 0;
+  if (options.answers) {
+    auto figure = [](uint64_t value) { return static_cast<unsigned long long>(value); };
+    std::printf("load   answers  shed  late at S1  oldest at S1  deferred  ages at deferral  most ahead  re-lookups  "
+                "discarded  missed  oldest re-lookup  longest insert wait  legitimate lookups late  "
+                "re-lookups by age at grant\n");
+    for (size_t i = 0; i < total.size(); ++i) {
+      const Figures& f = total[i];
+      if (f.inserts == 0 && f.lookups == 0) continue;
+      answers += f.answers;
+      deferred += f.deferred;
+      discarded += f.discarded;
+      missed += f.relookups_missed;
+      late_answers += f.late_answers;
+      std::printf("%.2f  %8llu  %4llu  %10llu  %12llu  %8llu  %7llu to %4llu  %10llu  %10llu  %9llu  %6llu  %16llu  %19llu  %23llu  ",
+                  0.05 * static_cast<double>(i), figure(f.answers), figure(f.answers_shed), figure(f.late_answers),
+                  figure(f.oldest_answer), figure(f.deferred), figure(f.deferred ? f.youngest_deferred : 0),
+                  figure(f.oldest_deferred), figure(f.most_ahead), figure(f.relookups), figure(f.discarded),
+                  figure(f.relookups_missed), figure(f.oldest_relookup), figure(f.longest_insert_wait),
+                  figure(f.late_legitimate));
+      for (size_t bin = 0; bin < f.relookup_ages.size(); bin += 10) {
+        uint64_t count = 0;
+        for (size_t age = bin; age < std::min(bin + 10, f.relookup_ages.size()); ++age) count += f.relookup_ages[age];
+        if (count) std::printf(" %zu-%llu:%llu", bin, figure(std::min<uint64_t>(bin + 9, options.discard_age)), figure(count));
+      }
+      std::printf("\n");
+    }
+    std::printf("answers %llu, late at S1 %llu, deferred %llu, re-lookups discarded %llu, re-lookups that missed %llu\n",
+                figure(answers), figure(late_answers), figure(deferred), figure(discarded), figure(missed));
+  }
   if (stalled > 0) return 1;
+
+  // No answer may be resolved late, and with no answer at all the check proves nothing.
+  if (options.require_answers && (answers == 0 || discarded > 0 || missed > 0)) {
+    std::fprintf(stderr, "stash study: %s\n",
+                 answers == 0 ? "no answer reached the engine" : "an answer's re-lookup was discarded or missed");
+    return 1;
+  }
 
   // An insert that waits for its entry must find one, and one that gave its entry back
   // must never need it.
