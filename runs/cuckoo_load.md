@@ -366,3 +366,104 @@ the testbenches or the ordering models, loads above 60 % and other new-flow rate
 study does not model the verdict bus, where a speculative verdict would queue behind
 drops and grant verdicts, so its S9 figures are a lower bound, and its timing is the
 fitted estimate described above.
+
+## Answers deferred behind their insert, commit 80e25f0
+
+The engine now gives a valid cookie's pass when its cookie check ends (commit af8e3d6), so a
+held insert no longer delays its ACK. It delays the server's answer instead. The answer is
+sent once the ACK has left the card, and if its lookup reaches S8 before the insert has
+written back, it misses and is deferred into the insert queue behind every entry there. At
+the head a re-lookup needs no stash entry and takes the turn like a ready insert, but only
+up to age 124 (LOOKUP_DISCARD_AGE). An older one is discarded and its frame resolved late.
+
+`stash_study --answers` models this. The ACK's verdict leaves at its cookie result
+(write-back + 14), and the answer is allocated on the paired inside port 80 cycles later:
+4 of verdict path, about 13 to the first bit on the pins, 43 for the ACK's preamble and 64
+bytes, and about 20 for the answer's preamble and first word to reach the parser, from a
+server that answers at once (`--answer-delay`). The inside port runs at line rate, so the
+answer takes the slot of its next frame at or after that time, 0 to 50 cycles later, and
+is queued 32 cycles after allocation like any lookup. An answer that finds its insert
+written back hits and writes its digest. One that does not is pushed into the insert queue
+at its cookie result, 14 cycles after its write-back. Port lookups past age 124 are still
+granted by the study and counted, as before, so an answer late at S1 is counted but not
+discarded. The timing is the fitted estimate described earlier in this record.
+
+The 55 to 60 % step at 1.5 M new flows/s follows. At even arrivals nothing was deferred
+below 55 %, and with Poisson arrivals 34 answers were deferred and 30 discarded between 40
+and 55 %. Held-first is `--moves held-first`, a move every other grant while an insert
+is held:
+
+| Arrivals | S1 rule | Fills | Answers | Deferred | Re-lookups granted | Oldest at grant | Discarded | Answers late at S1 | Longest insert wait |
+|---|---|---|---|---|---|---|---|---|---|
+| even | present | 1-160 | 4,194,597 | 22 | 1 | 119 | 21 | 4 | 328 |
+| Poisson | present | 1-40 | 1,048,664 | 390 | 23 | 124 | 367 | 95 | 357 |
+| even | held-first | 1-160 | 4,194,601 | 0 | 0 | none | 0 | 1 | 146 |
+| Poisson | held-first | 1-40 | 1,048,664 | 7 | 0 | none | 7 | 194 | 270 |
+
+A deferred answer joined the insert queue at age 86 to 165 (present rule, even arrivals),
+behind up to 9 entries with a held insert among them, so it had at most 38 cycles left.
+Nearly every one was discarded. The ages of the granted re-lookups were 110 to 119 for the
+one at even arrivals, and 90 to 99 (1), 100 to 109 (8), 110 to 119 (8) and 120 to 124 (6)
+with Poisson arrivals. With the present rule about 0.16 answers per fill are late at even
+arrivals (21 discarded and 4 late at S1 in 160 fills). Under the verdict at the insert's
+grant the same fills had 231 late ACKs, 1.4 per fill.
+
+Held-first removes the discards at even arrivals and nearly all of them with Poisson
+arrivals, because it halves the longest hold (295 to 143 cycles). It makes the ports'
+lookups later, though, mostly forged ACKs:
+
+| Arrivals | S1 rule | Answers | Lookups late (legitimate) | Longest lookup wait at S1 | Inserts held, longest hold |
+|---|---|---|---|---|---|
+| even | present | off | 3 | 96 | 2,365, 340 |
+| even | present | on | 25 (12) | 108 | 2,271, 295 |
+| even | held-first | off | 88 | 118 | 1,083, 123 |
+| even | held-first | on | 51 (13) | 110 | 1,055, 143 |
+| Poisson | present | off | 134 | 126 | 27,189, 295 |
+| Poisson | present | on | 666 (242) | 157 | 26,588, 254 |
+| Poisson | held-first | off | 1,925 | 165 | 17,569, 134 |
+| Poisson | held-first | on | 1,233 (425) | 138 | 17,028, 167 |
+
+Legitimate lookups are hits, handshake ACKs and answers. Counting them with the discarded
+re-lookups, held-first leaves 13 legitimate frames late against 33 at even arrivals, and
+432 against 609 with Poisson arrivals. The answers make lookups later because each one
+writes its digest back. A copy of the program whose answers did not write (not committed)
+gave 0 lookups late and a longest wait of 89 cycles at even arrivals. Late-lookup counts
+swing a lot between runs that differ in a few grants, as noted above, so the off and on
+rows of held-first should not be read as answers helping.
+
+`--require-answers` makes the program exit with status 1 when a re-lookup is discarded or
+misses, or when no answer reached the engine. It fires on the present rule at both
+arrivals and on held-first with Poisson arrivals, and passes on held-first at even
+arrivals. On that passing case an answer allocated as the ACK's verdict leaves
+(`--answer-delay 0`), too early for a real server, deferred 8 answers and discarded 6:
+
+```
+$ stash_study --seeds 160 --threads 15 --require-answers --moves held-first
+answers 50331520, late at S1 1, deferred 0, re-lookups discarded 0, re-lookups that missed 0
+$ stash_study --seeds 160 --threads 15 --require-answers --moves held-first --answer-delay 0
+answers 50331520, late at S1 15, deferred 8, re-lookups discarded 6, re-lookups that missed 0
+stash study: an answer's re-lookup was discarded or missed
+```
+
+`make stash-study` reports the answers of the present rule on fills 1 to 40 (9 discarded)
+and requires `--answer-delay 0` to make the check fire (45 discarded). Since the present
+rule fails the check on those fills as well, that case only shows the check firing. An
+answer placed at its own time in place of the next frame (`--answer-slot own`) puts two
+frames on a port closer than a frame time and made things worse: 35 discarded and 53
+answers late at S1 in 160 even fills.
+
+Commands, each also with `--poisson --seeds 40` in place of `--seeds 160`:
+
+```
+stash_study --seeds 160 --threads 15 --require-answers
+stash_study --seeds 160 --threads 15 --require-answers --moves held-first
+stash_study --seeds 160 --threads 15
+stash_study --seeds 160 --threads 15 --moves held-first
+stash_study --seeds 160 --threads 15 --require-answers --answer-slot own
+```
+
+Not run: held-first in the RTL or the testbenches, the deferral in the ordering models
+(which do not cover it), answers from a server that takes time to answer (later answers
+are deferred less), loads above 60 % and other new-flow rates. The study grants a port
+lookup past age 124 where the card would discard it, so its S1 carries slightly more work
+than the card's after a late lookup. The study has no scrubber and no flush.
