@@ -496,7 +496,7 @@ struct Bench {
     bool learn = top->learn_active;
     HashResult hash = hash_key(request.segment.key, seed);
     std::vector<uint64_t> matches = pending_matches(hash, request.s8_cycle);
-    bool first = !request.relookup || inject("defer-twice");
+    bool first = !request.relookup || (!matches.empty() && inject("defer-twice"));
     bool predicted = !valid && !learn && first && !matches.empty();
     if (!valid && !learn && inject("defer-predict")) predicted = !predicted;
     if (again != predicted) {
