@@ -158,7 +158,7 @@ faults:
 	python3 scripts/faults.py check --table faults/table.tsv --work $(BUILD)/faults
 
 # the checks CI runs, in stages separated by /
-CI_STEPS := faults synth tb-short lint pins pins-doc top-test datapath-test mac-test lane-test flow-test flow-multiply-test sram-test host-test \
+CI_STEPS := faults synth tb-short lint pins pins-doc top-test datapath-test mac-test lane-test flow-test flow-seen-to-fail flow-multiply-test sram-test host-test \
             model-test signoff-test tx-registers-test / pack tx-registers
 
 .PHONY: ci
