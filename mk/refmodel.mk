@@ -72,7 +72,8 @@ live-forgery: $(MODEL_BUILD)/live_forgery
 # stash occupancy under the engine's S1 shares during a fill at line rate, outside CI,
 # with the release's S1 rules, those of release 1.1 and the current ones, all at the
 # current move limit, then the current rules with the reservation given back at S3,
-# with an insert granted once without a reservation, and with the server's answers
+# with an insert granted once without a reservation, and with the server's answers under
+# the insert queue's re-lookups and under a re-lookup queue of its own
 STASH_STUDY_SEEDS ?= 40
 STASH_STUDY_THREADS ?= 4
 
@@ -81,8 +82,9 @@ $(MODEL_BUILD)/stash_study: model/stash_study.cpp $(MODEL_LIBRARY)
 
 # An unchecked give-back and a bounce on a full stash alone must each make the
 # full-stash count fire, or that count proves nothing, and a speculative insert must be
-# seen to bounce. Answers sent with the ACK's verdict must make a re-lookup late. The
-# answers of the current rules are reported but not required, since some of their
+# seen to bounce. Answers sent with the ACK's verdict must make a re-lookup late, and a
+# re-lookup that does not wait for an insert at the head of the insert queue must miss.
+# The answers of both re-lookup rules are reported but not required, since some of their
 # re-lookups are discarded at the rated fill.
 .PHONY: stash-study
 stash-study: $(MODEL_BUILD)/stash_study
@@ -111,3 +113,9 @@ stash-study: $(MODEL_BUILD)/stash_study
 	  tail -1 $(MODEL_BUILD)/stash_answer_delay0.txt; \
 	  if [ $$status -ne 1 ] || ! grep -q 're-lookups discarded [1-9]' $(MODEL_BUILD)/stash_answer_delay0.txt; then \
 	    echo "stash study: answers with no delay did not make a re-lookup late"; exit 1; fi
+	$(MODEL_BUILD)/stash_study --seeds $(STASH_STUDY_SEEDS) --threads $(STASH_STUDY_THREADS) --answers --relookup own-first
+	status=0; $(MODEL_BUILD)/stash_study --seeds 4 --poisson --require-answers --relookup own-first --relookup-wait head \
+	  > $(MODEL_BUILD)/stash_relookup_head.txt || status=$$?; \
+	  tail -1 $(MODEL_BUILD)/stash_relookup_head.txt; \
+	  if [ $$status -ne 1 ] || ! grep -q 're-lookups that missed [1-9]' $(MODEL_BUILD)/stash_relookup_head.txt; then \
+	    echo "stash study: a re-lookup that passed its held insert did not miss"; exit 1; fi

@@ -19,6 +19,7 @@
 #include <deque>
 #include <string>
 #include <thread>
+#include <unordered_map>
 #include <vector>
 
 using namespace ackf;
@@ -82,6 +83,14 @@ struct Options {
   enum AnswerSlot { NEXT, OWN } answer_slot = NEXT;
   uint64_t answer_delay = kAnswerDelay;
   uint64_t discard_age = kLookupDiscardAge;
+  // A deferred answer's re-lookup joins the insert queue behind every entry (fifo), or
+  // waits in a queue of its own until no insert with its b0 and tag is still waiting
+  // for its grant, and then takes the next grant ahead of the ports (own-first) or the
+  // one-in-four turn ahead of inserts and moves (own-turn).
+  enum Relookup { RELOOKUP_FIFO, RELOOKUP_OWN_FIRST, RELOOKUP_OWN_TURN } relookup = RELOOKUP_FIFO;
+  // The search for a waiting insert leaves out the insert queue's head (head), so a
+  // re-lookup can pass a held insert and miss.
+  bool relookup_skip_head = false;
 };
 
 constexpr double kCoreHz = 75e6;
@@ -112,6 +121,11 @@ constexpr uint64_t kGrantBudget = 192 - 7 - 32;
 constexpr uint64_t kSpeculativeBudget = 192 - 7 - 32;
 constexpr uint64_t kToAllocation = 32;
 constexpr uint64_t kToVerdictRegister = 3;
+// The re-lookup's eligibility is a register formed from the previous cycle's state, so
+// its decision comes at the earliest two cycles after its insert's take, and two after
+// it is written to the head of its queue.
+constexpr uint64_t kToEligible = 2;
+constexpr size_t kAgeBins = 64;
 
 enum Kind { LOOKUP, HANDSHAKE, INSERT, MOVE, ANSWER, RELOOKUP };
 
@@ -134,6 +148,7 @@ struct Operation {
   // the handshake's flow and port, for its answer
   uint64_t flow = 0;
   unsigned port = 0;
+  uint32_t b0 = 0, tag = 0;
 };
 
 struct Request {
@@ -154,6 +169,16 @@ struct Pending {
   uint64_t flow = 0;
   unsigned port = 0;
   bool relookup = false;
+  uint32_t b0 = 0, tag = 0;
+};
+
+// a deferred answer, its insert and the outcome of its re-lookup
+enum Outcome { OUTCOME_GRANTED, OUTCOME_DISCARDED, OUTCOME_MISSED, OUTCOME_WAITING };
+
+struct Deferral {
+  uint64_t flow = 0, arrived = 0, deferred = 0;
+  size_t step = 0;
+  Outcome outcome = OUTCOME_WAITING;
 };
 
 // an answer due on its inside port
@@ -185,6 +210,15 @@ struct Figures {
   uint64_t oldest_relookup = 0, oldest_answer = 0, late_answers = 0, late_legitimate = 0;
   uint64_t youngest_deferred = UINT64_MAX, oldest_deferred = 0, most_ahead = 0;
   std::array<uint64_t, 256> relookup_ages{};
+
+  // deferred answers by outcome, in bins of ten cycles: the answer's age at deferral,
+  // its insert's cookie result to grant, and the answer's age when its re-lookup could
+  // first be decided
+  size_t most_relookups = 0;
+  std::array<std::array<uint64_t, kAgeBins>, 3> deferral_ages{}, insert_waits{}, eligible_ages{};
+  // past the age limit at deferral, past it only when eligible, eligible in time, and
+  // whose insert was held for stash room
+  std::array<std::array<uint64_t, 4>, 3> deferral_limits{};
 };
 
 Segment handshake_segment(Random& random) {
@@ -220,12 +254,16 @@ class Engine {
     steps.assign(static_cast<size_t>(std::ceil(load_limit / 0.05)) + 1, Figures());
     uint64_t cycle_limit = 4 * static_cast<uint64_t>(target * spacing) + 1000000;
     inserted_.assign(target + 1, 0);
+    insert_queued_.assign(target + 1, 0);
+    insert_granted_.assign(target + 1, UINT64_MAX);
+    insert_held_.assign(target + 1, 0);
     for (cycle_ = 0; offered_ < target || !quiet(); ++cycle_) {
       if (cycle_ > cycle_limit) {
         stalled_ = true;
         return;
       }
-      Figures& figures = steps[std::min(steps.size() - 1, static_cast<size_t>(held_flows() * 20 / kSlots))];
+      step_ = std::min(steps.size() - 1, static_cast<size_t>(held_flows() * 20 / kSlots));
+      Figures& figures = steps[step_];
       figures.time_at[std::min<size_t>(table_.stash_occupancy(), kStashDepth)]++;
       figures.most_pending = std::max(figures.most_pending, move_queue_.size() + moves_in_flight_);
 
@@ -285,6 +323,9 @@ class Engine {
           Pending pending{item.segment, item.arrived, cycle_};
           pending.flow = item.flow;
           pending.port = item.port;
+          HashResult hash = hash_key(item.segment.key, table_.seed());
+          pending.b0 = hash.b0;
+          pending.tag = hash.tag;
           insert_queue_.push_back(pending);
           if (options_.answers) {
             Segment answer = item.segment;
@@ -301,7 +342,18 @@ class Engine {
           Pending pending{item.segment, item.arrived, cycle_};
           pending.flow = item.flow;
           pending.relookup = true;
-          insert_queue_.push_back(pending);
+          deferral_index_[item.flow] = deferrals_.size();
+          deferrals_.push_back(Deferral{item.flow, item.arrived, cycle_, step_});
+          if (options_.relookup == Options::RELOOKUP_FIFO) {
+            insert_queue_.push_back(pending);
+          } else {
+            HashResult hash = hash_key(item.segment.key, table_.seed());
+            pending.b0 = hash.b0;
+            pending.tag = hash.tag;
+            if (relookup_queue_.empty()) relookup_head_at_ = cycle_ + 1;
+            relookup_queue_.push_back(pending);
+            figures.most_relookups = std::max(figures.most_relookups, relookup_queue_.size());
+          }
         } else {
           reserved_--;
         }
@@ -335,11 +387,40 @@ class Engine {
         figures.discarded++;
         reserved_--;
         answers_outstanding_--;
+        deferrals_[deferral_index_[insert_queue_.front().flow]].outcome = OUTCOME_DISCARDED;
         insert_queue_.pop_front();
+      }
+
+      // one stale re-lookup a cycle leaves the head of its own queue
+      if (!relookup_queue_.empty() &&
+          cycle_ + kToAllocation - relookup_queue_.front().arrived > options_.discard_age) {
+        figures.discarded++;
+        reserved_--;
+        answers_outstanding_--;
+        deferrals_[deferral_index_[relookup_queue_.front().flow]].outcome = OUTCOME_DISCARDED;
+        relookup_queue_.pop_front();
+        relookup_head_at_ = cycle_ + 1;
       }
 
       if (take_) take_ = false;
       else decide(figures);
+    }
+
+    // deferred answers by outcome
+    auto bin = [](uint64_t cycles) { return std::min<size_t>(cycles / 10, kAgeBins - 1); };
+    for (const Deferral& deferral : deferrals_) {
+      if (deferral.outcome == OUTCOME_WAITING) continue;
+      Figures& figures = steps[deferral.step];
+      uint64_t granted = insert_granted_[deferral.flow];
+      uint64_t eligible = std::max(deferral.deferred, granted + 1) + kToEligible;
+      figures.deferral_ages[deferral.outcome][bin(deferral.deferred + kToAllocation - deferral.arrived)]++;
+      figures.insert_waits[deferral.outcome][bin(granted - insert_queued_[deferral.flow])]++;
+      figures.eligible_ages[deferral.outcome][bin(eligible + kToAllocation - deferral.arrived)]++;
+      auto& limits = figures.deferral_limits[deferral.outcome];
+      if (deferral.deferred + kToAllocation - deferral.arrived > options_.discard_age) limits[0]++;
+      else if (eligible + kToAllocation - deferral.arrived > options_.discard_age) limits[1]++;
+      else limits[2]++;
+      if (insert_held_[deferral.flow]) limits[3]++;
     }
   }
 
@@ -384,6 +465,27 @@ class Engine {
 
   bool stash_room() const {
     return table_.stash_occupancy() + stash_reserved_ < kStashDepth;
+  }
+
+  // An insert is pending from the cycle after its cookie result and waits for its grant
+  // up to its take, and the register shows the previous cycle.
+  bool insert_waiting_for(const Pending& relookup) const {
+    for (size_t i = options_.relookup_skip_head ? 1 : 0; i < insert_queue_.size(); ++i) {
+      const Pending& insert = insert_queue_[i];
+      if (insert.queued + kToEligible <= cycle_ && insert.b0 == relookup.b0 && insert.tag == relookup.tag)
+        return true;
+    }
+    for (const Operation& operation : pipeline_)
+      if (operation.kind == INSERT && cycle_ < operation.taken + kToEligible && operation.b0 == relookup.b0 &&
+          operation.tag == relookup.tag)
+        return true;
+    return false;
+  }
+
+  bool relookup_eligible() const {
+    if (relookup_queue_.empty() || cycle_ < relookup_head_at_ + 1) return false;
+    const Pending& head = relookup_queue_.front();
+    return cycle_ + kToAllocation - head.arrived <= options_.discard_age && !insert_waiting_for(head);
   }
 
   // The table holds every write-back up to this cycle, so its valid bits are those of
@@ -463,9 +565,13 @@ class Engine {
       if (!holding_) hold_since_ = cycle_;
       holding_ = true;
     }
-    bool service = (insert_ready || !move_queue_.empty()) && (service_wait_ == 3 || !port_found);
+    bool own_relookup = options_.relookup != Options::RELOOKUP_FIFO && relookup_eligible();
+    bool own_turn = own_relookup && options_.relookup == Options::RELOOKUP_OWN_TURN;
+    bool service = (insert_ready || !move_queue_.empty() || own_turn) && (service_wait_ == 3 || !port_found);
     Operation operation;
-    if (options_.moves == Options::FIRST && !move_queue_.empty()) {
+    if (own_relookup && options_.relookup == Options::RELOOKUP_OWN_FIRST) {
+      operation.kind = RELOOKUP;
+    } else if (options_.moves == Options::FIRST && !move_queue_.empty()) {
       operation.kind = MOVE;
     } else if (options_.moves == Options::HELD_FIRST && held && !move_queue_.empty() &&
                (service_wait_ >= options_.held_ports || !port_found)) {
@@ -474,6 +580,8 @@ class Engine {
       operation.kind = INSERT;
     } else if (insert_ready && cycle_ - insert_queue_.front().queued > options_.insert_after) {
       operation.kind = INSERT;
+    } else if (own_turn && service) {
+      operation.kind = RELOOKUP;
     } else if (service) {
       bool insert_turn = options_.moves == Options::TURN ? service_toggle_
                                                          : options_.inserts == Options::INSERTS_TURN_FIRST;
@@ -501,14 +609,29 @@ class Engine {
         figures.oldest_answer = std::max(figures.oldest_answer, age);
         if (age > options_.discard_age) figures.late_answers++;
       }
-      bool queued = !insert_queue_.empty() || (options_.moves != Options::FIRST && !move_queue_.empty());
+      bool queued = !insert_queue_.empty() || (options_.moves != Options::FIRST && !move_queue_.empty()) ||
+                    (options_.relookup == Options::RELOOKUP_OWN_TURN && !relookup_queue_.empty());
       if (queued) service_wait_ = std::min(service_wait_ + 1, 3u);
     } else {
       return;
     }
 
-    // a re-lookup keeps its insert-queue reservation until its verdict
-    if (operation.kind == INSERT && relookup) {
+    // a re-lookup keeps its lookup's reservation until its verdict
+    if (operation.kind == RELOOKUP) {
+      const Pending& pending = relookup_queue_.front();
+      operation.legit = true;
+      operation.segment = pending.segment;
+      operation.arrived = pending.arrived;
+      operation.queued = pending.queued;
+      operation.flow = pending.flow;
+      uint64_t age = cycle_ + kToAllocation - pending.arrived;
+      figures.relookups++;
+      figures.relookup_ages[std::min<uint64_t>(age, figures.relookup_ages.size() - 1)]++;
+      figures.oldest_relookup = std::max(figures.oldest_relookup, age);
+      deferrals_[deferral_index_[pending.flow]].outcome = OUTCOME_GRANTED;
+      relookup_queue_.pop_front();
+      relookup_head_at_ = cycle_ + 2;
+    } else if (operation.kind == INSERT && relookup) {
       const Pending& pending = insert_queue_.front();
       operation.kind = RELOOKUP;
       operation.legit = true;
@@ -520,9 +643,11 @@ class Engine {
       figures.relookups++;
       figures.relookup_ages[std::min<uint64_t>(age, figures.relookup_ages.size() - 1)]++;
       figures.oldest_relookup = std::max(figures.oldest_relookup, age);
+      deferrals_[deferral_index_[pending.flow]].outcome = OUTCOME_GRANTED;
       insert_queue_.pop_front();
     } else if (operation.kind == INSERT) {
       if (holding_) {
+        insert_held_[insert_queue_.front().flow] = 1;
         figures.held_inserts++;
         uint64_t held = cycle_ - hold_since_;
         figures.hold_cycles += held;
@@ -537,6 +662,12 @@ class Engine {
       operation.first_grant = pending.bounces ? pending.first_grant : cycle_;
       operation.flow = pending.flow;
       operation.port = pending.port;
+      operation.b0 = pending.b0;
+      operation.tag = pending.tag;
+      if (pending.bounces == 0) {
+        insert_queued_[pending.flow] = pending.queued;
+        insert_granted_[pending.flow] = cycle_;
+      }
       figures.longest_insert_wait = std::max(figures.longest_insert_wait, cycle_ - pending.queued);
       figures.longest_grant = std::max(figures.longest_grant, cycle_ - pending.arrived);
       insert_queue_.pop_front();
@@ -560,7 +691,8 @@ class Engine {
       move_queue_.pop_front();
       moves_in_flight_++;
     }
-    if (operation.kind == INSERT || operation.kind == RELOOKUP || operation.kind == MOVE) {
+    bool ahead_of_ports = operation.kind == RELOOKUP && options_.relookup == Options::RELOOKUP_OWN_FIRST;
+    if (operation.kind == INSERT || (operation.kind == RELOOKUP && !ahead_of_ports) || operation.kind == MOVE) {
       service_wait_ = 0;
       service_toggle_ = operation.kind == MOVE;
     }
@@ -634,6 +766,7 @@ class Engine {
             {cycle_ + kToVerdict, Later{ANSWER, operation.segment, operation.arrived, operation.flow, operation.port}});
       } else {
         figures.relookups_missed++;
+        deferrals_[deferral_index_[operation.flow]].outcome = OUTCOME_MISSED;
         cookies_.push_back({cycle_ + kToVerdict, Later{LOOKUP, operation.segment, operation.arrived}});
         answers_outstanding_--;
       }
@@ -711,6 +844,13 @@ class Engine {
   uint64_t s4_free_ = 0, last_merge_ = 0;
   uint64_t due_ = 0, offered_ = 0, lost_handshakes_ = 0, inserts_done_ = 0;
   std::vector<uint8_t> inserted_;
+  std::vector<uint64_t> insert_queued_, insert_granted_;
+  std::vector<uint8_t> insert_held_;
+  std::deque<Pending> relookup_queue_;
+  uint64_t relookup_head_at_ = 0;
+  size_t step_ = 0;
+  std::vector<Deferral> deferrals_;
+  std::unordered_map<uint64_t, size_t> deferral_index_;
   std::deque<Answer> answers_due_[kPorts];
   unsigned skipped_[kPorts] = {};
   uint64_t answers_outstanding_ = 0;
@@ -767,6 +907,15 @@ void merge_figures(Figures& sum, const Figures& part) {
   sum.oldest_deferred = std::max(sum.oldest_deferred, part.oldest_deferred);
   sum.most_ahead = std::max(sum.most_ahead, part.most_ahead);
   for (size_t i = 0; i < sum.relookup_ages.size(); ++i) sum.relookup_ages[i] += part.relookup_ages[i];
+  sum.most_relookups = std::max(sum.most_relookups, part.most_relookups);
+  for (size_t outcome = 0; outcome < 3; ++outcome)
+    for (size_t i = 0; i < kAgeBins; ++i) {
+      sum.deferral_ages[outcome][i] += part.deferral_ages[outcome][i];
+      sum.insert_waits[outcome][i] += part.insert_waits[outcome][i];
+      sum.eligible_ages[outcome][i] += part.eligible_ages[outcome][i];
+    }
+  for (size_t outcome = 0; outcome < 3; ++outcome)
+    for (size_t i = 0; i < 4; ++i) sum.deferral_limits[outcome][i] += part.deferral_limits[outcome][i];
 }
 
 bool parse(int argc, char** argv, Options& options) {
@@ -827,6 +976,14 @@ bool parse(int argc, char** argv, Options& options) {
                             : value == "alternate" ? Options::SPECULATIVE_ALTERNATE
                                                    : Options::SPECULATIVE_ONCE;
       continue;
+    } else if (name == "--relookup" && (value == "fifo" || value == "own-first" || value == "own-turn")) {
+      options.relookup = value == "fifo"        ? Options::RELOOKUP_FIFO
+                         : value == "own-first" ? Options::RELOOKUP_OWN_FIRST
+                                                : Options::RELOOKUP_OWN_TURN;
+      continue;
+    } else if (name == "--relookup-wait" && (value == "grant" || value == "head")) {
+      options.relookup_skip_head = value == "head";
+      continue;
     } else if (name == "--answer-slot" && (value == "next" || value == "own")) {
       options.answer_slot = value == "own" ? Options::OWN : Options::NEXT;
       continue;
@@ -847,6 +1004,10 @@ bool parse(int argc, char** argv, Options& options) {
       std::fprintf(stderr, "bad value %s for %s\n", value.c_str(), name.c_str());
       return false;
     }
+  }
+  if (options.relookup_skip_head && options.relookup == Options::RELOOKUP_FIFO) {
+    std::fprintf(stderr, "--relookup-wait needs a re-lookup queue of its own\n");
+    return false;
   }
   return true;
 }
@@ -887,10 +1048,15 @@ int main(int argc, char** argv) {
 
   if (options.answers)
     std::printf("answers: allocated on the paired port %llu cycles after the handshake's cookie result%s, a re-lookup "
-                "granted up to age %llu\n",
+                "granted up to age %llu %s%s\n",
                 static_cast<unsigned long long>(options.answer_delay),
                 options.answer_slot == Options::OWN ? " in place of the next frame" : " or in the next frame slot",
-                static_cast<unsigned long long>(options.discard_age));
+                static_cast<unsigned long long>(options.discard_age),
+                options.relookup == Options::RELOOKUP_FIFO ? "from the insert queue behind every entry"
+                : options.relookup == Options::RELOOKUP_OWN_FIRST
+                    ? "from a queue of its own once its insert is granted, ahead of the ports"
+                    : "from a queue of its own once its insert is granted, first in the one-in-four turn",
+                options.relookup_skip_head ? ", an insert at the head of the insert queue not waited for" : "");
 
   // seeds dealt out to threads, the sums being the same in any order
   struct Part {
@@ -1021,6 +1187,34 @@ int main(int argc, char** argv) {
         if (count) std::printf(" %zu-%llu:%llu", bin, figure(std::min<uint64_t>(bin + 9, options.discard_age)), figure(count));
       }
       std::printf("\n");
+    }
+    std::printf("deferred answers by outcome, in cycles: age at deferral, insert's cookie result to its grant%s\n",
+                options.relookup == Options::RELOOKUP_FIFO ? "" : ", age when the re-lookup is first eligible");
+    const char* outcomes[3] = {"granted", "discarded", "missed"};
+    for (size_t i = 0; i < total.size(); ++i) {
+      const Figures& f = total[i];
+      for (size_t outcome = 0; outcome < 3; ++outcome) {
+        uint64_t count = 0;
+        for (uint64_t n : f.deferral_ages[outcome]) count += n;
+        if (count == 0) continue;
+        const auto& limits = f.deferral_limits[outcome];
+        std::printf("%.2f  %-9s %5llu  past age %llu at deferral %llu, only when eligible %llu, eligible in time %llu, "
+                    "insert held %llu, queue most %zu\n",
+                    0.05 * static_cast<double>(i), outcomes[outcome], figure(count), figure(options.discard_age),
+                    figure(limits[0]), figure(limits[1]), figure(limits[2]), figure(limits[3]), f.most_relookups);
+        auto histogram = [&](const char* name, const std::array<uint64_t, kAgeBins>& bins) {
+          std::printf("      %-20s", name);
+          for (size_t bin = 0; bin < kAgeBins; ++bin)
+            if (bins[bin] && bin + 1 < kAgeBins)
+              std::printf(" %zu-%zu:%llu", bin * 10, bin * 10 + 9, figure(bins[bin]));
+            else if (bins[bin])
+              std::printf(" %zu+:%llu", bin * 10, figure(bins[bin]));
+          std::printf("\n");
+        };
+        histogram("age at deferral", f.deferral_ages[outcome]);
+        histogram("insert wait", f.insert_waits[outcome]);
+        if (options.relookup != Options::RELOOKUP_FIFO) histogram("age when eligible", f.eligible_ages[outcome]);
+      }
     }
     std::printf("answers %llu, late at S1 %llu, deferred %llu, re-lookups discarded %llu, re-lookups that missed %llu\n",
                 figure(answers), figure(late_answers), figure(deferred), figure(discarded), figure(missed));
