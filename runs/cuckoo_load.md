@@ -467,3 +467,131 @@ Not run: held-first in the RTL or the testbenches, the deferral in the ordering 
 are deferred less), loads above 60 % and other new-flow rates. The study grants a port
 lookup past age 124 where the card would discard it, so its S1 carries slightly more work
 than the card's after a late lookup. The study has no scrubber and no flush.
+
+## A re-lookup queue of its own, commit 73d31f9
+
+Under the new re-lookup rule a deferred answer no longer joins the insert queue. It waits in a
+re-lookup queue of its own (up to 16 entries, each with the b0 and tag of its lookup), and
+the head becomes eligible once no pending insert with its b0 and tag is still waiting for
+its S1 grant. It does not have to wait for the write-back, because S8 order follows grant
+order. The eligibility is a register, so a re-lookup is decided at the earliest two cycles
+after its insert's take, and in the study also two cycles after it reaches the head of its
+queue. An eligible re-lookup up to age 124 takes the next grant ahead of the ports, and a
+stale one at the head is discarded. The card puts a flush and an urgent scrub ahead of it,
+which the study does not have. Inserts and moves keep the present rule.
+
+`stash_study --relookup own-first` models this rule. `--relookup own-turn` gives the
+eligible re-lookup only the one-in-four turn, ahead of inserts and moves, to show what the
+priority over the ports buys. The default, `--relookup fifo`, is the insert-queue rule of
+the previous section, and its output for 160 even and 40 Poisson fills repeats that
+section's figures line for line. The study's timing is the fitted estimate described
+earlier in this record, and it still defers a missed answer at its cookie result, 14
+cycles after its write-back.
+
+The 55 to 60 % step at 1.5 M new flows/s holds 4.19 million answers in 160 even fills and
+1.05 million in 40 Poisson fills. The fifo rows are the present rule of the previous
+section:
+
+| Arrivals | Re-lookups, moves | Deferred | Re-lookups granted, oldest | Discarded | Answers late at S1 | Longest insert wait | Lookups late (legitimate) | Longest lookup wait at S1 | Inserts held, longest hold |
+|---|---|---|---|---|---|---|---|---|---|
+| even | fifo, present | 22 | 1, 119 | 21 | 4 | 328 | 25 (12) | 108 | 2,271, 295 |
+| even | own-first, present | 25 | 13, 120 | 12 | 0 | 356 | 2 (0) | 94 | 2,284, 295 |
+| even | own-turn, present | 26 | 10, 123 | 16 | 0 | 356 | 2 (0) | 94 | 2,281, 295 |
+| even | own-first, held-first | 0 | 0 | 0 | 1 | 146 | 51 (13) | 110 | 1,055, 143 |
+| Poisson | fifo, present | 390 | 23, 124 | 367 | 95 | 357 | 666 (242) | 157 | 26,588, 254 |
+| Poisson | own-first, present | 436 | 229, 124 | 207 | 67 | 378 | 459 (170) | 137 | 26,428, 249 |
+| Poisson | own-turn, present | 403 | 169, 124 | 234 | 54 | 380 | 258 (92) | 127 | 26,873, 306 |
+| Poisson | own-first, held-first | 7 | 0 | 7 | 194 | 270 | 1,233 (425) | 138 | 17,028, 167 |
+
+The granted re-lookups were 80 to 89 cycles old at the grant (1), 90 to 99 (2), 100 to
+109 (3), 110 to 119 (6) and 120 to 124 (1) under own-first at even arrivals, and 90 to 99
+(1), 100 to 109 (2), 110 to 119 (5) and 120 to 124 (2) under own-turn. With Poisson
+arrivals own-first granted 1, 47, 99, 56 and 26 in the same bins, own-turn 0, 9, 59, 69
+and 32. Held-first keeps the longest hold at 143 cycles, so at even arrivals no answer is
+deferred and the re-lookup rule never acts. With Poisson arrivals its seven deferred
+answers were all past age 124 when deferred. Both runs print the same figures as
+held-first under fifo. No re-lookup missed in any of these runs, and the re-lookup queue
+never held more than three.
+
+To see what still discards a re-lookup under own-first, the study reports each deferred
+answer's age when it was deferred, the time from its insert's cookie result to the
+insert's grant, and the answer's age when its re-lookup became eligible:
+
+| Arrivals | Outcome | Deferred answers | Past age 124 when deferred | Past it only when eligible | Eligible in time | Insert held for stash room |
+|---|---|---|---|---|---|---|
+| even | granted | 13 | 0 | 0 | 13 | 13 |
+| even | discarded | 12 | 10 | 2 | 0 | 12 |
+| Poisson | granted | 229 | 0 | 0 | 229 | 223 |
+| Poisson | discarded | 207 | 129 | 62 | 16 | 192 |
+
+```
+$ stash_study --seeds 160 --threads 12 --require-answers --relookup own-first
+0.55  granted      13  past age 124 at deferral 0, only when eligible 0, eligible in time 13, insert held 13, queue most 1
+      age at deferral      80-89:2 90-99:4 100-109:3 110-119:4
+      insert wait          120-129:1 130-139:2 140-149:1 150-159:3 160-169:1 170-179:1 190-199:2 200-209:1 230-239:1
+      age when eligible    80-89:1 90-99:3 100-109:4 110-119:5
+0.55  discarded    12  past age 124 at deferral 10, only when eligible 2, eligible in time 0, insert held 12, queue most 1
+      age at deferral      100-109:2 120-129:2 130-139:5 140-149:3
+      insert wait          190-199:1 200-209:1 230-239:2 240-249:1 250-259:1 270-279:1 280-289:1 290-299:2 320-329:1 350-359:1
+      age when eligible    120-129:1 140-149:3 150-159:1 160-169:1 170-179:1 180-189:2 190-199:1 210-219:1 250-259:1
+```
+
+Every discarded re-lookup at even arrivals belongs to an insert that was held for stash
+room, and its insert was granted 190 to 359 cycles after its cookie result, against 120
+to 239 for the granted ones. Most were lost before the rule could act, though, since 10
+of the 12 answers were already past age 124 when they were deferred. A deferred answer is at
+least 86 cycles old (32 to its queueing, its own pass and 14 to its cookie result), and
+one whose lookup waited long at S1 or behind the reads of its pass reaches its deferral
+too old for any re-lookup. With Poisson arrivals 129 of the 207 were past the limit when
+deferred and 62 became eligible too late. The other 16 were eligible in time and still
+discarded. A debug copy of the program (not committed) showed all eight operations in
+flight at the discard in the three such cases it printed, and the queue also held up to
+three re-lookups, so a head waiting for its own insert can block one behind it.
+
+Own-first takes the late answers at even arrivals from 25 (21 discarded, 4 late at S1) to
+12 and leaves no port lookup of a legitimate frame late. Own-turn discards 16. The
+priority over the ports buys few re-lookups at even arrivals, and with Poisson arrivals
+own-first discarded 207 against 234 (fills 41 to 80: 205 against 289) while making more
+port lookups late than own-turn (459 (170) against 258 (92), fills 41 to 80: 480 (175)
+against 416 (150)), though fewer than fifo in both sets (666 (242), 649 (225)). No rule
+leaves every answer in time at the rated fill. Held-first is the only one with nothing
+deferred at even arrivals, but it leaves one answer late at S1 and makes 51 lookups late
+(13 legitimate) with a longest wait of 110 cycles, against 2 (0) and 94 under own-first.
+Counting discarded re-lookups and late legitimate lookups together, 160 even fills lose
+33 frames under fifo, 12 under own-first, 16 under own-turn and 13 under held-first, and
+40 Poisson fills 609, 377, 326 and 432. What remains under own-first is set by the
+inserts held for stash room and by the answers' age at deferral, not by where the
+re-lookup waits.
+
+`--require-answers` still exits with status 1 when a re-lookup is discarded or misses. It
+fires on own-first at both arrivals and passes on own-first with held-first at even
+arrivals. To see a miss, `--relookup-wait head` leaves the head of the insert queue out of
+the search for a waiting insert, as a search that skipped a FIFO's output register would.
+A re-lookup can then pass its held insert, and in fills 1 to 40 three did and missed,
+where the correct rule granted six and discarded three on the same fills with none
+missed. A discard age of 60 discarded all nine deferred answers. `make stash-study` runs
+the head case on four Poisson fills (3 missed) and fails if no re-lookup misses.
+
+```
+$ stash_study --seeds 40 --threads 12 --require-answers --relookup own-first --relookup-wait head
+answers 12582880, late at S1 0, deferred 9, re-lookups discarded 1, re-lookups that missed 3
+stash study: an answer's re-lookup was discarded or missed
+$ stash_study --seeds 40 --threads 12 --require-answers --relookup own-first --discard-age 60
+answers 12582880, late at S1 1645, deferred 9, re-lookups discarded 9, re-lookups that missed 0
+stash study: an answer's re-lookup was discarded or missed
+```
+
+Commands, each also with `--poisson --seeds 40` in place of `--seeds 160`, and the first
+three with Poisson arrivals also with `--seed 41`. With 12 threads on a shared machine 160
+even fills took 84 to 92 s, 40 Poisson fills 19 to 34 s and `make stash-study` 5.5 minutes.
+
+```
+stash_study --seeds 160 --threads 12 --require-answers
+stash_study --seeds 160 --threads 12 --require-answers --relookup own-first
+stash_study --seeds 160 --threads 12 --require-answers --relookup own-turn
+stash_study --seeds 160 --threads 12 --require-answers --relookup own-first --moves held-first
+```
+
+Not run: the rule in the RTL, the testbenches and the ordering models, a flush or scrub
+ahead of a re-lookup, loads above 60 % and other new-flow rates. Late-lookup counts with
+Poisson arrivals vary a lot between seed sets, so they compare the rules only roughly.
