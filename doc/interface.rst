@@ -620,12 +620,11 @@ case the reference model follows the order the hardware chose.
      - The pass is given when the ACK's cookie check ends, and the flow's insert
        is pending from then until it reaches S8. A later segment of the flow that
        reaches S8 before the insert misses, and unless its own cookie passes it is
-       deferred: it gets no verdict, waits until the insert has been granted and
-       is looked up again behind it, passing or failing on the new entry. A
+       deferred: it gets no verdict, waits in the insert queue behind the insert
+       and is looked up again after it, passing or failing on the new entry. A
        segment that reaches S8 after the insert finds the flow. This holds under
        either late policy. A re-lookup older than 124 cycles at the head of the
-       re-lookup queue is discarded (engine counter 12) and its frame resolved
-       late.
+       insert queue is discarded (engine counter 12) and its frame resolved late.
    * - a move and a lookup of the same flow
      - A lookup before the move in S8 order finds the entry in the stash, and one
        after it finds it in its other bucket. It never finds it in neither.
@@ -696,8 +695,8 @@ case the reference model follows the order the hardware chose.
        counter 12, never reaches S8 and is never replayed in the model. When
        several ports hold such a request, one is discarded per cycle, the
        lowest port first. A re-lookup is held to the same limit at the head of
-       the re-lookup queue and is discarded and counted the same way, and no
-       port is discarded in a cycle that discards a re-lookup.
+       the insert queue and is discarded and counted the same way, and no port
+       is discarded in a cycle that discards a re-lookup.
    * - a request discarded at S1 and a grant in the same cycle
      - Both go ahead. A discard takes no grant and never delays one.
    * - a host read of a capture record and a capture write on the same port

@@ -631,14 +631,15 @@ cycle later and merged a cycle after that. An operation that reads one or two
 slots is ready at 30 or 31 cycles and meets its turn, and one that reads three or
 four slots leaves the loop idle for one or two cycles.
 
-Inserts and moves share a turn of at least one grant in four while they wait, and
-a ready insert takes it ahead of any move, because deferred lookups wait for their
-insert's grant (see Verdicts). An insert is granted only while the stash entries
-in use and the inserts granted and not yet written back are fewer than four. Only
-an insert fills a free stash entry, so every insert finds one at its S8, and an
-assertion in the engine checks the count. A held insert waits for a move to free
-an entry. A re-lookup whose inserts have all been granted takes the next grant
-ahead of the ports (Verdicts).
+The head of the insert queue and the moves share a turn of at least one grant in
+four while they wait, and a ready head takes it ahead of any move, because
+deferred lookups wait in the insert queue behind the inserts (see Verdicts). An
+insert at the head is ready only while the stash entries in use and the inserts
+granted and not yet written back are fewer than four. Only an insert fills a free
+stash entry, so every insert finds one at its S8, and an assertion in the engine
+checks the count. A held insert waits for a move to free an entry, and everything
+behind it in the queue waits too. A re-lookup at the head needs no stash entry and
+is ready while it is young enough for its verdict (Frame deadline, under Latency).
 
 S1 grants a port's request only while it is young enough for its verdict to
 arrive in time, and discards it otherwise (Frame deadline, under Latency). When
@@ -707,16 +708,14 @@ the bucket b0 and the tag of every pending insert, at most 20 of them (16 in the
 insert queue and four granted). A lookup that misses at S8 while an insert with
 the same b0 and tag is pending came too early to see that flow. Unless its own
 cookie passes or a learning interval is open, it then gets no verdict and is
-deferred: it waits in a re-lookup queue of 16 entries and keeps its insert-queue
-reservation. The head of that queue waits while any pending insert with its b0
-and tag has not yet been granted at S1. It then takes the next grant ahead of the
-ports, at least three cycles after that insert's, and since S8 keeps the order of
-the grants it reaches S8 after the insert. A re-lookup is an ordinary lookup in
-every other respect. It gives its verdict at S9 if it hits, and if it misses it
-goes to the cookie check again and is not deferred a second time. For example, a
-server that answers a handshake ACK at once sends a segment that can reach S8
-while the ACK's insert still waits for a stash entry. That segment misses, is
-deferred, and passes on the new entry once the insert has been granted.
+deferred: it goes back into the insert queue, behind the insert, as a re-lookup,
+and keeps its insert-queue reservation. A re-lookup is an ordinary lookup in
+every other respect. It reaches S8 after the insert, gives its verdict at S9 if
+it hits, and if it misses it goes to the cookie check again and is not deferred
+a second time. For example, a server that answers a handshake ACK at once sends
+a segment that can reach S8 while the ACK's insert still waits for a stash
+entry. That segment misses, is deferred, and passes on the new entry once the
+insert has been written.
 
 So a segment sent after a handshake ACK has left the card either finds the flow
 or waits for it, under either late policy, and every lookup still sees every
@@ -724,21 +723,24 @@ update made before it in S8 order. The miss is compared with the inserts pending
 in the cycle after its write-back. An insert that writes back after the miss
 comes at least four cycles later and is still pending then. An insert that became
 pending after the miss can defer a miss that did not need it, which costs that
-miss one more pass. Tags can alias, so a segment of another flow with the same b0
-and tag is also deferred, at the aliasing rate derived below, and a forged ACK on
-the 4-tuple of a flow being inserted is deferred and then dropped at the end of
-its re-lookup.
+miss one pass through the insert queue. Tags can alias, so a segment of another
+flow with the same b0 and tag is also deferred, at the aliasing rate derived
+below, and a forged ACK on the 4-tuple of a flow being inserted is deferred and
+then dropped at the end of its re-lookup.
 
-S1 grants a re-lookup under the same age limit as a port's request (Frame
-deadline, under Latency), so its verdict, like a hit's or a drop's, leaves the
-engine within VERDICT_LATENCY of its decision. A re-lookup that is older than
-LOOKUP_DISCARD_AGE at the head of its queue is discarded, counted in engine
-counter 12, and its frame is resolved late. A deferred segment has already spent
-part of its age on its first pass, so it is lost when its flow's insert is held
-much longer than its own round trip through the engine. The rated rates and the
-testbench's bursts stay inside that, as the run records show, but the stash is
-still four entries, and a longer hold (for example behind chains of many moves)
-costs the answers that arrive during it.
+A re-lookup waits in the insert queue behind every entry ahead of it, its own
+insert and any other. S1 grants it under the same age limit as a port's request
+(Frame deadline, under Latency), so its verdict, like a hit's or a drop's, leaves
+the engine within VERDICT_LATENCY of its decision. A re-lookup that is older than
+LOOKUP_DISCARD_AGE at the head of the queue is discarded, counted in engine
+counter 12, and its frame is resolved late.
+
+A deferred segment has already spent part of its age on its first pass, so it is
+lost when the entries ahead of it in the insert queue, its own insert among them,
+are held much longer than that pass. A single queue keeps the order simple and the
+layout small. A re-lookup queue of its own, in which a re-lookup waited only for
+its own insert's grant and then went ahead of the ports, lost fewer answers in the
+load study but did not route (place and route run record).
 
 Above the rated rates, for example under a flood of valid handshakes on every
 port, lookups wait at S1 and are discarded, and most handshake ACKs are resolved

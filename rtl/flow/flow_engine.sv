@@ -170,7 +170,7 @@ module flow_engine
   // A re-lookup's age is kept on a cycle count of its own, because it can wait behind a
   // held insert longer than the 10-bit request time takes to wrap. A hold ends once the
   // moves have freed a stash entry, which takes at most 32 moves for each of the four
-  // chains in the stash and the fifteen inserts ahead, about 600 moves at one queue
+  // chains in the stash and the fifteen entries ahead, about 600 moves at one queue
   // grant in eight cycles. That is well under 1 ms, against the 223 ms the count takes
   // to wrap.
   localparam int CYCLE_W = 24;
@@ -182,20 +182,14 @@ module flow_engine
   always_ff @(posedge core_clk)
     cycle_count <= cycle_count + 1'b1;
 
-  // insert queue: port, request, cookie scale, learning flag
-  localparam int IQ_LEARN = 0;
-  localparam int IQ_CWS   = 1;
+  // insert queue: allocation cycle, port, request, cookie scale, learning flag, re-lookup flag
+  localparam int IQ_AGAIN = 0;
+  localparam int IQ_LEARN = 1;
+  localparam int IQ_CWS   = 2;
   localparam int IQ_REQ   = IQ_CWS + 4;
   localparam int IQ_PORT  = IQ_REQ + REQ_W;
-  localparam int IQ_W     = IQ_PORT + 3;
-
-  // re-lookup queue: allocation cycle, bucket, tag, port, request
-  localparam int AQ_REQ    = 0;
-  localparam int AQ_PORT   = REQ_W;
-  localparam int AQ_TAG    = AQ_PORT + 3;
-  localparam int AQ_BUCKET = AQ_TAG + TAG_W;
-  localparam int AQ_BORN   = AQ_BUCKET + BUCKET_W;
-  localparam int AQ_W      = AQ_BORN + CYCLE_W;
+  localparam int IQ_BORN  = IQ_PORT + 3;
+  localparam int IQ_W     = IQ_BORN + CYCLE_W;
   logic            iq_push, iq_pop;
   logic [IQ_W-1:0] iq_push_data, iq_head;
   // verilator lint_off UNUSEDSIGNAL
@@ -304,7 +298,7 @@ module flow_engine
   logic       insert_ready, service_turn, scrub_urgent, queue_waiting;
   logic       insert_waiting, move_waiting, scrub_due, scrub_high;
   logic       stash_room;
-  logic       again_waiting, again_ready;
+  logic       again_ready;
 
   assign decide     = !take_any;
   assign can_issue  = decide && (credit_free || merge_fire);
@@ -325,20 +319,20 @@ module flow_engine
         port_choice = port_choice | 3'(p);
   end
 
-  // Inserts and moves share one grant in four, and a ready insert goes first in that
-  // turn, because a deferred lookup waits for it. An insert waits until a stash entry is
-  // sure to be free for it, so it never finds the stash full. One into a closed pair
-  // waits as well, because only S8 can tell. Moves stay behind the port requests, which
-  // keeps the lookup wait bounded. A re-lookup whose inserts have been granted goes
-  // ahead of the ports, because it has already spent most of its age.
+  // The insert queue and the moves share one grant in four, and a ready head of the
+  // insert queue goes first in that turn, because a deferred lookup waits behind it. An
+  // insert waits until a stash entry is sure to be free for it, so it never finds the
+  // stash full. One into a closed pair waits as well, because only S8 can tell. A
+  // re-lookup needs no stash entry, only the age limit of a port's request. Moves stay
+  // behind the port requests, which keeps the lookup wait bounded.
   assign scrub_urgent  = scrub_high && !scrub_last;
-  assign insert_ready  = insert_waiting && stash_room;
+  assign insert_ready  = insert_waiting && (iq_head[IQ_AGAIN] ? again_ready : stash_room);
   assign queue_waiting = insert_ready || move_waiting;
   assign service_turn  = queue_waiting && (service_wait == 2'd3 || !port_found);
 
   // A port is granted when one is found and nothing ahead of it takes the cycle. This
   // leaves the fresh flags out, so it forms beside the pick and meets it at the take.
-  assign port_turn = port_admit && !flush_pending && !scrub_urgent && !again_ready &&
+  assign port_turn = port_admit && !flush_pending && !scrub_urgent &&
                      !(queue_waiting && service_wait == 2'd3);
 
   // queue and scrub flags
@@ -372,12 +366,27 @@ module flow_engine
       end
     end
 
-  logic pick_again;
+  // re-lookup at the head of the insert queue
+  // Its age flag is formed a cycle ahead from the head it saw then, so it is not used
+  // in the cycle after the head changes. A stale re-lookup leaves the queue in a cycle
+  // that carries out no grant, so it never meets the pop of a take.
+  logic iq_head_new, again_young;
+
+  always_ff @(posedge core_clk or posedge rst)
+    if (rst) begin
+      iq_head_new <= 1'b1;
+      again_young <= 1'b0;
+    end else begin
+      iq_head_new <= iq_empty || iq_pop;
+      again_young <= CYCLE_W'(cycle_count - iq_head[IQ_BORN +: CYCLE_W]) < CYCLE_W'(LOOKUP_DISCARD_AGE);
+    end
+
+  assign again_ready = again_young && !iq_head_new;
+  assign again_stale = insert_waiting && iq_head[IQ_AGAIN] && !again_young && !iq_head_new && !take_any;
 
   always_comb begin
     pick_flush  = 1'b0;
     pick_scrub  = 1'b0;
-    pick_again  = 1'b0;
     pick_insert = 1'b0;
     pick_move   = 1'b0;
     pick_port   = 1'b0;
@@ -386,8 +395,6 @@ module flow_engine
         pick_flush = 1'b1;
       else if (scrub_urgent)
         pick_scrub = 1'b1;
-      else if (again_ready)
-        pick_again = 1'b1;
       else if (service_turn) begin
         if (insert_ready)
           pick_insert = 1'b1;
@@ -428,11 +435,11 @@ module flow_engine
       service_wait    <= '0;
       scrub_last      <= 1'b0;
     end else begin
-      take_any    <= can_issue && (flush_pending || scrub_due || again_ready || queue_waiting || port_found);
+      take_any    <= can_issue && (flush_pending || scrub_due || queue_waiting || port_found);
       take_flush  <= pick_flush;
       take_scrub  <= pick_scrub;
       take_insert <= pick_insert;
-      take_again  <= pick_again;
+      take_again  <= pick_insert && iq_head[IQ_AGAIN];
       take_move   <= pick_move;
       take_lookup <= pick_port;
       take_port   <= {8{port_turn}} & port_pick;
@@ -455,7 +462,7 @@ module flow_engine
     end
   end
 
-  assign iq_pop = take_insert;
+  assign iq_pop = take_insert || again_stale;
   assign mq_pop = take_move;
 
 `ifdef ACKF_ASSERT
@@ -487,7 +494,7 @@ module flow_engine
               scrub_due == (scrub_owed != '0) && scrub_high == (scrub_owed >= 10'(SCRUB_URGENT)))
         else $error("flow engine: S1 flags %b%b%b%b against queue counts %0d %0d, scrub debt %0d",
                     insert_waiting, move_waiting, scrub_due, scrub_high, iq_count, mq_count, scrub_owed);
-      assert (take_any == (take_flush || take_scrub || take_again || take_insert || take_move || take_lookup))
+      assert (take_any == (take_flush || take_scrub || take_insert || take_move || take_lookup))
         else $error("flow engine: take %b without its kind", take_any);
       if (take_any)
         assert (take_port == (take_lookup ? 8'd1 << take_choice : 8'd0))
@@ -506,8 +513,7 @@ module flow_engine
   logic                 grant_bank;
   logic [BUCKET_W-1:0]  grant_bucket;
   logic [STASH_W-1:0]   move_index;
-  logic [OPREC_W-1:0]   insert_record, again_record, move_record, scrub_record, flush_record;
-  logic [AQ_W-1:0]      aq_head;
+  logic [OPREC_W-1:0]   insert_record, move_record, scrub_record, flush_record;
 
   assign move_index = mq_head[2 +: STASH_W];
 
@@ -517,23 +523,18 @@ module flow_engine
     scrub_record = '0;
     scrub_record[OR_KIND +: 3] = K_SCRUB;
     insert_record = '0;
-    insert_record[OR_KIND +: 3]    = iq_head[IQ_LEARN] ? K_LEARN : K_INSERT;
+    insert_record[OR_KIND +: 3]    = iq_head[IQ_AGAIN] ? K_LOOKUP : iq_head[IQ_LEARN] ? K_LEARN : K_INSERT;
+    insert_record[OR_AGAIN]        = iq_head[IQ_AGAIN];
     insert_record[OR_CWS +: 4]     = iq_head[IQ_CWS +: 4];
     insert_record[OR_REQ +: REQ_W] = iq_head[IQ_REQ +: REQ_W];
     insert_record[OR_PORT +: 3]    = iq_head[IQ_PORT +: 3];
-    again_record = '0;
-    again_record[OR_KIND +: 3]     = K_LOOKUP;
-    again_record[OR_AGAIN]         = 1'b1;
-    again_record[OR_REQ +: REQ_W]  = aq_head[AQ_REQ +: REQ_W];
-    again_record[OR_PORT +: 3]     = aq_head[AQ_PORT +: 3];
     move_record = '0;
     move_record[OR_KIND +: 3]      = K_MOVE;
     move_record[OR_STASH +: STASH_W] = move_index;
     move_record[OR_VERSION +: 2]   = mq_head[1:0];
 
     grant_record = ({OPREC_W{take_flush}} & flush_record) | ({OPREC_W{take_scrub}} & scrub_record) |
-                   ({OPREC_W{take_insert}} & insert_record) | ({OPREC_W{take_move}} & move_record) |
-                   ({OPREC_W{take_again}} & again_record);
+                   ({OPREC_W{take_insert}} & insert_record) | ({OPREC_W{take_move}} & move_record);
     for (int p = 0; p < 8; p++) begin
       logic [OPREC_W-1:0] port_record;
       port_record = '0;
@@ -1897,9 +1898,9 @@ module flow_engine
       inserts_ahead <= '0;
       stash_room    <= 1'b1;
     end else begin
-      inserts_ahead <= inserts_ahead + STASH_COUNT_W'(take_insert) -
+      inserts_ahead <= inserts_ahead + STASH_COUNT_W'(take_insert && !take_again) -
                        STASH_COUNT_W'(write_back && (loop_kind == K_INSERT || loop_kind == K_LEARN));
-      stash_room    <= stash_used + inserts_ahead + STASH_COUNT_W'(take_insert) <
+      stash_room    <= stash_used + inserts_ahead + STASH_COUNT_W'(take_insert && !take_again) <
                        STASH_COUNT_W'(STASH_DEPTH);
     end
   end
@@ -1979,9 +1980,8 @@ module flow_engine
   // A valid cookie passes when its check ends, and its insert is pending from then
   // until its write-back, however long it waits for a stash entry. A miss whose bucket
   // and tag match a pending insert was too early to see it, so unless its own cookie
-  // passes it gives no verdict yet and waits in the re-lookup queue until that insert
-  // has been granted, then goes round again. A re-lookup that misses is not deferred
-  // again.
+  // passes it gives no verdict yet and goes through the insert queue again, behind
+  // that insert, as a re-lookup. A re-lookup that misses is not deferred again.
   logic               s9_valid, s9_hit, s9_tag_fail, s9_again;
   logic [2:0]         s9_kind;
   logic [2:0]         s9_port;
@@ -2062,10 +2062,10 @@ module flow_engine
   localparam int PEND_DEPTH = RESERVE + STASH_DEPTH;
   localparam int PEND_W     = $clog2(PEND_DEPTH);
 
-  logic [PEND_DEPTH-1:0] pend_valid, pend_waiting;
+  logic [PEND_DEPTH-1:0] pend_valid;
   logic [BUCKET_W-1:0]   pend_bucket [PEND_DEPTH];
   logic [TAG_W-1:0]      pend_tag    [PEND_DEPTH];
-  logic [PEND_W-1:0]     pend_in, pend_out, pend_grant;
+  logic [PEND_W-1:0]     pend_in, pend_out;
   logic                  pend_push, pend_join, pend_pop;
   logic [BUCKET_W-1:0]   join_bucket;
   logic [TAG_W-1:0]      join_tag;
@@ -2083,22 +2083,15 @@ module flow_engine
 
   always_ff @(posedge core_clk or posedge rst)
     if (rst) begin
-      pend_join    <= 1'b0;
-      pend_valid   <= '0;
-      pend_waiting <= '0;
-      pend_in      <= '0;
-      pend_out     <= '0;
-      pend_grant   <= '0;
+      pend_join  <= 1'b0;
+      pend_valid <= '0;
+      pend_in    <= '0;
+      pend_out   <= '0;
     end else begin
       pend_join <= pend_push;
       if (pend_join) begin
-        pend_valid[pend_in]   <= 1'b1;
-        pend_waiting[pend_in] <= 1'b1;
+        pend_valid[pend_in] <= 1'b1;
         pend_in <= pend_in == PEND_W'(PEND_DEPTH - 1) ? '0 : pend_in + 1'b1;
-      end
-      if (take_insert) begin
-        pend_waiting[pend_grant] <= 1'b0;
-        pend_grant <= pend_grant == PEND_W'(PEND_DEPTH - 1) ? '0 : pend_grant + 1'b1;
       end
       if (pend_pop) begin
         pend_valid[pend_out] <= 1'b0;
@@ -2144,60 +2137,14 @@ module flow_engine
   assign verify_verdict = verify_valid && !verify_again;
 
   assign pend_push    = verify_insert || verify_learn;
-  assign iq_push      = verify_insert || verify_learn;
+  assign iq_push      = verify_insert || verify_learn || verify_again;
   // The request's age is exact here, because every lookup reaches its cookie result
   // within its verdict deadline.
   logic [TIME_W-1:0] verify_age;
 
   assign verify_age   = now - miss_head[RQ_TIME +: TIME_W];
-  assign iq_push_data = {miss_head[REQ_W +: 3], miss_head[REQ_W-1:0], verify_pass ? verify_cws : 4'd14,
-                         verify_learn};
-
-  // re-lookup queue
-  // The head's flags are formed a cycle ahead from the head they saw, so they are not
-  // used in the cycle after the head changes. The head waits while any pending insert
-  // with its bucket and tag has not been taken at S1. Its grant then comes at least
-  // three cycles after that take, and S8 keeps the order of the takes. A stale
-  // re-lookup leaves the queue in a cycle that carries out no grant, so it never meets
-  // the pop of a take.
-  logic            aq_push, aq_pop;
-  logic [AQ_W-1:0] aq_push_data;
-  // verilator lint_off UNUSEDSIGNAL
-  logic            aq_full, aq_empty;
-  logic [$clog2(RESERVE+1)-1:0] aq_count;
-  // verilator lint_on UNUSEDSIGNAL
-  logic [PEND_DEPTH-1:0] head_blocked;
-  logic            aq_head_new, again_young, again_clear;
-
-  assign aq_push      = verify_again;
-  assign aq_pop       = take_again || again_stale;
-  assign aq_push_data = {CYCLE_W'(cycle_count - CYCLE_W'(verify_age)), miss_head[MISS_BUCKET +: BUCKET_W],
-                         miss_head[MISS_TAG +: TAG_W], miss_head[REQ_W +: 3], miss_head[REQ_W-1:0]};
-
-  flow_fifo #(.WIDTH(AQ_W), .DEPTH(RESERVE)) again_queue (
-    .clk(core_clk), .rst(rst), .push(aq_push), .push_data(aq_push_data), .pop(aq_pop),
-    .head(aq_head), .empty(aq_empty), .full(aq_full), .count(aq_count));
-
-  always_comb
-    for (int e = 0; e < PEND_DEPTH; e++)
-      head_blocked[e] = pend_valid[e] && pend_waiting[e] && pend_bucket[e] == aq_head[AQ_BUCKET +: BUCKET_W] &&
-                        pend_tag[e] == aq_head[AQ_TAG +: TAG_W];
-
-  always_ff @(posedge core_clk or posedge rst)
-    if (rst) begin
-      again_waiting <= 1'b0;
-      aq_head_new   <= 1'b1;
-      again_young   <= 1'b0;
-      again_clear   <= 1'b0;
-    end else begin
-      again_waiting <= aq_push || aq_count > 5'd1 || (aq_count == 5'd1 && !aq_pop);
-      aq_head_new   <= aq_empty || aq_pop;
-      again_young   <= CYCLE_W'(cycle_count - aq_head[AQ_BORN +: CYCLE_W]) < CYCLE_W'(LOOKUP_DISCARD_AGE);
-      again_clear   <= head_blocked == '0;
-    end
-
-  assign again_ready = again_waiting && again_young && again_clear && !aq_head_new;
-  assign again_stale = again_waiting && !again_young && !aq_head_new && !take_any;
+  assign iq_push_data = {CYCLE_W'(cycle_count - CYCLE_W'(verify_age)), miss_head[REQ_W +: 3], miss_head[REQ_W-1:0],
+                         verify_pass ? verify_cws : 4'd14, verify_learn, verify_again};
 
   // hit verdicts wait here while a cookie result holds the bus
   logic       vq_empty;
@@ -2242,7 +2189,7 @@ module flow_engine
       reserved <= '0;
     else
       reserved <= reserved + RES_W'(take_lookup) - RES_W'(s9_pass_hit) - RES_W'(verify_drop)
-                  - RES_W'(take_insert) - RES_W'(again_stale);
+                  - RES_W'(take_insert && !take_again) - RES_W'(again_stale);
   end
 
   // -------------------------------------------------------------------------
@@ -2575,19 +2522,13 @@ module flow_engine
         assert (TIME_W'(now - take_born) <= TIME_W'(LOOKUP_DISCARD_AGE + 1))
           else $error("flow engine: lookup granted at age %0d", TIME_W'(now - take_born - 1'b1));
       if (take_again)
-        assert (CYCLE_W'(cycle_count - aq_head[AQ_BORN +: CYCLE_W]) <= CYCLE_W'(LOOKUP_DISCARD_AGE + 1))
+        assert (CYCLE_W'(cycle_count - iq_head[IQ_BORN +: CYCLE_W]) <= CYCLE_W'(LOOKUP_DISCARD_AGE + 1))
           else $error("flow engine: re-lookup granted at age %0d",
-                      CYCLE_W'(cycle_count - aq_head[AQ_BORN +: CYCLE_W] - 1'b1));
-      if (aq_push)
-        assert (verify_age < TIME_W'(VERDICT_BUDGET) && aq_push_data[AQ_BORN +: CYCLE_W] ==
+                      CYCLE_W'(cycle_count - iq_head[IQ_BORN +: CYCLE_W] - 1'b1));
+      if (iq_push)
+        assert (verify_age < TIME_W'(VERDICT_BUDGET) && iq_push_data[IQ_BORN +: CYCLE_W] ==
                 lookup_born[miss_head[REQ_W +: 3]][miss_head[RQ_HANDLE +: HANDLE_W]])
-          else $error("flow engine: re-lookup queued at age %0d with an allocation cycle not its lookup's", verify_age);
-      if (aq_push) assert (!aq_full) else $error("flow engine: re-lookup queue overflow");
-      assert (again_waiting == !aq_empty)
-        else $error("flow engine: re-lookup flag %b against queue count %0d", again_waiting, aq_count);
-      if (take_insert)
-        assert (pend_valid[pend_grant] && pend_waiting[pend_grant])
-          else $error("flow engine: insert taken without its pending entry");
+          else $error("flow engine: entry queued at age %0d with an allocation cycle not its lookup's", verify_age);
       if (verdict_valid)
         assert (!verdict_slack[CYCLE_W-1])
           else $error("flow engine: verdict for port %0d handle %h %0d cycles past its deadline",

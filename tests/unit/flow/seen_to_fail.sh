@@ -49,7 +49,7 @@ faults=(
   "stale-short-hold|relookup_stale|the discarded re-lookup got a verdict|re-lookup was not discarded|the discarded re-lookup reached S8"
   "stale-counter|relookup_stale|did not count the one re-lookup discarded"
   "stale-later-forged|relookup_stale|next server segment did not hit"
-  "displacing-held|stash_full|after its insert had been granted"
+  "displacing-held|stash_full|behind an insert that was not held"
   "displacing-ack|stash_full|displacing inserts: a handshake ACK did not pass"
   "displacing-answer|stash_full|displacing inserts: an answer did not pass"
   "displacing-held-count|stash_full|inserts held other than those beyond the stash"

@@ -39,8 +39,7 @@ constexpr uint64_t kNever = ~uint64_t(0);
 
 // request layout of the insert queue entry: re-lookup flag, learning flag, cookie scale,
 // request, port
-constexpr unsigned kInsertRequest = 5, kInsertPort = kInsertRequest + kReqWidth;
-constexpr unsigned kAgainRequest = 0, kAgainPort = kReqWidth;
+constexpr unsigned kInsertAgain = 0, kInsertRequest = 6, kInsertPort = kInsertRequest + kReqWidth;
 
 // Bad inputs for the checks: --inject=name corrupts one expectation or one stimulus
 // once, and the check that it aims at must then fail.
@@ -353,32 +352,41 @@ struct Bench {
     ++cycle;
   }
 
-  // grants, holds and discards at the heads of the insert and re-lookup queues, before the edge
+  // grants, holds and discards at the head of the insert queue, before the edge
   void insert_queue_head() {
     auto* root = top->rootp;
+    if (root->flow_engine__DOT__iq_empty) return;
+    const auto& head = root->flow_engine__DOT__iq_head;
+    unsigned key = (get_bits(head, kInsertPort, 3) << 8) | get_bits(head, kInsertRequest + kReqHandle, 8);
+    bool again = get_bits(head, kInsertAgain, 1);
     char text[200];
-    if (!root->flow_engine__DOT__aq_empty) {
-      const auto& head = root->flow_engine__DOT__aq_head;
-      unsigned key = (get_bits(head, kAgainPort, 3) << 8) | get_bits(head, kAgainRequest + kReqHandle, 8);
-      if (root->flow_engine__DOT__again_stale) {
-        auto found = outstanding.find(key);
-        if (found != outstanding.end() && inject("stale-undeferred")) found->second.stage = Stage::Hit;
-        if (found == outstanding.end() || found->second.stage != Stage::Deferred) {
-          fail("re-lookup discarded at the re-lookup queue head for no deferred lookup");
-          return;
-        }
-        uint64_t age = cycle - found->second.born_cycle;
-        if (inject("relookup-discard-age")) age = kDiscardAge;
-        if (age <= kDiscardAge) {
-          std::snprintf(text, sizeof text, "re-lookup of port %u handle %u discarded at age %llu, not past %u",
-                        key >> 8, key & 0xff, (unsigned long long)age, kDiscardAge);
-          fail(text);
-        }
-        outstanding.erase(found);
-        discarded.insert(key);
-        ++relookup_discards;
-        if (on_relookup_discard) on_relookup_discard(key >> 8, key & 0xff);
-      } else if (root->flow_engine__DOT__take_again) {
+
+    if (again && root->flow_engine__DOT__again_stale) {
+      auto found = outstanding.find(key);
+      if (found != outstanding.end() && inject("stale-undeferred")) found->second.stage = Stage::Hit;
+      if (found == outstanding.end() || found->second.stage != Stage::Deferred) {
+        fail("re-lookup discarded at the insert queue head for no deferred lookup");
+        return;
+      }
+      uint64_t age = cycle - found->second.born_cycle;
+      if (inject("relookup-discard-age")) age = kDiscardAge;
+      if (age <= kDiscardAge) {
+        std::snprintf(text, sizeof text, "re-lookup of port %u handle %u discarded at age %llu, not past %u",
+                      key >> 8, key & 0xff, (unsigned long long)age, kDiscardAge);
+        fail(text);
+      }
+      outstanding.erase(found);
+      discarded.insert(key);
+      ++relookup_discards;
+      if (on_relookup_discard) on_relookup_discard(key >> 8, key & 0xff);
+      return;
+    }
+
+    if (root->flow_engine__DOT__take_insert) {
+      bool take_again = root->flow_engine__DOT__take_again;
+      if (take_again && inject("grant-kind")) take_again = false;
+      if (take_again != again) fail("insert queue grant of the wrong kind");
+      if (again) {
         ++relookups;
         auto found = outstanding.find(key);
         if (found != outstanding.end() && inject("relookup-undeferred")) found->second.stage = Stage::Missed;
@@ -394,18 +402,8 @@ struct Bench {
                         key >> 8, key & 0xff, (unsigned long long)age, kDiscardAge);
           fail(text);
         }
+        return;
       }
-    }
-
-    if (root->flow_engine__DOT__iq_empty) return;
-    const auto& head = root->flow_engine__DOT__iq_head;
-    unsigned key = (get_bits(head, kInsertPort, 3) << 8) | get_bits(head, kInsertRequest + kReqHandle, 8);
-    const bool again = false;
-
-    if (root->flow_engine__DOT__take_insert) {
-      bool take_again = root->flow_engine__DOT__take_again;
-      if (inject("grant-kind")) take_again = true;
-      if (take_again) fail("insert queue grant of the wrong kind");
       insert_granted[key] = cycle;
       if (PendingInsert* insert = pending_insert(key))
         if (!inject("insert-grant-unseen")) insert->granted = cycle;
@@ -1809,11 +1807,9 @@ bool displacing_inserts(Bench& b, const char* name, unsigned count, uint64_t see
       auto found = replies.find((port << 8) | handle);
       if (found == replies.end()) return;
       ++answers_discarded;
-      // A re-lookup may be discarded only while its own insert still waits for its
-      // grant, or within the three cycles the grant takes to reach the decision.
       bool held = false;
       for (const PendingInsert& insert : b.inserts)
-        if (insert.key == found->second && (insert.granted == kNever || insert.granted + 3 >= b.cycle)) held = true;
+        if (insert.key == found->second && insert.held) held = true;
       if (inject("displacing-held")) held = false;
       if (!held) ++discarded_unheld;
       replies.erase(found);
@@ -1839,7 +1835,7 @@ bool displacing_inserts(Bench& b, const char* name, unsigned count, uint64_t see
               count * rounds, answers, answers_deferred, answers_discarded);
   if (acks_passed != count * rounds) b.fail("displacing inserts: a handshake ACK did not pass");
   if (answers + answers_discarded != count * rounds) b.fail("displacing inserts: an answer did not pass");
-  if (discarded_unheld != 0) b.fail("displacing inserts: an answer was discarded after its insert had been granted");
+  if (discarded_unheld != 0) b.fail("displacing inserts: an answer was discarded behind an insert that was not held");
   if (held != expected_held) b.fail("displacing inserts: inserts held other than those beyond the stash");
   if (count > kStashDepth && waits == 0) b.fail("displacing inserts: no insert was held");
   if (count <= kStashDepth && waits != 0) b.fail("displacing inserts: an insert was held with stash entries free");
@@ -2014,6 +2010,7 @@ bool case_closed_held(Bench& b) {
   for (unsigned t = 0; t < 100000 && result < 0; ++t) {
     auto* root = b.top->rootp;
     bool at_head = !root->flow_engine__DOT__iq_empty &&
+                   !Bench::get_bits(root->flow_engine__DOT__iq_head, kInsertAgain, 1) &&
                    ((Bench::get_bits(root->flow_engine__DOT__iq_head, kInsertPort, 3) << 8) |
                     Bench::get_bits(root->flow_engine__DOT__iq_head, kInsertRequest + kReqHandle, 8)) == fifth_key;
     if (at_head && !at_head_seen) {

@@ -721,3 +721,43 @@ unchanged. The same four seeds of c582387:
 | core_clk (75 MHz) | 74.6 / 76.4 / 78.8 / 77.5 | 77.4 / 76.2 / 77.4 / 78.8 |
 | worst receive clock (125 MHz) | 162.8 / 139.9 / 134.6 / 148.0 | 144.4 / 157.1 / 152.2 / 136.3 |
 | hold violations | 0 / 0 / 0 / 0 | 0 / 0 / 0 / 0 |
+
+## The deferral, and a re-lookup queue of its own that did not route (commits 7d5eef0 and b304b2e)
+
+A valid cookie now passes when its cookie check ends, and a miss that matches a pending
+insert is deferred behind it as a re-lookup. The engine keeps the bucket and tag of up to
+20 pending inserts and compares every miss with them, two cycles behind its write-back. The
+first form put the pending-insert write straight on the verifier's output, and the flow
+engine out of context dropped to 106.4 MHz on seed 1 (verify_pass through the learning and
+push terms into the entries' enables, 9.40 ns with six LUTs). The entry now joins a cycle
+after the cookie result, and the unit came back to 112.1 MHz, then 119.5 MHz with the
+re-lookup's 24-bit allocation cycle in the insert queue (7d5eef0). `make pnr` of 7d5eef0,
+in a work tree of its own, met every clock on every seed and converged in 69 to 91 router2
+iterations:
+
+| Clock (target) | 7d5eef0, seed 1 / 2 / 3 / 4 |
+|---|---|
+| clk125 (125 MHz) | 144.8 / 133.1 / 136.7 / 135.4 |
+| core_clk (75 MHz) | 81.4 / 76.7 / 79.0 / 76.2 |
+| worst receive clock (125 MHz) | 157.5 / 168.7 / 156.2 / 154.9 |
+| hold violations | 0 / 0 / 0 / 0 |
+
+The load study then showed that a re-lookup waiting in the insert queue behind held
+inserts of other flows is nearly always discarded, so b304b2e gave re-lookups a queue of
+their own (16 entries of 284 bits), a second compare of the 20 pending entries against its
+head, and a grant ahead of the ports. That added 1,312 LUT4, 65 distributed RAM cells and
+299 flip-flops to the synthesized design, and the static placer's wire length grew by 6.5 %
+on seed 1 (478,358 against 449,193). router2 did not converge on any seed. Overused wires
+fell to 615 to 1,500 by iteration 30 to 36 and then rose again, with the arcs failing
+timing:
+
+```
+seed 1  iter=46 wires=1355513 overused=5784 tmgfail=717
+seed 2  iter=46 wires=1341536 overused=5412 tmgfail=1260
+seed 3  iter=58 wires=1337651 overused=3691 tmgfail=298
+seed 4  iter=48 wires=1342706 overused=3985 tmgfail=1587
+```
+
+That is the pattern of the eight-entry stash above, and the run was stopped after 40
+minutes. The engine went back to the single insert queue of 7d5eef0, which the release run
+places and routes.
