@@ -470,7 +470,7 @@ than the card's after a late lookup. The study has no scrubber and no flush.
 
 ## A re-lookup queue of its own, commit 73d31f9
 
-Under the new re-lookup rule a deferred answer no longer joins the insert queue. It waits in a
+Under this re-lookup rule a deferred answer no longer joins the insert queue. It waits in a
 re-lookup queue of its own (up to 16 entries, each with the b0 and tag of its lookup), and
 the head becomes eligible once no pending insert with its b0 and tag is still waiting for
 its S1 grant. It does not have to wait for the write-back, because S8 order follows grant
@@ -595,3 +595,9 @@ stash_study --seeds 160 --threads 12 --require-answers --relookup own-first --mo
 Not run: the rule in the RTL, the testbenches and the ordering models, a flush or scrub
 ahead of a re-lookup, loads above 60 % and other new-flow rates. Late-lookup counts with
 Poisson arrivals vary a lot between seed sets, so they compare the rules only roughly.
+
+The RTL of this rule (commit b304b2e) did not route: router2 diverged on all four seeds
+(place and route run record). The engine keeps the insert-queue rule, the fifo rows
+above, so the figures that hold for the card are those of the previous section: at
+even arrivals about one answer in 8 fills deferred and discarded when its server answers
+at once, and many more with Poisson arrivals.
