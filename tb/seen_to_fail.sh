@@ -1,7 +1,7 @@
 #!/bin/bash
-# Shows each testbench check failing once: every injected fault must make the smoke
-# or capture case fail with its own message, and the case runner must fail on a
-# missing simulator, an unknown case and a crash.
+# Shows each testbench check failing once: every injected fault must make its case
+# fail with its own message, and the case runner must fail on a missing simulator, an
+# unknown case and a crash.
 simulator=$1
 log_dir=$2
 mkdir -p "$log_dir"
@@ -25,115 +25,94 @@ if [ ! -x "$simulator" ]; then
   exit 1
 fi
 
-# control: without a fault the smoke case passes, so each failure below is the fault's
-timeout 900 "$simulator" --case=smoke > "$log_dir/control.log" 2>&1
-control=$?
-if [ $control = 0 ]; then
-  echo "PASS control: the smoke case passes without a fault"
-  caught=$((caught + 1))
-else
-  echo "FAIL control: the smoke case fails without a fault (exit $control), so the runs below prove less"
-  missed=$((missed + 1))
-fi
+# A clean control run of the case, then one run per fault in that case, two at a time.
+# Each entry is the fault's name and the message its check must print.
+run_group() {
+  local case_name=$1 label=$2
+  shift 2
+  timeout 900 "$simulator" --case="$case_name" > "$log_dir/$label-control.log" 2>&1
+  local control=$?
+  if [ $control = 0 ]; then
+    echo "PASS $label-control: the $case_name case passes without a fault"
+    caught=$((caught + 1))
+  else
+    echo "FAIL $label-control: the $case_name case fails without a fault (exit $control), so the runs below prove less"
+    missed=$((missed + 1))
+  fi
+  local pids=() entry name pattern
+  for entry in "$@"; do
+    name=${entry%%|*}
+    ( timeout 900 "$simulator" --case="$case_name" --inject="$name" > "$log_dir/$name.log" 2>&1
+      echo $? > "$log_dir/$name.status" ) &
+    pids+=($!)
+    if [ ${#pids[@]} -ge 2 ]; then wait "${pids[0]}"; pids=("${pids[@]:1}"); fi
+  done
+  wait
+  for entry in "$@"; do
+    name=${entry%%|*}
+    pattern=${entry#*|}
+    judge "inject-$name" "$(cat "$log_dir/$name.status" 2>/dev/null || echo missing)" "$log_dir/$name.log" "$pattern"
+  done
+}
 
-# fault name and the message its check must print
-faults=(
-  "latency|us after its last byte arrived"
-  "preamble|frame without a 7-byte preamble and SFD"
-  "gap|transmit gap of 5 bytes, under 8"
-  "counter|counter port 0 rx frames is"
-  "verdict|result "
-  "relay|relays not energized with the watchdog alive"
-)
-pids=()
-for entry in "${faults[@]}"; do
-  name=${entry%%|*}
-  ( timeout 900 "$simulator" --case=smoke --inject="$name" > "$log_dir/$name.log" 2>&1
-    echo $? > "$log_dir/$name.status" ) &
-  pids+=($!)
-  if [ ${#pids[@]} -ge 2 ]; then wait "${pids[0]}"; pids=("${pids[@]:1}"); fi
-done
-wait
-for entry in "${faults[@]}"; do
-  name=${entry%%|*}
-  pattern=${entry#*|}
-  judge "inject-$name" "$(cat "$log_dir/$name.status" 2>/dev/null || echo missing)" "$log_dir/$name.log" "$pattern"
-done
+# the smoke case's checks of the pins, the counters, the replay and the engine's verdicts
+run_group smoke smoke \
+  "latency|us after its last byte arrived" \
+  "preamble|frame without a 7-byte preamble and SFD" \
+  "gap|transmit gap of 5 bytes, under 8" \
+  "counter|counter port 0 rx frames is" \
+  "verdict|result " \
+  "relay|relays not energized with the watchdog alive" \
+  "verdict-cycle|verdict on the engine's bus in the cycle after its cookie result" \
+  "verdict-polarity|in the cycle after the cookie result of" \
+  "verdict-past-deadline|cycles its deadline allows" \
+  "hit-drop|but not in the cycle after a cookie result" \
+  "deferred-verdict|while its deferred lookup waited for its re-lookup" \
+  "defer-missed|was not deferred, but" \
+  "queue-order|was taken at S1, but the head of the insert queue is" \
+  "insert-grant-lost|the insert reached S8 without its take at S1"
 
-# the capture case's checks, each with its own fault, after a clean control run
-timeout 900 "$simulator" --case=capture > "$log_dir/capture-control.log" 2>&1
-control=$?
-if [ $control = 0 ]; then
-  echo "PASS capture-control: the capture case passes without a fault"
-  caught=$((caught + 1))
-else
-  echo "FAIL capture-control: the capture case fails without a fault (exit $control)"
-  missed=$((missed + 1))
-fi
-capture_faults=(
-  "capture-reason|, expected reason"
-  "capture-rate|which the sampling rule at one in 16 does not select"
-  "capture-lost|counter 14 moved by"
-  "capture-order|is out of drop order"
-  "capture-stamp|not above the previous record"
-  "capture-bytes|matches no frame that port"
-  "capture-room|was selected and not captured while the store held at most 15"
-  "capture-held|while CAPTURE_PENDING shows the port"
-  "capture-empty|emptied: CAPTURE_HELD"
-  "capture-readback| after writing 0x"
-  "capture-rare|fragment records for"
-  "capture-keep|receive reset of ports 2 and 3"
-  "capture-pop|CAPTURE_POP of ports 5 and 6"
-  "capture-reset|after the core reset and a CAPTURE_POP of every port"
-  "capture-unavailable|capture-table-unavailable: record 0"
-  "phy-irq|after clearing every bit with no event"
-  "phy-status|with both phy_int_n high"
+# the capture case's checks, each with its own fault
+run_group capture capture \
+  "capture-reason|, expected reason" \
+  "capture-rate|which the sampling rule at one in 16 does not select" \
+  "capture-lost|counter 14 moved by" \
+  "capture-order|is out of drop order" \
+  "capture-stamp|not above the previous record" \
+  "capture-bytes|matches no frame that port" \
+  "capture-room|was selected and not captured while the store held at most 15" \
+  "capture-held|while CAPTURE_PENDING shows the port" \
+  "capture-empty|emptied: CAPTURE_HELD" \
+  "capture-readback| after writing 0x" \
+  "capture-rare|fragment records for" \
+  "capture-keep|receive reset of ports 2 and 3" \
+  "capture-pop|CAPTURE_POP of ports 5 and 6" \
+  "capture-reset|after the core reset and a CAPTURE_POP of every port" \
+  "capture-unavailable|capture-table-unavailable: record 0" \
+  "phy-irq|after clearing every bit with no event" \
+  "phy-status|with both phy_int_n high" \
   "host-int|host_int_n low with IRQ_STATUS clear"
-)
-pids=()
-for entry in "${capture_faults[@]}"; do
-  name=${entry%%|*}
-  ( timeout 900 "$simulator" --case=capture --inject="$name" > "$log_dir/$name.log" 2>&1
-    echo $? > "$log_dir/$name.status" ) &
-  pids+=($!)
-  if [ ${#pids[@]} -ge 2 ]; then wait "${pids[0]}"; pids=("${pids[@]:1}"); fi
-done
-wait
-for entry in "${capture_faults[@]}"; do
-  name=${entry%%|*}
-  pattern=${entry#*|}
-  judge "inject-$name" "$(cat "$log_dir/$name.status" 2>/dev/null || echo missing)" "$log_dir/$name.log" "$pattern"
-done
 
 # the deadline case's counter and record checks
-timeout 900 "$simulator" --case=deadline > "$log_dir/deadline-control.log" 2>&1
-control=$?
-if [ $control = 0 ]; then
-  echo "PASS deadline-control: the deadline case passes without a fault"
-  caught=$((caught + 1))
-else
-  echo "FAIL deadline-control: the deadline case fails without a fault (exit $control)"
-  missed=$((missed + 1))
-fi
-deadline_faults=(
-  "late|counters 8 and 15 are"
-  "discarded|engine counter 12 (lookups discarded past their deadline) is"
+run_group deadline deadline \
+  "late|counters 8 and 15 are" \
+  "discarded|engine counter 12 (lookups discarded past their deadline) is" \
   "late-record|record 0: word 1"
-)
-pids=()
-for entry in "${deadline_faults[@]}"; do
-  name=${entry%%|*}
-  ( timeout 900 "$simulator" --case=deadline --inject="$name" > "$log_dir/$name.log" 2>&1
-    echo $? > "$log_dir/$name.status" ) &
-  pids+=($!)
-  if [ ${#pids[@]} -ge 2 ]; then wait "${pids[0]}"; pids=("${pids[@]:1}"); fi
-done
-wait
-for entry in "${deadline_faults[@]}"; do
-  name=${entry%%|*}
-  pattern=${entry#*|}
-  judge "inject-$name" "$(cat "$log_dir/$name.status" 2>/dev/null || echo missing)" "$log_dir/$name.log" "$pattern"
-done
+
+# The checks of deferred misses and their re-lookups, on short-b, whose mixed traffic
+# defers two misses behind pending inserts and grants both re-lookups.
+run_group short-b short-b \
+  "defer-twice|deferred its miss a second time" \
+  "defer-unwarranted|deferred its miss with no insert of its b0 and tag pending" \
+  "relookup-order|its re-lookup reached S8 ahead of the insert" \
+  "relookup-grant-age|was granted at S1 at age 125, past 124" \
+  "relookup-as-discard|was discarded at S1 at age" \
+  "relookup-lost|its re-lookup reached S8 without its take at S1" \
+  "relookup-head|was taken at S1, but the head of the insert queue is a re-lookup" \
+  "relookup-fields|fields differ from the deferred lookup" \
+  "relookup-resolved|its re-lookup reached S8 after its frame had been resolved without it" \
+  "relookup-stuck|its re-lookup was neither granted nor discarded" \
+  "insert-order|ahead of the older pending insert"
 
 # the runner's own failure paths
 runner=$(dirname "$0")/run_cases.sh

@@ -45,38 +45,61 @@ module tb_top (
 `endif
 
 `ifdef ACKF_TRACE
-  // insert grants and verdicts of the flow engine
-  import "DPI-C" function void ackf_insert_grant(input int port, input int handle, input int seq,
-    input int now, input int born);
-  import "DPI-C" function void ackf_engine_verdict(input int port, input int handle, input int pass);
-  import "DPI-C" function void ackf_insert_verdict_slot(input int port, input int handle, input int now);
+  // verdicts, insert-queue grants and discards, and resets of the flow engine
+  import "DPI-C" function void ackf_engine_verdict(input int port, input int handle, input int pass, input int age);
+  import "DPI-C" function void ackf_insert_grant(input int port, input int handle, input int age);
+  import "DPI-C" function void ackf_relookup_take(input int port, input int handle, input int age, input int discard);
+  import "DPI-C" function void ackf_engine_reset();
 
-  localparam int GRANT_REQUEST = 5;
+  localparam int HANDLE_W = ackf_pkg::HANDLE_W;
+  localparam int TIME_W   = ackf_pkg::TIME_W;
+  localparam int CYCLE_W  = 24;
 
-  // An insert's pass verdict is loaded from the grant queue or withheld in the cycle
-  // of the pop, so the cycle after it is the verdict's slot on the bus. The slot is
-  // reported after the bus, so the testbench sees whether a verdict filled it.
-  logic                         slot_valid;
-  logic [2:0]                   slot_port;
-  logic [ackf_pkg::HANDLE_W-1:0] slot_handle;
+  // insert queue entry: re-lookup flag, learning flag, cookie scale, request, port, allocation cycle
+  localparam int QUEUE_AGAIN   = 0;
+  localparam int QUEUE_REQUEST = 6;
+  localparam int QUEUE_PORT    = QUEUE_REQUEST + ackf_pkg::REQ_W;
+  localparam int QUEUE_BORN    = QUEUE_PORT + 3;
+
+  initial
+    if ($bits(dut.engine.iq_head) != QUEUE_BORN + CYCLE_W)
+      $fatal(1, "tb_top: insert queue entry of %0d bits, expected %0d", $bits(dut.engine.iq_head),
+             QUEUE_BORN + CYCLE_W);
+
+  // Allocation cycle of every lookup taken at S1, by port and handle, from its request
+  // time, so the ages below do not rest on the engine's own count for a re-lookup. A
+  // frame keeps its handle until it is resolved, which comes after its last verdict.
+  logic [CYCLE_W-1:0] lookup_born [8][1 << HANDLE_W];
+  logic [ackf_pkg::REQ_W-1:0] taken_request;
+
+  assign taken_request = dut.engine.held_request[dut.engine.take_choice];
+
+  always_ff @(posedge dut.engine.core_clk)
+    if (dut.engine.take_lookup)
+      lookup_born[dut.engine.take_choice][taken_request[ackf_pkg::RQ_HANDLE +: HANDLE_W]] <=
+        dut.engine.cycle_count - CYCLE_W'(TIME_W'(dut.engine.now - taken_request[ackf_pkg::RQ_TIME +: TIME_W]));
+
+  logic [2:0]          queue_port;
+  logic [HANDLE_W-1:0] queue_handle;
+  logic                engine_was_reset;
+
+  assign queue_port   = dut.engine.iq_head[QUEUE_PORT +: 3];
+  assign queue_handle = dut.engine.iq_head[QUEUE_REQUEST + ackf_pkg::RQ_HANDLE +: HANDLE_W];
 
   always_ff @(posedge dut.engine.core_clk) begin
-    slot_valid  <= !dut.engine.rst && dut.engine.gq_pop;
-    slot_port   <= dut.engine.gq_head[ackf_pkg::HANDLE_W +: 3];
-    slot_handle <= dut.engine.gq_head[0 +: ackf_pkg::HANDLE_W];
-  end
-
-  always_ff @(posedge dut.engine.core_clk) begin
-    if (!dut.engine.rst && dut.engine.take_insert)
-      ackf_insert_grant(int'(dut.engine.iq_head[GRANT_REQUEST + ackf_pkg::REQ_W +: 3]),
-        int'(dut.engine.iq_head[GRANT_REQUEST + ackf_pkg::RQ_HANDLE +: ackf_pkg::HANDLE_W]),
-        int'(dut.engine.iq_head[GRANT_REQUEST + ackf_pkg::RQ_SEQ +: 32]), int'(dut.engine.now),
-        int'(dut.engine.iq_head[GRANT_REQUEST + ackf_pkg::RQ_TIME +: ackf_pkg::TIME_W]));
+    engine_was_reset <= dut.engine.rst;
+    if (dut.engine.rst && !engine_was_reset)
+      ackf_engine_reset();
     if (!dut.engine.rst && dut.engine.verdict_valid)
       ackf_engine_verdict(int'(dut.engine.verdict_port), int'(dut.engine.verdict_handle),
-        int'(dut.engine.verdict_pass));
-    if (!dut.engine.rst && slot_valid)
-      ackf_insert_verdict_slot(int'(slot_port), int'(slot_handle), int'(dut.engine.now));
+        int'(dut.engine.verdict_pass),
+        int'(dut.engine.cycle_count - lookup_born[dut.engine.verdict_port][dut.engine.verdict_handle]));
+    if (!dut.engine.rst && dut.engine.take_insert && !dut.engine.take_again)
+      ackf_insert_grant(int'(queue_port), int'(queue_handle),
+        int'(dut.engine.cycle_count - dut.engine.iq_head[QUEUE_BORN +: CYCLE_W]));
+    if (!dut.engine.rst && (dut.engine.take_again || dut.engine.again_stale))
+      ackf_relookup_take(int'(queue_port), int'(queue_handle),
+        int'(dut.engine.cycle_count - lookup_born[queue_port][queue_handle]), int'(dut.engine.again_stale));
   end
 `endif
 

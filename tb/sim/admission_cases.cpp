@@ -1,5 +1,7 @@
 // Aging epoch under a busy loop, and a server's answer behind an insert into a full pair of buckets
 #include <algorithm>
+#include <cmath>
+#include <cstdlib>
 #include <cstdio>
 #include <deque>
 #include <functional>
@@ -429,6 +431,7 @@ void phase_colliding_inserts(Harness& harness, Phases& phases, ackf::Random& ran
   };
   CounterSet baseline = harness.read_counters();
   scoreboard.mark_counters();
+  uint64_t deferrals_mark = scoreboard.deferrals, relookups_mark = scoreboard.relookups;
 
   // every burst handshake ACK at one instant, then each answer right behind its ACK
   Time burst = harness.bench.now() + 2 * kUs;
@@ -480,11 +483,14 @@ void phase_colliding_inserts(Harness& harness, Phases& phases, ackf::Random& ran
          std::to_string(held.size()) + " inserts were granted after the stash had filled, expected " +
              std::to_string(held_expected));
 
-  // Every ACK leaves within 4 us of its last byte, its answer is sent as it leaves and
-  // passes, and every flow is in the table. A held insert's hold time and grant age are
-  // printed.
-  unsigned withheld = 0, answers_sent = 0;
+  // Every ACK passes at its cookie result within its deadline and leaves within 4 us of
+  // its last byte, its answer is sent as it leaves and passes, and every flow is in the
+  // table. A held insert's hold time and grant age are printed, and so is how each
+  // answer was looked up, directly or deferred behind its flow's insert.
+  unsigned answers_sent = 0;
   uint32_t passed[8] = {};
+  int least_verdict = INT32_MAX, most_verdict = -1;
+  std::string relookup_ages;
   for (unsigned index = 0; index < sets.size(); index++) {
     const FrameRecord* ack = find_frame(harness, acks[index].index);
     const FrameRecord* answer = find_frame(harness, answers[index].index);
@@ -498,22 +504,30 @@ void phase_colliding_inserts(Harness& harness, Phases& phases, ackf::Random& ran
       harness.bench.checks().fail(harness.bench.now(), set_name + ": the handshake ACK was never sent");
       continue;
     }
-    withheld += ack->withheld;
+    int verdict_age = ack->verdict_age;
+    Time after_cookie = ack->verdict_at - ack->cookie_at;
+    if ((is_held || held.empty()) && inject_once("admission-in-time")) verdict_age = kVerdictDeadline - kVerdictPath + 1;
+    if (ack->verdict_at >= 0) {
+      least_verdict = std::min(least_verdict, verdict_age);
+      most_verdict = std::max(most_verdict, verdict_age);
+    }
+    bool at_cookie = ack->cookie_at >= 0 && ack->verdict_at >= 0 && ack->verdict_pass &&
+                     std::abs(after_cookie - kCoreCycle) < kCoreCycle / 2;
+    expect(harness, at_cookie && verdict_age <= kVerdictDeadline - kVerdictPath,
+           set_name + ": the handshake ACK did not pass at its cookie result within its deadline (" +
+               (ack->verdict_at < 0 ? std::string("no verdict")
+                                    : std::string(ack->verdict_pass ? "pass" : "drop") + " at age " +
+                                          std::to_string(verdict_age) + ", " +
+                                          std::to_string(std::llround(static_cast<double>(after_cookie) / kCoreCycle)) +
+                                          " cycles after the cookie result") +
+               ")");
     if (is_held) {
-      printf("%s: set %u held its insert for %.3f us, from its cookie result to its grant at age %d; ", name.c_str(),
-             index, (ack->granted_at - ack->cookie_at) / 1e9, ack->grant_age);
-      if (ack->withheld)
-        printf("no verdict, the ACK was resolved late and %s, its insert at S8 %.3f us after the stash gave an entry "
-               "back\n", ack->transmitted ? "left" : "dropped", insert < 0 ? -1.0 : (insert - stash_freed) / 1e9);
-      else
-        printf("its ACK %s at its grant\n", ack->transmitted ? "passed" : "did not pass");
+      printf("%s: set %u held its insert for %.3f us, from its cookie result to its grant at age %d; its ACK passed "
+             "at its cookie result at age %d, and its insert reached S8 %.3f us after the stash gave an entry back\n",
+             name.c_str(), index, (ack->granted_at - ack->cookie_at) / 1e9, ack->grant_age, ack->verdict_age,
+             insert < 0 ? -1.0 : (insert - stash_freed) / 1e9);
       expect(harness, stash_freed >= 0 && ack->granted_at >= stash_freed,
              set_name + ": its insert was granted before any stash entry was given back");
-      bool withheld_here = ack->withheld;
-      if (in_time && inject_once("admission-in-time")) withheld_here = true;
-      expect(harness, !in_time || !withheld_here,
-             set_name + ": its held insert was granted at age " + std::to_string(ack->grant_age) +
-                 " behind chains of one move, and its verdict was withheld");
     }
     expect(harness, insert >= 0 && scoreboard.model().table.probe(segment_of(flow.answer())).result == ackf::RES_HIT,
            set_name + ": its insert never reached S8 or its flow is not in the table");
@@ -537,15 +551,22 @@ void phase_colliding_inserts(Harness& harness, Phases& phases, ackf::Random& ran
     answers_sent++;
     passed[flow.server_port] += answer->transmitted;
     Time lookup = answer_at.count(b0) ? answer_at[b0] : -1;
-    printf("%s: ACK on port %u left at %.3f us, grant at age %d, insert at S8 %.3f us after that, answer on port %u "
-           "started %.3f us after it, its lookup at S8 %.3f us after it (%s), answer %s\n",
-           set_name.c_str(), flow.client_port, ack->left / 1e9, ack->grant_age,
+    std::string relookup = "not deferred";
+    if (answer->deferrals) {
+      relookup = answer->relookup == Relookup::Retired
+                     ? "deferred, its re-lookup granted at age " + std::to_string(answer->relookup_age)
+                     : std::string("deferred, its re-lookup discarded");
+      if (answer->relookup == Relookup::Retired)
+        relookup_ages += (relookup_ages.empty() ? "" : " ") + std::to_string(answer->relookup_age);
+    }
+    printf("%s: ACK on port %u passed at age %d and left at %.3f us, insert granted at age %d and at S8 %.3f us "
+           "after the ACK left, answer on port %u started %.3f us after it, its first lookup at S8 %.3f us after it "
+           "(%s), %s, answer %s\n",
+           set_name.c_str(), flow.client_port, ack->verdict_age, ack->left / 1e9, ack->grant_age,
            insert < 0 ? -1.0 : (insert - ack->left) / 1e9, flow.server_port, (answer->start - ack->left) / 1e9,
            lookup < 0 ? -1.0 : (lookup - ack->left) / 1e9,
-           lookup < 0 ? "none" : ackf::op_result_name(answer_result[b0]), answer->transmitted ? "passed" : "dropped");
-    if (layout != Layout::Open)
-      expect(harness, ack->insert_timing == InsertTiming::InTime,
-             set_name + ": the handshake ACK did not pass at its insert's grant (" + ack->reason + ")");
+           lookup < 0 ? "none" : ackf::op_result_name(answer_result[b0]), relookup.c_str(),
+           answer->transmitted ? "passed" : "dropped");
     Time started = answer->start;
     if (inject_once("admission-answer")) started += kUs;
     expect(harness, started - ack->left < 500 * kNs,
@@ -560,7 +581,8 @@ void phase_colliding_inserts(Harness& harness, Phases& phases, ackf::Random& ran
              std::to_string(stash_expected));
 
   // The counters the burst must move. A closed pair evicts once per set and queues no
-  // move, and no ACK of any layout is resolved late.
+  // move, and no ACK or answer of any layout is resolved late. A deferred answer counts
+  // as a miss and an invalid cookie, and its re-lookup as a lookup again.
   if (in_time && !held.empty() && inject_once("admission-late-count")) {
     unsigned port = sets[held.front()].fresh.client_port;
     after.engine[kEngineDiscarded]++;
@@ -568,15 +590,21 @@ void phase_colliding_inserts(Harness& harness, Phases& phases, ackf::Random& ran
     after.port[port][PC_LATE]++;
   }
   auto engine = [&](unsigned n) { return after.engine[n] - baseline.engine[n]; };
-  expect_counter(harness, "engine counter 0 (lookups)", engine(0), set_count + answers_sent);
+  uint32_t deferred = static_cast<uint32_t>(scoreboard.deferrals - deferrals_mark);
+  uint32_t relookups = static_cast<uint32_t>(scoreboard.relookups - relookups_mark);
+  if (inject_once("admission-deferrals")) {
+    deferred++;
+    relookups++;
+  }
+  expect_counter(harness, "engine counter 0 (lookups)", engine(0), set_count + answers_sent + relookups);
   expect_counter(harness, "engine counter 1 (hits)", engine(1), answers_sent);
-  expect_counter(harness, "engine counter 2 (misses)", engine(2), set_count);
+  expect_counter(harness, "engine counter 2 (misses)", engine(2), set_count + deferred);
   expect_counter(harness, "engine counter 3 (valid cookies)", engine(3), set_count);
-  expect_counter(harness, "engine counter 4 (invalid cookies)", engine(4), 0);
+  expect_counter(harness, "engine counter 4 (invalid cookies)", engine(4), deferred);
   expect_counter(harness, "engine counter 5 (inserts)", engine(5), set_count);
   expect_counter(harness, "engine counter 6 (moves)", engine(6), open ? moves_expected : 0);
   expect_counter(harness, "engine counter 7 (evictions)", engine(7), open ? evictions_expected : set_count);
-  expect_counter(harness, "engine counter 12 (discarded or withheld)", engine(kEngineDiscarded), 0);
+  expect_counter(harness, "engine counter 12 (discarded)", engine(kEngineDiscarded), 0);
   for (unsigned port = 0; port < 8; port++) {
     auto delta = [&](unsigned n) { return after.port[port][n] - baseline.port[port][n]; };
     std::string counter = "port " + std::to_string(port) + " counter ";
@@ -585,9 +613,11 @@ void phase_colliding_inserts(Harness& harness, Phases& phases, ackf::Random& ran
     expect_counter(harness, counter + "7 (dropped by a policy)", delta(PC_DROPPED_POLICY), 0);
     expect_counter(harness, counter + "15 (resolved late)", delta(PC_LATE), 0);
   }
-  printf("%s: most stash entries in use %zu, inserts held %zu, verdicts withheld %u, moves %u, evictions %u, longest "
-         "wait from a cookie result to its grant %.3f us, longest insert after its frame left %.3f us\n",
-         name.c_str(), most_stashed, held.size(), withheld, engine(6), engine(7), longest_wait / 1e9,
+  printf("%s: most stash entries in use %zu, inserts held %zu, ACK verdict ages %d to %d, answers deferred %u, "
+         "re-lookups granted %u (ages %s), moves %u, evictions %u, longest wait from a cookie result to its grant "
+         "%.3f us, longest insert after its frame left %.3f us\n",
+         name.c_str(), most_stashed, held.size(), most_verdict < 0 ? -1 : least_verdict, most_verdict, deferred,
+         relookups, relookup_ages.empty() ? "none" : relookup_ages.c_str(), engine(6), engine(7), longest_wait / 1e9,
          scoreboard.insert_lag / 1e9);
   phases.end();
 }

@@ -107,22 +107,18 @@ void follow_up(Harness& harness, LateBurst& burst) {
 }
 
 struct LateCount {
-  unsigned late[8] = {}, late_left[8] = {}, shed[8] = {}, late_insert[8] = {};
+  unsigned late[8] = {}, late_left[8] = {}, shed[8] = {}, late_relookup[8] = {};
 };
 
-// A frame resolved late: its lookup discarded at S1, or its insert's verdict withheld
-// past the deadline
-bool resolved_late(const FrameRecord& frame) {
-  return frame.untraced == Untraced::Late || frame.insert_timing == InsertTiming::Late ||
-         (frame.insert_timing == InsertTiming::Either && !frame.transmitted);
-}
+// A frame resolved late: its lookup or its re-lookup discarded at S1
+bool resolved_late(const FrameRecord& frame) { return frame.untraced == Untraced::Late; }
 
 LateCount count_untraced(Harness& harness, const LateBurst& burst) {
   LateCount count;
   for (unsigned port = 0; port < 8; port++)
     for (uint64_t id : burst.burst_frames[port]) {
       const FrameRecord& frame = harness.scoreboard.frames().at(id);
-      if (frame.untraced == Untraced::No && resolved_late(frame)) count.late_insert[port]++;
+      if (frame.relookup != Relookup::None && resolved_late(frame)) count.late_relookup[port]++;
       if (resolved_late(frame)) {
         count.late[port]++;
         if (frame.transmitted) count.late_left[port]++;
@@ -160,8 +156,8 @@ void phase_late_drop(Harness& harness, Phases& phases, ackf::Random& random, uns
   scoreboard.allow_legit_shed = false;
 
   LateCount count = count_untraced(harness, burst);
-  printf("late-drop: %u rounds; late per port %s, of them with the insert verdict withheld %s, shed per port %s, worst latency "
-         "%.3f us\n", rounds, per_port(count.late).c_str(), per_port(count.late_insert).c_str(),
+  printf("late-drop: %u rounds; late per port %s, of them after a deferral %s, shed per port %s, worst latency "
+         "%.3f us\n", rounds, per_port(count.late).c_str(), per_port(count.late_relookup).c_str(),
          per_port(count.shed).c_str(), scoreboard.worst_latency / 1e9);
   expect(harness, count.late[0] > 0, "set-up: no frame of port 0 was resolved late");
   for (unsigned port = 0; port < 8; port++) {
@@ -214,9 +210,9 @@ void phase_late_pass(Harness& harness, Phases& phases, ackf::Random& random, uns
                "before its deadline", static_cast<unsigned long long>(id), port, latency / 1e9);
       expect(harness, latency >= 2400 * kNs, text);
     }
-  printf("late-pass: %u rounds; late and passed per port %s, of them with the insert verdict withheld %s, shed per port %s, "
+  printf("late-pass: %u rounds; late and passed per port %s, of them after a deferral %s, shed per port %s, "
          "late frames left %.3f to %.3f us after their last byte\n",
-         rounds, per_port(count.late_left).c_str(), per_port(count.late_insert).c_str(), per_port(count.shed).c_str(),
+         rounds, per_port(count.late_left).c_str(), per_port(count.late_relookup).c_str(), per_port(count.shed).c_str(),
          earliest_late == INT64_MAX ? 0.0 : earliest_late / 1e9, worst_late / 1e9);
   expect(harness, count.late_left[0] > 0, "set-up: no frame of port 0 was resolved late");
   for (unsigned port = 0; port < 8; port++)
@@ -273,19 +269,19 @@ void phase_overload(Harness& harness, Phases& phases, ackf::Random& random, doub
   CounterSet after = harness.read_counters();
   scoreboard.compare_counters(baseline, after, false);
 
-  // A handshake ACK with a valid cookie costs two operations and any other lookup one.
+  // A handshake ACK with a valid cookie costs two operations and any other lookup one,
+  // and a deferred lookup one more for its re-lookup.
   Time first_start = INT64_MAX, last_end = 0;
-  uint64_t offered = 0, lost = 0, frames = 0, lost_frames = 0, valid = 0, wasted = 0, insert_late = 0;
+  uint64_t offered = 0, lost = 0, frames = 0, lost_frames = 0, valid = 0, wasted = 0, deferred = 0;
   uint64_t port_offered[8] = {}, port_lost[8] = {};
   for (const auto& [id, frame] : scoreboard.frames()) {
     if (id < first_frame) continue;
-    unsigned cost = frame.generated.kind == ackf::SEG_HANDSHAKE_ACK ? 2 : 1;
+    unsigned cost = (frame.generated.kind == ackf::SEG_HANDSHAKE_ACK ? 2 : 1) + frame.deferrals;
     frames++;
     offered += cost;
     port_offered[frame.port] += cost;
     valid += cost == 2;
-    // both operations served, but the insert verdict was withheld past the deadline
-    insert_late += frame.untraced == Untraced::No && resolved_late(frame);
+    deferred += frame.deferrals;
     first_start = std::min(first_start, frame.start);
     last_end = std::max(last_end, frame.end);
     // A frame resolved without its verdict is lost, also when its lookup reached S8 too
@@ -337,8 +333,8 @@ void phase_overload(Harness& harness, Phases& phases, ackf::Random& random, doub
                std::to_string(port_offered[port]) + " operations, against an eighth of the loss, " +
                std::to_string(static_cast<long long>(share)));
   }
-  printf("overload-105: operations lost per port %s; %llu handshake ACKs resolved late with the insert verdict withheld\n",
-         losses.c_str(), static_cast<unsigned long long>(insert_late));
+  printf("overload-105: operations lost per port %s; %llu lookups deferred\n", losses.c_str(),
+         static_cast<unsigned long long>(deferred));
   phases.end();
 }
 

@@ -62,7 +62,6 @@ void phase_table_reset_slices(Harness& harness, Phases& phases, ackf::Random& ra
   harness.spi.write_now(REG_SNAPSHOT, 1);
   bench.run_until(bench.now() + 2 * kUs);
   uint32_t discarded_mark = harness.spi.read_now(REG_ENGINE_COUNTERS + kEngineDiscarded);
-  uint64_t withheld_mark = scoreboard.slots_withheld;
   bench.run_until(start + 30 * kUs);
   // every frame from here on may lose its lookup to the reset
   scoreboard.excuse_window(bench.now() - 5 * kUs, bench.now() + 300 * kUs, 0xFF, true, "table-reset-request-slices");
@@ -77,7 +76,6 @@ void phase_table_reset_slices(Harness& harness, Phases& phases, ackf::Random& ra
   expect(harness, (status & 2) == 0, "set-up: the table was ready again before the counts were taken");
   uint64_t records_before = scoreboard.trace_records;
   CounterSet quiet = harness.read_counters();
-  uint64_t withheld_last = scoreboard.slots_withheld - withheld_mark;
   Time ready_limit = bench.now() + 400 * kUs;
   while (bench.now() < ready_limit && (status & 2) == 0) {
     bench.run_until(bench.now() + 10 * kUs);
@@ -93,22 +91,21 @@ void phase_table_reset_slices(Harness& harness, Phases& phases, ackf::Random& ra
   std::string late_text;
   for (unsigned port = 0; port < 8; port++) {
     shed += quiet.port[port][PC_SHED] - baseline.port[port][PC_SHED];
-    // frames resolved late because their insert verdict was withheld show no request waiting
+    // frames resolved late for want of their re-lookup show no request waiting at a port
     int64_t late = static_cast<int64_t>(quiet.port[port][PC_LATE] - baseline.port[port][PC_LATE]) -
-                   static_cast<int64_t>(scoreboard.expect_insert_late[port]);
+                   static_cast<int64_t>(scoreboard.expect_relookup_late[port]);
+    if (inject_once("slices-late")) late = 0;
     late_text += " " + std::to_string(late);
     expect(harness, late > 0,
            "set-up: no frame of port " + std::to_string(port) +
                " was resolved late without its lookup before the reset, so its requests did not wait at the engine");
   }
   uint32_t discarded = quiet.engine[kEngineDiscarded] - baseline.engine[kEngineDiscarded];
-  // counter 12 also counts the insert verdicts withheld, which the testbench sees
-  int64_t discarded_last = static_cast<int64_t>(quiet.engine[kEngineDiscarded] - discarded_mark) -
-                           static_cast<int64_t>(withheld_last);
+  int64_t discarded_last = static_cast<int64_t>(quiet.engine[kEngineDiscarded] - discarded_mark);
   uint32_t lookups = ready.engine[0] - quiet.engine[0];
   uint32_t inserts = ready.engine[5] - quiet.engine[5];
   uint32_t discarded_after = ready.engine[kEngineDiscarded] - quiet.engine[kEngineDiscarded];
-  printf("table-reset-request-slices: before the reset %u lookups discarded or insert verdicts withheld, %lld "
+  printf("table-reset-request-slices: before the reset %u lookups discarded, %lld "
          "lookups discarded in its last 12 us, "
          "frames resolved late without their lookup on ports 0 to 7%s, %lld lookups shed, worst latency %.3f us; after it, with no "
          "traffic, %llu S8 records, %u lookups, %u inserts and %u discards\n",
@@ -145,10 +142,10 @@ void phase_table_reset_slices(Harness& harness, Phases& phases, ackf::Random& ra
 // or the pins was shed, resolved late after its lookup was discarded at S1, refused or
 // truncated, which the testbench cannot tell apart, so counters 4, 8, 9 and 15 are
 // compared by their sum and every other one exactly. Shed and late frames are dropped
-// by policy, so they count in 7 as well. A handshake ACK whose insert verdict was
-// withheld is known, so it is taken out of counter 15 for the sum, and its withheld
-// verdict counts in engine counter 12. A frame dropped by its start deadline had its
-// verdict, and it is taken out of counter 15 for the sum and for engine counter 12.
+// by policy, so they count in 7 as well. A frame resolved late for want of its
+// re-lookup is known, so it is taken out of counter 15 for the sum. A frame dropped by
+// its start deadline had its verdict, and it is taken out of counter 15 for the sum and
+// for engine counter 12.
 void compare_port_counters(Harness& harness, const CounterSet& before, const CounterSet& after) {
   auto& scoreboard = harness.scoreboard;
   for (unsigned port = 0; port < 8; port++) {
@@ -165,9 +162,10 @@ void compare_port_counters(Harness& harness, const CounterSet& before, const Cou
     check("dropped by policy, shed and late excluded", delta(PC_DROPPED_POLICY) - delta(PC_SHED) - delta(PC_LATE),
           scoreboard.expect_drop_policy[port]);
     int64_t start_late = static_cast<int64_t>(scoreboard.expect_start_late[port]);
-    int64_t insert_late = static_cast<int64_t>(scoreboard.expect_insert_late[port]);
-    check("shed, late less the start deadline's and the withheld verdicts', refused and truncated",
-          delta(PC_SHED) + delta(PC_LATE) - start_late - insert_late + delta(PC_HOLD_OVERFLOW) +
+    int64_t relookup_late = static_cast<int64_t>(scoreboard.expect_relookup_late[port]);
+    if (inject_once("late-sum")) relookup_late++;
+    check("shed, late less the start deadline's and the re-lookups', refused and truncated",
+          delta(PC_SHED) + delta(PC_LATE) - start_late - relookup_late + delta(PC_HOLD_OVERFLOW) +
               delta(PC_FIFO_OVERFLOWS),
           scoreboard.expect_unseen[port]);
     check("tx frames", delta(PC_TX_FRAMES), scoreboard.expect_tx[port]);
@@ -176,10 +174,9 @@ void compare_port_counters(Harness& harness, const CounterSet& before, const Cou
   }
   scoreboard.compare_counters(before, after, true);
 
-  // Every discarded lookup and every withheld insert verdict leaves its frame to be
-  // resolved late, and below four reads per operation every granted lookup makes its
-  // deadline, so the two counts agree once the frames dropped by their start deadline
-  // are left out.
+  // Every lookup or re-lookup discarded at S1 leaves its frame to be resolved late, and
+  // below four reads per operation every granted lookup makes its deadline, so the two
+  // counts agree once the frames dropped by their start deadline are left out.
   int64_t late = 0, start_late = 0;
   for (unsigned port = 0; port < 8; port++) {
     late += after.port[port][PC_LATE] - before.port[port][PC_LATE];

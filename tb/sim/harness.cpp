@@ -292,15 +292,15 @@ bool Harness::finish(const std::string& name, bool check_counters, const Counter
          static_cast<unsigned long long>(scoreboard.lates), static_cast<unsigned long long>(scoreboard.shed_or_late),
          static_cast<unsigned long long>(scoreboard.legit_sheds), static_cast<unsigned long long>(scoreboard.unseen),
          scoreboard.insert_lag / 1e9);
-  printf("%s: valid cookies and learning passes by their insert's verdict: %llu passed in time, %llu resolved late "
-         "(%llu verdicts withheld), %llu verdicts past the deadline, %llu withheld in time; oldest grant at age %d, "
-         "grant to verdict slot %d to %d cycles\n",
-         name.c_str(), static_cast<unsigned long long>(scoreboard.inserts_in_time),
-         static_cast<unsigned long long>(scoreboard.inserts_late),
-         static_cast<unsigned long long>(scoreboard.verdicts_withheld),
-         static_cast<unsigned long long>(scoreboard.verdicts_past_deadline),
-         static_cast<unsigned long long>(scoreboard.verdicts_missing), scoreboard.latest_grant_age,
-         scoreboard.grant_verdict_most < 0 ? 0 : scoreboard.grant_verdict_least, scoreboard.grant_verdict_most);
+  printf("%s: valid cookies and learning passes %llu, engine verdicts %llu, worst verdict age %d (passes at their "
+         "cookie result %d), %llu past the deadline; misses deferred %llu, re-lookups granted %llu (oldest at age %d), "
+         "discarded %llu; oldest insert grant at age %d\n",
+         name.c_str(), static_cast<unsigned long long>(scoreboard.cookie_passes),
+         static_cast<unsigned long long>(scoreboard.bus_verdicts), scoreboard.worst_verdict_age,
+         scoreboard.worst_pass_age, static_cast<unsigned long long>(scoreboard.verdicts_past_deadline),
+         static_cast<unsigned long long>(scoreboard.deferrals), static_cast<unsigned long long>(scoreboard.relookups),
+         scoreboard.oldest_relookup, static_cast<unsigned long long>(scoreboard.relookup_discards),
+         scoreboard.latest_grant_age);
   bool ok = checks.failed() == 0;
   printf("%s: %s (%llu checks passed, %llu failed)\n", name.c_str(), ok ? "PASS" : "FAIL",
          static_cast<unsigned long long>(checks.passed()), static_cast<unsigned long long>(checks.failed()));

@@ -33,10 +33,10 @@ Time worst_latency(Harness& harness, unsigned port_mask, Time since) {
 // hold-buffer room (9) or truncated by an RX FIFO overflow (4). The card tells these
 // apart and the testbench cannot, so their sum is compared, and the rule that every
 // good frame counts once in 5, 6, 7 or 9 is checked on the card's own figures.
-// A handshake ACK whose insert verdict was withheld reached S8, so the testbench knows
-// it, and it is taken out of counter 15 for the sum, but its withheld verdict counts in
-// engine counter 12 beside the discards. A frame dropped by its start deadline had its
-// verdict and counts in 15 and 7 without either, so it is taken out of both compares.
+// A frame resolved late for want of its re-lookup reached S8, so the testbench knows it,
+// and it is taken out of counter 15 for the sum. A frame dropped by its start deadline
+// had its verdict and counts in 15 and 7 without engine counter 12, so it is taken out
+// of both compares.
 // The phases keep the shed and late policies at drop.
 void compare_overload_counters(Harness& harness, const CounterSet& before, const CounterSet& after) {
   auto& scoreboard = harness.scoreboard;
@@ -55,9 +55,10 @@ void compare_overload_counters(Harness& harness, const CounterSet& before, const
     check("dropped by policy, shed and late excluded", delta(PC_DROPPED_POLICY) - delta(PC_SHED) - delta(PC_LATE),
           scoreboard.expect_drop_policy[port]);
     int64_t start_late = static_cast<int64_t>(scoreboard.expect_start_late[port]);
-    int64_t insert_late = static_cast<int64_t>(scoreboard.expect_insert_late[port]);
-    check("shed, late less the start deadline's and the withheld verdicts', refused and truncated",
-          delta(PC_SHED) + delta(PC_LATE) - start_late - insert_late + delta(PC_HOLD_OVERFLOW) +
+    int64_t relookup_late = static_cast<int64_t>(scoreboard.expect_relookup_late[port]);
+    if (inject_once("late-sum")) relookup_late++;
+    check("shed, late less the start deadline's and the re-lookups', refused and truncated",
+          delta(PC_SHED) + delta(PC_LATE) - start_late - relookup_late + delta(PC_HOLD_OVERFLOW) +
               delta(PC_FIFO_OVERFLOWS),
           scoreboard.expect_unseen[port]);
     check("tx frames", delta(PC_TX_FRAMES), scoreboard.expect_tx[port]);
@@ -242,12 +243,10 @@ void phase_engine_overload(Harness& harness, Phases& phases, ackf::Random& rando
   OverloadTotals all = totals(baseline, after, 0xFF);
   uint32_t inserts = after.engine[5] - baseline.engine[5];
   uint32_t discarded = after.engine[kEngineDiscarded] - baseline.engine[kEngineDiscarded];
-  uint64_t withheld = 0;
-  for (unsigned port = 0; port < 8; port++) withheld += scoreboard.expect_withheld[port];
-  printf("engine-overload: %lld handshake ACKs, %u inserts, shed %lld, late %lld (engine counter 12 %u, of which %llu "
-         "insert verdicts withheld), refused %lld, truncated %lld, worst latency %.3f us\n",
+  printf("engine-overload: %lld handshake ACKs, %u inserts, shed %lld, late %lld (engine counter 12 %u), "
+         "refused %lld, truncated %lld, worst latency %.3f us\n",
          static_cast<long long>(all.received), inserts, static_cast<long long>(all.shed),
-         static_cast<long long>(all.late), discarded, static_cast<unsigned long long>(withheld),
+         static_cast<long long>(all.late), discarded,
          static_cast<long long>(all.refused),
          static_cast<long long>(all.truncated), worst_latency(harness, 0xFF, start) / 1e9);
   expect(harness, all.shed + all.late > 0, "set-up: no lookup was shed or discarded, so the engine was not overloaded");

@@ -21,13 +21,17 @@ std::string frame_text(const FrameRecord& frame) {
   text << ", " << frame.generated.bytes.size() << " bytes)";
   return text.str();
 }
+
+// ACKF_WATCH_QUEUE prints every push, take and discard of the insert queue
+bool watch_queue() {
+  static const bool watched = getenv("ACKF_WATCH_QUEUE") != nullptr;
+  return watched;
+}
 }  // namespace
 
 int capture_reason(const FrameRecord& frame) {
   if (!frame.status.good) return 8;
   if (frame.start_late) return kReasonLate;
-  if (frame.insert_timing == InsertTiming::Late) return kReasonLate;
-  if (frame.insert_timing == InsertTiming::Either && !frame.transmitted) return kReasonLate;
   if (frame.classification.lookup_anyway) return 5;
   if (frame.untraced == Untraced::Shed) return kReasonShed;
   if (frame.untraced == Untraced::Late) return kReasonLate;
@@ -175,8 +179,8 @@ void Scoreboard::untraced_dropped(FrameRecord& frame) {
   bool allowed = allow_legit_late || (allow_legit_shed && frame.generated.kind == ackf::SEG_HANDSHAKE_ACK);
   if (allowed) return;
   legit_dropped++;
-  mismatch(frame_text(frame) + " is legitimate but was dropped without its lookup (" + untraced_name(frame.untraced) +
-           ")");
+  mismatch(frame_text(frame) + " is legitimate but was dropped without its " +
+           (frame.relookup != Relookup::None ? "re-lookup" : "lookup") + " (" + untraced_name(frame.untraced) + ")");
 }
 
 void Scoreboard::expire_lookups() {
@@ -191,20 +195,15 @@ void Scoreboard::expire_lookups() {
       if (allow_refusal) mark_unseen(frame);
       else mark_untraced(frame);
     }
-    // no insert verdict by now can still be in time
+    // a re-lookup still waiting by now can no longer decide its frame
     for (uint64_t id : in_flight_[port]) {
       FrameRecord& frame = frames_.at(id);
-      if (frame.insert_timing != InsertTiming::Unknown || (!frame.awaiting_grant && frame.grant_age < 0) ||
-          frame.end < 0 || now - frame.end <= kUntracedAfter)
-        continue;
-      if (frame.excused || excused_at(frame.port, frame.end, true)) {
-        frame.insert_timing = InsertTiming::Either;
-        frame.expect = Expect::Either;
-        continue;
-      }
-      settle_unslotted(frame);
+      if (frame.relookup != Relookup::Queued && frame.relookup != Relookup::Granted) continue;
+      if (frame.end < 0 || now - frame.end <= kUntracedAfter) continue;
+      settle_relookup(frame);
     }
   }
+  verdicts_overdue();
 }
 
 // The card counts a shed lookup and a refused frame apart (counters 8 and 9), but from
@@ -244,42 +243,23 @@ bool Scoreboard::start_late_drop(FrameRecord& frame, Time next_start) {
   return true;
 }
 
-// The verdict of a valid cookie or a learning pass leaves when S1 grants its insert, and
-// the engine withholds it when it would leave after its frame's deadline. A verdict
-// passes the frame, and without one the hold buffer resolves it late by the late policy.
-void Scoreboard::settle_insert(FrameRecord& frame, InsertTiming timing, const std::string& reason) {
-  bool late_pass = (policy >> kPolicyLate) & 1;
-  if (timing == InsertTiming::InTime && inject_once("insert-late")) timing = InsertTiming::Late;
-  if (timing == InsertTiming::Late && inject_once("insert-early")) timing = InsertTiming::InTime;
-  frame.insert_timing = timing;
+// A deferred miss waits in the insert queue, where S1 grants it only while it is young
+// enough for its verdict to make the deadline and discards it once it is older at the
+// queue head. A frame resolved while its re-lookup still waits, or whose re-lookup was
+// discarded, was therefore resolved late (counter 15, and engine counter 12 at the
+// discard).
+void Scoreboard::relookup_late(FrameRecord& frame, const std::string& reason) {
+  frame.untraced = Untraced::Late;
   frame.reason = reason;
-  if (timing == InsertTiming::InTime) {
-    inserts_in_time++;
-    frame.expect = Expect::Pass;
-  } else {
-    inserts_late++;
-    frame.expect = late_pass ? Expect::Pass : Expect::Drop;
-    if (!frame.excused) expect_insert_late[frame.port]++;
-  }
+  frame.expect = untraced_passes(frame) ? Expect::Pass : Expect::Drop;
+  if (frame.status.good && !frame.classification.lookup_anyway) expect_relookup_late[frame.port]++;
+  count_untraced(frame);
 }
 
-// A frame resolved before its insert's verdict slot can only have been resolved late,
-// and the slot must then come past the deadline and stay empty.
-void Scoreboard::settle_unslotted(FrameRecord& frame) {
-  if (frame.insert_timing != InsertTiming::Unknown || (!frame.awaiting_grant && frame.grant_age < 0)) return;
-  settle_insert(frame, InsertTiming::Late,
-                frame.reason + (frame.awaiting_grant ? ", insert not granted by its deadline"
-                                                     : ", resolved before its verdict slot"));
-}
-
-// A dropped frame whose insert verdict was withheld: counter 7 as well as 15, and a loss
-// that only a case above the engine's rate accepts
-void Scoreboard::insert_outcome(FrameRecord& frame, bool left) {
-  if (left || frame.excused || frame.insert_timing != InsertTiming::Late) return;
-  if (frame.status.good) expect_insert_late_dropped[frame.port]++;
-  if (!frame.generated.legit || orphaned(frame.generated.flow) || loss_allowed()) return;
-  legit_dropped++;
-  mismatch(frame_text(frame) + " is legitimate but was dropped late (" + frame.reason + ")");
+void Scoreboard::settle_relookup(FrameRecord& frame) {
+  if (frame.relookup != Relookup::Queued && frame.relookup != Relookup::Granted) return;
+  if (frame.untraced != Untraced::No || frame.unseen) return;
+  relookup_late(frame, "resolved while its re-lookup waited in the insert queue");
 }
 
 void Scoreboard::decide(FrameRecord& frame, Expect expect, const std::string& reason) {
@@ -379,13 +359,6 @@ void Scoreboard::excuse_window(Time from, Time to, unsigned port_mask, bool tabl
 
 void Scoreboard::table_cleared() {
   model_.table.clear();
-  // the engine's reset empties the insert queue and the grant queue
-  for (auto& waiting : grant_waiting_) {
-    for (auto& [handle, frames] : waiting)
-      for (uint64_t id : frames) frames_.at(id).awaiting_grant = false;
-    waiting.clear();
-  }
-  pending_grants_.clear();
   pending_moves_.clear();
   pending_move_times_.clear();
   orphaned_.insert(inserted_flows_.begin(), inserted_flows_.end());
@@ -399,8 +372,51 @@ bool Scoreboard::fields_match(const FrameRecord& frame, const ackf::TraceRecord&
          segment.win == record.win && segment.flags == record.flags;
 }
 
+// A LOOKUP at S8 whose port and handle belong to a deferred lookup is its re-lookup. It
+// must come after its take at S1 and after every insert it was deferred behind.
+FrameRecord* Scoreboard::relookup_retired(const ackf::TraceRecord& record, const std::string& where) {
+  FrameRecord* frame = nullptr;
+  auto granted = relookups_granted_[record.port].find(record.handle);
+  if (granted != relookups_granted_[record.port].end()) {
+    frame = &frames_.at(granted->second);
+    relookups_granted_[record.port].erase(granted);
+  } else {
+    auto known = by_handle_[record.port].find(record.handle);
+    if (known == by_handle_[record.port].end()) return nullptr;
+    frame = &frames_.at(known->second);
+    if ((frame->relookup != Relookup::Queued && frame->relookup != Relookup::Discarded) || !fields_match(*frame, record))
+      return nullptr;
+    mismatch(where + " " + frame_text(*frame) + ": its re-lookup reached S8 " +
+             (frame->relookup == Relookup::Discarded ? "after it was discarded at S1" : "without its take at S1"));
+  }
+  bool same = fields_match(*frame, record);
+  if (inject_once("relookup-fields")) same = false;
+  if (!same) mismatch(where + ": fields differ from the deferred lookup of " + frame_text(*frame));
+  verdicts_checked++;
+  bool order_injected = inject_once("relookup-order");
+  for (uint64_t serial : frame->awaited) {
+    PendingInsert* insert = pending_insert(serial);
+    if ((insert && insert->retired < 0) || order_injected)
+      mismatch(where + " " + frame_text(*frame) + ": its re-lookup reached S8 ahead of the insert" +
+               (insert ? " of port " + std::to_string(insert->port) + " handle " + std::to_string(insert->handle)
+                       : std::string()) +
+               " it was deferred behind");
+    order_injected = false;
+  }
+  bool resolved = frame->untraced != Untraced::No || frame->unseen;
+  if (inject_once("relookup-resolved")) resolved = true;
+  if (resolved) {
+    late_traced++;
+    mismatch(where + " " + frame_text(*frame) + ": its re-lookup reached S8 after its frame had been resolved without it");
+  }
+  frame->relookup = Relookup::Retired;
+  frame->traced_at = bench_.now();
+  return frame;
+}
+
 void Scoreboard::s8_retire(const ackf::TraceRecord& record) {
   trace_records++;
+  verdicts_overdue();
   if (s8_times) s8_times->push_back(bench_.now());
   std::ostringstream where;
   where << "S8 " << ackf::op_kind_name(record.kind) << " port " << record.port << " handle " << record.handle;
@@ -411,6 +427,9 @@ void Scoreboard::s8_retire(const ackf::TraceRecord& record) {
       mismatch(where.str() + ": port out of range");
       return;
     }
+    frame = relookup_retired(record, where.str());
+  }
+  if (record.kind == ackf::OP_LOOKUP && !frame) {
     auto& queue = lookup_queue_[record.port];
     size_t index = 0;
     while (index < queue.size() && !fields_match(frames_.at(queue[index]), record)) index++;
@@ -476,13 +495,33 @@ void Scoreboard::s8_retire(const ackf::TraceRecord& record) {
     by_handle_[record.port][record.handle] = frame->id;
     }
   } else if (record.kind == ackf::OP_INSERT || record.kind == ackf::OP_LEARN) {
-    auto found = record.port >= 0 && record.port < 8 ? by_handle_[record.port].find(record.handle)
-                                                     : by_handle_[0].end();
-    if (record.port < 0 || record.port > 7 || found == by_handle_[record.port].end()) {
+    // inserts retire in the order of their cookie results
+    PendingInsert* oldest = nullptr;
+    PendingInsert* insert = nullptr;
+    for (PendingInsert& pending : inserts_) {
+      if (pending.retired >= 0) continue;
+      if (!oldest) oldest = &pending;
+      if (static_cast<int>(pending.port) == record.port && pending.handle == record.handle) {
+        insert = &pending;
+        break;
+      }
+    }
+    if (!insert) {
       mismatch(where.str() + ": no frame waits for this insert");
       return;
     }
-    frame = &frames_.at(found->second);
+    if (insert == oldest && inject_once("insert-order"))
+      for (PendingInsert& pending : inserts_)
+        if (pending.retired < 0 && &pending != insert) {
+          oldest = &pending;
+          break;
+        }
+    if (insert != oldest)
+      mismatch(where.str() + ": an insert reached S8 ahead of the older pending insert of port " +
+               std::to_string(oldest->port) + " handle " + std::to_string(oldest->handle));
+    if (insert->granted < 0) mismatch(where.str() + ": the insert reached S8 without its take at S1");
+    insert->retired = bench_.now();
+    frame = &frames_.at(insert->frame);
     if (!frame->awaiting_insert) mismatch(where.str() + ": " + frame_text(*frame) + " did not pass a cookie check");
     if (frame->lookup && !fields_match(*frame, record)) mismatch(where.str() + ": fields differ from " + frame_text(*frame));
     frame->awaiting_insert = false;
@@ -503,14 +542,20 @@ void Scoreboard::s8_retire(const ackf::TraceRecord& record) {
 
   size_t occupancy_before = model_.table.stash_occupancy();
   ackf::OpOutcome outcome = ackf::replay(model_.table, record);
+  if (watch_queue() && record.kind != ackf::OP_SCRUB)
+    printf("queue: %.3f us %s%s, result %s, stash %zu\n", bench_.now() / 1e9, where.str().c_str(),
+           frame && frame->relookup == Relookup::Retired && record.kind == ackf::OP_LOOKUP ? " (re-lookup)" : "",
+           ackf::op_result_name(outcome.result), model_.table.stash_occupancy());
   if (on_retire) on_retire(record, outcome);
   static const char* watched_flow = getenv("ACKF_WATCH_FLOW");
   if (watched_flow && frame && frame->generated.flow == atoll(watched_flow))
     printf("watch: %.3f us %s %s result %d where %d\n", bench_.now() / 1e9, where.str().c_str(),
            frame_text(*frame).c_str(), outcome.result, outcome.where);
   if (record.kind == ackf::OP_LOOKUP && inject_once("verdict")) outcome.result = outcome.result == 0 ? 1 : 0;
-  if (frame && record.kind == ackf::OP_LOOKUP)
+  if (frame && record.kind == ackf::OP_LOOKUP) {
     frame->tag_window_failed = outcome.result == ackf::RES_MISS && outcome.tag_hits_failed > 0;
+    frame->lookup_key = record.key;
+  }
   std::string difference = ackf::compare(record, outcome);
   verdicts_checked++;
   if (!difference.empty()) {
@@ -546,13 +591,14 @@ void Scoreboard::s8_retire(const ackf::TraceRecord& record) {
     if (outcome.result == ackf::RES_HIT) decide(*frame, Expect::Pass, "window hit");
     else frame->awaiting_cookie = true;
   } else if (frame->generated.flow >= 0) {
-    // the verdict came with the grant; S8 only puts the flow in the table
+    // the verdict came with the cookie result; S8 only puts the flow in the table
     inserted_flows_.insert(frame->generated.flow);
   }
 }
 
-void Scoreboard::cookie_result(int port, int handle, bool valid, int cws) {
+void Scoreboard::cookie_result(int port, int handle, bool valid, int cws, bool again) {
   cookie_results++;
+  verdicts_overdue();
   if (port < 0 || port > 7 || !by_handle_[port].count(handle)) {
     mismatch("cookie result for port " + std::to_string(port) + " handle " + std::to_string(handle) +
              " matches no missed lookup");
@@ -564,8 +610,43 @@ void Scoreboard::cookie_result(int port, int handle, bool valid, int cws) {
     return;
   }
   frame.awaiting_cookie = false;
+  frame.cookie_at = bench_.now();
+  bool insert = valid || learn_active;
+  judge_deferral(frame, valid, again);
+
+  // A deferred miss goes back into the insert queue. Any other result puts its verdict
+  // on the bus in the next cycle, and a pass queues its insert, which is pending from
+  // then until its write-back.
+  if (again) {
+    deferrals++;
+    frame.deferrals++;
+    frame.relookup = Relookup::Queued;
+    insert_queue_.push_back(QueueEntry{true, static_cast<unsigned>(port), handle, frame.id, 0});
+    watch_queue_event("pushed", true, port, handle, -1);
+  } else {
+    Time due = bench_.now() + kCoreCycle;
+    if (inject_once("verdict-cycle")) due += kCoreCycle;
+    bool pass = insert;
+    if (inject_once("verdict-polarity")) pass = !pass;
+    verdicts_due_.push_back(DueVerdict{due, static_cast<unsigned>(port), handle, pass, frame.id});
+    if (insert) {
+      PendingInsert pending;
+      pending.serial = insert_serial_++;
+      pending.port = static_cast<unsigned>(port);
+      pending.handle = handle;
+      pending.frame = frame.id;
+      pending.hash = ackf::hash_key(frame.lookup_key, model_.table.seed());
+      pending.joined = bench_.now();
+      inserts_.push_back(pending);
+      insert_queue_.push_back(QueueEntry{false, static_cast<unsigned>(port), handle, frame.id, pending.serial});
+      watch_queue_event("pushed", false, port, handle, -1);
+    }
+  }
+  while (!inserts_.empty() && inserts_.front().retired >= 0 && bench_.now() - inserts_.front().retired > 50 * kUs)
+    inserts_.pop_front();
+
   if (!frame.lookup) {
-    frame.awaiting_insert = valid;
+    frame.awaiting_insert = insert && !again;
     return;
   }
   ackf::CookieResult expected =
@@ -580,142 +661,241 @@ void Scoreboard::cookie_result(int port, int handle, bool valid, int cws) {
   if (expected.valid) cookie_valid++;
   else cookie_invalid++;
   if (frame.untraced != Untraced::No || frame.unseen) {
-    frame.awaiting_insert = valid || learn_active;
+    frame.awaiting_insert = insert && !again;
     return;
   }
-  if (valid || learn_active) {
-    // the verdict waits for the insert's grant at S1
-    frame.awaiting_insert = true;
+  if (again) {
     if (frame.status.good && !frame.classification.lookup_anyway) {
-      frame.awaiting_grant = true;
-      frame.cookie_at = bench_.now();
-      frame.reason = valid ? "valid cookie" : "learning";
-      grant_waiting_[port][handle].push_back(frame.id);
+      frame.expect = Expect::Unknown;
+      frame.reason = "deferred behind a pending insert";
     }
+  } else if (insert) {
+    frame.awaiting_insert = true;
+    cookie_passes++;
+    decide(frame, Expect::Pass, valid ? "valid cookie" : "learning");
   } else {
     frame.cookie_failed = true;
     decide(frame, Expect::Drop, "miss and invalid cookie");
   }
 }
 
+// The engine compares a miss with the inserts pending in the cycle after its write-back
+// at S8 (specification, Verdicts). An insert is pending from the cycle after its cookie
+// result, and the engine's entry for it is valid a cycle after that, so an insert whose
+// cookie result came before the miss's write-back and whose own write-back comes after
+// it was pending in both readings, and the miss must be deferred. One whose cookie
+// result came in the cycle of the miss's write-back is pending in the compare cycle by
+// the words of the specification, which lets such an insert defer a miss that did not
+// need it, so that deferral is allowed and not required. Nothing later may defer it. An
+// insert written back before the miss is never pending for it.
+void Scoreboard::judge_deferral(FrameRecord& frame, bool valid, bool again) {
+  ackf::HashResult hash = ackf::hash_key(frame.lookup_key, model_.table.seed());
+  Time missed = frame.traced_at;
+  std::vector<uint64_t> must, may;
+  for (const PendingInsert& insert : inserts_) {
+    if (insert.hash.b0 != hash.b0 || insert.hash.tag != hash.tag) continue;
+    if (insert.retired >= 0 && insert.retired <= missed) continue;
+    if (insert.joined <= missed) may.push_back(insert.serial);
+    if (insert.joined < missed) must.push_back(insert.serial);
+  }
+  bool first = frame.deferrals == 0;
+  if (again && inject_once("defer-twice")) first = false;
+  if (again && inject_once("defer-unwarranted")) may.clear();
+  bool eligible = !valid && !learn_active && first;
+  if (!again && eligible && must.empty() && inject_once("defer-missed")) must.push_back(UINT64_MAX);
+  verdicts_checked++;
+  if (again) {
+    frame.awaited = may;
+    std::string why;
+    if (valid) why = "although its cookie is valid";
+    else if (learn_active) why = "during a learning interval";
+    else if (!first) why = "a second time";
+    else if (may.empty()) why = "with no insert of its b0 and tag pending after its write-back at S8";
+    if (!why.empty()) mismatch("the cookie result of " + frame_text(frame) + " deferred its miss " + why);
+    return;
+  }
+  if (eligible && !must.empty()) {
+    std::string which = "an insert of its b0 and tag";
+    if (PendingInsert* insert = pending_insert(must.front()))
+      which += " (port " + std::to_string(insert->port) + " handle " + std::to_string(insert->handle) + ")";
+    mismatch("the cookie result of " + frame_text(frame) + " was not deferred, but " + which +
+             " was pending from before its write-back at S8 until after it");
+  }
+}
+
+Scoreboard::PendingInsert* Scoreboard::pending_insert(uint64_t serial) {
+  for (PendingInsert& insert : inserts_)
+    if (insert.serial == serial) return &insert;
+  return nullptr;
+}
+
+// Cookie results put their verdict on the bus in the next cycle, so one still due half
+// a cycle after that never came.
+void Scoreboard::verdicts_overdue() {
+  Time now = bench_.now();
+  while (!verdicts_due_.empty() && verdicts_due_.front().at < now - kCoreCycle / 2) {
+    const DueVerdict& due = verdicts_due_.front();
+    FrameRecord& frame = frames_.at(due.frame);
+    if (!frame.excused)
+      mismatch(frame_text(frame) + ": no " + (due.pass ? "pass" : "drop") +
+               " verdict on the engine's bus in the cycle after its cookie result");
+    verdicts_due_.pop_front();
+  }
+}
+
 namespace {
-int cycles_between(unsigned from, unsigned to) { return static_cast<int>((to - from) & ((1u << 10) - 1)); }
+std::string queue_entry_text(bool again, unsigned port, int handle) {
+  return std::string(again ? "a re-lookup" : "an insert") + " of port " + std::to_string(port) + " handle " +
+         std::to_string(handle);
+}
 }  // namespace
 
-// A handle can be reused while an insert still waits, so the grant is matched to the
-// oldest frame of its port and handle that waits with the same sequence number. The
-// request's 10-bit time wraps while an insert is held, so the age is taken as the one
-// of its residues that agrees with the time since the cookie result, which came before
-// the frame's deadline.
-void Scoreboard::insert_granted(int port, int handle, uint32_t seq, unsigned now, unsigned born) {
-  if (port < 0 || port > 7) {
-    mismatch("insert granted for port " + std::to_string(port));
-    return;
-  }
-  Grant grant{static_cast<unsigned>(port), handle, kNoFrame, now};
-  auto found = grant_waiting_[port].find(handle);
-  if (found != grant_waiting_[port].end()) {
-    auto& waiting = found->second;
-    while (!waiting.empty() && frames_.at(waiting.front()).classification.segment.seq != seq) {
-      FrameRecord& skipped = frames_.at(waiting.front());
-      if (skipped.awaiting_grant && !skipped.excused)
-        mismatch(frame_text(skipped) + " passed its cookie check, but a later insert of its handle was granted first");
-      skipped.awaiting_grant = false;
-      waiting.pop_front();
-    }
-    if (!waiting.empty() && frames_.at(waiting.front()).awaiting_grant && !inject_once("insert-grant-lost")) {
-      FrameRecord& frame = frames_.at(waiting.front());
-      waiting.pop_front();
-      frame.awaiting_grant = false;
-      int age = cycles_between(born, now);
-      int elapsed = static_cast<int>((bench_.now() - frame.cookie_at) / kCoreCycle);
-      while (age < elapsed - 2) age += 1 << 10;
-      frame.grant_age = age;
-      frame.granted_at = bench_.now();
-      latest_grant_age = std::max(latest_grant_age, frame.grant_age);
-      grant.frame = frame.id;
-    }
-  }
-  pending_grants_.push_back(grant);
+void Scoreboard::watch_queue_event(const char* what, bool again, unsigned port, int handle, int age) {
+  if (!watch_queue()) return;
+  printf("queue: %.3f us %s %s, age %d, %zu entries after it:", bench_.now() / 1e9, what,
+         queue_entry_text(again, port, handle).c_str(), age, insert_queue_.size());
+  for (const QueueEntry& entry : insert_queue_) printf(" %c%u.%d", entry.again ? 'R' : 'I', entry.port, entry.handle);
+  printf("\n");
 }
 
-// Every verdict on the engine's verdict bus. A pass for a frame whose insert waits for
-// its grant came too early, and so did a drop after a valid cookie.
-void Scoreboard::engine_verdict(int port, int handle, bool pass) {
-  bus_verdict_ = BusVerdict{bench_.now(), port, handle, pass};
-  if (port < 0 || port > 7) return;
-  auto found = by_handle_[port].find(handle);
-  if (found == by_handle_[port].end()) return;
-  FrameRecord& frame = frames_.at(found->second);
-  if (frame.awaiting_grant && !frame.excused)
-    mismatch(frame_text(frame) + (pass ? " had a pass verdict before its insert was granted"
-                                       : " had a drop verdict after a valid cookie"));
+// An insert taken from the head of the insert queue. Every entry is granted or, for a
+// re-lookup, discarded in the order the cookie results pushed them.
+void Scoreboard::insert_granted(int port, int handle, int age) {
+  verdicts_overdue();
+  if (inject_once("insert-grant-lost")) return;
+  if (inject_once("queue-order")) port ^= 1;
+  auto entry = insert_queue_.begin();
+  if (entry == insert_queue_.end() || entry->again || entry->port != static_cast<unsigned>(port) ||
+      entry->handle != handle) {
+    mismatch(queue_entry_text(false, port, handle) + " was taken at S1, but the head of the insert queue is " +
+             (entry == insert_queue_.end() ? std::string("empty") : queue_entry_text(entry->again, entry->port, entry->handle)));
+    while (entry != insert_queue_.end() &&
+           (entry->again || entry->port != static_cast<unsigned>(port) || entry->handle != handle))
+      ++entry;
+    if (entry == insert_queue_.end()) return;
+  }
+  QueueEntry taken = *entry;
+  insert_queue_.erase(entry);
+  watch_queue_event("took", false, taken.port, taken.handle, age);
+  if (PendingInsert* insert = pending_insert(taken.serial)) insert->granted = bench_.now();
+  FrameRecord& frame = frames_.at(taken.frame);
+  frame.grant_age = age;
+  frame.granted_at = bench_.now();
+  latest_grant_age = std::max(latest_grant_age, age);
 }
 
-// The cycle after an insert's verdict was loaded or withheld, reported after the bus.
-// A verdict due no later than VERDICT_DEADLINE - VERDICT_PATH cycles after allocation
-// must fill the slot, and a later one must be withheld, so that no insert's verdict
-// reaches a hold buffer after its deadline.
-void Scoreboard::insert_verdict_slot(int port, int handle, unsigned now) {
-  if (inject_once("verdict-slot-port")) port ^= 1;
-  if (inject_once("verdict-slot-lost")) return;
-  if (pending_grants_.empty()) {
-    mismatch("insert verdict slot of port " + std::to_string(port) + " handle " + std::to_string(handle) +
-             " without a grant");
+// A re-lookup taken at S1, or discarded at the queue head. The age is counted from the
+// frame's allocation to the take, one cycle after the decision, so a grant's decision
+// was made at age - 1 and must come at LOOKUP_DISCARD_AGE or younger, and a discard
+// only past it.
+void Scoreboard::relookup_taken(int port, int handle, int age, bool discard) {
+  verdicts_overdue();
+  if (!discard && inject_once("relookup-lost")) return;
+  if (!discard && inject_once("relookup-as-discard")) discard = true;
+  if (inject_once("relookup-head")) port ^= 1;
+  auto entry = insert_queue_.begin();
+  if (entry == insert_queue_.end() || !entry->again || entry->port != static_cast<unsigned>(port) ||
+      entry->handle != handle) {
+    mismatch(queue_entry_text(true, port, handle) + (discard ? " was discarded" : " was taken") +
+             " at S1, but the head of the insert queue is " +
+             (entry == insert_queue_.end() ? std::string("empty") : queue_entry_text(entry->again, entry->port, entry->handle)));
+    while (entry != insert_queue_.end() &&
+           (!entry->again || entry->port != static_cast<unsigned>(port) || entry->handle != handle))
+      ++entry;
+    if (entry == insert_queue_.end()) return;
+  }
+  FrameRecord& frame = frames_.at(entry->frame);
+  insert_queue_.erase(entry);
+  watch_queue_event(discard ? "discarded" : "took", true, port, handle, age);
+  verdicts_checked++;
+  if (discard) {
+    relookup_discards++;
+    frame.relookup = Relookup::Discarded;
+    if (age <= kDiscardAge && !frame.excused)
+      mismatch("the re-lookup of " + frame_text(frame) + " was discarded at S1 at age " + std::to_string(age) +
+               ", not past " + std::to_string(kDiscardAge));
+    if (frame.untraced == Untraced::No && !frame.unseen) relookup_late(frame, "re-lookup discarded at S1");
     return;
   }
-  Grant grant = pending_grants_.front();
-  pending_grants_.pop_front();
-  if (grant.port != static_cast<unsigned>(port) || grant.handle != handle)
-    mismatch("insert verdict slot of port " + std::to_string(port) + " handle " + std::to_string(handle) +
-             ", but the oldest grant is of port " + std::to_string(grant.port) + " handle " +
-             std::to_string(grant.handle));
-  bool given = bus_verdict_.at == bench_.now();
-  if (given && (bus_verdict_.port != port || bus_verdict_.handle != handle || !bus_verdict_.pass))
-    mismatch("the verdict bus carried port " + std::to_string(bus_verdict_.port) + " handle " +
-             std::to_string(bus_verdict_.handle) + (bus_verdict_.pass ? " pass" : " drop") +
-             " in the insert verdict slot of port " + std::to_string(port) + " handle " + std::to_string(handle));
-  if (!given) {
-    expect_withheld[grant.port]++;
-    slots_withheld++;
-  }
-  if (grant.frame == kNoFrame) return;
+  relookups++;
+  frame.relookup = Relookup::Granted;
+  frame.relookup_age = age - 1;
+  oldest_relookup = std::max(oldest_relookup, frame.relookup_age);
+  relookups_granted_[port][handle] = frame.id;
+  int shown = frame.relookup_age;
+  if (inject_once("relookup-grant-age")) shown = kDiscardAge + 1;
+  if (shown > kDiscardAge && !frame.excused)
+    mismatch("the re-lookup of " + frame_text(frame) + " was granted at S1 at age " + std::to_string(shown) +
+             ", past " + std::to_string(kDiscardAge));
+}
 
-  FrameRecord& frame = frames_.at(grant.frame);
-  int delay = cycles_between(grant.now, now);
-  grant_verdict_least = std::min(grant_verdict_least, delay);
-  grant_verdict_most = std::max(grant_verdict_most, delay);
-  if (delay < kGrantVerdictLeast)
-    mismatch(frame_text(frame) + ": its insert verdict slot came " + std::to_string(delay) +
-             " cycles after its insert was taken at S1");
-  frame.verdict_age = frame.grant_age + delay;
-  if (frame.excused || frame.insert_timing == InsertTiming::Either) return;
+// Every verdict on the engine's verdict bus, with its age from the frame's allocation.
+// A cookie result's verdict takes the bus in the next cycle. Any other verdict is a
+// hit's pass, which a frame whose lookup waits for its cookie result or its re-lookup
+// cannot have.
+void Scoreboard::engine_verdict(int port, int handle, bool pass, int age) {
+  bus_verdicts++;
+  verdicts_overdue();
+  FrameRecord* frame = nullptr;
+  if (port >= 0 && port < 8) {
+    auto found = by_handle_[port].find(handle);
+    if (found != by_handle_[port].end()) frame = &frames_.at(found->second);
+  }
+  std::string what = frame ? frame_text(*frame) : "port " + std::to_string(port) + " handle " + std::to_string(handle);
   const int limit = kVerdictDeadline - kVerdictPath;
-  int age = frame.verdict_age;
-  if (given && age <= limit && inject_once("verdict-past-deadline")) age = limit + 1;
-  if (!given && age > limit && inject_once("verdict-withheld-early")) age = limit;
-  bool in_time = age <= limit;
-  std::string reason = frame.reason + ", insert granted at age " + std::to_string(frame.grant_age) + ", verdict " +
-                       (given ? "given" : "withheld") + " at " + std::to_string(age);
-  if (!given) {
-    verdicts_withheld++;
-    frame.withheld = true;
-  }
-  if (given && !in_time) {
+  int shown = age;
+  if (inject_once("verdict-past-deadline")) shown = limit + 1;
+  worst_verdict_age = std::max(worst_verdict_age, age);
+  verdicts_checked++;
+  if (shown > limit && !(frame && frame->excused)) {
     verdicts_past_deadline++;
-    mismatch(frame_text(frame) + ": its pass verdict left at age " + std::to_string(age) + ", past the " +
-             std::to_string(limit) + " cycles its deadline allows");
-  } else if (!given && in_time) {
-    verdicts_missing++;
-    mismatch(frame_text(frame) + ": its pass verdict was withheld at age " + std::to_string(age) +
-             ", within the " + std::to_string(limit) + " cycles its deadline allows");
+    mismatch(what + ": its " + (pass ? "pass" : "drop") + " verdict left the engine at age " + std::to_string(shown) +
+             ", past the " + std::to_string(limit) + " cycles its deadline allows");
   }
-  if (frame.insert_timing == InsertTiming::Unknown)
-    settle_insert(frame, given ? InsertTiming::InTime : InsertTiming::Late, reason);
-  else if (given)
-    mismatch(frame_text(frame) + " was resolved late, but " + reason);
-  else
-    frame.reason = reason;
+  if (frame) {
+    frame->verdict_at = bench_.now();
+    frame->verdict_age = age;
+    frame->verdict_pass = pass;
+  }
+
+  if (!verdicts_due_.empty() && verdicts_due_.front().at - bench_.now() <= kCoreCycle / 2) {
+    DueVerdict due = verdicts_due_.front();
+    verdicts_due_.pop_front();
+    if (due.port != static_cast<unsigned>(port) || due.handle != handle || due.pass != pass)
+      mismatch("the engine's verdict bus carried " + what + (pass ? " pass" : " drop") +
+               " in the cycle after the cookie result of " + frame_text(frames_.at(due.frame)) + ", which gives a " +
+               (due.pass ? "pass" : "drop"));
+    else if (pass)
+      worst_pass_age = std::max(worst_pass_age, age);
+    return;
+  }
+  if (!frame || frame->excused) return;
+  bool deferred = frame->relookup == Relookup::Queued || frame->relookup == Relookup::Granted;
+  if (inject_once("deferred-verdict")) deferred = true;
+  bool due_later = false;
+  for (const DueVerdict& due : verdicts_due_) due_later = due_later || due.frame == frame->id;
+  if (inject_once("hit-drop")) pass = false;
+  if (deferred)
+    mismatch(what + " had a verdict on the engine's bus while its deferred lookup waited for its re-lookup");
+  else if (frame->awaiting_cookie || due_later)
+    mismatch(what + " had a verdict on the engine's bus before the cycle after its cookie result");
+  else if (!pass)
+    mismatch(what + " had a drop verdict on the engine's bus, but not in the cycle after a cookie result");
+}
+
+// The engine's reset empties the insert queue, the pending inserts and the verdict path.
+void Scoreboard::engine_reset() {
+  for (const QueueEntry& entry : insert_queue_)
+    if (entry.again) frames_.at(entry.frame).relookup = Relookup::Lost;
+  for (auto& granted : relookups_granted_) {
+    for (const auto& [handle, id] : granted) frames_.at(id).relookup = Relookup::Lost;
+    granted.clear();
+  }
+  for (const PendingInsert& insert : inserts_)
+    if (insert.retired < 0) frames_.at(insert.frame).awaiting_insert = false;
+  insert_queue_.clear();
+  inserts_.clear();
+  verdicts_due_.clear();
 }
 
 void Scoreboard::frame_transmitted(const TxFrame& tx) {
@@ -756,7 +936,7 @@ void Scoreboard::frame_transmitted(const TxFrame& tx) {
         mismatch(frame_text(frame) + " left whole although its receive status was bad");
         return;
       }
-      settle_unslotted(frame);
+      settle_relookup(frame);
       // A lookup frame that leaves before its lookup reached S8 was resolved by the shed
       // or the late policy, since a verdict always follows its S8 retirement.
       if (frame.expect == Expect::Unknown && frame.queued_lookup && !frame.traced && !frame.excused &&
@@ -810,7 +990,7 @@ void Scoreboard::frame_transmitted(const TxFrame& tx) {
         if (frame.expect == Expect::Pass)
           printf("note: %s lost in the TX FIFO by the transmit reset\n", frame_text(frame).c_str());
       }
-    settle_unslotted(frame);
+    settle_relookup(frame);
     if (start_late_drop(frame, tx.first_time)) continue;
     if (allow_refusal && !frame.traced && !frame.excused && frame.untraced == Untraced::No &&
         frame.expect != Expect::Drop)
@@ -827,8 +1007,6 @@ void Scoreboard::frame_transmitted(const TxFrame& tx) {
       mismatch(frame_text(frame) + " was dropped without an S8 verdict");
     } else if (frame.untraced != Untraced::No && !frame.excused) {
       untraced_dropped(frame);
-    } else if (frame.insert_timing == InsertTiming::Late) {
-      insert_outcome(frame, false);
     } else if (frame.generated.legit && !frame.excused && !orphan) {
       legit_dropped++;
       mismatch(frame_text(frame) + " is legitimate but was dropped (" + frame.reason + ")");
@@ -868,6 +1046,7 @@ bool Scoreboard::quiet() const {
           bench_.now() - frame.end <= kUntracedAfter)
         return false;
       if (frame.awaiting_cookie || frame.awaiting_insert) return false;
+      if (frame.relookup == Relookup::Queued || frame.relookup == Relookup::Granted) return false;
     }
   }
   return true;
@@ -888,7 +1067,7 @@ void Scoreboard::finish() {
         }
         mark_untraced(frame);
       }
-      settle_unslotted(frame);
+      settle_relookup(frame);
       if (frame.expect == Expect::Pass && start_late_drop(frame, bench_.now())) {
         frames_dropped++;
       } else if (frame.expect == Expect::Pass) {
@@ -900,9 +1079,6 @@ void Scoreboard::finish() {
       } else if (frame.untraced != Untraced::No) {
         frames_dropped++;
         untraced_dropped(frame);
-      } else if (frame.insert_timing == InsertTiming::Late) {
-        frames_dropped++;
-        insert_outcome(frame, false);
       } else if (frame.expect == Expect::Drop) {
         frames_dropped++;
         if (frame.generated.legit && !orphan && frame.status.good) {
@@ -918,19 +1094,18 @@ void Scoreboard::finish() {
     }
     in_flight_[port].clear();
   }
-  // an insert held past its frame's resolution must still be granted and retire
-  for (auto& waiting : grant_waiting_)
-    for (auto& [handle, ids] : waiting)
-      for (uint64_t id : ids) {
-        FrameRecord& frame = frames_.at(id);
-        if (!frame.awaiting_grant) continue;
-        frame.awaiting_grant = false;
-        if (!frame.excused && !orphaned(frame.generated.flow))
-          mismatch(frame_text(frame) + " passed its cookie check but its insert was never granted");
-      }
-  for (const Grant& grant : pending_grants_)
-    if (grant.frame != kNoFrame && !frames_.at(grant.frame).excused)
-      mismatch(frame_text(frames_.at(grant.frame)) + ": its insert was granted but its verdict slot never came");
+  // every re-lookup must be granted or discarded, whatever became of its frame
+  verdicts_overdue();
+  if (!frames_.empty() && inject_once("relookup-stuck"))
+    insert_queue_.push_back(QueueEntry{true, frames_.rbegin()->second.port, 0, frames_.rbegin()->first, 0});
+  for (const QueueEntry& entry : insert_queue_) {
+    const FrameRecord& frame = frames_.at(entry.frame);
+    if (entry.again && !frame.excused)
+      mismatch(frame_text(frame) + ": its re-lookup was neither granted nor discarded");
+  }
+  for (const auto& granted : relookups_granted_)
+    for (const auto& [handle, id] : granted)
+      if (!frames_.at(id).excused) mismatch(frame_text(frames_.at(id)) + ": its re-lookup was granted but never reached S8");
   if (!pending_moves_.empty())
     mismatch(std::to_string(pending_moves_.size()) + " queued MOVE operations never reached S8");
 }
@@ -1020,8 +1195,7 @@ void Scoreboard::mark_counters() {
     expect_rx_frames[port] = expect_fcs[port] = expect_passed[port] = expect_tx[port] = 0;
     expect_drop_lookup[port] = expect_drop_policy[port] = expect_shed[port] = expect_unseen[port] = 0;
     expect_late[port] = expect_shed_or_late[port] = expect_untraced_slack[port] = 0;
-    expect_start_late[port] = 0;
-    expect_insert_late[port] = expect_insert_late_dropped[port] = expect_withheld[port] = 0;
+    expect_start_late[port] = expect_relookup_late[port] = 0;
     expect_capture_lost[port] = 0;
   }
   cookie_valid = cookie_invalid = 0;
@@ -1045,8 +1219,7 @@ void Scoreboard::compare_counters(const CounterSet& before, const CounterSet& af
       check(prefix + "FCS errors", delta(PC_FCS_ERRORS), expect_fcs[port]);
       check(prefix + "passed", delta(PC_PASSED), expect_passed[port]);
       check(prefix + "dropped by lookup", delta(PC_DROPPED_LOOKUP), expect_drop_lookup[port]);
-      check(prefix + "dropped by policy", delta(PC_DROPPED_POLICY),
-            expect_drop_policy[port] + expect_start_late[port] + expect_insert_late_dropped[port]);
+      check(prefix + "dropped by policy", delta(PC_DROPPED_POLICY), expect_drop_policy[port] + expect_start_late[port]);
       check(prefix + "tx frames", delta(PC_TX_FRAMES), expect_tx[port]);
       check(prefix + "capture lost", delta(PC_CAPTURE_LOST), expect_capture_lost[port]);
       compare_untraced(port, delta(PC_SHED), delta(PC_LATE));
@@ -1068,26 +1241,24 @@ void Scoreboard::compare_counters(const CounterSet& before, const CounterSet& af
   check("engine learned", engine(10), model.learned - mark.learned);
   check("engine tag hits failing the window", engine(11), model.tag_window_fails - mark.tag_window_fails);
 
-  // Engine counter 12 counts the lookups discarded at S1 and the insert verdicts withheld,
-  // and each leaves its frame to be resolved late, so after a drain it equals the frames
-  // resolved late less those of the start deadline, apart from the lookups of frames that
-  // take another policy.
-  uint64_t late_known = 0, either = 0, slack = 0, withheld = 0;
+  // Engine counter 12 counts the lookups and re-lookups discarded at S1, and each leaves
+  // its frame to be resolved late, so after a drain it equals the frames resolved late
+  // less those of the start deadline, apart from the lookups of frames that take another
+  // policy.
+  uint64_t late_known = 0, either = 0, slack = 0;
   for (unsigned port = 0; port < 8; port++) {
     late_known += expect_late[port];
     either += expect_shed_or_late[port];
-    withheld += expect_withheld[port];
     // an overload phase counts its untraced frames with the refused ones
     slack += expect_untraced_slack[port] + expect_unseen[port];
   }
   uint32_t discarded = engine(kEngineDiscarded);
   if (inject_once("discarded")) discarded++;
   verdicts_checked++;
-  if (discarded < late_known + withheld || discarded > late_known + withheld + either + slack)
-    mismatch("engine counter 12 (lookups discarded and insert verdicts withheld past their deadline) is " +
-             std::to_string(discarded) + ", expected " + std::to_string(late_known) + " discarded" +
-             (either + slack ? " (up to " + std::to_string(late_known + either + slack) + ")" : std::string()) +
-             " and " + std::to_string(withheld) + " withheld");
+  if (discarded < late_known || discarded > late_known + either + slack)
+    mismatch("engine counter 12 (lookups discarded past their deadline) is " + std::to_string(discarded) +
+             ", expected " + std::to_string(late_known) +
+             (either + slack ? " (up to " + std::to_string(late_known + either + slack) + ")" : std::string()));
   else
     bench_.checks().pass();
   if (!engine_only_totals) {
@@ -1113,14 +1284,15 @@ void Scoreboard::compare_untraced(unsigned port, uint32_t shed, uint32_t late) {
   verdicts_checked++;
   int64_t extra_shed = static_cast<int64_t>(shed) - static_cast<int64_t>(expect_shed[port]);
   int64_t extra_late = static_cast<int64_t>(late) - static_cast<int64_t>(expect_late[port]) -
-                       static_cast<int64_t>(expect_start_late[port]) - static_cast<int64_t>(expect_insert_late[port]);
+                       static_cast<int64_t>(expect_start_late[port]);
   int64_t either = static_cast<int64_t>(expect_shed_or_late[port]);
   int64_t slack = static_cast<int64_t>(expect_untraced_slack[port]);
   std::string seen = "counters 8 and 15 are " + std::to_string(shed) + " and " + std::to_string(late) + ", expected " +
                      std::to_string(expect_shed[port]) + " shed and " +
-                     std::to_string(expect_late[port] + expect_start_late[port] + expect_insert_late[port]) + " late";
+                     std::to_string(expect_late[port] + expect_start_late[port]) + " late";
   if (expect_start_late[port]) seen += " (" + std::to_string(expect_start_late[port]) + " by the start deadline)";
-  if (expect_insert_late[port]) seen += " (" + std::to_string(expect_insert_late[port]) + " without their insert's verdict)";
+  if (expect_relookup_late[port])
+    seen += " (" + std::to_string(expect_relookup_late[port]) + " without their re-lookup's verdict)";
   if (either) seen += " and " + std::to_string(either) + " more in either";
   if (slack) seen += ", with up to " + std::to_string(slack) + " more";
   if (extra_shed < 0 || extra_late < 0 || extra_shed + extra_late < either || extra_shed + extra_late > either + slack)
@@ -1160,24 +1332,27 @@ extern "C" void ackf_s8_retire(int kind, int port, int handle, const svBitVecVal
   bench->scoreboard().s8_retire(record);
 }
 
-extern "C" void ackf_insert_grant(int port, int handle, int seq, int now, int born) {
+extern "C" void ackf_insert_grant(int port, int handle, int age) {
   tb::Bench* bench = tb::current_bench();
-  if (bench)
-    bench->scoreboard().insert_granted(port, handle, static_cast<uint32_t>(seq), static_cast<unsigned>(now),
-                                       static_cast<unsigned>(born));
+  if (bench) bench->scoreboard().insert_granted(port, handle, age);
 }
 
-extern "C" void ackf_engine_verdict(int port, int handle, int pass) {
+extern "C" void ackf_relookup_take(int port, int handle, int age, int discard) {
   tb::Bench* bench = tb::current_bench();
-  if (bench) bench->scoreboard().engine_verdict(port, handle, pass != 0);
+  if (bench) bench->scoreboard().relookup_taken(port, handle, age, discard != 0);
 }
 
-extern "C" void ackf_insert_verdict_slot(int port, int handle, int now) {
+extern "C" void ackf_engine_verdict(int port, int handle, int pass, int age) {
   tb::Bench* bench = tb::current_bench();
-  if (bench) bench->scoreboard().insert_verdict_slot(port, handle, static_cast<unsigned>(now));
+  if (bench) bench->scoreboard().engine_verdict(port, handle, pass != 0, age);
 }
 
-extern "C" void ackf_cookie_result(int port, int handle, int valid, int cws) {
+extern "C" void ackf_engine_reset() {
   tb::Bench* bench = tb::current_bench();
-  if (bench) bench->scoreboard().cookie_result(port, handle, valid != 0, cws);
+  if (bench) bench->scoreboard().engine_reset();
+}
+
+extern "C" void ackf_cookie_result(int port, int handle, int valid, int cws, int again) {
+  tb::Bench* bench = tb::current_bench();
+  if (bench) bench->scoreboard().cookie_result(port, handle, valid != 0, cws, again != 0);
 }

@@ -27,9 +27,9 @@ enum class Expect { Unknown, Pass, Drop, Either };
 // frame's capture record names its reason, or the counters leave one choice.
 enum class Untraced { No, Shed, Late, Either };
 
-// Where a valid cookie's insert verdict fell against its frame's verdict deadline.
-// Either is left for a frame inside a reset window.
-enum class InsertTiming { Unknown, InTime, Late, Either };
+// A miss deferred behind a pending insert waits in the insert queue as a re-lookup,
+// which S1 grants or, once too old at the queue head, discards.
+enum class Relookup { None, Queued, Granted, Retired, Discarded, Lost };
 
 struct FrameRecord {
   uint64_t id = 0;
@@ -58,15 +58,17 @@ struct FrameRecord {
   bool tag_window_failed = false;  // the lookup found its tag but no candidate passed the window check
   bool cookie_failed = false;      // the missed lookup's cookie check failed outside learning
   bool start_late = false;         // dropped late by the hold buffer's start deadline
-  // A valid cookie's or a learning pass's verdict leaves at its insert's grant, so it
-  // is known only then, and a grant too late for the deadline leaves the late policy.
-  bool awaiting_grant = false;
-  Time cookie_at = -1;
-  int grant_age = -1;              // core cycles from allocation to the insert's take at S1
-  int verdict_age = -1;            // the same to its verdict's slot on the engine's verdict bus
+  ackf::Key lookup_key;             // key of its latest lookup at S8
+  Time cookie_at = -1;              // its latest cookie result
+  unsigned deferrals = 0;           // times its miss was deferred, never more than once
+  Relookup relookup = Relookup::None;
+  std::vector<uint64_t> awaited;    // pending inserts of its b0 and tag at the deferral
+  int relookup_age = -1;            // core cycles from allocation to the re-lookup's take at S1
+  int grant_age = -1;               // the same to its insert's take
   Time granted_at = -1;
-  bool withheld = false;           // the engine left the slot empty
-  InsertTiming insert_timing = InsertTiming::Unknown;
+  Time verdict_at = -1;             // its latest verdict on the engine's verdict bus
+  int verdict_age = -1;
+  bool verdict_pass = false;
   Time left = 0;
 };
 
@@ -136,8 +138,8 @@ constexpr unsigned kStartDeadline = 212;
 // Verdict deadline and the path from the engine's verdict register to the hold buffer
 constexpr int kVerdictDeadline = 192;
 constexpr int kVerdictPath = 4;
-// an insert's verdict slot comes at least this many cycles after its take at S1
-constexpr int kGrantVerdictLeast = 1;
+// S1 grants a request, a re-lookup included, only while its age is at most this
+constexpr int kDiscardAge = 124;
 constexpr Time kCoreCycle = 40 * kNs / 3;
 // preamble and SFD on the receive pins
 constexpr Time kPreambleTime = 64 * kNs;
@@ -204,10 +206,11 @@ class Scoreboard {
   std::vector<Time>* s8_times = nullptr;   // when set, the time of every S8 retirement
   // every S8 retirement with what the model made of it, after the replay
   std::function<void(const ackf::TraceRecord&, const ackf::OpOutcome&)> on_retire;
-  void cookie_result(int port, int handle, bool valid, int cws);
-  void insert_granted(int port, int handle, uint32_t seq, unsigned now, unsigned born);
-  void engine_verdict(int port, int handle, bool pass);
-  void insert_verdict_slot(int port, int handle, unsigned now);
+  void cookie_result(int port, int handle, bool valid, int cws, bool again);
+  void insert_granted(int port, int handle, int age);
+  void relookup_taken(int port, int handle, int age, bool discard);
+  void engine_verdict(int port, int handle, bool pass, int age);
+  void engine_reset();
 
   // end of run
   void finish();
@@ -221,14 +224,13 @@ class Scoreboard {
   uint64_t legit_dropped = 0, trace_records = 0, cookie_results = 0;
   uint64_t sheds = 0, lates = 0, shed_or_late = 0, legit_sheds = 0, unseen = 0;
   uint64_t late_traced = 0;   // lookups that reached S8 after their frame was resolved without them
-  // valid cookies and learning passes by their insert's verdict: passed in time, resolved
-  // late, verdicts withheld, and verdicts that came past their deadline or were withheld
-  // in time (both failures)
-  uint64_t inserts_in_time = 0, inserts_late = 0, verdicts_withheld = 0, verdicts_past_deadline = 0;
-  uint64_t verdicts_missing = 0;
-  uint64_t slots_withheld = 0;   // every empty insert verdict slot, followed frame or not
+  // valid cookies and learning passes, verdicts on the engine's bus and how old they were
+  uint64_t cookie_passes = 0, bus_verdicts = 0, verdicts_past_deadline = 0;
+  int worst_verdict_age = -1, worst_pass_age = -1;
+  // misses deferred behind a pending insert, and their re-lookups granted and discarded
+  uint64_t deferrals = 0, relookups = 0, relookup_discards = 0;
+  int oldest_relookup = -1;
   int latest_grant_age = -1;   // oldest age at which an insert was granted
-  int grant_verdict_least = INT32_MAX, grant_verdict_most = -1;
   uint64_t start_lates = 0;   // frames dropped by their start deadline
   // least time from such a drop's earliest deadline to the next frame of its port
   Time start_late_margin = INT64_MAX;
@@ -244,9 +246,9 @@ class Scoreboard {
   uint64_t expect_late[8] = {}, expect_shed_or_late[8] = {};
   // frames dropped by their start deadline, which count in 7 and 15
   uint64_t expect_start_late[8] = {};
-  // Valid cookies resolved late for want of their insert's verdict count in 15, and in 7
-  // when dropped. Each withheld verdict counts in engine counter 12 beside the discards.
-  uint64_t expect_insert_late[8] = {}, expect_insert_late_dropped[8] = {}, expect_withheld[8] = {};
+  // frames resolved late because their re-lookup was discarded or still waited, a part
+  // of expect_late
+  uint64_t expect_relookup_late[8] = {};
   // Untraced lookups of bad frames and of segments found malformed at their end. Their
   // frames take another policy, and the documents do not say whether counter 8 or 15
   // or engine counter 12 counts them, so each may add one to those.
@@ -262,9 +264,11 @@ class Scoreboard {
   bool untraced_passes(const FrameRecord& frame) const;
   void mark_unseen(FrameRecord& frame);
   bool start_late_drop(FrameRecord& frame, Time next_start);
-  void settle_insert(FrameRecord& frame, InsertTiming timing, const std::string& reason);
-  void settle_unslotted(FrameRecord& frame);
-  void insert_outcome(FrameRecord& frame, bool left);
+  FrameRecord* relookup_retired(const ackf::TraceRecord& record, const std::string& where);
+  void settle_relookup(FrameRecord& frame);
+  void relookup_late(FrameRecord& frame, const std::string& reason);
+  void verdicts_overdue();
+  void judge_deferral(FrameRecord& frame, bool valid, bool again);
   bool loss_allowed() const { return allow_legit_shed || allow_legit_late || allow_refusal; }
   void decide(FrameRecord& frame, Expect expect, const std::string& reason);
   bool excused_at(unsigned port, Time time, bool table) const;
@@ -285,23 +289,39 @@ class Scoreboard {
   std::array<std::deque<uint64_t>, 8> lookup_queue_;   // per input port, lookups not yet traced
   std::array<std::map<int, uint64_t>, 8> by_handle_;   // DUT handle to frame
   std::deque<unsigned> pending_moves_;
-  // inserts taken at S1 whose verdict slot has not yet come, in grant order
-  struct Grant {
+  // An insert is pending from its cookie result to its write-back at S8. They are kept
+  // a while after that for the checks of the misses and re-lookups that came before.
+  struct PendingInsert {
+    uint64_t serial = 0;
+    unsigned port = 0;
+    int handle = 0;
+    uint64_t frame = 0;
+    ackf::HashResult hash;
+    Time joined = -1, granted = -1, retired = -1;
+  };
+  std::deque<PendingInsert> inserts_;
+  uint64_t insert_serial_ = 0;
+  PendingInsert* pending_insert(uint64_t serial);
+  void watch_queue_event(const char* what, bool again, unsigned port, int handle, int age);
+  // the insert queue in push order: inserts by serial, re-lookups by frame
+  struct QueueEntry {
+    bool again = false;
+    unsigned port = 0;
+    int handle = 0;
+    uint64_t frame = 0;
+    uint64_t serial = 0;
+  };
+  std::deque<QueueEntry> insert_queue_;
+  std::array<std::map<int, uint64_t>, 8> relookups_granted_;   // handle to frame, from take to S8
+  // the verdict each cookie result puts on the bus in the next cycle
+  struct DueVerdict {
+    Time at;
     unsigned port;
     int handle;
+    bool pass;
     uint64_t frame;
-    unsigned now;
   };
-  static constexpr uint64_t kNoFrame = UINT64_MAX;   // a grant the testbench follows no further
-  std::deque<Grant> pending_grants_;
-  // the last verdict on the bus, which fills an insert's slot of the same cycle
-  struct BusVerdict {
-    Time at = -1;
-    int port = -1, handle = -1;
-    bool pass = false;
-  } bus_verdict_;
-  // frames whose insert waits for its grant, per port and handle in cookie order
-  std::array<std::map<int, std::deque<uint64_t>>, 8> grant_waiting_;
+  std::deque<DueVerdict> verdicts_due_;
   std::deque<Time> pending_move_times_;   // S8 time of the operation that queued each pending move
 
   // stash figures: occupancy over time, what each insert that needed the stash found,
