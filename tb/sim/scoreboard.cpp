@@ -704,6 +704,7 @@ void Scoreboard::judge_deferral(FrameRecord& frame, bool valid, bool again) {
   bool eligible = !valid && !learn_active && first;
   if (!again && eligible && must.empty() && inject_once("defer-missed")) must.push_back(UINT64_MAX);
   verdicts_checked++;
+  if (eligible && must.empty() && !may.empty()) (again ? deferrals_optional_taken : deferrals_optional_left)++;
   if (again) {
     frame.awaited = may;
     std::string why;
@@ -769,10 +770,13 @@ void Scoreboard::insert_granted(int port, int handle, int age) {
       entry->handle != handle) {
     mismatch(queue_entry_text(false, port, handle) + " was taken at S1, but the head of the insert queue is " +
              (entry == insert_queue_.end() ? std::string("empty") : queue_entry_text(entry->again, entry->port, entry->handle)));
+    // the entries ahead of a match are taken as gone unseen, which keeps one fault to one report
     while (entry != insert_queue_.end() &&
            (entry->again || entry->port != static_cast<unsigned>(port) || entry->handle != handle))
       ++entry;
     if (entry == insert_queue_.end()) return;
+    insert_queue_.erase(insert_queue_.begin(), entry);
+    entry = insert_queue_.begin();
   }
   QueueEntry taken = *entry;
   insert_queue_.erase(entry);
@@ -803,6 +807,8 @@ void Scoreboard::relookup_taken(int port, int handle, int age, bool discard) {
            (!entry->again || entry->port != static_cast<unsigned>(port) || entry->handle != handle))
       ++entry;
     if (entry == insert_queue_.end()) return;
+    insert_queue_.erase(insert_queue_.begin(), entry);
+    entry = insert_queue_.begin();
   }
   FrameRecord& frame = frames_.at(entry->frame);
   insert_queue_.erase(entry);

@@ -229,6 +229,9 @@ class Scoreboard {
   int worst_verdict_age = -1, worst_pass_age = -1;
   // misses deferred behind a pending insert, and their re-lookups granted and discarded
   uint64_t deferrals = 0, relookups = 0, relookup_discards = 0;
+  // misses that only an insert whose cookie result came in the cycle of their write-back
+  // could defer, deferred or not
+  uint64_t deferrals_optional_taken = 0, deferrals_optional_left = 0;
   int oldest_relookup = -1;
   int latest_grant_age = -1;   // oldest age at which an insert was granted
   uint64_t start_lates = 0;   // frames dropped by their start deadline
