@@ -510,12 +510,10 @@ void Scoreboard::s8_retire(const ackf::TraceRecord& record) {
       mismatch(where.str() + ": no frame waits for this insert");
       return;
     }
-    if (insert == oldest && inject_once("insert-order"))
-      for (PendingInsert& pending : inserts_)
-        if (pending.retired < 0 && &pending != insert) {
-          oldest = &pending;
-          break;
-        }
+    PendingInsert* younger = nullptr;
+    for (PendingInsert& pending : inserts_)
+      if (!younger && pending.retired < 0 && &pending != insert) younger = &pending;
+    if (insert == oldest && younger && inject_once("insert-order")) oldest = younger;
     if (insert != oldest)
       mismatch(where.str() + ": an insert reached S8 ahead of the older pending insert of port " +
                std::to_string(oldest->port) + " handle " + std::to_string(oldest->handle));
