@@ -56,7 +56,6 @@ module tb_top (
   localparam int CYCLE_W  = 24;
 
   // insert queue entry: re-lookup flag, learning flag, cookie scale, request, port, allocation cycle
-  localparam int QUEUE_AGAIN   = 0;
   localparam int QUEUE_REQUEST = 6;
   localparam int QUEUE_PORT    = QUEUE_REQUEST + ackf_pkg::REQ_W;
   localparam int QUEUE_BORN    = QUEUE_PORT + 3;
