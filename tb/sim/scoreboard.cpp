@@ -185,6 +185,9 @@ void Scoreboard::untraced_dropped(FrameRecord& frame) {
 
 void Scoreboard::expire_lookups() {
   Time now = bench_.now();
+  bool relookups_waiting = false;
+  for (const auto& granted : relookups_granted_) relookups_waiting = relookups_waiting || !granted.empty();
+  for (const QueueEntry& entry : insert_queue_) relookups_waiting = relookups_waiting || entry.again;
   for (unsigned port = 0; port < 8; port++) {
     for (uint64_t id : lookup_queue_[port]) {
       FrameRecord& frame = frames_.at(id);
@@ -196,6 +199,7 @@ void Scoreboard::expire_lookups() {
       else mark_untraced(frame);
     }
     // a re-lookup still waiting by now can no longer decide its frame
+    if (!relookups_waiting) continue;
     for (uint64_t id : in_flight_[port]) {
       FrameRecord& frame = frames_.at(id);
       if (frame.relookup != Relookup::Queued && frame.relookup != Relookup::Granted) continue;
