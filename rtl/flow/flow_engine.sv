@@ -252,7 +252,7 @@ module flow_engine
   logic [7:0]        held_fresh, fresh_next;
   logic [7:0]        stale, discard;
   logic              discard_event;
-  logic              again_stale;
+  logic              again_stale, slot_stale;
 
   time_base clock (.core_clk, .now);
 
@@ -268,7 +268,7 @@ module flow_engine
   end
 
   assign stale   = held_valid & ~held_fresh & ~take_port;
-  assign discard = stale & (~stale + 8'd1) & {8{!again_stale}};
+  assign discard = stale & (~stale + 8'd1) & {8{!again_stale && !slot_stale}};
 
   assign held_valid_next = (held_valid & ~take_port & ~discard) | held_load;
 
@@ -282,7 +282,7 @@ module flow_engine
       held_valid    <= held_valid_next;
       req_ready     <= ~held_valid_next & {8{ready_next}};
       held_fresh    <= fresh_next;
-      discard_event <= stale != 8'd0 || again_stale;
+      discard_event <= stale != 8'd0 || again_stale || slot_stale;
     end
   end
 
@@ -299,6 +299,10 @@ module flow_engine
   logic       insert_waiting, move_waiting, scrub_due, scrub_high;
   logic       stash_room;
   logic       again_ready;
+  logic       slot_ready, pick_slot, take_slot;
+  localparam int SLOT_PORT = REQ_W;
+  localparam int SLOT_BORN = SLOT_PORT + 3;
+  logic [SLOT_BORN+CYCLE_W-1:0] again_slot;
 
   assign decide     = !take_any;
   assign can_issue  = decide && (credit_free || merge_fire);
@@ -327,7 +331,7 @@ module flow_engine
   // behind the port requests, which keeps the lookup wait bounded.
   assign scrub_urgent  = scrub_high && !scrub_last;
   assign insert_ready  = insert_waiting && (iq_head[IQ_AGAIN] ? again_ready : stash_room);
-  assign queue_waiting = insert_ready || move_waiting;
+  assign queue_waiting = slot_ready || insert_ready || move_waiting;
   assign service_turn  = queue_waiting && (service_wait == 2'd3 || !port_found);
 
   // A port is granted when one is found and nothing ahead of it takes the cycle. This
@@ -387,6 +391,7 @@ module flow_engine
   always_comb begin
     pick_flush  = 1'b0;
     pick_scrub  = 1'b0;
+    pick_slot   = 1'b0;
     pick_insert = 1'b0;
     pick_move   = 1'b0;
     pick_port   = 1'b0;
@@ -396,7 +401,9 @@ module flow_engine
       else if (scrub_urgent)
         pick_scrub = 1'b1;
       else if (service_turn) begin
-        if (insert_ready)
+        if (slot_ready)
+          pick_slot = 1'b1;
+        else if (insert_ready)
           pick_insert = 1'b1;
         else
           pick_move = 1'b1;
@@ -425,6 +432,7 @@ module flow_engine
       take_scrub      <= 1'b0;
       take_insert     <= 1'b0;
       take_again      <= 1'b0;
+      take_slot       <= 1'b0;
       take_move       <= 1'b0;
       take_lookup     <= 1'b0;
       take_port       <= '0;
@@ -440,6 +448,7 @@ module flow_engine
       take_scrub  <= pick_scrub;
       take_insert <= pick_insert;
       take_again  <= pick_insert && iq_head[IQ_AGAIN];
+      take_slot   <= pick_slot;
       take_move   <= pick_move;
       take_lookup <= pick_port;
       take_port   <= {8{port_turn}} & port_pick;
@@ -455,7 +464,7 @@ module flow_engine
         for (int p = 0; p < 8; p++)
           for (int q = 0; q < 8; q++)
             port_ahead[p][q] <= (take_port & round_before(p, q)) != 8'd0;
-      if (take_insert || take_move)
+      if (take_slot || take_insert || take_move)
         service_wait <= '0;
       else if (take_past_queue && service_wait != 2'd3)
         service_wait <= service_wait + 2'd1;
@@ -494,7 +503,7 @@ module flow_engine
               scrub_due == (scrub_owed != '0) && scrub_high == (scrub_owed >= 10'(SCRUB_URGENT)))
         else $error("flow engine: S1 flags %b%b%b%b against queue counts %0d %0d, scrub debt %0d",
                     insert_waiting, move_waiting, scrub_due, scrub_high, iq_count, mq_count, scrub_owed);
-      assert (take_any == (take_flush || take_scrub || take_insert || take_move || take_lookup))
+      assert (take_any == (take_flush || take_scrub || take_slot || take_insert || take_move || take_lookup))
         else $error("flow engine: take %b without its kind", take_any);
       if (take_any)
         assert (take_port == (take_lookup ? 8'd1 << take_choice : 8'd0))
@@ -513,7 +522,7 @@ module flow_engine
   logic                 grant_bank;
   logic [BUCKET_W-1:0]  grant_bucket;
   logic [STASH_W-1:0]   move_index;
-  logic [OPREC_W-1:0]   insert_record, move_record, scrub_record, flush_record;
+  logic [OPREC_W-1:0]   insert_record, slot_record, move_record, scrub_record, flush_record;
 
   assign move_index = mq_head[2 +: STASH_W];
 
@@ -528,13 +537,19 @@ module flow_engine
     insert_record[OR_CWS +: 4]     = iq_head[IQ_CWS +: 4];
     insert_record[OR_REQ +: REQ_W] = iq_head[IQ_REQ +: REQ_W];
     insert_record[OR_PORT +: 3]    = iq_head[IQ_PORT +: 3];
+    slot_record = '0;
+    slot_record[OR_KIND +: 3]      = K_LOOKUP;
+    slot_record[OR_AGAIN]          = 1'b1;
+    slot_record[OR_REQ +: REQ_W]   = again_slot[0 +: REQ_W];
+    slot_record[OR_PORT +: 3]      = again_slot[SLOT_PORT +: 3];
     move_record = '0;
     move_record[OR_KIND +: 3]      = K_MOVE;
     move_record[OR_STASH +: STASH_W] = move_index;
     move_record[OR_VERSION +: 2]   = mq_head[1:0];
 
     grant_record = ({OPREC_W{take_flush}} & flush_record) | ({OPREC_W{take_scrub}} & scrub_record) |
-                   ({OPREC_W{take_insert}} & insert_record) | ({OPREC_W{take_move}} & move_record);
+                   ({OPREC_W{take_insert}} & insert_record) | ({OPREC_W{take_move}} & move_record) |
+                   ({OPREC_W{take_slot}} & slot_record);
     for (int p = 0; p < 8; p++) begin
       logic [OPREC_W-1:0] port_record;
       port_record = '0;
@@ -2062,10 +2077,10 @@ module flow_engine
   localparam int PEND_DEPTH = RESERVE + STASH_DEPTH;
   localparam int PEND_W     = $clog2(PEND_DEPTH);
 
-  logic [PEND_DEPTH-1:0] pend_valid;
+  logic [PEND_DEPTH-1:0] pend_valid, pend_waiting;
   logic [BUCKET_W-1:0]   pend_bucket [PEND_DEPTH];
   logic [TAG_W-1:0]      pend_tag    [PEND_DEPTH];
-  logic [PEND_W-1:0]     pend_in, pend_out;
+  logic [PEND_W-1:0]     pend_in, pend_out, pend_grant;
   logic                  pend_push, pend_join, pend_pop;
   logic [BUCKET_W-1:0]   join_bucket;
   logic [TAG_W-1:0]      join_tag;
@@ -2084,13 +2099,20 @@ module flow_engine
   always_ff @(posedge core_clk or posedge rst)
     if (rst) begin
       pend_join  <= 1'b0;
-      pend_valid <= '0;
-      pend_in    <= '0;
-      pend_out   <= '0;
+      pend_valid   <= '0;
+      pend_waiting <= '0;
+      pend_in      <= '0;
+      pend_out     <= '0;
+      pend_grant   <= '0;
     end else begin
       pend_join <= pend_push;
+      if (take_insert && !take_again) begin
+        pend_waiting[pend_grant] <= 1'b0;
+        pend_grant <= pend_grant == PEND_W'(PEND_DEPTH - 1) ? '0 : pend_grant + 1'b1;
+      end
       if (pend_join) begin
-        pend_valid[pend_in] <= 1'b1;
+        pend_valid[pend_in]   <= 1'b1;
+        pend_waiting[pend_in] <= 1'b1;
         pend_in <= pend_in == PEND_W'(PEND_DEPTH - 1) ? '0 : pend_in + 1'b1;
       end
       if (pend_pop) begin
@@ -2103,9 +2125,14 @@ module flow_engine
   // The miss is compared with the inserts pending in the cycle after its write-back.
   // An insert that writes back later is four cycles behind it, so it is still there,
   // and one that became pending after the miss only defers a miss that did not need it.
-  logic [PEND_DEPTH-1:0] pend_match;
-  logic                  check_valid, check_again;
-  logic                  defer_head;
+  // When every matching insert has already been taken at S1, the miss has nothing to
+  // wait for. It goes round again at once from the re-lookup slot, without waiting for
+  // its cookie result, because by then it has little age left, and the cookie result
+  // is ignored. Only one such miss is held at a time, and another goes the long way.
+  logic [PEND_DEPTH-1:0] pend_match, pend_untaken;
+  logic                  check_valid, check_again, check_slot;
+  logic [1:0]            defer_head;
+  logic                  defer_early;
   // verilator lint_off UNUSEDSIGNAL
   logic                  defer_empty, defer_full;
   logic [2:0]            defer_count;
@@ -2119,22 +2146,57 @@ module flow_engine
 
   always_ff @(posedge core_clk) begin
     check_again <= s9_again;
-    for (int e = 0; e < PEND_DEPTH; e++)
-      pend_match[e] <= pend_valid[e] && pend_bucket[e] == s9_bucket0 && pend_tag[e] == s9_tag;
+    for (int e = 0; e < PEND_DEPTH; e++) begin
+      pend_match[e]   <= pend_valid[e] && pend_bucket[e] == s9_bucket0 && pend_tag[e] == s9_tag;
+      pend_untaken[e] <= pend_valid[e] && pend_waiting[e] && pend_bucket[e] == s9_bucket0 && pend_tag[e] == s9_tag;
+    end
   end
 
-  flow_fifo #(.WIDTH(1), .DEPTH(4)) defer_queue (
-    .clk(core_clk), .rst(rst), .push(check_valid), .push_data(pend_match != '0 && !check_again),
+  assign defer_early = check_valid && check_slot && !check_again && pend_match != '0 && pend_untaken == '0;
+
+  flow_fifo #(.WIDTH(2), .DEPTH(4)) defer_queue (
+    .clk(core_clk), .rst(rst), .push(check_valid),
+    .push_data({defer_early, pend_match != '0 && !check_again && !defer_early}),
     .pop(verify_valid), .head(defer_head), .empty(defer_empty), .full(defer_full),
     .count(defer_count));
 
+  // re-lookup slot
+  // The slot takes every miss while it is free and keeps it only if the check above
+  // sends it round early. Its age flag is formed a cycle ahead from the entry, so it is
+  // not used in the first cycle the entry is held.
+  logic slot_valid, slot_new, slot_young;
+
+  always_ff @(posedge core_clk)
+    if (s9_miss && !slot_valid)
+      again_slot <= {CYCLE_W'(cycle_count - CYCLE_W'(TIME_W'(now - s9_request[RQ_TIME +: TIME_W]))), s9_port,
+                     s9_request};
+
+  always_ff @(posedge core_clk or posedge rst)
+    if (rst) begin
+      check_slot <= 1'b0;
+      slot_valid <= 1'b0;
+      slot_new   <= 1'b0;
+      slot_young <= 1'b0;
+    end else begin
+      check_slot <= s9_miss && !slot_valid;
+      if (defer_early)
+        slot_valid <= 1'b1;
+      else if (take_slot || slot_stale)
+        slot_valid <= 1'b0;
+      slot_new   <= defer_early;
+      slot_young <= CYCLE_W'(cycle_count - again_slot[SLOT_BORN +: CYCLE_W]) < CYCLE_W'(LOOKUP_DISCARD_AGE);
+    end
+
+  assign slot_ready = slot_valid && slot_young && !slot_new && !take_slot;
+  assign slot_stale = slot_valid && !slot_young && !slot_new && !take_any && !again_stale;
+
   // cookie results
   logic verify_insert, verify_learn, verify_again, verify_drop, verify_verdict;
-  assign verify_insert  = verify_valid && verify_pass;
-  assign verify_learn   = verify_valid && !verify_pass && learn_active;
-  assign verify_again   = verify_valid && !verify_pass && !learn_active && defer_head;
-  assign verify_drop    = verify_valid && !verify_pass && !learn_active && !defer_head;
-  assign verify_verdict = verify_valid && !verify_again;
+  assign verify_insert  = verify_valid && !defer_head[1] && verify_pass;
+  assign verify_learn   = verify_valid && !defer_head[1] && !verify_pass && learn_active;
+  assign verify_again   = verify_valid && !defer_head[1] && !verify_pass && !learn_active && defer_head[0];
+  assign verify_drop    = verify_valid && !defer_head[1] && !verify_pass && !learn_active && !defer_head[0];
+  assign verify_verdict = verify_insert || verify_learn || verify_drop;
 
   assign pend_push    = verify_insert || verify_learn;
   assign iq_push      = verify_insert || verify_learn || verify_again;
@@ -2189,7 +2251,7 @@ module flow_engine
       reserved <= '0;
     else
       reserved <= reserved + RES_W'(take_lookup) - RES_W'(s9_pass_hit) - RES_W'(verify_drop)
-                  - RES_W'(take_insert && !take_again) - RES_W'(again_stale);
+                  - RES_W'(take_insert && !take_again) - RES_W'(again_stale) - RES_W'(slot_stale);
   end
 
   // -------------------------------------------------------------------------
@@ -2339,7 +2401,7 @@ module flow_engine
         int'(loop_epoch), int'(commit_result), int'(commit_where), trace_entry);
     if (!rst && verify_valid)
       ackf_cookie_result(int'(miss_head[REQ_W +: 3]), int'(verify_handle), int'(verify_pass),
-        int'(verify_cws), int'(verify_again));
+        int'(verify_cws), verify_valid && defer_head[1] ? 2 : int'(verify_again));
   end
 `endif
 
@@ -2395,6 +2457,8 @@ module flow_engine
       pend_number[pend_in] <= pend_joined;
     if (verify_again)
       again_mark[miss_head[REQ_W +: 3]][miss_head[RQ_HANDLE +: HANDLE_W]] <= pend_joined;
+    if (defer_early)
+      again_mark[again_slot[SLOT_PORT +: 3]][again_slot[RQ_HANDLE +: HANDLE_W]] <= pend_joined;
   end
 
   logic [3:0]  merge_spacing;
@@ -2483,7 +2547,7 @@ module flow_engine
           else $error("flow engine: read response without a read");
       assert (reserved <= RES_W'(RESERVE))
         else $error("flow engine: %0d insert reservations", reserved);
-      if (s9_pass_hit || verify_drop || take_insert || again_stale)
+      if (s9_pass_hit || verify_drop || take_insert || again_stale || slot_stale)
         assert (reserved != '0) else $error("flow engine: reservation underflow");
 
       // an insert is granted only with a stash entry free for it
@@ -2521,6 +2585,17 @@ module flow_engine
       if (take_lookup)
         assert (TIME_W'(now - take_born) <= TIME_W'(LOOKUP_DISCARD_AGE + 1))
           else $error("flow engine: lookup granted at age %0d", TIME_W'(now - take_born - 1'b1));
+      if (take_slot)
+        assert (CYCLE_W'(cycle_count - again_slot[SLOT_BORN +: CYCLE_W]) <= CYCLE_W'(LOOKUP_DISCARD_AGE + 1))
+          else $error("flow engine: re-lookup granted from the slot at age %0d",
+                      CYCLE_W'(cycle_count - again_slot[SLOT_BORN +: CYCLE_W] - 1'b1));
+      if (defer_early)
+        assert (again_slot[SLOT_BORN +: CYCLE_W] ==
+                lookup_born[again_slot[SLOT_PORT +: 3]][again_slot[RQ_HANDLE +: HANDLE_W]])
+          else $error("flow engine: re-lookup slot holds an allocation cycle not its lookup's");
+      if (take_insert && !take_again)
+        assert (pend_valid[pend_grant] && pend_waiting[pend_grant])
+          else $error("flow engine: insert taken without its pending entry");
       if (take_again)
         assert (CYCLE_W'(cycle_count - iq_head[IQ_BORN +: CYCLE_W]) <= CYCLE_W'(LOOKUP_DISCARD_AGE + 1))
           else $error("flow engine: re-lookup granted at age %0d",

@@ -40,6 +40,7 @@ constexpr uint64_t kNever = ~uint64_t(0);
 // request layout of the insert queue entry: re-lookup flag, learning flag, cookie scale,
 // request, port
 constexpr unsigned kInsertAgain = 0, kInsertRequest = 6, kInsertPort = kInsertRequest + kReqWidth;
+constexpr unsigned kSlotPort = kReqWidth;
 
 // Bad inputs for the checks: --inject=name corrupts one expectation or one stimulus
 // once, and the check that it aims at must then fail.
@@ -85,6 +86,8 @@ struct Request {
   bool pass = false;              // verdict due at a cookie result
   uint64_t decided = 0, due = 0;
   std::vector<uint64_t> awaited;  // pending inserts it was deferred behind
+  bool early = false;             // sent round from the re-lookup slot
+  bool early_cookie = false;      // its ignored cookie result still to come
 };
 
 // An insert is pending from its cookie result to its write-back at S8.
@@ -148,7 +151,7 @@ struct Bench {
   std::deque<PendingInsert> inserts;  // in cookie-result order, kept a while after write-back
   uint64_t insert_serial = 0;
   std::deque<std::pair<uint64_t, unsigned>> verdicts_due;  // cycle, port << 8 | handle
-  uint64_t deferrals = 0, relookups = 0, relookup_discards = 0, relookup_hits = 0;
+  uint64_t deferrals = 0, early_deferrals = 0, relookups = 0, relookup_discards = 0, relookup_hits = 0;
   uint64_t inserts_held = 0, late_verdicts = 0;
   unsigned worst_verdict_age = 0;
 
@@ -355,6 +358,7 @@ struct Bench {
   // grants, holds and discards at the head of the insert queue, before the edge
   void insert_queue_head() {
     auto* root = top->rootp;
+    slot_head();
     if (root->flow_engine__DOT__iq_empty) return;
     const auto& head = root->flow_engine__DOT__iq_head;
     unsigned key = (get_bits(head, kInsertPort, 3) << 8) | get_bits(head, kInsertRequest + kReqHandle, 8);
@@ -418,6 +422,75 @@ struct Bench {
         }
   }
 
+  // A miss whose matching inserts had all been taken at S1 by the cycle after its
+  // write-back goes round from the re-lookup slot without waiting for its cookie result.
+  bool early_deferral(unsigned key, Request& request, const char* what) {
+    char text[240];
+    if (request.stage != Stage::Missed || request.relookup) {
+      std::snprintf(text, sizeof text, "%s for port %u handle %u, which is %s%s", what, key >> 8, key & 0xff,
+                    stage_name(request.stage), request.relookup ? " and a re-lookup" : "");
+      fail(text);
+      return false;
+    }
+    HashResult hash = hash_key(request.segment.key, seed);
+    std::vector<uint64_t> matches = pending_matches(hash, request.s8_cycle);
+    bool untaken = false;
+    for (uint64_t serial : matches)
+      for (const PendingInsert& insert : inserts)
+        if (insert.serial == serial && (insert.granted == kNever || insert.granted > request.s8_cycle + 1)) untaken = true;
+    if (inject("early-untaken")) untaken = true;
+    if (matches.empty() || untaken) {
+      std::snprintf(text, sizeof text, "%s for port %u handle %u with %zu matching inserts pending%s", what, key >> 8,
+                    key & 0xff, matches.size(), untaken ? ", one of them not yet taken" : "");
+      fail(text);
+    }
+    ++deferrals;
+    ++early_deferrals;
+    request.stage = Stage::Deferred;
+    request.relookup = true;
+    request.early = true;
+    request.early_cookie = true;
+    request.awaited = matches;
+    return true;
+  }
+
+  // grants and discards from the re-lookup slot, before the edge
+  void slot_head() {
+    auto* root = top->rootp;
+    bool take = root->flow_engine__DOT__take_slot, stale = root->flow_engine__DOT__slot_stale;
+    if (!take && !stale) return;
+    const auto& slot = root->flow_engine__DOT__again_slot;
+    unsigned key = (get_bits(slot, kSlotPort, 3) << 8) | get_bits(slot, kReqHandle, 8);
+    auto found = outstanding.find(key);
+    if (found == outstanding.end()) {
+      fail("re-lookup slot used for no outstanding request");
+      return;
+    }
+    Request& request = found->second;
+    if (!request.early && !early_deferral(key, request, "re-lookup slot used")) return;
+    char text[200];
+    if (stale) {
+      uint64_t age = cycle - request.born_cycle;
+      if (age <= kDiscardAge) {
+        std::snprintf(text, sizeof text, "re-lookup of port %u handle %u discarded from the slot at age %llu",
+                      key >> 8, key & 0xff, (unsigned long long)age);
+        fail(text);
+      }
+      outstanding.erase(found);
+      discarded.insert(key);
+      ++relookup_discards;
+      if (on_relookup_discard) on_relookup_discard(key >> 8, key & 0xff);
+      return;
+    }
+    ++relookups;
+    uint64_t age = cycle - request.born_cycle - 1;
+    if (age > kDiscardAge) {
+      std::snprintf(text, sizeof text, "re-lookup of port %u handle %u granted from the slot at age %llu",
+                    key >> 8, key & 0xff, (unsigned long long)age);
+      fail(text);
+    }
+  }
+
   // the oldest insert of this port and handle not yet granted
   PendingInsert* pending_insert(unsigned key) {
     for (PendingInsert& insert : inserts)
@@ -426,11 +499,12 @@ struct Bench {
   }
 
   // Inserts pending in the cycle after a miss's write-back in cycle s8 with this b0 and
-  // tag: the cookie result came by that write-back, and their own write-back after it.
+  // tag: an insert joins two cycles after its cookie result, so that result came before
+  // the write-back, and its own write-back comes after it.
   std::vector<uint64_t> pending_matches(const HashResult& hash, uint64_t s8) const {
     std::vector<uint64_t> serials;
     for (const PendingInsert& insert : inserts)
-      if (insert.hash.b0 == hash.b0 && insert.hash.tag == hash.tag && insert.pushed <= s8 && insert.retired > s8)
+      if (insert.hash.b0 == hash.b0 && insert.hash.tag == hash.tag && insert.pushed < s8 && insert.retired > s8)
         serials.push_back(insert.serial);
     return serials;
   }
@@ -485,7 +559,18 @@ struct Bench {
   // A miss whose cookie fails outside a learning interval is deferred exactly when an
   // insert of its b0 and tag was pending after its write-back, unless it is a
   // re-lookup already. Every other cookie result gives its verdict in the next cycle.
-  void cookie_decided(unsigned key, Request& request, bool valid, bool again) {
+  void cookie_decided(unsigned key, Request& request, bool valid, bool again, bool early) {
+    if (early) {
+      // the result of a miss sent round early is ignored
+      if (!request.early_cookie) early_deferral(key, request, "cookie result ignored");
+      request.early_cookie = false;
+      if (on_cookie) on_cookie(key >> 8, key & 0xff, valid, true);
+      return;
+    }
+    if (request.early_cookie) {
+      fail("cookie result acted on for a miss sent round from the re-lookup slot");
+      return;
+    }
     if (inject("cookie-stage")) request.stage = Stage::Hit;
     if (request.stage != Stage::Missed) {
       fail("cookie result for a lookup that did not miss");
@@ -1589,6 +1674,8 @@ extern "C" void ackf_cookie_result(int port, int handle, int valid, int cws, int
   else ++b.cookie_invalid;
   unsigned key = (static_cast<unsigned>(port) << 8) | static_cast<unsigned>(handle);
   auto found = b.outstanding.find(key);
+  // a miss sent round early can be discarded from the slot before its result comes
+  if (found == b.outstanding.end() && again == 2 && b.discarded.count(key)) return;
   if (found == b.outstanding.end()) {
     b.fail("cookie result for no outstanding request");
     return;
@@ -1598,7 +1685,7 @@ extern "C" void ackf_cookie_result(int port, int handle, int valid, int cws, int
   CookieResult expected = b.cookies.verify(sender_tuple(s.key, s.dir), s.ack);
   if (expected.valid != (valid != 0) || (valid && expected.cws != static_cast<unsigned>(cws)))
     b.fail("cookie result differs from the model");
-  b.cookie_decided(key, request, valid != 0, again != 0);
+  b.cookie_decided(key, request, valid != 0, again == 1, again == 2);
 }
 
 // A lookup granted at an age of exactly the discard age, one a cycle older discarded,
@@ -2162,7 +2249,7 @@ struct Watch {
 // the insert of this request pending in the cycle after a write-back in cycle s8
 bool insert_pending_at(const Bench& b, unsigned key, uint64_t s8) {
   for (const PendingInsert& insert : b.inserts)
-    if (insert.key == key && insert.pushed <= s8 && insert.retired > s8) return true;
+    if (insert.key == key && insert.pushed < s8 && insert.retired > s8) return true;
   return false;
 }
 
@@ -2541,9 +2628,9 @@ int main(int argc, char** argv) {
               (unsigned long long)b.events[6], (unsigned long long)b.events[7],
               (unsigned long long)b.events[8], (unsigned long long)b.events[9],
               (unsigned long long)b.events[11]);
-  std::printf("deferred %llu, re-lookups granted %llu, hit %llu, discarded %llu; inserts held %llu; "
-              "worst verdict age %u\n",
-              (unsigned long long)b.deferrals, (unsigned long long)b.relookups, (unsigned long long)b.relookup_hits,
+  std::printf("deferred %llu (%llu from the slot), re-lookups granted %llu, hit %llu, discarded %llu; "
+              "inserts held %llu; worst verdict age %u\n",
+              (unsigned long long)b.deferrals, (unsigned long long)b.early_deferrals, (unsigned long long)b.relookups, (unsigned long long)b.relookup_hits,
               (unsigned long long)b.relookup_discards, (unsigned long long)b.inserts_held, b.worst_verdict_age);
   std::printf("discarded at S1 %llu\n", (unsigned long long)b.events[12]);
   uint64_t discards = b.discards + b.relookup_discards + (inject("counter-12") ? 1 : 0);
