@@ -620,11 +620,13 @@ case the reference model follows the order the hardware chose.
      - The pass is given when the ACK's cookie check ends, and the flow's insert
        is pending from then until it reaches S8. A later segment of the flow that
        reaches S8 before the insert misses, and unless its own cookie passes it is
-       deferred: it gets no verdict, waits in the insert queue behind the insert
-       and is looked up again after it, passing or failing on the new entry. A
-       segment that reaches S8 after the insert finds the flow. This holds under
-       either late policy. A re-lookup older than 124 cycles at the head of the
-       insert queue is discarded (engine counter 12) and its frame resolved late.
+       deferred: it gets no verdict, waits until the insert has been granted
+       (in the insert queue, or in the re-lookup slot when the insert was granted
+       already, whatever its own cookie) and is looked up again behind it,
+       passing or failing on the new entry. A segment that reaches S8 after the
+       insert finds the flow. This holds under either late policy. A re-lookup
+       older than 124 cycles when it could be granted is discarded (engine
+       counter 12) and its frame resolved late.
    * - a move and a lookup of the same flow
      - A lookup before the move in S8 order finds the entry in the stash, and one
        after it finds it in its other bucket. It never finds it in neither.

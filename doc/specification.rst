@@ -702,20 +702,20 @@ cycle on a bus that every hold buffer watches, and a small queue holds hit
 verdicts while a cookie result takes the bus. The verdict path has no
 back-pressure.
 
-An insert is pending from the cycle after its cookie result until its write-back
-at S8, however long S1 holds it for a stash entry (Admission). The engine keeps
-the bucket b0 and the tag of every pending insert, at most 20 of them (16 in the
-insert queue and four granted). A lookup that misses at S8 while an insert with
-the same b0 and tag is pending came too early to see that flow. Unless its own
-cookie passes or a learning interval is open, it then gets no verdict and is
-deferred: it goes back into the insert queue, behind the insert, as a re-lookup,
-and keeps its insert-queue reservation. A re-lookup is an ordinary lookup in
-every other respect. It reaches S8 after the insert, gives its verdict at S9 if
-it hits, and if it misses it goes to the cookie check again and is not deferred
-a second time. For example, a server that answers a handshake ACK at once sends
-a segment that can reach S8 while the ACK's insert still waits for a stash
-entry. That segment misses, is deferred, and passes on the new entry once the
-insert has been written.
+An insert is pending from the second cycle after its cookie result until its
+write-back at S8, however long S1 holds it for a stash entry (Admission). The
+engine keeps the bucket b0 and the tag of every pending insert, at most 20 of
+them (16 in the insert queue and four granted). A lookup that misses at S8 while
+an insert with the same b0 and tag is pending came too early to see that flow.
+Unless its own cookie passes or a learning interval is open, it then gets no
+verdict and is deferred: it goes back into the insert queue, behind the insert,
+as a re-lookup, and keeps its insert-queue reservation. A re-lookup is an
+ordinary lookup in every other respect. It reaches S8 after the insert, gives
+its verdict at S9 if it hits, and if it misses it goes to the cookie check again
+and is not deferred a second time. For example, a server that answers a
+handshake ACK at once sends a segment that can reach S8 while the ACK's insert
+still waits for a stash entry. That segment misses, is deferred, and passes on
+the new entry once the insert has been written.
 
 So a segment sent after a handshake ACK has left the card either finds the flow
 or waits for it, under either late policy, and every lookup still sees every
@@ -735,12 +735,18 @@ the engine within VERDICT_LATENCY of its decision. A re-lookup that is older tha
 LOOKUP_DISCARD_AGE at the head of the queue is discarded, counted in engine
 counter 12, and its frame is resolved late.
 
-A deferred segment has already spent part of its age on its first pass, so it is
-lost when the entries ahead of it in the insert queue, its own insert among them,
-are held much longer than that pass. A single queue keeps the order simple and the
-layout small. A re-lookup queue of its own, in which a re-lookup waited only for
-its own insert's grant and then went ahead of the ports, lost fewer answers in the
-load study but did not route (place and route run record).
+A deferred segment has already spent part of its age on its first pass, often
+more than 100 cycles. When every matching insert has already been granted at S1
+by the cycle after the miss's write-back, the miss has nothing left to wait for.
+It then goes round at once from a one-entry re-lookup slot, ahead of the insert
+queue in the shared turn, without waiting for its cookie result, which is ignored.
+A re-lookup from the slot is held to the same age limit. Only one such miss is
+held at a time, and one that finds the slot taken takes the insert queue. A
+segment whose own insert is still held waits in the insert queue, behind every
+entry ahead of it, and is lost when those entries are held much longer than its
+first pass took. A re-lookup queue of its own, in which a re-lookup waited only
+for its own insert's grant, lost fewer answers in the load study but did not
+route (place and route run record).
 
 Above the rated rates, for example under a flood of valid handshakes on every
 port, lookups wait at S1 and are discarded, and most handshake ACKs are resolved

@@ -48,7 +48,8 @@ module tb_top (
   // verdicts, insert-queue grants and discards, and resets of the flow engine
   import "DPI-C" function void ackf_engine_verdict(input int port, input int handle, input int pass, input int age);
   import "DPI-C" function void ackf_insert_grant(input int port, input int handle, input int age);
-  import "DPI-C" function void ackf_relookup_take(input int port, input int handle, input int age, input int discard);
+  import "DPI-C" function void ackf_relookup_take(input int port, input int handle, input int age, input int discard,
+    input int slot);
   import "DPI-C" function void ackf_engine_reset();
 
   localparam int HANDLE_W = ackf_pkg::HANDLE_W;
@@ -80,9 +81,13 @@ module tb_top (
 
   logic [2:0]          queue_port;
   logic [HANDLE_W-1:0] queue_handle;
+  logic [2:0]          slot_port;
+  logic [HANDLE_W-1:0] slot_handle;
   logic                engine_was_reset;
 
   assign queue_port   = dut.engine.iq_head[QUEUE_PORT +: 3];
+  assign slot_port    = dut.engine.again_slot[ackf_pkg::REQ_W +: 3];
+  assign slot_handle  = dut.engine.again_slot[ackf_pkg::RQ_HANDLE +: HANDLE_W];
   assign queue_handle = dut.engine.iq_head[QUEUE_REQUEST + ackf_pkg::RQ_HANDLE +: HANDLE_W];
 
   always_ff @(posedge dut.engine.core_clk) begin
@@ -98,7 +103,10 @@ module tb_top (
         int'(dut.engine.cycle_count - dut.engine.iq_head[QUEUE_BORN +: CYCLE_W]));
     if (!dut.engine.rst && (dut.engine.take_again || dut.engine.again_stale))
       ackf_relookup_take(int'(queue_port), int'(queue_handle),
-        int'(dut.engine.cycle_count - lookup_born[queue_port][queue_handle]), int'(dut.engine.again_stale));
+        int'(dut.engine.cycle_count - lookup_born[queue_port][queue_handle]), int'(dut.engine.again_stale), 0);
+    if (!dut.engine.rst && (dut.engine.take_slot || dut.engine.slot_stale))
+      ackf_relookup_take(int'(slot_port), int'(slot_handle),
+        int'(dut.engine.cycle_count - lookup_born[slot_port][slot_handle]), int'(dut.engine.slot_stale), 1);
   end
 `endif
 

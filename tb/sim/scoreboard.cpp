@@ -598,15 +598,31 @@ void Scoreboard::s8_retire(const ackf::TraceRecord& record) {
   }
 }
 
-void Scoreboard::cookie_result(int port, int handle, bool valid, int cws, bool again) {
+void Scoreboard::cookie_result(int port, int handle, bool valid, int cws, bool again, bool early) {
   cookie_results++;
   verdicts_overdue();
+  if (early && port >= 0 && port <= 7 && by_handle_[port].count(handle)) {
+    // the result of a miss sent round from the re-lookup slot is ignored
+    FrameRecord& frame = frames_.at(by_handle_[port][handle]);
+    if (!frame.early_cookie) early_deferral(frame, "its cookie result was ignored");
+    frame.early_cookie = false;
+    // the engine counts the check all the same
+    if (frame.lookup) {
+      if (model_.cookies.verify(frame.classification.tuple, frame.classification.segment.ack).valid) cookie_valid++;
+      else cookie_invalid++;
+    }
+    return;
+  }
   if (port < 0 || port > 7 || !by_handle_[port].count(handle)) {
     mismatch("cookie result for port " + std::to_string(port) + " handle " + std::to_string(handle) +
              " matches no missed lookup");
     return;
   }
   FrameRecord& frame = frames_.at(by_handle_[port][handle]);
+  if (frame.early_cookie) {
+    mismatch("the cookie result of " + frame_text(frame) + ", sent round from the re-lookup slot, was acted on");
+    return;
+  }
   if (!frame.awaiting_cookie) {
     mismatch("cookie result for " + frame_text(frame) + ", which did not miss");
     return;
@@ -726,6 +742,44 @@ void Scoreboard::judge_deferral(FrameRecord& frame, bool valid, bool again) {
   }
 }
 
+// A miss goes round from the re-lookup slot, without its cookie result, only when an
+// insert of its b0 and tag was pending after its write-back and every such insert had
+// been taken at S1 by then.
+bool Scoreboard::early_deferral(FrameRecord& frame, const char* what) {
+  verdicts_checked++;
+  if (!frame.awaiting_cookie || frame.deferrals != 0) {
+    mismatch(frame_text(frame) + " was sent round from the re-lookup slot (" + what + "), but it " +
+             (frame.deferrals != 0 ? "was deferred already" : "was not waiting for a cookie result"));
+    return false;
+  }
+  ackf::HashResult hash = ackf::hash_key(frame.lookup_key, model_.table.seed());
+  Time missed = frame.traced_at;
+  std::vector<uint64_t> must;
+  bool untaken = false;
+  for (const PendingInsert& insert : inserts_) {
+    if (insert.hash.b0 != hash.b0 || insert.hash.tag != hash.tag) continue;
+    if (insert.retired >= 0 && insert.retired <= missed) continue;
+    if (insert.joined >= missed) continue;
+    must.push_back(insert.serial);
+    if (insert.granted < 0 || insert.granted > missed) untaken = true;
+  }
+  if (inject_once("early-untaken")) untaken = true;
+  if (must.empty() || untaken)
+    mismatch(frame_text(frame) + " was sent round from the re-lookup slot (" + what + ") with " +
+             std::to_string(must.size()) + " inserts of its b0 and tag pending after its write-back" +
+             (untaken ? ", one of them not yet taken at S1" : ""));
+  deferrals++;
+  early_deferrals++;
+  frame.deferrals++;
+  frame.early = true;
+  frame.early_cookie = true;
+  frame.awaiting_cookie = false;
+  frame.cookie_at = bench_.now();
+  frame.relookup = Relookup::Queued;
+  frame.awaited = must;
+  return true;
+}
+
 Scoreboard::PendingInsert* Scoreboard::pending_insert(uint64_t serial) {
   for (PendingInsert& insert : inserts_)
     if (insert.serial == serial) return &insert;
@@ -794,10 +848,26 @@ void Scoreboard::insert_granted(int port, int handle, int age) {
 // frame's allocation to the take, one cycle after the decision, so a grant's decision
 // was made at age - 1 and must come at LOOKUP_DISCARD_AGE or younger, and a discard
 // only past it.
-void Scoreboard::relookup_taken(int port, int handle, int age, bool discard) {
+void Scoreboard::relookup_taken(int port, int handle, int age, bool discard, bool slot) {
   verdicts_overdue();
   if (!discard && inject_once("relookup-lost")) return;
   if (!discard && inject_once("relookup-as-discard")) discard = true;
+  if (slot) {
+    auto found = port >= 0 && port <= 7 ? by_handle_[port].find(handle) : by_handle_[0].end();
+    if (port < 0 || port > 7 || found == by_handle_[port].end()) {
+      mismatch(queue_entry_text(true, port, handle) + " was taken from the re-lookup slot for no frame");
+      return;
+    }
+    FrameRecord& frame = frames_.at(found->second);
+    if (!frame.early && !early_deferral(frame, discard ? "discarded from it" : "taken from it")) return;
+    if (frame.relookup != Relookup::Queued) {
+      mismatch("the re-lookup of " + frame_text(frame) + " was taken from the slot twice");
+      return;
+    }
+    watch_queue_event(discard ? "discarded from the slot" : "took from the slot", true, port, handle, age);
+    relookup_outcome(frame, port, handle, age, discard);
+    return;
+  }
   if (inject_once("relookup-head")) port ^= 1;
   auto entry = insert_queue_.begin();
   if (entry == insert_queue_.end() || !entry->again || entry->port != static_cast<unsigned>(port) ||
@@ -815,6 +885,10 @@ void Scoreboard::relookup_taken(int port, int handle, int age, bool discard) {
   FrameRecord& frame = frames_.at(entry->frame);
   insert_queue_.erase(entry);
   watch_queue_event(discard ? "discarded" : "took", true, port, handle, age);
+  relookup_outcome(frame, port, handle, age, discard);
+}
+
+void Scoreboard::relookup_outcome(FrameRecord& frame, int port, int handle, int age, bool discard) {
   verdicts_checked++;
   if (discard) {
     relookup_discards++;
@@ -1345,9 +1419,9 @@ extern "C" void ackf_insert_grant(int port, int handle, int age) {
   if (bench) bench->scoreboard().insert_granted(port, handle, age);
 }
 
-extern "C" void ackf_relookup_take(int port, int handle, int age, int discard) {
+extern "C" void ackf_relookup_take(int port, int handle, int age, int discard, int slot) {
   tb::Bench* bench = tb::current_bench();
-  if (bench) bench->scoreboard().relookup_taken(port, handle, age, discard != 0);
+  if (bench) bench->scoreboard().relookup_taken(port, handle, age, discard != 0, slot != 0);
 }
 
 extern "C" void ackf_engine_verdict(int port, int handle, int pass, int age) {
@@ -1362,5 +1436,5 @@ extern "C" void ackf_engine_reset() {
 
 extern "C" void ackf_cookie_result(int port, int handle, int valid, int cws, int again) {
   tb::Bench* bench = tb::current_bench();
-  if (bench) bench->scoreboard().cookie_result(port, handle, valid != 0, cws, again != 0);
+  if (bench) bench->scoreboard().cookie_result(port, handle, valid != 0, cws, again == 1, again == 2);
 }

@@ -63,6 +63,8 @@ struct FrameRecord {
   unsigned deferrals = 0;           // times its miss was deferred, never more than once
   Relookup relookup = Relookup::None;
   std::vector<uint64_t> awaited;    // pending inserts of its b0 and tag at the deferral
+  bool early = false;               // sent round from the re-lookup slot
+  bool early_cookie = false;        // the ignored cookie result of that miss still to come
   int relookup_age = -1;            // core cycles from allocation to the re-lookup's take at S1
   int grant_age = -1;               // the same to its insert's take
   Time granted_at = -1;
@@ -206,9 +208,9 @@ class Scoreboard {
   std::vector<Time>* s8_times = nullptr;   // when set, the time of every S8 retirement
   // every S8 retirement with what the model made of it, after the replay
   std::function<void(const ackf::TraceRecord&, const ackf::OpOutcome&)> on_retire;
-  void cookie_result(int port, int handle, bool valid, int cws, bool again);
+  void cookie_result(int port, int handle, bool valid, int cws, bool again, bool early = false);
   void insert_granted(int port, int handle, int age);
-  void relookup_taken(int port, int handle, int age, bool discard);
+  void relookup_taken(int port, int handle, int age, bool discard, bool slot = false);
   void engine_verdict(int port, int handle, bool pass, int age);
   void engine_reset();
 
@@ -228,7 +230,7 @@ class Scoreboard {
   uint64_t cookie_passes = 0, bus_verdicts = 0, verdicts_past_deadline = 0;
   int worst_verdict_age = -1, worst_pass_age = -1;
   // misses deferred behind a pending insert, and their re-lookups granted and discarded
-  uint64_t deferrals = 0, relookups = 0, relookup_discards = 0;
+  uint64_t deferrals = 0, early_deferrals = 0, relookups = 0, relookup_discards = 0;
   // misses that only an insert whose cookie result came in the cycle of their write-back
   // could defer, deferred or not
   uint64_t deferrals_optional_taken = 0, deferrals_optional_left = 0;
@@ -272,6 +274,8 @@ class Scoreboard {
   void relookup_late(FrameRecord& frame, const std::string& reason);
   void verdicts_overdue();
   void judge_deferral(FrameRecord& frame, bool valid, bool again);
+  bool early_deferral(FrameRecord& frame, const char* what);
+  void relookup_outcome(FrameRecord& frame, int port, int handle, int age, bool discard);
   bool loss_allowed() const { return allow_legit_shed || allow_legit_late || allow_refusal; }
   void decide(FrameRecord& frame, Expect expect, const std::string& reason);
   bool excused_at(unsigned port, Time time, bool table) const;
