@@ -955,6 +955,7 @@ const std::map<std::string, CaseFunction>& all_cases() {
       {"in-phase", run_in_phase},
       {"control", run_control},
       {"aging-admission", run_aging_admission},
+      {"held-late-pass", run_held_late_pass},
   };
   return cases;
 }

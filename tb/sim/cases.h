@@ -34,6 +34,7 @@ CaseResult run_deadline(const CaseOptions& options);
 CaseResult run_in_phase(const CaseOptions& options);
 CaseResult run_control(const CaseOptions& options);
 CaseResult run_aging_admission(const CaseOptions& options);
+CaseResult run_held_late_pass(const CaseOptions& options);
 
 }  // namespace tb
 
