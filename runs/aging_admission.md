@@ -111,3 +111,61 @@ With EPOCH_PERIOD written 0 for that read and 10000 after it, the same race move
 the opening read of held-in-time (`counter engine scrubbed is 2, expected 0`, seed 2).
 aging-epoch now leaves EPOCH_PERIOD at 0 from its closing read on, and aging-epoch and
 held-in-time pass on seeds 1 to 3.
+
+## The held-insert phases on the deferral rule
+
+The RTL of commit 7d5eef0 passes a valid cookie when its check ends and defers a miss
+that meets a pending insert of its b0 and tag behind that insert, as a re-lookup. The
+testbench of commit 7dc8e6d checks that rule at the engine's bus and insert queue (tb
+README, Verdicts and deferred misses). Seed 1 was run by `make tb-short` and seeds 2
+and 3 by `tb/run_cases.sh` with a wrapper that adds `--seed=N`, about 2.5 min of wall
+time for the case on each seed.
+
+Every handshake ACK of both held phases passes at its cookie result and leaves within
+4 us, so the withheld verdicts of commit fbe09c6 are gone. Both phases still fail on
+every seed, now on the servers' answers. An answer that reaches S8 before its flow's
+insert is written back is deferred, and its re-lookup waits behind the held insert of
+the ninth set, which waits for a stash entry. At the deferral the answer is 91 to 110
+cycles old (seed 1), so its re-lookup has 14 to 33 cycles left of the 124 that S1 allows, and
+it is discarded at the queue head. Under the reset policy the answer is dropped late,
+and under the late-pass policy it leaves late and counts in counter 15.
+
+| Seed | Phase | ACK verdict ages | Held inserts, grant ages | Answers deferred | Re-lookups granted (age) | Re-lookups discarded | Failures |
+|---|---|---|---|---|---|---|---|
+| 1 | held-insert-answer | 86 to 115 | sets 0, 1, 2, 7, 8 at 215, 252, 274, 211, 289 | 3 | set 8 (106) | sets 1, 2 | 10 |
+| 1 | held-insert-late-pass | 86 to 115 | sets 0, 1, 2, 7, 8 at 260, 266, 274, 252, 346 | 5 | none | all five | 6 |
+| 2 | held-insert-answer | 87 to 115 | sets 0, 5, 6, 7, 8 at 274, 213, 252, 266, 308 | 4 | set 8 (118) | sets 0, 6, 7 | 14 |
+| 2 | held-insert-late-pass | 88 to 115 | sets 0, 5, 6, 7, 8 at 261, 217, 221, 253, 301 | 3 | set 8 (109) | sets 0, 7 | 4 |
+| 3 | held-insert-answer | 86 to 116 | sets 0, 5, 6, 7, 8 at 276, 216, 253, 262, 301 | 4 | set 8 (111) | sets 0, 6, 7 | 14 |
+| 3 | held-insert-late-pass | 87 to 115 | sets 0, 1, 6, 7, 8 at 260, 266, 219, 253, 304 | 4 | set 8 (118) | sets 0, 1, 7 | 5 |
+
+Every answer that was not deferred, and every deferred answer whose re-lookup was
+granted, passed. In each seed run every other phase of the case passed, held-in-time
+included, where both held ACKs passed at their cookie results at ages 104 and 108
+(seed 2: 107 and 104) and no answer was deferred. Seed 1 of held-insert-answer printed:
+
+```
+set 1: ACK on port 1 passed at age 111 and left at 2773.249 us, insert granted at age 252 and at S8 1.607 us after the ACK left, answer on port 5 started 0.016 us after it, its first lookup at S8 1.541 us after it (MISS), deferred, its re-lookup discarded, answer dropped
+set 8: ACK on port 0 passed at age 87 and left at 2773.833 us, insert granted at age 289 and at S8 2.130 us after the ACK left, answer on port 4 started 0.047 us after it, its first lookup at S8 1.317 us after it (MISS), deferred, its re-lookup granted at age 106, answer passed
+FAIL at 3566.352 us: engine counter 12 (discarded) rose by 2, expected 0
+```
+
+The insert queue of that run, printed with `ACKF_WATCH_QUEUE=1` (S8 retirements of
+moves left out):
+
+```
+queue: 2774.283 us took an insert of port 1 handle 164, age 252, 2 entries after it: I2.164 I0.188
+queue: 2774.789 us S8 LOOKUP port 5 handle 161, result MISS, stash 2
+queue: 2774.856 us S8 INSERT port 1 handle 164, result STASHED, stash 3
+queue: 2774.963 us pushed a re-lookup of port 5 handle 161, age -1, 2 entries after it: I0.188 R5.161
+queue: 2775.443 us took an insert of port 0 handle 188, age 289, 3 entries after it: R5.161 R6.161 R4.181
+queue: 2775.469 us discarded a re-lookup of port 5 handle 161, age 148, 2 entries after it: R6.161 R4.181
+queue: 2775.496 us discarded a re-lookup of port 6 handle 161, age 146, 1 entries after it: R4.181
+queue: 2775.536 us took a re-lookup of port 4 handle 181, age 107, 0 entries after it:
+```
+
+Set 1's answer missed five cycles before its own insert, already taken, reached S8, so
+the deferral was required. Its re-lookup then waited 36 cycles behind set 8's insert
+(I0.188), which the queue order puts ahead of it, and was discarded two cycles after
+that insert's take. The testbench was not eased. The finding is open in the tb
+README, for a change of the rule or of the RTL.

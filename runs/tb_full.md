@@ -252,3 +252,32 @@ full-loaded: verdicts checked 5237447, mismatches 1, legitimate dropped 1, worst
 
 The worst latency rose from 2.049 us on release 1.1 to 2.802 us, all of it on handshake
 ACKs whose verdict now waits for the insert's grant.
+
+## On the deferral rule (RTL of 7d5eef0, testbench of 7dc8e6d)
+
+The engine now passes a valid cookie when its cookie check ends and defers a miss that
+meets a pending insert of its b0 and tag. The testbench checks every verdict on the
+engine's bus against its cookie result and the 188-cycle deadline, and every deferral
+and re-lookup against the insert queue (tb README, Verdicts and deferred misses).
+`make tb-full` passes:
+
+| Figure | Value |
+|---|---|
+| frames sent | 1,190,400 |
+| frames passed / dropped | 121,149 / 1,069,251 |
+| S8 records / cookie results | 1,192,733 / 1,069,647 |
+| verdicts checked | 4,522,505 |
+| mismatches with the model | 0 |
+| legitimate segments dropped | 0 |
+| lookups shed or resolved late | 0 |
+| engine verdicts, worst age | 1,189,611, 112 cycles (valid cookies' passes 98) |
+| valid cookies passed at their cookie result | 396, oldest insert grant at age 107 |
+| misses deferred | 0 |
+| worst latency | 1.809 us |
+| simulated time | 104.776 ms |
+| wall time | 23 min 10 s beside other jobs |
+
+Result: pass, 4,522,587 checks passed and 0 failed. The same run on the testbench of
+7d66850 passed with the same figures in 1 h 3 min. That scoreboard walked every frame
+in flight for waiting re-lookups at each evaluation of the drain's predicate, a quarter
+of the run time, and 7dc8e6d walks them only while a re-lookup waits.

@@ -19,7 +19,7 @@ counts it expects.
 | `make tb-short` | short-a, short-b, short-c, short-d, short-overflow, capture, queues, deadline, in-phase, control, aging-admission, two processes at a time | yes | see the README's Status |
 | `make tb-long` | long-a, capture-shed | no | about 3.5 min |
 | `make tb-in-phase` | in-phase with 10 ms of line rate (`TB_IN_PHASE_MS`) | no | about 80 s |
-| `make tb-seen-to-fail` | smoke, capture and deadline with each injected fault, runner failure paths | no | about 11 min |
+| `make tb-seen-to-fail` | smoke, capture, deadline and short-b with each injected fault, runner failure paths | no | about 30 min on a loaded machine |
 | `make tb-full` | full, line rate on all eight ports, 100 ms | no | see runs/tb_full.md |
 | `make tb-full-loaded` | full-loaded, a fill to the rated 314,573 flows, then 10 ms at line rate | no | about 27 min, see runs/tb_full.md |
 | `make tb-gate` | smoke on the synthesized netlist | no | see below |
@@ -94,7 +94,7 @@ The case short-overflow offers more than a port can send or the engine can take.
 | Phase | Load | Checked |
 |---|---|---|
 | hold-buffer-full | port 0 at +200 ppm against `clk125`, 64-byte frames with a 2-byte gap (74 byte times against the 80 that port 4 needs per frame) for 1.5 ms; port 4 at a quarter of the line rate the other way, a quarter of it forged ACKs | frames of port 0 dropped by their start deadline, as many as port 0 sends beyond port 4's rate (at most 8 fewer, at most 1 more), each seen to come after its deadline, the first 16 captured with reason 9 and the rest in counter 14, counters 7 and 15, no refusal, no shed lookup, the 4 us bound on both ports |
-| engine-overload | valid handshake ACKs at line rate on all eight ports for 0.3 ms, a lookup and an insert each (23.8 M operations/s against the 18.75 M/s of the S7/S8 loop) | lookups shed or discarded and handshake ACKs resolved late with their insert verdict withheld, under the drop policies, engine counter 12 equal to the sum of counter 15, no refused verdict (counter 13), the 4 us bound |
+| engine-overload | valid handshake ACKs at line rate on all eight ports for 0.3 ms, a lookup and an insert each (23.8 M operations/s against the 18.75 M/s of the S7/S8 loop) | lookups shed or discarded at S1 under the drop policies, every ACK whose lookup was granted passing at its cookie result, engine counter 12 equal to the sum of counter 15, no refused verdict (counter 13), the 4 us bound |
 | core-reset-under-reception | a core reset while a 1518-byte frame arrives on ports 0 to 3 (start of frame 3 us before the reset) and a 64-byte frame starts on ports 4 to 7 while the RX FIFOs are in reset | no part of a frame cut by the reset leaves after it, each short frame counts once in counter 4 and never leaves, the next frame of every port leaves whole |
 
 A good frame that never reaches S8 and never leaves was shed by its parser (counter
@@ -102,9 +102,9 @@ A good frame that never reaches S8 and never leaves was shed by its parser (coun
 lack of hold-buffer room (counter 9) or truncated by an RX FIFO overflow (counter
 4). The card counts these apart, but at the pins they look the same, so the
 scoreboard counts them together and the case compares that count with the sum of
-the four counters. A handshake ACK whose insert verdict was withheld had its lookup,
-so it is known and is taken out of counter 15 for that sum, while engine counter 12
-counts it beside the discards. Both phases keep the shed and late policies at drop. Every other
+the four counters. A frame whose re-lookup was discarded had its lookup, so it is
+known and is taken out of counter 15 for that sum, while engine counter 12 counts the
+discard. Both phases keep the shed and late policies at drop. Every other
 port and engine counter is compared exactly, and on the card's own figures every
 good frame must count once in 5, 6, 7 or 9. The requirement's 4 us bound holds for
 every frame at any load, so both phases check it on every port.
@@ -169,9 +169,9 @@ alike. Where the two policies differ, the frame's fate at the pins tells them ap
 where they are equal, a capture record with reason 6 or 9 tells, and otherwise the
 frame counts as either. The counter compare then requires, per port, counter 8 to
 hold the known sheds, counter 15 the known late frames, and the two together to hold
-the frames that could be either. Engine counter 12 counts the discards and the
-withheld insert verdicts, so it must lie between the known late frames plus the
-withheld verdicts and the same plus the undecided frames. Over a phase without resets
+the frames that could be either. Engine counter 12 counts the discards of port
+requests and of re-lookups, so it must lie between the known late frames and the same
+plus the undecided frames. Over a phase without resets
 it must equal the sum of counter 15 over the ports, less the start-deadline drops,
 because the specification lets S1 grant only lookups whose verdict makes the
 deadline. A lookup that reaches S8 after its frame was resolved without it therefore
@@ -181,36 +181,6 @@ The specification allows a granted lookup to miss its deadline only when every
 operation reads four slots and the load is above the engine's rate of 15 M
 operations/s at four reads. No case offers that load, and the scoreboard would
 report it as a failure.
-
-A valid cookie's pass verdict, and a learning pass, leaves the engine when S1 grants
-the flow's insert, not when the cookie check ends, and the engine withholds it when it
-would leave more than 188 cycles (VERDICT_DEADLINE less VERDICT_PATH) after the
-frame's allocation. `tb/tb_top.sv` reports three things through DPI: every insert
-taken at S1 with its age (the engine's time count less the request's RQ_TIME), every
-verdict on the engine's verdict bus, and the insert's verdict slot, the cycle after
-the engine took the insert's verdict from its grant queue, in which the verdict is on
-the bus unless it was withheld. The scoreboard matches each slot to the oldest grant
-and knows the verdict's age in that slot exactly, so there is no window in which it
-accepts either outcome. A slot at age 188 or less must carry the frame's pass verdict,
-and the frame must pass. A later slot must stay empty, and the frame is resolved late
-by the late policy: counter 15, counter 7 and drop reason 9 when it is dropped, and
-engine counter 12. A pass verdict past the deadline, a withheld verdict within it, a
-pass verdict before the grant and a drop verdict after a valid cookie each fail, and
-the refused-verdict counter 13 must stay 0. A frame resolved before its slot can only
-have been resolved late, so its slot must come past the deadline and stay empty. An
-insert granted and never given a slot, or a valid cookie whose insert is never
-granted, fails at the end of the phase. Every slot in tb-short came 2 or 3 cycles after
-its take, and the scoreboard fails one in the same cycle.
-
-The request's time is 10 bits wide, and an insert held behind a chain of 31 moves
-waits longer than it takes to wrap (about 1,300 cycles), so the scoreboard takes the
-grant's age as the residue that agrees with the time since the cookie result, which
-always comes before the deadline. No phase of tb-short holds an insert that long, so
-the wrap is not exercised there (the oldest grant in held-insert-answer is at age 303
-on seed 2, `runs/aging_admission.md`). The case summary prints the ACKs passed in time and resolved
-late, the withheld verdicts and the failures of each kind, the oldest grant and the
-grant-to-slot span. A legitimate handshake ACK dropped late fails, except in a phase
-above the engine's rate (one that allows sheds, late frames or refusals).
 
 | Phase | Load | Checked |
 |---|---|---|
@@ -224,10 +194,9 @@ The overload bound counts the operations the loop serves from the first frame's
 start to the last frame's end at four cycles each. Requests still waiting at the
 end, up to 124 cycles on each port, are served after it, which the fixed 40 of the
 tolerance covers. A frame resolved without its verdict counts as lost, also when its
-lookup reached S8 too late. A handshake ACK resolved late because its insert verdict
-was withheld is not counted as lost, since both of its operations were served, and
-the phase prints their number. full, full-live, full-loaded and its fill fail on any
-lookup shed or resolved late.
+lookup reached S8 too late or its re-lookup was discarded. A deferred lookup costs one
+operation more for its re-lookup, and the phase prints how many were deferred. full,
+full-live, full-loaded and its fill fail on any lookup shed or resolved late.
 
 Recorded runs on the RTL of commit 2dca6aa, seeds 1 to 3 (runs/shed_bound.md):
 
@@ -238,6 +207,64 @@ Recorded runs on the RTL of commit 2dca6aa, seeds 1 to 3 (runs/shed_bound.md):
 | overload-105 | 5,900 operations offered against 5,618, excess 282; 338, 329 and 327 lost (5.5 to 5.7 % of the offer), none after a grant, the loop retiring 0.985 to 0.988 operations per four cycles |
 | in-phase-line-rate | 0.5 ms, 5,952 lookups at 4.00 SRAM reads per live lookup, no shed, no late frame, no legitimate segment dropped, worst latency 2.050 us (the release RTL gives the same); 10 ms with `make tb-in-phase`, 119,040 lookups, worst 2.146 us |
 
+## Verdicts and deferred misses
+
+A valid cookie's pass, and a learning pass, leaves the engine when the cookie check
+ends, as a drop does, and the flow's insert is pending from then until its write-back
+at S8. A miss whose own cookie fails outside a learning interval, and which meets a
+pending insert of its b0 and tag, gets no verdict. It goes back into the insert queue
+as a re-lookup and reaches S8 again, as a LOOKUP of the same port and handle, behind
+every entry that was ahead of it. The engine reports the deferral as `again` in its
+cookie result. `tb/tb_top.sv` reports every verdict on the engine's bus, every insert
+and re-lookup that S1 takes from the insert queue, every re-lookup discarded at the
+queue head, and the engine's reset. Ages are taken from the frame's allocation, which
+`tb_top.sv` computes at the port's take from the request's time, so a re-lookup's age
+does not rest on the engine's own count. The scoreboard checks:
+
+* a cookie result that is not a deferral puts its verdict on the bus in the next
+  cycle, a pass for a valid cookie or a learning miss and a drop otherwise, and any
+  other verdict is a hit's pass, which a frame whose lookup waits for its cookie
+  result or its re-lookup cannot have;
+* every verdict leaves the engine at most 188 cycles (VERDICT_DEADLINE less
+  VERDICT_PATH) after its frame's allocation;
+* the insert queue grants and discards its entries in the order the cookie results
+  pushed them, inserts retire at S8 in that order, and an insert retires only after
+  its take;
+* a re-lookup is granted at an age of at most 124 (LOOKUP_DISCARD_AGE) in the cycle
+  of the decision, a cycle before the take, and discarded only past it;
+* a re-lookup reaches S8 after its take, after every insert it was deferred behind,
+  and before its frame is resolved, and its result is judged like a lookup's: a hit
+  passes, a miss goes to the cookie check again and is never deferred a second time.
+
+The deferral itself is checked against the pending inserts that the scoreboard keeps
+from the cookie results and the S8 retirements, with b0 and tag from the reference
+model's hash of the key at S8. The engine compares a miss with the inserts pending in
+the cycle after its write-back (specification, Verdicts). An insert whose cookie result
+came before the miss's write-back, and whose own write-back comes after it, was pending
+in that cycle, so the miss must be deferred. The specification makes an insert pending
+from the cycle after its cookie result and lets an insert that became pending after the
+miss defer a miss that did not need it. An insert whose cookie result came in the very
+cycle of the miss's write-back is therefore pending in the compare cycle, and such a
+deferral is allowed but not required. The engine's entry for a new insert is valid
+only from the cycle after that, so the engine never defers such a miss, which the
+specification's wording permits. No later insert may defer the miss, and no insert
+written back before it. The case summary counts the misses that met only such a
+boundary insert, deferred or not, and none came up in tb-short or tb-full (seed 1,
+testbench of commit 7dc8e6d).
+
+A frame whose re-lookup is discarded, or that is resolved while its re-lookup still
+waits, is resolved late by the late policy: counter 15, counter 7 and drop reason 9 when
+dropped, and engine counter 12 at the discard. A re-lookup waits in the insert queue
+behind held inserts, so it can be discarded only when it reaches the head, possibly
+after its frame's deadline. A legitimate segment dropped that way fails, except in a
+phase above the engine's rate. The case summary prints the worst verdict age, the
+deferrals, the re-lookups granted with the oldest grant age and those discarded, and
+the oldest insert grant. The insert grant ages are taken from the allocation cycle that
+the insert queue carries. In tb-short on seed 1 (RTL of commit 7d5eef0, testbench of
+7dc8e6d) 11 misses were deferred (2 in short-b, 1 in capture, 8 in aging-admission), 4
+re-lookups were granted at ages 67 to 106 and 7 discarded, all of them in the two
+held phases, and the oldest verdict left the engine at age 176 (deadline).
+
 ## Aging and held inserts
 
 The case aging-admission checks that a server's answer finds its flow however long
@@ -247,12 +274,12 @@ without a stash entry, and that the aging epoch steps on its period while the lo
 
 | Phase | Load | Checked |
 |---|---|---|
-| five-inserts-answer | HASH_SEED4 equal to HASH_SEED0, five sets of five flows whose keys share b0, b1 and the tag, each set with its own client and server address; the first four flows of every set opened by valid handshakes, then the five fifth handshake ACKs at one instant on ports 0 to 4 (set i has its client on port i modulo 8), and each server's answer, 64 bytes with 4 bytes of data, on the paired port as soon as its ACK has left | each set's four slots taken by a closed pair after its opens; every ACK passes at its insert's grant in time and its answer starts within 0.5 us of the ACK leaving and passes; no insert granted after the stash filled and no stash entry used; engine counter 7 up by one per set, counter 6 (moves) and counter 12 unchanged, port counters 6, 7 and 15 unchanged; every counter against the model |
-| held-insert-answer | nine open pairs, one per port and the ninth on port 0 right behind the first: two flows of the set in bucket b0 of bank 0 and two flows Y of other pairs in bucket b1 of bank 1, each Y behind two flows W that filled its own bank-0 bucket first, so nine displacing inserts meet the stash's four entries | the burst fills every entry and exactly five inserts are granted after that, each no earlier than the first entry given back; every ACK, the held ones included, passes and leaves within 4 us of its last byte, none is resolved late (port counters 7 and 15 of every port and engine counter 12 unchanged), its answer starts within 0.5 us of it leaving and passes, and every insert reaches S8 with its flow in the model table; engine counters 0 to 7 and port counters 5 and 6 by those figures, every counter against the model; each held insert's hold time and grant age are printed, but when the engine gives the verdict is not checked |
-| held-insert-late-pass | the burst of held-insert-answer on a layout of its own, with POLICY[6] set so that late frames pass, and POLICY back at 0x23 afterwards | as in held-insert-answer, so an ACK that passes only by the late policy fails on counter 15 and engine counter 12 |
+| five-inserts-answer | HASH_SEED4 equal to HASH_SEED0, five sets of five flows whose keys share b0, b1 and the tag, each set with its own client and server address; the first four flows of every set opened by valid handshakes, then the five fifth handshake ACKs at one instant on ports 0 to 4 (set i has its client on port i modulo 8), and each server's answer, 64 bytes with 4 bytes of data, on the paired port as soon as its ACK has left | each set's four slots taken by a closed pair after its opens; every ACK passes at its cookie result within its deadline and its answer starts within 0.5 us of the ACK leaving and passes; no insert granted after the stash filled and no stash entry used; engine counter 7 up by one per set, counter 6 (moves) and counter 12 unchanged, port counters 6, 7 and 15 unchanged; every counter against the model |
+| held-insert-answer | nine open pairs, one per port and the ninth on port 0 right behind the first: two flows of the set in bucket b0 of bank 0 and two flows Y of other pairs in bucket b1 of bank 1, each Y behind two flows W that filled its own bank-0 bucket first, so nine displacing inserts meet the stash's four entries | the burst fills every entry and exactly five inserts are granted after that, each no earlier than the first entry given back; every ACK, the held ones included, passes at its cookie result within its deadline and leaves within 4 us of its last byte, its answer starts within 0.5 us of it leaving and passes, whether its first lookup hits or it is deferred behind the flow's insert and hits on its re-lookup, nothing is resolved late (port counters 7 and 15 of every port and engine counter 12 unchanged), and every insert reaches S8 with its flow in the model table; engine counters 0 to 7 and port counters 5 and 6 by those figures, a deferred answer counting once more in counters 0, 2 and 4, every counter against the model; each held insert's hold time and grant age and each answer's deferral and re-lookup grant age are printed |
+| held-insert-late-pass | the burst of held-insert-answer on a layout of its own, with POLICY[6] set so that late frames pass, and POLICY back at 0x23 afterwards | as in held-insert-answer, so an ACK or an answer that passes only by the late policy fails on counter 15 and engine counter 12 |
 | closed-nine | nine closed sets as in five-inserts-answer, laid out as in held-insert-answer | as in five-inserts-answer, with nine evictions |
 | aging-epoch | EPOCH_PERIOD 1, at which the scrubs keep the S7/S8 loop full; a steady flow with a 4-byte segment every 50 us, from each side in turn, for 6.5 ms; a new flow at 0.9, 1.9, 2.9 and 3.9 ms, each on a bucket that the scrubber will reach 2.4 ms later | the age of the SRAM writes steps by one modulo 4, at least five times, each step 1 ms +- 60 us after the one before; every idle flow that the scrubber visits 2.06 ms or more after its insert is cleared by that scrub, at least three are visited, engine counter 8 rises by at least as many; no move in the phase; every counter |
-| held-in-time | six open pairs on ports 0 to 5, each a random burst flow with two flows X of other pairs in its bucket b0 and two flows Y, each behind two W, in its b1, drawn again until the model copy ends the insert's chain after exactly one move; the burst and answers as in five-inserts-answer | each chain one move and no eviction in the model's play; the burst fills every stash entry and exactly two inserts are granted after that, each no earlier than the first entry given back; every ACK, the two held ones included, passes at its insert's grant in time with no verdict withheld, and its answer starts within 0.5 us of it and passes; engine counter 6 up by six, counters 7 and 12 unchanged, port counters 6, 7 and 15 unchanged; every counter against the model |
+| held-in-time | six open pairs on ports 0 to 5, each a random burst flow with two flows X of other pairs in its bucket b0 and two flows Y, each behind two W, in its b1, drawn again until the model copy ends the insert's chain after exactly one move; the burst and answers as in five-inserts-answer | each chain one move and no eviction in the model's play; the burst fills every stash entry and exactly two inserts are granted after that, each no earlier than the first entry given back; every ACK, the two held ones included, passes at its cookie result within its deadline, and its answer starts within 0.5 us of it and passes; engine counter 6 up by six, counters 7 and 12 unchanged, port counters 6, 7 and 15 unchanged; every counter against the model |
 
 Before any frame is sent, each phase plays its burst on a copy of the model table,
 one set at a time with its chain run to the end. A closed set's insert must evict at
@@ -269,15 +296,15 @@ set's held insert waits for the first chain to end.
 
 The requirements let no legitimate segment be dropped and no frame leave later than
 4 us after its last byte, however long an insert is held. held-insert-answer and
-held-insert-late-pass therefore require every ACK of the burst to pass in time and
-judge it only at the pins and the counters, not by when the engine gives its verdict.
-The answers are sent by the case as each ACK leaves rather than by the traffic
-generator's reply rule, which releases a reply when its predecessor is dropped, so a
-dropped ACK leaves its answer unsent and fails the phase.
+held-insert-late-pass therefore require every ACK and every answer of the burst to
+pass in time, with nothing resolved late, and check at the pins and the counters as
+well as on the engine's bus. The answers are sent by the case as each ACK leaves
+rather than by the traffic generator's reply rule, which releases a reply when its
+predecessor is dropped, so a dropped ACK leaves its answer unsent and fails the phase.
 
-On the RTL of commit fbe09c6 both phases fail on seeds 1 to 3 (see Open findings).
-That engine gives a valid cookie's pass at its insert's grant, and the five held
-inserts of held-insert-answer were granted at ages 187 to 262 on seed 1 (211 to 303 on
+On the RTL of commit fbe09c6 both phases failed on seeds 1 to 3. That engine gave a
+valid cookie's pass at its insert's grant, and the five held inserts of
+held-insert-answer were granted at ages 187 to 262 on seed 1 (211 to 303 on
 seed 2, 215 to 286 on seed 3), 1.1 to 2.9 us after their cookie results, so all five
 verdicts were withheld and their ACKs dropped late. Each insert reached S8 0.5 to
 2.2 us after the stash gave an entry back (seed 1). In held-insert-late-pass the held
@@ -285,6 +312,41 @@ inserts were granted at ages 218 to 359, and their ACKs left by the late policy 
 3.07 us after their last byte and counted in counter 15 and engine counter 12. On
 seeds 1 and 3 the ninth set's ACK left 1.9 and 1.4 us before its insert reached S8, so
 its server's answer missed and was dropped.
+
+On the RTL of commit 7d5eef0, which passes a valid cookie at its cookie result, and the
+testbench of 7dc8e6d, every ACK of both phases passes at its cookie result at ages 86
+to 116 on seeds 1 to 3, and the five held inserts are granted at ages 211 to 346. The
+phases still fail on every
+seed (see Open findings), now on the answers. An answer that reaches S8 before its
+flow's held insert is deferred, as the specification requires, and its re-lookup
+waits in the insert queue behind its own insert and behind any other held insert
+ahead of it. An answer reached S8 at an age of 78 to 97 cycles (seed 1) and its cookie
+result came 13 cycles later, so its re-lookup had 14 to 33 cycles left of the 124 that
+S1 allows. Every re-lookup that waits longer than that is discarded, and its answer is
+dropped late, or under the late-pass policy leaves late and counts in counter 15 and
+engine counter 12.
+
+| Seed | Phase | Held inserts, grant ages | Answers deferred | Re-lookups granted (age) | Re-lookups discarded | Result |
+|---|---|---|---|---|---|---|
+| 1 | held-insert-answer | sets 0, 1, 2, 7, 8 at 215, 252, 274, 211, 289 | 3 | set 8 (106) | sets 1, 2 | 2 answers dropped, 10 failures |
+| 1 | held-insert-late-pass | sets 0, 1, 2, 7, 8 at 260, 266, 274, 252, 346 | 5 | none | sets 0, 1, 2, 7, 8 | 5 answers late, 6 failures |
+| 2 | held-insert-answer | sets 0, 5, 6, 7, 8 at 274, 213, 252, 266, 308 | 4 | set 8 (118) | sets 0, 6, 7 | 3 answers dropped, 14 failures |
+| 2 | held-insert-late-pass | sets 0, 5, 6, 7, 8 at 261, 217, 221, 253, 301 | 3 | set 8 (109) | sets 0, 7 | 2 answers late, 4 failures |
+| 3 | held-insert-answer | sets 0, 5, 6, 7, 8 at 276, 216, 253, 262, 301 | 4 | set 8 (111) | sets 0, 6, 7 | 3 answers dropped, 14 failures |
+| 3 | held-insert-late-pass | sets 0, 1, 6, 7, 8 at 260, 266, 219, 253, 304 | 4 | set 8 (118) | sets 0, 1, 7 | 3 answers late, 5 failures |
+
+Seed 1 shows both ways of losing the budget, behind another flow's held insert and
+behind the flow's own (`ACKF_WATCH_QUEUE=1`, which prints every insert-queue event and
+S8 retirement). In held-insert-answer the answers of sets 1 and 2 missed at S8 at 2774.789 and 2774.936 us, 5 and 12 cycles
+before their own inserts, which S1 had already taken, reached S8. Their re-lookups were
+pushed at 2774.963 and 2775.109 us behind the insert of set 8, which still waited for a
+stash entry. That insert was taken at 2775.443 us (age 289), and in the next cycles
+both re-lookups, now at the head, were discarded at ages 148 and 146. The answer of set
+8, deferred behind that same insert, was taken right after it at age 107 and passed.
+In held-insert-late-pass all five re-lookups waited behind the insert of set 8, which
+was taken at 4464.460 us (age 346), the answer of set 8 behind its own insert and the
+other four after their own inserts had been taken, and were discarded at ages 167 to
+212, by then after their frames' deadline.
 
 In held-in-time every chain is one move, so the first stash entry comes back about
 one move sooner. Its burst flows are random tuples found with the model's hash, not
@@ -294,16 +356,17 @@ victim is the first slot in circular order from the new tag's bits 1:0. An X vic
 moves once into its own bank-1 bucket, which is free, while a Y victim meets its
 full b0 and moves a W on. A draw is kept only when the model's play shows a single
 move, and a set that finds none in 16 draws fails its set-up. With six sets two
-inserts are held. On the testbench of commit ed5aaf7 both were granted in time on
-every seed run, the latest at age 152 with its verdict slot 2 cycles later, 34
-cycles inside the 188 allowed, and both ACKs and their answers passed. The hold
-time runs from the cookie result to the grant.
+inserts are held. On the RTL of commit 7d5eef0 (testbench of 7dc8e6d) both held ACKs
+pass at their cookie results, at ages of at most 108, 80 cycles inside the 188
+allowed, their inserts are granted at ages 146 to 151, and their answers find the flow
+without a deferral.
+The hold time runs from the cookie result to the grant.
 
-| Seed | Held sets | Grant ages | Hold times | Held ACKs and answers |
-|---|---|---|---|---|
-| 1 | 3, 4 | 147, 151 | 0.587, 0.600 us | passed at the grant, answers passed |
-| 2 | 0, 5 | 150, 146 | 0.587, 0.587 us | passed at the grant, answers passed |
-| 3 | 3, 4 | 147, 152 | 0.587, 0.600 us | passed at the grant, answers passed |
+| Seed | Held sets | Grant ages | Hold times | Held ACKs' verdict ages | Answers |
+|---|---|---|---|---|---|
+| 1 | 3, 4 | 147, 151 | 0.587, 0.587 us | 104, 108 | passed, none deferred |
+| 2 | 0, 5 | 150, 146 | 0.587, 0.573 us | 107, 104 | passed, none deferred |
+| 3 | 3, 4 | 147, 151 | 0.587, 0.587 us | 104, 108 | passed, none deferred |
 
 After EPOCH_PERIOD is set back to 10000, the scrubs owed at a period of 1 (up to
 1,023, and whatever the credit still pays) go on at the loop's rate for about 60 us.
@@ -367,7 +430,7 @@ age 1 from 0.35 ms on with engine counter 8 at 0.
 |---|---|
 | admission-one-move | every draw rejected: no draw of 16 gives a one-move chain |
 | admission-chain | one more move in the model's play: the chain of one move |
-| admission-in-time | a held insert's verdict taken as withheld: the held ACK passing in time |
+| admission-in-time | a held ACK's verdict taken as leaving at age 189: the ACK passing at its cookie result within its deadline |
 | admission-late-count | engine counter 12 and port counters 7 and 15 of a held insert's port read one higher: their compare with zero |
 
 The X, W and Y flows are placed by one routine, so admission-fill@held-in-time fires
@@ -488,6 +551,14 @@ unknown case and a simulator that dies with a signal.
 | counter | one counter read plus one: the counter compare |
 | verdict | one S8 result flipped in the model: the replay compare |
 | relay | relay pins inverted once: the relay check |
+| verdict-cycle | one cookie result's verdict taken as due a cycle later: the verdict in the cycle after the cookie result |
+| verdict-polarity | one cookie result's verdict taken as the opposite: the verdict that the cookie result gives |
+| verdict-past-deadline | one verdict taken as leaving at age 189: every verdict within 188 cycles of allocation |
+| hit-drop | one hit's verdict taken as a drop: a drop only in the cycle after a cookie result |
+| deferred-verdict | one hit's frame taken as deferred: no verdict while a re-lookup waits |
+| defer-missed | one miss with no pending insert of its b0 and tag taken as having one: the deferral a pending insert requires |
+| queue-order | one insert take reported with its port flipped: the insert queue's order |
+| insert-grant-lost | one insert take not reported: an insert at S8 only after its take |
 
 The capture case follows in the same way, with its own clean control run and one
 injection for each kind of capture and interrupt check:
@@ -521,35 +592,52 @@ The deadline case follows, with its own control run:
 | discarded | engine counter 12 read plus one: its compare with the late frames |
 | late-record | the reason of a late drop's record taken as 8: the record check |
 
-Recorded run: 33 passed, 0 failed (three control runs, six smoke, 18 capture and
-three deadline injections, three runner paths), about 11 min, on the RTL of commit
-2dca6aa with the testbench of 4e148ab.
-
-The checks of a valid cookie's verdict at its insert's grant have injections of their
-own, run by hand outside `make tb-seen-to-fail`. `--inject=name@phase` limits an
-injection to one phase, so each phase can be shown to fail on its own.
+The short-b case follows, with its own control run, for the checks of deferred misses
+and their re-lookups. Its first phase defers two misses behind pending inserts and
+grants both re-lookups (seed 1), which is what these injections need.
 
 | Injection | Check that must fire |
 |---|---|
-| insert-early | one insert verdict withheld taken as given: the late drop of a frame that should pass, or counter 15 under a late pass |
-| insert-late | one insert verdict given taken as withheld: a frame that leaves although the late policy drops it, or counter 15 under a late pass |
-| verdict-past-deadline | one given verdict taken as due at age 189: a pass verdict past its deadline |
-| verdict-withheld-early | one withheld verdict taken as due at age 188: a verdict withheld within its deadline |
-| verdict-slot-port | one slot reported with its port flipped: the slot against the oldest grant |
-| verdict-slot-lost | one slot not reported: a grant whose slot never came |
-| insert-grant-lost | one grant not matched to its frame: a valid cookie whose insert was never granted |
-| late-total | counter 15 of the ports plus one in engine-overload or fifo-fill: their compare with engine counter 12 |
-| discarded | engine counter 12 plus one: the scoreboard's compare with the discards and withheld verdicts |
+| defer-twice | one deferral taken as a re-lookup's: no second deferral |
+| defer-unwarranted | one deferral judged with no pending insert: a deferral only behind a pending insert of the miss's b0 and tag |
+| relookup-order | one re-lookup taken as ahead of the insert it waited for: the re-lookup after that insert |
+| relookup-grant-age | one re-lookup grant taken as decided at age 125: the grant within LOOKUP_DISCARD_AGE |
+| relookup-as-discard | one re-lookup take reported as a discard: a discard only past LOOKUP_DISCARD_AGE |
+| relookup-lost | one re-lookup take not reported: the re-lookup at S8 only after its take |
+| relookup-head | one re-lookup take reported with its port flipped: the insert queue's order for re-lookups |
+| relookup-fields | one re-lookup's fields taken as different: the re-lookup against its deferred lookup |
+| relookup-resolved | one re-lookup's frame taken as resolved: the re-lookup before its frame is resolved |
+| relookup-stuck | one re-lookup left in the insert queue at the phase's end: every re-lookup granted or discarded |
+| insert-order | one insert at S8 taken as behind an older pending insert: inserts retiring in cookie-result order |
 
-Recorded runs, seed 1: verdict-past-deadline, insert-late, verdict-slot-port,
-verdict-slot-lost and insert-grant-lost fire in smoke; verdict-withheld-early,
-insert-early and discarded fire in held-insert-answer; late-total fires in
-engine-overload and in fifo-fill. Each run failed with the check's own message.
-held-insert-answer now fails without an injection on the RTL of commit fbe09c6, and
-with the testbench that added held-insert-late-pass the three injections limited to
-that phase (seed 1) still printed their own messages in it. They need a withheld
-verdict, so once the engine gives a valid cookie's pass before its deadline,
-verdict-withheld-early and insert-early will have nothing to fire on there.
+Recorded run: 53 passed, 0 failed (four control runs, 14 smoke, 18 capture, three
+deadline and 11 short-b injections, three runner paths), 25 min 45 s beside other jobs,
+on the RTL of commit 7d5eef0 with the testbench of 7dc8e6d. Each run failed with its
+check's own message, some with a follow-on report of the same fault, such as
+queue-order, whose misreported take also leaves the real one unmatched.
+
+The checks of the overload phases and of aging-admission have injections of their
+own, run by hand outside `make tb-seen-to-fail`. `--inject=name@phase` limits an
+injection to one phase, so each phase can be shown to fail on its own.
+
+| Injection | Case | Check that must fire |
+|---|---|---|
+| late-total | short-overflow, queues | counter 15 of the ports plus one in the first phase that compares them: their compare with engine counter 12 |
+| late-sum | short-overflow, queues | one more frame taken as resolved late for want of its re-lookup: the sum of counters 4, 8, 9 and 15 |
+| slices-late | queues | no frame of port 0 taken as resolved late before the reset: the set-up check of table-reset-request-slices |
+| admission-deferrals | aging-admission | one more deferral and re-lookup: engine counters 0, 2 and 4 of the burst |
+
+Recorded runs, seed 1, RTL of commit 7d5eef0 and testbench of dc9cf8f: late-sum and
+late-total fire in hold-buffer-full of short-overflow, the first phase that compares
+the overload counters, and in fifo-fill of queues, and slices-late fires in
+table-reset-request-slices, each phase failing alone with the check's message.
+admission-deferrals@held-insert-answer adds the compares of engine counters 0, 2 and 4
+(`engine counter 2 (misses) rose by 12, expected 13`) to that phase's own failures, since
+held-insert-answer fails without an injection on this RTL (Open findings).
+admission-in-time@held-in-time and admission-late-count@held-in-time fail held-in-time
+with the message of their check (`set 3: the handshake ACK did not pass at its cookie
+result within its deadline (pass at age 189, ...)`, and engine counter 12 and port
+counters 7 and 15 of port 3).
 
 The four-state run was seen to fail with the SRAM controller from before its
 address reset (`sram_a[18:0]` unknown, 750 of 750 samples), and passes after it.
@@ -590,9 +678,17 @@ them and fails while either of them fails.
 |---|---|
 | overload-105 in deadline (tb-short), seed 1, integration commits 40e0b70 and 247ca73 | 364 operations lost against an excess of 282, above the bound of the excess plus 0.5 % of the offer plus 40 (351). The recorded run on 2dca6aa lost 338. No frame was dropped by its start deadline in the phase and none lost after a grant, so the loss is at S1. |
 | flood_loaded of the flow engine unit testbench (`make flow-findings`) | Valid cookies at line rate on the four outside ports, on a table prefilled to the rated 60 %, while eight established flows send one ACK per 100 cycles on each inside port, far below a port's share. Inserts held for the stash keep their reservations, all 16 are taken in 9,857 of 20,000 cycles, and S1 then admits no port, so 9 of the 800 inside ACKs are discarded at S1. The specification says that a port asking for less than its share loses nothing. With the flood on two ports (flood_loaded_two) or on an empty table (flood_empty) no inside ACK is lost. |
-| held-insert-answer and held-insert-late-pass in aging-admission (tb-short), seeds 1 to 3, RTL of commit fbe09c6 | Nine handshake ACKs at one instant whose inserts each start a chain of two or three moves hold five inserts at S1 until a stash entry comes back. They are granted at ages 187 to 359, past the 188 cycles in which a pass verdict must leave, so the engine withholds all five verdicts (engine counter 12 up by 5). Under the reset policy the five ACKs are dropped late (counters 7 and 15 of ports 0, 5, 6 and 7) and their answers are never sent. Under the late-pass policy they leave by that policy and count in counter 15, and on seeds 1 and 3 one of them left before its insert reached S8, so its server's answer missed and was dropped. Both phases fail on every seed run. |
+| held-insert-answer and held-insert-late-pass in aging-admission (tb-short), seeds 1 to 3, RTL of commit 7d5eef0, testbench of 7dc8e6d | Every handshake ACK of the burst passes at its cookie result, but a server's answer that reaches S8 before its flow's insert is written back is deferred, and its re-lookup waits in the insert queue behind the insert of the ninth set, which is held for a stash entry until ages 289 to 346. At the deferral the answer has 14 to 33 cycles left of the 124 that S1 allows a re-lookup (seed 1), so the re-lookup is discarded at the queue head (ages 146 to 212 on seed 1, engine counter 12) and the answer is resolved late. In held-insert-answer 2 or 3 answers per seed are dropped (counters 7 and 15), and in held-insert-late-pass 2 to 5 answers leave by the late policy and count in counter 15. Both phases fail on every seed run. The engine follows the specification's Verdicts section, which has a re-lookup wait behind every entry ahead of it under the age limit of a port's request, so the rule as written does not keep such an answer. |
 
 Closed since the table was written:
+
+* A handshake ACK whose insert is held for a stash entry no longer loses its verdict.
+  On the RTL of commit fbe09c6 the five held inserts of held-insert-answer were granted
+  at ages 187 to 303, past the 188 cycles in which a pass must leave, so all five ACKs
+  were resolved late on seeds 1 to 3. On the RTL of commit 7d5eef0 (testbench of
+  7dc8e6d) every ACK of held-insert-answer and held-insert-late-pass passes at its
+  cookie result, at ages 86 to 116 on seeds 1 to 3, and leaves within 4 us. The two
+  phases still fail on the answers (table above).
 
 * inphase_rated of the flow engine unit testbench passes since a valid cookie's pass
   leaves with its cookie result. Before, 3 of 20,124 inserts waited for a stash entry
