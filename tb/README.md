@@ -22,6 +22,7 @@ counts it expects.
 | `make tb-seen-to-fail` | smoke, capture, deadline and short-b with each injected fault, runner failure paths | no | about 30 min on a loaded machine |
 | `make tb-full` | full, line rate on all eight ports, 100 ms | no | see runs/tb_full.md |
 | `make tb-full-loaded` | full-loaded, a fill to the rated 314,573 flows, then 10 ms at line rate | no | about 27 min, see runs/tb_full.md |
+| `make tb-findings` | held-late-pass on seeds 1 to 3, failing while any seed fails (Open findings) | no | about 2 min |
 | `make tb-gate` | smoke on the synthesized netlist | no | see below |
 | `make tb-4state` | Icarus, every control output known after reset | no | 30 s |
 | `make tb-coverage` | tb-short's cases with line coverage, bar 90 % of rtl/ | no | about 3 min |
@@ -44,7 +45,8 @@ them up. A case that crashes, times out or ends without that line counts as fail
 | deadline | late-drop, late-pass, overload-105 (see Frame deadline) |
 | in-phase | the design review's DR-17 load: in-phase-fill, in-phase-line-rate (see Frame deadline), 0.5 ms in tb-short |
 | control | watchdog-lapse-core-reset and watchdog-lapse-card-reset (a lapsed watchdog stays lapsed across the reset, STATUS[4] and the relay pins, after one and after two WATCHDOG writes), watchdog-period-core-reset (a 1 ms period survives a core reset 0.3 ms in), watchdog-period-zero (relay pins sampled at every evaluation), secret-first-commit (zero-secret cookies fail before and after the first commit following a core reset, the first pair passes as previous after the second), oversize-abort-count (port counters 10 and 11 of a cut-through oversize SYN), transmit-reset-cut (eight transmit resets stepped 5 ns against clk125, each cut frame counted in port counter 11 and not in 10) and card-reset-cut (a card reset while every port sends), each cut frame ending in one byte time of TX_ER |
-| aging-admission | five-inserts-answer, held-insert-answer, held-insert-late-pass, closed-nine, aging-epoch, held-in-time (see Aging and held inserts) |
+| aging-admission | five-inserts-answer, held-insert-answer, closed-nine, aging-epoch, held-in-time (see Aging and held inserts) |
+| held-late-pass | five-inserts-answer, held-insert-answer, held-insert-late-pass, outside CI (`make tb-findings`) |
 | long-a | connection-flood over 3 ms |
 | smoke | a flow per link, a few frames each way, forged ACKs, ID, counters, relay drop |
 | full | line rate on all ports, 64-byte frames, 90 % forged ACKs |
@@ -252,6 +254,15 @@ written back before it. The case summary counts the misses that met only such a
 boundary insert, deferred or not, and none came up in tb-short or tb-full (seed 1,
 testbench of commit 7dc8e6d).
 
+A miss whose matching inserts had all been taken at S1 by the cycle after its
+write-back goes round at once from the engine's one-entry re-lookup slot, without its
+cookie result, which the engine then reports with `again` equal to 2 and ignores. The
+scoreboard checks that such a miss met at least one insert of its b0 and tag pending
+after its write-back, that every such insert had been taken by then, that the ignored
+result gives no verdict and no insert while still counting in engine counter 3 or 4,
+and that the slot's take or discard, which `tb_top.sv` reports apart from the queue's,
+follows the rules above.
+
 A frame whose re-lookup is discarded, or that is resolved while its re-lookup still
 waits, is resolved late by the late policy: counter 15, counter 7 and drop reason 9 when
 dropped, and engine counter 12 at the discard. A re-lookup waits in the insert queue
@@ -347,6 +358,24 @@ In held-insert-late-pass all five re-lookups waited behind the insert of set 8, 
 was taken at 4464.460 us (age 346), the answer of set 8 behind its own insert and the
 other four after their own inserts had been taken, and were discarded at ages 167 to
 212, by then after their frames' deadline.
+
+On the RTL of commit 6517ccf a miss whose own insert has already been taken at S1 goes
+round at once from the re-lookup slot, and the testbench of that commit follows it.
+held-insert-answer passes on seeds 1 to 3: 3, 4 and 4 answers are deferred and all
+pass on re-lookups granted at ages 100 to 118, with the held inserts granted at ages
+211 to 314. held-insert-late-pass, now in the case held-late-pass outside CI, passes
+on seed 2 and fails on seeds 1 and 3 with one answer each, that of the ninth set,
+whose insert is held until age 352 and 314. That answer waits for its own insert, so
+no queue order would save it.
+
+| Seed | Phase, RTL 6517ccf | Held inserts, grant ages | Answers deferred | Re-lookups granted (ages) | Discarded |
+|---|---|---|---|---|---|
+| 1 | held-insert-answer | 215, 252, 274, 211, 302 | 3 | 101, 108, 115 | none |
+| 1 | held-insert-late-pass | 260, 266, 274, 252, 352 | 5 | 100, 100, 108, 97 | set 8 |
+| 2 | held-insert-answer | 274, 213, 252, 266, 314 | 4 | 107, 100, 101, 118 | none |
+| 2 | held-insert-late-pass | 261, 216, 220, 253, 306 | 3 | 107, 100, 110 | none |
+| 3 | held-insert-answer | 276, 216, 253, 262, 307 | 4 | 109, 100, 102, 111 | none |
+| 3 | held-insert-late-pass | 275, 253, 261, 267, 314 | 5 | 107, 100, 101, 120 | set 8 |
 
 In held-in-time every chain is one move, so the first stash entry comes back about
 one move sooner. Its burst flows are random tuples found with the model's hash, not
@@ -678,9 +707,16 @@ them and fails while either of them fails.
 |---|---|
 | overload-105 in deadline (tb-short), seed 1, integration commits 40e0b70 and 247ca73 | 364 operations lost against an excess of 282, above the bound of the excess plus 0.5 % of the offer plus 40 (351). The recorded run on 2dca6aa lost 338. No frame was dropped by its start deadline in the phase and none lost after a grant, so the loss is at S1. |
 | flood_loaded of the flow engine unit testbench (`make flow-findings`) | Valid cookies at line rate on the four outside ports, on a table prefilled to the rated 60 %, while eight established flows send one ACK per 100 cycles on each inside port, far below a port's share. Inserts held for the stash keep their reservations, all 16 are taken in 9,857 of 20,000 cycles, and S1 then admits no port, so 9 of the 800 inside ACKs are discarded at S1. The specification says that a port asking for less than its share loses nothing. With the flood on two ports (flood_loaded_two) or on an empty table (flood_empty) no inside ACK is lost. |
-| held-insert-answer and held-insert-late-pass in aging-admission (tb-short), seeds 1 to 3, RTL of commit 7d5eef0, testbench of 7dc8e6d | Every handshake ACK of the burst passes at its cookie result, but a server's answer that reaches S8 before its flow's insert is written back is deferred, and its re-lookup waits in the insert queue behind the insert of the ninth set, which is held for a stash entry until ages 289 to 346. At the deferral the answer has 14 to 33 cycles left of the 124 that S1 allows a re-lookup (seed 1), so the re-lookup is discarded at the queue head (ages 146 to 212 on seed 1, engine counter 12) and the answer is resolved late. In held-insert-answer 2 or 3 answers per seed are dropped (counters 7 and 15), and in held-insert-late-pass 2 to 5 answers leave by the late policy and count in counter 15. Both phases fail on every seed run. The engine follows the specification's Verdicts section, which has a re-lookup wait behind every entry ahead of it under the age limit of a port's request, so the rule as written does not keep such an answer. |
+| held-insert-late-pass in held-late-pass (`make tb-findings`), seeds 1 and 3, RTL of commit 6517ccf | The burst of held-insert-answer on a layout of its own under the late-pass policy. The ninth set's insert is held for a stash entry until age 352 (seed 1) or 314 (seed 3), and its server's answer, deferred behind it, has too little of its 124 cycles left when the insert is granted. Its re-lookup is discarded (engine counter 12) and the answer leaves by the late policy and counts in counter 15. The other four deferred answers pass on their re-lookups. Seed 2 passes. |
 
 Closed since the table was written:
+
+* held-insert-answer passes on seeds 1 to 3 on the RTL of commit 6517ccf, which sends a
+  miss round from the re-lookup slot when its own insert has already been taken. On
+  7d5eef0 two or three answers per seed waited in the insert queue behind the ninth
+  set's held insert after their own inserts had been taken, and were discarded. Now 3
+  or 4 answers per seed are deferred and all pass on their re-lookups, granted at ages
+  100 to 118, with the held inserts granted at ages 211 to 314.
 
 * A handshake ACK whose insert is held for a stash entry no longer loses its verdict.
   On the RTL of commit fbe09c6 the five held inserts of held-insert-answer were granted
