@@ -303,12 +303,15 @@ where it stands.
        rated-load run saw for one ACK of its fill. Under the late-pass policy an
        ACK left before its insert and its server's answer missed.
      - high
-     - Fixed. A valid cookie passes when its check ends, and its insert stays
-       pending until its write-back. A miss whose b0 and tag match a pending
-       insert is deferred behind it in the insert queue and looked up again, under
-       the age limit of a port's request (specification, Verdicts).
-     - testbench phases ``held-insert-answer`` and ``held-insert-late-pass`` of
-       case ``aging-admission`` (both fail on the RTL before the fix); flow engine
-       unit cases ``deferral`` and ``relookup_stale``; the engine's assertion that
-       a re-lookup reaches S8 behind every insert it was deferred for; the
-       rated-load full-length run
+     - Fixed for the ACK, open for some answers. A valid cookie passes when its
+       check ends, and its insert stays pending until its write-back. A miss whose
+       b0 and tag match a pending insert is deferred behind it and looked up again,
+       under the age limit of a port's request (specification, Verdicts). An answer
+       whose own insert is held much longer than its first pass took is still
+       resolved late.
+     - testbench phase ``held-insert-answer`` of case ``aging-admission`` (fails on
+       the RTL before the fix, passes after it) and ``held-insert-late-pass`` of
+       case ``held-late-pass`` (still fails on two of three seeds, ``make
+       tb-findings``); flow engine unit cases ``deferral`` and
+       ``relookup_stale``; the engine's assertion that a re-lookup reaches S8
+       behind every insert it was deferred for; the rated-load full-length run

@@ -169,3 +169,33 @@ the deferral was required. Its re-lookup then waited 36 cycles behind set 8's in
 (I0.188), which the queue order puts ahead of it, and was discarded two cycles after
 that insert's take. The testbench was not eased. The finding is open in the tb
 README, for a change of the rule or of the RTL.
+
+## The re-lookup slot (commit 6517ccf)
+
+The answers above were lost behind another flow's held insert, after their own insert
+had been taken. The engine now checks, in the cycle after a miss's write-back, whether
+every matching pending insert has already been taken at S1. Such a miss has nothing to
+wait for, so it goes round at once from a one-entry re-lookup slot, without waiting for
+its cookie result, which it ignores. A second such miss while the slot is taken uses the
+insert queue as before. The testbench follows the slot (same commit). Same cases, seeds
+1 to 3, the late-pass burst now in the case held-late-pass outside CI (`make
+tb-findings`):
+
+| Seed | held-insert-answer | held-insert-late-pass |
+|---|---|---|
+| 1 | pass: 3 answers deferred, re-lookups at ages 101, 108, 115 | fail: 5 deferred, 4 granted at 97 to 108, set 8's discarded (its insert held to age 352) |
+| 2 | pass: 4 deferred, re-lookups at 100 to 118 | pass: 3 deferred, re-lookups at 100 to 110 |
+| 3 | pass: 4 deferred, re-lookups at 100 to 111 | fail: 5 deferred, 4 granted at 100 to 120, set 8's discarded (its insert held to age 314) |
+
+```
+seed 1: 2 passed, 1 failed
+    FAIL at 5255.249 us: engine counter 1 (hits) rose by 8, expected 9
+    FAIL at 5255.249 us: engine counter 12 (discarded) rose by 1, expected 0
+    FAIL at 5255.249 us: port 4 counter 15 (resolved late) rose by 1, expected 0
+```
+
+The answer still lost is the ninth set's. Its own insert is the last to get a stash
+entry, and its hold (3.0 to 3.5 us from the cookie result) is longer than what the
+answer has left after its first pass. Under the late-pass policy it leaves late and
+counts in counter 15, under the default policy it would be dropped. All other phases of
+aging-admission pass on seeds 1 to 3, and tb-short passes on seed 1 (46 passed, 0 failed).
