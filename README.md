@@ -27,7 +27,7 @@ This is what CI runs (through `.ci/run`, which first checks the installed tools)
 | `make ooc` | out-of-context timing of single units (`make ooc-flow_engine` for one) |
 | `make results` | writes utilization, Fmax per clock, hold results, worst paths and a placement picture of the last `make pnr` to `runs/pnr/` |
 | `make faults` | plants every fault of `faults/table.tsv` in its own copy of the committed tree and checks that a check catches it |
-| `make release` | every CI check, then place and route beside both full-length runs, the gate-level run, the models and the out-of-context runs, then the bitstream, results, crossings, I/O budgets, floorplan and census, from a clean work tree |
+| `make release` | every CI check, then place and route beside both full-length runs, the gate-level run, the models and the out-of-context runs, then the bitstream, results, crossings, I/O budgets, floorplan and census, from a clean work tree (the models need rumur from Debian's packages, which CI does not install) |
 | `make tb-short`, `make tb-long`, `make tb-full`, `make tb-full-live`, `make tb-full-loaded`, `make tb-in-phase` | the top-level testbench: short, the long overload cases, full length with random forged ACKs, full length with 30 % of them on live 4-tuples, full's traffic on a table first filled to its rated load, and the design review's in-phase load (`tb/README.md`) |
 | `make tb-coverage`, `make tb-4state`, `make tb-gate`, `make tb-gate-units` | line coverage of the short cases, the four-state Icarus run, the smoke test on the synthesized netlist, units of the netlist against their RTL |
 | `make model`, `make model-faults` | the two Murphi ordering models, and their deliberate faults |
@@ -37,6 +37,7 @@ This is what CI runs (through `.ci/run`, which first checks the installed tools)
 | `make tx-registers`, `make tx-registers-test` | every RGMII transmit ODDRX1F fed straight from `clk125` flops, with no asynchronous reset on or one register behind TX_CTL (`doc/clocks_resets.rst`, Transmit output registers), and the check failing on planted bad netlists |
 | `make crossings`, `make floorplan`, `make census` | clock-crossing check, placement summary, and the failing endpoints of core_clk and clk125 by unit with their levels of logic (`scripts/census.py`), of a routed seed |
 | `make io-budgets` (`rgmii-budget`, `sram-budget`, `spi-budget`), `make budget-test` | the I/O timing budgets of a routed seed, and each budget failing on planted bad inputs |
+| `make tb-findings` | the testbench's case held-late-pass on seeds 1 to 3, failing while any seed fails, outside CI |
 | `make flow-findings` | the flow engine testbench's long cases at the specification's bars (flood_loaded, inphase_rated), failing while flood_loaded fails, outside CI |
 | `make lane-levels`, `make mac-port-timing`, `make stash-study` | levels of logic of every lane path, the MAC on its pins out of context, and the model's stash study under the card's S1 shares |
 | `make mac-test`, `make lane-test`, `make flow-test`, `make flow-multiply-test`, `make sram-test`, `make host-test`, `make model-test`, `make datapath-test` | unit tests |
@@ -126,11 +127,11 @@ the runs named in each record, and the same unit moves by up to 10 % between see
 - **The full-length run at the rated table load fails by one handshake ACK.** In `make tb-full-loaded` one of 315,508 handshake ACKs of the fill at the rated 1.5 M new flows/s was resolved late and dropped: its insert waited for a stash entry and was granted at age 195 against the 188 cycles its verdict allows, so the engine withheld the verdict (`runs/release.md`, the same ACK on b59f065 and fb7a2b9). Every other verdict of the 5,237,447 matched the model, no flow was evicted and the worst latency was 2.802 us. The model's stash study predicts about 1.4 such ACKs per fill with four stash entries. Three ways to avoid it have missed: a stash of eight entries holds none of them but did not route (`runs/pnr.md`), giving an insert's reservation back at S3 cut the late grants by about a quarter, and a speculative insert grant from 231 to 128 in 160 fills while making lookups later (`runs/cuckoo_load.md`). What limits it is the stash itself being full while chains run.
 - **Timing is met with little margin.** The committed seed 1 meets clk125 by 3.5 % (129.4 MHz, the SRAM command FIFO's enable register into its word register, 7.73 ns with 6.71 ns of routing) and core_clk by 3.2 % (77.4 MHz, the engine's copy of SERVER_WSCALE into the loop's scale register, 12.91 ns with 11.68 ns of routing). What is left is routing between registers one or two levels apart. The same RTL without the skid-enable fix missed core_clk on seed 1 at 74.6 MHz (`runs/pnr.md`), so a small change can still move a seed across the line.
 - **Release 1.1 misses the timing bar.** Its committed seed 1 misses core_clk at 73.6 MHz and receive clocks 2 and 4 at 123.0 and 122.9 MHz, seed 2 misses core_clk at 64.2 MHz, and seeds 3 and 4 meet every clock (RTL of commit 75238b1, `runs/pnr.md`).
-- **A handshake ACK whose insert waits past its deadline is resolved late.** A valid cookie's pass verdict is given at its insert's grant, so a segment sent after the ACK has left always finds the flow. When the insert waits for a stash entry longer than the ACK's deadline, the verdict is withheld (engine counter 12), the ACK is resolved late by the late policy and dropped under the default one, and the flow is still inserted. An insert into a closed bucket pair (every occupant of its four slots on its own pair) evicts at once and needs no stash entry, so five or nine such inserts at one instant all pass in time (five-inserts-answer, closed-nine). S1 cannot tell a closed pair before S8, though, so behind a stash full of other chains such an insert is held like any other (flow engine case closed_held). Six displacing inserts whose chains end after one move hold two, and both were granted in time at ages 146 to 152 with their ACKs and answers passing (held-in-time, seeds 1 to 3), but nine into open pairs with chains of two or three moves hold five, which were granted at ages 187 to 262 cycles, too late for their verdicts to leave within the 188 cycles allowed, so all five were withheld and the ACKs dropped late (held-insert-answer, seed 1). At the rated fill this happened once in tb-full-loaded (above), and with eight ports in phase at the rated rates on a table at the rated load 3 of 20,124 insert verdicts were withheld, the oldest grant at age 219 (`make flow-findings`, case inphase_rated, a failing test). Under the late-pass policy such an ACK leaves before its insert, and a segment of its flow can then miss. The pipeline model lets an insert into four taken slots either evict or use the stash, but neither ordering model covers the verdict at the grant.
+- **A server's answer that arrives while its flow's insert is still held can be resolved late.** A handshake ACK passes when its cookie check ends, and a segment of its flow that reaches S8 before the flow's insert is deferred and looked up again behind it (specification, Verdicts). The deferred segment keeps its own age limit, of which its first pass has often used more than 100 cycles, so an answer whose own insert is held for a stash entry much longer than that is discarded at S1 and resolved late. In held-late-pass (`make tb-findings`, a failing test), the nine-insert burst of held-insert-answer on another layout under the late-pass policy, the ninth set's insert was held until age 352 on seed 1 and 314 on seed 3, and that set's answer left late by the policy (counter 15); under the default policy it would be dropped. Seed 2 passes, and held-insert-answer itself passes on seeds 1 to 3 (`runs/aging_admission.md`). At the rated fill with servers that answer at once, the load study, which models the insert queue without the slot, estimates about one such answer in eight fills at even arrivals and several per fill with Poisson arrivals (`runs/cuckoo_load.md`); in tb-full-loaded no segment was deferred. What limits it is the four-entry stash held by displacement chains. A re-lookup queue of its own lost fewer answers in the study but did not route, like the eight-entry stash (`runs/pnr.md`). Neither ordering model covers the deferral; it rests on the engine's assertions and the two testbenches.
 - **Lookups below their port's share are lost when a handshake flood meets a loaded table.** Inserts held for a stash entry keep their insert-queue reservations. With valid handshakes at line rate on the four outside ports of a table at the rated load, all 16 reservations are taken, S1 admits no port, and 9 of 800 lookups of inside ports far below their share were discarded at S1 and resolved late (`make flow-findings`, case flood_loaded, a failing test). On an empty table, or with two flooded ports, nothing is lost. This is above the rated new-flow rate.
 - **The hash seed resets to a weak value.** HASH_SEED resets to 0, which makes the seed words s8 and s9 equal s0 and s1, the kind of seed with which anyone can build five flows on one bucket pair. The card filters with whatever seed it holds, so the host must write a random seed before it enables filtering.
 - **Five flows on one bucket pair cannot all be held.** An insert into a closed pair evicts the stalest occupant at once (engine counter 7), and the evicted flow's later segments miss. With a random HASH_SEED such a set is about 3e-16 likely at the rated load, but a badly chosen seed (HASH_SEED4 equal to HASH_SEED0) lets anyone who knows it build one. A new flow whose slots hold three flows of its own pair and one of another is not closed. When the pair's flows share the tag, the move's tie rule (slot `tag[0] ^ moves[0]`) picks the same slot of a bucket on every visit and can miss the foreign entry, so the chain runs its 31 moves, holds inserts behind it and evicts (flow engine unit case closed_pair, its open form).
-- **Above the rated rates frames are dropped late, handshake ACKs first.** Lookups past LOOKUP_DISCARD_AGE are discarded at S1 and frames past their verdict or start deadline are dropped (counter 15, drop reason 9), legitimate ones included. Inserts get one S1 grant in four, so under a flood of valid handshakes most ACKs are resolved late (engine-overload: 2,771 of 2,835; overload-105, 5 % above the engine's rate: 2,095 of 2,332). At the rated rates no lookup is discarded (tb-full, tb-full-loaded, in-phase), and the only ACKs resolved late there are those of inserts held for a stash entry (above). The deadline's VERDICT_LATENCY of 64 cycles bounds a hit or a drop by an argued 60 cycles (58 the worst seen in the testbench), not by a proof, and does not bound a valid cookie's pass, which waits for its insert's grant. The 24-bit deadline of a queued insert rests on an argued bound on the hold (about 1 ms against 112 ms), not a proof.
+- **Above the rated rates frames are dropped late.** Lookups past LOOKUP_DISCARD_AGE are discarded at S1 and frames past their verdict or start deadline are dropped (counter 15, drop reason 9), legitimate ones included. Under a flood of valid handshakes on every port (engine-overload) 787 of 3,576 handshake ACKs were resolved late, and at 5 % above the engine's rate (overload-105) 157 frames were lost (tb-short on seed 1, RTL of 6517ccf). At the rated rates no lookup is discarded (tb-full, tb-full-loaded, in-phase). The deadline's VERDICT_LATENCY of 64 cycles bounds a hit or a drop by an argued 60 cycles (58 the worst seen in the testbench), not by a proof, and a valid cookie's pass, which leaves with its cookie result, falls under the same bound. The 24-bit allocation cycle of a queued re-lookup rests on an argued bound on the hold (about 1 ms against 223 ms), not a proof.
 - **Legitimate segments can be lost under a sustained forgery of their own 4-tuple.** At a 30 % share of forged ACKs on live 4-tuples and window scale 14, `make tb-full-live` (10 ms, commit 3c10c09) dropped 105 of about 12,000 legitimate segments, and the model drops the same ones (`runs/live_forgery.md`). Random forged ACKs, which the requirement's bar is about, do not cause this.
 - **Counter 9 and the hold buffer's refusal are no longer reached by any tb-short case**, because no frame stays in the store past its start deadline.
 - **I/O timing rests on hand budgets with assumed figures** (PHY data valid window, board skew, the delay cell's step, the global clock insertion delay, the SRAM's data sheet figures and the SPI host's timing, each marked in `doc/budgets/`). The receive delay is set per port over SPI (RX_DELAY0 to 7), but the DELAYF cell's control behaviour (load, direction, one tap per MOVE) is assumed from the primitive's ports, since no Lattice description was found here. None of these figures has been measured on the board.
@@ -149,7 +150,6 @@ the runs named in each record, and the same unit moves by up to 10 % between see
 - **The queues and short-overflow cases repeat their counter comparison** (`tb/sim/fifo_cases.cpp` and `tb/sim/overflow_cases.cpp`, about 15 lines), and the queues copy lacks the length-error check and the check that every good frame counts in exactly one of counters 5, 6, 7 and 9.
 - **Parts of the specification predate the deadline**: the copy and release cost, the TX FIFO row of the buffer sizes and the long-frame paragraph of the latency budget predate the transmit room test. The start-deadline branch's last mutant rows and lane test phases are not in this tree.
 - **The aging-admission case's own checks are seen to fail only by hand.** Each of its 21 injections was run once with `--inject=` and fired its check, but `make tb-seen-to-fail` does not run them, so a later change that stops one from firing would go unnoticed. held-in-time shows a held insert granted in time only with the other ports idle and chains of one move (grant ages 146 to 152 against 188), and no test reaches a held insert granted just inside its deadline.
-- **Some checks of the flow engine testbench were seen to fail only in a patched copy**: the checks of four_reads and flood_empty were each made to fail once with a wrong expectation in a copy outside the tree, which no make target can repeat. The scoreboard's checks of the deferral rule and those of deferral, relookup_stale, closed_held, stash_full and inphase_empty have injections that `make flow-seen-to-fail` runs (49 passed on commit 2f5861c).
-- **`make flow-test` fails in move_chains: a re-lookup's age wraps.** The engine tests a re-lookup's age at the head of the insert queue on the 10-bit time count, so a re-lookup that waits behind a held insert for more than about 900 cycles can look young again. On a table prefilled to 85 and 100 % a re-lookup of port 5 was granted at age 4,139 (43 modulo 1024) and its verdict left at age 4,178, which the testbench and the engine's own deadline assertion both report, and the assertion stops the run there (RTL of af8e3d6, testbench of 2f5861c). Every other case passes when run alone.
+- **Some checks of the flow engine testbench were seen to fail only in a patched copy**: the checks of four_reads and flood_empty were each made to fail once with a wrong expectation in a copy outside the tree, which no make target can repeat. The scoreboard's checks of the deferral rule and those of deferral, relookup_stale, closed_held, stash_full and inphase_empty have injections that `make flow-seen-to-fail` runs (49 passed on commit 6517ccf, and CI runs them).
 - **Some new code repeats itself**: `rtl/lib/async_fifo.sv` writes the read side's clear list twice, once for the asynchronous and once for the synchronous read reset, because yosys-slang accepts only the reset alone in the condition of an asynchronous clear, and `tests/unit/mac/tb_mac_port.sv` repeats its counter checks in several phases.
 - **router1 stalls** on this design, so the flow uses router2.
