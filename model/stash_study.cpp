@@ -617,22 +617,7 @@ class Engine {
     }
 
     // a re-lookup keeps its lookup's reservation until its verdict
-    if (operation.kind == RELOOKUP) {
-      const Pending& pending = relookup_queue_.front();
-      operation.legit = true;
-      operation.segment = pending.segment;
-      operation.arrived = pending.arrived;
-      operation.queued = pending.queued;
-      operation.flow = pending.flow;
-      uint64_t age = cycle_ + kToAllocation - pending.arrived;
-      figures.relookups++;
-      figures.relookup_ages[std::min<uint64_t>(age, figures.relookup_ages.size() - 1)]++;
-      figures.oldest_relookup = std::max(figures.oldest_relookup, age);
-      deferrals_[deferral_index_[pending.flow]].outcome = OUTCOME_GRANTED;
-      relookup_queue_.pop_front();
-      relookup_head_at_ = cycle_ + 2;
-    } else if (operation.kind == INSERT && relookup) {
-      const Pending& pending = insert_queue_.front();
+    auto take_relookup = [&](const Pending& pending) {
       operation.kind = RELOOKUP;
       operation.legit = true;
       operation.segment = pending.segment;
@@ -644,6 +629,13 @@ class Engine {
       figures.relookup_ages[std::min<uint64_t>(age, figures.relookup_ages.size() - 1)]++;
       figures.oldest_relookup = std::max(figures.oldest_relookup, age);
       deferrals_[deferral_index_[pending.flow]].outcome = OUTCOME_GRANTED;
+    };
+    if (operation.kind == RELOOKUP) {
+      take_relookup(relookup_queue_.front());
+      relookup_queue_.pop_front();
+      relookup_head_at_ = cycle_ + 2;
+    } else if (operation.kind == INSERT && relookup) {
+      take_relookup(insert_queue_.front());
       insert_queue_.pop_front();
     } else if (operation.kind == INSERT) {
       if (holding_) {

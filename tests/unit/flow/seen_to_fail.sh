@@ -32,7 +32,7 @@ faults=(
   "relookup-undeferred|deferral|re-lookup granted for no deferred lookup"
   "grant-kind|deferral|insert queue grant of the wrong kind"
   "insert-grant-unseen|deferral|insert retired with no pending insert granted"
-  "relookup-discard-age|relookup_stale|discarded at age 124, not past 124"
+  "relookup-discard-age|relookup_stale|at age 124, not past 124"
   "stale-undeferred|relookup_stale|for no deferred lookup"
   "counter-12|relookup_stale|counter 12 events for"
   "deferral-ack-forged|deferral|deferral: the handshake ACK did not pass"

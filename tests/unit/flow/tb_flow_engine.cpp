@@ -374,15 +374,7 @@ struct Bench {
       }
       uint64_t age = cycle - found->second.born_cycle;
       if (inject("relookup-discard-age")) age = kDiscardAge;
-      if (age <= kDiscardAge) {
-        std::snprintf(text, sizeof text, "re-lookup of port %u handle %u discarded at age %llu, not past %u",
-                      key >> 8, key & 0xff, (unsigned long long)age, kDiscardAge);
-        fail(text);
-      }
-      outstanding.erase(found);
-      discarded.insert(key);
-      ++relookup_discards;
-      if (on_relookup_discard) on_relookup_discard(key >> 8, key & 0xff);
+      relookup_discarded(found, key, age, "at the insert queue head");
       return;
     }
 
@@ -454,6 +446,20 @@ struct Bench {
     return true;
   }
 
+  // a re-lookup discarded at S1, which must be past the age limit
+  void relookup_discarded(std::map<unsigned, Request>::iterator found, unsigned key, uint64_t age, const char* where) {
+    if (age <= kDiscardAge) {
+      char text[200];
+      std::snprintf(text, sizeof text, "re-lookup of port %u handle %u discarded %s at age %llu, not past %u",
+                    key >> 8, key & 0xff, where, (unsigned long long)age, kDiscardAge);
+      fail(text);
+    }
+    outstanding.erase(found);
+    discarded.insert(key);
+    ++relookup_discards;
+    if (on_relookup_discard) on_relookup_discard(key >> 8, key & 0xff);
+  }
+
   // grants and discards from the re-lookup slot, before the edge
   void slot_head() {
     auto* root = top->rootp;
@@ -470,16 +476,7 @@ struct Bench {
     if (!request.early && !early_deferral(key, request, "re-lookup slot used")) return;
     char text[200];
     if (stale) {
-      uint64_t age = cycle - request.born_cycle;
-      if (age <= kDiscardAge) {
-        std::snprintf(text, sizeof text, "re-lookup of port %u handle %u discarded from the slot at age %llu",
-                      key >> 8, key & 0xff, (unsigned long long)age);
-        fail(text);
-      }
-      outstanding.erase(found);
-      discarded.insert(key);
-      ++relookup_discards;
-      if (on_relookup_discard) on_relookup_discard(key >> 8, key & 0xff);
+      relookup_discarded(found, key, cycle - request.born_cycle, "from the slot");
       return;
     }
     ++relookups;
