@@ -114,6 +114,10 @@ run_group short-b short-b \
   "relookup-stuck|its re-lookup was neither granted nor discarded" \
   "insert-order|ahead of the older pending insert"
 
+# the re-lookup slot, which the held burst of aging-admission uses
+run_group aging-admission aging-admission \
+  "early-untaken|one of them not yet taken at S1"
+
 # the runner's own failure paths
 runner=$(dirname "$0")/run_cases.sh
 bash "$runner" /nonexistent/Vtb_top "$log_dir/runner-missing" smoke > "$log_dir/runner-missing.log" 2>&1

@@ -23,6 +23,7 @@ faults=(
   "verdict-before-s8|deferral|while its lookup was before its S8"
   "defer-predict|deferral|matching inserts pending after its S8"
   "defer-twice|deferral|and a re-lookup"
+  "early-untaken|move_chains|one of them not yet taken"
   "deferred-verdict|deferral|while its lookup was deferred"
   "cookie-stage|deferral|cookie result for a lookup that did not miss"
   "s8-unknown|deferral|S8 lookup of no outstanding request"
