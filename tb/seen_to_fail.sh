@@ -108,7 +108,7 @@ run_group short-b short-b \
   "relookup-grant-age|was granted at S1 at age 125, past 124" \
   "relookup-as-discard|was discarded at S1 at age" \
   "relookup-lost|its re-lookup reached S8 without its take at S1" \
-  "relookup-head|was taken at S1, but the head of the insert queue is a re-lookup" \
+  "relookup-head|the head of the insert queue is a re-lookup\\|but the re-lookup slot holds another\\|from the re-lookup slot" \
   "relookup-fields|fields differ from the deferred lookup" \
   "relookup-resolved|its re-lookup reached S8 after its frame had been resolved without it" \
   "relookup-stuck|its re-lookup was neither granted nor discarded" \

@@ -747,11 +747,13 @@ void Scoreboard::judge_deferral(FrameRecord& frame, bool valid, bool again) {
 // been taken at S1 by then.
 bool Scoreboard::early_deferral(FrameRecord& frame, const char* what) {
   verdicts_checked++;
-  if (!frame.awaiting_cookie || frame.deferrals != 0) {
-    mismatch(frame_text(frame) + " was sent round from the re-lookup slot (" + what + "), but it " +
-             (frame.deferrals != 0 ? "was deferred already" : "was not waiting for a cookie result"));
+  if (!frame.awaiting_cookie) {
+    mismatch(frame_text(frame) + " was sent round from the re-lookup slot (" + what +
+             "), but it was not waiting for a cookie result");
     return false;
   }
+  if (frame.deferrals != 0 || inject_once("defer-twice"))
+    mismatch("the re-lookup slot of " + frame_text(frame) + " deferred its miss a second time");
   ackf::HashResult hash = ackf::hash_key(frame.lookup_key, model_.table.seed());
   Time missed = frame.traced_at;
   std::vector<uint64_t> must;
@@ -764,7 +766,11 @@ bool Scoreboard::early_deferral(FrameRecord& frame, const char* what) {
     if (insert.granted < 0 || insert.granted > missed) untaken = true;
   }
   if (inject_once("early-untaken")) untaken = true;
-  if (must.empty() || untaken)
+  if (inject_once("defer-unwarranted")) must.clear();
+  if (must.empty())
+    mismatch("the re-lookup slot of " + frame_text(frame) +
+             " deferred its miss with no insert of its b0 and tag pending after its write-back at S8");
+  else if (untaken)
     mismatch(frame_text(frame) + " was sent round from the re-lookup slot (" + what + ") with " +
              std::to_string(must.size()) + " inserts of its b0 and tag pending after its write-back" +
              (untaken ? ", one of them not yet taken at S1" : ""));
@@ -777,6 +783,7 @@ bool Scoreboard::early_deferral(FrameRecord& frame, const char* what) {
   frame.cookie_at = bench_.now();
   frame.relookup = Relookup::Queued;
   frame.awaited = must;
+  slot_frame_ = frame.id;
   return true;
 }
 
@@ -853,12 +860,18 @@ void Scoreboard::relookup_taken(int port, int handle, int age, bool discard, boo
   if (!discard && inject_once("relookup-lost")) return;
   if (!discard && inject_once("relookup-as-discard")) discard = true;
   if (slot) {
+    if (inject_once("relookup-head")) port ^= 1;
     auto found = port >= 0 && port <= 7 ? by_handle_[port].find(handle) : by_handle_[0].end();
     if (port < 0 || port > 7 || found == by_handle_[port].end()) {
       mismatch(queue_entry_text(true, port, handle) + " was taken from the re-lookup slot for no frame");
       return;
     }
     FrameRecord& frame = frames_.at(found->second);
+    if (frame.early && frame.id != slot_frame_) {
+      mismatch(queue_entry_text(true, port, handle) + (discard ? " was discarded" : " was taken") +
+               " from the re-lookup slot, but the re-lookup slot holds another frame");
+      return;
+    }
     if (!frame.early && !early_deferral(frame, discard ? "discarded from it" : "taken from it")) return;
     if (frame.relookup != Relookup::Queued) {
       mismatch("the re-lookup of " + frame_text(frame) + " was taken from the slot twice");

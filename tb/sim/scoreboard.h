@@ -276,6 +276,7 @@ class Scoreboard {
   void judge_deferral(FrameRecord& frame, bool valid, bool again);
   bool early_deferral(FrameRecord& frame, const char* what);
   void relookup_outcome(FrameRecord& frame, int port, int handle, int age, bool discard);
+  uint64_t slot_frame_ = UINT64_MAX;  // the frame last sent round from the re-lookup slot
   bool loss_allowed() const { return allow_legit_shed || allow_legit_late || allow_refusal; }
   void decide(FrameRecord& frame, Expect expect, const std::string& reason);
   bool excused_at(unsigned port, Time time, bool table) const;
