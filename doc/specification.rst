@@ -861,12 +861,12 @@ Rated rates
 The rated load of the table is 60 % of its 524,288 slots, 314,573 flows, reached
 at the rated new-flow rate of 1.5 M flows/s with every port at line rate. The
 testbench's rated-load run (``make tb-full-loaded``) fills the table through the
-card's own handshakes at that rate under the line-rate mix of the full-length run
-to 60.1 % of the slots, then runs 10 ms of that mix on it. On the RTL of commit
-c582387 no flow was evicted and 5,237,446 of 5,237,447 verdicts matched the model.
-The one miss is a handshake ACK of the fill whose insert waited for a stash entry and
-was granted at age 195, too late for its verdict, which was withheld, so the ACK was
-dropped late (Verdicts, and the release run record).
+card's own handshakes at that rate under the line-rate mix of the full-length
+run to 59.6 % of the slots (312,625 flows), then runs 10 ms of that mix on it. On the RTL of
+commit 6517ccf no flow was evicted, every verdict matched the model and no
+legitimate segment was dropped. The worst verdict left the engine at age 153,
+and 35 misses of the fill met a pending insert of their flow and passed on their
+re-lookups (release run record).
 
 A flow is lost when it is evicted, which engine counter 7 counts. Its next
 segment misses, its acknowledgement is no cookie, and it is dropped, so every

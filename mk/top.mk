@@ -157,9 +157,10 @@ results:
 faults:
 	python3 scripts/faults.py check --table faults/table.tsv --work $(BUILD)/faults
 
-# the checks CI runs, in stages separated by /
-CI_STEPS := faults synth tb-short lint pins pins-doc top-test datapath-test mac-test lane-test flow-test flow-seen-to-fail flow-multiply-test sram-test host-test \
-            model-test signoff-test tx-registers-test / pack tx-registers
+# the checks CI runs, in stages separated by /; flow-seen-to-fail waits for flow-test's
+# simulator, which both would otherwise build at once
+CI_STEPS := faults synth tb-short lint pins pins-doc top-test datapath-test mac-test lane-test flow-test flow-multiply-test sram-test host-test \
+            model-test signoff-test tx-registers-test / pack tx-registers flow-seen-to-fail
 
 .PHONY: ci
 ci:

@@ -2,7 +2,7 @@
 
 The run fills the model table through real SYN-proxy handshakes, then sends random forged ACKs at it and counts how many the window rules or the cookie check let through. The customer's bar is at most one pass in 10^6 random forged ACKs.
 
-Command: `make forged-rate` (`forged_rate --acks 1000000000 --threads 6 --record runs/forged_rate.md`), 6 threads, wall time 92 s.
+Command: `make forged-rate` (`forged_rate --acks 1000000000 --threads 6 --record runs/forged_rate.md`), 6 threads, wall time 75 s.
 
 ## Rated load
 

@@ -761,3 +761,20 @@ seed 4  iter=48 wires=1342706 overused=3985 tmgfail=1587
 That is the pattern of the eight-entry stash above, and the run was stopped after 40
 minutes. The engine went back to the single insert queue of 7d5eef0, which the release run
 places and routes.
+
+## The re-lookup slot (commit 6517ccf, release run of c5d5a9a)
+
+The slot is one entry of about 250 bits, loaded from S9's registers, a flag per pending
+insert that clears at its take, and one more source for S1's record. Synthesis grew by
+146 LUT4 and 293 flip-flops over 7d5eef0, the static placer's wire length stayed within
+1 % (452,484 on seed 1), and router2 converged on every seed:
+
+| Clock (target) | 6517ccf, seed 1 / 2 / 3 / 4 |
+|---|---|
+| clk125 (125 MHz) | 134.5 / 139.1 / 130.3 / 129.3 |
+| core_clk (75 MHz) | 78.2 / 77.0 / 77.0 / 78.8 |
+| worst receive clock (125 MHz) | 137.2 / 130.9 / 174.7 / 132.9 |
+| hold violations | 0 / 0 / 0 / 0 |
+
+The census of seed 1 finds no failing endpoint, and the worst paths are again routing
+between registers a level or two apart (release run record).

@@ -234,3 +234,51 @@ moves no operation by a cycle, so the run repeats b59f065's figures exactly. It 
 listed miss. Three further rules were tried in the stash study (load study run record):
 the reservation given back at S3 cut late grants by a quarter, and a speculative insert
 grant from 231 to 128 in 160 fills with later lookups, so neither was taken into the RTL.
+
+## Commit c5d5a9a: the deferral and the re-lookup slot
+
+`make release` in a clean clone with an empty HOME: 36 passed, 1 failed. The RTL is that
+of 6517ccf: a valid cookie passes at its cookie result, a miss that matches a pending
+insert is deferred behind it, and a miss whose inserts have all been taken goes round from
+the re-lookup slot. c5d5a9a adds the testbench and documents.
+
+| Check | Result |
+|---|---|
+| CI checks (19) | 18 pass: 5 of 5 planted faults caught, tb-short 46 passed 0 failed (held-insert-answer passes), flow-test 22 cases; flow-seen-to-fail failed to build (below) |
+| `make pnr`, seeds 1 to 4 | every clock met on every seed, hold met (table below), 1,960 s |
+| `make tb-full` | 4,522,590 checks, no mismatch, no legitimate segment dropped, worst latency 2.403 us, 3 misses deferred and all passed on their re-lookups, 1,438 s |
+| `make tb-full-loaded` | pass: fill to 312,625 flows with no eviction, 10,135,181 checks, no mismatch, no legitimate segment dropped, worst verdict age 153, 35 misses deferred (all from the slot) and 35 re-lookups granted (oldest at age 114), worst latency 2.558 us, 2,559 s |
+| `make tb-gate` | smoke-traffic and smoke-relays pass on the netlist |
+| `make tb-4state` | no unknown control output after reset |
+| `make tb-coverage` | 98.8 % of rtl/ lines (3,146 of 3,184), bar 90 % |
+| `make model` | sram_messages 667,848 states, pipeline 1,100,599 states, both pass (rumur installed from Debian's packages first) |
+| `make forged-rate` | 31 passes in 10^9 random forged ACKs, 3.1e-8, bar 1e-6 |
+| `make ooc` | all above target but the hash (listed); flow engine 127.9 MHz, MAC on its pins 218.3 / 224.7 / 184.8 MHz, host bus 148.9 MHz |
+| `make bitstream` | seed 1 packs, 1,677,951 bytes |
+| `make crossings` | 240 crossing groups, every path within its bound |
+| `make io-budgets`, `make budget-test` | every budget passes at both ends of every range; every planted bad input fails |
+| `make floorplan`, `make census` | pass; no failing endpoint in core_clk (120,163 timed) or clk125 (8,088) on seed 1 |
+
+| Clock (MHz) | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk125 | 125 | 134.5 | 139.1 | 130.3 | 129.3 |
+| core_clk | 75 | 78.2 | 77.0 | 77.0 | 78.8 |
+| rgmii_rxc[0..7], worst | 125 | 137.2 | 130.9 | 174.7 | 132.9 |
+
+```
+core_clk 12.80 ns (11.71 routing)  ports[3].lane.buffer.core_rst -> ports[3].mac.rx_fifo.direct.entry[0]
+clk125    7.44 ns (6.88 routing)   sram.drive_rst -> sram.data_pins[70].data_buffer
+```
+
+The one failure was flow-seen-to-fail, which CI now runs beside flow-test in the same
+stage. Both built the flow engine's simulator at once into the same folder, and the
+second build found the first one's precompiled header half written:
+
+```
+cc1plus: error: one or more PCH files were found, but they were invalid
+<command-line>: fatal error: Vflow_engine__pch.h.fast: No such file or directory
+```
+
+The fix moves flow-seen-to-fail into CI's second stage, after flow-test has built the
+simulator. `make flow-seen-to-fail` run alone in the same clone afterwards gave 49
+passed, 0 failed.
