@@ -77,10 +77,12 @@ A row is found by the content of its line and the line before it, never by numbe
 
 ## Status
 
-The main line's RTL logic is that of commit c582387, and every figure below comes from one
-`make release` of commit fb7a2b9, which has that RTL, in a clean clone with an empty HOME
-(35 passed, 1 failed, 2,357 s, `runs/release.md`), unless its line names another run. The
-commits after it change only testbenches, records, documents and RTL comments. The committed
+The main line's RTL logic is that of commit 6517ccf, and every figure below comes from one
+`make release` of commit c5d5a9a, which has that RTL, in a clean clone with an empty HOME
+(36 passed, 1 failed, `runs/release.md`), unless its line names another run. The one
+failure was flow-seen-to-fail racing flow-test's build of the same simulator. CI now runs
+it a stage later, and run alone in that clone it passed (49 passed). The commits after
+c5d5a9a change only testbenches, records, documents and the CI stage order. The committed
 place-and-route seed is 1. Every layout is placed and routed from the RTL alone, and no
 ECO or routing patch has been used, so none is kept. Every missed target and failing test
 stands in the known issues below.
@@ -89,21 +91,23 @@ stands in the known issues below.
 
 | Check | Result |
 |---|---|
-| CI (`make ci` through `.ci/run` in a clean clone, empty HOME) | 19 passed, 0 failed on commit 8e72b04 (1,125 s, on a machine shared with other runs) |
+| CI checks | all 19 in the release run of c5d5a9a, flow-seen-to-fail by itself (above) |
 | planted faults (`make faults`) | 5 of 5 active faults caught (3 RTL, 2 constraint); F002 is listed as equivalent on its rewritten line and F006 was drawn in its place |
-| short top-level testbench (`make tb-short`) | 46 passed, 0 failed on commit 8e72b04 (in that CI run), and every case also on seeds 2 and 3 (`runs/aging_admission.md`): the earlier phases, the control case (watchdog across core and card resets, period 0, the first commit, counters 10 and 11 of a cut-through oversize SYN, the error byte on transmit and card resets) and aging-admission (the epoch stepping with the loop full, and server answers right behind their handshake ACKs: five and nine inserts into closed pairs evicting at once with nothing held, nine into open pairs holding five, and six into open pairs with one-move chains holding two, both granted in time) |
-| fabric and receive clocks after routing | every clock met on all four seeds, the committed seed 1 included: clk125 129.4 / 127.3 / 131.7 / 127.4 MHz, core_clk 77.4 / 76.2 / 77.4 / 78.8 MHz, worst receive clock 144.4 / 157.1 / 152.2 / 136.3 MHz on seeds 1 to 4 (`runs/pnr/fmax.txt`, `runs/pnr.md`); no allow-fail or allow-unconstrained option |
+| short top-level testbench (`make tb-short`) | 46 passed, 0 failed in the release run, and aging-admission also on seeds 2 and 3 (`runs/aging_admission.md`): the control case (watchdog across core and card resets, period 0, the first commit, counters 10 and 11 of a cut-through oversize SYN, the error byte on transmit and card resets) and aging-admission (the epoch stepping with the loop full, and server answers right behind their handshake ACKs: five and nine inserts into closed pairs evicting at once, nine into open pairs holding five inserts for the stash with every ACK passing at its cookie result and every answer passing, the deferred ones on their re-lookups, and six into open pairs with one-move chains) |
+| handshake ACKs whose inserts wait for the stash | pass at their cookie result: ages 86 to 116 in held-insert-answer on seeds 1 to 3 with five inserts held until ages 211 to 314, worst verdict age 153 in tb-full-loaded, no verdict withheld anywhere |
+| fabric and receive clocks after routing | every clock met on all four seeds, the committed seed 1 included: clk125 134.5 / 139.1 / 130.3 / 129.3 MHz, core_clk 78.2 / 77.0 / 77.0 / 78.8 MHz, worst receive clock 137.2 / 130.9 / 174.7 / 132.9 MHz on seeds 1 to 4 (`runs/pnr/fmax.txt`, `runs/pnr.md`); no allow-fail or allow-unconstrained option |
 | hold after routing | no violation on any seed |
-| census of the committed seed (`make census`) | no failing endpoint in core_clk (117,857 timed) or clk125 (8,088) |
+| census of the committed seed (`make census`) | no failing endpoint in core_clk (120,163 timed) or clk125 (8,088) |
 | transmit output registers (`make tx-registers`) | 48 ODDRX1F cells on 8 ports fed straight from clk125 flops |
-| bitstream (`make bitstream`) | `ackf_top.bit` of seed 1 packs, 1,659,671 bytes (not committed) |
-| full-length run (`make tb-full`) | 100 ms on eight ports at line rate, 64-byte frames, 90 % random forged ACKs: 1,190,400 frames, 2,263,247 verdicts equal to the model, no legitimate segment dropped, none shed or resolved late, worst latency 1.947 us |
+| bitstream (`make bitstream`) | `ackf_top.bit` of seed 1 packs, 1,677,951 bytes (not committed) |
+| full-length run (`make tb-full`) | 100 ms on eight ports at line rate, 64-byte frames, 90 % random forged ACKs: 1,190,400 frames, every one of 4,522,590 checks passed, no legitimate segment dropped, none shed or resolved late, 3 misses deferred and passed on their re-lookups, worst latency 2.403 us |
+| full-length run at the rated table load (`make tb-full-loaded`) | a fill through the card's own handshakes at 1.5 M new flows/s to 312,625 flows with no eviction, then 10 ms at line rate: 10,135,181 checks passed, no legitimate segment dropped, none late, 35 misses deferred and passed on their re-lookups (oldest granted at age 114), worst latency 2.558 us |
 | the 4 us bound | every frame of every tb-short phase within 4 us, overloads included (worst 3.50 us in short-overflow); with a receive link 8 % faster than its transmit link (hold-buffer-full) the excess of 189 frames is dropped by the start deadline |
-| the 105 % overload (tb-short, overload-105) | 268 operations lost against an excess of 282 (4.54 % of the offer), none after its lookup was granted |
+| the 105 % overload (tb-short, overload-105) | 267 operations lost against an excess of 282 (4.53 % of the offer), none after its lookup was granted |
 | random forged ACKs through the model (`make forged-rate`) | 31 in 10^9, 3.1e-8, bar 1e-6, at the rated load of 60 % (`runs/forged_rate.md`) |
 | gate-level smoke test (`make tb-gate`) | smoke-traffic and smoke-relays pass on the synthesized netlist |
 | four-state run (`make tb-4state`) | no unknown control output after reset |
-| line coverage of rtl/ by the short cases (`make tb-coverage`) | 98.9 % (3,068 of 3,102 lines), bar 90 % |
+| line coverage of rtl/ by the short cases (`make tb-coverage`) | 98.8 % (3,146 of 3,184 lines), bar 90 % |
 | ordering models (`make model`) | both pass (667,848 and 1,100,599 states); the deliberate faults give their counterexamples (`runs/murphi.md`) |
 | pins, banks and I/O standards (`make pins`, `make pins-doc`) | 226 pins match the package database, the bank plan and the pin tables of `doc/pins.rst`; the constraint file is that of release 1.0 |
 | clock crossings in the routed design (`make crossings`, seed 1) | 240 crossing groups, every path within its bound |
@@ -117,15 +121,14 @@ the runs named in each record, and the same unit moves by up to 10 % between see
 |---|---|---|---|---|
 | MAC on its pins, clk125 / rgmii_rxc / core_clk | 125 / 125 / 75 MHz | 167 / 167 / 100 MHz | 218.3 / 224.7 / 184.8 MHz | release run, `runs/tx_error.md` |
 | port lane (parser and hold buffer) | 75 MHz | 100 MHz | 167.2 MHz | `runs/lane_timing.md` |
-| flow engine | 75 MHz | 100 MHz | 119.0 MHz (seed 1) | release run |
+| flow engine | 75 MHz | 100 MHz | 127.9 MHz (seed 1) | release run |
 | SRAM controller, clk125 / core_clk | 125 / 75 MHz | 166 / 100 MHz | 201.7 / 153.9 MHz | `runs/sram_reset.md` |
 | host bus with drop capture | 75 MHz | 100 MHz | 148.9 MHz | release run |
 | cookie verifier, hash | 75 MHz | 150 MHz | 222 MHz; hash 144.3 / 137.9 MHz (missed) | `runs/flow_engine_timing.md` |
 
 ### Known issues
 
-- **The full-length run at the rated table load fails by one handshake ACK.** In `make tb-full-loaded` one of 315,508 handshake ACKs of the fill at the rated 1.5 M new flows/s was resolved late and dropped: its insert waited for a stash entry and was granted at age 195 against the 188 cycles its verdict allows, so the engine withheld the verdict (`runs/release.md`, the same ACK on b59f065 and fb7a2b9). Every other verdict of the 5,237,447 matched the model, no flow was evicted and the worst latency was 2.802 us. The model's stash study predicts about 1.4 such ACKs per fill with four stash entries. Three ways to avoid it have missed: a stash of eight entries holds none of them but did not route (`runs/pnr.md`), giving an insert's reservation back at S3 cut the late grants by about a quarter, and a speculative insert grant from 231 to 128 in 160 fills while making lookups later (`runs/cuckoo_load.md`). What limits it is the stash itself being full while chains run.
-- **Timing is met with little margin.** The committed seed 1 meets clk125 by 3.5 % (129.4 MHz, the SRAM command FIFO's enable register into its word register, 7.73 ns with 6.71 ns of routing) and core_clk by 3.2 % (77.4 MHz, the engine's copy of SERVER_WSCALE into the loop's scale register, 12.91 ns with 11.68 ns of routing). What is left is routing between registers one or two levels apart. The same RTL without the skid-enable fix missed core_clk on seed 1 at 74.6 MHz (`runs/pnr.md`), so a small change can still move a seed across the line.
+- **Timing is met with little margin.** The committed seed 1 meets clk125 by 7.6 % (134.5 MHz, the SRAM controller's drive reset register into a data pin's output buffer, 7.44 ns with 6.88 ns of routing) and core_clk by 4.3 % (78.2 MHz, port 3's hold-buffer reset copy into its RX FIFO entry, 12.80 ns with 11.71 ns of routing). What is left is routing between registers one or two levels apart. An earlier RTL missed core_clk on seed 1 at 74.6 MHz by one such net (`runs/pnr.md`), so a small change can still move a seed across the line.
 - **Release 1.1 misses the timing bar.** Its committed seed 1 misses core_clk at 73.6 MHz and receive clocks 2 and 4 at 123.0 and 122.9 MHz, seed 2 misses core_clk at 64.2 MHz, and seeds 3 and 4 meet every clock (RTL of commit 75238b1, `runs/pnr.md`).
 - **A server's answer that arrives while its flow's insert is still held can be resolved late.** A handshake ACK passes when its cookie check ends, and a segment of its flow that reaches S8 before the flow's insert is deferred and looked up again behind it (specification, Verdicts). The deferred segment keeps its own age limit, of which its first pass has often used more than 100 cycles, so an answer whose own insert is held for a stash entry much longer than that is discarded at S1 and resolved late. In held-late-pass (`make tb-findings`, a failing test), the nine-insert burst of held-insert-answer on another layout under the late-pass policy, the ninth set's insert was held until age 352 on seed 1 and 314 on seed 3, and that set's answer left late by the policy (counter 15); under the default policy it would be dropped. Seed 2 passes, and held-insert-answer itself passes on seeds 1 to 3 (`runs/aging_admission.md`). At the rated fill with servers that answer at once, the load study, which models the insert queue without the slot, estimates about one such answer in eight fills at even arrivals and several per fill with Poisson arrivals (`runs/cuckoo_load.md`); in tb-full-loaded no segment was deferred. What limits it is the four-entry stash held by displacement chains. A re-lookup queue of its own lost fewer answers in the study but did not route, like the eight-entry stash (`runs/pnr.md`). Neither ordering model covers the deferral; it rests on the engine's assertions and the two testbenches.
 - **Lookups below their port's share are lost when a handshake flood meets a loaded table.** Inserts held for a stash entry keep their insert-queue reservations. With valid handshakes at line rate on the four outside ports of a table at the rated load, all 16 reservations are taken, S1 admits no port, and 9 of 800 lookups of inside ports far below their share were discarded at S1 and resolved late (`make flow-findings`, case flood_loaded, a failing test). On an empty table, or with two flooded ports, nothing is lost. This is above the rated new-flow rate.
@@ -145,7 +148,7 @@ the runs named in each record, and the same unit moves by up to 10 % between see
 - **Only gigabit links are supported**: at 10 Mb/s the receive-clock detector would quarantine the port.
 - **The learning interval passes every forged ACK that misses** while it lasts; it is off by default.
 - **802.1Q and stacked VLAN tags are not parsed**, and the VLAN is not in the flow key. The requirements ask for both, on the same pins, and they are not built yet.
-- **Size against the requirements' estimates** (estimates, not targets): routed, 62,395 of 83,640 logic cells (74.6 %) and 50,952 flip-flops against about 50,300 LUTs estimated; 142 of 208 block RAMs against 116; 24 multipliers as estimated.
+- **Size against the requirements' estimates** (estimates, not targets): routed, 63,730 of 83,640 logic cells (76.2 %) and 52,127 flip-flops against about 50,300 LUTs estimated; 142 of 208 block RAMs against 116; 24 multipliers as estimated.
 - **The three place-and-route scripts repeat their report and failure helpers** (`pnr/anchors.py`, `pnr/clock_routes.py`, `pnr/regions.py`, about 15 lines), because nextpnr runs each as a script of its own.
 - **The queues and short-overflow cases repeat their counter comparison** (`tb/sim/fifo_cases.cpp` and `tb/sim/overflow_cases.cpp`, about 15 lines), and the queues copy lacks the length-error check and the check that every good frame counts in exactly one of counters 5, 6, 7 and 9.
 - **Parts of the specification predate the deadline**: the copy and release cost, the TX FIFO row of the buffer sizes and the long-frame paragraph of the latency budget predate the transmit room test. The start-deadline branch's last mutant rows and lane test phases are not in this tree.
