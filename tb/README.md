@@ -633,17 +633,24 @@ grants both re-lookups (seed 1), which is what these injections need.
 | relookup-grant-age | one re-lookup grant taken as decided at age 125: the grant within LOOKUP_DISCARD_AGE |
 | relookup-as-discard | one re-lookup take reported as a discard: a discard only past LOOKUP_DISCARD_AGE |
 | relookup-lost | one re-lookup take not reported: the re-lookup at S8 only after its take |
-| relookup-head | one re-lookup take reported with its port flipped: the insert queue's order for re-lookups |
+| relookup-head | one re-lookup take reported with its port flipped: the insert queue's order for re-lookups, or the slot's frame |
 | relookup-fields | one re-lookup's fields taken as different: the re-lookup against its deferred lookup |
 | relookup-resolved | one re-lookup's frame taken as resolved: the re-lookup before its frame is resolved |
 | relookup-stuck | one re-lookup left in the insert queue at the phase's end: every re-lookup granted or discarded |
 | insert-order | one insert at S8 taken as behind an older pending insert: inserts retiring in cookie-result order |
+| early-untaken | one miss sent round from the re-lookup slot judged as having a matching insert not yet taken: the slot only behind inserts already taken at S1 (fires in aging-admission) |
 
 Recorded run: 53 passed, 0 failed (four control runs, 14 smoke, 18 capture, three
 deadline and 11 short-b injections, three runner paths), 25 min 45 s beside other jobs,
 on the RTL of commit 7d5eef0 with the testbench of 7dc8e6d. Each run failed with its
 check's own message, some with a follow-on report of the same fault, such as
 queue-order, whose misreported take also leaves the real one unmatched.
+On the RTL of 6517ccf short-b's two deferrals go round from the re-lookup slot, so
+defer-twice, defer-unwarranted and relookup-head were not caught there until the slot's
+checks took them too. After that change each of the three, and the short-b control run,
+was run by hand on short-b and failed or passed as it must, and early-untaken failed
+aging-admission. The full `make tb-seen-to-fail` on the final testbench is in the README's
+status.
 
 The checks of the overload phases and of aging-admission have injections of their
 own, run by hand outside `make tb-seen-to-fail`. `--inject=name@phase` limits an
