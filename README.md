@@ -152,7 +152,7 @@ the runs named in each record, and the same unit moves by up to 10 % between see
 - **The three place-and-route scripts repeat their report and failure helpers** (`pnr/anchors.py`, `pnr/clock_routes.py`, `pnr/regions.py`, about 15 lines), because nextpnr runs each as a script of its own.
 - **The queues and short-overflow cases repeat their counter comparison** (`tb/sim/fifo_cases.cpp` and `tb/sim/overflow_cases.cpp`, about 15 lines), and the queues copy lacks the length-error check and the check that every good frame counts in exactly one of counters 5, 6, 7 and 9.
 - **Parts of the specification predate the deadline**: the copy and release cost, the TX FIFO row of the buffer sizes and the long-frame paragraph of the latency budget predate the transmit room test. The start-deadline branch's last mutant rows and lane test phases are not in this tree.
-- **The aging-admission case's own checks are seen to fail only by hand.** Each of its 21 injections was run once with `--inject=` and fired its check, but `make tb-seen-to-fail` does not run them, so a later change that stops one from firing would go unnoticed. held-in-time shows a held insert granted in time only with the other ports idle and chains of one move (grant ages 146 to 152 against 188), and no test reaches a held insert granted just inside its deadline.
+- **The aging-admission case's own checks are seen to fail only by hand.** Its injections, listed in `tb/README.md`, were each run once with `--inject=` and fired their checks, but `make tb-seen-to-fail` runs only early-untaken of them, so a later change that stops one from firing would go unnoticed.
 - **Some checks of the flow engine testbench were seen to fail only in a patched copy**: the checks of four_reads and flood_empty were each made to fail once with a wrong expectation in a copy outside the tree, which no make target can repeat. The scoreboard's checks of the deferral rule and those of deferral, relookup_stale, closed_held, stash_full and inphase_empty have injections that `make flow-seen-to-fail` runs (49 passed on commit 6517ccf, and CI runs them).
 - **Some new code repeats itself**: `rtl/lib/async_fifo.sv` writes the read side's clear list twice, once for the asynchronous and once for the synchronous read reset, because yosys-slang accepts only the reset alone in the condition of an asynchronous clear, and `tests/unit/mac/tb_mac_port.sv` repeats its counter checks in several phases.
 - **router1 stalls** on this design, so the flow uses router2.
