@@ -649,8 +649,8 @@ On the RTL of 6517ccf short-b's two deferrals go round from the re-lookup slot, 
 defer-twice, defer-unwarranted and relookup-head were not caught there until the slot's
 checks took them too. After that change each of the three, and the short-b control run,
 was run by hand on short-b and failed or passed as it must, and early-untaken failed
-aging-admission. The full `make tb-seen-to-fail` on the final testbench is in the README's
-status.
+aging-admission. `make tb-seen-to-fail` on the testbench of 24cf5e8 then gave 55 passed,
+0 failed.
 
 The checks of the overload phases and of aging-admission have injections of their
 own, run by hand outside `make tb-seen-to-fail`. `--inject=name@phase` limits an
