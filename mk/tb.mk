@@ -51,7 +51,7 @@ tb-findings: $(TB_SIM)
 	status=0; for seed in 1 2 3; do \
 	  $(TB_SIM) --case=held-late-pass --seed=$$seed > $(TB_DIR)/findings/seed$$seed.log 2>&1 || status=1; \
 	  echo "seed $$seed: $$(tail -n 1 $(TB_DIR)/findings/seed$$seed.log)"; \
-	  grep -m 6 '^FAIL at' $(TB_DIR)/findings/seed$$seed.log | sed 's/^/    /'; done; exit $$status
+	  { grep -m 6 '^FAIL at' $(TB_DIR)/findings/seed$$seed.log || true; } | sed 's/^/    /'; done; exit $$status
 
 # every check of the testbench made to fail once by an injected fault
 tb-seen-to-fail: $(TB_SIM)

@@ -386,6 +386,12 @@ void FlowTable::clear() {
   pending_moves_ = {};
   stale_moves_ = {};
   counters = EngineCounters();
+  clear_pending();
+}
+
+void FlowTable::clear_pending() {
+  pending_.clear();
+  next_pending_ = 0;
 }
 
 bool FlowTable::valid(uint32_t address) const { return valid_[address & (kSlots - 1)] != 0; }
@@ -469,8 +475,74 @@ OpOutcome FlowTable::lookup_core(const Segment& segment, bool update) {
   return outcome;
 }
 
-OpOutcome FlowTable::lookup(const Segment& segment) {
+// pending entries
+std::string FlowTable::add_pending(int serial, const Segment& segment, unsigned cws) {
+  std::ostringstream error;
+  if (serial != next_pending_)
+    error << "pending entry " << serial << " created where serial " << next_pending_ << " was next; ";
+  if (serial < 0) return error.str();
+  if (pending_.count(serial)) {
+    error << "pending entry " << serial << " created while one of that serial is held; ";
+    return error.str();
+  }
+  HashResult hash = hash_key(segment.key, seed_);
+  bool second = false;
+  for (const auto& [held, other] : pending_) second |= other.bucket0 == hash.b0 && other.tag == hash.tag;
+  PendingEntry& entry = pending_[serial];
+  entry.second = second;
+  entry.serial = serial;
+  entry.bucket0 = hash.b0;
+  entry.tag = hash.tag;
+  entry.port = segment.port;
+  entry.handle = segment.handle;
+  entry.data = pack(fresh_entry(hash.tag, segment, cws, server_wscale_, epoch_));
+  next_pending_ = serial + 1;
+  return error.str();
+}
+
+PendingEntry* FlowTable::eligible_pending(uint32_t bucket0, uint32_t tag) {
+  for (auto& [serial, entry] : pending_)
+    if (entry.bucket0 == bucket0 && entry.tag == tag && !entry.second) return &entry;
+  return nullptr;
+}
+
+// The engine checks the one entry of the lookup's b0 and tag that is not second, after
+// the slots and the stash. The model checks that entry whichever one the record names,
+// so a wrong name is reported and the outcome still follows the rule.
+void FlowTable::consult_pending(const Segment& segment, int pend, OpOutcome& outcome) {
+  HashResult hash = hash_key(segment.key, seed_);
+  PendingEntry* eligible = eligible_pending(hash.b0, hash.tag);
+  std::ostringstream error;
+  auto named = pending_.find(pend);
+  if (named == pending_.end()) {
+    error << "pending entry " << pend << " consulted, but the model holds no such entry; ";
+  } else if (named->second.bucket0 != hash.b0 || named->second.tag != hash.tag) {
+    error << "pending entry " << pend << " consulted, but its b0 and tag are " << named->second.bucket0 << " and "
+          << named->second.tag << ", the lookup's " << hash.b0 << " and " << hash.tag << "; ";
+  } else if (named->second.second) {
+    error << "pending entry " << pend << " consulted, but it is second";
+    if (eligible) error << " to entry " << eligible->serial;
+    error << "; ";
+  }
+  outcome.pending_error = error.str();
+  if (!eligible) return;
+
+  outcome.pend = eligible->serial;
+  if (outcome.result == RES_HIT) return;
+  Entry entry = unpack(eligible->data);
+  if (!window_pass(entry, segment, server_wscale_)) {
+    ++outcome.tag_hits_failed;
+    return;
+  }
+  eligible->data = pack(window_update(entry, segment, server_wscale_, epoch_));
+  outcome.result = RES_HIT;
+  outcome.where = kWherePending;
+  outcome.entry = eligible->data;
+}
+
+OpOutcome FlowTable::lookup(const Segment& segment, int pend) {
   OpOutcome outcome = lookup_core(segment, true);
+  if (pend != -1) consult_pending(segment, pend, outcome);
   ++counters.lookups;
   if (outcome.result == RES_HIT) {
     ++counters.hits;
@@ -481,17 +553,46 @@ OpOutcome FlowTable::lookup(const Segment& segment) {
   return outcome;
 }
 
-OpOutcome FlowTable::insert_core(const Segment& segment, unsigned cws) {
+// An insert writes its own pending entry's data, which lookups may have updated since
+// its cookie result, with its own epoch as age. The entry leaves here in every case, and
+// its data is dropped when the insert finds its key and becomes an update. With no
+// pending entry named or held, the insert builds the fresh entry from its segment.
+OpOutcome FlowTable::insert_core(const Segment& segment, unsigned cws, int pend) {
+  HashResult hash = hash_key(segment.key, seed_);
+  std::ostringstream error;
+  bool own = false;
+  Word72 fresh = pack(fresh_entry(hash.tag, segment, cws, server_wscale_, epoch_));
+  if (pend != -1) {
+    auto named = pending_.find(pend);
+    if (named == pending_.end()) {
+      error << "pending entry " << pend << " written, but the model holds no such entry; ";
+    } else {
+      const PendingEntry& entry = named->second;
+      if (entry.bucket0 != hash.b0 || entry.tag != hash.tag)
+        error << "pending entry " << pend << " written, but its b0 and tag are " << entry.bucket0 << " and "
+              << entry.tag << ", the insert's " << hash.b0 << " and " << hash.tag << "; ";
+      if (entry.port != segment.port || entry.handle != segment.handle)
+        error << "pending entry " << pend << " written, but it was created for port " << entry.port << " handle "
+              << entry.handle << "; ";
+      fresh = entry.data;
+      fresh.set_field(49, 2, epoch_);
+      own = true;
+      pending_.erase(named);
+    }
+  } else if (!pending_.empty()) {
+    error << "the insert names no pending entry, but the model holds " << pending_.size() << "; ";
+  }
+
   OpOutcome outcome = lookup_core(segment, true);
+  outcome.pending_error = error.str();
+  if (own) outcome.pend = pend;
   if (outcome.result == RES_HIT) {
     ++counters.hits;
     return outcome;
   }
 
-  HashResult hash = hash_key(segment.key, seed_);
   uint32_t addresses[4] = {sram_address(0, hash.b0, 0), sram_address(0, hash.b0, 1),
                            sram_address(1, hash.b1, 0), sram_address(1, hash.b1, 1)};
-  Word72 fresh = pack(fresh_entry(hash.tag, segment, cws, server_wscale_, epoch_));
   outcome.entry = fresh;
   ++counters.inserts;
 
@@ -550,12 +651,12 @@ OpOutcome FlowTable::insert_core(const Segment& segment, unsigned cws) {
   return outcome;
 }
 
-OpOutcome FlowTable::insert(const Segment& segment, unsigned cws) {
-  return insert_core(segment, cws);
+OpOutcome FlowTable::insert(const Segment& segment, unsigned cws, int pend) {
+  return insert_core(segment, cws, pend);
 }
 
-OpOutcome FlowTable::learn_insert(const Segment& segment) {
-  OpOutcome outcome = insert_core(segment, 14);
+OpOutcome FlowTable::learn_insert(const Segment& segment, int pend) {
+  OpOutcome outcome = insert_core(segment, kLearnScale, pend);
   if (outcome.result != RES_HIT) ++counters.learned;
   return outcome;
 }
@@ -665,8 +766,7 @@ OpOutcome FlowTable::flush() {
 }
 
 // trace replay
-OpOutcome replay(FlowTable& table, const TraceRecord& record) {
-  table.set_epoch(static_cast<unsigned>(record.epoch));
+Segment record_segment(const TraceRecord& record) {
   Segment segment;
   segment.key = record.key;
   segment.dir = static_cast<unsigned>(record.dir) & 1u;
@@ -677,19 +777,26 @@ OpOutcome replay(FlowTable& table, const TraceRecord& record) {
   segment.flags = static_cast<uint8_t>(record.flags);
   segment.port = static_cast<uint8_t>(record.port);
   segment.handle = static_cast<uint8_t>(record.handle);
+  return segment;
+}
+
+OpOutcome replay(FlowTable& table, const TraceRecord& record) {
+  table.set_epoch(static_cast<unsigned>(record.epoch));
+  Segment segment = record_segment(record);
+  OpOutcome outcome;
   switch (record.kind) {
-    case OP_LOOKUP: return table.lookup(segment);
-    case OP_INSERT: return table.insert(segment, static_cast<unsigned>(record.cws) & 15u);
-    case OP_MOVE: return table.move(static_cast<unsigned>(record.stash_index));
-    case OP_SCRUB: return table.scrub((record.scrub_address >> 17) & 1u, record.scrub_address & 0x1ffffu);
-    case OP_FLUSH: return table.flush();
-    case OP_LEARN: return table.learn_insert(segment);
-    default: {
-      OpOutcome outcome;
-      outcome.result = -1;
-      return outcome;
-    }
+    case OP_LOOKUP: return table.lookup(segment, record.pend);
+    case OP_INSERT: return table.insert(segment, static_cast<unsigned>(record.cws) & 15u, record.pend);
+    case OP_MOVE: outcome = table.move(static_cast<unsigned>(record.stash_index)); break;
+    case OP_SCRUB: outcome = table.scrub((record.scrub_address >> 17) & 1u, record.scrub_address & 0x1ffffu); break;
+    case OP_FLUSH: outcome = table.flush(); break;
+    case OP_LEARN: return table.learn_insert(segment, record.pend);
+    default: outcome.result = -1; break;
   }
+  if (record.pend != -1)
+    outcome.pending_error = std::string("a ") + op_kind_name(record.kind) + " names pending entry " +
+                            std::to_string(record.pend) + "; ";
+  return outcome;
 }
 
 std::string compare(const TraceRecord& record, const OpOutcome& outcome) {
@@ -702,6 +809,7 @@ std::string compare(const TraceRecord& record, const OpOutcome& outcome) {
     text << "where " << record.where << " expected " << outcome.where << "; ";
   if (record.entry != outcome.entry)
     text << "entry " << record.entry.hex() << " expected " << outcome.entry.hex() << "; ";
+  text << outcome.pending_error;
   return text.str();
 }
 

@@ -861,6 +861,306 @@ void test_replay() {
   expect(!compare(record, replay(model, record)).empty(), "unknown kind is reported");
 }
 
+// pending entries
+TraceRecord record_of(int kind, const Segment& segment, int epoch, int pend) {
+  TraceRecord record;
+  record.kind = kind;
+  record.port = segment.port;
+  record.handle = segment.handle;
+  record.key = segment.key;
+  record.dir = static_cast<int>(segment.dir);
+  record.seq = segment.seq;
+  record.ack = segment.ack;
+  record.len = segment.len;
+  record.win = segment.win;
+  record.flags = segment.flags;
+  record.epoch = epoch;
+  record.pend = pend;
+  return record;
+}
+
+// a record that agrees with the outcome in everything but its pending entry
+std::string replayed_error(FlowTable& table, TraceRecord record) {
+  OpOutcome outcome = replay(table, record);
+  record.result = outcome.result;
+  record.where = outcome.where;
+  record.entry = outcome.entry;
+  return compare(record, outcome);
+}
+
+bool reports(const std::string& text, const std::string& what) { return text.find(what) != std::string::npos; }
+
+// A client's handshake ACK ends 200 bytes below a granule boundary and its next segment
+// crosses it, so a server segment acknowledging that data fails the fresh entry and
+// passes only once the first segment's update is in.
+struct PendingFlow {
+  Key key;
+  Candidates c;
+  Segment ack, data, answer;
+};
+
+PendingFlow pending_flow(Random& random, unsigned port, unsigned handle) {
+  PendingFlow flow;
+  flow.key = random_key(random);
+  flow.c = candidates(flow.key);
+  flow.ack = segment_for(flow.key, 0, 5 * kGranule - 300, 5000000);
+  flow.ack.port = static_cast<uint8_t>(port);
+  flow.ack.handle = static_cast<uint8_t>(handle);
+  flow.data = segment_for(flow.key, 0, 5 * kGranule - 200, 5000000);
+  flow.data.len = 1000;
+  flow.answer = segment_for(flow.key, 1, 5000000, flow.data.end());
+  return flow;
+}
+
+void test_pending_entries() {
+  Random random(17);
+  PendingFlow flow = pending_flow(random, 2, 9);
+  FlowTable table(kSeed, 7);
+  table.set_epoch(1);
+  expect(table.add_pending(0, flow.ack, 7).empty(), "first pending entry created");
+  Word72 fresh = pack(fresh_entry(flow.c.hash.tag, flow.ack, 7, 7, 1));
+  expect(table.pending().size() == 1 && table.pending().at(0).data == fresh, "pending entry holds the fresh entry");
+  expect(!window_pass(unpack(fresh), flow.answer, 7), "the answer fails the fresh entry");
+
+  // a LOOKUP passing on the pending entry updates it and nothing else
+  TraceRecord record = record_of(OP_LOOKUP, flow.data, 1, 0);
+  Word72 first = pack(window_update(unpack(fresh), flow.data, 7, 1));
+  record.result = RES_HIT;
+  record.where = kWherePending;
+  record.entry = first;
+  OpOutcome outcome = replay(table, record);
+  expect(compare(record, outcome).empty(), "pass on a pending entry: " + compare(record, outcome));
+  expect(outcome.result == RES_HIT && outcome.where == 8 && outcome.pend == 0 && outcome.address == -1,
+         "pass on a pending entry is a hit at 8 with no SRAM write");
+  expect(table.pending().at(0).data == first, "pending entry updated by the lookup");
+  expect(table.occupancy() == 0 && table.stash_occupancy() == 0, "no slot or stash entry written");
+  expect_equal(table.counters.hits, 1ull, "hit counted");
+
+  // a second LOOKUP sees the first one's update
+  record = record_of(OP_LOOKUP, flow.answer, 2, 0);
+  Word72 second = pack(window_update(unpack(first), flow.answer, 7, 2));
+  record.result = RES_HIT;
+  record.where = kWherePending;
+  record.entry = second;
+  outcome = replay(table, record);
+  expect(compare(record, outcome).empty(), "second lookup on the updated entry: " + compare(record, outcome));
+  expect(table.pending().at(0).data == second && unpack(second).age == 2, "second update with its own epoch");
+
+  // a LOOKUP that names no pending entry never consults one
+  outcome = table.lookup(flow.answer);
+  expect(outcome.result == RES_MISS && outcome.pend == -1 && table.pending().at(0).data == second,
+         "lookup naming no pending entry misses");
+
+  // a failing pending entry counts as a tag hit that failed the window
+  Segment forged = flow.answer;
+  forged.ack += 0x40000000u;
+  outcome = table.lookup(forged, 0);
+  expect(outcome.result == RES_MISS && outcome.tag_hits_failed == 1 && outcome.pend == 0 &&
+             outcome.pending_error.empty() && table.pending().at(0).data == second,
+         "failing pending entry is a tag hit that failed");
+  expect_equal(table.counters.tag_window_fails, 1ull, "failing pending entry counted as a tag window fail");
+
+  // the INSERT writes the updated data with its own epoch as age
+  record = record_of(OP_INSERT, flow.ack, 3, 0);
+  record.cws = 7;
+  Word72 written = second;
+  written.set_field(49, 2, 3);
+  record.result = RES_INSERTED;
+  record.where = 0;
+  record.entry = written;
+  outcome = replay(table, record);
+  expect(compare(record, outcome).empty(), "insert of the updated entry: " + compare(record, outcome));
+  expect(table.word(flow.c.address[0]) == written && table.valid(flow.c.address[0]), "updated entry in slot 0");
+  expect(written != pack(fresh_entry(flow.c.hash.tag, flow.ack, 7, 7, 3)), "not the entry built afresh");
+  expect(table.pending().empty(), "pending entry left at its insert");
+  expect_equal(table.counters.inserts, 1ull, "insert counted");
+
+  // two entries of one flow: the second is marked so, the lookup updates the first, and
+  // the second insert finds its key and becomes an update
+  FlowTable twice(kSeed, 7);
+  twice.set_epoch(1);
+  Segment again = flow.ack;
+  again.port = 5;
+  again.handle = 1;
+  expect(twice.add_pending(0, flow.ack, 7).empty() && twice.add_pending(1, again, 7).empty(),
+         "two pending entries of one flow");
+  expect(!twice.pending().at(0).second && twice.pending().at(1).second, "the later entry marked second");
+  outcome = twice.lookup(flow.data, 0);
+  expect(outcome.result == RES_HIT && outcome.pending_error.empty() && twice.pending().at(0).data == first &&
+             twice.pending().at(1).data == fresh,
+         "only the first entry updated");
+  outcome = twice.insert(flow.ack, 7, 0);
+  expect(outcome.result == RES_INSERTED, "first insert writes its entry");
+  Word72 slot = twice.word(flow.c.address[0]);
+
+  // The second entry stays second once the first has left, so a lookup consults none,
+  // and a third entry created while the second is held is second as well.
+  Segment third = flow.ack;
+  third.port = 6;
+  third.handle = 2;
+  expect(twice.add_pending(2, third, 7).empty() && twice.pending().at(2).second, "third entry marked second");
+  outcome = twice.lookup(flow.answer, -1);
+  Word72 answered = pack(window_update(unpack(slot), flow.answer, 7, 1));
+  expect(outcome.result == RES_HIT && outcome.where == 0 && outcome.pend == -1 && outcome.entry == answered &&
+             twice.pending().at(1).data == fresh,
+         "with only second entries held the lookup hits the slot");
+  slot = answered;
+  outcome = twice.insert(again, 7, 1);
+  Word72 updated = pack(window_update(unpack(slot), again, 7, 1));
+  expect(outcome.result == RES_HIT && outcome.where == 0 && outcome.entry == updated &&
+             twice.word(flow.c.address[0]) == updated && outcome.pending_error.empty(),
+         "second insert finds its key and updates the slot: " + outcome.pending_error);
+  expect(twice.pending().size() == 1 && twice.occupancy() == 1 && twice.counters.inserts == 1,
+         "its pending data dropped and no second entry");
+  twice.insert(third, 7, 2);
+  expect(twice.add_pending(3, flow.ack, 7).empty() && !twice.pending().at(3).second,
+         "an entry created once none of its flow is held is not second");
+
+  // The pending entry is the last candidate. It is consulted after a slot and a stash
+  // entry of the lookup's tag fail, and a passing slot wins ahead of it.
+  FlowTable behind(kSeed, 7);
+  behind.set_epoch(1);
+  behind.add_pending(0, flow.ack, 7);
+  behind.poke(flow.c.address[1], failing(flow.data, flow.c.hash.tag, 0), true);
+  StashEntry failing_stash;
+  failing_stash.valid = true;
+  failing_stash.origin_bank = 1;
+  failing_stash.origin_bucket = flow.c.hash.b1;
+  failing_stash.data = failing(flow.data, flow.c.hash.tag, 0);
+  behind.poke_stash(2, failing_stash);
+  outcome = behind.lookup(flow.data, 0);
+  expect(outcome.result == RES_HIT && outcome.where == kWherePending && outcome.entry == first &&
+             outcome.pend == 0 && outcome.pending_error.empty() && behind.pending().at(0).data == first,
+         "pending entry passes behind a failing slot and stash entry");
+  outcome = behind.lookup(forged, 0);
+  expect(outcome.result == RES_MISS && outcome.tag_hits_failed == 3 && outcome.pend == 0,
+         "all three fail, the pending entry counted as a failed tag hit");
+  Word72 slot_entry = passing(flow.answer, flow.c.hash.tag, 0);
+  behind.poke(flow.c.address[2], slot_entry, true);
+  outcome = behind.lookup(flow.answer, 0);
+  expect(outcome.result == RES_HIT && outcome.where == 2 && outcome.pend == 0 && outcome.pending_error.empty() &&
+             behind.pending().at(0).data == first,
+         "a passing slot wins and the pending entry is left alone");
+
+  // a learning miss's entry has cws 14
+  FlowTable learn(kSeed, 7);
+  learn.set_epoch(2);
+  expect(learn.add_pending(0, flow.ack, kLearnScale).empty(), "learning pending entry created");
+  outcome = learn.learn_insert(flow.ack, 0);
+  expect(outcome.result == RES_INSERTED && unpack(outcome.entry).cws == 14 && unpack(outcome.entry).age == 2 &&
+             outcome.entry == pack(fresh_entry(flow.c.hash.tag, flow.ack, 14, 7, 2)),
+         "learned entry from the pending data");
+
+  // a flush leaves pending entries alone, a table reset empties them
+  learn.add_pending(1, flow.ack, 7);
+  learn.flush();
+  expect(learn.pending().size() == 1, "flush keeps pending entries");
+  learn.clear();
+  expect(learn.pending().empty() && learn.add_pending(0, flow.ack, 7).empty(), "serials start again after a clear");
+}
+
+void test_pending_errors() {
+  Random random(18);
+  PendingFlow flow = pending_flow(random, 1, 4);
+  PendingFlow other = pending_flow(random, 3, 6);
+  auto fresh_table = [&](FlowTable& table) {
+    table.clear();
+    table.set_epoch(1);
+    table.add_pending(0, flow.ack, 7);
+    table.add_pending(1, other.ack, 7);
+    Segment retransmitted = flow.ack;
+    retransmitted.handle = 5;
+    table.add_pending(2, retransmitted, 7);
+  };
+  FlowTable table(kSeed, 7);
+  std::string error;
+
+  // creation out of order
+  fresh_table(table);
+  error = table.add_pending(4, flow.ack, 7);
+  expect(reports(error, "created where serial 3 was next"), "skipped serial reported: " + error);
+  error = table.add_pending(4, flow.ack, 7);
+  expect(reports(error, "one of that serial is held"), "serial created twice reported: " + error);
+
+  // a LOOKUP naming a serial the model does not hold
+  fresh_table(table);
+  error = replayed_error(table, record_of(OP_LOOKUP, flow.data, 1, 7));
+  expect(reports(error, "pending entry 7 consulted, but the model holds no such entry"), "unknown serial: " + error);
+
+  // naming another flow's entry
+  fresh_table(table);
+  error = replayed_error(table, record_of(OP_LOOKUP, flow.data, 1, 1));
+  expect(reports(error, "pending entry 1 consulted, but its b0 and tag are"), "wrong b0 and tag: " + error);
+
+  // naming the second of two entries of the flow
+  fresh_table(table);
+  error = replayed_error(table, record_of(OP_LOOKUP, flow.data, 1, 2));
+  expect(reports(error, "pending entry 2 consulted, but it is second to entry 0"), "second entry named: " + error);
+  expect(table.pending().at(0).data != table.pending().at(2).data, "the first entry was still the one updated");
+
+  // naming a second entry with none of its flow eligible
+  fresh_table(table);
+  table.insert(flow.ack, 7, 0);
+  error = replayed_error(table, record_of(OP_LOOKUP, flow.data, 1, 2));
+  expect(reports(error, "pending entry 2 consulted, but it is second; "), "second entry named alone: " + error);
+  expect(table.pending().at(2).data == pack(fresh_entry(flow.c.hash.tag, flow.ack, 7, 7, 1)),
+         "a second entry is never updated by a lookup");
+
+  // a slot or stash entry of the lookup's tag does not stop the pending entry
+  fresh_table(table);
+  table.poke(flow.c.address[3], failing(flow.data, flow.c.hash.tag, 0), true);
+  error = replayed_error(table, record_of(OP_LOOKUP, flow.data, 1, 0));
+  expect(error.empty(), "failing slot of the tag: " + error);
+  expect(table.pending().at(0).data != table.pending().at(2).data, "pending entry consulted behind the slot");
+  fresh_table(table);
+  StashEntry stashed;
+  stashed.valid = true;
+  stashed.origin_bank = 1;
+  stashed.origin_bucket = flow.c.hash.b1;
+  stashed.data = passing(flow.data, flow.c.hash.tag, 0);
+  table.poke_stash(1, stashed);
+  error = replayed_error(table, record_of(OP_LOOKUP, flow.data, 1, 0));
+  expect(error.empty(), "passing stash entry of the tag: " + error);
+
+  // the same pass with the right name compares equal
+  fresh_table(table);
+  error = replayed_error(table, record_of(OP_LOOKUP, flow.data, 1, 0));
+  expect(error.empty(), "right name compares equal: " + error);
+
+  // inserts: unknown serial, another flow's entry, another request's entry, none named
+  fresh_table(table);
+  error = replayed_error(table, record_of(OP_INSERT, flow.ack, 1, 9));
+  expect(reports(error, "pending entry 9 written, but the model holds no such entry"), "insert of unknown serial: " + error);
+  fresh_table(table);
+  error = replayed_error(table, record_of(OP_INSERT, flow.ack, 1, 1));
+  expect(reports(error, "pending entry 1 written, but its b0 and tag are") &&
+             reports(error, "created for port 3 handle 6"),
+         "insert of another flow's entry: " + error);
+  fresh_table(table);
+  error = replayed_error(table, record_of(OP_INSERT, flow.ack, 1, 2));
+  expect(reports(error, "created for port 1 handle 5") && !reports(error, "second"),
+         "insert of another request's entry: " + error);
+  fresh_table(table);
+  table.insert(flow.ack, 7, 0);
+  Segment retransmitted = flow.ack;
+  retransmitted.handle = 5;
+  error = replayed_error(table, record_of(OP_INSERT, retransmitted, 1, 2));
+  expect(error.empty(), "insert of its own second entry compares equal: " + error);
+  fresh_table(table);
+  error = replayed_error(table, record_of(OP_INSERT, flow.ack, 1, -1));
+  expect(reports(error, "the insert names no pending entry, but the model holds 3"), "insert naming none: " + error);
+  fresh_table(table);
+  error = replayed_error(table, record_of(OP_LEARN, flow.ack, 1, 0));
+  expect(error.empty(), "learn naming its own entry compares equal: " + error);
+
+  // other kinds name none
+  fresh_table(table);
+  TraceRecord move = record_of(OP_MOVE, flow.ack, 1, 0);
+  error = replayed_error(table, move);
+  expect(reports(error, "a MOVE names pending entry 0"), "MOVE naming an entry: " + error);
+  expect(table.pending().size() == 3, "MOVE left the pending entries alone");
+}
+
 // frames
 void test_frames() {
   const char* check = "123456789";
@@ -1109,6 +1409,8 @@ int main(int argc, char** argv) {
   runner.run("move rules", test_move_rules);
   runner.run("scrub, flush, learn", test_scrub_flush_learn);
   runner.run("trace replay", test_replay);
+  runner.run("pending entries", test_pending_entries);
+  runner.run("pending entry errors", test_pending_errors);
   runner.run("frames", test_frames);
   runner.run("legitimate traffic passes", test_property);
   runner.run("forced tag collision", test_tag_collision);
