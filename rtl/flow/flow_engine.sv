@@ -143,10 +143,10 @@ module flow_engine
   logic [1:0]          stash_version [STASH_DEPTH];
 
   // pending inserts with their entries
-  logic [PEND_DEPTH-1:0] pend_valid, pend_waiting, pend_filled, pend_second;
+  logic [PEND_DEPTH-1:0] pend_valid, pend_waiting, pend_filled;
   logic [BUCKET_W-1:0]   pend_bucket [PEND_DEPTH];
   logic [TAG_W-1:0]      pend_tag    [PEND_DEPTH];
-  logic [ENTRY_W-1:0]    pend_data   [PEND_DEPTH];
+  logic [BUCKET_W+ENTRY_W-1:0] pend_data [PEND_DEPTH];
   logic [PEND_W-1:0]     pend_in, pend_out, pend_grant;
   logic                  pend_pop, pend_updating;
   logic                  loop_decide, write_back;
@@ -1002,8 +1002,7 @@ module flow_engine
 
   always_ff @(posedge core_clk) begin
     for (int e = 0; e < PEND_DEPTH; e++)
-      pend_seen[e] <= pend_valid[e] && pend_filled[e] && !pend_second[e] &&
-                      pend_bucket[e] == head_bucket0 && pend_tag[e] == head_tag;
+      pend_seen[e] <= pend_valid[e] && pend_filled[e] && pend_tag[e] == head_tag;
     pend_seen_own   <= head_record[OR_KIND +: 3] == K_INSERT || head_record[OR_KIND +: 3] == K_LEARN;
     pend_seen_index <= head_record[OR_PEND +: PEND_W];
   end
@@ -1016,7 +1015,8 @@ module flow_engine
   end
 
   always_ff @(posedge core_clk) begin
-    pend_pick       <= pend_seen_own ? PEND_DEPTH'(1) << pend_seen_index : pend_seen;
+    pend_pick       <= pend_seen_own ? PEND_DEPTH'(1) << pend_seen_index :
+                       (pend_seen & (pend_seen - 1'b1)) == '0 ? pend_seen : '0;
     pend_pick_index <= pend_seen_own ? pend_seen_index : pend_seen_found;
   end
 
@@ -1144,8 +1144,9 @@ module flow_engine
   logic [PEND_W-1:0]     loop_pend_index, latest_pend_index;
   logic                  loop_pend_live, latest_pend, pend_override_next;
   logic [ENTRY_W-1:0]    loop_pend_data, pend_select_data;
+  logic [BUCKET_W-1:0]   loop_pend_bucket, pend_select_bucket;
 
-  assign pend_select_data   = pend_data[pend_pick_index];
+  assign {pend_select_bucket, pend_select_data} = pend_data[pend_pick_index];
   assign pend_leaving       = pend_pop ? PEND_DEPTH'(1) << pend_out : '0;
   assign pend_override_next = write_back ? pend_updating && loop_pend_index == pend_pick_index :
                               latest_pend && latest_pend_index == pend_pick_index;
@@ -1155,6 +1156,7 @@ module flow_engine
       loop_pend_index <= pend_pick_index;
       loop_pend_live  <= (pend_pick & pend_valid & pend_filled & ~pend_leaving) != '0;
       loop_pend_data  <= pend_select_data;
+      loop_pend_bucket <= pend_select_bucket;
     end
 
   always_ff @(posedge core_clk or posedge rst)
@@ -1173,7 +1175,7 @@ module flow_engine
   logic                   loop_pend_match;
 
   always_ff @(posedge core_clk) begin
-    loop_pend_match <= loop_pend_live && loop_kind == K_LOOKUP;
+    loop_pend_match <= loop_pend_live && loop_pend_bucket == loop_bucket0 && loop_kind == K_LOOKUP;
     for (int c = 0; c < 4; c++)
       loop_match[c] <= loop_valid[c] && loop_entry[c][EN_TAG +: TAG_W] == loop_full_tag &&
                        is_lookup_like(loop_kind);
@@ -2189,14 +2191,6 @@ module flow_engine
 
   assign pend_pop = write_back && (loop_kind == K_INSERT || loop_kind == K_LEARN);
 
-  // A second pending insert of one flow keeps its entry for its own write only. Lookups
-  // update the first, whose insert writes before it, and the second then finds the flow.
-  // The flag is written a cycle after the join, before the entry's data is in.
-  logic [PEND_DEPTH-1:0] join_again, join_again_seen;
-
-  always_comb
-    for (int e = 0; e < PEND_DEPTH; e++)
-      join_again[e] = pend_valid[e] && pend_bucket[e] == join_bucket && pend_tag[e] == join_tag;
 
   // The join registers hold from one cookie result to the next, at least four cycles.
   always_ff @(posedge core_clk) begin
@@ -2210,9 +2204,6 @@ module flow_engine
       pend_bucket[pend_in] <= join_bucket;
       pend_tag[pend_in]    <= join_tag;
     end
-    join_again_seen <= join_again;
-    if (fill_due[0])
-      pend_second[fill_index[0]] <= join_again_seen != '0;
   end
 
   // entry of a joining insert, two cycles behind its join
@@ -2251,14 +2242,15 @@ module flow_engine
   // the next cookie result.
   logic                 fill_late, fill_write;
   logic [PEND_W-1:0]    fill_late_index, fill_slot;
-  logic [ENTRY_W-1:0]   pend_write_data;
+  logic [BUCKET_W+ENTRY_W-1:0] pend_write_data;
   logic                 pend_write;
   logic [PEND_W-1:0]    pend_write_index;
 
   assign pend_updating   = write_back && commit_first[PEND_UNIT];
   assign fill_write      = fill_late || fill_due[1] && !pend_updating;
   assign fill_slot       = fill_late ? fill_late_index : fill_index[1];
-  assign pend_write_data = pend_updating ? check_updated[PEND_UNIT*ENTRY_W +: ENTRY_W] : join_entry;
+  assign pend_write_data = pend_updating ? {loop_pend_bucket, check_updated[PEND_UNIT*ENTRY_W +: ENTRY_W]} :
+                                           {join_bucket, join_entry};
 
   assign pend_write       = pend_updating || fill_write;
   assign pend_write_index = pend_updating ? loop_pend_index : fill_slot;
