@@ -476,7 +476,7 @@ OpOutcome FlowTable::lookup_core(const Segment& segment, bool update) {
 }
 
 // pending entries
-std::string FlowTable::add_pending(int serial, const Segment& segment, unsigned cws) {
+std::string FlowTable::add_pending(int serial, const Segment& segment, unsigned cws, int64_t cycle) {
   std::ostringstream error;
   if (serial != next_pending_)
     error << "pending entry " << serial << " created where serial " << next_pending_ << " was next; ";
@@ -486,32 +486,38 @@ std::string FlowTable::add_pending(int serial, const Segment& segment, unsigned 
     return error.str();
   }
   HashResult hash = hash_key(segment.key, seed_);
-  bool second = false;
-  for (const auto& [held, other] : pending_) second |= other.bucket0 == hash.b0 && other.tag == hash.tag;
   PendingEntry& entry = pending_[serial];
-  entry.second = second;
   entry.serial = serial;
   entry.bucket0 = hash.b0;
   entry.tag = hash.tag;
   entry.port = segment.port;
   entry.handle = segment.handle;
+  entry.created = cycle;
   entry.data = pack(fresh_entry(hash.tag, segment, cws, server_wscale_, epoch_));
   next_pending_ = serial + 1;
   return error.str();
 }
 
-PendingEntry* FlowTable::eligible_pending(uint32_t bucket0, uint32_t tag) {
-  for (auto& [serial, entry] : pending_)
-    if (entry.bucket0 == bucket0 && entry.tag == tag && !entry.second) return &entry;
-  return nullptr;
-}
-
-// The engine checks the one entry of the lookup's b0 and tag that is not second, after
-// the slots and the stash. The model checks that entry whichever one the record names,
-// so a wrong name is reported and the outcome still follows the rule.
-void FlowTable::consult_pending(const Segment& segment, int pend, OpOutcome& outcome) {
+// The engine consults a pending entry only when exactly one filled entry carries the
+// lookup's tag and that entry's b0 is the lookup's. Entries whose cookie result came
+// close to the fill time may or may not be in, so the model accepts either reading of
+// them: the named entry must be filled or possibly so, and no other entry of the tag
+// surely filled. A wrong name is reported and the outcome then follows the entries
+// that are surely in.
+void FlowTable::consult_pending(const Segment& segment, int pend, int64_t cycle, OpOutcome& outcome) {
   HashResult hash = hash_key(segment.key, seed_);
-  PendingEntry* eligible = eligible_pending(hash.b0, hash.tag);
+  std::vector<PendingEntry*> sure, maybe;
+  for (auto& [serial, entry] : pending_) {
+    if (entry.tag != hash.tag) continue;
+    int64_t lead = cycle < 0 ? kPendingFill + kPendingFillSlack + 1 : cycle - kMergeToS8 - entry.created;
+    if (lead > kPendingFill + kPendingFillSlack)
+      sure.push_back(&entry);
+    else if (lead >= kPendingFill - kPendingFillSlack)
+      maybe.push_back(&entry);
+  }
+  PendingEntry* consulted =
+      sure.size() == 1 && maybe.empty() && sure[0]->bucket0 == hash.b0 ? sure[0] : nullptr;
+
   std::ostringstream error;
   auto named = pending_.find(pend);
   if (named == pending_.end()) {
@@ -519,30 +525,39 @@ void FlowTable::consult_pending(const Segment& segment, int pend, OpOutcome& out
   } else if (named->second.bucket0 != hash.b0 || named->second.tag != hash.tag) {
     error << "pending entry " << pend << " consulted, but its b0 and tag are " << named->second.bucket0 << " and "
           << named->second.tag << ", the lookup's " << hash.b0 << " and " << hash.tag << "; ";
-  } else if (named->second.second) {
-    error << "pending entry " << pend << " consulted, but it is second";
-    if (eligible) error << " to entry " << eligible->serial;
-    error << "; ";
+  } else {
+    PendingEntry* entry = &named->second;
+    bool in = std::count(sure.begin(), sure.end(), entry) + std::count(maybe.begin(), maybe.end(), entry) > 0;
+    int other = -1;
+    for (PendingEntry* filled : sure)
+      if (filled != entry) other = filled->serial;
+    if (!in)
+      error << "pending entry " << pend << " consulted, but its cookie result came " << cycle - entry->created
+            << " cycles before the S8, too late to be filled; ";
+    else if (other >= 0)
+      error << "pending entry " << pend << " consulted, but entry " << other << " of its tag is filled as well; ";
+    else
+      consulted = entry;
   }
   outcome.pending_error = error.str();
-  if (!eligible) return;
+  if (!consulted) return;
 
-  outcome.pend = eligible->serial;
+  outcome.pend = consulted->serial;
   if (outcome.result == RES_HIT) return;
-  Entry entry = unpack(eligible->data);
+  Entry entry = unpack(consulted->data);
   if (!window_pass(entry, segment, server_wscale_)) {
     ++outcome.tag_hits_failed;
     return;
   }
-  eligible->data = pack(window_update(entry, segment, server_wscale_, epoch_));
+  consulted->data = pack(window_update(entry, segment, server_wscale_, epoch_));
   outcome.result = RES_HIT;
   outcome.where = kWherePending;
-  outcome.entry = eligible->data;
+  outcome.entry = consulted->data;
 }
 
-OpOutcome FlowTable::lookup(const Segment& segment, int pend) {
+OpOutcome FlowTable::lookup(const Segment& segment, int pend, int64_t cycle) {
   OpOutcome outcome = lookup_core(segment, true);
-  if (pend != -1) consult_pending(segment, pend, outcome);
+  if (pend != -1) consult_pending(segment, pend, cycle, outcome);
   ++counters.lookups;
   if (outcome.result == RES_HIT) {
     ++counters.hits;
@@ -785,7 +800,7 @@ OpOutcome replay(FlowTable& table, const TraceRecord& record) {
   Segment segment = record_segment(record);
   OpOutcome outcome;
   switch (record.kind) {
-    case OP_LOOKUP: return table.lookup(segment, record.pend);
+    case OP_LOOKUP: return table.lookup(segment, record.pend, record.cycle);
     case OP_INSERT: return table.insert(segment, static_cast<unsigned>(record.cws) & 15u, record.pend);
     case OP_MOVE: outcome = table.move(static_cast<unsigned>(record.stash_index)); break;
     case OP_SCRUB: outcome = table.scrub((record.scrub_address >> 17) & 1u, record.scrub_address & 0x1ffffu); break;

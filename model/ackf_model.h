@@ -25,6 +25,11 @@ constexpr unsigned kMaxMoves = 31;
 constexpr unsigned kWscaleOff = 15;
 constexpr unsigned kLearnScale = 14;  // cws of a learned entry
 constexpr int kWherePending = 8;      // a LOOKUP that passed on a pending entry
+// A pending entry's data counts as in at a lookup's merge, four cycles before its S8,
+// once its cookie result came kPendingFill cycles before the merge, give or take one.
+constexpr int kMergeToS8 = 4;
+constexpr int kPendingFill = 4;
+constexpr int kPendingFillSlack = 1;
 
 // TCP flag bits
 constexpr uint8_t kFin = 1u << 0;
@@ -237,7 +242,7 @@ struct PendingEntry {
   uint32_t tag = 0;
   unsigned port = 0;
   unsigned handle = 0;
-  bool second = false;  // another entry of its b0 and tag was held at its creation
+  int64_t created = 0;  // core cycle of its cookie result
   Word72 data;
 };
 
@@ -269,8 +274,10 @@ class FlowTable {
   void set_epoch(unsigned epoch) { epoch_ = epoch & 3; }
   unsigned epoch() const { return epoch_; }
 
-  // S8 operations; pend names the pending entry a LOOKUP consulted or an insert writes
-  OpOutcome lookup(const Segment& segment, int pend = -1);
+  // S8 operations; pend names the pending entry a LOOKUP consulted or an insert writes.
+  // A lookup's S8 cycle, if known, tells which pending entries were filled at its merge;
+  // without it every held entry counts as filled.
+  OpOutcome lookup(const Segment& segment, int pend = -1, int64_t cycle = -1);
   OpOutcome insert(const Segment& segment, unsigned cws, int pend = -1);
   OpOutcome learn_insert(const Segment& segment, int pend = -1);
   OpOutcome move(unsigned stash_index);
@@ -281,8 +288,9 @@ class FlowTable {
   OpOutcome probe(const Segment& segment) const;
 
   // Pending entries, created at a valid cookie result (the cookie's cws) or a learning
-  // miss (kLearnScale). Serials count from 0 after clear(). Returns what was wrong, if anything.
-  std::string add_pending(int serial, const Segment& segment, unsigned cws);
+  // miss (kLearnScale), in core cycle `cycle`. Serials count from 0 after clear(). Returns
+  // what was wrong, if anything.
+  std::string add_pending(int serial, const Segment& segment, unsigned cws, int64_t cycle = 0);
   const std::map<int, PendingEntry>& pending() const { return pending_; }
   void clear_pending();
 
@@ -301,8 +309,7 @@ class FlowTable {
  private:
   OpOutcome lookup_core(const Segment& segment, bool update);
   OpOutcome insert_core(const Segment& segment, unsigned cws, int pend);
-  void consult_pending(const Segment& segment, int pend, OpOutcome& outcome);
-  PendingEntry* eligible_pending(uint32_t bucket0, uint32_t tag);
+  void consult_pending(const Segment& segment, int pend, int64_t cycle, OpOutcome& outcome);
 
   HashSeed seed_;
   unsigned server_wscale_;
@@ -337,6 +344,7 @@ struct TraceRecord {
   int where = -1;
   Word72 entry;
   int pend = -1;  // serial of the pending entry consulted or written
+  int64_t cycle = -1;  // core cycle of the S8, -1 if not known
 };
 
 // Replays one traced operation and returns what the model did

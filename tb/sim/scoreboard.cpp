@@ -732,29 +732,35 @@ void Scoreboard::pending_created(const FrameRecord* frame, int port, int handle,
   ackf::Segment segment = frame->lookup_segment;
   segment.port = static_cast<uint8_t>(port);
   segment.handle = static_cast<uint8_t>(handle);
-  std::string error = model_.table.add_pending(pend, segment, valid ? static_cast<unsigned>(cws) : ackf::kLearnScale);
+  std::string error = model_.table.add_pending(pend, segment, valid ? static_cast<unsigned>(cws) : ackf::kLearnScale,
+                                               core_cycle(bench_.now()));
   verdicts_checked++;
   if (!error.empty()) mismatch("the cookie result of " + frame_text(*frame) + ": " + error);
   if (pend >= 0) pending_created_[pend] = bench_.now();
 }
 
-// A lookup that names no pending entry and misses must not pass over the entry of its b0
-// and tag that lookups may consult once it has been pending for kPendingVisible cycles.
-// A younger one may or may not be seen.
+// A lookup that names no pending entry and misses must not pass over the one pending
+// entry of its tag once that entry's cookie result came kPendingVisible cycles before
+// the S8, if the entry is of the lookup's b0. A younger one may or may not be seen, and
+// with two entries of the tag held the engine may consult neither.
 void Scoreboard::pending_visible(const ackf::TraceRecord& record, const ackf::OpOutcome& outcome,
                                  const std::string& where) {
   if (record.kind != ackf::OP_LOOKUP || record.pend != -1 || outcome.result != ackf::RES_MISS) return;
   ackf::HashResult hash = ackf::hash_key(record.key, model_.table.seed());
-  for (const auto& [serial, entry] : model_.table.pending()) {
-    if (entry.bucket0 != hash.b0 || entry.tag != hash.tag || entry.second) continue;
-    Time age = bench_.now() - pending_created_.at(serial);
-    verdicts_checked++;
-    if (inject_once("pending-unseen")) age = kPendingVisible * kCoreCycle;
-    if (2 * age < (2 * kPendingVisible - 1) * kCoreCycle) return;
-    mismatch(where + ": missed a pending entry it must see (entry " + std::to_string(serial) + ", cookie result " +
-             std::to_string(std::llround(static_cast<double>(age) / kCoreCycle)) + " cycles before its S8)");
-    return;
-  }
+  const ackf::PendingEntry* only = nullptr;
+  unsigned tagged = 0;
+  for (const auto& [serial, entry] : model_.table.pending())
+    if (entry.tag == hash.tag) {
+      only = &entry;
+      tagged++;
+    }
+  if (tagged != 1 || only->bucket0 != hash.b0) return;
+  Time age = bench_.now() - pending_created_.at(only->serial);
+  verdicts_checked++;
+  if (inject_once("pending-unseen")) age = kPendingVisible * kCoreCycle;
+  if (2 * age < (2 * kPendingVisible - 1) * kCoreCycle) return;
+  mismatch(where + ": missed a pending entry it must see (entry " + std::to_string(only->serial) + ", cookie result " +
+           std::to_string(std::llround(static_cast<double>(age) / kCoreCycle)) + " cycles before its S8)");
 }
 
 // The engine compares a miss with the inserts pending in the cycle after its write-back
@@ -1490,6 +1496,7 @@ extern "C" void ackf_s8_retire(int kind, int port, int handle, const svBitVecVal
   uint32_t entry_words[3] = {entry[0], entry[1], entry[2] & 0xFF};
   record.entry = ackf::Word72::from_words(entry_words);
   record.pend = pend;
+  record.cycle = tb::core_cycle(bench->now());
   bench->scoreboard().s8_retire(record);
 }
 

@@ -3,6 +3,7 @@
 #define ACKF_SCOREBOARD_H
 
 #include <array>
+#include <cmath>
 #include <cstdint>
 #include <deque>
 #include <functional>
@@ -144,6 +145,7 @@ constexpr int kVerdictPath = 4;
 // S1 grants a request, a re-lookup included, only while its age is at most this
 constexpr int kDiscardAge = 124;
 constexpr Time kCoreCycle = 40 * kNs / 3;
+inline int64_t core_cycle(Time time) { return std::llround(static_cast<double>(time) / kCoreCycle); }
 // A lookup must see every pending entry whose cookie result came this many core cycles
 // or more before its S8.
 constexpr int kPendingVisible = 12;

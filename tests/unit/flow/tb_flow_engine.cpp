@@ -162,7 +162,7 @@ struct Bench {
   // its b0 and tag was pending then
   struct PendingMark {
     uint64_t cycle = 0;
-    bool second = false;
+    bool twin = false;
   };
   std::map<int, PendingMark> pending_marks;
   uint64_t pending_passes = 0, pending_fails = 0, pending_writes = 0;
@@ -753,8 +753,8 @@ struct Bench {
     PendingMark mark;
     mark.cycle = cycle;
     for (const auto& [serial, entry] : model.pending())
-      if (serial != pend && entry.bucket0 == hash.b0 && entry.tag == hash.tag) mark.second = true;
-    std::string error = model.add_pending(pend, request.segment, valid ? cws : kLearnScale);
+      if (serial != pend && entry.bucket0 == hash.b0 && entry.tag == hash.tag) mark.twin = true;
+    std::string error = model.add_pending(pend, request.segment, valid ? cws : kLearnScale, static_cast<int64_t>(cycle));
     if (!error.empty()) {
       std::snprintf(text, sizeof text, "cookie result of port %u handle %u: %s", key >> 8, key & 0xff, error.c_str());
       fail(text);
@@ -763,40 +763,51 @@ struct Bench {
   }
 
   // A lookup that misses and names no pending entry must not pass over the one entry of
-  // its b0 and tag that is not second and whose cookie result came kPendingVisible
-  // cycles before its S8, whatever the slots and the stash hold.
+  // its tag held, if it is of the lookup's b0 and its cookie result came kPendingVisible
+  // cycles before the S8, whatever the slots and the stash hold.
   void pending_visible(const TraceRecord& r, const OpOutcome& outcome) {
     if (r.kind != OP_LOOKUP || outcome.result != RES_MISS) return;
     int pend = r.pend;
     if (pend >= 0 && inject("pending-unseen")) pend = -1;
     if (pend != -1) return;
     HashResult hash = hash_key(r.key, seed);
-    for (const auto& [serial, entry] : model.pending()) {
-      if (entry.bucket0 != hash.b0 || entry.tag != hash.tag) continue;
-      auto mark = pending_marks.find(serial);
-      if (mark == pending_marks.end() || mark->second.second) continue;
-      uint64_t age = cycle - mark->second.cycle;
-      if (age < kPendingVisible) continue;
-      char text[200];
-      std::snprintf(text, sizeof text,
-                    "lookup of port %d handle %d missed a pending entry it must see (entry %d, cookie result %llu "
-                    "cycles before its S8)",
-                    r.port, r.handle, serial, (unsigned long long)age);
-      fail(text);
-      return;
-    }
+    int only = -1;
+    unsigned tagged = 0;
+    for (const auto& [serial, entry] : model.pending())
+      if (entry.tag == hash.tag) {
+        only = serial;
+        ++tagged;
+      }
+    if (tagged != 1 || model.pending().at(only).bucket0 != hash.b0) return;
+    auto mark = pending_marks.find(only);
+    if (mark == pending_marks.end()) return;
+    uint64_t age = cycle - mark->second.cycle;
+    if (age < kPendingVisible) return;
+    char text[200];
+    std::snprintf(text, sizeof text,
+                  "lookup of port %d handle %d missed a pending entry it must see (entry %d, cookie result %llu "
+                  "cycles before its S8)",
+                  r.port, r.handle, only, (unsigned long long)age);
+    fail(text);
   }
 
-  // A lookup names only an entry that is not second, an insert only its own.
+  // A lookup names an entry only when no other entry of its tag was surely filled at its
+  // merge, and an insert names its own.
   void pending_named(const TraceRecord& r, int own) {
     char text[200];
     if (r.kind == OP_LOOKUP && r.pend != -1) {
-      auto mark = pending_marks.find(r.pend);
-      bool second = mark != pending_marks.end() && mark->second.second;
-      if (inject("pending-second-named")) second = true;
-      if (second) {
-        std::snprintf(text, sizeof text, "lookup of port %d handle %d consulted pending entry %d, which is second",
-                      r.port, r.handle, r.pend);
+      HashResult hash = hash_key(r.key, seed);
+      int beside = -1;
+      for (const auto& [serial, entry] : model.pending()) {
+        auto mark = pending_marks.find(serial);
+        if (serial == r.pend || entry.tag != hash.tag || mark == pending_marks.end()) continue;
+        if (cycle - mark->second.cycle > uint64_t(kMergeToS8 + kPendingFill + kPendingFillSlack)) beside = serial;
+      }
+      if (beside < 0 && inject("pending-two-named")) beside = r.pend + 1;
+      if (beside >= 0) {
+        std::snprintf(text, sizeof text,
+                      "lookup of port %d handle %d consulted pending entry %d beside entry %d of its tag", r.port,
+                      r.handle, r.pend, beside);
         fail(text);
       }
     }
@@ -1734,6 +1745,7 @@ extern "C" void ackf_s8_retire(int kind, int port, int handle, const svBitVecVal
   uint32_t entry_words[3] = {entry[0], entry[1], entry[2] & 0xff};
   r.entry = Word72::from_words(entry_words);
   r.pend = pend;
+  r.cycle = static_cast<int64_t>(b.cycle);
   retired.cycle = b.cycle;
   if (b.s3_cycles.empty()) {
     b.fail("retirement without an S3 read");
@@ -2319,7 +2331,7 @@ struct Watched {
   std::vector<int> where, pend;
   std::vector<bool> again;         // each cookie result
   int created = -1;                // pending entry its cookie result created
-  bool second = false;             // and whether another of its b0 and tag was pending
+  bool twin = false;               // and whether another of its b0 and tag was pending
   int verdict = -1;                // 0 drop, 1 pass
   uint64_t verdict_age = 0;
   bool discarded = false;
@@ -2351,7 +2363,7 @@ struct Watch {
       if (!b.inserts.empty() && b.inserts.back().key == w->key && b.inserts.back().pushed == b.cycle) {
         w->created = b.inserts.back().pend;
         auto mark = b.pending_marks.find(w->created);
-        w->second = mark != b.pending_marks.end() && mark->second.second;
+        w->twin = mark != b.pending_marks.end() && mark->second.twin;
       }
     };
     b.on_relookup_discard = [this](unsigned port, unsigned handle) {
@@ -2528,7 +2540,7 @@ bool case_deferral(Bench& b) {
 
     // outcome of each
     const PendingInsert* second = data.key == ~0u ? nullptr : insert_of(b, data.key);
-    bool second_queued = data.created >= 0 && data.second && !data.s8.empty() && !data.hits[0];
+    bool second_queued = data.created >= 0 && data.twin && !data.s8.empty() && !data.hits[0];
     bool answer_deferred = !answer.again.empty() && answer.again[0] && !injecting("deferral-answer-undeferred");
     bool answer_behind = !answer.s8.empty() && !answer.hits[0] &&
                          (insert_pending_at(b, ack.key, answer.s8[0]) || insert_pending_at(b, data.key, answer.s8[0]));
@@ -2642,7 +2654,7 @@ bool case_relookup_stale(Bench& b) {
   uint64_t held = 0;
   for (const PendingInsert& insert : b.inserts)
     if (insert.key == ack.key && insert.granted != kNever) held = insert.granted - insert.pushed;
-  bool second_queued = data.created >= 0 && data.second && !data.s8.empty() && !data.hits[0];
+  bool second_queued = data.created >= 0 && data.twin && !data.s8.empty() && !data.hits[0];
   bool failed_first = !answer.s8.empty() && !answer.hits[0] && answer.pend[0] == ack.created && ack.created >= 0;
   std::printf("re-lookup stale: insert held %llu cycles after the pass; data segment %s; server segment %s, %s, %s, "
               "verdict %s; engine counter 12 up %llu, %llu port requests and %llu re-lookups discarded\n",
@@ -2852,17 +2864,18 @@ bool case_pending_answer(Bench& b) {
 
 // Two pending inserts of one flow. The client's handshake ACK (A) and its first data
 // segment (D) both carry the cookie, and D reaches S8 before A's cookie result, so it
-// misses and queues a second insert while every stash entry holds a move chain. The
-// second pending entry is never consulted. The server's data (S), which acknowledges A
-// alone, passes on the first entry, and the server's ACK of D's data (P) behind it
-// fails there although D's own entry would pass it. The client's ACK of S (C) passes on
-// the first entry and carries D's end into it. The first insert writes every update,
-// the second finds the flow and becomes an update, and the table holds the flow once:
-// the client's next ACK, which needs S, and the server's, which needs D, hit its entry.
+// misses and queues a second insert while every stash entry holds a move chain. With
+// two entries of its tag held a lookup consults neither, so the server's data (S),
+// which acknowledges A, and its ACK of D's data (P) miss, are deferred behind both
+// inserts and pass on their re-lookups. The first insert writes the flow, the second
+// finds it and becomes an update, and the client's ACK of S (C) and the flow's next
+// ACKs, which need S and D, hit its one entry. Then two new flows of one tag in
+// different buckets: while both inserts are held, neither flow's answer consults a
+// pending entry.
 bool case_pending_second(Bench& b) {
   Random random(2121);
   if (!fill_stash(b, random)) return false;
-  for (unsigned t = 0; t < 4000 && longest_chain(b) < 20; ++t) b.step();
+  for (unsigned t = 0; t < 4000 && longest_chain(b) < 30; ++t) b.step();
 
   Flow flow = make_flow(b, random_tuple(random), 1);
   Segment handshake = handshake_ack(flow);
@@ -2870,7 +2883,6 @@ bool case_pending_second(Bench& b) {
   Segment first_data = client_data(flow, kJump);
   if (injecting("second-data-beyond")) first_data.seq += 6 * kJump;
   bool late_data = injecting("second-data-late");
-  Segment probe_segment;
 
   Watched ack, data, answer, probe, reply;
   Watch watch;
@@ -2884,10 +2896,10 @@ bool case_pending_second(Bench& b) {
     if (w == &ack) {
       if (late_data) offer_watched(b, flow.client_port, first_data, true, data);
       Segment segment = server_data(flow, kJump);
-      segment.ack = injecting("second-answer-acks-data") ? flow.client_next : handshake_end;
+      segment.ack = handshake_end;
       offer_watched(b, flow.server_port, segment, true, answer);
-      probe_segment = server_ack(flow);
-      if (injecting("second-probe-acks-handshake")) probe_segment.ack = handshake_end;
+      Segment probe_segment = server_ack(flow);
+      if (injecting("second-probe-forged")) probe_segment.ack += 0x40000000u;
       offer_watched(b, flow.server_port, probe_segment, true, probe);
     }
     if (w == &answer) {
@@ -2908,36 +2920,39 @@ bool case_pending_second(Bench& b) {
       if (r.record.pend == ack.created && ack.created >= 0) inserts[0] = &r.record;
       if (r.record.pend == data.created && data.created >= 0) inserts[1] = &r.record;
     }
-  bool second = data.created >= 0 && data.second && !data.s8.empty() && !data.hits[0];
-  bool answer_first = answer.s8.size() == 1 && answer.hits[0] && answer.where[0] == kWherePending &&
-                      answer.pend[0] == ack.created && ack.created >= 0;
-  bool probe_failed = !probe.s8.empty() && !probe.hits[0] && probe.pend[0] == ack.created && ack.created >= 0;
-  bool reply_first = reply.s8.size() == 1 && reply.hits[0] && reply.where[0] == kWherePending &&
-                     reply.pend[0] == ack.created && ack.created >= 0;
-  Segment own = first_data;
-  bool probe_own = window_pass(fresh_entry(flow.hash.tag, own, 7, b.server_wscale, 0), probe_segment, b.server_wscale);
+  bool second = data.created >= 0 && data.twin && !data.s8.empty() && !data.hits[0];
+  // each lookup's first S8 came while both inserts were pending and consulted neither
+  auto neither = [&](const Watched& w) {
+    return !w.s8.empty() && !w.hits[0] && w.pend[0] == -1 && insert_pending_at(b, ack.key, w.s8[0]) &&
+           insert_pending_at(b, data.key, w.s8[0]);
+  };
+  auto relooked = [&](const Watched& w) {
+    return !w.again.empty() && w.again[0] && w.s8.size() == 2 && w.hits[1] && w.verdict == 1;
+  };
+  bool answer_neither = neither(answer), probe_neither = neither(probe);
+  if (inject("second-consulted")) answer_neither = false;
+  bool reply_first = reply.s8.size() == 1 && reply.hits[0] && reply.verdict == 1;
   int first_result = inserts[0] ? inserts[0]->result : -1, second_result = inserts[1] ? inserts[1]->result : -1;
   if (inserts[0] && inject("second-first-update")) first_result = RES_HIT;
   unsigned held = entries_of(b, flow);
-  std::printf("pending second: entries %d and %d%s; server data %s; server ACK of the data %s (%s on the second "
-              "entry), %s; client ACK %s; first insert %s, second insert %s; flow held in %u table entries\n",
-              ack.created, data.created, second ? ", the second marked second" : ", no second entry",
-              answer_first ? "passed on the first" : "did not pass on the first",
-              probe_failed ? "failed on the first" : "did not fail on the first", probe_own ? "would pass" : "would fail",
-              probe.discarded ? "re-lookup discarded"
-              : probe.verdict == 1 ? (probe.s8.size() == 2 ? "passed on its re-lookup" : "passed")
-                                   : "no pass",
-              reply_first ? "passed on the first" : "did not pass on the first",
-              first_result < 0 ? "missing" : op_result_name(first_result),
+  std::printf("pending second: entries %d and %d%s; server data %s, %s; server ACK of the data %s, %s; client ACK "
+              "%s; first insert %s, second insert %s; flow held in %u table entries\n",
+              ack.created, data.created, second ? ", two of the flow" : ", no second entry",
+              answer_neither ? "consulted neither" : "did not miss beside both",
+              relooked(answer) ? "passed on its re-lookup" : "did not pass on a re-lookup",
+              probe_neither ? "consulted neither" : "did not miss beside both",
+              relooked(probe) ? "passed on its re-lookup" : "did not pass on a re-lookup",
+              reply_first ? "passed" : "did not pass at once", first_result < 0 ? "missing" : op_result_name(first_result),
               second_result < 0 ? "missing" : op_result_name(second_result), held);
 
   if (ack.verdict != 1) b.fail("pending second: the handshake ACK did not pass");
   if (data.verdict != 1) b.fail("pending second: the data segment did not pass");
   if (!second) b.fail("pending second: the data segment did not queue a second pending insert of its flow");
-  if (!answer_first) b.fail("pending second: the server's data did not pass on the first pending entry");
-  if (!probe_failed) b.fail("pending second: the server's ACK of the client's data did not fail on the first pending entry");
-  if (!probe_own) b.fail("pending second: the server's ACK of the client's data would fail on the second entry as well");
-  if (!reply_first) b.fail("pending second: the client's ACK did not pass on the first pending entry");
+  if (!answer_neither) b.fail("pending second: the server's data did not miss beside both pending entries");
+  if (!probe_neither) b.fail("pending second: the server's ACK of the data did not miss beside both pending entries");
+  if (!relooked(answer)) b.fail("pending second: the server's data was not deferred and passed on its re-lookup");
+  if (!relooked(probe)) b.fail("pending second: the server's ACK of the data was not deferred and passed on its re-lookup");
+  if (!reply_first) b.fail("pending second: the client's ACK did not pass at its first S8");
   if (first_result < 0 || first_result == RES_HIT) b.fail("pending second: the first insert did not write the flow");
   if (second_result != RES_HIT) b.fail("pending second: the second insert did not become an update of the flow");
   if (held != 1) {
@@ -2962,6 +2977,45 @@ bool case_pending_second(Bench& b) {
   for (const Watched* w : {&client_next, &server_next})
     if (w->verdict != 1 || w->s8.size() != 1 || !w->hits[0] || w->where[0] >= kWherePending)
       b.fail("pending second: the flow's next ACKs did not both hit its entry");
+
+  // two flows of one tag in different buckets, both inserts held
+  if (!fill_stash(b, random)) return false;
+  Flow near = make_flow(b, random_tuple(random), 0);
+  Tuple far_tuple = search(b, random, [&](const HashResult& h) {
+    return h.tag == near.hash.tag && h.b0 != near.hash.b0;
+  });
+  Flow far = make_flow(b, far_tuple, 2);
+  Watched near_ack, far_ack, near_answer, far_answer;
+  watch.list = {&near_ack, &far_ack, &near_answer, &far_answer};
+  watch.attach(b);
+  unsigned passed = 0;
+  b.on_verdict = [&](unsigned port, unsigned handle, bool pass) {
+    Watched* w = watch.verdict(b, port, handle, pass);
+    if (!pass || (w != &near_ack && w != &far_ack) || ++passed < 2) return;
+    offer_watched(b, near.server_port, server_data(near, kJump), true, near_answer);
+    offer_watched(b, far.server_port, server_data(far, kJump), true, far_answer);
+  };
+  offer_watched(b, near.client_port, handshake_ack(near), true, near_ack);
+  offer_watched(b, far.client_port, handshake_ack(far), true, far_ack);
+  for (unsigned t = 0; t < 20000 && far_answer.key == ~0u; ++t) b.step();
+  drained = b.drain(100000);
+  Watch::detach(b);
+  if (!drained) return false;
+  auto split = [&](const Watched& w) {
+    return !w.s8.empty() && !w.hits[0] && w.pend[0] == -1 && insert_pending_at(b, near_ack.key, w.s8[0]) &&
+           insert_pending_at(b, far_ack.key, w.s8[0]);
+  };
+  bool near_neither = split(near_answer), far_neither = split(far_answer);
+  if (inject("second-split-consulted")) far_neither = false;
+  std::printf("pending second: two flows of tag %u in buckets %u and %u; answers %s and %s, verdicts %d and %d\n",
+              near.hash.tag, near.hash.b0, far.hash.b0, near_neither ? "consulted neither" : "did not miss beside both",
+              far_neither ? "consulted neither" : "did not miss beside both", near_answer.verdict, far_answer.verdict);
+  if (near_ack.verdict != 1 || far_ack.verdict != 1)
+    b.fail("pending second: a handshake ACK of the two flows of one tag did not pass");
+  if (!near_neither || !far_neither)
+    b.fail("pending second: an answer of two flows of one tag did not miss beside both pending entries");
+  if (near_answer.verdict == 0 || far_answer.verdict == 0)
+    b.fail("pending second: an answer of two flows of one tag was dropped");
   b.top->epoch_period_ms = 10000;
   return true;
 }

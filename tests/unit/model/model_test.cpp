@@ -975,8 +975,9 @@ void test_pending_entries() {
   expect(table.pending().empty(), "pending entry left at its insert");
   expect_equal(table.counters.inserts, 1ull, "insert counted");
 
-  // two entries of one flow: the second is marked so, the lookup updates the first, and
-  // the second insert finds its key and becomes an update
+  // Two entries of one flow: a lookup consults neither, the first insert writes the
+  // flow and the second finds it and becomes an update. Once the first has left, the
+  // other is the only one of its tag and lookups consult it.
   FlowTable twice(kSeed, 7);
   twice.set_epoch(1);
   Segment again = flow.ack;
@@ -984,37 +985,90 @@ void test_pending_entries() {
   again.handle = 1;
   expect(twice.add_pending(0, flow.ack, 7).empty() && twice.add_pending(1, again, 7).empty(),
          "two pending entries of one flow");
-  expect(!twice.pending().at(0).second && twice.pending().at(1).second, "the later entry marked second");
   outcome = twice.lookup(flow.data, 0);
-  expect(outcome.result == RES_HIT && outcome.pending_error.empty() && twice.pending().at(0).data == first &&
-             twice.pending().at(1).data == fresh,
-         "only the first entry updated");
+  expect(outcome.result == RES_MISS && outcome.pend == -1 &&
+             reports(outcome.pending_error, "pending entry 0 consulted, but entry 1 of its tag is filled as well") &&
+             twice.pending().at(0).data == fresh && twice.pending().at(1).data == fresh,
+         "with two entries of the tag neither is consulted: " + outcome.pending_error);
+  outcome = twice.lookup(flow.data, -1);
+  expect(outcome.result == RES_MISS && outcome.pending_error.empty(), "the lookup naming none misses");
   outcome = twice.insert(flow.ack, 7, 0);
-  expect(outcome.result == RES_INSERTED, "first insert writes its entry");
+  expect(outcome.result == RES_INSERTED && outcome.entry == fresh, "first insert writes its entry");
   Word72 slot = twice.word(flow.c.address[0]);
-
-  // The second entry stays second once the first has left, so a lookup consults none,
-  // and a third entry created while the second is held is second as well.
-  Segment third = flow.ack;
-  third.port = 6;
-  third.handle = 2;
-  expect(twice.add_pending(2, third, 7).empty() && twice.pending().at(2).second, "third entry marked second");
-  outcome = twice.lookup(flow.answer, -1);
-  Word72 answered = pack(window_update(unpack(slot), flow.answer, 7, 1));
-  expect(outcome.result == RES_HIT && outcome.where == 0 && outcome.pend == -1 && outcome.entry == answered &&
-             twice.pending().at(1).data == fresh,
-         "with only second entries held the lookup hits the slot");
-  slot = answered;
+  outcome = twice.lookup(flow.data, 1);
+  Word72 hit = pack(window_update(unpack(slot), flow.data, 7, 1));
+  expect(outcome.result == RES_HIT && outcome.where == 0 && outcome.pend == 1 && outcome.entry == hit &&
+             outcome.pending_error.empty() && twice.pending().at(1).data == fresh,
+         "the one entry left is consulted, and the slot wins ahead of it: " + outcome.pending_error);
+  slot = hit;
   outcome = twice.insert(again, 7, 1);
   Word72 updated = pack(window_update(unpack(slot), again, 7, 1));
   expect(outcome.result == RES_HIT && outcome.where == 0 && outcome.entry == updated &&
              twice.word(flow.c.address[0]) == updated && outcome.pending_error.empty(),
          "second insert finds its key and updates the slot: " + outcome.pending_error);
-  expect(twice.pending().size() == 1 && twice.occupancy() == 1 && twice.counters.inserts == 1,
+  expect(twice.pending().empty() && twice.occupancy() == 1 && twice.counters.inserts == 1,
          "its pending data dropped and no second entry");
-  twice.insert(third, 7, 2);
-  expect(twice.add_pending(3, flow.ack, 7).empty() && !twice.pending().at(3).second,
-         "an entry created once none of its flow is held is not second");
+
+  // two flows of one tag in different buckets: a lookup of either consults neither, and
+  // once one has left the other is consulted by its own flow's lookups only
+  Key alias_key;
+  for (unsigned attempt = 0; attempt < (1u << 24); ++attempt) {
+    Key key = random_key(random);
+    HashResult hash = hash_key(key, kSeed);
+    if (hash.tag == flow.c.hash.tag && hash.b0 != flow.c.hash.b0) {
+      alias_key = key;
+      break;
+    }
+    if (attempt + 1 == (1u << 24)) expect(false, "no key of the flow's tag in another bucket found");
+  }
+  Segment alias_ack = flow.ack;
+  alias_ack.key = alias_key;
+  alias_ack.port = 4;
+  alias_ack.handle = 3;
+  Segment alias_data = flow.data;
+  alias_data.key = alias_key;
+  FlowTable split(kSeed, 7);
+  split.set_epoch(1);
+  expect(split.add_pending(0, flow.ack, 7).empty() && split.add_pending(1, alias_ack, 7).empty(),
+         "two pending entries of one tag in two buckets");
+  outcome = split.lookup(flow.data, 0);
+  expect(outcome.result == RES_MISS && outcome.pend == -1 &&
+             reports(outcome.pending_error, "pending entry 0 consulted, but entry 1 of its tag is filled as well"),
+         "the lookup's own entry is not consulted beside another of its tag: " + outcome.pending_error);
+  outcome = split.lookup(alias_data, 1);
+  expect(outcome.result == RES_MISS && outcome.pend == -1 &&
+             reports(outcome.pending_error, "pending entry 1 consulted, but entry 0 of its tag is filled as well"),
+         "nor the other flow's: " + outcome.pending_error);
+  split.insert(flow.ack, 7, 0);
+  outcome = split.lookup(flow.data, 1);
+  expect(reports(outcome.pending_error, "pending entry 1 consulted, but its b0 and tag are") && outcome.pend == -1,
+         "the one entry of the tag in another bucket is not consulted: " + outcome.pending_error);
+  outcome = split.lookup(alias_data, 1);
+  expect(outcome.result == RES_HIT && outcome.where == kWherePending && outcome.pend == 1 &&
+             outcome.pending_error.empty(),
+         "the entry left passes its own flow's lookup: " + outcome.pending_error);
+
+  // Filled at the merge: an entry counts once its cookie result came four cycles before
+  // the merge, and one to five cycles either side may go either way.
+  FlowTable timed(kSeed, 7);
+  timed.set_epoch(1);
+  timed.add_pending(0, flow.ack, 7, 100);
+  outcome = timed.lookup(flow.data, 0, 106);
+  expect(reports(outcome.pending_error, "pending entry 0 consulted, but its cookie result came 6 cycles before the S8") &&
+             outcome.result == RES_MISS && outcome.pend == -1,
+         "an entry not yet filled is not consulted: " + outcome.pending_error);
+  outcome = timed.lookup(flow.data, 0, 107);
+  expect(outcome.pending_error.empty() && outcome.result == RES_HIT && outcome.pend == 0,
+         "an entry possibly filled may be consulted: " + outcome.pending_error);
+  timed.add_pending(1, again, 7, 104);
+  outcome = timed.lookup(flow.answer, 0, 111);
+  expect(outcome.pending_error.empty() && outcome.pend == 0,
+         "a second entry of the tag possibly filled may be left out: " + outcome.pending_error);
+  outcome = timed.lookup(flow.answer, -1, 111);
+  expect(outcome.pending_error.empty() && outcome.pend == -1, "or counted, so that none is consulted");
+  outcome = timed.lookup(flow.answer, 0, 114);
+  expect(reports(outcome.pending_error, "entry 1 of its tag is filled as well") && outcome.pend == -1,
+         "a second entry surely filled stops the first: " + outcome.pending_error);
 
   // The pending entry is the last candidate. It is consulted after a slot and a stash
   // entry of the lookup's tag fail, and a passing slot wins ahead of it.
@@ -1063,14 +1117,14 @@ void test_pending_errors() {
   Random random(18);
   PendingFlow flow = pending_flow(random, 1, 4);
   PendingFlow other = pending_flow(random, 3, 6);
-  auto fresh_table = [&](FlowTable& table) {
+  auto fresh_table = [&](FlowTable& table, bool retransmission = true) {
     table.clear();
     table.set_epoch(1);
     table.add_pending(0, flow.ack, 7);
     table.add_pending(1, other.ack, 7);
     Segment retransmitted = flow.ack;
     retransmitted.handle = 5;
-    table.add_pending(2, retransmitted, 7);
+    if (retransmission) table.add_pending(2, retransmitted, 7);
   };
   FlowTable table(kSeed, 7);
   std::string error;
@@ -1092,27 +1146,28 @@ void test_pending_errors() {
   error = replayed_error(table, record_of(OP_LOOKUP, flow.data, 1, 1));
   expect(reports(error, "pending entry 1 consulted, but its b0 and tag are"), "wrong b0 and tag: " + error);
 
-  // naming the second of two entries of the flow
+  // naming either of two entries of the flow
   fresh_table(table);
   error = replayed_error(table, record_of(OP_LOOKUP, flow.data, 1, 2));
-  expect(reports(error, "pending entry 2 consulted, but it is second to entry 0"), "second entry named: " + error);
-  expect(table.pending().at(0).data != table.pending().at(2).data, "the first entry was still the one updated");
+  expect(reports(error, "pending entry 2 consulted, but entry 0 of its tag is filled as well"),
+         "one of two entries named: " + error);
+  expect(table.pending().at(0).data == table.pending().at(2).data, "neither entry updated");
 
-  // naming a second entry with none of its flow eligible
+  // naming the one entry of the flow left
   fresh_table(table);
   table.insert(flow.ack, 7, 0);
   error = replayed_error(table, record_of(OP_LOOKUP, flow.data, 1, 2));
-  expect(reports(error, "pending entry 2 consulted, but it is second; "), "second entry named alone: " + error);
-  expect(table.pending().at(2).data == pack(fresh_entry(flow.c.hash.tag, flow.ack, 7, 7, 1)),
-         "a second entry is never updated by a lookup");
+  expect(error.empty(), "the entry left alone is consulted: " + error);
+  expect(table.lookup(flow.answer, 2).pend == 2, "the later entry consulted once it is the only one");
 
   // a slot or stash entry of the lookup's tag does not stop the pending entry
-  fresh_table(table);
+  fresh_table(table, false);
   table.poke(flow.c.address[3], failing(flow.data, flow.c.hash.tag, 0), true);
   error = replayed_error(table, record_of(OP_LOOKUP, flow.data, 1, 0));
   expect(error.empty(), "failing slot of the tag: " + error);
-  expect(table.pending().at(0).data != table.pending().at(2).data, "pending entry consulted behind the slot");
-  fresh_table(table);
+  expect(table.pending().at(0).data != pack(fresh_entry(flow.c.hash.tag, flow.ack, 7, 7, 1)),
+         "pending entry consulted behind the slot");
+  fresh_table(table, false);
   StashEntry stashed;
   stashed.valid = true;
   stashed.origin_bank = 1;
@@ -1123,7 +1178,7 @@ void test_pending_errors() {
   expect(error.empty(), "passing stash entry of the tag: " + error);
 
   // the same pass with the right name compares equal
-  fresh_table(table);
+  fresh_table(table, false);
   error = replayed_error(table, record_of(OP_LOOKUP, flow.data, 1, 0));
   expect(error.empty(), "right name compares equal: " + error);
 
