@@ -618,18 +618,15 @@ case the reference model follows the order the hardware chose.
        and updates it. A lookup after the insert hits.
    * - a handshake ACK's pass and a later segment of its flow
      - The pass is given when the ACK's cookie check ends, and the flow's insert
-       is pending from then until it reaches S8, with the entry it will write. A
-       later segment of the flow that merges six or more cycles after that
-       cookie result and passes on no entry of the table is checked against the
-       pending entry, passes or fails on it and, if it passes, updates it, and the insert writes the entry with every such update. A
-       segment that merges earlier and misses, or that fails on the pending
-       entry, is deferred unless its own cookie passes: it gets no verdict,
-       waits until the insert has been granted (in the insert queue, or in the
-       re-lookup slot when the insert was granted already, whatever its own
-       cookie) and is looked up again behind it. A segment that reaches S8 after
-       the insert finds the flow. This holds under either late policy. A
-       re-lookup older than 124 cycles when it could be granted is discarded
-       (engine counter 12) and its frame resolved late.
+       is pending from then until it reaches S8. A later segment of the flow that
+       reaches S8 before the insert misses, and unless its own cookie passes it is
+       deferred: it gets no verdict, waits until the insert has been granted
+       (in the insert queue, or in the re-lookup slot when the insert was granted
+       already, whatever its own cookie) and is looked up again behind it,
+       passing or failing on the new entry. A segment that reaches S8 after the
+       insert finds the flow. This holds under either late policy. A re-lookup
+       older than 124 cycles when it could be granted is discarded (engine
+       counter 12) and its frame resolved late.
    * - a move and a lookup of the same flow
      - A lookup before the move in S8 order finds the entry in the stash, and one
        after it finds it in its other bucket. It never finds it in neither.
@@ -690,9 +687,8 @@ case the reference model follows the order the hardware chose.
        once it is stored whole, whatever its verdict and POLICY[6]. A frame that
        has started is never dropped by this rule.
    * - a frame resolved late and its lookup still in the engine
-     - The lookup goes on. A hit's digest update, in the table or in a pending
-       insert's entry, and a valid cookie's insert stand, and a deferred lookup
-       is still looked up again. A verdict that comes
+     - The lookup goes on. A hit's digest update and a valid cookie's insert
+       stand, and a deferred lookup is still looked up again. A verdict that comes
        after its frame was resolved is refused (port counter 13).
    * - a lookup request at S1 and its age
      - S1 grants a request only in a cycle in which its age (the engine's count

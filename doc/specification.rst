@@ -601,8 +601,8 @@ Each check loads its entry's two scales at the merge, taken from the entry it wi
 see a cycle later: the merged candidate, the entry that the previous operation
 writes back in that cycle, or the stash after that write-back. Its first stage then
 only selects two table entries, and its second stage compares 11-bit values, so the
-checks hold no 32-bit adder. The entry that a valid cookie inserts is built when its
-cookie check ends and is kept with the pending insert (Verdicts). An assertion
+checks hold no 32-bit adder. The entry that a valid cookie would insert is built
+beside them from the segment and from scales also loaded at the merge. An assertion
 compares every check's loaded scales with those of its entry at the first stage.
 
 Admission
@@ -704,46 +704,29 @@ back-pressure.
 
 An insert is pending from the second cycle after its cookie result until its
 write-back at S8, however long S1 holds it for a stash entry (Admission). The
-engine keeps every pending insert, at most 20 of them (16 in the insert queue and
-four granted), with its bucket b0, its tag and the entry it will write. The entry
-is built from the segment, as a fresh entry with the sender as client, and is in
-place two cycles after the insert becomes pending. From then on the pending
-insert is a ninth candidate of every lookup with the same b0 and tag. Its window
-check comes after those of the slots and the stash, so a flow that is also in the
-table passes there first. An insert that becomes pending while another of the same b0
-and tag is pending is marked second and is never checked, so a lookup has at most
-one pending candidate, and the first insert, which writes before the second,
-carries every update to the table, where the second then finds its flow. A lookup that passes on it is a hit and gets its verdict at S9, and its
-updated entry replaces the pending one. Nothing is written to the SRAM, the valid
-map or the stash. At its S8 the insert writes the pending entry as it stands, with
-its age set to the insert's own epoch, so the flow enters the table with every
-update made while it waited. For example, a server that answers a handshake ACK
-at once sends a segment that reaches S8 while the ACK's insert may still wait for
-a stash entry, and that segment passes on the pending entry at its first S8.
+engine keeps the bucket b0 and the tag of every pending insert, at most 20 of
+them (16 in the insert queue and four granted). A lookup that misses at S8 while
+an insert with the same b0 and tag is pending came too early to see that flow.
+Unless its own cookie passes or a learning interval is open, it then gets no
+verdict and is deferred: it goes back into the insert queue, behind the insert,
+as a re-lookup, and keeps its insert-queue reservation. A re-lookup is an
+ordinary lookup in every other respect. It reaches S8 after the insert, gives
+its verdict at S9 if it hits, and if it misses it goes to the cookie check again
+and is not deferred a second time. For example, a server that answers a
+handshake ACK at once sends a segment that can reach S8 while the ACK's insert
+still waits for a stash entry. That segment misses, is deferred, and passes on
+the new entry once the insert has been written.
 
-A lookup whose merge comes within about six cycles of the cookie result has not
-seen the pending entry. It may then miss at S8 while an insert with the same b0
-and tag is pending. Unless its own cookie passes or a learning interval is open,
-it then gets no verdict and is deferred: it goes back into the insert queue,
-behind the insert, as a re-lookup, and keeps its insert-queue reservation. A
-re-lookup is an ordinary lookup in every other respect. It gives its verdict at
-S9 if it hits, on the pending entry or on the written one, and if it misses it
-goes to the cookie check again and is not deferred a second time. A lookup that
-fails on a pending entry counts as a tag match whose window failed and is
-deferred the same way, so it is checked again once the insert has been written,
-behind any update that a second insert of the same flow makes.
-
-So a segment sent after a handshake ACK has left the card finds the flow, in the
-table or pending, under either late policy, and every lookup still sees every
+So a segment sent after a handshake ACK has left the card either finds the flow
+or waits for it, under either late policy, and every lookup still sees every
 update made before it in S8 order. The miss is compared with the inserts pending
 in the cycle after its write-back. An insert that writes back after the miss
 comes at least four cycles later and is still pending then. An insert that became
 pending after the miss can defer a miss that did not need it, which costs that
 miss one pass through the insert queue. Tags can alias, so a segment of another
-flow with the same b0 and tag can be checked against a pending entry or deferred,
-at the aliasing rate derived below, and a forged ACK on the 4-tuple of a flow
-being inserted fails on the pending entry, is deferred and is then dropped at the
-end of its re-lookup.
+flow with the same b0 and tag is also deferred, at the aliasing rate derived
+below, and a forged ACK on the 4-tuple of a flow being inserted is deferred and
+then dropped at the end of its re-lookup.
 
 A re-lookup waits in the insert queue behind every entry ahead of it, its own
 insert and any other. S1 grants it under the same age limit as a port's request
@@ -758,12 +741,12 @@ by the cycle after the miss's write-back, the miss has nothing left to wait for.
 It then goes round at once from a one-entry re-lookup slot, ahead of the insert
 queue in the shared turn, without waiting for its cookie result, which is ignored.
 A re-lookup from the slot is held to the same age limit. Only one such miss is
-held at a time, and one that finds the slot taken takes the insert queue.
-A deferred segment whose own insert is still held waits in the insert queue,
-behind every entry ahead of it, and is lost when those entries are held much
-longer than its first pass took. Only a segment that reaches its merge within a
-few cycles of a matching cookie result, or that fails on a pending entry, is
-deferred at all.
+held at a time, and one that finds the slot taken takes the insert queue. A
+segment whose own insert is still held waits in the insert queue, behind every
+entry ahead of it, and is lost when those entries are held much longer than its
+first pass took. A re-lookup queue of its own, in which a re-lookup waited only
+for its own insert's grant, lost fewer answers in the load study but did not
+route (place and route run record).
 
 Above the rated rates, for example under a flood of valid handshakes on every
 port, lookups wait at S1 and are discarded, and most handshake ACKs are resolved

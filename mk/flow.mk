@@ -41,8 +41,8 @@ flow-findings: $(FLOW_BUILD)/obj/Vflow_engine
 	  +verilator+rand+reset+2 | tee $(FLOW_BUILD)/findings.log
 	grep -q '^2 passed, 0 failed$$' $(FLOW_BUILD)/findings.log
 
-# every check of the deferral and pending-entry cases and of the scoreboard made to fail
-# once by an injection (--inject=name), outside CI
+# every check of the deferral cases and of the scoreboard made to fail once by an
+# injection (--inject=name), outside CI
 .PHONY: flow-seen-to-fail
 flow-seen-to-fail: $(FLOW_BUILD)/obj/Vflow_engine
 	bash tests/unit/flow/seen_to_fail.sh $(CURDIR)/$(FLOW_BUILD)/obj/Vflow_engine $(FLOW_BUILD)/seen_to_fail

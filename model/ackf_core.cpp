@@ -386,12 +386,6 @@ void FlowTable::clear() {
   pending_moves_ = {};
   stale_moves_ = {};
   counters = EngineCounters();
-  clear_pending();
-}
-
-void FlowTable::clear_pending() {
-  pending_.clear();
-  next_pending_ = 0;
 }
 
 bool FlowTable::valid(uint32_t address) const { return valid_[address & (kSlots - 1)] != 0; }
@@ -475,89 +469,8 @@ OpOutcome FlowTable::lookup_core(const Segment& segment, bool update) {
   return outcome;
 }
 
-// pending entries
-std::string FlowTable::add_pending(int serial, const Segment& segment, unsigned cws, int64_t cycle) {
-  std::ostringstream error;
-  if (serial != next_pending_)
-    error << "pending entry " << serial << " created where serial " << next_pending_ << " was next; ";
-  if (serial < 0) return error.str();
-  if (pending_.count(serial)) {
-    error << "pending entry " << serial << " created while one of that serial is held; ";
-    return error.str();
-  }
-  HashResult hash = hash_key(segment.key, seed_);
-  PendingEntry& entry = pending_[serial];
-  entry.serial = serial;
-  entry.bucket0 = hash.b0;
-  entry.tag = hash.tag;
-  entry.port = segment.port;
-  entry.handle = segment.handle;
-  entry.created = cycle;
-  entry.data = pack(fresh_entry(hash.tag, segment, cws, server_wscale_, epoch_));
-  next_pending_ = serial + 1;
-  return error.str();
-}
-
-// The engine consults a pending entry only when exactly one filled entry carries the
-// lookup's tag and that entry's b0 is the lookup's. Entries whose cookie result came
-// close to the fill time may or may not be in, so the model accepts either reading of
-// them: the named entry must be filled or possibly so, and no other entry of the tag
-// surely filled. A wrong name is reported and the outcome then follows the entries
-// that are surely in.
-void FlowTable::consult_pending(const Segment& segment, int pend, int64_t cycle, OpOutcome& outcome) {
-  HashResult hash = hash_key(segment.key, seed_);
-  std::vector<PendingEntry*> sure, maybe;
-  for (auto& [serial, entry] : pending_) {
-    if (entry.tag != hash.tag) continue;
-    int64_t lead = cycle < 0 ? kPendingFill + kPendingFillSlack + 1 : cycle - kMergeToS8 - entry.created;
-    if (lead > kPendingFill + kPendingFillSlack)
-      sure.push_back(&entry);
-    else if (lead >= kPendingFill - kPendingFillSlack)
-      maybe.push_back(&entry);
-  }
-  PendingEntry* consulted =
-      sure.size() == 1 && maybe.empty() && sure[0]->bucket0 == hash.b0 ? sure[0] : nullptr;
-
-  std::ostringstream error;
-  auto named = pending_.find(pend);
-  if (named == pending_.end()) {
-    error << "pending entry " << pend << " consulted, but the model holds no such entry; ";
-  } else if (named->second.bucket0 != hash.b0 || named->second.tag != hash.tag) {
-    error << "pending entry " << pend << " consulted, but its b0 and tag are " << named->second.bucket0 << " and "
-          << named->second.tag << ", the lookup's " << hash.b0 << " and " << hash.tag << "; ";
-  } else {
-    PendingEntry* entry = &named->second;
-    bool in = std::count(sure.begin(), sure.end(), entry) + std::count(maybe.begin(), maybe.end(), entry) > 0;
-    int other = -1;
-    for (PendingEntry* filled : sure)
-      if (filled != entry) other = filled->serial;
-    if (!in)
-      error << "pending entry " << pend << " consulted, but its cookie result came " << cycle - entry->created
-            << " cycles before the S8, too late to be filled; ";
-    else if (other >= 0)
-      error << "pending entry " << pend << " consulted, but entry " << other << " of its tag is filled as well; ";
-    else
-      consulted = entry;
-  }
-  outcome.pending_error = error.str();
-  if (!consulted) return;
-
-  outcome.pend = consulted->serial;
-  if (outcome.result == RES_HIT) return;
-  Entry entry = unpack(consulted->data);
-  if (!window_pass(entry, segment, server_wscale_)) {
-    ++outcome.tag_hits_failed;
-    return;
-  }
-  consulted->data = pack(window_update(entry, segment, server_wscale_, epoch_));
-  outcome.result = RES_HIT;
-  outcome.where = kWherePending;
-  outcome.entry = consulted->data;
-}
-
-OpOutcome FlowTable::lookup(const Segment& segment, int pend, int64_t cycle) {
+OpOutcome FlowTable::lookup(const Segment& segment) {
   OpOutcome outcome = lookup_core(segment, true);
-  if (pend != -1) consult_pending(segment, pend, cycle, outcome);
   ++counters.lookups;
   if (outcome.result == RES_HIT) {
     ++counters.hits;
@@ -568,46 +481,17 @@ OpOutcome FlowTable::lookup(const Segment& segment, int pend, int64_t cycle) {
   return outcome;
 }
 
-// An insert writes its own pending entry's data, which lookups may have updated since
-// its cookie result, with its own epoch as age. The entry leaves here in every case, and
-// its data is dropped when the insert finds its key and becomes an update. With no
-// pending entry named or held, the insert builds the fresh entry from its segment.
-OpOutcome FlowTable::insert_core(const Segment& segment, unsigned cws, int pend) {
-  HashResult hash = hash_key(segment.key, seed_);
-  std::ostringstream error;
-  bool own = false;
-  Word72 fresh = pack(fresh_entry(hash.tag, segment, cws, server_wscale_, epoch_));
-  if (pend != -1) {
-    auto named = pending_.find(pend);
-    if (named == pending_.end()) {
-      error << "pending entry " << pend << " written, but the model holds no such entry; ";
-    } else {
-      const PendingEntry& entry = named->second;
-      if (entry.bucket0 != hash.b0 || entry.tag != hash.tag)
-        error << "pending entry " << pend << " written, but its b0 and tag are " << entry.bucket0 << " and "
-              << entry.tag << ", the insert's " << hash.b0 << " and " << hash.tag << "; ";
-      if (entry.port != segment.port || entry.handle != segment.handle)
-        error << "pending entry " << pend << " written, but it was created for port " << entry.port << " handle "
-              << entry.handle << "; ";
-      fresh = entry.data;
-      fresh.set_field(49, 2, epoch_);
-      own = true;
-      pending_.erase(named);
-    }
-  } else if (!pending_.empty()) {
-    error << "the insert names no pending entry, but the model holds " << pending_.size() << "; ";
-  }
-
+OpOutcome FlowTable::insert_core(const Segment& segment, unsigned cws) {
   OpOutcome outcome = lookup_core(segment, true);
-  outcome.pending_error = error.str();
-  if (own) outcome.pend = pend;
   if (outcome.result == RES_HIT) {
     ++counters.hits;
     return outcome;
   }
 
+  HashResult hash = hash_key(segment.key, seed_);
   uint32_t addresses[4] = {sram_address(0, hash.b0, 0), sram_address(0, hash.b0, 1),
                            sram_address(1, hash.b1, 0), sram_address(1, hash.b1, 1)};
+  Word72 fresh = pack(fresh_entry(hash.tag, segment, cws, server_wscale_, epoch_));
   outcome.entry = fresh;
   ++counters.inserts;
 
@@ -666,12 +550,12 @@ OpOutcome FlowTable::insert_core(const Segment& segment, unsigned cws, int pend)
   return outcome;
 }
 
-OpOutcome FlowTable::insert(const Segment& segment, unsigned cws, int pend) {
-  return insert_core(segment, cws, pend);
+OpOutcome FlowTable::insert(const Segment& segment, unsigned cws) {
+  return insert_core(segment, cws);
 }
 
-OpOutcome FlowTable::learn_insert(const Segment& segment, int pend) {
-  OpOutcome outcome = insert_core(segment, kLearnScale, pend);
+OpOutcome FlowTable::learn_insert(const Segment& segment) {
+  OpOutcome outcome = insert_core(segment, 14);
   if (outcome.result != RES_HIT) ++counters.learned;
   return outcome;
 }
@@ -781,7 +665,8 @@ OpOutcome FlowTable::flush() {
 }
 
 // trace replay
-Segment record_segment(const TraceRecord& record) {
+OpOutcome replay(FlowTable& table, const TraceRecord& record) {
+  table.set_epoch(static_cast<unsigned>(record.epoch));
   Segment segment;
   segment.key = record.key;
   segment.dir = static_cast<unsigned>(record.dir) & 1u;
@@ -792,26 +677,19 @@ Segment record_segment(const TraceRecord& record) {
   segment.flags = static_cast<uint8_t>(record.flags);
   segment.port = static_cast<uint8_t>(record.port);
   segment.handle = static_cast<uint8_t>(record.handle);
-  return segment;
-}
-
-OpOutcome replay(FlowTable& table, const TraceRecord& record) {
-  table.set_epoch(static_cast<unsigned>(record.epoch));
-  Segment segment = record_segment(record);
-  OpOutcome outcome;
   switch (record.kind) {
-    case OP_LOOKUP: return table.lookup(segment, record.pend, record.cycle);
-    case OP_INSERT: return table.insert(segment, static_cast<unsigned>(record.cws) & 15u, record.pend);
-    case OP_MOVE: outcome = table.move(static_cast<unsigned>(record.stash_index)); break;
-    case OP_SCRUB: outcome = table.scrub((record.scrub_address >> 17) & 1u, record.scrub_address & 0x1ffffu); break;
-    case OP_FLUSH: outcome = table.flush(); break;
-    case OP_LEARN: return table.learn_insert(segment, record.pend);
-    default: outcome.result = -1; break;
+    case OP_LOOKUP: return table.lookup(segment);
+    case OP_INSERT: return table.insert(segment, static_cast<unsigned>(record.cws) & 15u);
+    case OP_MOVE: return table.move(static_cast<unsigned>(record.stash_index));
+    case OP_SCRUB: return table.scrub((record.scrub_address >> 17) & 1u, record.scrub_address & 0x1ffffu);
+    case OP_FLUSH: return table.flush();
+    case OP_LEARN: return table.learn_insert(segment);
+    default: {
+      OpOutcome outcome;
+      outcome.result = -1;
+      return outcome;
+    }
   }
-  if (record.pend != -1)
-    outcome.pending_error = std::string("a ") + op_kind_name(record.kind) + " names pending entry " +
-                            std::to_string(record.pend) + "; ";
-  return outcome;
 }
 
 std::string compare(const TraceRecord& record, const OpOutcome& outcome) {
@@ -824,7 +702,6 @@ std::string compare(const TraceRecord& record, const OpOutcome& outcome) {
     text << "where " << record.where << " expected " << outcome.where << "; ";
   if (record.entry != outcome.entry)
     text << "entry " << record.entry.hex() << " expected " << outcome.entry.hex() << "; ";
-  text << outcome.pending_error;
   return text.str();
 }
 

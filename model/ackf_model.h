@@ -5,7 +5,6 @@
 #include <array>
 #include <cstddef>
 #include <cstdint>
-#include <map>
 #include <string>
 #include <vector>
 
@@ -23,13 +22,6 @@ constexpr uint32_t kGranule = 1u << kGranuleShift;
 constexpr unsigned kStashDepth = 4;
 constexpr unsigned kMaxMoves = 31;
 constexpr unsigned kWscaleOff = 15;
-constexpr unsigned kLearnScale = 14;  // cws of a learned entry
-constexpr int kWherePending = 8;      // a LOOKUP that passed on a pending entry
-// A pending entry's data counts as in at a lookup's merge, four cycles before its S8,
-// once its cookie result came kPendingFill cycles before the merge, give or take one.
-constexpr int kMergeToS8 = 4;
-constexpr int kPendingFill = 4;
-constexpr int kPendingFillSlack = 1;
 
 // TCP flag bits
 constexpr uint8_t kFin = 1u << 0;
@@ -223,7 +215,7 @@ struct StashEntry {
 // What one S8 operation did
 struct OpOutcome {
   int result = RES_NOOP;
-  int where = -1;                       // -1, 0..3 candidate slot, 4 + i stash i, 8 pending entry
+  int where = -1;                       // -1, 0..3 candidate slot, 4 + i stash i
   Word72 entry;                         // entry written or updated, 0 if none
   int address = -1;                     // SRAM address written, -1 if none
   std::vector<unsigned> queued_moves;   // stash indices of the MOVE ops queued
@@ -231,19 +223,6 @@ struct OpOutcome {
   Word72 evicted_entry;
   unsigned tag_hits_failed = 0;         // tag-matching candidates that failed the window
   unsigned cleared = 0;                 // valid bits cleared by SCRUB
-  int pend = -1;                        // pending entry consulted or written, -1 if none
-  std::string pending_error;            // how the record's pending entry disagrees with the model
-};
-
-// An insert's entry from its cookie result to its own S8, by the engine's serial
-struct PendingEntry {
-  int serial = -1;
-  uint32_t bucket0 = 0;
-  uint32_t tag = 0;
-  unsigned port = 0;
-  unsigned handle = 0;
-  int64_t created = 0;  // core cycle of its cookie result
-  Word72 data;
 };
 
 // Model counts; engine counter numbers of the register map in brackets
@@ -274,25 +253,16 @@ class FlowTable {
   void set_epoch(unsigned epoch) { epoch_ = epoch & 3; }
   unsigned epoch() const { return epoch_; }
 
-  // S8 operations; pend names the pending entry a LOOKUP consulted or an insert writes.
-  // A lookup's S8 cycle, if known, tells which pending entries were filled at its merge;
-  // without it every held entry counts as filled.
-  OpOutcome lookup(const Segment& segment, int pend = -1, int64_t cycle = -1);
-  OpOutcome insert(const Segment& segment, unsigned cws, int pend = -1);
-  OpOutcome learn_insert(const Segment& segment, int pend = -1);
+  // S8 operations
+  OpOutcome lookup(const Segment& segment);
+  OpOutcome insert(const Segment& segment, unsigned cws);
+  OpOutcome learn_insert(const Segment& segment);
   OpOutcome move(unsigned stash_index);
   OpOutcome scrub(unsigned bank, uint32_t bucket);
   OpOutcome flush();
 
   // LOOKUP without any change of state or counters
   OpOutcome probe(const Segment& segment) const;
-
-  // Pending entries, created at a valid cookie result (the cookie's cws) or a learning
-  // miss (kLearnScale), in core cycle `cycle`. Serials count from 0 after clear(). Returns
-  // what was wrong, if anything.
-  std::string add_pending(int serial, const Segment& segment, unsigned cws, int64_t cycle = 0);
-  const std::map<int, PendingEntry>& pending() const { return pending_; }
-  void clear_pending();
 
   // state
   void clear();
@@ -308,8 +278,7 @@ class FlowTable {
 
  private:
   OpOutcome lookup_core(const Segment& segment, bool update);
-  OpOutcome insert_core(const Segment& segment, unsigned cws, int pend);
-  void consult_pending(const Segment& segment, int pend, int64_t cycle, OpOutcome& outcome);
+  OpOutcome insert_core(const Segment& segment, unsigned cws);
 
   HashSeed seed_;
   unsigned server_wscale_;
@@ -320,8 +289,6 @@ class FlowTable {
   // MOVE ops queued per stash entry, and how many of them a flush made stale
   std::array<unsigned, kStashDepth> pending_moves_{};
   std::array<unsigned, kStashDepth> stale_moves_{};
-  std::map<int, PendingEntry> pending_;
-  int next_pending_ = 0;
 };
 
 // One ackf_s8_retire call of the DUT trace
@@ -343,14 +310,10 @@ struct TraceRecord {
   int result = 0;
   int where = -1;
   Word72 entry;
-  int pend = -1;  // serial of the pending entry consulted or written
-  int64_t cycle = -1;  // core cycle of the S8, -1 if not known
 };
 
 // Replays one traced operation and returns what the model did
 OpOutcome replay(FlowTable& table, const TraceRecord& record);
-// The segment a LOOKUP, INSERT or LEARN record carries
-Segment record_segment(const TraceRecord& record);
 // Empty when the trace matches the model, else a description of every field that differs
 std::string compare(const TraceRecord& record, const OpOutcome& outcome);
 

@@ -112,13 +112,11 @@ run_group short-b short-b \
   "relookup-fields|fields differ from the deferred lookup" \
   "relookup-resolved|its re-lookup reached S8 after its frame had been resolved without it" \
   "relookup-stuck|its re-lookup was neither granted nor discarded" \
-  "insert-order|ahead of the older pending insert" \
-  "early-untaken|one of them not yet taken at S1" \
-  "pending-unseen|missed a pending entry it must see"
+  "insert-order|ahead of the older pending insert"
 
-# the pending entry each passing cookie result of the held burst creates
+# the re-lookup slot, which the held burst of aging-admission uses
 run_group aging-admission aging-admission \
-  "pending-uncreated|passed but created no pending entry"
+  "early-untaken|one of them not yet taken at S1"
 
 # the runner's own failure paths
 runner=$(dirname "$0")/run_cases.sh

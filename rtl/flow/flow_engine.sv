@@ -43,13 +43,9 @@ module flow_engine
   localparam int MOVES_W = $clog2(MAX_MOVES + 1);
   // scale key: client scale is 15, client side, client scale
   localparam int SCALE_KEY_W = 6;
-  // pending inserts: sixteen in the queue and four granted
-  localparam int PEND_DEPTH = RESERVE + STASH_DEPTH;
-  localparam int PEND_W     = $clog2(PEND_DEPTH);
-  // window checks: the four slot candidates, the stash entries, then one pending insert
+  // window checks: the four slot candidates, then the stash entries
   localparam int STASH_W = $clog2(STASH_DEPTH);
-  localparam int PEND_UNIT = 4 + STASH_DEPTH;
-  localparam int UNITS   = PEND_UNIT + 1;
+  localparam int UNITS   = 4 + STASH_DEPTH;
   localparam int UNIT_W  = $clog2(UNITS);
   localparam int WHERE_W = UNIT_W + 1;
 
@@ -60,8 +56,7 @@ module flow_engine
   localparam logic [2:0] K_FLUSH  = 3'(OP_FLUSH);
   localparam logic [2:0] K_LEARN  = 3'(OP_LEARN);
 
-  // operation record: pending entry, re-lookup flag, kind, port, request, cookie scale,
-  // stash index and version
+  // operation record: re-lookup flag, kind, port, request, cookie scale, stash index and version
   localparam int OR_VERSION = 0;
   localparam int OR_STASH   = 2;
   localparam int OR_CWS     = OR_STASH + STASH_W;
@@ -69,8 +64,7 @@ module flow_engine
   localparam int OR_PORT    = OR_REQ + REQ_W;
   localparam int OR_KIND    = OR_PORT + 3;
   localparam int OR_AGAIN   = OR_KIND + 3;
-  localparam int OR_PEND    = OR_AGAIN + 1;
-  localparam int OPREC_W    = OR_PEND + PEND_W;
+  localparam int OPREC_W    = OR_AGAIN + 1;
 
   function automatic logic [1:0] age_distance(input logic [1:0] now, input logic [1:0] age);
     return now - age;
@@ -141,15 +135,6 @@ module flow_engine
   logic [ENTRY_W-1:0]  stash_data    [STASH_DEPTH];
   logic [MOVES_W-1:0]  stash_moves   [STASH_DEPTH];
   logic [1:0]          stash_version [STASH_DEPTH];
-
-  // pending inserts with their entries
-  logic [PEND_DEPTH-1:0] pend_valid, pend_waiting, pend_filled;
-  logic [BUCKET_W-1:0]   pend_bucket [PEND_DEPTH];
-  logic [TAG_W-1:0]      pend_tag    [PEND_DEPTH];
-  logic [BUCKET_W+ENTRY_W-1:0] pend_data [PEND_DEPTH];
-  logic [PEND_W-1:0]     pend_in, pend_out, pend_grant;
-  logic                  pend_pop, pend_updating;
-  logic                  loop_decide, write_back;
 
   // write-back results that other stages use
   logic                retire_flush;
@@ -552,7 +537,6 @@ module flow_engine
     insert_record[OR_CWS +: 4]     = iq_head[IQ_CWS +: 4];
     insert_record[OR_REQ +: REQ_W] = iq_head[IQ_REQ +: REQ_W];
     insert_record[OR_PORT +: 3]    = iq_head[IQ_PORT +: 3];
-    insert_record[OR_PEND +: PEND_W] = pend_grant;
     slot_record = '0;
     slot_record[OR_KIND +: 3]      = K_LOOKUP;
     slot_record[OR_AGAIN]          = 1'b1;
@@ -988,38 +972,6 @@ module flow_engine
     for (int c = 0; c < 4; c++)
       pm_data[c] <= pm_data_next[c];
 
-  // pending insert of the head operation, in the same two stages
-  // A lookup takes the pending insert of its bucket and tag that joined while no other
-  // of them was pending, and an insert its own entry. Only entries whose data has been
-  // filled are compared, and a lookup matches at most one.
-  logic [TAG_W-1:0]      head_tag;
-  logic [PEND_DEPTH-1:0] pend_seen, pend_pick;
-  logic [PEND_W-1:0]     pend_pick_index, pend_seen_found;
-  logic                  pend_seen_own;
-  logic [PEND_W-1:0]     pend_seen_index;
-
-  assign head_tag = head_info[AT_W-1-2*BUCKET_W -: TAG_W];
-
-  always_ff @(posedge core_clk) begin
-    for (int e = 0; e < PEND_DEPTH; e++)
-      pend_seen[e] <= pend_valid[e] && pend_filled[e] && pend_tag[e] == head_tag;
-    pend_seen_own   <= head_record[OR_KIND +: 3] == K_INSERT || head_record[OR_KIND +: 3] == K_LEARN;
-    pend_seen_index <= head_record[OR_PEND +: PEND_W];
-  end
-
-  always_comb begin
-    pend_seen_found = '0;
-    for (int e = 0; e < PEND_DEPTH; e++)
-      if (pend_seen[e])
-        pend_seen_found = pend_seen_found | PEND_W'(e);
-  end
-
-  always_ff @(posedge core_clk) begin
-    pend_pick       <= pend_seen_own ? PEND_DEPTH'(1) << pend_seen_index :
-                       (pend_seen & (pend_seen - 1'b1)) == '0 ? pend_seen : '0;
-    pend_pick_index <= pend_seen_own ? pend_seen_index : pend_seen_found;
-  end
-
   // -------------------------------------------------------------------------
   // S7 merge, then the window checks
   //
@@ -1133,49 +1085,11 @@ module flow_engine
     for (int c = 0; c < 4; c++)
       loop_entry[c] = loop_override[c] ? latest_entry : loop_data[c];
 
-  // pending insert at the merge
-  // An entry that leaves at this merge's write-back is already in its slot, so it is
-  // dropped here, and an index taken again since the compare is not filled yet. The
-  // entries are a distributed RAM, and nextpnr does not time a write through its read
-  // port, so an entry is never read in the cycle after its write: a fill is read two
-  // cycles later at the earliest, and an entry that the last write-back updated takes
-  // its data from the latest entry register instead, like a slot.
-  logic [PEND_DEPTH-1:0] pend_leaving;
-  logic [PEND_W-1:0]     loop_pend_index, latest_pend_index;
-  logic                  loop_pend_live, latest_pend, pend_override_next;
-  logic [ENTRY_W-1:0]    loop_pend_data, pend_select_data;
-  logic [BUCKET_W-1:0]   loop_pend_bucket, pend_select_bucket;
-
-  assign {pend_select_bucket, pend_select_data} = pend_data[pend_pick_index];
-  assign pend_leaving       = pend_pop ? PEND_DEPTH'(1) << pend_out : '0;
-  assign pend_override_next = write_back ? pend_updating && loop_pend_index == pend_pick_index :
-                              latest_pend && latest_pend_index == pend_pick_index;
-
-  always_ff @(posedge core_clk)
-    if (merge_fire) begin
-      loop_pend_index <= pend_pick_index;
-      loop_pend_live  <= (pend_pick & pend_valid & pend_filled & ~pend_leaving) != '0;
-      loop_pend_data  <= pend_select_data;
-      loop_pend_bucket <= pend_select_bucket;
-    end
-
-  always_ff @(posedge core_clk or posedge rst)
-    if (rst)
-      latest_pend <= 1'b0;
-    else if (write_back)
-      latest_pend <= pend_updating;
-
-  always_ff @(posedge core_clk)
-    if (write_back)
-      latest_pend_index <= loop_pend_index;
-
   // tag matches, one cycle after the merge
   logic                   loop_match [4];
   logic [STASH_DEPTH-1:0] loop_stash_match;
-  logic                   loop_pend_match;
 
   always_ff @(posedge core_clk) begin
-    loop_pend_match <= loop_pend_live && loop_pend_bucket == loop_bucket0 && loop_kind == K_LOOKUP;
     for (int c = 0; c < 4; c++)
       loop_match[c] <= loop_valid[c] && loop_entry[c][EN_TAG +: TAG_W] == loop_full_tag &&
                        is_lookup_like(loop_kind);
@@ -1187,11 +1101,15 @@ module flow_engine
   end
 
   // segment terms of every window bound, formed from the head record and loaded at the merge
+  logic [RQ_DIR-1:0]     loop_request;
+  logic [3:0]            loop_cws;
   logic [RQ_DIR-1:0]     merge_request;
   logic [15*FIELD_W-1:0] merge_ack_floor, merge_advance, merge_end_floor;
   logic [FIELD_W-1:0]    merge_seq_top, merge_ack_top, merge_end_up;
   logic                  merge_seq_aligned, merge_ack_aligned, merge_ack_flag;
 
+  assign loop_request  = loop_record[OR_REQ +: RQ_DIR];
+  assign loop_cws      = loop_kind == K_LEARN ? 4'd14 : loop_record[OR_CWS +: 4];
   assign merge_request = merge_record[OR_REQ +: RQ_DIR];
 
   window_bounds bounds (
@@ -1206,6 +1124,15 @@ module flow_engine
   logic [15*FIELD_W-1:0] loop_ack_floor, loop_advance, loop_end_floor;
   logic [FIELD_W-1:0]    loop_seq_top, loop_ack_top, loop_end_up;
   logic                  loop_seq_aligned, loop_ack_aligned, loop_ack_flag;
+  logic [3:0]            loop_fresh_scale_x, loop_fresh_scale_y;
+  logic [3:0]            merge_cws, merge_fresh_scale_x, merge_fresh_scale_y;
+
+  // a fresh entry's client is the sender
+  assign merge_cws = merge_record[OR_KIND +: 3] == K_LEARN ? 4'd14 : merge_record[OR_CWS +: 4];
+
+  window_scales fresh_scales (
+    .cws(merge_cws), .client_side(1'b1), .dir(1'b1), .server_wscale,
+    .scale_x(merge_fresh_scale_x), .scale_y(merge_fresh_scale_y));
 
   always_ff @(posedge core_clk)
     if (merge_fire) begin
@@ -1218,9 +1145,11 @@ module flow_engine
       loop_seq_aligned   <= merge_seq_aligned;
       loop_ack_aligned   <= merge_ack_aligned;
       loop_ack_flag      <= merge_ack_flag;
+      loop_fresh_scale_x <= merge_fresh_scale_x;
+      loop_fresh_scale_y <= merge_fresh_scale_y;
     end
 
-  // one window check per slot candidate, per stash entry and for the pending insert
+  // one window check per slot candidate and per stash entry
   //
   // Each check loads its own direction, override select and entry scales at the merge,
   // so its first stage starts from registers beside it and only picks bounds. The scales
@@ -1266,7 +1195,7 @@ module flow_engine
       assign unit_entry[unit]   = unit_override ? latest_entry : loop_data[unit];
       assign unit_scale_x[unit] = unit_override ? latest_scale_x : data_scale_x;
       assign unit_scale_y[unit] = unit_override ? latest_scale_y : data_scale_y;
-    end else if (unit < PEND_UNIT) begin : stashed
+    end else begin : stashed
       logic [3:0] stash_scale_x, stash_scale_y, stash_next_x, stash_next_y;
 
       window_scales stash_scales (
@@ -1283,32 +1212,6 @@ module flow_engine
       assign unit_entry[unit]   = stash_data[unit-4];
       assign unit_scale_x[unit] = stash_scale_x;
       assign unit_scale_y[unit] = stash_scale_y;
-    end else begin : pending
-      logic       unit_override;
-      logic [3:0] data_scale_x, data_scale_y, latest_scale_x, latest_scale_y;
-      logic [3:0] data_next_x, data_next_y, latest_next_x, latest_next_y;
-
-      window_scales data_scales (
-        .cws(pend_select_data[EN_CWS +: 4]), .client_side(pend_select_data[EN_CSIDE]),
-        .dir(merge_dir), .server_wscale, .scale_x(data_next_x), .scale_y(data_next_y));
-
-      window_key_scales latest_scales (
-        .client_off(latest_key[5]), .client_side(latest_key[4]), .client_scale(latest_key[3:0]),
-        .dir(merge_dir), .server_wscale, .scale_x(latest_next_x), .scale_y(latest_next_y));
-
-      (* keep *) always_ff @(posedge core_clk)
-        if (merge_fire) begin
-          unit_dir       <= merge_dir;
-          unit_override  <= pend_override_next;
-          data_scale_x   <= data_next_x;
-          data_scale_y   <= data_next_y;
-          latest_scale_x <= latest_next_x;
-          latest_scale_y <= latest_next_y;
-        end
-
-      assign unit_entry[unit]   = unit_override ? latest_entry : loop_pend_data;
-      assign unit_scale_x[unit] = unit_override ? latest_scale_x : data_scale_x;
-      assign unit_scale_y[unit] = unit_override ? latest_scale_y : data_scale_y;
     end
 
     window_core window (
@@ -1344,13 +1247,16 @@ module flow_engine
 `endif
   end
 
-  // an insert writes its pending entry, aged with its own epoch
+  // entry a valid cookie would insert
   logic [ENTRY_W-1:0] fresh_entry;
 
-  always_comb begin
-    fresh_entry = unit_entry[PEND_UNIT];
-    fresh_entry[EN_AGE +: 2] = loop_epoch;
-  end
+  window_fresh fresh_insert (
+    .clk(core_clk), .dir(loop_record[OR_REQ + RQ_DIR]),
+    .seq(loop_request[RQ_SEQ +: 32]), .ack(loop_request[RQ_ACK +: 32]),
+    .len(loop_request[RQ_LEN +: 16]), .win(loop_request[RQ_WIN +: 16]),
+    .flags(loop_request[RQ_FLAGS +: 8]), .scale_x(loop_fresh_scale_x),
+    .scale_y(loop_fresh_scale_y), .epoch(loop_epoch),
+    .tag(loop_full_tag), .cookie_cws(loop_cws), .fresh(fresh_entry));
 
   // -------------------------------------------------------------------------
   // choices that do not depend on the window checks, one cycle after the merge
@@ -1468,6 +1374,7 @@ module flow_engine
 
   // -------------------------------------------------------------------------
   // S8 write-back
+  logic               loop_decide, write_back;
   logic [UNITS-1:0]   qualified;
   logic               hit, hit_in_slot;
   logic [1:0]         hit_slot;
@@ -1483,7 +1390,6 @@ module flow_engine
       qualified[c] = check_pass[c] && loop_match[c];
     for (int s = 0; s < STASH_DEPTH; s++)
       qualified[4+s] = check_pass[4+s] && loop_stash_match[s];
-    qualified[PEND_UNIT] = check_pass[PEND_UNIT] && loop_pend_match;
     hit         = qualified != '0;
     hit_in_slot = qualified[3:0] != 4'd0;
     hit_slot    = 2'd0;
@@ -1494,12 +1400,7 @@ module flow_engine
     for (int s = STASH_DEPTH-1; s >= 0; s--)
       if (qualified[4+s])
         hit_stash = STASH_W'(s);
-    if (hit_in_slot)
-      hit_where = UNIT_W'(hit_slot);
-    else if (qualified[4 +: STASH_DEPTH] != '0)
-      hit_where = UNIT_W'(4 + int'(hit_stash));
-    else
-      hit_where = UNIT_W'(PEND_UNIT);
+    hit_where = hit_in_slot ? UNIT_W'(hit_slot) : UNIT_W'(4 + int'(hit_stash));
 
     // first passing candidate as a one-hot select; its updated entry is taken a cycle
     // later, when this select is in a register
@@ -1595,7 +1496,7 @@ module flow_engine
     if (loop_kind == K_LOOKUP) begin
       plan_result   = 3'(RES_MISS);
       plan_tag_fail = loop_match[0] || loop_match[1] || loop_match[2] || loop_match[3] ||
-                      loop_stash_match != '0 || loop_pend_match;
+                      loop_stash_match != '0;
     end else if (loop_kind == K_INSERT || loop_kind == K_LEARN) begin
       plan_fresh      = 1'b1;
       plan_slot_write = 1'b1;
@@ -1717,11 +1618,9 @@ module flow_engine
   logic hit_now;
   assign hit_now = is_lookup_like(loop_kind) && hit;
 
-  // The slot is chosen by a slot hit alone, which keeps the wide hit term off the write
-  // address. A hit elsewhere writes no slot, so its address is never used.
   always_comb begin
     wb_slot_write   = hit_now ? hit_in_slot : planned_slot_write;
-    wb_slot         = hit_in_slot ? hit_slot : planned_slot;
+    wb_slot         = hit_now ? hit_slot : planned_slot;
     wb_slot_entry   = planned_fresh ? fresh_entry : planned_slot_entry;
     wb_map_write    = !hit_now && planned_map_write;
     wb_map_word     = planned_map_word;
@@ -1830,16 +1729,12 @@ module flow_engine
   assign retire_flush = write_back && commit_flush;
 
   // slot entry: the winning slot's updated entry, else the prepared one
-  // A passing pending insert is taken as well, so the latest entry register carries its
-  // update to the next merge, but nothing writes it to the SRAM.
   logic [ENTRY_W-1:0] slot_entry;
 
   always_comb begin
     slot_entry = commit_hit ? '0 : commit_plan_entry;
     for (int c = 0; c < 4; c++)
       slot_entry = slot_entry | ({ENTRY_W{commit_first[c]}} & check_updated[c*ENTRY_W +: ENTRY_W]);
-    slot_entry = slot_entry |
-                 ({ENTRY_W{commit_first[PEND_UNIT]}} & check_updated[PEND_UNIT*ENTRY_W +: ENTRY_W]);
   end
 
   assign latest_next = write_back ? slot_entry : latest_entry;
@@ -1851,12 +1746,11 @@ module flow_engine
   // from its check's entry during the loop and the winner only selects it, which keeps
   // the wide slot entry select out of the scale registers.
   logic [SCALE_KEY_W-1:0] slot_key [4];
-  logic [SCALE_KEY_W-1:0] pend_key, commit_plan_key, written_key;
+  logic [SCALE_KEY_W-1:0] commit_plan_key, written_key;
 
   always_ff @(posedge core_clk) begin
     for (int c = 0; c < 4; c++)
       slot_key[c] <= scale_key(unit_entry[c]);
-    pend_key <= scale_key(unit_entry[PEND_UNIT]);
     if (loop_decide)
       commit_plan_key <= scale_key(wb_slot_entry);
   end
@@ -1865,7 +1759,6 @@ module flow_engine
     written_key = commit_hit ? '0 : commit_plan_key;
     for (int c = 0; c < 4; c++)
       written_key = written_key | ({SCALE_KEY_W{commit_first[c]}} & slot_key[c]);
-    written_key = written_key | ({SCALE_KEY_W{commit_first[PEND_UNIT]}} & pend_key);
   end
 
   assign latest_key = write_back ? written_key : scale_key(latest_entry);
@@ -2181,103 +2074,38 @@ module flow_engine
   // queue and four granted, because an insert is granted only with a stash entry free
   // for it. Its grant comes at least two cycles after the result, so it never leaves
   // before it joins.
-  logic                  pend_push, pend_join;
+  localparam int PEND_DEPTH = RESERVE + STASH_DEPTH;
+  localparam int PEND_W     = $clog2(PEND_DEPTH);
+
+  logic [PEND_DEPTH-1:0] pend_valid, pend_waiting;
+  logic [BUCKET_W-1:0]   pend_bucket [PEND_DEPTH];
+  logic [TAG_W-1:0]      pend_tag    [PEND_DEPTH];
+  logic [PEND_W-1:0]     pend_in, pend_out, pend_grant;
+  logic                  pend_push, pend_join, pend_pop;
   logic [BUCKET_W-1:0]   join_bucket;
   logic [TAG_W-1:0]      join_tag;
-  logic [REQ_W-1:0]      join_request;
-  logic [3:0]            join_cws, result_cws;
-  logic [1:0]            fill_due;
-  logic [PEND_W-1:0]     fill_index [2];
 
   assign pend_pop = write_back && (loop_kind == K_INSERT || loop_kind == K_LEARN);
 
-
-  // The join registers hold from one cookie result to the next, at least four cycles.
   always_ff @(posedge core_clk) begin
-    if (verify_valid) begin
-      join_bucket  <= miss_head[MISS_BUCKET +: BUCKET_W];
-      join_tag     <= miss_head[MISS_TAG +: TAG_W];
-      join_request <= miss_head[REQ_W-1:0];
-      join_cws     <= result_cws;
-    end
+    join_bucket <= miss_head[MISS_BUCKET +: BUCKET_W];
+    join_tag    <= miss_head[MISS_TAG +: TAG_W];
     if (pend_join) begin
       pend_bucket[pend_in] <= join_bucket;
       pend_tag[pend_in]    <= join_tag;
     end
   end
 
-  // entry of a joining insert, two cycles behind its join
-  // A fresh entry's client is the sender. The head operation only compares entries whose
-  // data is in, so a lookup close behind the cookie result may miss the entry and is then
-  // deferred like before.
-  logic [3:0]         result_scale_x, result_scale_y, join_scale_x, join_scale_y;
-  logic [ENTRY_W-1:0] join_entry;
-
-  assign result_cws = verify_pass ? verify_cws : 4'd14;
-
-  window_scales join_scales (
-    .cws(result_cws), .client_side(1'b1), .dir(1'b1), .server_wscale,
-    .scale_x(result_scale_x), .scale_y(result_scale_y));
-
-  always_ff @(posedge core_clk)
-    if (verify_valid) begin
-      join_scale_x <= result_scale_x;
-      join_scale_y <= result_scale_y;
-    end
-
-  window_fresh join_fresh (
-    .clk(core_clk), .dir(join_request[RQ_DIR]),
-    .seq(join_request[RQ_SEQ +: 32]), .ack(join_request[RQ_ACK +: 32]),
-    .len(join_request[RQ_LEN +: 16]), .win(join_request[RQ_WIN +: 16]),
-    .flags(join_request[RQ_FLAGS +: 8]), .scale_x(join_scale_x), .scale_y(join_scale_y),
-    .epoch(aging_epoch), .tag(join_tag), .cookie_cws(join_cws), .fresh(join_entry));
-
-  always_ff @(posedge core_clk) begin
-    fill_index[0] <= pend_in;
-    fill_index[1] <= fill_index[0];
-  end
-
-  // One write port serves the fills and the updates of passing lookups. A fill that meets an update waits a cycle. Both come at most once in four
-  // cycles, so the late fill meets neither again, and the fresh entry holds still until
-  // the next cookie result.
-  logic                 fill_late, fill_write;
-  logic [PEND_W-1:0]    fill_late_index, fill_slot;
-  logic [BUCKET_W+ENTRY_W-1:0] pend_write_data;
-  logic                 pend_write;
-  logic [PEND_W-1:0]    pend_write_index;
-
-  assign pend_updating   = write_back && commit_first[PEND_UNIT];
-  assign fill_write      = fill_late || fill_due[1] && !pend_updating;
-  assign fill_slot       = fill_late ? fill_late_index : fill_index[1];
-  assign pend_write_data = pend_updating ? {loop_pend_bucket, check_updated[PEND_UNIT*ENTRY_W +: ENTRY_W]} :
-                                           {join_bucket, join_entry};
-
-  assign pend_write       = pend_updating || fill_write;
-  assign pend_write_index = pend_updating ? loop_pend_index : fill_slot;
-
-  always_ff @(posedge core_clk) begin
-    fill_late_index <= fill_index[1];
-    if (pend_write)
-      pend_data[pend_write_index] <= pend_write_data;
-  end
-
   always_ff @(posedge core_clk or posedge rst)
     if (rst) begin
       pend_join  <= 1'b0;
-      fill_due     <= '0;
-      fill_late    <= 1'b0;
       pend_valid   <= '0;
       pend_waiting <= '0;
-      pend_filled  <= '0;
       pend_in      <= '0;
       pend_out     <= '0;
       pend_grant   <= '0;
     end else begin
       pend_join <= pend_push;
-      fill_due  <= {fill_due[0], pend_join};
-      fill_late <= fill_due[1] && pend_updating;
-      if (fill_write)
-        pend_filled[fill_slot] <= 1'b1;
       if (take_insert && !take_again) begin
         pend_waiting[pend_grant] <= 1'b0;
         pend_grant <= pend_grant == PEND_W'(PEND_DEPTH - 1) ? '0 : pend_grant + 1'b1;
@@ -2285,7 +2113,6 @@ module flow_engine
       if (pend_join) begin
         pend_valid[pend_in]   <= 1'b1;
         pend_waiting[pend_in] <= 1'b1;
-        pend_filled[pend_in]  <= 1'b0;
         pend_in <= pend_in == PEND_W'(PEND_DEPTH - 1) ? '0 : pend_in + 1'b1;
       end
       if (pend_pop) begin
@@ -2545,38 +2372,12 @@ module flow_engine
     input int handle, input bit [95:0] key, input int dir, input int seq,
     input int ack, input int len, input int win, input int flags, input int cws,
     input int stash_index, input int scrub_addr, input int epoch,
-    input int result, input int where, input bit [71:0] entry, input int pend);
+    input int result, input int where, input bit [71:0] entry);
   import "DPI-C" function void ackf_cookie_result(input int port, input int handle,
-    input int valid, input int cws, input int again, input int pend);
-
-  // pending inserts numbered in join order from the table reset
-  int trace_pushed, trace_joining;
-  int trace_serial [PEND_DEPTH];
-  int trace_pend;
-
-  always_ff @(posedge core_clk or posedge rst)
-    if (rst)
-      trace_pushed <= 0;
-    else if (pend_push)
-      trace_pushed <= trace_pushed + 1;
-
-  always_ff @(posedge core_clk) begin
-    if (pend_push)
-      trace_joining <= trace_pushed;
-    if (pend_join)
-      trace_serial[pend_in] <= trace_joining;
-  end
-
-  always_comb begin
-    trace_pend = 0;
-    for (int e = 0; e < PEND_DEPTH; e++)
-      if (loop_pend_index == PEND_W'(e))
-        trace_pend = trace_serial[e];
-    if (loop_kind == K_LOOKUP ? !loop_pend_match : loop_kind != K_INSERT && loop_kind != K_LEARN)
-      trace_pend = -1;
-  end
+    input int valid, input int cws, input int again);
 
   logic [REQ_W-1:0]   trace_request;
+  logic               trace_has_request;
   logic [ENTRY_W-1:0] trace_entry;
 
   always_comb begin
@@ -2585,6 +2386,7 @@ module flow_engine
       trace_entry = trace_entry | ({ENTRY_W{commit_first[k]}} & check_updated[k*ENTRY_W +: ENTRY_W]);
   end
   assign trace_request     = loop_record[OR_REQ +: REQ_W];
+  assign trace_has_request = is_lookup_like(loop_kind);
 
   always_ff @(posedge core_clk or posedge rst) begin
     if (!rst && write_back)
@@ -2593,14 +2395,13 @@ module flow_engine
         int'(trace_request[RQ_DIR]), int'(trace_request[RQ_SEQ +: 32]),
         int'(trace_request[RQ_ACK +: 32]), int'(trace_request[RQ_LEN +: 16]),
         int'(trace_request[RQ_WIN +: 16]), int'(trace_request[RQ_FLAGS +: 8]),
-        loop_kind == K_LEARN ? 14 : loop_kind == K_INSERT ? int'(loop_record[OR_CWS +: 4]) : 0,
+        trace_has_request && loop_kind != K_LOOKUP ? int'(loop_cws) : 0,
         int'(commit_trace_stash),
         loop_kind == K_SCRUB ? int'({loop_target_bank, loop_bucket0}) : 0,
-        int'(loop_epoch), int'(commit_result), int'(commit_where), trace_entry, trace_pend);
+        int'(loop_epoch), int'(commit_result), int'(commit_where), trace_entry);
     if (!rst && verify_valid)
       ackf_cookie_result(int'(miss_head[REQ_W +: 3]), int'(verify_handle), int'(verify_pass),
-        int'(verify_cws), verify_valid && defer_head[1] ? 2 : int'(verify_again),
-        pend_push ? trace_pushed : -1);
+        int'(verify_cws), verify_valid && defer_head[1] ? 2 : int'(verify_again));
   end
 `endif
 
@@ -2661,17 +2462,6 @@ module flow_engine
   end
 
   logic [3:0]  merge_spacing;
-  logic        pend_wrote;
-  logic [PEND_W-1:0] pend_wrote_index;
-
-  always_ff @(posedge core_clk or posedge rst)
-    if (rst)
-      pend_wrote <= 1'b0;
-    else
-      pend_wrote <= pend_write;
-
-  always_ff @(posedge core_clk)
-    pend_wrote_index <= pend_write_index;
   logic [UNITS*ENTRY_W-1:0] updated_at_decision;
 
   always_ff @(posedge core_clk)
@@ -2711,22 +2501,6 @@ module flow_engine
       if (write_back)
         assert (merge_spacing == 4'd3)
           else $error("flow engine: write-back not four cycles after its merge");
-
-      // an insert merges with its own pending entry, filled and not yet left
-      if (merge_fire && (head_record[OR_KIND +: 3] == K_INSERT || head_record[OR_KIND +: 3] == K_LEARN))
-        assert ((pend_pick & pend_valid & pend_filled & ~pend_leaving) != '0 &&
-                pend_pick == PEND_DEPTH'(1) << head_record[OR_PEND +: PEND_W])
-          else $error("flow engine: insert merges without its pending entry %0d",
-                      head_record[OR_PEND +: PEND_W]);
-      if (merge_fire)
-        assert ((pend_pick & (pend_pick - 1'b1)) == '0 &&
-                (pend_pick == '0 || pend_pick == PEND_DEPTH'(1) << pend_pick_index))
-          else $error("flow engine: pending entries %b picked as %0d", pend_pick, pend_pick_index);
-
-      // no live pending entry is read from its RAM in the cycle after its write
-      if (merge_fire && (pend_pick & pend_valid & pend_filled & ~pend_leaving) != '0)
-        assert (!(pend_wrote && pend_wrote_index == pend_pick_index) || pend_override_next)
-          else $error("flow engine: pending entry %0d read a cycle after its write", pend_pick_index);
 
       // forwarding buffer must still hold every entry a merging operation can see
       if (merge_fire)

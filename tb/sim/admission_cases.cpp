@@ -7,7 +7,6 @@
 #include <functional>
 #include <map>
 #include <memory>
-#include <set>
 #include <vector>
 
 #include "case_util.h"
@@ -416,7 +415,6 @@ void phase_colliding_inserts(Harness& harness, Phases& phases, ackf::Random& ran
   // filled and first gave an entry back after that
   std::map<uint32_t, Time> insert_at, answer_at;
   std::map<uint32_t, int> answer_result;
-  std::set<uint32_t> answer_on_pending;
   size_t most_stashed = 0;
   Time stash_full = -1, stash_freed = -1;
   scoreboard.on_retire = [&](const ackf::TraceRecord& record, const ackf::OpOutcome& outcome) {
@@ -426,8 +424,6 @@ void phase_colliding_inserts(Harness& harness, Phases& phases, ackf::Random& ran
       answer_at[b0] = harness.bench.now();
       answer_result[b0] = outcome.result;
     }
-    if (record.kind == ackf::OP_LOOKUP && record.dir == 1 && outcome.where == ackf::kWherePending)
-      answer_on_pending.insert(b0);
     size_t stashed = scoreboard.model().table.stash_occupancy();
     if (stashed == ackf::kStashDepth && stash_full < 0) stash_full = harness.bench.now();
     if (stashed < ackf::kStashDepth && stash_full >= 0 && stash_freed < 0) stash_freed = harness.bench.now();
@@ -495,8 +491,6 @@ void phase_colliding_inserts(Harness& harness, Phases& phases, ackf::Random& ran
   uint32_t passed[8] = {};
   int least_verdict = INT32_MAX, most_verdict = -1;
   std::string relookup_ages;
-  Time worst_answer = -1;
-  unsigned answers_on_pending = 0;
   for (unsigned index = 0; index < sets.size(); index++) {
     const FrameRecord* ack = find_frame(harness, acks[index].index);
     const FrameRecord* answer = find_frame(harness, answers[index].index);
@@ -565,20 +559,14 @@ void phase_colliding_inserts(Harness& harness, Phases& phases, ackf::Random& ran
       if (answer->relookup == Relookup::Retired)
         relookup_ages += (relookup_ages.empty() ? "" : " ") + std::to_string(answer->relookup_age);
     }
-    bool on_pending = answer_on_pending.count(b0) > 0;
-    answers_on_pending += on_pending;
-    if (answer->transmitted) worst_answer = std::max(worst_answer, answer->left - answer->end);
     printf("%s: ACK on port %u passed at age %d and left at %.3f us, insert granted at age %d and at S8 %.3f us "
            "after the ACK left, answer on port %u started %.3f us after it, its first lookup at S8 %.3f us after it "
-           "(%s%s), %s, answer %s%s\n",
+           "(%s), %s, answer %s\n",
            set_name.c_str(), flow.client_port, ack->verdict_age, ack->left / 1e9, ack->grant_age,
            insert < 0 ? -1.0 : (insert - ack->left) / 1e9, flow.server_port, (answer->start - ack->left) / 1e9,
            lookup < 0 ? -1.0 : (lookup - ack->left) / 1e9,
-           lookup < 0 ? "none" : ackf::op_result_name(answer_result[b0]), on_pending ? " on the pending entry" : "",
-           relookup.c_str(), answer->transmitted ? "passed" : "dropped",
-           answer->transmitted ? (" " + std::to_string((answer->left - answer->end) / kNs) + " ns after its last byte")
-                                     .c_str()
-                               : "");
+           lookup < 0 ? "none" : ackf::op_result_name(answer_result[b0]), relookup.c_str(),
+           answer->transmitted ? "passed" : "dropped");
     Time started = answer->start;
     if (inject_once("admission-answer")) started += kUs;
     expect(harness, started - ack->left < 500 * kNs,
@@ -625,14 +613,12 @@ void phase_colliding_inserts(Harness& harness, Phases& phases, ackf::Random& ran
     expect_counter(harness, counter + "7 (dropped by a policy)", delta(PC_DROPPED_POLICY), 0);
     expect_counter(harness, counter + "15 (resolved late)", delta(PC_LATE), 0);
   }
-  printf("%s: most stash entries in use %zu, inserts held %zu, ACK verdict ages %d to %d, answers passed on a "
-         "pending entry %u, answers deferred %u, re-lookups granted %u (ages %s), moves %u, evictions %u, longest "
-         "wait from a cookie result to its grant %.3f us, longest insert after its frame left %.3f us, longest answer "
-         "%.3f us after its last byte\n",
-         name.c_str(), most_stashed, held.size(), most_verdict < 0 ? -1 : least_verdict, most_verdict,
-         answers_on_pending, deferred, relookups, relookup_ages.empty() ? "none" : relookup_ages.c_str(),
-         engine(6), engine(7), longest_wait / 1e9, scoreboard.insert_lag / 1e9,
-         worst_answer < 0 ? -1.0 : worst_answer / 1e9);
+  printf("%s: most stash entries in use %zu, inserts held %zu, ACK verdict ages %d to %d, answers deferred %u, "
+         "re-lookups granted %u (ages %s), moves %u, evictions %u, longest wait from a cookie result to its grant "
+         "%.3f us, longest insert after its frame left %.3f us\n",
+         name.c_str(), most_stashed, held.size(), most_verdict < 0 ? -1 : least_verdict, most_verdict, deferred,
+         relookups, relookup_ages.empty() ? "none" : relookup_ages.c_str(), engine(6), engine(7), longest_wait / 1e9,
+         scoreboard.insert_lag / 1e9);
   phases.end();
 }
 

@@ -3,7 +3,6 @@
 
 #include <algorithm>
 #include <cinttypes>
-#include <cmath>
 #include <cstdio>
 #include <cstdlib>
 #include <sstream>
@@ -364,7 +363,6 @@ void Scoreboard::excuse_window(Time from, Time to, unsigned port_mask, bool tabl
 
 void Scoreboard::table_cleared() {
   model_.table.clear();
-  pending_created_.clear();
   pending_moves_.clear();
   pending_move_times_.clear();
   orphaned_.insert(inserted_flows_.begin(), inserted_flows_.end());
@@ -546,18 +544,10 @@ void Scoreboard::s8_retire(const ackf::TraceRecord& record) {
 
   size_t occupancy_before = model_.table.stash_occupancy();
   ackf::OpOutcome outcome = ackf::replay(model_.table, record);
-  pending_visible(record, outcome, where.str() + (frame ? " " + frame_text(*frame) : std::string()));
-  if (record.kind == ackf::OP_LOOKUP && outcome.where == ackf::kWherePending) pending_passes++;
-  if (record.kind == ackf::OP_LOOKUP && outcome.pend >= 0 && outcome.result == ackf::RES_MISS) pending_fails++;
-  if (record.kind == ackf::OP_INSERT || record.kind == ackf::OP_LEARN) {
-    if (outcome.pend >= 0) pending_writes++;
-    if (!model_.table.pending().count(record.pend)) pending_created_.erase(record.pend);
-  }
   if (watch_queue() && record.kind != ackf::OP_SCRUB)
-    printf("queue: %.3f us %s%s, result %s, stash %zu%s\n", bench_.now() / 1e9, where.str().c_str(),
+    printf("queue: %.3f us %s%s, result %s, stash %zu\n", bench_.now() / 1e9, where.str().c_str(),
            frame && frame->relookup == Relookup::Retired && record.kind == ackf::OP_LOOKUP ? " (re-lookup)" : "",
-           ackf::op_result_name(outcome.result), model_.table.stash_occupancy(),
-           outcome.pend >= 0 ? (", pending entry " + std::to_string(outcome.pend)).c_str() : "");
+           ackf::op_result_name(outcome.result), model_.table.stash_occupancy());
   if (on_retire) on_retire(record, outcome);
   static const char* watched_flow = getenv("ACKF_WATCH_FLOW");
   if (watched_flow && frame && frame->generated.flow == atoll(watched_flow))
@@ -567,7 +557,6 @@ void Scoreboard::s8_retire(const ackf::TraceRecord& record) {
   if (frame && record.kind == ackf::OP_LOOKUP) {
     frame->tag_window_failed = outcome.result == ackf::RES_MISS && outcome.tag_hits_failed > 0;
     frame->lookup_key = record.key;
-    frame->lookup_segment = ackf::record_segment(record);
   }
   std::string difference = ackf::compare(record, outcome);
   verdicts_checked++;
@@ -601,27 +590,20 @@ void Scoreboard::s8_retire(const ackf::TraceRecord& record) {
     return;
   }
   if (record.kind == ackf::OP_LOOKUP) {
-    if (outcome.result == ackf::RES_HIT)
-      decide(*frame, Expect::Pass, outcome.where == ackf::kWherePending ? "hit on a pending entry" : "window hit");
-    else
-      frame->awaiting_cookie = true;
+    if (outcome.result == ackf::RES_HIT) decide(*frame, Expect::Pass, "window hit");
+    else frame->awaiting_cookie = true;
   } else if (frame->generated.flow >= 0) {
     // the verdict came with the cookie result; S8 only puts the flow in the table
     inserted_flows_.insert(frame->generated.flow);
   }
 }
 
-void Scoreboard::cookie_result(int port, int handle, bool valid, int cws, bool again, bool early, int pend) {
+void Scoreboard::cookie_result(int port, int handle, bool valid, int cws, bool again, bool early) {
   cookie_results++;
   verdicts_overdue();
-  bool known = port >= 0 && port <= 7 && by_handle_[port].count(handle);
-  if (pend != -1) pending_created(known ? &frames_.at(by_handle_[port][handle]) : nullptr, port, handle, valid, cws, pend);
-  if (early && known) {
+  if (early && port >= 0 && port <= 7 && by_handle_[port].count(handle)) {
     // the result of a miss sent round from the re-lookup slot is ignored
     FrameRecord& frame = frames_.at(by_handle_[port][handle]);
-    verdicts_checked++;
-    if (pend != -1)
-      mismatch("the ignored cookie result of " + frame_text(frame) + " created pending entry " + std::to_string(pend));
     if (!frame.early_cookie) early_deferral(frame, "its cookie result was ignored");
     frame.early_cookie = false;
     // the engine counts the check all the same
@@ -649,17 +631,6 @@ void Scoreboard::cookie_result(int port, int handle, bool valid, int cws, bool a
   frame.cookie_at = bench_.now();
   bool insert = valid || learn_active;
   judge_deferral(frame, valid, again);
-
-  // exactly a pass that is not deferred creates a pending entry
-  bool creates = insert && !again;
-  int shown = pend;
-  if (creates && inject_once("pending-uncreated")) shown = -1;
-  verdicts_checked++;
-  if (creates ? shown < 0 : shown != -1)
-    mismatch("the cookie result of " + frame_text(frame) +
-             (creates ? std::string(" passed but created no pending entry")
-                      : " created pending entry " + std::to_string(shown) + ", but " +
-                            (again ? "deferred its miss" : "failed")));
 
   // A deferred miss goes back into the insert queue. Any other result puts its verdict
   // on the bus in the next cycle, and a pass queues its insert, which is pending from
@@ -724,43 +695,6 @@ void Scoreboard::cookie_result(int port, int handle, bool valid, int cws, bool a
     frame.cookie_failed = true;
     decide(frame, Expect::Drop, "miss and invalid cookie");
   }
-}
-
-// The model's pending entry is built from the segment of the missed lookup's S8.
-void Scoreboard::pending_created(const FrameRecord* frame, int port, int handle, bool valid, int cws, int pend) {
-  if (!frame) return;   // reported as a cookie result of no missed lookup
-  ackf::Segment segment = frame->lookup_segment;
-  segment.port = static_cast<uint8_t>(port);
-  segment.handle = static_cast<uint8_t>(handle);
-  std::string error = model_.table.add_pending(pend, segment, valid ? static_cast<unsigned>(cws) : ackf::kLearnScale,
-                                               core_cycle(bench_.now()));
-  verdicts_checked++;
-  if (!error.empty()) mismatch("the cookie result of " + frame_text(*frame) + ": " + error);
-  if (pend >= 0) pending_created_[pend] = bench_.now();
-}
-
-// A lookup that names no pending entry and misses must not pass over the one pending
-// entry of its tag once that entry's cookie result came kPendingVisible cycles before
-// the S8, if the entry is of the lookup's b0. A younger one may or may not be seen, and
-// with two entries of the tag held the engine may consult neither.
-void Scoreboard::pending_visible(const ackf::TraceRecord& record, const ackf::OpOutcome& outcome,
-                                 const std::string& where) {
-  if (record.kind != ackf::OP_LOOKUP || record.pend != -1 || outcome.result != ackf::RES_MISS) return;
-  ackf::HashResult hash = ackf::hash_key(record.key, model_.table.seed());
-  const ackf::PendingEntry* only = nullptr;
-  unsigned tagged = 0;
-  for (const auto& [serial, entry] : model_.table.pending())
-    if (entry.tag == hash.tag) {
-      only = &entry;
-      tagged++;
-    }
-  if (tagged != 1 || only->bucket0 != hash.b0) return;
-  Time age = bench_.now() - pending_created_.at(only->serial);
-  verdicts_checked++;
-  if (inject_once("pending-unseen")) age = kPendingVisible * kCoreCycle;
-  if (2 * age < (2 * kPendingVisible - 1) * kCoreCycle) return;
-  mismatch(where + ": missed a pending entry it must see (entry " + std::to_string(only->serial) + ", cookie result " +
-           std::to_string(std::llround(static_cast<double>(age) / kCoreCycle)) + " cycles before its S8)");
 }
 
 // The engine compares a miss with the inserts pending in the cycle after its write-back
@@ -1057,8 +991,6 @@ void Scoreboard::engine_reset() {
   insert_queue_.clear();
   inserts_.clear();
   verdicts_due_.clear();
-  model_.table.clear_pending();
-  pending_created_.clear();
 }
 
 void Scoreboard::frame_transmitted(const TxFrame& tx) {
@@ -1347,9 +1279,6 @@ void Scoreboard::stash_report(const char* name) {
          figures.residences ? figures.residence_sum / 1e9 / figures.residences : 0.0, figures.residence_max / 1e9,
          figures.longest_chain, static_cast<unsigned long long>(figures.most_in_10us),
          static_cast<unsigned long long>(figures.most_in_100us));
-  printf("%s: pending entries: %llu lookups passed on one, %llu failed on one, %llu inserts wrote one\n", name,
-         static_cast<unsigned long long>(pending_passes), static_cast<unsigned long long>(pending_fails),
-         static_cast<unsigned long long>(pending_writes));
   size_t occupancy = figures.occupancy;
   figures = StashFigures();
   figures.occupancy = occupancy;
@@ -1472,7 +1401,7 @@ void Scoreboard::compare_untraced(unsigned port, uint32_t shed, uint32_t late) {
 // S8 trace from the flow engine
 extern "C" void ackf_s8_retire(int kind, int port, int handle, const svBitVecVal* key, int dir, int seq, int ack,
                                int len, int win, int flags, int cws, int stash_index, int scrub_addr, int epoch,
-                               int result, int where, const svBitVecVal* entry, int pend) {
+                               int result, int where, const svBitVecVal* entry) {
   tb::Bench* bench = tb::current_bench();
   if (!bench) return;
   ackf::TraceRecord record;
@@ -1495,8 +1424,6 @@ extern "C" void ackf_s8_retire(int kind, int port, int handle, const svBitVecVal
   record.where = where;
   uint32_t entry_words[3] = {entry[0], entry[1], entry[2] & 0xFF};
   record.entry = ackf::Word72::from_words(entry_words);
-  record.pend = pend;
-  record.cycle = tb::core_cycle(bench->now());
   bench->scoreboard().s8_retire(record);
 }
 
@@ -1520,7 +1447,7 @@ extern "C" void ackf_engine_reset() {
   if (bench) bench->scoreboard().engine_reset();
 }
 
-extern "C" void ackf_cookie_result(int port, int handle, int valid, int cws, int again, int pend) {
+extern "C" void ackf_cookie_result(int port, int handle, int valid, int cws, int again) {
   tb::Bench* bench = tb::current_bench();
-  if (bench) bench->scoreboard().cookie_result(port, handle, valid != 0, cws, again == 1, again == 2, pend);
+  if (bench) bench->scoreboard().cookie_result(port, handle, valid != 0, cws, again == 1, again == 2);
 }

@@ -3,7 +3,6 @@
 #define ACKF_SCOREBOARD_H
 
 #include <array>
-#include <cmath>
 #include <cstdint>
 #include <deque>
 #include <functional>
@@ -60,7 +59,6 @@ struct FrameRecord {
   bool cookie_failed = false;      // the missed lookup's cookie check failed outside learning
   bool start_late = false;         // dropped late by the hold buffer's start deadline
   ackf::Key lookup_key;             // key of its latest lookup at S8
-  ackf::Segment lookup_segment;     // that lookup's segment, as traced
   Time cookie_at = -1;              // its latest cookie result
   unsigned deferrals = 0;           // times its miss was deferred, never more than once
   Relookup relookup = Relookup::None;
@@ -145,10 +143,6 @@ constexpr int kVerdictPath = 4;
 // S1 grants a request, a re-lookup included, only while its age is at most this
 constexpr int kDiscardAge = 124;
 constexpr Time kCoreCycle = 40 * kNs / 3;
-inline int64_t core_cycle(Time time) { return std::llround(static_cast<double>(time) / kCoreCycle); }
-// A lookup must see every pending entry whose cookie result came this many core cycles
-// or more before its S8.
-constexpr int kPendingVisible = 12;
 // preamble and SFD on the receive pins
 constexpr Time kPreambleTime = 64 * kNs;
 
@@ -214,7 +208,7 @@ class Scoreboard {
   std::vector<Time>* s8_times = nullptr;   // when set, the time of every S8 retirement
   // every S8 retirement with what the model made of it, after the replay
   std::function<void(const ackf::TraceRecord&, const ackf::OpOutcome&)> on_retire;
-  void cookie_result(int port, int handle, bool valid, int cws, bool again, bool early = false, int pend = -1);
+  void cookie_result(int port, int handle, bool valid, int cws, bool again, bool early = false);
   void insert_granted(int port, int handle, int age);
   void relookup_taken(int port, int handle, int age, bool discard, bool slot = false);
   void engine_verdict(int port, int handle, bool pass, int age);
@@ -241,8 +235,6 @@ class Scoreboard {
   // could defer, deferred or not
   uint64_t deferrals_optional_taken = 0, deferrals_optional_left = 0;
   int oldest_relookup = -1;
-  // lookups that passed and failed on a pending entry, and inserts that wrote one
-  uint64_t pending_passes = 0, pending_fails = 0, pending_writes = 0;
   int latest_grant_age = -1;   // oldest age at which an insert was granted
   uint64_t start_lates = 0;   // frames dropped by their start deadline
   // least time from such a drop's earliest deadline to the next frame of its port
@@ -285,9 +277,6 @@ class Scoreboard {
   bool early_deferral(FrameRecord& frame, const char* what);
   void relookup_outcome(FrameRecord& frame, int port, int handle, int age, bool discard);
   uint64_t slot_frame_ = UINT64_MAX;  // the frame last sent round from the re-lookup slot
-  void pending_created(const FrameRecord* frame, int port, int handle, bool valid, int cws, int pend);
-  void pending_visible(const ackf::TraceRecord& record, const ackf::OpOutcome& outcome, const std::string& where);
-  std::map<int, Time> pending_created_;   // cookie result of each pending entry the model holds
   bool loss_allowed() const { return allow_legit_shed || allow_legit_late || allow_refusal; }
   void decide(FrameRecord& frame, Expect expect, const std::string& reason);
   bool excused_at(unsigned port, Time time, bool table) const;

@@ -35,8 +35,6 @@ constexpr unsigned kTimeMask = (1u << 10) - 1;
 constexpr unsigned kRequestAge = 35;
 constexpr unsigned kDiscardAge = 124;
 constexpr unsigned kVerdictBudget = 192 - 4;
-// a lookup must see the pending entry whose cookie result came this many cycles before its S8
-constexpr uint64_t kPendingVisible = 10;
 constexpr uint64_t kNever = ~uint64_t(0);
 
 // request layout of the insert queue entry: re-lookup flag, learning flag, cookie scale,
@@ -97,7 +95,6 @@ struct PendingInsert {
   unsigned key = 0;  // port << 8 | handle
   HashResult hash;
   uint64_t serial = 0;
-  int pend = -1;  // the engine's serial of its pending entry
   uint64_t pushed = 0, granted = kNever, retired = kNever;
   bool held = false;  // waited at the queue head for a stash entry
 };
@@ -158,15 +155,6 @@ struct Bench {
   uint64_t inserts_held = 0, late_verdicts = 0;
   unsigned worst_verdict_age = 0;
 
-  // cookie result cycle of each pending entry the model holds, and whether another of
-  // its b0 and tag was pending then
-  struct PendingMark {
-    uint64_t cycle = 0;
-    bool twin = false;
-  };
-  std::map<int, PendingMark> pending_marks;
-  uint64_t pending_passes = 0, pending_fails = 0, pending_writes = 0;
-
   // SRAM
   std::vector<std::array<uint32_t, 3>> sram;
   std::deque<PendingRead> reads;
@@ -179,8 +167,7 @@ struct Bench {
   uint64_t events[16] = {};
   uint64_t cookie_valid = 0, cookie_invalid = 0;
   uint64_t merges = 0, waiting = 0;
-  uint64_t stash_waits = 0;
-  uint64_t ignored_after_discard = 0;  // cookie results of misses discarded from the slot   // cycles in which an insert waits for a free stash entry
+  uint64_t stash_waits = 0;   // cycles in which an insert waits for a free stash entry
 
   Bench() : model(HashSeed{}, 7), sram(1u << 19) {
     context = std::make_unique<VerilatedContext>();
@@ -557,21 +544,19 @@ struct Bench {
     request.s8_cycle = cycle;
   }
 
-  // the serial of the insert's pending entry
-  int insert_retired(unsigned key) {
+  void insert_retired(unsigned key) {
     for (PendingInsert& insert : inserts)
       if (insert.key == key && insert.retired == kNever && insert.granted != kNever) {
         insert.retired = cycle;
-        return insert.pend;
+        return;
       }
     fail("insert retired with no pending insert granted");
-    return -1;
   }
 
   // A miss whose cookie fails outside a learning interval is deferred exactly when an
   // insert of its b0 and tag was pending after its write-back, unless it is a
   // re-lookup already. Every other cookie result gives its verdict in the next cycle.
-  void cookie_decided(unsigned key, Request& request, bool valid, bool again, bool early, int pend) {
+  void cookie_decided(unsigned key, Request& request, bool valid, bool again, bool early) {
     if (early) {
       // the result of a miss sent round early is ignored
       if (!request.early_cookie) early_deferral(key, request, "cookie result ignored");
@@ -608,7 +593,6 @@ struct Bench {
       insert.key = key;
       insert.hash = hash;
       insert.serial = insert_serial++;
-      insert.pend = pend;
       insert.pushed = cycle;
       inserts.push_back(insert);
     }
@@ -733,92 +717,6 @@ struct Bench {
     outstanding.clear();
     inserts.clear();
     verdicts_due.clear();
-    pending_marks.clear();
-  }
-
-  // A valid cookie that is not deferred or ignored, and a learning miss, create the
-  // model's pending entry from the request's segment.
-  void pending_created(unsigned key, const Request& request, bool valid, unsigned cws, int again, int pend) {
-    bool creates = again == 0 && (valid || top->learn_active);
-    int shown = pend;
-    if (creates && inject("pending-uncreated")) shown = -1;
-    char text[200];
-    if (creates ? shown < 0 : shown != -1) {
-      std::snprintf(text, sizeof text, "cookie result of port %u handle %u created %s pending entry", key >> 8,
-                    key & 0xff, shown < 0 ? "no" : "a");
-      fail(text);
-    }
-    if (pend == -1) return;
-    HashResult hash = hash_key(request.segment.key, seed);
-    PendingMark mark;
-    mark.cycle = cycle;
-    for (const auto& [serial, entry] : model.pending())
-      if (serial != pend && entry.bucket0 == hash.b0 && entry.tag == hash.tag) mark.twin = true;
-    std::string error = model.add_pending(pend, request.segment, valid ? cws : kLearnScale, static_cast<int64_t>(cycle));
-    if (!error.empty()) {
-      std::snprintf(text, sizeof text, "cookie result of port %u handle %u: %s", key >> 8, key & 0xff, error.c_str());
-      fail(text);
-    }
-    if (pend >= 0) pending_marks[pend] = mark;
-  }
-
-  // A lookup that misses and names no pending entry must not pass over the one entry of
-  // its tag held, if it is of the lookup's b0 and its cookie result came kPendingVisible
-  // cycles before the S8, whatever the slots and the stash hold.
-  void pending_visible(const TraceRecord& r, const OpOutcome& outcome) {
-    if (r.kind != OP_LOOKUP || outcome.result != RES_MISS) return;
-    int pend = r.pend;
-    if (pend >= 0 && inject("pending-unseen")) pend = -1;
-    if (pend != -1) return;
-    HashResult hash = hash_key(r.key, seed);
-    int only = -1;
-    unsigned tagged = 0;
-    for (const auto& [serial, entry] : model.pending())
-      if (entry.tag == hash.tag) {
-        only = serial;
-        ++tagged;
-      }
-    if (tagged != 1 || model.pending().at(only).bucket0 != hash.b0) return;
-    auto mark = pending_marks.find(only);
-    if (mark == pending_marks.end()) return;
-    uint64_t age = cycle - mark->second.cycle;
-    if (age < kPendingVisible) return;
-    char text[200];
-    std::snprintf(text, sizeof text,
-                  "lookup of port %d handle %d missed a pending entry it must see (entry %d, cookie result %llu "
-                  "cycles before its S8)",
-                  r.port, r.handle, only, (unsigned long long)age);
-    fail(text);
-  }
-
-  // A lookup names an entry only when no other entry of its tag was surely filled at its
-  // merge, and an insert names its own.
-  void pending_named(const TraceRecord& r, int own) {
-    char text[200];
-    if (r.kind == OP_LOOKUP && r.pend != -1) {
-      HashResult hash = hash_key(r.key, seed);
-      int beside = -1;
-      for (const auto& [serial, entry] : model.pending()) {
-        auto mark = pending_marks.find(serial);
-        if (serial == r.pend || entry.tag != hash.tag || mark == pending_marks.end()) continue;
-        if (cycle - mark->second.cycle > uint64_t(kMergeToS8 + kPendingFill + kPendingFillSlack)) beside = serial;
-      }
-      if (beside < 0 && inject("pending-two-named")) beside = r.pend + 1;
-      if (beside >= 0) {
-        std::snprintf(text, sizeof text,
-                      "lookup of port %d handle %d consulted pending entry %d beside entry %d of its tag", r.port,
-                      r.handle, r.pend, beside);
-        fail(text);
-      }
-    }
-    if (r.kind == OP_INSERT || r.kind == OP_LEARN) {
-      if (inject("insert-pend-other")) ++own;
-      if (r.pend != own) {
-        std::snprintf(text, sizeof text, "insert of port %d handle %d wrote pending entry %d, its own is %d", r.port,
-                      r.handle, r.pend, own);
-        fail(text);
-      }
-    }
   }
 
   bool wait_ready(uint64_t limit = 20000) {
@@ -1721,7 +1619,7 @@ bool case_closed_pair(Bench& b) {
 extern "C" void ackf_s8_retire(int kind, int port, int handle, const svBitVecVal* key, int dir,
                                int seq, int ack, int len, int win, int flags, int cws,
                                int stash_index, int scrub_addr, int epoch, int result, int where,
-                               const svBitVecVal* entry, int pend) {
+                               const svBitVecVal* entry) {
   Bench& b = *bench;
   Retired retired;
   TraceRecord& r = retired.record;
@@ -1744,8 +1642,6 @@ extern "C" void ackf_s8_retire(int kind, int port, int handle, const svBitVecVal
   r.where = where;
   uint32_t entry_words[3] = {entry[0], entry[1], entry[2] & 0xff};
   r.entry = Word72::from_words(entry_words);
-  r.pend = pend;
-  r.cycle = static_cast<int64_t>(b.cycle);
   retired.cycle = b.cycle;
   if (b.s3_cycles.empty()) {
     b.fail("retirement without an S3 read");
@@ -1754,17 +1650,9 @@ extern "C" void ackf_s8_retire(int kind, int port, int handle, const svBitVecVal
     b.s3_cycles.pop_front();
   }
   unsigned request_key = (static_cast<unsigned>(port) << 8) | static_cast<unsigned>(handle);
-  int own = -1;
   if (kind == OP_LOOKUP) b.lookup_retired(request_key, result == RES_HIT);
-  if (kind == OP_INSERT || kind == OP_LEARN) own = b.insert_retired(request_key);
-  b.pending_named(r, own);
+  if (kind == OP_INSERT || kind == OP_LEARN) b.insert_retired(request_key);
   OpOutcome outcome = replay(b.model, r);
-  b.pending_visible(r, outcome);
-  if (kind == OP_LOOKUP && outcome.pend >= 0) ++(outcome.result == RES_HIT ? b.pending_passes : b.pending_fails);
-  if (kind == OP_INSERT || kind == OP_LEARN) {
-    if (outcome.pend >= 0) ++b.pending_writes;
-    if (!b.model.pending().count(pend)) b.pending_marks.erase(pend);
-  }
   std::string difference = compare(r, outcome);
   if (!difference.empty()) {
     ++b.mismatches;
@@ -1777,19 +1665,14 @@ extern "C" void ackf_s8_retire(int kind, int port, int handle, const svBitVecVal
   if (b.on_retire) b.on_retire(retired);
 }
 
-extern "C" void ackf_cookie_result(int port, int handle, int valid, int cws, int again, int pend) {
+extern "C" void ackf_cookie_result(int port, int handle, int valid, int cws, int again) {
   Bench& b = *bench;
   if (valid) ++b.cookie_valid;
   else ++b.cookie_invalid;
   unsigned key = (static_cast<unsigned>(port) << 8) | static_cast<unsigned>(handle);
   auto found = b.outstanding.find(key);
   // a miss sent round early can be discarded from the slot before its result comes
-  if (found == b.outstanding.end() && again == 2 && b.discarded.count(key)) {
-    ++b.ignored_after_discard;
-    if (pend != -1 || inject("pending-ignored-created"))
-      b.fail("ignored cookie result of a discarded re-lookup created a pending entry");
-    return;
-  }
+  if (found == b.outstanding.end() && again == 2 && b.discarded.count(key)) return;
   if (found == b.outstanding.end()) {
     b.fail("cookie result for no outstanding request");
     return;
@@ -1799,8 +1682,7 @@ extern "C" void ackf_cookie_result(int port, int handle, int valid, int cws, int
   CookieResult expected = b.cookies.verify(sender_tuple(s.key, s.dir), s.ack);
   if (expected.valid != (valid != 0) || (valid && expected.cws != static_cast<unsigned>(cws)))
     b.fail("cookie result differs from the model");
-  b.pending_created(key, request, valid != 0, static_cast<unsigned>(cws), again, pend);
-  b.cookie_decided(key, request, valid != 0, again == 1, again == 2, pend);
+  b.cookie_decided(key, request, valid != 0, again == 1, again == 2);
 }
 
 // A lookup granted at an age of exactly the discard age, one a cycle older discarded,
@@ -1959,9 +1841,8 @@ bool case_epoch_steps(Bench& b) {
 // first. Every ACK passes at its cookie result, and its server answers with data in that
 // cycle. An insert is held exactly when there are more of them than stash entries, and a
 // held insert waits for a whole move chain. An answer that reaches S8 before its flow's
-// insert passes on the pending entry. One deferred behind a held insert can grow too old
-// for its re-lookup and be discarded. No answer may be dropped, and only one behind a held
-// insert discarded.
+// insert is deferred behind it, and behind a held insert its re-lookup grows too old and
+// is discarded. No answer may be dropped, and only one behind a held insert discarded.
 bool displacing_inserts(Bench& b, const char* name, unsigned count, uint64_t seed) {
   Random random(seed);
   unsigned acks_passed = 0, answers = 0, answers_deferred = 0, answers_discarded = 0, discarded_unheld = 0;
@@ -1999,11 +1880,7 @@ bool displacing_inserts(Bench& b, const char* name, unsigned count, uint64_t see
         ++acks_passed;
         Flow& flow = flows[found->second];
         replies[(flow.server_port << 8) | b.next_handle[flow.server_port]] = key;
-        Segment answer = server_data(flow, 4);
-        // Answers pass on the pending entry, so to see the check below fail the
-        // injection first makes them fail there and be deferred.
-        if (injecting("displacing-held")) answer.ack += 0x40000000u;
-        b.offer(flow.server_port, answer);
+        b.offer(flow.server_port, server_data(flow, 4));
       }
       waiting.erase(found);
     };
@@ -2017,7 +1894,7 @@ bool displacing_inserts(Bench& b, const char* name, unsigned count, uint64_t see
       bool held = false;
       for (const PendingInsert& insert : b.inserts)
         if (insert.key == found->second && insert.held) held = true;
-      if (injecting("displacing-held")) held = false;
+      if (inject("displacing-held")) held = false;
       if (!held) ++discarded_unheld;
       replies.erase(found);
     };
@@ -2294,11 +2171,11 @@ bool case_closed_held(Bench& b) {
 
 // A full table and four displacing inserts, so every stash entry holds a chain of moves
 // and every further insert is held until one of the chains ends.
-bool fill_stash(Bench& b, Random& random, const std::function<bool(unsigned, uint32_t)>& keep_empty = nullptr) {
+bool fill_stash(Bench& b, Random& random) {
   b.top->epoch_period_ms = 0;
   b.table_reset();
   if (!b.wait_ready()) return false;
-  b.prefill(1.0, random, keep_empty);
+  b.prefill(1.0, random);
   for (unsigned p = 0; p < 4; ++p) b.offer(p, handshake_ack(make_flow(b, random_tuple(random), p)));
   for (unsigned t = 0; t < 2000 && b.model.stash_occupancy() < kStashDepth; ++t) b.step();
   if (b.model.stash_occupancy() < kStashDepth) {
@@ -2328,12 +2205,8 @@ struct Watched {
   unsigned key = ~0u;
   std::vector<uint64_t> s8;        // write-back of each lookup
   std::vector<bool> hits;
-  std::vector<int> where, pend;
   std::vector<bool> again;         // each cookie result
-  int created = -1;                // pending entry its cookie result created
-  bool twin = false;               // and whether another of its b0 and tag was pending
   int verdict = -1;                // 0 drop, 1 pass
-  uint64_t verdict_age = 0;
   bool discarded = false;
 };
 
@@ -2352,34 +2225,14 @@ struct Watch {
       if (Watched* w = find((static_cast<unsigned>(r.record.port) << 8) | static_cast<unsigned>(r.record.handle))) {
         w->s8.push_back(r.cycle);
         w->hits.push_back(r.record.result == RES_HIT);
-        w->where.push_back(r.record.where);
-        w->pend.push_back(r.record.pend);
       }
     };
-    b.on_cookie = [this, &b](unsigned port, unsigned handle, bool, bool again) {
-      Watched* w = find((port << 8) | handle);
-      if (!w) return;
-      w->again.push_back(again);
-      if (!b.inserts.empty() && b.inserts.back().key == w->key && b.inserts.back().pushed == b.cycle) {
-        w->created = b.inserts.back().pend;
-        auto mark = b.pending_marks.find(w->created);
-        w->twin = mark != b.pending_marks.end() && mark->second.twin;
-      }
+    b.on_cookie = [this](unsigned port, unsigned handle, bool, bool again) {
+      if (Watched* w = find((port << 8) | handle)) w->again.push_back(again);
     };
     b.on_relookup_discard = [this](unsigned port, unsigned handle) {
       if (Watched* w = find((port << 8) | handle)) w->discarded = true;
     };
-  }
-
-  // a verdict, before the bench forgets its request
-  Watched* verdict(Bench& b, unsigned port, unsigned handle, bool pass) {
-    unsigned key = (port << 8) | handle;
-    Watched* w = find(key);
-    if (!w) return nullptr;
-    w->verdict = pass;
-    auto found = b.outstanding.find(key);
-    if (found != b.outstanding.end()) w->verdict_age = b.cycle - found->second.born_cycle;
-    return w;
   }
 
   static void detach(Bench& b) {
@@ -2403,111 +2256,55 @@ bool insert_written(const Bench& b, unsigned key) {
   return false;
 }
 
-const PendingInsert* insert_of(const Bench& b, unsigned key) {
-  for (const PendingInsert& insert : b.inserts)
-    if (insert.key == key) return &insert;
-  return nullptr;
-}
-
-// S8 of the insert of this request, kNever while it is pending
-uint64_t insert_s8(const Bench& b, unsigned key) {
-  const PendingInsert* insert = insert_of(b, key);
-  return insert ? insert->retired : kNever;
-}
-
-// table entries (slots and stash) that carry the flow's tag
-unsigned entries_of(const Bench& b, const Flow& flow) {
-  unsigned count = 0;
-  for (unsigned c = 0; c < 4; ++c) {
-    uint32_t address = sram_address(c >> 1, c < 2 ? flow.hash.b0 : flow.hash.b1, c & 1);
-    if (b.model.valid(address) && b.model.word(address).field(51, 21) == flow.hash.tag) ++count;
-  }
-  for (unsigned i = 0; i < kStashDepth; ++i) {
-    const StashEntry& entry = b.model.stash(i);
-    if (entry.valid && entry.data.field(51, 21) == flow.hash.tag) ++count;
-  }
-  return count;
-}
-
-// S1 has granted the request: it has left its port's holding register
-bool left_holding(Bench& b, unsigned key) {
-  unsigned port = key >> 8;
-  if (b.discarded.count(key)) return true;
-  if (!b.outstanding.count(key)) return false;
-  return b.held_key[port] != key || (b.queues[port].empty() && ((b.top->req_ready >> port) & 1u));
-}
-
 void offer_watched(Bench& b, unsigned port, const Segment& segment, bool legit, Watched& watched) {
   watched.key = (port << 8) | b.next_handle[port];
   b.offer(port, segment, legit);
 }
 
-// A handshake ACK (A) and the client's first data segment (D) right behind it, both
-// with the cookie, while every stash entry holds a move chain. D reaches S8 before A's
-// cookie result, misses and queues a second insert of the flow. A's pair keeps a free
-// slot, so the second insert is granted once the first is written. Right after A's pass
-// verdict come the server's ACK of D's data (S), a forged ACK on the flow's 4-tuple (F),
-// a retransmission of A (R) and a forged ACK of an unrelated flow (U), and once F has
-// been taken, the handshake ACK (B) of another flow with A's b0, b1 and tag. S and F
-// fail on A's entry, pending or written, and are deferred behind both inserts. S then
-// passes on the flow that D's insert updated. F misses again while B's insert is
-// pending and is dropped, since a re-lookup is never deferred twice. R passes at its
-// first S8, U is dropped at its cookie result, and B fails on A's entry and inserts.
-// The ACK is offered a few cycles after the longest move chain in the stash has made a
-// given number of moves, which sets how long its insert is held, and the rounds step
-// across the range in which the re-lookups are granted in time.
+// A handshake ACK whose insert waits for a stash entry, and right after its pass verdict
+// four segments: the server's first data segment (S), a forged ACK on the flow's 4-tuple
+// (F), a retransmission of the handshake ACK behind it (R) and a forged ACK of an
+// unrelated flow (U). S and F miss while the insert is pending and are deferred behind
+// it. S then passes on the new entry, F misses again while R's insert is pending and
+// is dropped, since a re-lookup is never deferred twice, and U is dropped at its cookie
+// result. The ACK is offered when the longest move chain in the stash has made a given
+// number of moves, which sets how long its insert is held, and the rounds step that
+// number across the range in which the re-lookups are granted in time.
 bool case_deferral(Bench& b) {
   Random random(1818);
-  HashSeed saved = b.seed;
-  weaken_seed(b);
   unsigned answers_passed = 0, forged_dropped = 0, unrelated_dropped = 0, twice_refused = 0;
-  unsigned second_inserts = 0, repeats_pending = 0;
-  for (unsigned round = 0; round < 12; ++round) {
-    unsigned moves = 28 + round / 4, delay = 6 * (round % 4);
-    std::vector<Flow> family;
-    if (!build_family(b, random, "deferral", family)) return false;
-    Flow flow = family[0], other = family[1];
-    other.client_port = 3;
-    other.server_port = 7;
-    uint32_t pair0 = flow.hash.b0;
-    if (!fill_stash(b, random, [&](unsigned bank, uint32_t bucket) { return bank == 0 && bucket == pair0; }))
-      return false;
+  for (unsigned moves = 24; moves <= 30; ++moves) {
+    if (!fill_stash(b, random)) return false;
     for (unsigned t = 0; t < 4000 && longest_chain(b) < moves; ++t) b.step();
     if (b.model.stash_occupancy() < kStashDepth || longest_chain(b) < moves) {
       b.fail("deferral: the stash emptied before the chain reached its mark");
       return false;
     }
-    b.run(delay);
 
-    Watched ack, data, answer, forged, repeat, unrelated, alias;
+    Flow flow = make_flow(b, random_tuple(random), 0);
+    Watched ack, answer, forged, repeat, unrelated;
     Watch watch;
-    watch.list = {&ack, &data, &answer, &forged, &repeat, &unrelated, &alias};
+    watch.list = {&ack, &answer, &forged, &repeat, &unrelated};
     watch.attach(b);
-    Segment handshake = handshake_ack(flow);
-    offer_watched(b, flow.client_port, injecting("deferral-ack-forged") ? forged_on(flow) : handshake, true, ack);
-    Segment first_data = client_data(flow, kJump);
-    bool late_data = injecting("deferral-data-late");
-    if (!late_data) offer_watched(b, flow.client_port, first_data, true, data);
-    bool late_answer = injecting("deferral-answer-late"), late_repeat = injecting("deferral-retransmission-late");
-    bool answer_offered = false, repeat_offered = false, alias_offered = injecting("deferral-no-alias");
-    Segment retransmission = handshake;
-    if (injecting("deferral-retransmission-forged")) retransmission.ack += 0x40000000u;
+    offer_watched(b, flow.client_port, injecting("deferral-ack-forged") ? forged_on(flow) : handshake_ack(flow), true,
+                  ack);
+    bool late_answer = injecting("deferral-answer-late");
+    bool answer_offered = false;
     b.on_verdict = [&](unsigned port, unsigned handle, bool pass) {
-      Watched* w = watch.verdict(b, port, handle, pass);
-      if (w != &ack || !pass) return;
-      if (late_data) offer_watched(b, flow.client_port, first_data, true, data);
+      unsigned key = (port << 8) | handle;
+      if (Watched* w = watch.find(key)) w->verdict = pass;
+      if (key != ack.key || !pass) return;
       if (!late_answer) {
-        Segment reply = server_ack(flow);
-        if (injecting("deferral-answer-forged")) reply.seq += 0x80000000u;
-        offer_watched(b, flow.server_port, reply, true, answer);
+        Segment data = server_data(flow, 4);
+        if (injecting("deferral-answer-forged")) data.seq += 0x80000000u;
+        offer_watched(b, flow.server_port, data, true, answer);
         answer_offered = true;
       }
       Segment forgery = injecting("deferral-forged-legit") ? client_ack(flow) : forged_on(flow);
       offer_watched(b, flow.client_port, forgery, false, forged);
-      if (!late_repeat) {
-        offer_watched(b, flow.client_port, retransmission, true, repeat);
-        repeat_offered = true;
-      }
+      Segment retransmission = handshake_ack(flow);
+      if (injecting("deferral-retransmission-forged")) retransmission.ack += 1;
+      if (!injecting("deferral-no-retransmission")) offer_watched(b, flow.client_port, retransmission, true, repeat);
       Segment stranger = forged_ack(random);
       if (injecting("deferral-unrelated-valid")) stranger = handshake_ack(make_flow(b, random_tuple(random), 1));
       if (injecting("deferral-unrelated-on-flow")) {
@@ -2516,21 +2313,10 @@ bool case_deferral(Bench& b) {
       }
       offer_watched(b, 1, stranger, false, unrelated);
     };
-    for (unsigned t = 0; t < 20000 && !(answer_offered && repeat_offered && alias_offered); ++t) {
-      bool written = insert_written(b, ack.key) && insert_written(b, data.key);
-      if (late_answer && !answer_offered && written) {
-        offer_watched(b, flow.server_port, server_ack(flow), true, answer);
+    for (unsigned t = 0; t < 20000 && !answer_offered; ++t) {
+      if (late_answer && insert_written(b, ack.key)) {
+        offer_watched(b, flow.server_port, server_data(flow, 4), true, answer);
         answer_offered = true;
-      }
-      if (late_repeat && !repeat_offered && insert_written(b, ack.key)) {
-        offer_watched(b, flow.client_port, retransmission, true, repeat);
-        repeat_offered = true;
-      }
-      if (!alias_offered && forged.key != ~0u && left_holding(b, forged.key)) {
-        Segment knock = handshake_ack(other);
-        if (injecting("deferral-alias-forged")) knock.ack += 0x40000000u;
-        offer_watched(b, other.client_port, knock, true, alias);
-        alias_offered = true;
       }
       b.step();
     }
@@ -2539,109 +2325,74 @@ bool case_deferral(Bench& b) {
     if (!drained) return false;
 
     // outcome of each
-    const PendingInsert* second = data.key == ~0u ? nullptr : insert_of(b, data.key);
-    bool second_queued = data.created >= 0 && data.twin && !data.s8.empty() && !data.hits[0];
     bool answer_deferred = !answer.again.empty() && answer.again[0] && !injecting("deferral-answer-undeferred");
-    bool answer_behind = !answer.s8.empty() && !answer.hits[0] &&
-                         (insert_pending_at(b, ack.key, answer.s8[0]) || insert_pending_at(b, data.key, answer.s8[0]));
-    bool answer_on_second = answer_deferred && answer.s8.size() == 2 && second && second->retired < answer.s8[1] &&
-                            insert_pending_at(b, data.key, answer.s8[0]);
+    bool answer_behind = !answer.s8.empty() && insert_pending_at(b, ack.key, answer.s8[0]);
     bool forged_deferred = !forged.again.empty() && forged.again[0];
-    bool twice = forged.again.size() == 2 && forged.s8.size() == 2 && insert_pending_at(b, alias.key, forged.s8[1]);
-    bool unrelated_beside = !unrelated.s8.empty() && (insert_pending_at(b, ack.key, unrelated.s8[0]) ||
-                                                      insert_pending_at(b, data.key, unrelated.s8[0]));
-    bool repeat_first = repeat.s8.size() == 1 && repeat.hits[0] && repeat.again.empty() && repeat.verdict == 1;
-    bool repeat_pending = repeat_first && repeat.where[0] == kWherePending && repeat.pend[0] == ack.created;
-    std::printf("deferral: chain at %u moves and %u cycles; data segment %s; server segment %s%s, %s; retransmission %s; forged "
-                "ACK %s, %s%s; unrelated miss %s, %s; other flow's ACK %s\n",
-                moves, delay, second_queued ? "missed, second insert queued" : "queued no second insert",
-                answer_behind ? "failed behind the inserts, " : "", answer_deferred ? "deferred" : "not deferred",
+    bool twice = forged.again.size() == 2 && forged.s8.size() == 2 && insert_pending_at(b, repeat.key, forged.s8[1]);
+    bool unrelated_beside = !unrelated.s8.empty() && insert_pending_at(b, ack.key, unrelated.s8[0]);
+    std::printf("deferral: chain at %u moves; server segment %s%s, %s; forged ACK %s, %s%s; unrelated miss "
+                "%s, %s\n",
+                moves, answer_behind ? "behind the insert, " : "", answer_deferred ? "deferred" : "not deferred",
                 answer.discarded ? "re-lookup discarded"
-                : answer.verdict == 1 ? (answer.s8.size() == 2 ? (answer_on_second ? "passed on its re-lookup behind the second insert" : "passed on its re-lookup") : "passed")
-                                      : "no pass",
-                repeat_pending ? "passed on the pending entry" : repeat_first ? "passed in the table" : "did not pass at once",
+                                 : answer.verdict == 1 ? (answer.s8.size() == 2 ? "passed on its re-lookup" : "passed")
+                                                       : "no pass",
                 forged_deferred ? "deferred" : "not deferred",
                 forged.discarded ? "re-lookup discarded" : forged.verdict == 0 ? "dropped" : "not dropped",
-                twice ? " with the other flow's insert pending at its re-lookup" : "",
+                twice ? " with the retransmission's insert pending at its re-lookup" : "",
                 unrelated.again.empty() || unrelated.again[0] ? "deferred" : "not deferred",
-                unrelated.verdict == 0 ? "dropped" : "not dropped", alias.verdict == 1 ? "passed" : "did not pass");
+                unrelated.verdict == 0 ? "dropped" : "not dropped");
 
     // every round
     if (ack.verdict != 1) b.fail("deferral: the handshake ACK did not pass");
-    if (data.verdict != 1) b.fail("deferral: the client's data segment did not pass");
-    if (repeat.verdict != 1) b.fail("deferral: the retransmitted handshake ACK did not pass");
-    if (!repeat_first) b.fail("deferral: the retransmitted handshake ACK did not pass at its first S8");
-    if (alias.key != ~0u && alias.verdict != 1)
-      b.fail("deferral: the handshake ACK of the flow with the same b0 and tag did not pass");
-    if (answer_behind && !answer_deferred) b.fail("deferral: a server segment that failed behind the pending inserts was not deferred");
+    if (repeat.key != ~0u && repeat.verdict != 1) b.fail("deferral: the retransmitted handshake ACK did not pass");
+    if (answer_behind && !answer_deferred) b.fail("deferral: a server segment that missed the pending insert was not deferred");
     if (answer.verdict == 0) b.fail("deferral: the server segment was dropped");
     if (!unrelated.again.empty() && unrelated.again[0]) b.fail("deferral: the unrelated miss was deferred");
     if (unrelated.verdict != 0) b.fail("deferral: the unrelated miss was not dropped");
     if (forged.verdict == 1) b.fail("deferral: the forged ACK on the pending flow passed");
 
-    if (second_queued) ++second_inserts;
-    if (repeat_pending) ++repeats_pending;
-    if (answer_on_second && answer.verdict == 1 && answer.hits[1]) ++answers_passed;
+    if (answer_deferred && answer.verdict == 1 && answer.s8.size() == 2 && answer.hits[1]) ++answers_passed;
     if (forged_deferred && forged.verdict == 0 && forged.s8.size() == 2 && !forged.hits[1]) ++forged_dropped;
     if (twice && !forged.again[1] && forged.verdict == 0) ++twice_refused;
     if (unrelated_beside && !unrelated.again[0] && unrelated.verdict == 0) ++unrelated_dropped;
   }
-  std::printf("deferral: %u data segments queued a second insert, %u server segments deferred behind it and passed "
-              "on their re-lookup, %u retransmissions passed on the pending entry, %u forged ACKs deferred and dropped "
-              "after it, %u of them with a matching insert pending at the re-lookup, %u unrelated misses dropped "
-              "beside a pending insert\n",
-              second_inserts, answers_passed, repeats_pending, forged_dropped, twice_refused, unrelated_dropped);
-  if (second_inserts == 0) b.fail("deferral: no data segment queued a second insert of its flow");
-  if (answers_passed == 0)
-    b.fail("deferral: no server segment was deferred behind the second insert and then passed on its re-lookup");
-  if (repeats_pending == 0) b.fail("deferral: no retransmitted handshake ACK passed on the pending entry");
+  std::printf("deferral: %u server segments deferred and passed on their re-lookup, %u forged ACKs deferred and "
+              "dropped after it, %u of them with a matching insert pending at the re-lookup, %u unrelated misses "
+              "dropped beside a pending insert\n",
+              answers_passed, forged_dropped, twice_refused, unrelated_dropped);
+  if (answers_passed == 0) b.fail("deferral: no server segment was deferred and then passed on its re-lookup");
   if (forged_dropped == 0) b.fail("deferral: no forged ACK was deferred and then dropped after its re-lookup");
   if (twice_refused == 0) b.fail("deferral: no re-lookup missed while a matching insert was pending");
   if (unrelated_dropped == 0) b.fail("deferral: no unrelated miss was dropped beside a pending insert");
-
-  b.seed = saved;
-  b.model.set_seed(b.seed);
-  b.apply_configuration();
-  b.top->epoch_period_ms = 0;
-  b.table_reset();
-  bool ready = b.wait_ready();
   b.top->epoch_period_ms = 10000;
-  return ready;
+  return true;
 }
 
-// The same two inserts of one flow, held long enough that the server's ACK of the
-// client's data, which fails on the first pending entry and is deferred behind both,
-// is too old for a grant when it reaches the head of the insert queue. The re-lookup
-// is discarded there, counted once in engine counter 12, and gets no verdict. The
-// flow's later segments find it, with the data segment's update. Then a miss discarded
-// from the re-lookup slot.
+// The same held insert, held long enough that the deferred server segment is too old
+// for a grant when it reaches the head of the insert queue. The re-lookup is discarded
+// there, counted once in engine counter 12, and gets no verdict. The flow's later
+// segments find it.
 bool case_relookup_stale(Bench& b) {
   Random random(1919);
-  Flow flow = make_flow(b, random_tuple(random), 2);
-  uint32_t pair0 = flow.hash.b0;
-  if (!fill_stash(b, random, [&](unsigned bank, uint32_t bucket) { return bank == 0 && bucket == pair0; }))
-    return false;
+  if (!fill_stash(b, random)) return false;
   unsigned mark = injecting("stale-short-hold") ? 30 : 20;
   for (unsigned t = 0; t < 4000 && longest_chain(b) < mark; ++t) b.step();
 
-  Watched ack, data, answer;
+  Flow flow = make_flow(b, random_tuple(random), 2);
+  Watched ack, answer;
   Watch watch;
-  watch.list = {&ack, &data, &answer};
+  watch.list = {&ack, &answer};
   watch.attach(b);
   uint64_t counted_before = b.events[12], discards_before = b.discards, relookups_before = b.relookup_discards;
-  bool late_answer = injecting("stale-answer-late"), late_data = injecting("stale-data-late");
+  bool late_answer = injecting("stale-answer-late");
   offer_watched(b, flow.client_port, injecting("stale-ack-forged") ? forged_on(flow) : handshake_ack(flow), true, ack);
-  Segment first_data = client_data(flow, kJump);
-  if (!late_data) offer_watched(b, flow.client_port, first_data, true, data);
   b.on_verdict = [&](unsigned port, unsigned handle, bool pass) {
-    Watched* w = watch.verdict(b, port, handle, pass);
-    if (w != &ack || !pass) return;
-    if (late_data) offer_watched(b, flow.client_port, first_data, true, data);
-    if (!late_answer) offer_watched(b, flow.server_port, server_ack(flow), true, answer);
+    unsigned key = (port << 8) | handle;
+    if (Watched* w = watch.find(key)) w->verdict = pass;
+    if (key == ack.key && pass && !late_answer) offer_watched(b, flow.server_port, server_data(flow, 4), true, answer);
   };
   for (unsigned t = 0; t < 20000 && answer.key == ~0u; ++t) {
-    if (late_answer && insert_written(b, ack.key) && insert_written(b, data.key))
-      offer_watched(b, flow.server_port, server_ack(flow), true, answer);
+    if (late_answer && insert_written(b, ack.key)) offer_watched(b, flow.server_port, server_data(flow, 4), true, answer);
     b.step();
   }
   bool drained = b.drain(60000);
@@ -2654,20 +2405,13 @@ bool case_relookup_stale(Bench& b) {
   uint64_t held = 0;
   for (const PendingInsert& insert : b.inserts)
     if (insert.key == ack.key && insert.granted != kNever) held = insert.granted - insert.pushed;
-  bool second_queued = data.created >= 0 && data.twin && !data.s8.empty() && !data.hits[0];
-  bool failed_first = !answer.s8.empty() && !answer.hits[0] && answer.pend[0] == ack.created && ack.created >= 0;
-  std::printf("re-lookup stale: insert held %llu cycles after the pass; data segment %s; server segment %s, %s, %s, "
-              "verdict %s; engine counter 12 up %llu, %llu port requests and %llu re-lookups discarded\n",
-              (unsigned long long)held, second_queued ? "queued a second insert" : "queued no second insert",
-              failed_first ? "failed on the pending entry" : "did not fail on the pending entry",
-              !answer.again.empty() && answer.again[0] ? "deferred" : "not deferred",
+  std::printf("re-lookup stale: insert held %llu cycles after the pass; server segment %s, %s, verdict %s; "
+              "engine counter 12 up %llu, %llu port requests and %llu re-lookups discarded\n",
+              (unsigned long long)held, !answer.again.empty() && answer.again[0] ? "deferred" : "not deferred",
               answer.discarded ? "re-lookup discarded" : "not discarded",
               answer.verdict < 0 ? "none" : answer.verdict ? "pass" : "drop", (unsigned long long)counted,
               (unsigned long long)(b.discards - discards_before), (unsigned long long)relookup_discards);
   if (ack.verdict != 1) b.fail("re-lookup stale: the handshake ACK did not pass");
-  if (data.verdict != 1) b.fail("re-lookup stale: the client's data segment did not pass");
-  if (!second_queued) b.fail("re-lookup stale: the client's data segment did not queue a second insert");
-  if (!failed_first) b.fail("re-lookup stale: the server segment did not fail on the first pending entry");
   if (answer.again.empty() || !answer.again[0]) b.fail("re-lookup stale: the server segment was not deferred");
   if (!answer.discarded) b.fail("re-lookup stale: the server segment's re-lookup was not discarded");
   if (answer.verdict >= 0) b.fail("re-lookup stale: the discarded re-lookup got a verdict");
@@ -2675,11 +2419,13 @@ bool case_relookup_stale(Bench& b) {
   if (counted != 1 || relookup_discards != 1 || b.discards != discards_before)
     b.fail("re-lookup stale: engine counter 12 did not count the one re-lookup discarded");
 
-  // the flow is open all the same, with the data segment's update
+  // the flow is open all the same
   Watched later;
   watch.list = {&later};
   watch.attach(b);
-  b.on_verdict = [&](unsigned port, unsigned handle, bool pass) { watch.verdict(b, port, handle, pass); };
+  b.on_verdict = [&](unsigned port, unsigned handle, bool pass) {
+    if (((port << 8) | handle) == later.key) later.verdict = pass;
+  };
   Segment next = server_data(flow, 4);
   if (injecting("stale-later-forged")) next.seq += 0x80000000u;
   offer_watched(b, flow.server_port, next, true, later);
@@ -2688,334 +2434,6 @@ bool case_relookup_stale(Bench& b) {
   if (!drained) return false;
   if (later.verdict != 1 || later.s8.size() != 1 || !later.hits[0])
     b.fail("re-lookup stale: the flow's next server segment did not hit");
-
-  // A forged ACK on a new flow's 4-tuple, granted at S1 at an age of 100, fails on the
-  // flow's pending entry while its insert is granted and not yet written. It goes round
-  // from the re-lookup slot, is too old there and is discarded before its cookie result,
-  // which is then ignored and creates no pending entry.
-  b.top->epoch_period_ms = 10000;
-  b.table_reset();
-  if (!b.wait_ready()) return false;
-  Flow quick = make_flow(b, random_tuple(random), 1);
-  Watched opener, old;
-  watch.list = {&opener, &old};
-  watch.attach(b);
-  b.on_verdict = [&](unsigned port, unsigned handle, bool pass) { watch.verdict(b, port, handle, pass); };
-  uint64_t early_before = b.early_deferrals, ignored_before = b.ignored_after_discard;
-  offer_watched(b, quick.client_port, handshake_ack(quick), true, opener);
-  for (unsigned t = 0; t < 1000 && opener.s8.empty(); ++t) b.step();
-  if (injecting("stale-old-after-insert"))
-    for (unsigned t = 0; t < 1000 && !insert_written(b, opener.key); ++t) b.step();
-  old.key = (quick.server_port << 8) | b.next_handle[quick.server_port];
-  b.offer(quick.server_port, forged_on(quick), false, injecting("stale-old-young") ? kRequestAge : 100);
-  drained = b.drain();
-  b.run(16);
-  Watch::detach(b);
-  if (!drained) return false;
-  uint64_t ignored = b.ignored_after_discard - ignored_before;
-  std::printf("re-lookup stale: old forged ACK %s, %s, %s, %llu cookie results ignored after a discard\n",
-              !old.pend.empty() && old.pend[0] >= 0 ? "failed on the pending entry" : "named no pending entry",
-              b.early_deferrals > early_before ? "sent round from the slot" : "not sent round from the slot",
-              old.discarded ? "discarded" : "not discarded", (unsigned long long)ignored);
-  if (b.early_deferrals == early_before) b.fail("re-lookup stale: the old forged ACK was not sent round from the slot");
-  if (!old.discarded || old.verdict >= 0 || old.s8.size() != 1)
-    b.fail("re-lookup stale: the old forged ACK was not discarded from the slot");
-  if (ignored != 1) b.fail("re-lookup stale: no cookie result came for the miss discarded from the slot");
-  return true;
-}
-
-// Handshake ACKs of six new flows into full bucket pairs while every stash entry holds
-// a move chain, so each insert is held for hundreds of cycles. Each server answers with
-// data as soon as its ACK's pass verdict is out, and the client sends data that
-// acknowledges the answer as soon as the answer's verdict is out. Every answer must
-// pass at its first S8 on its flow's pending entry, within its deadline, and the
-// client's data must pass on the answer's update. Once the inserts are written, the
-// server's ACK of the client's data must hit in the table, so each insert wrote both
-// updates.
-bool case_pending_answer(Bench& b) {
-  Random random(2020);
-  const unsigned count = 6;
-  if (!fill_stash(b, random)) return false;
-
-  std::vector<Flow> flows;
-  for (unsigned n = 0; n < count; ++n) {
-    Tuple tuple = search(b, random, [&](const HashResult& h) {
-      for (unsigned c = 0; c < 4; ++c)
-        if (!b.model.valid(sram_address(c >> 1, c < 2 ? h.b0 : h.b1, c & 1))) return false;
-      return true;
-    });
-    flows.push_back(make_flow(b, tuple, n % 4));
-  }
-  struct Exchange {
-    Watched ack, answer, reply, later;
-  };
-  std::vector<Exchange> exchanges(count);
-  Watch watch;
-  for (Exchange& e : exchanges) watch.list.insert(watch.list.end(), {&e.ack, &e.answer, &e.reply});
-  watch.attach(b);
-
-  bool late_answer = injecting("answer-late");
-  std::vector<bool> answered(count, false);
-  auto answer = [&](unsigned n) {
-    Segment segment = server_data(flows[n], kJump);
-    if (injecting("answer-forged")) segment.seq += 0x80000000u;
-    offer_watched(b, flows[n].server_port, segment, true, exchanges[n].answer);
-    answered[n] = true;
-  };
-  b.on_verdict = [&](unsigned port, unsigned handle, bool pass) {
-    Watched* w = watch.verdict(b, port, handle, pass);
-    if (!w || !pass) return;
-    for (unsigned n = 0; n < count; ++n) {
-      if (w == &exchanges[n].ack && !late_answer) answer(n);
-      if (w == &exchanges[n].answer) {
-        Segment reply = client_data(flows[n], kJump);
-        if (injecting("answer-reply-unacked")) reply.ack += 0x40000000u;
-        offer_watched(b, flows[n].client_port, reply, true, exchanges[n].reply);
-      }
-    }
-  };
-  for (unsigned n = 0; n < count; ++n)
-    offer_watched(b, flows[n].client_port, handshake_ack(flows[n]), true, exchanges[n].ack);
-  auto replied = [&] {
-    for (const Exchange& e : exchanges)
-      if (e.reply.key == ~0u) return false;
-    return true;
-  };
-  for (unsigned t = 0; t < 40000 && !replied(); ++t) {
-    if (late_answer)
-      for (unsigned n = 0; n < count; ++n)
-        if (!answered[n] && insert_written(b, exchanges[n].ack.key)) answer(n);
-    b.step();
-  }
-  bool drained = b.drain(100000);
-  Watch::detach(b);
-  if (!drained) return false;
-
-  // answers and the client's data, while the inserts were held
-  bool unheld = injecting("answer-unheld");
-  uint64_t longest_hold = 0;
-  unsigned answers_on_pending = 0, replies_on_pending = 0;
-  for (unsigned n = 0; n < count; ++n) {
-    Exchange& e = exchanges[n];
-    const PendingInsert* insert = e.ack.key == ~0u ? nullptr : insert_of(b, e.ack.key);
-    bool held = insert && insert->held && !unheld;
-    uint64_t hold = insert && insert->granted != kNever && !unheld ? insert->granted - insert->pushed : 0;
-    longest_hold = std::max(longest_hold, hold);
-    bool on_pending = e.answer.s8.size() == 1 && e.answer.hits[0] && e.answer.where[0] == kWherePending &&
-                      e.answer.pend[0] == e.ack.created && e.ack.created >= 0;
-    bool reply_first = e.reply.s8.size() == 1 && e.reply.hits[0] && e.reply.again.empty() && e.reply.verdict == 1;
-    bool reply_pending = reply_first && e.reply.where[0] == kWherePending;
-    uint64_t age = e.answer.verdict_age;
-    if (inject("answer-age")) age = kVerdictBudget + 1;
-    if (on_pending) ++answers_on_pending;
-    if (reply_pending) ++replies_on_pending;
-    char verdict[40] = "no verdict";
-    if (e.answer.verdict >= 0)
-      std::snprintf(verdict, sizeof verdict, "%s at age %llu", e.answer.verdict ? "pass" : "drop", (unsigned long long)age);
-    std::printf("pending answer: flow %u insert %s, granted %llu cycles after its cookie result; answer %s%s, %s; "
-                "client data %s\n",
-                n, held ? "held" : "not held", (unsigned long long)hold,
-                on_pending ? "passed on the pending entry" : e.answer.again.empty() ? "did not pass on the pending entry" : "deferred",
-                e.answer.discarded ? ", re-lookup discarded" : "", verdict,
-                reply_pending ? "passed on the pending entry" : reply_first ? "passed in the table" : "did not pass at once");
-
-    char text[200];
-    if (e.ack.verdict != 1) b.fail("pending answer: a handshake ACK did not pass");
-    if (!held) b.fail("pending answer: an insert was not held for a stash entry");
-    if (!e.answer.s8.empty() && insert && insert->retired < e.answer.s8[0])
-      b.fail("pending answer: an insert was written before its answer reached S8");
-    if (!e.answer.again.empty()) b.fail("pending answer: an answer was deferred");
-    if (e.answer.discarded) b.fail("pending answer: an answer was discarded");
-    if (!on_pending) b.fail("pending answer: an answer did not pass at its first S8 on its flow's pending entry");
-    if (e.answer.verdict != 1) b.fail("pending answer: an answer got no pass verdict");
-    if (e.answer.verdict == 1 && age > kVerdictBudget) {
-      std::snprintf(text, sizeof text, "pending answer: an answer's verdict came at age %llu, past %u",
-                    (unsigned long long)age, kVerdictBudget);
-      b.fail(text);
-    }
-    if (!reply_first) b.fail("pending answer: the client's data behind an answer did not pass at its first S8");
-  }
-  std::printf("pending answer: %u of %u answers passed on the pending entry, %u client segments behind them too, "
-              "longest hold %llu cycles\n",
-              answers_on_pending, count, replies_on_pending, (unsigned long long)longest_hold);
-  if (longest_hold < 200) b.fail("pending answer: no insert was held 200 cycles");
-  if (replies_on_pending == 0)
-    b.fail("pending answer: no client segment passed on a pending entry that an answer had updated");
-
-  // the written entries carry both updates
-  watch.list.clear();
-  for (Exchange& e : exchanges) watch.list.push_back(&e.later);
-  watch.attach(b);
-  b.on_verdict = [&](unsigned port, unsigned handle, bool pass) { watch.verdict(b, port, handle, pass); };
-  for (unsigned n = 0; n < count; ++n) {
-    Segment segment = server_ack(flows[n]);
-    if (n == 0 && injecting("answer-later-forged")) segment.seq += 0x80000000u;
-    offer_watched(b, flows[n].server_port, segment, true, exchanges[n].later);
-  }
-  drained = b.drain();
-  Watch::detach(b);
-  if (!drained) return false;
-  for (const Exchange& e : exchanges)
-    if (e.later.verdict != 1 || e.later.s8.size() != 1 || !e.later.hits[0] || e.later.where[0] >= kWherePending)
-      b.fail("pending answer: the server's ACK after an insert did not hit in the table");
-  b.top->epoch_period_ms = 10000;
-  return true;
-}
-
-// Two pending inserts of one flow. The client's handshake ACK (A) and its first data
-// segment (D) both carry the cookie, and D reaches S8 before A's cookie result, so it
-// misses and queues a second insert while every stash entry holds a move chain. With
-// two entries of its tag held a lookup consults neither, so the server's data (S),
-// which acknowledges A, and its ACK of D's data (P) miss, are deferred behind both
-// inserts and pass on their re-lookups. The first insert writes the flow, the second
-// finds it and becomes an update, and the client's ACK of S (C) and the flow's next
-// ACKs, which need S and D, hit its one entry. Then two new flows of one tag in
-// different buckets: while both inserts are held, neither flow's answer consults a
-// pending entry.
-bool case_pending_second(Bench& b) {
-  Random random(2121);
-  if (!fill_stash(b, random)) return false;
-  for (unsigned t = 0; t < 4000 && longest_chain(b) < 30; ++t) b.step();
-
-  Flow flow = make_flow(b, random_tuple(random), 1);
-  Segment handshake = handshake_ack(flow);
-  uint32_t handshake_end = flow.client_next;
-  Segment first_data = client_data(flow, kJump);
-  if (injecting("second-data-beyond")) first_data.seq += 6 * kJump;
-  bool late_data = injecting("second-data-late");
-
-  Watched ack, data, answer, probe, reply;
-  Watch watch;
-  watch.list = {&ack, &data, &answer, &probe, &reply};
-  watch.attach(b);
-  offer_watched(b, flow.client_port, handshake, true, ack);
-  if (!late_data) offer_watched(b, flow.client_port, first_data, true, data);
-  b.on_verdict = [&](unsigned port, unsigned handle, bool pass) {
-    Watched* w = watch.verdict(b, port, handle, pass);
-    if (!pass) return;
-    if (w == &ack) {
-      if (late_data) offer_watched(b, flow.client_port, first_data, true, data);
-      Segment segment = server_data(flow, kJump);
-      segment.ack = handshake_end;
-      offer_watched(b, flow.server_port, segment, true, answer);
-      Segment probe_segment = server_ack(flow);
-      if (injecting("second-probe-forged")) probe_segment.ack += 0x40000000u;
-      offer_watched(b, flow.server_port, probe_segment, true, probe);
-    }
-    if (w == &answer) {
-      Segment segment = client_ack(flow);
-      if (injecting("second-reply-forged")) segment.ack += 0x40000000u;
-      offer_watched(b, flow.client_port, segment, true, reply);
-    }
-  };
-  for (unsigned t = 0; t < 20000 && reply.key == ~0u; ++t) b.step();
-  bool drained = b.drain(100000);
-  Watch::detach(b);
-  if (!drained) return false;
-
-  // the two inserts, first and second
-  const TraceRecord* inserts[2] = {nullptr, nullptr};
-  for (const Retired& r : b.retired)
-    if (r.record.kind == OP_INSERT && r.record.key == flow.key) {
-      if (r.record.pend == ack.created && ack.created >= 0) inserts[0] = &r.record;
-      if (r.record.pend == data.created && data.created >= 0) inserts[1] = &r.record;
-    }
-  bool second = data.created >= 0 && data.twin && !data.s8.empty() && !data.hits[0];
-  // each lookup's first S8 came while both inserts were pending and consulted neither
-  auto neither = [&](const Watched& w) {
-    return !w.s8.empty() && !w.hits[0] && w.pend[0] == -1 && insert_pending_at(b, ack.key, w.s8[0]) &&
-           insert_pending_at(b, data.key, w.s8[0]);
-  };
-  auto relooked = [&](const Watched& w) {
-    return !w.again.empty() && w.again[0] && w.s8.size() == 2 && w.hits[1] && w.verdict == 1;
-  };
-  bool answer_neither = neither(answer), probe_neither = neither(probe);
-  if (inject("second-consulted")) answer_neither = false;
-  bool reply_first = reply.s8.size() == 1 && reply.hits[0] && reply.verdict == 1;
-  int first_result = inserts[0] ? inserts[0]->result : -1, second_result = inserts[1] ? inserts[1]->result : -1;
-  if (inserts[0] && inject("second-first-update")) first_result = RES_HIT;
-  unsigned held = entries_of(b, flow);
-  std::printf("pending second: entries %d and %d%s; server data %s, %s; server ACK of the data %s, %s; client ACK "
-              "%s; first insert %s, second insert %s; flow held in %u table entries\n",
-              ack.created, data.created, second ? ", two of the flow" : ", no second entry",
-              answer_neither ? "consulted neither" : "did not miss beside both",
-              relooked(answer) ? "passed on its re-lookup" : "did not pass on a re-lookup",
-              probe_neither ? "consulted neither" : "did not miss beside both",
-              relooked(probe) ? "passed on its re-lookup" : "did not pass on a re-lookup",
-              reply_first ? "passed" : "did not pass at once", first_result < 0 ? "missing" : op_result_name(first_result),
-              second_result < 0 ? "missing" : op_result_name(second_result), held);
-
-  if (ack.verdict != 1) b.fail("pending second: the handshake ACK did not pass");
-  if (data.verdict != 1) b.fail("pending second: the data segment did not pass");
-  if (!second) b.fail("pending second: the data segment did not queue a second pending insert of its flow");
-  if (!answer_neither) b.fail("pending second: the server's data did not miss beside both pending entries");
-  if (!probe_neither) b.fail("pending second: the server's ACK of the data did not miss beside both pending entries");
-  if (!relooked(answer)) b.fail("pending second: the server's data was not deferred and passed on its re-lookup");
-  if (!relooked(probe)) b.fail("pending second: the server's ACK of the data was not deferred and passed on its re-lookup");
-  if (!reply_first) b.fail("pending second: the client's ACK did not pass at its first S8");
-  if (first_result < 0 || first_result == RES_HIT) b.fail("pending second: the first insert did not write the flow");
-  if (second_result != RES_HIT) b.fail("pending second: the second insert did not become an update of the flow");
-  if (held != 1) {
-    char text[120];
-    std::snprintf(text, sizeof text, "pending second: the flow is held in %u table entries after both inserts", held);
-    b.fail(text);
-  }
-
-  // every update once: the client's next ACK needs S, the server's needs D
-  Watched client_next, server_next;
-  watch.list = {&client_next, &server_next};
-  watch.attach(b);
-  b.on_verdict = [&](unsigned port, unsigned handle, bool pass) { watch.verdict(b, port, handle, pass); };
-  Segment client = client_ack(flow);
-  if (injecting("second-final-forged")) client.ack += 0x40000000u;
-  offer_watched(b, flow.client_port, client, true, client_next);
-  b.run(40);
-  offer_watched(b, flow.server_port, server_ack(flow), true, server_next);
-  drained = b.drain();
-  Watch::detach(b);
-  if (!drained) return false;
-  for (const Watched* w : {&client_next, &server_next})
-    if (w->verdict != 1 || w->s8.size() != 1 || !w->hits[0] || w->where[0] >= kWherePending)
-      b.fail("pending second: the flow's next ACKs did not both hit its entry");
-
-  // two flows of one tag in different buckets, both inserts held
-  if (!fill_stash(b, random)) return false;
-  Flow near = make_flow(b, random_tuple(random), 0);
-  Tuple far_tuple = search(b, random, [&](const HashResult& h) {
-    return h.tag == near.hash.tag && h.b0 != near.hash.b0;
-  });
-  Flow far = make_flow(b, far_tuple, 2);
-  Watched near_ack, far_ack, near_answer, far_answer;
-  watch.list = {&near_ack, &far_ack, &near_answer, &far_answer};
-  watch.attach(b);
-  unsigned passed = 0;
-  b.on_verdict = [&](unsigned port, unsigned handle, bool pass) {
-    Watched* w = watch.verdict(b, port, handle, pass);
-    if (!pass || (w != &near_ack && w != &far_ack) || ++passed < 2) return;
-    offer_watched(b, near.server_port, server_data(near, kJump), true, near_answer);
-    offer_watched(b, far.server_port, server_data(far, kJump), true, far_answer);
-  };
-  offer_watched(b, near.client_port, handshake_ack(near), true, near_ack);
-  offer_watched(b, far.client_port, handshake_ack(far), true, far_ack);
-  for (unsigned t = 0; t < 20000 && far_answer.key == ~0u; ++t) b.step();
-  drained = b.drain(100000);
-  Watch::detach(b);
-  if (!drained) return false;
-  auto split = [&](const Watched& w) {
-    return !w.s8.empty() && !w.hits[0] && w.pend[0] == -1 && insert_pending_at(b, near_ack.key, w.s8[0]) &&
-           insert_pending_at(b, far_ack.key, w.s8[0]);
-  };
-  bool near_neither = split(near_answer), far_neither = split(far_answer);
-  if (inject("second-split-consulted")) far_neither = false;
-  std::printf("pending second: two flows of tag %u in buckets %u and %u; answers %s and %s, verdicts %d and %d\n",
-              near.hash.tag, near.hash.b0, far.hash.b0, near_neither ? "consulted neither" : "did not miss beside both",
-              far_neither ? "consulted neither" : "did not miss beside both", near_answer.verdict, far_answer.verdict);
-  if (near_ack.verdict != 1 || far_ack.verdict != 1)
-    b.fail("pending second: a handshake ACK of the two flows of one tag did not pass");
-  if (!near_neither || !far_neither)
-    b.fail("pending second: an answer of two flows of one tag did not miss beside both pending entries");
-  if (near_answer.verdict == 0 || far_answer.verdict == 0)
-    b.fail("pending second: an answer of two flows of one tag was dropped");
   b.top->epoch_period_ms = 10000;
   return true;
 }
@@ -3171,8 +2589,6 @@ int main(int argc, char** argv) {
       {"closed_held", [&] { return case_closed_held(b); }},
       {"deferral", [&] { return case_deferral(b); }},
       {"relookup_stale", [&] { return case_relookup_stale(b); }},
-      {"pending_answer", [&] { return case_pending_answer(b); }},
-      {"pending_second", [&] { return case_pending_second(b); }},
       {"four_reads", [&] { return case_four_reads(b); }},
       {"flood_empty", [&] { return case_flood(b, "flood empty", 0.0, 4); }},
       {"flood_loaded_two", [&] { return case_flood(b, "flood loaded two", 0.6, 2); }},
@@ -3213,9 +2629,6 @@ int main(int argc, char** argv) {
               "inserts held %llu; worst verdict age %u\n",
               (unsigned long long)b.deferrals, (unsigned long long)b.early_deferrals, (unsigned long long)b.relookups, (unsigned long long)b.relookup_hits,
               (unsigned long long)b.relookup_discards, (unsigned long long)b.inserts_held, b.worst_verdict_age);
-  std::printf("pending entries: %llu lookups passed on one, %llu failed on one, %llu inserts wrote one\n",
-              (unsigned long long)b.pending_passes, (unsigned long long)b.pending_fails,
-              (unsigned long long)b.pending_writes);
   std::printf("discarded at S1 %llu\n", (unsigned long long)b.events[12]);
   uint64_t discards = b.discards + b.relookup_discards + (inject("counter-12") ? 1 : 0);
   if (b.events[12] != discards) {
