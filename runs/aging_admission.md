@@ -199,3 +199,19 @@ entry, and its hold (3.0 to 3.5 us from the cookie result) is longer than what t
 answer has left after its first pass. Under the late-pass policy it leaves late and
 counts in counter 15, under the default policy it would be dropped. All other phases of
 aging-admission pass on seeds 1 to 3, and tb-short passes on seed 1 (46 passed, 0 failed).
+
+## Pending inserts that hold their entries (commit fce8004, not on the released engine)
+
+With every pending insert keeping its entry as a ninth candidate (`runs/pnr.md`), the
+answers of the held bursts no longer wait for their inserts. On fce8004 `make tb-short`
+gives 49 passed, 0 failed with held-late-pass among the short cases, and `make
+tb-held-seeds` passes on seeds 1 to 3:
+
+| Seed | Answers not deferred | Deferred | Worst answer after its last byte |
+|---|---|---|---|
+| 1 | 23 | 0 | 1.935 us |
+| 2 | 23 | 0 | 1.947 us |
+| 3 | 23 | 0 | 1.951 us |
+
+That form does not route, so the released engine stays on main and held-late-pass still
+fails there on seeds 1 and 3.

@@ -778,3 +778,53 @@ insert that clears at its take, and one more source for S1's record. Synthesis g
 
 The census of seed 1 finds no failing endpoint, and the worst paths are again routing
 between registers a level or two apart (release run record).
+
+## Pending inserts that hold their entries (commits fce8004 and 3c029e4)
+
+The load study and held-late-pass show answers lost behind inserts held for a stash entry,
+because a deferred answer waits for its own insert's write-back and runs out of age. In this
+form every pending insert keeps the entry it will write, built at its cookie result, and the
+pending insert is a ninth candidate of each lookup with its own window check after the slots
+and the stash. An answer passes on it at its first S8, its update goes into the pending entry,
+and the insert writes the entry with every update. In simulation it does what it must. On
+4a5f718 `make flow-test` passes 24 cases, among them the new pending_answer, which fails on
+7e2c087 with all six answers deferred and discarded. On fce8004, which only adds
+held-late-pass to the short cases, `make tb-short` gives 49 passed, 0 failed, and
+held-late-pass passes on seeds 1 to 3 with every answer of the held burst passing on its
+pending entry at its first S8, none deferred, the worst answer 1.95 us after its last byte.
+It does not route.
+
+Four forms were placed and routed on seeds 1 to 4 side by side. The first two were
+uncommitted states of the working tree, the third is 4a5f718 and the fourth, the lean form
+of b315c44, compares the pending inserts on the tag alone, keeps each bucket beside its
+entry for a check in the loop, drops the second compare bank, and lets a lookup with two
+candidates check neither.
+
+| Form | LUT4 | FF | Engine out of context | router2 |
+|---|---|---|---|---|
+| release RTL 6517ccf | 40,735 | 52,199 | 127.9 MHz | converged |
+| entries in flip-flops, oldest of several matches by a priority chain | 45,389 | 54,197 | 104.4 MHz | overused 13,000 to 22,000 at iteration 10 to 14, then rising |
+| entries in flip-flops on one write bus, a second insert of a flow never checked | 44,798 | 54,242 | 106.3 MHz | overused 12,000 to 16,000 at iteration 9 to 13, then rising |
+| entries in a distributed RAM (4a5f718) | 43,511 | 52,804 | 105.2 MHz | overused 459 to 3,598 at its lowest (iteration 18 to 36), then rising to 5,843 to 12,136 |
+| lean form (b315c44) | 42,230 | 52,781 | not run | seed 1 held 780 to 1,000 from iteration 24 to 40 and rose to 3,803 at 68; seeds 2 to 4 rose to 5,200, 16,831 and 11,586 |
+
+The placer's wire length on seed 1 was 495,086 for 4a5f718 and 480,741 for b315c44 against
+452,484 for the release, 9.4 % and 6.2 % more. Each run was stopped once every seed's overuse had risen for ten iterations.
+Synthesis of the flow engine alone puts the growth of 4a5f718 (2,753 LUT4) mostly in two
+banks of twenty 40-bit compares against the pending inserts' bucket and tag, about 700 LUT4
+each: one for the head operation before its merge, one to mark a second insert of a flow at
+its join. The ninth window check adds about 600 LUT4, and the entry builder moved from the
+loop to the join. The lean form takes out about 1,300 LUT4 of that and still does not
+route. The router's failure looks like the eight-entry stash and the re-lookup queue above:
+every addition of about 1,300 LUT4 or more to the engine has failed to route on this die so
+far, while the slot's 146 LUT4 did. Both forms stay in the history (fce8004 and 3c029e4,
+where `make flow-test`, `make tb-short` and `make tb-held-seeds` run them) and main keeps the
+released engine. On 3c029e4 the lean form's own flow-test gives 22 passed, 2 failed: deferral
+and relookup_stale still expect the first of two pending entries to be checked, and deferral
+reports one lookup that missed an entry it had to see, not yet explained.
+
+What a routable repair needs is less logic near the loop, not more. Two ways not tried: give
+the pending entry's check to a deferred lookup only, carrying the pending index that the
+existing S9 compare already finds into its re-lookup, so no compare bank is added at the
+merge; or take area out of the engine elsewhere (the deferral machinery and its 24-bit
+allocation cycle would no longer be needed for answers).
