@@ -823,6 +823,12 @@ released engine. On 3c029e4 the lean form's own flow-test gives 22 passed, 2 fai
 and relookup_stale still expect the first of two pending entries to be checked, and deferral
 reports one lookup that missed an entry it had to see, not yet explained.
 
+The lean form was also synthesized without wide LUTs (`-nowidelut`, 42,161 LUT4), since the
+failure is one of wire. The placer's wire length grew instead (495,254 to 502,909 on seeds 1
+to 4 against 475,249 to 493,565), and router2 diverged the same way: overuse fell to 455 to
+1,048 by iteration 24 to 36 and rose to 5,063 to 7,003 by iteration 40 to 64, when the run
+was stopped. The flow keeps its wide LUTs.
+
 What a routable repair needs is less logic near the loop, not more. Two ways not tried: give
 the pending entry's check to a deferred lookup only, carrying the pending index that the
 existing S9 compare already finds into its re-lookup, so no compare bank is added at the
