@@ -42,16 +42,19 @@ tb-short: $(TB_SIM)
 tb-long: $(TB_SIM)
 	bash tb/run_cases.sh $(TB_SIM) $(TB_DIR)/long $(TB_LONG_CASES)
 
-# The held burst under the late-pass policy on seeds 1 to 3, outside CI: an answer
-# whose own insert is held past its age limit is resolved late, so the target fails
-# until the engine meets it.
+# The held burst under the late-pass policy and the three-move chains on seeds 1 to 3,
+# outside CI: an answer whose own insert is held past its age limit is resolved late,
+# so the target fails until the engine meets it. two-move-chain-answer is the defect
+# report's own input, which holds no insert that long and passes.
+TB_FINDING_CASES := held-late-pass three-move-chain-answer two-move-chain-answer
 .PHONY: tb-findings
 tb-findings: $(TB_SIM)
 	mkdir -p $(TB_DIR)/findings
-	status=0; for seed in 1 2 3; do \
-	  $(TB_SIM) --case=held-late-pass --seed=$$seed > $(TB_DIR)/findings/seed$$seed.log 2>&1 || status=1; \
-	  echo "seed $$seed: $$(tail -n 1 $(TB_DIR)/findings/seed$$seed.log)"; \
-	  grep -m 6 '^FAIL at' $(TB_DIR)/findings/seed$$seed.log | sed 's/^/    /'; done; exit $$status
+	status=0; for name in $(TB_FINDING_CASES); do for seed in 1 2 3; do \
+	  log=$(TB_DIR)/findings/$$name-seed$$seed.log; \
+	  $(TB_SIM) --case=$$name --seed=$$seed > $$log 2>&1 || status=1; \
+	  echo "$$name seed $$seed: $$(tail -n 1 $$log)"; \
+	  grep -m 6 '^FAIL at' $$log | sed 's/^/    /' || true; done; done; exit $$status
 
 # every check of the testbench made to fail once by an injected fault
 tb-seen-to-fail: $(TB_SIM)

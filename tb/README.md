@@ -22,7 +22,7 @@ counts it expects.
 | `make tb-seen-to-fail` | smoke, capture, deadline and short-b with each injected fault, runner failure paths | no | about 30 min on a loaded machine |
 | `make tb-full` | full, line rate on all eight ports, 100 ms | no | see runs/tb_full.md |
 | `make tb-full-loaded` | full-loaded, a fill to the rated 314,573 flows, then 10 ms at line rate | no | about 27 min, see runs/tb_full.md |
-| `make tb-findings` | held-late-pass on seeds 1 to 3, failing while any seed fails (Open findings) | no | about 2 min |
+| `make tb-findings` | held-late-pass, three-move-chain-answer and two-move-chain-answer on seeds 1 to 3, failing while any run fails (Open findings) | no | about 4 min |
 | `make tb-gate` | smoke on the synthesized netlist | no | see below |
 | `make tb-4state` | Icarus, every control output known after reset | no | 30 s |
 | `make tb-coverage` | tb-short's cases with line coverage, bar 90 % of rtl/ | no | about 3 min |
@@ -47,6 +47,8 @@ them up. A case that crashes, times out or ends without that line counts as fail
 | control | watchdog-lapse-core-reset and watchdog-lapse-card-reset (a lapsed watchdog stays lapsed across the reset, STATUS[4] and the relay pins, after one and after two WATCHDOG writes), watchdog-period-core-reset (a 1 ms period survives a core reset 0.3 ms in), watchdog-period-zero (relay pins sampled at every evaluation), secret-first-commit (zero-secret cookies fail before and after the first commit following a core reset, the first pair passes as previous after the second), oversize-abort-count (port counters 10 and 11 of a cut-through oversize SYN), transmit-reset-cut (eight transmit resets stepped 5 ns against clk125, each cut frame counted in port counter 11 and not in 10) and card-reset-cut (a card reset while every port sends), each cut frame ending in one byte time of TX_ER |
 | aging-admission | five-inserts-answer, held-insert-answer, closed-nine, aging-epoch, held-in-time (see Aging and held inserts) |
 | held-late-pass | five-inserts-answer, held-insert-answer, held-insert-late-pass, outside CI (`make tb-findings`) |
+| three-move-chain-answer | nine handshake ACKs at one instant into full bucket pairs whose inserts each start a chain of three moves, each followed by its server's answer and a client reply that needs the answer's update, outside CI (`make tb-findings`); the case fails if the ninth insert is not held past its answer's age limit |
+| two-move-chain-answer | the same with chains of two moves, the input of a defect report; the hold ages are printed, not required, outside CI (`make tb-findings`) |
 | long-a | connection-flood over 3 ms |
 | smoke | a flow per link, a few frames each way, forged ACKs, ID, counters, relay drop |
 | full | line rate on all ports, 64-byte frames, 90 % forged ACKs |
@@ -715,6 +717,7 @@ them and fails while either of them fails.
 | overload-105 in deadline (tb-short), seed 1, integration commits 40e0b70 and 247ca73 | 364 operations lost against an excess of 282, above the bound of the excess plus 0.5 % of the offer plus 40 (351). The recorded run on 2dca6aa lost 338. No frame was dropped by its start deadline in the phase and none lost after a grant, so the loss is at S1. |
 | flood_loaded of the flow engine unit testbench (`make flow-findings`) | Valid cookies at line rate on the four outside ports, on a table prefilled to the rated 60 %, while eight established flows send one ACK per 100 cycles on each inside port, far below a port's share. Inserts held for the stash keep their reservations, all 16 are taken in 9,857 of 20,000 cycles, and S1 then admits no port, so 9 of the 800 inside ACKs are discarded at S1. The specification says that a port asking for less than its share loses nothing. With the flood on two ports (flood_loaded_two) or on an empty table (flood_empty) no inside ACK is lost. |
 | held-insert-late-pass in held-late-pass (`make tb-findings`), seeds 1 and 3, RTL of commit 6517ccf | The burst of held-insert-answer on a layout of its own under the late-pass policy. The ninth set's insert is held for a stash entry until age 352 (seed 1) or 314 (seed 3), and its server's answer, deferred behind it, has too little of its 124 cycles left when the insert is granted. Its re-lookup is discarded (engine counter 12) and the answer leaves by the late policy and counts in counter 15. The other four deferred answers pass on their re-lookups. Seed 2 passes. |
+| three-move-chain-answer (`make tb-findings`), seeds 1 to 3, RTL of commit 6517ccf | The ninth insert is taken at S1 280 to 283 cycles after its cookie result, when its answer is already 188 to 190 cycles old. The answer's re-lookup is discarded at S1, the answer is dropped late, and engine counter 12 and port 4's counter 15 each rise by one. The pending-check engine of commit ea97a87 passes it on seeds 1 to 3 but does not close timing (place and route run record). |
 
 Closed since the table was written:
 
