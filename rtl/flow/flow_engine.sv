@@ -2369,10 +2369,13 @@ module flow_engine
   // The slot takes every miss while it is free and keeps it only if the check above
   // sends it round early. Its age flag is formed a cycle ahead from the entry, so it is
   // not used in the first cycle the entry is held.
-  logic slot_valid, slot_new, slot_young;
+  // A slot that is taken or discarded in a cycle is free for the miss of that cycle.
+  logic slot_valid, slot_new, slot_young, slot_free;
+
+  assign slot_free = !slot_valid || take_slot || slot_stale;
 
   always_ff @(posedge core_clk)
-    if (s9_miss && !slot_valid)
+    if (s9_miss && slot_free)
       again_slot <= {CYCLE_W'(cycle_count - CYCLE_W'(TIME_W'(now - s9_request[RQ_TIME +: TIME_W]))), s9_port,
                      s9_request};
 
@@ -2383,7 +2386,7 @@ module flow_engine
       slot_new   <= 1'b0;
       slot_young <= 1'b0;
     end else begin
-      check_slot <= s9_miss && !slot_valid;
+      check_slot <= s9_miss && slot_free;
       if (defer_early)
         slot_valid <= 1'b1;
       else if (take_slot || slot_stale)
