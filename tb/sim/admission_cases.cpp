@@ -7,6 +7,7 @@
 #include <functional>
 #include <map>
 #include <memory>
+#include <set>
 #include <vector>
 
 #include "case_util.h"
@@ -82,9 +83,13 @@ struct SetFlow {
   ackf::GenFrame handshake_ack() const {
     return make(true, ackf::kAck, isn + 1, cookie + 1, 4000, 0, ackf::SEG_HANDSHAKE_ACK, -1);
   }
-  // the server's first answer: 4 bytes of data acknowledging the client's sequence number
-  ackf::GenFrame answer() const {
-    return make(false, ackf::kAck | ackf::kPsh, cookie + 1, isn + 1, 4000, 4, ackf::SEG_DATA, -1);
+  // the server's first answer: data acknowledging the client's sequence number
+  ackf::GenFrame answer(unsigned length = 4) const {
+    return make(false, ackf::kAck | ackf::kPsh, cookie + 1, isn + 1, 4000, length, ackf::SEG_DATA, -1);
+  }
+  // the client's next segment, 4 bytes of data acknowledging an answer of that length
+  ackf::GenFrame reply(unsigned answered) const {
+    return make(true, ackf::kAck | ackf::kPsh, isn + 1, cookie + 1 + answered, 4000, 4, ackf::SEG_DATA, -1);
   }
 
   // above the generator's indices and those of DirectedFlow
@@ -814,6 +819,360 @@ void phase_aging_epoch(Harness& harness, Phases& phases, ackf::Random& random) {
   phases.end();
 }
 
+// A burst flow whose insert starts a chain of moves, with the flows that fill its four
+// slots and the buckets behind them. The walls are opened first, so that every lodger
+// finds its own bank-0 bucket full and goes to bank 1 where it must.
+struct ChainSet {
+  SetFlow fresh;
+  ackf::HashResult hash;
+  ackf::Key key;
+  std::vector<SetFlow> walls;     // bank 0
+  std::vector<SetFlow> lodgers;   // bank 1, then bank 0
+  unsigned lodgers_in_bank_one = 0;
+  unsigned answer_length = 0;
+};
+
+constexpr unsigned kChainDraws = 16;
+
+// The server's sequence number lies at most this many bytes below a granule edge, so
+// that the client's reply to an answer of that length passes C3 only on the entry that
+// the answer updated, and the answer still fits a 64-byte frame.
+constexpr unsigned kAnswerMost = 6;
+constexpr Time kFillSpacing = 1200 * kNs;
+
+// Two flows Y of other pairs for bucket b1 of bank 1, each behind two flows W on its
+// own b0, which must differ from every bucket in avoid
+void lodge_in_bank_one(Harness& harness, ackf::Random& random, unsigned index, uint32_t bucket,
+                       std::vector<uint32_t> avoid, ChainSet& chain_set) {
+  const ackf::HashSeed& seed = harness.scoreboard.model().table.seed();
+  for (unsigned pair = 0; pair < 2; pair++) {
+    ackf::Tuple other = tuple_where(seed, random, [&](const ackf::HashResult& hash) {
+      return hash.b1 == bucket && std::find(avoid.begin(), avoid.end(), hash.b0) == avoid.end();
+    });
+    uint32_t own = ackf::hash_key(ackf::canonical_key(other).key, seed).b0;
+    avoid.push_back(own);
+    for (unsigned wall = 0; wall < 2; wall++)
+      chain_set.walls.push_back(set_flow(harness, tuple_where(seed, random, [&](const ackf::HashResult& hash) {
+        return hash.b0 == own;
+      }), random.next32(), index));
+    chain_set.lodgers.push_back(set_flow(harness, other, random.next32(), index));
+    chain_set.lodgers_in_bank_one++;
+  }
+}
+
+// With equal ages the victim is the first slot in circular order from the new tag's
+// bits 1:0. For a chain of two moves the tag has bit 1 set and the victim is a Y in
+// bank 1, which moves to its own full bank-0 bucket and displaces a W, which moves on
+// into its free bank-1 bucket. For three the tag has bit 1 clear and the victim is an X
+// of other pairs in bucket b0, whose own bank-1 bucket holds two more Y, so the X
+// displaces a Y and the chain goes on as before. A draw whose play on the model copy
+// is not such a chain, or whose reply would pass without its answer, is drawn again.
+bool build_chain_set(Harness& harness, ackf::Random& random, unsigned index, unsigned moves_wanted,
+                     ackf::FlowTable& scratch, ChainSet& chain_set) {
+  const ackf::HashSeed& seed = harness.scoreboard.model().table.seed();
+  const auto& keys = harness.scoreboard.model().cookies;
+  std::string name = "set " + std::to_string(index);
+  bool reject = inject_once("chain-reply");
+  for (unsigned draw = 0; draw < kChainDraws; draw++) {
+    ackf::FlowTable trial = scratch;
+    ChainSet candidate;
+    ackf::Tuple client;
+    for (;;) {
+      client = random_client(random);
+      candidate.hash = ackf::hash_key(ackf::canonical_key(client).key, seed);
+      if (((candidate.hash.tag >> 1) & 1) != (moves_wanted == 2 ? 1u : 0u)) continue;
+      uint32_t below_edge = (ackf::kGranule - ((keys.issue(client, 0, 14) + 1) & (ackf::kGranule - 1))) &
+                            (ackf::kGranule - 1);
+      candidate.answer_length = below_edge + 1;
+      if (candidate.answer_length <= kAnswerMost) break;
+    }
+    candidate.fresh = set_flow(harness, client, random.next32(), index);
+    candidate.key = ackf::canonical_key(client).key;
+
+    // Y in b1, X in b0, and for three moves two more Y in the victim X's b1
+    const ackf::HashResult& own = candidate.hash;
+    lodge_in_bank_one(harness, random, index, own.b1, {own.b0}, candidate);
+    std::vector<SetFlow> lodgers;
+    for (unsigned lodger = 0; lodger < 2; lodger++)
+      lodgers.push_back(set_flow(harness, tuple_where(seed, random, [&](const ackf::HashResult& hash) {
+        return hash.b0 == own.b0 && hash.b1 != own.b1;
+      }), random.next32(), index));
+    if (moves_wanted == 3) {
+      uint32_t victim_b1 = ackf::hash_key(ackf::canonical_key(lodgers[own.tag & 1].client).key, seed).b1;
+      std::vector<uint32_t> avoid{own.b0};
+      for (const SetFlow& flow : candidate.walls) avoid.push_back(ackf::hash_key(ackf::canonical_key(flow.client).key, seed).b0);
+      lodge_in_bank_one(harness, random, index, victim_b1, avoid, candidate);
+    }
+    candidate.lodgers.insert(candidate.lodgers.end(), lodgers.begin(), lodgers.end());
+
+    // each must take a free slot of its bank on the model copy
+    bool placed = true;
+    for (const SetFlow& flow : candidate.walls) {
+      ackf::OpOutcome outcome = trial.insert(segment_of(flow.handshake_ack()), 14);
+      placed = placed && outcome.result == ackf::RES_INSERTED && outcome.where / 2 == 0;
+    }
+    for (unsigned at = 0; at < candidate.lodgers.size(); at++) {
+      ackf::OpOutcome outcome = trial.insert(segment_of(candidate.lodgers[at].handshake_ack()), 14);
+      placed = placed && outcome.result == ackf::RES_INSERTED &&
+               outcome.where / 2 == (at < candidate.lodgers_in_bank_one ? 1 : 0);
+    }
+    if (!placed) continue;
+
+    // the chain, and the reply that passes only once the answer has updated the entry
+    ackf::FlowTable played = trial;
+    const SetFlow& fresh = candidate.fresh;
+    bool new_flow = played.probe(segment_of(fresh.handshake_ack())).result == ackf::RES_MISS &&
+                    played.probe(segment_of(fresh.answer(candidate.answer_length))).result == ackf::RES_MISS;
+    Chain chain = play_insert(played, fresh);
+    ackf::Segment reply = segment_of(fresh.reply(candidate.answer_length));
+    bool needs_answer = played.probe(reply).result == ackf::RES_MISS;
+    if (reject) needs_answer = false;
+    bool answered = played.lookup(segment_of(fresh.answer(candidate.answer_length))).result == ackf::RES_HIT &&
+                    played.probe(reply).result == ackf::RES_HIT;
+    if (!new_flow || chain.outcome.result != ackf::RES_STASHED || chain.moves != moves_wanted ||
+        chain.evictions != 0 || !needs_answer || !answered)
+      continue;
+    scratch = std::move(trial);
+    chain_set = std::move(candidate);
+    return true;
+  }
+  harness.bench.checks().fail(harness.bench.now(), name + ": none of " + std::to_string(kChainDraws) +
+                                                       " draws gave a chain of " + std::to_string(moves_wanted) +
+                                                       " moves and a reply that needs its answer");
+  return false;
+}
+
+// phase: nine new flows, each of whose inserts starts a chain of moves, so that five
+// of them wait at S1 for a stash entry. Their handshake ACKs come at one instant, each
+// server answers as soon as its ACK has left, and each client replies as soon as the
+// answer has left. Every segment must pass in time, and the reply must find the
+// answer's update in the table.
+void phase_chain_answers(Harness& harness, Phases& phases, ackf::Random& random, const std::string& name,
+                         unsigned moves_wanted) {
+  phases.begin(name);
+  Scoreboard& scoreboard = harness.scoreboard;
+  constexpr unsigned kSets = 9;
+  ackf::FlowTable scratch = scoreboard.model().table;
+  std::vector<ChainSet> sets(kSets);
+  for (unsigned index = 0; index < kSets; index++) {
+    if (!build_chain_set(harness, random, index, moves_wanted, scratch, sets[index])) {
+      phases.end();
+      return;
+    }
+  }
+
+  // every wall first, then the lodgers, one handshake ACK every 1.2 us
+  std::vector<SetFlow> fills;
+  for (const auto& chain_set : sets) fills.insert(fills.end(), chain_set.walls.begin(), chain_set.walls.end());
+  for (const auto& chain_set : sets) fills.insert(fills.end(), chain_set.lodgers.begin(), chain_set.lodgers.end());
+  Time start = harness.bench.now() + 2 * kUs;
+  for (size_t at = 0; at < fills.size(); at++) {
+    SetFlow flow = fills[at];
+    flow.client_port = at % 8;
+    flow.server_port = flow.client_port ^ 4;
+    harness.queue(flow.client_port, flow.handshake_ack(), -1, 12, start + static_cast<Time>(at) * kFillSpacing);
+  }
+  harness.drain(300 * kUs);
+  printf("%s: %zu flows opened from %.3f us, one every %.1f us\n", name.c_str(), fills.size(), start / 1e9,
+         kFillSpacing / 1e9);
+
+  // the live table: every burst flow's four slots taken by an open pair, all of one age,
+  // and each insert, played in burst order on a copy, a chain of the wanted length
+  ackf::FlowTable copy = scoreboard.model().table;
+  uint32_t moves_expected = 0;
+  for (unsigned index = 0; index < kSets; index++) {
+    const ChainSet& chain_set = sets[index];
+    PairState state = pair_state(scoreboard.model().table, chain_set.hash);
+    std::set<unsigned> ages;
+    for (unsigned slot = 0; slot < 4; slot++) {
+      uint32_t bucket = slot < 2 ? chain_set.hash.b0 : chain_set.hash.b1;
+      uint32_t address = ackf::sram_address(slot >> 1, bucket, slot & 1);
+      if (copy.valid(address)) ages.insert(copy.word(address).field(49, 2));
+    }
+    Chain chain = play_insert(copy, chain_set.fresh);
+    if (inject_once("chain-predict")) chain.moves++;
+    moves_expected += chain.moves;
+    char text[240];
+    snprintf(text, sizeof text,
+             "set %u: %u slots taken by %s pair with %zu ages after the opens, and its insert would end %s after %u "
+             "moves and %u evictions in the model, expected an open pair of one age, %s after %u moves and none",
+             index, state.taken, state.closed ? "a closed" : "an open", ages.size(),
+             ackf::op_result_name(chain.outcome.result), chain.moves, chain.evictions,
+             ackf::op_result_name(ackf::RES_STASHED), moves_wanted);
+    expect(harness, state.taken == 4 && !state.closed && ages.size() == 1 &&
+                        chain.outcome.result == ackf::RES_STASHED && chain.moves == moves_wanted &&
+                        chain.evictions == 0,
+           text);
+  }
+
+  // S8 of each insert, the chain its displacement starts, and the first lookups of the
+  // answer and the reply
+  std::map<unsigned, Time> insert_at;
+  std::map<unsigned, unsigned> chain_of_stash, chain_moves, chain_evictions;
+  std::map<unsigned, int> answer_result, reply_result;
+  std::map<unsigned, Time> answer_at;
+  auto set_of = [&](const ackf::Key& key) {
+    for (unsigned index = 0; index < kSets; index++)
+      if (sets[index].key == key) return static_cast<int>(index);
+    return -1;
+  };
+  scoreboard.on_retire = [&](const ackf::TraceRecord& record, const ackf::OpOutcome& outcome) {
+    if (record.kind == ackf::OP_MOVE) {
+      auto found = chain_of_stash.find(static_cast<unsigned>(record.stash_index));
+      if (found == chain_of_stash.end()) return;
+      unsigned index = found->second;
+      chain_moves[index] += outcome.result == ackf::RES_MOVED;
+      chain_evictions[index] += outcome.evicted;
+      if (outcome.queued_moves.empty()) chain_of_stash.erase(found);
+      return;
+    }
+    int index = set_of(record.key);
+    if (index < 0) return;
+    const SetFlow& flow = sets[index].fresh;
+    if (record.kind == ackf::OP_INSERT) {
+      insert_at[index] = harness.bench.now();
+      if (outcome.result == ackf::RES_STASHED) chain_of_stash[outcome.queued_moves.front()] = index;
+    }
+    if (record.kind != ackf::OP_LOOKUP) return;
+    if (record.seq == flow.cookie + 1 && !answer_result.count(index)) {
+      answer_result[index] = outcome.result;
+      answer_at[index] = harness.bench.now();
+    }
+    if (record.seq == flow.isn + 1 && record.ack == flow.cookie + 1 + sets[index].answer_length &&
+        !reply_result.count(index))
+      reply_result[index] = outcome.result;
+  };
+  CounterSet baseline = harness.read_counters();
+  scoreboard.mark_counters();
+
+  // the nine ACKs at one instant, the ninth behind the first on port 0; each answer as
+  // its ACK leaves and each reply as its answer leaves
+  Time burst = harness.bench.now() + 2 * kUs;
+  std::vector<ackf::GenFrame> acks, answers, replies;
+  for (unsigned index = 0; index < kSets; index++) {
+    const ChainSet& chain_set = sets[index];
+    acks.push_back(chain_set.fresh.handshake_ack());
+    answers.push_back(chain_set.fresh.answer(chain_set.answer_length));
+    replies.push_back(chain_set.fresh.reply(chain_set.answer_length));
+    harness.queue(chain_set.fresh.client_port, acks.back(), -1, 12, burst);
+  }
+  std::vector<const FrameRecord*> ack_frames(kSets, nullptr), answer_frames(kSets, nullptr);
+  std::vector<bool> answered(kSets, false), replied(kSets, false);
+  auto follow = [&] {
+    bool done = true;
+    for (unsigned index = 0; index < kSets; index++) {
+      const SetFlow& flow = sets[index].fresh;
+      if (!ack_frames[index]) ack_frames[index] = find_frame(harness, acks[index].index);
+      if (!answered[index] && ack_frames[index] && ack_frames[index]->transmitted) {
+        answered[index] = true;
+        harness.queue(flow.server_port, answers[index]);
+      }
+      if (answered[index] && !answer_frames[index]) answer_frames[index] = find_frame(harness, answers[index].index);
+      if (!replied[index] && answer_frames[index] && answer_frames[index]->transmitted) {
+        replied[index] = true;
+        harness.queue(flow.client_port, replies[index]);
+      }
+      done = done && replied[index];
+    }
+    return done;
+  };
+  harness.bench.run_until(burst + 100 * kUs, follow);
+  harness.drain(500 * kUs);
+  bool settled = harness.bench.run_until(harness.bench.now() + 200 * kUs, [&] {
+    return insert_at.size() == kSets && scoreboard.model().table.stash_occupancy() == 0;
+  });
+  expect(harness, settled, "an insert was still held or the stash still held entries 200 us after the burst");
+  harness.bench.run_until(harness.bench.now() + 5 * kUs);
+  CounterSet after = harness.read_counters();
+  scoreboard.on_retire = nullptr;
+  scoreboard.finish();
+  scoreboard.compare_counters(baseline, after, false);
+
+  // each set's ACK, answer and reply, its insert's hold and chain, and the answer's age
+  // when the insert was taken at S1
+  unsigned held_past = 0;
+  std::string hold_ages, chain_lengths;
+  for (unsigned index = 0; index < kSets; index++) {
+    const SetFlow& flow = sets[index].fresh;
+    std::string set_name = "set " + std::to_string(index);
+    const FrameRecord* ack = find_frame(harness, acks[index].index);
+    const FrameRecord* answer = find_frame(harness, answers[index].index);
+    const FrameRecord* reply = find_frame(harness, replies[index].index);
+    unsigned moves = chain_moves.count(index) ? chain_moves[index] : 0;
+    if (index == 0 && inject_once("chain-moves")) moves++;
+    chain_lengths += (chain_lengths.empty() ? "" : " ") + std::to_string(moves);
+    expect(harness, insert_at.count(index) && moves == moves_wanted && chain_evictions[index] == 0,
+           set_name + ": its insert " + (insert_at.count(index) ? "started a chain of " + std::to_string(moves) +
+                                                                      " moves and " +
+                                                                      std::to_string(chain_evictions[index]) +
+                                                                      " evictions, expected " +
+                                                                      std::to_string(moves_wanted) + " and none"
+                                                                : std::string("never reached S8")));
+    if (!ack) {
+      harness.bench.checks().fail(harness.bench.now(), set_name + ": the handshake ACK was never sent");
+      continue;
+    }
+    long hold = ack->granted_at < 0 || ack->cookie_at < 0
+                    ? -1
+                    : std::lround(static_cast<double>(ack->granted_at - ack->cookie_at) / kCoreCycle);
+    hold_ages += (hold_ages.empty() ? "" : ", ") + std::to_string(ack->grant_age) + " (" + std::to_string(hold) + ")";
+    expect(harness, ack->transmitted && ack->left - ack->end <= 4 * kUs,
+           set_name + ": the handshake ACK on port " + std::to_string(flow.client_port) +
+               (ack->transmitted ? " left " + std::to_string((ack->left - ack->end) / kNs) + " ns after its last byte"
+                                 : " was dropped (" + ack->reason + ")"));
+    if (!answer) {
+      harness.bench.checks().fail(harness.bench.now(), set_name + ": no answer was sent, as its ACK never left");
+      continue;
+    }
+
+    // the answer's age when its flow's insert was taken at S1, which a re-lookup behind
+    // that insert would need to keep within LOOKUP_DISCARD_AGE
+    long answer_age = -1;
+    if (answer->allocated >= 0 && ack->granted_at >= 0)
+      answer_age = std::lround(static_cast<double>(ack->granted_at - answer->allocated) / kCoreCycle);
+    bool missed_first = answer_at.count(index) && answer_result[index] == ackf::RES_MISS &&
+                        ack->granted_at >= 0 && answer_at[index] < ack->granted_at;
+    if (inject_once("chain-unheld")) answer_age = kDiscardAge;
+    if (missed_first && answer_age > kDiscardAge) held_past++;
+    printf("%s: %s: ACK on port %u passed at age %d, insert taken at S1 at age %d, %ld cycles after its cookie result, "
+           "chain of %u moves; answer of %u bytes on port %u %s at S8 (%s), age %ld at the insert's take, "
+           "verdict age %d, %s %.3f us after its last byte; reply %s (%s)\n",
+           name.c_str(), set_name.c_str(), flow.client_port, ack->verdict_age, ack->grant_age, hold, moves,
+           sets[index].answer_length, flow.server_port, missed_first ? "missed before the take" : "looked up",
+           answer_result.count(index) ? ackf::op_result_name(answer_result[index]) : "never",
+           answer_age, answer->verdict_age, answer->transmitted ? "left" : "dropped",
+           answer->transmitted ? (answer->left - answer->end) / 1e9 : -1.0,
+           reply ? (reply->transmitted ? "passed" : "dropped") : "never sent",
+           reply_result.count(index) ? ackf::op_result_name(reply_result[index]) : "no lookup");
+    expect(harness, answer->transmitted && answer->left - answer->end <= 4 * kUs,
+           set_name + ": the answer on port " + std::to_string(flow.server_port) +
+               (answer->transmitted ? " left " + std::to_string((answer->left - answer->end) / kNs) +
+                                          " ns after its last byte"
+                                    : " was dropped (" + answer->reason + ")"));
+    if (!reply) {
+      harness.bench.checks().fail(harness.bench.now(), set_name + ": no reply was sent, as its answer never left");
+      continue;
+    }
+    expect(harness, reply->transmitted && reply_result.count(index) && reply_result[index] == ackf::RES_HIT,
+           set_name + ": the client's reply to the answer did not find the flow (" + reply->reason + ")");
+  }
+  printf("%s: insert grant ages at S1 (cycles after the cookie result): %s; chains of %s moves; %u inserts taken "
+         "after their answer's age passed %d\n",
+         name.c_str(), hold_ages.c_str(), chain_lengths.c_str(), held_past, kDiscardAge);
+  expect(harness, held_past > 0,
+         "no answer missed at S8 and was older than " + std::to_string(kDiscardAge) +
+             " cycles when its flow's insert was taken at S1, so the burst did not hold an insert long enough");
+
+  auto engine = [&](unsigned n) { return after.engine[n] - baseline.engine[n]; };
+  expect_counter(harness, "engine counter 6 (moves)", engine(6), moves_expected);
+  expect_counter(harness, "engine counter 7 (evictions)", engine(7), 0);
+  expect_counter(harness, "engine counter 12 (discarded)", engine(kEngineDiscarded), 0);
+  for (unsigned port = 0; port < 8; port++)
+    expect_counter(harness, "port " + std::to_string(port) + " counter 15 (resolved late)",
+                   after.port[port][PC_LATE] - baseline.port[port][PC_LATE], 0);
+  phases.end();
+}
+
 }  // namespace
 
 // The phases up to the burst under the late-pass policy. aging-admission stops before
@@ -857,6 +1216,32 @@ CaseResult run_held_late_pass(const CaseOptions& options) {
   aging_admission_bursts(harness, phases, random, seed, true);
   harness.finish("held-late-pass", false, nullptr);
   return phases.result();
+}
+
+// Nine new flows at one instant after a random HASH_SEED and secret, with the epoch
+// stopped so that every occupant has the same age. The case takes its own seeds apart
+// from aging-admission's.
+static CaseResult run_chain_answer(const CaseOptions& options, const std::string& name, unsigned moves) {
+  uint64_t seed = options.seed + 9100;
+  Harness harness(drifting_config(seed));
+  Phases phases(harness, true);
+  if (!harness.bring_up()) return phases.abort(1);
+  ackf::Random random(seed * 131 + 23);
+  harness.write_seed(random_seed(random));
+  harness.write_secret(random_secret(random), static_cast<uint16_t>(random.next32()));
+  harness.set_control(true, false);
+  harness.spi.write_now(REG_EPOCH_PERIOD, 0);
+  phase_chain_answers(harness, phases, random, name, moves);
+  harness.finish(name, false, nullptr);
+  return phases.result();
+}
+
+CaseResult run_two_move_chain_answer(const CaseOptions& options) {
+  return run_chain_answer(options, "two-move-chain-answer", 2);
+}
+
+CaseResult run_three_move_chain_answer(const CaseOptions& options) {
+  return run_chain_answer(options, "three-move-chain-answer", 3);
 }
 
 }  // namespace tb

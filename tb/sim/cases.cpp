@@ -956,6 +956,8 @@ const std::map<std::string, CaseFunction>& all_cases() {
       {"control", run_control},
       {"aging-admission", run_aging_admission},
       {"held-late-pass", run_held_late_pass},
+      {"two-move-chain-answer", run_two_move_chain_answer},
+      {"three-move-chain-answer", run_three_move_chain_answer},
   };
   return cases;
 }

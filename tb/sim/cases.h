@@ -35,6 +35,8 @@ CaseResult run_in_phase(const CaseOptions& options);
 CaseResult run_control(const CaseOptions& options);
 CaseResult run_aging_admission(const CaseOptions& options);
 CaseResult run_held_late_pass(const CaseOptions& options);
+CaseResult run_two_move_chain_answer(const CaseOptions& options);
+CaseResult run_three_move_chain_answer(const CaseOptions& options);
 
 }  // namespace tb
 

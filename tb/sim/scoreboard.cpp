@@ -903,6 +903,7 @@ void Scoreboard::relookup_taken(int port, int handle, int age, bool discard, boo
 
 void Scoreboard::relookup_outcome(FrameRecord& frame, int port, int handle, int age, bool discard) {
   verdicts_checked++;
+  if (frame.allocated < 0) frame.allocated = bench_.now() - age * kCoreCycle;
   if (discard) {
     relookup_discards++;
     frame.relookup = Relookup::Discarded;
@@ -951,6 +952,7 @@ void Scoreboard::engine_verdict(int port, int handle, bool pass, int age) {
     frame->verdict_at = bench_.now();
     frame->verdict_age = age;
     frame->verdict_pass = pass;
+    if (frame->allocated < 0) frame->allocated = bench_.now() - age * kCoreCycle;
   }
 
   if (!verdicts_due_.empty() && verdicts_due_.front().at - bench_.now() <= kCoreCycle / 2) {

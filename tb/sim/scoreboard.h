@@ -71,6 +71,7 @@ struct FrameRecord {
   Time verdict_at = -1;             // its latest verdict on the engine's verdict bus
   int verdict_age = -1;
   bool verdict_pass = false;
+  Time allocated = -1;              // its hold-buffer allocation, from the first age the engine reports
   Time left = 0;
 };
 
