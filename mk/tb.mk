@@ -13,7 +13,8 @@ TB_SIM := $(TB_DIR)/$(TB_KEY)/Vtb_top
 TB_JOBS ?= 2
 
 # case list of the short run, each its own test
-TB_SHORT_CASES := short-a short-b short-c short-d short-overflow capture queues deadline in-phase control aging-admission
+TB_SHORT_CASES := short-a short-b short-c short-d short-overflow capture queues deadline in-phase control aging-admission \
+                  three-move-chain-answer
 # cases outside CI
 TB_LONG_CASES := long-a capture-shed
 
@@ -42,16 +43,19 @@ tb-short: $(TB_SIM)
 tb-long: $(TB_SIM)
 	bash tb/run_cases.sh $(TB_SIM) $(TB_DIR)/long $(TB_LONG_CASES)
 
-# The held burst under the late-pass policy on seeds 1 to 3, outside CI: an answer
-# whose own insert is held past its age limit is resolved late, so the target fails
-# until the engine meets it.
+# The cases of the open findings on seeds 1 to 3, outside CI: the held burst under the
+# late-pass policy, in which an answer that waits in the insert queue behind another
+# flow's held insert is resolved late, and the two-move chains, which hold no insert
+# past its answer's age limit. The target fails while any run fails.
+TB_FINDINGS_CASES := held-late-pass two-move-chain-answer
 .PHONY: tb-findings
 tb-findings: $(TB_SIM)
 	mkdir -p $(TB_DIR)/findings
-	status=0; for seed in 1 2 3; do \
-	  $(TB_SIM) --case=held-late-pass --seed=$$seed > $(TB_DIR)/findings/seed$$seed.log 2>&1 || status=1; \
-	  echo "seed $$seed: $$(tail -n 1 $(TB_DIR)/findings/seed$$seed.log)"; \
-	  grep -m 6 '^FAIL at' $(TB_DIR)/findings/seed$$seed.log | sed 's/^/    /'; done; exit $$status
+	status=0; for name in $(TB_FINDINGS_CASES); do for seed in 1 2 3; do \
+	  log=$(TB_DIR)/findings/$$name-seed$$seed.log; \
+	  $(TB_SIM) --case=$$name --seed=$$seed > $$log 2>&1 || status=1; \
+	  echo "$$name seed $$seed: $$(tail -n 1 $$log)"; \
+	  grep -m 6 '^FAIL at' $$log | sed 's/^/    /'; done; done; exit $$status
 
 # every check of the testbench made to fail once by an injected fault
 tb-seen-to-fail: $(TB_SIM)
