@@ -55,7 +55,7 @@ tb-findings: $(TB_SIM)
 	  log=$(TB_DIR)/findings/$$name-seed$$seed.log; \
 	  $(TB_SIM) --case=$$name --seed=$$seed > $$log 2>&1 || status=1; \
 	  echo "$$name seed $$seed: $$(tail -n 1 $$log)"; \
-	  grep -m 6 '^FAIL at' $$log | sed 's/^/    /'; done; done; exit $$status
+	  grep -m 6 '^FAIL at' $$log | sed 's/^/    /' || true; done; done; exit $$status
 
 # every check of the testbench made to fail once by an injected fault
 tb-seen-to-fail: $(TB_SIM)
