@@ -810,7 +810,10 @@ defer-twice, defer-unwarranted and relookup-head were not caught there until the
 checks took them too. After that change each of the three, and the short-b control run,
 was run by hand on short-b and failed or passed as it must, and early-untaken failed
 aging-admission. `make tb-seen-to-fail` on the testbench of 24cf5e8 then gave 55 passed,
-0 failed.
+0 failed. On the RTL of commit 8c7cbdb (pending check) with the testbench of a570be5 it
+gave 55 passed, 0 failed again, in 18 min 18 s beside a tb-short run. Every deferral of
+short-b and aging-admission there goes round from the re-lookup slot, so the queue
+path's checks are still shown failing only through the slot's.
 
 The checks of the overload phases and of aging-admission have injections of their
 own, run by hand outside `make tb-seen-to-fail`. `--inject=name@phase` limits an
