@@ -712,8 +712,8 @@ write-back at S8, however long S1 holds it for a stash entry (Admission). At mos
 20 are pending, 16 in the insert queue and four granted. The engine keeps the
 bucket b0 and the tag of each, and the entry it will write, which is built at the
 cookie result from the segment (New entries) with the server scale of that cycle.
-The entries are held twice in block RAM, one copy read by the pending check below
-and one by the insert when it reaches the loop. The insert writes its pending
+The entries are held twice in distributed RAM, one copy beside the pending check
+below and one beside the loop, where the insert reads it. The insert writes its pending
 entry with its own epoch copy as the age, or drops it when it finds its flow
 already held and becomes an update.
 
@@ -723,7 +723,7 @@ the cycle after its write-back, and one of three things follows.
 
 * When exactly one insert matches and S1 has not granted it yet, the miss is
   window-checked against that insert's entry, as the loop checks a slot. We call
-  this the pending check. It reads the entry three cycles after the compare and
+  this the pending check. It reads the entry two cycles after the compare and
   writes it back three cycles later, and misses leave S8 at least four cycles
   apart, so the checks run one at a time in S8 order and each sees the updates of
   the ones before it. A pass updates the entry, with the lookup's epoch copy as

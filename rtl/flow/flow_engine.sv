@@ -2064,16 +2064,14 @@ module flow_engine
   localparam int PEND_DEPTH = RESERVE + STASH_DEPTH;
   localparam int PEND_W     = $clog2(PEND_DEPTH);
 
-  logic [PEND_DEPTH-1:0] pend_valid, pend_waiting, pend_client;
+  logic [PEND_DEPTH-1:0] pend_valid, pend_waiting;
   logic [BUCKET_W-1:0]   pend_bucket [PEND_DEPTH];
   logic [TAG_W-1:0]      pend_tag    [PEND_DEPTH];
-  logic [3:0]            pend_cws    [PEND_DEPTH];
   logic [PEND_W-1:0]     pend_in, pend_out, pend_grant;
   logic                  pend_push, pend_join, pend_pop;
   logic [BUCKET_W-1:0]   join_bucket;
   logic [TAG_W-1:0]      join_tag;
-  logic [3:0]            join_cws, result_cws;
-  logic                  join_client;
+  logic [3:0]            result_cws;
 
   assign pend_pop   = write_back && (loop_kind == K_INSERT || loop_kind == K_LEARN);
   assign result_cws = verify_pass ? verify_cws : 4'd14;
@@ -2081,13 +2079,9 @@ module flow_engine
   always_ff @(posedge core_clk) begin
     join_bucket <= miss_head[MISS_BUCKET +: BUCKET_W];
     join_tag    <= miss_head[MISS_TAG +: TAG_W];
-    join_cws    <= result_cws;
-    join_client <= miss_head[RQ_DIR];
     if (pend_join) begin
       pend_bucket[pend_in] <= join_bucket;
       pend_tag[pend_in]    <= join_tag;
-      pend_cws[pend_in]    <= join_cws;
-      pend_client[pend_in] <= join_client;
     end
   end
 
@@ -2119,9 +2113,9 @@ module flow_engine
   // entry of each pending insert
   // The entry is built from the cookie result, as the insert used to build it at S8,
   // and written two cycles later. The pending checks below update it, and the insert
-  // writes it. There are two copies in block RAM, one read by the pending check and
-  // one by the insert at the loop, each with its own read port. A fill that meets a
-  // check's write goes a cycle later, which is still before any check can read it.
+  // writes it. There are two copies in distributed RAM, one beside the pending check
+  // and one beside the loop for the insert. A fill that meets a check's write goes a
+  // cycle later, which is still before any check can read it.
   logic [3:0]         result_scale_x, result_scale_y;
   logic [ENTRY_W-1:0] result_entry, held_entry;
   logic [1:0]         fill_due;
@@ -2170,16 +2164,18 @@ module flow_engine
     pend_write_data  = pend_check_write ? pend_check_updated : fill_held ? held_entry : result_entry;
   end
 
-  (* ram_style = "block" *) logic [ENTRY_W-1:0] pend_check_data  [PEND_DEPTH];
-  (* ram_style = "block" *) logic [ENTRY_W-1:0] pend_insert_data [PEND_DEPTH];
-  logic [ENTRY_W-1:0] pend_check_entry;
+  (* ram_style = "distributed" *) logic [ENTRY_W-1:0] pend_check_data  [PEND_DEPTH];
+  (* ram_style = "distributed" *) logic [ENTRY_W-1:0] pend_insert_data [PEND_DEPTH];
+  logic [ENTRY_W-1:0] pend_check_read, pend_check_entry;
+
+  assign pend_check_read = pend_check_data[pend_check_index];
 
   always_ff @(posedge core_clk) begin
     if (pend_write) begin
       pend_check_data[pend_write_index]  <= pend_write_data;
       pend_insert_data[pend_write_index] <= pend_write_data;
     end
-    pend_check_entry <= pend_check_data[pend_check_index];
+    pend_check_entry <= pend_check_read;
     pend_oldest      <= pend_insert_data[pend_out];
   end
 
@@ -2199,8 +2195,7 @@ module flow_engine
   logic                  defer_early, check_pending, check_defer;
   logic                  defer_push, defer_early_late, defer_pending_late, defer_late;
   logic [PEND_W-1:0]     match_index;
-  logic [3:0]            match_cws;
-  logic                  match_client;
+  logic                  match_any, match_several, match_taken;
   // verilator lint_off UNUSEDSIGNAL
   logic                  defer_empty, defer_full;
   logic [2:0]            defer_count;
@@ -2220,22 +2215,40 @@ module flow_engine
     end
   end
 
+  // The match vector is reduced pairwise, so each bit has one load: any match, more
+  // than one, any match already taken, and the index of a single match.
+  localparam int LEAVES = 32;
+
   always_comb begin
-    match_index  = '0;
-    match_cws    = '0;
-    match_client = 1'b0;
-    for (int e = 0; e < PEND_DEPTH; e++)
-      if (pend_match[e]) begin
-        match_index  = match_index | PEND_W'(e);
-        match_cws    = match_cws | pend_cws[e];
-        match_client = match_client | pend_client[e];
+    logic [LEAVES-1:0] any, several, taken;
+    logic [PEND_W-1:0] index [LEAVES];
+
+    any     = '0;
+    several = '0;
+    taken   = '0;
+    for (int e = 0; e < LEAVES; e++)
+      index[e] = '0;
+    for (int e = 0; e < PEND_DEPTH; e++) begin
+      any[e]   = pend_match[e];
+      taken[e] = pend_match[e] && !pend_untaken[e];
+      index[e] = PEND_W'(e);
+    end
+    for (int width = LEAVES / 2; width >= 1; width = width / 2)
+      for (int n = 0; n < width; n++) begin
+        several[n] = several[2*n] || several[2*n+1] || (any[2*n] && any[2*n+1]);
+        index[n]   = any[2*n] ? index[2*n] : index[2*n+1];
+        taken[n]   = taken[2*n] || taken[2*n+1];
+        any[n]     = any[2*n] || any[2*n+1];
       end
+    match_any     = any[0];
+    match_several = several[0];
+    match_taken   = taken[0];
+    match_index   = index[0];
   end
 
-  assign defer_early   = check_valid && check_slot && !check_again && pend_match != '0 && pend_untaken == '0;
-  assign check_pending = check_valid && !check_again && pend_match != '0 &&
-                         (pend_match & (pend_match - 1'b1)) == '0 && pend_untaken == pend_match;
-  assign check_defer   = pend_match != '0 && !check_again && !defer_early && !check_pending;
+  assign defer_early   = check_valid && check_slot && !check_again && match_any && pend_untaken == '0;
+  assign check_pending = check_valid && !check_again && match_any && !match_several && !match_taken;
+  assign check_defer   = match_any && !check_again && !defer_early && !check_pending;
 
   always_ff @(posedge core_clk or posedge rst)
     if (rst)
@@ -2259,11 +2272,11 @@ module flow_engine
   // A miss whose one matching insert is still waiting at S1 came too early to see the
   // entry that insert holds, so it is window-checked against that entry here, as the
   // loop checks a slot. A pass gives the verdict at once and updates the entry, and the
-  // cookie result is ignored. A fail leaves an ordinary miss. The segment was taken at
-  // S9 and the scales at the deferral check, so the bounds are formed for one scale
-  // pair. The entry is read three cycles after the deferral check and written three
-  // cycles after that, and misses come four cycles apart, so each check reads the
-  // entry that the previous one wrote. The insert's grant comes at S1 no earlier than
+  // cookie result is ignored. A fail leaves an ordinary miss. The segment is taken at
+  // S9 and the entry's scales are read with it, so the bounds are formed for one scale
+  // pair. The entry is read in the cycle after the deferral check and written three
+  // cycles later, and misses come four cycles apart, so each check reads the entry
+  // that the previous one wrote. The insert's grant comes at S1 no earlier than
   // the miss's S9, and its merge at least eight cycles after that, so every check of
   // its entry is written before the insert reads it.
   localparam logic [31:0] GRANULE = 32'd1 << GRANULE_SHIFT;
@@ -2273,8 +2286,6 @@ module flow_engine
   logic [HANDLE_W-1:0] pend_check_handle;
   logic [1:0]          pend_check_epoch;
   logic [3:0]          pend_check_stage;
-  logic [3:0]          pend_check_cws;
-  logic                pend_check_client;
   logic [31:0]         pend_check_end, pend_check_ack_up;
 
   always_ff @(posedge core_clk)
@@ -2292,11 +2303,8 @@ module flow_engine
       pend_check_stage <= {pend_check_stage[2:0], check_pending};
 
   always_ff @(posedge core_clk) begin
-    if (check_pending) begin
-      pend_check_index  <= match_index;
-      pend_check_cws    <= match_cws;
-      pend_check_client <= match_client;
-    end
+    if (check_pending)
+      pend_check_index <= match_index;
     pend_check_end    <= pend_check_request[RQ_SEQ +: 32] + {16'd0, pend_check_request[RQ_LEN +: 16]} +
                          {31'd0, pend_check_request[RQ_FLAGS + TCP_FIN]};
     pend_check_ack_up <= pend_check_request[RQ_ACK +: 32] + (GRANULE - 32'd1);
@@ -2315,7 +2323,8 @@ module flow_engine
   logic [1:0]         pend_epoch;
 
   window_scales pend_scales (
-    .cws(pend_check_cws), .client_side(pend_check_client), .dir(pend_check_request[RQ_DIR]),
+    .cws(pend_check_read[EN_CWS +: 4]), .client_side(pend_check_read[EN_CSIDE]),
+    .dir(pend_check_request[RQ_DIR]),
     .server_wscale, .scale_x(pend_scale_x), .scale_y(pend_scale_y));
 
   assign ack_floor_sum = pend_check_request[RQ_ACK +: 32] + 2 * GRANULE + ({16'd0, 16'hFFFF} << pend_scale_x);
