@@ -794,13 +794,13 @@ void Scoreboard::matching_inserts(const FrameRecord& frame, std::vector<uint64_t
 }
 
 // A first miss with exactly one such insert, not yet taken, is checked against that
-// insert's pending entry. With more than one, or with all of them taken, it is
-// deferred unless its own cookie passes, through the re-lookup slot when every one was
-// taken and the slot is free. One whose cookie result came in the very cycle of the
-// miss's write-back is pending in the compare cycle by the words of the specification,
-// which lets such an insert defer a miss that did not need it, so that deferral is
-// allowed and not required. Nothing later may defer it. An insert written back before
-// the miss is never pending for it.
+// insert's pending entry. With all of them taken it goes round from the re-lookup slot
+// when the slot is free at its S9. Otherwise, with the slot held or with more than one
+// insert and one of them not taken, it is deferred unless its own cookie passes. An
+// insert whose cookie result came in the very cycle of the miss's write-back is pending
+// in the compare cycle by the words of the specification, which lets it defer a miss
+// that did not need it, so that deferral is allowed and not required. Nothing later may
+// defer it. An insert written back before the miss is never pending for it.
 void Scoreboard::judge_deferral(FrameRecord& frame, bool valid, bool again) {
   std::vector<uint64_t> must, untaken, may;
   matching_inserts(frame, must, untaken);
@@ -816,6 +816,23 @@ void Scoreboard::judge_deferral(FrameRecord& frame, bool valid, bool again) {
     untaken.push_back(UINT64_MAX);
   }
   bool needs_check = first && must.size() == 1 && untaken.size() == 1;
+
+  // With every matching insert taken, the miss goes round from the re-lookup slot,
+  // whatever its cookie, unless another miss still holds the slot after its S9.
+  Time s9 = frame.traced_at + kCoreCycle;
+  bool all_taken = first && !frame.pend_checked && !must.empty() && untaken.empty() && may.size() == must.size();
+  const SlotHold* holder = all_taken ? slot_holder(s9) : nullptr;
+  bool slot_due = all_taken && !holder;
+  if (all_taken && holder) slot_held_misses++;
+  if (first && !frame.pend_checked && must.empty() && inject_once("slot-missed")) slot_due = true;
+  verdicts_checked++;
+  if (slot_due) {
+    const SlotHold* left = slot_left(s9);
+    mismatch("the cookie result of " + frame_text(frame) + " was acted on (again " + std::to_string(again ? 1 : 0) +
+             "), but its miss had all " + std::to_string(must.size()) +
+             " inserts of its b0 and tag taken at S1 and found the re-lookup slot free at its S9" +
+             (left ? " (" + slot_text(*left) + " left it in that cycle)" : std::string()));
+  }
   verdicts_checked++;
   if (needs_check && !frame.pend_checked) {
     std::string which = "an insert";
@@ -843,7 +860,7 @@ void Scoreboard::judge_deferral(FrameRecord& frame, bool valid, bool again) {
     if (!why.empty()) mismatch("the cookie result of " + frame_text(frame) + " deferred its miss " + why);
     return;
   }
-  if (eligible && !must.empty() && !needs_check) {
+  if (eligible && !must.empty() && !needs_check && !slot_due) {
     std::string which = "an insert of its b0 and tag";
     if (PendingInsert* insert = pending_insert(must.front()))
       which += " (port " + std::to_string(insert->port) + " handle " + std::to_string(insert->handle) + ")";
@@ -908,7 +925,7 @@ void Scoreboard::pend_check(int port, int handle, int pend, bool pass, const ack
 
 // A miss goes round from the re-lookup slot, without its cookie result, only when an
 // insert of its b0 and tag was pending after its write-back and every such insert had
-// been taken at S1 by then.
+// been taken at S1 by then, and only when the slot was free at its S9.
 bool Scoreboard::early_deferral(FrameRecord& frame, const char* what) {
   verdicts_checked++;
   if (!frame.awaiting_cookie) {
@@ -938,6 +955,20 @@ bool Scoreboard::early_deferral(FrameRecord& frame, const char* what) {
     mismatch(frame_text(frame) + " was sent round from the re-lookup slot (" + what + ") with " +
              std::to_string(must.size()) + " inserts of its b0 and tag pending after its write-back" +
              (untaken ? ", one of them not yet taken at S1" : ""));
+
+  Time s9 = frame.traced_at + kCoreCycle;
+  const SlotHold* holder = slot_holder(s9);
+  verdicts_checked++;
+  if (holder || inject_once("slot-held"))
+    mismatch(frame_text(frame) + " was sent round from the re-lookup slot (" + what + "), but " +
+             (holder ? slot_text(*holder) : std::string("another miss")) +
+             " held the slot at its S9 and was neither taken nor discarded at S1 in that cycle");
+  if (slot_left(s9)) slot_handovers++;
+  while (!slot_holds_.empty() && slot_holds_.front().released >= 0 &&
+         bench_.now() - slot_holds_.front().released > 50 * kUs)
+    slot_holds_.pop_front();
+  slot_holds_.push_back(SlotHold{frame.id, s9, -1});
+
   deferrals++;
   early_deferrals++;
   frame.deferrals++;
@@ -955,6 +986,26 @@ Scoreboard::PendingInsert* Scoreboard::pending_insert(uint64_t serial) {
   for (PendingInsert& insert : inserts_)
     if (insert.serial == serial) return &insert;
   return nullptr;
+}
+
+// DPI calls come at the clock edge that ends their cycle, so a take in a miss's S9 cycle
+// is reported half a core cycle or less from that S9's time.
+const Scoreboard::SlotHold* Scoreboard::slot_holder(Time s9) const {
+  for (const SlotHold& hold : slot_holds_)
+    if (hold.from < s9 - kCoreCycle / 2 && (hold.released < 0 || hold.released > s9 + kCoreCycle / 2)) return &hold;
+  return nullptr;
+}
+
+const Scoreboard::SlotHold* Scoreboard::slot_left(Time s9) const {
+  for (const SlotHold& hold : slot_holds_)
+    if (hold.released >= 0 && hold.released >= s9 - kCoreCycle / 2 && hold.released <= s9 + kCoreCycle / 2)
+      return &hold;
+  return nullptr;
+}
+
+std::string Scoreboard::slot_text(const SlotHold& hold) const {
+  auto found = frames_.find(hold.frame);
+  return found == frames_.end() ? std::string("an earlier miss") : frame_text(found->second);
 }
 
 // Cookie results put their verdict on the bus in the next cycle, so one still due half
@@ -1041,6 +1092,8 @@ void Scoreboard::relookup_taken(int port, int handle, int age, bool discard, boo
       mismatch("the re-lookup of " + frame_text(frame) + " was taken from the slot twice");
       return;
     }
+    for (SlotHold& hold : slot_holds_)
+      if (hold.frame == frame.id && hold.released < 0) hold.released = bench_.now();
     watch_queue_event(discard ? "discarded from the slot" : "took from the slot", true, port, handle, age);
     relookup_outcome(frame, port, handle, age, discard);
     return;
@@ -1163,6 +1216,7 @@ void Scoreboard::engine_reset() {
     if (insert.retired < 0) frames_.at(insert.frame).awaiting_insert = false;
   insert_queue_.clear();
   inserts_.clear();
+  slot_holds_.clear();
   verdicts_due_.clear();
   pend_in_model_.clear();
   pend_next_ = 0;

@@ -242,6 +242,9 @@ class Scoreboard {
   int worst_verdict_age = -1, worst_pass_age = -1;
   // misses deferred behind a pending insert, and their re-lookups granted and discarded
   uint64_t deferrals = 0, early_deferrals = 0, relookups = 0, relookup_discards = 0;
+  // misses sent round from the re-lookup slot in the cycle its occupant left it, and
+  // misses whose inserts were all taken but which found the slot held
+  uint64_t slot_handovers = 0, slot_held_misses = 0;
   // misses that only an insert whose cookie result came in the cycle of their write-back
   // could defer, deferred or not
   uint64_t deferrals_optional_taken = 0, deferrals_optional_left = 0;
@@ -291,6 +294,17 @@ class Scoreboard {
   bool early_deferral(FrameRecord& frame, const char* what);
   void relookup_outcome(FrameRecord& frame, int port, int handle, int age, bool discard);
   uint64_t slot_frame_ = UINT64_MAX;  // the frame last sent round from the re-lookup slot
+  // Misses sent round from the re-lookup slot, each from its S9 until S1 takes or
+  // discards it. A miss finds the slot free at its S9 when no miss holds it or the one
+  // that holds it is taken or discarded in that very cycle.
+  struct SlotHold {
+    uint64_t frame = 0;
+    Time from = -1, released = -1;
+  };
+  std::deque<SlotHold> slot_holds_;
+  const SlotHold* slot_holder(Time s9) const;
+  const SlotHold* slot_left(Time s9) const;
+  std::string slot_text(const SlotHold& hold) const;
   bool loss_allowed() const { return allow_legit_shed || allow_legit_late || allow_refusal; }
   void decide(FrameRecord& frame, Expect expect, const std::string& reason);
   bool excused_at(unsigned port, Time time, bool table) const;
