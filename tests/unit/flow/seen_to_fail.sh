@@ -24,6 +24,8 @@ faults=(
   "defer-predict|deferral|matching inserts pending after its S8"
   "defer-twice|deferral|and a re-lookup"
   "early-untaken|move_chains|one of them not yet taken"
+  "slot-held|move_chains|held the re-lookup slot in its S9 cycle"
+  "slot-unused|move_chains|found the re-lookup slot free at its S9"
   "deferred-verdict|deferral|while its lookup was deferred"
   "cookie-stage|deferral|cookie result for a lookup that did not miss"
   "s8-unknown|deferral|S8 lookup of no outstanding request"

@@ -171,6 +171,16 @@ struct Bench {
   uint64_t ignored_after_discard = 0;  // results of misses discarded from the re-lookup slot
   unsigned worst_check_verdict = 0;
 
+  // Misses sent round from the re-lookup slot, each from its S9 until S1 takes or
+  // discards it. A miss finds the slot free at its S9 when no miss holds it or the one
+  // that holds it is taken or discarded in that very cycle.
+  struct SlotHold {
+    unsigned key = 0;
+    uint64_t from = 0, released = kNever;
+  };
+  std::deque<SlotHold> slot_holds;
+  uint64_t slot_handovers = 0, slot_held_misses = 0;
+
   // SRAM
   std::vector<std::array<uint32_t, 3>> sram;
   std::deque<PendingRead> reads;
@@ -452,6 +462,19 @@ struct Bench {
                     key & 0xff, matches.size(), untaken ? ", one of them not yet taken" : "");
       fail(text);
     }
+    uint64_t s9 = request.s8_cycle + 1;
+    const SlotHold* holder = slot_holder(s9);
+    if (holder || inject("slot-held")) {
+      std::snprintf(text, sizeof text,
+                    "%s for port %u handle %u, but %s held the re-lookup slot in its S9 cycle %llu and left it %s",
+                    what, key >> 8, key & 0xff, holder ? slot_name(*holder).c_str() : "another miss",
+                    (unsigned long long)s9, holder && holder->released != kNever ? "later" : "not by then");
+      fail(text);
+    }
+    if (slot_left(s9)) ++slot_handovers;
+    while (!slot_holds.empty() && slot_holds.front().released != kNever && slot_holds.front().released + 4096 < cycle)
+      slot_holds.pop_front();
+    slot_holds.push_back({key, s9, kNever});
     ++deferrals;
     ++early_deferrals;
     request.stage = Stage::Deferred;
@@ -460,6 +483,23 @@ struct Bench {
     request.early_cookie = true;
     request.awaited = matches;
     return true;
+  }
+
+  // the miss other than the one at its S9 that still holds the re-lookup slot after it
+  const SlotHold* slot_holder(uint64_t s9) const {
+    for (const SlotHold& hold : slot_holds)
+      if (hold.from < s9 && (hold.released == kNever || hold.released > s9)) return &hold;
+    return nullptr;
+  }
+
+  const SlotHold* slot_left(uint64_t s9) const {
+    for (const SlotHold& hold : slot_holds)
+      if (hold.released == s9) return &hold;
+    return nullptr;
+  }
+
+  static std::string slot_name(const SlotHold& hold) {
+    return "port " + std::to_string(hold.key >> 8) + " handle " + std::to_string(hold.key & 0xff);
   }
 
   // a re-lookup discarded at S1, which must be past the age limit
@@ -490,6 +530,8 @@ struct Bench {
     }
     Request& request = found->second;
     if (!request.early && !early_deferral(key, request, "re-lookup slot used")) return;
+    for (SlotHold& hold : slot_holds)
+      if (hold.key == key && hold.released == kNever) hold.released = cycle;
     char text[200];
     if (stale) {
       relookup_discarded(found, key, cycle - request.born_cycle, "from the slot");
@@ -676,6 +718,25 @@ struct Bench {
     bool learn = top->learn_active;
     HashResult hash = hash_key(request.segment.key, seed);
     std::vector<uint64_t> matches = pending_matches(hash, request.s8_cycle);
+
+    // With every matching insert taken, the miss goes round from the re-lookup slot,
+    // whatever its cookie, unless another miss still holds the slot after its S9.
+    bool all_taken = !request.relookup && request.check < 0 && !matches.empty();
+    for (uint64_t serial : matches)
+      if (untaken_insert(serial, request.s8_cycle)) all_taken = false;
+    const SlotHold* holder = all_taken ? slot_holder(request.s8_cycle + 1) : nullptr;
+    if (all_taken && holder) ++slot_held_misses;
+    bool slot_due = all_taken && !holder;
+    if (!slot_due && !request.relookup && inject("slot-unused")) slot_due = true;
+    if (slot_due) {
+      const SlotHold* left = slot_left(request.s8_cycle + 1);
+      std::snprintf(text, sizeof text,
+                    "cookie result of port %u handle %u acted on (again %d), but its miss had all %zu matching inserts "
+                    "taken and found the re-lookup slot free at its S9%s%s",
+                    key >> 8, key & 0xff, again, matches.size(), left ? ", left in that cycle by " : "",
+                    left ? slot_name(*left).c_str() : "");
+      fail(text);
+    }
     bool first = !request.relookup || (!matches.empty() && inject("defer-twice"));
     bool predicted = !valid && !learn && first && !matches.empty() && request.check < 0;
     if (!valid && !learn && inject("defer-predict")) predicted = !predicted;
@@ -906,6 +967,7 @@ struct Bench {
     s3_cycles.clear();
     outstanding.clear();
     inserts.clear();
+    slot_holds.clear();
     verdicts_due.clear();
     checks_due.clear();
     ignored_due.clear();
@@ -3211,9 +3273,12 @@ int main(int argc, char** argv) {
               (unsigned long long)b.events[6], (unsigned long long)b.events[7],
               (unsigned long long)b.events[8], (unsigned long long)b.events[9],
               (unsigned long long)b.events[11]);
-  std::printf("deferred %llu (%llu from the slot), re-lookups granted %llu, hit %llu, discarded %llu; "
+  std::printf("deferred %llu (%llu from the slot, %llu of them in the cycle its occupant left), %llu misses with "
+              "every insert taken found the slot held; re-lookups granted %llu, hit %llu, discarded %llu; "
               "inserts held %llu; worst verdict age %u\n",
-              (unsigned long long)b.deferrals, (unsigned long long)b.early_deferrals, (unsigned long long)b.relookups, (unsigned long long)b.relookup_hits,
+              (unsigned long long)b.deferrals, (unsigned long long)b.early_deferrals,
+              (unsigned long long)b.slot_handovers, (unsigned long long)b.slot_held_misses,
+              (unsigned long long)b.relookups, (unsigned long long)b.relookup_hits,
               (unsigned long long)b.relookup_discards, (unsigned long long)b.inserts_held, b.worst_verdict_age);
   std::printf("pending entries: %llu checks, %llu passed, worst %u cycles from a pass to its verdict, %llu cookie "
               "results ignored, %llu inserts wrote one\n",
