@@ -952,9 +952,10 @@ bool build_chain_set(Harness& harness, ackf::Random& random, unsigned index, uns
 // of them wait at S1 for a stash entry. Their handshake ACKs come at one instant, each
 // server answers as soon as its ACK has left, and each client replies as soon as the
 // answer has left. Every segment must pass in time, and the reply must find the
-// answer's update in the table.
+// answer's update in the table. With hold_needed an answer must also be past its age
+// limit when its insert is taken, which chains of three moves give.
 void phase_chain_answers(Harness& harness, Phases& phases, ackf::Random& random, const std::string& name,
-                         unsigned moves_wanted) {
+                         unsigned moves_wanted, bool hold_needed) {
   phases.begin(name);
   Scoreboard& scoreboard = harness.scoreboard;
   constexpr unsigned kSets = 9;
@@ -1097,6 +1098,7 @@ void phase_chain_answers(Harness& harness, Phases& phases, ackf::Random& random,
   // each set's ACK, answer and reply, its insert's hold and chain, and the answer's age
   // when the insert was taken at S1
   unsigned held_past = 0;
+  long ninth_answer_age = -1;
   std::string hold_ages, chain_lengths;
   bool unheld = inject_once("chain-unheld");
   for (unsigned index = 0; index < kSets; index++) {
@@ -1141,6 +1143,7 @@ void phase_chain_answers(Harness& harness, Phases& phases, ackf::Random& random,
                         ack->granted_at >= 0 && answer_at[index] < ack->granted_at;
     if (unheld) answer_age = kDiscardAge;
     if (missed_first && answer_age > kDiscardAge) held_past++;
+    if (index == kSets - 1) ninth_answer_age = answer_age;
     printf("%s: %s: ACK on port %u passed at age %d, insert taken at S1 at age %d, %ld cycles after its cookie result, "
            "chain of %u moves; answer of %u bytes on port %u %s at S8 (%s), age %ld at the insert's take, "
            "verdict age %d, %s %.3f us after its last byte; reply %s (%s)\n",
@@ -1163,12 +1166,13 @@ void phase_chain_answers(Harness& harness, Phases& phases, ackf::Random& random,
     expect(harness, reply->transmitted && reply_result.count(index) && reply_result[index] == ackf::RES_HIT,
            set_name + ": the client's reply to the answer did not find the flow (" + reply->reason + ")");
   }
-  printf("%s: insert grant ages at S1 (cycles after the cookie result): %s; chains of %s moves; %u inserts taken "
-         "after their answer's age passed %d\n",
-         name.c_str(), hold_ages.c_str(), chain_lengths.c_str(), held_past, kDiscardAge);
-  expect(harness, held_past > 0,
-         "no answer missed at S8 and was older than " + std::to_string(kDiscardAge) +
-             " cycles when its flow's insert was taken at S1, so the burst did not hold an insert long enough");
+  printf("%s: insert grant ages at S1 (cycles after the cookie result): %s; chains of %s moves; the ninth answer "
+         "%ld cycles old at its insert's take; %u inserts taken after their answer's age passed %d\n",
+         name.c_str(), hold_ages.c_str(), chain_lengths.c_str(), ninth_answer_age, held_past, kDiscardAge);
+  if (hold_needed)
+    expect(harness, held_past > 0,
+           "no answer missed at S8 and was older than " + std::to_string(kDiscardAge) +
+               " cycles when its flow's insert was taken at S1, so the burst did not hold an insert long enough");
 
   auto engine = [&](unsigned n) { return after.engine[n] - baseline.engine[n]; };
   expect_counter(harness, "engine counter 6 (moves)", engine(6), moves_expected);
@@ -1228,7 +1232,8 @@ CaseResult run_held_late_pass(const CaseOptions& options) {
 // Nine new flows at one instant after a random HASH_SEED and secret, with the epoch
 // stopped so that every occupant has the same age. The case takes its own seeds apart
 // from aging-admission's.
-static CaseResult run_chain_answer(const CaseOptions& options, const std::string& name, unsigned moves) {
+static CaseResult run_chain_answer(const CaseOptions& options, const std::string& name, unsigned moves,
+                                   bool hold_needed) {
   uint64_t seed = options.seed + 9100;
   Harness harness(drifting_config(seed));
   Phases phases(harness, true);
@@ -1238,17 +1243,19 @@ static CaseResult run_chain_answer(const CaseOptions& options, const std::string
   harness.write_secret(random_secret(random), static_cast<uint16_t>(random.next32()));
   harness.set_control(true, false);
   harness.spi.write_now(REG_EPOCH_PERIOD, 0);
-  phase_chain_answers(harness, phases, random, name, moves);
+  phase_chain_answers(harness, phases, random, name, moves, hold_needed);
   harness.finish(name, false, nullptr);
   return phases.result();
 }
 
+// Two moves are the exact input of a defect report. They hold no insert past its
+// answer's age limit, so the hold is printed and not required.
 CaseResult run_two_move_chain_answer(const CaseOptions& options) {
-  return run_chain_answer(options, "two-move-chain-answer", 2);
+  return run_chain_answer(options, "two-move-chain-answer", 2, false);
 }
 
 CaseResult run_three_move_chain_answer(const CaseOptions& options) {
-  return run_chain_answer(options, "three-move-chain-answer", 3);
+  return run_chain_answer(options, "three-move-chain-answer", 3, true);
 }
 
 }  // namespace tb
