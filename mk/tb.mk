@@ -14,7 +14,7 @@ TB_JOBS ?= 2
 
 # case list of the short run, each its own test
 TB_SHORT_CASES := short-a short-b short-c short-d short-overflow capture queues deadline in-phase control aging-admission \
-                  three-move-chain-answer
+                  held-late-pass two-move-chain-answer three-move-chain-answer
 # cases outside CI
 TB_LONG_CASES := long-a capture-shed
 
@@ -43,19 +43,24 @@ tb-short: $(TB_SIM)
 tb-long: $(TB_SIM)
 	bash tb/run_cases.sh $(TB_SIM) $(TB_DIR)/long $(TB_LONG_CASES)
 
-# The cases of the open findings on seeds 1 to 3, outside CI: the held burst under the
-# late-pass policy, in which an answer that waits in the insert queue behind another
-# flow's held insert is resolved late, and the two-move chains, which hold no insert
-# past its answer's age limit. The target fails while any run fails.
-TB_FINDINGS_CASES := held-late-pass two-move-chain-answer
-.PHONY: tb-findings
-tb-findings: $(TB_SIM)
-	mkdir -p $(TB_DIR)/findings
-	status=0; for name in $(TB_FINDINGS_CASES); do for seed in 1 2 3; do \
-	  log=$(TB_DIR)/findings/$$name-seed$$seed.log; \
+# The held bursts and the chain cases on seeds 1 to 3, outside CI. The target fails
+# while any run fails.
+TB_HELD_CASES := held-late-pass two-move-chain-answer three-move-chain-answer
+.PHONY: tb-held-seeds tb-findings
+tb-held-seeds: $(TB_SIM)
+	mkdir -p $(TB_DIR)/held-seeds
+	status=0; for name in $(TB_HELD_CASES); do for seed in 1 2 3; do \
+	  log=$(TB_DIR)/held-seeds/$$name-seed$$seed.log; \
 	  $(TB_SIM) --case=$$name --seed=$$seed > $$log 2>&1 || status=1; \
 	  echo "$$name seed $$seed: $$(tail -n 1 $$log)"; \
 	  grep -m 6 '^FAIL at' $$log | sed 's/^/    /' || true; done; done; exit $$status
+
+# No case of the top-level testbench is an open finding, so this target fails at once
+# rather than pass on nothing.
+tb-findings:
+	@echo "tb-findings: no open finding is left in the top-level testbench; held-late-pass and" \
+	  "two-move-chain-answer run in tb-short, and on seeds 1 to 3 in tb-held-seeds"
+	@exit 1
 
 # every check of the testbench made to fail once by an injected fault
 tb-seen-to-fail: $(TB_SIM)
