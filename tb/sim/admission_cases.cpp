@@ -1187,7 +1187,7 @@ void phase_chain_answers(Harness& harness, Phases& phases, ackf::Random& random,
 }  // namespace
 
 // The phases up to the burst under the late-pass policy. aging-admission stops before
-// that phase, which still fails on some seeds and runs in its own case outside CI.
+// that phase, which runs in the case held-late-pass.
 static bool aging_admission_bursts(Harness& harness, Phases& phases, ackf::Random& random, uint64_t seed, bool late_pass) {
   ackf::HashSeed hash_seed = random_seed(random);
   hash_seed[4] = hash_seed[0];
@@ -1248,8 +1248,8 @@ static CaseResult run_chain_answer(const CaseOptions& options, const std::string
   return phases.result();
 }
 
-// Two moves are the exact input of a defect report. They hold no insert past its
-// answer's age limit, so the hold is printed and not required.
+// Chains of two moves hold no insert past its answer's age limit, so the hold is
+// printed and not required.
 CaseResult run_two_move_chain_answer(const CaseOptions& options) {
   return run_chain_answer(options, "two-move-chain-answer", 2, false);
 }
