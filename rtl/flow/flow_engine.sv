@@ -2207,12 +2207,16 @@ module flow_engine
     else
       check_valid <= s9_miss;
 
+  logic [PEND_DEPTH-1:0] pend_hit;
+
+  always_comb
+    for (int e = 0; e < PEND_DEPTH; e++)
+      pend_hit[e] = pend_valid[e] && pend_bucket[e] == s9_bucket0 && pend_tag[e] == s9_tag;
+
   always_ff @(posedge core_clk) begin
-    check_again <= s9_again;
-    for (int e = 0; e < PEND_DEPTH; e++) begin
-      pend_match[e]   <= pend_valid[e] && pend_bucket[e] == s9_bucket0 && pend_tag[e] == s9_tag;
-      pend_untaken[e] <= pend_valid[e] && pend_waiting[e] && pend_bucket[e] == s9_bucket0 && pend_tag[e] == s9_tag;
-    end
+    check_again  <= s9_again;
+    pend_match   <= pend_hit;
+    pend_untaken <= pend_hit & pend_waiting;
   end
 
   // The match vector is reduced pairwise, so each bit has one load: any match, more
@@ -2313,7 +2317,7 @@ module flow_engine
   // bounds for the entry's scales
   logic [3:0]         pend_scale_x, pend_scale_y;
   // verilator lint_off UNUSEDSIGNAL
-  logic [31:0]        ack_floor_sum, end_floor_sum, advance_sum, end_up_sum;
+  logic [31:0]        ack_floor_sum, end_floor_sum, advance_sum;
   // verilator lint_on UNUSEDSIGNAL
   logic [FIELD_W-1:0] pend_ack_floor, pend_end_floor, pend_advance;
   logic [FIELD_W-1:0] pend_seq_top, pend_ack_top, pend_end_up;
@@ -2330,13 +2334,13 @@ module flow_engine
   assign ack_floor_sum = pend_check_request[RQ_ACK +: 32] + 2 * GRANULE + ({16'd0, 16'hFFFF} << pend_scale_x);
   assign end_floor_sum = pend_check_end + 2 * GRANULE + ({16'd0, 16'hFFFF} << pend_scale_y);
   assign advance_sum   = pend_check_ack_up + ({16'd0, pend_check_request[RQ_WIN +: 16]} << pend_scale_x);
-  assign end_up_sum    = pend_check_end + (GRANULE - 32'd1);
 
   always_ff @(posedge core_clk) begin
     pend_ack_floor      <= ack_floor_sum[31:GRANULE_SHIFT];
     pend_end_floor      <= end_floor_sum[31:GRANULE_SHIFT];
     pend_advance        <= advance_sum[31:GRANULE_SHIFT];
-    pend_end_up         <= end_up_sum[31:GRANULE_SHIFT];
+    pend_end_up         <= pend_check_end[31:GRANULE_SHIFT] +
+                           FIELD_W'(pend_check_end[GRANULE_SHIFT-1:0] != '0);
     pend_seq_top        <= pend_check_request[RQ_SEQ + GRANULE_SHIFT +: FIELD_W];
     pend_ack_top        <= pend_check_request[RQ_ACK + GRANULE_SHIFT +: FIELD_W];
     pend_seq_aligned    <= pend_check_request[RQ_SEQ +: GRANULE_SHIFT] == '0;
