@@ -46,7 +46,7 @@ tb-long: $(TB_SIM)
 # The held bursts and the chain cases on seeds 1 to 3, outside CI. The target fails
 # while any run fails.
 TB_HELD_CASES := held-late-pass two-move-chain-answer three-move-chain-answer
-.PHONY: tb-held-seeds tb-findings
+.PHONY: tb-held-seeds
 tb-held-seeds: $(TB_SIM)
 	mkdir -p $(TB_DIR)/held-seeds
 	status=0; for name in $(TB_HELD_CASES); do for seed in 1 2 3; do \
@@ -54,13 +54,6 @@ tb-held-seeds: $(TB_SIM)
 	  $(TB_SIM) --case=$$name --seed=$$seed > $$log 2>&1 || status=1; \
 	  echo "$$name seed $$seed: $$(tail -n 1 $$log)"; \
 	  grep -m 6 '^FAIL at' $$log | sed 's/^/    /' || true; done; done; exit $$status
-
-# No case of the top-level testbench is an open finding, so this target fails at once
-# rather than pass on nothing.
-tb-findings:
-	@echo "tb-findings: no open finding is left in the top-level testbench; held-late-pass and" \
-	  "two-move-chain-answer run in tb-short, and on seeds 1 to 3 in tb-held-seeds"
-	@exit 1
 
 # every check of the testbench made to fail once by an injected fault
 tb-seen-to-fail: $(TB_SIM)

@@ -23,7 +23,6 @@ counts it expects.
 | `make tb-full` | full, line rate on all eight ports, 100 ms | no | see runs/tb_full.md |
 | `make tb-full-loaded` | full-loaded, a fill to the rated 314,573 flows, then 10 ms at line rate | no | about 27 min, see runs/tb_full.md |
 | `make tb-held-seeds` | held-late-pass, two-move-chain-answer and three-move-chain-answer on seeds 1 to 3, failing while any run fails | no | about 3 min |
-| `make tb-findings` | none: no case is an open finding now, so it fails at once with a message saying so (Open findings) | no | |
 | `make tb-gate` | smoke on the synthesized netlist | no | see below |
 | `make tb-4state` | Icarus, every control output known after reset | no | 30 s |
 | `make tb-coverage` | tb-short's cases with line coverage, bar 90 % of rtl/ | no | about 3 min |
@@ -936,8 +935,7 @@ the interface description that the testbench reports as failures. The cases keep
 failing until the RTL or the documents change. The flow engine unit testbench keeps
 its findings out of `make flow-test`, which CI runs, and `make flow-findings` runs
 them and fails while either of them fails. No case of the top-level testbench is an
-open finding on the RTL of commit 3f41581, so `make tb-findings` fails at once with a
-message that says so rather than pass on nothing.
+open finding on the RTL of commit 3f41581, so it has no findings target.
 
 | Seen in | Finding |
 |---|---|
