@@ -2112,71 +2112,80 @@ module flow_engine
 
   // entry of each pending insert
   // The entry is built from the cookie result, as the insert used to build it at S8,
-  // and written two cycles later. The pending checks below update it, and the insert
+  // and written three cycles later. The pending checks below update it, and the insert
   // writes it. There are two copies in distributed RAM, one beside the pending check
-  // and one beside the loop for the insert. A fill that meets a check's write goes a
-  // cycle later, which is still before any check can read it.
-  logic [3:0]         result_scale_x, result_scale_y;
-  logic [ENTRY_W-1:0] result_entry, held_entry;
-  logic [1:0]         fill_due;
-  logic               fill_held;
-  logic [PEND_W-1:0]  fill_index, held_index;
-  logic               pend_check_write;
-  logic [PEND_W-1:0]  pend_check_index;
-  logic [ENTRY_W-1:0] pend_check_updated;
+  // and one beside the loop for the insert. A check's write that meets a fill goes a
+  // cycle later, which is still before the next check or the insert reads the entry.
+  logic [ENTRY_W-1:0] result_entry;
+  logic [REQ_W-1:0]   result_request;
+  logic [TAG_W-1:0]   result_tag;
+  logic [3:0]         result_scale_cws, result_scale_x, result_scale_y;
+  logic [2:0]         fill_due;
+  logic [PEND_W-1:0]  fill_index, fill_index_late;
+  logic               pend_check_write, pend_write_held;
+  logic [PEND_W-1:0]  pend_write_index, held_write_index;
+  logic [ENTRY_W-1:0] pend_check_updated, held_write_data;
   logic               pend_write;
-  logic [PEND_W-1:0]  pend_write_index;
-  logic [ENTRY_W-1:0] pend_write_data;
+  logic [PEND_W-1:0]  pend_store_index;
+  logic [ENTRY_W-1:0] pend_store_data;
+
+  // the cookie result's segment and scales, registered away from the verifier
+  always_ff @(posedge core_clk) begin
+    result_request   <= miss_head[REQ_W-1:0];
+    result_tag       <= miss_head[MISS_TAG +: TAG_W];
+    result_scale_cws <= result_cws;
+  end
 
   window_scales result_scales (
-    .cws(result_cws), .client_side(1'b1), .dir(1'b1), .server_wscale,
+    .cws(result_scale_cws), .client_side(1'b1), .dir(1'b1), .server_wscale,
     .scale_x(result_scale_x), .scale_y(result_scale_y));
 
   window_fresh result_fresh (
-    .clk(core_clk), .dir(miss_head[RQ_DIR]),
-    .seq(miss_head[RQ_SEQ +: 32]), .ack(miss_head[RQ_ACK +: 32]),
-    .len(miss_head[RQ_LEN +: 16]), .win(miss_head[RQ_WIN +: 16]),
-    .flags(miss_head[RQ_FLAGS +: 8]), .scale_x(result_scale_x), .scale_y(result_scale_y),
-    .epoch(aging_epoch), .tag(miss_head[MISS_TAG +: TAG_W]), .cookie_cws(result_cws),
-    .fresh(result_entry));
+    .clk(core_clk), .dir(result_request[RQ_DIR]),
+    .seq(result_request[RQ_SEQ +: 32]), .ack(result_request[RQ_ACK +: 32]),
+    .len(result_request[RQ_LEN +: 16]), .win(result_request[RQ_WIN +: 16]),
+    .flags(result_request[RQ_FLAGS +: 8]), .scale_x(result_scale_x),
+    .scale_y(result_scale_y), .epoch(aging_epoch), .tag(result_tag),
+    .cookie_cws(result_scale_cws), .fresh(result_entry));
 
   always_ff @(posedge core_clk or posedge rst)
     if (rst) begin
-      fill_due  <= '0;
-      fill_held <= 1'b0;
+      fill_due        <= '0;
+      pend_write_held <= 1'b0;
     end else begin
-      fill_due  <= {fill_due[0], pend_push};
-      fill_held <= fill_due[1] && pend_check_write;
+      fill_due        <= {fill_due[1:0], pend_push};
+      pend_write_held <= fill_due[2] && pend_check_write;
     end
 
   always_ff @(posedge core_clk) begin
     if (pend_join)
       fill_index <= pend_in;
-    if (fill_due[1]) begin
-      held_index <= fill_index;
-      held_entry <= result_entry;
+    fill_index_late <= fill_index;
+    if (pend_check_write) begin
+      held_write_index <= pend_write_index;
+      held_write_data  <= pend_check_updated;
     end
   end
 
   always_comb begin
-    pend_write       = pend_check_write || fill_held || fill_due[1];
-    pend_write_index = pend_check_write ? pend_check_index : fill_held ? held_index : fill_index;
-    pend_write_data  = pend_check_write ? pend_check_updated : fill_held ? held_entry : result_entry;
+    pend_write       = fill_due[2] || pend_check_write || pend_write_held;
+    pend_store_index = fill_due[2] ? fill_index_late : pend_write_held ? held_write_index : pend_write_index;
+    pend_store_data  = fill_due[2] ? result_entry : pend_write_held ? held_write_data : pend_check_updated;
   end
 
   (* ram_style = "distributed" *) logic [ENTRY_W-1:0] pend_check_data  [PEND_DEPTH];
   (* ram_style = "distributed" *) logic [ENTRY_W-1:0] pend_insert_data [PEND_DEPTH];
-  logic [ENTRY_W-1:0] pend_check_read, pend_check_entry;
+  logic [ENTRY_W-1:0] pend_check_read;
+  logic [PEND_W-1:0]  pend_check_index;
 
   assign pend_check_read = pend_check_data[pend_check_index];
 
   always_ff @(posedge core_clk) begin
     if (pend_write) begin
-      pend_check_data[pend_write_index]  <= pend_write_data;
-      pend_insert_data[pend_write_index] <= pend_write_data;
+      pend_check_data[pend_store_index]  <= pend_store_data;
+      pend_insert_data[pend_store_index] <= pend_store_data;
     end
-    pend_check_entry <= pend_check_read;
-    pend_oldest      <= pend_insert_data[pend_out];
+    pend_oldest <= pend_insert_data[pend_out];
   end
 
   // deferral check, two cycles behind the miss's write-back
@@ -2277,19 +2286,19 @@ module flow_engine
   // entry that insert holds, so it is window-checked against that entry here, as the
   // loop checks a slot. A pass gives the verdict at once and updates the entry, and the
   // cookie result is ignored. A fail leaves an ordinary miss. The segment is taken at
-  // S9 and the entry's scales are read with it, so the bounds are formed for one scale
-  // pair. The entry is read in the cycle after the deferral check and written three
-  // cycles later, and misses come four cycles apart, so each check reads the entry
-  // that the previous one wrote. The insert's grant comes at S1 no earlier than
-  // the miss's S9, and its merge at least eight cycles after that, so every check of
-  // its entry is written before the insert reads it.
+  // S9 and the entry's scales are read in the cycle after the deferral check, so the
+  // bounds are formed for one scale pair a cycle later. The entry's fields are read two
+  // cycles after that and written two cycles later, and misses come four cycles apart,
+  // so each check reads the fields that the previous one wrote. The insert's grant
+  // comes at S1 no earlier than the miss's S9, and its merge at least eight cycles
+  // after that, so every check of its entry is written before the insert reads it.
   localparam logic [31:0] GRANULE = 32'd1 << GRANULE_SHIFT;
 
   logic [RQ_DIR:0]     pend_check_request;
   logic [2:0]          pend_check_port;
   logic [HANDLE_W-1:0] pend_check_handle;
   logic [1:0]          pend_check_epoch;
-  logic [3:0]          pend_check_stage;
+  logic [4:0]          pend_check_stage;
   logic [31:0]         pend_check_end, pend_check_ack_up;
 
   always_ff @(posedge core_clk)
@@ -2304,7 +2313,7 @@ module flow_engine
     if (rst)
       pend_check_stage <= '0;
     else
-      pend_check_stage <= {pend_check_stage[2:0], check_pending};
+      pend_check_stage <= {pend_check_stage[3:0], check_pending};
 
   always_ff @(posedge core_clk) begin
     if (check_pending)
@@ -2314,48 +2323,62 @@ module flow_engine
     pend_check_ack_up <= pend_check_request[RQ_ACK +: 32] + (GRANULE - 32'd1);
   end
 
+  // segment terms, held from the scale read to the write
+  logic [3:0]          pend_scale_x, pend_scale_y, pend_next_x, pend_next_y;
+  logic [31:0]         pend_ack, pend_end, pend_ack_up;
+  logic [15:0]         pend_win;
+  logic [FIELD_W-1:0]  pend_seq_top, pend_ack_top, pend_end_up;
+  logic                pend_seq_aligned, pend_ack_aligned, pend_ack_flag, pend_dir;
+  logic [2:0]          pend_verdict_port;
+  logic [HANDLE_W-1:0] pend_verdict_handle;
+  logic [1:0]          pend_epoch;
+
+  window_scales pend_scales (
+    .cws(pend_check_read[EN_CWS +: 4]), .client_side(pend_check_read[EN_CSIDE]),
+    .dir(pend_check_request[RQ_DIR]), .server_wscale, .scale_x(pend_next_x), .scale_y(pend_next_y));
+
+  always_ff @(posedge core_clk)
+    if (pend_check_stage[0]) begin
+      pend_scale_x        <= pend_next_x;
+      pend_scale_y        <= pend_next_y;
+      pend_ack            <= pend_check_request[RQ_ACK +: 32];
+      pend_end            <= pend_check_end;
+      pend_ack_up         <= pend_check_ack_up;
+      pend_win            <= pend_check_request[RQ_WIN +: 16];
+      pend_end_up         <= pend_check_end[31:GRANULE_SHIFT] +
+                             FIELD_W'(pend_check_end[GRANULE_SHIFT-1:0] != '0);
+      pend_seq_top        <= pend_check_request[RQ_SEQ + GRANULE_SHIFT +: FIELD_W];
+      pend_ack_top        <= pend_check_request[RQ_ACK + GRANULE_SHIFT +: FIELD_W];
+      pend_seq_aligned    <= pend_check_request[RQ_SEQ +: GRANULE_SHIFT] == '0;
+      pend_ack_aligned    <= pend_check_request[RQ_ACK +: GRANULE_SHIFT] == '0;
+      pend_ack_flag       <= pend_check_request[RQ_FLAGS + TCP_ACK];
+      pend_dir            <= pend_check_request[RQ_DIR];
+      pend_verdict_port   <= pend_check_port;
+      pend_verdict_handle <= pend_check_handle;
+      pend_epoch          <= pend_check_epoch;
+      pend_write_index    <= pend_check_index;
+    end
+
   // bounds for the entry's scales
-  logic [3:0]         pend_scale_x, pend_scale_y;
   // verilator lint_off UNUSEDSIGNAL
   logic [31:0]        ack_floor_sum, end_floor_sum, advance_sum;
   // verilator lint_on UNUSEDSIGNAL
   logic [FIELD_W-1:0] pend_ack_floor, pend_end_floor, pend_advance;
-  logic [FIELD_W-1:0] pend_seq_top, pend_ack_top, pend_end_up;
-  logic               pend_seq_aligned, pend_ack_aligned, pend_ack_flag, pend_dir;
-  logic [2:0]         pend_verdict_port;
-  logic [HANDLE_W-1:0] pend_verdict_handle;
-  logic [1:0]         pend_epoch;
 
-  window_scales pend_scales (
-    .cws(pend_check_read[EN_CWS +: 4]), .client_side(pend_check_read[EN_CSIDE]),
-    .dir(pend_check_request[RQ_DIR]),
-    .server_wscale, .scale_x(pend_scale_x), .scale_y(pend_scale_y));
-
-  assign ack_floor_sum = pend_check_request[RQ_ACK +: 32] + 2 * GRANULE + ({16'd0, 16'hFFFF} << pend_scale_x);
-  assign end_floor_sum = pend_check_end + 2 * GRANULE + ({16'd0, 16'hFFFF} << pend_scale_y);
-  assign advance_sum   = pend_check_ack_up + ({16'd0, pend_check_request[RQ_WIN +: 16]} << pend_scale_x);
+  assign ack_floor_sum = pend_ack + 2 * GRANULE + ({16'd0, 16'hFFFF} << pend_scale_x);
+  assign end_floor_sum = pend_end + 2 * GRANULE + ({16'd0, 16'hFFFF} << pend_scale_y);
+  assign advance_sum   = pend_ack_up + ({16'd0, pend_win} << pend_scale_x);
 
   always_ff @(posedge core_clk) begin
-    pend_ack_floor      <= ack_floor_sum[31:GRANULE_SHIFT];
-    pend_end_floor      <= end_floor_sum[31:GRANULE_SHIFT];
-    pend_advance        <= advance_sum[31:GRANULE_SHIFT];
-    pend_end_up         <= pend_check_end[31:GRANULE_SHIFT] +
-                           FIELD_W'(pend_check_end[GRANULE_SHIFT-1:0] != '0);
-    pend_seq_top        <= pend_check_request[RQ_SEQ + GRANULE_SHIFT +: FIELD_W];
-    pend_ack_top        <= pend_check_request[RQ_ACK + GRANULE_SHIFT +: FIELD_W];
-    pend_seq_aligned    <= pend_check_request[RQ_SEQ +: GRANULE_SHIFT] == '0;
-    pend_ack_aligned    <= pend_check_request[RQ_ACK +: GRANULE_SHIFT] == '0;
-    pend_ack_flag       <= pend_check_request[RQ_FLAGS + TCP_ACK];
-    pend_dir            <= pend_check_request[RQ_DIR];
-    pend_verdict_port   <= pend_check_port;
-    pend_verdict_handle <= pend_check_handle;
-    pend_epoch          <= pend_check_epoch;
+    pend_ack_floor <= ack_floor_sum[31:GRANULE_SHIFT];
+    pend_end_floor <= end_floor_sum[31:GRANULE_SHIFT];
+    pend_advance   <= advance_sum[31:GRANULE_SHIFT];
   end
 
   logic pend_check_pass;
 
   window_core #(.SCALES(1)) pend_window (
-    .clk(core_clk), .entry(pend_check_entry), .dir(pend_dir), .scale_x(4'd0), .scale_y(4'd0),
+    .clk(core_clk), .entry(pend_check_read), .dir(pend_dir), .scale_x(4'd0), .scale_y(4'd0),
     .epoch(pend_epoch), .ack_floor(pend_ack_floor), .advance(pend_advance),
     .end_floor(pend_end_floor), .seq_top(pend_seq_top), .ack_top(pend_ack_top),
     .end_up(pend_end_up), .seq_aligned(pend_seq_aligned), .ack_aligned(pend_ack_aligned),
@@ -2363,7 +2386,7 @@ module flow_engine
 
   logic pend_check_done;
 
-  assign pend_check_done  = pend_check_stage[3];
+  assign pend_check_done  = pend_check_stage[4];
   assign pend_check_write = pend_check_done && pend_check_pass;
 
   // results in miss order, for the cookie results
@@ -2636,6 +2659,13 @@ module flow_engine
 
   assign loop_cws = loop_kind == K_LEARN ? 4'd14 : loop_record[OR_CWS +: 4];
 
+  // the entry a pending check saw, for a check that fails
+  logic [ENTRY_W-1:0] trace_checked;
+
+  always_ff @(posedge core_clk)
+    if (pend_check_stage[2])
+      trace_checked <= pend_check_read;
+
   // pending entries by serial, counted from the table reset
   int trace_pend_created;
   int trace_pend_serial [PEND_DEPTH];
@@ -2666,8 +2696,8 @@ module flow_engine
         pend_push ? trace_pend_created : -1);
     if (!rst && pend_check_done)
       ackf_pend_check(int'(pend_verdict_port), int'(pend_verdict_handle),
-        trace_pend_serial[pend_check_index], int'(pend_check_pass), pend_check_pass ?
-        pend_check_updated : pend_check_entry);
+        trace_pend_serial[pend_write_index], int'(pend_check_pass), pend_check_pass ?
+        pend_check_updated : trace_checked);
   end
 `endif
 
@@ -2836,15 +2866,15 @@ module flow_engine
         else $error("flow engine: cookie result before its pending check");
       if (pend_check_write) assert (!pend_verdict || pend_verdict_pop)
         else $error("flow engine: pending check verdict overwritten");
-      if (fill_due[1]) assert (!fill_held) else $error("flow engine: two pending fills held");
-      if (fill_held) assert (!pend_check_write) else $error("flow engine: held fill met a pending check");
+      if (pend_write_held) assert (!fill_due[2] && !pend_check_write)
+        else $error("flow engine: a held pending check write met another write");
       if (check_pending)
         assert (pend_check_stage[2:0] == '0) else $error("flow engine: pending checks closer than four cycles");
       // a check writes its entry before the insert of that entry reaches the loop
       if (pend_check_done)
-        assert (pend_valid[pend_check_index] &&
-                !(loop_busy != '0 && (loop_kind == K_INSERT || loop_kind == K_LEARN) && pend_out == pend_check_index))
-          else $error("flow engine: pending check of entry %0d after its insert merged", pend_check_index);
+        assert (pend_valid[pend_write_index] &&
+                !(loop_busy != '0 && (loop_kind == K_INSERT || loop_kind == K_LEARN) && pend_out == pend_write_index))
+          else $error("flow engine: pending check of entry %0d after its insert merged", pend_write_index);
       if (verify_valid) assert (!defer_empty) else $error("flow engine: cookie result without its deferral flag");
       if (pend_join) assert (!pend_valid[pend_in]) else $error("flow engine: pending insert overflow");
       if (pend_pop)
