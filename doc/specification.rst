@@ -712,8 +712,9 @@ write-back at S8, however long S1 holds it for a stash entry (Admission). At mos
 20 are pending, 16 in the insert queue and four granted. The engine keeps the
 bucket b0 and the tag of each, and the entry it will write, which is built at the
 cookie result from the segment (New entries) with the server scale of that cycle.
-The entries are held twice in distributed RAM, one copy beside the pending check
-below and one beside the loop, where the insert reads it. The insert writes its pending
+The entry is written three cycles after the cookie result, and a check's write that
+meets it waits a cycle. The entries are held twice in distributed RAM, one copy
+beside the pending check below and one beside the loop, where the insert reads it. The insert writes its pending
 entry with its own epoch copy as the age, or drops it when it finds its flow
 already held and becomes an update.
 
@@ -723,12 +724,13 @@ the cycle after its write-back, and one of three things follows.
 
 * When exactly one insert matches and S1 has not granted it yet, the miss is
   window-checked against that insert's entry, as the loop checks a slot. We call
-  this the pending check. It reads the entry two cycles after the compare and
-  writes it back three cycles later, and misses leave S8 at least four cycles
-  apart, so the checks run one at a time in S8 order and each sees the updates of
-  the ones before it. A pass updates the entry, with the lookup's epoch copy as
+  this the pending check. It reads the entry's scales two cycles after the
+  compare, forms the bounds for them in the next cycle, reads the entry's fields
+  two cycles after the scales and writes the entry back two cycles after that.
+  Misses leave S8 at least four cycles apart, so the checks run one at a time in
+  S8 order and each reads the fields that the one before it wrote. A pass updates the entry, with the lookup's epoch copy as
   the age, returns the lookup's insert-queue reservation and puts a pass verdict
-  into the engine's verdict register eight cycles after the miss's write-back, or
+  into the engine's verdict register nine cycles after the miss's write-back, or
   a few cycles later while hits and cookie results hold the bus. Its cookie result
   is then ignored. A
   fail leaves an ordinary miss, decided by its cookie result and never deferred.
@@ -1196,7 +1198,7 @@ the shared verdict register, the lane's copy of it and the hold buffer's read an
 accept stages. S1 therefore grants a request only while its age is at most
 LOOKUP_DISCARD_AGE = 192 - 4 - 64 = 124 cycles, and discards it otherwise. A valid
 cookie's pass leaves with its cookie result, as a drop does, a pending check's pass
-leaves eight cycles after the miss's write-back, earlier than its drop would, and a
+leaves nine cycles after the miss's write-back, earlier than its drop would, and a
 re-lookup is granted under the same age limit (Verdicts), so the same bound holds
 for all three. A discarded
 lookup never reaches S8, so it changes nothing in the table and the model never
