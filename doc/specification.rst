@@ -741,8 +741,8 @@ the cycle after its write-back, and one of three things follows.
   left to wait for. It goes round at once from a one-entry re-lookup slot, ahead
   of the insert queue in the shared turn, without waiting for its cookie result,
   which is ignored. Only one such miss is held at a time, and a slot whose miss is
-  taken or discarded at S1 in the cycle of the next miss's compare is free for that
-  miss. One that finds the slot held takes the insert queue.
+  taken at S1 in the cycle of the next miss's compare is free for that miss. One
+  that finds the slot held takes the insert queue.
 * Otherwise two inserts of the flow are pending, for example after a
   retransmitted handshake ACK whose cookie passed while the first insert waited.
   Unless its own cookie passes or a learning interval is open, the miss then gets

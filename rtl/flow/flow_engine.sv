@@ -2405,10 +2405,11 @@ module flow_engine
   // The slot takes every miss while it is free and keeps it only if the check above
   // sends it round early. Its age flag is formed a cycle ahead from the entry, so it is
   // not used in the first cycle the entry is held.
-  // A slot that is taken or discarded in a cycle is free for the miss of that cycle.
+  // A slot that is taken in a cycle is free for the miss of that cycle. The take is a
+  // register, which keeps the enable of the slot's wide register one level deep.
   logic slot_valid, slot_new, slot_young, slot_free;
 
-  assign slot_free = !slot_valid || take_slot || slot_stale;
+  assign slot_free = !slot_valid || take_slot;
 
   always_ff @(posedge core_clk)
     if (s9_miss && slot_free)

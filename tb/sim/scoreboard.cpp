@@ -962,7 +962,7 @@ bool Scoreboard::early_deferral(FrameRecord& frame, const char* what) {
   if (holder || inject_once("slot-held"))
     mismatch(frame_text(frame) + " was sent round from the re-lookup slot (" + what + "), but " +
              (holder ? slot_text(*holder) : std::string("another miss")) +
-             " held the slot at its S9 and was neither taken nor discarded at S1 in that cycle");
+             " held the slot at its S9 and was not taken at S1 in that cycle");
   if (slot_left(s9)) slot_handovers++;
   while (!slot_holds_.empty() && slot_holds_.front().released >= 0 &&
          bench_.now() - slot_holds_.front().released > 50 * kUs)
@@ -1093,7 +1093,8 @@ void Scoreboard::relookup_taken(int port, int handle, int age, bool discard, boo
       return;
     }
     for (SlotHold& hold : slot_holds_)
-      if (hold.frame == frame.id && hold.released < 0) hold.released = bench_.now();
+      if (hold.frame == frame.id && hold.released < 0)
+        hold.released = discard ? bench_.now() + kCoreCycle : bench_.now();  // a discard frees it a cycle later
     watch_queue_event(discard ? "discarded from the slot" : "took from the slot", true, port, handle, age);
     relookup_outcome(frame, port, handle, age, discard);
     return;

@@ -173,7 +173,7 @@ struct Bench {
 
   // Misses sent round from the re-lookup slot, each from its S9 until S1 takes or
   // discards it. A miss finds the slot free at its S9 when no miss holds it or the one
-  // that holds it is taken or discarded in that very cycle.
+  // that holds it is taken in that very cycle. A discard frees it a cycle later.
   struct SlotHold {
     unsigned key = 0;
     uint64_t from = 0, released = kNever;
@@ -530,8 +530,9 @@ struct Bench {
     }
     Request& request = found->second;
     if (!request.early && !early_deferral(key, request, "re-lookup slot used")) return;
+    // a discard frees the slot only from the next cycle
     for (SlotHold& hold : slot_holds)
-      if (hold.key == key && hold.released == kNever) hold.released = cycle;
+      if (hold.key == key && hold.released == kNever) hold.released = stale ? cycle + 1 : cycle;
     char text[200];
     if (stale) {
       relookup_discarded(found, key, cycle - request.born_cycle, "from the slot");

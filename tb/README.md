@@ -496,7 +496,8 @@ Under the reset policy it would have been dropped.
 | 3 | held-insert-late-pass | 260, 266, 219, 253, 310 | set 8 | 3 | 100, 108, 100 | none |
 
 On the RTL of commit 3f41581 a miss may take the slot in the cycle in which its occupant
-is taken or discarded. On seed 1 the answer of set 6 now goes round from the slot in
+is taken or discarded, and from the commit after 0782609 only in the cycle in which it is
+taken, because the discard term made the slot's wide enable miss core_clk. On seed 1 the answer of set 6 now goes round from the slot in
 the very cycle in which the answer of set 5 is taken from it, its re-lookup is granted
 at age 100 and it passes. With the testbench of commit f444024 held-late-pass passes on
 seeds 1 to 3 and now runs in tb-short. held-insert-answer gives the same figures as on
