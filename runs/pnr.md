@@ -834,3 +834,48 @@ the pending entry's check to a deferred lookup only, carrying the pending index 
 existing S9 compare already finds into its re-lookup, so no compare bank is added at the
 merge; or take area out of the engine elsewhere (the deferral machinery and its 24-bit
 allocation cycle would no longer be needed for answers).
+
+## The pending check (commits 8c7cbdb to ea97a87)
+
+The pending-entry forms above failed because a ninth window check sat in the loop with a
+compare bank of its own in front of it. In the pending check a pending insert still keeps
+the entry it will write, built at its cookie result, but only a miss is checked against it,
+after S9, in a unit of its own that reads one entry and forms the bounds for one scale pair
+(specification, Verdicts). The loop loses its own entry builder and gains nothing but the
+register that takes the insert's entry. Each form below was placed and routed on seeds 1 to
+4 side by side with the release flow, except where the table says otherwise.
+
+| Form | LUT4 | FF | Placer wire, seeds 1 / 2 / 3 / 4 | router2 |
+|---|---|---|---|---|
+| release RTL 6517ccf | 40,735 | 52,199 | 452,484 on seed 1 | converged on every seed |
+| 8c7cbdb, entries in four new block RAMs | 41,453 | 53,140 | 489,459 / 467,510 / 466,891 / 479,722 | seed 1 fell to 6 overused wires at iteration 180 and rose to 15,340 at 345, seeds 2 to 4 bottomed at 4,216, 1,544 and 2,199 by iteration 22 and rose |
+| entries in distributed RAM (run by hand) | 41,540 | 53,130 | 468,329 / 468,380 / 472,277 / 480,371 | seed 1 routed and ran timing ripup to the 1,500-iteration limit, core_clk 73.48 MHz; seeds 2 to 4 bottomed at 2,191 to 2,545 and rose |
+| dd20109, the match vector reduced pairwise, scales from the RAM | 41,710 | 53,025 | 490,209 / 470,993 / 470,676 / 481,991 | lowest 472, 3,258, 749 and 111, then rising on every seed |
+| 1e3f2f0, rounding without adders, one compare per entry | 41,643 | 52,945 | 476,493 / 467,945 / 470,263 / 456,979 | seed 4 routed (no overuse from iteration 94); seeds 1 to 3 bottomed at 90, 3,518 and 5,120 and rose |
+| 0782609, the check's bounds a cycle after its scales | 41,688 | 53,119 | 474,277 / 471,180 / 466,422 / 480,015 | seed 4 routed in 113 iterations and missed core_clk at 74.93 MHz; seeds 1 to 3 bottomed at 110, 56 and 2,312 and rose with 5,400 to 8,600 arcs failing timing |
+
+Two things were read from these runs. A router2 heat map of seed 3 of 8c7cbdb (its
+`--router2-heatmap` output, iteration 32, run by hand) put almost all of the overuse in
+columns 104 to 127 and rows 16 to 55, and by net in the pending-insert compare bank and
+its write side (`pend_match` 1,279 of 4,138 overused wires, then `pend_bucket`, `join_tag`,
+`pend_tag`, `pend_in`, `join_bucket` and `check_pending`). That bank was in the released
+engine too, but a placement dump of the same seed showed the new check's logic packed
+beside it, at columns 105 to 111, with the four block RAMs in the row below. The
+distributed-RAM and reduction commits took loads off the bank and let the RAM sit with
+its readers. Second, on the seeds that diverged late, overuse turned upward when the arcs
+failing timing grew. Seed 1 of the distributed-RAM form missed core_clk through the new
+check's bounds (the entry's scales, a shift and a 32-bit add in one cycle), and seed 4 of
+0782609 through the re-lookup slot's new enable, 13.35 ns with 12.26 ns of routing from
+a flop through three LUTs to the clock enable of the slot's 250-bit register:
+
+```
+engine.s9_hit..._TRELLIS_FF_Q_1.Q (38,8) -> ... (48,31) -> (44,32) -> engine.again_slot_TRELLIS_FF_Q_18.CE (86,39)
+1.08 ns logic, 12.26 ns routing
+```
+
+Commit 0782609 moved the bounds a cycle after the scale read, and ea97a87 keeps the
+slot's enable one level from registers by letting a miss take the slot only in the cycle
+its occupant is taken, not in the cycle it is discarded. Without timing-driven ripup
+(seeds 2 and 3 of 8c7cbdb, run by hand) overuse still rose after iteration 20, so the
+flag stays. The release run of ea97a87 (release run record) gives the figures of the
+final form.
