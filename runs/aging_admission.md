@@ -215,3 +215,34 @@ tb-held-seeds` passes on seeds 1 to 3:
 
 That form does not route, so the released engine stays on main and held-late-pass still
 fails there on seeds 1 and 3.
+
+## The pending check (commits 8c7cbdb to ea97a87)
+
+A miss whose one matching insert is still waiting at S1 is now checked against that
+insert's entry after S9 and passes on it at once (specification, Verdicts). The case
+three-move-chain-answer holds nine inserts behind chains of three moves each, so the
+ninth insert is taken at S1 about 280 cycles after its cookie result, when its answer is
+already 188 to 190 cycles old. On the engine of 0662d33 that answer's re-lookup was
+discarded at S1 on seeds 1 to 3, the answer was dropped late, and engine counter 12 and
+port 4's counter 15 each rose by one. On ea97a87 (`make tb-held-seeds`, this session) it
+passes on seeds 1 to 3:
+
+| Seed | Ninth insert taken at S1 (cycles after its cookie result) | Answer's age at that take | Answer's verdict age | Answer left after its last byte |
+|---|---|---|---|---|
+| 1 | 369 (283) | 190 | 92 | 1.740 us |
+| 2 | 366 (280) | 188 | 90 | 1.713 us |
+| 3 | 366 (280) | 188 | 90 | 1.715 us |
+
+Every client reply that needs the answer's update passes on the entry the insert wrote.
+The case built to the defect report's own input, two-move-chain-answer, takes its ninth
+insert at S1 while the answer is 83 to 87 cycles old, so the released engine's re-lookup
+already made it there and the case passes on both engines. It stays in tb-short beside
+the three-move case.
+
+held-late-pass, which lost the ninth set's answer on seeds 1 and 3 of the released
+engine, passes on seeds 1 to 3 of ea97a87 (3 passed, 0 failed each, worst latency 2.519,
+2.515 and 2.535 us). On 8c7cbdb it still lost set 6's answer on seed 1: that answer
+missed after its own insert had been taken, found the re-lookup slot held by set 5's
+answer in the very cycle that answer was taken from it, and went into the insert queue
+behind set 8's held insert. From 3f41581 a miss may take the slot in the cycle its
+occupant is taken, and the answer goes round from the slot at age 100 and passes.
