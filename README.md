@@ -132,7 +132,8 @@ the runs named in each record, and the same unit moves by up to 10 % between see
 
 - **Timing is met with little margin.** The committed seed 1 meets clk125 by 7.6 % (134.5 MHz, the SRAM controller's drive reset register into a data pin's output buffer, 7.44 ns with 6.88 ns of routing) and core_clk by 4.3 % (78.2 MHz, port 3's hold-buffer reset copy into its RX FIFO entry, 12.80 ns with 11.71 ns of routing). What is left is routing between registers one or two levels apart. An earlier RTL missed core_clk on seed 1 at 74.6 MHz by one such net (`runs/pnr.md`), so a small change can still move a seed across the line.
 - **Release 1.1 misses the timing bar.** Its committed seed 1 misses core_clk at 73.6 MHz and receive clocks 2 and 4 at 123.0 and 122.9 MHz, seed 2 misses core_clk at 64.2 MHz, and seeds 3 and 4 meet every clock (RTL of commit 75238b1, `runs/pnr.md`).
-- **A server's answer that arrives while its flow's insert is still held can be resolved late.** A handshake ACK passes when its cookie check ends, and a segment of its flow that reaches S8 before the flow's insert is deferred and looked up again behind it (specification, Verdicts). The deferred segment keeps its own age limit, of which its first pass has often used more than 100 cycles, so an answer whose own insert is held for a stash entry much longer than that is discarded at S1 and resolved late. In held-late-pass (`make tb-findings`, a failing test), the nine-insert burst of held-insert-answer on another layout under the late-pass policy, the ninth set's insert was held until age 352 on seed 1 and 314 on seed 3, and that set's answer left late by the policy (counter 15); under the default policy it would be dropped. Seed 2 passes, and held-insert-answer itself passes on seeds 1 to 3 (`runs/aging_admission.md`). At the rated fill with servers that answer at once, the load study, which models the insert queue without the slot, estimates about one such answer in eight fills at even arrivals and several per fill with Poisson arrivals (`runs/cuckoo_load.md`); in tb-full-loaded 35 misses were deferred and every one passed on its re-lookup. What limits it is the four-entry stash held by displacement chains. A re-lookup queue of its own lost fewer answers in the study but did not route, like the eight-entry stash. A form in which every pending insert keeps the entry it will write and is checked as a ninth candidate of each lookup passes held-late-pass on seeds 1 to 3 and a flow engine case that fails on the released engine (commit fce8004), but adds about 2,800 LUT4 near the loop, and neither it nor a lean form of about 1,500 LUT4 (3c029e4) routes: router2 diverged on all four seeds of each (`runs/pnr.md`). Main keeps the released engine. Neither ordering model covers the deferral; it rests on the engine's assertions and the two testbenches.
+- **A segment that meets two pending inserts of its flow still waits in the insert queue.** A segment that misses while its flow's insert is held passes on the insert's pending entry (specification, Verdicts), and one whose inserts are all granted goes round from the re-lookup slot. When two inserts of one flow are pending (a retransmitted handshake ACK whose cookie passed while the first insert waited), or when the slot is held by another miss in the cycle it is needed, the segment is deferred behind held inserts as before, and it is discarded at S1 and resolved late if they are held much longer than its first pass took. No testbench case reaches this with the pending check in place. The flow engine's deferral case exercises the queue path with two pending inserts, and the top-level cases saw no miss find the slot held. Neither ordering model covers the pending check or the deferral. They rest on the engine's assertions and the two testbenches.
+- **A pending check's update is lost when its insert finds the flow already held.** An insert that finds a candidate passing its own segment becomes an update of that entry and drops its pending entry, together with the updates of the misses that passed on it. Such a miss had failed the held entry first, so the flow is then held by an entry that missed that segment's update (by reasoning; no case builds it). No pending check runs during a learning interval in either testbench.
 - **Lookups below their port's share are lost when a handshake flood meets a loaded table.** Inserts held for a stash entry keep their insert-queue reservations. With valid handshakes at line rate on the four outside ports of a table at the rated load, all 16 reservations are taken, S1 admits no port, and 9 of 800 lookups of inside ports far below their share were discarded at S1 and resolved late (`make flow-findings`, case flood_loaded, a failing test). On an empty table, or with two flooded ports, nothing is lost. This is above the rated new-flow rate.
 - **The hash seed resets to a weak value.** HASH_SEED resets to 0, which makes the seed words s8 and s9 equal s0 and s1, the kind of seed with which anyone can build five flows on one bucket pair. The card filters with whatever seed it holds, so the host must write a random seed before it enables filtering.
 - **Five flows on one bucket pair cannot all be held.** An insert into a closed pair evicts the stalest occupant at once (engine counter 7), and the evicted flow's later segments miss. With a random HASH_SEED such a set is about 3e-16 likely at the rated load, but a badly chosen seed (HASH_SEED4 equal to HASH_SEED0) lets anyone who knows it build one. A new flow whose slots hold three flows of its own pair and one of another is not closed. When the pair's flows share the tag, the move's tie rule (slot `tag[0] ^ moves[0]`) picks the same slot of a bucket on every visit and can miss the foreign entry, so the chain runs its 31 moves, holds inserts behind it and evicts (flow engine unit case closed_pair, its open form).
