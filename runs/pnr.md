@@ -877,5 +877,27 @@ Commit 0782609 moved the bounds a cycle after the scale read, and ea97a87 keeps 
 slot's enable one level from registers by letting a miss take the slot only in the cycle
 its occupant is taken, not in the cycle it is discarded. Without timing-driven ripup
 (seeds 2 and 3 of 8c7cbdb, run by hand) overuse still rose after iteration 20, so the
-flag stays. The release run of ea97a87 (release run record) gives the figures of the
-final form.
+flag stays.
+
+The release run of ea97a87 (release run record) placed seeds 1 to 4 at 473,249,
+490,043, 471,122 and 472,419. Seed 1 routed without overuse by iteration 236 and ran
+timing ripup to router2's limit of 1,500 iterations with 560 to 650 arcs failing, and
+missed core_clk at 61.99 MHz (clk125 and every receive clock met). Its worst path is the
+entry builder at the cookie result, whose first stage forms the scales from the
+registered cookie scale and the server scale, shifts the window and adds it, then
+reduces the low 21 bits for the rounding, 16.13 ns with most of it in routing between
+columns 88 and 98:
+
+```
+server_wscale_engine (54,49) -> engine.commit_plan_key... (90,42) -> engine.result_fresh.s1_advance ... (91,49)
+16.13 ns, core_clk 61.99 MHz
+```
+
+Seed 4 held one overused wire from iteration 1,083 to 1,807 and was stopped, and seeds 2
+and 3 diverged (lowest 1,575 and 623 overused wires, then rising past 7,600 and 9,000
+with thousands of arcs failing timing) and were stopped. The flow engine alone reached
+98.08 MHz out of context against its 100 MHz target. The next steps this record points
+to are a register between the entry builder's scales and its adders, and its rounding
+in a stage of its own, as the loop had them, and less logic beside the pending-insert
+compare bank. Main keeps the released engine, and the pending-check commits stay in its
+history through a merge that keeps main's tree.

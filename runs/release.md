@@ -282,3 +282,23 @@ cc1plus: error: one or more PCH files were found, but they were invalid
 The fix moves flow-seen-to-fail into CI's second stage, after flow-test has built the
 simulator. `make flow-seen-to-fail` run alone in the same clone afterwards gave 49
 passed, 0 failed.
+
+## Commit ea97a87: the pending-check engine does not close timing
+
+`make release` in a clean clone with an empty HOME and `ACKF_JOBS=9`, stopped during
+place and route, about 70 minutes in.
+
+| Check | Result |
+|---|---|
+| CI checks (20) | all pass: tb-short 51 passed 0 failed, flow-test 23 cases, flow-seen-to-fail |
+| `make tb-full` | pass: 7,732,707 checks, no mismatch, no legitimate segment dropped, worst latency 2.403 us, 3 misses deferred from the slot |
+| `make tb-full-loaded` | pass: fill to 315,206 flows (60.1 % of the slots) with no eviction, 18,038,007 checks, no mismatch, no legitimate segment dropped, worst verdict age 153, 35 misses deferred from the slot, worst latency 2.558 us |
+| `make tb-gate`, `make tb-4state` | pass |
+| `make tb-coverage` | 98.8 % of rtl/ lines (3,273 of 3,312) |
+| `make model` | both models pass (pipeline 1,100,599 states) |
+| `make forged-rate` | 31 passes in 10^9 random forged ACKs, 3.1e-8 |
+| `make ooc` | flow engine 98.08 MHz against 100 MHz (failed) |
+| `make pnr` | seed 1 routed and missed core_clk at 61.99 MHz; seeds 2 to 4 did not finish routing and were stopped (place and route run record) |
+
+The bitstream, results, crossings, I/O budgets, floorplan and census were not reached.
+Main keeps the engine of 6517ccf, so the release run of c5d5a9a still stands for it.
