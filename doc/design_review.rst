@@ -270,9 +270,9 @@ where it stands.
        entry is held at S1 like any insert, since S1 cannot tell the pair is closed
        before S8. In the unit case it waited 877 cycles and was granted at age 956.
      - low
-     - The ACK now passes at its cookie result (CR-9), so only a segment of the
-       flow that arrives during the hold waits, and one that waits longer than
-       its age limit is discarded. The specification and the interface state that
+     - The ACK now passes at its cookie result and a segment of the flow that
+       arrives during the hold passes on the insert's pending entry (CR-9). The
+       specification and the interface state that
        such an insert is held like any other. It needs a badly chosen seed and a
        full stash at once.
      - flow engine unit case ``closed_held``
@@ -303,15 +303,16 @@ where it stands.
        rated-load run saw for one ACK of its fill. Under the late-pass policy an
        ACK left before its insert and its server's answer missed.
      - high
-     - Fixed for the ACK, open for some answers. A valid cookie passes when its
-       check ends, and its insert stays pending until its write-back. A miss whose
-       b0 and tag match a pending insert is deferred behind it and looked up again,
-       under the age limit of a port's request (specification, Verdicts). An answer
-       whose own insert is held much longer than its first pass took is still
-       resolved late.
-     - testbench phase ``held-insert-answer`` of case ``aging-admission`` (fails on
-       the RTL before the fix, passes after it) and ``held-insert-late-pass`` of
-       case ``held-late-pass`` (still fails on two of three seeds, ``make
-       tb-findings``); flow engine unit cases ``deferral`` and
-       ``relookup_stale``; the engine's assertion that a re-lookup reaches S8
+     - Fixed. A valid cookie passes when its check ends, and its insert stays
+       pending until its write-back, holding the entry it will write. A miss whose
+       b0 and tag match one pending insert that S1 has not granted is checked
+       against that entry and passes on it at once, updating it. A miss whose
+       matching inserts are all granted goes round from the re-lookup slot, and
+       only a miss that meets two pending inserts of its flow is deferred behind
+       them (specification, Verdicts).
+     - top-level cases ``three-move-chain-answer`` (fails on the RTL before the
+       pending check, passes after it), ``held-late-pass`` and
+       ``two-move-chain-answer``, and phase ``held-insert-answer`` of case
+       ``aging-admission``; flow engine unit cases ``pending_answer`` (fails on the
+       RTL before the pending check), ``deferral`` and ``relookup_stale``; the engine's assertion that a re-lookup reaches S8
        behind every insert it was deferred for; the rated-load full-length run

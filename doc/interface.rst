@@ -450,11 +450,12 @@ at the next WATCHDOG write. Only power-on resets the watchdog.
    * - 1
      - hits, including inserts and learning inserts that found their flow
    * - 2
-     - misses, deferred ones included
+     - misses, deferred ones and those that passed their pending check included
    * - 3
      - valid cookies
    * - 4
-     - invalid cookies, those of deferred misses included
+     - invalid cookies, those of deferred misses and of misses that passed their
+       pending check included
    * - 5
      - new entries, learning inserts included
    * - 6
@@ -472,7 +473,9 @@ at the next WATCHDOG write. Only power-on resets the watchdog.
      - lookups that missed after a tag matched
    * - 12
      - lookups discarded at S1 past their age limit, requests of the ports and
-       re-lookups
+       re-lookups. At the rated rates it stays at 0, and a segment that follows a
+       handshake ACK whose insert is held is not counted here unless two inserts
+       of its flow are pending
 
 Counters are 32 bits and wrap. A core reset clears every counter. Every received
 frame counts once in counter 0. A frame whose status is not good counts in each
@@ -618,15 +621,19 @@ case the reference model follows the order the hardware chose.
        and updates it. A lookup after the insert hits.
    * - a handshake ACK's pass and a later segment of its flow
      - The pass is given when the ACK's cookie check ends, and the flow's insert
-       is pending from then until it reaches S8. A later segment of the flow that
-       reaches S8 before the insert misses, and unless its own cookie passes it is
-       deferred: it gets no verdict, waits until the insert has been granted
-       (in the insert queue, or in the re-lookup slot when the insert was granted
-       already, whatever its own cookie) and is looked up again behind it,
-       passing or failing on the new entry. A segment that reaches S8 after the
-       insert finds the flow. This holds under either late policy. A re-lookup
-       older than 124 cycles when it could be granted is discarded (engine
-       counter 12) and its frame resolved late.
+       is pending from then until it reaches S8, holding the entry it will write.
+       A later segment of the flow that reaches S8 before the insert misses. While
+       S1 has not granted the insert, the segment is checked against that entry
+       and passes or fails on it at once, and a pass updates the entry that the
+       insert then writes. When the insert has been granted already, the segment
+       gets no verdict yet and is looked up again behind it from the re-lookup
+       slot, whatever its own cookie. A segment that reaches S8 after the insert
+       finds the flow. This holds under either late policy and however long the
+       insert is held. Only with two inserts of the flow pending (a retransmitted
+       handshake ACK) is the segment deferred into the insert queue behind both,
+       unless its own cookie passes, and a re-lookup older than 124 cycles when it
+       could be granted is discarded (engine counter 12) and its frame resolved
+       late.
    * - a move and a lookup of the same flow
      - A lookup before the move in S8 order finds the entry in the stash, and one
        after it finds it in its other bucket. It never finds it in neither.
@@ -687,8 +694,9 @@ case the reference model follows the order the hardware chose.
        once it is stored whole, whatever its verdict and POLICY[6]. A frame that
        has started is never dropped by this rule.
    * - a frame resolved late and its lookup still in the engine
-     - The lookup goes on. A hit's digest update and a valid cookie's insert
-       stand, and a deferred lookup is still looked up again. A verdict that comes
+     - The lookup goes on. A hit's digest update, a passing pending check's
+       update and a valid cookie's insert stand, and a deferred lookup is still
+       looked up again. A verdict that comes
        after its frame was resolved is refused (port counter 13).
    * - a lookup request at S1 and its age
      - S1 grants a request only in a cycle in which its age (the engine's count

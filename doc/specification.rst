@@ -395,7 +395,9 @@ feeds it the order the hardware produced.
 
 The state is the valid bit of each of the 512K slots, the SRAM words, and a stash
 of four entries. A stash entry holds an entry that was displaced from its slot,
-with its origin (bank and bucket) and a count of the moves it has made.
+with its origin (bank and bucket) and a count of the moves it has made. Each
+pending insert also holds the entry it will write, which only the pending checks
+of misses change (Verdicts).
 
 Lookup
 ~~~~~~
@@ -419,7 +421,8 @@ client's first data segment often repeats the handshake ACK's acknowledgement)
 may have inserted the flow already. If a candidate passes, it is updated and the
 insert ends as a hit.
 
-Otherwise the new entry takes the first free slot in priority order. When all
+Otherwise the new entry, which is the insert's pending entry with the insert's
+epoch as age, takes the first free slot in priority order. When all
 four are taken, one occupant is displaced. The victim is the slot whose age is
 furthest behind the current epoch, ``(epoch - age) mod 4``, and a tie goes to the
 first tied slot in circular priority order starting at slot index ``tag[1:0]`` of
@@ -601,8 +604,8 @@ Each check loads its entry's two scales at the merge, taken from the entry it wi
 see a cycle later: the merged candidate, the entry that the previous operation
 writes back in that cycle, or the stash after that write-back. Its first stage then
 only selects two table entries, and its second stage compares 11-bit values, so the
-checks hold no 32-bit adder. The entry that a valid cookie would insert is built
-beside them from the segment and from scales also loaded at the merge. An assertion
+checks hold no 32-bit adder. The entry that a valid cookie inserts is built at its
+cookie result and waits with the pending insert (Verdicts). An assertion
 compares every check's loaded scales with those of its entry at the first stage.
 
 Admission
@@ -680,8 +683,9 @@ that the rules now state:
 The pipeline model was cut to one tracked flow with filler entries, one scrub, one
 flush and two foreign inserts per path, a one-entry stash and one move per entry,
 to stay under five minutes. Neither model covers tag aliasing, window failures,
-ages, the S7/S8 loop length, FIFO pointer synchronization, epoch wrap or the
-deferral of a miss behind a pending insert, and the pipeline model has no table
+ages, the S7/S8 loop length, FIFO pointer synchronization, epoch wrap, the
+pending check or the deferral of a miss behind a pending insert, and the pipeline
+model has no table
 reset. These are left to the flow engine unit testbench and the top-level
 testbench.
 
@@ -697,56 +701,83 @@ Verdicts
 A hit gives a pass verdict at S9. A miss goes to the cookie verifier, and when
 the check ends a valid cookie, or any miss during a learning interval, passes at
 once and queues an insert. An invalid cookie is dropped at that point, unless the
-miss is deferred as described below. At most one verdict leaves the engine per
-cycle on a bus that every hold buffer watches, and a small queue holds hit
-verdicts while a cookie result takes the bus. The verdict path has no
-back-pressure.
+miss passed its pending check or was deferred, as described below. At most one
+verdict leaves the engine per cycle on a bus that every hold buffer watches. A
+cookie result takes the bus first, a small queue holds hit verdicts meanwhile, and
+a pass from a pending check waits behind both in a register of its own. The
+verdict path has no back-pressure.
 
 An insert is pending from the second cycle after its cookie result until its
-write-back at S8, however long S1 holds it for a stash entry (Admission). The
-engine keeps the bucket b0 and the tag of every pending insert, at most 20 of
-them (16 in the insert queue and four granted). A lookup that misses at S8 while
-an insert with the same b0 and tag is pending came too early to see that flow.
-Unless its own cookie passes or a learning interval is open, it then gets no
-verdict and is deferred: it goes back into the insert queue, behind the insert,
-as a re-lookup, and keeps its insert-queue reservation. A re-lookup is an
-ordinary lookup in every other respect. It reaches S8 after the insert, gives
-its verdict at S9 if it hits, and if it misses it goes to the cookie check again
-and is not deferred a second time. For example, a server that answers a
-handshake ACK at once sends a segment that can reach S8 while the ACK's insert
-still waits for a stash entry. That segment misses, is deferred, and passes on
-the new entry once the insert has been written.
+write-back at S8, however long S1 holds it for a stash entry (Admission). At most
+20 are pending, 16 in the insert queue and four granted. The engine keeps the
+bucket b0 and the tag of each, and the entry it will write, which is built at the
+cookie result from the segment (New entries) with the server scale of that cycle.
+The entry is written three cycles after the cookie result, and a check's write that
+meets it waits a cycle. The entries are held twice in distributed RAM, one copy
+beside the pending check below and one beside the loop, where the insert reads it. The insert writes its pending
+entry with its own epoch copy as the age, or drops it when it finds its flow
+already held and becomes an update.
 
-So a segment sent after a handshake ACK has left the card either finds the flow
-or waits for it, under either late policy, and every lookup still sees every
-update made before it in S8 order. The miss is compared with the inserts pending
-in the cycle after its write-back. An insert that writes back after the miss
-comes at least four cycles later and is still pending then. An insert that became
-pending after the miss can defer a miss that did not need it, which costs that
-miss one pass through the insert queue. Tags can alias, so a segment of another
-flow with the same b0 and tag is also deferred, at the aliasing rate derived
-below, and a forged ACK on the 4-tuple of a flow being inserted is deferred and
-then dropped at the end of its re-lookup.
+A lookup that misses at S8 while an insert with the same b0 and tag is pending
+came too early to see that flow. The miss is compared with the pending inserts in
+the cycle after its write-back, and one of three things follows.
 
-A re-lookup waits in the insert queue behind every entry ahead of it, its own
-insert and any other. S1 grants it under the same age limit as a port's request
-(Frame deadline, under Latency), so its verdict, like a hit's or a drop's, leaves
-the engine within VERDICT_LATENCY of its decision. A re-lookup that is older than
-LOOKUP_DISCARD_AGE at the head of the queue is discarded, counted in engine
-counter 12, and its frame is resolved late.
+* When exactly one insert matches and S1 has not granted it yet, the miss is
+  window-checked against that insert's entry, as the loop checks a slot. We call
+  this the pending check. It reads the entry's scales two cycles after the
+  compare, forms the bounds for them in the next cycle, reads the entry's fields
+  two cycles after the scales and writes the entry back two cycles after that.
+  Misses leave S8 at least four cycles apart, so the checks run one at a time in
+  S8 order and each reads the fields that the one before it wrote. A pass updates the entry, with the lookup's epoch copy as
+  the age, returns the lookup's insert-queue reservation and puts a pass verdict
+  into the engine's verdict register nine cycles after the miss's write-back, or
+  a few cycles later while hits and cookie results hold the bus. Its cookie result
+  is then ignored. A
+  fail leaves an ordinary miss, decided by its cookie result and never deferred.
+  The insert is granted no earlier than the miss's S9 and merges at least eight
+  cycles after its grant, so it reads its entry after every check of it has been
+  written back. An assertion in the engine checks this on every pending check.
+* When every matching insert has already been granted at S1, the miss has nothing
+  left to wait for. It goes round at once from a one-entry re-lookup slot, ahead
+  of the insert queue in the shared turn, without waiting for its cookie result,
+  which is ignored. Only one such miss is held at a time, and a slot whose miss is
+  taken at S1 in the cycle of the next miss's compare is free for that miss. One
+  that finds the slot held takes the insert queue.
+* Otherwise two inserts of the flow are pending, for example after a
+  retransmitted handshake ACK whose cookie passed while the first insert waited.
+  Unless its own cookie passes or a learning interval is open, the miss then gets
+  no verdict and is deferred. It goes back into the insert queue, behind the
+  inserts, as a re-lookup, and keeps its insert-queue reservation. A re-lookup is
+  an ordinary lookup in every other respect. It reaches S8 after the inserts,
+  gives its verdict at S9 if it hits, and if it misses it goes to the cookie check
+  again and is not deferred a second time.
 
-A deferred segment has already spent part of its age on its first pass, often
-more than 100 cycles. When every matching insert has already been granted at S1
-by the cycle after the miss's write-back, the miss has nothing left to wait for.
-It then goes round at once from a one-entry re-lookup slot, ahead of the insert
-queue in the shared turn, without waiting for its cookie result, which is ignored.
-A re-lookup from the slot is held to the same age limit. Only one such miss is
-held at a time, and one that finds the slot taken takes the insert queue. A
-segment whose own insert is still held waits in the insert queue, behind every
-entry ahead of it, and is lost when those entries are held much longer than its
-first pass took. A re-lookup queue of its own, in which a re-lookup waited only
-for its own insert's grant, lost fewer answers in the load study but did not
-route (place and route run record).
+For example, a server that answers a handshake ACK at once sends a segment that
+can reach S8 while the ACK's insert still waits for a stash entry. That segment
+misses, passes its pending check on the new flow's entry, and leaves as quickly as
+a hit, however long the insert is held. Its update is in the entry when the insert
+writes it, so the client's next segment finds the flow as the answer left it.
+
+So a segment sent after a handshake ACK has left the card finds the flow, passes
+on its pending entry or waits for it, under either late policy, and every lookup
+still sees every update made before it in S8 order. An insert that writes back
+after the miss comes at least four cycles later and is still pending at the
+compare. An insert that became pending after the miss can be checked against it,
+or defer it, although the miss did not need it, which costs nothing or one pass
+through the insert queue. Tags can alias, so a segment of another flow with the
+same b0 and tag is also checked or deferred, at the aliasing rate derived below. A
+forged ACK on the 4-tuple of a flow being inserted fails its pending check unless
+it falls inside the new entry's window, like a forgery of any live 4-tuple
+(Forged ACKs on a live 4-tuple).
+
+A re-lookup, from the slot or from the insert queue, is granted under the same
+age limit as a port's request (Frame deadline, under Latency), so its verdict,
+like a hit's or a drop's, leaves the engine within VERDICT_LATENCY of its
+decision. A re-lookup that is older than LOOKUP_DISCARD_AGE when it could be
+granted is discarded, counted in engine counter 12, and its frame is resolved
+late. A deferred segment has already spent part of its age on its first pass,
+often more than 100 cycles, so a segment deferred behind inserts that S1 holds
+much longer than that is lost this way. Only the third case above leads there.
 
 Above the rated rates, for example under a flood of valid handshakes on every
 port, lookups wait at S1 and are discarded, and most handshake ACKs are resolved
@@ -1166,8 +1197,10 @@ most VERDICT_LATENCY cycles, and VERDICT_PATH more cycles take the verdict throu
 the shared verdict register, the lane's copy of it and the hold buffer's read and
 accept stages. S1 therefore grants a request only while its age is at most
 LOOKUP_DISCARD_AGE = 192 - 4 - 64 = 124 cycles, and discards it otherwise. A valid
-cookie's pass leaves with its cookie result, as a drop does, and a re-lookup is
-granted under the same age limit (Verdicts), so the same bound holds for both. A discarded
+cookie's pass leaves with its cookie result, as a drop does, a pending check's pass
+leaves nine cycles after the miss's write-back, earlier than its drop would, and a
+re-lookup is granted under the same age limit (Verdicts), so the same bound holds
+for all three. A discarded
 lookup never reaches S8, so it changes nothing in the table and the model never
 sees it. It is counted in engine counter 12, and its frame is resolved late by its
 hold buffer. The freshness of each held request is a register formed a cycle ahead

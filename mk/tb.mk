@@ -13,7 +13,8 @@ TB_SIM := $(TB_DIR)/$(TB_KEY)/Vtb_top
 TB_JOBS ?= 2
 
 # case list of the short run, each its own test
-TB_SHORT_CASES := short-a short-b short-c short-d short-overflow capture queues deadline in-phase control aging-admission
+TB_SHORT_CASES := short-a short-b short-c short-d short-overflow capture queues deadline in-phase control aging-admission \
+                  held-late-pass two-move-chain-answer three-move-chain-answer
 # cases outside CI
 TB_LONG_CASES := long-a capture-shed
 
@@ -42,16 +43,14 @@ tb-short: $(TB_SIM)
 tb-long: $(TB_SIM)
 	bash tb/run_cases.sh $(TB_SIM) $(TB_DIR)/long $(TB_LONG_CASES)
 
-# The held burst under the late-pass policy and the three-move chains on seeds 1 to 3,
-# outside CI: an answer whose own insert is held past its age limit is resolved late,
-# so the target fails until the engine meets it. two-move-chain-answer is the defect
-# report's own input, which holds no insert that long and passes.
-TB_FINDING_CASES := held-late-pass three-move-chain-answer two-move-chain-answer
-.PHONY: tb-findings
-tb-findings: $(TB_SIM)
-	mkdir -p $(TB_DIR)/findings
-	status=0; for name in $(TB_FINDING_CASES); do for seed in 1 2 3; do \
-	  log=$(TB_DIR)/findings/$$name-seed$$seed.log; \
+# The held bursts and the chain cases on seeds 1 to 3, outside CI. The target fails
+# while any run fails.
+TB_HELD_CASES := held-late-pass two-move-chain-answer three-move-chain-answer
+.PHONY: tb-held-seeds
+tb-held-seeds: $(TB_SIM)
+	mkdir -p $(TB_DIR)/held-seeds
+	status=0; for name in $(TB_HELD_CASES); do for seed in 1 2 3; do \
+	  log=$(TB_DIR)/held-seeds/$$name-seed$$seed.log; \
 	  $(TB_SIM) --case=$$name --seed=$$seed > $$log 2>&1 || status=1; \
 	  echo "$$name seed $$seed: $$(tail -n 1 $$log)"; \
 	  grep -m 6 '^FAIL at' $$log | sed 's/^/    /' || true; done; done; exit $$status

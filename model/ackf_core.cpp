@@ -22,6 +22,11 @@ unsigned age_distance(unsigned epoch, unsigned age) { return (epoch - age) & 3u;
 uint32_t word_tag(const Word72& word) { return word.field(51, kTagBits); }
 unsigned word_age(const Word72& word) { return word.field(49, 2); }
 
+Word72 with_age(Word72 word, unsigned age) {
+  word.set_field(49, 2, age & 3u);
+  return word;
+}
+
 }  // namespace
 
 // 72-bit word
@@ -386,6 +391,8 @@ void FlowTable::clear() {
   pending_moves_ = {};
   stale_moves_ = {};
   counters = EngineCounters();
+  pending_.clear();
+  next_pending_ = 0;
 }
 
 bool FlowTable::valid(uint32_t address) const { return valid_[address & (kSlots - 1)] != 0; }
@@ -481,17 +488,96 @@ OpOutcome FlowTable::lookup(const Segment& segment) {
   return outcome;
 }
 
-OpOutcome FlowTable::insert_core(const Segment& segment, unsigned cws) {
+// pending entries
+std::string FlowTable::add_pending(int serial, const Segment& segment, unsigned cws) {
+  std::ostringstream error;
+  if (serial != next_pending_)
+    error << "pending entry " << serial << " created where serial " << next_pending_ << " was next; ";
+  if (serial < 0) return error.str();
+  if (pending_.count(serial)) {
+    error << "pending entry " << serial << " created while one of that serial is held; ";
+    return error.str();
+  }
+  HashResult hash = hash_key(segment.key, seed_);
+  PendingEntry& entry = pending_[serial];
+  entry.serial = serial;
+  entry.bucket0 = hash.b0;
+  entry.tag = hash.tag;
+  entry.port = segment.port;
+  entry.handle = segment.handle;
+  entry.data = pack(fresh_entry(hash.tag, segment, cws, server_wscale_, epoch_));
+  next_pending_ = serial + 1;
+  return error.str();
+}
+
+PendingCheck FlowTable::pending_check(int serial, const Segment& segment, unsigned epoch) {
+  PendingCheck check;
+  std::ostringstream error;
+  auto named = pending_.find(serial);
+  if (named == pending_.end()) {
+    error << "pending check of entry " << serial << ", which the model does not hold; ";
+    check.error = error.str();
+    return check;
+  }
+  PendingEntry& held = named->second;
+  HashResult hash = hash_key(segment.key, seed_);
+  if (held.bucket0 != hash.b0 || held.tag != hash.tag) {
+    error << "pending check of entry " << serial << " with b0 " << held.bucket0 << " and tag " << held.tag
+          << " for a lookup of b0 " << hash.b0 << " and tag " << hash.tag << "; ";
+    check.error = error.str();
+  }
+  Entry entry = unpack(held.data);
+  if (window_pass(entry, segment, server_wscale_)) {
+    held.data = pack(window_update(entry, segment, server_wscale_, epoch));
+    held.aged = true;
+    check.pass = true;
+  }
+  check.aged = held.aged;
+  check.entry = held.data;
+  return check;
+}
+
+// An insert naming its pending entry writes that entry's data, with every update of its
+// pending checks, and its own epoch as age. The entry leaves here in every case, and its
+// data is dropped when the insert finds its key and becomes an update.
+OpOutcome FlowTable::insert_core(const Segment& segment, unsigned cws, int pend) {
+  HashResult hash = hash_key(segment.key, seed_);
+  Word72 fresh = pack(fresh_entry(hash.tag, segment, cws, server_wscale_, epoch_));
+  std::ostringstream error;
+  bool own = false;
+  if (pend != -1) {
+    auto named = pending_.find(pend);
+    if (named == pending_.end()) {
+      error << "pending entry " << pend << " written, but the model holds no such entry; ";
+    } else {
+      const PendingEntry& entry = named->second;
+      if (entry.bucket0 != hash.b0 || entry.tag != hash.tag)
+        error << "pending entry " << pend << " written, but its b0 and tag are " << entry.bucket0 << " and "
+              << entry.tag << ", the insert's " << hash.b0 << " and " << hash.tag << "; ";
+      if (entry.port != segment.port || entry.handle != segment.handle)
+        error << "pending entry " << pend << " written, but it was created for port " << entry.port << " handle "
+              << entry.handle << "; ";
+      if (entry.data.field(44, 4) != (cws & 15u))
+        error << "pending entry " << pend << " written, but its client scale is " << entry.data.field(44, 4)
+              << ", the insert's " << (cws & 15u) << "; ";
+      fresh = with_age(entry.data, epoch_);
+      own = true;
+      pending_.erase(named);
+    }
+  } else if (next_pending_ > 0) {
+    error << "the insert names no pending entry, but " << next_pending_ << " were created since the reset; ";
+  }
+
   OpOutcome outcome = lookup_core(segment, true);
+  outcome.pending_error = error.str();
+  if (own) outcome.pend = pend;
   if (outcome.result == RES_HIT) {
     ++counters.hits;
     return outcome;
   }
 
-  HashResult hash = hash_key(segment.key, seed_);
   uint32_t addresses[4] = {sram_address(0, hash.b0, 0), sram_address(0, hash.b0, 1),
                            sram_address(1, hash.b1, 0), sram_address(1, hash.b1, 1)};
-  Word72 fresh = pack(fresh_entry(hash.tag, segment, cws, server_wscale_, epoch_));
   outcome.entry = fresh;
   ++counters.inserts;
 
@@ -550,12 +636,12 @@ OpOutcome FlowTable::insert_core(const Segment& segment, unsigned cws) {
   return outcome;
 }
 
-OpOutcome FlowTable::insert(const Segment& segment, unsigned cws) {
-  return insert_core(segment, cws);
+OpOutcome FlowTable::insert(const Segment& segment, unsigned cws, int pend) {
+  return insert_core(segment, cws, pend);
 }
 
-OpOutcome FlowTable::learn_insert(const Segment& segment) {
-  OpOutcome outcome = insert_core(segment, 14);
+OpOutcome FlowTable::learn_insert(const Segment& segment, int pend) {
+  OpOutcome outcome = insert_core(segment, kLearnScale, pend);
   if (outcome.result != RES_HIT) ++counters.learned;
   return outcome;
 }
@@ -665,8 +751,7 @@ OpOutcome FlowTable::flush() {
 }
 
 // trace replay
-OpOutcome replay(FlowTable& table, const TraceRecord& record) {
-  table.set_epoch(static_cast<unsigned>(record.epoch));
+Segment record_segment(const TraceRecord& record) {
   Segment segment;
   segment.key = record.key;
   segment.dir = static_cast<unsigned>(record.dir) & 1u;
@@ -677,19 +762,26 @@ OpOutcome replay(FlowTable& table, const TraceRecord& record) {
   segment.flags = static_cast<uint8_t>(record.flags);
   segment.port = static_cast<uint8_t>(record.port);
   segment.handle = static_cast<uint8_t>(record.handle);
+  return segment;
+}
+
+OpOutcome replay(FlowTable& table, const TraceRecord& record) {
+  table.set_epoch(static_cast<unsigned>(record.epoch));
+  Segment segment = record_segment(record);
+  OpOutcome outcome;
   switch (record.kind) {
-    case OP_LOOKUP: return table.lookup(segment);
-    case OP_INSERT: return table.insert(segment, static_cast<unsigned>(record.cws) & 15u);
-    case OP_MOVE: return table.move(static_cast<unsigned>(record.stash_index));
-    case OP_SCRUB: return table.scrub((record.scrub_address >> 17) & 1u, record.scrub_address & 0x1ffffu);
-    case OP_FLUSH: return table.flush();
-    case OP_LEARN: return table.learn_insert(segment);
-    default: {
-      OpOutcome outcome;
-      outcome.result = -1;
-      return outcome;
-    }
+    case OP_INSERT: return table.insert(segment, static_cast<unsigned>(record.cws) & 15u, record.pend);
+    case OP_LEARN: return table.learn_insert(segment, record.pend);
+    case OP_LOOKUP: outcome = table.lookup(segment); break;
+    case OP_MOVE: outcome = table.move(static_cast<unsigned>(record.stash_index)); break;
+    case OP_SCRUB: outcome = table.scrub((record.scrub_address >> 17) & 1u, record.scrub_address & 0x1ffffu); break;
+    case OP_FLUSH: outcome = table.flush(); break;
+    default: outcome.result = -1; break;
   }
+  if (record.pend != -1)
+    outcome.pending_error = std::string("a ") + op_kind_name(record.kind) + " names pending entry " +
+                            std::to_string(record.pend) + "; ";
+  return outcome;
 }
 
 std::string compare(const TraceRecord& record, const OpOutcome& outcome) {
@@ -702,6 +794,18 @@ std::string compare(const TraceRecord& record, const OpOutcome& outcome) {
     text << "where " << record.where << " expected " << outcome.where << "; ";
   if (record.entry != outcome.entry)
     text << "entry " << record.entry.hex() << " expected " << outcome.entry.hex() << "; ";
+  text << outcome.pending_error;
+  return text.str();
+}
+
+std::string compare_check(const PendingCheck& expected, bool pass, const Word72& entry) {
+  std::ostringstream text;
+  text << expected.error;
+  if (pass != expected.pass) text << "pass " << pass << " expected " << expected.pass << "; ";
+  // the age of an entry that no check has passed is whatever the engine built
+  Word72 traced = expected.aged ? entry : with_age(entry, 0);
+  Word72 model = expected.aged ? expected.entry : with_age(expected.entry, 0);
+  if (traced != model) text << "pending entry " << entry.hex() << " expected " << expected.entry.hex() << "; ";
   return text.str();
 }
 

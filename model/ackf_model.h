@@ -5,6 +5,7 @@
 #include <array>
 #include <cstddef>
 #include <cstdint>
+#include <map>
 #include <string>
 #include <vector>
 
@@ -22,6 +23,7 @@ constexpr uint32_t kGranule = 1u << kGranuleShift;
 constexpr unsigned kStashDepth = 4;
 constexpr unsigned kMaxMoves = 31;
 constexpr unsigned kWscaleOff = 15;
+constexpr unsigned kLearnScale = 14;  // cws of a learned entry
 
 // TCP flag bits
 constexpr uint8_t kFin = 1u << 0;
@@ -223,6 +225,28 @@ struct OpOutcome {
   Word72 evicted_entry;
   unsigned tag_hits_failed = 0;         // tag-matching candidates that failed the window
   unsigned cleared = 0;                 // valid bits cleared by SCRUB
+  int pend = -1;                        // pending entry an INSERT or LEARN wrote, -1 if none
+  std::string pending_error;            // how the record's pending entry disagrees with the model
+};
+
+// The entry an insert will write, held by the engine's serial from the cookie result to
+// the insert's own S8
+struct PendingEntry {
+  int serial = -1;
+  uint32_t bucket0 = 0;
+  uint32_t tag = 0;
+  unsigned port = 0;
+  unsigned handle = 0;
+  bool aged = false;  // the age field is set only by a passing check
+  Word72 data;
+};
+
+// One pending check: a LOOKUP that missed at S8, checked against one pending entry
+struct PendingCheck {
+  bool pass = false;
+  bool aged = false;  // false while the entry's age field is still undefined
+  Word72 entry;       // the pending entry after the check
+  std::string error;
 };
 
 // Model counts; engine counter numbers of the register map in brackets
@@ -255,14 +279,22 @@ class FlowTable {
 
   // S8 operations
   OpOutcome lookup(const Segment& segment);
-  OpOutcome insert(const Segment& segment, unsigned cws);
-  OpOutcome learn_insert(const Segment& segment);
+  // An insert naming a pending serial writes that entry's data; -1 builds the fresh entry.
+  OpOutcome insert(const Segment& segment, unsigned cws, int pend = -1);
+  OpOutcome learn_insert(const Segment& segment, int pend = -1);
   OpOutcome move(unsigned stash_index);
   OpOutcome scrub(unsigned bank, uint32_t bucket);
   OpOutcome flush();
 
   // LOOKUP without any change of state or counters
   OpOutcome probe(const Segment& segment) const;
+
+  // Pending entries, created at a valid cookie result (the cookie's cws) or a learning
+  // miss's result (kLearnScale) with the server scale set at that moment. Serials count
+  // from 0 after clear(). Both calls return or carry what was wrong, if anything.
+  std::string add_pending(int serial, const Segment& segment, unsigned cws);
+  PendingCheck pending_check(int serial, const Segment& segment, unsigned epoch);
+  const std::map<int, PendingEntry>& pending() const { return pending_; }
 
   // state
   void clear();
@@ -278,7 +310,7 @@ class FlowTable {
 
  private:
   OpOutcome lookup_core(const Segment& segment, bool update);
-  OpOutcome insert_core(const Segment& segment, unsigned cws);
+  OpOutcome insert_core(const Segment& segment, unsigned cws, int pend);
 
   HashSeed seed_;
   unsigned server_wscale_;
@@ -289,6 +321,8 @@ class FlowTable {
   // MOVE ops queued per stash entry, and how many of them a flush made stale
   std::array<unsigned, kStashDepth> pending_moves_{};
   std::array<unsigned, kStashDepth> stale_moves_{};
+  std::map<int, PendingEntry> pending_;
+  int next_pending_ = 0;
 };
 
 // One ackf_s8_retire call of the DUT trace
@@ -310,12 +344,17 @@ struct TraceRecord {
   int result = 0;
   int where = -1;
   Word72 entry;
+  int pend = -1;  // serial of the pending entry an INSERT or LEARN wrote
 };
 
 // Replays one traced operation and returns what the model did
 OpOutcome replay(FlowTable& table, const TraceRecord& record);
+// The segment a LOOKUP, INSERT or LEARN record carries
+Segment record_segment(const TraceRecord& record);
 // Empty when the trace matches the model, else a description of every field that differs
 std::string compare(const TraceRecord& record, const OpOutcome& outcome);
+// The same for one traced pending check; the age is compared only once it is defined
+std::string compare_check(const PendingCheck& expected, bool pass, const Word72& entry);
 
 // Frame classes of the parser
 enum FrameClass {

@@ -69,6 +69,7 @@ run_group smoke smoke \
   "hit-drop|but not in the cycle after a cookie result" \
   "deferred-verdict|while its deferred lookup waited for its re-lookup" \
   "defer-missed|was not deferred, but" \
+  "slot-missed|found the re-lookup slot free at its S9" \
   "queue-order|was taken at S1, but the head of the insert queue is" \
   "insert-grant-lost|the insert reached S8 without its take at S1"
 
@@ -112,7 +113,8 @@ run_group short-b short-b \
   "relookup-fields|fields differ from the deferred lookup" \
   "relookup-resolved|its re-lookup reached S8 after its frame had been resolved without it" \
   "relookup-stuck|its re-lookup was neither granted nor discarded" \
-  "insert-order|ahead of the older pending insert"
+  "insert-order|ahead of the older pending insert" \
+  "slot-held|held the slot at its S9 and was neither taken nor discarded"
 
 # the re-lookup slot, which the held burst of aging-admission uses
 run_group aging-admission aging-admission \

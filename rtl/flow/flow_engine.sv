@@ -1101,15 +1101,11 @@ module flow_engine
   end
 
   // segment terms of every window bound, formed from the head record and loaded at the merge
-  logic [RQ_DIR-1:0]     loop_request;
-  logic [3:0]            loop_cws;
   logic [RQ_DIR-1:0]     merge_request;
   logic [15*FIELD_W-1:0] merge_ack_floor, merge_advance, merge_end_floor;
   logic [FIELD_W-1:0]    merge_seq_top, merge_ack_top, merge_end_up;
   logic                  merge_seq_aligned, merge_ack_aligned, merge_ack_flag;
 
-  assign loop_request  = loop_record[OR_REQ +: RQ_DIR];
-  assign loop_cws      = loop_kind == K_LEARN ? 4'd14 : loop_record[OR_CWS +: 4];
   assign merge_request = merge_record[OR_REQ +: RQ_DIR];
 
   window_bounds bounds (
@@ -1124,15 +1120,6 @@ module flow_engine
   logic [15*FIELD_W-1:0] loop_ack_floor, loop_advance, loop_end_floor;
   logic [FIELD_W-1:0]    loop_seq_top, loop_ack_top, loop_end_up;
   logic                  loop_seq_aligned, loop_ack_aligned, loop_ack_flag;
-  logic [3:0]            loop_fresh_scale_x, loop_fresh_scale_y;
-  logic [3:0]            merge_cws, merge_fresh_scale_x, merge_fresh_scale_y;
-
-  // a fresh entry's client is the sender
-  assign merge_cws = merge_record[OR_KIND +: 3] == K_LEARN ? 4'd14 : merge_record[OR_CWS +: 4];
-
-  window_scales fresh_scales (
-    .cws(merge_cws), .client_side(1'b1), .dir(1'b1), .server_wscale,
-    .scale_x(merge_fresh_scale_x), .scale_y(merge_fresh_scale_y));
 
   always_ff @(posedge core_clk)
     if (merge_fire) begin
@@ -1145,8 +1132,6 @@ module flow_engine
       loop_seq_aligned   <= merge_seq_aligned;
       loop_ack_aligned   <= merge_ack_aligned;
       loop_ack_flag      <= merge_ack_flag;
-      loop_fresh_scale_x <= merge_fresh_scale_x;
-      loop_fresh_scale_y <= merge_fresh_scale_y;
     end
 
   // one window check per slot candidate and per stash entry
@@ -1247,16 +1232,16 @@ module flow_engine
 `endif
   end
 
-  // entry a valid cookie would insert
-  logic [ENTRY_W-1:0] fresh_entry;
+  // entry an insert writes: its pending entry, aged with its own epoch
+  // The oldest pending entry is read all the time. An insert's pending checks are all
+  // written before its merge, and the index moves on at the write-back before the next
+  // merge, so the register holds the right entry by the decision two cycles later.
+  logic [ENTRY_W-1:0] fresh_entry, pend_oldest;
 
-  window_fresh fresh_insert (
-    .clk(core_clk), .dir(loop_record[OR_REQ + RQ_DIR]),
-    .seq(loop_request[RQ_SEQ +: 32]), .ack(loop_request[RQ_ACK +: 32]),
-    .len(loop_request[RQ_LEN +: 16]), .win(loop_request[RQ_WIN +: 16]),
-    .flags(loop_request[RQ_FLAGS +: 8]), .scale_x(loop_fresh_scale_x),
-    .scale_y(loop_fresh_scale_y), .epoch(loop_epoch),
-    .tag(loop_full_tag), .cookie_cws(loop_cws), .fresh(fresh_entry));
+  always_ff @(posedge core_clk) begin
+    fresh_entry <= pend_oldest;
+    fresh_entry[EN_AGE +: 2] <= loop_epoch;
+  end
 
   // -------------------------------------------------------------------------
   // choices that do not depend on the window checks, one cycle after the merge
@@ -2003,6 +1988,7 @@ module flow_engine
   logic [REQ_W-1:0]   s9_request;
   logic [BUCKET_W-1:0] s9_bucket0;
   logic [TAG_W-1:0]   s9_tag;
+  logic [1:0]         s9_epoch;
 
   always_ff @(posedge core_clk or posedge rst) begin
     if (rst)
@@ -2020,6 +2006,7 @@ module flow_engine
     s9_request  <= loop_record[OR_REQ +: REQ_W];
     s9_bucket0  <= loop_bucket0;
     s9_tag      <= loop_full_tag;
+    s9_epoch    <= loop_epoch;
   end
 
   logic s9_pass_hit, s9_miss;
@@ -2084,8 +2071,10 @@ module flow_engine
   logic                  pend_push, pend_join, pend_pop;
   logic [BUCKET_W-1:0]   join_bucket;
   logic [TAG_W-1:0]      join_tag;
+  logic [3:0]            result_cws;
 
-  assign pend_pop = write_back && (loop_kind == K_INSERT || loop_kind == K_LEARN);
+  assign pend_pop   = write_back && (loop_kind == K_INSERT || loop_kind == K_LEARN);
+  assign result_cws = verify_pass ? verify_cws : 4'd14;
 
   always_ff @(posedge core_clk) begin
     join_bucket <= miss_head[MISS_BUCKET +: BUCKET_W];
@@ -2121,6 +2110,84 @@ module flow_engine
       end
     end
 
+  // entry of each pending insert
+  // The entry is built from the cookie result, as the insert used to build it at S8,
+  // and written three cycles later. The pending checks below update it, and the insert
+  // writes it. There are two copies in distributed RAM, one beside the pending check
+  // and one beside the loop for the insert. A check's write that meets a fill goes a
+  // cycle later, which is still before the next check or the insert reads the entry.
+  logic [ENTRY_W-1:0] result_entry;
+  logic [REQ_W-1:0]   result_request;
+  logic [TAG_W-1:0]   result_tag;
+  logic [3:0]         result_scale_cws, result_scale_x, result_scale_y;
+  logic [2:0]         fill_due;
+  logic [PEND_W-1:0]  fill_index, fill_index_late;
+  logic               pend_check_write, pend_write_held;
+  logic [PEND_W-1:0]  pend_write_index, held_write_index;
+  logic [ENTRY_W-1:0] pend_check_updated, held_write_data;
+  logic               pend_write;
+  logic [PEND_W-1:0]  pend_store_index;
+  logic [ENTRY_W-1:0] pend_store_data;
+
+  // the cookie result's segment and scales, registered away from the verifier
+  always_ff @(posedge core_clk) begin
+    result_request   <= miss_head[REQ_W-1:0];
+    result_tag       <= miss_head[MISS_TAG +: TAG_W];
+    result_scale_cws <= result_cws;
+  end
+
+  window_scales result_scales (
+    .cws(result_scale_cws), .client_side(1'b1), .dir(1'b1), .server_wscale,
+    .scale_x(result_scale_x), .scale_y(result_scale_y));
+
+  window_fresh result_fresh (
+    .clk(core_clk), .dir(result_request[RQ_DIR]),
+    .seq(result_request[RQ_SEQ +: 32]), .ack(result_request[RQ_ACK +: 32]),
+    .len(result_request[RQ_LEN +: 16]), .win(result_request[RQ_WIN +: 16]),
+    .flags(result_request[RQ_FLAGS +: 8]), .scale_x(result_scale_x),
+    .scale_y(result_scale_y), .epoch(aging_epoch), .tag(result_tag),
+    .cookie_cws(result_scale_cws), .fresh(result_entry));
+
+  always_ff @(posedge core_clk or posedge rst)
+    if (rst) begin
+      fill_due        <= '0;
+      pend_write_held <= 1'b0;
+    end else begin
+      fill_due        <= {fill_due[1:0], pend_push};
+      pend_write_held <= fill_due[2] && pend_check_write;
+    end
+
+  always_ff @(posedge core_clk) begin
+    if (pend_join)
+      fill_index <= pend_in;
+    fill_index_late <= fill_index;
+    if (pend_check_write) begin
+      held_write_index <= pend_write_index;
+      held_write_data  <= pend_check_updated;
+    end
+  end
+
+  always_comb begin
+    pend_write       = fill_due[2] || pend_check_write || pend_write_held;
+    pend_store_index = fill_due[2] ? fill_index_late : pend_write_held ? held_write_index : pend_write_index;
+    pend_store_data  = fill_due[2] ? result_entry : pend_write_held ? held_write_data : pend_check_updated;
+  end
+
+  (* ram_style = "distributed" *) logic [ENTRY_W-1:0] pend_check_data  [PEND_DEPTH];
+  (* ram_style = "distributed" *) logic [ENTRY_W-1:0] pend_insert_data [PEND_DEPTH];
+  logic [ENTRY_W-1:0] pend_check_read;
+  logic [PEND_W-1:0]  pend_check_index;
+
+  assign pend_check_read = pend_check_data[pend_check_index];
+
+  always_ff @(posedge core_clk) begin
+    if (pend_write) begin
+      pend_check_data[pend_store_index]  <= pend_store_data;
+      pend_insert_data[pend_store_index] <= pend_store_data;
+    end
+    pend_oldest <= pend_insert_data[pend_out];
+  end
+
   // deferral check, two cycles behind the miss's write-back
   // The miss is compared with the inserts pending in the cycle after its write-back.
   // An insert that writes back later is four cycles behind it, so it is still there,
@@ -2129,10 +2196,15 @@ module flow_engine
   // wait for. It goes round again at once from the re-lookup slot, without waiting for
   // its cookie result, because by then it has little age left, and the cookie result
   // is ignored. Only one such miss is held at a time, and another goes the long way.
+  // When exactly one insert matches and S1 has not taken it, the miss is checked
+  // against that insert's entry instead (pending check, below).
   logic [PEND_DEPTH-1:0] pend_match, pend_untaken;
   logic                  check_valid, check_again, check_slot;
-  logic [1:0]            defer_head;
-  logic                  defer_early;
+  logic [2:0]            defer_head;
+  logic                  defer_early, check_pending, check_defer;
+  logic                  defer_push, defer_early_late, defer_pending_late, defer_late;
+  logic [PEND_W-1:0]     match_index;
+  logic                  match_any, match_several, match_taken;
   // verilator lint_off UNUSEDSIGNAL
   logic                  defer_empty, defer_full;
   logic [2:0]            defer_count;
@@ -2144,30 +2216,203 @@ module flow_engine
     else
       check_valid <= s9_miss;
 
+  logic [PEND_DEPTH-1:0] pend_hit;
+
+  always_comb
+    for (int e = 0; e < PEND_DEPTH; e++)
+      pend_hit[e] = pend_valid[e] && pend_bucket[e] == s9_bucket0 && pend_tag[e] == s9_tag;
+
   always_ff @(posedge core_clk) begin
-    check_again <= s9_again;
-    for (int e = 0; e < PEND_DEPTH; e++) begin
-      pend_match[e]   <= pend_valid[e] && pend_bucket[e] == s9_bucket0 && pend_tag[e] == s9_tag;
-      pend_untaken[e] <= pend_valid[e] && pend_waiting[e] && pend_bucket[e] == s9_bucket0 && pend_tag[e] == s9_tag;
-    end
+    check_again  <= s9_again;
+    pend_match   <= pend_hit;
+    pend_untaken <= pend_hit & pend_waiting;
   end
 
-  assign defer_early = check_valid && check_slot && !check_again && pend_match != '0 && pend_untaken == '0;
+  // The match vector is reduced pairwise, so each bit has one load: any match, more
+  // than one, any match already taken, and the index of a single match.
+  localparam int LEAVES = 32;
 
-  flow_fifo #(.WIDTH(2), .DEPTH(4)) defer_queue (
-    .clk(core_clk), .rst(rst), .push(check_valid),
-    .push_data({defer_early, pend_match != '0 && !check_again && !defer_early}),
+  always_comb begin
+    logic [LEAVES-1:0] any, several, taken;
+    logic [PEND_W-1:0] index [LEAVES];
+
+    any     = '0;
+    several = '0;
+    taken   = '0;
+    for (int e = 0; e < LEAVES; e++)
+      index[e] = '0;
+    for (int e = 0; e < PEND_DEPTH; e++) begin
+      any[e]   = pend_match[e];
+      taken[e] = pend_match[e] && !pend_untaken[e];
+      index[e] = PEND_W'(e);
+    end
+    for (int width = LEAVES / 2; width >= 1; width = width / 2)
+      for (int n = 0; n < width; n++) begin
+        several[n] = several[2*n] || several[2*n+1] || (any[2*n] && any[2*n+1]);
+        index[n]   = any[2*n] ? index[2*n] : index[2*n+1];
+        taken[n]   = taken[2*n] || taken[2*n+1];
+        any[n]     = any[2*n] || any[2*n+1];
+      end
+    match_any     = any[0];
+    match_several = several[0];
+    match_taken   = taken[0];
+    match_index   = index[0];
+  end
+
+  assign defer_early   = check_valid && check_slot && !check_again && match_any && pend_untaken == '0;
+  assign check_pending = check_valid && !check_again && match_any && !match_several && !match_taken;
+  assign check_defer   = match_any && !check_again && !defer_early && !check_pending;
+
+  always_ff @(posedge core_clk or posedge rst)
+    if (rst)
+      defer_push <= 1'b0;
+    else
+      defer_push <= check_valid;
+
+  always_ff @(posedge core_clk) begin
+    defer_early_late   <= defer_early;
+    defer_pending_late <= check_pending;
+    defer_late         <= check_defer;
+  end
+
+  flow_fifo #(.WIDTH(3), .DEPTH(4)) defer_queue (
+    .clk(core_clk), .rst(rst), .push(defer_push),
+    .push_data({defer_pending_late, defer_early_late, defer_late}),
     .pop(verify_valid), .head(defer_head), .empty(defer_empty), .full(defer_full),
     .count(defer_count));
+
+  // pending check
+  // A miss whose one matching insert is still waiting at S1 came too early to see the
+  // entry that insert holds, so it is window-checked against that entry here, as the
+  // loop checks a slot. A pass gives the verdict at once and updates the entry, and the
+  // cookie result is ignored. A fail leaves an ordinary miss. The segment is taken at
+  // S9 and the entry's scales are read in the cycle after the deferral check, so the
+  // bounds are formed for one scale pair a cycle later. The entry's fields are read two
+  // cycles after that and written two cycles later, and misses come four cycles apart,
+  // so each check reads the fields that the previous one wrote. The insert's grant
+  // comes at S1 no earlier than the miss's S9, and its merge at least eight cycles
+  // after that, so every check of its entry is written before the insert reads it.
+  localparam logic [31:0] GRANULE = 32'd1 << GRANULE_SHIFT;
+
+  logic [RQ_DIR:0]     pend_check_request;
+  logic [2:0]          pend_check_port;
+  logic [HANDLE_W-1:0] pend_check_handle;
+  logic [1:0]          pend_check_epoch;
+  logic [4:0]          pend_check_stage;
+  logic [31:0]         pend_check_end, pend_check_ack_up;
+
+  always_ff @(posedge core_clk)
+    if (s9_miss) begin
+      pend_check_request <= s9_request[RQ_DIR:0];
+      pend_check_port    <= s9_port;
+      pend_check_handle  <= s9_request[RQ_HANDLE +: HANDLE_W];
+      pend_check_epoch   <= s9_epoch;
+    end
+
+  always_ff @(posedge core_clk or posedge rst)
+    if (rst)
+      pend_check_stage <= '0;
+    else
+      pend_check_stage <= {pend_check_stage[3:0], check_pending};
+
+  always_ff @(posedge core_clk) begin
+    if (check_pending)
+      pend_check_index <= match_index;
+    pend_check_end    <= pend_check_request[RQ_SEQ +: 32] + {16'd0, pend_check_request[RQ_LEN +: 16]} +
+                         {31'd0, pend_check_request[RQ_FLAGS + TCP_FIN]};
+    pend_check_ack_up <= pend_check_request[RQ_ACK +: 32] + (GRANULE - 32'd1);
+  end
+
+  // segment terms, held from the scale read to the write
+  logic [3:0]          pend_scale_x, pend_scale_y, pend_next_x, pend_next_y;
+  logic [31:0]         pend_ack, pend_end, pend_ack_up;
+  logic [15:0]         pend_win;
+  logic [FIELD_W-1:0]  pend_seq_top, pend_ack_top, pend_end_up;
+  logic                pend_seq_aligned, pend_ack_aligned, pend_ack_flag, pend_dir;
+  logic [2:0]          pend_verdict_port;
+  logic [HANDLE_W-1:0] pend_verdict_handle;
+  logic [1:0]          pend_epoch;
+
+  window_scales pend_scales (
+    .cws(pend_check_read[EN_CWS +: 4]), .client_side(pend_check_read[EN_CSIDE]),
+    .dir(pend_check_request[RQ_DIR]), .server_wscale, .scale_x(pend_next_x), .scale_y(pend_next_y));
+
+  always_ff @(posedge core_clk)
+    if (pend_check_stage[0]) begin
+      pend_scale_x        <= pend_next_x;
+      pend_scale_y        <= pend_next_y;
+      pend_ack            <= pend_check_request[RQ_ACK +: 32];
+      pend_end            <= pend_check_end;
+      pend_ack_up         <= pend_check_ack_up;
+      pend_win            <= pend_check_request[RQ_WIN +: 16];
+      pend_end_up         <= pend_check_end[31:GRANULE_SHIFT] +
+                             FIELD_W'(pend_check_end[GRANULE_SHIFT-1:0] != '0);
+      pend_seq_top        <= pend_check_request[RQ_SEQ + GRANULE_SHIFT +: FIELD_W];
+      pend_ack_top        <= pend_check_request[RQ_ACK + GRANULE_SHIFT +: FIELD_W];
+      pend_seq_aligned    <= pend_check_request[RQ_SEQ +: GRANULE_SHIFT] == '0;
+      pend_ack_aligned    <= pend_check_request[RQ_ACK +: GRANULE_SHIFT] == '0;
+      pend_ack_flag       <= pend_check_request[RQ_FLAGS + TCP_ACK];
+      pend_dir            <= pend_check_request[RQ_DIR];
+      pend_verdict_port   <= pend_check_port;
+      pend_verdict_handle <= pend_check_handle;
+      pend_epoch          <= pend_check_epoch;
+      pend_write_index    <= pend_check_index;
+    end
+
+  // bounds for the entry's scales
+  // verilator lint_off UNUSEDSIGNAL
+  logic [31:0]        ack_floor_sum, end_floor_sum, advance_sum;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [FIELD_W-1:0] pend_ack_floor, pend_end_floor, pend_advance;
+
+  assign ack_floor_sum = pend_ack + 2 * GRANULE + ({16'd0, 16'hFFFF} << pend_scale_x);
+  assign end_floor_sum = pend_end + 2 * GRANULE + ({16'd0, 16'hFFFF} << pend_scale_y);
+  assign advance_sum   = pend_ack_up + ({16'd0, pend_win} << pend_scale_x);
+
+  always_ff @(posedge core_clk) begin
+    pend_ack_floor <= ack_floor_sum[31:GRANULE_SHIFT];
+    pend_end_floor <= end_floor_sum[31:GRANULE_SHIFT];
+    pend_advance   <= advance_sum[31:GRANULE_SHIFT];
+  end
+
+  logic pend_check_pass;
+
+  window_core #(.SCALES(1)) pend_window (
+    .clk(core_clk), .entry(pend_check_read), .dir(pend_dir), .scale_x(4'd0), .scale_y(4'd0),
+    .epoch(pend_epoch), .ack_floor(pend_ack_floor), .advance(pend_advance),
+    .end_floor(pend_end_floor), .seq_top(pend_seq_top), .ack_top(pend_ack_top),
+    .end_up(pend_end_up), .seq_aligned(pend_seq_aligned), .ack_aligned(pend_ack_aligned),
+    .ack_flag(pend_ack_flag), .pass(pend_check_pass), .updated(pend_check_updated));
+
+  logic pend_check_done;
+
+  assign pend_check_done  = pend_check_stage[4];
+  assign pend_check_write = pend_check_done && pend_check_pass;
+
+  // results in miss order, for the cookie results
+  logic pend_result_head;
+  // verilator lint_off UNUSEDSIGNAL
+  logic       pend_result_empty, pend_result_full;
+  logic [2:0] pend_result_count;
+  // verilator lint_on UNUSEDSIGNAL
+
+  flow_fifo #(.WIDTH(1), .DEPTH(4)) pend_results (
+    .clk(core_clk), .rst(rst), .push(pend_check_done), .push_data(pend_check_pass),
+    .pop(verify_valid && defer_head[2]), .head(pend_result_head), .empty(pend_result_empty),
+    .full(pend_result_full), .count(pend_result_count));
 
   // re-lookup slot
   // The slot takes every miss while it is free and keeps it only if the check above
   // sends it round early. Its age flag is formed a cycle ahead from the entry, so it is
   // not used in the first cycle the entry is held.
-  logic slot_valid, slot_new, slot_young;
+  // A slot that is taken in a cycle is free for the miss of that cycle. The take is a
+  // register, which keeps the enable of the slot's wide register one level deep.
+  logic slot_valid, slot_new, slot_young, slot_free;
+
+  assign slot_free = !slot_valid || take_slot;
 
   always_ff @(posedge core_clk)
-    if (s9_miss && !slot_valid)
+    if (s9_miss && slot_free)
       again_slot <= {CYCLE_W'(cycle_count - CYCLE_W'(TIME_W'(now - s9_request[RQ_TIME +: TIME_W]))), s9_port,
                      s9_request};
 
@@ -2178,7 +2423,7 @@ module flow_engine
       slot_new   <= 1'b0;
       slot_young <= 1'b0;
     end else begin
-      check_slot <= s9_miss && !slot_valid;
+      check_slot <= s9_miss && slot_free;
       if (defer_early)
         slot_valid <= 1'b1;
       else if (take_slot || slot_stale)
@@ -2191,11 +2436,13 @@ module flow_engine
   assign slot_stale = slot_valid && !slot_young && !slot_new && !take_any && !again_stale;
 
   // cookie results
-  logic verify_insert, verify_learn, verify_again, verify_drop, verify_verdict;
-  assign verify_insert  = verify_valid && !defer_head[1] && verify_pass;
-  assign verify_learn   = verify_valid && !defer_head[1] && !verify_pass && learn_active;
-  assign verify_again   = verify_valid && !defer_head[1] && !verify_pass && !learn_active && defer_head[0];
-  assign verify_drop    = verify_valid && !defer_head[1] && !verify_pass && !learn_active && !defer_head[0];
+  // A miss sent round from the slot or passed on a pending entry ignores its result.
+  logic verify_insert, verify_learn, verify_again, verify_drop, verify_verdict, verify_ignored;
+  assign verify_ignored = defer_head[1] || (defer_head[2] && pend_result_head);
+  assign verify_insert  = verify_valid && !verify_ignored && verify_pass;
+  assign verify_learn   = verify_valid && !verify_ignored && !verify_pass && learn_active;
+  assign verify_again   = verify_valid && !verify_ignored && !verify_pass && !learn_active && defer_head[0];
+  assign verify_drop    = verify_valid && !verify_ignored && !verify_pass && !learn_active && !defer_head[0];
   assign verify_verdict = verify_insert || verify_learn || verify_drop;
 
   assign pend_push    = verify_insert || verify_learn;
@@ -2206,7 +2453,7 @@ module flow_engine
 
   assign verify_age   = now - miss_head[RQ_TIME +: TIME_W];
   assign iq_push_data = {CYCLE_W'(cycle_count - CYCLE_W'(verify_age)), miss_head[REQ_W +: 3], miss_head[REQ_W-1:0],
-                         verify_pass ? verify_cws : 4'd14, verify_learn, verify_again};
+                         result_cws, verify_learn, verify_again};
 
   // hit verdicts wait here while a cookie result holds the bus
   logic       vq_empty;
@@ -2224,11 +2471,29 @@ module flow_engine
     .push_data({s9_port, s9_request[RQ_HANDLE +: HANDLE_W]}), .pop(vq_pop),
     .head(vq_head), .empty(vq_empty), .full(vq_full), .count(vq_count));
 
+  // a pass on a pending entry waits behind both
+  logic        pend_verdict, pend_verdict_pop;
+  logic [10:0] pend_verdict_id;
+
+  assign pend_verdict_pop = pend_verdict && vq_empty && !verify_verdict;
+
+  always_ff @(posedge core_clk or posedge rst)
+    if (rst)
+      pend_verdict <= 1'b0;
+    else if (pend_check_write)
+      pend_verdict <= 1'b1;
+    else if (pend_verdict_pop)
+      pend_verdict <= 1'b0;
+
+  always_ff @(posedge core_clk)
+    if (pend_check_write)
+      pend_verdict_id <= {pend_verdict_port, pend_verdict_handle};
+
   always_ff @(posedge core_clk or posedge rst) begin
     if (rst)
       verdict_valid <= 1'b0;
     else
-      verdict_valid <= verify_verdict || !vq_empty;
+      verdict_valid <= verify_verdict || !vq_empty || pend_verdict;
   end
 
   always_ff @(posedge core_clk) begin
@@ -2238,8 +2503,8 @@ module flow_engine
       verdict_pass   <= !verify_drop;
       verdict_window <= verify_drop && miss_head[MISS_TAG_FAIL];
     end else begin
-      verdict_port   <= vq_head[10:8];
-      verdict_handle <= vq_head[7:0];
+      verdict_port   <= vq_empty ? pend_verdict_id[10:8] : vq_head[10:8];
+      verdict_handle <= vq_empty ? pend_verdict_id[7:0] : vq_head[7:0];
       verdict_pass   <= 1'b1;
       verdict_window <= 1'b0;
     end
@@ -2251,7 +2516,8 @@ module flow_engine
       reserved <= '0;
     else
       reserved <= reserved + RES_W'(take_lookup) - RES_W'(s9_pass_hit) - RES_W'(verify_drop)
-                  - RES_W'(take_insert && !take_again) - RES_W'(again_stale) - RES_W'(slot_stale);
+                  - RES_W'(take_insert && !take_again) - RES_W'(again_stale) - RES_W'(slot_stale)
+                  - RES_W'(pend_check_write);
   end
 
   // -------------------------------------------------------------------------
@@ -2372,9 +2638,11 @@ module flow_engine
     input int handle, input bit [95:0] key, input int dir, input int seq,
     input int ack, input int len, input int win, input int flags, input int cws,
     input int stash_index, input int scrub_addr, input int epoch,
-    input int result, input int where, input bit [71:0] entry);
+    input int result, input int where, input bit [71:0] entry, input int pend);
   import "DPI-C" function void ackf_cookie_result(input int port, input int handle,
-    input int valid, input int cws, input int again);
+    input int valid, input int cws, input int again, input int pend);
+  import "DPI-C" function void ackf_pend_check(input int port, input int handle,
+    input int pend, input int pass, input bit [71:0] entry);
 
   logic [REQ_W-1:0]   trace_request;
   logic               trace_has_request;
@@ -2388,6 +2656,29 @@ module flow_engine
   assign trace_request     = loop_record[OR_REQ +: REQ_W];
   assign trace_has_request = is_lookup_like(loop_kind);
 
+  logic [3:0] loop_cws;
+
+  assign loop_cws = loop_kind == K_LEARN ? 4'd14 : loop_record[OR_CWS +: 4];
+
+  // the entry a pending check saw, for a check that fails
+  logic [ENTRY_W-1:0] trace_checked;
+
+  always_ff @(posedge core_clk)
+    if (pend_check_stage[2])
+      trace_checked <= pend_check_read;
+
+  // pending entries by serial, counted from the table reset
+  int trace_pend_created;
+  int trace_pend_serial [PEND_DEPTH];
+
+  always_ff @(posedge core_clk or posedge rst)
+    if (rst)
+      trace_pend_created <= 0;
+    else if (pend_join) begin
+      trace_pend_serial[pend_in] <= trace_pend_created;
+      trace_pend_created         <= trace_pend_created + 1;
+    end
+
   always_ff @(posedge core_clk or posedge rst) begin
     if (!rst && write_back)
       ackf_s8_retire(int'(loop_kind), int'(loop_record[OR_PORT +: 3]),
@@ -2398,10 +2689,16 @@ module flow_engine
         trace_has_request && loop_kind != K_LOOKUP ? int'(loop_cws) : 0,
         int'(commit_trace_stash),
         loop_kind == K_SCRUB ? int'({loop_target_bank, loop_bucket0}) : 0,
-        int'(loop_epoch), int'(commit_result), int'(commit_where), trace_entry);
+        int'(loop_epoch), int'(commit_result), int'(commit_where), trace_entry,
+        pend_pop ? trace_pend_serial[pend_out] : -1);
     if (!rst && verify_valid)
       ackf_cookie_result(int'(miss_head[REQ_W +: 3]), int'(verify_handle), int'(verify_pass),
-        int'(verify_cws), verify_valid && defer_head[1] ? 2 : int'(verify_again));
+        int'(verify_cws), defer_head[1] ? 2 : verify_ignored ? 3 : int'(verify_again),
+        pend_push ? trace_pend_created : -1);
+    if (!rst && pend_check_done)
+      ackf_pend_check(int'(pend_verdict_port), int'(pend_verdict_handle),
+        trace_pend_serial[pend_write_index], int'(pend_check_pass), pend_check_pass ?
+        pend_check_updated : trace_checked);
   end
 `endif
 
@@ -2428,8 +2725,10 @@ module flow_engine
     if (verify_verdict)
       verdict_due <= lookup_born[miss_head[REQ_W +: 3]][miss_head[RQ_HANDLE +: HANDLE_W]] +
                      CYCLE_W'(VERDICT_BUDGET);
-    else
+    else if (!vq_empty)
       verdict_due <= lookup_born[vq_head[10:8]][vq_head[7:0]] + CYCLE_W'(VERDICT_BUDGET);
+    else
+      verdict_due <= lookup_born[pend_verdict_id[10:8]][pend_verdict_id[7:0]] + CYCLE_W'(VERDICT_BUDGET);
 
   assign verdict_slack = verdict_due - cycle_count;
 
@@ -2547,7 +2846,7 @@ module flow_engine
           else $error("flow engine: read response without a read");
       assert (reserved <= RES_W'(RESERVE))
         else $error("flow engine: %0d insert reservations", reserved);
-      if (s9_pass_hit || verify_drop || take_insert || again_stale || slot_stale)
+      if (s9_pass_hit || verify_drop || take_insert || again_stale || slot_stale || pend_check_write)
         assert (reserved != '0) else $error("flow engine: reservation underflow");
 
       // an insert is granted only with a stash entry free for it
@@ -2562,7 +2861,21 @@ module flow_engine
       if (wq_push) assert (!wq_full) else $error("flow engine: write queue overflow");
       if (s9_miss) assert (!miss_full) else $error("flow engine: miss queue overflow");
       if (s9_pass_hit) assert (!vq_full) else $error("flow engine: verdict queue overflow");
-      if (check_valid) assert (!defer_full) else $error("flow engine: deferral queue overflow");
+      if (defer_push) assert (!defer_full) else $error("flow engine: deferral queue overflow");
+      if (pend_check_done) assert (!pend_result_full) else $error("flow engine: pending check result overflow");
+      if (verify_valid && defer_head[2]) assert (!pend_result_empty)
+        else $error("flow engine: cookie result before its pending check");
+      if (pend_check_write) assert (!pend_verdict || pend_verdict_pop)
+        else $error("flow engine: pending check verdict overwritten");
+      if (pend_write_held) assert (!fill_due[2] && !pend_check_write)
+        else $error("flow engine: a held pending check write met another write");
+      if (check_pending)
+        assert (pend_check_stage[2:0] == '0) else $error("flow engine: pending checks closer than four cycles");
+      // a check writes its entry before the insert of that entry reaches the loop
+      if (pend_check_done)
+        assert (pend_valid[pend_write_index] &&
+                !(loop_busy != '0 && (loop_kind == K_INSERT || loop_kind == K_LEARN) && pend_out == pend_write_index))
+          else $error("flow engine: pending check of entry %0d after its insert merged", pend_write_index);
       if (verify_valid) assert (!defer_empty) else $error("flow engine: cookie result without its deferral flag");
       if (pend_join) assert (!pend_valid[pend_in]) else $error("flow engine: pending insert overflow");
       if (pend_pop)

@@ -303,28 +303,27 @@ module window_fresh
   output logic [ENTRY_W-1:0] fresh
 );
 
-  localparam logic [31:0] GRANULE = 32'd1 << GRANULE_SHIFT;
+  // rounding up to the granule is the top bits plus one when any low bit is set
+  function automatic logic [FIELD_W:0] split(input logic [31:0] value);
+    return {value[31:GRANULE_SHIFT], value[GRANULE_SHIFT-1:0] != '0};
+  endfunction
 
-  function automatic logic [FIELD_W-1:0] round_up(input logic [31:0] value);
-    // verilator lint_off UNUSEDSIGNAL
-    logic [31:0] biased;
-    // verilator lint_on UNUSEDSIGNAL
-    biased = value + (GRANULE - 32'd1);
-    return biased[31:GRANULE_SHIFT];
+  function automatic logic [FIELD_W-1:0] round_up(input logic [FIELD_W:0] value);
+    return value[FIELD_W:1] + FIELD_W'(value[0]);
   endfunction
 
   // first stage
-  logic [31:0]      s1_seg_end, s1_ack, s1_advance, s1_edge;
+  logic [FIELD_W:0] s1_seg_end, s1_ack, s1_advance, s1_edge;
   logic             s1_dir;
   logic [1:0]       s1_epoch;
   logic [TAG_W-1:0] s1_tag;
   logic [3:0]       s1_cookie_cws;
 
   always_ff @(posedge clk) begin
-    s1_seg_end    <= seq + {16'd0, len} + {31'd0, flags[TCP_FIN]};
-    s1_ack        <= ack;
-    s1_advance    <= ack + ({16'd0, win} << scale_x);
-    s1_edge       <= seq + ({16'd0, 16'hFFFF} << scale_y);
+    s1_seg_end    <= split(seq + {16'd0, len} + {31'd0, flags[TCP_FIN]});
+    s1_ack        <= split(ack);
+    s1_advance    <= split(ack + ({16'd0, win} << scale_x));
+    s1_edge       <= split(seq + ({16'd0, 16'hFFFF} << scale_y));
     s1_dir        <= dir;
     s1_epoch      <= epoch;
     s1_tag        <= tag;

@@ -437,6 +437,7 @@ void phase_colliding_inserts(Harness& harness, Phases& phases, ackf::Random& ran
   CounterSet baseline = harness.read_counters();
   scoreboard.mark_counters();
   uint64_t deferrals_mark = scoreboard.deferrals, relookups_mark = scoreboard.relookups;
+  uint64_t checks_mark = scoreboard.pending_checks;
 
   // every burst handshake ACK at one instant, then each answer right behind its ACK
   Time burst = harness.bench.now() + 2 * kUs;
@@ -557,6 +558,8 @@ void phase_colliding_inserts(Harness& harness, Phases& phases, ackf::Random& ran
     passed[flow.server_port] += answer->transmitted;
     Time lookup = answer_at.count(b0) ? answer_at[b0] : -1;
     std::string relookup = "not deferred";
+    if (answer->pend_checked)
+      relookup = answer->pend_passed ? "passed on its flow's pending entry" : "failed on its flow's pending entry";
     if (answer->deferrals) {
       relookup = answer->relookup == Relookup::Retired
                      ? "deferred, its re-lookup granted at age " + std::to_string(answer->relookup_age)
@@ -587,7 +590,9 @@ void phase_colliding_inserts(Harness& harness, Phases& phases, ackf::Random& ran
 
   // The counters the burst must move. A closed pair evicts once per set and queues no
   // move, and no ACK or answer of any layout is resolved late. A deferred answer counts
-  // as a miss and an invalid cookie, and its re-lookup as a lookup again.
+  // as a miss and an invalid cookie, and its re-lookup as a lookup again. An answer
+  // checked against its flow's pending entry counts as a miss and an invalid cookie
+  // and never hits.
   if (in_time && !held.empty() && inject_once("admission-late-count")) {
     unsigned port = sets[held.front()].fresh.client_port;
     after.engine[kEngineDiscarded]++;
@@ -597,15 +602,16 @@ void phase_colliding_inserts(Harness& harness, Phases& phases, ackf::Random& ran
   auto engine = [&](unsigned n) { return after.engine[n] - baseline.engine[n]; };
   uint32_t deferred = static_cast<uint32_t>(scoreboard.deferrals - deferrals_mark);
   uint32_t relookups = static_cast<uint32_t>(scoreboard.relookups - relookups_mark);
+  uint32_t checked = static_cast<uint32_t>(scoreboard.pending_checks - checks_mark);
   if (inject_once("admission-deferrals")) {
     deferred++;
     relookups++;
   }
   expect_counter(harness, "engine counter 0 (lookups)", engine(0), set_count + answers_sent + relookups);
-  expect_counter(harness, "engine counter 1 (hits)", engine(1), answers_sent);
-  expect_counter(harness, "engine counter 2 (misses)", engine(2), set_count + deferred);
+  expect_counter(harness, "engine counter 1 (hits)", engine(1), answers_sent - checked);
+  expect_counter(harness, "engine counter 2 (misses)", engine(2), set_count + deferred + checked);
   expect_counter(harness, "engine counter 3 (valid cookies)", engine(3), set_count);
-  expect_counter(harness, "engine counter 4 (invalid cookies)", engine(4), deferred);
+  expect_counter(harness, "engine counter 4 (invalid cookies)", engine(4), deferred + checked);
   expect_counter(harness, "engine counter 5 (inserts)", engine(5), set_count);
   expect_counter(harness, "engine counter 6 (moves)", engine(6), open ? moves_expected : 0);
   expect_counter(harness, "engine counter 7 (evictions)", engine(7), open ? evictions_expected : set_count);
@@ -618,11 +624,11 @@ void phase_colliding_inserts(Harness& harness, Phases& phases, ackf::Random& ran
     expect_counter(harness, counter + "7 (dropped by a policy)", delta(PC_DROPPED_POLICY), 0);
     expect_counter(harness, counter + "15 (resolved late)", delta(PC_LATE), 0);
   }
-  printf("%s: most stash entries in use %zu, inserts held %zu, ACK verdict ages %d to %d, answers deferred %u, "
-         "re-lookups granted %u (ages %s), moves %u, evictions %u, longest wait from a cookie result to its grant "
-         "%.3f us, longest insert after its frame left %.3f us\n",
-         name.c_str(), most_stashed, held.size(), most_verdict < 0 ? -1 : least_verdict, most_verdict, deferred,
-         relookups, relookup_ages.empty() ? "none" : relookup_ages.c_str(), engine(6), engine(7), longest_wait / 1e9,
+  printf("%s: most stash entries in use %zu, inserts held %zu, ACK verdict ages %d to %d, answers checked against "
+         "a pending entry %u, answers deferred %u, re-lookups granted %u (ages %s), moves %u, evictions %u, longest "
+         "wait from a cookie result to its grant %.3f us, longest insert after its frame left %.3f us\n",
+         name.c_str(), most_stashed, held.size(), most_verdict < 0 ? -1 : least_verdict, most_verdict, checked,
+         deferred, relookups, relookup_ages.empty() ? "none" : relookup_ages.c_str(), engine(6), engine(7), longest_wait / 1e9,
          scoreboard.insert_lag / 1e9);
   phases.end();
 }
@@ -1094,6 +1100,7 @@ void phase_chain_answers(Harness& harness, Phases& phases, ackf::Random& random,
   unsigned held_past = 0;
   long ninth_answer_age = -1;
   std::string hold_ages, chain_lengths;
+  bool unheld = inject_once("chain-unheld");
   for (unsigned index = 0; index < kSets; index++) {
     const SetFlow& flow = sets[index].fresh;
     std::string set_name = "set " + std::to_string(index);
@@ -1134,7 +1141,7 @@ void phase_chain_answers(Harness& harness, Phases& phases, ackf::Random& random,
       answer_age = std::lround(static_cast<double>(ack->granted_at - answer->allocated) / kCoreCycle);
     bool missed_first = answer_at.count(index) && answer_result[index] == ackf::RES_MISS &&
                         ack->granted_at >= 0 && answer_at[index] < ack->granted_at;
-    if (inject_once("chain-unheld")) answer_age = kDiscardAge;
+    if (unheld) answer_age = kDiscardAge;
     if (missed_first && answer_age > kDiscardAge) held_past++;
     if (index == kSets - 1) ninth_answer_age = answer_age;
     printf("%s: %s: ACK on port %u passed at age %d, insert taken at S1 at age %d, %ld cycles after its cookie result, "
@@ -1180,7 +1187,7 @@ void phase_chain_answers(Harness& harness, Phases& phases, ackf::Random& random,
 }  // namespace
 
 // The phases up to the burst under the late-pass policy. aging-admission stops before
-// that phase, which still fails on some seeds and runs in its own case outside CI.
+// that phase, which runs in the case held-late-pass.
 static bool aging_admission_bursts(Harness& harness, Phases& phases, ackf::Random& random, uint64_t seed, bool late_pass) {
   ackf::HashSeed hash_seed = random_seed(random);
   hash_seed[4] = hash_seed[0];
@@ -1241,8 +1248,8 @@ static CaseResult run_chain_answer(const CaseOptions& options, const std::string
   return phases.result();
 }
 
-// Two moves are the exact input of a defect report. They hold no insert past its
-// answer's age limit, so the hold is printed and not required.
+// Chains of two moves hold no insert past its answer's age limit, so the hold is
+// printed and not required.
 CaseResult run_two_move_chain_answer(const CaseOptions& options) {
   return run_chain_answer(options, "two-move-chain-answer", 2, false);
 }

@@ -363,6 +363,8 @@ void Scoreboard::excuse_window(Time from, Time to, unsigned port_mask, bool tabl
 
 void Scoreboard::table_cleared() {
   model_.table.clear();
+  pend_in_model_.clear();
+  model_pend_next_ = 0;
   pending_moves_.clear();
   pending_move_times_.clear();
   orphaned_.insert(inserted_flows_.begin(), inserted_flows_.end());
@@ -522,6 +524,12 @@ void Scoreboard::s8_retire(const ackf::TraceRecord& record) {
       mismatch(where.str() + ": an insert reached S8 ahead of the older pending insert of port " +
                std::to_string(oldest->port) + " handle " + std::to_string(oldest->handle));
     if (insert->granted < 0) mismatch(where.str() + ": the insert reached S8 without its take at S1");
+    int written = record.pend;
+    if (inject_once("pending-insert")) written++;
+    verdicts_checked++;
+    if (written != insert->pend)
+      mismatch(where.str() + ": the insert wrote pending entry " + std::to_string(written) + ", but its cookie result " +
+               "created " + std::to_string(insert->pend));
     insert->retired = bench_.now();
     frame = &frames_.at(insert->frame);
     if (!frame->awaiting_insert) mismatch(where.str() + ": " + frame_text(*frame) + " did not pass a cookie check");
@@ -542,8 +550,16 @@ void Scoreboard::s8_retire(const ackf::TraceRecord& record) {
     if (!queued) mismatch(where.str() + ": MOVE of stash " + std::to_string(record.stash_index) + " was never queued");
   }
 
+  // the model holds the pending entry under its own serial
   size_t occupancy_before = model_.table.stash_occupancy();
-  ackf::OpOutcome outcome = ackf::replay(model_.table, record);
+  ackf::TraceRecord replayed = record;
+  if (record.pend >= 0) {
+    auto mapped = pend_in_model_.find(record.pend);
+    replayed.pend = mapped == pend_in_model_.end() ? -1 - record.pend : mapped->second;
+    if (mapped != pend_in_model_.end()) pend_in_model_.erase(mapped);
+  }
+  ackf::OpOutcome outcome = ackf::replay(model_.table, replayed);
+  if (outcome.pend >= 0) pending_writes++;
   if (watch_queue() && record.kind != ackf::OP_SCRUB)
     printf("queue: %.3f us %s%s, result %s, stash %zu\n", bench_.now() / 1e9, where.str().c_str(),
            frame && frame->relookup == Relookup::Retired && record.kind == ackf::OP_LOOKUP ? " (re-lookup)" : "",
@@ -557,6 +573,8 @@ void Scoreboard::s8_retire(const ackf::TraceRecord& record) {
   if (frame && record.kind == ackf::OP_LOOKUP) {
     frame->tag_window_failed = outcome.result == ackf::RES_MISS && outcome.tag_hits_failed > 0;
     frame->lookup_key = record.key;
+    frame->lookup_segment = ackf::record_segment(record);
+    frame->lookup_epoch = record.epoch;
   }
   std::string difference = ackf::compare(record, outcome);
   verdicts_checked++;
@@ -598,12 +616,30 @@ void Scoreboard::s8_retire(const ackf::TraceRecord& record) {
   }
 }
 
-void Scoreboard::cookie_result(int port, int handle, bool valid, int cws, bool again, bool early) {
+void Scoreboard::cookie_result(int port, int handle, bool valid, int cws, int again, int pend) {
   cookie_results++;
   verdicts_overdue();
-  if (early && port >= 0 && port <= 7 && by_handle_[port].count(handle)) {
+  bool known = port >= 0 && port <= 7 && by_handle_[port].count(handle);
+  std::string named = "port " + std::to_string(port) + " handle " + std::to_string(handle);
+
+  // serials count the pending entries created since the engine's reset
+  if (pend != -1) {
+    pending_created++;
+    int shown = pend;
+    if (inject_once("pending-serial")) shown++;
+    verdicts_checked++;
+    if (shown != pend_next_)
+      mismatch("the cookie result of " + named + " created pending entry " + std::to_string(shown) + ", where " +
+               std::to_string(pend_next_) + " was next");
+    pend_next_ = pend + 1;
+  }
+
+  if (again == 2 && known) {
     // the result of a miss sent round from the re-lookup slot is ignored
     FrameRecord& frame = frames_.at(by_handle_[port][handle]);
+    verdicts_checked++;
+    if (pend != -1)
+      mismatch("the ignored cookie result of " + frame_text(frame) + " created pending entry " + std::to_string(pend));
     if (!frame.early_cookie) early_deferral(frame, "its cookie result was ignored");
     frame.early_cookie = false;
     // the engine counts the check all the same
@@ -613,9 +649,8 @@ void Scoreboard::cookie_result(int port, int handle, bool valid, int cws, bool a
     }
     return;
   }
-  if (port < 0 || port > 7 || !by_handle_[port].count(handle)) {
-    mismatch("cookie result for port " + std::to_string(port) + " handle " + std::to_string(handle) +
-             " matches no missed lookup");
+  if (!known) {
+    mismatch("cookie result for " + named + " matches no missed lookup");
     return;
   }
   FrameRecord& frame = frames_.at(by_handle_[port][handle]);
@@ -629,13 +664,46 @@ void Scoreboard::cookie_result(int port, int handle, bool valid, int cws, bool a
   }
   frame.awaiting_cookie = false;
   frame.cookie_at = bench_.now();
+
+  // A miss that passed its pending check has had its verdict, so its result gives none,
+  // queues no insert and creates no pending entry. The engine still counts the check.
+  if (again == 3 || frame.pend_passed) {
+    verdicts_checked++;
+    if (again != 3)
+      mismatch("the cookie result of " + frame_text(frame) + " was acted on (again " + std::to_string(again) +
+               ") after its miss passed its pending check");
+    else if (!frame.pend_passed)
+      mismatch("the cookie result of " + frame_text(frame) + " was ignored as passed on a pending entry, but " +
+               (frame.pend_checked ? "its pending check failed" : "it had no pending check"));
+    if (pend != -1)
+      mismatch("the ignored cookie result of " + frame_text(frame) + " created pending entry " + std::to_string(pend));
+    if (frame.pend_passed && !frame.pend_verdict_seen && !frame.excused)
+      mismatch(frame_text(frame) + ": no pass verdict on the engine's bus between its pending check and its cookie result");
+    if (frame.lookup) {
+      if (model_.cookies.verify(frame.classification.tuple, frame.classification.segment.ack).valid) cookie_valid++;
+      else cookie_invalid++;
+    }
+    return;
+  }
+  bool deferred = again == 1;
   bool insert = valid || learn_active;
-  judge_deferral(frame, valid, again);
+  judge_deferral(frame, valid, deferred);
+
+  // exactly a pass that is not deferred creates a pending entry
+  bool creates = insert && !deferred;
+  int shown = pend;
+  if (creates && inject_once("pending-uncreated")) shown = -1;
+  verdicts_checked++;
+  if (creates ? shown < 0 : shown != -1)
+    mismatch("the cookie result of " + frame_text(frame) +
+             (creates ? std::string(" passed but created no pending entry")
+                      : " created pending entry " + std::to_string(shown) + ", but " +
+                            (deferred ? "deferred its miss" : "failed")));
 
   // A deferred miss goes back into the insert queue. Any other result puts its verdict
   // on the bus in the next cycle, and a pass queues its insert, which is pending from
-  // then until its write-back.
-  if (again) {
+  // then until its write-back, with the entry it will write.
+  if (deferred) {
     deferrals++;
     frame.deferrals++;
     frame.relookup = Relookup::Queued;
@@ -650,6 +718,7 @@ void Scoreboard::cookie_result(int port, int handle, bool valid, int cws, bool a
     if (insert) {
       PendingInsert pending;
       pending.serial = insert_serial_++;
+      pending.pend = pend;
       pending.port = static_cast<unsigned>(port);
       pending.handle = handle;
       pending.frame = frame.id;
@@ -658,13 +727,21 @@ void Scoreboard::cookie_result(int port, int handle, bool valid, int cws, bool a
       inserts_.push_back(pending);
       insert_queue_.push_back(QueueEntry{false, static_cast<unsigned>(port), handle, frame.id, pending.serial});
       watch_queue_event("pushed", false, port, handle, -1);
+      if (pend >= 0) {
+        int serial = model_pend_next_++;
+        pend_in_model_[pend] = serial;
+        std::string error =
+            model_.table.add_pending(serial, frame.lookup_segment, valid ? static_cast<unsigned>(cws) : ackf::kLearnScale);
+        verdicts_checked++;
+        if (!error.empty()) mismatch("the cookie result of " + frame_text(frame) + ": " + error);
+      }
     }
   }
   while (!inserts_.empty() && inserts_.front().retired >= 0 && bench_.now() - inserts_.front().retired > 50 * kUs)
     inserts_.pop_front();
 
   if (!frame.lookup) {
-    frame.awaiting_insert = insert && !again;
+    frame.awaiting_insert = insert && !deferred;
     return;
   }
   ackf::CookieResult expected =
@@ -679,10 +756,10 @@ void Scoreboard::cookie_result(int port, int handle, bool valid, int cws, bool a
   if (expected.valid) cookie_valid++;
   else cookie_invalid++;
   if (frame.untraced != Untraced::No || frame.unseen) {
-    frame.awaiting_insert = insert && !again;
+    frame.awaiting_insert = insert && !deferred;
     return;
   }
-  if (again) {
+  if (deferred) {
     if (frame.status.good && !frame.classification.lookup_anyway) {
       frame.expect = Expect::Unknown;
       frame.reason = "deferred behind a pending insert";
@@ -697,29 +774,78 @@ void Scoreboard::cookie_result(int port, int handle, bool valid, int cws, bool a
   }
 }
 
-// The engine compares a miss with the inserts pending in the cycle after its write-back
-// at S8 (specification, Verdicts). An insert is pending from the cycle after its cookie
-// result, and the engine's entry for it is valid a cycle after that, so an insert whose
-// cookie result came before the miss's write-back and whose own write-back comes after
-// it was pending in both readings, and the miss must be deferred. One whose cookie
-// result came in the cycle of the miss's write-back is pending in the compare cycle by
-// the words of the specification, which lets such an insert defer a miss that did not
-// need it, so that deferral is allowed and not required. Nothing later may defer it. An
-// insert written back before the miss is never pending for it.
-void Scoreboard::judge_deferral(FrameRecord& frame, bool valid, bool again) {
+// The engine compares a miss with the inserts pending in the cycle after its
+// write-back at S8 (specification, Verdicts). An insert is pending from the cycle after
+// its cookie result, and the engine's entry for it is valid a cycle after that, so an
+// insert whose cookie result came before the miss's write-back and whose own write-back
+// comes after it was pending in both readings. S1 had taken it by then when its take
+// came no later than the miss's write-back.
+void Scoreboard::matching_inserts(const FrameRecord& frame, std::vector<uint64_t>& pending,
+                                  std::vector<uint64_t>& untaken) {
   ackf::HashResult hash = ackf::hash_key(frame.lookup_key, model_.table.seed());
   Time missed = frame.traced_at;
-  std::vector<uint64_t> must, may;
   for (const PendingInsert& insert : inserts_) {
     if (insert.hash.b0 != hash.b0 || insert.hash.tag != hash.tag) continue;
     if (insert.retired >= 0 && insert.retired <= missed) continue;
-    if (insert.joined <= missed) may.push_back(insert.serial);
-    if (insert.joined < missed) must.push_back(insert.serial);
+    if (insert.joined >= missed) continue;
+    pending.push_back(insert.serial);
+    if (insert.granted < 0 || insert.granted > missed) untaken.push_back(insert.serial);
+  }
+}
+
+// A first miss with exactly one such insert, not yet taken, is checked against that
+// insert's pending entry. With all of them taken it goes round from the re-lookup slot
+// when the slot is free at its S9. Otherwise, with the slot held or with more than one
+// insert and one of them not taken, it is deferred unless its own cookie passes. An
+// insert whose cookie result came in the very cycle of the miss's write-back is pending
+// in the compare cycle by the words of the specification, which lets it defer a miss
+// that did not need it, so that deferral is allowed and not required. Nothing later may
+// defer it. An insert written back before the miss is never pending for it.
+void Scoreboard::judge_deferral(FrameRecord& frame, bool valid, bool again) {
+  std::vector<uint64_t> must, untaken, may;
+  matching_inserts(frame, must, untaken);
+  ackf::HashResult hash = ackf::hash_key(frame.lookup_key, model_.table.seed());
+  for (const PendingInsert& insert : inserts_) {
+    if (insert.hash.b0 != hash.b0 || insert.hash.tag != hash.tag) continue;
+    if (insert.retired >= 0 && insert.retired <= frame.traced_at) continue;
+    if (insert.joined <= frame.traced_at) may.push_back(insert.serial);
   }
   bool first = frame.deferrals == 0;
+  if (first && !frame.pend_checked && must.empty() && inject_once("pending-missed")) {
+    must.push_back(UINT64_MAX);
+    untaken.push_back(UINT64_MAX);
+  }
+  bool needs_check = first && must.size() == 1 && untaken.size() == 1;
+
+  // With every matching insert taken, the miss goes round from the re-lookup slot,
+  // whatever its cookie, unless another miss still holds the slot after its S9.
+  Time s9 = frame.traced_at + kCoreCycle;
+  bool all_taken = first && !frame.pend_checked && !must.empty() && untaken.empty() && may.size() == must.size();
+  const SlotHold* holder = all_taken ? slot_holder(s9) : nullptr;
+  bool slot_due = all_taken && !holder;
+  if (all_taken && holder) slot_held_misses++;
+  if (first && !frame.pend_checked && must.empty() && inject_once("slot-missed")) slot_due = true;
+  verdicts_checked++;
+  if (slot_due) {
+    const SlotHold* left = slot_left(s9);
+    mismatch("the cookie result of " + frame_text(frame) + " was acted on (again " + std::to_string(again ? 1 : 0) +
+             "), but its miss had all " + std::to_string(must.size()) +
+             " inserts of its b0 and tag taken at S1 and found the re-lookup slot free at its S9" +
+             (left ? " (" + slot_text(*left) + " left it in that cycle)" : std::string()));
+  }
+  verdicts_checked++;
+  if (needs_check && !frame.pend_checked) {
+    std::string which = "an insert";
+    if (PendingInsert* insert = pending_insert(must.front()))
+      which = "the insert of port " + std::to_string(insert->port) + " handle " + std::to_string(insert->handle);
+    mismatch(frame_text(frame) + " missed at S8 while " + which +
+             ", the only pending insert of its b0 and tag, was not yet taken at S1, but it was " +
+             (again ? "deferred instead of" : "neither deferred nor") + " checked against that insert's pending entry");
+  }
+
   if (again && inject_once("defer-twice")) first = false;
   if (again && inject_once("defer-unwarranted")) may.clear();
-  bool eligible = !valid && !learn_active && first;
+  bool eligible = !valid && !learn_active && first && !frame.pend_checked;
   if (!again && eligible && must.empty() && inject_once("defer-missed")) must.push_back(UINT64_MAX);
   verdicts_checked++;
   if (eligible && must.empty() && !may.empty()) (again ? deferrals_optional_taken : deferrals_optional_left)++;
@@ -729,11 +855,12 @@ void Scoreboard::judge_deferral(FrameRecord& frame, bool valid, bool again) {
     if (valid) why = "although its cookie is valid";
     else if (learn_active) why = "during a learning interval";
     else if (!first) why = "a second time";
+    else if (frame.pend_checked) why = "after its pending check";
     else if (may.empty()) why = "with no insert of its b0 and tag pending after its write-back at S8";
     if (!why.empty()) mismatch("the cookie result of " + frame_text(frame) + " deferred its miss " + why);
     return;
   }
-  if (eligible && !must.empty()) {
+  if (eligible && !must.empty() && !needs_check && !slot_due) {
     std::string which = "an insert of its b0 and tag";
     if (PendingInsert* insert = pending_insert(must.front()))
       which += " (port " + std::to_string(insert->port) + " handle " + std::to_string(insert->handle) + ")";
@@ -742,9 +869,63 @@ void Scoreboard::judge_deferral(FrameRecord& frame, bool valid, bool again) {
   }
 }
 
+// A pending check comes after its lookup's miss at S8 and before its cookie result, and
+// only for a first miss whose one matching insert S1 had not taken. It must agree with
+// the model's check of the same entry, and a pass is the lookup's verdict.
+void Scoreboard::pend_check(int port, int handle, int pend, bool pass, const ackf::Word72& entry) {
+  verdicts_overdue();
+  pending_checks++;
+  std::string where = "pending check of entry " + std::to_string(pend) + " for port " + std::to_string(port) +
+                      " handle " + std::to_string(handle);
+  auto found = port >= 0 && port <= 7 ? by_handle_[port].find(handle) : by_handle_[0].end();
+  if (port < 0 || port > 7 || found == by_handle_[port].end()) {
+    mismatch(where + ": matches no missed lookup");
+    return;
+  }
+  FrameRecord& frame = frames_.at(found->second);
+  where += " " + frame_text(frame);
+  verdicts_checked++;
+  if (!frame.awaiting_cookie || frame.early || frame.pend_checked) {
+    mismatch(where + (frame.pend_checked ? ": a second pending check of one miss"
+                                         : ": its lookup is not a miss waiting for its cookie result"));
+    return;
+  }
+  std::vector<uint64_t> pending, untaken;
+  matching_inserts(frame, pending, untaken);
+  if (inject_once("pending-ineligible")) untaken.clear();
+  PendingInsert* insert = nullptr;
+  for (PendingInsert& candidate : inserts_)
+    if (candidate.pend == pend && candidate.retired < 0) insert = &candidate;
+  verdicts_checked++;
+  if (frame.deferrals != 0)
+    mismatch(where + ": a re-lookup was checked against a pending entry");
+  else if (pending.size() != 1 || untaken.size() != 1 || !insert || insert->serial != pending.front())
+    mismatch(where + ": the miss met " + std::to_string(pending.size()) + " inserts of its b0 and tag after its " +
+             "write-back at S8, " + std::to_string(untaken.size()) + " of them not taken at S1, and the checked " +
+             "entry is held by " +
+             (insert ? "the insert of port " + std::to_string(insert->port) + " handle " + std::to_string(insert->handle)
+                     : std::string("no pending insert")));
+
+  auto mapped = pend_in_model_.find(pend);
+  int serial = mapped == pend_in_model_.end() ? -1 - pend : mapped->second;
+  ackf::PendingCheck expected = model_.table.pending_check(serial, frame.lookup_segment,
+                                                           static_cast<unsigned>(frame.lookup_epoch));
+  ackf::Word72 shown = entry;
+  if (inject_once("pending-entry")) shown.low ^= 1;
+  std::string difference = ackf::compare_check(expected, pass, shown);
+  verdicts_checked++;
+  if (!difference.empty()) mismatch(where + ": " + difference);
+
+  frame.pend_checked = true;
+  frame.pend_passed = pass;
+  if (!pass) return;
+  pending_passes++;
+  if (frame.untraced == Untraced::No && !frame.unseen) decide(frame, Expect::Pass, "passed its pending check");
+}
+
 // A miss goes round from the re-lookup slot, without its cookie result, only when an
 // insert of its b0 and tag was pending after its write-back and every such insert had
-// been taken at S1 by then.
+// been taken at S1 by then, and only when the slot was free at its S9.
 bool Scoreboard::early_deferral(FrameRecord& frame, const char* what) {
   verdicts_checked++;
   if (!frame.awaiting_cookie) {
@@ -774,6 +955,20 @@ bool Scoreboard::early_deferral(FrameRecord& frame, const char* what) {
     mismatch(frame_text(frame) + " was sent round from the re-lookup slot (" + what + ") with " +
              std::to_string(must.size()) + " inserts of its b0 and tag pending after its write-back" +
              (untaken ? ", one of them not yet taken at S1" : ""));
+
+  Time s9 = frame.traced_at + kCoreCycle;
+  const SlotHold* holder = slot_holder(s9);
+  verdicts_checked++;
+  if (holder || inject_once("slot-held"))
+    mismatch(frame_text(frame) + " was sent round from the re-lookup slot (" + what + "), but " +
+             (holder ? slot_text(*holder) : std::string("another miss")) +
+             " held the slot at its S9 and was not taken at S1 in that cycle");
+  if (slot_left(s9)) slot_handovers++;
+  while (!slot_holds_.empty() && slot_holds_.front().released >= 0 &&
+         bench_.now() - slot_holds_.front().released > 50 * kUs)
+    slot_holds_.pop_front();
+  slot_holds_.push_back(SlotHold{frame.id, s9, -1});
+
   deferrals++;
   early_deferrals++;
   frame.deferrals++;
@@ -791,6 +986,26 @@ Scoreboard::PendingInsert* Scoreboard::pending_insert(uint64_t serial) {
   for (PendingInsert& insert : inserts_)
     if (insert.serial == serial) return &insert;
   return nullptr;
+}
+
+// DPI calls come at the clock edge that ends their cycle, so a take in a miss's S9 cycle
+// is reported half a core cycle or less from that S9's time.
+const Scoreboard::SlotHold* Scoreboard::slot_holder(Time s9) const {
+  for (const SlotHold& hold : slot_holds_)
+    if (hold.from < s9 - kCoreCycle / 2 && (hold.released < 0 || hold.released > s9 + kCoreCycle / 2)) return &hold;
+  return nullptr;
+}
+
+const Scoreboard::SlotHold* Scoreboard::slot_left(Time s9) const {
+  for (const SlotHold& hold : slot_holds_)
+    if (hold.released >= 0 && hold.released >= s9 - kCoreCycle / 2 && hold.released <= s9 + kCoreCycle / 2)
+      return &hold;
+  return nullptr;
+}
+
+std::string Scoreboard::slot_text(const SlotHold& hold) const {
+  auto found = frames_.find(hold.frame);
+  return found == frames_.end() ? std::string("an earlier miss") : frame_text(found->second);
 }
 
 // Cookie results put their verdict on the bus in the next cycle, so one still due half
@@ -877,6 +1092,9 @@ void Scoreboard::relookup_taken(int port, int handle, int age, bool discard, boo
       mismatch("the re-lookup of " + frame_text(frame) + " was taken from the slot twice");
       return;
     }
+    for (SlotHold& hold : slot_holds_)
+      if (hold.frame == frame.id && hold.released < 0)
+        hold.released = discard ? bench_.now() + kCoreCycle : bench_.now();  // a discard frees it a cycle later
     watch_queue_event(discard ? "discarded from the slot" : "took from the slot", true, port, handle, age);
     relookup_outcome(frame, port, handle, age, discard);
     return;
@@ -967,6 +1185,13 @@ void Scoreboard::engine_verdict(int port, int handle, bool pass, int age) {
     return;
   }
   if (!frame || frame->excused) return;
+  // a pass on a pending entry leaves between its pending check and its cookie result
+  if (frame->pend_passed && !frame->pend_verdict_seen && frame->awaiting_cookie) {
+    frame->pend_verdict_seen = true;
+    if (inject_once("pending-verdict")) pass = false;
+    if (!pass) mismatch(what + " had a drop verdict on the engine's bus after passing its pending check");
+    return;
+  }
   bool deferred = frame->relookup == Relookup::Queued || frame->relookup == Relookup::Granted;
   if (inject_once("deferred-verdict")) deferred = true;
   bool due_later = false;
@@ -992,7 +1217,10 @@ void Scoreboard::engine_reset() {
     if (insert.retired < 0) frames_.at(insert.frame).awaiting_insert = false;
   insert_queue_.clear();
   inserts_.clear();
+  slot_holds_.clear();
   verdicts_due_.clear();
+  pend_in_model_.clear();
+  pend_next_ = 0;
 }
 
 void Scoreboard::frame_transmitted(const TxFrame& tx) {
@@ -1403,7 +1631,7 @@ void Scoreboard::compare_untraced(unsigned port, uint32_t shed, uint32_t late) {
 // S8 trace from the flow engine
 extern "C" void ackf_s8_retire(int kind, int port, int handle, const svBitVecVal* key, int dir, int seq, int ack,
                                int len, int win, int flags, int cws, int stash_index, int scrub_addr, int epoch,
-                               int result, int where, const svBitVecVal* entry) {
+                               int result, int where, const svBitVecVal* entry, int pend) {
   tb::Bench* bench = tb::current_bench();
   if (!bench) return;
   ackf::TraceRecord record;
@@ -1426,6 +1654,7 @@ extern "C" void ackf_s8_retire(int kind, int port, int handle, const svBitVecVal
   record.where = where;
   uint32_t entry_words[3] = {entry[0], entry[1], entry[2] & 0xFF};
   record.entry = ackf::Word72::from_words(entry_words);
+  record.pend = pend;
   bench->scoreboard().s8_retire(record);
 }
 
@@ -1449,7 +1678,14 @@ extern "C" void ackf_engine_reset() {
   if (bench) bench->scoreboard().engine_reset();
 }
 
-extern "C" void ackf_cookie_result(int port, int handle, int valid, int cws, int again) {
+extern "C" void ackf_cookie_result(int port, int handle, int valid, int cws, int again, int pend) {
   tb::Bench* bench = tb::current_bench();
-  if (bench) bench->scoreboard().cookie_result(port, handle, valid != 0, cws, again == 1, again == 2);
+  if (bench) bench->scoreboard().cookie_result(port, handle, valid != 0, cws, again, pend);
+}
+
+extern "C" void ackf_pend_check(int port, int handle, int pend, int pass, const svBitVecVal* entry) {
+  tb::Bench* bench = tb::current_bench();
+  if (!bench) return;
+  uint32_t entry_words[3] = {entry[0], entry[1], entry[2] & 0xFF};
+  bench->scoreboard().pend_check(port, handle, pend, pass != 0, ackf::Word72::from_words(entry_words));
 }

@@ -59,6 +59,13 @@ struct FrameRecord {
   bool cookie_failed = false;      // the missed lookup's cookie check failed outside learning
   bool start_late = false;         // dropped late by the hold buffer's start deadline
   ackf::Key lookup_key;             // key of its latest lookup at S8
+  ackf::Segment lookup_segment;     // that lookup's segment and epoch, as traced
+  int lookup_epoch = 0;
+  // A first miss checked against the one pending entry of its b0 and tag that S1 had
+  // not taken. A pass is its verdict, and its cookie result is ignored.
+  bool pend_checked = false;
+  bool pend_passed = false;
+  bool pend_verdict_seen = false;
   Time cookie_at = -1;              // its latest cookie result
   unsigned deferrals = 0;           // times its miss was deferred, never more than once
   Relookup relookup = Relookup::None;
@@ -209,7 +216,10 @@ class Scoreboard {
   std::vector<Time>* s8_times = nullptr;   // when set, the time of every S8 retirement
   // every S8 retirement with what the model made of it, after the replay
   std::function<void(const ackf::TraceRecord&, const ackf::OpOutcome&)> on_retire;
-  void cookie_result(int port, int handle, bool valid, int cws, bool again, bool early = false);
+  // again: 0 ordinary, 1 deferred, 2 ignored behind the re-lookup slot, 3 ignored after a
+  // passing pending check; pend: the serial of the pending entry it creates, or -1
+  void cookie_result(int port, int handle, bool valid, int cws, int again, int pend);
+  void pend_check(int port, int handle, int pend, bool pass, const ackf::Word72& entry);
   void insert_granted(int port, int handle, int age);
   void relookup_taken(int port, int handle, int age, bool discard, bool slot = false);
   void engine_verdict(int port, int handle, bool pass, int age);
@@ -232,10 +242,16 @@ class Scoreboard {
   int worst_verdict_age = -1, worst_pass_age = -1;
   // misses deferred behind a pending insert, and their re-lookups granted and discarded
   uint64_t deferrals = 0, early_deferrals = 0, relookups = 0, relookup_discards = 0;
+  // misses sent round from the re-lookup slot in the cycle its occupant left it, and
+  // misses whose inserts were all taken but which found the slot held
+  uint64_t slot_handovers = 0, slot_held_misses = 0;
   // misses that only an insert whose cookie result came in the cycle of their write-back
   // could defer, deferred or not
   uint64_t deferrals_optional_taken = 0, deferrals_optional_left = 0;
   int oldest_relookup = -1;
+  // pending entries created, the misses checked against one and how many passed, and
+  // the inserts that wrote one
+  uint64_t pending_created = 0, pending_checks = 0, pending_passes = 0, pending_writes = 0;
   int latest_grant_age = -1;   // oldest age at which an insert was granted
   uint64_t start_lates = 0;   // frames dropped by their start deadline
   // least time from such a drop's earliest deadline to the next frame of its port
@@ -278,6 +294,17 @@ class Scoreboard {
   bool early_deferral(FrameRecord& frame, const char* what);
   void relookup_outcome(FrameRecord& frame, int port, int handle, int age, bool discard);
   uint64_t slot_frame_ = UINT64_MAX;  // the frame last sent round from the re-lookup slot
+  // Misses sent round from the re-lookup slot, each from its S9 until S1 takes or
+  // discards it. A miss finds the slot free at its S9 when no miss holds it or the one
+  // that holds it is taken or discarded in that very cycle.
+  struct SlotHold {
+    uint64_t frame = 0;
+    Time from = -1, released = -1;
+  };
+  std::deque<SlotHold> slot_holds_;
+  const SlotHold* slot_holder(Time s9) const;
+  const SlotHold* slot_left(Time s9) const;
+  std::string slot_text(const SlotHold& hold) const;
   bool loss_allowed() const { return allow_legit_shed || allow_legit_late || allow_refusal; }
   void decide(FrameRecord& frame, Expect expect, const std::string& reason);
   bool excused_at(unsigned port, Time time, bool table) const;
@@ -302,6 +329,7 @@ class Scoreboard {
   // a while after that for the checks of the misses and re-lookups that came before.
   struct PendingInsert {
     uint64_t serial = 0;
+    int pend = -1;   // the engine's serial of its pending entry
     unsigned port = 0;
     int handle = 0;
     uint64_t frame = 0;
@@ -311,6 +339,13 @@ class Scoreboard {
   std::deque<PendingInsert> inserts_;
   uint64_t insert_serial_ = 0;
   PendingInsert* pending_insert(uint64_t serial);
+  // The inserts of a miss's b0 and tag pending in the cycle after its write-back, and
+  // those of them that S1 had not taken by then
+  void matching_inserts(const FrameRecord& frame, std::vector<uint64_t>& pending, std::vector<uint64_t>& untaken);
+  // The engine counts its serials from its own reset and the model from its clear, and
+  // the two need not coincide, so each serial is mapped to the model's.
+  std::map<int, int> pend_in_model_;
+  int pend_next_ = 0, model_pend_next_ = 0;
   void watch_queue_event(const char* what, bool again, unsigned port, int handle, int age);
   // the insert queue in push order: inserts by serial, re-lookups by frame
   struct QueueEntry {

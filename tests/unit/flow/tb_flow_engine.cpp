@@ -63,13 +63,14 @@ bool injecting(const char* name) {
 }
 
 // where a request stands between its grant and its verdict
-enum class Stage { Queued, Hit, Missed, Deferred, Decided };
+enum class Stage { Queued, Hit, Missed, Checked, Deferred, Decided };
 
 const char* stage_name(Stage stage) {
   switch (stage) {
     case Stage::Queued: return "before its S8";
     case Stage::Hit: return "hit";
     case Stage::Missed: return "waiting for its cookie result";
+    case Stage::Checked: return "passed on a pending entry";
     case Stage::Deferred: return "deferred";
     default: return "decided";
   }
@@ -88,6 +89,11 @@ struct Request {
   std::vector<uint64_t> awaited;  // pending inserts it was deferred behind
   bool early = false;             // sent round from the re-lookup slot
   bool early_cookie = false;      // its ignored cookie result still to come
+  unsigned epoch = 0;             // epoch copy of its latest lookup
+  int check = -1;                 // pending entry it must be checked against, -1 if none
+  bool checked = false;           // that pending check has come
+  uint64_t checked_at = 0;
+  bool ignored = false;           // its ignored cookie result has come
 };
 
 // An insert is pending from its cookie result to its write-back at S8.
@@ -95,6 +101,7 @@ struct PendingInsert {
   unsigned key = 0;  // port << 8 | handle
   HashResult hash;
   uint64_t serial = 0;
+  int pend = -1;  // the engine's serial of its pending entry
   uint64_t pushed = 0, granted = kNever, retired = kNever;
   bool held = false;  // waited at the queue head for a stash entry
 };
@@ -144,8 +151,9 @@ struct Bench {
   std::map<unsigned, uint64_t> insert_granted;
   std::function<void(const Retired&)> on_retire;
   std::function<void(unsigned port, unsigned handle, bool pass)> on_verdict;
-  std::function<void(unsigned port, unsigned handle, bool valid, bool again)> on_cookie;
+  std::function<void(unsigned port, unsigned handle, bool valid, int again)> on_cookie;
   std::function<void(unsigned port, unsigned handle)> on_relookup_discard;
+  std::function<void(unsigned port, unsigned handle, int pend, bool pass)> on_check;
 
   // pending inserts and deferred lookups
   std::deque<PendingInsert> inserts;  // in cookie-result order, kept a while after write-back
@@ -154,6 +162,24 @@ struct Bench {
   uint64_t deferrals = 0, early_deferrals = 0, relookups = 0, relookup_discards = 0, relookup_hits = 0;
   uint64_t inserts_held = 0, late_verdicts = 0;
   unsigned worst_verdict_age = 0;
+
+  // pending checks: misses due one in S8 order, and passes whose ignored cookie result
+  // is still to come after their verdict
+  std::deque<unsigned> checks_due;
+  std::set<unsigned> ignored_due;
+  uint64_t pending_checks = 0, pending_passes = 0, pending_writes = 0, ignored_results = 0;
+  uint64_t ignored_after_discard = 0;  // results of misses discarded from the re-lookup slot
+  unsigned worst_check_verdict = 0;
+
+  // Misses sent round from the re-lookup slot, each from its S9 until S1 takes or
+  // discards it. A miss finds the slot free at its S9 when no miss holds it or the one
+  // that holds it is taken in that very cycle. A discard frees it a cycle later.
+  struct SlotHold {
+    unsigned key = 0;
+    uint64_t from = 0, released = kNever;
+  };
+  std::deque<SlotHold> slot_holds;
+  uint64_t slot_handovers = 0, slot_held_misses = 0;
 
   // SRAM
   std::vector<std::array<uint32_t, 3>> sram;
@@ -436,6 +462,19 @@ struct Bench {
                     key & 0xff, matches.size(), untaken ? ", one of them not yet taken" : "");
       fail(text);
     }
+    uint64_t s9 = request.s8_cycle + 1;
+    const SlotHold* holder = slot_holder(s9);
+    if (holder || inject("slot-held")) {
+      std::snprintf(text, sizeof text,
+                    "%s for port %u handle %u, but %s held the re-lookup slot in its S9 cycle %llu and left it %s",
+                    what, key >> 8, key & 0xff, holder ? slot_name(*holder).c_str() : "another miss",
+                    (unsigned long long)s9, holder && holder->released != kNever ? "later" : "not by then");
+      fail(text);
+    }
+    if (slot_left(s9)) ++slot_handovers;
+    while (!slot_holds.empty() && slot_holds.front().released != kNever && slot_holds.front().released + 4096 < cycle)
+      slot_holds.pop_front();
+    slot_holds.push_back({key, s9, kNever});
     ++deferrals;
     ++early_deferrals;
     request.stage = Stage::Deferred;
@@ -444,6 +483,23 @@ struct Bench {
     request.early_cookie = true;
     request.awaited = matches;
     return true;
+  }
+
+  // the miss other than the one at its S9 that still holds the re-lookup slot after it
+  const SlotHold* slot_holder(uint64_t s9) const {
+    for (const SlotHold& hold : slot_holds)
+      if (hold.from < s9 && (hold.released == kNever || hold.released > s9)) return &hold;
+    return nullptr;
+  }
+
+  const SlotHold* slot_left(uint64_t s9) const {
+    for (const SlotHold& hold : slot_holds)
+      if (hold.released == s9) return &hold;
+    return nullptr;
+  }
+
+  static std::string slot_name(const SlotHold& hold) {
+    return "port " + std::to_string(hold.key >> 8) + " handle " + std::to_string(hold.key & 0xff);
   }
 
   // a re-lookup discarded at S1, which must be past the age limit
@@ -474,6 +530,9 @@ struct Bench {
     }
     Request& request = found->second;
     if (!request.early && !early_deferral(key, request, "re-lookup slot used")) return;
+    // a discard frees the slot only from the next cycle
+    for (SlotHold& hold : slot_holds)
+      if (hold.key == key && hold.released == kNever) hold.released = stale ? cycle + 1 : cycle;
     char text[200];
     if (stale) {
       relookup_discarded(found, key, cycle - request.born_cycle, "from the slot");
@@ -506,9 +565,29 @@ struct Bench {
     return serials;
   }
 
+  // not yet granted at S1 in the cycle after a write-back in cycle s8
+  const PendingInsert* untaken_insert(uint64_t serial, uint64_t s8) const {
+    for (const PendingInsert& insert : inserts)
+      if (insert.serial == serial && (insert.granted == kNever || insert.granted > s8 + 1)) return &insert;
+    return nullptr;
+  }
+
+  // A first lookup that misses with exactly one matching insert pending, and that one
+  // not yet granted, is due a pending check against that insert's entry.
+  void check_due(unsigned key, Request& request) {
+    HashResult hash = hash_key(request.segment.key, seed);
+    std::vector<uint64_t> matches = pending_matches(hash, request.s8_cycle);
+    if (request.relookup || matches.size() != 1) return;
+    const PendingInsert* insert = untaken_insert(matches[0], request.s8_cycle);
+    if (!insert) return;
+    request.check = insert->pend;
+    if (inject("check-undue")) request.check = -1;
+    else checks_due.push_back(key);
+  }
+
   // A lookup reaches S8 once from its port and once more as a re-lookup if it was
   // deferred, behind every insert it was deferred for.
-  void lookup_retired(unsigned key, bool hit) {
+  void lookup_retired(unsigned key, bool hit, unsigned epoch) {
     char text[200];
     if (discarded.count(key)) {
       std::snprintf(text, sizeof text, "discarded lookup of port %u handle %u reached S8", key >> 8, key & 0xff);
@@ -542,63 +621,147 @@ struct Bench {
     }
     request.stage = hit ? Stage::Hit : Stage::Missed;
     request.s8_cycle = cycle;
+    request.epoch = epoch;
+    if (!hit) check_due(key, request);
   }
 
-  void insert_retired(unsigned key) {
+  // an insert writes its own pending entry
+  void insert_retired(unsigned key, int pend) {
+    PendingInsert* found = nullptr;
     for (PendingInsert& insert : inserts)
       if (insert.key == key && insert.retired == kNever && insert.granted != kNever) {
-        insert.retired = cycle;
-        return;
+        found = &insert;
+        break;
       }
-    fail("insert retired with no pending insert granted");
+    if (!found) {
+      fail("insert retired with no pending insert granted");
+      return;
+    }
+    found->retired = cycle;
+    char text[200];
+    int own = found->pend;
+    if (inject("insert-pend-other")) ++own;
+    if (pend != own) {
+      std::snprintf(text, sizeof text, "insert of port %u handle %u wrote pending entry %d, its own is %d", key >> 8,
+                    key & 0xff, pend, own);
+      fail(text);
+    }
+  }
+
+  // A valid cookie that is acted on, and a learning miss's result, create a pending
+  // entry from the request's segment, and the model holds it by the engine's serial.
+  void pending_created(unsigned key, const Request& request, bool valid, unsigned cws, int again, int pend) {
+    bool creates = again == 0 && (valid || top->learn_active);
+    int shown = pend;
+    if (creates && inject("pending-uncreated")) shown = -1;
+    char text[240];
+    if (creates ? shown < 0 : shown != -1) {
+      std::snprintf(text, sizeof text, "cookie result of port %u handle %u (again %d) created %s pending entry",
+                    key >> 8, key & 0xff, again, shown < 0 ? "no" : "a");
+      fail(text);
+    }
+    if (pend < 0) return;
+    std::string error = model.add_pending(pend, request.segment, valid ? cws : kLearnScale);
+    if (!error.empty()) {
+      std::snprintf(text, sizeof text, "cookie result of port %u handle %u: %s", key >> 8, key & 0xff, error.c_str());
+      fail(text);
+    }
   }
 
   // A miss whose cookie fails outside a learning interval is deferred exactly when an
   // insert of its b0 and tag was pending after its write-back, unless it is a
-  // re-lookup already. Every other cookie result gives its verdict in the next cycle.
-  void cookie_decided(unsigned key, Request& request, bool valid, bool again, bool early) {
-    if (early) {
+  // re-lookup already or was due a pending check. The result of a miss that passed its
+  // pending check is ignored, and every other one gives its verdict in the next cycle.
+  void cookie_decided(unsigned key, Request& request, bool valid, unsigned cws, int again, int pend) {
+    char text[240];
+    if (again == 2) {
       // the result of a miss sent round early is ignored
       if (!request.early_cookie) early_deferral(key, request, "cookie result ignored");
       request.early_cookie = false;
-      if (on_cookie) on_cookie(key >> 8, key & 0xff, valid, true);
+      if (on_cookie) on_cookie(key >> 8, key & 0xff, valid, again);
       return;
     }
     if (request.early_cookie) {
       fail("cookie result acted on for a miss sent round from the re-lookup slot");
       return;
     }
+    bool unchecked = request.check >= 0 && !request.checked;
+    if (unchecked || inject("check-missing")) {
+      std::snprintf(text, sizeof text, "cookie result of port %u handle %u before its pending check of entry %d",
+                    key >> 8, key & 0xff, request.check);
+      fail(text);
+      auto due = std::find(checks_due.begin(), checks_due.end(), key);
+      if (due != checks_due.end()) checks_due.erase(due);
+    }
+
+    // a pass on a pending entry
+    bool passed = request.stage == Stage::Checked;
+    if (!passed && again != 3 && request.check >= 0 && inject("check-ignored")) again = 3;
+    if (passed || again == 3) {
+      if (passed) {
+        ignored_result(key, again, pend);
+      } else {
+        std::snprintf(text, sizeof text, "cookie result of port %u handle %u ignored, but its lookup is %s", key >> 8,
+                      key & 0xff, stage_name(request.stage));
+        fail(text);
+      }
+      request.ignored = true;
+      if (on_cookie) on_cookie(key >> 8, key & 0xff, valid, again);
+      return;
+    }
+
     if (inject("cookie-stage")) request.stage = Stage::Hit;
     if (request.stage != Stage::Missed) {
       fail("cookie result for a lookup that did not miss");
       return;
     }
+    pending_created(key, request, valid, cws, again, pend);
     bool learn = top->learn_active;
     HashResult hash = hash_key(request.segment.key, seed);
     std::vector<uint64_t> matches = pending_matches(hash, request.s8_cycle);
-    bool first = !request.relookup || (!matches.empty() && inject("defer-twice"));
-    bool predicted = !valid && !learn && first && !matches.empty();
-    if (!valid && !learn && inject("defer-predict")) predicted = !predicted;
-    if (again != predicted) {
-      char text[240];
+
+    // With every matching insert taken, the miss goes round from the re-lookup slot,
+    // whatever its cookie, unless another miss still holds the slot after its S9.
+    bool all_taken = !request.relookup && request.check < 0 && !matches.empty();
+    for (uint64_t serial : matches)
+      if (untaken_insert(serial, request.s8_cycle)) all_taken = false;
+    const SlotHold* holder = all_taken ? slot_holder(request.s8_cycle + 1) : nullptr;
+    if (all_taken && holder) ++slot_held_misses;
+    bool slot_due = all_taken && !holder;
+    if (!slot_due && !request.relookup && inject("slot-unused")) slot_due = true;
+    if (slot_due) {
+      const SlotHold* left = slot_left(request.s8_cycle + 1);
       std::snprintf(text, sizeof text,
-                    "cookie result of port %u handle %u %s, with %zu matching inserts pending after its S8%s",
-                    key >> 8, key & 0xff, again ? "deferred" : "not deferred", matches.size(),
-                    request.relookup ? " and a re-lookup" : "");
+                    "cookie result of port %u handle %u acted on (again %d), but its miss had all %zu matching inserts "
+                    "taken and found the re-lookup slot free at its S9%s%s",
+                    key >> 8, key & 0xff, again, matches.size(), left ? ", left in that cycle by " : "",
+                    left ? slot_name(*left).c_str() : "");
       fail(text);
     }
-    if (!again && !valid && !learn && inject("deferred-verdict")) again = true;
+    bool first = !request.relookup || (!matches.empty() && inject("defer-twice"));
+    bool predicted = !valid && !learn && first && !matches.empty() && request.check < 0;
+    if (!valid && !learn && inject("defer-predict")) predicted = !predicted;
+    if ((again == 1) != predicted) {
+      std::snprintf(text, sizeof text,
+                    "cookie result of port %u handle %u %s, with %zu matching inserts pending after its S8%s%s",
+                    key >> 8, key & 0xff, again == 1 ? "deferred" : "not deferred", matches.size(),
+                    request.relookup ? " and a re-lookup" : "", request.check >= 0 ? " and a pending check" : "");
+      fail(text);
+    }
+    bool deferred = again == 1;
+    if (!deferred && !valid && !learn && inject("deferred-verdict")) deferred = true;
     if (valid || learn) {
       PendingInsert insert;
       insert.key = key;
       insert.hash = hash;
       insert.serial = insert_serial++;
+      insert.pend = pend;
       insert.pushed = cycle;
       inserts.push_back(insert);
     }
     while (!inserts.empty() && inserts.front().retired != kNever && inserts.front().retired + 4096 < cycle)
       inserts.pop_front();
-    if (again) {
+    if (deferred) {
       ++deferrals;
       request.stage = Stage::Deferred;
       request.relookup = true;
@@ -615,8 +778,83 @@ struct Bench {
     if (on_cookie) on_cookie(key >> 8, key & 0xff, valid, again);
   }
 
+  // the result of a miss that passed its pending check
+  void ignored_result(unsigned key, int again, int pend) {
+    ++ignored_results;
+    if (again != 3 || inject("check-again")) {
+      char text[160];
+      std::snprintf(text, sizeof text, "cookie result of port %u handle %u acted on (again %d) after its pending "
+                    "check passed", key >> 8, key & 0xff, again);
+      fail(text);
+    }
+    if (pend != -1 || inject("ignored-created")) fail("ignored cookie result created a pending entry");
+  }
+
+  // A pending check comes after its lookup's S8 miss, in S8 order, for the one entry
+  // that was due, before the insert of that entry reaches S8, and agrees with the model.
+  // A pass is the lookup's verdict.
+  void pending_checked(unsigned key, int pend, bool pass, const Word72& entry) {
+    char text[240];
+    ++pending_checks;
+    auto found = outstanding.find(key);
+    if (found == outstanding.end()) {
+      std::snprintf(text, sizeof text, "pending check of entry %d for port %u handle %u, which is not outstanding",
+                    pend, key >> 8, key & 0xff);
+      fail(text);
+      return;
+    }
+    Request& request = found->second;
+    bool front = !checks_due.empty() && checks_due.front() == key;
+    if (front && inject("check-order")) front = false;
+    if (request.check < 0 || request.checked || request.stage != Stage::Missed) {
+      std::snprintf(text, sizeof text, "pending check of entry %d for port %u handle %u, which is %s%s", pend,
+                    key >> 8, key & 0xff, stage_name(request.stage),
+                    request.checked ? " and checked already" : request.check < 0 ? " and due none" : "");
+      fail(text);
+      return;
+    }
+    if (!front) {
+      std::snprintf(text, sizeof text, "pending check of port %u handle %u out of S8 order", key >> 8, key & 0xff);
+      fail(text);
+    }
+    checks_due.erase(std::find(checks_due.begin(), checks_due.end(), key));
+    int due = request.check;
+    if (inject("check-serial")) ++due;
+    if (pend != due) {
+      std::snprintf(text, sizeof text,
+                    "pending check of port %u handle %u against entry %d, its one matching insert's is %d", key >> 8,
+                    key & 0xff, pend, due);
+      fail(text);
+    }
+    for (const PendingInsert& insert : inserts)
+      if (insert.pend == pend && (insert.retired != kNever || inject("check-after-insert"))) {
+        std::snprintf(text, sizeof text, "pending check of port %u handle %u after the insert of entry %d reached S8",
+                      key >> 8, key & 0xff, pend);
+        fail(text);
+      }
+
+    Word72 traced = entry;
+    if (inject("check-entry")) traced.low ^= 1u << 11;
+    PendingCheck expected = model.pending_check(pend, request.segment, request.epoch);
+    std::string difference = compare_check(expected, pass, traced);
+    if (!difference.empty()) {
+      ++mismatches;
+      std::snprintf(text, sizeof text, "pending check of port %u handle %u differs from the model: %s", key >> 8,
+                    key & 0xff, difference.c_str());
+      fail(text);
+    }
+    request.checked = true;
+    request.checked_at = cycle;
+    if (pass) {
+      ++pending_passes;
+      request.stage = Stage::Checked;
+    }
+    if (on_check) on_check(key >> 8, key & 0xff, pend, pass);
+  }
+
   // Every verdict must come by its deadline, and only once its lookup has been decided:
-  // a hit's pass after its S8, and a cookie result's pass or drop in the next cycle.
+  // a hit's pass after its S8, a pass on a pending entry after its check and ahead of
+  // its ignored cookie result, and a cookie result's pass or drop in the next cycle.
   void take_verdict() {
     unsigned key = (static_cast<unsigned>(top->verdict_port) << 8) | top->verdict_handle;
     auto found = outstanding.find(key);
@@ -646,6 +884,20 @@ struct Bench {
                       top->verdict_handle);
         fail(text);
       }
+    } else if (request.stage == Stage::Checked) {
+      if (inject("check-drop")) pass = false;
+      if (!pass) {
+        std::snprintf(text, sizeof text, "drop verdict for port %u handle %u after its pending check passed",
+                      top->verdict_port, top->verdict_handle);
+        fail(text);
+      }
+      if (request.ignored || inject("check-verdict-late")) {
+        std::snprintf(text, sizeof text, "pass verdict for port %u handle %u after its ignored cookie result",
+                      top->verdict_port, top->verdict_handle);
+        fail(text);
+      }
+      worst_check_verdict = std::max(worst_check_verdict, static_cast<unsigned>(cycle - request.checked_at));
+      if (!request.ignored) ignored_due.insert(key);
     } else if (request.stage == Stage::Decided) {
       if (request.due != cycle || request.pass != pass) {
         std::snprintf(text, sizeof text,
@@ -716,7 +968,10 @@ struct Bench {
     s3_cycles.clear();
     outstanding.clear();
     inserts.clear();
+    slot_holds.clear();
     verdicts_due.clear();
+    checks_due.clear();
+    ignored_due.clear();
   }
 
   bool wait_ready(uint64_t limit = 20000) {
@@ -766,11 +1021,20 @@ struct Bench {
     for (uint64_t i = 0; i < limit; ++i) {
       bool queued = false;
       for (unsigned p = 0; p < kPorts; ++p) queued |= !queues[p].empty();
-      if (!queued && outstanding.empty() && reads.empty() &&
+      if (!queued && outstanding.empty() && ignored_due.empty() && reads.empty() &&
           top->rootp->flow_engine__DOT__unmerged == 0 && top->rootp->flow_engine__DOT__loop_busy == 0 &&
           top->rootp->flow_engine__DOT__iq_empty &&
-          top->rootp->flow_engine__DOT__mq_empty)
+          top->rootp->flow_engine__DOT__mq_empty) {
+        // every reservation comes back, a pass on a pending entry's at its check
+        unsigned reserved = top->rootp->flow_engine__DOT__reserved;
+        if (inject("reserved-leak")) ++reserved;
+        if (reserved != 0) {
+          char text[120];
+          std::snprintf(text, sizeof text, "%u insert-queue reservations held by an idle engine", reserved);
+          fail(text);
+        }
         return true;
+      }
       step();
     }
     fail("engine did not drain");
@@ -1619,7 +1883,7 @@ bool case_closed_pair(Bench& b) {
 extern "C" void ackf_s8_retire(int kind, int port, int handle, const svBitVecVal* key, int dir,
                                int seq, int ack, int len, int win, int flags, int cws,
                                int stash_index, int scrub_addr, int epoch, int result, int where,
-                               const svBitVecVal* entry) {
+                               const svBitVecVal* entry, int pend) {
   Bench& b = *bench;
   Retired retired;
   TraceRecord& r = retired.record;
@@ -1642,6 +1906,7 @@ extern "C" void ackf_s8_retire(int kind, int port, int handle, const svBitVecVal
   r.where = where;
   uint32_t entry_words[3] = {entry[0], entry[1], entry[2] & 0xff};
   r.entry = Word72::from_words(entry_words);
+  r.pend = pend;
   retired.cycle = b.cycle;
   if (b.s3_cycles.empty()) {
     b.fail("retirement without an S3 read");
@@ -1650,9 +1915,10 @@ extern "C" void ackf_s8_retire(int kind, int port, int handle, const svBitVecVal
     b.s3_cycles.pop_front();
   }
   unsigned request_key = (static_cast<unsigned>(port) << 8) | static_cast<unsigned>(handle);
-  if (kind == OP_LOOKUP) b.lookup_retired(request_key, result == RES_HIT);
-  if (kind == OP_INSERT || kind == OP_LEARN) b.insert_retired(request_key);
+  if (kind == OP_LOOKUP) b.lookup_retired(request_key, result == RES_HIT, static_cast<unsigned>(epoch));
+  if (kind == OP_INSERT || kind == OP_LEARN) b.insert_retired(request_key, pend);
   OpOutcome outcome = replay(b.model, r);
+  if (outcome.pend >= 0) ++b.pending_writes;
   std::string difference = compare(r, outcome);
   if (!difference.empty()) {
     ++b.mismatches;
@@ -1665,14 +1931,26 @@ extern "C" void ackf_s8_retire(int kind, int port, int handle, const svBitVecVal
   if (b.on_retire) b.on_retire(retired);
 }
 
-extern "C" void ackf_cookie_result(int port, int handle, int valid, int cws, int again) {
+extern "C" void ackf_cookie_result(int port, int handle, int valid, int cws, int again, int pend) {
   Bench& b = *bench;
   if (valid) ++b.cookie_valid;
   else ++b.cookie_invalid;
   unsigned key = (static_cast<unsigned>(port) << 8) | static_cast<unsigned>(handle);
   auto found = b.outstanding.find(key);
   // a miss sent round early can be discarded from the slot before its result comes
-  if (found == b.outstanding.end() && again == 2 && b.discarded.count(key)) return;
+  if (found == b.outstanding.end() && again == 2 && b.discarded.count(key)) {
+    ++b.ignored_after_discard;
+    if (pend != -1 || inject("pending-ignored-created"))
+      b.fail("ignored cookie result of a discarded re-lookup created a pending entry");
+    return;
+  }
+  // and the result of a pass on a pending entry comes after its verdict
+  if (found == b.outstanding.end() && b.ignored_due.count(key)) {
+    b.ignored_due.erase(key);
+    b.ignored_result(key, again, pend);
+    if (b.on_cookie) b.on_cookie(static_cast<unsigned>(port), static_cast<unsigned>(handle), valid != 0, again);
+    return;
+  }
   if (found == b.outstanding.end()) {
     b.fail("cookie result for no outstanding request");
     return;
@@ -1682,7 +1960,13 @@ extern "C" void ackf_cookie_result(int port, int handle, int valid, int cws, int
   CookieResult expected = b.cookies.verify(sender_tuple(s.key, s.dir), s.ack);
   if (expected.valid != (valid != 0) || (valid && expected.cws != static_cast<unsigned>(cws)))
     b.fail("cookie result differs from the model");
-  b.cookie_decided(key, request, valid != 0, again == 1, again == 2);
+  b.cookie_decided(key, request, valid != 0, static_cast<unsigned>(cws), again, pend);
+}
+
+extern "C" void ackf_pend_check(int port, int handle, int pend, int pass, const svBitVecVal* entry) {
+  uint32_t words[3] = {entry[0], entry[1], entry[2] & 0xff};
+  bench->pending_checked((static_cast<unsigned>(port) << 8) | static_cast<unsigned>(handle), pend, pass != 0,
+                         Word72::from_words(words));
 }
 
 // A lookup granted at an age of exactly the discard age, one a cycle older discarded,
@@ -1840,12 +2124,14 @@ bool case_epoch_steps(Bench& b) {
 // entry into the stash. The flows take the ports in turn, the ninth queueing behind the
 // first. Every ACK passes at its cookie result, and its server answers with data in that
 // cycle. An insert is held exactly when there are more of them than stash entries, and a
-// held insert waits for a whole move chain. An answer that reaches S8 before its flow's
-// insert is deferred behind it, and behind a held insert its re-lookup grows too old and
-// is discarded. No answer may be dropped, and only one behind a held insert discarded.
+// held insert waits for a whole move chain. An answer that misses while its flow's insert
+// still waits at S1 must pass on that insert's pending entry, and one that misses after
+// the grant goes round behind it. No answer may be dropped, and only one behind a held
+// insert discarded.
 bool displacing_inserts(Bench& b, const char* name, unsigned count, uint64_t seed) {
   Random random(seed);
   unsigned acks_passed = 0, answers = 0, answers_deferred = 0, answers_discarded = 0, discarded_unheld = 0;
+  unsigned answers_waiting = 0, answers_on_pending = 0, waiting_unchecked = 0;
   const unsigned rounds = 4;
   uint64_t waits_before = b.stash_waits, held_before = b.inserts_held;
   for (unsigned round = 0; round < rounds; ++round) {
@@ -1863,15 +2149,42 @@ bool displacing_inserts(Bench& b, const char* name, unsigned count, uint64_t see
     }
     std::map<unsigned, size_t> waiting;    // port << 8 | handle of each ACK
     std::map<unsigned, unsigned> replies;  // each answer and its ACK
+    std::map<unsigned, uint64_t> missed;   // first S8 of each answer that missed
+    std::set<unsigned> checked;            // answers that passed a pending check
     for (size_t n = 0; n < flows.size(); ++n) {
       unsigned handle = b.next_handle[flows[n].client_port];
       b.offer(flows[n].client_port, handshake_ack(flows[n]));
       waiting[(flows[n].client_port << 8) | handle] = n;
     }
+    b.on_retire = [&](const Retired& r) {
+      unsigned key = (static_cast<unsigned>(r.record.port) << 8) | static_cast<unsigned>(r.record.handle);
+      if (r.record.kind == OP_LOOKUP && r.record.result == RES_MISS && replies.count(key) && !missed.count(key))
+        missed[key] = r.cycle;
+    };
+    b.on_check = [&](unsigned port, unsigned handle, int, bool pass) {
+      if (pass && replies.count((port << 8) | handle)) checked.insert((port << 8) | handle);
+    };
+    // an answer that missed while its insert waited at S1, at its verdict or discard
+    auto settle = [&](std::map<unsigned, unsigned>::iterator reply) {
+      const PendingInsert* insert = nullptr;
+      for (const PendingInsert& candidate : b.inserts)
+        if (candidate.key == reply->second) insert = &candidate;
+      auto s8 = missed.find(reply->first);
+      if (insert && s8 != missed.end() && insert->pushed < s8->second &&
+          (insert->granted == kNever || insert->granted > s8->second + 1)) {
+        ++answers_waiting;
+        bool on_pending = checked.count(reply->first) && !inject("displacing-unchecked");
+        if (on_pending) ++answers_on_pending;
+        else ++waiting_unchecked;
+      }
+      replies.erase(reply);
+    };
     b.on_verdict = [&](unsigned port, unsigned handle, bool pass) {
       unsigned key = (port << 8) | handle;
-      if (replies.erase(key)) {
+      auto reply = replies.find(key);
+      if (reply != replies.end()) {
         if (pass) ++answers;
+        settle(reply);
         return;
       }
       auto found = waiting.find(key);
@@ -1884,8 +2197,8 @@ bool displacing_inserts(Bench& b, const char* name, unsigned count, uint64_t see
       }
       waiting.erase(found);
     };
-    b.on_cookie = [&](unsigned port, unsigned handle, bool, bool again) {
-      if (again && replies.count((port << 8) | handle)) ++answers_deferred;
+    b.on_cookie = [&](unsigned port, unsigned handle, bool, int again) {
+      if ((again == 1 || again == 2) && replies.count((port << 8) | handle)) ++answers_deferred;
     };
     b.on_relookup_discard = [&](unsigned port, unsigned handle) {
       auto found = replies.find((port << 8) | handle);
@@ -1894,14 +2207,15 @@ bool displacing_inserts(Bench& b, const char* name, unsigned count, uint64_t see
       bool held = false;
       for (const PendingInsert& insert : b.inserts)
         if (insert.key == found->second && insert.held) held = true;
-      if (inject("displacing-held")) held = false;
       if (!held) ++discarded_unheld;
-      replies.erase(found);
+      settle(found);
     };
     for (unsigned t = 0; t < 6000 && !waiting.empty(); ++t) b.step();
     if (!waiting.empty()) b.fail("displacing inserts: a handshake ACK got no verdict");
     b.top->epoch_period_ms = 0;
     if (!b.drain(60000)) return false;
+    b.on_retire = nullptr;
+    b.on_check = nullptr;
     b.on_verdict = nullptr;
     b.on_cookie = nullptr;
     b.on_relookup_discard = nullptr;
@@ -1913,13 +2227,17 @@ bool displacing_inserts(Bench& b, const char* name, unsigned count, uint64_t see
   if (inject("displacing-ack")) --acks_passed;
   if (inject("displacing-answer")) --answers;
   if (inject("displacing-held-count")) ++held;
+  if (inject("displacing-held")) ++discarded_unheld;
   std::printf("%s: %u inserts at once into a stash of %u, %llu held for %llu cycles, %u of %u ACKs passed, "
-              "answers %u passed, %u deferred, %u discarded as re-lookups\n",
+              "answers %u passed, %u of the %u that missed with their insert waiting at S1 on its pending entry, "
+              "%u deferred, %u discarded as re-lookups\n",
               name, count, kStashDepth, (unsigned long long)held, (unsigned long long)waits, acks_passed,
-              count * rounds, answers, answers_deferred, answers_discarded);
+              count * rounds, answers, answers_on_pending, answers_waiting, answers_deferred, answers_discarded);
   if (acks_passed != count * rounds) b.fail("displacing inserts: a handshake ACK did not pass");
   if (answers + answers_discarded != count * rounds) b.fail("displacing inserts: an answer did not pass");
   if (discarded_unheld != 0) b.fail("displacing inserts: an answer was discarded behind an insert that was not held");
+  if (waiting_unchecked != 0)
+    b.fail("displacing inserts: an answer that missed while its insert waited at S1 did not pass on its pending entry");
   if (held != expected_held) b.fail("displacing inserts: inserts held other than those beyond the stash");
   if (count > kStashDepth && waits == 0) b.fail("displacing inserts: no insert was held");
   if (count <= kStashDepth && waits != 0) b.fail("displacing inserts: an insert was held with stash entries free");
@@ -2171,11 +2489,11 @@ bool case_closed_held(Bench& b) {
 
 // A full table and four displacing inserts, so every stash entry holds a chain of moves
 // and every further insert is held until one of the chains ends.
-bool fill_stash(Bench& b, Random& random) {
+bool fill_stash(Bench& b, Random& random, const std::function<bool(unsigned, uint32_t)>& keep_empty = nullptr) {
   b.top->epoch_period_ms = 0;
   b.table_reset();
   if (!b.wait_ready()) return false;
-  b.prefill(1.0, random);
+  b.prefill(1.0, random, keep_empty);
   for (unsigned p = 0; p < 4; ++p) b.offer(p, handshake_ack(make_flow(b, random_tuple(random), p)));
   for (unsigned t = 0; t < 2000 && b.model.stash_occupancy() < kStashDepth; ++t) b.step();
   if (b.model.stash_occupancy() < kStashDepth) {
@@ -2205,9 +2523,17 @@ struct Watched {
   unsigned key = ~0u;
   std::vector<uint64_t> s8;        // write-back of each lookup
   std::vector<bool> hits;
-  std::vector<bool> again;         // each cookie result
+  std::vector<int> where;
+  std::vector<int> again;          // each cookie result
+  std::vector<int> checks;         // each pending check, 1 for a pass
+  int checked = -1;                // entry of its pending check
+  int created = -1;                // pending entry its cookie result created
   int verdict = -1;                // 0 drop, 1 pass
+  uint64_t verdict_age = 0;
   bool discarded = false;
+
+  bool deferred(size_t k = 0) const { return again.size() > k && (again[k] == 1 || again[k] == 2); }
+  bool passed_check() const { return checks.size() == 1 && checks[0] == 1; }
 };
 
 struct Watch {
@@ -2225,14 +2551,36 @@ struct Watch {
       if (Watched* w = find((static_cast<unsigned>(r.record.port) << 8) | static_cast<unsigned>(r.record.handle))) {
         w->s8.push_back(r.cycle);
         w->hits.push_back(r.record.result == RES_HIT);
+        w->where.push_back(r.record.where);
       }
     };
-    b.on_cookie = [this](unsigned port, unsigned handle, bool, bool again) {
-      if (Watched* w = find((port << 8) | handle)) w->again.push_back(again);
+    b.on_cookie = [this, &b](unsigned port, unsigned handle, bool, int again) {
+      Watched* w = find((port << 8) | handle);
+      if (!w) return;
+      w->again.push_back(again);
+      if (!b.inserts.empty() && b.inserts.back().key == w->key && b.inserts.back().pushed == b.cycle)
+        w->created = b.inserts.back().pend;
     };
     b.on_relookup_discard = [this](unsigned port, unsigned handle) {
       if (Watched* w = find((port << 8) | handle)) w->discarded = true;
     };
+    b.on_check = [this](unsigned port, unsigned handle, int pend, bool pass) {
+      if (Watched* w = find((port << 8) | handle)) {
+        w->checks.push_back(pass);
+        w->checked = pend;
+      }
+    };
+  }
+
+  // a verdict, before the bench forgets its request
+  Watched* verdict(Bench& b, unsigned port, unsigned handle, bool pass) {
+    unsigned key = (port << 8) | handle;
+    Watched* w = find(key);
+    if (!w) return nullptr;
+    w->verdict = pass;
+    auto found = b.outstanding.find(key);
+    if (found != b.outstanding.end()) w->verdict_age = b.cycle - found->second.born_cycle;
+    return w;
   }
 
   static void detach(Bench& b) {
@@ -2240,6 +2588,7 @@ struct Watch {
     b.on_verdict = nullptr;
     b.on_cookie = nullptr;
     b.on_relookup_discard = nullptr;
+    b.on_check = nullptr;
   }
 };
 
@@ -2256,55 +2605,90 @@ bool insert_written(const Bench& b, unsigned key) {
   return false;
 }
 
+const PendingInsert* insert_of(const Bench& b, unsigned key) {
+  for (const PendingInsert& insert : b.inserts)
+    if (insert.key == key) return &insert;
+  return nullptr;
+}
+
+// inserts of the flow pending in the cycle after a write-back in cycle s8
+size_t pending_of(const Bench& b, const Flow& flow, uint64_t s8) {
+  return b.pending_matches(flow.hash, s8).size();
+}
+
+// S1 has granted the request: it has left its port's holding register
+bool left_holding(Bench& b, unsigned key) {
+  unsigned port = key >> 8;
+  if (b.discarded.count(key)) return true;
+  if (!b.outstanding.count(key)) return false;
+  return b.held_key[port] != key || (b.queues[port].empty() && ((b.top->req_ready >> port) & 1u));
+}
+
 void offer_watched(Bench& b, unsigned port, const Segment& segment, bool legit, Watched& watched) {
   watched.key = (port << 8) | b.next_handle[port];
   b.offer(port, segment, legit);
 }
 
-// A handshake ACK whose insert waits for a stash entry, and right after its pass verdict
-// four segments: the server's first data segment (S), a forged ACK on the flow's 4-tuple
-// (F), a retransmission of the handshake ACK behind it (R) and a forged ACK of an
-// unrelated flow (U). S and F miss while the insert is pending and are deferred behind
-// it. S then passes on the new entry, F misses again while R's insert is pending and
-// is dropped, since a re-lookup is never deferred twice, and U is dropped at its cookie
-// result. The ACK is offered when the longest move chain in the stash has made a given
-// number of moves, which sets how long its insert is held, and the rounds step that
-// number across the range in which the re-lookups are granted in time.
+// A handshake ACK (A) and the client's first data segment (D) right behind it, both
+// with the cookie, while every stash entry holds a move chain. D misses before A's
+// cookie result and queues a second insert of the flow. Right after A's pass verdict
+// come the server's ACK of D's data (S), a forged ACK on the flow's 4-tuple (F), a
+// retransmission of A (R) and a forged ACK of an unrelated flow (U), and once F has been
+// taken, the handshake ACK (B) of another flow with A's b0, b1 and tag. With two inserts
+// of the flow pending, S and F get no pending check and are deferred behind both. S then
+// passes on the entry that D's insert updated. F misses again while B's insert is
+// pending and is dropped, since a re-lookup is never deferred twice. R and B pass at
+// their cookie results and U is dropped at its own. The ACK is offered a few cycles
+// after the longest move chain in the stash has made a given number of moves, which
+// sets how long its insert is held, and the rounds step across the range in which the
+// re-lookups are granted in time.
 bool case_deferral(Bench& b) {
   Random random(1818);
-  unsigned answers_passed = 0, forged_dropped = 0, unrelated_dropped = 0, twice_refused = 0;
-  for (unsigned moves = 24; moves <= 30; ++moves) {
-    if (!fill_stash(b, random)) return false;
+  HashSeed saved = b.seed;
+  weaken_seed(b);
+  unsigned answers_passed = 0, forged_dropped = 0, unrelated_dropped = 0, twice_refused = 0, second_inserts = 0;
+  for (unsigned round = 0; round < 12; ++round) {
+    unsigned moves = 28 + round / 4, delay = 6 * (round % 4);
+    std::vector<Flow> family;
+    if (!build_family(b, random, "deferral", family)) return false;
+    Flow flow = family[0], other = family[1];
+    other.client_port = 3;
+    other.server_port = 7;
+    uint32_t pair0 = flow.hash.b0;
+    if (!fill_stash(b, random, [&](unsigned bank, uint32_t bucket) { return bank == 0 && bucket == pair0; }))
+      return false;
     for (unsigned t = 0; t < 4000 && longest_chain(b) < moves; ++t) b.step();
     if (b.model.stash_occupancy() < kStashDepth || longest_chain(b) < moves) {
       b.fail("deferral: the stash emptied before the chain reached its mark");
       return false;
     }
+    b.run(delay);
 
-    Flow flow = make_flow(b, random_tuple(random), 0);
-    Watched ack, answer, forged, repeat, unrelated;
+    Watched ack, data, answer, forged, repeat, unrelated, alias;
     Watch watch;
-    watch.list = {&ack, &answer, &forged, &repeat, &unrelated};
+    watch.list = {&ack, &data, &answer, &forged, &repeat, &unrelated, &alias};
     watch.attach(b);
-    offer_watched(b, flow.client_port, injecting("deferral-ack-forged") ? forged_on(flow) : handshake_ack(flow), true,
-                  ack);
+    Segment handshake = handshake_ack(flow);
+    offer_watched(b, flow.client_port, injecting("deferral-ack-forged") ? forged_on(flow) : handshake, true, ack);
+    Segment first_data = client_data(flow, kJump);
+    if (injecting("deferral-data-uncookied")) first_data.ack += 0x40000000u;
+    offer_watched(b, flow.client_port, first_data, true, data);
     bool late_answer = injecting("deferral-answer-late");
-    bool answer_offered = false;
+    bool answer_offered = false, alias_offered = injecting("deferral-no-alias");
+    Segment retransmission = handshake;
+    if (injecting("deferral-retransmission-forged")) retransmission.ack += 0x40000000u;
     b.on_verdict = [&](unsigned port, unsigned handle, bool pass) {
-      unsigned key = (port << 8) | handle;
-      if (Watched* w = watch.find(key)) w->verdict = pass;
-      if (key != ack.key || !pass) return;
+      Watched* w = watch.verdict(b, port, handle, pass);
+      if (w != &ack || !pass) return;
       if (!late_answer) {
-        Segment data = server_data(flow, 4);
-        if (injecting("deferral-answer-forged")) data.seq += 0x80000000u;
-        offer_watched(b, flow.server_port, data, true, answer);
+        Segment reply = server_ack(flow);
+        if (injecting("deferral-answer-forged")) reply.seq += 0x80000000u;
+        offer_watched(b, flow.server_port, reply, true, answer);
         answer_offered = true;
       }
       Segment forgery = injecting("deferral-forged-legit") ? client_ack(flow) : forged_on(flow);
       offer_watched(b, flow.client_port, forgery, false, forged);
-      Segment retransmission = handshake_ack(flow);
-      if (injecting("deferral-retransmission-forged")) retransmission.ack += 1;
-      if (!injecting("deferral-no-retransmission")) offer_watched(b, flow.client_port, retransmission, true, repeat);
+      offer_watched(b, flow.client_port, retransmission, true, repeat);
       Segment stranger = forged_ack(random);
       if (injecting("deferral-unrelated-valid")) stranger = handshake_ack(make_flow(b, random_tuple(random), 1));
       if (injecting("deferral-unrelated-on-flow")) {
@@ -2313,10 +2697,16 @@ bool case_deferral(Bench& b) {
       }
       offer_watched(b, 1, stranger, false, unrelated);
     };
-    for (unsigned t = 0; t < 20000 && !answer_offered; ++t) {
-      if (late_answer && insert_written(b, ack.key)) {
-        offer_watched(b, flow.server_port, server_data(flow, 4), true, answer);
+    for (unsigned t = 0; t < 20000 && !(answer_offered && alias_offered); ++t) {
+      if (late_answer && !answer_offered && insert_written(b, ack.key) && insert_written(b, data.key)) {
+        offer_watched(b, flow.server_port, server_ack(flow), true, answer);
         answer_offered = true;
+      }
+      if (!alias_offered && forged.key != ~0u && left_holding(b, forged.key)) {
+        Segment knock = handshake_ack(other);
+        if (injecting("deferral-alias-forged")) knock.ack += 0x40000000u;
+        offer_watched(b, other.client_port, knock, true, alias);
+        alias_offered = true;
       }
       b.step();
     }
@@ -2325,74 +2715,105 @@ bool case_deferral(Bench& b) {
     if (!drained) return false;
 
     // outcome of each
-    bool answer_deferred = !answer.again.empty() && answer.again[0] && !injecting("deferral-answer-undeferred");
-    bool answer_behind = !answer.s8.empty() && insert_pending_at(b, ack.key, answer.s8[0]);
-    bool forged_deferred = !forged.again.empty() && forged.again[0];
-    bool twice = forged.again.size() == 2 && forged.s8.size() == 2 && insert_pending_at(b, repeat.key, forged.s8[1]);
-    bool unrelated_beside = !unrelated.s8.empty() && insert_pending_at(b, ack.key, unrelated.s8[0]);
-    std::printf("deferral: chain at %u moves; server segment %s%s, %s; forged ACK %s, %s%s; unrelated miss "
-                "%s, %s\n",
-                moves, answer_behind ? "behind the insert, " : "", answer_deferred ? "deferred" : "not deferred",
+    const PendingInsert* second = data.key == ~0u ? nullptr : insert_of(b, data.key);
+    bool second_queued = data.created >= 0 && ack.created >= 0 && data.created != ack.created && !data.s8.empty() &&
+                         !data.hits[0] && !injecting("deferral-data-unseen");
+    bool answer_deferred = answer.deferred() && !injecting("deferral-answer-undeferred");
+    bool answer_behind = !answer.s8.empty() && !answer.hits[0] && pending_of(b, flow, answer.s8[0]) >= 2;
+    bool answer_on_second = answer_deferred && answer.s8.size() == 2 && second && second->retired < answer.s8[1] &&
+                            answer.checks.empty();
+    bool forged_deferred = forged.deferred();
+    bool twice = forged.again.size() == 2 && forged.s8.size() == 2 && insert_pending_at(b, alias.key, forged.s8[1]);
+    bool unrelated_beside = !unrelated.s8.empty() && (insert_pending_at(b, ack.key, unrelated.s8[0]) ||
+                                                      insert_pending_at(b, data.key, unrelated.s8[0]));
+    std::printf("deferral: chain at %u moves and %u cycles; data segment %s; server segment %s%s, %s; "
+                "retransmission %s; forged ACK %s, %s%s; unrelated miss %s, %s; other flow's ACK %s\n",
+                moves, delay, second_queued ? "missed, second insert queued" : "queued no second insert",
+                answer_behind ? "missed with both inserts pending, " : "",
+                answer_deferred ? "deferred" : "not deferred",
                 answer.discarded ? "re-lookup discarded"
-                                 : answer.verdict == 1 ? (answer.s8.size() == 2 ? "passed on its re-lookup" : "passed")
-                                                       : "no pass",
-                forged_deferred ? "deferred" : "not deferred",
+                : answer.verdict == 1 ? (answer_on_second ? "passed on its re-lookup behind the second insert"
+                                         : answer.s8.size() == 2 ? "passed on its re-lookup" : "passed")
+                                      : "no pass",
+                repeat.verdict == 1 ? "passed" : "did not pass", forged_deferred ? "deferred" : "not deferred",
                 forged.discarded ? "re-lookup discarded" : forged.verdict == 0 ? "dropped" : "not dropped",
-                twice ? " with the retransmission's insert pending at its re-lookup" : "",
-                unrelated.again.empty() || unrelated.again[0] ? "deferred" : "not deferred",
-                unrelated.verdict == 0 ? "dropped" : "not dropped");
+                twice ? " with the other flow's insert pending at its re-lookup" : "",
+                unrelated.deferred() ? "deferred" : "not deferred", unrelated.verdict == 0 ? "dropped" : "not dropped",
+                alias.verdict == 1 ? "passed" : "did not pass");
 
     // every round
     if (ack.verdict != 1) b.fail("deferral: the handshake ACK did not pass");
-    if (repeat.key != ~0u && repeat.verdict != 1) b.fail("deferral: the retransmitted handshake ACK did not pass");
-    if (answer_behind && !answer_deferred) b.fail("deferral: a server segment that missed the pending insert was not deferred");
+    if (data.verdict != 1) b.fail("deferral: the client's data segment did not pass");
+    if (repeat.verdict != 1) b.fail("deferral: the retransmitted handshake ACK did not pass");
+    if (alias.key != ~0u && alias.verdict != 1)
+      b.fail("deferral: the handshake ACK of the flow with the same b0 and tag did not pass");
+    if (answer_behind && !answer_deferred)
+      b.fail("deferral: a server segment that missed with two inserts of its flow pending was not deferred");
     if (answer.verdict == 0) b.fail("deferral: the server segment was dropped");
-    if (!unrelated.again.empty() && unrelated.again[0]) b.fail("deferral: the unrelated miss was deferred");
+    if (unrelated.deferred()) b.fail("deferral: the unrelated miss was deferred");
     if (unrelated.verdict != 0) b.fail("deferral: the unrelated miss was not dropped");
     if (forged.verdict == 1) b.fail("deferral: the forged ACK on the pending flow passed");
 
-    if (answer_deferred && answer.verdict == 1 && answer.s8.size() == 2 && answer.hits[1]) ++answers_passed;
+    if (second_queued) ++second_inserts;
+    if (answer_on_second && answer.verdict == 1 && answer.hits[1]) ++answers_passed;
     if (forged_deferred && forged.verdict == 0 && forged.s8.size() == 2 && !forged.hits[1]) ++forged_dropped;
-    if (twice && !forged.again[1] && forged.verdict == 0) ++twice_refused;
-    if (unrelated_beside && !unrelated.again[0] && unrelated.verdict == 0) ++unrelated_dropped;
+    if (twice && !forged.deferred(1) && forged.verdict == 0) ++twice_refused;
+    if (unrelated_beside && !unrelated.deferred() && unrelated.verdict == 0) ++unrelated_dropped;
   }
-  std::printf("deferral: %u server segments deferred and passed on their re-lookup, %u forged ACKs deferred and "
-              "dropped after it, %u of them with a matching insert pending at the re-lookup, %u unrelated misses "
-              "dropped beside a pending insert\n",
-              answers_passed, forged_dropped, twice_refused, unrelated_dropped);
-  if (answers_passed == 0) b.fail("deferral: no server segment was deferred and then passed on its re-lookup");
+  std::printf("deferral: %u data segments queued a second insert, %u server segments deferred behind it and passed "
+              "on their re-lookup, %u forged ACKs deferred and dropped after it, %u of them with a matching insert "
+              "pending at the re-lookup, %u unrelated misses dropped beside a pending insert\n",
+              second_inserts, answers_passed, forged_dropped, twice_refused, unrelated_dropped);
+  if (second_inserts == 0) b.fail("deferral: no data segment queued a second insert of its flow");
+  if (answers_passed == 0)
+    b.fail("deferral: no server segment was deferred behind the second insert and then passed on its re-lookup");
   if (forged_dropped == 0) b.fail("deferral: no forged ACK was deferred and then dropped after its re-lookup");
   if (twice_refused == 0) b.fail("deferral: no re-lookup missed while a matching insert was pending");
   if (unrelated_dropped == 0) b.fail("deferral: no unrelated miss was dropped beside a pending insert");
+
+  b.seed = saved;
+  b.model.set_seed(b.seed);
+  b.apply_configuration();
+  b.top->epoch_period_ms = 0;
+  b.table_reset();
+  bool ready = b.wait_ready();
   b.top->epoch_period_ms = 10000;
-  return true;
+  return ready;
 }
 
-// The same held insert, held long enough that the deferred server segment is too old
-// for a grant when it reaches the head of the insert queue. The re-lookup is discarded
-// there, counted once in engine counter 12, and gets no verdict. The flow's later
-// segments find it.
+// The same two inserts of one flow, held long enough that the server's ACK of the
+// client's data, deferred behind both, is too old for a grant when it reaches the head
+// of the insert queue. The re-lookup is discarded there, counted once in engine counter
+// 12, and gets no verdict. The flow's later segments find it, with the data segment's
+// update. Then a miss discarded from the re-lookup slot.
 bool case_relookup_stale(Bench& b) {
   Random random(1919);
-  if (!fill_stash(b, random)) return false;
+  Flow flow = make_flow(b, random_tuple(random), 2);
+  uint32_t pair0 = flow.hash.b0;
+  if (!fill_stash(b, random, [&](unsigned bank, uint32_t bucket) { return bank == 0 && bucket == pair0; }))
+    return false;
   unsigned mark = injecting("stale-short-hold") ? 30 : 20;
   for (unsigned t = 0; t < 4000 && longest_chain(b) < mark; ++t) b.step();
 
-  Flow flow = make_flow(b, random_tuple(random), 2);
-  Watched ack, answer;
+  Watched ack, data, answer;
   Watch watch;
-  watch.list = {&ack, &answer};
+  watch.list = {&ack, &data, &answer};
   watch.attach(b);
   uint64_t counted_before = b.events[12], discards_before = b.discards, relookups_before = b.relookup_discards;
-  bool late_answer = injecting("stale-answer-late");
+  bool late_answer = injecting("stale-answer-late"), late_data = injecting("stale-data-late");
   offer_watched(b, flow.client_port, injecting("stale-ack-forged") ? forged_on(flow) : handshake_ack(flow), true, ack);
+  Segment first_data = client_data(flow, kJump);
+  if (injecting("stale-data-uncookied")) first_data.ack += 0x40000000u;
+  if (!late_data) offer_watched(b, flow.client_port, first_data, true, data);
   b.on_verdict = [&](unsigned port, unsigned handle, bool pass) {
-    unsigned key = (port << 8) | handle;
-    if (Watched* w = watch.find(key)) w->verdict = pass;
-    if (key == ack.key && pass && !late_answer) offer_watched(b, flow.server_port, server_data(flow, 4), true, answer);
+    Watched* w = watch.verdict(b, port, handle, pass);
+    if (w != &ack || !pass) return;
+    if (late_data) offer_watched(b, flow.client_port, first_data, true, data);
+    if (!late_answer) offer_watched(b, flow.server_port, server_ack(flow), true, answer);
   };
   for (unsigned t = 0; t < 20000 && answer.key == ~0u; ++t) {
-    if (late_answer && insert_written(b, ack.key)) offer_watched(b, flow.server_port, server_data(flow, 4), true, answer);
+    if (late_answer && insert_written(b, ack.key) && insert_written(b, data.key))
+      offer_watched(b, flow.server_port, server_ack(flow), true, answer);
     b.step();
   }
   bool drained = b.drain(60000);
@@ -2405,27 +2826,34 @@ bool case_relookup_stale(Bench& b) {
   uint64_t held = 0;
   for (const PendingInsert& insert : b.inserts)
     if (insert.key == ack.key && insert.granted != kNever) held = insert.granted - insert.pushed;
-  std::printf("re-lookup stale: insert held %llu cycles after the pass; server segment %s, %s, verdict %s; "
-              "engine counter 12 up %llu, %llu port requests and %llu re-lookups discarded\n",
-              (unsigned long long)held, !answer.again.empty() && answer.again[0] ? "deferred" : "not deferred",
+  bool second_queued = data.created >= 0 && ack.created >= 0 && data.created != ack.created && !data.s8.empty() &&
+                       !data.hits[0];
+  bool behind_both = !answer.s8.empty() && !answer.hits[0] && pending_of(b, flow, answer.s8[0]) >= 2 &&
+                     answer.checks.empty();
+  std::printf("re-lookup stale: insert held %llu cycles after the pass; data segment %s; server segment %s, %s, %s, "
+              "verdict %s; engine counter 12 up %llu, %llu port requests and %llu re-lookups discarded\n",
+              (unsigned long long)held, second_queued ? "queued a second insert" : "queued no second insert",
+              behind_both ? "missed with both inserts pending" : "did not miss with both inserts pending",
+              answer.again.size() == 1 && answer.again[0] == 1 ? "deferred" : "not deferred",
               answer.discarded ? "re-lookup discarded" : "not discarded",
               answer.verdict < 0 ? "none" : answer.verdict ? "pass" : "drop", (unsigned long long)counted,
               (unsigned long long)(b.discards - discards_before), (unsigned long long)relookup_discards);
   if (ack.verdict != 1) b.fail("re-lookup stale: the handshake ACK did not pass");
-  if (answer.again.empty() || !answer.again[0]) b.fail("re-lookup stale: the server segment was not deferred");
+  if (data.verdict != 1) b.fail("re-lookup stale: the client's data segment did not pass");
+  if (!second_queued) b.fail("re-lookup stale: the client's data segment did not queue a second insert");
+  if (!behind_both) b.fail("re-lookup stale: the server segment did not miss with both inserts pending");
+  if (answer.again.size() != 1 || answer.again[0] != 1) b.fail("re-lookup stale: the server segment was not deferred");
   if (!answer.discarded) b.fail("re-lookup stale: the server segment's re-lookup was not discarded");
   if (answer.verdict >= 0) b.fail("re-lookup stale: the discarded re-lookup got a verdict");
   if (answer.s8.size() > 1) b.fail("re-lookup stale: the discarded re-lookup reached S8");
   if (counted != 1 || relookup_discards != 1 || b.discards != discards_before)
     b.fail("re-lookup stale: engine counter 12 did not count the one re-lookup discarded");
 
-  // the flow is open all the same
+  // the flow is open all the same, with the data segment's update
   Watched later;
   watch.list = {&later};
   watch.attach(b);
-  b.on_verdict = [&](unsigned port, unsigned handle, bool pass) {
-    if (((port << 8) | handle) == later.key) later.verdict = pass;
-  };
+  b.on_verdict = [&](unsigned port, unsigned handle, bool pass) { watch.verdict(b, port, handle, pass); };
   Segment next = server_data(flow, 4);
   if (injecting("stale-later-forged")) next.seq += 0x80000000u;
   offer_watched(b, flow.server_port, next, true, later);
@@ -2434,6 +2862,226 @@ bool case_relookup_stale(Bench& b) {
   if (!drained) return false;
   if (later.verdict != 1 || later.s8.size() != 1 || !later.hits[0])
     b.fail("re-lookup stale: the flow's next server segment did not hit");
+
+  // A forged ACK on a new flow's 4-tuple, granted at S1 at an age of 100, misses while
+  // the flow's insert is granted and not yet written. It goes round from the re-lookup
+  // slot, is too old there and is discarded before its cookie result, which is then
+  // ignored and creates no pending entry.
+  b.top->epoch_period_ms = 10000;
+  b.table_reset();
+  if (!b.wait_ready()) return false;
+  Flow quick = make_flow(b, random_tuple(random), 1);
+  Watched opener, old;
+  watch.list = {&opener, &old};
+  watch.attach(b);
+  b.on_verdict = [&](unsigned port, unsigned handle, bool pass) { watch.verdict(b, port, handle, pass); };
+  uint64_t early_before = b.early_deferrals, ignored_before = b.ignored_after_discard;
+  offer_watched(b, quick.client_port, handshake_ack(quick), true, opener);
+  for (unsigned t = 0; t < 1000 && opener.s8.empty(); ++t) b.step();
+  if (injecting("stale-old-after-insert"))
+    for (unsigned t = 0; t < 1000 && !insert_written(b, opener.key); ++t) b.step();
+  old.key = (quick.server_port << 8) | b.next_handle[quick.server_port];
+  b.offer(quick.server_port, forged_on(quick), false, injecting("stale-old-young") ? kRequestAge : 100);
+  drained = b.drain();
+  b.run(16);
+  Watch::detach(b);
+  if (!drained) return false;
+  uint64_t ignored = b.ignored_after_discard - ignored_before;
+  std::printf("re-lookup stale: old forged ACK %s, %s, %s, %llu cookie results ignored after a discard\n",
+              old.checks.empty() ? "had no pending check" : "had a pending check",
+              b.early_deferrals > early_before ? "sent round from the slot" : "not sent round from the slot",
+              old.discarded ? "discarded" : "not discarded", (unsigned long long)ignored);
+  if (!old.checks.empty() || injecting("stale-old-checked"))
+    b.fail("re-lookup stale: the old forged ACK had a pending check of a granted insert");
+  if (b.early_deferrals == early_before) b.fail("re-lookup stale: the old forged ACK was not sent round from the slot");
+  if (!old.discarded || old.verdict >= 0 || old.s8.size() != 1)
+    b.fail("re-lookup stale: the old forged ACK was not discarded from the slot");
+  if (ignored != 1) b.fail("re-lookup stale: no cookie result came for the miss discarded from the slot");
+  return true;
+}
+
+// Handshake ACKs of six new flows into full bucket pairs while every stash entry holds
+// a move chain, so each insert is held for hundreds of cycles. Each server answers with
+// data as soon as its ACK's pass verdict is out, and the client sends data that
+// acknowledges the answer as soon as the answer's verdict is out. Every answer must
+// pass on its pending check within its deadline, and the client's data must pass on
+// the answer's update. A forged ACK on the first flow's 4-tuple fails its pending check
+// and is dropped at its cookie result without a deferral. Each insert must write its
+// answer's update, and once they are written the server's ACK of the client's data must
+// hit in the table.
+bool case_pending_answer(Bench& b) {
+  Random random(2020);
+  const unsigned count = 6;
+  if (!fill_stash(b, random)) return false;
+  unsigned mismatches_before = b.mismatches;
+
+  std::vector<Flow> flows;
+  for (unsigned n = 0; n < count; ++n) {
+    Tuple tuple = search(b, random, [&](const HashResult& h) {
+      for (unsigned c = 0; c < 4; ++c)
+        if (!b.model.valid(sram_address(c >> 1, c < 2 ? h.b0 : h.b1, c & 1))) return false;
+      return true;
+    });
+    flows.push_back(make_flow(b, tuple, n % 4));
+  }
+  struct Exchange {
+    Watched ack, answer, reply, later;
+    Segment answer_segment;
+  };
+  std::vector<Exchange> exchanges(count);
+  Watched forged;
+  Watch watch;
+  for (Exchange& e : exchanges) watch.list.insert(watch.list.end(), {&e.ack, &e.answer, &e.reply});
+  watch.list.push_back(&forged);
+  watch.attach(b);
+
+  bool late_answer = injecting("answer-late");
+  std::vector<bool> answered(count, false);
+  auto answer = [&](unsigned n) {
+    Segment segment = server_data(flows[n], kJump);
+    if (injecting("answer-forged")) segment.seq += 0x80000000u;
+    exchanges[n].answer_segment = segment;
+    offer_watched(b, flows[n].server_port, segment, true, exchanges[n].answer);
+    answered[n] = true;
+  };
+  b.on_verdict = [&](unsigned port, unsigned handle, bool pass) {
+    Watched* w = watch.verdict(b, port, handle, pass);
+    if (!w || !pass) return;
+    for (unsigned n = 0; n < count; ++n) {
+      if (w == &exchanges[n].ack && !late_answer) answer(n);
+      if (w == &exchanges[n].answer) {
+        Segment reply = client_data(flows[n], kJump);
+        if (injecting("answer-reply-unacked")) reply.ack += 0x40000000u;
+        offer_watched(b, flows[n].client_port, reply, true, exchanges[n].reply);
+      }
+      if (w == &exchanges[n].ack && n == 0)
+        offer_watched(b, flows[0].client_port, injecting("answer-forgery-legit") ? client_ack(flows[0])
+                                                                                 : forged_on(flows[0]),
+                      false, forged);
+    }
+  };
+  // a retransmitted handshake ACK behind each first one makes two inserts of each flow
+  for (unsigned n = 0; n < count; ++n) {
+    offer_watched(b, flows[n].client_port, handshake_ack(flows[n]), true, exchanges[n].ack);
+    if (injecting("answer-two-inserts")) b.offer(flows[n].client_port, handshake_ack(flows[n]));
+  }
+  auto replied = [&] {
+    for (const Exchange& e : exchanges)
+      if (e.reply.key == ~0u) return false;
+    return true;
+  };
+  for (unsigned t = 0; t < 40000 && !replied(); ++t) {
+    if (late_answer)
+      for (unsigned n = 0; n < count; ++n)
+        if (!answered[n] && insert_written(b, exchanges[n].ack.key)) answer(n);
+    b.step();
+  }
+  bool drained = b.drain(100000);
+  Watch::detach(b);
+  if (!drained) return false;
+
+  // each insert's own record
+  std::vector<const TraceRecord*> written(count, nullptr);
+  for (const Retired& r : b.retired)
+    for (unsigned n = 0; n < count; ++n)
+      if (r.record.kind == OP_INSERT && r.record.key == flows[n].key && r.record.pend == exchanges[n].ack.created &&
+          exchanges[n].ack.created >= 0 && !(n == 0 && injecting("answer-insert-unseen")))
+        written[n] = &r.record;
+
+  // answers and the client's data, while the inserts were held
+  bool unheld = injecting("answer-unheld");
+  uint64_t longest_hold = 0;
+  unsigned answers_on_pending = 0, replies_on_pending = 0;
+  for (unsigned n = 0; n < count; ++n) {
+    Exchange& e = exchanges[n];
+    const PendingInsert* insert = e.ack.key == ~0u ? nullptr : insert_of(b, e.ack.key);
+    bool held = insert && insert->held && !unheld;
+    uint64_t hold = insert && insert->granted != kNever && !unheld ? insert->granted - insert->pushed : 0;
+    longest_hold = std::max(longest_hold, hold);
+    bool on_pending = e.answer.s8.size() == 1 && !e.answer.hits[0] && e.answer.passed_check() &&
+                      e.answer.checked == e.ack.created && e.ack.created >= 0 && e.answer.again.size() == 1 &&
+                      e.answer.again[0] == 3;
+    bool reply_first = e.reply.s8.size() == 1 && (e.reply.hits[0] || e.reply.passed_check()) &&
+                       e.reply.verdict == 1;
+    bool reply_pending = reply_first && e.reply.passed_check();
+    uint64_t age = e.answer.verdict_age;
+    if (inject("answer-age")) age = kVerdictBudget + 1;
+    if (on_pending) ++answers_on_pending;
+    if (reply_pending) ++replies_on_pending;
+
+    // the server side of the written entry holds the answer's end
+    bool updated = false;
+    if (written[n]) {
+      Entry entry = unpack(written[n]->entry);
+      unsigned server = 1 - flows[n].client_dir;
+      updated = entry.hi[server] == up(e.answer_segment.end());
+      if (inject("answer-update-missing")) updated = false;
+    }
+    char verdict[40] = "no verdict";
+    if (e.answer.verdict >= 0)
+      std::snprintf(verdict, sizeof verdict, "%s at age %llu", e.answer.verdict ? "pass" : "drop",
+                    (unsigned long long)age);
+    std::printf("pending answer: flow %u insert %s, granted %llu cycles after its cookie result, %s; answer %s%s, %s; "
+                "client data %s\n",
+                n, held ? "held" : "not held", (unsigned long long)hold,
+                !written[n] ? "not written" : updated ? "wrote the answer's update" : "wrote no update of the answer",
+                on_pending ? "passed on the pending entry"
+                : e.answer.deferred() ? "deferred" : "did not pass on the pending entry",
+                e.answer.discarded ? ", re-lookup discarded" : "", verdict,
+                reply_pending ? "passed on the pending entry"
+                : reply_first ? "passed in the table"
+                              : "did not pass at once");
+
+    char text[200];
+    if (e.ack.verdict != 1) b.fail("pending answer: a handshake ACK did not pass");
+    if (!held) b.fail("pending answer: an insert was not held for a stash entry");
+    if (!e.answer.s8.empty() && insert && insert->retired < e.answer.s8[0])
+      b.fail("pending answer: an insert was written before its answer reached S8");
+    if (e.answer.deferred()) b.fail("pending answer: an answer was deferred");
+    if (e.answer.discarded) b.fail("pending answer: an answer was discarded");
+    if (!on_pending) b.fail("pending answer: an answer did not pass on its first S8's pending check");
+    if (e.answer.verdict != 1) b.fail("pending answer: an answer got no pass verdict");
+    if (e.answer.verdict == 1 && age > kVerdictBudget) {
+      std::snprintf(text, sizeof text, "pending answer: an answer's verdict came at age %llu, past %u",
+                    (unsigned long long)age, kVerdictBudget);
+      b.fail(text);
+    }
+    if (!reply_first) b.fail("pending answer: the client's data behind an answer did not pass at its first S8");
+    if (!written[n]) b.fail("pending answer: an insert did not write its own pending entry");
+    else if (!updated) b.fail("pending answer: an insert wrote no update of its answer");
+  }
+  bool forged_checked =
+      forged.checks.size() == 1 && forged.checks[0] == 0 && forged.checked == exchanges[0].ack.created;
+  std::printf("pending answer: %u of %u answers passed on the pending entry, %u client segments behind them too, "
+              "longest hold %llu cycles; forged ACK %s, %s, %s\n",
+              answers_on_pending, count, replies_on_pending, (unsigned long long)longest_hold,
+              forged_checked ? "failed its pending check" : "had no failed pending check",
+              forged.deferred() ? "deferred" : "not deferred", forged.verdict == 0 ? "dropped" : "not dropped");
+  if (longest_hold < 200) b.fail("pending answer: no insert was held 200 cycles");
+  if (replies_on_pending == 0)
+    b.fail("pending answer: no client segment passed on a pending entry that an answer had updated");
+  if (!forged_checked) b.fail("pending answer: the forged ACK did not fail a pending check of its flow's entry");
+  if (forged.deferred() || forged.s8.size() != 1 || injecting("answer-forgery-deferred"))
+    b.fail("pending answer: the forged ACK was deferred");
+  if (forged.verdict != 0) b.fail("pending answer: the forged ACK was not dropped");
+  if (b.mismatches != mismatches_before) b.fail("pending answer: the trace differs from the model");
+
+  // the written entries carry both updates
+  watch.list.clear();
+  for (Exchange& e : exchanges) watch.list.push_back(&e.later);
+  watch.attach(b);
+  b.on_verdict = [&](unsigned port, unsigned handle, bool pass) { watch.verdict(b, port, handle, pass); };
+  for (unsigned n = 0; n < count; ++n) {
+    Segment segment = server_ack(flows[n]);
+    if (n == 0 && injecting("answer-later-forged")) segment.seq += 0x80000000u;
+    offer_watched(b, flows[n].server_port, segment, true, exchanges[n].later);
+  }
+  drained = b.drain();
+  Watch::detach(b);
+  if (!drained) return false;
+  for (const Exchange& e : exchanges)
+    if (e.later.verdict != 1 || e.later.s8.size() != 1 || !e.later.hits[0])
+      b.fail("pending answer: the server's ACK after an insert did not hit in the table");
   b.top->epoch_period_ms = 10000;
   return true;
 }
@@ -2589,6 +3237,7 @@ int main(int argc, char** argv) {
       {"closed_held", [&] { return case_closed_held(b); }},
       {"deferral", [&] { return case_deferral(b); }},
       {"relookup_stale", [&] { return case_relookup_stale(b); }},
+      {"pending_answer", [&] { return case_pending_answer(b); }},
       {"four_reads", [&] { return case_four_reads(b); }},
       {"flood_empty", [&] { return case_flood(b, "flood empty", 0.0, 4); }},
       {"flood_loaded_two", [&] { return case_flood(b, "flood loaded two", 0.6, 2); }},
@@ -2625,10 +3274,17 @@ int main(int argc, char** argv) {
               (unsigned long long)b.events[6], (unsigned long long)b.events[7],
               (unsigned long long)b.events[8], (unsigned long long)b.events[9],
               (unsigned long long)b.events[11]);
-  std::printf("deferred %llu (%llu from the slot), re-lookups granted %llu, hit %llu, discarded %llu; "
+  std::printf("deferred %llu (%llu from the slot, %llu of them in the cycle its occupant left), %llu misses with "
+              "every insert taken found the slot held; re-lookups granted %llu, hit %llu, discarded %llu; "
               "inserts held %llu; worst verdict age %u\n",
-              (unsigned long long)b.deferrals, (unsigned long long)b.early_deferrals, (unsigned long long)b.relookups, (unsigned long long)b.relookup_hits,
+              (unsigned long long)b.deferrals, (unsigned long long)b.early_deferrals,
+              (unsigned long long)b.slot_handovers, (unsigned long long)b.slot_held_misses,
+              (unsigned long long)b.relookups, (unsigned long long)b.relookup_hits,
               (unsigned long long)b.relookup_discards, (unsigned long long)b.inserts_held, b.worst_verdict_age);
+  std::printf("pending entries: %llu checks, %llu passed, worst %u cycles from a pass to its verdict, %llu cookie "
+              "results ignored, %llu inserts wrote one\n",
+              (unsigned long long)b.pending_checks, (unsigned long long)b.pending_passes, b.worst_check_verdict,
+              (unsigned long long)b.ignored_results, (unsigned long long)b.pending_writes);
   std::printf("discarded at S1 %llu\n", (unsigned long long)b.events[12]);
   uint64_t discards = b.discards + b.relookup_discards + (inject("counter-12") ? 1 : 0);
   if (b.events[12] != discards) {

@@ -861,6 +861,264 @@ void test_replay() {
   expect(!compare(record, replay(model, record)).empty(), "unknown kind is reported");
 }
 
+// pending entries
+TraceRecord record_of(int kind, const Segment& segment, int epoch, int pend) {
+  TraceRecord record;
+  record.kind = kind;
+  record.port = segment.port;
+  record.handle = segment.handle;
+  record.key = segment.key;
+  record.dir = static_cast<int>(segment.dir);
+  record.seq = segment.seq;
+  record.ack = segment.ack;
+  record.len = segment.len;
+  record.win = segment.win;
+  record.flags = segment.flags;
+  record.cws = 7;
+  record.epoch = epoch;
+  record.pend = pend;
+  return record;
+}
+
+// a record that agrees with the outcome in everything but its pending entry
+std::string replayed_error(FlowTable& table, TraceRecord record) {
+  OpOutcome outcome = replay(table, record);
+  record.result = outcome.result;
+  record.where = outcome.where;
+  record.entry = outcome.entry;
+  return compare(record, outcome);
+}
+
+bool reports(const std::string& text, const std::string& what) { return text.find(what) != std::string::npos; }
+
+Word72 aged(Word72 word, unsigned age) {
+  word.set_field(49, 2, age);
+  return word;
+}
+
+// A client's handshake ACK ends 200 bytes below a granule boundary and its next segment
+// crosses it, so a server segment acknowledging that data fails the fresh entry and
+// passes only once the first segment's update is in.
+struct PendingFlow {
+  Key key;
+  Candidates c;
+  Segment ack, data, answer;
+};
+
+PendingFlow pending_flow(Random& random, unsigned port, unsigned handle) {
+  PendingFlow flow;
+  flow.key = random_key(random);
+  flow.c = candidates(flow.key);
+  flow.ack = segment_for(flow.key, 0, 5 * kGranule - 300, 5000000);
+  flow.ack.port = static_cast<uint8_t>(port);
+  flow.ack.handle = static_cast<uint8_t>(handle);
+  flow.data = segment_for(flow.key, 0, 5 * kGranule - 200, 5000000);
+  flow.data.len = 1000;
+  flow.answer = segment_for(flow.key, 1, 5000000, flow.data.end());
+  return flow;
+}
+
+void test_pending_entries() {
+  Random random(17);
+  PendingFlow flow = pending_flow(random, 2, 9);
+  FlowTable table(kSeed, 7);
+  table.set_epoch(1);
+  expect(table.add_pending(0, flow.ack, 7).empty(), "first pending entry created");
+  Word72 fresh = pack(fresh_entry(flow.c.hash.tag, flow.ack, 7, 7, 1));
+  expect(table.pending().size() == 1 && table.pending().at(0).data == fresh, "pending entry holds the fresh entry");
+  expect(!window_pass(unpack(fresh), flow.answer, 7), "the answer fails the fresh entry");
+
+  // a passing check updates the pending entry with the lookup's epoch and nothing else
+  PendingCheck check = table.pending_check(0, flow.data, 2);
+  Word72 first = pack(window_update(unpack(fresh), flow.data, 7, 2));
+  expect(check.pass && check.aged && check.entry == first && check.error.empty(), "first check passes");
+  expect(table.pending().at(0).data == first && unpack(first).age == 2, "entry updated with the lookup's epoch");
+  expect(table.occupancy() == 0 && table.stash_occupancy() == 0, "no slot or stash entry written");
+  expect(table.counters.lookups == 0 && table.counters.hits == 0, "no counter moved");
+  expect(compare_check(check, true, first).empty(), "matching check compares equal");
+
+  // a second check sees the first one's update
+  check = table.pending_check(0, flow.answer, 3);
+  Word72 second = pack(window_update(unpack(first), flow.answer, 7, 3));
+  expect(check.pass && check.entry == second && table.pending().at(0).data == second,
+         "second check passes on the updated entry");
+
+  // a failing check leaves the entry as it was
+  Segment forged = flow.answer;
+  forged.ack += 0x40000000u;
+  check = table.pending_check(0, forged, 0);
+  expect(!check.pass && check.aged && check.entry == second && table.pending().at(0).data == second,
+         "failing check changes nothing");
+  expect(compare_check(check, false, second).empty(), "failing check compares equal");
+
+  // the INSERT writes the updated data with its own epoch as age
+  TraceRecord record = record_of(OP_INSERT, flow.ack, 1, 0);
+  Word72 written = aged(second, 1);
+  record.result = RES_INSERTED;
+  record.where = 0;
+  record.entry = written;
+  OpOutcome outcome = replay(table, record);
+  expect(compare(record, outcome).empty(), "insert of the updated entry: " + compare(record, outcome));
+  expect(outcome.pend == 0 && table.word(flow.c.address[0]) == written && table.valid(flow.c.address[0]),
+         "updated entry in slot 0");
+  expect(written != pack(fresh_entry(flow.c.hash.tag, flow.ack, 7, 7, 1)), "not the entry built afresh");
+  expect(table.pending().empty(), "pending entry left at its insert");
+  expect_equal(table.counters.inserts, 1ull, "insert counted");
+
+  // An insert that finds its key becomes an update of the slot, and its pending data,
+  // updated or not, is dropped.
+  table.add_pending(1, flow.ack, 7);
+  check = table.pending_check(1, flow.data, 1);
+  expect(check.pass, "check of a second entry of the flow passes");
+  Word72 slot = table.word(flow.c.address[0]);
+  outcome = table.insert(flow.ack, 7, 1);
+  expect(outcome.result == RES_HIT && outcome.where == 0 && outcome.pending_error.empty() &&
+             outcome.entry == pack(window_update(unpack(slot), flow.ack, 7, 1)) &&
+             table.word(flow.c.address[0]) == outcome.entry,
+         "insert finding its key updates the slot");
+  expect(table.pending().empty() && table.occupancy() == 1 && table.counters.inserts == 1,
+         "its pending data dropped and no second entry");
+
+  // the age of an entry that no check has passed is not compared
+  FlowTable young(kSeed, 7);
+  young.set_epoch(2);
+  young.add_pending(0, flow.ack, 7);
+  check = young.pending_check(0, forged, 0);
+  expect(!check.pass && !check.aged, "a failed first check leaves the age undefined");
+  expect(compare_check(check, false, aged(fresh, 3)).empty(), "any age of an unchecked entry compares equal");
+
+  // the server scale counts as it was at the creation
+  FlowTable scale(kSeed, 3);
+  scale.set_epoch(1);
+  scale.add_pending(0, flow.ack, 7);
+  scale.set_server_wscale(7);
+  outcome = scale.insert(flow.ack, 7, 0);
+  expect(outcome.entry == pack(fresh_entry(flow.c.hash.tag, flow.ack, 7, 3, 1)) &&
+             outcome.entry != pack(fresh_entry(flow.c.hash.tag, flow.ack, 7, 7, 1)),
+         "server scale of the creation");
+
+  // a learning miss's entry has cws 14
+  FlowTable learn(kSeed, 7);
+  learn.set_epoch(2);
+  expect(learn.add_pending(0, flow.ack, kLearnScale).empty(), "learning pending entry created");
+  outcome = learn.learn_insert(flow.ack, 0);
+  expect(outcome.result == RES_INSERTED && outcome.pend == 0 && outcome.pending_error.empty() &&
+             outcome.entry == pack(fresh_entry(flow.c.hash.tag, flow.ack, 14, 7, 2)),
+         "learned entry from the pending data");
+
+  // a flush leaves pending entries alone, a table reset empties them
+  learn.add_pending(1, flow.ack, 7);
+  learn.flush();
+  expect(learn.pending().size() == 1, "flush keeps pending entries");
+  learn.clear();
+  expect(learn.pending().empty() && learn.add_pending(0, flow.ack, 7).empty(), "serials start again after a clear");
+
+  // without pending entries an insert is what it always was
+  FlowTable plain(kSeed, 7), named(kSeed, 7);
+  plain.set_epoch(1);
+  named.set_epoch(1);
+  OpOutcome before = plain.insert(flow.ack, 7);
+  named.add_pending(0, flow.ack, 7);
+  outcome = named.insert(flow.ack, 7, 0);
+  expect(before.result == RES_INSERTED && before.pend == -1 && before.pending_error.empty() &&
+             before.entry == pack(fresh_entry(flow.c.hash.tag, flow.ack, 7, 7, 1)) && before.entry == outcome.entry,
+         "insert with no pending entry builds the fresh entry");
+}
+
+void test_pending_errors() {
+  Random random(18);
+  PendingFlow flow = pending_flow(random, 1, 4);
+  PendingFlow other = pending_flow(random, 3, 6);
+  auto fresh_table = [&](FlowTable& table) {
+    table.clear();
+    table.set_epoch(1);
+    table.add_pending(0, flow.ack, 7);
+    table.add_pending(1, other.ack, 7);
+  };
+  FlowTable table(kSeed, 7);
+  std::string error;
+
+  // creation out of order
+  fresh_table(table);
+  error = table.add_pending(3, flow.ack, 7);
+  expect(reports(error, "created where serial 2 was next"), "skipped serial reported: " + error);
+  error = table.add_pending(3, flow.ack, 7);
+  expect(reports(error, "one of that serial is held"), "serial created twice reported: " + error);
+  fresh_table(table);
+  error = table.add_pending(2, flow.ack, 7);
+  expect(error.empty(), "next serial accepted: " + error);
+
+  // checks: the right entry, one the model does not hold, another flow's entry
+  fresh_table(table);
+  PendingCheck check = table.pending_check(0, flow.data, 1);
+  expect(check.error.empty() && check.pass && compare_check(check, true, check.entry).empty(),
+         "check of the right entry");
+  error = compare_check(table.pending_check(7, flow.data, 1), false, Word72());
+  expect(reports(error, "pending check of entry 7, which the model does not hold"), "unknown serial: " + error);
+  error = compare_check(table.pending_check(1, flow.data, 1), false, table.pending().at(1).data);
+  expect(reports(error, "pending check of entry 1 with b0"), "another flow's entry: " + error);
+
+  // a check traced with the wrong pass or entry
+  fresh_table(table);
+  check = table.pending_check(0, flow.data, 1);
+  error = compare_check(check, false, check.entry);
+  expect(reports(error, "pass 0 expected 1"), "pass flipped: " + error);
+  Word72 off = check.entry;
+  off.low ^= 1u << 11;
+  error = compare_check(check, true, off);
+  expect(reports(error, "pending entry"), "one entry bit off: " + error);
+  error = compare_check(check, true, aged(check.entry, 2));
+  expect(reports(error, "pending entry"), "wrong age after a pass: " + error);
+  fresh_table(table);
+  Segment forged = flow.answer;
+  forged.ack += 0x40000000u;
+  check = table.pending_check(0, forged, 1);
+  off = check.entry;
+  off.low ^= 1u;
+  error = compare_check(check, false, off);
+  expect(reports(error, "pending entry"), "one bit off an unchecked entry: " + error);
+
+  // inserts: the right entry, one the model does not hold, another flow's, the wrong scale
+  fresh_table(table);
+  error = replayed_error(table, record_of(OP_INSERT, flow.ack, 1, 0));
+  expect(error.empty(), "insert of its own entry compares equal: " + error);
+  fresh_table(table);
+  error = replayed_error(table, record_of(OP_INSERT, flow.ack, 1, 9));
+  expect(reports(error, "pending entry 9 written, but the model holds no such entry"),
+         "insert of unknown serial: " + error);
+  fresh_table(table);
+  error = replayed_error(table, record_of(OP_INSERT, flow.ack, 1, 1));
+  expect(reports(error, "pending entry 1 written, but its b0 and tag are") &&
+             reports(error, "created for port 3 handle 6"),
+         "insert of another flow's entry: " + error);
+  fresh_table(table);
+  TraceRecord scaled = record_of(OP_INSERT, flow.ack, 1, 0);
+  scaled.cws = 5;
+  error = replayed_error(table, scaled);
+  expect(reports(error, "its client scale is 7, the insert's 5"), "insert of another scale: " + error);
+  fresh_table(table);
+  error = replayed_error(table, record_of(OP_INSERT, flow.ack, 1, -1));
+  expect(reports(error, "the insert names no pending entry, but 2 were created"), "insert naming none: " + error);
+  fresh_table(table);
+  error = replayed_error(table, record_of(OP_LEARN, flow.ack, 1, 0));
+  expect(reports(error, "its client scale is 7, the insert's 14"), "learn of a cookie's entry: " + error);
+  table.clear();
+  table.add_pending(0, flow.ack, kLearnScale);
+  error = replayed_error(table, record_of(OP_LEARN, flow.ack, 1, 0));
+  expect(error.empty(), "learn of its own entry compares equal: " + error);
+
+  // other kinds name none
+  fresh_table(table);
+  error = replayed_error(table, record_of(OP_LOOKUP, flow.data, 1, 0));
+  expect(reports(error, "a LOOKUP names pending entry 0"), "LOOKUP naming an entry: " + error);
+  error = replayed_error(table, record_of(OP_MOVE, flow.ack, 1, 1));
+  expect(reports(error, "a MOVE names pending entry 1"), "MOVE naming an entry: " + error);
+  expect(table.pending().size() == 2 && table.pending().at(0).data == pack(fresh_entry(flow.c.hash.tag, flow.ack, 7, 7, 1)),
+         "LOOKUP and MOVE records left the pending entries alone");
+  error = replayed_error(table, record_of(OP_LOOKUP, flow.data, 1, -1));
+  expect(error.empty(), "LOOKUP naming none compares equal: " + error);
+}
+
 // frames
 void test_frames() {
   const char* check = "123456789";
@@ -1109,6 +1367,8 @@ int main(int argc, char** argv) {
   runner.run("move rules", test_move_rules);
   runner.run("scrub, flush, learn", test_scrub_flush_learn);
   runner.run("trace replay", test_replay);
+  runner.run("pending entries", test_pending_entries);
+  runner.run("pending entry errors", test_pending_errors);
   runner.run("frames", test_frames);
   runner.run("legitimate traffic passes", test_property);
   runner.run("forced tag collision", test_tag_collision);

@@ -16,13 +16,13 @@ counts it expects.
 
 | Target | Cases | In CI | Wall time |
 |---|---|---|---|
-| `make tb-short` | short-a, short-b, short-c, short-d, short-overflow, capture, queues, deadline, in-phase, control, aging-admission, two processes at a time | yes | see the README's Status |
+| `make tb-short` | short-a, short-b, short-c, short-d, short-overflow, capture, queues, deadline, in-phase, control, aging-admission, held-late-pass, two-move-chain-answer, three-move-chain-answer, two processes at a time | yes | see the README's Status |
 | `make tb-long` | long-a, capture-shed | no | about 3.5 min |
 | `make tb-in-phase` | in-phase with 10 ms of line rate (`TB_IN_PHASE_MS`) | no | about 80 s |
-| `make tb-seen-to-fail` | smoke, capture, deadline and short-b with each injected fault, runner failure paths | no | about 30 min on a loaded machine |
+| `make tb-seen-to-fail` | smoke, capture, deadline, short-b and aging-admission with each injected fault, runner failure paths | no | about 30 min on a loaded machine |
 | `make tb-full` | full, line rate on all eight ports, 100 ms | no | see runs/tb_full.md |
 | `make tb-full-loaded` | full-loaded, a fill to the rated 314,573 flows, then 10 ms at line rate | no | about 27 min, see runs/tb_full.md |
-| `make tb-findings` | held-late-pass, three-move-chain-answer and two-move-chain-answer on seeds 1 to 3, failing while any run fails (Open findings) | no | about 4 min |
+| `make tb-held-seeds` | held-late-pass, two-move-chain-answer and three-move-chain-answer on seeds 1 to 3, failing while any run fails | no | about 3 min |
 | `make tb-gate` | smoke on the synthesized netlist | no | see below |
 | `make tb-4state` | Icarus, every control output known after reset | no | 30 s |
 | `make tb-coverage` | tb-short's cases with line coverage, bar 90 % of rtl/ | no | about 3 min |
@@ -46,9 +46,9 @@ them up. A case that crashes, times out or ends without that line counts as fail
 | in-phase | the design review's DR-17 load: in-phase-fill, in-phase-line-rate (see Frame deadline), 0.5 ms in tb-short |
 | control | watchdog-lapse-core-reset and watchdog-lapse-card-reset (a lapsed watchdog stays lapsed across the reset, STATUS[4] and the relay pins, after one and after two WATCHDOG writes), watchdog-period-core-reset (a 1 ms period survives a core reset 0.3 ms in), watchdog-period-zero (relay pins sampled at every evaluation), secret-first-commit (zero-secret cookies fail before and after the first commit following a core reset, the first pair passes as previous after the second), oversize-abort-count (port counters 10 and 11 of a cut-through oversize SYN), transmit-reset-cut (eight transmit resets stepped 5 ns against clk125, each cut frame counted in port counter 11 and not in 10) and card-reset-cut (a card reset while every port sends), each cut frame ending in one byte time of TX_ER |
 | aging-admission | five-inserts-answer, held-insert-answer, closed-nine, aging-epoch, held-in-time (see Aging and held inserts) |
-| held-late-pass | five-inserts-answer, held-insert-answer, held-insert-late-pass, outside CI (`make tb-findings`) |
-| three-move-chain-answer | nine handshake ACKs at one instant into full bucket pairs whose inserts each start a chain of three moves, each followed by its server's answer and a client reply that needs the answer's update, outside CI (`make tb-findings`); the case fails if the ninth insert is not held past its answer's age limit |
-| two-move-chain-answer | the same with chains of two moves, the input of a defect report; the hold ages are printed, not required, outside CI (`make tb-findings`) |
+| held-late-pass | five-inserts-answer, held-insert-answer, held-insert-late-pass (see Aging and held inserts) |
+| three-move-chain-answer | nine handshake ACKs at one instant whose held inserts start chains of three moves, each server's answer and a client reply that needs the answer's update (see Answers behind chains of moves) |
+| two-move-chain-answer | the same with chains of two moves, whose hold is printed and not required |
 | long-a | connection-flood over 3 ms |
 | smoke | a flow per link, a few frames each way, forged ACKs, ID, counters, relay drop |
 | full | line rate on all ports, 64-byte frames, 90 % forged ACKs |
@@ -215,10 +215,12 @@ Recorded runs on the RTL of commit 2dca6aa, seeds 1 to 3 (runs/shed_bound.md):
 
 A valid cookie's pass, and a learning pass, leaves the engine when the cookie check
 ends, as a drop does, and the flow's insert is pending from then until its write-back
-at S8. A miss whose own cookie fails outside a learning interval, and which meets a
-pending insert of its b0 and tag, gets no verdict. It goes back into the insert queue
-as a re-lookup and reaches S8 again, as a LOOKUP of the same port and handle, behind
-every entry that was ahead of it. The engine reports the deferral as `again` in its
+at S8, holding the entry it will write. A first miss that meets exactly one pending
+insert of its b0 and tag, not yet taken at S1, is checked against that entry (see
+Pending checks below). Any other miss whose own cookie fails outside a learning
+interval, and which meets a pending insert of its b0 and tag, gets no verdict. It goes
+back into the insert queue as a re-lookup and reaches S8 again, as a LOOKUP of the same
+port and handle, behind every entry that was ahead of it. The engine reports the deferral as `again` in its
 cookie result. `tb/tb_top.sv` reports every verdict on the engine's bus, every insert
 and re-lookup that S1 takes from the insert queue, every re-lookup discarded at the
 queue head, and the engine's reset. Ages are taken from the frame's allocation, which
@@ -245,7 +247,8 @@ from the cookie results and the S8 retirements, with b0 and tag from the referen
 model's hash of the key at S8. The engine compares a miss with the inserts pending in
 the cycle after its write-back (specification, Verdicts). An insert whose cookie result
 came before the miss's write-back, and whose own write-back comes after it, was pending
-in that cycle, so the miss must be deferred. The specification makes an insert pending
+in that cycle, so the miss must be checked against its entry or deferred. S1 had taken
+such an insert when its take came no later than the miss's write-back. The specification makes an insert pending
 from the cycle after its cookie result and lets an insert that became pending after the
 miss defer a miss that did not need it. An insert whose cookie result came in the very
 cycle of the miss's write-back is therefore pending in the compare cycle, and such a
@@ -259,11 +262,42 @@ testbench of commit 7dc8e6d).
 A miss whose matching inserts had all been taken at S1 by the cycle after its
 write-back goes round at once from the engine's one-entry re-lookup slot, without its
 cookie result, which the engine then reports with `again` equal to 2 and ignores. The
-scoreboard checks that such a miss met at least one insert of its b0 and tag pending
-after its write-back, that every such insert had been taken by then, that the ignored
-result gives no verdict and no insert while still counting in engine counter 3 or 4,
-and that the slot's take or discard, which `tb_top.sv` reports apart from the queue's,
-follows the rules above.
+slot holds one such miss from its S9 until S1 takes or discards it. A miss finds the
+slot free at its S9 when no miss holds it, and also when the miss that holds it is
+taken or discarded in that very cycle. A miss that finds the slot held is decided as
+if an insert were still to come: it is deferred into the insert queue unless its own
+cookie passes. The scoreboard keeps the slot's occupants from the takes and discards,
+which `tb_top.sv` reports apart from the queue's, and checks that:
+
+* a first miss whose matching inserts had all been taken goes round from the slot,
+  whatever its cookie, when the slot was free at its S9;
+* a miss that goes round met at least one insert of its b0 and tag pending after its
+  write-back, every such insert had been taken by then, and the slot was free at its
+  S9;
+* the ignored result gives no verdict and no insert while still counting in engine
+  counter 3 or 4, and the slot's take or discard follows the rules above.
+
+An insert whose cookie result came in the very cycle of the miss's write-back leaves
+the slot's use open, as it leaves the deferral open. The case summary counts the misses
+sent round in the cycle in which the slot's occupant left it, and the misses with every
+insert taken that found the slot held. The flow engine unit testbench checks the same
+rule from the slot's takes and discards, which it reads before each clock edge, and its
+injections slot-held and slot-unused in `make flow-seen-to-fail` show both checks
+failing.
+
+On the RTL of commit 3f41581, with the testbench of commit 793305c, tb-short on seed 1
+deferred 19 misses, all of them from the slot and one (in held-late-pass) in the cycle
+its occupant left it, and no miss found the slot held. With the unit testbench of commit
+e1b236c, `make flow-test` sent 45 misses round from the slot, 7 of them in such a cycle,
+and 1 miss found the slot held. On the RTL of commit 8c7cbdb, where a miss took the slot
+only when it was empty, the first check fails on real traffic, and the second is seen
+to fail only through its injection (Seen to fail). With the testbench of commit f444024,
+held-late-pass fails on seed 1 with `the cookie result of frame 580 (port 2, ...) was
+acted on (again 1), but its miss had all 1 inserts of its b0 and tag taken at S1 and
+found the re-lookup slot free at its S9 (frame 579 (port 1, ...) left it in that
+cycle)`, which is the answer of set 6 (Aging and held inserts), while seeds 2 and 3
+pass. The deferral case of the unit testbench fails on seven misses of port 0 in the
+same way (`make flow-test`, 22 passed, 1 failed).
 
 A frame whose re-lookup is discarded, or that is resolved while its re-lookup still
 waits, is resolved late by the late policy: counter 15, counter 7 and drop reason 9 when
@@ -277,6 +311,64 @@ the insert queue carries. In tb-short on seed 1 (RTL of commit 7d5eef0, testbenc
 7dc8e6d) 11 misses were deferred (2 in short-b, 1 in capture, 8 in aging-admission), 4
 re-lookups were granted at ages 67 to 106 and 7 discarded, all of them in the two
 held phases, and the oldest verdict left the engine at age 176 (deadline).
+
+## Pending checks
+
+The engine builds the entry of every pending insert from the segment at its cookie
+result, as the insert used to build its fresh entry at S8, and `ackf_cookie_result`
+names it by a serial counted from the engine's reset. A first miss that met exactly one
+pending insert of its b0 and tag, which S1 had not taken, is window-checked against that
+entry after S9, and `ackf_pend_check` reports the serial, the result and the entry after
+the check. A pass is the miss's verdict and updates the entry, and the insert then
+writes the entry with its own epoch as age. The miss's cookie result is ignored and
+reported with `again` equal to 3. A miss that fails is an ordinary miss.
+
+The scoreboard builds the same entry in the model at the cookie result, replays every
+check there and compares the result and the entry, its age field only once a check has
+passed, since no check sets the age before that. It also checks that:
+
+* a cookie result creates an entry exactly when it is neither deferred nor ignored and
+  its cookie passes or a learning interval is open, with the serials in order;
+* a check comes only for a first miss that waits for its cookie result, names the entry
+  of its one matching insert not yet taken, and comes before that insert reaches S8;
+* a passing miss gets exactly one verdict, a pass on the engine's bus after its check and
+  before its cookie result, and the ignored result gives no verdict and creates no entry
+  while still counting in engine counter 3 or 4;
+* a failing miss is decided by its cookie result and is never deferred;
+* every insert writes the entry that its own cookie result created;
+* a first miss that met exactly one matching insert not yet taken and had no check
+  fails, deferred or not.
+
+The last rule keeps every lookup checked against every earlier update: a miss that came
+too early for an insert is either checked against that insert's entry or, with two
+matching inserts or with its inserts already taken, deferred. The engine's serials
+restart at its reset and the model's at the case's clear of the model table, which need
+not come together, so the scoreboard maps one onto the other. The return of a passing
+miss's insert-queue reservation is not observed.
+
+In tb-short on seed 1 (RTL of commit 8c7cbdb) 2 misses pass a pending check, the ninth
+answer of held-insert-answer and that of three-move-chain-answer, and none fails one.
+With held-late-pass and two-move-chain-answer added (RTL of commit 3f41581, testbench
+of commit 793305c) 5 pass and none fails: one in aging-admission, two in held-late-pass
+and one in each chain case.
+A copy of three-move-chain-answer that also sends a forged ACK on the ninth flow's
+4-tuple right behind its answer showed the failing path on seed 1: the ACK's check
+failed against the entry the answer had updated, and the ACK was dropped at its cookie
+result without a deferral, with every check passing.
+
+The checks have injections of their own, run by hand on three-move-chain-answer, seed
+1, each of which failed the case with its check's message on the testbench of the
+commit that added them:
+
+| Injection | Check that must fire |
+|---|---|
+| pending-serial | a created serial one higher: the serials in order |
+| pending-uncreated | no entry reported for a passing cookie result: an entry for every pass |
+| pending-insert | an insert's entry taken as one higher: the insert writes its own entry |
+| pending-ineligible | the checked miss's insert taken as already taken at S1: a check only for one untaken insert |
+| pending-entry | one bit of a checked entry flipped: the entry against the model |
+| pending-verdict | a passing miss's verdict taken as a drop: the pass verdict after the check |
+| pending-missed | a miss with no matching insert judged as having one untaken: a check for every such miss |
 
 ## Aging and held inserts
 
@@ -379,6 +471,44 @@ no queue order would save it.
 | 3 | held-insert-answer | 276, 216, 253, 262, 307 | 4 | 109, 100, 102, 111 | none |
 | 3 | held-insert-late-pass | 275, 253, 261, 267, 314 | 5 | 107, 100, 101, 120 | set 8 |
 
+On the RTL of commit 8c7cbdb the ninth set's answer misses at S8 while its insert still
+waits for a stash entry, is checked against that insert's pending entry and passes there,
+in both phases on seeds 1 to 3. The other deferred answers met an insert that S1 had
+already taken and went round as before. held-insert-answer passes on seeds 1 to 3 and
+held-insert-late-pass on seeds 2 and 3. On seed 1 held-insert-late-pass still fails with
+the answer of set 6 on port 2 (handle 129). Its own insert (port 6, handle 188) was taken
+at S1 at 4462.126 us and reached S8 at 4462.726 us, and the answer missed at S8 in
+between, at 4462.460 us, so there was nothing to check it against and it was deferred.
+In the cycle of its check the re-lookup slot still held the answer of set 5, which was
+taken from the slot in that same cycle, so the answer went into the insert queue behind
+the held insert of set 8 (port 0, handle 170). That insert was taken at 4464.020 us, at
+age 352, and the re-lookup was discarded at age 215. The answer left by the late policy
+and counted in port 2's counter 15 and in engine counter 12 (`ACKF_WATCH_QUEUE=1`).
+Under the reset policy it would have been dropped.
+
+| Seed | Phase, RTL 8c7cbdb | Held inserts, grant ages | Answers passed on a pending entry | Answers deferred | Re-lookups granted (ages) | Discarded |
+|---|---|---|---|---|---|---|
+| 1 | held-insert-answer | 215, 252, 274, 211, 302 | set 8 | 2 | 101, 108 | none |
+| 1 | held-insert-late-pass | 275, 253, 261, 267, 352 | set 8 | 4 | 108, 99, 101 | set 6 |
+| 2 | held-insert-answer | 274, 213, 252, 266, 314 | set 8 | 3 | 107, 100, 101 | none |
+| 2 | held-insert-late-pass | 261, 216, 220, 253, 306 | set 8 | 2 | 107, 100 | none |
+| 3 | held-insert-answer | 276, 216, 253, 262, 307 | set 8 | 3 | 109, 100, 102 | none |
+| 3 | held-insert-late-pass | 260, 266, 219, 253, 310 | set 8 | 3 | 100, 108, 100 | none |
+
+On the RTL of commit 3f41581 a miss may take the slot in the cycle in which its occupant
+is taken or discarded, and from the commit after 0782609 only in the cycle in which it is
+taken, because the discard term made the slot's wide enable miss core_clk. On seed 1 the answer of set 6 now goes round from the slot in
+the very cycle in which the answer of set 5 is taken from it, its re-lookup is granted
+at age 100 and it passes. With the testbench of commit f444024 held-late-pass passes on
+seeds 1 to 3 and now runs in tb-short. held-insert-answer gives the same figures as on
+8c7cbdb.
+
+| Seed | Phase, RTL 3f41581 | Held inserts, grant ages | Answers passed on a pending entry | Answers deferred | Re-lookups granted (ages) | Discarded |
+|---|---|---|---|---|---|---|
+| 1 | held-insert-late-pass | 275, 253, 261, 267, 352 | set 8 | 4 | 108, 99, 100, 101 | none |
+| 2 | held-insert-late-pass | 261, 216, 220, 253, 306 | set 8 | 2 | 107, 100 | none |
+| 3 | held-insert-late-pass | 260, 266, 219, 253, 310 | set 8 | 3 | 100, 108, 100 | none |
+
 In held-in-time every chain is one move, so the first stash entry comes back about
 one move sooner. Its burst flows are random tuples found with the model's hash, not
 colliding sets. Two flows X of other pairs share the burst flow's b0 and fill it
@@ -477,6 +607,92 @@ held-insert-late-pass it fired the flow check of held-insert-answer on seed 1
 is not in the table`). admission-ack-latency adds 4 us to one ACK's time from its last
 byte to its end on the transmit pins, and it fired the 4 us check of
 five-inserts-answer and of held-insert-late-pass on seed 1.
+
+## Answers behind chains of moves
+
+The cases two-move-chain-answer and three-move-chain-answer hold inserts for a stash
+entry on a table laid out with a random hash seed, and check that every server's answer
+and the client's next segment find the flow. Each starts from power-up with random
+HASH_SEED0 to 7, a random secret committed with its slot, FILTER_EN set, POLICY at its
+reset value 0x23 (late frames dropped), every port up and EPOCH_PERIOD 0, so that every
+flow keeps the same age. Nine new flows N, one per port and the ninth on port 0 right
+behind the first, each find their four slots taken by flows of other pairs: two flows X
+whose bank-0 bucket is b0(N), and two flows Y whose bank-1 bucket is b1(N), each sent to
+bank 1 because two flows W had filled its own bank-0 bucket first. Every W is opened
+first and then the X and Y flows, by one valid handshake ACK every 1.2 us, and all of
+them are in the table before the burst.
+
+With equal ages the victim is the first slot in circular order from the new tag's bits
+1:0. In two-move-chain-answer every N has tag bit 1 set, so its victim is a Y, which
+moves to its own full bank-0 bucket and displaces a W, which moves on into its free
+bank-1 bucket. In three-move-chain-answer tag bit 1 is clear, so the victim is the X in
+slot tag[0] of bank 0, whose own bank-1 bucket holds two more Y flows, each behind two
+W, and every chain takes one move more. A copy of the model table plays each insert with
+its chain before the first frame is sent, and a draw whose play is not such a chain is
+drawn again (16 draws at most). The play is repeated on the live table after the opens,
+in burst order.
+
+The nine handshake ACKs (64 bytes) arrive at one instant. Each server answers as soon as
+its ACK has left the card, and each client sends 4 bytes as soon as the answer has left.
+The server's initial sequence number of every N lies at most 6 bytes below a granule edge
+and its answer carries just enough data to cross it, so the client's segment, which
+acknowledges that data, passes C3 only on the entry that the answer updated. The model
+copy confirms this before the burst.
+
+| Checked | |
+|---|---|
+| set-up | every burst flow's four slots taken by an open pair of one age after the opens, and each insert's chain of two or three moves with no eviction in the model's play |
+| traffic | every ACK and every answer passes within 4 us of its last byte, every client segment hits, and nothing is resolved late (engine counter 12 and port counter 15 of every port unchanged), every counter against the model |
+| chains | each insert's chain in the trace has the length of the play and evicts nothing, and engine counter 6 rises by the play's moves and counter 7 not at all |
+| hold, three-move-chain-answer only | at least one answer missed at S8 before its flow's insert was taken at S1 and was older than LOOKUP_DISCARD_AGE (124 cycles) at that take |
+
+The hold check keeps three-move-chain-answer from passing on a burst that holds no
+insert long enough to matter. An answer that misses behind an insert taken at S1 before
+the answer is 124 cycles old is granted in time as a re-lookup on any engine.
+two-move-chain-answer keeps its original input, whose chains of two moves never hold
+an insert that long. It checks the traffic: all nine ACKs and every answer pass within
+4 us of their last byte, each client's segment passes on the answer's update, and
+engine counter 12 and port counter 15 stay at 0. It prints the hold without requiring
+it. Both cases print for each set the insert's grant
+age at S1 and its wait from the cookie result, the chain's length and the answer's age
+at its insert's take, and a summary line with the grant ages and the ninth answer's age
+at its insert's take.
+
+| Case, RTL | Seed | Insert grant ages (cycles after the cookie result) | Ninth answer's age at its insert's take | Result |
+|---|---|---|---|---|
+| two-move, 0662d33 | 1 | 88 (3), 92 (2), 96 (2), 100 (2), 187 (85), 191 (85), 195 (85), 199 (85), 254 (167) | 83 | failed the hold check that it then had, and nothing else; the ninth answer passes on its re-lookup |
+| two-move, 0662d33 | 2 | 89 (2), 93 (2), 97 (2), 101 (2), 187 (84), 191 (84), 194 (84), 199 (84), 256 (171) | 87 | the same |
+| two-move, 0662d33 | 3 | 89 (3), 93 (2), 96 (2), 101 (2), 188 (86), 193 (86), 196 (86), 201 (86), 255 (169) | 86 | the same |
+| two-move, 8c7cbdb | 1 to 3 | as on 0662d33 | 83, 87, 86 | passes with the testbench of commit f444024 (it failed the hold check before), the ninth answer passing on its pending entry |
+| two-move, 3f41581 | 1 to 3 | as on 0662d33 | 83, 87, 86 | passes, as on 8c7cbdb |
+| three-move, 0662d33 | 1 | 97 (2), 101 (2), 255 (152), 263 (156), 271 (160), 279 (164), 89 (2), 93 (2), 369 (283) | 190 | the ninth answer's re-lookup discarded, the answer dropped late and no client segment sent, engine counter 12 and port 4's counter 15 up by one (5 failures) |
+| three-move, 0662d33 | 2, 3 | 97, 101, 253, 261, 269, 277, 88, 93, 366 (280) on seed 2, the same within a cycle on seed 3 | 188 | the same |
+| three-move, 8c7cbdb | 1 to 3 | as on 0662d33 | 190, 188, 188 | passes, the ninth answer passes on its pending entry at age 91, 89 and 89, and its client's segment hits |
+| three-move, 3f41581 | 1 to 3 | as on 0662d33 | 190, 188, 188 | passes, as on 8c7cbdb |
+
+Every chain had its expected length, two or three moves, with no eviction. The runs on
+RTL 0662d33 used the testbench of commit 683d96f, which has the cases before the
+scoreboard followed the pending check, and the current testbench cannot run that engine,
+which reports no pending entries. The runs on 8c7cbdb and 3f41581 marked as passing used
+the testbench of commit f444024 (the hold printed for two moves), the other runs on
+8c7cbdb the testbench that added this section. With chains of two moves the first four
+chains end about 85 cycles after the burst's cookie results, the next four inserts are
+granted then, and the ninth waits for the fifth chain, about 170 cycles after its own
+cookie result. Its answer comes only after its ACK has left the card, behind the first
+ACK on port 0, so the answer is 83 to 87 cycles old at the take, and the released engine
+grants its re-lookup in time (at age 91 on seed 1). A third move holds the ninth insert
+about 115 cycles longer. three-move-chain-answer is therefore the case that fails on
+0662d33, and both cases run in tb-short, each in 12 to 18 s on the shared build machine.
+
+Each of the case's own checks has an injection, run by hand on three-move-chain-answer,
+seed 1, and each failed the case with its check's message:
+
+| Injection | Check that must fire |
+|---|---|
+| chain-reply | every draw's client segment taken as passing without the answer: no draw of 16 gives a segment that needs its answer |
+| chain-predict | one more move in the play on the live table: the set-up check |
+| chain-moves | one more move in the first set's traced chain: the chain check, with engine counter 6 |
+| chain-unheld | every answer taken as 124 cycles old at its insert's take: the hold check |
 
 ## Speed
 
@@ -588,6 +804,7 @@ unknown case and a simulator that dies with a signal.
 | hit-drop | one hit's verdict taken as a drop: a drop only in the cycle after a cookie result |
 | deferred-verdict | one hit's frame taken as deferred: no verdict while a re-lookup waits |
 | defer-missed | one miss with no pending insert of its b0 and tag taken as having one: the deferral a pending insert requires |
+| slot-missed | one miss with no pending insert taken as having all of them taken and the re-lookup slot free: the slot for such a miss |
 | queue-order | one insert take reported with its port flipped: the insert queue's order |
 | insert-grant-lost | one insert take not reported: an insert at S8 only after its take |
 
@@ -640,6 +857,7 @@ grants both re-lookups (seed 1), which is what these injections need.
 | relookup-resolved | one re-lookup's frame taken as resolved: the re-lookup before its frame is resolved |
 | relookup-stuck | one re-lookup left in the insert queue at the phase's end: every re-lookup granted or discarded |
 | insert-order | one insert at S8 taken as behind an older pending insert: inserts retiring in cookie-result order |
+| slot-held | one miss sent round from the re-lookup slot judged as having found it held: the slot only when free at the miss's S9 |
 | early-untaken | one miss sent round from the re-lookup slot judged as having a matching insert not yet taken: the slot only behind inserts already taken at S1 (fires in aging-admission) |
 
 Recorded run: 53 passed, 0 failed (four control runs, 14 smoke, 18 capture, three
@@ -652,7 +870,14 @@ defer-twice, defer-unwarranted and relookup-head were not caught there until the
 checks took them too. After that change each of the three, and the short-b control run,
 was run by hand on short-b and failed or passed as it must, and early-untaken failed
 aging-admission. `make tb-seen-to-fail` on the testbench of 24cf5e8 then gave 55 passed,
-0 failed.
+0 failed. On the RTL of commit 8c7cbdb (pending check) with the testbench of a570be5 it
+gave 55 passed, 0 failed again, in 18 min 18 s beside a tb-short run. Every deferral of
+short-b and aging-admission there goes round from the re-lookup slot, so the queue
+path's checks are still shown failing only through the slot's. slot-missed and
+slot-held came with the testbench of commit 666bbe2. With the testbench of f444024 on
+the RTL of 3f41581 each was run by hand on seed 1 beside the control runs of smoke and
+short-b, which passed, and each failed its case with its check's message alone. The whole target was not run again
+after they were added.
 
 The checks of the overload phases and of aging-admission have injections of their
 own, run by hand outside `make tb-seen-to-fail`. `--inject=name@phase` limits an
@@ -710,16 +935,43 @@ These are disagreements between the RTL and the requirements, the specification 
 the interface description that the testbench reports as failures. The cases keep
 failing until the RTL or the documents change. The flow engine unit testbench keeps
 its findings out of `make flow-test`, which CI runs, and `make flow-findings` runs
-them and fails while either of them fails.
+them and fails while either of them fails. No case of the top-level testbench is an
+open finding on the RTL of commit 3f41581, so it has no findings target.
 
 | Seen in | Finding |
 |---|---|
-| overload-105 in deadline (tb-short), seed 1, integration commits 40e0b70 and 247ca73 | 364 operations lost against an excess of 282, above the bound of the excess plus 0.5 % of the offer plus 40 (351). The recorded run on 2dca6aa lost 338. No frame was dropped by its start deadline in the phase and none lost after a grant, so the loss is at S1. |
 | flood_loaded of the flow engine unit testbench (`make flow-findings`) | Valid cookies at line rate on the four outside ports, on a table prefilled to the rated 60 %, while eight established flows send one ACK per 100 cycles on each inside port, far below a port's share. Inserts held for the stash keep their reservations, all 16 are taken in 9,857 of 20,000 cycles, and S1 then admits no port, so 9 of the 800 inside ACKs are discarded at S1. The specification says that a port asking for less than its share loses nothing. With the flood on two ports (flood_loaded_two) or on an empty table (flood_empty) no inside ACK is lost. |
-| held-insert-late-pass in held-late-pass (`make tb-findings`), seeds 1 and 3, RTL of commit 6517ccf | The burst of held-insert-answer on a layout of its own under the late-pass policy. The ninth set's insert is held for a stash entry until age 352 (seed 1) or 314 (seed 3), and its server's answer, deferred behind it, has too little of its 124 cycles left when the insert is granted. Its re-lookup is discarded (engine counter 12) and the answer leaves by the late policy and counts in counter 15. The other four deferred answers pass on their re-lookups. Seed 2 passes. |
-| three-move-chain-answer (`make tb-findings`), seeds 1 to 3, RTL of commit 6517ccf | The ninth insert is taken at S1 280 to 283 cycles after its cookie result, when its answer is already 188 to 190 cycles old. The answer's re-lookup is discarded at S1, the answer is dropped late, and engine counter 12 and port 4's counter 15 each rise by one. The pending-check engine of commit ea97a87 passes it on seeds 1 to 3 but does not close timing (place and route run record). |
 
 Closed since the table was written:
+
+* The answer of set 6 in held-insert-late-pass, seed 1, is no longer resolved late. On
+  the RTL of commit 8c7cbdb it missed at S8 after its own insert was taken at S1, found
+  the re-lookup slot held in the cycle in which the slot's occupant was taken, waited in
+  the insert queue behind the ninth set's insert, held until age 352, and its re-lookup
+  was discarded at age 215 (engine counter 12, port 2's counter 15). On the RTL of
+  commit 3f41581 it goes round from the slot in that cycle and its re-lookup is granted
+  at age 100. held-late-pass passes on seeds 1 to 3 (testbench of f444024) and runs in
+  tb-short (see Aging and held inserts).
+
+* two-move-chain-answer is no longer a finding. Its chains of two moves hold the ninth
+  insert only until its answer is 83 to 87 cycles old, so it failed its own hold check on
+  the RTLs of commits 0662d33 and 8c7cbdb while all of its traffic passed. That check
+  said whether the input held an insert long enough, not whether the card met a
+  requirement. The hold is now printed, and the case passes on 8c7cbdb and 3f41581 on
+  seeds 1 to 3 (testbench of f444024) and runs in tb-short (see Answers behind chains
+  of moves).
+
+* overload-105 of the deadline case passes on seed 1 on the RTL of commit 3f41581
+  (testbenches of dded325 and 793305c): 267 operations lost against an excess of 282
+  and a bound of 351, none after a grant. On the integration commits 40e0b70 and
+  247ca73 it lost 364. Other seeds were not run, and the change that brought the loss
+  down was not looked for.
+
+* The ninth set's answer of held-insert-late-pass, which on the RTL of commit 6517ccf
+  waited in the insert queue for its own held insert and was discarded on seeds 1 and 3,
+  passes on its flow's pending entry on the RTL of commit 8c7cbdb on seeds 1 to 3, at its
+  first S8. three-move-chain-answer, in which the ninth answer is 188 to 190 cycles old
+  when its insert is taken, fails on 0662d33 and passes on 8c7cbdb (seeds 1 to 3).
 
 * held-insert-answer passes on seeds 1 to 3 on the RTL of commit 6517ccf, which sends a
   miss round from the re-lookup slot when its own insert has already been taken. On
