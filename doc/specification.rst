@@ -419,7 +419,9 @@ A segment with a valid cookie comes back through the pipeline as an insert. It
 first acts as a lookup, because an earlier segment with the same cookie (the
 client's first data segment often repeats the handshake ACK's acknowledgement)
 may have inserted the flow already. If a candidate passes, it is updated and the
-insert ends as a hit.
+insert ends as a hit. An insert whose pending entry a pending check has changed
+(Verdicts) skips this lookup and always writes its entry, so the update that
+the check made is never dropped for an entry of the flow that is already held.
 
 Otherwise the new entry, which is the insert's pending entry with the insert's
 epoch as age, takes the first free slot in priority order. When all
@@ -715,16 +717,19 @@ cookie result from the segment (New entries) with the server scale of that cycle
 The entry is written three cycles after the cookie result, and a check's write that
 meets it waits a cycle. The entries are held twice in distributed RAM, one copy
 beside the pending check below and one beside the loop, where the insert reads it. The insert writes its pending
-entry with its own epoch copy as the age, or drops it when it finds its flow
-already held and becomes an update.
+entry with its own epoch copy as the age. It drops the entry and becomes an update
+when it finds its flow already held, unless a pending check has changed the entry
+(Insert).
 
 A lookup that misses at S8 while an insert with the same b0 and tag is pending
 came too early to see that flow. The miss is compared with the pending inserts in
 the cycle after its write-back, and one of three things follows.
 
-* When exactly one insert matches and S1 has not granted it yet, the miss is
-  window-checked against that insert's entry, as the loop checks a slot. We call
-  this the pending check. It reads the entry's scales two cycles after the
+* When a matching insert has not been granted by S1 yet, the miss is
+  window-checked against the entry of one such insert, as the loop checks a slot.
+  We call this the pending check. The engine numbers its 20 pending inserts by the
+  place each takes in a ring, and of several matching inserts not yet granted it
+  checks the lowest-numbered one. It reads the entry's scales two cycles after the
   compare, forms the bounds for them in the next cycle, reads the entry's fields
   two cycles after the scales and writes the entry back two cycles after that.
   Misses leave S8 at least four cycles apart, so the checks run one at a time in
@@ -743,14 +748,13 @@ the cycle after its write-back, and one of three things follows.
   which is ignored. Only one such miss is held at a time, and a slot whose miss is
   taken at S1 in the cycle of the next miss's compare is free for that miss. One
   that finds the slot held takes the insert queue.
-* Otherwise two inserts of the flow are pending, for example after a
-  retransmitted handshake ACK whose cookie passed while the first insert waited.
-  Unless its own cookie passes or a learning interval is open, the miss then gets
-  no verdict and is deferred. It goes back into the insert queue, behind the
-  inserts, as a re-lookup, and keeps its insert-queue reservation. A re-lookup is
-  an ordinary lookup in every other respect. It reaches S8 after the inserts,
-  gives its verdict at S9 if it hits, and if it misses it goes to the cookie check
-  again and is not deferred a second time.
+* Otherwise every matching insert has been granted and the slot is held by
+  another miss. Unless its own cookie passes or a learning interval is open, the
+  miss then gets no verdict and is deferred. It goes back into the insert queue as
+  a re-lookup, and keeps its insert-queue reservation. A re-lookup is an ordinary
+  lookup in every other respect. It reaches S8 after the inserts, gives its
+  verdict at S9 if it hits, and if it misses it goes to the cookie check again and
+  is not deferred a second time.
 
 For example, a server that answers a handshake ACK at once sends a segment that
 can reach S8 while the ACK's insert still waits for a stash entry. That segment

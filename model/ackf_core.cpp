@@ -538,13 +538,15 @@ PendingCheck FlowTable::pending_check(int serial, const Segment& segment, unsign
 }
 
 // An insert naming its pending entry writes that entry's data, with every update of its
-// pending checks, and its own epoch as age. The entry leaves here in every case, and its
-// data is dropped when the insert finds its key and becomes an update.
+// pending checks, and its own epoch as age. The entry leaves here in every case. Its data
+// is dropped when the insert finds its key and becomes an update, except that an entry a
+// pending check passed on skips that lookup and is always written.
 OpOutcome FlowTable::insert_core(const Segment& segment, unsigned cws, int pend) {
   HashResult hash = hash_key(segment.key, seed_);
   Word72 fresh = pack(fresh_entry(hash.tag, segment, cws, server_wscale_, epoch_));
   std::ostringstream error;
   bool own = false;
+  bool checked = false;
   if (pend != -1) {
     auto named = pending_.find(pend);
     if (named == pending_.end()) {
@@ -562,13 +564,16 @@ OpOutcome FlowTable::insert_core(const Segment& segment, unsigned cws, int pend)
               << ", the insert's " << (cws & 15u) << "; ";
       fresh = with_age(entry.data, epoch_);
       own = true;
+      checked = entry.aged;
       pending_.erase(named);
     }
   } else if (next_pending_ > 0) {
     error << "the insert names no pending entry, but " << next_pending_ << " were created since the reset; ";
   }
 
-  OpOutcome outcome = lookup_core(segment, true);
+  OpOutcome outcome;
+  outcome.result = RES_MISS;
+  if (!checked) outcome = lookup_core(segment, true);
   outcome.pending_error = error.str();
   if (own) outcome.pend = pend;
   if (outcome.result == RES_HIT) {

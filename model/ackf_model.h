@@ -237,7 +237,7 @@ struct PendingEntry {
   uint32_t tag = 0;
   unsigned port = 0;
   unsigned handle = 0;
-  bool aged = false;  // the age field is set only by a passing check
+  bool aged = false;  // the age field is set only by a passing check, which also makes the insert skip its lookup
   Word72 data;
 };
 

@@ -1236,11 +1236,15 @@ module flow_engine
   // The oldest pending entry is read all the time. An insert's pending checks are all
   // written before its merge, and the index moves on at the write-back before the next
   // merge, so the register holds the right entry by the decision two cycles later.
+  // An insert whose entry a pending check changed is not a lookup, so that update is
+  // never dropped for an entry of its flow that is already held.
   logic [ENTRY_W-1:0] fresh_entry, pend_oldest;
+  logic               fresh_dirty, oldest_dirty;
 
   always_ff @(posedge core_clk) begin
     fresh_entry <= pend_oldest;
     fresh_entry[EN_AGE +: 2] <= loop_epoch;
+    fresh_dirty <= oldest_dirty;
   end
 
   // -------------------------------------------------------------------------
@@ -1600,8 +1604,9 @@ module flow_engine
   end
 
   // the decision: the winner if a candidate passed, else the prepared change
-  logic hit_now;
-  assign hit_now = is_lookup_like(loop_kind) && hit;
+  logic hit_now, hit_allowed;
+  assign hit_allowed = loop_kind == K_LOOKUP || ((loop_kind == K_INSERT || loop_kind == K_LEARN) && !fresh_dirty);
+  assign hit_now     = hit_allowed && hit;
 
   always_comb begin
     wb_slot_write   = hit_now ? hit_in_slot : planned_slot_write;
@@ -2130,15 +2135,21 @@ module flow_engine
   logic [ENTRY_W-1:0] pend_store_data;
 
   // the cookie result's segment and scales, registered away from the verifier
+  // The scales are formed from the verifier's registered outputs in the cycle of the
+  // result, so the builder's first stage starts from registers at its shifts.
+  logic [3:0] result_next_x, result_next_y;
+
+  window_scales result_scales (
+    .cws(result_cws), .client_side(1'b1), .dir(1'b1), .server_wscale,
+    .scale_x(result_next_x), .scale_y(result_next_y));
+
   always_ff @(posedge core_clk) begin
     result_request   <= miss_head[REQ_W-1:0];
     result_tag       <= miss_head[MISS_TAG +: TAG_W];
     result_scale_cws <= result_cws;
+    result_scale_x   <= result_next_x;
+    result_scale_y   <= result_next_y;
   end
-
-  window_scales result_scales (
-    .cws(result_scale_cws), .client_side(1'b1), .dir(1'b1), .server_wscale,
-    .scale_x(result_scale_x), .scale_y(result_scale_y));
 
   window_fresh result_fresh (
     .clk(core_clk), .dir(result_request[RQ_DIR]),
@@ -2173,6 +2184,19 @@ module flow_engine
     pend_store_data  = fill_due[2] ? result_entry : pend_write_held ? held_write_data : pend_check_updated;
   end
 
+  // entries that a pending check changed
+  logic [PEND_DEPTH-1:0] pend_dirty;
+
+  always_ff @(posedge core_clk or posedge rst)
+    if (rst)
+      pend_dirty <= '0;
+    else begin
+      if (pend_join)
+        pend_dirty[pend_in] <= 1'b0;
+      if (pend_check_write)
+        pend_dirty[pend_write_index] <= 1'b1;
+    end
+
   (* ram_style = "distributed" *) logic [ENTRY_W-1:0] pend_check_data  [PEND_DEPTH];
   (* ram_style = "distributed" *) logic [ENTRY_W-1:0] pend_insert_data [PEND_DEPTH];
   logic [ENTRY_W-1:0] pend_check_read;
@@ -2185,7 +2209,8 @@ module flow_engine
       pend_check_data[pend_store_index]  <= pend_store_data;
       pend_insert_data[pend_store_index] <= pend_store_data;
     end
-    pend_oldest <= pend_insert_data[pend_out];
+    pend_oldest  <= pend_insert_data[pend_out];
+    oldest_dirty <= pend_dirty[pend_out];
   end
 
   // deferral check, two cycles behind the miss's write-back
@@ -2196,15 +2221,15 @@ module flow_engine
   // wait for. It goes round again at once from the re-lookup slot, without waiting for
   // its cookie result, because by then it has little age left, and the cookie result
   // is ignored. Only one such miss is held at a time, and another goes the long way.
-  // When exactly one insert matches and S1 has not taken it, the miss is checked
-  // against that insert's entry instead (pending check, below).
+  // When a matching insert has not been taken at S1, the miss is checked against the
+  // entry of the lowest-numbered such insert instead (pending check, below).
   logic [PEND_DEPTH-1:0] pend_match, pend_untaken;
   logic                  check_valid, check_again, check_slot;
   logic [2:0]            defer_head;
   logic                  defer_early, check_pending, check_defer;
   logic                  defer_push, defer_early_late, defer_pending_late, defer_late;
   logic [PEND_W-1:0]     match_index;
-  logic                  match_any, match_several, match_taken;
+  logic                  match_any, match_untaken;
   // verilator lint_off UNUSEDSIGNAL
   logic                  defer_empty, defer_full;
   logic [2:0]            defer_count;
@@ -2228,39 +2253,36 @@ module flow_engine
     pend_untaken <= pend_hit & pend_waiting;
   end
 
-  // The match vector is reduced pairwise, so each bit has one load: any match, more
-  // than one, any match already taken, and the index of a single match.
+  // The match vectors are reduced pairwise, so each bit has one load: any match, any
+  // match that S1 has not taken, and the lowest index among those.
   localparam int LEAVES = 32;
 
   always_comb begin
-    logic [LEAVES-1:0] any, several, taken;
+    logic [LEAVES-1:0] any, untaken;
     logic [PEND_W-1:0] index [LEAVES];
 
     any     = '0;
-    several = '0;
-    taken   = '0;
+    untaken = '0;
     for (int e = 0; e < LEAVES; e++)
       index[e] = '0;
     for (int e = 0; e < PEND_DEPTH; e++) begin
-      any[e]   = pend_match[e];
-      taken[e] = pend_match[e] && !pend_untaken[e];
-      index[e] = PEND_W'(e);
+      any[e]     = pend_match[e];
+      untaken[e] = pend_untaken[e];
+      index[e]   = PEND_W'(e);
     end
     for (int width = LEAVES / 2; width >= 1; width = width / 2)
       for (int n = 0; n < width; n++) begin
-        several[n] = several[2*n] || several[2*n+1] || (any[2*n] && any[2*n+1]);
-        index[n]   = any[2*n] ? index[2*n] : index[2*n+1];
-        taken[n]   = taken[2*n] || taken[2*n+1];
+        index[n]   = untaken[2*n] ? index[2*n] : index[2*n+1];
+        untaken[n] = untaken[2*n] || untaken[2*n+1];
         any[n]     = any[2*n] || any[2*n+1];
       end
     match_any     = any[0];
-    match_several = several[0];
-    match_taken   = taken[0];
+    match_untaken = untaken[0];
     match_index   = index[0];
   end
 
-  assign defer_early   = check_valid && check_slot && !check_again && match_any && pend_untaken == '0;
-  assign check_pending = check_valid && !check_again && match_any && !match_several && !match_taken;
+  assign defer_early   = check_valid && check_slot && !check_again && match_any && !match_untaken;
+  assign check_pending = check_valid && !check_again && match_untaken;
   assign check_defer   = match_any && !check_again && !defer_early && !check_pending;
 
   always_ff @(posedge core_clk or posedge rst)
@@ -2282,7 +2304,7 @@ module flow_engine
     .count(defer_count));
 
   // pending check
-  // A miss whose one matching insert is still waiting at S1 came too early to see the
+  // A miss whose matching insert is still waiting at S1 came too early to see the
   // entry that insert holds, so it is window-checked against that entry here, as the
   // loop checks a slot. A pass gives the verdict at once and updates the entry, and the
   // cookie result is ignored. A fail leaves an ordinary miss. The segment is taken at

@@ -312,18 +312,18 @@ module window_fresh
     return value[FIELD_W:1] + FIELD_W'(value[0]);
   endfunction
 
-  // first stage
-  logic [FIELD_W:0] s1_seg_end, s1_ack, s1_advance, s1_edge;
+  // first stage: the sums, rounded in the second
+  logic [31:0]      s1_seg_end, s1_ack, s1_advance, s1_edge;
   logic             s1_dir;
   logic [1:0]       s1_epoch;
   logic [TAG_W-1:0] s1_tag;
   logic [3:0]       s1_cookie_cws;
 
   always_ff @(posedge clk) begin
-    s1_seg_end    <= split(seq + {16'd0, len} + {31'd0, flags[TCP_FIN]});
-    s1_ack        <= split(ack);
-    s1_advance    <= split(ack + ({16'd0, win} << scale_x));
-    s1_edge       <= split(seq + ({16'd0, 16'hFFFF} << scale_y));
+    s1_seg_end    <= seq + {16'd0, len} + {31'd0, flags[TCP_FIN]};
+    s1_ack        <= ack;
+    s1_advance    <= ack + ({16'd0, win} << scale_x);
+    s1_edge       <= seq + ({16'd0, 16'hFFFF} << scale_y);
     s1_dir        <= dir;
     s1_epoch      <= epoch;
     s1_tag        <= tag;
@@ -331,6 +331,12 @@ module window_fresh
   end
 
   logic [ENTRY_W-1:0] fresh_next;
+  logic [FIELD_W-1:0] seg_end_up, ack_up, advance_up, edge_up;
+
+  assign seg_end_up = round_up(split(s1_seg_end));
+  assign ack_up     = round_up(split(s1_ack));
+  assign advance_up = round_up(split(s1_advance));
+  assign edge_up    = round_up(split(s1_edge));
 
   always_comb begin
     fresh_next = '0;
@@ -339,15 +345,15 @@ module window_fresh
     fresh_next[EN_CSIDE]        = s1_dir;
     fresh_next[EN_CWS +: 4]     = s1_cookie_cws;
     if (s1_dir) begin
-      fresh_next[EN_HI1 +: FIELD_W]   = round_up(s1_seg_end);
-      fresh_next[EN_EDGE1 +: FIELD_W] = round_up(s1_advance);
-      fresh_next[EN_HI0 +: FIELD_W]   = round_up(s1_ack);
-      fresh_next[EN_EDGE0 +: FIELD_W] = round_up(s1_edge);
+      fresh_next[EN_HI1 +: FIELD_W]   = seg_end_up;
+      fresh_next[EN_EDGE1 +: FIELD_W] = advance_up;
+      fresh_next[EN_HI0 +: FIELD_W]   = ack_up;
+      fresh_next[EN_EDGE0 +: FIELD_W] = edge_up;
     end else begin
-      fresh_next[EN_HI0 +: FIELD_W]   = round_up(s1_seg_end);
-      fresh_next[EN_EDGE0 +: FIELD_W] = round_up(s1_advance);
-      fresh_next[EN_HI1 +: FIELD_W]   = round_up(s1_ack);
-      fresh_next[EN_EDGE1 +: FIELD_W] = round_up(s1_edge);
+      fresh_next[EN_HI0 +: FIELD_W]   = seg_end_up;
+      fresh_next[EN_EDGE0 +: FIELD_W] = advance_up;
+      fresh_next[EN_HI1 +: FIELD_W]   = ack_up;
+      fresh_next[EN_EDGE1 +: FIELD_W] = edge_up;
     end
   end
 
