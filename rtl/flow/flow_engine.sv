@@ -302,7 +302,7 @@ module flow_engine
   logic       slot_ready, pick_slot, take_slot;
   localparam int SLOT_PORT = REQ_W;
   localparam int SLOT_BORN = SLOT_PORT + 3;
-  logic [SLOT_BORN+CYCLE_W-1:0] again_slot;
+  logic [SLOT_BORN+CYCLE_W-1:0] again_slot, again_second;
 
   assign decide     = !take_any;
   assign can_issue  = decide && (credit_free || merge_fire);
@@ -323,12 +323,13 @@ module flow_engine
         port_choice = port_choice | 3'(p);
   end
 
-  // The insert queue and the moves share one grant in four, and a ready head of the
-  // insert queue goes first in that turn, because a deferred lookup waits behind it. An
-  // insert waits until a stash entry is sure to be free for it, so it never finds the
-  // stash full. One into a closed pair waits as well, because only S8 can tell. A
-  // re-lookup needs no stash entry, only the age limit of a port's request. Moves stay
-  // behind the port requests, which keeps the lookup wait bounded.
+  // A ready re-lookup slot goes ahead of the ports, so its two entries drain faster than
+  // misses can fill them. The insert queue and the moves share one grant in four, and a
+  // ready head of the insert queue goes first in that turn. An insert waits until a
+  // stash entry is sure to be free for it, so it never finds the stash full. One into a
+  // closed pair waits as well, because only S8 can tell. A re-lookup needs no stash
+  // entry, only the age limit of a port's request. Moves stay behind the port requests,
+  // which keeps the lookup wait bounded.
   assign scrub_urgent  = scrub_high && !scrub_last;
   assign insert_ready  = insert_waiting && (iq_head[IQ_AGAIN] ? again_ready : stash_room);
   assign queue_waiting = slot_ready || insert_ready || move_waiting;
@@ -336,7 +337,7 @@ module flow_engine
 
   // A port is granted when one is found and nothing ahead of it takes the cycle. This
   // leaves the fresh flags out, so it forms beside the pick and meets it at the take.
-  assign port_turn = port_admit && !flush_pending && !scrub_urgent &&
+  assign port_turn = port_admit && !flush_pending && !scrub_urgent && !slot_ready &&
                      !(queue_waiting && service_wait == 2'd3);
 
   // queue and scrub flags
@@ -400,10 +401,10 @@ module flow_engine
         pick_flush = 1'b1;
       else if (scrub_urgent)
         pick_scrub = 1'b1;
+      else if (slot_ready)
+        pick_slot = 1'b1;
       else if (service_turn) begin
-        if (slot_ready)
-          pick_slot = 1'b1;
-        else if (insert_ready)
+        if (insert_ready)
           pick_insert = 1'b1;
         else
           pick_move = 1'b1;
@@ -464,7 +465,7 @@ module flow_engine
         for (int p = 0; p < 8; p++)
           for (int q = 0; q < 8; q++)
             port_ahead[p][q] <= (take_port & round_before(p, q)) != 8'd0;
-      if (take_slot || take_insert || take_move)
+      if (take_insert || take_move)
         service_wait <= '0;
       else if (take_past_queue && service_wait != 2'd3)
         service_wait <= service_wait + 2'd1;
@@ -2424,38 +2425,64 @@ module flow_engine
     .full(pend_result_full), .count(pend_result_count));
 
   // re-lookup slot
-  // The slot takes every miss while it is free and keeps it only if the check above
-  // sends it round early. Its age flag is formed a cycle ahead from the entry, so it is
-  // not used in the first cycle the entry is held.
-  // A slot that is taken in a cycle is free for the miss of that cycle. The take is a
-  // register, which keeps the enable of the slot's wide register one level deep.
-  logic slot_valid, slot_new, slot_young, slot_free;
+  // Two entries in order, the older one at the head (again_slot). A miss is loaded at
+  // S9 whenever there is room and kept only if the check above sends it round early.
+  // Each age flag is formed a cycle ahead from its entry, so it is not used in the first
+  // cycle the entry is held. An entry taken in a cycle makes room for the miss of that
+  // cycle. The take is a register, which keeps the enables of the wide registers one
+  // level deep. When the head leaves, the second entry moves up.
+  logic [SLOT_BORN+CYCLE_W-1:0] again_next;
+  logic [1:0] slot_valid, slot_new;
+  logic       slot_young;
+  logic       slot_free, slot_load_second, slot_leave, slot_shift, check_second;
 
-  assign slot_free = !slot_valid || take_slot;
+  assign again_next = {CYCLE_W'(cycle_count - CYCLE_W'(TIME_W'(now - s9_request[RQ_TIME +: TIME_W]))), s9_port,
+                       s9_request};
+  assign slot_free        = !slot_valid[1] || take_slot;
+  assign slot_load_second = slot_valid[0] && !(take_slot && !slot_valid[1]);
+  assign slot_leave       = take_slot || slot_stale;
+  assign slot_shift       = slot_leave && (slot_valid[1] || (defer_early && check_second));
 
-  always_ff @(posedge core_clk)
-    if (s9_miss && slot_free)
-      again_slot <= {CYCLE_W'(cycle_count - CYCLE_W'(TIME_W'(now - s9_request[RQ_TIME +: TIME_W]))), s9_port,
-                     s9_request};
+  always_ff @(posedge core_clk) begin
+    if (slot_shift)
+      again_slot <= again_second;
+    else if (s9_miss && slot_free && !slot_load_second)
+      again_slot <= again_next;
+    if (s9_miss && slot_free && slot_load_second)
+      again_second <= again_next;
+  end
 
   always_ff @(posedge core_clk or posedge rst)
     if (rst) begin
-      check_slot <= 1'b0;
-      slot_valid <= 1'b0;
-      slot_new   <= 1'b0;
-      slot_young <= 1'b0;
+      check_slot   <= 1'b0;
+      check_second <= 1'b0;
+      slot_valid   <= '0;
+      slot_new     <= '0;
+      slot_young   <= 1'b0;
     end else begin
-      check_slot <= s9_miss && slot_free;
-      if (defer_early)
-        slot_valid <= 1'b1;
-      else if (take_slot || slot_stale)
-        slot_valid <= 1'b0;
-      slot_new   <= defer_early;
-      slot_young <= CYCLE_W'(cycle_count - again_slot[SLOT_BORN +: CYCLE_W]) < CYCLE_W'(LOOKUP_DISCARD_AGE);
+      check_slot   <= s9_miss && slot_free;
+      check_second <= slot_load_second;
+      if (slot_shift) begin
+        slot_valid[0] <= 1'b1;
+        slot_new[0]   <= slot_new[1] || defer_early;
+        slot_young    <= CYCLE_W'(cycle_count - again_second[SLOT_BORN +: CYCLE_W]) < CYCLE_W'(LOOKUP_DISCARD_AGE);
+      end else begin
+        if (defer_early && !check_second)
+          slot_valid[0] <= 1'b1;
+        else if (slot_leave)
+          slot_valid[0] <= 1'b0;
+        slot_new[0]   <= defer_early && !check_second;
+        slot_young    <= CYCLE_W'(cycle_count - again_slot[SLOT_BORN +: CYCLE_W]) < CYCLE_W'(LOOKUP_DISCARD_AGE);
+      end
+      if (defer_early && check_second && !slot_shift)
+        slot_valid[1] <= 1'b1;
+      else if (slot_shift)
+        slot_valid[1] <= 1'b0;
+      slot_new[1]   <= defer_early && check_second;
     end
 
-  assign slot_ready = slot_valid && slot_young && !slot_new && !take_slot;
-  assign slot_stale = slot_valid && !slot_young && !slot_new && !take_any && !again_stale;
+  assign slot_ready = slot_valid[0] && slot_young && !slot_new[0] && !take_slot;
+  assign slot_stale = slot_valid[0] && !slot_young && !slot_new[0] && !take_any && !again_stale;
 
   // cookie results
   // A miss sent round from the slot or passed on a pending entry ignores its result.
@@ -2765,6 +2792,11 @@ module flow_engine
 
   logic [CYCLE_W-1:0] pend_number [PEND_DEPTH];
   logic [CYCLE_W-1:0] pend_joined;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [SLOT_BORN+CYCLE_W-1:0] again_loaded;
+  // verilator lint_on UNUSEDSIGNAL
+
+  assign again_loaded = check_second ? again_second : again_slot;
   logic [CYCLE_W-1:0] again_mark [8][256];
 
   always_ff @(posedge core_clk or posedge rst)
@@ -2779,7 +2811,7 @@ module flow_engine
     if (verify_again)
       again_mark[miss_head[REQ_W +: 3]][miss_head[RQ_HANDLE +: HANDLE_W]] <= pend_joined;
     if (defer_early)
-      again_mark[again_slot[SLOT_PORT +: 3]][again_slot[RQ_HANDLE +: HANDLE_W]] <= pend_joined;
+      again_mark[again_loaded[SLOT_PORT +: 3]][again_loaded[RQ_HANDLE +: HANDLE_W]] <= pend_joined;
   end
 
   logic [3:0]  merge_spacing;
@@ -2925,8 +2957,8 @@ module flow_engine
           else $error("flow engine: re-lookup granted from the slot at age %0d",
                       CYCLE_W'(cycle_count - again_slot[SLOT_BORN +: CYCLE_W] - 1'b1));
       if (defer_early)
-        assert (again_slot[SLOT_BORN +: CYCLE_W] ==
-                lookup_born[again_slot[SLOT_PORT +: 3]][again_slot[RQ_HANDLE +: HANDLE_W]])
+        assert (again_loaded[SLOT_BORN +: CYCLE_W] ==
+                lookup_born[again_loaded[SLOT_PORT +: 3]][again_loaded[RQ_HANDLE +: HANDLE_W]])
           else $error("flow engine: re-lookup slot holds an allocation cycle not its lookup's");
       if (take_insert && !take_again)
         assert (pend_valid[pend_grant] && pend_waiting[pend_grant])
