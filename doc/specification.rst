@@ -636,9 +636,12 @@ cycle later and merged a cycle after that. An operation that reads one or two
 slots is ready at 30 or 31 cycles and meets its turn, and one that reads three or
 four slots leaves the loop idle for one or two cycles.
 
-The head of the insert queue and the moves share a turn of at least one grant in
-four while they wait, and a ready head takes it ahead of any move, because
-deferred lookups wait in the insert queue behind the inserts (see Verdicts). An
+A ready re-lookup slot (Verdicts) takes the next grant ahead of the ports. Each
+miss in the slot costs a port one grant, and misses leave S9 at most once per
+loop, so the ports keep at least one grant in two. The head of the insert queue
+and the moves share a turn of at least one grant in four while they wait, and a
+ready head takes it ahead of any move, because a deferred lookup can wait in the
+insert queue (see Verdicts). An
 insert at the head is ready only while the stash entries in use and the inserts
 granted and not yet written back are fewer than four. Only an insert fills a free
 stash entry, so every insert finds one at its S8, and an assertion in the engine
@@ -743,13 +746,13 @@ the cycle after its write-back, and one of three things follows.
   cycles after its grant, so it reads its entry after every check of it has been
   written back. An assertion in the engine checks this on every pending check.
 * When every matching insert has already been granted at S1, the miss has nothing
-  left to wait for. It goes round at once from a one-entry re-lookup slot, ahead
-  of the insert queue in the shared turn, without waiting for its cookie result,
-  which is ignored. Only one such miss is held at a time, and a slot whose miss is
-  taken at S1 in the cycle of the next miss's compare is free for that miss. One
-  that finds the slot held takes the insert queue.
-* Otherwise every matching insert has been granted and the slot is held by
-  another miss. Unless its own cookie passes or a learning interval is open, the
+  left to wait for. It goes round at once from the re-lookup slot without waiting
+  for its cookie result, which is ignored. The slot holds two such misses in
+  order, and a ready slot takes the next grant of S1 ahead of the ports
+  (Admission). A miss finds room when the slot holds fewer than two misses, or
+  when its older miss is taken at S1 in the cycle of the new miss's compare.
+* Otherwise every matching insert has been granted and both places of the slot
+  are held. Unless its own cookie passes or a learning interval is open, the
   miss then gets no verdict and is deferred. It goes back into the insert queue as
   a re-lookup, and keeps its insert-queue reservation. A re-lookup is an ordinary
   lookup in every other respect. It reaches S8 after the inserts, gives its
@@ -781,7 +784,10 @@ decision. A re-lookup that is older than LOOKUP_DISCARD_AGE when it could be
 granted is discarded, counted in engine counter 12, and its frame is resolved
 late. A deferred segment has already spent part of its age on its first pass,
 often more than 100 cycles, so a segment deferred behind inserts that S1 holds
-much longer than that is lost this way. Only the third case above leads there.
+much longer than that is lost this way. Only the third case above leads there,
+and it needs a third miss whose inserts were all granted within eight cycles of
+two others while S1 gave the slot no grant. Both testbenches report every miss
+deferred this way.
 
 Above the rated rates, for example under a flood of valid handshakes on every
 port, lookups wait at S1 and are discarded, and most handshake ACKs are resolved
