@@ -698,7 +698,12 @@ One case the rules allow is a flow held twice. If a flow's own entry fails the
 window check (its digest fell behind, for example after a long idle period) and a
 retransmitted handshake ACK carries a valid cookie, the insert adds a second entry
 for the same flow. Lookups then pass on whichever entry accepts, and the stale one
-ages out.
+ages out. The same happens when a pending check passes on the entry of an insert
+whose flow another insert writes first, for example the first data segment's insert
+behind the handshake ACK's (Verdicts). Each entry then holds the updates made on it,
+and a later segment passes on the first that accepts it in candidate order. This
+needs inserts held at S1 while the server answers, so it costs a slot only during
+bursts of handshakes into full bucket pairs.
 
 Verdicts
 ~~~~~~~~
@@ -729,10 +734,12 @@ came too early to see that flow. The miss is compared with the pending inserts i
 the cycle after its write-back, and one of three things follows.
 
 * When a matching insert has not been granted by S1 yet, the miss is
-  window-checked against the entry of one such insert, as the loop checks a slot.
-  We call this the pending check. The engine numbers its 20 pending inserts by the
-  place each takes in a ring, and of several matching inserts not yet granted it
-  checks the lowest-numbered one. It reads the entry's scales two cycles after the
+  window-checked against the entry of the newest such insert, as the loop checks a
+  slot. We call this the pending check. The newest entry was built from the
+  flow's latest segment with a valid cookie. A client often sends its first data
+  segment right behind the handshake ACK with the same acknowledgement, so both
+  become inserts, and the server's answer may already acknowledge that data,
+  which only the newer entry covers. It reads the entry's scales two cycles after the
   compare, forms the bounds for them in the next cycle, reads the entry's fields
   two cycles after the scales and writes the entry back two cycles after that.
   Misses leave S8 at least four cycles apart, so the checks run one at a time in

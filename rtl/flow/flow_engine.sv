@@ -2223,8 +2223,10 @@ module flow_engine
   // its cookie result, because by then it has little age left, and the cookie result
   // is ignored. Only one such miss is held at a time, and another goes the long way.
   // When a matching insert has not been taken at S1, the miss is checked against the
-  // entry of the lowest-numbered such insert instead (pending check, below).
-  logic [PEND_DEPTH-1:0] pend_match, pend_untaken;
+  // entry of the newest such insert instead (pending check, below). That entry was built
+  // from the flow's latest segment with a valid cookie, for example a first data segment
+  // right behind the handshake ACK, which the answer may already acknowledge.
+  logic [PEND_DEPTH-1:0] pend_match, pend_untaken, pend_untaken_early, pend_early;
   logic                  check_valid, check_again, check_slot;
   logic [2:0]            defer_head;
   logic                  defer_early, check_pending, check_defer;
@@ -2249,37 +2251,59 @@ module flow_engine
       pend_hit[e] = pend_valid[e] && pend_bucket[e] == s9_bucket0 && pend_tag[e] == s9_tag;
 
   always_ff @(posedge core_clk) begin
-    check_again  <= s9_again;
-    pend_match   <= pend_hit;
-    pend_untaken <= pend_hit & pend_waiting;
+    check_again        <= s9_again;
+    pend_match         <= pend_hit;
+    pend_untaken       <= pend_hit & pend_waiting;
+    pend_untaken_early <= pend_hit & pend_waiting & pend_early;
   end
 
+  // places below the next join, where the newest pending insert sits unless the ring
+  // has just wrapped
+  always_ff @(posedge core_clk or posedge rst)
+    if (rst)
+      pend_early <= '0;
+    else if (pend_join) begin
+      if (pend_in == PEND_W'(PEND_DEPTH - 1))
+        pend_early <= '0;
+      else
+        pend_early[pend_in] <= 1'b1;
+    end
+
   // The match vectors are reduced pairwise, so each bit has one load: any match, any
-  // match that S1 has not taken, and the lowest index among those.
+  // match that S1 has not taken, and the highest untaken index below the next join,
+  // else the highest untaken index, which is the newest untaken insert.
   localparam int LEAVES = 32;
 
   always_comb begin
-    logic [LEAVES-1:0] any, untaken;
+    logic [LEAVES-1:0] any, untaken, early;
     logic [PEND_W-1:0] index [LEAVES];
+    logic [PEND_W-1:0] early_index [LEAVES];
 
     any     = '0;
     untaken = '0;
-    for (int e = 0; e < LEAVES; e++)
-      index[e] = '0;
+    early   = '0;
+    for (int e = 0; e < LEAVES; e++) begin
+      index[e]       = '0;
+      early_index[e] = '0;
+    end
     for (int e = 0; e < PEND_DEPTH; e++) begin
-      any[e]     = pend_match[e];
-      untaken[e] = pend_untaken[e];
-      index[e]   = PEND_W'(e);
+      any[e]         = pend_match[e];
+      untaken[e]     = pend_untaken[e];
+      early[e]       = pend_untaken_early[e];
+      index[e]       = PEND_W'(e);
+      early_index[e] = PEND_W'(e);
     end
     for (int width = LEAVES / 2; width >= 1; width = width / 2)
       for (int n = 0; n < width; n++) begin
-        index[n]   = untaken[2*n] ? index[2*n] : index[2*n+1];
-        untaken[n] = untaken[2*n] || untaken[2*n+1];
-        any[n]     = any[2*n] || any[2*n+1];
+        index[n]       = untaken[2*n+1] ? index[2*n+1] : index[2*n];
+        early_index[n] = early[2*n+1] ? early_index[2*n+1] : early_index[2*n];
+        untaken[n]     = untaken[2*n] || untaken[2*n+1];
+        early[n]       = early[2*n] || early[2*n+1];
+        any[n]         = any[2*n] || any[2*n+1];
       end
     match_any     = any[0];
     match_untaken = untaken[0];
-    match_index   = index[0];
+    match_index   = early[0] ? early_index[0] : index[0];
   end
 
   assign defer_early   = check_valid && check_slot && !check_again && match_any && !match_untaken;
