@@ -719,15 +719,16 @@ verdict path has no back-pressure.
 
 An insert is pending from the second cycle after its cookie result until its
 write-back at S8, however long S1 holds it for a stash entry (Admission). At most
-20 are pending, 16 in the insert queue and four granted. The engine keeps the
-bucket b0 and the tag of each, and the entry it will write, which is built at the
-cookie result from the segment (New entries) with the server scale of that cycle.
-The entry is written three cycles after the cookie result, and a check's write that
-meets it waits a cycle. The entries are held twice in distributed RAM, one copy
-beside the pending check below and one beside the loop, where the insert reads it. The insert writes its pending
-entry with its own epoch copy as the age. It drops the entry and becomes an update
-when it finds its flow already held, unless a pending check has changed the entry
-(Insert).
+20 are pending, 16 in the insert queue and four granted, and each has a place in a
+ring of 20 in the order they join. The engine keeps the bucket b0 and the tag of
+each, and the entry it will write, which is built at the cookie result from the
+segment (New entries) with the server scale of that cycle. The entry is written
+three cycles after the cookie result, and a check's write that meets it waits a
+cycle. The entries are held twice in distributed RAM, one copy beside the pending
+check below and one beside the loop, where the insert reads it. The insert writes
+its pending entry with its own epoch copy as the age. It drops the entry and
+becomes an update when it finds its flow already held, unless a pending check has
+changed the entry (Insert).
 
 A lookup that misses at S8 while an insert with the same b0 and tag is pending
 came too early to see that flow. The miss is compared with the pending inserts in
@@ -739,29 +740,31 @@ the cycle after its write-back, and one of three things follows.
   flow's latest segment with a valid cookie. A client often sends its first data
   segment right behind the handshake ACK with the same acknowledgement, so both
   become inserts, and the server's answer may already acknowledge that data,
-  which only the newer entry covers. It reads the entry's scales two cycles after the
-  compare, forms the bounds for them in the next cycle, reads the entry's fields
-  two cycles after the scales and writes the entry back two cycles after that.
-  Misses leave S8 at least four cycles apart, so the checks run one at a time in
-  S8 order and each reads the fields that the one before it wrote. A pass updates the entry, with the lookup's epoch copy as
-  the age, returns the lookup's insert-queue reservation and puts a pass verdict
-  into the engine's verdict register nine cycles after the miss's write-back, or
-  a few cycles later while hits and cookie results hold the bus. Its cookie result
-  is then ignored. A
-  fail leaves an ordinary miss, decided by its cookie result and never deferred.
-  The insert is granted no earlier than the miss's S9 and merges at least eight
-  cycles after its grant, so it reads its entry after every check of it has been
-  written back. An assertion in the engine checks this on every pending check.
+  which only the newer entry covers.
+
+  The check reads the entry's scales two cycles after the compare, forms the
+  bounds for them in the next cycle, reads the entry's fields two cycles after the
+  scales and writes the entry back two cycles after that. Misses leave S8 at least
+  four cycles apart, so the checks run one at a time in S8 order and each reads
+  the fields that the one before it wrote. A pass updates the entry, with the
+  lookup's epoch copy as the age, returns the lookup's insert-queue reservation
+  and puts a pass verdict into the engine's verdict register nine cycles after the
+  miss's write-back, or a few cycles later while hits and cookie results hold the
+  bus. Its cookie result is then ignored. A fail leaves an ordinary miss, decided
+  by its cookie result and never deferred. The insert is granted no earlier than
+  the miss's S9 and merges at least eight cycles after its grant, so it reads its
+  entry after every check of it has been written back. An assertion in the engine
+  checks this on every pending check.
 * When every matching insert has already been granted at S1, the miss has nothing
   left to wait for. It goes round at once from the re-lookup slot without waiting
   for its cookie result, which is ignored. The slot holds two such misses in
   order, and a ready slot takes the next grant of S1 ahead of the ports
   (Admission). A miss finds room when the slot holds fewer than two misses, or
-  when its older miss is taken at S1 in the cycle of the new miss's compare.
+  when the older of two is taken at S1 in the cycle of the new miss's S9.
 * Otherwise every matching insert has been granted and both places of the slot
-  are held. Unless its own cookie passes or a learning interval is open, the
-  miss then gets no verdict and is deferred. It goes back into the insert queue as
-  a re-lookup, and keeps its insert-queue reservation. A re-lookup is an ordinary
+  are held. Unless its own cookie passes or a learning interval is open, the miss
+  then gets no verdict and is deferred. It goes back into the insert queue as a
+  re-lookup, and keeps its insert-queue reservation. A re-lookup is an ordinary
   lookup in every other respect. It reaches S8 after the inserts, gives its
   verdict at S9 if it hits, and if it misses it goes to the cookie check again and
   is not deferred a second time.
@@ -773,28 +776,29 @@ a hit, however long the insert is held. Its update is in the entry when the inse
 writes it, so the client's next segment finds the flow as the answer left it.
 
 So a segment sent after a handshake ACK has left the card finds the flow, passes
-on its pending entry or waits for it, under either late policy, and every lookup
-still sees every update made before it in S8 order. An insert that writes back
-after the miss comes at least four cycles later and is still pending at the
-compare. An insert that became pending after the miss can be checked against it,
-or defer it, although the miss did not need it, which costs nothing or one pass
-through the insert queue. Tags can alias, so a segment of another flow with the
-same b0 and tag is also checked or deferred, at the aliasing rate derived below. A
-forged ACK on the 4-tuple of a flow being inserted fails its pending check unless
-it falls inside the new entry's window, like a forgery of any live 4-tuple
-(Forged ACKs on a live 4-tuple).
+on a pending entry or goes round behind the granted inserts, under either late
+policy. An insert that writes back after the miss comes at least four cycles later
+and is still pending at the compare. An insert that became pending after the miss
+can be checked against it, or send it round, although the miss did not need it,
+which costs nothing or one grant. Each pending entry holds the updates of the
+checks made on it, and a flow with two inserts pending can gather updates in both
+entries and is then held twice (Insert). Tags can alias, so a segment of another
+flow with the same b0 and tag is also checked or sent round, at the aliasing rate
+derived below. A forged ACK on the 4-tuple of a flow being inserted fails its
+pending check unless it falls inside the new entry's window, like a forgery of any
+live 4-tuple (Forged ACKs on a live 4-tuple).
 
 A re-lookup, from the slot or from the insert queue, is granted under the same
 age limit as a port's request (Frame deadline, under Latency), so its verdict,
 like a hit's or a drop's, leaves the engine within VERDICT_LATENCY of its
 decision. A re-lookup that is older than LOOKUP_DISCARD_AGE when it could be
 granted is discarded, counted in engine counter 12, and its frame is resolved
-late. A deferred segment has already spent part of its age on its first pass,
-often more than 100 cycles, so a segment deferred behind inserts that S1 holds
-much longer than that is lost this way. Only the third case above leads there,
-and it needs a third miss whose inserts were all granted within eight cycles of
-two others while S1 gave the slot no grant. Both testbenches report every miss
-deferred this way.
+late. A miss in the slot waits only for S1's next grant, but a deferred segment
+waits in the insert queue behind inserts that S1 may hold for a stash entry much
+longer than the 100 cycles or so left of its age, and is then lost this way. Only
+the third case above leads there. It needs a third such miss while S1 has given
+the slot no grant since the first was loaded, which a flush, an urgent scrub or
+a lack of credits can cause. Both testbenches report every miss deferred this way.
 
 Above the rated rates, for example under a flood of valid handshakes on every
 port, lookups wait at S1 and are discarded, and most handshake ACKs are resolved
