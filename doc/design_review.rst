@@ -305,11 +305,12 @@ where it stands.
      - high
      - Fixed. A valid cookie passes when its check ends, and its insert stays
        pending until its write-back, holding the entry it will write. A miss whose
-       b0 and tag match one pending insert that S1 has not granted is checked
-       against that entry and passes on it at once, updating it. A miss whose
-       matching inserts are all granted goes round from the re-lookup slot, and
-       only a miss that meets two pending inserts of its flow is deferred behind
-       them (specification, Verdicts).
+       b0 and tag match a pending insert that S1 has not granted is checked
+       against the newest such entry and passes on it at once, updating it, and
+       that insert always writes its entry. A miss whose matching inserts are all
+       granted goes round from the two-entry re-lookup slot, which S1 serves ahead
+       of the ports, and only a miss that finds both places held is deferred into
+       the insert queue (specification, Verdicts).
      - top-level cases ``three-move-chain-answer`` (fails on the RTL before the
        pending check, passes after it), ``held-late-pass`` and
        ``two-move-chain-answer``, and phase ``held-insert-answer`` of case

@@ -448,7 +448,9 @@ at the next WATCHDOG write. Only power-on resets the watchdog.
    * - 0
      - lookups, a re-lookup counted again
    * - 1
-     - hits, including inserts and learning inserts that found their flow
+     - hits, including inserts and learning inserts that found their flow (an
+       insert whose entry a pending check changed never looks its flow up and
+       counts in 5)
    * - 2
      - misses, deferred ones and those that passed their pending check included
    * - 3
@@ -474,8 +476,8 @@ at the next WATCHDOG write. Only power-on resets the watchdog.
    * - 12
      - lookups discarded at S1 past their age limit, requests of the ports and
        re-lookups. At the rated rates it stays at 0, and a segment that follows a
-       handshake ACK whose insert is held is not counted here unless two inserts
-       of its flow are pending
+       handshake ACK whose insert is held is not counted here unless it found both
+       places of the re-lookup slot held
 
 Counters are 32 bits and wrap. A core reset clears every counter. Every received
 frame counts once in counter 0. A frame whose status is not good counts in each
@@ -624,16 +626,16 @@ case the reference model follows the order the hardware chose.
        is pending from then until it reaches S8, holding the entry it will write.
        A later segment of the flow that reaches S8 before the insert misses. While
        S1 has not granted the insert, the segment is checked against that entry
-       and passes or fails on it at once, and a pass updates the entry that the
-       insert then writes. When the insert has been granted already, the segment
-       gets no verdict yet and is looked up again behind it from the re-lookup
-       slot, whatever its own cookie. A segment that reaches S8 after the insert
-       finds the flow. This holds under either late policy and however long the
-       insert is held. Only with two inserts of the flow pending (a retransmitted
-       handshake ACK) is the segment deferred into the insert queue behind both,
-       unless its own cookie passes, and a re-lookup older than 124 cycles when it
-       could be granted is discarded (engine counter 12) and its frame resolved
-       late.
+       (against the newest, when the flow's first data segment has made a second
+       insert) and passes or fails on it at once, and a pass updates the entry,
+       which the insert then always writes. When every insert of the flow has been
+       granted already, the segment gets no verdict yet and is looked up again
+       behind them from the re-lookup slot, whatever its own cookie. A segment that
+       reaches S8 after the insert finds the flow. This holds under either late
+       policy and however long the insert is held. Only when both places of the
+       slot are held is the segment deferred into the insert queue, unless its own
+       cookie passes, and a re-lookup older than 124 cycles when it could be
+       granted is discarded (engine counter 12) and its frame resolved late.
    * - a move and a lookup of the same flow
      - A lookup before the move in S8 order finds the entry in the stash, and one
        after it finds it in its other bucket. It never finds it in neither.
@@ -705,8 +707,8 @@ case the reference model follows the order the hardware chose.
        counter 12, never reaches S8 and is never replayed in the model. When
        several ports hold such a request, one is discarded per cycle, the
        lowest port first. A re-lookup is held to the same limit at the head of
-       the insert queue and is discarded and counted the same way, and no port
-       is discarded in a cycle that discards a re-lookup.
+       the re-lookup slot or of the insert queue and is discarded and counted the
+       same way, and no port is discarded in a cycle that discards a re-lookup.
    * - a request discarded at S1 and a grant in the same cycle
      - Both go ahead. A discard takes no grant and never delays one.
    * - a host read of a capture record and a capture write on the same port

@@ -2454,7 +2454,8 @@ module flow_engine
   // Each age flag is formed a cycle ahead from its entry, so it is not used in the first
   // cycle the entry is held. An entry taken in a cycle makes room for the miss of that
   // cycle. The take is a register, which keeps the enables of the wide registers one
-  // level deep. When the head leaves, the second entry moves up.
+  // level deep. When the head leaves or is empty, the second entry moves up, so a
+  // second entry kept in the cycle the head leaves moves up a cycle later.
   logic [SLOT_BORN+CYCLE_W-1:0] again_next;
   logic [1:0] slot_valid, slot_new;
   logic       slot_young;
@@ -2465,7 +2466,7 @@ module flow_engine
   assign slot_free        = !slot_valid[1] || take_slot;
   assign slot_load_second = slot_valid[0] && !(take_slot && !slot_valid[1]);
   assign slot_leave       = take_slot || slot_stale;
-  assign slot_shift       = slot_leave && (slot_valid[1] || (defer_early && check_second));
+  assign slot_shift       = (slot_leave || !slot_valid[0]) && slot_valid[1];
 
   always_ff @(posedge core_clk) begin
     if (slot_shift)
@@ -2488,7 +2489,7 @@ module flow_engine
       check_second <= slot_load_second;
       if (slot_shift) begin
         slot_valid[0] <= 1'b1;
-        slot_new[0]   <= slot_new[1] || defer_early;
+        slot_new[0]   <= slot_new[1];
         slot_young    <= CYCLE_W'(cycle_count - again_second[SLOT_BORN +: CYCLE_W]) < CYCLE_W'(LOOKUP_DISCARD_AGE);
       end else begin
         if (defer_early && !check_second)
@@ -2498,7 +2499,7 @@ module flow_engine
         slot_new[0]   <= defer_early && !check_second;
         slot_young    <= CYCLE_W'(cycle_count - again_slot[SLOT_BORN +: CYCLE_W]) < CYCLE_W'(LOOKUP_DISCARD_AGE);
       end
-      if (defer_early && check_second && !slot_shift)
+      if (defer_early && check_second)
         slot_valid[1] <= 1'b1;
       else if (slot_shift)
         slot_valid[1] <= 1'b0;
