@@ -965,19 +965,19 @@ void test_pending_entries() {
   expect(table.pending().empty(), "pending entry left at its insert");
   expect_equal(table.counters.inserts, 1ull, "insert counted");
 
-  // An insert that finds its key becomes an update of the slot, and its pending data,
-  // updated or not, is dropped.
+  // A second insert of the flow whose entry a check passed on skips its lookup, so the
+  // flow is then held twice.
   table.add_pending(1, flow.ack, 7);
   check = table.pending_check(1, flow.data, 1);
   expect(check.pass, "check of a second entry of the flow passes");
   Word72 slot = table.word(flow.c.address[0]);
   outcome = table.insert(flow.ack, 7, 1);
-  expect(outcome.result == RES_HIT && outcome.where == 0 && outcome.pending_error.empty() &&
-             outcome.entry == pack(window_update(unpack(slot), flow.ack, 7, 1)) &&
-             table.word(flow.c.address[0]) == outcome.entry,
-         "insert finding its key updates the slot");
-  expect(table.pending().empty() && table.occupancy() == 1 && table.counters.inserts == 1,
-         "its pending data dropped and no second entry");
+  expect(outcome.result == RES_INSERTED && outcome.where == 1 && outcome.pending_error.empty() &&
+             outcome.entry == aged(check.entry, 1) && table.word(flow.c.address[1]) == outcome.entry,
+         "checked insert of a held flow writes its entry in the next free slot");
+  expect(table.word(flow.c.address[0]) == slot && table.pending().empty() && table.occupancy() == 2 &&
+             table.counters.inserts == 2 && table.counters.hits == 0,
+         "first entry kept beside the second");
 
   // the age of an entry that no check has passed is not compared
   FlowTable young(kSeed, 7);
@@ -1023,6 +1023,126 @@ void test_pending_entries() {
   expect(before.result == RES_INSERTED && before.pend == -1 && before.pending_error.empty() &&
              before.entry == pack(fresh_entry(flow.c.hash.tag, flow.ack, 7, 7, 1)) && before.entry == outcome.entry,
          "insert with no pending entry builds the fresh entry");
+}
+
+// An insert of a flow that is already held, with and without a pass on its pending entry
+void test_checked_inserts() {
+  Random random(19);
+  PendingFlow flow = pending_flow(random, 5, 3);
+  const Candidates& c = flow.c;
+  Word72 held = pack(fresh_entry(c.hash.tag, flow.ack, 7, 7, 1));
+  Word72 first = pack(window_update(unpack(held), flow.data, 7, 1));
+  Word72 answered = pack(window_update(unpack(first), flow.answer, 7, 1));
+  Segment forged = flow.answer;
+  forged.ack += 0x40000000u;
+
+  // passing checks on a held flow
+  FlowTable table(kSeed, 7);
+  table.set_epoch(1);
+  table.poke(c.address[0], held, true);
+  expect(table.add_pending(0, flow.ack, 7).empty(), "pending entry of a held flow created");
+  PendingCheck check = table.pending_check(0, flow.data, 1);
+  expect(check.pass && check.entry == first, "data segment passes the pending entry");
+  check = table.pending_check(0, flow.answer, 1);
+  expect(check.pass && check.entry == answered, "answer passes the updated pending entry");
+  check = table.pending_check(0, forged, 1);
+  expect(!check.pass && check.aged && check.entry == answered, "a later failing check leaves the pass in place");
+  OpOutcome probe = table.probe(flow.ack);
+  expect(probe.result == RES_HIT && probe.where == 0, "the insert's own lookup would hit slot 0");
+  expect(table.probe(flow.answer).result == RES_MISS, "the answer fails the held entry");
+
+  table.set_epoch(2);
+  OpOutcome outcome = table.insert(flow.ack, 7, 0);
+  expect(outcome.result == RES_INSERTED, "checked insert is no hit");
+  expect(outcome.where == 1 && outcome.address == static_cast<int>(c.address[1]) && table.valid(c.address[1]),
+         "checked insert takes the first free slot");
+  expect(outcome.entry == aged(answered, 2) && table.word(c.address[1]) == aged(answered, 2),
+         "checked insert writes both updates with its own epoch as age");
+  expect(table.valid(c.address[0]) && table.word(c.address[0]) == held, "held entry unchanged");
+  expect(table.occupancy() == 2 && unpack(table.word(c.address[1])).tag == c.hash.tag,
+         "flow held twice");
+  expect(outcome.pend == 0 && outcome.pending_error.empty() && table.pending().empty(),
+         "pending entry leaves at the checked insert");
+  probe = table.probe(flow.answer);
+  expect(probe.result == RES_HIT && probe.where == 1, "the answer's update is in the table");
+  expect(table.counters.inserts == 1 && table.counters.hits == 0, "checked insert counted as a new entry");
+  expect(table.counters.lookups == 0 && table.counters.misses == 0 && table.counters.learned == 0,
+         "checked insert moves no lookup counter");
+
+  // all four slots taken, slot 2 the stalest
+  FlowTable full(kSeed, 7);
+  full.set_epoch(2);
+  unsigned ages[4] = {1, 2, 3, 2};
+  full.poke(c.address[0], held, true);
+  for (int i = 1; i < 4; ++i) full.poke(c.address[i], other_tag(c.hash.tag, ages[i]), true);
+  Word72 victim = full.word(c.address[2]);
+  full.add_pending(0, flow.ack, 7);
+  check = full.pending_check(0, flow.data, 2);
+  expect(check.pass, "check passes in a full set of slots");
+  outcome = full.insert(flow.ack, 7, 0);
+  expect(outcome.result == RES_STASHED && outcome.where == 2 && full.word(c.address[2]) == aged(check.entry, 2),
+         "checked insert displaces the stalest slot");
+  const StashEntry& stashed = full.stash(0);
+  expect(stashed.valid && stashed.data == victim && stashed.origin_bank == 1 && stashed.origin_bucket == c.hash.b1 &&
+             stashed.moves == 0 && outcome.queued_moves == std::vector<unsigned>{0},
+         "victim stashed and its move queued");
+  expect(full.word(c.address[0]) == held, "held entry kept when another slot is the victim");
+  expect(full.counters.inserts == 1 && full.counters.hits == 0 && full.counters.evictions == 0,
+         "displacing checked insert counted as a new entry");
+
+  // no pass: no check, then a failing one
+  for (int failed = 0; failed < 2; ++failed) {
+    std::string label = failed ? "after a failing check: " : "with no check: ";
+    FlowTable plain(kSeed, 7);
+    plain.set_epoch(1);
+    plain.poke(c.address[0], first, true);
+    plain.add_pending(0, flow.ack, 7);
+    if (failed) {
+      check = plain.pending_check(0, forged, 1);
+      expect(!check.pass && !check.aged, label + "check fails");
+    }
+    Word72 pending = plain.pending().at(0).data;
+    plain.set_epoch(2);
+    outcome = plain.insert(flow.ack, 7, 0);
+    Word72 updated = pack(window_update(unpack(first), flow.ack, 7, 2));
+    expect(updated != aged(pending, 2), label + "held and pending data differ");
+    expect(outcome.result == RES_HIT && outcome.where == 0, label + "insert is a hit on the held entry");
+    expect(outcome.entry == updated && plain.word(c.address[0]) == updated, label + "held entry updated");
+    expect(!plain.valid(c.address[1]) && plain.occupancy() == 1 && plain.stash_occupancy() == 0,
+           label + "no second entry");
+    expect(outcome.pend == 0 && outcome.pending_error.empty() && plain.pending().empty(),
+           label + "pending data dropped");
+    expect(plain.counters.hits == 1 && plain.counters.inserts == 0, label + "counted as a hit");
+  }
+
+  // learning inserts count the same way
+  for (int passed = 0; passed < 2; ++passed) {
+    std::string label = passed ? "learning, checked: " : "learning, unchecked: ";
+    FlowTable learn(kSeed, 7);
+    learn.set_epoch(1);
+    learn.poke(c.address[0], held, true);
+    learn.add_pending(0, flow.ack, kLearnScale);
+    Word72 expected;
+    if (passed) {
+      check = learn.pending_check(0, flow.data, 1);
+      expect(check.pass, label + "check passes");
+      expected = aged(check.entry, 2);
+    }
+    learn.set_epoch(2);
+    outcome = learn.learn_insert(flow.ack, 0);
+    if (passed) {
+      expect(outcome.result == RES_INSERTED && outcome.where == 1 && outcome.entry == expected,
+             label + "entry written in the next free slot");
+      expect(learn.counters.learned == 1 && learn.counters.inserts == 1 && learn.counters.hits == 0,
+             label + "counted as learned and new");
+    } else {
+      expect(outcome.result == RES_HIT && outcome.where == 0 && learn.occupancy() == 1,
+             label + "hit on the held entry");
+      expect(learn.counters.learned == 0 && learn.counters.inserts == 0 && learn.counters.hits == 1,
+             label + "counted as a hit");
+    }
+    expect(learn.pending().empty(), label + "pending entry left");
+  }
 }
 
 void test_pending_errors() {
@@ -1368,6 +1488,7 @@ int main(int argc, char** argv) {
   runner.run("scrub, flush, learn", test_scrub_flush_learn);
   runner.run("trace replay", test_replay);
   runner.run("pending entries", test_pending_entries);
+  runner.run("checked inserts of a held flow", test_checked_inserts);
   runner.run("pending entry errors", test_pending_errors);
   runner.run("frames", test_frames);
   runner.run("legitimate traffic passes", test_property);
