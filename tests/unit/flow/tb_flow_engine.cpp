@@ -28,6 +28,7 @@ constexpr unsigned kReqFlags = 0, kReqWin = 8, kReqLen = 24, kReqAck = 40, kReqS
                    kReqWidth = 219;
 constexpr unsigned kPorts = 8;
 constexpr unsigned kPortQueue = 4;
+constexpr unsigned kPendingPlaces = 20;
 
 // Ages in core cycles. A parser queues a 64-byte frame's lookup about 31 cycles after
 // the frame's allocation, and the request reaches the engine about 4 cycles later.
@@ -88,6 +89,7 @@ struct Request {
   uint64_t decided = 0, due = 0;
   std::vector<uint64_t> awaited;  // pending inserts it was deferred behind
   bool early = false;             // sent round from the re-lookup slot
+  std::string kept_out;           // why a first miss with every insert taken was kept out of the slot
   bool early_cookie = false;      // its ignored cookie result still to come
   unsigned epoch = 0;             // epoch copy of its latest lookup
   int check = -1;                 // pending entry it must be checked against, -1 if none
@@ -161,6 +163,7 @@ struct Bench {
   std::deque<std::pair<uint64_t, unsigned>> verdicts_due;  // cycle, port << 8 | handle
   uint64_t deferrals = 0, early_deferrals = 0, relookups = 0, relookup_discards = 0, relookup_hits = 0;
   uint64_t inserts_held = 0, late_verdicts = 0;
+  int next_pending = 0;  // serial of the next pending entry, counted from the table reset
   unsigned worst_verdict_age = 0;
 
   // pending checks: misses due one in S8 order, and passes whose ignored cookie result
@@ -172,19 +175,25 @@ struct Bench {
   unsigned worst_check_verdict = 0;
 
   // Misses sent round from the re-lookup slot, each from its S9 until S1 takes or
-  // discards it. A miss finds the slot free at its S9 when no miss holds it or the one
-  // that holds it is taken in that very cycle. A discard frees it a cycle later.
+  // discards it. The slot holds two misses in order and gives out only the older one. A
+  // miss finds room at its S9 when fewer than two hold it, or when the older of two is
+  // taken in that very cycle. A discard frees a place only a cycle later.
   struct SlotHold {
     unsigned key = 0;
     uint64_t from = 0, released = kNever;
   };
+  static constexpr size_t kSlotPlaces = 2;
   std::deque<SlotHold> slot_holds;
-  uint64_t slot_handovers = 0, slot_held_misses = 0;
+  std::deque<unsigned> slot_candidates;  // first misses with a matching insert, to be decided at S9
+  uint64_t slot_handovers = 0, slot_shared = 0, slot_full_misses = 0;
 
   // SRAM
   std::vector<std::array<uint32_t, 3>> sram;
   std::deque<PendingRead> reads;
   unsigned sram_latency = 9;
+  // Reads of the operation ids set here take slow_latency more cycles. Answers come
+  // back in order, so every later answer waits behind a slow one.
+  unsigned slow_ids = 0, slow_latency = 0;
   unsigned stall_percent = 0;
   Random random{7};
   uint64_t commands = 0;
@@ -226,7 +235,7 @@ struct Bench {
 
   void fail(const char* what) {
     ++failures;
-    if (failures <= 20) std::printf("FAIL cycle %llu: %s\n", (unsigned long long)cycle, what);
+    if (failures <= 40) std::printf("FAIL cycle %llu: %s\n", (unsigned long long)cycle, what);
   }
 
   // request bits
@@ -347,7 +356,7 @@ struct Bench {
         sram[address][2] &= 0xff;
       } else {
         PendingRead read;
-        read.due = cycle + sram_latency;
+        read.due = cycle + sram_latency + ((slow_ids >> ((top->cmd_tag >> 2) & 7)) & 1 ? slow_latency : 0);
         for (unsigned i = 0; i < 3; ++i) read.data[i] = sram[address][i];
         read.tag = top->cmd_tag;
         read.epoch = top->cmd_epoch;
@@ -367,6 +376,7 @@ struct Bench {
       verdicts_due.pop_front();
     }
     insert_queue_head();
+    slot_decide();
     for (unsigned n = 0; n < 16; ++n)
       if ((top->engine_event >> n) & 1) ++events[n];
 
@@ -440,56 +450,95 @@ struct Bench {
         }
   }
 
-  // A miss whose matching inserts had all been taken at S1 by the cycle after its
-  // write-back goes round from the re-lookup slot without waiting for its cookie result.
-  bool early_deferral(unsigned key, Request& request, const char* what) {
-    char text[240];
-    if (request.stage != Stage::Missed || request.relookup) {
-      std::snprintf(text, sizeof text, "%s for port %u handle %u, which is %s%s", what, key >> 8, key & 0xff,
-                    stage_name(request.stage), request.relookup ? " and a re-lookup" : "");
-      fail(text);
-      return false;
+  // A first miss whose matching inserts had all been taken at S1 by the cycle after its
+  // write-back goes round from the re-lookup slot without waiting for its cookie result,
+  // when the slot has room at its S9. This runs after the slot's own take in that cycle.
+  void slot_decide() {
+    while (!slot_candidates.empty()) {
+      unsigned key = slot_candidates.front();
+      auto found = outstanding.find(key);
+      if (found != outstanding.end() && found->second.s8_cycle + 1 > cycle) return;
+      slot_candidates.pop_front();
+      if (found == outstanding.end() || found->second.stage != Stage::Missed) continue;
+      Request& request = found->second;
+      HashResult hash = hash_key(request.segment.key, seed);
+      std::vector<uint64_t> matches = pending_matches(hash, request.s8_cycle);
+      bool untaken = false;
+      for (uint64_t serial : matches)
+        if (untaken_insert(serial, request.s8_cycle)) untaken = true;
+      if (matches.empty() || untaken) continue;
+      char text[240];
+      if (inject("early-untaken")) {
+        std::snprintf(text, sizeof text, "with %zu matching inserts pending, one of them not yet taken",
+                      matches.size());
+        request.kept_out = text;
+        continue;
+      }
+
+      uint64_t s9 = request.s8_cycle + 1;
+      std::vector<const SlotHold*> holders = slot_holders(s9);
+      bool room = holders.size() < kSlotPlaces;
+      if (holders.size() == 1 && inject("slot-one-place")) room = false;
+      if (holders.size() == kSlotPlaces && inject("slot-three-places")) room = true;
+      if (room && inject("slot-held")) room = false;
+      if (!room) {
+        std::snprintf(text, sizeof text, "with no room in the re-lookup slot: %s held it in its S9 cycle %llu",
+                      holders.empty() ? "another miss" : slot_names(holders).c_str(), (unsigned long long)s9);
+        request.kept_out = text;
+        continue;
+      }
+      if (!holders.empty()) ++slot_shared;
+      if (slot_left(s9)) ++slot_handovers;
+      while (!slot_holds.empty() && slot_holds.front().released != kNever &&
+             slot_holds.front().released + 4096 < cycle)
+        slot_holds.pop_front();
+      slot_holds.push_back({key, s9, kNever});
+      ++deferrals;
+      ++early_deferrals;
+      request.stage = Stage::Deferred;
+      request.relookup = true;
+      request.early = true;
+      request.early_cookie = true;
+      request.awaited = matches;
     }
-    HashResult hash = hash_key(request.segment.key, seed);
-    std::vector<uint64_t> matches = pending_matches(hash, request.s8_cycle);
-    bool untaken = false;
-    for (uint64_t serial : matches)
-      for (const PendingInsert& insert : inserts)
-        if (insert.serial == serial && (insert.granted == kNever || insert.granted > request.s8_cycle + 1)) untaken = true;
-    if (inject("early-untaken")) untaken = true;
-    if (matches.empty() || untaken) {
-      std::snprintf(text, sizeof text, "%s for port %u handle %u with %zu matching inserts pending%s", what, key >> 8,
-                    key & 0xff, matches.size(), untaken ? ", one of them not yet taken" : "");
-      fail(text);
-    }
-    uint64_t s9 = request.s8_cycle + 1;
-    const SlotHold* holder = slot_holder(s9);
-    if (holder || inject("slot-held")) {
-      std::snprintf(text, sizeof text,
-                    "%s for port %u handle %u, but %s held the re-lookup slot in its S9 cycle %llu and left it %s",
-                    what, key >> 8, key & 0xff, holder ? slot_name(*holder).c_str() : "another miss",
-                    (unsigned long long)s9, holder && holder->released != kNever ? "later" : "not by then");
-      fail(text);
-    }
-    if (slot_left(s9)) ++slot_handovers;
-    while (!slot_holds.empty() && slot_holds.front().released != kNever && slot_holds.front().released + 4096 < cycle)
-      slot_holds.pop_front();
-    slot_holds.push_back({key, s9, kNever});
-    ++deferrals;
-    ++early_deferrals;
-    request.stage = Stage::Deferred;
-    request.relookup = true;
-    request.early = true;
-    request.early_cookie = true;
-    request.awaited = matches;
-    return true;
   }
 
-  // the miss other than the one at its S9 that still holds the re-lookup slot after it
-  const SlotHold* slot_holder(uint64_t s9) const {
+  // an acted-on cookie result of a miss the slot took
+  void slot_unused(unsigned key, const Request& request, int again) {
+    HashResult hash = hash_key(request.segment.key, seed);
+    uint64_t s9 = request.s8_cycle + 1;
+    const SlotHold* left = slot_left(s9);
+    char text[320];
+    std::snprintf(text, sizeof text,
+                  "cookie result of port %u handle %u acted on (again %d), but its miss had all %zu matching inserts "
+                  "taken and found room in the re-lookup slot at its S9 (%zu of %zu places held%s%s)",
+                  key >> 8, key & 0xff, again, pending_matches(hash, request.s8_cycle).size(),
+                  slot_holders(s9).size(), kSlotPlaces,
+                  left ? ", one left in that cycle by " : "", left ? slot_name(*left).c_str() : "");
+    fail(text);
+  }
+
+  // a use of the slot, or an ignored cookie result, for a miss the slot did not take
+  void unsent(unsigned key, const Request& request, const char* what) {
+    char text[320];
+    if (request.stage != Stage::Missed || request.relookup)
+      std::snprintf(text, sizeof text, "%s for port %u handle %u, which is %s%s", what, key >> 8, key & 0xff,
+                    stage_name(request.stage), request.relookup ? " and a re-lookup" : "");
+    else if (request.check >= 0)
+      std::snprintf(text, sizeof text, "%s for port %u handle %u with a matching insert pending, one of them not "
+                    "yet taken", what, key >> 8, key & 0xff);
+    else
+      std::snprintf(text, sizeof text, "%s for port %u handle %u %s", what, key >> 8, key & 0xff,
+                    request.kept_out.empty() ? "with no matching insert pending" : request.kept_out.c_str());
+    fail(text);
+  }
+
+  // the misses other than the one at its S9 that still hold the re-lookup slot after it
+  std::vector<const SlotHold*> slot_holders(uint64_t s9) const {
+    std::vector<const SlotHold*> holders;
     for (const SlotHold& hold : slot_holds)
-      if (hold.from < s9 && (hold.released == kNever || hold.released > s9)) return &hold;
-    return nullptr;
+      if (hold.from < s9 && (hold.released == kNever || hold.released > s9)) holders.push_back(&hold);
+    return holders;
   }
 
   const SlotHold* slot_left(uint64_t s9) const {
@@ -500,6 +549,12 @@ struct Bench {
 
   static std::string slot_name(const SlotHold& hold) {
     return "port " + std::to_string(hold.key >> 8) + " handle " + std::to_string(hold.key & 0xff);
+  }
+
+  static std::string slot_names(const std::vector<const SlotHold*>& holders) {
+    std::string names;
+    for (const SlotHold* hold : holders) names += (names.empty() ? "" : " and ") + slot_name(*hold);
+    return names;
   }
 
   // a re-lookup discarded at S1, which must be past the age limit
@@ -529,11 +584,25 @@ struct Bench {
       return;
     }
     Request& request = found->second;
-    if (!request.early && !early_deferral(key, request, "re-lookup slot used")) return;
-    // a discard frees the slot only from the next cycle
+    if (!request.early) {
+      unsent(key, request, "re-lookup slot used");
+      return;
+    }
+    char text[200];
+
+    // only the older of two misses leaves, and a discard frees its place from the next cycle
+    std::vector<const SlotHold*> held;
+    for (const SlotHold& hold : slot_holds)
+      if (hold.released == kNever) held.push_back(&hold);
+    std::sort(held.begin(), held.end(), [](const SlotHold* x, const SlotHold* y) { return x->from < y->from; });
+    const SlotHold* head = held.empty() ? nullptr : held.size() > 1 && inject("slot-order") ? held[1] : held[0];
+    if (head && head->key != key) {
+      std::snprintf(text, sizeof text, "re-lookup slot gave out port %u handle %u ahead of %s, which went round first",
+                    key >> 8, key & 0xff, slot_name(*head).c_str());
+      fail(text);
+    }
     for (SlotHold& hold : slot_holds)
       if (hold.key == key && hold.released == kNever) hold.released = stale ? cycle + 1 : cycle;
-    char text[200];
     if (stale) {
       relookup_discarded(found, key, cycle - request.born_cycle, "from the slot");
       return;
@@ -565,22 +634,51 @@ struct Bench {
     return serials;
   }
 
-  // not yet granted at S1 in the cycle after a write-back in cycle s8
+  // Not yet granted at S1 when a miss written back in cycle s8 is compared in the next
+  // cycle. The compare sees the waiting flags of that cycle, so an insert taken in it
+  // still counts as waiting.
   const PendingInsert* untaken_insert(uint64_t serial, uint64_t s8) const {
     for (const PendingInsert& insert : inserts)
-      if (insert.serial == serial && (insert.granted == kNever || insert.granted > s8 + 1)) return &insert;
+      if (insert.serial == serial && (insert.granted == kNever || insert.granted > s8)) return &insert;
     return nullptr;
   }
 
-  // A first lookup that misses with exactly one matching insert pending, and that one
-  // not yet granted, is due a pending check against that insert's entry.
+  // A first lookup that misses while a matching insert is not yet granted is due a
+  // pending check against the newest untaken match, the one with the highest serial.
+  // The engine finds it in its ring of 20 places as the highest untaken place below the
+  // next join, or the highest untaken place when there is none, so after a wrap the
+  // newest can sit at a lower place than an older match.
+  const PendingInsert* newest_untaken(const HashResult& hash, uint64_t s8) const {
+    const PendingInsert* newest = nullptr;
+    for (uint64_t serial : pending_matches(hash, s8)) {
+      const PendingInsert* insert = untaken_insert(serial, s8);
+      if (insert && (!newest || insert->pend > newest->pend)) newest = insert;
+    }
+    return newest;
+  }
+
+  static unsigned ring_place(int pend) { return static_cast<unsigned>(pend) % kPendingPlaces; }
+
   void check_due(unsigned key, Request& request) {
+    if (request.relookup) return;
     HashResult hash = hash_key(request.segment.key, seed);
     std::vector<uint64_t> matches = pending_matches(hash, request.s8_cycle);
-    if (request.relookup || matches.size() != 1) return;
-    const PendingInsert* insert = untaken_insert(matches[0], request.s8_cycle);
+    const PendingInsert* insert = newest_untaken(hash, request.s8_cycle);
+    if (insert && matches.size() > 1 && inject("check-single")) insert = nullptr;
     if (!insert) return;
     request.check = insert->pend;
+
+    // the untaken matches of the lowest and the highest ring place, which other rules
+    // would pick: the lowest is the oldest unless the ring wrapped, the highest is the
+    // newest unless it did
+    const PendingInsert *lowest = nullptr, *highest = nullptr;
+    for (uint64_t serial : matches)
+      if (const PendingInsert* untaken = untaken_insert(serial, request.s8_cycle)) {
+        if (!lowest || ring_place(untaken->pend) < ring_place(lowest->pend)) lowest = untaken;
+        if (!highest || ring_place(untaken->pend) > ring_place(highest->pend)) highest = untaken;
+      }
+    if (lowest != insert && inject("check-lowest-place")) request.check = lowest->pend;
+    if (highest != insert && inject("check-highest-place")) request.check = highest->pend;
     if (inject("check-undue")) request.check = -1;
     else checks_due.push_back(key);
   }
@@ -623,6 +721,7 @@ struct Bench {
     request.s8_cycle = cycle;
     request.epoch = epoch;
     if (!hit) check_due(key, request);
+    if (!hit && !request.relookup) slot_candidates.push_back(key);
   }
 
   // an insert writes its own pending entry
@@ -661,6 +760,7 @@ struct Bench {
       fail(text);
     }
     if (pend < 0) return;
+    next_pending = pend + 1;
     std::string error = model.add_pending(pend, request.segment, valid ? cws : kLearnScale);
     if (!error.empty()) {
       std::snprintf(text, sizeof text, "cookie result of port %u handle %u: %s", key >> 8, key & 0xff, error.c_str());
@@ -668,21 +768,22 @@ struct Bench {
     }
   }
 
-  // A miss whose cookie fails outside a learning interval is deferred exactly when an
-  // insert of its b0 and tag was pending after its write-back, unless it is a
-  // re-lookup already or was due a pending check. The result of a miss that passed its
-  // pending check is ignored, and every other one gives its verdict in the next cycle.
+  // A first miss whose matching inserts had all been granted by its compare goes round
+  // from the re-lookup slot, or, when two other misses hold the slot, is deferred into
+  // the insert queue unless its cookie passes or a learning interval is open. The result of a
+  // miss that passed its pending check is ignored, and every other one gives its verdict
+  // in the next cycle.
   void cookie_decided(unsigned key, Request& request, bool valid, unsigned cws, int again, int pend) {
     char text[240];
     if (again == 2) {
       // the result of a miss sent round early is ignored
-      if (!request.early_cookie) early_deferral(key, request, "cookie result ignored");
+      if (!request.early_cookie) unsent(key, request, "cookie result ignored");
       request.early_cookie = false;
       if (on_cookie) on_cookie(key >> 8, key & 0xff, valid, again);
       return;
     }
     if (request.early_cookie) {
-      fail("cookie result acted on for a miss sent round from the re-lookup slot");
+      slot_unused(key, request, again);
       return;
     }
     bool unchecked = request.check >= 0 && !request.checked;
@@ -720,24 +821,17 @@ struct Bench {
     HashResult hash = hash_key(request.segment.key, seed);
     std::vector<uint64_t> matches = pending_matches(hash, request.s8_cycle);
 
-    // With every matching insert taken, the miss goes round from the re-lookup slot,
-    // whatever its cookie, unless another miss still holds the slot after its S9.
+    // a first miss that gets here with every matching insert taken found the slot full
     bool all_taken = !request.relookup && request.check < 0 && !matches.empty();
     for (uint64_t serial : matches)
       if (untaken_insert(serial, request.s8_cycle)) all_taken = false;
-    const SlotHold* holder = all_taken ? slot_holder(request.s8_cycle + 1) : nullptr;
-    if (all_taken && holder) ++slot_held_misses;
-    bool slot_due = all_taken && !holder;
-    if (!slot_due && !request.relookup && inject("slot-unused")) slot_due = true;
-    if (slot_due) {
-      const SlotHold* left = slot_left(request.s8_cycle + 1);
-      std::snprintf(text, sizeof text,
-                    "cookie result of port %u handle %u acted on (again %d), but its miss had all %zu matching inserts "
-                    "taken and found the re-lookup slot free at its S9%s%s",
-                    key >> 8, key & 0xff, again, matches.size(), left ? ", left in that cycle by " : "",
-                    left ? slot_name(*left).c_str() : "");
-      fail(text);
+    if (all_taken) {
+      ++slot_full_misses;
+      std::printf("slot full: port %u handle %u missed with all %zu matching inserts granted, %s, %s\n", key >> 8,
+                  key & 0xff, matches.size(), request.kept_out.c_str(),
+                  again == 1 ? "deferred into the insert queue" : "not deferred");
     }
+    if (!request.relookup && inject("slot-unused")) slot_unused(key, request, again);
     bool first = !request.relookup || (!matches.empty() && inject("defer-twice"));
     bool predicted = !valid && !learn && first && !matches.empty() && request.check < 0;
     if (!valid && !learn && inject("defer-predict")) predicted = !predicted;
@@ -822,8 +916,8 @@ struct Bench {
     if (inject("check-serial")) ++due;
     if (pend != due) {
       std::snprintf(text, sizeof text,
-                    "pending check of port %u handle %u against entry %d, its one matching insert's is %d", key >> 8,
-                    key & 0xff, pend, due);
+                    "pending check of port %u handle %u against entry %d, the newest untaken match's is %d",
+                    key >> 8, key & 0xff, pend, due);
       fail(text);
     }
     for (const PendingInsert& insert : inserts)
@@ -960,6 +1054,7 @@ struct Bench {
     run(cycles);
     top->table_rst = 0;
     model.clear();
+    next_pending = 0;
     forget();
   }
 
@@ -969,6 +1064,7 @@ struct Bench {
     outstanding.clear();
     inserts.clear();
     slot_holds.clear();
+    slot_candidates.clear();
     verdicts_due.clear();
     checks_due.clear();
     ignored_due.clear();
@@ -2171,7 +2267,7 @@ bool displacing_inserts(Bench& b, const char* name, unsigned count, uint64_t see
         if (candidate.key == reply->second) insert = &candidate;
       auto s8 = missed.find(reply->first);
       if (insert && s8 != missed.end() && insert->pushed < s8->second &&
-          (insert->granted == kNever || insert->granted > s8->second + 1)) {
+          (insert->granted == kNever || insert->granted > s8->second)) {
         ++answers_waiting;
         bool on_pending = checked.count(reply->first) && !inject("displacing-unchecked");
         if (on_pending) ++answers_on_pending;
@@ -2488,11 +2584,19 @@ bool case_closed_held(Bench& b) {
 }
 
 // A full table and four displacing inserts, so every stash entry holds a chain of moves
-// and every further insert is held until one of the chains ends.
-bool fill_stash(Bench& b, Random& random, const std::function<bool(unsigned, uint32_t)>& keep_empty = nullptr) {
+// and every further insert is held until one of the chains ends. Inserts of other flows
+// into the empty table can go first, to set the serial of the next pending entry.
+bool fill_stash(Bench& b, Random& random, const std::function<bool(unsigned, uint32_t)>& keep_empty = nullptr,
+                unsigned skip = 0) {
   b.top->epoch_period_ms = 0;
   b.table_reset();
   if (!b.wait_ready()) return false;
+  for (unsigned n = 0; n < skip; ++n) b.offer(n % kPorts, handshake_ack(make_flow(b, random_tuple(random), n % 4)));
+  if (!b.drain()) return false;
+  if (b.next_pending != static_cast<int>(skip)) {
+    b.fail("fill stash: the inserts into the empty table did not take the first serials");
+    return false;
+  }
   b.prefill(1.0, random, keep_empty);
   for (unsigned p = 0; p < 4; ++p) b.offer(p, handshake_ack(make_flow(b, random_tuple(random), p)));
   for (unsigned t = 0; t < 2000 && b.model.stash_occupancy() < kStashDepth; ++t) b.step();
@@ -2629,24 +2733,43 @@ void offer_watched(Bench& b, unsigned port, const Segment& segment, bool legit, 
   b.offer(port, segment, legit);
 }
 
+// the pending entry that a first lookup of the flow missing at s8 is checked against,
+// -1 when every matching insert has been granted
+int check_expected(const Bench& b, const Flow& flow, uint64_t s8) {
+  const PendingInsert* insert = b.newest_untaken(flow.hash, s8);
+  return insert ? insert->pend : -1;
+}
+
+// the insert of this request not yet granted in the cycle after a write-back at s8
+bool untaken_at(const Bench& b, unsigned key, uint64_t s8) {
+  for (const PendingInsert& insert : b.inserts)
+    if (insert.key == key && insert.pushed < s8 && insert.retired > s8)
+      return b.untaken_insert(insert.serial, s8) != nullptr;
+  return false;
+}
+
 // A handshake ACK (A) and the client's first data segment (D) right behind it, both
 // with the cookie, while every stash entry holds a move chain. D misses before A's
 // cookie result and queues a second insert of the flow. Right after A's pass verdict
 // come the server's ACK of D's data (S), a forged ACK on the flow's 4-tuple (F), a
 // retransmission of A (R) and a forged ACK of an unrelated flow (U), and once F has been
-// taken, the handshake ACK (B) of another flow with A's b0, b1 and tag. With two inserts
-// of the flow pending, S and F get no pending check and are deferred behind both. S then
-// passes on the entry that D's insert updated. F misses again while B's insert is
-// pending and is dropped, since a re-lookup is never deferred twice. R and B pass at
-// their cookie results and U is dropped at its own. The ACK is offered a few cycles
-// after the longest move chain in the stash has made a given number of moves, which
-// sets how long its insert is held, and the rounds step across the range in which the
-// re-lookups are granted in time.
+// taken, the handshake ACK (B) of another flow with A's b0, b1 and tag. The ACK is
+// offered a few cycles after the longest move chain in the stash has made a given
+// number of moves, which sets how long the inserts are held, and the rounds step from
+// S and F missing while both inserts wait at S1 to both inserts being granted first.
+// While an insert of the flow waits, S and F are checked against the newest waiting
+// insert, which is D's, so S passes on the entry that holds D's data and F fails and is
+// dropped at its cookie result. Once both are granted, they go round from the re-lookup
+// slot, S passes on the entry that D's insert updated, and F misses again, in some
+// rounds while B's insert is pending, and is dropped, since a re-lookup is never
+// deferred twice. S must pass in every round. R and B pass at their cookie results and
+// U is dropped at its own.
 bool case_deferral(Bench& b) {
   Random random(1818);
   HashSeed saved = b.seed;
   weaken_seed(b);
   unsigned answers_passed = 0, forged_dropped = 0, unrelated_dropped = 0, twice_refused = 0, second_inserts = 0;
+  unsigned answers_checked = 0;
   for (unsigned round = 0; round < 12; ++round) {
     unsigned moves = 28 + round / 4, delay = 6 * (round % 4);
     std::vector<Flow> family;
@@ -2720,22 +2843,43 @@ bool case_deferral(Bench& b) {
                          !data.hits[0] && !injecting("deferral-data-unseen");
     bool answer_deferred = answer.deferred() && !injecting("deferral-answer-undeferred");
     bool answer_behind = !answer.s8.empty() && !answer.hits[0] && pending_of(b, flow, answer.s8[0]) >= 2;
+    bool answer_pending = !answer.s8.empty() && !answer.hits[0] && pending_of(b, flow, answer.s8[0]) >= 1;
+    bool forged_pending = !forged.s8.empty() && !forged.hits[0] && pending_of(b, flow, forged.s8[0]) >= 1;
+    int answer_due = answer_pending ? check_expected(b, flow, answer.s8[0]) : -1;
+    int forged_due = forged_pending ? check_expected(b, flow, forged.s8[0]) : -1;
+    if (answer_due >= 0 && injecting("deferral-answer-check-other")) --answer_due;
+    bool answer_on_newest = answer_due >= 0 && answer.checks.size() == 1 && answer.checked == answer_due &&
+                            !answer.deferred();
+    bool forged_on_newest = forged_due >= 0 && forged.checks.size() == 1 && forged.checks[0] == 0 &&
+                            forged.checked == forged_due && !forged.deferred();
+    bool both_waiting = answer_behind && answer_due >= 0 && untaken_at(b, ack.key, answer.s8[0]) &&
+                        untaken_at(b, data.key, answer.s8[0]);
+    bool answer_on_data = both_waiting && answer_on_newest && answer.passed_check() && answer.checked == data.created;
     bool answer_on_second = answer_deferred && answer.s8.size() == 2 && second && second->retired < answer.s8[1] &&
                             answer.checks.empty();
     bool forged_deferred = forged.deferred();
     bool twice = forged.again.size() == 2 && forged.s8.size() == 2 && insert_pending_at(b, alias.key, forged.s8[1]);
     bool unrelated_beside = !unrelated.s8.empty() && (insert_pending_at(b, ack.key, unrelated.s8[0]) ||
                                                       insert_pending_at(b, data.key, unrelated.s8[0]));
-    std::printf("deferral: chain at %u moves and %u cycles; data segment %s; server segment %s%s, %s; "
-                "retransmission %s; forged ACK %s, %s%s; unrelated miss %s, %s; other flow's ACK %s\n",
+    char answer_check[64] = "", forged_check[64] = "";
+    if (answer.checked >= 0)
+      std::snprintf(answer_check, sizeof answer_check, "%s its check on entry %d, ",
+                    answer.passed_check() ? "passed" : "failed", answer.checked);
+    if (forged.checked >= 0)
+      std::snprintf(forged_check, sizeof forged_check, "%s its check on entry %d, ",
+                    forged.checks.size() == 1 && forged.checks[0] ? "passed" : "failed", forged.checked);
+    std::printf("deferral: chain at %u moves and %u cycles; data segment %s; server segment %s%s%s, %s; "
+                "retransmission %s; forged ACK %s%s, %s%s; unrelated miss %s, %s; other flow's ACK %s\n",
                 moves, delay, second_queued ? "missed, second insert queued" : "queued no second insert",
-                answer_behind ? "missed with both inserts pending, " : "",
-                answer_deferred ? "deferred" : "not deferred",
+                both_waiting ? "missed with both inserts waiting at S1, "
+                : answer_behind ? "missed with both inserts pending, " : "",
+                answer_check, answer_deferred ? "deferred" : "not deferred",
                 answer.discarded ? "re-lookup discarded"
                 : answer.verdict == 1 ? (answer_on_second ? "passed on its re-lookup behind the second insert"
                                          : answer.s8.size() == 2 ? "passed on its re-lookup" : "passed")
                                       : "no pass",
-                repeat.verdict == 1 ? "passed" : "did not pass", forged_deferred ? "deferred" : "not deferred",
+                repeat.verdict == 1 ? "passed" : "did not pass", forged_check,
+                forged_deferred ? "deferred" : "not deferred",
                 forged.discarded ? "re-lookup discarded" : forged.verdict == 0 ? "dropped" : "not dropped",
                 twice ? " with the other flow's insert pending at its re-lookup" : "",
                 unrelated.deferred() ? "deferred" : "not deferred", unrelated.verdict == 0 ? "dropped" : "not dropped",
@@ -2747,24 +2891,38 @@ bool case_deferral(Bench& b) {
     if (repeat.verdict != 1) b.fail("deferral: the retransmitted handshake ACK did not pass");
     if (alias.key != ~0u && alias.verdict != 1)
       b.fail("deferral: the handshake ACK of the flow with the same b0 and tag did not pass");
-    if (answer_behind && !answer_deferred)
-      b.fail("deferral: a server segment that missed with two inserts of its flow pending was not deferred");
+    if (answer_due >= 0 && !answer_on_newest)
+      b.fail("deferral: a server segment that missed with an insert of its flow waiting at S1 was not checked "
+             "against the newest one");
+    if (answer_pending && answer_due < 0 && !answer_deferred)
+      b.fail("deferral: a server segment that missed with every insert of its flow granted was not deferred");
+    if (forged_due >= 0 && !forged_on_newest)
+      b.fail("deferral: the forged ACK did not fail its check on the newest waiting insert of its flow");
+    if (forged_pending && forged_due < 0 && !forged.deferred())
+      b.fail("deferral: a forged ACK that missed with every insert of its flow granted was not deferred");
     if (answer.verdict == 0) b.fail("deferral: the server segment was dropped");
     if (unrelated.deferred()) b.fail("deferral: the unrelated miss was deferred");
+    if (!unrelated.checks.empty()) b.fail("deferral: the unrelated miss had a pending check");
     if (unrelated.verdict != 0) b.fail("deferral: the unrelated miss was not dropped");
     if (forged.verdict == 1) b.fail("deferral: the forged ACK on the pending flow passed");
 
     if (second_queued) ++second_inserts;
+    if (answer_on_data) ++answers_checked;
     if (answer_on_second && answer.verdict == 1 && answer.hits[1]) ++answers_passed;
     if (forged_deferred && forged.verdict == 0 && forged.s8.size() == 2 && !forged.hits[1]) ++forged_dropped;
     if (twice && !forged.deferred(1) && forged.verdict == 0) ++twice_refused;
-    if (unrelated_beside && !unrelated.deferred() && unrelated.verdict == 0) ++unrelated_dropped;
+    if (unrelated_beside && !unrelated.deferred() && unrelated.checks.empty() && unrelated.verdict == 0)
+      ++unrelated_dropped;
   }
-  std::printf("deferral: %u data segments queued a second insert, %u server segments deferred behind it and passed "
-              "on their re-lookup, %u forged ACKs deferred and dropped after it, %u of them with a matching insert "
-              "pending at the re-lookup, %u unrelated misses dropped beside a pending insert\n",
-              second_inserts, answers_passed, forged_dropped, twice_refused, unrelated_dropped);
+  std::printf("deferral: %u data segments queued a second insert, %u server segments passed their check on D's "
+              "entry with both inserts waiting, %u deferred behind the second insert and passed on their re-lookup, "
+              "%u forged ACKs deferred and dropped after it, %u of them with a matching insert pending at the "
+              "re-lookup, %u unrelated misses dropped beside a pending insert\n",
+              second_inserts, answers_checked, answers_passed, forged_dropped, twice_refused, unrelated_dropped);
   if (second_inserts == 0) b.fail("deferral: no data segment queued a second insert of its flow");
+  if (answers_checked == 0)
+    b.fail("deferral: no server segment missed with both inserts of its flow waiting at S1 and passed its check on "
+           "the newest one");
   if (answers_passed == 0)
     b.fail("deferral: no server segment was deferred behind the second insert and then passed on its re-lookup");
   if (forged_dropped == 0) b.fail("deferral: no forged ACK was deferred and then dropped after its re-lookup");
@@ -2782,10 +2940,11 @@ bool case_deferral(Bench& b) {
 }
 
 // The same two inserts of one flow, held long enough that the server's ACK of the
-// client's data, deferred behind both, is too old for a grant when it reaches the head
-// of the insert queue. The re-lookup is discarded there, counted once in engine counter
-// 12, and gets no verdict. The flow's later segments find it, with the data segment's
-// update. Then a miss discarded from the re-lookup slot.
+// client's data misses while both still wait at S1, so it is checked against D's entry,
+// the newer one, which holds the data. It passes there, with no deferral, no re-lookup
+// and nothing counted in engine counter 12, and its cookie result is ignored. The flow's
+// later segments find it with the data segment's update. Then a miss discarded from the
+// re-lookup slot.
 bool case_relookup_stale(Bench& b) {
   Random random(1919);
   Flow flow = make_flow(b, random_tuple(random), 2);
@@ -2829,25 +2988,33 @@ bool case_relookup_stale(Bench& b) {
   bool second_queued = data.created >= 0 && ack.created >= 0 && data.created != ack.created && !data.s8.empty() &&
                        !data.hits[0];
   bool behind_both = !answer.s8.empty() && !answer.hits[0] && pending_of(b, flow, answer.s8[0]) >= 2 &&
-                     answer.checks.empty();
+                     untaken_at(b, ack.key, answer.s8[0]) && untaken_at(b, data.key, answer.s8[0]);
+  int due = behind_both ? check_expected(b, flow, answer.s8[0]) : -1;
+  bool on_data = due >= 0 && due == data.created && answer.checks.size() == 1 && answer.checked == due;
+  if (injecting("stale-check-unseen")) on_data = false;
+  bool passed_on_data = on_data && answer.passed_check() && !injecting("stale-check-failed");
   std::printf("re-lookup stale: insert held %llu cycles after the pass; data segment %s; server segment %s, %s, %s, "
-              "verdict %s; engine counter 12 up %llu, %llu port requests and %llu re-lookups discarded\n",
+              "%s, verdict %s; engine counter 12 up %llu, %llu port requests and %llu re-lookups discarded\n",
               (unsigned long long)held, second_queued ? "queued a second insert" : "queued no second insert",
-              behind_both ? "missed with both inserts pending" : "did not miss with both inserts pending",
-              answer.again.size() == 1 && answer.again[0] == 1 ? "deferred" : "not deferred",
+              behind_both ? "missed with both inserts waiting at S1"
+                          : "did not miss with both inserts waiting at S1",
+              on_data ? (passed_on_data ? "passed its check on D's entry" : "failed its check on D's entry")
+                      : "not checked on D's entry",
+              answer.deferred() ? "deferred" : "not deferred",
               answer.discarded ? "re-lookup discarded" : "not discarded",
               answer.verdict < 0 ? "none" : answer.verdict ? "pass" : "drop", (unsigned long long)counted,
               (unsigned long long)(b.discards - discards_before), (unsigned long long)relookup_discards);
   if (ack.verdict != 1) b.fail("re-lookup stale: the handshake ACK did not pass");
   if (data.verdict != 1) b.fail("re-lookup stale: the client's data segment did not pass");
   if (!second_queued) b.fail("re-lookup stale: the client's data segment did not queue a second insert");
-  if (!behind_both) b.fail("re-lookup stale: the server segment did not miss with both inserts pending");
-  if (answer.again.size() != 1 || answer.again[0] != 1) b.fail("re-lookup stale: the server segment was not deferred");
-  if (!answer.discarded) b.fail("re-lookup stale: the server segment's re-lookup was not discarded");
-  if (answer.verdict >= 0) b.fail("re-lookup stale: the discarded re-lookup got a verdict");
-  if (answer.s8.size() > 1) b.fail("re-lookup stale: the discarded re-lookup reached S8");
-  if (counted != 1 || relookup_discards != 1 || b.discards != discards_before)
-    b.fail("re-lookup stale: engine counter 12 did not count the one re-lookup discarded");
+  if (!behind_both) b.fail("re-lookup stale: the server segment did not miss with both inserts waiting at S1");
+  else if (!on_data) b.fail("re-lookup stale: the server segment was not checked against D's entry");
+  else if (!passed_on_data) b.fail("re-lookup stale: the server segment did not pass its check on D's entry");
+  if (answer.deferred()) b.fail("re-lookup stale: the server segment was deferred");
+  if (answer.discarded || answer.s8.size() > 1) b.fail("re-lookup stale: the server segment went round again");
+  if (answer.verdict != 1) b.fail("re-lookup stale: the server segment did not pass");
+  if (counted != 0 || relookup_discards != 0 || b.discards != discards_before)
+    b.fail("re-lookup stale: engine counter 12 rose with no request discarded");
 
   // the flow is open all the same, with the data segment's update
   Watched later;
@@ -2960,11 +3127,8 @@ bool case_pending_answer(Bench& b) {
                       false, forged);
     }
   };
-  // a retransmitted handshake ACK behind each first one makes two inserts of each flow
-  for (unsigned n = 0; n < count; ++n) {
+  for (unsigned n = 0; n < count; ++n)
     offer_watched(b, flows[n].client_port, handshake_ack(flows[n]), true, exchanges[n].ack);
-    if (injecting("answer-two-inserts")) b.offer(flows[n].client_port, handshake_ack(flows[n]));
-  }
   auto replied = [&] {
     for (const Exchange& e : exchanges)
       if (e.reply.key == ~0u) return false;
@@ -3037,7 +3201,8 @@ bool case_pending_answer(Bench& b) {
     if (!held) b.fail("pending answer: an insert was not held for a stash entry");
     if (!e.answer.s8.empty() && insert && insert->retired < e.answer.s8[0])
       b.fail("pending answer: an insert was written before its answer reached S8");
-    if (e.answer.deferred()) b.fail("pending answer: an answer was deferred");
+    if (e.answer.deferred() || (n == 0 && injecting("answer-deferred")))
+      b.fail("pending answer: an answer was deferred");
     if (e.answer.discarded) b.fail("pending answer: an answer was discarded");
     if (!on_pending) b.fail("pending answer: an answer did not pass on its first S8's pending check");
     if (e.answer.verdict != 1) b.fail("pending answer: an answer got no pass verdict");
@@ -3082,6 +3247,357 @@ bool case_pending_answer(Bench& b) {
   for (const Exchange& e : exchanges)
     if (e.later.verdict != 1 || e.later.s8.size() != 1 || !e.later.hits[0])
       b.fail("pending answer: the server's ACK after an insert did not hit in the table");
+  b.top->epoch_period_ms = 10000;
+  return true;
+}
+
+// The handshake ACK of a flow on two or three client ports at once, while every stash
+// entry holds a move chain, so each copy misses before the first cookie result and all
+// their inserts wait at S1 when the server's first data segment (S) misses. S must pass
+// its pending check on the newest waiting insert, that insert must write S's update as a
+// new entry, and the client's ACK of S's data must then pass. The 20 ring places are
+// taken in serial order from the table reset. In the first two rounds the newest insert
+// has the highest place. In the last two the first insert takes place 19 or 18, so the
+// ring wraps and the newest insert sits at place 0, below the older ones, while the
+// older ones write the flow without S's update.
+bool case_several_pending(Bench& b) {
+  Random random(2121);
+  struct Round {
+    unsigned copies, place;
+  };
+  const Round rounds[] = {{2, 4}, {3, 4}, {2, 19}, {3, 18}};
+  unsigned checked = 0, wrapped = 0;
+  for (const Round& round : rounds) {
+    unsigned place = injecting("several-unwrapped") ? 4 : round.place;
+    if (!fill_stash(b, random, nullptr, place - kStashDepth)) return false;
+    size_t start = b.retired.size();
+    Flow flow = make_flow(b, random_tuple(random), 0);
+
+    std::vector<Watched> copies(round.copies);
+    Watched answer, reply;
+    Watch watch;
+    for (Watched& copy : copies) watch.list.push_back(&copy);
+    watch.list.insert(watch.list.end(), {&answer, &reply});
+    watch.attach(b);
+    Segment data;
+    bool answered = false;
+    b.on_verdict = [&](unsigned port, unsigned handle, bool pass) {
+      Watched* w = watch.verdict(b, port, handle, pass);
+      if (!w || !pass || answered || w == &answer || w == &reply) return;
+      data = server_data(flow, kJump);
+      if (injecting("several-answer-forged")) data.seq += 0x80000000u;
+      offer_watched(b, flow.server_port, data, true, answer);
+      answered = true;
+    };
+    for (unsigned n = 0; n < round.copies; ++n) offer_watched(b, n, handshake_ack(flow), true, copies[n]);
+    if (!b.drain(60000)) {
+      Watch::detach(b);
+      return false;
+    }
+    Segment ack = client_ack(flow);
+    if (injecting("several-reply-forged")) ack.ack += 0x40000000u;
+    offer_watched(b, flow.client_port, ack, true, reply);
+    bool drained = b.drain();
+    Watch::detach(b);
+    if (!drained) return false;
+
+    // the inserts in serial order, the newest last
+    std::vector<int> serials;
+    for (const Watched& copy : copies)
+      if (copy.created >= 0) serials.push_back(copy.created);
+    std::sort(serials.begin(), serials.end());
+    int newest = serials.empty() ? -1 : serials.back();
+    bool waiting = !answer.s8.empty() && !answer.hits[0];
+    for (const Watched& copy : copies) waiting = waiting && untaken_at(b, copy.key, answer.s8[0]);
+    bool on_newest = waiting && answer.s8.size() == 1 && answer.passed_check() && answer.checked == newest &&
+                     answer.again.size() == 1 && answer.again[0] == 3 && answer.verdict == 1;
+
+    // what each insert wrote
+    const TraceRecord* written = nullptr;
+    std::string results;
+    for (size_t k = start; k < b.retired.size(); ++k) {
+      const TraceRecord& r = b.retired[k].record;
+      if (r.kind != OP_INSERT || !(r.key == flow.key)) continue;
+      if (r.pend == newest) written = &r;
+      results += " " + std::to_string(r.pend) + ":" + op_result_name(r.result);
+    }
+    bool updated = written && written->result != RES_HIT && written->result != RES_MISS &&
+                   unpack(written->entry).hi[1 - flow.client_dir] == up(data.end());
+    if (injecting("several-update-missing")) updated = false;
+    bool replied = reply.verdict == 1 && reply.s8.size() == 1 && reply.hits[0];
+    bool below = false;
+    for (int serial : serials) below = below || Bench::ring_place(newest) < Bench::ring_place(serial);
+    if (on_newest) ++checked;
+    if (on_newest && below) ++wrapped;
+
+    std::string numbers;
+    for (int serial : serials) numbers += " " + std::to_string(serial);
+    std::printf("several pending: inserts%s waiting at S1, server data %s entry %d of ring place %u, inserts "
+                "ended%s, %s; client ACK %s\n",
+                numbers.c_str(), on_newest ? "passed its check on" : "did not pass its check on", newest,
+                newest < 0 ? 0u : Bench::ring_place(newest), results.c_str(),
+                updated ? "the update written as a new entry" : "the update not written as a new entry",
+                replied ? "passed" : "did not pass");
+    if (serials.size() != round.copies)
+      b.fail("several pending: a copy of the handshake ACK queued no insert of its own");
+    else if (Bench::ring_place(serials.front()) != place)
+      b.fail("several pending: the flow's first insert did not take the planned ring place");
+    if (!waiting)
+      b.fail("several pending: the server's data did not miss with every insert of its flow waiting at S1");
+    if (!on_newest) b.fail("several pending: the server's data did not pass its check on the newest insert");
+    if (!updated) b.fail("several pending: the newest insert did not write the server's update as a new entry");
+    if (!replied) b.fail("several pending: the client's ACK of the server's data did not pass");
+  }
+  std::printf("several pending: %u server segments passed on the newest insert, %u of them with that insert below an "
+              "older one in the ring\n", checked, wrapped);
+  if (wrapped == 0) b.fail("several pending: no round wrapped the ring below the newest insert");
+  b.top->epoch_period_ms = 10000;
+  return true;
+}
+
+// The handshake ACK (A) and the client's first data segment (D), both with the cookie,
+// miss behind three other flows' handshake ACKs while every stash entry holds a move
+// chain. The four chains end together, so A's insert is granted with the last of them and
+// D's insert waits for the next. Once A's insert has written the flow, the server's data
+// acknowledging D's data (S) fails on A's entry, misses, and passes its pending check on
+// D's entry. D's insert then finds its flow held and must still write its own entry with
+// S's update as a new entry, so the client's ACK of S's data passes. In the other rounds
+// no S is sent, and D's insert finds the flow held with an unchanged entry and becomes an
+// update of A's entry.
+bool case_checked_insert_held(Bench& b) {
+  Random random(2222);
+  unsigned written_new = 0, updates = 0;
+  for (unsigned round = 0; round < 4; ++round) {
+    bool checked = round % 2 == 0, answered = checked;
+    if (checked && injecting("held-unanswered")) answered = false;
+    else if (!checked && injecting("held-control-answered")) answered = true;
+    if (!fill_stash(b, random)) return false;
+    size_t start = b.retired.size();
+    for (unsigned n = 1; n < 4; ++n) b.offer(n, handshake_ack(make_flow(b, random_tuple(random), n)));
+    b.run(8);
+
+    Flow flow = make_flow(b, random_tuple(random), 0);
+    Watched ack, data, answer, reply;
+    Watch watch;
+    watch.list = {&ack, &data, &answer, &reply};
+    watch.attach(b);
+    b.on_verdict = [&](unsigned port, unsigned handle, bool pass) { watch.verdict(b, port, handle, pass); };
+    offer_watched(b, flow.client_port, handshake_ack(flow), true, ack);
+    offer_watched(b, flow.client_port, client_data(flow, kJump), true, data);
+    for (unsigned t = 0; t < 20000 && !insert_written(b, ack.key); ++t) b.step();
+    Segment server;
+    if (answered) {
+      server = server_data(flow, kJump);
+      offer_watched(b, flow.server_port, server, true, answer);
+    }
+    if (!b.drain(60000)) {
+      Watch::detach(b);
+      return false;
+    }
+    Segment next = client_ack(flow);
+    if (injecting("held-reply-forged")) next.ack += 0x40000000u;
+    offer_watched(b, flow.client_port, next, true, reply);
+    bool drained = b.drain();
+    Watch::detach(b);
+    if (!drained) return false;
+
+    // the records of both inserts
+    const TraceRecord *first = nullptr, *second = nullptr;
+    for (size_t k = start; k < b.retired.size(); ++k) {
+      const TraceRecord& r = b.retired[k].record;
+      if (r.kind != OP_INSERT || !(r.key == flow.key)) continue;
+      if (r.pend == ack.created && ack.created >= 0) first = &r;
+      if (r.pend == data.created && data.created >= 0 && first) second = &r;
+    }
+    bool two = ack.created >= 0 && data.created >= 0 && data.created != ack.created && first && second;
+    bool waiting = checked && !answer.s8.empty() && untaken_at(b, data.key, answer.s8[0]);
+    bool on_second = waiting && answer.s8.size() == 1 && !answer.hits[0] && answer.passed_check() &&
+                     answer.checked == data.created && answer.verdict == 1;
+    bool new_entry = second && second->result != RES_HIT && second->result != RES_MISS;
+    bool updated = new_entry && unpack(second->entry).hi[1 - flow.client_dir] == up(server.end());
+    if (checked && injecting("held-update-missing")) updated = false;
+    bool replied = reply.verdict == 1 && reply.s8.size() == 1 && reply.hits[0];
+    if (checked && updated) ++written_new;
+    if (!checked && second && second->result == RES_HIT) ++updates;
+
+    std::printf("checked insert held: %s; A's insert ended %s, D's insert ended %s%s; client ACK %s\n",
+                !checked ? "no server data"
+                : on_second ? "server data passed its check on D's entry with A's insert written"
+                            : "server data did not pass its check on D's entry",
+                first ? op_result_name(first->result) : "unseen", second ? op_result_name(second->result) : "unseen",
+                checked ? (updated ? " with the server's update" : " without the server's update") : "",
+                replied ? "passed" : "did not pass");
+    if (ack.verdict != 1 || data.verdict != 1)
+      b.fail("checked insert held: the handshake ACK or the client's data did not pass");
+    if (!two) b.fail("checked insert held: the flow did not get two inserts written in order");
+    if (checked && !waiting) b.fail("checked insert held: D's insert was granted before the server's data missed");
+    if (checked && !on_second) b.fail("checked insert held: the server's data did not pass its check on D's entry");
+    if (checked && !updated)
+      b.fail("checked insert held: D's insert did not write its own entry with the server's update as a new entry");
+    if (!checked && (!second || second->result != RES_HIT))
+      b.fail("checked insert held: D's insert without a check did not become an update of its held flow");
+    if (!replied) b.fail("checked insert held: the client's next ACK did not pass");
+  }
+  std::printf("checked insert held: %u checked inserts wrote a new entry, %u unchecked ones became an update\n",
+              written_new, updates);
+  b.top->epoch_period_ms = 10000;
+  return true;
+}
+
+// Three server ACKs of a new flow (P, Q and R, on ports 4 to 6) miss one after
+// another while the flow's insert is granted and not yet written, so none has an
+// insert left to wait for. P and Q take both places of the re-lookup slot. The slot
+// is ready when R merges, and an urgent scrub takes the grant that this merge frees:
+// the scrub debt is held at 63 and raised to 64 when P writes back. The reads of the
+// operations granted after R come 20 cycles late (29 after the command, where the card's
+// SRAM answers after 20), so the loop stands and S1 grants nothing more before R's S9.
+// R then finds both places held and is deferred into the insert queue. In the first
+// rounds its re-lookup is granted behind the insert, hits the new entry and passes. In
+// the last one R comes to S1 at age 80, so its re-lookup is past the age limit at the
+// head of the queue and is discarded there. Forged ACKs on a flow in the new flow's
+// first bucket keep eight operations in flight, and every operation of either flow
+// reads that flow's slot.
+bool case_slot_full(Bench& b) {
+  Random random(2323);
+  struct Round {
+    unsigned offset, age;
+  };
+  const Round rounds[] = {{0, kRequestAge}, {4, kRequestAge}, {8, kRequestAge}, {0, 80}};
+  auto* root = b.top->rootp;
+  b.top->epoch_period_ms = 0;
+  b.table_reset();
+  if (!b.wait_ready()) return false;
+
+  // Scrub credit for the whole case from one millisecond tick, then no more ticks. The
+  // debt is paid out only while it is below 63, so no scrub is urgent until it is raised.
+  b.top->epoch_period_ms = 60000;
+  for (unsigned t = 0; t < 2000 && root->flow_engine__DOT__scrub_credit == 0; ++t) b.step();
+  b.top->epoch_run = 0;
+  b.top->epoch_period_ms = 0;
+
+  unsigned relooked = 0, discarded = 0;
+  for (const Round& round : rounds) {
+    Flow flow = make_flow(b, random_tuple(random), 0);
+    Flow other = make_flow(b, search(b, random, [&](const HashResult& h) {
+      return h.b0 == flow.hash.b0 && h.tag != flow.hash.tag;
+    }), 3);
+    if (!open_flow(b, other) || !b.drain()) return false;
+    bool stale = round.age > kRequestAge;
+
+    Watched ack, first, second, third, reply;
+    Watch watch;
+    watch.list = {&ack, &first, &second, &third, &reply};
+    watch.attach(b);
+    auto watched_retire = b.on_retire;
+    bool raise = false, filling = true, slowing = false;
+    uint64_t third_s8 = kNever, regrant_age = 0;
+    b.on_retire = [&](const Retired& r) {
+      watched_retire(r);
+      unsigned key = (static_cast<unsigned>(r.record.port) << 8) | static_cast<unsigned>(r.record.handle);
+      if (r.record.kind != OP_LOOKUP) return;
+      if (key == first.key && first.s8.size() == 1 && !injecting("slot-full-unraised")) raise = true;
+      if (key == third.key && third.s8.size() == 1) {
+        third_s8 = r.cycle;
+        filling = false;
+        slowing = false;
+      }
+    };
+    b.on_verdict = [&](unsigned port, unsigned handle, bool pass) { watch.verdict(b, port, handle, pass); };
+    auto step = [&] {
+      unsigned owed = root->flow_engine__DOT__scrub_owed;
+      b.top->epoch_period_ms = raise || owed < 63 ? 1 : 0;
+      raise = false;
+      if (filling)
+        for (unsigned port : {3u, 7u})
+          if (b.queues[port].empty()) b.offer(port, forged_on(other), false);
+      if (root->flow_engine__DOT__take_any) {
+        if (slowing) b.slow_ids |= 1u << root->flow_engine__DOT__alloc_id;
+        if (((root->flow_engine__DOT__take_port >> 6) & 1) && b.held_key[6] == third.key) slowing = true;
+      }
+      if (third_s8 != kNever && b.cycle >= third_s8 + 10) b.slow_ids = 0;
+      const auto& head = root->flow_engine__DOT__iq_head;
+      unsigned head_key = (Bench::get_bits(head, kInsertPort, 3) << 8) |
+                          Bench::get_bits(head, kInsertRequest + kReqHandle, 8);
+      auto request = b.outstanding.find(third.key);
+      if (root->flow_engine__DOT__take_insert && root->flow_engine__DOT__take_again && head_key == third.key &&
+          request != b.outstanding.end())
+        regrant_age = b.cycle - request->second.born_cycle - 1;
+      b.step();
+    };
+    b.slow_latency = injecting("slot-full-fast") ? 0 : 20;
+
+    // the debt up to 63 and eight operations in flight, then the handshake ACK
+    for (unsigned t = 0; t < 100; ++t) step();
+    offer_watched(b, flow.client_port, handshake_ack(flow), true, ack);
+    for (unsigned t = 0; t < 2000 && ack.s8.empty(); ++t) step();
+    for (unsigned t = 0; t < round.offset; ++t) step();
+    Segment answer = server_ack(flow);
+    offer_watched(b, 4, answer, true, first);
+    offer_watched(b, 5, answer, true, second);
+    third.key = (6u << 8) | b.next_handle[6];
+    if (injecting("slot-full-forged")) answer.seq += 0x80000000u;
+    b.offer(6, answer, true, round.age);
+    for (unsigned t = 0; t < 4000 && (third.verdict < 0 && !third.discarded); ++t) step();
+    b.top->epoch_period_ms = 0;
+    b.slow_ids = 0;
+    bool drained = b.drain();
+    b.run(8);
+    if (drained) {
+      offer_watched(b, flow.client_port, client_ack(flow), true, reply);
+      drained = b.drain();
+    }
+    Watch::detach(b);
+    if (!drained) return false;
+
+    // P and Q round from the slot, R into the insert queue behind the granted insert
+    const PendingInsert* insert = insert_of(b, ack.key);
+    bool granted = insert && !third.s8.empty() && !third.hits[0] && insert->pushed < third.s8[0] &&
+                   insert->granted <= third.s8[0] && insert->retired > third.s8[0];
+    bool slotted = true;
+    for (const Watched* w : {&first, &second})
+      slotted = slotted && w->again.size() == 1 && w->again[0] == 2 && w->s8.size() == 2 && w->hits[1] &&
+                w->verdict == 1;
+    std::vector<unsigned> holding;
+    if (!third.s8.empty())
+      for (const Bench::SlotHold* hold : b.slot_holders(third.s8[0] + 1)) holding.push_back(hold->key);
+    bool full = holding.size() == 2 && std::count(holding.begin(), holding.end(), first.key) == 1 &&
+                std::count(holding.begin(), holding.end(), second.key) == 1;
+    bool deferred = granted && full && !third.again.empty() && third.again[0] == 1 && third.checks.empty();
+    bool behind = deferred && third.s8.size() == 2 && insert->retired < third.s8[1];
+    bool passed = behind && third.hits[1] && third.again.size() == 1 && third.verdict == 1 && !third.discarded;
+    bool dropped_out = deferred && third.discarded && third.s8.size() == 1 && third.verdict < 0;
+    if (passed) ++relooked;
+    if (dropped_out) ++discarded;
+    std::string ending = passed ? "passed on its re-lookup, granted at age " + std::to_string(regrant_age)
+                         : dropped_out ? "its re-lookup discarded at the head of the insert queue"
+                         : deferred ? "deferred into the insert queue, then neither passed nor discarded"
+                         : third.deferred() ? "went round from the slot" : "not deferred";
+    std::string spacing = "";
+    if (!first.s8.empty() && !second.s8.empty() && !third.s8.empty())
+      spacing = ", S8 at " + std::to_string(second.s8[0] - first.s8[0]) + " and " +
+                std::to_string(third.s8[0] - first.s8[0]) + " cycles after P's";
+    std::printf("slot full: %s at offset %u%s, P and Q %s, R %s, %s, %s; client ACK %s\n",
+                stale ? "R at age 80" : "R at the usual age", round.offset, spacing.c_str(),
+                slotted ? "went round from the slot and passed" : "did not both go round from the slot and pass",
+                granted ? "missed with the insert granted" : "did not miss with the insert granted",
+                full ? "found both places held" : "found room in the slot",
+                ending.c_str(),
+                reply.verdict == 1 && reply.s8.size() == 1 && reply.hits[0] ? "hit" : "did not hit");
+    if (ack.verdict != 1) b.fail("slot full: the handshake ACK did not pass");
+    if (!granted) b.fail("slot full: R did not miss with its flow's insert granted and not yet written");
+    if (!slotted) b.fail("slot full: P and Q did not both go round from the slot and pass on their re-lookup");
+    if (!full) b.fail("slot full: R did not find P and Q in both places of the re-lookup slot");
+    if (!deferred) b.fail("slot full: R was not deferred into the insert queue");
+    if (!stale && !passed) b.fail("slot full: R did not pass on its re-lookup behind the insert");
+    if (stale && !dropped_out)
+      b.fail("slot full: R's old re-lookup was not discarded at the head of the insert queue");
+    if (reply.verdict != 1 || reply.s8.size() != 1 || !reply.hits[0])
+      b.fail("slot full: the client's next ACK did not hit");
+  }
+  std::printf("slot full: %u deferred server ACKs passed on their re-lookup, %u discarded at the queue head\n",
+              relooked, discarded);
+  b.slow_latency = 0;
+  b.top->epoch_run = 1;
   b.top->epoch_period_ms = 10000;
   return true;
 }
@@ -3238,6 +3754,9 @@ int main(int argc, char** argv) {
       {"deferral", [&] { return case_deferral(b); }},
       {"relookup_stale", [&] { return case_relookup_stale(b); }},
       {"pending_answer", [&] { return case_pending_answer(b); }},
+      {"several_pending", [&] { return case_several_pending(b); }},
+      {"checked_insert_held", [&] { return case_checked_insert_held(b); }},
+      {"slot_full", [&] { return case_slot_full(b); }},
       {"four_reads", [&] { return case_four_reads(b); }},
       {"flood_empty", [&] { return case_flood(b, "flood empty", 0.0, 4); }},
       {"flood_loaded_two", [&] { return case_flood(b, "flood loaded two", 0.6, 2); }},
@@ -3274,11 +3793,11 @@ int main(int argc, char** argv) {
               (unsigned long long)b.events[6], (unsigned long long)b.events[7],
               (unsigned long long)b.events[8], (unsigned long long)b.events[9],
               (unsigned long long)b.events[11]);
-  std::printf("deferred %llu (%llu from the slot, %llu of them in the cycle its occupant left), %llu misses with "
-              "every insert taken found the slot held; re-lookups granted %llu, hit %llu, discarded %llu; "
-              "inserts held %llu; worst verdict age %u\n",
-              (unsigned long long)b.deferrals, (unsigned long long)b.early_deferrals,
-              (unsigned long long)b.slot_handovers, (unsigned long long)b.slot_held_misses,
+  std::printf("deferred %llu (%llu from the slot, %llu of them beside another miss and %llu in the cycle a miss left "
+              "it), %llu misses with every insert taken found both places held; re-lookups granted %llu, hit %llu, "
+              "discarded %llu; inserts held %llu; worst verdict age %u\n",
+              (unsigned long long)b.deferrals, (unsigned long long)b.early_deferrals, (unsigned long long)b.slot_shared,
+              (unsigned long long)b.slot_handovers, (unsigned long long)b.slot_full_misses,
               (unsigned long long)b.relookups, (unsigned long long)b.relookup_hits,
               (unsigned long long)b.relookup_discards, (unsigned long long)b.inserts_held, b.worst_verdict_age);
   std::printf("pending entries: %llu checks, %llu passed, worst %u cycles from a pass to its verdict, %llu cookie "
