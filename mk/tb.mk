@@ -14,7 +14,7 @@ TB_JOBS ?= 2
 
 # case list of the short run, each its own test
 TB_SHORT_CASES := short-a short-b short-c short-d short-overflow capture queues deadline in-phase control aging-admission \
-                  held-late-pass two-move-chain-answer three-move-chain-answer
+                  held-late-pass two-move-chain-answer three-move-chain-answer two-insert-answer
 # cases outside CI
 TB_LONG_CASES := long-a capture-shed
 
@@ -43,9 +43,9 @@ tb-short: $(TB_SIM)
 tb-long: $(TB_SIM)
 	bash tb/run_cases.sh $(TB_SIM) $(TB_DIR)/long $(TB_LONG_CASES)
 
-# The held bursts and the chain cases on seeds 1 to 3, outside CI. The target fails
-# while any run fails.
-TB_HELD_CASES := held-late-pass two-move-chain-answer three-move-chain-answer
+# The held bursts, the chain cases and the two-insert bursts on seeds 1 to 3, outside
+# CI. The target fails while any run fails.
+TB_HELD_CASES := held-late-pass two-move-chain-answer three-move-chain-answer two-insert-answer
 .PHONY: tb-held-seeds
 tb-held-seeds: $(TB_SIM)
 	mkdir -p $(TB_DIR)/held-seeds

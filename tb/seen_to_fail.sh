@@ -69,7 +69,7 @@ run_group smoke smoke \
   "hit-drop|but not in the cycle after a cookie result" \
   "deferred-verdict|while its deferred lookup waited for its re-lookup" \
   "defer-missed|was not deferred, but" \
-  "slot-missed|found the re-lookup slot free at its S9" \
+  "slot-missed|found room in the re-lookup slot at its S9" \
   "queue-order|was taken at S1, but the head of the insert queue is" \
   "insert-grant-lost|the insert reached S8 without its take at S1"
 
@@ -114,11 +114,28 @@ run_group short-b short-b \
   "relookup-resolved|its re-lookup reached S8 after its frame had been resolved without it" \
   "relookup-stuck|its re-lookup was neither granted nor discarded" \
   "insert-order|ahead of the older pending insert" \
-  "slot-held|held the slot at its S9 and was neither taken nor discarded"
+  "slot-held|held both its places at its S9, and S1 took neither"
 
 # the re-lookup slot, which the held burst of aging-admission uses
 run_group aging-admission aging-admission \
   "early-untaken|one of them not yet taken at S1"
+
+# The pending checks, on two-insert-answer, whose answers each meet two untaken inserts
+# of their flow, one of them with the two inserts on either side of the ring's end
+run_group two-insert-answer two-insert-answer \
+  "pending-serial|was next" \
+  "pending-uncreated|passed but created no pending entry" \
+  "pending-insert|but its cookie result created" \
+  "pending-ineligible|none of them still to be taken at S1" \
+  "pending-entry|: pending entry [0-9a-f]* expected" \
+  "pending-verdict|had a drop verdict on the engine's bus after passing its pending check" \
+  "pending-missed|(an insert no longer kept), but it was neither deferred nor checked" \
+  "pending-newest|but the newest of the untaken inserts of its b0 and tag" \
+  "pending-several-lost|2 of the 2 pending inserts of its b0 and tag were not yet taken at S1" \
+  "pending-changed-hit|which it must write as a new entry" \
+  "twin-reply|whose reply needs its answer and whose next segment needs the reply" \
+  "twin-unheld|no answer found two untaken inserts of its flow" \
+  "twin-unwrapped|so the phase did not check the choice across the ring's end"
 
 # the runner's own failure paths
 runner=$(dirname "$0")/run_cases.sh

@@ -1184,6 +1184,286 @@ void phase_chain_answers(Harness& harness, Phases& phases, ackf::Random& random,
   phases.end();
 }
 
+
+// A new flow whose handshake ACK comes twice, once on its own link and once on another,
+// with the server's answer, the client's reply, which acknowledges the answer's data,
+// and the server's next segment, which acknowledges the reply's. The server's sequence
+// number lies just below a granule edge and the client's on one, so the reply passes
+// C3 only on an entry that the answer updated and the next segment only on one that the
+// reply updated.
+struct TwinFlow {
+  SetFlow flow;
+  ackf::Key key;
+  unsigned copy_port = 0;
+  unsigned answer_length = 0;
+  ackf::GenFrame next() const {
+    return flow.make(false, ackf::kAck | ackf::kPsh, flow.cookie + 1 + answer_length, flow.isn + 5, 4000, 4,
+                     ackf::SEG_DATA, -1);
+  }
+};
+
+bool build_twin(Harness& harness, ackf::Random& random, unsigned index, unsigned port, const ackf::FlowTable& table,
+                TwinFlow& twin) {
+  const auto& keys = harness.scoreboard.model().cookies;
+  bool reject = inject_once("twin-reply");
+  for (unsigned draw = 0; draw < kChainDraws; draw++) {
+    ackf::Tuple client;
+    for (;;) {
+      client = random_client(random);
+      uint32_t below_edge = (ackf::kGranule - ((keys.issue(client, 0, 14) + 1) & (ackf::kGranule - 1))) &
+                            (ackf::kGranule - 1);
+      twin.answer_length = below_edge + 1;
+      if (twin.answer_length <= kAnswerMost) break;
+    }
+    uint32_t isn = (random.next32() & ~(ackf::kGranule - 1)) - 1;
+    twin.flow = set_flow(harness, client, isn, index);
+    twin.flow.client_port = port;
+    twin.flow.server_port = port ^ 4;
+    twin.copy_port = port ^ 1;
+    twin.key = ackf::canonical_key(client).key;
+
+    // on a copy of the table: a new flow whose reply needs the answer and whose next
+    // segment needs the reply
+    ackf::FlowTable played = table;
+    const TwinFlow& candidate = twin;
+    ackf::Segment reply = segment_of(candidate.flow.reply(candidate.answer_length));
+    ackf::Segment next = segment_of(candidate.next());
+    bool fresh = played.probe(segment_of(candidate.flow.handshake_ack())).result == ackf::RES_MISS;
+    bool inserted = played.insert(segment_of(candidate.flow.handshake_ack()), 14).result == ackf::RES_INSERTED;
+    bool reply_waits = played.probe(reply).result == ackf::RES_MISS;
+    bool answered = played.lookup(segment_of(candidate.flow.answer(candidate.answer_length))).result == ackf::RES_HIT;
+    bool next_waits = played.probe(next).result == ackf::RES_MISS;
+    bool replied = played.lookup(reply).result == ackf::RES_HIT;
+    bool next_passes = played.probe(next).result == ackf::RES_HIT;
+    if (reject) next_waits = false;
+    if (fresh && inserted && reply_waits && answered && next_waits && replied && next_passes) return true;
+  }
+  harness.bench.checks().fail(harness.bench.now(), "twin " + std::to_string(index) + ": none of " +
+                                                       std::to_string(kChainDraws) +
+                                                       " draws gave a flow whose reply needs its answer and whose "
+                                                       "next segment needs the reply");
+  return false;
+}
+
+constexpr unsigned kBlockers = 8;
+constexpr unsigned kTwins = 4;
+constexpr Time kTwinSpacing = 400 * kNs;
+constexpr Time kCopyDelay = 80 * kNs;
+// ring place of the first twin's first insert, so that the second twin's two inserts
+// take places 19 and 0 and the newer one has the lower place
+constexpr int kTwinPlace = kPendingRing - 3;
+
+// phase: eight flows whose inserts start chains of three moves hold S1's inserts behind
+// the stash, and four new flows each send their handshake ACK twice, on two links 80 ns
+// apart, so that both copies miss at S8 before the first one's cookie result and two
+// inserts of the flow wait at S1. Each server answers as soon as the first copy has
+// left, while both inserts wait, and the answer must pass on the pending entry of the
+// newer insert. The client's reply and the server's next segment must find the answer's
+// update, however the two inserts are then written.
+void phase_two_insert_answers(Harness& harness, Phases& phases, ackf::Random& random, const std::string& name) {
+  phases.begin(name);
+  Scoreboard& scoreboard = harness.scoreboard;
+  ackf::FlowTable scratch = scoreboard.model().table;
+  std::vector<ChainSet> blockers(kBlockers);
+  for (unsigned index = 0; index < kBlockers; index++) {
+    if (!build_chain_set(harness, random, index, 3, scratch, blockers[index])) {
+      phases.end();
+      return;
+    }
+  }
+  std::vector<TwinFlow> twins(kTwins);
+  for (unsigned index = 0; index < kTwins; index++) {
+    if (!build_twin(harness, random, index, 2 * index, scratch, twins[index])) {
+      phases.end();
+      return;
+    }
+  }
+
+  // the blockers' walls and lodgers, one handshake ACK every 1.2 us
+  std::vector<SetFlow> fills;
+  for (const auto& blocker : blockers) fills.insert(fills.end(), blocker.walls.begin(), blocker.walls.end());
+  for (const auto& blocker : blockers) fills.insert(fills.end(), blocker.lodgers.begin(), blocker.lodgers.end());
+  Time start = harness.bench.now() + 2 * kUs;
+  for (size_t at = 0; at < fills.size(); at++) {
+    SetFlow flow = fills[at];
+    flow.client_port = at % 8;
+    flow.server_port = flow.client_port ^ 4;
+    harness.queue(flow.client_port, flow.handshake_ack(), -1, 12, start + static_cast<Time>(at) * kFillSpacing);
+  }
+  harness.drain(300 * kUs);
+
+  // New flows of their own, so that the burst's serials put the second twin's inserts
+  // on either side of the ring's end
+  int next_serial = scoreboard.next_pending_serial();
+  int padding = ((kTwinPlace - static_cast<int>(kBlockers) - next_serial) % kPendingRing + kPendingRing) % kPendingRing;
+  const ackf::HashSeed& seed = scoreboard.model().table.seed();
+  for (int pad = 0; pad < padding; pad++) {
+    SetFlow flow = set_flow(harness, tuple_where(seed, random, [&](const ackf::HashResult& hash) {
+      return scoreboard.model().table.valid(ackf::sram_address(0, hash.b0, 0)) == false;
+    }), random.next32(), static_cast<unsigned>(pad));
+    harness.queue(flow.client_port, flow.handshake_ack(), -1, 12,
+                  harness.bench.now() + 2 * kUs + static_cast<Time>(pad) * kFillSpacing);
+  }
+  harness.drain(100 * kUs);
+  printf("%s: %zu flows opened, %d more to bring the burst's first serial to %d modulo %d\n", name.c_str(),
+         fills.size(), padding, (kTwinPlace - static_cast<int>(kBlockers) + kPendingRing) % kPendingRing, kPendingRing);
+
+  // every blocker's four slots taken by an open pair and its insert a chain of three
+  // moves on the live table
+  ackf::FlowTable copy = scoreboard.model().table;
+  for (unsigned index = 0; index < kBlockers; index++) {
+    PairState state = pair_state(copy, blockers[index].hash);
+    Chain chain = play_insert(copy, blockers[index].fresh);
+    expect(harness, state.taken == 4 && !state.closed && chain.outcome.result == ackf::RES_STASHED &&
+                        chain.moves == 3 && chain.evictions == 0,
+           "blocker " + std::to_string(index) + ": " + std::to_string(state.taken) +
+               " slots taken and its insert would end " + ackf::op_result_name(chain.outcome.result) + " after " +
+               std::to_string(chain.moves) + " moves, expected an open pair and a chain of three");
+  }
+
+  // the inserts and first lookups of each twin's segments
+  std::map<unsigned, std::vector<Time>> insert_at;
+  std::map<unsigned, std::vector<int>> insert_result;
+  std::map<unsigned, int> reply_result, next_result;
+  auto twin_of = [&](const ackf::Key& key) {
+    for (unsigned index = 0; index < kTwins; index++)
+      if (twins[index].key == key) return static_cast<int>(index);
+    return -1;
+  };
+  scoreboard.on_retire = [&](const ackf::TraceRecord& record, const ackf::OpOutcome& outcome) {
+    int index = twin_of(record.key);
+    if (index < 0) return;
+    const TwinFlow& twin = twins[index];
+    if (record.kind == ackf::OP_INSERT) {
+      insert_at[index].push_back(harness.bench.now());
+      insert_result[index].push_back(outcome.result);
+    }
+    if (record.kind != ackf::OP_LOOKUP) return;
+    if (record.seq == twin.flow.isn + 1 && record.ack == twin.flow.cookie + 1 + twin.answer_length &&
+        !reply_result.count(index))
+      reply_result[index] = outcome.result;
+    if (record.seq == twin.flow.cookie + 1 + twin.answer_length && !next_result.count(index))
+      next_result[index] = outcome.result;
+  };
+  CounterSet baseline = harness.read_counters();
+  scoreboard.mark_counters();
+  uint64_t several_mark = scoreboard.pending_several, wrapped_mark = scoreboard.pending_wrapped;
+  uint64_t held_mark = scoreboard.pending_changed_held, changed_mark = scoreboard.pending_changed_writes;
+
+  // the blockers' ACKs at one instant, then each twin's two copies
+  Time burst = harness.bench.now() + 2 * kUs;
+  for (const auto& blocker : blockers) harness.queue(blocker.fresh.client_port, blocker.fresh.handshake_ack(), -1, 12, burst);
+  std::vector<ackf::GenFrame> acks, copies, answers, replies, nexts;
+  for (unsigned index = 0; index < kTwins; index++) {
+    const TwinFlow& twin = twins[index];
+    Time at = burst + kUs + static_cast<Time>(index) * kTwinSpacing;
+    acks.push_back(twin.flow.handshake_ack());
+    copies.push_back(twin.flow.handshake_ack());
+    copies.back().port = twin.copy_port;
+    answers.push_back(twin.flow.answer(twin.answer_length));
+    replies.push_back(twin.flow.reply(twin.answer_length));
+    nexts.push_back(twin.next());
+    harness.queue(twin.flow.client_port, acks.back(), -1, 12, at);
+    harness.queue(twin.copy_port, copies.back(), -1, 12, at + kCopyDelay);
+  }
+
+  // each answer as the first copy leaves, each reply as the answer leaves, and so on
+  std::vector<unsigned> stage(kTwins, 0);
+  auto follow = [&] {
+    bool done = true;
+    for (unsigned index = 0; index < kTwins; index++) {
+      const TwinFlow& twin = twins[index];
+      const ackf::GenFrame* before[3] = {&acks[index], &answers[index], &replies[index]};
+      const ackf::GenFrame* after[3] = {&answers[index], &replies[index], &nexts[index]};
+      unsigned ports[3] = {twin.flow.server_port, twin.flow.client_port, twin.flow.server_port};
+      while (stage[index] < 3) {
+        const FrameRecord* sent = find_frame(harness, before[stage[index]]->index);
+        if (!sent || !sent->transmitted) break;
+        harness.queue(ports[stage[index]], *after[stage[index]]);
+        stage[index]++;
+      }
+      done = done && stage[index] == 3;
+    }
+    return done;
+  };
+  harness.bench.run_until(burst + 100 * kUs, follow);
+  harness.drain(500 * kUs);
+  bool settled = harness.bench.run_until(harness.bench.now() + 200 * kUs, [&] {
+    return scoreboard.model().table.stash_occupancy() == 0 && scoreboard.model().table.pending().empty();
+  });
+  expect(harness, settled, "an insert was still pending or the stash still held entries 200 us after the burst");
+  harness.bench.run_until(harness.bench.now() + 5 * kUs);
+  CounterSet after = harness.read_counters();
+  scoreboard.on_retire = nullptr;
+  scoreboard.finish();
+  scoreboard.compare_counters(baseline, after, false);
+
+  // each twin: both copies pass in time, its answer passes on a pending entry, and the
+  // reply and the next segment pass on the answer's update
+  unsigned two_pending = 0, two_wrapped = 0;
+  auto in_time = [](const FrameRecord* frame) { return frame && frame->transmitted && frame->left - frame->end <= 4 * kUs; };
+  auto how = [](const FrameRecord* frame, const std::map<unsigned, int>& results, unsigned index) {
+    if (!frame) return std::string("never sent");
+    std::string first = results.count(index) ? ackf::op_result_name(results.at(index)) : "no lookup";
+    if (frame->pend_checked) first += frame->pend_passed ? ", passed on a pending entry" : ", failed on a pending entry";
+    if (frame->deferrals) first += ", deferred";
+    return first + (frame->transmitted ? ", left" : ", dropped");
+  };
+  for (unsigned index = 0; index < kTwins; index++) {
+    const TwinFlow& twin = twins[index];
+    std::string twin_name = "twin " + std::to_string(index);
+    const FrameRecord* ack = find_frame(harness, acks[index].index);
+    const FrameRecord* copied = find_frame(harness, copies[index].index);
+    const FrameRecord* answer = find_frame(harness, answers[index].index);
+    const FrameRecord* reply = find_frame(harness, replies[index].index);
+    const FrameRecord* next = find_frame(harness, nexts[index].index);
+    unsigned inserts = static_cast<unsigned>(insert_at[index].size());
+    std::string results;
+    for (int result : insert_result[index]) results += std::string(results.empty() ? "" : " ") + ackf::op_result_name(result);
+    bool two = answer && answer->pend_checked && answer->pend_untaken >= 2;
+    if (two) two_pending++;
+    if (two && answer->pend_wrapped) two_wrapped++;
+    printf("%s: %s: ACK on port %u %s at age %d, its copy on port %u %s%s; %u inserts at S8 (%s), granted at ages %d "
+           "and %d; answer met %u pending inserts, %u untaken, checked ring place %d%s; reply %s; next segment %s\n",
+           name.c_str(), twin_name.c_str(), twin.flow.client_port, in_time(ack) ? "passed" : "failed",
+           ack ? ack->verdict_age : -1, twin.copy_port, in_time(copied) ? "passed" : "failed",
+           copied && copied->pend_checked ? " on the first copy's pending entry" : "", inserts, results.c_str(),
+           ack ? ack->grant_age : -1, copied ? copied->grant_age : -1, answer ? answer->pend_met : 0,
+           answer ? answer->pend_untaken : 0, answer ? answer->pend_place : -1,
+           answer && answer->pend_wrapped ? ", below the older insert's" : "", how(reply, reply_result, index).c_str(),
+           how(next, next_result, index).c_str());
+    expect(harness, in_time(ack) && in_time(copied),
+           twin_name + ": a copy of the handshake ACK was dropped or left more than 4 us after its last byte");
+    expect(harness, answer && in_time(answer) && answer->pend_checked && answer->pend_passed,
+           twin_name + ": the answer did not pass on a pending entry within 4 us of its last byte (" +
+               (answer ? answer->reason : std::string("never sent")) + ")");
+    expect(harness, reply && in_time(reply) && next && in_time(next),
+           twin_name + ": the reply or the server's next segment did not pass within 4 us (reply " +
+               how(reply, reply_result, index) + ", next segment " + how(next, next_result, index) + ")");
+  }
+  uint32_t several = static_cast<uint32_t>(scoreboard.pending_several - several_mark);
+  uint32_t wrapped = static_cast<uint32_t>(scoreboard.pending_wrapped - wrapped_mark);
+  uint32_t changed = static_cast<uint32_t>(scoreboard.pending_changed_writes - changed_mark);
+  uint32_t held = static_cast<uint32_t>(scoreboard.pending_changed_held - held_mark);
+  printf("%s: answers that found two untaken inserts of their flow %u of %u, %u of them with the ring wrapped "
+         "between the two; checks among several untaken inserts %u, %u of them with the ring wrapped; inserts that "
+         "wrote a changed entry %u, %u of them with their flow already held\n",
+         name.c_str(), two_pending, kTwins, two_wrapped, several, wrapped, changed, held);
+  if (inject_once("twin-unheld")) two_pending = 0;
+  expect(harness, two_pending > 0, "no answer found two untaken inserts of its flow, so the phase did not check the "
+                                   "choice among several pending entries");
+  if (inject_once("twin-unwrapped")) two_wrapped = 0;
+  expect(harness, two_wrapped > 0, "no answer found its flow's newer insert at a lower ring place than the older "
+                                   "one, so the phase did not check the choice across the ring's end");
+
+  auto engine = [&](unsigned n) { return after.engine[n] - baseline.engine[n]; };
+  expect_counter(harness, "engine counter 12 (discarded)", engine(kEngineDiscarded), 0);
+  for (unsigned port = 0; port < 8; port++)
+    expect_counter(harness, "port " + std::to_string(port) + " counter 15 (resolved late)",
+                   after.port[port][PC_LATE] - baseline.port[port][PC_LATE], 0);
+  phases.end();
+}
+
 }  // namespace
 
 // The phases up to the burst under the late-pass policy. aging-admission stops before
@@ -1256,6 +1536,27 @@ CaseResult run_two_move_chain_answer(const CaseOptions& options) {
 
 CaseResult run_three_move_chain_answer(const CaseOptions& options) {
   return run_chain_answer(options, "three-move-chain-answer", 3, true);
+}
+
+// The two-insert burst under each late policy, each on a layout of its own, after the
+// set-up of the chain cases
+CaseResult run_two_insert_answer(const CaseOptions& options) {
+  uint64_t seed = options.seed + 9200;
+  Harness harness(drifting_config(seed));
+  Phases phases(harness, true);
+  if (!harness.bring_up()) return phases.abort(2);
+  ackf::Random random(seed * 131 + 31);
+  harness.write_seed(random_seed(random));
+  harness.write_secret(random_secret(random), static_cast<uint16_t>(random.next32()));
+  harness.set_control(true, false);
+  harness.spi.write_now(REG_EPOCH_PERIOD, 0);
+  phase_two_insert_answers(harness, phases, random, "two-insert-answer");
+  ackf::Random late_pass_random(seed * 131 + 37);
+  write_policy(harness, ackf::kPolicyReset | 1u << kPolicyLate);
+  phase_two_insert_answers(harness, phases, late_pass_random, "two-insert-answer-late-pass");
+  write_policy(harness, ackf::kPolicyReset);
+  harness.finish("two-insert-answer", false, nullptr);
+  return phases.result();
 }
 
 }  // namespace tb

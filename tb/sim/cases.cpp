@@ -958,6 +958,7 @@ const std::map<std::string, CaseFunction>& all_cases() {
       {"held-late-pass", run_held_late_pass},
       {"two-move-chain-answer", run_two_move_chain_answer},
       {"three-move-chain-answer", run_three_move_chain_answer},
+      {"two-insert-answer", run_two_insert_answer},
   };
   return cases;
 }

@@ -37,6 +37,7 @@ CaseResult run_aging_admission(const CaseOptions& options);
 CaseResult run_held_late_pass(const CaseOptions& options);
 CaseResult run_two_move_chain_answer(const CaseOptions& options);
 CaseResult run_three_move_chain_answer(const CaseOptions& options);
+CaseResult run_two_insert_answer(const CaseOptions& options);
 
 }  // namespace tb
 

@@ -294,23 +294,28 @@ bool Harness::finish(const std::string& name, bool check_counters, const Counter
          scoreboard.insert_lag / 1e9);
   printf("%s: valid cookies and learning passes %llu, engine verdicts %llu, worst verdict age %d (passes at their "
          "cookie result %d), %llu past the deadline; misses deferred %llu (%llu from the slot, %llu of them in the cycle "
-         "its occupant left), %llu misses with every insert taken found the slot held; re-lookups granted %llu (oldest "
-         "at age %d), "
-         "discarded %llu; deferrals allowed but not required %llu taken, %llu left; oldest insert grant at age %d; "
-         "pending entries %llu, pending checks %llu (%llu passed), inserts that wrote a pending entry %llu\n",
+         "an occupant left, %llu in its second place), %llu misses with every insert taken found both places of the "
+         "slot held; re-lookups granted %llu (oldest at age %d), discarded %llu; misses beside an insert whose cookie "
+         "result came in their write-back's cycle %llu; oldest insert grant at age %d; pending entries %llu, pending "
+         "checks %llu (%llu passed, %llu among several untaken inserts, %llu of them with the ring wrapped), inserts "
+         "that wrote a pending entry %llu (%llu changed by a check, %llu of them with their flow already held)\n",
          name.c_str(), static_cast<unsigned long long>(scoreboard.cookie_passes),
          static_cast<unsigned long long>(scoreboard.bus_verdicts), scoreboard.worst_verdict_age,
          scoreboard.worst_pass_age, static_cast<unsigned long long>(scoreboard.verdicts_past_deadline),
          static_cast<unsigned long long>(scoreboard.deferrals), static_cast<unsigned long long>(scoreboard.early_deferrals),
          static_cast<unsigned long long>(scoreboard.slot_handovers),
+         static_cast<unsigned long long>(scoreboard.slot_seconds),
          static_cast<unsigned long long>(scoreboard.slot_held_misses), static_cast<unsigned long long>(scoreboard.relookups),
          scoreboard.oldest_relookup, static_cast<unsigned long long>(scoreboard.relookup_discards),
-         static_cast<unsigned long long>(scoreboard.deferrals_optional_taken),
-         static_cast<unsigned long long>(scoreboard.deferrals_optional_left), scoreboard.latest_grant_age,
+         static_cast<unsigned long long>(scoreboard.boundary_misses), scoreboard.latest_grant_age,
          static_cast<unsigned long long>(scoreboard.pending_created),
          static_cast<unsigned long long>(scoreboard.pending_checks),
          static_cast<unsigned long long>(scoreboard.pending_passes),
-         static_cast<unsigned long long>(scoreboard.pending_writes));
+         static_cast<unsigned long long>(scoreboard.pending_several),
+         static_cast<unsigned long long>(scoreboard.pending_wrapped),
+         static_cast<unsigned long long>(scoreboard.pending_writes),
+         static_cast<unsigned long long>(scoreboard.pending_changed_writes),
+         static_cast<unsigned long long>(scoreboard.pending_changed_held));
   bool ok = checks.failed() == 0;
   printf("%s: %s (%llu checks passed, %llu failed)\n", name.c_str(), ok ? "PASS" : "FAIL",
          static_cast<unsigned long long>(checks.passed()), static_cast<unsigned long long>(checks.failed()));

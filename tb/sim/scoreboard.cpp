@@ -558,6 +558,23 @@ void Scoreboard::s8_retire(const ackf::TraceRecord& record) {
     replayed.pend = mapped == pend_in_model_.end() ? -1 - record.pend : mapped->second;
     if (mapped != pend_in_model_.end()) pend_in_model_.erase(mapped);
   }
+
+  // An insert whose entry a pending check passed on writes it as a new entry, even where
+  // the table already holds its flow.
+  auto changed = model_.table.pending().find(replayed.pend);
+  bool skips_lookup = (record.kind == ackf::OP_INSERT || record.kind == ackf::OP_LEARN) &&
+                      changed != model_.table.pending().end() && changed->second.aged;
+  if (skips_lookup) {
+    bool held = model_.table.probe(ackf::record_segment(record)).result == ackf::RES_HIT;
+    pending_changed_writes++;
+    if (held) pending_changed_held++;
+    int shown = record.result;
+    if (held && inject_once("pending-changed-hit")) shown = ackf::RES_HIT;
+    verdicts_checked++;
+    if (shown == ackf::RES_HIT)
+      mismatch(where.str() + ": the insert ended as a hit on " + (held ? "its flow's entry" : "an entry") +
+               ", but a pending check had passed on its entry, which it must write as a new entry");
+  }
   ackf::OpOutcome outcome = ackf::replay(model_.table, replayed);
   if (outcome.pend >= 0) pending_writes++;
   if (watch_queue() && record.kind != ackf::OP_SCRUB)
@@ -679,6 +696,9 @@ void Scoreboard::cookie_result(int port, int handle, bool valid, int cws, int ag
       mismatch("the ignored cookie result of " + frame_text(frame) + " created pending entry " + std::to_string(pend));
     if (frame.pend_passed && !frame.pend_verdict_seen && !frame.excused)
       mismatch(frame_text(frame) + ": no pass verdict on the engine's bus between its pending check and its cookie result");
+    bool checked = frame.pend_checked;
+    if (frame.pend_untaken > 1 && inject_once("pending-several-lost")) checked = false;
+    require_check(frame, checked, false);
     if (frame.lookup) {
       if (model_.cookies.verify(frame.classification.tuple, frame.classification.segment.ack).valid) cookie_valid++;
       else cookie_invalid++;
@@ -775,11 +795,11 @@ void Scoreboard::cookie_result(int port, int handle, bool valid, int cws, int ag
 }
 
 // The engine compares a miss with the inserts pending in the cycle after its
-// write-back at S8 (specification, Verdicts). An insert is pending from the cycle after
-// its cookie result, and the engine's entry for it is valid a cycle after that, so an
-// insert whose cookie result came before the miss's write-back and whose own write-back
-// comes after it was pending in both readings. S1 had taken it by then when its take
-// came no later than the miss's write-back.
+// write-back at S8 (specification, Verdicts). An insert is pending from the second cycle
+// after its cookie result until its own write-back, so it was pending in that cycle when
+// its cookie result came at least a cycle before the miss's write-back and its own
+// write-back came after it. S1 had taken it by then when its take came no later than the
+// miss's write-back.
 void Scoreboard::matching_inserts(const FrameRecord& frame, std::vector<uint64_t>& pending,
                                   std::vector<uint64_t>& untaken) {
   ackf::HashResult hash = ackf::hash_key(frame.lookup_key, model_.table.seed());
@@ -793,85 +813,112 @@ void Scoreboard::matching_inserts(const FrameRecord& frame, std::vector<uint64_t
   }
 }
 
-// A first miss with exactly one such insert, not yet taken, is checked against that
-// insert's pending entry. With all of them taken it goes round from the re-lookup slot
-// when the slot is free at its S9. Otherwise, with the slot held or with more than one
-// insert and one of them not taken, it is deferred unless its own cookie passes. An
-// insert whose cookie result came in the very cycle of the miss's write-back is pending
-// in the compare cycle by the words of the specification, which lets it defer a miss
-// that did not need it, so that deferral is allowed and not required. Nothing later may
-// defer it. An insert written back before the miss is never pending for it.
-void Scoreboard::judge_deferral(FrameRecord& frame, bool valid, bool again) {
-  std::vector<uint64_t> must, untaken, may;
-  matching_inserts(frame, must, untaken);
-  ackf::HashResult hash = ackf::hash_key(frame.lookup_key, model_.table.seed());
-  for (const PendingInsert& insert : inserts_) {
-    if (insert.hash.b0 != hash.b0 || insert.hash.tag != hash.tag) continue;
-    if (insert.retired >= 0 && insert.retired <= frame.traced_at) continue;
-    if (insert.joined <= frame.traced_at) may.push_back(insert.serial);
+Scoreboard::PendingInsert* Scoreboard::newest_insert(const std::vector<uint64_t>& serials, bool newest) {
+  PendingInsert* chosen = nullptr;
+  for (uint64_t serial : serials) {
+    PendingInsert* insert = pending_insert(serial);
+    if (insert && (!chosen || (newest ? insert->serial > chosen->serial : insert->serial < chosen->serial)))
+      chosen = insert;
   }
-  bool first = frame.deferrals == 0;
-  if (first && !frame.pend_checked && must.empty() && inject_once("pending-missed")) {
-    must.push_back(UINT64_MAX);
+  return chosen;
+}
+
+std::string Scoreboard::inserts_text(const std::vector<uint64_t>& serials) {
+  std::string text;
+  for (uint64_t serial : serials) {
+    const PendingInsert* insert = pending_insert(serial);
+    text += text.empty() ? "" : ", ";
+    text += insert ? "port " + std::to_string(insert->port) + " handle " + std::to_string(insert->handle) +
+                         " at ring place " + std::to_string(insert->place())
+                   : std::string("an insert no longer kept");
+  }
+  return text;
+}
+
+// A first miss that met an insert of its b0 and tag not yet taken at S1 must have been
+// checked against a pending entry, deferred or not and whatever its cookie.
+void Scoreboard::require_check(const FrameRecord& frame, bool checked, bool again) {
+  std::vector<uint64_t> pending, untaken;
+  matching_inserts(frame, pending, untaken);
+  if (frame.deferrals == 0 && !frame.pend_checked && pending.empty() && inject_once("pending-missed"))
     untaken.push_back(UINT64_MAX);
-  }
-  bool needs_check = first && must.size() == 1 && untaken.size() == 1;
+  verdicts_checked++;
+  if (frame.deferrals != 0 || untaken.empty() || checked) return;
+  const PendingInsert* newest = newest_insert(untaken);
+  mismatch(frame_text(frame) + " missed at S8 while " + std::to_string(untaken.size()) + " of the " +
+           std::to_string(std::max(pending.size(), untaken.size())) +
+           " pending inserts of its b0 and tag were not yet taken at S1 (" + inserts_text(untaken) + "), but it was " +
+           (again ? "deferred instead of" : "neither deferred nor") + " checked against the pending entry of " +
+           (newest ? "the newest, at ring place " + std::to_string(newest->place()) : std::string("the newest")));
+}
+
+// Every first miss is judged here at its cookie result, except one sent round from the
+// re-lookup slot (early_deferral) or passed on a pending entry. A miss that met an
+// untaken insert must have had its pending check. One whose matching inserts had all
+// been taken goes round from the re-lookup slot when it found room there at its S9,
+// and otherwise it is deferred into the insert queue unless its own cookie passes. A failed
+// check leaves an ordinary miss, and nothing defers a miss twice. An insert whose cookie
+// result came in the very cycle of the miss's write-back is not pending at the compare,
+// and these misses are counted.
+void Scoreboard::judge_deferral(FrameRecord& frame, bool valid, bool again) {
+  std::vector<uint64_t> pending, untaken;
+  matching_inserts(frame, pending, untaken);
+  ackf::HashResult hash = ackf::hash_key(frame.lookup_key, model_.table.seed());
+  for (const PendingInsert& insert : inserts_)
+    if (insert.hash.b0 == hash.b0 && insert.hash.tag == hash.tag && insert.joined == frame.traced_at) {
+      boundary_misses++;
+      break;
+    }
+  bool first = frame.deferrals == 0;
+  bool fresh = first && !frame.pend_checked;
 
   // With every matching insert taken, the miss goes round from the re-lookup slot,
-  // whatever its cookie, unless another miss still holds the slot after its S9.
+  // whatever its cookie, unless earlier misses still fill both its places after its S9.
   Time s9 = frame.traced_at + kCoreCycle;
-  bool all_taken = first && !frame.pend_checked && !must.empty() && untaken.empty() && may.size() == must.size();
-  const SlotHold* holder = all_taken ? slot_holder(s9) : nullptr;
-  bool slot_due = all_taken && !holder;
-  if (all_taken && holder) slot_held_misses++;
-  if (first && !frame.pend_checked && must.empty() && inject_once("slot-missed")) slot_due = true;
+  bool all_taken = fresh && !pending.empty() && untaken.empty();
+  std::vector<const SlotHold*> holders;
+  if (all_taken) holders = slot_holders(s9);
+  bool slot_due = all_taken && holders.size() < kSlotPlaces;
+  bool slot_held = all_taken && !slot_due;
+  if (slot_held) slot_held_misses++;
+  if (fresh && pending.empty() && inject_once("slot-missed")) slot_due = true;
   verdicts_checked++;
   if (slot_due) {
     const SlotHold* left = slot_left(s9);
     mismatch("the cookie result of " + frame_text(frame) + " was acted on (again " + std::to_string(again ? 1 : 0) +
-             "), but its miss had all " + std::to_string(must.size()) +
-             " inserts of its b0 and tag taken at S1 and found the re-lookup slot free at its S9" +
+             "), but its miss had all " + std::to_string(pending.size()) +
+             " inserts of its b0 and tag taken at S1 and found room in the re-lookup slot at its S9" +
              (left ? " (" + slot_text(*left) + " left it in that cycle)" : std::string()));
   }
-  verdicts_checked++;
-  if (needs_check && !frame.pend_checked) {
-    std::string which = "an insert";
-    if (PendingInsert* insert = pending_insert(must.front()))
-      which = "the insert of port " + std::to_string(insert->port) + " handle " + std::to_string(insert->handle);
-    mismatch(frame_text(frame) + " missed at S8 while " + which +
-             ", the only pending insert of its b0 and tag, was not yet taken at S1, but it was " +
-             (again ? "deferred instead of" : "neither deferred nor") + " checked against that insert's pending entry");
-  }
+  require_check(frame, frame.pend_checked, again);
 
   if (again && inject_once("defer-twice")) first = false;
-  if (again && inject_once("defer-unwarranted")) may.clear();
+  if (again && inject_once("defer-unwarranted")) pending.clear();
   bool eligible = !valid && !learn_active && first && !frame.pend_checked;
-  if (!again && eligible && must.empty() && inject_once("defer-missed")) must.push_back(UINT64_MAX);
+  if (!again && eligible && pending.empty() && inject_once("defer-missed")) slot_held = true;
   verdicts_checked++;
-  if (eligible && must.empty() && !may.empty()) (again ? deferrals_optional_taken : deferrals_optional_left)++;
   if (again) {
-    frame.awaited = may;
+    frame.awaited = pending;
     std::string why;
     if (valid) why = "although its cookie is valid";
     else if (learn_active) why = "during a learning interval";
     else if (!first) why = "a second time";
     else if (frame.pend_checked) why = "after its pending check";
-    else if (may.empty()) why = "with no insert of its b0 and tag pending after its write-back at S8";
+    else if (pending.empty()) why = "with no insert of its b0 and tag pending after its write-back at S8";
     if (!why.empty()) mismatch("the cookie result of " + frame_text(frame) + " deferred its miss " + why);
     return;
   }
-  if (eligible && !must.empty() && !needs_check && !slot_due) {
-    std::string which = "an insert of its b0 and tag";
-    if (PendingInsert* insert = pending_insert(must.front()))
-      which += " (port " + std::to_string(insert->port) + " handle " + std::to_string(insert->handle) + ")";
-    mismatch("the cookie result of " + frame_text(frame) + " was not deferred, but " + which +
-             " was pending from before its write-back at S8 until after it");
-  }
+  if (eligible && slot_held)
+    mismatch("the cookie result of " + frame_text(frame) + " was not deferred, but every insert of its b0 and tag" +
+             (pending.empty() ? std::string() : " (" + inserts_text(pending) + ")") + " had been taken at S1 and " +
+             (holders.empty() ? std::string("earlier misses") : holders_text(holders)) +
+             " held both places of the re-lookup slot at its S9");
 }
 
 // A pending check comes after its lookup's miss at S8 and before its cookie result, and
-// only for a first miss whose one matching insert S1 had not taken. It must agree with
-// the model's check of the same entry, and a pass is the lookup's verdict.
+// only for a first miss that met an untaken insert of its b0 and tag. It names the entry
+// of the newest of those inserts, must agree with the model's check of that entry, and
+// a pass is the lookup's verdict.
 void Scoreboard::pend_check(int port, int handle, int pend, bool pass, const ackf::Word72& entry) {
   verdicts_overdue();
   pending_checks++;
@@ -896,15 +943,31 @@ void Scoreboard::pend_check(int port, int handle, int pend, bool pass, const ack
   PendingInsert* insert = nullptr;
   for (PendingInsert& candidate : inserts_)
     if (candidate.pend == pend && candidate.retired < 0) insert = &candidate;
+  PendingInsert* newest = newest_insert(untaken);
+  if (untaken.size() > 1 && inject_once("pending-newest")) newest = newest_insert(untaken, false);
   verdicts_checked++;
   if (frame.deferrals != 0)
     mismatch(where + ": a re-lookup was checked against a pending entry");
-  else if (pending.size() != 1 || untaken.size() != 1 || !insert || insert->serial != pending.front())
+  else if (untaken.empty())
     mismatch(where + ": the miss met " + std::to_string(pending.size()) + " inserts of its b0 and tag after its " +
-             "write-back at S8, " + std::to_string(untaken.size()) + " of them not taken at S1, and the checked " +
-             "entry is held by " +
-             (insert ? "the insert of port " + std::to_string(insert->port) + " handle " + std::to_string(insert->handle)
-                     : std::string("no pending insert")));
+             "write-back at S8, none of them still to be taken at S1");
+  else if (!insert || insert != newest)
+    mismatch(where + ": the checked entry is held by " +
+             (insert ? "the insert of port " + std::to_string(insert->port) + " handle " +
+                           std::to_string(insert->handle) + " at ring place " + std::to_string(insert->place())
+                     : std::string("no pending insert")) +
+             ", but the newest of the untaken inserts of its b0 and tag (" + inserts_text(untaken) + ", oldest first) " +
+             "is at ring place " + (newest ? std::to_string(newest->place()) : std::string("unknown")));
+
+  frame.pend_met = static_cast<unsigned>(pending.size());
+  frame.pend_untaken = static_cast<unsigned>(untaken.size());
+  frame.pend_place = insert ? insert->place() : -1;
+  for (uint64_t serial : untaken) {
+    const PendingInsert* older = pending_insert(serial);
+    if (insert && older && older->serial < insert->serial && older->place() > insert->place()) frame.pend_wrapped = true;
+  }
+  if (untaken.size() > 1) pending_several++;
+  if (frame.pend_wrapped) pending_wrapped++;
 
   auto mapped = pend_in_model_.find(pend);
   int serial = mapped == pend_in_model_.end() ? -1 - pend : mapped->second;
@@ -925,7 +988,7 @@ void Scoreboard::pend_check(int port, int handle, int pend, bool pass, const ack
 
 // A miss goes round from the re-lookup slot, without its cookie result, only when an
 // insert of its b0 and tag was pending after its write-back and every such insert had
-// been taken at S1 by then, and only when the slot was free at its S9.
+// been taken at S1 by then, and only when it found room in the slot at its S9.
 bool Scoreboard::early_deferral(FrameRecord& frame, const char* what) {
   verdicts_checked++;
   if (!frame.awaiting_cookie) {
@@ -935,17 +998,9 @@ bool Scoreboard::early_deferral(FrameRecord& frame, const char* what) {
   }
   if (frame.deferrals != 0 || inject_once("defer-twice"))
     mismatch("the re-lookup slot of " + frame_text(frame) + " deferred its miss a second time");
-  ackf::HashResult hash = ackf::hash_key(frame.lookup_key, model_.table.seed());
-  Time missed = frame.traced_at;
-  std::vector<uint64_t> must;
-  bool untaken = false;
-  for (const PendingInsert& insert : inserts_) {
-    if (insert.hash.b0 != hash.b0 || insert.hash.tag != hash.tag) continue;
-    if (insert.retired >= 0 && insert.retired <= missed) continue;
-    if (insert.joined >= missed) continue;
-    must.push_back(insert.serial);
-    if (insert.granted < 0 || insert.granted > missed) untaken = true;
-  }
+  std::vector<uint64_t> must, waiting;
+  matching_inserts(frame, must, waiting);
+  bool untaken = !waiting.empty();
   if (inject_once("early-untaken")) untaken = true;
   if (inject_once("defer-unwarranted")) must.clear();
   if (must.empty())
@@ -957,13 +1012,14 @@ bool Scoreboard::early_deferral(FrameRecord& frame, const char* what) {
              (untaken ? ", one of them not yet taken at S1" : ""));
 
   Time s9 = frame.traced_at + kCoreCycle;
-  const SlotHold* holder = slot_holder(s9);
+  std::vector<const SlotHold*> holders = slot_holders(s9);
   verdicts_checked++;
-  if (holder || inject_once("slot-held"))
+  if (holders.size() >= kSlotPlaces || inject_once("slot-held"))
     mismatch(frame_text(frame) + " was sent round from the re-lookup slot (" + what + "), but " +
-             (holder ? slot_text(*holder) : std::string("another miss")) +
-             " held the slot at its S9 and was not taken at S1 in that cycle");
+             (holders.empty() ? std::string("earlier misses") : holders_text(holders)) +
+             " held both its places at its S9, and S1 took neither in that cycle");
   if (slot_left(s9)) slot_handovers++;
+  if (holders.size() == 1) slot_seconds++;
   while (!slot_holds_.empty() && slot_holds_.front().released >= 0 &&
          bench_.now() - slot_holds_.front().released > 50 * kUs)
     slot_holds_.pop_front();
@@ -978,7 +1034,6 @@ bool Scoreboard::early_deferral(FrameRecord& frame, const char* what) {
   frame.cookie_at = bench_.now();
   frame.relookup = Relookup::Queued;
   frame.awaited = must;
-  slot_frame_ = frame.id;
   return true;
 }
 
@@ -990,10 +1045,18 @@ Scoreboard::PendingInsert* Scoreboard::pending_insert(uint64_t serial) {
 
 // DPI calls come at the clock edge that ends their cycle, so a take in a miss's S9 cycle
 // is reported half a core cycle or less from that S9's time.
-const Scoreboard::SlotHold* Scoreboard::slot_holder(Time s9) const {
+std::vector<const Scoreboard::SlotHold*> Scoreboard::slot_holders(Time s9) const {
+  std::vector<const SlotHold*> holders;
   for (const SlotHold& hold : slot_holds_)
-    if (hold.from < s9 - kCoreCycle / 2 && (hold.released < 0 || hold.released > s9 + kCoreCycle / 2)) return &hold;
-  return nullptr;
+    if (hold.from < s9 - kCoreCycle / 2 && (hold.released < 0 || hold.released > s9 + kCoreCycle / 2))
+      holders.push_back(&hold);
+  return holders;
+}
+
+std::string Scoreboard::holders_text(const std::vector<const SlotHold*>& holders) const {
+  std::string text;
+  for (const SlotHold* hold : holders) text += (text.empty() ? "" : " and ") + slot_text(*hold);
+  return text;
 }
 
 const Scoreboard::SlotHold* Scoreboard::slot_left(Time s9) const {
@@ -1082,14 +1145,18 @@ void Scoreboard::relookup_taken(int port, int handle, int age, bool discard, boo
       return;
     }
     FrameRecord& frame = frames_.at(found->second);
-    if (frame.early && frame.id != slot_frame_) {
-      mismatch(queue_entry_text(true, port, handle) + (discard ? " was discarded" : " was taken") +
-               " from the re-lookup slot, but the re-lookup slot holds another frame");
-      return;
-    }
     if (!frame.early && !early_deferral(frame, discard ? "discarded from it" : "taken from it")) return;
     if (frame.relookup != Relookup::Queued) {
       mismatch("the re-lookup of " + frame_text(frame) + " was taken from the slot twice");
+      return;
+    }
+    const SlotHold* head = nullptr;
+    for (const SlotHold& hold : slot_holds_)
+      if (!head && hold.released < 0) head = &hold;
+    if (!head || head->frame != frame.id) {
+      mismatch(queue_entry_text(true, port, handle) + (discard ? " was discarded" : " was taken") +
+               " from the re-lookup slot, but the head of the re-lookup slot is " +
+               (head ? slot_text(*head) : std::string("empty")));
       return;
     }
     for (SlotHold& hold : slot_holds_)

@@ -61,11 +61,15 @@ struct FrameRecord {
   ackf::Key lookup_key;             // key of its latest lookup at S8
   ackf::Segment lookup_segment;     // that lookup's segment and epoch, as traced
   int lookup_epoch = 0;
-  // A first miss checked against the one pending entry of its b0 and tag that S1 had
-  // not taken. A pass is its verdict, and its cookie result is ignored.
+  // A first miss checked against the pending entry of the newest of the inserts of its
+  // b0 and tag that S1 had not taken. A pass is its verdict, and its cookie result is
+  // ignored.
   bool pend_checked = false;
   bool pend_passed = false;
   bool pend_verdict_seen = false;
+  unsigned pend_met = 0, pend_untaken = 0;   // matching inserts at the compare, and those not taken
+  int pend_place = -1;                       // ring place of the checked entry
+  bool pend_wrapped = false;                 // an older untaken insert had a higher ring place
   Time cookie_at = -1;              // its latest cookie result
   unsigned deferrals = 0;           // times its miss was deferred, never more than once
   Relookup relookup = Relookup::None;
@@ -150,6 +154,11 @@ constexpr int kVerdictDeadline = 192;
 constexpr int kVerdictPath = 4;
 // S1 grants a request, a re-lookup included, only while its age is at most this
 constexpr int kDiscardAge = 124;
+// The engine keeps its pending inserts in a ring of this many places, and an insert
+// takes the place of its serial modulo the ring's size.
+constexpr int kPendingRing = 20;
+// misses the re-lookup slot holds at once
+constexpr size_t kSlotPlaces = 2;
 constexpr Time kCoreCycle = 40 * kNs / 3;
 // preamble and SFD on the receive pins
 constexpr Time kPreambleTime = 64 * kNs;
@@ -242,16 +251,24 @@ class Scoreboard {
   int worst_verdict_age = -1, worst_pass_age = -1;
   // misses deferred behind a pending insert, and their re-lookups granted and discarded
   uint64_t deferrals = 0, early_deferrals = 0, relookups = 0, relookup_discards = 0;
-  // misses sent round from the re-lookup slot in the cycle its occupant left it, and
-  // misses whose inserts were all taken but which found the slot held
-  uint64_t slot_handovers = 0, slot_held_misses = 0;
-  // misses that only an insert whose cookie result came in the cycle of their write-back
-  // could defer, deferred or not
-  uint64_t deferrals_optional_taken = 0, deferrals_optional_left = 0;
+  // misses sent round from the re-lookup slot in the cycle an occupant left it, those
+  // that took its second place behind an earlier miss, and misses whose inserts were all
+  // taken but which found both places of the slot held
+  uint64_t slot_handovers = 0, slot_seconds = 0, slot_held_misses = 0;
+  // misses beside an insert of their b0 and tag whose cookie result came in the cycle of
+  // their write-back, which is not yet pending at the compare
+  uint64_t boundary_misses = 0;
   int oldest_relookup = -1;
   // pending entries created, the misses checked against one and how many passed, and
   // the inserts that wrote one
   uint64_t pending_created = 0, pending_checks = 0, pending_passes = 0, pending_writes = 0;
+  // checks of misses that met two or more untaken inserts, and of them the checks whose
+  // newest insert had a lower ring place than an older one (the ring had wrapped)
+  uint64_t pending_several = 0, pending_wrapped = 0;
+  // inserts that wrote an entry a check had passed on, and of them those whose flow the
+  // table already held, which skipped the lookup that would have made them an update
+  uint64_t pending_changed_writes = 0, pending_changed_held = 0;
+  int next_pending_serial() const { return pend_next_; }
   int latest_grant_age = -1;   // oldest age at which an insert was granted
   uint64_t start_lates = 0;   // frames dropped by their start deadline
   // least time from such a drop's earliest deadline to the next frame of its port
@@ -293,17 +310,18 @@ class Scoreboard {
   void judge_deferral(FrameRecord& frame, bool valid, bool again);
   bool early_deferral(FrameRecord& frame, const char* what);
   void relookup_outcome(FrameRecord& frame, int port, int handle, int age, bool discard);
-  uint64_t slot_frame_ = UINT64_MAX;  // the frame last sent round from the re-lookup slot
-  // Misses sent round from the re-lookup slot, each from its S9 until S1 takes or
-  // discards it. A miss finds the slot free at its S9 when no miss holds it or the one
-  // that holds it is taken or discarded in that very cycle.
+  // Misses sent round from the re-lookup slot, in the order they were loaded, each from
+  // its S9 until S1 takes or discards it. A miss finds room at its S9 when fewer than
+  // kSlotPlaces misses hold the slot then, not counting one that S1 takes in that very
+  // cycle. S1 takes and discards them in order.
   struct SlotHold {
     uint64_t frame = 0;
     Time from = -1, released = -1;
   };
   std::deque<SlotHold> slot_holds_;
-  const SlotHold* slot_holder(Time s9) const;
+  std::vector<const SlotHold*> slot_holders(Time s9) const;
   const SlotHold* slot_left(Time s9) const;
+  std::string holders_text(const std::vector<const SlotHold*>& holders) const;
   std::string slot_text(const SlotHold& hold) const;
   bool loss_allowed() const { return allow_legit_shed || allow_legit_late || allow_refusal; }
   void decide(FrameRecord& frame, Expect expect, const std::string& reason);
@@ -335,6 +353,7 @@ class Scoreboard {
     uint64_t frame = 0;
     ackf::HashResult hash;
     Time joined = -1, granted = -1, retired = -1;
+    int place() const { return pend < 0 ? -1 : pend % kPendingRing; }
   };
   std::deque<PendingInsert> inserts_;
   uint64_t insert_serial_ = 0;
@@ -342,6 +361,11 @@ class Scoreboard {
   // The inserts of a miss's b0 and tag pending in the cycle after its write-back, and
   // those of them that S1 had not taken by then
   void matching_inserts(const FrameRecord& frame, std::vector<uint64_t>& pending, std::vector<uint64_t>& untaken);
+  // the newest of some inserts, or the oldest
+  PendingInsert* newest_insert(const std::vector<uint64_t>& serials, bool newest = true);
+  std::string inserts_text(const std::vector<uint64_t>& serials);
+  // a first miss with an untaken matching insert must have had its pending check
+  void require_check(const FrameRecord& frame, bool checked, bool again);
   // The engine counts its serials from its own reset and the model from its clear, and
   // the two need not coincide, so each serial is mapped to the model's.
   std::map<int, int> pend_in_model_;

@@ -16,13 +16,13 @@ counts it expects.
 
 | Target | Cases | In CI | Wall time |
 |---|---|---|---|
-| `make tb-short` | short-a, short-b, short-c, short-d, short-overflow, capture, queues, deadline, in-phase, control, aging-admission, held-late-pass, two-move-chain-answer, three-move-chain-answer, two processes at a time | yes | see the README's Status |
+| `make tb-short` | short-a, short-b, short-c, short-d, short-overflow, capture, queues, deadline, in-phase, control, aging-admission, held-late-pass, two-move-chain-answer, three-move-chain-answer, two-insert-answer, two processes at a time | yes | see the README's Status |
 | `make tb-long` | long-a, capture-shed | no | about 3.5 min |
 | `make tb-in-phase` | in-phase with 10 ms of line rate (`TB_IN_PHASE_MS`) | no | about 80 s |
-| `make tb-seen-to-fail` | smoke, capture, deadline, short-b and aging-admission with each injected fault, runner failure paths | no | about 30 min on a loaded machine |
+| `make tb-seen-to-fail` | smoke, capture, deadline, short-b, aging-admission and two-insert-answer with each injected fault, runner failure paths | no | about 30 min on a loaded machine |
 | `make tb-full` | full, line rate on all eight ports, 100 ms | no | see runs/tb_full.md |
 | `make tb-full-loaded` | full-loaded, a fill to the rated 314,573 flows, then 10 ms at line rate | no | about 27 min, see runs/tb_full.md |
-| `make tb-held-seeds` | held-late-pass, two-move-chain-answer and three-move-chain-answer on seeds 1 to 3, failing while any run fails | no | about 3 min |
+| `make tb-held-seeds` | held-late-pass, two-move-chain-answer, three-move-chain-answer and two-insert-answer on seeds 1 to 3, failing while any run fails | no | about 4 min |
 | `make tb-gate` | smoke on the synthesized netlist | no | see below |
 | `make tb-4state` | Icarus, every control output known after reset | no | 30 s |
 | `make tb-coverage` | tb-short's cases with line coverage, bar 90 % of rtl/ | no | about 3 min |
@@ -49,6 +49,7 @@ them up. A case that crashes, times out or ends without that line counts as fail
 | held-late-pass | five-inserts-answer, held-insert-answer, held-insert-late-pass (see Aging and held inserts) |
 | three-move-chain-answer | nine handshake ACKs at one instant whose held inserts start chains of three moves, each server's answer and a client reply that needs the answer's update (see Answers behind chains of moves) |
 | two-move-chain-answer | the same with chains of two moves, whose hold is printed and not required |
+| two-insert-answer | two-insert-answer and two-insert-answer-late-pass: four new flows whose handshake ACK comes twice, so that two inserts of each wait at S1 when the server answers (see Two inserts of one flow) |
 | long-a | connection-flood over 3 ms |
 | smoke | a flow per link, a few frames each way, forged ACKs, ID, counters, relay drop |
 | full | line rate on all ports, 64-byte frames, 90 % forged ACKs |
@@ -215,11 +216,12 @@ Recorded runs on the RTL of commit 2dca6aa, seeds 1 to 3 (runs/shed_bound.md):
 
 A valid cookie's pass, and a learning pass, leaves the engine when the cookie check
 ends, as a drop does, and the flow's insert is pending from then until its write-back
-at S8, holding the entry it will write. A first miss that meets exactly one pending
-insert of its b0 and tag, not yet taken at S1, is checked against that entry (see
-Pending checks below). Any other miss whose own cookie fails outside a learning
-interval, and which meets a pending insert of its b0 and tag, gets no verdict. It goes
-back into the insert queue as a re-lookup and reaches S8 again, as a LOOKUP of the same
+at S8, holding the entry it will write. A first miss that meets a pending insert of
+its b0 and tag not yet taken at S1 is checked against the entry of the newest such
+insert (see Pending checks below). A first miss whose matching inserts have all been
+taken goes round from the re-lookup slot. When both places of the slot are held and
+its own cookie fails outside a learning interval, it gets no verdict and goes back into
+the insert queue as a re-lookup instead. It reaches S8 again, as a LOOKUP of the same
 port and handle, behind every entry that was ahead of it. The engine reports the deferral as `again` in its
 cookie result. `tb/tb_top.sv` reports every verdict on the engine's bus, every insert
 and re-lookup that S1 takes from the insert queue, every re-lookup discarded at the
@@ -248,39 +250,39 @@ model's hash of the key at S8. The engine compares a miss with the inserts pendi
 the cycle after its write-back (specification, Verdicts). An insert whose cookie result
 came before the miss's write-back, and whose own write-back comes after it, was pending
 in that cycle, so the miss must be checked against its entry or deferred. S1 had taken
-such an insert when its take came no later than the miss's write-back. The specification makes an insert pending
-from the cycle after its cookie result and lets an insert that became pending after the
-miss defer a miss that did not need it. An insert whose cookie result came in the very
-cycle of the miss's write-back is therefore pending in the compare cycle, and such a
-deferral is allowed but not required. The engine's entry for a new insert is valid
-only from the cycle after that, so the engine never defers such a miss, which the
-specification's wording permits. No later insert may defer the miss, and no insert
-written back before it. The case summary counts the misses that met only such a
-boundary insert, deferred or not, and none came up in tb-short or tb-full (seed 1,
-testbench of commit 7dc8e6d).
+such an insert when its take came no later than the miss's write-back. An insert is
+pending from the second cycle after its cookie result, so one whose cookie result came
+in the very cycle of the miss's write-back is not yet pending in the compare cycle and
+must not change the miss's treatment. No insert written back before the miss counts
+either. The case summary counts the misses beside such a boundary insert. An earlier
+wording of the specification made the insert pending a cycle sooner, and the
+testbench then allowed such a deferral without requiring it. None came up in tb-short
+or tb-full (seed 1, testbench of commit 7dc8e6d).
 
 A miss whose matching inserts had all been taken at S1 by the cycle after its
-write-back goes round at once from the engine's one-entry re-lookup slot, without its
-cookie result, which the engine then reports with `again` equal to 2 and ignores. The
-slot holds one such miss from its S9 until S1 takes or discards it. A miss finds the
-slot free at its S9 when no miss holds it, and also when the miss that holds it is
-taken or discarded in that very cycle. A miss that finds the slot held is decided as
-if an insert were still to come: it is deferred into the insert queue unless its own
-cookie passes. The scoreboard keeps the slot's occupants from the takes and discards,
-which `tb_top.sv` reports apart from the queue's, and checks that:
+write-back goes round at once from the engine's re-lookup slot, without its cookie
+result, which the engine then reports with `again` equal to 2 and ignores. The slot
+holds two such misses in order, each from its S9 until S1 takes or discards it, and S1
+takes or discards them in that order. A miss finds room at its S9 when fewer than two
+misses hold the slot, and also when S1 takes the older of two in that very cycle. A
+discard frees its place a cycle later. A miss that finds both places held is decided
+as if an insert were still to come: it is deferred into the insert queue unless its
+own cookie passes. This is the only way into the insert queue for a miss. The
+scoreboard keeps the slot's occupants from the takes and discards, which `tb_top.sv`
+reports apart from the queue's, and checks that:
 
 * a first miss whose matching inserts had all been taken goes round from the slot,
-  whatever its cookie, when the slot was free at its S9;
+  whatever its cookie, when it found room there at its S9;
 * a miss that goes round met at least one insert of its b0 and tag pending after its
-  write-back, every such insert had been taken by then, and the slot was free at its
-  S9;
+  write-back, every such insert had been taken by then, and it found room at its S9;
+* each take or discard from the slot is of its oldest miss still held;
 * the ignored result gives no verdict and no insert while still counting in engine
   counter 3 or 4, and the slot's take or discard follows the rules above.
 
-An insert whose cookie result came in the very cycle of the miss's write-back leaves
-the slot's use open, as it leaves the deferral open. The case summary counts the misses
-sent round in the cycle in which the slot's occupant left it, and the misses with every
-insert taken that found the slot held. The flow engine unit testbench checks the same
+An insert whose cookie result came in the very cycle of the miss's write-back does not
+count for the slot either. The case summary counts the misses
+sent round in the cycle in which an occupant left the slot, and the misses with every
+insert taken that found both places held. The flow engine unit testbench checks the same
 rule from the slot's takes and discards, which it reads before each clock edge, and its
 injections slot-held and slot-unused in `make flow-seen-to-fail` show both checks
 failing.
@@ -316,12 +318,18 @@ held phases, and the oldest verdict left the engine at age 176 (deadline).
 
 The engine builds the entry of every pending insert from the segment at its cookie
 result, as the insert used to build its fresh entry at S8, and `ackf_cookie_result`
-names it by a serial counted from the engine's reset. A first miss that met exactly one
-pending insert of its b0 and tag, which S1 had not taken, is window-checked against that
-entry after S9, and `ackf_pend_check` reports the serial, the result and the entry after
-the check. A pass is the miss's verdict and updates the entry, and the insert then
-writes the entry with its own epoch as age. The miss's cookie result is ignored and
-reported with `again` equal to 3. A miss that fails is an ordinary miss.
+names it by a serial counted from the engine's reset. A first miss that met one or more
+pending inserts of its b0 and tag not yet taken at S1 is window-checked after S9
+against the entry of the newest of those, the one with the highest serial, and
+`ackf_pend_check` reports the serial, the result and the entry after the check. The
+engine keeps its 20 pending inserts in a ring and finds the newest from their places
+in it. An insert's place is its serial modulo 20, because the serials and the ring
+restart together at the engine's reset, so when the ring has wrapped between two such
+inserts the newer one has the lower place. The scoreboard prints the places.
+A pass is the miss's verdict and updates the entry, and the insert then writes the
+entry with its own epoch as age. It skips its own lookup, so it writes the entry as a
+new entry even when the table already holds its flow. The miss's cookie result is
+ignored and reported with `again` equal to 3. A miss that fails is an ordinary miss.
 
 The scoreboard builds the same entry in the model at the cookie result, replays every
 check there and compares the result and the entry, its age field only once a check has
@@ -329,20 +337,27 @@ passed, since no check sets the age before that. It also checks that:
 
 * a cookie result creates an entry exactly when it is neither deferred nor ignored and
   its cookie passes or a learning interval is open, with the serials in order;
-* a check comes only for a first miss that waits for its cookie result, names the entry
-  of its one matching insert not yet taken, and comes before that insert reaches S8;
+* a check comes only for a first miss that waits for its cookie result and met a
+  matching insert not yet taken, names the entry of the newest of those inserts, and
+  comes before that insert reaches S8;
 * a passing miss gets exactly one verdict, a pass on the engine's bus after its check and
   before its cookie result, and the ignored result gives no verdict and creates no entry
   while still counting in engine counter 3 or 4;
 * a failing miss is decided by its cookie result and is never deferred;
 * every insert writes the entry that its own cookie result created;
-* a first miss that met exactly one matching insert not yet taken and had no check
-  fails, deferred or not.
+* an insert whose entry a check passed on does not end as a hit, and the model's replay
+  of it skips the lookup as well;
+* a first miss that met a matching insert not yet taken and had no check fails,
+  deferred or not, and so does one with a passing check that met two or more.
 
 The last rule keeps every lookup checked against every earlier update: a miss that came
-too early for an insert is either checked against that insert's entry or, with two
-matching inserts or with its inserts already taken, deferred. The engine's serials
-restart at its reset and the model's at the case's clear of the model table, which need
+too early for an insert is either checked against a pending entry or, with its inserts
+already taken, sent round from the slot or deferred. A flow with two inserts pending
+can gather updates in both entries and is then held twice, and a later segment that
+needs an update held in the other entry fails its check. The scoreboard's model makes
+the same choice, so such a loss shows only as a legitimate frame dropped.
+
+The engine's serials restart at its reset and the model's at the case's clear of the model table, which need
 not come together, so the scoreboard maps one onto the other. The return of a passing
 miss's insert-queue reservation is not observed.
 
@@ -351,24 +366,34 @@ answer of held-insert-answer and that of three-move-chain-answer, and none fails
 With held-late-pass and two-move-chain-answer added (RTL of commit 3f41581, testbench
 of commit 793305c) 5 pass and none fails: one in aging-admission, two in held-late-pass
 and one in each chain case.
+In tb-short on seed 1 (RTL of commit 62d8b3a, testbench of this section) 13 misses
+pass a pending check and none fails one: one in aging-admission, two in held-late-pass,
+one in each chain case and eight in two-insert-answer, all eight beside two untaken
+inserts of their flow. Of the 19 misses sent round from the re-lookup slot none took its
+second place and none found both places held, so the rules of the second place are
+seen to fail only through the injections slot-held, slot-missed and defer-missed.
 A copy of three-move-chain-answer that also sends a forged ACK on the ninth flow's
 4-tuple right behind its answer showed the failing path on seed 1: the ACK's check
 failed against the entry the answer had updated, and the ACK was dropped at its cookie
 result without a deferral, with every check passing.
 
-The checks have injections of their own, run by hand on three-move-chain-answer, seed
-1, each of which failed the case with its check's message on the testbench of the
-commit that added them:
+The checks have injections of their own. The first seven were run by hand on
+three-move-chain-answer, seed 1, and each failed the case with its check's message on
+the testbench of the commit that added them. All ten now run in `make tb-seen-to-fail`
+on two-insert-answer (Seen to fail), whose answers each meet two untaken inserts.
 
 | Injection | Check that must fire |
 |---|---|
 | pending-serial | a created serial one higher: the serials in order |
 | pending-uncreated | no entry reported for a passing cookie result: an entry for every pass |
 | pending-insert | an insert's entry taken as one higher: the insert writes its own entry |
-| pending-ineligible | the checked miss's insert taken as already taken at S1: a check only for one untaken insert |
+| pending-ineligible | the checked miss's untaken inserts taken as all taken at S1: a check only beside an untaken insert |
 | pending-entry | one bit of a checked entry flipped: the entry against the model |
 | pending-verdict | a passing miss's verdict taken as a drop: the pass verdict after the check |
 | pending-missed | a miss with no matching insert judged as having one untaken: a check for every such miss |
+| pending-newest | the oldest of two untaken inserts taken as the newest: the check names the newest insert |
+| pending-several-lost | the check of a miss beside two untaken inserts taken as not reported: a check for such a miss too |
+| pending-changed-hit | an insert whose entry a check changed, and whose flow the table already held, taken as ending as a hit: such an insert writes its entry |
 
 ## Aging and held inserts
 
@@ -694,6 +719,72 @@ seed 1, and each failed the case with its check's message:
 | chain-moves | one more move in the first set's traced chain: the chain check, with engine counter 6 |
 | chain-unheld | every answer taken as 124 cycles old at its insert's take: the hold check |
 
+## Two inserts of one flow
+
+The case two-insert-answer checks the pending check of a miss that meets two untaken
+inserts of its flow, and the insert that writes a checked entry although its flow is
+already held. It starts like the chain cases, from power-up with a random HASH_SEED, a
+random secret, FILTER_EN set and EPOCH_PERIOD 0, and runs the same phase twice, first
+with POLICY at 0x23 (two-insert-answer) and then at 0x63, where late frames pass
+(two-insert-answer-late-pass), each on a layout of its own.
+
+Eight blockers are laid out as in three-move-chain-answer, so their inserts fill the
+stash with chains of three moves and S1 holds every insert behind them. Four new flows
+(twins) on random free buckets then send their handshake ACK twice, 1 us after the
+blockers' ACKs and 400 ns apart. The first copy comes on ports 0, 2, 4 and 6 and the
+second on the next port, 80 ns later, as a copy of the segment would arrive over
+another link. Both copies miss at S8 before the first one's cookie result, so both
+become inserts and both wait at S1. The server answers as soon as the first copy has
+left, the client replies to the answer and the server sends one more segment, each as
+soon as the segment before it has left. The server's sequence number lies at most 6
+bytes below a granule edge and the client's on one, so the reply passes C3 only on an
+entry that the answer updated, and the server's next segment only on one that the
+reply updated. A copy of the model table confirms both before the burst.
+
+Both copies must arrive close together because a pending check passes a copy that
+comes later. With the second copy on the first one's own port, 672 ns behind it, each
+copy passed on the first copy's pending entry and no twin had a second insert (seed 1,
+RTL of commit 62d8b3a, both phases). With the copies 300 ns apart on two ports one twin
+of four had two inserts, and at 160 ns all four did.
+
+The phase also sets the engine's serials. Before the burst it opens as many more flows
+as it takes to give the blockers' inserts the serials that put the first twin's
+inserts at ring places 17 and 18 and the second twin's at 19 and 0. The second twin's
+newer insert then has the lower place.
+
+| Checked | |
+|---|---|
+| set-up | every blocker's four slots taken by an open pair and its insert a chain of three moves on the live table, and each twin's reply and next segment needing the segment before them on a model copy |
+| traffic | both copies of every twin's ACK, its answer, its reply and its next segment pass within 4 us of their last byte, and the answer passes on a pending entry; engine counter 12 and counter 15 of every port unchanged, every counter against the model |
+| exercise | at least one answer met two untaken inserts of its flow, and at least one of those had its newer insert at the lower ring place |
+
+The scoreboard's own rules check the rest: the answer's check names the newer insert
+of the two, and the insert whose entry the check changed writes it as a new entry,
+although the older insert has by then written the flow's other entry. The case prints
+for each twin the inserts at S8 and their grant ages, the inserts and ring places the
+answer met and which it was checked against, and how the reply and the next segment
+were looked up, and a summary line with the counts.
+
+| Seed | Phase | Answers that met two untaken inserts | With the ring wrapped | Changed entries written with the flow held | Result |
+|---|---|---|---|---|---|
+| 1 to 3 | two-insert-answer | 4 of 4 | 1 | 4 | passes |
+| 1 to 3 | two-insert-answer-late-pass | 4 of 4 | 1 | 4 | passes |
+
+These are `make tb-held-seeds` runs on the RTL of commit 62d8b3a. On every seed each
+twin's two copies passed at their cookie results and both inserts were granted 235 to
+303 cycles after their frames' allocation, long after the answers had passed. Each
+answer was checked against the newer insert, the older insert wrote its fresh entry as
+a new flow, and the newer one wrote the entry that the answer had changed beside it,
+so every twin's flow is held twice. Every reply and next segment hit at S8.
+
+The case's own checks have injections, each run once on seed 1 by `make tb-seen-to-fail`:
+
+| Injection | Check that must fire |
+|---|---|
+| twin-reply | every twin's draw taken as having a next segment that passes without the reply: the set-up check |
+| twin-unheld | no answer counted as having met two untaken inserts: the exercise check |
+| twin-unwrapped | no answer counted as having met its newer insert at the lower place: the exercise check |
+
 ## Speed
 
 Wall time per simulated millisecond, 64-byte line-rate traffic on every port, on
@@ -804,7 +895,7 @@ unknown case and a simulator that dies with a signal.
 | hit-drop | one hit's verdict taken as a drop: a drop only in the cycle after a cookie result |
 | deferred-verdict | one hit's frame taken as deferred: no verdict while a re-lookup waits |
 | defer-missed | one miss with no pending insert of its b0 and tag taken as having one: the deferral a pending insert requires |
-| slot-missed | one miss with no pending insert taken as having all of them taken and the re-lookup slot free: the slot for such a miss |
+| slot-missed | one miss with no pending insert taken as having all of them taken and room in the re-lookup slot: the slot for such a miss |
 | queue-order | one insert take reported with its port flipped: the insert queue's order |
 | insert-grant-lost | one insert take not reported: an insert at S8 only after its take |
 
@@ -857,7 +948,7 @@ grants both re-lookups (seed 1), which is what these injections need.
 | relookup-resolved | one re-lookup's frame taken as resolved: the re-lookup before its frame is resolved |
 | relookup-stuck | one re-lookup left in the insert queue at the phase's end: every re-lookup granted or discarded |
 | insert-order | one insert at S8 taken as behind an older pending insert: inserts retiring in cookie-result order |
-| slot-held | one miss sent round from the re-lookup slot judged as having found it held: the slot only when free at the miss's S9 |
+| slot-held | one miss sent round from the re-lookup slot judged as having found both its places held: the slot only with room at the miss's S9 |
 | early-untaken | one miss sent round from the re-lookup slot judged as having a matching insert not yet taken: the slot only behind inserts already taken at S1 (fires in aging-admission) |
 
 Recorded run: 53 passed, 0 failed (four control runs, 14 smoke, 18 capture, three
@@ -877,7 +968,22 @@ path's checks are still shown failing only through the slot's. slot-missed and
 slot-held came with the testbench of commit 666bbe2. With the testbench of f444024 on
 the RTL of 3f41581 each was run by hand on seed 1 beside the control runs of smoke and
 short-b, which passed, and each failed its case with its check's message alone. The whole target was not run again
-after they were added.
+after they were added, and its pattern for slot-held did not match the check's
+message, so the target would have reported that injection as not caught.
+
+The two-insert-answer case follows, with its own control run, for the pending checks
+(Pending checks) and the case's own checks (Two inserts of one flow). Its answers each
+meet two untaken inserts of their flow, which pending-newest and pending-several-lost
+need, and each answer's changed entry is written while the flow is already held,
+which pending-changed-hit needs.
+
+`make tb-seen-to-fail` on the RTL of commit 62d8b3a with the testbench that added
+two-insert-answer gave 71 passed, 0 failed (six control runs, 15 smoke, 18 capture,
+three deadline, 12 short-b, one aging-admission and 13 two-insert-answer injections,
+three runner paths) in 24 min beside a tb-short and a tb-held-seeds run. slot-held,
+slot-missed and defer-missed fired on the two-place rules of the re-lookup slot, and
+pending-newest, pending-several-lost and pending-changed-hit on the first answer of
+two-insert-answer, whose two inserts sit at ring places 17 and 18.
 
 The checks of the overload phases and of aging-admission have injections of their
 own, run by hand outside `make tb-seen-to-fail`. `--inject=name@phase` limits an
