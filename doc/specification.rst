@@ -737,10 +737,11 @@ the cycle after its write-back, and one of three things follows.
 * When a matching insert has not been granted by S1 yet, the miss is
   window-checked against the entry of the newest such insert, as the loop checks a
   slot. We call this the pending check. The newest entry was built from the
-  flow's latest segment with a valid cookie. A client often sends its first data
-  segment right behind the handshake ACK with the same acknowledgement, so both
-  become inserts, and the server's answer may already acknowledge that data,
-  which only the newer entry covers.
+  flow's latest segment with a valid cookie. A client's first data segment carries
+  the handshake ACK's acknowledgement, and when both wait at S1 together the data
+  segment can reach S8 before the ACK's cookie result, so both become inserts. The
+  server's answer may then acknowledge that data, which only the newer entry
+  covers.
 
   The check reads the entry's scales two cycles after the compare, forms the
   bounds for them in the next cycle, reads the entry's fields two cycles after the

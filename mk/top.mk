@@ -173,7 +173,7 @@ ci:
 # two hours.
 # The sign-off checks share one SDF of the routed seed, so it is written in a stage of
 # its own first; four checks writing it at once removed each other's file.
-RELEASE_STEPS := $(CI_STEPS) / pnr tb-full tb-full-loaded tb-gate tb-4state tb-coverage model forged-rate ooc / \
+RELEASE_STEPS := $(CI_STEPS) / pnr tb-full tb-full-loaded tb-held-seeds tb-gate tb-4state tb-coverage model forged-rate ooc / \
                  bitstream results routed-sdf / crossings io-budgets budget-test floorplan census
 
 .PHONY: release

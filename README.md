@@ -37,7 +37,7 @@ This is what CI runs (through `.ci/run`, which first checks the installed tools)
 | `make tx-registers`, `make tx-registers-test` | every RGMII transmit ODDRX1F fed straight from `clk125` flops, with no asynchronous reset on or one register behind TX_CTL (`doc/clocks_resets.rst`, Transmit output registers), and the check failing on planted bad netlists |
 | `make crossings`, `make floorplan`, `make census` | clock-crossing check, placement summary, and the failing endpoints of core_clk and clk125 by unit with their levels of logic (`scripts/census.py`), of a routed seed |
 | `make io-budgets` (`rgmii-budget`, `sram-budget`, `spi-budget`), `make budget-test` | the I/O timing budgets of a routed seed, and each budget failing on planted bad inputs |
-| `make tb-findings` | the testbench's cases held-late-pass, three-move-chain-answer and two-move-chain-answer on seeds 1 to 3, failing while any run fails, outside CI |
+| `make tb-held-seeds` | the testbench's held bursts held-late-pass, two-move-chain-answer, three-move-chain-answer and two-insert-answer on seeds 1 to 3, failing while any run fails (in the release run, outside CI) |
 | `make flow-findings` | the flow engine testbench's long cases at the specification's bars (flood_loaded, inphase_rated), failing while flood_loaded fails, outside CI |
 | `make lane-levels`, `make mac-port-timing`, `make stash-study` | levels of logic of every lane path, the MAC on its pins out of context, and the model's stash study under the card's S1 shares |
 | `make mac-test`, `make lane-test`, `make flow-test`, `make flow-multiply-test`, `make sram-test`, `make host-test`, `make model-test`, `make datapath-test` | unit tests |
