@@ -2224,9 +2224,8 @@ module flow_engine
   // is ignored. Only one such miss is held at a time, and another goes the long way.
   // When a matching insert has not been taken at S1, the miss is checked against the
   // entry of the newest such insert instead (pending check, below). That entry was built
-  // from the flow's latest segment with a valid cookie, for example a first data segment
-  // that met S8 before the handshake ACK's cookie result and which the answer may
-  // already acknowledge.
+  // from the flow's latest segment with a valid cookie, such as a first data segment that
+  // beat the handshake ACK's cookie result, which the answer may already acknowledge.
   logic [PEND_DEPTH-1:0] pend_match, pend_untaken, pend_untaken_early, pend_early;
   logic                  check_valid, check_again, check_slot;
   logic [2:0]            defer_head;
