@@ -2217,11 +2217,11 @@ module flow_engine
   // deferral check, two cycles behind the miss's write-back
   // The miss is compared with the inserts pending in the cycle after its write-back.
   // An insert that writes back later is four cycles behind it, so it is still there,
-  // and one that became pending after the miss only defers a miss that did not need it.
+  // and one that became pending after the miss only costs a miss that did not need it.
   // When every matching insert has already been taken at S1, the miss has nothing to
   // wait for. It goes round again at once from the re-lookup slot, without waiting for
   // its cookie result, because by then it has little age left, and the cookie result
-  // is ignored. Only one such miss is held at a time, and another goes the long way.
+  // is ignored. Two such misses are held at a time, and a third goes the long way.
   // When a matching insert has not been taken at S1, the miss is checked against the
   // entry of the newest such insert instead (pending check, below). That entry was built
   // from the flow's latest segment with a valid cookie, such as a first data segment that
