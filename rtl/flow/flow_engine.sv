@@ -1996,11 +1996,18 @@ module flow_engine
   logic [TAG_W-1:0]   s9_tag;
   logic [1:0]         s9_epoch;
 
+  // The miss flag is a register of its own, because it enables the slot's wide
+  // registers one level down.
+  logic s9_pass_hit, s9_miss;
+
   always_ff @(posedge core_clk or posedge rst) begin
-    if (rst)
+    if (rst) begin
       s9_valid <= 1'b0;
-    else
+      s9_miss  <= 1'b0;
+    end else begin
       s9_valid <= write_back;
+      s9_miss  <= write_back && loop_kind == K_LOOKUP && !commit_hit;
+    end
   end
 
   always_ff @(posedge core_clk) begin
@@ -2015,9 +2022,7 @@ module flow_engine
     s9_epoch    <= loop_epoch;
   end
 
-  logic s9_pass_hit, s9_miss;
   assign s9_pass_hit = s9_valid && s9_kind == K_LOOKUP && s9_hit;
-  assign s9_miss     = s9_valid && s9_kind == K_LOOKUP && !s9_hit;
 
   // sender's 4-tuple from the canonical key
   logic [KEY_W-1:0] s9_key;
@@ -2453,9 +2458,9 @@ module flow_engine
   // S9 whenever there is room and kept only if the check above sends it round early.
   // Each age flag is formed a cycle ahead from its entry, so it is not used in the first
   // cycle the entry is held. An entry taken in a cycle makes room for the miss of that
-  // cycle. The take is a register, which keeps the enables of the wide registers one
-  // level deep. When the head leaves or is empty, the second entry moves up, so a
-  // second entry kept in the cycle the head leaves moves up a cycle later.
+  // cycle. The take and the miss flag are registers, which keeps the enables of the wide
+  // registers one level deep. When the head is taken or empty, the second entry moves
+  // up, so one that is kept, or left behind a discard, moves up a cycle later.
   logic [SLOT_BORN+CYCLE_W-1:0] again_next;
   logic [1:0] slot_valid, slot_new;
   logic       slot_young;
@@ -2466,7 +2471,7 @@ module flow_engine
   assign slot_free        = !slot_valid[1] || take_slot;
   assign slot_load_second = slot_valid[0] && !(take_slot && !slot_valid[1]);
   assign slot_leave       = take_slot || slot_stale;
-  assign slot_shift       = (slot_leave || !slot_valid[0]) && slot_valid[1];
+  assign slot_shift       = (take_slot || !slot_valid[0]) && slot_valid[1];
 
   always_ff @(posedge core_clk) begin
     if (slot_shift)
