@@ -724,8 +724,10 @@ ring of 20 in the order they join. The engine keeps the bucket b0 and the tag of
 each, and the entry it will write, which is built at the cookie result from the
 segment (New entries) with the server scale of that cycle. The entry is written
 three cycles after the cookie result, and a check's write that meets it waits a
-cycle. The entries are held twice in distributed RAM, one copy beside the pending
-check below and one beside the loop, where the insert reads it. The insert writes
+cycle. The entries are held in one distributed RAM. The pending check below reads
+it in two cycles of each check, and the loop takes the entry of the oldest pending
+insert in the other cycles, in the cycle after the insert's merge or the one after
+that, when every check of it has been written. The insert writes
 its pending entry with its own epoch copy as the age. It drops the entry and
 becomes an update when it finds its flow already held, unless a pending check has
 changed the entry (Insert).

@@ -1234,19 +1234,21 @@ module flow_engine
   end
 
   // entry an insert writes: its pending entry, aged with its own epoch
-  // The oldest pending entry is read all the time. An insert's pending checks are all
-  // written before its merge, and the index moves on at the write-back before the next
-  // merge, so the register holds the right entry by the decision two cycles later.
-  // An insert whose entry a pending check changed is not a lookup, so that update is
-  // never dropped for an entry of its flow that is already held.
+  // The pending entries share one read port with the pending check, which reads in two
+  // cycles of each check, and checks come four cycles apart. The oldest entry is taken
+  // in every other cycle, so it is taken in the cycle after the merge or the one after
+  // that, when every check of the insert has been written, and it is in place by the
+  // decision. An insert whose entry a pending check changed is not a lookup, so that
+  // update is never dropped for an entry of its flow that is already held.
   logic [ENTRY_W-1:0] fresh_entry, pend_oldest;
   logic               fresh_dirty, oldest_dirty;
 
-  always_ff @(posedge core_clk) begin
-    fresh_entry <= pend_oldest;
-    fresh_entry[EN_AGE +: 2] <= loop_epoch;
-    fresh_dirty <= oldest_dirty;
+  always_comb begin
+    fresh_entry = pend_oldest;
+    fresh_entry[EN_AGE +: 2] = loop_epoch;
   end
+
+  assign fresh_dirty = oldest_dirty;
 
   // -------------------------------------------------------------------------
   // choices that do not depend on the window checks, one cycle after the merge
@@ -2124,8 +2126,8 @@ module flow_engine
   // entry of each pending insert
   // The entry is built from the cookie result, as the insert used to build it at S8,
   // and written three cycles later. The pending checks below update it, and the insert
-  // writes it. There are two copies in distributed RAM, one beside the pending check
-  // and one beside the loop for the insert. A check's write that meets a fill goes a
+  // writes it. They are held in one distributed RAM, whose read port the check and the
+  // insert share. A check's write that meets a fill goes a
   // cycle later, which is still before the next check or the insert reads the entry.
   logic [ENTRY_W-1:0] result_entry;
   logic [REQ_W-1:0]   result_request;
@@ -2203,19 +2205,19 @@ module flow_engine
         pend_dirty[pend_write_index] <= 1'b1;
     end
 
-  (* ram_style = "distributed" *) logic [ENTRY_W-1:0] pend_check_data  [PEND_DEPTH];
-  (* ram_style = "distributed" *) logic [ENTRY_W-1:0] pend_insert_data [PEND_DEPTH];
+  (* ram_style = "distributed" *) logic [ENTRY_W-1:0] pend_data [PEND_DEPTH];
   logic [ENTRY_W-1:0] pend_check_read;
-  logic [PEND_W-1:0]  pend_check_index;
+  logic [PEND_W-1:0]  pend_check_index, pend_read_index;
+  logic               check_reading;
 
-  assign pend_check_read = pend_check_data[pend_check_index];
+  assign pend_read_index = check_reading ? pend_check_index : pend_out;
+  assign pend_check_read = pend_data[pend_read_index];
 
   always_ff @(posedge core_clk) begin
-    if (pend_write) begin
-      pend_check_data[pend_store_index]  <= pend_store_data;
-      pend_insert_data[pend_store_index] <= pend_store_data;
-    end
-    pend_oldest  <= pend_insert_data[pend_out];
+    if (pend_write)
+      pend_data[pend_store_index] <= pend_store_data;
+    if (!check_reading)
+      pend_oldest <= pend_check_read;
     oldest_dirty <= pend_dirty[pend_out];
   end
 
@@ -2366,6 +2368,8 @@ module flow_engine
       pend_check_stage <= '0;
     else
       pend_check_stage <= {pend_check_stage[3:0], check_pending};
+
+  assign check_reading = pend_check_stage[0] || pend_check_stage[2];
 
   always_ff @(posedge core_clk) begin
     if (check_pending)
