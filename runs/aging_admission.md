@@ -250,3 +250,32 @@ occupant is taken, and the answer goes round from the slot at age 100 and passes
 The pending-check engine does not close timing on this die (place and route run record),
 so main keeps the released engine, on which three-move-chain-answer fails on seeds 1 to 3
 and held-late-pass on seeds 1 and 3 (`make tb-findings`).
+
+## The closing forms of the pending check (commits 3834ef9 to 1342d75, not on the released engine)
+
+These forms check a miss against the newest matching insert that S1 has not granted,
+give the re-lookup slot two places served ahead of the ports, and let an insert whose
+entry a check changed skip its lookup (specification and records of those commits). Four
+testbench results were run on them:
+
+| Run | Commit | Result |
+|---|---|---|
+| `make tb-short` | 62d8b3a, b9d8930, 1342d75 | 53 passed, 0 failed each, three-move-chain-answer, held-late-pass and the new two-insert-answer (four flows whose handshake ACK arrives twice while eight three-move chains hold the stash, under both late policies) among them |
+| `make tb-held-seeds` | 62d8b3a | held-late-pass, two-move-chain-answer, three-move-chain-answer and two-insert-answer pass on seeds 1 to 3; on every seed and phase 4 of 4 answers met two untaken inserts of their flow, one with the ring wrapped, and were checked against the newer |
+| `make flow-test` | 62d8b3a, b9d8930, 1342d75 | 26 passed, 0 failed each, with the new unit cases several_pending, checked_insert_held and slot_full |
+| `make tb-seen-to-fail`, `make flow-seen-to-fail` | 62d8b3a | 71 passed and 112 passed, the new checks' injections among them |
+
+The unit case slot_full is the only input found that fills both places of the slot: it
+needs a 29-cycle SRAM read latency (20 on the card) and a scrub debt steered to go urgent
+just ahead of the slot's grant. Its third miss then goes into the insert queue, and in one
+of its four rounds that re-lookup is discarded at S1, so the form leaves that corner open.
+Two findings shaped the last forms. Checking the lowest-numbered of several untaken
+inserts dropped a server segment that acknowledged a first data segment whose own insert
+was the newer one (unit cases deferral and relookup_stale on 2a6cb95), so the check went
+to the newest. A retransmitted handshake ACK on the same port 672 ns behind the first
+never made a second insert, because it reached S8 after the first insert joined and passed
+on its entry; two-insert-answer sends the copy on the paired link 80 ns later instead.
+
+None of these forms routed on the committed seed (place and route run record), so main
+keeps the released engine, on which three-move-chain-answer fails on seeds 1 to 3 and
+held-late-pass on seeds 1 and 3 (`make tb-findings`).

@@ -901,3 +901,59 @@ to are a register between the entry builder's scales and its adders, and its rou
 in a stage of its own, as the loop had them, and less logic beside the pending-insert
 compare bank. Main keeps the released engine, and the pending-check commits stay in its
 history through a merge that keeps main's tree.
+
+## The pending check closed (commits 80eb1b3 to 1342d75)
+
+The entry builder now forms its scales from the verifier's registered outputs in the cycle
+of the cookie result, registers the raw sums of its first stage, and rounds them in the
+second. Out of context the flow engine went from 98.08 MHz (ea97a87) to 120.47 MHz
+(80eb1b3). The same commit checks a miss against any pending insert of its flow that S1 has
+not taken and lets an insert whose entry a check changed skip its lookup. Its routing
+still failed on three seeds, and two later forms added the two-place re-lookup slot ahead
+of the ports and the check on the newest insert. Each was placed and routed on seeds 1 to
+4 side by side with the release flow, and seeds that diverged were stopped.
+
+| Form | LUT4 | FF | Engine out of context | router2, seeds 1 / 2 / 3 / 4 |
+|---|---|---|---|---|
+| 80eb1b3, builder in two stages | 41,471 | 53,229 | 120.5 MHz | lowest 44, 409 and 19 overused wires, then rising; seed 4 routed in 95 iterations and met every clock (core_clk 76.37 MHz) |
+| 62d8b3a, two-place slot, newest insert | 41,659 | 53,523 | 119.1 MHz | seed 3 routed and met every clock (core_clk 78.66 MHz); seeds 1, 2 and 4 diverged |
+| b9d8930, slot enables one LUT from flops | 41,758 | 53,524 | 126.1 MHz | lowest 261, 413, 2,489 and 600, with almost no arc failing timing, then rising |
+
+The slot first moved its second entry up in the cycle its head left, which put the
+deferral check in front of the 250-bit slot register's select. Out of context that was
+the engine's worst path (103.8 MHz) until the move waited for a flop. On seed 3 of
+62d8b3a the worst core_clk path was still the slot's load select, 12.71 ns with 6.68 ns
+of routing to the far end of the register:
+
+```
+engine.defer_early..._TRELLIS_FF_Q [83,38] -> ... slot_load_second [75,43] -> engine.again_slot_TRELLIS_FF_Q_35 [113,47]
+12.71 ns, core_clk 78.66 MHz
+```
+
+b9d8930 makes the S9 miss flag a register, so both slot registers' enables are one LUT
+from flops. Its seeds then diverged with hardly any arc failing timing, which points at
+wire, not timing. A router2 heat map of seed 1 (run by hand, same placement) put 308 of
+the 492 overused wires at iteration 40 in columns 112 to 127, rows 32 to 47, and 1,620 of
+3,280 at iteration 70. By net the overuse there is the loop's own bound buses
+(`loop_end_floor`, 78 at iteration 40 and 492 at 70, and the check units' scales), S1's
+grant record and request buses, and of the new logic the entry builder's output
+(`fresh_next`, 146 at iteration 70) and the slot's load data (`again_next`, 74). Alternate
+router2 weights (`--router2-alt-weights`, seeds 1 and 2, run by hand) left 4,417 and
+5,354 overused wires at iterations 45 and 33 and were stopped.
+
+1342d75 keeps the pending entries in one distributed RAM instead of two. The check reads
+it in two cycles of each check, and the insert takes its entry in the cycle after its
+merge or the one after that, whichever is free. That removes the copy beside the loop
+and its 72-bit write bus.
+
+It routed worse. With one copy the RAM's read data serves both the check and the loop, and
+the placer wire length on seeds 1 to 4 was 503,687, 499,142, 503,149 and 484,085 against
+501,742, 485,821, 511,438 and 499,038 for b9d8930. Overuse bottomed at 1,430, 1,497, 1,169
+and 4,557 wires by iteration 16 to 24 and rose on every seed, and the run was stopped.
+Across these four forms only seed 4 of 80eb1b3 and seed 3 of 62d8b3a routed, both with
+the placer's lowest wire length of their form (478,510 and 486,640), and seed 1 never did.
+Every form stays at least 30,000 wires (7 %) above the release engine's 452,484, all of
+it in the corner where the loop's eight window checks already take most of the routing.
+What would help is taking wire out of that corner, for example by giving each window
+check the bounds of its own scales instead of the shared fifteen-scale buses, which is a
+change to the loop and was not attempted here.
