@@ -1102,31 +1102,41 @@ module flow_engine
   end
 
   // segment terms of every window bound, formed from the head record and loaded at the merge
-  logic [RQ_DIR-1:0]     merge_request;
-  logic [15*FIELD_W-1:0] merge_ack_floor, merge_advance, merge_end_floor;
-  logic [FIELD_W-1:0]    merge_seq_top, merge_ack_top, merge_end_up;
-  logic                  merge_seq_aligned, merge_ack_aligned, merge_ack_flag;
+  // Each bound travels as its value's top bits and a carry per scale, and each check
+  // adds its own scale's part.
+  logic [RQ_DIR-1:0]  merge_request;
+  logic [FIELD_W-1:0] merge_ack_base, merge_end_base, merge_advance_base;
+  logic [14:0]        merge_ack_carry, merge_end_carry, merge_advance_carry;
+  logic [FIELD_W-1:0] merge_seq_top, merge_ack_top, merge_end_up;
+  logic               merge_seq_aligned, merge_ack_aligned, merge_ack_flag;
 
   assign merge_request = merge_record[OR_REQ +: RQ_DIR];
 
-  window_bounds bounds (
+  window_carries bounds (
     .seq(merge_request[RQ_SEQ +: 32]), .ack(merge_request[RQ_ACK +: 32]),
     .len(merge_request[RQ_LEN +: 16]), .win(merge_request[RQ_WIN +: 16]),
     .flags(merge_request[RQ_FLAGS +: 8]),
-    .ack_floor(merge_ack_floor), .advance(merge_advance), .end_floor(merge_end_floor),
+    .ack_base(merge_ack_base), .end_base(merge_end_base), .advance_base(merge_advance_base),
+    .ack_carry(merge_ack_carry), .end_carry(merge_end_carry), .advance_carry(merge_advance_carry),
     .seq_top(merge_seq_top), .ack_top(merge_ack_top), .end_up(merge_end_up),
     .seq_aligned(merge_seq_aligned), .ack_aligned(merge_ack_aligned),
     .ack_flag(merge_ack_flag));
 
-  logic [15*FIELD_W-1:0] loop_ack_floor, loop_advance, loop_end_floor;
-  logic [FIELD_W-1:0]    loop_seq_top, loop_ack_top, loop_end_up;
-  logic                  loop_seq_aligned, loop_ack_aligned, loop_ack_flag;
+  logic [FIELD_W-1:0] loop_ack_base, loop_end_base, loop_advance_base;
+  logic [14:0]        loop_ack_carry, loop_end_carry, loop_advance_carry;
+  logic [15:0]        loop_win;
+  logic [FIELD_W-1:0] loop_seq_top, loop_ack_top, loop_end_up;
+  logic               loop_seq_aligned, loop_ack_aligned, loop_ack_flag;
 
   always_ff @(posedge core_clk)
     if (merge_fire) begin
-      loop_ack_floor     <= merge_ack_floor;
-      loop_advance       <= merge_advance;
-      loop_end_floor     <= merge_end_floor;
+      loop_ack_base      <= merge_ack_base;
+      loop_end_base      <= merge_end_base;
+      loop_advance_base  <= merge_advance_base;
+      loop_ack_carry     <= merge_ack_carry;
+      loop_end_carry     <= merge_end_carry;
+      loop_advance_carry <= merge_advance_carry;
+      loop_win           <= merge_request[RQ_WIN +: 16];
       loop_seq_top       <= merge_seq_top;
       loop_ack_top       <= merge_ack_top;
       loop_end_up        <= merge_end_up;
@@ -1200,10 +1210,19 @@ module flow_engine
       assign unit_scale_y[unit] = stash_scale_y;
     end
 
-    window_core window (
+    logic [FIELD_W-1:0] unit_ack_floor, unit_advance, unit_end_floor;
+
+    window_pick bound_pick (
+      .scale_x(unit_scale_x[unit]), .scale_y(unit_scale_y[unit]),
+      .ack_base(loop_ack_base), .end_base(loop_end_base), .advance_base(loop_advance_base),
+      .win(loop_win), .ack_carry(loop_ack_carry), .end_carry(loop_end_carry),
+      .advance_carry(loop_advance_carry),
+      .ack_floor(unit_ack_floor), .advance(unit_advance), .end_floor(unit_end_floor));
+
+    window_core #(.SCALES(1)) window (
       .clk(core_clk), .entry(unit_entry[unit]), .dir(unit_dir),
-      .scale_x(unit_scale_x[unit]), .scale_y(unit_scale_y[unit]), .epoch(loop_epoch),
-      .ack_floor(loop_ack_floor), .advance(loop_advance), .end_floor(loop_end_floor),
+      .scale_x(4'd0), .scale_y(4'd0), .epoch(loop_epoch),
+      .ack_floor(unit_ack_floor), .advance(unit_advance), .end_floor(unit_end_floor),
       .seq_top(loop_seq_top), .ack_top(loop_ack_top), .end_up(loop_end_up),
       .seq_aligned(loop_seq_aligned), .ack_aligned(loop_ack_aligned), .ack_flag(loop_ack_flag),
       .pass(unit_pass), .updated(unit_updated));

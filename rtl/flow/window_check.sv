@@ -181,6 +181,114 @@ module window_bounds
 
 endmodule
 
+// Window bounds as top bits and one carry per scale
+//
+// A bound is the top 11 bits of a segment value plus a term of the scale, so it is the
+// value's top bits, the term's top bits and the carry out of the low 21 bits. Only the
+// tops and the fifteen carries travel to the checks, and each check adds its own pair.
+module window_carries
+  import ackf_pkg::*;
+(
+  input  logic [31:0] seq,
+  input  logic [31:0] ack,
+  input  logic [15:0] len,
+  input  logic [15:0] win,
+  input  logic [7:0]  flags,
+  output logic [FIELD_W-1:0] ack_base,
+  output logic [FIELD_W-1:0] end_base,
+  output logic [FIELD_W-1:0] advance_base,
+  output logic [14:0] ack_carry,
+  output logic [14:0] end_carry,
+  output logic [14:0] advance_carry,
+  output logic [FIELD_W-1:0] seq_top,
+  output logic [FIELD_W-1:0] ack_top,
+  output logic [FIELD_W-1:0] end_up,
+  output logic seq_aligned,
+  output logic ack_aligned,
+  output logic ack_flag
+);
+
+  localparam logic [31:0] GRANULE = 32'd1 << GRANULE_SHIFT;
+
+  // verilator lint_off UNUSEDSIGNAL
+  logic [31:0] seg_end, end_biased, ack_biased;
+  // verilator lint_on UNUSEDSIGNAL
+
+  assign seg_end    = seq + {16'd0, len} + {31'd0, flags[TCP_FIN]};
+  assign end_biased = seg_end + (GRANULE - 32'd1);
+  assign ack_biased = ack + (GRANULE - 32'd1);
+
+  for (genvar scale = 0; scale < 15; scale++) begin : by_scale
+    localparam logic [31:0] FLOOR_OFFSET = 2 * GRANULE + ({16'd0, 16'hFFFF} << scale);
+    localparam logic [GRANULE_SHIFT:0] FLOOR_LOW = {1'b0, FLOOR_OFFSET[GRANULE_SHIFT-1:0]};
+
+    logic [GRANULE_SHIFT:0] ack_low_sum, end_low_sum, advance_low_sum;
+    // verilator lint_off UNUSEDSIGNAL
+    logic [31:0]            window_shifted;
+    // verilator lint_on UNUSEDSIGNAL
+
+    assign window_shifted  = {16'd0, win} << scale;
+    assign ack_low_sum     = {1'b0, ack[GRANULE_SHIFT-1:0]} + FLOOR_LOW;
+    assign end_low_sum     = {1'b0, seg_end[GRANULE_SHIFT-1:0]} + FLOOR_LOW;
+    assign advance_low_sum = {1'b0, ack_biased[GRANULE_SHIFT-1:0]} + {1'b0, window_shifted[GRANULE_SHIFT-1:0]};
+
+    assign ack_carry[scale]     = ack_low_sum[GRANULE_SHIFT];
+    assign end_carry[scale]     = end_low_sum[GRANULE_SHIFT];
+    assign advance_carry[scale] = advance_low_sum[GRANULE_SHIFT];
+  end
+
+  assign ack_base     = ack[31:GRANULE_SHIFT];
+  assign end_base     = seg_end[31:GRANULE_SHIFT];
+  assign advance_base = ack_biased[31:GRANULE_SHIFT];
+  assign seq_top      = seq[31:GRANULE_SHIFT];
+  assign ack_top      = ack[31:GRANULE_SHIFT];
+  assign end_up       = end_biased[31:GRANULE_SHIFT];
+  assign seq_aligned  = seq[GRANULE_SHIFT-1:0] == '0;
+  assign ack_aligned  = ack[GRANULE_SHIFT-1:0] == '0;
+  assign ack_flag     = flags[TCP_ACK];
+
+endmodule
+
+// One check's three bounds from the tops and carries, for its own scales
+module window_pick
+  import ackf_pkg::*;
+(
+  input  logic [3:0]         scale_x,
+  input  logic [3:0]         scale_y,
+  input  logic [FIELD_W-1:0] ack_base,
+  input  logic [FIELD_W-1:0] end_base,
+  input  logic [FIELD_W-1:0] advance_base,
+  input  logic [15:0]        win,
+  input  logic [14:0]        ack_carry,
+  input  logic [14:0]        end_carry,
+  input  logic [14:0]        advance_carry,
+  output logic [FIELD_W-1:0] ack_floor,
+  output logic [FIELD_W-1:0] advance,
+  output logic [FIELD_W-1:0] end_floor
+);
+
+  localparam logic [31:0] GRANULE = 32'd1 << GRANULE_SHIFT;
+
+  // top bits of the floor offset, 2G plus the largest window at the scale
+  function automatic logic [FIELD_W-1:0] floor_top(input logic [3:0] scale);
+    // verilator lint_off UNUSEDSIGNAL
+    logic [31:0] offset;
+    // verilator lint_on UNUSEDSIGNAL
+    offset = 2 * GRANULE + ({16'd0, 16'hFFFF} << scale);
+    return offset[31:GRANULE_SHIFT];
+  endfunction
+
+  // verilator lint_off UNUSEDSIGNAL
+  logic [31:0] window_shifted;
+  // verilator lint_on UNUSEDSIGNAL
+
+  assign window_shifted = {16'd0, win} << scale_x;
+  assign ack_floor = ack_base + floor_top(scale_x) + FIELD_W'(ack_carry[scale_x]);
+  assign end_floor = end_base + floor_top(scale_y) + FIELD_W'(end_carry[scale_y]);
+  assign advance   = advance_base + window_shifted[31:GRANULE_SHIFT] + FIELD_W'(advance_carry[scale_x]);
+
+endmodule
+
 // Checks C1 to C4 and the sender's field updates, two register stages
 //
 // The first stage takes the entry, its scales and the bound tables and picks the two
