@@ -596,17 +596,20 @@ bound of C1 to C4 is a segment value less a stored field, plus a constant that
 depends on one side's scale alone. C2, for example, holds when
 ``end + 2G + MAXWIN(Y) - val(hi_X)`` is not negative. Since ``val(hi_X)`` has no
 bits below the granule, only the top 11 bits of ``end + 2G + MAXWIN(s)`` take part,
-and the engine forms them for every scale s from 0 to 14 from the head operation
-before its merge. The C4 bound and ``up(ack + (win << s))`` for the new edge are
-tabled the same way. C1 and C3 compare the top 11 bits of ``seq`` and ``ack``
-directly, with a flag for whether their low 21 bits are zero to settle equal top
-bits.
+and those top bits are the top bits of ``end``, the top bits of ``2G + MAXWIN(s)``
+and the carry out of the low 21 bits. The engine forms the top bits of ``end`` and
+the carry for every scale s from 0 to 14 from the head operation before its merge,
+so 11 bits and 15 carries travel to the eight checks instead of 15 values of 11
+bits. The C4 bound and ``up(ack + (win << s))`` for the new edge are formed the same
+way, the latter from the top bits of ``win << s``. C1 and C3 compare the top 11 bits
+of ``seq`` and ``ack`` directly, with a flag for whether their low 21 bits are zero
+to settle equal top bits.
 
 Each check loads its entry's two scales at the merge, taken from the entry it will
 see a cycle later: the merged candidate, the entry that the previous operation
 writes back in that cycle, or the stash after that write-back. Its first stage then
-only selects two table entries, and its second stage compares 11-bit values, so the
-checks hold no 32-bit adder. The entry that a valid cookie inserts is built at its
+adds its scales' constants and carries to the top bits, 11-bit sums, and its second
+stage compares 11-bit values, so the checks hold no 32-bit adder. The entry that a valid cookie inserts is built at its
 cookie result and waits with the pending insert (Verdicts). An assertion
 compares every check's loaded scales with those of its entry at the first stage.
 
