@@ -4,9 +4,8 @@
 // depends only on one side's window scale. window_bounds forms the segment's part for
 // all fifteen scales, window_core picks two of them by the entry's scales and compares
 // on the top 11 bits, and window_fresh builds the entry a valid cookie would insert.
-// The flow engine forms the segment's tops and a carry per scale once per operation
-// (window_carries), and each of its eight checks adds its own scales' parts
-// (window_pick). window_check is the same check with the bounds formed in front of it.
+// The engine forms tops and a carry per scale once per operation (window_carries), each
+// of its checks adds its own scales' parts (window_pick), and window_check is the same.
 module window_check
   import ackf_pkg::*;
 (
