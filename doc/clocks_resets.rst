@@ -507,7 +507,9 @@ periods and all of them pass. The check reports them again if a branch ever come
 near that bound.
 
 Two later changes shortened those branches. Since commit 1a7fc9b every port has
-its own copy of the core and tx reset synchronizers, and since commit 61d62a2 the
+its own copy of the core and tx reset synchronizers, and the host bus has had one
+of the core reset since the layouts of the pending check, where the shared core
+reset's route to the host's secret registers took 12.56 ns. Since commit 61d62a2 the
 status synchronizers take the power-up reset instead of the core reset. The
 crossing check has not been run on a routing made after either change.
 

@@ -80,7 +80,7 @@ module ackf_top #(
   );
 
   // resets
-  logic       core_rst, table_rst_core, table_rst_sram, osc_rst, power_up_rst;
+  logic       core_rst, core_rst_host, table_rst_core, table_rst_sram, osc_rst, power_up_rst;
   logic [7:0] core_rst_port, tx_rst, rx_rst_req;
   logic       table_reset_req, core_reset_req, tx_reset_req;
   logic [7:0] rx_reset_req;
@@ -100,6 +100,7 @@ module ackf_top #(
     .quarantine      (quarantine),
     .queue_empty     (queue_empty),
     .core_rst        (core_rst),
+    .core_rst_host   (core_rst_host),
     .core_rst_port   (core_rst_port),
     .tx_rst          (tx_rst),
     .table_rst_core  (table_rst_core),
@@ -670,7 +671,7 @@ module ackf_top #(
 
   host_bus #(.RX_DELAY_RESET(RX_DELAY_RESET)) host (
     .core_clk        (core_clk),
-    .core_rst        (core_rst),
+    .core_rst        (core_rst_host),
     .spi_sck         (spi_sck),
     .spi_cs_n        (spi_cs_n),
     .spi_mosi        (spi_mosi),

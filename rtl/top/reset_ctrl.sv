@@ -24,6 +24,7 @@ module reset_ctrl #(
   input  logic       queue_empty,
 
   output logic       core_rst,
+  output logic       core_rst_host,
   output logic [7:0] core_rst_port,
   output logic [7:0] tx_rst,
   output logic       table_rst_core,
@@ -116,12 +117,19 @@ module reset_ctrl #(
       core_hold <= core_stretch;
   end
 
-  // Each port gets its own copy of the core and tx resets, so every release is a short
-  // local net. All copies see the same input and leave reset on the same edge.
+  // Each port and the host bus get their own copy of the core reset, and each port one
+  // of the tx reset, so every release is a short local net. All copies see the same
+  // input and leave reset on the same edge.
   reset_sync core_reset_sync (
     .clk     (core_clk),
     .rst_in  (core_hold || power_up),
     .rst_out (core_rst)
+  );
+
+  reset_sync core_host_sync (
+    .clk     (core_clk),
+    .rst_in  (core_hold || power_up),
+    .rst_out (core_rst_host)
   );
 
   for (genvar port = 0; port < 8; port++) begin : core_copies

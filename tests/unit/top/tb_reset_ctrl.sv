@@ -7,13 +7,13 @@ module tb_reset_ctrl;
   logic table_reset_req = 0, core_reset_req = 0, tx_reset_req = 0;
   logic [7:0] rx_reset_req = '0, quarantine = '0;
   logic queue_empty = 1;
-  logic core_rst, table_rst_core, table_rst_sram, osc_rst, power_up_rst;
+  logic core_rst, core_rst_host, table_rst_core, table_rst_sram, osc_rst, power_up_rst;
   logic [7:0] core_rst_port, tx_rst;
 
   // every copy of a reset must agree
   logic core_all, core_none, tx_all, tx_none;
-  assign core_all  = core_rst && (&core_rst_port);
-  assign core_none = !core_rst && !(|core_rst_port);
+  assign core_all  = core_rst && core_rst_host && (&core_rst_port);
+  assign core_none = !core_rst && !core_rst_host && !(|core_rst_port);
   assign tx_all    = &tx_rst;
   assign tx_none   = !(|tx_rst);
   logic [7:0] rx_rst_req;
