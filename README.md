@@ -84,8 +84,8 @@ failure was flow-seen-to-fail racing flow-test's build of the same simulator. CI
 it a stage later, and run alone in that clone it passed (49 passed). The commits after
 c5d5a9a change only testbenches, records, documents and the CI stage order, and the
 pending-entry forms merged at a5299be and 814bd8f were taken out again at ddf35bd, and the
-pending-check commits 8c7cbdb to ea97a87 and their closing forms 3834ef9 to 1342d75 are
-in the history through merges that keep this tree (4cc3705 and fbc6693). The committed
+pending-check commits 8c7cbdb to ea97a87 and their closing forms 3834ef9 to edb5fe3 are
+in the history through merges that keep this tree (4cc3705, fbc6693 and 6c9abb7). The committed
 place-and-route seed is 1. Every layout is placed and routed from the RTL alone, and no
 ECO or routing patch has been used, so none is kept. Every missed target and failing test
 stands in the known issues below.
@@ -134,7 +134,7 @@ the runs named in each record, and the same unit moves by up to 10 % between see
 
 - **Timing is met with little margin.** The committed seed 1 meets clk125 by 7.6 % (134.5 MHz, the SRAM controller's drive reset register into a data pin's output buffer, 7.44 ns with 6.88 ns of routing) and core_clk by 4.3 % (78.2 MHz, port 3's hold-buffer reset copy into its RX FIFO entry, 12.80 ns with 11.71 ns of routing). What is left is routing between registers one or two levels apart. An earlier RTL missed core_clk on seed 1 at 74.6 MHz by one such net (`runs/pnr.md`), so a small change can still move a seed across the line.
 - **Release 1.1 misses the timing bar.** Its committed seed 1 misses core_clk at 73.6 MHz and receive clocks 2 and 4 at 123.0 and 122.9 MHz, seed 2 misses core_clk at 64.2 MHz, and seeds 3 and 4 meet every clock (RTL of commit 75238b1, `runs/pnr.md`).
-- **A server's answer that arrives while its flow's insert is still held can be resolved late.** A handshake ACK passes when its cookie check ends, and a segment of its flow that reaches S8 before the flow's insert is deferred and looked up again behind it (specification, Verdicts). The deferred segment keeps its own age limit, of which its first pass has often used more than 100 cycles, so an answer whose own insert is held for a stash entry much longer than that is discarded at S1 and resolved late. Two cases of `make tb-findings` fail on this engine (`runs/aging_admission.md`): three-move-chain-answer, nine handshake ACKs at one instant whose inserts each start a chain of three moves, loses the ninth answer on seeds 1 to 3 (its insert taken at S1 280 to 283 cycles after its cookie result, the answer's re-lookup discarded, engine counter 12 and a port counter 15 each up by one), and held-late-pass loses the ninth set's answer on seeds 1 and 3. two-move-chain-answer, the same burst with chains of two moves, passes, because its ninth insert is taken while the answer is 83 to 87 cycles old. What limits it is the four-entry stash held by displacement chains, and five repairs are recorded. An eight-entry stash and a re-lookup queue of its own did not route, a ninth window check of every lookup against a pending insert's entry (fce8004, and a lean form at 3c029e4) did not route, and the pending check, in which only a miss is checked against the one pending insert of its flow after S9, passes every case above on seeds 1 to 3 and both full-length runs (commit ea97a87) but does not close timing: its release run missed core_clk at 61.99 MHz on seed 1 through the entry builder at the cookie result, and seeds 2 to 4 did not route, with router2's overuse gathered at the pending-insert compare bank (`runs/pnr.md`, `runs/release.md`). Its closing forms (commits 80eb1b3 to 1342d75) split the entry builder into two stages (the engine out of context rose from 98.1 to 120 to 126 MHz), check a miss against the newest of several waiting inserts, give the re-lookup slot two places served ahead of the ports, and let an insert whose entry a check changed always write it. They pass tb-short (53 cases, a two-insert burst among them), the chain cases and held-late-pass on seeds 1 to 3, and the unit testbench (26 cases), but of sixteen seed runs over four forms only two routed, seed 4 of 80eb1b3 and seed 3 of 62d8b3a, each meeting every clock, and the committed seed 1 never did. A router2 heat map put the overuse in the corner where the loop's eight window checks share their fifteen-scale bound buses (`runs/pnr.md`, `runs/aging_admission.md`). Main keeps the released engine. Neither ordering model covers the deferral; it rests on the engine's assertions and the two testbenches.
+- **A server's answer that arrives while its flow's insert is still held can be resolved late.** A handshake ACK passes when its cookie check ends, and a segment of its flow that reaches S8 before the flow's insert is deferred and looked up again behind it (specification, Verdicts). The deferred segment keeps its own age limit, of which its first pass has often used more than 100 cycles, so an answer whose own insert is held for a stash entry much longer than that is discarded at S1 and resolved late. Two cases of `make tb-findings` fail on this engine (`runs/aging_admission.md`): three-move-chain-answer, nine handshake ACKs at one instant whose inserts each start a chain of three moves, loses the ninth answer on seeds 1 to 3 (its insert taken at S1 280 to 283 cycles after its cookie result, the answer's re-lookup discarded, engine counter 12 and a port counter 15 each up by one), and held-late-pass loses the ninth set's answer on seeds 1 and 3. two-move-chain-answer, the same burst with chains of two moves, passes, because its ninth insert is taken while the answer is 83 to 87 cycles old. What limits it is the four-entry stash held by displacement chains, and five repairs are recorded. An eight-entry stash and a re-lookup queue of its own did not route, a ninth window check of every lookup against a pending insert's entry (fce8004, and a lean form at 3c029e4) did not route, and the pending check, in which only a miss is checked against the one pending insert of its flow after S9, passes every case above on seeds 1 to 3 and both full-length runs (commit ea97a87) but does not close timing: its release run missed core_clk at 61.99 MHz on seed 1 through the entry builder at the cookie result, and seeds 2 to 4 did not route, with router2's overuse gathered at the pending-insert compare bank (`runs/pnr.md`, `runs/release.md`). Its closing forms (commits 80eb1b3 to 1342d75) split the entry builder into two stages (the engine out of context rose from 98.1 to 120 to 126 MHz), check a miss against the newest of several waiting inserts, give the re-lookup slot two places served ahead of the ports, and let an insert whose entry a check changed always write it. They pass tb-short (53 cases, a two-insert burst among them), the chain cases and held-late-pass on seeds 1 to 3, and the unit testbench (26 cases), but of sixteen seed runs over four forms only two routed, seed 4 of 80eb1b3 and seed 3 of 62d8b3a, each meeting every clock, and the committed seed 1 never did. A router2 heat map put the overuse in the corner where the loop's eight window checks share their fifteen-scale bound buses (`runs/pnr.md`, `runs/aging_admission.md`). Two later forms send each window check the bounds' top bits and one carry per scale instead (commits 8c0b240 and edb5fe3), which brings the placer's wire length back to within 1 to 6 % of the released engine's and takes 2,388 LUT4 out. Seeds 2 and 3 of 8c0b240 and seed 4 of edb5fe3 met every clock, seed 1 of 8c0b240 missed core_clk by 43 ps (74.76 MHz) on the shared core reset's route to the host bus, and seed 1 of edb5fe3, which gives the host bus a reset copy of its own, did not route. The release run of edb5fe3 passed every simulation, both full-length runs included (`runs/release.md`). Main keeps the released engine. Neither ordering model covers the deferral; it rests on the engine's assertions and the two testbenches.
 - **Lookups below their port's share are lost when a handshake flood meets a loaded table.** Inserts held for a stash entry keep their insert-queue reservations. With valid handshakes at line rate on the four outside ports of a table at the rated load, all 16 reservations are taken, S1 admits no port, and 9 of 800 lookups of inside ports far below their share were discarded at S1 and resolved late (`make flow-findings`, case flood_loaded, a failing test). On an empty table, or with two flooded ports, nothing is lost. This is above the rated new-flow rate.
 - **The hash seed resets to a weak value.** HASH_SEED resets to 0, which makes the seed words s8 and s9 equal s0 and s1, the kind of seed with which anyone can build five flows on one bucket pair. The card filters with whatever seed it holds, so the host must write a random seed before it enables filtering.
 - **Five flows on one bucket pair cannot all be held.** An insert into a closed pair evicts the stalest occupant at once (engine counter 7), and the evicted flow's later segments miss. With a random HASH_SEED such a set is about 3e-16 likely at the rated load, but a badly chosen seed (HASH_SEED4 equal to HASH_SEED0) lets anyone who knows it build one. A new flow whose slots hold three flows of its own pair and one of another is not closed. When the pair's flows share the tag, the move's tie rule (slot `tag[0] ^ moves[0]`) picks the same slot of a bucket on every visit and can miss the foreign entry, so the chain runs its 31 moves, holds inserts behind it and evicts (flow engine unit case closed_pair, its open form).

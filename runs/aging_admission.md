@@ -251,7 +251,7 @@ The pending-check engine does not close timing on this die (place and route run 
 so main keeps the released engine, on which three-move-chain-answer fails on seeds 1 to 3
 and held-late-pass on seeds 1 and 3 (`make tb-findings`).
 
-## The closing forms of the pending check (commits 3834ef9 to 1342d75, not on the released engine)
+## The closing forms of the pending check (commits 3834ef9 to edb5fe3, not on the released engine)
 
 These forms check a miss against the newest matching insert that S1 has not granted,
 give the re-lookup slot two places served ahead of the ports, and let an insert whose
@@ -260,9 +260,9 @@ testbench results were run on them:
 
 | Run | Commit | Result |
 |---|---|---|
-| `make tb-short` | 62d8b3a, b9d8930, 1342d75 | 53 passed, 0 failed each, three-move-chain-answer, held-late-pass and the new two-insert-answer (four flows whose handshake ACK arrives twice while eight three-move chains hold the stash, under both late policies) among them |
-| `make tb-held-seeds` | 62d8b3a | held-late-pass, two-move-chain-answer, three-move-chain-answer and two-insert-answer pass on seeds 1 to 3; on every seed and phase 4 of 4 answers met two untaken inserts of their flow, one with the ring wrapped, and were checked against the newer |
-| `make flow-test` | 62d8b3a, b9d8930, 1342d75 | 26 passed, 0 failed each, with the new unit cases several_pending, checked_insert_held and slot_full |
+| `make tb-short` | 62d8b3a, b9d8930, 1342d75, edb5fe3 | 53 passed, 0 failed each, three-move-chain-answer, held-late-pass and the new two-insert-answer (four flows whose handshake ACK arrives twice while eight three-move chains hold the stash, under both late policies) among them |
+| `make tb-held-seeds` | 62d8b3a, edb5fe3 | held-late-pass, two-move-chain-answer, three-move-chain-answer and two-insert-answer pass on seeds 1 to 3 on both; on 62d8b3a, on every seed and phase 4 of 4 answers met two untaken inserts of their flow, one with the ring wrapped, and were checked against the newer |
+| `make flow-test` | 62d8b3a, b9d8930, 1342d75, 8c0b240, edb5fe3 | 26 passed, 0 failed each, with the new unit cases several_pending, checked_insert_held and slot_full |
 | `make tb-seen-to-fail`, `make flow-seen-to-fail` | 62d8b3a | 71 passed and 112 passed, the new checks' injections among them |
 
 The unit case slot_full is the only input found that fills both places of the slot: it
@@ -276,6 +276,8 @@ to the newest. A retransmitted handshake ACK on the same port 672 ns behind the 
 never made a second insert, because it reached S8 after the first insert joined and passed
 on its entry; two-insert-answer sends the copy on the paired link 80 ns later instead.
 
-None of these forms routed on the committed seed (place and route run record), so main
+The release run of edb5fe3 also ran both full-length runs, with no legitimate segment
+dropped and none late (release run record). None of these forms routed and met every
+clock on the committed seed (place and route run record), so main
 keeps the released engine, on which three-move-chain-answer fails on seeds 1 to 3 and
 held-late-pass on seeds 1 and 3 (`make tb-findings`).

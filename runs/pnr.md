@@ -954,6 +954,59 @@ Across these four forms only seed 4 of 80eb1b3 and seed 3 of 62d8b3a routed, bot
 the placer's lowest wire length of their form (478,510 and 486,640), and seed 1 never did.
 Every form stays at least 30,000 wires (7 %) above the release engine's 452,484, all of
 it in the corner where the loop's eight window checks already take most of the routing.
-What would help is taking wire out of that corner, for example by giving each window
-check the bounds of its own scales instead of the shared fifteen-scale buses, which is a
-change to the loop and was not attempted here.
+
+## The window checks' bounds as top bits and carries (commits 8c0b240 and edb5fe3)
+
+The heat map above put the overuse among the loop's bound buses. Each of the eight window
+checks received three fifteen-scale tables of 11-bit bounds, 495 bits, and picked two
+entries by its entry's scales. A bound is the top 11 bits of a segment value plus a
+term of the scale, so it is the value's top bits, the term's top bits and the carry out
+of the low 21 bits. 8c0b240 forms the tops and the fifteen carries of each bound at the
+merge and lets each check add its own scales' terms in its first stage, an 11-bit sum
+in place of a fifteen-way pick, so 94 bits reach the checks. The flow engine out of
+context reached 113.4 MHz. flow-test (26 cases, every window check against the model) and
+tb-short (53 cases) pass.
+
+The placer's wire length fell to 457,291, 459,644, 471,442 and 456,289 on seeds 1 to 4,
+within 1 to 4 % of the release engine's 452,484, and router2 converged on three seeds:
+
+| Clock (MHz) | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk125 | 125 | 145.5 | 139.3 | 125.8 | not routed |
+| core_clk | 75 | 74.76 | 75.84 | 76.91 | not routed |
+| rgmii_rxc[0..7], worst | 125 | 144.3 | 144.6 | 149.0 | not routed |
+
+Seed 1 routed without overuse by iteration 94 and missed core_clk by 43 ps on one net,
+the shared core reset from its synchronizer to the host bus's previous secret:
+
+```
+core_rst_TRELLIS_FF_Q [81,78] -> host.secret_prev_TRELLIS_FF_Q_248 [18,60]
+0.46 ns clock to output, 12.56 ns routing, 0.36 ns setup: 13.38 ns, core_clk 74.76 MHz
+```
+
+Seed 4 bottomed at 472 overused wires by iteration 25 and rose to 1,674 at 82, with 748
+arcs failing timing. The run (a release run started on 8c0b240) was stopped there.
+edb5fe3 gives the host bus its own copy of the core reset synchronizer, as every port
+already has, released on the same edge, and the release run of edb5fe3 (release run
+record) lays it out again.
+
+The bound carries took 2,388 LUT4 out of the synthesized design (39,370 LUT4 and 53,099
+flip-flops on edb5fe3, against 41,758 and 53,524 on b9d8930), since the forty-five 32-bit
+bound adders at the merge and the twenty-four fifteen-way picks give way to forty-five
+21-bit carries and twenty-four 11-bit sums. The release run of edb5fe3 placed seeds 1 to
+4 at 477,123, 461,706, 479,914 and 464,041:
+
+| Seed | router2 | Result |
+|---|---|---|
+| 1 | lowest 11 overused wires at iteration 102, then 30 to 60 with up to 100 arcs failing timing through iteration 205 | stopped, not routed |
+| 2 | no overuse from iteration 270, then timing ripup with 33 to 59 arcs failing | stopped in timing ripup |
+| 3 | lowest 539 at iteration 30, rising to 2,354 at 55 | stopped, not routed |
+| 4 | no overuse at iteration 77 | every clock met: clk125 137.49 MHz, core_clk 78.03 MHz, worst receive clock 142.47 MHz (port 0) |
+
+The worst core_clk path of seed 4 is the insert queue's head register into itself through
+its pop, 12.82 ns with 11.17 ns of routing from (64,31) to (106,42). The same queue's pop
+was the flow engine's worst path out of context on 1342d75. So the carries bring the
+wire back to within 2 to 6 % of the release engine and route three seeds of 8c0b240 and
+one of edb5fe3, but the committed seed routed only on 8c0b240, where it missed by the
+reset net, and not on edb5fe3. Main keeps the released engine, and both commits stay in
+its history through a merge that keeps its tree.

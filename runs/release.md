@@ -302,3 +302,27 @@ place and route, about 70 minutes in.
 
 The bitstream, results, crossings, I/O budgets, floorplan and census were not reached.
 Main keeps the engine of 6517ccf, so the release run of c5d5a9a still stands for it.
+
+## Commit edb5fe3: the bound-carry engine, the committed seed does not route
+
+`make release` in a clean clone with an empty HOME and `ACKF_JOBS=9`, stopped in place
+and route about 55 minutes in. The RTL is the pending check with the newest-insert rule,
+the two-place slot and the bound carries (place and route run record). A release run of
+8c0b240 before it was stopped in the same step once seed 1 had missed core_clk by the
+shared reset net, which edb5fe3 replaces with a copy of its own for the host bus.
+
+| Check | Result |
+|---|---|
+| CI checks (20) | all pass: tb-short 53 passed 0 failed, flow-test 26 cases, flow-seen-to-fail 112 passed |
+| `make tb-full` | pass: 7,732,707 checks, no mismatch, no legitimate segment dropped, none late, worst latency 2.195 us, worst verdict age 126, 3 misses sent round from the slot |
+| `make tb-full-loaded` | pass: fill to 315,206 flows (60.1 % of the slots) with no eviction, 18,038,007 checks, no mismatch, no legitimate segment dropped, none late, worst latency 2.275 us, worst verdict age 132, 35 misses sent round from the slot, none found both places held |
+| `make tb-held-seeds` | held-late-pass, two-move-chain-answer, three-move-chain-answer and two-insert-answer pass on seeds 1 to 3 |
+| `make tb-gate`, `make tb-4state` | pass |
+| `make tb-coverage` | 98.6 % of rtl/ lines (3,315 of 3,363), bar 90 % |
+| `make model` | both models pass (pipeline 1,100,599 states) |
+| `make forged-rate` | 31 passes in 10^9 random forged ACKs, 3.1e-8, bar 1e-6 |
+| `make ooc` | every unit at or above its target; flow engine 113.4 MHz |
+| `make pnr` | seed 4 met every clock; seeds 1 and 3 did not route and seed 2 was still in timing ripup when the run was stopped (place and route run record) |
+
+The bitstream, results, crossings, I/O budgets, floorplan and census were not reached.
+Main keeps the engine of 6517ccf, so the release run of c5d5a9a still stands for it.
