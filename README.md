@@ -94,7 +94,7 @@ stands in the known issues below.
 
 | Check | Result |
 |---|---|
-| CI (`make ci` through `.ci/run` in a clean clone, empty HOME) | 20 passed, 0 failed on commit 32ed86d (RTL of 6517ccf), flow-seen-to-fail in its second stage; the same checks in the release run of c5d5a9a |
+| CI (`make ci` through `.ci/run` in a clean clone, empty HOME) | 20 passed, 0 failed on commit 3efe25b (RTL of 6517ccf), flow-seen-to-fail in its second stage; the same checks in the release run of c5d5a9a |
 | planted faults of the testbenches | `make flow-seen-to-fail` 49 passed on 24cf5e8 (in CI); `make tb-seen-to-fail` 55 passed, 0 failed on the testbench of 24cf5e8 (early-untaken in aging-admission among them) |
 | planted faults (`make faults`) | 5 of 5 active faults caught (3 RTL, 2 constraint); F002 is listed as equivalent on its rewritten line and F006 was drawn in its place |
 | short top-level testbench (`make tb-short`) | 46 passed, 0 failed in the release run, and aging-admission also on seeds 2 and 3 (`runs/aging_admission.md`): the control case (watchdog across core and card resets, period 0, the first commit, counters 10 and 11 of a cut-through oversize SYN, the error byte on transmit and card resets) and aging-admission (the epoch stepping with the loop full, and server answers right behind their handshake ACKs: five and nine inserts into closed pairs evicting at once, nine into open pairs holding five inserts for the stash with every ACK passing at its cookie result and every answer passing, the deferred ones on their re-lookups, and six into open pairs with one-move chains) |
